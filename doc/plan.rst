@@ -166,3 +166,121 @@ Top units
 
 ``sat_top``
    Ports, reset synchronizers and the four slices.
+
+Clocking and resets
+-------------------
+
+``clk`` runs at 937.5 MHz (1066.67 ps), 1.5 times the 625 million chunks a
+second that each slice sees from 400 Gb/s of 20-byte chunks. ``clk_axi`` is
+``clk`` divided by two outside the block with rising edges aligned, and is
+timed together with ``clk``. Only the AXI4-Lite slave runs on it. The
+register file is on ``clk``, so every register transfer between the two
+clocks is a single-cycle path of one of them and needs no synchronizer.
+
+Both resets are synchronized at the top by ``sync_cell`` and used
+synchronously, because the ASAP7 scan flops have no asynchronous reset.
+Each slice registers the synchronized ``rst_n`` once at its port. Clock
+gates are ``clock_gate`` wrappers around the ICG cell, with their test
+enable on ``scan_en``.
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and every clock
+runs at 10 ns. Each slice has four chains and the top two, one for each
+clock, so the top has 18 scan inputs and outputs.
+
+Latency
+-------
+
+The budget for a one-chunk packet, from the descriptor's transfer at the
+port to ``verdict_valid``, is 15 of the 20 cycles that the requirements
+allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - port flop
+     - 1
+   * - hash and sequence number
+     - 1
+   * - to the slice's port flop
+     - 1
+   * - index read
+     - 1
+   * - compare
+     - 1
+   * - fetch request through the spine
+     - 2
+   * - home read
+     - 2
+   * - response through the spine
+     - 2
+   * - walk
+     - 1
+   * - verdict to the collector
+     - 2
+   * - output flop
+     - 1
+   * - total
+     - 15
+
+A packet that hits a slot that already holds its record skips the fetch,
+the home read and the response. The walker takes one record a cycle, so
+each further chunk adds one cycle.
+
+Sizes
+-----
+
+**Record slots.** A slot is held from the compare to its write-back: fetch
+2, home read 2, response 2, walk 1, write-back 1 and the attach cycle, 9
+cycles. At one packet a cycle of distinct associations on one slice, nine
+slots are busy at once, so we use ten.
+
+**Chunk buffer.** A slice keeps walking while the next packet's record is
+on its way, so the buffer must hold the records that arrive during a
+record round trip (8 cycles at one chunk a cycle), one more beat of four,
+and the four cycles of the credit loop back to the distributor. That gives
+16, the default of ``DEPTH``. A shorter buffer costs the slice its chunk a
+cycle.
+
+**Index.** 256 sets of four ways in each slice give 4,096 keys for 2,048
+associations, two keys per association on average. The 72-bit key and the
+11-bit association ID fit one 128-bit entry.
+
+**Records.** 512 records in each home, in four macros of two banks. The
+record's 256 bits are used in full.
+
+Floorplan
+---------
+
+The partition is about 150 x 235 um with the spine to its east. The record
+macros stand in a row of four along the north edge (MY) and the index
+macros in a row of four along the south edge (R180), so that both rows
+have their pins to the east and their read data towards the band between
+them. An 8 um channel runs east of each macro. The band holds the record
+slots, the chunk buffer and the walker. The east strip holds the port
+flops, the home's request logic and the sequencer.
+
+Every partition pin is on the east edge, between about 124 and 232 um from
+the bottom, which is the part that faces the spine in the lower copies.
+The partition has 1,774 pins (the partition port table of the interface
+note). Over 108 um that is 16.4 pins a micron, against 36.4 horizontal
+tracks a micron on M4 (48 nm pitch) and M6 (64 nm pitch) together.
+
+The die is about 400 x 486 um with a notch of 80 x 121.5 um at bottom
+center for the classifier. The partitions sit 4 um from the die edge, 8 um
+apart vertically and 6 um from the spine, which is the middle fifth of the
+die above the notch. ``u_slice0`` and ``u_slice1`` are left of the spine
+in R0, ``u_slice2`` and ``u_slice3`` right of it in MY, so that every copy
+faces the spine with its pin edge. Ingress enters on the notch's top edge,
+verdicts leave on the top edge above the spine, and AXI4-Lite enters on
+the left edge at the channel between ``u_slice0`` and ``u_slice1``.
+
+Power
+-----
+
+The static IR-drop budget of 3% per rail is split into 0.5% in the slice
+and 2.5% at the top, because the drops of the two levels add. Each SRAM
+macro is taken at 5 mW. The partition's grid runs on M1 to M6 with its
+pins on M6. The top's grid continues to M9, with M8 and M9 for power only,
+and is fed over each bump's footprint on M9.

@@ -5,6 +5,7 @@ const
   ASSOCIATIONS: 2;
   PACKETS: 5;
   CHUNKS: 2;                 -- chunks in every packet
+  LOOKAHEAD: 3;              -- descriptors ahead of the last whole packet
   LEASES: 4;                 -- lease numbers wrap
   RESPONSE_DEPTH: 3;         -- response queue per slice and record
   RECALL_ON_GRANT: true;     -- grant carries the oldest waiter left queued
@@ -22,7 +23,7 @@ type
   ChunkTotal: 0..PACKETS*CHUNKS;
   Lease: 0..LEASES-1;
   Version: 0..PACKETS*CHUNKS;
-  SlotState: enum { FREE, WAIT, HOLD };
+  SlotState: enum { FREE, PAUSE, WAIT, HOLD };
   Kind: enum { GRANT, RECALL };
 
   Packet: record
@@ -47,7 +48,6 @@ type
   Home: record
     leased: boolean;
     holder: Slice;
-    lease: Lease;
     data: Version;
     count: 0..SLICES;
     queue: array [0..SLICES-1] of Waiter;
@@ -83,7 +83,7 @@ var
   responses: array [Slice] of array [Association] of ResponseQueue;
   interleaved: boolean;
   ignored: boolean;
-  wounded: boolean;
+  rejudged: boolean;
 
 -- HELPERS
 
@@ -182,22 +182,43 @@ begin
   return oldest;
 end;
 
-procedure Grant(r: Association; s: Slice);
+-- Lease numbers are kept as their distance from the home's current
+-- lease, which is always 0. A new lease ages every copy by one, modulo
+-- LEASES, so equality behaves as with wrapping counters.
+procedure AgeLeases(r: Association);
 begin
-  alias home: homes[r] do
-    home.lease := (home.lease + 1) % LEASES;
-    home.leased := true;
-    home.holder := s;
-    if RECALL_ON_GRANT & home.count > 0 then
-      Respond(s, r, GRANT, home.lease, home.data, OldestWaiter(r), true);
-    else
-      Respond(s, r, GRANT, home.lease, home.data, 0, false);
+  for s: Slice do
+    if slots[s][r].state = HOLD then
+      slots[s][r].lease := (slots[s][r].lease + 1) % LEASES;
+    end;
+    if releases[s][r].valid then
+      releases[s][r].lease := (releases[s][r].lease + 1) % LEASES;
+    end;
+    for i: 0..RESPONSE_DEPTH-1 do
+      if i < responses[s][r].count then
+        responses[s][r].entry[i].lease := (responses[s][r].entry[i].lease + 1) % LEASES;
+      end;
     end;
   end;
 end;
 
--- write back or release, then request again for the packets left
-procedure GiveUp(s: Slice; r: Association);
+procedure Grant(r: Association; s: Slice);
+begin
+  AgeLeases(r);
+  alias home: homes[r] do
+    home.leased := true;
+    home.holder := s;
+    if RECALL_ON_GRANT & home.count > 0 then
+      Respond(s, r, GRANT, 0, home.data, OldestWaiter(r), true);
+    else
+      Respond(s, r, GRANT, 0, home.data, 0, false);
+    end;
+  end;
+end;
+
+-- write back or release, then request again for the packets left. A
+-- walk stalled for a chunk requests again only once that chunk is in.
+procedure GiveUp(s: Slice; r: Association; stalled: boolean);
 var
   next: Count;
 begin
@@ -213,7 +234,9 @@ begin
     end;
     undefine slot;
     next := Oldest(s, r);
-    if next < PACKETS then
+    if stalled then
+      slot.state := PAUSE;
+    elsif next < PACKETS then
       assert isundefined(requests[s][r]) "second request in flight";
       requests[s][r] := next;
       slot.state := WAIT;
@@ -252,7 +275,8 @@ end;
 
 ruleset s: Slice; r: Association do
   rule "descriptor"
-    described < PACKETS
+    described < PACKETS &
+    described < delivered / CHUNKS + LOOKAHEAD
   ==>
   var
     p: Sequence;
@@ -319,21 +343,23 @@ ruleset s: Slice; r: Association do
         home.queue[place].slice := s;
         home.queue[place].sequence := sequence;
         home.count := home.count + 1;
-        Respond(home.holder, r, RECALL, home.lease, 0, sequence, true);
+        if OldestWaiter(r) = sequence then
+          Respond(home.holder, r, RECALL, 0, 0, sequence, true);
+        end;
       end;
     end;
   end;
 
   rule "home takes release"
     releases[s][r].valid &
-    ((homes[r].count > 0 & (releases[s][r].lease = homes[r].lease | !RELEASE_CHECK)) -> Room(homes[r].queue[0].slice, r))
+    ((homes[r].count > 0 & (releases[s][r].lease = 0 | !RELEASE_CHECK)) -> Room(homes[r].queue[0].slice, r))
   ==>
   var
     next: Slice;
   begin
     alias home: homes[r] do
     alias release: releases[s][r] do
-      if RELEASE_CHECK & release.lease != home.lease then
+      if RELEASE_CHECK & release.lease != 0 then
         -- stale release, dropped
         undefine release;
         release.valid := false;
@@ -394,9 +420,7 @@ ruleset s: Slice; r: Association do
         slot.dirty := false;
         if !isundefined(message.waiter) then
           slot.limit := message.waiter;
-          if message.waiter < Oldest(s, r) then
-            wounded := true;
-          end;
+          rejudged := true;
         end;
       elsif slot.state = HOLD then
         assert message.lease = slot.lease "recall for another lease reaches a holder";
@@ -423,7 +447,17 @@ ruleset s: Slice; r: Association do
       !(slots[s][r].dirty & packets[Oldest(s, r)].walked > 0)))
   ==>
   begin
-    GiveUp(s, r);
+    GiveUp(s, r, false);
+  end;
+
+  rule "slot resumes"
+    slots[s][r].state = PAUSE &
+    packets[Oldest(s, r)].walked < Arrived(Oldest(s, r))
+  ==>
+  begin
+    assert isundefined(requests[s][r]) "second request in flight";
+    requests[s][r] := Oldest(s, r);
+    slots[s][r].state := WAIT;
   end;
 end;
 
@@ -468,10 +502,11 @@ ruleset s: Slice do
   rule "walk gives up"
     Head(s) < PACKETS &
     slots[s][packets[Head(s)].target].state = HOLD &
+    !isundefined(slots[s][packets[Head(s)].target].limit) &
     packets[Head(s)].walked = Arrived(Head(s))
   ==>
   begin
-    GiveUp(s, packets[Head(s)].target);
+    GiveUp(s, packets[Head(s)].target, true);
   end;
 end;
 
@@ -505,13 +540,12 @@ begin
   end;
   for r: Association do
     homes[r].leased := false;
-    homes[r].lease := 0;
     homes[r].data := 0;
     homes[r].count := 0;
   end;
   interleaved := false;
   ignored := false;
-  wounded := false;
+  rejudged := false;
 end;
 
 -- PROPERTIES
@@ -520,7 +554,7 @@ invariant "single owner"
   forall r: Association do
     forall s: Slice do
       slots[s][r].state = HOLD ->
-        (homes[r].leased & homes[r].holder = s & homes[r].lease = slots[s][r].lease)
+        (homes[r].leased & homes[r].holder = s & slots[s][r].lease = 0)
     end
   end;
 
@@ -543,6 +577,6 @@ invariant "idle home has the latest data"
 
 cover "two packets interleave on a record" interleaved;
 cover "waiting slot ignores a recall" ignored;
-cover "grant arrives with an older waiter" wounded;
+cover "grant carries a waiter" rejudged;
 
 liveness "every packet is walked" AllWalked();

@@ -1,0 +1,37 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/scan.tcl
+
+read_db $build/pdn.odb
+read_libraries SS
+set_cell_choice
+read_sdc_strict flow/sdc/${design}_func.sdc
+set_parasitics
+
+# GLOBAL PLACEMENT
+# A fanout limit makes the placer's repair build trees for scan_en and the wide enables, where
+# slew repair alone strings buffers in a chain.
+set_max_fanout 24 [current_design]
+global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Four chains in each slice. The top has one chain for each clock, and its slices' chains are
+# joined in the RTL.
+if {$design eq "sat_slice"} {
+    stitch_scan_chains 0 4 [lmap cell [get_cells -hierarchical *] {sta::sta_to_db_inst $cell}]
+} else {
+    stitch_scan_chains 16 1 [lmap cell [all_registers -clock clk -cells] {sta::sta_to_db_inst $cell}]
+    stitch_scan_chains 17 1 [lmap cell [all_registers -clock clk_axi -cells] {sta::sta_to_db_inst $cell}]
+}
+
+check_constraints
+
+# SPARE CELLS
+# A cluster of spare gates and flops in the chunk walker's region, for the ECO. Inputs are
+# tied low and the gates are dont_touch. The flops stay free for the clock tree builder.
+if {$design eq "sat_slice"} {
+    source [file dirname [info script]]/sat_slice/spares.tcl
+}
+
+global_connect
+check_supplies
+save_stage global_place

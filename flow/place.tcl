@@ -1,0 +1,37 @@
+source [file dirname [info script]]/open.tcl
+
+read_db $build/global_place.odb
+read_libraries SS
+set_cell_choice
+read_sdc_strict flow/sdc/${design}_func.sdc
+set_parasitics
+
+# ELECTRICAL REPAIR
+repair_tie_fanout -separation 1 $tie_low/L
+repair_tie_fanout -separation 1 $tie_high/H
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+# TIMING
+# Slow corner with estimated wires and ideal clocks.
+estimate_parasitics -placement
+check_constraints
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/place_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build/place_timing.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage place
+write_def $build/place.def

@@ -1,0 +1,477 @@
+// Chunk walker: checks each record of the head packet against its slot's record and sends the verdict.
+module chunk_walker (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic [1:0]   epoch,
+
+    input  logic         packet_valid,
+    input  logic [118:0] packet_desc,
+    input  logic         packet_slotted,
+    input  logic [1:0]   packet_mode,
+    input  logic         packet_fresh,
+    input  logic [255:0] packet_record,
+    input  logic         packet_job_room,
+
+    input  logic         head_valid,
+    input  logic [95:0]  head_record,
+    output logic         head_pop,
+
+    output logic         walk_write,
+    output logic [255:0] walk_record,
+    output logic         walk_done,
+    output logic         walk_job,
+    output logic [1:0]   walk_job_kind,
+    output logic [154:0] walk_job_old,
+    output logic         walk_rehome,
+    output logic         walk_chunk_wait,
+
+    output logic         verdict_valid,
+    output logic [11:0]  verdict_data
+);
+
+    localparam logic [1:0] MODE_WAIT   = 2'd0;
+    localparam logic [1:0] MODE_RECORD = 2'd1;
+    localparam logic [1:0] MODE_MISS   = 2'd2;
+
+    localparam logic [3:0] REASON_ACCEPTED       = 4'd0;
+    localparam logic [3:0] REASON_NO_ASSOCIATION = 4'd1;
+    localparam logic [3:0] REASON_BAD_TAG        = 4'd2;
+    localparam logic [3:0] REASON_BAD_LENGTH     = 4'd3;
+    localparam logic [3:0] REASON_BAD_BUNDLING   = 4'd4;
+    localparam logic [3:0] REASON_BAD_STATE      = 4'd5;
+    localparam logic [3:0] REASON_UNKNOWN_CHUNK  = 4'd6;
+    localparam logic [3:0] REASON_T_BIT          = 4'd7;
+    localparam logic [3:0] REASON_INIT_COLLISION = 4'd8;
+    localparam logic [3:0] REASON_NO_RECORD      = 4'd9;
+    localparam logic [3:0] REASON_TAG_MISMATCH   = 4'd10;
+    localparam logic [3:0] REASON_MALFORMED      = 4'd11;
+
+    localparam logic [2:0] CLOSED        = 3'd0;
+    localparam logic [2:0] INIT_IN       = 3'd1;
+    localparam logic [2:0] INIT_OUT      = 3'd2;
+    localparam logic [2:0] INIT_ACK      = 3'd3;
+    localparam logic [2:0] COOKIE_ECHOED = 3'd4;
+    localparam logic [2:0] ESTABLISHED   = 3'd5;
+    localparam logic [2:0] SHUTDOWN      = 3'd6;
+    localparam logic [2:0] SHUTDOWN_ACK  = 3'd7;
+
+    localparam logic [7:0] TYPE_DATA         = 8'd0;
+    localparam logic [7:0] TYPE_INIT         = 8'd1;
+    localparam logic [7:0] TYPE_INIT_ACK     = 8'd2;
+    localparam logic [7:0] TYPE_SACK         = 8'd3;
+    localparam logic [7:0] TYPE_HEARTBEAT    = 8'd4;
+    localparam logic [7:0] TYPE_HEARTBEAT_ACK = 8'd5;
+    localparam logic [7:0] TYPE_ABORT        = 8'd6;
+    localparam logic [7:0] TYPE_SHUTDOWN     = 8'd7;
+    localparam logic [7:0] TYPE_SHUTDOWN_ACK = 8'd8;
+    localparam logic [7:0] TYPE_COOKIE_ECHO  = 8'd10;
+    localparam logic [7:0] TYPE_COOKIE_ACK   = 8'd11;
+    localparam logic [7:0] TYPE_SHUTDOWN_COMPLETE = 8'd14;
+    localparam logic [7:0] TYPE_ASCONF_ACK   = 8'd128;
+    localparam logic [7:0] TYPE_ASCONF       = 8'd193;
+
+    localparam logic [1:0] ADDRESS_NONE   = 2'd0;
+    localparam logic [1:0] ADDRESS_APPLY  = 2'd1;
+    localparam logic [1:0] ADDRESS_IGNORE = 2'd2;
+
+    localparam logic [1:0] JOB_NEW      = 2'd0;
+    localparam logic [1:0] JOB_CHANGE   = 2'd1;
+    localparam logic [1:0] JOB_TEARDOWN = 2'd2;
+
+    function automatic logic [15:0] minimum_length(input logic [7:0] chunk_type);
+        case (chunk_type)
+            TYPE_DATA:                     return 16'd17;
+            TYPE_INIT, TYPE_INIT_ACK:      return 16'd20;
+            TYPE_SACK:                     return 16'd16;
+            TYPE_HEARTBEAT, TYPE_HEARTBEAT_ACK, TYPE_SHUTDOWN, TYPE_COOKIE_ECHO,
+            TYPE_ASCONF_ACK, TYPE_ASCONF:  return 16'd8;
+            default:                       return 16'd4;
+        endcase
+    endfunction
+
+    // PACKET FIELDS
+    logic [71:0] key;
+    logic [19:0] key_remote;
+    logic [19:0] key_local;
+    logic [31:0] vtag;
+    logic        inbound;
+    logic        init;
+    logic [5:0]  tag_low;
+    logic [6:0]  seq;
+
+    assign key        = packet_desc[71:0];
+    assign key_remote = key[71:52];
+    assign key_local  = key[51:32];
+    assign vtag       = packet_desc[103:72];
+    assign inbound    = packet_desc[104];
+    assign init       = packet_desc[105];
+    assign tag_low    = packet_desc[111:106];
+    assign seq        = packet_desc[118:112];
+
+    // CHUNK FIELDS
+    logic        chunk_last;
+    logic [5:0]  chunk_tag_low;
+    logic [1:0]  chunk_kind;
+    logic [7:0]  chunk_type;
+    logic [7:0]  chunk_flags;
+    logic [15:0] chunk_length;
+    logic [19:0] chunk_handle;
+    logic [31:0] chunk_value;
+
+    assign chunk_last    = head_record[94];
+    assign chunk_tag_low = head_record[93:88];
+    assign chunk_kind    = head_record[87:86];
+    assign chunk_type    = head_record[85:78];
+    assign chunk_flags   = head_record[77:70];
+    assign chunk_length  = head_record[69:54];
+    assign chunk_handle  = head_record[51:32];
+    assign chunk_value   = head_record[31:0];
+
+    // WALK STATE
+    logic         walking;
+    logic         failed;
+    logic [3:0]   failed_reason;
+    logic         missing;
+    logic         chunk_seen;
+    logic         solo_seen;
+    logic [1:0]   address_mode;
+    logic         created;
+    logic         torn;
+    logic         changed;
+    logic [154:0] snapshot;
+
+    // RECORD FIELDS
+    logic [31:0] local_tag;
+    logic [31:0] remote_tag;
+    logic [2:0]  state;
+    logic [31:0] serial;
+    logic [15:0] remote_port;
+    logic [15:0] local_port;
+    logic [19:0] remote_handle [4];
+    logic [19:0] local_handle [2];
+    logic [1:0]  remote_last;
+    logic        local_last;
+
+    always_comb begin
+        local_tag   = packet_record[31:0];
+        remote_tag  = packet_record[63:32];
+        state       = packet_record[66:64];
+        serial      = packet_record[98:67];
+        remote_port = packet_record[114:99];
+        local_port  = packet_record[130:115];
+        for (int i = 0; i < 4; i++) begin
+            remote_handle[i] = packet_record[131 + 20*i +: 20];
+        end
+        for (int i = 0; i < 2; i++) begin
+            local_handle[i] = packet_record[211 + 20*i +: 20];
+        end
+        remote_last = packet_record[252:251];
+        local_last  = packet_record[253];
+    end
+
+    // ASSOCIATION MATCH
+    logic [3:0] key_remote_at;
+    logic [1:0] key_local_at;
+    logic       live;
+    logic       creating;
+    logic       record_miss;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            key_remote_at[i] = remote_handle[i] == key_remote && 2'(i) <= remote_last;
+        end
+        for (int i = 0; i < 2; i++) begin
+            key_local_at[i] = local_handle[i] == key_local && 1'(i) <= local_last;
+        end
+        live        = state != CLOSED;
+        creating    = packet_fresh && !live;
+        record_miss = !creating && (!live || key_remote_at == 4'd0 || key_local_at == 2'd0
+                                    || remote_port != key[31:16] || local_port != key[15:0]);
+    end
+
+    // PACKET MODE
+    logic       first;
+    logic       ready;
+    logic       rehome;
+    logic       miss_now;
+    logic       walked;
+    logic [3:0] miss_reason;
+
+    assign first  = !walking;
+    assign ready  = packet_valid && packet_mode != MODE_WAIT;
+    assign rehome = ready && first && init && packet_slotted
+                    && (packet_mode == MODE_MISS || (packet_mode == MODE_RECORD && record_miss));
+
+    always_comb begin
+        miss_now    = packet_mode != MODE_RECORD || record_miss;
+        walked      = first ? !miss_now : !missing && packet_mode == MODE_RECORD;
+        miss_reason = packet_mode[0] && packet_mode[1] ? REASON_NO_RECORD : REASON_NO_ASSOCIATION;
+    end
+
+    // RECORD CHECKS
+    logic        address_record;
+    logic [1:0]  address_context;
+    logic        solo;
+    logic        reflected;
+    logic [31:0] expected_tag;
+    logic        known;
+    logic        skipped;
+    logic        state_ok;
+    logic [2:0]  state_next;
+    logic        teardown;
+    logic        init_retransmit;
+    logic [3:0]  check_reason;
+
+    assign address_record  = chunk_kind == 2'd1 || chunk_kind == 2'd2;
+    assign address_context = first ? ADDRESS_NONE : address_mode;
+    assign solo           = chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK
+                            || chunk_type == TYPE_SHUTDOWN_COMPLETE;
+
+    // Both tags reach the comparator through the select, and the T bit stays decoded
+    assign reflected    = (chunk_type == TYPE_ABORT || chunk_type == TYPE_SHUTDOWN_COMPLETE) && chunk_flags[0];
+    assign expected_tag = (inbound ^ reflected) ? local_tag : remote_tag;
+
+    assign init_retransmit = (inbound ? state == INIT_IN && chunk_value == remote_tag
+                                      : state == INIT_OUT && chunk_value == local_tag);
+
+    always_comb begin
+        known = chunk_type <= TYPE_COOKIE_ACK || chunk_type == TYPE_SHUTDOWN_COMPLETE
+                || chunk_type == TYPE_ASCONF_ACK || chunk_type == TYPE_ASCONF;
+        skipped    = !known && chunk_type[7];
+        state_ok   = 1'b0;
+        state_next = state;
+        teardown   = 1'b0;
+        case (chunk_type)
+            TYPE_INIT: begin
+                state_ok = creating || init_retransmit;
+                if (creating) begin
+                    state_next = inbound ? INIT_IN : INIT_OUT;
+                end
+            end
+            TYPE_INIT_ACK: begin
+                state_ok   = inbound ? state == INIT_OUT : state == INIT_IN;
+                state_next = INIT_ACK;
+            end
+            TYPE_COOKIE_ECHO: begin
+                state_ok   = state == INIT_ACK || state == COOKIE_ECHOED;
+                state_next = COOKIE_ECHOED;
+            end
+            TYPE_COOKIE_ACK: begin
+                state_ok   = state == COOKIE_ECHOED || state == ESTABLISHED;
+                state_next = ESTABLISHED;
+            end
+            TYPE_SHUTDOWN: begin
+                state_ok   = state == ESTABLISHED || state == SHUTDOWN;
+                state_next = SHUTDOWN;
+            end
+            TYPE_SHUTDOWN_ACK: begin
+                state_ok   = state == SHUTDOWN || state == SHUTDOWN_ACK;
+                state_next = SHUTDOWN_ACK;
+            end
+            TYPE_SHUTDOWN_COMPLETE: begin
+                state_ok   = state == SHUTDOWN_ACK;
+                state_next = CLOSED;
+                teardown   = 1'b1;
+            end
+            TYPE_ABORT: begin
+                state_ok   = live;
+                state_next = CLOSED;
+                teardown   = 1'b1;
+            end
+            default: begin
+                state_ok = state == COOKIE_ECHOED || state == ESTABLISHED || state == SHUTDOWN;
+            end
+        endcase
+    end
+
+    // First failing rule in the order tag_low, kind, bundling, length, tag, state
+    always_comb begin
+        check_reason = REASON_ACCEPTED;
+        if (chunk_tag_low != tag_low) begin
+            check_reason = REASON_TAG_MISMATCH;
+        end else if (address_record ? address_context == ADDRESS_NONE : chunk_kind == 2'd3 && !(first && chunk_last)) begin
+            check_reason = REASON_MALFORMED;
+        end else if (chunk_kind == 2'd0) begin
+            if (!first && chunk_seen && (solo || solo_seen)) begin
+                check_reason = REASON_BAD_BUNDLING;
+            end else if (chunk_length < minimum_length(chunk_type)) begin
+                check_reason = REASON_BAD_LENGTH;
+            end else if (chunk_type == TYPE_INIT ? vtag != 32'd0 : !reflected && vtag != expected_tag) begin
+                check_reason = REASON_BAD_TAG;
+            end else if (reflected) begin
+                check_reason = REASON_T_BIT;
+            end else if (!known && !skipped) begin
+                check_reason = REASON_UNKNOWN_CHUNK;
+            end else if (!state_ok) begin
+                check_reason = chunk_type == TYPE_INIT ? REASON_INIT_COLLISION : REASON_BAD_STATE;
+            end
+        end
+    end
+
+    // ADDRESS CHANGES
+    logic [3:0]  sender_at;
+    logic [1:0]  sender_last;
+    logic        sender_full;
+    logic [1:0]  free_place;
+    logic        address_change;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            sender_at[i] = remote_handle[i] == chunk_handle && 2'(i) <= remote_last;
+        end
+        if (!inbound) begin
+            sender_at = {2'b00, local_handle[1] == chunk_handle && local_last, local_handle[0] == chunk_handle};
+        end
+        sender_last = inbound ? remote_last : {1'b0, local_last};
+        sender_full = inbound ? remote_last == 2'd3 : local_last;
+        free_place  = 2'd0;
+        for (int i = 3; i >= 0; i--) begin
+            if (sender_at[i]) begin
+                free_place = 2'(i);
+            end
+        end
+        if (chunk_kind == 2'd1) begin
+            address_change = sender_at == 4'd0 && !sender_full;
+        end else begin
+            address_change = sender_at != 4'd0 && sender_last != 2'd0;
+        end
+        address_change = address_change && address_context == ADDRESS_APPLY;
+    end
+
+    // RECORD UPDATE
+    logic         pass;
+    logic [255:0] updated;
+
+    assign pass = walked && (first || !failed) && check_reason == REASON_ACCEPTED;
+
+    always_comb begin
+        updated = packet_record;
+        if (pass) begin
+            updated[255:254] = epoch;
+            if (chunk_kind == 2'd0) begin
+                updated[66:64] = state_next;
+                if (chunk_type == TYPE_INIT && creating) begin
+                    updated[130:99]  = {key[15:0], key[31:16]};
+                    updated[150:131] = key_remote;
+                    updated[230:211] = key_local;
+                    updated[253:251] = 3'd0;
+                end
+                if ((chunk_type == TYPE_INIT && creating) || chunk_type == TYPE_INIT_ACK) begin
+                    if (inbound) begin
+                        updated[63:32] = chunk_value;
+                    end else begin
+                        updated[31:0] = chunk_value;
+                    end
+                end
+                if (chunk_type == TYPE_ASCONF) begin
+                    updated[98:67] = chunk_value;
+                end
+            end else if (address_change) begin
+                if (chunk_kind == 2'd1) begin
+                    if (inbound) begin
+                        updated[131 + 20*(32'(remote_last) + 1) +: 20] = chunk_handle;
+                        updated[252:251] = remote_last + 2'd1;
+                    end else begin
+                        updated[231 +: 20] = chunk_handle;
+                        updated[253]       = 1'b1;
+                    end
+                end else begin
+                    if (inbound) begin
+                        updated[131 + 20*free_place +: 20] = remote_handle[remote_last];
+                        updated[252:251] = remote_last - 2'd1;
+                    end else begin
+                        updated[211 +: 20] = local_handle[!free_place[0]];
+                        updated[253]       = 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // COMMIT
+    logic       created_all;
+    logic       torn_all;
+    logic       changed_all;
+    logic       job_needed;
+    logic       consume;
+    logic [3:0] reason_all;
+
+    assign created_all = (first ? 1'b0 : created) || (pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating);
+    assign torn_all    = (first ? 1'b0 : torn) || (pass && chunk_kind == 2'd0 && teardown);
+    assign changed_all = (first ? 1'b0 : changed) || (pass && address_change);
+    assign job_needed  = walked && (created_all || torn_all || changed_all);
+
+    // A job is taken with the last record, so the walk waits there while the job register is busy
+    assign consume = ready && head_valid && !rehome && !(chunk_last && job_needed && !packet_job_room);
+
+    always_comb begin
+        if (!first && failed) begin
+            reason_all = failed_reason;
+        end else if (!walked) begin
+            reason_all = miss_reason;
+        end else begin
+            reason_all = check_reason;
+        end
+    end
+
+    assign head_pop        = consume;
+    assign walk_write      = consume && walked;
+    assign walk_record     = updated;
+    assign walk_done       = consume && chunk_last;
+    assign walk_job        = job_needed;
+    assign walk_job_kind   = torn_all ? JOB_TEARDOWN : (created_all ? JOB_NEW : JOB_CHANGE);
+    assign walk_job_old    = first ? packet_record[253:99] : snapshot;
+    assign walk_rehome     = rehome;
+    assign walk_chunk_wait = ready && !head_valid && !rehome;
+
+    assign verdict_valid = walk_done;
+    assign verdict_data  = {reason_all, reason_all == REASON_ACCEPTED, seq};
+
+    // WALK REGISTERS
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            walking <= 1'b0;
+        end else if (consume) begin
+            walking <= !chunk_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (consume) begin
+            failed        <= !walked || (!first && failed) || check_reason != REASON_ACCEPTED;
+            failed_reason <= reason_all;
+            missing       <= !walked;
+            chunk_seen    <= (!first && chunk_seen) || chunk_kind == 2'd0;
+            solo_seen     <= (!first && solo_seen) || (chunk_kind == 2'd0 && solo);
+            created       <= created_all;
+            torn          <= torn_all;
+            changed       <= changed_all;
+            if (chunk_kind == 2'd0) begin
+                if (chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK) begin
+                    address_mode <= ADDRESS_APPLY;
+                end else if (chunk_type == TYPE_ASCONF) begin
+                    address_mode <= chunk_value != serial ? ADDRESS_APPLY : ADDRESS_IGNORE;
+                end else begin
+                    address_mode <= ADDRESS_NONE;
+                end
+            end else begin
+                address_mode <= address_context;
+            end
+        end
+    end
+
+    logic snapshot_clock;
+
+    clock_gate u_snapshot_gate (
+        .clk       (clk),
+        .enable    (consume && first),
+        .scan_en   (scan_en),
+        .gated_clk (snapshot_clock)
+    );
+
+    always_ff @(posedge snapshot_clock) begin
+        snapshot <= packet_record[253:99];
+    end
+
+endmodule

@@ -1,0 +1,461 @@
+// Index unit: four index ways with the descriptor queue, update queue and sweep.
+module index_unit (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic         desc_valid,
+    input  logic [126:0] desc_data,
+    output logic         desc_credit,
+
+    output logic         lookup_valid,
+    input  logic         lookup_ready,
+    output logic         lookup_hit,
+    output logic [10:0]  lookup_assoc,
+    output logic [126:0] lookup_desc,
+
+    input  logic         update_valid,
+    output logic         update_ready,
+    input  logic [101:0] update_data,
+
+    output logic         answer_valid,
+    input  logic         answer_ready,
+    output logic [9:0]   answer_data,
+
+    output logic         evt_sweep_done
+);
+
+    localparam logic [2:0] STATUS_INSERTED = 3'd0;
+    localparam logic [2:0] STATUS_PRESENT  = 3'd1;
+    localparam logic [2:0] STATUS_FULL     = 3'd2;
+    localparam logic [2:0] STATUS_DELETED  = 3'd3;
+    localparam logic [2:0] STATUS_ABSENT   = 3'd4;
+
+    // SWEEP
+    logic       sweep_done;
+    logic [7:0] sweep_set;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_done <= 1'b0;
+            sweep_set  <= 8'd0;
+        end else if (!sweep_done) begin
+            sweep_set  <= sweep_set + 8'd1;
+            sweep_done <= &sweep_set;
+        end
+    end
+
+    assign evt_sweep_done = sweep_done;
+
+    // DESCRIPTOR QUEUE
+    logic [3:0]   write_pointer;
+    logic [3:0]   issue_pointer;
+    logic [2:0]   retire_pointer;
+    logic [126:0] descriptor_entry [8];
+    logic [7:0]   descriptor_clock;
+    logic         lookup_pop;
+
+    for (genvar i = 0; i < 8; i++) begin : g_descriptor
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (desc_valid && write_pointer[2:0] == 3'(i)),
+            .scan_en   (scan_en),
+            .gated_clk (descriptor_clock[i])
+        );
+
+        logic [126:0] descriptor;
+
+        always_ff @(posedge descriptor_clock[i]) begin
+            descriptor <= desc_data;
+        end
+
+        assign descriptor_entry[i] = descriptor;
+    end
+
+    assign lookup_pop  = lookup_valid && lookup_ready;
+    assign lookup_desc = descriptor_entry[retire_pointer];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer  <= 4'd0;
+            retire_pointer <= 3'd0;
+            desc_credit    <= 1'b0;
+        end else begin
+            write_pointer  <= write_pointer + 4'(desc_valid);
+            retire_pointer <= retire_pointer + 3'(lookup_pop);
+            desc_credit    <= lookup_pop;
+        end
+    end
+
+    // UPDATE QUEUE
+    logic [1:0]  update_write;
+    logic [1:0]  update_read;
+    logic [98:0] update_entry [2];
+    logic [1:0]  update_clock;
+    logic        update_waiting;
+    logic        update_full;
+    logic [98:0] update_head;
+
+    assign update_waiting = update_write != update_read;
+    assign update_full    = update_write == {~update_read[1], update_read[0]};
+    assign update_ready   = sweep_done && !update_full;
+    assign update_head    = update_entry[update_read[0]];
+
+    // Kind bit 3 is set in every update, so only bit 2 (delete) is kept
+    for (genvar i = 0; i < 2; i++) begin : g_update
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (update_valid && update_ready && update_write[0] == 1'(i)),
+            .scan_en   (scan_en),
+            .gated_clk (update_clock[i])
+        );
+
+        logic [98:0] update;
+
+        always_ff @(posedge update_clock[i]) begin
+            update <= {update_data[101:4], update_data[2]};
+        end
+
+        assign update_entry[i] = update;
+    end
+
+    // ISSUE
+    logic        decide_lookup;
+    logic        decide_update;
+    logic        decide_delete;
+    logic [71:0] decide_key;
+    logic [7:0]  decide_set;
+    logic [10:0] decide_assoc;
+    logic [3:0]  decide_pointer;
+    logic        result_full;
+    logic [1:0]  answer_pending;
+    logic        squash;
+    logic        issue_update;
+    logic        issue_lookup;
+    logic        from_queue;
+    logic [79:0] lookup_fields;
+    logic [7:0]  issue_set;
+    logic [7:0]  address;
+    logic [3:0]  way_write;
+    logic [3:0]  way_enable;
+    logic [3:0]  way_write_enable;
+    logic [127:0] write_data;
+
+    // A lookup whose result has no room is dropped and read again from the queue
+    assign squash       = decide_lookup && result_full;
+    assign issue_update = update_waiting && answer_pending != 2'd2 && !decide_update;
+    assign from_queue   = issue_pointer != write_pointer;
+    assign issue_lookup = sweep_done && (from_queue || desc_valid) && !decide_update && !issue_update && !squash;
+
+    always_comb begin
+        if (from_queue) begin
+            lookup_fields = {descriptor_entry[issue_pointer[2:0]][126:119], descriptor_entry[issue_pointer[2:0]][71:0]};
+        end else begin
+            lookup_fields = {desc_data[126:119], desc_data[71:0]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            issue_pointer <= 4'd0;
+            update_write  <= 2'd0;
+            update_read   <= 2'd0;
+        end else begin
+            if (squash) begin
+                issue_pointer <= decide_pointer;
+            end else if (issue_lookup) begin
+                issue_pointer <= issue_pointer + 4'd1;
+            end
+            update_write <= update_write + 2'(update_valid && update_ready);
+            update_read  <= update_read + 2'(issue_update);
+        end
+    end
+
+    // INDEX WAYS
+    logic [127:0] read_data [4];
+
+    assign issue_set = issue_update ? update_head[80:73] : lookup_fields[79:72];
+    assign address   = decide_update ? decide_set : (sweep_done ? issue_set : sweep_set);
+    assign write_data = (decide_update && !decide_delete) ? {1'b1, decide_key, decide_assoc, 44'd0} : 128'd0;
+
+    // The update in the decide stage owns the macros for its write cycle
+    for (genvar w = 0; w < 4; w++) begin : g_enable
+        assign way_enable[w]       = !sweep_done || issue_update || issue_lookup || way_write[w];
+        assign way_write_enable[w] = !sweep_done || way_write[w];
+    end
+
+    sram_256x128 u_way0 (
+        .clk        (clk),
+        .enable     (way_enable[0]),
+        .write      (way_write_enable[0]),
+        .address    (address),
+        .write_data (write_data),
+        .read_data  (read_data[0])
+    );
+
+    sram_256x128 u_way1 (
+        .clk        (clk),
+        .enable     (way_enable[1]),
+        .write      (way_write_enable[1]),
+        .address    (address),
+        .write_data (write_data),
+        .read_data  (read_data[1])
+    );
+
+    sram_256x128 u_way2 (
+        .clk        (clk),
+        .enable     (way_enable[2]),
+        .write      (way_write_enable[2]),
+        .address    (address),
+        .write_data (write_data),
+        .read_data  (read_data[2])
+    );
+
+    sram_256x128 u_way3 (
+        .clk        (clk),
+        .enable     (way_enable[3]),
+        .write      (way_write_enable[3]),
+        .address    (address),
+        .write_data (write_data),
+        .read_data  (read_data[3])
+    );
+
+    // MATCH STAGE
+    logic        match_lookup;
+    logic        match_update;
+    logic        match_delete;
+    logic [71:0] match_key;
+    logic [7:0]  match_set;
+    logic [10:0] match_assoc;
+    logic [1:0]  match_source;
+    logic [4:0]  match_id;
+    logic [3:0]  match_pointer;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            match_lookup <= 1'b0;
+            match_update <= 1'b0;
+        end else begin
+            match_lookup <= issue_lookup;
+            match_update <= issue_update;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue_update) begin
+            match_key <= update_head[72:1];
+        end else begin
+            match_key <= lookup_fields[71:0];
+        end
+        match_set     <= issue_set;
+        match_delete  <= update_head[0];
+        match_assoc   <= update_head[91:81];
+        match_source  <= update_head[93:92];
+        match_id      <= update_head[98:94];
+        match_pointer <= issue_pointer;
+    end
+
+    // Partial key compare right after the macros, finished in the decide stage
+    logic [3:0]  partial_equal [4];
+    logic [3:0]  owner_equal;
+    logic        follow;
+    logic        follow_key;
+    logic        follow_owner;
+
+    for (genvar w = 0; w < 4; w++) begin : g_partial
+        for (genvar g = 0; g < 4; g++) begin : g_group
+            assign partial_equal[w][g] = read_data[w][55 + 18*g +: 18] == match_key[18*g +: 18];
+        end
+        assign owner_equal[w] = read_data[w][54:44] == match_assoc;
+    end
+
+    // Bypass compare against the update one stage ahead
+    assign follow       = decide_update && match_set == decide_set;
+    assign follow_key   = match_key == decide_key;
+    assign follow_owner = match_assoc == decide_assoc;
+
+    // DECIDE STAGE
+    logic [1:0]  decide_source;
+    logic [4:0]  decide_id;
+    logic [3:0]  decide_partial [4];
+    logic [3:0]  decide_valid_way;
+    logic [10:0] decide_assoc_way [4];
+    logic [3:0]  decide_owner_way;
+    logic        decide_follow;
+    logic        decide_follow_key;
+    logic        decide_follow_owner;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            decide_lookup <= 1'b0;
+            decide_update <= 1'b0;
+        end else begin
+            decide_lookup <= match_lookup && !squash;
+            decide_update <= match_update;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        decide_delete       <= match_delete;
+        decide_key          <= match_key;
+        decide_set          <= match_set;
+        decide_assoc        <= match_assoc;
+        decide_source       <= match_source;
+        decide_id           <= match_id;
+        decide_pointer      <= match_pointer;
+        decide_owner_way    <= owner_equal;
+        decide_follow       <= follow;
+        decide_follow_key   <= follow_key;
+        decide_follow_owner <= follow_owner;
+        for (int w = 0; w < 4; w++) begin
+            decide_partial[w]   <= partial_equal[w];
+            decide_valid_way[w] <= read_data[w][127];
+            decide_assoc_way[w] <= read_data[w][54:44];
+        end
+    end
+
+    // Last write, for the operation one stage behind it
+    logic [3:0]  written_way;
+    logic        written_insert;
+    logic [10:0] written_assoc;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            written_way <= 4'd0;
+        end else begin
+            written_way <= way_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        written_insert <= !decide_delete;
+        written_assoc  <= decide_assoc;
+    end
+
+    logic [3:0]  bypass;
+    logic [3:0]  entry_valid;
+    logic [3:0]  entry_key;
+    logic [3:0]  entry_owner;
+    logic [10:0] entry_assoc [4];
+    logic [3:0]  hit_way;
+    logic [3:0]  free_way;
+    logic [3:0]  insert_way;
+    logic [3:0]  delete_way;
+    logic        hit;
+    logic [10:0] hit_assoc;
+    logic [2:0]  status;
+
+    always_comb begin
+        hit_assoc = 11'd0;
+        for (int w = 0; w < 4; w++) begin
+            bypass[w]      = decide_follow && written_way[w];
+            entry_valid[w] = bypass[w] ? written_insert : decide_valid_way[w];
+            entry_key[w]   = bypass[w] ? decide_follow_key : &decide_partial[w];
+            entry_owner[w] = bypass[w] ? decide_follow_owner : decide_owner_way[w];
+            entry_assoc[w] = bypass[w] ? written_assoc : decide_assoc_way[w];
+            hit_way[w]     = entry_valid[w] && entry_key[w];
+            hit_assoc      = hit_assoc | (entry_assoc[w] & {11{hit_way[w]}});
+        end
+    end
+
+    assign hit      = |hit_way;
+    assign free_way = ~entry_valid;
+
+    // Lowest free way
+    assign insert_way[0] = !hit && free_way[0];
+    assign insert_way[1] = !hit && free_way[1] && !free_way[0];
+    assign insert_way[2] = !hit && free_way[2] && free_way[1:0] == 2'b00;
+    assign insert_way[3] = !hit && free_way[3] && free_way[2:0] == 3'b000;
+
+    // A key sits in one way at most, so no priority is needed
+    assign delete_way = hit_way & entry_owner;
+
+    always_comb begin
+        if (!decide_update) begin
+            way_write = 4'd0;
+        end else if (decide_delete) begin
+            way_write = delete_way;
+        end else begin
+            way_write = insert_way;
+        end
+    end
+
+    always_comb begin
+        if (decide_delete) begin
+            status = (|delete_way) ? STATUS_DELETED : STATUS_ABSENT;
+        end else if (hit) begin
+            status = STATUS_PRESENT;
+        end else if (|free_way) begin
+            status = STATUS_INSERTED;
+        end else begin
+            status = STATUS_FULL;
+        end
+    end
+
+    // LOOKUP RESULTS
+    logic [1:0]  result_valid;
+    logic [11:0] result_entry [2];
+    logic        result_push;
+
+    assign result_full  = result_valid[1];
+    assign result_push  = decide_lookup && !result_full;
+    assign lookup_valid = result_valid[0];
+    assign lookup_hit   = result_entry[0][11];
+    assign lookup_assoc = result_entry[0][10:0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid <= 2'b00;
+        end else if (lookup_pop) begin
+            result_valid <= {1'b0, result_valid[1] || result_push};
+        end else if (result_push) begin
+            result_valid <= {result_valid[0], 1'b1};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (lookup_pop) begin
+            result_entry[0] <= result_valid[1] ? result_entry[1] : {hit, hit_assoc};
+        end else if (!result_valid[0]) begin
+            result_entry[0] <= {hit, hit_assoc};
+        end
+        if (!result_valid[1]) begin
+            result_entry[1] <= {hit, hit_assoc};
+        end
+    end
+
+    // UPDATE ANSWERS
+    logic [1:0] answer_held;
+    logic [9:0] answer_entry [2];
+    logic       answer_pop;
+
+    assign answer_pop   = answer_valid && answer_ready;
+    assign answer_valid = answer_held[0];
+    assign answer_data  = answer_entry[0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            answer_held    <= 2'b00;
+            answer_pending <= 2'd0;
+        end else begin
+            if (answer_pop) begin
+                answer_held <= {1'b0, answer_held[1] || decide_update};
+            end else if (decide_update) begin
+                answer_held <= {answer_held[0], 1'b1};
+            end
+            answer_pending <= answer_pending + 2'(issue_update) - 2'(answer_pop);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (answer_pop) begin
+            answer_entry[0] <= answer_held[1] ? answer_entry[1] : {decide_id, status, decide_source};
+        end else if (!answer_held[0]) begin
+            answer_entry[0] <= {decide_id, status, decide_source};
+        end
+        if (!answer_held[1]) begin
+            answer_entry[1] <= {decide_id, status, decide_source};
+        end
+    end
+
+endmodule

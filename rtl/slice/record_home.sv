@@ -1,0 +1,839 @@
+// Record home: record banks, lock table with waiter queues, write buffer, allocation map and scrubber.
+module record_home (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic [1:0]   cfg_slice_id,
+    input  logic         cfg_epoch_tick,
+
+    input  logic         fetch_valid,
+    output logic         fetch_ready,
+    input  logic [25:0]  fetch_data,
+
+    input  logic         writeback_valid,
+    output logic         writeback_ready,
+    input  logic [276:0] writeback_data,
+
+    output logic         response_valid,
+    input  logic         response_ready,
+    output logic [288:0] response_data,
+
+    input  logic         hold_request_valid,
+    output logic         hold_request_ready,
+    input  logic [8:0]   hold_request_index,
+    output logic         hold_grant_valid,
+    output logic         hold_grant_free,
+    output logic [7:0]   hold_grant_lease,
+    output logic [255:0] hold_grant_record,
+    input  logic         hold_release_valid,
+    output logic         hold_release_ready,
+    input  logic         hold_release_free,
+    input  logic [8:0]   hold_release_index,
+    input  logic [7:0]   hold_release_lease,
+
+    output logic         scrub_valid,
+    input  logic         scrub_ready,
+    output logic [8:0]   scrub_index,
+
+    output logic [1:0]   epoch,
+    output logic         evt_store_full,
+    output logic         evt_scrub
+);
+
+    // 40 slot leases (ten slots in each of four slices) and the sequencer's hold
+    localparam int LOCKS = 41;
+    localparam int WAITERS = 40;
+
+    localparam logic [2:0] OP_WRITEBACK = 3'd0;
+    localparam logic [2:0] OP_RELEASE   = 3'd1;
+    localparam logic [2:0] OP_HOLD      = 3'd2;
+    localparam logic [2:0] OP_FETCH     = 3'd3;
+    localparam logic [2:0] OP_ALLOCATE  = 3'd4;
+
+    localparam logic [1:0] RESPONSE_GRANT      = 2'd0;
+    localparam logic [1:0] RESPONSE_UNASSIGNED = 2'd1;
+    localparam logic [1:0] RESPONSE_RECALL     = 2'd2;
+    localparam logic [1:0] RESPONSE_FULL       = 2'd3;
+
+    localparam logic [3:0] SEQUENCER_SLOT = 4'd15;
+
+    // a is older than b
+    function automatic logic older(input logic [6:0] a, input logic [6:0] b);
+        logic [6:0] distance;
+        distance = b - a;
+        return distance != 7'd0 && !distance[6];
+    endfunction
+
+    // Waiter entries are addressed by requesting slice and slot
+    function automatic logic [5:0] waiter_id(input logic [1:0] slice, input logic [3:0] slot);
+        return {1'b0, slice, 3'b000} + {3'b000, slice, 1'b0} + {2'b00, slot};
+    endfunction
+
+    function automatic logic [5:0] waiter_owner(input logic [5:0] id);
+        if (id >= 6'd30) begin
+            return {2'd3, 4'(id - 6'd30)};
+        end else if (id >= 6'd20) begin
+            return {2'd2, 4'(id - 6'd20)};
+        end else if (id >= 6'd10) begin
+            return {2'd1, 4'(id - 6'd10)};
+        end
+        return {2'd0, id[3:0]};
+    endfunction
+
+    function automatic logic [288:0] response(input logic [1:0] slice, input logic [1:0] kind,
+                                              input logic [3:0] slot, input logic [8:0] index,
+                                              input logic [7:0] lease, input logic [6:0] waiter,
+                                              input logic fresh, input logic [255:0] record);
+        return {record, fresh, waiter, lease, index, slot, kind, slice};
+    endfunction
+
+    // LOCK TABLE
+    logic [LOCKS-1:0] lock_valid;
+    logic [8:0]       lock_index [LOCKS];
+    logic [7:0]       lock_lease [LOCKS];
+    logic [1:0]       lock_slice [LOCKS];
+    logic [3:0]       lock_slot [LOCKS];
+    logic [LOCKS-1:0] lock_waiting;
+    logic [5:0]       lock_head [LOCKS];
+    logic [6:0]       lock_head_seq [LOCKS];
+    logic [5:0]       lock_count;
+    logic [7:0]       lease_counter;
+
+    // WAITER QUEUES
+    logic [WAITERS-1:0] waiter_valid;
+    logic [5:0]         waiter_lock [WAITERS];
+    logic [6:0]         waiter_seq [WAITERS];
+    logic [5:0]         waiter_next [WAITERS];
+    logic [6:0]         waiter_next_seq [WAITERS];
+    logic [WAITERS-1:0] waiter_tail;
+
+    // ALLOCATION MAP
+    logic [511:0] allocated;
+    logic [15:0]  group_free;
+    logic [4:0]   group_lowest [16];
+    logic         free_found;
+    logic [8:0]   free_index;
+    logic [1:0]   map_settle;
+
+    // WRITE BUFFER
+    logic [1:0]   buffer_valid;
+    logic [8:0]   buffer_index [2];
+    logic [255:0] buffer_record [2];
+    logic         buffer_newest;
+
+    // FOLLOW-UP
+    logic         followup_valid;
+    logic         followup_drain;
+    logic [5:0]   followup_entry;
+    logic [8:0]   followup_index;
+    logic [1:0]   followup_slice;
+    logic [3:0]   followup_slot;
+    logic [7:0]   followup_lease;
+    logic [6:0]   followup_seq;
+
+    // SCRUBBER
+    logic [8:0]   scrub_pointer;
+    logic         scrub_reading;
+    logic [8:0]   scrub_read_index;
+    logic [1:0]   epoch_counter;
+
+    assign epoch = epoch_counter;
+
+    // STAGE 2 REGISTER
+    logic         valid2;
+    logic [2:0]   op2;
+    logic [8:0]   index2;
+    logic         hit2;
+    logic [5:0]   entry2;
+    logic         allocated2;
+    logic         bypass2;
+    logic         bypass_entry2;
+    logic [1:0]   slice2;
+    logic [3:0]   slot2;
+    logic [6:0]   seq2;
+    logic         free2;
+    logic         read2;
+
+    logic         hold2;
+    logic         execute2;
+    logic         followup_execute;
+
+    assign hold2            = valid2 && (followup_valid || !response_ready);
+    assign execute2         = valid2 && !hold2;
+    assign followup_execute = followup_valid && response_ready;
+
+    // STAGE 1 SELECT
+    logic       candidate1;
+    logic [2:0] op1;
+    logic [8:0] index1;
+    logic [8:0] cam_index;
+
+    always_comb begin
+        candidate1 = writeback_valid || hold_release_valid || hold_request_valid || fetch_valid;
+        if (writeback_valid) begin
+            op1    = OP_WRITEBACK;
+            index1 = writeback_data[12:4];
+        end else if (hold_release_valid) begin
+            op1    = OP_RELEASE;
+            index1 = hold_release_index;
+        end else if (hold_request_valid) begin
+            op1    = OP_HOLD;
+            index1 = hold_request_index;
+        end else begin
+            op1    = fetch_data[24] ? OP_ALLOCATE : OP_FETCH;
+            index1 = fetch_data[16:8];
+        end
+        cam_index = candidate1 ? index1 : scrub_pointer;
+    end
+
+    // STAGE 1 LOOKUP
+    logic [LOCKS-1:0] match1;
+    logic             hit1;
+    logic [5:0]       entry1;
+    logic [7:0]       lease1;
+    logic [3:0]       slot1;
+    logic             allocated1;
+    logic [1:0]       buffer_match;
+    logic             bypass1;
+    logic             bypass_entry1;
+
+    always_comb begin
+        entry1 = 6'd0;
+        lease1 = 8'd0;
+        slot1  = 4'd0;
+        for (int i = 0; i < LOCKS; i++) begin
+            match1[i] = lock_valid[i] && lock_index[i] == cam_index;
+            if (match1[i]) begin
+                entry1 = entry1 | 6'(i);
+                lease1 = lease1 | lock_lease[i];
+                slot1  = slot1 | lock_slot[i];
+            end
+        end
+        hit1       = match1 != '0;
+        allocated1 = allocated[cam_index];
+        for (int k = 0; k < 2; k++) begin
+            buffer_match[k] = buffer_valid[k] && buffer_index[k] == cam_index;
+        end
+        bypass1       = buffer_match != 2'b00;
+        bypass_entry1 = buffer_match[1] && (!buffer_match[0] || buffer_newest);
+    end
+
+    // STAGE 1 ADMISSION
+    logic buffer_full;
+    logic buffer_room;
+    logic stage2_free;
+    logic conflict1;
+    logic lock_room;
+    logic settled;
+    logic needs_read1;
+    logic writeback_current;
+    logic release_current;
+    logic drop1;
+    logic advance1;
+    logic read1;
+    logic map_change2;
+
+    assign buffer_full = buffer_valid == 2'b11;
+    assign buffer_room = !buffer_full;
+    assign stage2_free = !valid2 || execute2;
+    assign conflict1   = (valid2 && index2 == index1) || (followup_valid && followup_index == index1);
+    assign lock_room   = lock_count < 6'(LOCKS - 1);
+    assign map_change2 = op2 == OP_ALLOCATE || ((op2 == OP_WRITEBACK || op2 == OP_RELEASE) && free2);
+    assign settled     = map_settle <= 2'd1 && !(execute2 && map_change2);
+    assign needs_read1 = (op1 == OP_FETCH || op1 == OP_HOLD || op1 == OP_RELEASE) && !bypass1;
+
+    assign writeback_current = hit1 && lease1 == writeback_data[20:13];
+    assign release_current   = hit1 && lease1 == hold_release_lease && slot1 == SEQUENCER_SLOT;
+
+    // Write-backs and releases for another lease are dropped in stage 1
+    always_comb begin
+        drop1    = 1'b0;
+        advance1 = 1'b0;
+        case (op1)
+            OP_WRITEBACK: begin
+                drop1    = !conflict1 && !writeback_current;
+                advance1 = !conflict1 && writeback_current && stage2_free && (writeback_data[2] || buffer_room);
+            end
+            OP_RELEASE: begin
+                drop1    = !conflict1 && !release_current;
+                advance1 = !conflict1 && release_current && stage2_free && !(needs_read1 && buffer_full);
+            end
+            OP_ALLOCATE: begin
+                advance1 = stage2_free && settled && lock_room;
+            end
+            default: begin
+                advance1 = !conflict1 && stage2_free && lock_room && !(needs_read1 && buffer_full);
+            end
+        endcase
+        advance1 = advance1 && candidate1;
+        drop1    = drop1 && candidate1;
+    end
+
+    assign read1 = advance1 && needs_read1;
+
+    assign writeback_ready    = op1 == OP_WRITEBACK && (advance1 || drop1);
+    assign hold_release_ready = op1 == OP_RELEASE && (advance1 || drop1);
+    assign hold_request_ready = op1 == OP_HOLD && advance1;
+    assign fetch_ready        = (op1 == OP_FETCH || op1 == OP_ALLOCATE) && advance1;
+
+    // WRITE BUFFER FILL
+    logic buffer_write;
+    logic buffer_slot;
+
+    assign buffer_write = advance1 && op1 == OP_WRITEBACK && !writeback_data[2];
+    assign buffer_slot  = buffer_valid[0];
+
+    // STAGE 2 REGISTER LOAD
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid2 <= 1'b0;
+        end else if (stage2_free) begin
+            valid2 <= advance1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage2_free && advance1) begin
+            op2           <= op1;
+            index2        <= index1;
+            hit2          <= hit1;
+            entry2        <= entry1;
+            allocated2    <= allocated1;
+            bypass2       <= bypass1 || buffer_write;
+            bypass_entry2 <= buffer_write ? buffer_slot : bypass_entry1;
+            slice2        <= fetch_data[3:2];
+            slot2         <= fetch_data[7:4];
+            seq2          <= fetch_data[23:17];
+            free2         <= op1 == OP_WRITEBACK ? writeback_data[2] : hold_release_free;
+            read2         <= needs_read1;
+        end
+    end
+
+    // RECORD BANKS
+    logic         reread2;
+    logic [1:0]   bank_read;
+    logic [1:0]   bank_write;
+    logic [8:0]   read_index;
+    logic         drain;
+    logic         drain_slot;
+    logic [1:0]   bank_busy;
+    logic         scrub_consider;
+    logic         scrub_read;
+    logic [127:0] bank_low_data [2];
+    logic [127:0] bank_high_data [2];
+
+    // A held stage 2 reads its record again, so its data is fresh on the cycle it executes
+    assign reread2 = hold2 && read2;
+
+    always_comb begin
+        if (reread2) begin
+            read_index = index2;
+        end else if (read1) begin
+            read_index = index1;
+        end else begin
+            read_index = scrub_pointer;
+        end
+        for (int b = 0; b < 2; b++) begin
+            bank_busy[b] = (reread2 || read1) && read_index[0] == 1'(b);
+        end
+    end
+
+    // Drain the older buffer entry, or the other one when the older one's bank is busy
+    logic oldest;
+
+    always_comb begin
+        oldest     = buffer_valid == 2'b11 ? !buffer_newest : buffer_valid[1];
+        drain      = 1'b0;
+        drain_slot = oldest;
+        if (buffer_valid[oldest] && !bank_busy[buffer_index[oldest][0]]) begin
+            drain = 1'b1;
+        end else if (buffer_valid[!oldest] && !bank_busy[buffer_index[!oldest][0]]) begin
+            drain      = 1'b1;
+            drain_slot = !oldest;
+        end
+    end
+
+    assign scrub_consider = !candidate1 && !reread2 && !scrub_valid && !scrub_reading
+                            && !(drain && buffer_index[drain_slot][0] == scrub_pointer[0]);
+    assign scrub_read     = scrub_consider && allocated1 && !hit1 && !bypass1;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            bank_write[b] = drain && buffer_index[drain_slot][0] == 1'(b);
+            bank_read[b]  = (reread2 || read1 || scrub_read) && read_index[0] == 1'(b);
+        end
+    end
+
+    sram_256x128 u_bank0_low (
+        .clk        (clk),
+        .enable     (bank_read[0] || bank_write[0]),
+        .write      (bank_write[0]),
+        .address    (bank_write[0] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
+        .write_data (buffer_record[drain_slot][127:0]),
+        .read_data  (bank_low_data[0])
+    );
+
+    sram_256x128 u_bank0_high (
+        .clk        (clk),
+        .enable     (bank_read[0] || bank_write[0]),
+        .write      (bank_write[0]),
+        .address    (bank_write[0] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
+        .write_data (buffer_record[drain_slot][255:128]),
+        .read_data  (bank_high_data[0])
+    );
+
+    sram_256x128 u_bank1_low (
+        .clk        (clk),
+        .enable     (bank_read[1] || bank_write[1]),
+        .write      (bank_write[1]),
+        .address    (bank_write[1] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
+        .write_data (buffer_record[drain_slot][127:0]),
+        .read_data  (bank_low_data[1])
+    );
+
+    sram_256x128 u_bank1_high (
+        .clk        (clk),
+        .enable     (bank_read[1] || bank_write[1]),
+        .write      (bank_write[1]),
+        .address    (bank_write[1] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
+        .write_data (buffer_record[drain_slot][255:128]),
+        .read_data  (bank_high_data[1])
+    );
+
+    // WRITE BUFFER STORAGE
+    logic [1:0] buffer_clock;
+
+    for (genvar k = 0; k < 2; k++) begin : g_buffer
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (buffer_write && buffer_slot == 1'(k)),
+            .scan_en   (scan_en),
+            .gated_clk (buffer_clock[k])
+        );
+
+        logic [8:0]   index;
+        logic [255:0] record;
+
+        always_ff @(posedge buffer_clock[k]) begin
+            index  <= index1;
+            record <= writeback_data[276:21];
+        end
+
+        assign buffer_index[k]  = index;
+        assign buffer_record[k] = record;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            buffer_valid  <= 2'b00;
+            buffer_newest <= 1'b0;
+        end else begin
+            for (int k = 0; k < 2; k++) begin
+                if (buffer_write && buffer_slot == 1'(k)) begin
+                    buffer_valid[k] <= 1'b1;
+                end else if (drain && drain_slot == 1'(k)) begin
+                    buffer_valid[k] <= 1'b0;
+                end
+            end
+            if (buffer_write) begin
+                buffer_newest <= buffer_slot;
+            end
+        end
+    end
+
+    // STAGE 2 DATA
+    logic [255:0] record2;
+
+    always_comb begin
+        if (bypass2) begin
+            record2 = buffer_record[bypass_entry2];
+        end else if (index2[0]) begin
+            record2 = {bank_high_data[1], bank_low_data[1]};
+        end else begin
+            record2 = {bank_high_data[0], bank_low_data[0]};
+        end
+    end
+
+    // STAGE 2 LOCK STATE
+    logic [7:0] lease2;
+    logic [1:0] holder_slice2;
+    logic [3:0] holder_slot2;
+    logic       waiting2;
+    logic [5:0] head2;
+    logic [6:0] head_seq2;
+    logic [5:0] new_waiter;
+    logic       new_head;
+    logic [5:0] predecessor;
+    logic [5:0] free_entry;
+    logic [7:0] next_lease;
+
+    always_comb begin
+        lease2        = lock_lease[entry2];
+        holder_slice2 = lock_slice[entry2];
+        holder_slot2  = lock_slot[entry2];
+        waiting2      = lock_waiting[entry2];
+        head2         = lock_head[entry2];
+        head_seq2     = lock_head_seq[entry2];
+        new_waiter    = waiter_id(slice2, slot2);
+        new_head      = !waiting2 || older(seq2, head_seq2);
+        next_lease    = lease_counter + 8'd1;
+    end
+
+    // The queue is sorted, so exactly one waiter is older than the new one with a younger successor
+    always_comb begin
+        predecessor       = 6'd0;
+        for (int j = 0; j < WAITERS; j++) begin
+            if (waiter_valid[j] && waiter_lock[j] == entry2 && older(waiter_seq[j], seq2)
+                && (waiter_tail[j] || older(seq2, waiter_next_seq[j]))) begin
+                predecessor       = predecessor | 6'(j);
+            end
+        end
+    end
+
+    always_comb begin
+        free_entry = 6'd0;
+        for (int i = LOCKS - 1; i >= 0; i--) begin
+            if (!lock_valid[i]) begin
+                free_entry = 6'(i);
+            end
+        end
+    end
+
+    // QUEUE HEAD FOR HAND-OFF AND DRAIN
+    logic [5:0] pop_entry;
+    logic [5:0] pop_waiter;
+    logic [5:0] pop_owner;
+    logic       pop_last;
+    logic [5:0] pop_next;
+    logic [6:0] pop_next_seq;
+
+    always_comb begin
+        pop_entry    = followup_valid ? followup_entry : entry2;
+        pop_waiter   = lock_head[pop_entry];
+        pop_owner    = waiter_owner(pop_waiter);
+        pop_last     = waiter_tail[pop_waiter];
+        pop_next     = waiter_next[pop_waiter];
+        pop_next_seq = waiter_next_seq[pop_waiter];
+    end
+
+    // STAGE 2 ACTIONS
+    logic         grant_new;
+    logic         grant_waiter;
+    logic         lock_remove;
+    logic         waiter_insert;
+    logic         start_drain;
+    logic         start_recall;
+    logic         drain_step;
+    logic         respond2;
+    logic [288:0] response2;
+    logic         allocate_now;
+    logic         free_now;
+
+    always_comb begin
+        grant_new     = 1'b0;
+        grant_waiter  = 1'b0;
+        lock_remove   = 1'b0;
+        waiter_insert = 1'b0;
+        start_drain   = 1'b0;
+        start_recall  = 1'b0;
+        respond2      = 1'b0;
+        allocate_now  = 1'b0;
+        free_now      = 1'b0;
+        response2     = response(slice2, RESPONSE_GRANT, slot2, index2, next_lease, 7'd0, 1'b0, record2);
+        case (op2)
+            OP_WRITEBACK, OP_RELEASE: begin
+                free_now = free2;
+                if (!waiting2) begin
+                    lock_remove = 1'b1;
+                end else if (free2) begin
+                    start_drain = 1'b1;
+                end else begin
+                    grant_waiter = 1'b1;
+                    start_recall = !pop_last;
+                    respond2     = 1'b1;
+                    response2    = response(pop_owner[5:4], RESPONSE_GRANT, pop_owner[3:0], index2,
+                                            next_lease, 7'd0, 1'b0, record2);
+                end
+            end
+            OP_HOLD: begin
+                grant_new = allocated2 && !hit2;
+            end
+            OP_FETCH: begin
+                respond2 = !allocated2 || !hit2 || (new_head && holder_slot2 != SEQUENCER_SLOT);
+                if (!allocated2) begin
+                    response2 = response(slice2, RESPONSE_UNASSIGNED, slot2, index2, lease_counter, 7'd0,
+                                         1'b0, 256'd0);
+                end else if (!hit2) begin
+                    grant_new = 1'b1;
+                end else begin
+                    waiter_insert = 1'b1;
+                    response2     = response(holder_slice2, RESPONSE_RECALL, holder_slot2, index2, lease2,
+                                             seq2, 1'b0, 256'd0);
+                end
+            end
+            default: begin
+                respond2 = 1'b1;
+                if (free_found) begin
+                    grant_new    = 1'b1;
+                    allocate_now = 1'b1;
+                    response2    = response(slice2, RESPONSE_GRANT, slot2, free_index, next_lease, 7'd0,
+                                            1'b1, 256'd0);
+                end else begin
+                    response2 = response(slice2, RESPONSE_FULL, slot2, index2, lease_counter, 7'd0,
+                                         1'b0, 256'd0);
+                end
+            end
+        endcase
+    end
+
+    assign drain_step = followup_execute && followup_drain;
+
+    always_comb begin
+        response_valid = followup_execute || (execute2 && respond2);
+        if (followup_valid) begin
+            if (followup_drain) begin
+                response_data = response(pop_owner[5:4], RESPONSE_UNASSIGNED, pop_owner[3:0], followup_index,
+                                         lease_counter, 7'd0, 1'b0, 256'd0);
+            end else begin
+                response_data = response(followup_slice, RESPONSE_RECALL, followup_slot, followup_index,
+                                         followup_lease, followup_seq, 1'b0, 256'd0);
+            end
+        end else begin
+            response_data = response2;
+        end
+    end
+
+    assign hold_grant_valid  = execute2 && op2 == OP_HOLD;
+    assign hold_grant_free   = !grant_new;
+    assign hold_grant_lease  = grant_new ? next_lease : lease_counter;
+    assign hold_grant_record = record2;
+
+    // LOCK TABLE UPDATE
+    logic lease_advance;
+
+    assign lease_advance = execute2 && (grant_new || grant_waiter);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lock_valid    <= '0;
+            lock_waiting  <= '0;
+            lock_count    <= 6'd0;
+            lease_counter <= 8'd0;
+        end else begin
+            if (lease_advance) begin
+                lease_counter <= next_lease;
+            end
+            if (execute2 && grant_new) begin
+                lock_valid[free_entry]   <= 1'b1;
+                lock_waiting[free_entry] <= 1'b0;
+                lock_count               <= lock_count + 6'd1;
+            end
+            if (execute2 && lock_remove) begin
+                lock_valid[entry2] <= 1'b0;
+                lock_count         <= lock_count - 6'd1;
+            end
+            if (execute2 && waiter_insert) begin
+                lock_waiting[entry2] <= 1'b1;
+            end
+            if (execute2 && grant_waiter) begin
+                lock_waiting[entry2] <= !pop_last;
+            end
+            if (drain_step) begin
+                lock_waiting[followup_entry] <= !pop_last;
+                if (pop_last) begin
+                    lock_valid[followup_entry] <= 1'b0;
+                    lock_count                 <= lock_count - 6'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (execute2 && grant_new) begin
+            lock_index[free_entry] <= allocate_now ? free_index : index2;
+            lock_lease[free_entry] <= next_lease;
+            lock_slice[free_entry] <= op2 == OP_HOLD ? cfg_slice_id : slice2;
+            lock_slot[free_entry]  <= op2 == OP_HOLD ? SEQUENCER_SLOT : slot2;
+        end
+        if (execute2 && grant_waiter) begin
+            lock_lease[entry2]    <= next_lease;
+            lock_slice[entry2]    <= pop_owner[5:4];
+            lock_slot[entry2]     <= pop_owner[3:0];
+            lock_head[entry2]     <= pop_next;
+            lock_head_seq[entry2] <= pop_next_seq;
+        end
+        if (execute2 && waiter_insert && new_head) begin
+            lock_head[entry2]     <= new_waiter;
+            lock_head_seq[entry2] <= seq2;
+        end
+        if (drain_step) begin
+            lock_head[followup_entry]     <= pop_next;
+            lock_head_seq[followup_entry] <= pop_next_seq;
+        end
+    end
+
+    // WAITER UPDATE
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            waiter_valid <= '0;
+        end else begin
+            if (execute2 && waiter_insert) begin
+                waiter_valid[new_waiter] <= 1'b1;
+            end
+            if ((execute2 && grant_waiter) || drain_step) begin
+                waiter_valid[pop_waiter] <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (execute2 && waiter_insert) begin
+            waiter_lock[new_waiter] <= entry2;
+            waiter_seq[new_waiter]  <= seq2;
+            if (new_head) begin
+                waiter_next[new_waiter]     <= head2;
+                waiter_next_seq[new_waiter] <= head_seq2;
+                waiter_tail[new_waiter]     <= !waiting2;
+            end else begin
+                waiter_next[new_waiter]     <= waiter_next[predecessor];
+                waiter_next_seq[new_waiter] <= waiter_next_seq[predecessor];
+                waiter_tail[new_waiter]     <= waiter_tail[predecessor];
+                waiter_next[predecessor]         <= new_waiter;
+                waiter_next_seq[predecessor]     <= seq2;
+                waiter_tail[predecessor]         <= 1'b0;
+            end
+        end
+    end
+
+    // FOLLOW-UP REGISTER
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            followup_valid <= 1'b0;
+        end else if (execute2 && (start_drain || start_recall)) begin
+            followup_valid <= 1'b1;
+        end else if (followup_execute && (!followup_drain || pop_last)) begin
+            followup_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (execute2 && (start_drain || start_recall)) begin
+            followup_drain <= start_drain;
+            followup_entry <= entry2;
+            followup_index <= index2;
+            followup_slice <= pop_owner[5:4];
+            followup_slot  <= pop_owner[3:0];
+            followup_lease <= next_lease;
+            followup_seq   <= pop_next_seq;
+        end
+    end
+
+    // ALLOCATION MAP UPDATE
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            allocated  <= '0;
+            map_settle <= 2'd0;
+        end else begin
+            if (execute2 && allocate_now) begin
+                allocated[free_index] <= 1'b1;
+            end
+            if (execute2 && free_now) begin
+                allocated[index2] <= 1'b0;
+            end
+            if (execute2 && map_change2) begin
+                map_settle <= 2'd2;
+            end else if (map_settle != 2'd0) begin
+                map_settle <= map_settle - 2'd1;
+            end
+        end
+    end
+
+    // The lowest free index takes two cycles: a 32-bit search per group, then the lowest group
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < 16; g++) begin
+            group_free[g]   <= allocated[32*g +: 32] != 32'hffff_ffff;
+            group_lowest[g] <= 5'd0;
+            for (int b = 31; b >= 0; b--) begin
+                if (!allocated[32*g + b]) begin
+                    group_lowest[g] <= 5'(b);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            free_found <= 1'b0;
+        end else begin
+            free_found <= group_free != 16'd0;
+        end
+        free_index <= 9'd0;
+        for (int g = 15; g >= 0; g--) begin
+            if (group_free[g]) begin
+                free_index <= {4'(g), group_lowest[g]};
+            end
+        end
+    end
+
+    // SCRUBBER
+    logic [255:0] scrub_record;
+    logic [2:0]   scrub_state;
+    logic [1:0]   scrub_age;
+    logic         scrub_aged;
+
+    assign scrub_record = scrub_read_index[0] ? {bank_high_data[1], bank_low_data[1]}
+                                              : {bank_high_data[0], bank_low_data[0]};
+    assign scrub_state  = scrub_record[66:64];
+    assign scrub_age    = epoch_counter - scrub_record[255:254];
+
+    always_comb begin
+        if (scrub_state == 3'd5) begin
+            scrub_aged = scrub_age == 2'd3;
+        end else begin
+            scrub_aged = scrub_state != 3'd0 && scrub_age[1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            scrub_pointer <= 9'd0;
+            scrub_reading <= 1'b0;
+            scrub_valid   <= 1'b0;
+            epoch_counter <= 2'd0;
+        end else begin
+            if (scrub_consider) begin
+                scrub_pointer <= scrub_pointer + 9'd1;
+            end
+            scrub_reading <= scrub_read;
+            if (scrub_reading && scrub_aged) begin
+                scrub_valid <= 1'b1;
+            end else if (scrub_ready) begin
+                scrub_valid <= 1'b0;
+            end
+            if (cfg_epoch_tick) begin
+                epoch_counter <= epoch_counter + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (scrub_read) begin
+            scrub_read_index <= scrub_pointer;
+        end
+        if (scrub_reading && scrub_aged) begin
+            scrub_index <= scrub_read_index;
+        end
+    end
+
+    // EVENTS
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            evt_store_full <= 1'b0;
+            evt_scrub      <= 1'b0;
+        end else begin
+            evt_store_full <= execute2 && op2 == OP_ALLOCATE && !free_found;
+            evt_scrub      <= execute2 && op2 == OP_RELEASE && free2;
+        end
+    end
+
+endmodule

@@ -1,0 +1,556 @@
+// Record slots: leased records, attached packets, fetches, recalls, jobs and write-backs.
+module record_slots (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic [1:0]   cfg_slice_id,
+
+    input  logic         lookup_valid,
+    output logic         lookup_ready,
+    input  logic         lookup_hit,
+    input  logic [10:0]  lookup_assoc,
+    input  logic [126:0] lookup_desc,
+
+    output logic         slot_fetch_valid,
+    input  logic         slot_fetch_ready,
+    output logic [25:0]  slot_fetch_data,
+
+    input  logic         slot_response_valid,
+    input  logic [288:0] slot_response_data,
+
+    output logic         slot_writeback_valid,
+    input  logic         slot_writeback_ready,
+    output logic [276:0] slot_writeback_data,
+
+    output logic         job_valid,
+    input  logic         job_ready,
+    output logic [3:0]   job_slot,
+    output logic [1:0]   job_kind,
+    output logic [10:0]  job_assoc,
+    output logic [255:0] job_old_record,
+    output logic [255:0] job_new_record,
+    input  logic         job_done_valid,
+    input  logic [3:0]   job_done_slot,
+
+    output logic         packet_valid,
+    output logic [118:0] packet_desc,
+    output logic         packet_slotted,
+    output logic [1:0]   packet_mode,
+    output logic         packet_fresh,
+    output logic [255:0] packet_record,
+    output logic         packet_job_room,
+    input  logic         walk_write,
+    input  logic [255:0] walk_record,
+    input  logic         walk_done,
+    input  logic         walk_job,
+    input  logic [1:0]   walk_job_kind,
+    input  logic [154:0] walk_job_old,
+    input  logic         walk_rehome,
+    input  logic         walk_chunk_wait
+);
+
+    localparam int SLOTS = 10;
+    localparam int QUEUE = 12;
+
+    localparam logic [2:0] SLOT_FREE    = 3'd0;
+    localparam logic [2:0] SLOT_FETCH   = 3'd1;
+    localparam logic [2:0] SLOT_WAIT    = 3'd2;
+    localparam logic [2:0] SLOT_HOLD    = 3'd3;
+    localparam logic [2:0] SLOT_RELEASE = 3'd4;
+    localparam logic [2:0] SLOT_DEAD    = 3'd5;
+
+    localparam logic [1:0] MODE_WAIT   = 2'd0;
+    localparam logic [1:0] MODE_RECORD = 2'd1;
+    localparam logic [1:0] MODE_MISS   = 2'd2;
+    localparam logic [1:0] MODE_FULL   = 2'd3;
+
+    localparam logic [3:0] NO_SLOT = 4'd15;
+
+    // a is older than b
+    function automatic logic older(input logic [6:0] a, input logic [6:0] b);
+        logic [6:0] distance;
+        distance = b - a;
+        return distance != 7'd0 && !distance[6];
+    endfunction
+
+    // SLOT STATE
+    logic [2:0]   slot_state [SLOTS];
+    logic [10:0]  slot_assoc [SLOTS];
+    logic [7:0]   slot_lease [SLOTS];
+    logic [6:0]   slot_limit [SLOTS];
+    logic [6:0]   slot_seq [SLOTS];
+    logic [71:0]  slot_key [SLOTS];
+    logic [4:0]   slot_count [SLOTS];
+    logic [255:0] slot_record [SLOTS];
+    logic [SLOTS-1:0] slot_recalled;
+    logic [SLOTS-1:0] slot_open;
+    logic [SLOTS-1:0] slot_init;
+    logic [SLOTS-1:0] slot_allocate;
+    logic [SLOTS-1:0] slot_fresh;
+    logic [SLOTS-1:0] slot_full;
+    logic [SLOTS-1:0] slot_rehome;
+    logic [SLOTS-1:0] slot_job;
+
+    // PACKET QUEUE
+    logic [118:0] queue_desc [QUEUE];
+    logic [3:0]   queue_slot [QUEUE];
+    logic [QUEUE-1:0] queue_valid;
+    logic [3:0]   read_pointer;
+    logic [3:0]   write_pointer;
+    logic [3:0]   queue_count;
+    logic [3:0]   head_slot;
+    logic [SLOTS-1:0] head_select;
+
+    function automatic logic [3:0] queue_next(input logic [3:0] pointer);
+        return pointer == 4'(QUEUE - 1) ? 4'd0 : pointer + 4'd1;
+    endfunction
+
+    // LOOKUP ATTACH
+    logic [6:0]  lookup_seq;
+    logic        lookup_init;
+    logic [SLOTS-1:0] assoc_match;
+    logic [SLOTS-1:0] key_match;
+    logic [SLOTS-1:0] forbidden;
+    logic [SLOTS-1:0] free_slots;
+    logic        attach_found;
+    logic [3:0]  attach_slot;
+    logic        close_found;
+    logic [3:0]  close_slot;
+    logic        free_found;
+    logic [3:0]  free_slot;
+    logic        needs_slot;
+    logic        accept;
+    logic        take_free;
+    logic [3:0]  packet_slot;
+
+    assign lookup_seq  = lookup_desc[118:112];
+    assign lookup_init = lookup_desc[105];
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            assoc_match[s] = slot_open[s] && slot_assoc[s] == lookup_assoc;
+            key_match[s]   = slot_init[s] && slot_key[s] == lookup_desc[71:0];
+            forbidden[s]   = slot_state[s] == SLOT_HOLD && slot_recalled[s] && older(slot_limit[s], lookup_seq);
+            free_slots[s]  = slot_state[s] == SLOT_FREE;
+        end
+    end
+
+    // The lowest matching slot wins, so a stale duplicate match stays harmless
+    always_comb begin
+        attach_found = 1'b0;
+        attach_slot  = 4'd0;
+        close_found  = 1'b0;
+        close_slot   = 4'd0;
+        free_found   = 1'b0;
+        free_slot    = 4'd0;
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+            if (lookup_hit ? assoc_match[s] : key_match[s] && lookup_init) begin
+                attach_found = !(lookup_hit && forbidden[s]);
+                close_found  = lookup_hit && forbidden[s];
+                attach_slot  = 4'(s);
+                close_slot   = 4'(s);
+            end
+            if (free_slots[s]) begin
+                free_found = 1'b1;
+                free_slot  = 4'(s);
+            end
+        end
+        needs_slot   = !attach_found && (lookup_hit || lookup_init);
+        lookup_ready = queue_count != 4'(QUEUE) && (!needs_slot || free_found);
+        accept       = lookup_valid && lookup_ready;
+        take_free    = accept && needs_slot;
+        if (attach_found) begin
+            packet_slot = attach_slot;
+        end else if (needs_slot) begin
+            packet_slot = free_slot;
+        end else begin
+            packet_slot = NO_SLOT;
+        end
+    end
+
+    // QUEUE HEAD
+    logic [3:0] read_after;
+    logic [3:0] queue_after;
+
+    assign packet_valid   = queue_count != 4'd0;
+    assign packet_desc    = queue_desc[read_pointer];
+    assign packet_slotted = head_slot != NO_SLOT;
+    assign read_after     = queue_next(read_pointer);
+
+    always_comb begin
+        packet_record = 256'd0;
+        for (int s = 0; s < SLOTS; s++) begin
+            packet_record = packet_record | (slot_record[s] & {256{head_select[s]}});
+        end
+    end
+
+    // Older attached packets keep a recalled slot; a younger head packet gives it up at a chunk boundary
+    logic [SLOTS-1:0] keep;
+
+    always_comb begin
+        keep = '0;
+        for (int e = 0; e < QUEUE; e++) begin
+            for (int s = 0; s < SLOTS; s++) begin
+                if (queue_valid[e] && queue_slot[e] == 4'(s) && older(queue_desc[e][118:112], slot_limit[s])) begin
+                    keep[s] = 1'b1;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        packet_fresh    = 1'b0;
+        packet_job_room = !job_valid;
+        packet_mode     = MODE_MISS;
+        for (int s = 0; s < SLOTS; s++) begin
+            if (head_select[s]) begin
+                packet_fresh    = slot_fresh[s];
+                packet_job_room = !job_valid && !slot_job[s];
+                if (slot_state[s] == SLOT_HOLD && !(slot_recalled[s] && !keep[s])) begin
+                    packet_mode = MODE_RECORD;
+                end else if (slot_state[s] == SLOT_DEAD) begin
+                    packet_mode = slot_full[s] ? MODE_FULL : MODE_MISS;
+                end else begin
+                    packet_mode = MODE_WAIT;
+                end
+            end
+        end
+    end
+
+    // QUEUE UPDATE
+    logic [3:0] head_next;
+    logic       pop;
+
+    assign pop         = walk_done;
+    assign queue_after = queue_count - 4'(pop);
+
+    always_comb begin
+        if (pop && queue_count != 4'd1) begin
+            head_next = queue_slot[read_after];
+        end else if (queue_after == 4'd0) begin
+            head_next = packet_slot;
+        end else begin
+            head_next = head_slot;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_pointer  <= 4'd0;
+            write_pointer <= 4'd0;
+            queue_count   <= 4'd0;
+            head_slot     <= NO_SLOT;
+            head_select   <= '0;
+            queue_valid   <= '0;
+        end else begin
+            if (pop) begin
+                read_pointer              <= read_after;
+                queue_valid[read_pointer] <= 1'b0;
+            end
+            if (accept) begin
+                write_pointer              <= queue_next(write_pointer);
+                queue_valid[write_pointer] <= 1'b1;
+            end
+            queue_count <= queue_after + 4'(accept);
+            head_slot   <= head_next;
+            for (int s = 0; s < SLOTS; s++) begin
+                head_select[s] <= head_next == 4'(s);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            queue_desc[write_pointer] <= lookup_desc[118:0];
+            queue_slot[write_pointer] <= packet_slot;
+        end
+    end
+
+    // FETCH SEND
+    logic             fetch_found;
+    logic [3:0]       fetch_slot;
+    logic             fetch_taken;
+
+    always_comb begin
+        fetch_found = 1'b0;
+        fetch_slot  = 4'd0;
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+            if (slot_state[s] == SLOT_FETCH) begin
+                fetch_found = 1'b1;
+                fetch_slot  = 4'(s);
+            end
+        end
+    end
+
+    assign slot_fetch_valid = fetch_found;
+    assign slot_fetch_data  = {1'b0, slot_allocate[fetch_slot], slot_seq[fetch_slot], slot_assoc[fetch_slot][8:0],
+                               fetch_slot, cfg_slice_id,
+                               slot_allocate[fetch_slot] ? cfg_slice_id : slot_assoc[fetch_slot][10:9]};
+    assign fetch_taken      = fetch_found && slot_fetch_ready;
+
+    // WRITE-BACK SEND
+    logic       writeback_found;
+    logic [3:0] writeback_slot;
+    logic       writeback_taken;
+    logic       writeback_free;
+    logic [6:0] oldest_seq;
+    logic       oldest_found;
+
+    always_comb begin
+        writeback_found = 1'b0;
+        writeback_slot  = 4'd0;
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+            if (slot_state[s] == SLOT_RELEASE && !slot_job[s]) begin
+                writeback_found = 1'b1;
+                writeback_slot  = 4'(s);
+            end
+        end
+    end
+
+    // A torn-down record, or a new one whose INIT failed, is freed with its write-back
+    assign writeback_free       = slot_record[writeback_slot][66:64] == 3'd0;
+    assign slot_writeback_valid = writeback_found;
+    assign slot_writeback_data  = {slot_record[writeback_slot], slot_lease[writeback_slot],
+                                   slot_assoc[writeback_slot][8:0], 1'b0, writeback_free,
+                                   slot_assoc[writeback_slot][10:9]};
+    assign writeback_taken      = writeback_found && slot_writeback_ready;
+
+    // The refetch asks with the oldest packet still attached
+    logic [3:0] position;
+
+    always_comb begin
+        oldest_found = 1'b0;
+        oldest_seq   = lookup_seq;
+        position     = read_pointer;
+        for (int k = 0; k < QUEUE; k++) begin
+            if (!oldest_found && queue_valid[position] && queue_slot[position] == writeback_slot) begin
+                oldest_found = 1'b1;
+                oldest_seq   = queue_desc[position][118:112];
+            end
+            position = queue_next(position);
+        end
+    end
+
+    // RESPONSES
+    logic [3:0]   response_slot;
+    logic [1:0]   response_kind;
+    logic [7:0]   response_lease;
+    logic [6:0]   response_waiter;
+    logic [255:0] response_record;
+    logic [SLOTS-1:0] grant;
+
+    assign response_kind   = slot_response_data[3:2];
+    assign response_slot   = slot_response_data[7:4];
+    assign response_lease  = slot_response_data[24:17];
+    assign response_waiter = slot_response_data[31:25];
+    assign response_record = slot_response_data[288:33];
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            grant[s] = slot_response_valid && response_slot == 4'(s) && response_kind == 2'd0
+                       && slot_state[s] == SLOT_WAIT;
+        end
+    end
+
+    // SLOT RECORDS
+    logic [SLOTS-1:0] record_clock;
+    logic [SLOTS-1:0] record_write;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_record
+        assign record_write[s] = grant[s] || (walk_write && head_select[s]);
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (record_write[s]),
+            .scan_en   (scan_en),
+            .gated_clk (record_clock[s])
+        );
+
+        logic [255:0] record;
+
+        always_ff @(posedge record_clock[s]) begin
+            record <= grant[s] ? response_record : walk_record;
+        end
+
+        assign slot_record[s] = record;
+    end
+
+    // SLOT CONTROL
+    logic [SLOTS-1:0] attach_here;
+    logic [4:0]       count_next [SLOTS];
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            attach_here[s] = accept && packet_slot == 4'(s);
+            count_next[s]  = slot_count[s] + 5'(attach_here[s]) - 5'(walk_done && head_select[s]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int s = 0; s < SLOTS; s++) begin
+                slot_state[s] <= SLOT_FREE;
+                slot_count[s] <= 5'd0;
+            end
+            slot_recalled <= '0;
+            slot_open     <= '0;
+            slot_init     <= '0;
+            slot_rehome   <= '0;
+            slot_job      <= '0;
+        end else begin
+            for (int s = 0; s < SLOTS; s++) begin
+                slot_count[s] <= count_next[s];
+
+                case (slot_state[s])
+                    SLOT_FREE: begin
+                        if (take_free && free_slot == 4'(s)) begin
+                            slot_state[s]    <= SLOT_FETCH;
+                            slot_open[s]     <= lookup_hit;
+                            slot_init[s]     <= !lookup_hit;
+                            slot_recalled[s] <= 1'b0;
+                        end
+                    end
+                    SLOT_FETCH: begin
+                        if (fetch_taken && fetch_slot == 4'(s)) begin
+                            slot_state[s] <= SLOT_WAIT;
+                        end
+                    end
+                    SLOT_WAIT: begin
+                        if (slot_response_valid && response_slot == 4'(s)) begin
+                            case (response_kind)
+                                2'd0: begin
+                                    slot_state[s]    <= SLOT_HOLD;
+                                    slot_recalled[s] <= 1'b0;
+                                    slot_open[s]     <= slot_open[s] || slot_allocate[s];
+                                end
+                                2'd1, 2'd3: begin
+                                    slot_state[s] <= SLOT_DEAD;
+                                end
+                                default: begin
+                                end
+                            endcase
+                        end
+                    end
+                    SLOT_HOLD: begin
+                        if (slot_response_valid && response_slot == 4'(s) && response_kind == 2'd2
+                            && response_lease == slot_lease[s]) begin
+                            slot_recalled[s] <= 1'b1;
+                        end
+                        if (walk_rehome && head_select[s]) begin
+                            slot_state[s]  <= SLOT_RELEASE;
+                            slot_rehome[s] <= 1'b1;
+                            slot_open[s]   <= 1'b0;
+                            slot_init[s]   <= 1'b1;
+                        end else if ((slot_count[s] == 5'd0 && !attach_here[s])
+                                     || (slot_recalled[s] && (!keep[s] || walk_chunk_wait))) begin
+                            slot_state[s] <= SLOT_RELEASE;
+                        end
+                    end
+                    SLOT_RELEASE: begin
+                        if (writeback_taken && writeback_slot == 4'(s)) begin
+                            slot_recalled[s] <= 1'b0;
+                            slot_rehome[s]   <= 1'b0;
+                            if (slot_rehome[s] || count_next[s] != 5'd0) begin
+                                slot_state[s] <= SLOT_FETCH;
+                            end else begin
+                                slot_state[s] <= SLOT_FREE;
+                                slot_open[s]  <= 1'b0;
+                                slot_init[s]  <= 1'b0;
+                            end
+                        end
+                    end
+                    default: begin
+                        if (walk_rehome && head_select[s]) begin
+                            slot_state[s] <= SLOT_FETCH;
+                            slot_open[s]  <= 1'b0;
+                            slot_init[s]  <= 1'b1;
+                        end else if (count_next[s] == 5'd0) begin
+                            slot_state[s] <= SLOT_FREE;
+                            slot_open[s]  <= 1'b0;
+                            slot_init[s]  <= 1'b0;
+                        end
+                    end
+                endcase
+
+                if (close_found && take_free && close_slot == 4'(s)) begin
+                    slot_open[s] <= 1'b0;
+                end
+                if (walk_job && walk_done && head_select[s]) begin
+                    slot_job[s] <= 1'b1;
+                end else if (job_done_valid && job_done_slot == 4'(s)) begin
+                    slot_job[s] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // SLOT FIELDS
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < SLOTS; s++) begin
+            if (take_free && free_slot == 4'(s)) begin
+                slot_assoc[s]    <= lookup_assoc;
+                slot_allocate[s] <= !lookup_hit;
+                slot_seq[s]      <= lookup_seq;
+                slot_key[s]      <= lookup_desc[71:0];
+            end
+            if (grant[s]) begin
+                slot_lease[s] <= response_lease;
+                slot_fresh[s] <= slot_response_data[32];
+                if (slot_allocate[s]) begin
+                    slot_assoc[s] <= {cfg_slice_id, slot_response_data[16:8]};
+                end
+            end
+            if (slot_response_valid && response_slot == 4'(s) && slot_state[s] == SLOT_WAIT) begin
+                slot_full[s] <= response_kind == 2'd3;
+            end
+            if (slot_response_valid && response_slot == 4'(s) && response_kind == 2'd2
+                && slot_state[s] == SLOT_HOLD && response_lease == slot_lease[s]
+                && (!slot_recalled[s] || older(response_waiter, slot_limit[s]))) begin
+                slot_limit[s] <= response_waiter;
+            end
+            if (walk_rehome && head_select[s]) begin
+                slot_key[s]      <= packet_desc[71:0];
+                slot_allocate[s] <= 1'b1;
+                slot_seq[s]      <= packet_desc[118:112];
+            end
+            if (writeback_taken && writeback_slot == 4'(s) && !slot_rehome[s]) begin
+                slot_allocate[s] <= 1'b0;
+                slot_seq[s]      <= oldest_seq;
+            end
+        end
+    end
+
+    // JOB REGISTER
+    logic [154:0] job_old;
+    logic [154:0] job_new;
+    logic         job_clock;
+
+    clock_gate u_job_gate (
+        .clk       (clk),
+        .enable    (walk_job && walk_done),
+        .scan_en   (scan_en),
+        .gated_clk (job_clock)
+    );
+
+    always_ff @(posedge job_clock) begin
+        job_slot  <= head_slot;
+        job_kind  <= walk_job_kind;
+        job_assoc <= slot_assoc[head_slot];
+        job_old   <= walk_job_old;
+        job_new   <= walk_record[253:99];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            job_valid <= 1'b0;
+        end else if (walk_job && walk_done) begin
+            job_valid <= 1'b1;
+        end else if (job_ready) begin
+            job_valid <= 1'b0;
+        end
+    end
+
+    assign job_old_record = {2'b00, job_old, 99'd0};
+    assign job_new_record = {2'b00, job_new, 99'd0};
+
+endmodule

@@ -1,0 +1,720 @@
+// Tracker partition: port flops, crossbar queues and the slice units.
+module sat_slice (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic         test_mode,
+    input  logic [3:0]   scan_in,
+    output logic [3:0]   scan_out,
+
+    input  logic [1:0]   cfg_slice_id,
+    input  logic         cfg_epoch_tick,
+
+    input  logic         desc_valid,
+    input  logic [126:0] desc_data,
+    output logic         desc_credit,
+
+    input  logic         chunk_valid,
+    input  logic [3:0]   chunk_lanes,
+    input  logic [383:0] chunk_data,
+    output logic         chunk_credit,
+
+    output logic         req_tx_valid,
+    output logic [25:0]  req_tx_data,
+    input  logic         req_tx_ready,
+    output logic         req_tx_answer_valid,
+    output logic [9:0]   req_tx_answer_data,
+    input  logic         req_tx_answer_ready,
+    input  logic         req_rx_valid,
+    input  logic [25:0]  req_rx_data,
+    output logic         req_rx_credit,
+    input  logic         req_rx_answer_valid,
+    input  logic [9:0]   req_rx_answer_data,
+    output logic         req_rx_answer_credit,
+
+    output logic         rsp_tx_valid,
+    output logic [288:0] rsp_tx_data,
+    input  logic         rsp_tx_ready,
+    input  logic         rsp_rx_valid,
+    input  logic [288:0] rsp_rx_data,
+    output logic         rsp_rx_credit,
+
+    output logic         wb_tx_valid,
+    output logic [276:0] wb_tx_data,
+    input  logic         wb_tx_ready,
+    input  logic         wb_rx_valid,
+    input  logic [276:0] wb_rx_data,
+    output logic         wb_rx_credit,
+
+    output logic         verdict_valid,
+    output logic [11:0]  verdict_data,
+
+    output logic         evt_update_valid,
+    output logic [2:0]   evt_update_status,
+    output logic         evt_store_full,
+    output logic         evt_scrub,
+    output logic         evt_sweep_done
+);
+
+    // Chains are stitched by the flow
+    assign scan_out = 4'd0;
+
+    // RESET AND CONFIGURATION
+    logic       reset_n;
+    logic [1:0] slice_id;
+    logic       epoch_tick;
+
+    always_ff @(posedge clk) begin
+        reset_n  <= rst_n;
+        slice_id <= cfg_slice_id;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            epoch_tick <= 1'b0;
+        end else begin
+            epoch_tick <= cfg_epoch_tick;
+        end
+    end
+
+    // INGRESS PORT FLOPS
+    logic         desc_valid_q;
+    logic [126:0] desc_data_q;
+    logic         chunk_valid_q;
+    logic [3:0]   chunk_lanes_q;
+    logic [383:0] chunk_data_q;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            desc_valid_q  <= 1'b0;
+            chunk_valid_q <= 1'b0;
+        end else begin
+            desc_valid_q  <= desc_valid;
+            chunk_valid_q <= chunk_valid;
+        end
+        desc_data_q   <= desc_data;
+        chunk_lanes_q <= chunk_lanes;
+        chunk_data_q  <= chunk_data;
+    end
+
+    // RECEIVE PORT FLOPS
+    logic         req_rx_valid_q;
+    logic [25:0]  req_rx_data_q;
+    logic         answer_rx_valid_q;
+    logic [9:0]   answer_rx_data_q;
+    logic         rsp_rx_valid_q;
+    logic [288:0] rsp_rx_data_q;
+    logic         wb_rx_valid_q;
+    logic [276:0] wb_rx_data_q;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            req_rx_valid_q    <= 1'b0;
+            answer_rx_valid_q <= 1'b0;
+            rsp_rx_valid_q    <= 1'b0;
+            wb_rx_valid_q     <= 1'b0;
+        end else begin
+            req_rx_valid_q    <= req_rx_valid;
+            answer_rx_valid_q <= req_rx_answer_valid;
+            rsp_rx_valid_q    <= rsp_rx_valid;
+            wb_rx_valid_q     <= wb_rx_valid;
+        end
+        req_rx_data_q    <= req_rx_data;
+        answer_rx_data_q <= req_rx_answer_data;
+        rsp_rx_data_q    <= rsp_rx_data;
+        wb_rx_data_q     <= wb_rx_data;
+    end
+
+    // FETCH RECEIVE QUEUE
+    logic        fetch_valid;
+    logic        fetch_ready;
+    logic [25:0] fetch_data;
+    logic [25:0] fetch_entry [4];
+    logic [1:0]  fetch_head;
+    logic [2:0]  fetch_count;
+    logic        fetch_store;
+    logic        fetch_pop;
+
+    assign fetch_valid = fetch_count != 3'd0 || req_rx_valid_q;
+    assign fetch_data  = fetch_count != 3'd0 ? fetch_entry[fetch_head] : req_rx_data_q;
+    assign fetch_pop   = fetch_valid && fetch_ready;
+    // An arrival is stored unless it passes straight through an empty queue
+    assign fetch_store = req_rx_valid_q && !(fetch_count == 3'd0 && fetch_ready);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            fetch_head    <= 2'd0;
+            fetch_count   <= 3'd0;
+            req_rx_credit <= 1'b0;
+        end else begin
+            fetch_head    <= fetch_head + 2'(fetch_pop && fetch_count != 3'd0);
+            fetch_count   <= fetch_count + 3'(fetch_store) - 3'(fetch_pop && fetch_count != 3'd0);
+            req_rx_credit <= fetch_pop;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fetch_store) begin
+            fetch_entry[fetch_head + fetch_count[1:0]] <= req_rx_data_q;
+        end
+    end
+
+    // WRITE-BACK RECEIVE QUEUE
+    logic         wb_rx_out_valid;
+    logic         wb_rx_out_ready;
+    logic [276:0] wb_rx_out_data;
+    logic [276:0] wb_entry [4];
+    logic [1:0]   wb_head;
+    logic [2:0]   wb_count;
+    logic         wb_store;
+    logic         wb_pop;
+    logic [3:0]   wb_entry_clock;
+
+    logic         writeback_valid;
+    logic         writeback_ready;
+    logic         update_valid;
+    logic         update_ready;
+
+    assign wb_rx_out_valid = wb_count != 3'd0 || wb_rx_valid_q;
+    assign wb_rx_out_data  = wb_count != 3'd0 ? wb_entry[wb_head] : wb_rx_data_q;
+    assign wb_pop          = wb_rx_out_valid && wb_rx_out_ready;
+    assign wb_store        = wb_rx_valid_q && !(wb_count == 3'd0 && wb_rx_out_ready);
+
+    // Kinds 2 and 3 are index updates, kinds 0 and 1 write-backs for the home
+    assign update_valid    = wb_rx_out_valid && wb_rx_out_data[3];
+    assign writeback_valid = wb_rx_out_valid && !wb_rx_out_data[3];
+    assign wb_rx_out_ready = wb_rx_out_data[3] ? update_ready : writeback_ready;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            wb_head      <= 2'd0;
+            wb_count     <= 3'd0;
+            wb_rx_credit <= 1'b0;
+        end else begin
+            wb_head      <= wb_head + 2'(wb_pop && wb_count != 3'd0);
+            wb_count     <= wb_count + 3'(wb_store) - 3'(wb_pop && wb_count != 3'd0);
+            wb_rx_credit <= wb_pop;
+        end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_wb_entry
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (wb_store && wb_head + wb_count[1:0] == 2'(k)),
+            .scan_en   (scan_en),
+            .gated_clk (wb_entry_clock[k])
+        );
+
+        logic [276:0] message;
+
+        always_ff @(posedge wb_entry_clock[k]) begin
+            message <= wb_rx_data_q;
+        end
+
+        assign wb_entry[k] = message;
+    end
+
+    // ALWAYS-TAKEN RECEIVE CHANNELS
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            rsp_rx_credit        <= 1'b0;
+            req_rx_answer_credit <= 1'b0;
+        end else begin
+            rsp_rx_credit        <= rsp_rx_valid_q;
+            req_rx_answer_credit <= answer_rx_valid_q;
+        end
+    end
+
+    // UNITS
+    logic         lookup_valid;
+    logic         lookup_ready;
+    logic         lookup_hit;
+    logic [10:0]  lookup_assoc;
+    logic [126:0] lookup_desc;
+    logic         answer_valid;
+    logic         answer_ready;
+    logic [9:0]   answer_data;
+    logic         sweep_done;
+
+    index_unit u_index (
+        .clk            (clk),
+        .rst_n          (reset_n),
+        .scan_en        (scan_en),
+        .desc_valid     (desc_valid_q),
+        .desc_data      (desc_data_q),
+        .desc_credit    (desc_credit),
+        .lookup_valid   (lookup_valid),
+        .lookup_ready   (lookup_ready),
+        .lookup_hit     (lookup_hit),
+        .lookup_assoc   (lookup_assoc),
+        .lookup_desc    (lookup_desc),
+        .update_valid   (update_valid),
+        .update_ready   (update_ready),
+        .update_data    (wb_rx_out_data[101:0]),
+        .answer_valid   (answer_valid),
+        .answer_ready   (answer_ready),
+        .answer_data    (answer_data),
+        .evt_sweep_done (sweep_done)
+    );
+
+    logic         head_valid;
+    logic [95:0]  head_record;
+    logic         head_pop;
+
+    chunk_buffer u_chunks (
+        .clk          (clk),
+        .rst_n        (reset_n),
+        .scan_en      (scan_en),
+        .chunk_valid  (chunk_valid_q),
+        .chunk_lanes  (chunk_lanes_q),
+        .chunk_data   (chunk_data_q),
+        .chunk_credit (chunk_credit),
+        .head_valid   (head_valid),
+        .head_record  (head_record),
+        .head_pop     (head_pop)
+    );
+
+    logic         slot_fetch_valid;
+    logic         slot_fetch_ready;
+    logic [25:0]  slot_fetch_data;
+    logic         slot_writeback_valid;
+    logic         slot_writeback_ready;
+    logic [276:0] slot_writeback_data;
+    logic         job_valid;
+    logic         job_ready;
+    logic [3:0]   job_slot;
+    logic [1:0]   job_kind;
+    logic [10:0]  job_assoc;
+    logic [255:0] job_old_record;
+    logic [255:0] job_new_record;
+    logic         job_done_valid;
+    logic [3:0]   job_done_slot;
+    logic         packet_valid;
+    logic [118:0] packet_desc;
+    logic         packet_slotted;
+    logic [1:0]   packet_mode;
+    logic         packet_fresh;
+    logic [255:0] packet_record;
+    logic         packet_job_room;
+    logic         walk_write;
+    logic [255:0] walk_record;
+    logic         walk_done;
+    logic         walk_job;
+    logic [1:0]   walk_job_kind;
+    logic [154:0] walk_job_old;
+    logic         walk_rehome;
+    logic         walk_chunk_wait;
+
+    record_slots u_slots (
+        .clk                  (clk),
+        .rst_n                (reset_n),
+        .scan_en              (scan_en),
+        .cfg_slice_id         (slice_id),
+        .lookup_valid         (lookup_valid),
+        .lookup_ready         (lookup_ready),
+        .lookup_hit           (lookup_hit),
+        .lookup_assoc         (lookup_assoc),
+        .lookup_desc          (lookup_desc),
+        .slot_fetch_valid     (slot_fetch_valid),
+        .slot_fetch_ready     (slot_fetch_ready),
+        .slot_fetch_data      (slot_fetch_data),
+        .slot_response_valid  (rsp_rx_valid_q),
+        .slot_response_data   (rsp_rx_data_q),
+        .slot_writeback_valid (slot_writeback_valid),
+        .slot_writeback_ready (slot_writeback_ready),
+        .slot_writeback_data  (slot_writeback_data),
+        .job_valid            (job_valid),
+        .job_ready            (job_ready),
+        .job_slot             (job_slot),
+        .job_kind             (job_kind),
+        .job_assoc            (job_assoc),
+        .job_old_record       (job_old_record),
+        .job_new_record       (job_new_record),
+        .job_done_valid       (job_done_valid),
+        .job_done_slot        (job_done_slot),
+        .packet_valid         (packet_valid),
+        .packet_desc          (packet_desc),
+        .packet_slotted       (packet_slotted),
+        .packet_mode          (packet_mode),
+        .packet_fresh         (packet_fresh),
+        .packet_record        (packet_record),
+        .packet_job_room      (packet_job_room),
+        .walk_write           (walk_write),
+        .walk_record          (walk_record),
+        .walk_done            (walk_done),
+        .walk_job             (walk_job),
+        .walk_job_kind        (walk_job_kind),
+        .walk_job_old         (walk_job_old),
+        .walk_rehome          (walk_rehome),
+        .walk_chunk_wait      (walk_chunk_wait)
+    );
+
+    logic [1:0]   epoch;
+    logic         walker_verdict_valid;
+    logic [11:0]  walker_verdict_data;
+
+    chunk_walker u_walker (
+        .clk             (clk),
+        .rst_n           (reset_n),
+        .scan_en         (scan_en),
+        .epoch           (epoch),
+        .packet_valid    (packet_valid),
+        .packet_desc     (packet_desc),
+        .packet_slotted  (packet_slotted),
+        .packet_mode     (packet_mode),
+        .packet_fresh    (packet_fresh),
+        .packet_record   (packet_record),
+        .packet_job_room (packet_job_room),
+        .head_valid      (head_valid),
+        .head_record     (head_record),
+        .head_pop        (head_pop),
+        .walk_write      (walk_write),
+        .walk_record     (walk_record),
+        .walk_done       (walk_done),
+        .walk_job        (walk_job),
+        .walk_job_kind   (walk_job_kind),
+        .walk_job_old    (walk_job_old),
+        .walk_rehome     (walk_rehome),
+        .walk_chunk_wait (walk_chunk_wait),
+        .verdict_valid   (walker_verdict_valid),
+        .verdict_data    (walker_verdict_data)
+    );
+
+    logic         response_valid;
+    logic         response_ready;
+    logic [288:0] response_data;
+    logic         scrub_valid;
+    logic         scrub_ready;
+    logic [8:0]   scrub_index;
+    logic         hold_request_valid;
+    logic         hold_request_ready;
+    logic [8:0]   hold_request_index;
+    logic         hold_grant_valid;
+    logic         hold_grant_free;
+    logic [7:0]   hold_grant_lease;
+    logic [255:0] hold_grant_record;
+    logic         hold_release_valid;
+    logic         hold_release_ready;
+    logic         hold_release_free;
+    logic [8:0]   hold_release_index;
+    logic [7:0]   hold_release_lease;
+    logic         store_full;
+    logic         scrub_freed;
+
+    record_home u_home (
+        .clk                (clk),
+        .rst_n              (reset_n),
+        .scan_en            (scan_en),
+        .cfg_slice_id       (slice_id),
+        .cfg_epoch_tick     (epoch_tick),
+        .fetch_valid        (fetch_valid),
+        .fetch_ready        (fetch_ready),
+        .fetch_data         (fetch_data),
+        .writeback_valid    (writeback_valid),
+        .writeback_ready    (writeback_ready),
+        .writeback_data     (wb_rx_out_data),
+        .response_valid     (response_valid),
+        .response_ready     (response_ready),
+        .response_data      (response_data),
+        .hold_request_valid (hold_request_valid),
+        .hold_request_ready (hold_request_ready),
+        .hold_request_index (hold_request_index),
+        .hold_grant_valid   (hold_grant_valid),
+        .hold_grant_free    (hold_grant_free),
+        .hold_grant_lease   (hold_grant_lease),
+        .hold_grant_record  (hold_grant_record),
+        .hold_release_valid (hold_release_valid),
+        .hold_release_ready (hold_release_ready),
+        .hold_release_free  (hold_release_free),
+        .hold_release_index (hold_release_index),
+        .hold_release_lease (hold_release_lease),
+        .scrub_valid        (scrub_valid),
+        .scrub_ready        (scrub_ready),
+        .scrub_index        (scrub_index),
+        .epoch              (epoch),
+        .evt_store_full     (store_full),
+        .evt_scrub          (scrub_freed)
+    );
+
+    logic         seq_update_valid;
+    logic         seq_update_ready;
+    logic [101:0] seq_update_data;
+    logic         update_event_valid;
+    logic [2:0]   update_event_status;
+
+    addr_sequencer u_sequencer (
+        .clk                (clk),
+        .rst_n              (reset_n),
+        .scan_en            (scan_en),
+        .cfg_slice_id       (slice_id),
+        .epoch              (epoch),
+        .job_valid          (job_valid),
+        .job_ready          (job_ready),
+        .job_slot           (job_slot),
+        .job_kind           (job_kind),
+        .job_assoc          (job_assoc),
+        .job_old_record     (job_old_record),
+        .job_new_record     (job_new_record),
+        .job_done_valid     (job_done_valid),
+        .job_done_slot      (job_done_slot),
+        .scrub_valid        (scrub_valid),
+        .scrub_ready        (scrub_ready),
+        .scrub_index        (scrub_index),
+        .hold_request_valid (hold_request_valid),
+        .hold_request_ready (hold_request_ready),
+        .hold_request_index (hold_request_index),
+        .hold_grant_valid   (hold_grant_valid),
+        .hold_grant_free    (hold_grant_free),
+        .hold_grant_lease   (hold_grant_lease),
+        .hold_grant_record  (hold_grant_record),
+        .hold_release_valid (hold_release_valid),
+        .hold_release_ready (hold_release_ready),
+        .hold_release_free  (hold_release_free),
+        .hold_release_index (hold_release_index),
+        .hold_release_lease (hold_release_lease),
+        .seq_update_valid   (seq_update_valid),
+        .seq_update_ready   (seq_update_ready),
+        .seq_update_data    (seq_update_data),
+        .seq_answer_valid   (answer_rx_valid_q),
+        .seq_answer_data    (answer_rx_data_q),
+        .evt_update_valid   (update_event_valid),
+        .evt_update_status  (update_event_status)
+    );
+
+    // TRANSMIT CHANNELS
+    // tx_ready may only gate its tx flop, so each source learns one cycle later, from registered
+    // copies, whether its offer was taken. Until then the offer waits in a holding register.
+
+    // FETCH TRANSMIT
+    logic [25:0] req_held_data;
+    logic        req_offered;
+    logic        req_tx_valid_last;
+    logic        req_tx_ready_last;
+    logic        req_taken;
+    logic        req_live;
+    logic        req_offer_valid;
+    logic [25:0] req_offer_data;
+
+    assign req_taken        = req_offered && (!req_tx_valid_last || req_tx_ready_last);
+    assign req_live         = req_offered && !req_taken;
+    assign slot_fetch_ready = !req_live;
+    assign req_offer_valid  = req_live || slot_fetch_valid;
+    assign req_offer_data   = req_live ? req_held_data : slot_fetch_data;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            req_tx_valid      <= 1'b0;
+            req_offered       <= 1'b0;
+            req_tx_valid_last <= 1'b0;
+            req_tx_ready_last <= 1'b0;
+        end else begin
+            if (!req_tx_valid || req_tx_ready) begin
+                req_tx_valid <= req_offer_valid;
+            end
+            req_offered       <= req_offer_valid;
+            req_tx_valid_last <= req_tx_valid;
+            req_tx_ready_last <= req_tx_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if ((!req_tx_valid || req_tx_ready) && req_offer_valid) begin
+            req_tx_data <= req_offer_data;
+        end
+        if (!req_live) begin
+            req_held_data <= slot_fetch_data;
+        end
+    end
+
+    // ANSWER TRANSMIT
+    logic [9:0] answer_held_data;
+    logic       answer_offered;
+    logic       answer_tx_valid_last;
+    logic       answer_tx_ready_last;
+    logic       answer_taken;
+    logic       answer_live;
+    logic       answer_offer_valid;
+    logic [9:0] answer_offer_data;
+
+    assign answer_taken       = answer_offered && (!answer_tx_valid_last || answer_tx_ready_last);
+    assign answer_live        = answer_offered && !answer_taken;
+    assign answer_ready       = !answer_live;
+    assign answer_offer_valid = answer_live || answer_valid;
+    assign answer_offer_data  = answer_live ? answer_held_data : answer_data;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            req_tx_answer_valid  <= 1'b0;
+            answer_offered       <= 1'b0;
+            answer_tx_valid_last <= 1'b0;
+            answer_tx_ready_last <= 1'b0;
+        end else begin
+            if (!req_tx_answer_valid || req_tx_answer_ready) begin
+                req_tx_answer_valid <= answer_offer_valid;
+            end
+            answer_offered       <= answer_offer_valid;
+            answer_tx_valid_last <= req_tx_answer_valid;
+            answer_tx_ready_last <= req_tx_answer_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if ((!req_tx_answer_valid || req_tx_answer_ready) && answer_offer_valid) begin
+            req_tx_answer_data <= answer_offer_data;
+        end
+        if (!answer_live) begin
+            answer_held_data <= answer_data;
+        end
+    end
+
+    // RESPONSE TRANSMIT
+    logic [288:0] rsp_held_data;
+    logic         rsp_offered;
+    logic         rsp_tx_valid_last;
+    logic         rsp_tx_ready_last;
+    logic         rsp_taken;
+    logic         rsp_live;
+    logic         rsp_offer_valid;
+    logic [288:0] rsp_offer_data;
+    logic         rsp_held_clock;
+    logic         rsp_tx_clock;
+
+    assign rsp_taken       = rsp_offered && (!rsp_tx_valid_last || rsp_tx_ready_last);
+    assign rsp_live        = rsp_offered && !rsp_taken;
+    assign response_ready  = !rsp_live;
+    assign rsp_offer_valid = rsp_live || response_valid;
+    assign rsp_offer_data  = rsp_live ? rsp_held_data : response_data;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            rsp_tx_valid      <= 1'b0;
+            rsp_offered       <= 1'b0;
+            rsp_tx_valid_last <= 1'b0;
+            rsp_tx_ready_last <= 1'b0;
+        end else begin
+            if (!rsp_tx_valid || rsp_tx_ready) begin
+                rsp_tx_valid <= rsp_offer_valid;
+            end
+            rsp_offered       <= rsp_offer_valid;
+            rsp_tx_valid_last <= rsp_tx_valid;
+            rsp_tx_ready_last <= rsp_tx_ready;
+        end
+    end
+
+    clock_gate u_rsp_held_gate (
+        .clk       (clk),
+        .enable    (response_valid && !rsp_live),
+        .scan_en   (scan_en),
+        .gated_clk (rsp_held_clock)
+    );
+
+    clock_gate u_rsp_tx_gate (
+        .clk       (clk),
+        .enable    ((!rsp_tx_valid || rsp_tx_ready) && rsp_offer_valid),
+        .scan_en   (scan_en),
+        .gated_clk (rsp_tx_clock)
+    );
+
+    always_ff @(posedge rsp_held_clock) begin
+        rsp_held_data <= response_data;
+    end
+
+    always_ff @(posedge rsp_tx_clock) begin
+        rsp_tx_data <= rsp_offer_data;
+    end
+
+    // WRITE-BACK TRANSMIT
+    logic         wb_turn_sequencer;
+    logic         wb_pick_sequencer;
+    logic         wb_source_valid;
+    logic [276:0] wb_source_data;
+    logic [276:0] wb_held_data;
+    logic         wb_offered;
+    logic         wb_tx_valid_last;
+    logic         wb_tx_ready_last;
+    logic         wb_taken;
+    logic         wb_live;
+    logic         wb_offer_valid;
+    logic [276:0] wb_offer_data;
+    logic         wb_held_clock;
+    logic         wb_tx_clock;
+
+    // Round robin between slot write-backs and sequencer updates
+    assign wb_pick_sequencer    = seq_update_valid && (!slot_writeback_valid || wb_turn_sequencer);
+    assign wb_source_valid      = seq_update_valid || slot_writeback_valid;
+    assign wb_source_data       = wb_pick_sequencer ? {175'd0, seq_update_data} : slot_writeback_data;
+    assign wb_taken             = wb_offered && (!wb_tx_valid_last || wb_tx_ready_last);
+    assign wb_live              = wb_offered && !wb_taken;
+    assign seq_update_ready     = !wb_live && wb_pick_sequencer;
+    assign slot_writeback_ready = !wb_live && !wb_pick_sequencer;
+    assign wb_offer_valid       = wb_live || wb_source_valid;
+    assign wb_offer_data        = wb_live ? wb_held_data : wb_source_data;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            wb_tx_valid       <= 1'b0;
+            wb_offered        <= 1'b0;
+            wb_tx_valid_last  <= 1'b0;
+            wb_tx_ready_last  <= 1'b0;
+            wb_turn_sequencer <= 1'b0;
+        end else begin
+            if (!wb_tx_valid || wb_tx_ready) begin
+                wb_tx_valid <= wb_offer_valid;
+            end
+            wb_offered       <= wb_offer_valid;
+            wb_tx_valid_last <= wb_tx_valid;
+            wb_tx_ready_last <= wb_tx_ready;
+            if (!wb_live && wb_source_valid) begin
+                wb_turn_sequencer <= !wb_pick_sequencer;
+            end
+        end
+    end
+
+    clock_gate u_wb_held_gate (
+        .clk       (clk),
+        .enable    (wb_source_valid && !wb_live),
+        .scan_en   (scan_en),
+        .gated_clk (wb_held_clock)
+    );
+
+    clock_gate u_wb_tx_gate (
+        .clk       (clk),
+        .enable    ((!wb_tx_valid || wb_tx_ready) && wb_offer_valid),
+        .scan_en   (scan_en),
+        .gated_clk (wb_tx_clock)
+    );
+
+    always_ff @(posedge wb_held_clock) begin
+        wb_held_data <= wb_source_data;
+    end
+
+    always_ff @(posedge wb_tx_clock) begin
+        wb_tx_data <= wb_offer_data;
+    end
+
+    // VERDICT AND EVENT PORT FLOPS
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            verdict_valid     <= 1'b0;
+            evt_update_valid  <= 1'b0;
+            evt_update_status <= 3'd0;
+            evt_store_full    <= 1'b0;
+            evt_scrub         <= 1'b0;
+            evt_sweep_done    <= 1'b0;
+        end else begin
+            verdict_valid     <= walker_verdict_valid;
+            evt_update_valid  <= update_event_valid;
+            evt_update_status <= update_event_status;
+            evt_store_full    <= store_full;
+            evt_scrub         <= scrub_freed;
+            evt_sweep_done    <= sweep_done;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (walker_verdict_valid) begin
+            verdict_data <= walker_verdict_data;
+        end
+    end
+
+endmodule

@@ -1,0 +1,11 @@
+include = "signoff/sat_slice.limits.toml"
+design = "designs/sat_slice.json"
+patience = 4
+
+[files]
+synth = "build/sat_slice/synth.v"
+odb = "build/sat_slice/final.odb"
+gds = "build/sat_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"

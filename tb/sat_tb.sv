@@ -1,0 +1,2413 @@
+`timescale 1ns/1ps
+
+module sat_tb;
+  import sat_ref_model::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] EPOCH_ADDRESS = 12'h00C;
+  localparam logic [11:0] PACKETS_ADDRESS = 12'h010;
+  localparam logic [11:0] VERDICTS_ADDRESS = 12'h014;
+  localparam logic [11:0] VERDICT_COUNT_ADDRESS = 12'h040;
+  localparam logic [11:0] UPDATE_COUNT_ADDRESS = 12'h080;
+  localparam logic [11:0] STORE_FULL_ADDRESS = 12'h0A0;
+  localparam logic [11:0] SCRUB_ADDRESS = 12'h0A4;
+  localparam logic [31:0] ID_VALUE = 32'h5341_5401;
+  localparam logic [31:0] EPOCH_RESET = 32'h00E0_0000;
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+
+  localparam int SWEEP_CYCLES = 256;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 4;
+  localparam int SETTLE_CYCLES = 72;        // index updates are seen 64 cycles after the verdict
+  localparam int FREE_SETTLE_CYCLES = 136;  // a teardown frees its record after the deletes
+  localparam int RESET_LATENCY = 4;         // clk edges for rst_n to reach the core ports
+  localparam int AXI_RESET_LATENCY = 4;     // clk edges for rst_n to reach the AXI4-Lite slave
+
+  // RUN OPTIONS
+  string test_name = "workload";
+  int    seed = 1;
+  real   period_ns = 1.0667;
+
+  // PORTS
+  logic         clk = 0;
+  logic         clk_axi = 0;
+  logic         rst_n = 0;
+  logic         rst_axi_n = 0;
+  logic         desc_valid = 0;
+  logic         desc_ready;
+  logic [127:0] desc_data = '0;
+  logic         chunk_valid = 0;
+  logic         chunk_ready;
+  logic [383:0] chunk_data = '0;
+  logic         verdict_valid;
+  logic         verdict_ready = 0;
+  logic [15:0]  verdict_tag;
+  logic         verdict_accept;
+  logic [3:0]   verdict_reason;
+  logic         axi_awvalid = 0;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bvalid;
+  logic         axi_bready = 0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 0;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr = '0;
+  logic         axi_rvalid;
+  logic         axi_rready = 0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [17:0]  scan_in = '0;
+  logic [17:0]  scan_out;
+
+  sat_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clk_axi        (clk_axi),
+    .rst_axi_n      (rst_axi_n),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .chunk_valid    (chunk_valid),
+    .chunk_ready    (chunk_ready),
+    .chunk_data     (chunk_data),
+    .verdict_valid  (verdict_valid),
+    .verdict_ready  (verdict_ready),
+    .verdict_tag    (verdict_tag),
+    .verdict_accept (verdict_accept),
+    .verdict_reason (verdict_reason),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RANDOM SOURCE
+  class random_source;
+    longint unsigned state;
+
+    function new(int start);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(start) * 64'hD1B5_4A32_D192_ED03);
+      if (state == 0)
+        state = 1;
+      repeat (8)
+        void'(next());
+    endfunction
+
+    function longint unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function logic [31:0] word();
+      longint unsigned value = next();
+      return value[47:16];
+    endfunction
+
+    function int range(int low, int high);
+      longint unsigned value = next();
+      return low + int'((value >> 11) % longint'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+  endclass
+
+  // PACKET IN FLIGHT
+  class flight;
+    packet  item;
+    longint ordinal;
+    longint desc_cycle = -1;
+    longint verdict_cycle = -1;
+    bit     done = 0;
+    longint settle_cycle = 0;
+  endclass
+
+  // ASSOCIATION KNOWN TO THE TEST
+  class association_info;
+    logic [19:0] remote_handles[$];
+    logic [19:0] local_handles[$];
+    logic [15:0] remote_port;
+    logic [15:0] local_port;
+    logic [31:0] local_tag;
+    logic [31:0] remote_tag;
+    logic [31:0] serial;
+    int          stream = -1;
+    int          phase = 0;
+    bit          initiator_remote;
+    bit          closer_remote;
+
+    function logic [71:0] key(int remote, int local_index);
+      return make_key(remote_handles[remote], local_handles[local_index], remote_port, local_port);
+    endfunction
+
+    function int hash(int remote, int local_index);
+      return int'(key_hash(key(remote, local_index)));
+    endfunction
+  endclass
+
+  // BENCH STATE
+  reference_model model;
+  random_source   random;
+  packet          waiting[$];
+  flight          desc_queue[$];
+  chunk_record    chunk_queue[$];
+  flight          expected[$];
+  flight          pending[$];
+  flight          desc_current;
+  bit             beat_pending = 0;
+  longint         cycle = 0;
+  longint         axi_cycle = 0;
+  longint         released = 0;
+  longint         accepted = 0;
+  longint         verdict_total = 0;
+  longint         last_verdict_cycle = 0;
+  longint         last_release_cycle = 0;
+  longint         cycle_limit = 200000;
+  logic [15:0]    tag_counter;
+  bit             same_key_chaining = 0;
+  int             lookahead = 1;
+  longint         skipped = 0;
+  bit             release_enable = 1;
+  bit             core_reset_active = 1;
+  int             desc_gap = 0;
+  int             chunk_gap = 0;
+  int             ready_percent = 100;
+  int             lanes_max = 4;
+  bit             lanes_random = 0;
+  bit             desc_hold = 0;
+  bit             chunk_hold = 0;
+  bit             verdict_hold = 0;
+  int             slice_chunks[4];
+  longint         full_stall_with_chunks = 0;
+  int             most_in_flight = 0;
+  longint         latency_worst = 0;
+  bit             measure_latency = 0;
+  logic [19:0]    used_handles[logic [19:0]];
+  bit             used_keys[logic [71:0]];
+
+  // FAILURE
+  function automatic void fail(string message);
+    $display("ERROR cycle %0d time %0t: %s", cycle, $time, message);
+    $display("BENCH FAIL %s", message);
+    $finish;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      clk_axi = ~clk_axi;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge clk_axi)
+    axi_cycle <= axi_cycle + 1;
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+    if (!core_reset_active && expected.size() > 0 && cycle - last_verdict_cycle > 6000)
+      fail($sformatf("watchdog: no verdict for 6000 cycles with %0d packets in flight, oldest %s",
+                     expected.size(), expected[0].item.describe()));
+    if (!core_reset_active && waiting.size() > 0 && cycle - last_release_cycle > 8000)
+      fail($sformatf("watchdog: packet held for ordering for 8000 cycles: %s", waiting[0].describe()));
+  end
+
+  // HAZARDS
+  // A packet is released to the ports only when every order that the
+  // specification leaves free gives the same outcome for it.
+  function automatic bit shares_association(packet p, packet q);
+    int mine[3];
+    int theirs[2];
+    mine[0] = p.touched;
+    mine[1] = p.association;
+    mine[2] = p.created;
+    theirs[0] = q.touched;
+    theirs[1] = q.association;
+    foreach (mine[i])
+      foreach (theirs[j])
+        if (mine[i] >= 0 && mine[i] == theirs[j])
+          return 1;
+    return 0;
+  endfunction
+
+  function automatic bit hazard(packet q);
+    logic [71:0] key = q.key();
+    int          lookup_set = q.set_id();
+    foreach (pending[i]) begin
+      packet p = pending[i].item;
+      bit same_key = p.key() == key;
+      foreach (p.updates[u]) begin
+        index_update update = p.updates[u];
+        if (update.set_id == lookup_set) begin
+          if (!same_key || !same_key_chaining || !q.init)
+            return 1;
+          if (update.key == key && (update.status == PRESENT || update.status == SET_FULL))
+            return 1;
+        end
+        if (!same_key)
+          foreach (q.updates[v])
+            if (q.updates[v].set_id == update.set_id)
+              return 1;
+      end
+      if (!same_key && (p.writer || q.writer) && shares_association(p, q))
+        return 1;
+      if (q.allocate_home >= 0 && (p.allocate_home == q.allocate_home || p.free_home == q.allocate_home) &&
+          model.free_records(q.allocate_home) < 16)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // RELEASE, DESCRIPTOR AND CHUNK DRIVERS
+  always @(posedge clk) begin
+    longint now;
+    int     budget;
+    int     position;
+    now = cycle;
+    budget = 2;
+
+    for (int i = pending.size() - 1; i >= 0; i--)
+      if (pending[i].done && now >= pending[i].settle_cycle)
+        pending.delete(i);
+
+    if (core_reset_active) begin
+      desc_valid <= 0;
+      desc_current = null;
+      chunk_valid <= 0;
+      beat_pending = 0;
+      last_release_cycle = now;
+    end else begin
+      if (waiting.size() == 0)
+        last_release_cycle = now;
+      position = 0;
+      while (release_enable && budget > 0 && position < waiting.size() && position < lookahead &&
+             desc_queue.size() < 6) begin
+        packet q;
+        flight item;
+        bit    blocked;
+        q = waiting[position];
+        blocked = 0;
+        for (int j = 0; j < position; j++)
+          if (q.stream < 0 || waiting[j].stream < 0 || waiting[j].stream == q.stream)
+            blocked = 1;
+        if (blocked) begin
+          position++;
+          continue;
+        end
+        model.begin_trial();
+        model.process(q);
+        if (q.optional && (q.ambiguous || q.indeterminate)) begin
+          model.undo();
+          waiting.delete(position);
+          skipped++;
+          continue;
+        end
+        if (hazard(q)) begin
+          model.undo();
+          position++;
+          continue;
+        end
+        model.commit();
+        if (q.ambiguous)
+          fail($sformatf("bench traffic is order dependent: %s: %s", q.ambiguity, q.describe()));
+        if (q.indeterminate)
+          fail($sformatf("bench traffic compares a tag that the record never received: %s", q.describe()));
+        if (q.expected_reason >= 0 && q.expected_reason != q.reason)
+          fail($sformatf("reference model gives reason %0d where the test expects %0d: %s",
+                         q.reason, q.expected_reason, q.describe()));
+        waiting.delete(position);
+        item = new();
+        item.item = q;
+        item.ordinal = released++;
+        pending.push_back(item);
+        expected.push_back(item);
+        desc_queue.push_back(item);
+        foreach (q.records[r])
+          chunk_queue.push_back(q.records[r]);
+        last_release_cycle = now;
+        budget--;
+      end
+
+      if (desc_valid && desc_ready) begin
+        desc_current.desc_cycle = now;
+        accepted++;
+        desc_current = null;
+      end
+      if (desc_current == null) begin
+        if (desc_queue.size() > 0 && !desc_hold && !random.chance(desc_gap)) begin
+          desc_current = desc_queue.pop_front();
+          desc_valid <= 1;
+          desc_data <= desc_current.item.descriptor();
+        end else begin
+          desc_valid <= 0;
+          desc_data <= {random.word(), random.word(), random.word(), random.word()};
+        end
+      end
+
+      // chunk beats
+      if (chunk_valid && chunk_ready) begin
+        if (desc_valid && !desc_ready)
+          full_stall_with_chunks++;
+        beat_pending = 0;
+      end
+      if (!beat_pending) begin
+        if (chunk_queue.size() > 0 && !chunk_hold && !random.chance(chunk_gap)) begin
+          logic [383:0] beat;
+          int           lanes;
+          lanes = lanes_random ? random.range(1, lanes_max) : lanes_max;
+          for (int lane = 0; lane < 4; lane++) begin
+            logic [95:0] filler;
+            chunk_record record;
+            filler = {random.word(), random.word(), random.word()};
+            filler[95] = 1'b0;
+            if (lane < lanes && chunk_queue.size() > 0) begin
+              record = chunk_queue.pop_front();
+              beat[96*lane +: 96] = record.pack();
+            end else
+              beat[96*lane +: 96] = filler;
+          end
+          chunk_valid <= 1;
+          chunk_data <= beat;
+          beat_pending = 1;
+        end else
+          chunk_valid <= 0;
+      end
+    end
+  end
+
+  // VERDICT SINK AND SCOREBOARD
+  always @(posedge clk) begin
+    longint now;
+    now = cycle;
+    if (verdict_valid && verdict_ready) begin
+      flight item;
+      if (expected.size() == 0)
+        fail($sformatf("verdict for tag %04h with no packet in flight", verdict_tag));
+      item = expected.pop_front();
+      if (verdict_tag !== item.item.packet_tag || verdict_accept !== (item.item.reason == ACCEPTED) ||
+          verdict_reason !== 4'(item.item.reason))
+        fail($sformatf("verdict tag %04h accept %0d reason %0d, expected tag %04h accept %0d reason %0d for %s",
+                       verdict_tag, verdict_accept, verdict_reason, item.item.packet_tag,
+                       item.item.reason == ACCEPTED, item.item.reason, item.item.describe()));
+      if (item.desc_cycle < 0)
+        fail($sformatf("verdict for tag %04h before its descriptor was taken", verdict_tag));
+      item.verdict_cycle = now;
+      item.done = 1;
+      item.settle_cycle = now + (item.item.free_home >= 0 ? FREE_SETTLE_CYCLES : SETTLE_CYCLES);
+      verdict_total++;
+      last_verdict_cycle = now;
+      slice_chunks[item.item.slice()] += item.item.records.size();
+      if (measure_latency) begin
+        longint latency;
+        latency = now - item.desc_cycle - (item.item.records.size() - 1);
+        if (latency > latency_worst)
+          latency_worst = latency;
+      end
+    end
+    if (expected.size() == 0)
+      last_verdict_cycle = now;
+    if (accepted - verdict_total > most_in_flight)
+      most_in_flight = int'(accepted - verdict_total);
+    if (accepted - verdict_total > 65)
+      fail($sformatf("%0d packets in flight, more than 64 and the port register", accepted - verdict_total));
+    verdict_ready <= !verdict_hold && random.chance(ready_percent);
+  end
+
+  // STREAM PROTOCOL
+  logic         last_verdict_valid = 0;
+  logic         last_verdict_ready = 0;
+  logic [20:0]  last_verdict_fields = '0;
+
+  always @(posedge clk) begin
+    if (rst_n && last_verdict_valid && !last_verdict_ready) begin
+      assert (verdict_valid)
+      else fail("verdict_valid fell before verdict_ready");
+      assert ({verdict_tag, verdict_accept, verdict_reason} == last_verdict_fields)
+      else fail("verdict fields changed while verdict_valid waited for verdict_ready");
+    end
+    last_verdict_valid <= verdict_valid && rst_n;
+    last_verdict_ready <= verdict_ready;
+    last_verdict_fields <= {verdict_tag, verdict_accept, verdict_reason};
+  end
+
+  // RESET BEHAVIOUR AT THE CORE PORTS
+  int     core_low_edges = 0;
+  longint core_release_cycle = 0;
+
+  always @(posedge clk) begin
+    if (core_low_edges >= RESET_LATENCY) begin
+      assert (!desc_ready && !chunk_ready)
+      else fail("desc_ready or chunk_ready high during rst_n");
+      assert (!verdict_valid)
+      else fail("verdict_valid high during rst_n");
+    end
+    if (rst_n && cycle < core_release_cycle + SWEEP_CYCLES) begin
+      assert (!desc_ready && !chunk_ready)
+      else fail($sformatf("desc_ready or chunk_ready high %0d cycles after rst_n, during the index sweep",
+                          cycle - core_release_cycle));
+      assert (!verdict_valid)
+      else fail("verdict_valid high during the index sweep");
+    end
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+  end
+
+  // AXI4-LITE MASTER STATE
+  int  axi_generation = 0;
+  int  axi_ready_percent = 70;
+
+  // AXI4-LITE PROTOCOL AND RESET BEHAVIOUR
+  int          axi_low_edges = 0;
+  logic        last_bvalid = 0;
+  logic        last_bready = 0;
+  logic [1:0]  last_bresp = '0;
+  logic        last_rvalid = 0;
+  logic        last_rready = 0;
+  logic [33:0] last_read_fields = '0;
+  int          writes_open = 0;
+  int          write_addresses = 0;
+  int          write_data = 0;
+  int          reads_open = 0;
+
+  always @(posedge clk_axi) begin
+    if (rst_axi_n && axi_low_edges == 0) begin
+      if (last_bvalid && !last_bready) begin
+        assert (axi_bvalid)
+        else fail("axi_bvalid fell before axi_bready");
+        assert (axi_bresp == last_bresp)
+        else fail("axi_bresp changed while axi_bvalid waited");
+      end
+      if (last_rvalid && !last_rready) begin
+        assert (axi_rvalid)
+        else fail("axi_rvalid fell before axi_rready");
+        assert ({axi_rdata, axi_rresp} == last_read_fields)
+        else fail("axi_rdata or axi_rresp changed while axi_rvalid waited");
+      end
+    end
+    if (axi_low_edges >= 3) begin
+      assert (!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid)
+      else fail("an axi ready or valid output is high during rst_axi_n");
+    end
+    // the other half of a write taken before the reset may still be taken
+    if (core_low_edges >= AXI_RESET_LATENCY) begin
+      assert (!(axi_awvalid && axi_awready && write_data == 0) && !(axi_wvalid && axi_wready && write_addresses == 0) &&
+              !(axi_arvalid && axi_arready))
+      else fail($sformatf("the AXI4-Lite slave took a new transfer %0d clk cycles into rst_n", core_low_edges));
+    end
+
+    // every transfer taken is answered once
+    if (!rst_axi_n || axi_low_edges > 0) begin
+      writes_open = 0;
+      write_addresses = 0;
+      write_data = 0;
+      reads_open = 0;
+    end else begin
+      if (axi_awvalid && axi_awready)
+        write_addresses++;
+      if (axi_wvalid && axi_wready)
+        write_data++;
+      while (write_addresses > 0 && write_data > 0) begin
+        write_addresses--;
+        write_data--;
+        writes_open++;
+      end
+      if (axi_bvalid && axi_bready) begin
+        if (writes_open == 0)
+          fail("write response without a write");
+        writes_open--;
+      end
+      if (axi_arvalid && axi_arready)
+        reads_open++;
+      if (axi_rvalid && axi_rready) begin
+        if (reads_open == 0)
+          fail("read response without a read");
+        reads_open--;
+      end
+      if (writes_open > 1 || reads_open > 1)
+        fail("more than one write or read open at the slave");
+    end
+
+    axi_low_edges <= rst_axi_n ? 0 : axi_low_edges + 1;
+    last_bvalid <= axi_bvalid;
+    last_bready <= axi_bready;
+    last_bresp <= axi_bresp;
+    last_rvalid <= axi_rvalid;
+    last_rready <= axi_rready;
+    last_read_fields <= {axi_rdata, axi_rresp};
+  end
+
+  // RESETS
+  // Traffic stops at the assertion and restarts at a packet boundary after it
+  function automatic void flush_traffic();
+    waiting.delete();
+    desc_queue.delete();
+    chunk_queue.delete();
+  endfunction
+
+  // SEQUENCES
+  class sequences;
+
+    // AXI4-LITE MASTER
+
+    task axi_address_phase(input bit is_write, input logic [11:0] address, input int delay,
+                                     input int generation, output longint taken);
+      taken = -1;
+      repeat (delay)
+        @(posedge clk_axi);
+      if (generation != axi_generation)
+        return;
+      if (is_write) begin
+        axi_awaddr <= address;
+        axi_awvalid <= 1;
+      end else begin
+        axi_araddr <= address;
+        axi_arvalid <= 1;
+      end
+      forever begin
+        @(posedge clk_axi);
+        if (generation != axi_generation)
+          return;
+        if (is_write ? axi_awready : axi_arready)
+          break;
+      end
+      taken = axi_cycle;
+      if (is_write)
+        axi_awvalid <= 0;
+      else
+        axi_arvalid <= 0;
+    endtask
+
+    task axi_data_phase(input logic [31:0] data, input logic [3:0] strobe, input int delay,
+                                  input int generation, output longint taken);
+      taken = -1;
+      repeat (delay)
+        @(posedge clk_axi);
+      if (generation != axi_generation)
+        return;
+      axi_wdata <= data;
+      axi_wstrb <= strobe;
+      axi_wvalid <= 1;
+      forever begin
+        @(posedge clk_axi);
+        if (generation != axi_generation)
+          return;
+        if (axi_wready)
+          break;
+      end
+      taken = axi_cycle;
+      axi_wvalid <= 0;
+    endtask
+
+    // order 0 address and data together, 1 address first, 2 data first
+    task axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input int order, output int response, output longint complete);
+      int     generation = axi_generation;
+      longint address_taken;
+      longint data_taken;
+      int     address_delay = order == 2 ? random.range(1, 3) : 0;
+      int     data_delay = order == 1 ? random.range(1, 3) : 0;
+      int     waited = 0;
+      response = -1;
+      complete = -1;
+      fork
+        axi_address_phase(1, address, address_delay, generation, address_taken);
+        axi_data_phase(data, strobe, data_delay, generation, data_taken);
+      join
+      if (generation != axi_generation)
+        return;
+      complete = address_taken > data_taken ? address_taken : data_taken;
+      axi_bready <= random.chance(axi_ready_percent);
+      forever begin
+        @(posedge clk_axi);
+        if (generation != axi_generation)
+          break;
+        if (axi_bvalid && axi_bready) begin
+          response = int'(axi_bresp);
+          break;
+        end
+        if (++waited > 200)
+          fail($sformatf("no write response for address %03h", address));
+        axi_bready <= random.chance(axi_ready_percent);
+      end
+      axi_bready <= 0;
+    endtask
+
+    task axi_read(input logic [11:0] address, output logic [31:0] data, output int response,
+                            output longint complete);
+      int generation = axi_generation;
+      int waited = 0;
+      response = -1;
+      data = '0;
+      axi_address_phase(0, address, 0, generation, complete);
+      if (generation != axi_generation)
+        return;
+      axi_rready <= random.chance(axi_ready_percent);
+      forever begin
+        @(posedge clk_axi);
+        if (generation != axi_generation)
+          break;
+        if (axi_rvalid && axi_rready) begin
+          response = int'(axi_rresp);
+          data = axi_rdata;
+          break;
+        end
+        if (++waited > 200)
+          fail($sformatf("no read response for address %03h", address));
+        axi_rready <= random.chance(axi_ready_percent);
+      end
+      axi_rready <= 0;
+    endtask
+
+    task read_register(input logic [11:0] address, output logic [31:0] data, input int want = OKAY);
+      int     response;
+      longint complete;
+      axi_read(address, data, response, complete);
+      if (response != want)
+        fail($sformatf("read of %03h answered %0d, expected %0d", address, response, want));
+      if (response == SLVERR && data != 0)
+        fail($sformatf("read of %03h answered SLVERR with data %08h", address, data));
+    endtask
+
+    task write_register(input logic [11:0] address, input logic [31:0] data,
+                                  input logic [3:0] strobe = 4'hF, input int want = OKAY);
+      int     response;
+      longint complete;
+      axi_write(address, data, strobe, random.range(0, 2), response, complete);
+      if (response != want)
+        fail($sformatf("write of %08h to %03h answered %0d, expected %0d", data, address, response, want));
+    endtask
+
+    task expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
+      logic [31:0] data;
+      read_register(address, data);
+      if (data !== value)
+        fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, data, value));
+    endtask
+
+    // RESETS
+    task assert_core_reset(input real phase);
+      @(posedge clk);
+      #(period_ns * phase);
+      rst_n = 0;
+      core_reset_active = 1;
+      flush_traffic();
+    endtask
+
+    task release_core_reset(input real phase);
+      @(posedge clk);
+      #(period_ns * phase);
+      rst_n = 1;
+      core_release_cycle = cycle + 1;
+      flush_traffic();
+      expected.delete();
+      pending.delete();
+      model.reset();
+      core_reset_active = 0;
+      last_verdict_cycle = cycle;
+      accepted = 0;
+      verdict_total = 0;
+    endtask
+
+    task assert_axi_reset(input real phase);
+      @(posedge clk_axi);
+      #(period_ns * phase);
+      rst_axi_n = 0;
+      axi_generation++;
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_arvalid = 0;
+      axi_bready = 0;
+      axi_rready = 0;
+    endtask
+
+    task release_axi_reset(input real phase);
+      @(posedge clk_axi);
+      #(period_ns * phase);
+      rst_axi_n = 1;
+    endtask
+
+    task core_reset(input int length, input real phase);
+      assert_core_reset(phase);
+      repeat (length - 1)
+        @(posedge clk);
+      release_core_reset(phase);
+    endtask
+
+    task axi_reset(input int length, input real phase);
+      assert_axi_reset(phase);
+      repeat (length - 1)
+        @(posedge clk_axi);
+      release_axi_reset(phase);
+    endtask
+
+    task both_resets(input real phase);
+      fork
+        core_reset(CORE_RESET_CYCLES, phase);
+        axi_reset(AXI_RESET_CYCLES, phase);
+      join
+    endtask
+
+    task wait_sweep();
+      logic [31:0] status;
+      int tries = 0;
+      do begin
+        read_register(STATUS_ADDRESS, status);
+        if (++tries > 200)
+          fail("STATUS never shows the index sweep done");
+      end while (!status[0]);
+    endtask
+
+    // TRAFFIC HELPERS
+    task wait_cycles(input int count);
+      repeat (count)
+        @(posedge clk);
+    endtask
+
+    task wait_drained();
+      while (waiting.size() > 0 || desc_queue.size() > 0 || desc_current != null || chunk_queue.size() > 0 ||
+             beat_pending || expected.size() > 0)
+        @(posedge clk);
+    endtask
+
+    task settle();
+      wait_drained();
+      while (pending.size() > 0)
+        @(posedge clk);
+      wait_cycles(4);
+    endtask
+
+    task send(input packet item);
+      waiting.push_back(item);
+    endtask
+
+    task expect_packet(input packet item, input int reason, input string label);
+      item.expected_reason = reason;
+      item.label = label;
+      waiting.push_back(item);
+    endtask
+
+    function logic [15:0] take_tag();
+      tag_counter += 16'd1;
+      return tag_counter;
+    endfunction
+
+    function logic [19:0] fresh_handle(logic [19:0] wanted);
+      logic [19:0] handle = wanted;
+      while (used_handles.exists(handle) || handle == 0)
+        handle = 20'(random.word());
+      used_handles[handle] = handle;
+      return handle;
+    endfunction
+
+    function logic [31:0] fresh_tag();
+      logic [31:0] tag;
+      do
+        tag = random.word();
+      while (tag == 0);
+      return tag;
+    endfunction
+
+    // An association with its first pair hashed to the given index slice and set
+    function association_info new_association(int slice, int set_index = -1);
+      association_info item = new();
+      int target;
+      do begin
+        item.remote_handles.delete();
+        item.local_handles.delete();
+        item.remote_port = 16'(random.word());
+        item.local_port = 16'(random.word());
+        item.remote_handles.push_back(fresh_handle(20'(random.word())));
+        item.local_handles.push_back(fresh_handle(20'(random.word())));
+        target = (slice << 8) | (set_index < 0 ? random.range(0, 255) : set_index);
+        item.local_port[9:0] ^= 10'(item.hash(0, 0) ^ target);
+      end while (used_keys.exists(item.key(0, 0)));
+      used_keys[item.key(0, 0)] = 1;
+      item.local_tag = fresh_tag();
+      do
+        item.remote_tag = fresh_tag();
+      while (item.remote_tag == item.local_tag);
+      item.serial = fresh_tag();
+      return item;
+    endfunction
+
+    // Handle bits 17:8 fold onto hash bits 9:0, so one xor places a pair
+    function void add_remote(association_info item, int target = -1);
+      logic [19:0] handle;
+      logic [9:0]  current;
+      do begin
+        handle = 20'(random.word());
+        current = key_hash(make_key(handle, item.local_handles[0], item.remote_port, item.local_port));
+        if (target >= 0)
+          handle ^= {2'b00, current ^ 10'(target), 8'h00};
+      end while (used_handles.exists(handle) || handle == 0);
+      void'(fresh_handle(handle));
+      item.remote_handles.push_back(handle);
+    endfunction
+
+    function void add_local(association_info item, int target = -1);
+      logic [19:0] handle;
+      logic [9:0]  current;
+      do begin
+        handle = 20'(random.word());
+        current = key_hash(make_key(item.remote_handles[0], handle, item.remote_port, item.local_port));
+        if (target >= 0)
+          handle ^= {2'b00, current ^ 10'(target), 8'h00};
+      end while (used_handles.exists(handle) || handle == 0);
+      void'(fresh_handle(handle));
+      item.local_handles.push_back(handle);
+    endfunction
+
+    function packet new_packet(association_info item, int remote = 0, int local_index = 0,
+                                         bit inbound = 1);
+      packet result = new();
+      result.remote_handle = item.remote_handles[remote];
+      result.local_handle = item.local_handles[local_index];
+      result.remote_port = item.remote_port;
+      result.local_port = item.local_port;
+      result.inbound = inbound;
+      result.init = 0;
+      result.vtag = inbound ? item.local_tag : item.remote_tag;
+      result.packet_tag = take_tag();
+      return result;
+    endfunction
+
+    function int reading_chunk();
+      int pick = random.range(0, 19);
+      if (pick < 12)
+        return DATA;
+      case (pick)
+        12: return SACK;
+        13: return HEARTBEAT;
+        14: return HEARTBEAT_ACK;
+        15: return ERROR;
+        16: return ASCONF_ACK;
+        17: return 8'h80 | random.range(1, 63);
+        18: return 8'hC0 | random.range(2, 63);
+        default: return DATA;
+      endcase
+    endfunction
+
+    function packet data_packet(association_info item, int remote = 0, int local_index = 0,
+                                          bit inbound = 1, int chunks = 1, bit only_data = 0);
+      packet result = new_packet(item, remote, local_index, inbound);
+      for (int i = 0; i < chunks; i++) begin
+        int chunk_type = only_data ? DATA : reading_chunk();
+        result.chunk(chunk_type, minimum_length(chunk_type) + random.range(0, 1200), random.word(),
+                     random.range(0, 255));
+      end
+      return result;
+    endfunction
+
+    function packet init_packet(association_info item, bit inbound, bit addresses, int remote = 0,
+                                          int local_index = 0);
+      packet result = new_packet(item, remote, local_index, inbound);
+      result.init = 1;
+      result.vtag = 0;
+      result.chunk(INIT, 20 + random.range(0, 200), inbound ? item.remote_tag : item.local_tag);
+      if (addresses) begin
+        if (inbound)
+          foreach (item.remote_handles[i])
+            result.address(KIND_ADD, item.remote_handles[i]);
+        else
+          foreach (item.local_handles[i])
+            result.address(KIND_ADD, item.local_handles[i]);
+      end
+      return result;
+    endfunction
+
+    function packet init_ack_packet(association_info item, bit inbound, bit addresses, int remote = 0,
+                                              int local_index = 0);
+      packet result = new_packet(item, remote, local_index, inbound);
+      result.chunk(INIT_ACK, 20 + random.range(0, 200), inbound ? item.remote_tag : item.local_tag);
+      if (addresses) begin
+        if (inbound)
+          foreach (item.remote_handles[i])
+            result.address(KIND_ADD, item.remote_handles[i]);
+        else
+          foreach (item.local_handles[i])
+            result.address(KIND_ADD, item.local_handles[i]);
+      end
+      return result;
+    endfunction
+
+    function packet control_packet(association_info item, int chunk_type, bit inbound, int remote = 0,
+                                             int local_index = 0, int flags = 0);
+      packet result = new_packet(item, remote, local_index, inbound);
+      result.chunk(chunk_type, minimum_length(chunk_type) + random.range(0, 40), random.word(), flags);
+      return result;
+    endfunction
+
+    // Four-way handshake on the first pair, each side listing all its handles
+    task open_association(input association_info item, input bit remote_initiates = 1,
+                                    input bit addresses = 1);
+      send(init_packet(item, remote_initiates, addresses));
+      send(init_ack_packet(item, !remote_initiates, addresses));
+      send(control_packet(item, COOKIE_ECHO, remote_initiates));
+      send(control_packet(item, COOKIE_ACK, !remote_initiates));
+    endtask
+
+    // Handshakes of many associations, each step for all before the next
+    task open_many(input association_info items[$], input bit addresses = 1);
+      bit remote_initiates[$];
+      foreach (items[i])
+        remote_initiates.push_back(random.chance(50));
+      foreach (items[i])
+        send(init_packet(items[i], remote_initiates[i], addresses));
+      foreach (items[i])
+        send(init_ack_packet(items[i], !remote_initiates[i], addresses));
+      foreach (items[i])
+        send(control_packet(items[i], COOKIE_ECHO, remote_initiates[i]));
+      foreach (items[i])
+        send(control_packet(items[i], COOKIE_ACK, !remote_initiates[i]));
+    endtask
+
+    function void set_rates(int descriptor_gap, int beat_gap, int ready, bit random_lanes);
+      desc_gap = descriptor_gap;
+      chunk_gap = beat_gap;
+      ready_percent = ready;
+      lanes_random = random_lanes;
+    endfunction
+
+    // COUNTERS
+    task check_counters();
+      logic [31:0] data;
+      expect_register(PACKETS_ADDRESS, 32'(model.packets), "PACKETS");
+      expect_register(VERDICTS_ADDRESS, 32'(model.verdicts), "VERDICTS");
+      for (int r = 0; r < 12; r++)
+        expect_register(VERDICT_COUNT_ADDRESS + 12'(4 * r), 32'(model.verdict_count[r]),
+                        $sformatf("VERDICT_COUNT[%0d]", r));
+      for (int s = 0; s < 5; s++)
+        expect_register(UPDATE_COUNT_ADDRESS + 12'(4 * s), 32'(model.update_count[s]),
+                        $sformatf("UPDATE_COUNT[%0d]", s));
+      expect_register(STORE_FULL_ADDRESS, 32'(model.store_full), "STORE_FULL");
+      expect_register(SCRUB_ADDRESS, 32'(model.scrub_teardown), "SCRUB_TEARDOWN");
+    endtask
+
+    task finish_run();
+      logic [31:0] status;
+      settle();
+      wait_cycles(300);
+      check_counters();
+      read_register(STATUS_ADDRESS, status);
+      if (status !== 32'h3)
+        fail($sformatf("STATUS reads %08h when idle, expected 00000003", status));
+      $display("run %s: %0d packets, %0d cycles, at most %0d in flight", test_name, model.packets, cycle,
+               most_in_flight);
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // TEST: WORKLOAD
+    task measure_window(input int warm_verdicts, input int window, output longint count,
+                                  output int least_slice);
+      longint start_verdicts;
+      int     start_chunks[4];
+      longint phase_start = verdict_total;
+      while (verdict_total < phase_start + warm_verdicts)
+        @(posedge clk);
+      start_verdicts = verdict_total;
+      foreach (start_chunks[s])
+        start_chunks[s] = slice_chunks[s];
+      wait_cycles(window);
+      count = verdict_total - start_verdicts;
+      least_slice = 1 << 30;
+      foreach (start_chunks[s])
+        if (slice_chunks[s] - start_chunks[s] < least_slice)
+          least_slice = slice_chunks[s] - start_chunks[s];
+    endtask
+
+    task test_workload();
+      association_info items[$];
+      association_info by_slice[4][$];
+      longint count;
+      int     least;
+      int     window = 1500;
+
+      // many single-homed associations, sixteen on each slice
+      for (int i = 0; i < 64; i++) begin
+        association_info item = new_association(i % 4);
+        items.push_back(item);
+        by_slice[i % 4].push_back(item);
+      end
+      set_rates(0, 0, 100, 0);
+      open_many(items, 0);
+      settle();
+
+      // one-chunk packets over many associations
+      for (int i = 0; i < 2600; i++) begin
+        association_info item = items[random.range(0, items.size() - 1)];
+        send(data_packet(item, 0, 0, random.chance(50), 1, 1));
+      end
+      measure_window(400, window, count, least);
+      $display("FIGURE packets_per_kcycle %0d", count * 1000 / window);
+      settle();
+
+      // four-chunk packets spread evenly over the slices
+      for (int i = 0; i < 2200; i++) begin
+        association_info item = by_slice[i % 4][random.range(0, 15)];
+        send(data_packet(item, 0, 0, random.chance(50), 4, 1));
+      end
+      measure_window(400, window, count, least);
+      $display("FIGURE slice_chunks_per_kcycle %0d", least * 1000 / window);
+      settle();
+
+      // one association on one address pair
+      for (int i = 0; i < 2200; i++)
+        send(data_packet(items[5], 0, 0, random.chance(50), 1, 1));
+      measure_window(400, window, count, least);
+      $display("FIGURE hot_packets_per_kcycle %0d", count * 1000 / window);
+      settle();
+
+      // isolated packets of one to four chunks
+      measure_latency = 1;
+      for (int i = 0; i < 32; i++) begin
+        association_info item = items[random.range(0, items.size() - 1)];
+        send(data_packet(item, 0, 0, random.chance(50), 1 + i % 4, 1));
+        wait_drained();
+        wait_cycles(random.range(0, 30));
+      end
+      measure_latency = 0;
+      $display("FIGURE latency_cycles %0d", latency_worst);
+
+      // mixed readers with random timing for activity
+      set_rates(20, 20, 70, 1);
+      for (int i = 0; i < 800; i++) begin
+        association_info item = items[random.range(0, items.size() - 1)];
+        send(data_packet(item, 0, 0, random.chance(50), random.range(1, 4)));
+      end
+    endtask
+
+    // TEST: CONTENTION
+    // Associations with two pairs on different slices; data-only traffic
+    // gives the same verdicts in every order of the two slices' grants.
+    function association_info two_slice_association(int first, int second);
+      association_info item = new_association(first);
+      add_remote(item, (second << 8) | random.range(0, 255));
+      return item;
+    endfunction
+
+    task test_contention();
+      association_info items[$];
+      association_info crossed[$];
+      association_info filler[4][$];
+      int              second_slice[$];
+      association_info x;
+      association_info y;
+      association_info z;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 12; i++) begin
+        second_slice.push_back((i % 4 + 1 + i / 4) % 4);
+        items.push_back(two_slice_association(i % 4, second_slice[i]));
+      end
+
+      // pairs of associations crossed over two slices: X at A and B, Y at B and A
+      for (int i = 0; i < 8; i++) begin
+        int first = i % 4;
+        int second = (i % 4 + 1 + i / 4) % 4;
+        crossed.push_back(two_slice_association(first, second));
+        crossed.push_back(two_slice_association(second, first));
+      end
+      for (int i = 0; i < 8; i++)
+        filler[i % 4].push_back(new_association(i % 4));
+      z = new_association(1);
+      add_remote(z, (2 << 8) | random.range(0, 255));
+      open_many(items, 1);
+      open_many(crossed, 1);
+      for (int s = 0; s < 4; s++)
+        open_many(filler[s], 0);
+      open_association(z, 1, 1);
+      settle();
+
+      // wound-wait judged at each request: c X@A, w X@B, d Y@B, a Y@A, e X@A, f Y@B
+      for (int round = 0; round < 32; round++) begin
+        int chunks = 1 + round % 4;
+        x = crossed[2 * (round % 8)];
+        y = crossed[2 * (round % 8) + 1];
+        send(data_packet(x, 0, 0, 1, chunks));
+        send(data_packet(x, 1, 0, 0, chunks));
+        send(data_packet(y, 0, 0, 1, chunks));
+        send(data_packet(y, 1, 0, 0, chunks));
+        send(data_packet(x, 0, 0, 0, chunks));
+        if (round % 2)
+          send(data_packet(y, 0, 0, 1, chunks));
+        if (round % 3 == 0)
+          wait_drained();
+      end
+      wait_drained();
+
+      // stale recalls: one association's pairs alternate with random gaps
+      for (int round = 0; round < 40; round++) begin
+        x = items[random.range(0, items.size() - 1)];
+        for (int i = 0; i < 6; i++) begin
+          send(data_packet(x, i % 2, 0, random.chance(50), random.range(1, 3)));
+          wait_cycles(random.range(0, 12));
+        end
+      end
+      wait_drained();
+
+      // walks stalled for chunks while the other slice waits for the record,
+      // with the second slice's chunk buffer filled behind the older packet
+      set_rates(0, 60, 80, 1);
+      for (int round = 0; round < 12; round++) begin
+        int k = round % items.size();
+        x = items[k];
+        send(data_packet(x, 0, 0, 1, random.range(12, 24)));
+        send(data_packet(x, 1, 0, 1, 1));
+        for (int i = 0; i < 5; i++)
+          send(data_packet(filler[second_slice[k]][i % 2], 0, 0, 1, 4));
+        send(data_packet(x, 0, 0, 0, random.range(4, 8)));
+        send(data_packet(x, 1, 0, 0, random.range(10, 20)));
+      end
+      wait_drained();
+
+      // random mix with address changes on a third association under load
+      set_rates(10, 10, 80, 1);
+      for (int i = 0; i < 1600; i++) begin
+        if (i % 400 == 100) begin
+          packet change = control_packet(z, ASCONF, 1);
+          change.records[0].value = fresh_tag();
+          if (z.remote_handles.size() < 3) begin
+            add_remote(z, (random.range(0, 3) << 8) | random.range(0, 255));
+            change.address(KIND_ADD, z.remote_handles[z.remote_handles.size() - 1]);
+          end else begin
+            change.address(KIND_DELETE, z.remote_handles[2]);
+            z.remote_handles.delete(2);
+          end
+          send(change);
+        end else if (i % 400 == 300) begin
+          for (int r = 0; r < z.remote_handles.size(); r++)
+            send(data_packet(z, r, 0, random.chance(50), 2));
+        end else if (i % 2) begin
+          x = crossed[random.range(0, crossed.size() - 1)];
+          send(data_packet(x, random.range(0, 1), 0, random.chance(50), random.range(1, 4)));
+        end else begin
+          x = items[random.range(0, items.size() - 1)];
+          send(data_packet(x, random.range(0, 1), 0, random.chance(50), random.range(1, 4)));
+        end
+        if (random.chance(5))
+          wait_cycles(random.range(1, 20));
+      end
+    endtask
+
+    // TEST: ADDRESSES
+    task test_addresses();
+      association_info a;
+      association_info b;
+      association_info c;
+      association_info blockers[$];
+      packet item;
+      int shared_set;
+
+      set_rates(10, 10, 80, 1);
+
+      // two blockers in one set, so two pairs of one INIT compete for its last ways
+      shared_set = (2 << 8) | random.range(0, 255);
+      for (int i = 0; i < 2; i++)
+        blockers.push_back(new_association(2, shared_set & 255));
+      open_many(blockers, 0);
+
+      // remote endpoint initiates with four addresses, local answers with two
+      a = new_association(0);
+      add_remote(a, shared_set);
+      add_remote(a, shared_set);
+      add_remote(a, (3 << 8) | random.range(0, 255));
+      add_local(a, (1 << 8) | random.range(0, 255));
+      open_association(a, 1, 1);
+
+      // local endpoint initiates with two addresses, remote answers with three
+      b = new_association(3);
+      add_local(b, (0 << 8) | random.range(0, 255));
+      add_remote(b, (1 << 8) | random.range(0, 255));
+      add_remote(b, (2 << 8) | random.range(0, 255));
+      open_association(b, 0, 1);
+      settle();
+
+      // every pair of both
+      foreach (a.remote_handles[r])
+        foreach (a.local_handles[l])
+          expect_packet(data_packet(a, r, l, random.chance(50), 2), ACCEPTED, "pair of a");
+      foreach (b.remote_handles[r])
+        foreach (b.local_handles[l])
+          expect_packet(data_packet(b, r, l, random.chance(50), 2), ACCEPTED, "pair of b");
+      settle();
+
+      // remote side: add beyond four is ignored, delete then add
+      item = control_packet(a, ASCONF, 1);
+      item.records[0].value = 32'h1000_0001;
+      add_remote(a, (1 << 8) | random.range(0, 255));
+      item.address(KIND_ADD, a.remote_handles[4]);
+      item.address(KIND_DELETE, a.remote_handles[2]);
+      expect_packet(item, ACCEPTED, "asconf add past four, delete");
+      settle();
+      expect_packet(data_packet(a, 2, 0, 1), NO_ASSOCIATION, "deleted remote pair");
+      expect_packet(data_packet(a, 2, 1, 0), NO_ASSOCIATION, "deleted remote pair");
+      expect_packet(data_packet(a, 4, 0, 1), NO_ASSOCIATION, "add past four ignored");
+      expect_packet(data_packet(a, 3, 1, 1), ACCEPTED, "moved remote handle");
+      settle();
+      item = control_packet(a, ASCONF, 1);
+      item.records[0].value = 32'h1000_0002;
+      item.address(KIND_ADD, a.remote_handles[4]);
+      expect_packet(item, ACCEPTED, "asconf add");
+      settle();
+      expect_packet(data_packet(a, 4, 0, 1), ACCEPTED, "added remote pair");
+      expect_packet(data_packet(a, 4, 1, 0), ACCEPTED, "added remote pair");
+
+      // same serial again is not applied
+      item = control_packet(a, ASCONF, 1);
+      item.records[0].value = 32'h1000_0002;
+      item.address(KIND_DELETE, a.remote_handles[4]);
+      expect_packet(item, ACCEPTED, "asconf retransmission");
+      settle();
+      expect_packet(data_packet(a, 4, 1, 1), ACCEPTED, "retransmitted delete not applied");
+
+      // local side: delete one of two, add another, delete of the only handle
+      item = control_packet(b, ASCONF, 0);
+      item.records[0].value = 32'h2000_0001;
+      item.address(KIND_DELETE, b.local_handles[1]);
+      add_local(b, (2 << 8) | random.range(0, 255));
+      item.address(KIND_ADD, b.local_handles[2]);
+      item.address(KIND_ADD, b.local_handles[0]);
+      expect_packet(item, ACCEPTED, "asconf local delete and add");
+      settle();
+      foreach (b.remote_handles[r]) begin
+        expect_packet(data_packet(b, r, 1, random.chance(50)), NO_ASSOCIATION, "deleted local pair");
+        expect_packet(data_packet(b, r, 2, random.chance(50)), ACCEPTED, "added local pair");
+      end
+      settle();
+      item = control_packet(b, ASCONF, 0);
+      item.records[0].value = 32'h2000_0002;
+      item.address(KIND_DELETE, b.local_handles[0]);
+      item.address(KIND_DELETE, b.local_handles[2]);
+      expect_packet(item, ACCEPTED, "asconf delete down to one, then the only handle");
+      settle();
+      expect_packet(data_packet(b, 0, 0, 1), NO_ASSOCIATION, "deleted local pair");
+      expect_packet(data_packet(b, 0, 2, 0), ACCEPTED, "only local handle kept");
+      expect_packet(data_packet(b, 1, 2, 1), ACCEPTED, "only local handle kept");
+
+      // an address change that is not applied after a failed ASCONF
+      item = control_packet(b, ASCONF, 1, 1, 2);
+      item.vtag = b.remote_tag;
+      item.records[0].value = 32'h2000_0003;
+      item.address(KIND_DELETE, b.remote_handles[1]);
+      expect_packet(item, BAD_TAG, "asconf with the wrong tag");
+      settle();
+      expect_packet(data_packet(b, 1, 2, 1), ACCEPTED, "failed asconf changes nothing");
+
+      // single-homed association on both sides, grown by ASCONF from both sides
+      c = new_association(1);
+      open_association(c, 0, 1);
+      settle();
+      item = control_packet(c, ASCONF, 0);
+      item.records[0].value = 32'h3000_0001;
+      add_local(c, (3 << 8) | random.range(0, 255));
+      item.address(KIND_ADD, c.local_handles[1]);
+      item.address(KIND_DELETE, c.local_handles[0]);
+      expect_packet(item, ACCEPTED, "outbound asconf add and delete");
+      item = control_packet(c, ASCONF, 1, 0, 1);
+      item.records[0].value = 32'h3000_0002;
+      add_remote(c, (0 << 8) | random.range(0, 255));
+      item.address(KIND_ADD, c.remote_handles[1]);
+      expect_packet(item, ACCEPTED, "inbound asconf add");
+      settle();
+      for (int r = 0; r < 2; r++) begin
+        expect_packet(data_packet(c, r, 0, 1), NO_ASSOCIATION, "deleted first local handle");
+        expect_packet(data_packet(c, r, 1, 0), ACCEPTED, "pair of c");
+      end
+
+      // records bundled after the address records
+      item = control_packet(c, ASCONF, 1, 1, 1);
+      item.records[0].value = 32'h3000_0003;
+      item.address(KIND_DELETE, c.remote_handles[0]);
+      item.chunk(DATA, 100, 0);
+      item.chunk(HEARTBEAT, 20, 0);
+      expect_packet(item, ACCEPTED, "asconf with chunks after its address records");
+      settle();
+      expect_packet(data_packet(c, 0, 1, 1), NO_ASSOCIATION, "deleted remote pair of c");
+      expect_packet(data_packet(c, 1, 1, 1), ACCEPTED, "kept remote pair of c");
+    endtask
+
+    // TEST: TEARDOWN
+    task test_teardown();
+      association_info half_open;
+      association_info closing;
+      association_info active;
+      association_info items[$];
+      association_info d;
+      longint idle_since;
+
+      set_rates(10, 10, 80, 1);
+
+      // ageing: a half-open association is scrubbed, an active one is kept
+      write_register(EPOCH_ADDRESS, 32'd1);
+      half_open = new_association(1);
+      closing = new_association(2);
+      active = new_association(3);
+      add_remote(active, (0 << 8) | random.range(0, 255));
+      send(init_packet(half_open, 1, 0));
+      open_association(closing, 0, 0);
+      send(control_packet(closing, SHUTDOWN, 0));
+      open_association(active, 1, 1);
+      settle();
+      idle_since = cycle;
+      while (cycle < idle_since + 2300) begin
+        send(data_packet(active, random.range(0, 1), 0, random.chance(50), 2));
+        wait_cycles(300);
+      end
+      write_register(EPOCH_ADDRESS, 32'd0);
+      for (int i = 0; i < 14; i++) begin
+        send(data_packet(active, random.range(0, 1), 0, random.chance(50), 1));
+        wait_cycles(300);
+      end
+      settle();
+      model.scrub(model.lookup(half_open.key(0, 0)));
+      model.scrub(model.lookup(closing.key(0, 0)));
+      expect_packet(init_ack_packet(half_open, 0, 0), NO_ASSOCIATION, "scrubbed half-open association");
+      expect_packet(data_packet(closing, 0, 0, 1), NO_ASSOCIATION, "scrubbed association in SHUTDOWN");
+      expect_packet(data_packet(active, 0, 0, 1), ACCEPTED, "active association kept");
+      expect_packet(data_packet(active, 1, 0, 0), ACCEPTED, "active association kept");
+      settle();
+
+      // associations with pairs on several slices
+      for (int i = 0; i < 8; i++) begin
+        association_info item = new_association(i % 4);
+        add_remote(item, (((i + 1) % 4) << 8) | random.range(0, 255));
+        add_local(item, (((i + 2) % 4) << 8) | random.range(0, 255));
+        items.push_back(item);
+      end
+      open_many(items, 1);
+      settle();
+
+      // ABORT from each side, with and without the T bit
+      expect_packet(control_packet(items[0], ABORT, 1, 0, 0, 1), T_BIT, "abort with the T bit");
+      expect_packet(data_packet(items[0], 0, 0, 1), ACCEPTED, "after a refused abort");
+      expect_packet(control_packet(items[0], ABORT, 1), ACCEPTED, "inbound abort");
+      expect_packet(data_packet(items[0], 0, 0, 0), NO_ASSOCIATION, "same pair after abort");
+      expect_packet(control_packet(items[1], ABORT, 0, 1, 1), ACCEPTED, "outbound abort on a second pair");
+      settle();
+      for (int k = 0; k < 2; k++)
+        for (int r = 0; r < items[k].remote_handles.size(); r++)
+          for (int l = 0; l < items[k].local_handles.size(); l++)
+            expect_packet(data_packet(items[k], r, l, random.chance(50)), NO_ASSOCIATION, "pair after abort");
+
+      // SHUTDOWN, SHUTDOWN ACK, SHUTDOWN COMPLETE
+      expect_packet(control_packet(items[2], SHUTDOWN, 0), ACCEPTED, "shutdown");
+      expect_packet(data_packet(items[2], 0, 0, 1), ACCEPTED, "data during shutdown");
+      expect_packet(control_packet(items[2], COOKIE_ACK, 0), BAD_STATE, "cookie ack during shutdown");
+      expect_packet(control_packet(items[2], SHUTDOWN_COMPLETE, 0), BAD_STATE, "complete before the ack");
+      expect_packet(control_packet(items[2], SHUTDOWN_ACK, 1), ACCEPTED, "shutdown ack");
+      expect_packet(data_packet(items[2], 0, 0, 1), BAD_STATE, "data after shutdown ack");
+      expect_packet(control_packet(items[2], SHUTDOWN_COMPLETE, 0, 0, 0, 1), T_BIT, "complete with the T bit");
+      expect_packet(control_packet(items[2], SHUTDOWN_COMPLETE, 0), ACCEPTED, "shutdown complete");
+      expect_packet(control_packet(items[2], SHUTDOWN_COMPLETE, 0), NO_ASSOCIATION, "second complete");
+      settle();
+      for (int r = 0; r < items[2].remote_handles.size(); r++)
+        for (int l = 0; l < items[2].local_handles.size(); l++)
+          expect_packet(data_packet(items[2], r, l, random.chance(50)), NO_ASSOCIATION, "pair after complete");
+
+      // shutdown from the remote side, then the ack bundled with data
+      expect_packet(control_packet(items[3], SHUTDOWN, 1, 1, 0), ACCEPTED, "inbound shutdown on a second pair");
+      expect_packet(control_packet(items[3], SHUTDOWN_ACK, 0, 0, 1), ACCEPTED, "outbound shutdown ack");
+      expect_packet(control_packet(items[3], SHUTDOWN_COMPLETE, 1, 1, 1), ACCEPTED, "inbound shutdown complete");
+      settle();
+      expect_packet(data_packet(items[3], 0, 0, 0), NO_ASSOCIATION, "pair after complete");
+
+      // ABORT then INIT on one key in consecutive cycles
+      set_rates(0, 0, 100, 0);
+      for (int k = 4; k < 8; k++) begin
+        same_key_chaining = 1;
+        expect_packet(control_packet(items[k], ABORT, k % 2), ACCEPTED, "abort before init");
+        items[k].remote_tag = fresh_tag();
+        items[k].local_tag = fresh_tag();
+        expect_packet(init_packet(items[k], 1, 0), ACCEPTED, "init right after abort");
+        wait_drained();
+        same_key_chaining = 0;
+        settle();
+        expect_packet(init_ack_packet(items[k], 0, 0), ACCEPTED, "new association after abort");
+        expect_packet(control_packet(items[k], COOKIE_ECHO, 1), ACCEPTED, "new association after abort");
+        expect_packet(control_packet(items[k], COOKIE_ACK, 0), ACCEPTED, "new association after abort");
+        expect_packet(data_packet(items[k], 0, 0, 1), ACCEPTED, "new association after abort");
+        expect_packet(data_packet(items[k], 1, 1, 1), NO_ASSOCIATION, "old pair of the aborted association");
+        settle();
+      end
+
+      // abort of a half-open association and of the responder's INIT ACK state
+      d = new_association(2);
+      send(init_packet(d, 0, 0));
+      settle();
+      expect_packet(control_packet(d, ABORT, 1), ACCEPTED, "abort in INIT_OUT");
+      settle();
+      expect_packet(data_packet(d, 0, 0, 1), NO_ASSOCIATION, "after abort in INIT_OUT");
+    endtask
+
+    // TEST: EXHAUSTION
+    task test_exhaustion();
+      association_info set_members[$];
+      association_info late;
+      association_info spare;
+      association_info store_members[$];
+      association_info refused[$];
+      bit              remote_side[$];
+      int full_set;
+
+      set_rates(0, 0, 100, 0);
+
+      // a set filled past four ways
+      full_set = (1 << 8) | random.range(0, 255);
+      for (int i = 0; i < 4; i++)
+        set_members.push_back(new_association(1, full_set & 255));
+      open_many(set_members, 0);
+      late = new_association(1, full_set & 255);
+      expect_packet(init_packet(late, 1, 0), ACCEPTED, "init whose key finds its set full");
+      settle();
+      expect_packet(init_ack_packet(late, 0, 0), NO_ASSOCIATION, "pair that found its set full");
+      foreach (set_members[i])
+        expect_packet(data_packet(set_members[i], 0, 0, 1), ACCEPTED, "pair in a full set");
+
+      // pairs of a multi-homed INIT, one landing in the full set
+      spare = new_association(0);
+      add_remote(spare, full_set);
+      add_remote(spare, (3 << 8) | random.range(0, 255));
+      open_association(spare, 1, 1);
+      settle();
+      expect_packet(data_packet(spare, 1, 0, 1), NO_ASSOCIATION, "added pair in a full set");
+      expect_packet(data_packet(spare, 2, 0, 1), ACCEPTED, "added pair in another set");
+
+      // a way freed by an abort is taken by the next insert
+      expect_packet(control_packet(set_members[0], ABORT, 1), ACCEPTED, "abort frees a way");
+      settle();
+      late = new_association(1, full_set & 255);
+      open_association(late, 0, 0);
+      settle();
+      expect_packet(data_packet(late, 0, 0, 1), ACCEPTED, "insert into the freed way");
+
+      // record store of home 2: 512 records, then store full
+      for (int i = 0; i < RECORDS_PER_HOME; i++) begin
+        association_info item = new_association(2, i % 256);
+        store_members.push_back(item);
+        remote_side.push_back(random.chance(50));
+        send(init_packet(item, remote_side[i], 0));
+      end
+      for (int i = 0; i < 6; i++) begin
+        association_info item = new_association(2, random.range(0, 255));
+        refused.push_back(item);
+        expect_packet(init_packet(item, 1, 1), NO_RECORD, "init with the home store full");
+      end
+      settle();
+      foreach (refused[i])
+        expect_packet(data_packet(refused[i], 0, 0, 0), NO_ASSOCIATION, "refused init left nothing");
+      expect_packet(init_ack_packet(store_members[7], !remote_side[7], 0), ACCEPTED, "association in a full store");
+
+      // one record freed, one INIT taken, then full again
+      // the abort carries the tag that the half-open association already knows
+      expect_packet(control_packet(store_members[3], ABORT, !remote_side[3]), ACCEPTED, "abort in a full store");
+      settle();
+      expect_packet(init_packet(refused[0], 1, 0), ACCEPTED, "init takes the freed record");
+      settle();
+      expect_packet(init_packet(refused[1], 0, 0), NO_RECORD, "store full again");
+      settle();
+    endtask
+
+    // TEST: DUPLICATE INIT
+    task test_duplicate_init();
+      association_info item;
+      association_info many[$];
+      association_info burst;
+      bit              sides[$];
+      packet retransmission;
+
+      set_rates(0, 0, 100, 0);
+      same_key_chaining = 1;
+
+      // INITs on one key in consecutive cycles
+      item = new_association(0);
+      expect_packet(init_packet(item, 1, 0), ACCEPTED, "first init");
+      expect_packet(init_packet(item, 1, 0), ACCEPTED, "retransmitted init");
+      retransmission = init_packet(item, 1, 0);
+      retransmission.records[0].value = item.remote_tag ^ 32'h1;
+      expect_packet(retransmission, INIT_COLLISION, "init with another tag");
+      expect_packet(init_packet(item, 0, 0), INIT_COLLISION, "init from the other side");
+      expect_packet(init_ack_packet(item, 0, 0), ACCEPTED, "init ack right after");
+      expect_packet(control_packet(item, COOKIE_ECHO, 1), ACCEPTED, "cookie echo right after");
+      expect_packet(control_packet(item, COOKIE_ACK, 0), ACCEPTED, "cookie ack right after");
+      expect_packet(data_packet(item, 0, 0, 1), ACCEPTED, "data right after");
+      expect_packet(init_packet(item, 1, 0), INIT_COLLISION, "init on an established association");
+      wait_drained();
+
+      // a burst of 64 on one key, some with another tag
+      burst = new_association(3);
+      for (int i = 0; i < 64; i++) begin
+        packet copy = init_packet(burst, 0, i % 8 == 0);
+        if (i % 5 == 4)
+          copy.records[0].value = burst.local_tag + 32'd1;
+        send(copy);
+      end
+      wait_drained();
+
+      // many keys, each INIT followed by its duplicate
+      for (int i = 0; i < 48; i++)
+        many.push_back(new_association(i % 4));
+      foreach (many[i]) begin
+        sides.push_back(random.chance(50));
+        send(init_packet(many[i], sides[i], 0));
+        send(init_packet(many[i], sides[i], 0));
+      end
+      wait_drained();
+      same_key_chaining = 0;
+      settle();
+
+      // one association per key
+      set_rates(10, 10, 70, 1);
+      expect_packet(init_ack_packet(burst, 1, 0), ACCEPTED, "one association after the burst");
+      foreach (many[i])
+        send(init_packet(many[i], 1, 0));
+      settle();
+      foreach (many[i])
+        send(data_packet(many[i], 0, 0, !sides[i]));
+    endtask
+
+    // TEST: LONG PACKETS
+    task test_long_packets();
+      association_info items[$];
+      int full_seen;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 16; i++) begin
+        association_info item = new_association(i % 4);
+        if (i % 3 == 0)
+          add_remote(item, (((i + 1) % 4) << 8) | random.range(0, 255));
+        items.push_back(item);
+      end
+      open_many(items, 1);
+      settle();
+
+      // descriptors far ahead of their chunks
+      chunk_hold = 1;
+      for (int i = 0; i < 80; i++) begin
+        association_info item = items[random.range(0, items.size() - 1)];
+        send(data_packet(item, 0, 0, random.chance(50), random.range(17, 30)));
+      end
+      wait_cycles(200);
+      if (most_in_flight < 64)
+        fail($sformatf("only %0d packets in flight with chunks held back", most_in_flight));
+      chunk_hold = 0;
+      wait_drained();
+      if (full_stall_with_chunks == 0)
+        fail("chunks never flowed while desc_ready was low");
+
+      // long packets with random timing, on one slice and across slices
+      set_rates(5, 15, 70, 1);
+      for (int i = 0; i < 120; i++) begin
+        association_info item = items[random.range(0, items.size() - 1)];
+        int remote = item.remote_handles.size() > 1 ? random.range(0, 1) : 0;
+        send(data_packet(item, remote, 0, random.chance(50), random.chance(30) ? random.range(1, 4) :
+                         random.range(16, 40)));
+      end
+      wait_drained();
+      set_rates(0, 0, 30, 0);
+      for (int i = 0; i < 100; i++)
+        send(data_packet(items[i % 4], 0, 0, random.chance(50), random.range(14, 26)));
+    endtask
+
+    // TEST: MALFORMED
+    task test_malformed();
+      association_info m;
+      association_info h;
+      association_info s;
+      association_info unknown;
+      association_info fresh;
+      packet item;
+      int types[$];
+
+      set_rates(10, 10, 80, 1);
+      m = new_association(0);
+      s = new_association(2);
+      h = new_association(1);
+      open_association(m, 1, 0);
+      open_association(s, 0, 0);
+      send(init_packet(h, 1, 0));
+      unknown = new_association(3);
+      settle();
+
+      // tags
+      expect_packet(data_packet(m, 0, 0, 1), ACCEPTED, "inbound data");
+      expect_packet(data_packet(m, 0, 0, 0), ACCEPTED, "outbound data");
+      item = data_packet(m, 0, 0, 1);
+      item.vtag = m.remote_tag;
+      expect_packet(item, BAD_TAG, "inbound data with the remote tag");
+      item = data_packet(m, 0, 0, 0);
+      item.vtag = m.remote_tag ^ 32'h8000_0000;
+      expect_packet(item, BAD_TAG, "outbound data with a wrong tag");
+      item = data_packet(m, 0, 0, 1, 3);
+      item.records[2].tag_low ^= 6'h01;
+      expect_packet(item, TAG_MISMATCH, "third record with another tag_low");
+      item = data_packet(m, 0, 0, 1);
+      item.records[0].tag_low ^= 6'h20;
+      item.records[0].length = 2;
+      expect_packet(item, TAG_MISMATCH, "tag_low checked before length");
+
+      // lengths at and below each minimum
+      types = '{DATA, INIT, INIT_ACK, SACK, HEARTBEAT, HEARTBEAT_ACK, ABORT, SHUTDOWN, SHUTDOWN_ACK, ERROR,
+                COOKIE_ECHO, COOKIE_ACK, SHUTDOWN_COMPLETE, ASCONF_ACK, ASCONF, 12, 64, 133, 200};
+      foreach (types[i]) begin
+        item = new_packet(m, 0, 0, 1);
+        if (types[i] == INIT) begin
+          item.init = 1;
+          item.vtag = 0;
+        end
+        item.chunk(types[i], minimum_length(types[i]) - 1, m.remote_tag);
+        expect_packet(item, BAD_LENGTH, $sformatf("type %0d one byte short", types[i]));
+      end
+      foreach (types[i]) begin
+        if (!reading_type(types[i]))
+          continue;
+        item = new_packet(m, 0, 0, 0);
+        item.chunk(types[i], minimum_length(types[i]), 0);
+        expect_packet(item, ACCEPTED, $sformatf("type %0d at its minimum length", types[i]));
+      end
+      item = data_packet(m, 0, 0, 1, 2);
+      item.records[1].length = 0;
+      expect_packet(item, BAD_LENGTH, "second chunk of length 0");
+
+      // unknown types by their upper two bits
+      types = '{12, 13, 15, 63, 64, 100, 127};
+      foreach (types[i]) begin
+        item = new_packet(m, 0, 0, random.chance(50));
+        item.chunk(types[i], 40, 0);
+        expect_packet(item, UNKNOWN_CHUNK, $sformatf("unknown type %0d refused", types[i]));
+      end
+      types = '{129, 150, 191, 192, 194, 255};
+      foreach (types[i]) begin
+        item = new_packet(m, 0, 0, random.chance(50));
+        item.chunk(types[i], 40, 0);
+        expect_packet(item, ACCEPTED, $sformatf("unknown type %0d skipped", types[i]));
+      end
+      item = data_packet(m, 0, 0, 1, 1);
+      item.chunk(70, 30, 0);
+      item.chunk(DATA, 30, 0);
+      expect_packet(item, UNKNOWN_CHUNK, "unknown type after data");
+      item = new_packet(h, 0, 0, 0);
+      item.chunk(140, 30, 0);
+      expect_packet(item, BAD_STATE, "skipped type in INIT_IN");
+
+      // bundling
+      item = data_packet(m, 0, 0, 1);
+      item.chunk(INIT, 40, 0);
+      expect_packet(item, BAD_BUNDLING, "init after data");
+      item = data_packet(m, 0, 0, 0);
+      item.chunk(INIT_ACK, 40, 5);
+      expect_packet(item, BAD_BUNDLING, "init ack after data");
+      item = data_packet(m, 0, 0, 1, 2);
+      item.chunk(SHUTDOWN_COMPLETE, 4, 0);
+      expect_packet(item, BAD_BUNDLING, "shutdown complete after two chunks");
+      item = control_packet(m, SACK, 0);
+      item.chunk(SHUTDOWN_COMPLETE, 4, 0, 1);
+      expect_packet(item, BAD_BUNDLING, "bundling checked before the T bit");
+
+      // states
+      expect_packet(control_packet(m, COOKIE_ECHO, 1), BAD_STATE, "cookie echo when established");
+      expect_packet(control_packet(m, INIT_ACK, 0), BAD_STATE, "init ack when established");
+      expect_packet(control_packet(m, SHUTDOWN_ACK, 1), BAD_STATE, "shutdown ack when established");
+      expect_packet(control_packet(m, SHUTDOWN_COMPLETE, 0), BAD_STATE, "shutdown complete when established");
+      expect_packet(control_packet(m, COOKIE_ACK, 0), ACCEPTED, "cookie ack when established");
+      expect_packet(data_packet(h, 0, 0, 0), BAD_STATE, "data in INIT_IN");
+      expect_packet(control_packet(h, COOKIE_ACK, 0), BAD_STATE, "cookie ack in INIT_IN");
+      expect_packet(control_packet(h, SHUTDOWN, 0), BAD_STATE, "shutdown in INIT_IN");
+
+      // INIT on live associations
+      expect_packet(init_packet(m, 1, 0), INIT_COLLISION, "init on an established association");
+      expect_packet(init_packet(h, 1, 0), ACCEPTED, "retransmitted init");
+      item = init_packet(h, 1, 0);
+      item.records[0].value = h.remote_tag + 32'd7;
+      expect_packet(item, INIT_COLLISION, "init with another initiate tag");
+      expect_packet(init_packet(h, 0, 0), INIT_COLLISION, "init from the other side");
+      item = init_packet(m, 1, 0);
+      item.vtag = 32'h0000_0100;
+      expect_packet(item, BAD_TAG, "init with a nonzero tag");
+
+      // T bit
+      expect_packet(control_packet(m, ABORT, 1, 0, 0, 1), T_BIT, "abort with the T bit");
+      item = control_packet(m, ABORT, 1, 0, 0, 8'hFF);
+      item.vtag = 32'h1234_5678;
+      expect_packet(item, T_BIT, "T bit checked before the tag");
+      expect_packet(control_packet(m, SHUTDOWN_COMPLETE, 0, 0, 0, 1), T_BIT, "shutdown complete with the T bit");
+      expect_packet(data_packet(m, 0, 0, 1), ACCEPTED, "no teardown after a T bit");
+      item = control_packet(m, DATA, 1, 0, 0, 8'h01);
+      expect_packet(item, ACCEPTED, "T bit ignored on data");
+
+      // misplaced and empty records
+      item = new_packet(m, 0, 0, 1);
+      item.address(KIND_ADD, 20'h12345);
+      expect_packet(item, MALFORMED, "address record first");
+      item = data_packet(m, 0, 0, 1);
+      item.address(KIND_DELETE, m.remote_handles[0]);
+      expect_packet(item, MALFORMED, "address record after data");
+      item = new_packet(m, 0, 0, 1);
+      item.empty();
+      expect_packet(item, ACCEPTED, "empty packet");
+      item = new_packet(m, 0, 0, 1);
+      item.empty();
+      item.chunk(DATA, 100, 0);
+      expect_packet(item, MALFORMED, "empty record before data");
+      item = data_packet(m, 0, 0, 0);
+      item.empty();
+      expect_packet(item, MALFORMED, "empty record after data");
+      item = new_packet(m, 0, 0, 1);
+      item.address(KIND_ADD, 20'h12345);
+      item.records[0].tag_low ^= 6'h3F;
+      expect_packet(item, TAG_MISMATCH, "tag_low checked before kind");
+
+      // misses
+      expect_packet(data_packet(unknown, 0, 0, 1), NO_ASSOCIATION, "data with no association");
+      expect_packet(init_ack_packet(unknown, 0, 0), NO_ASSOCIATION, "init ack with no association");
+      item = new_packet(unknown, 0, 0, 1);
+      item.empty();
+      expect_packet(item, NO_ASSOCIATION, "empty packet with no association");
+      item = data_packet(unknown, 0, 0, 1, 2);
+      item.records[1].tag_low ^= 6'h04;
+      expect_packet(item, NO_ASSOCIATION, "no association before tag_low");
+      fresh = new_association(3);
+      item = init_packet(fresh, 1, 0);
+      item.vtag = 32'h55;
+      expect_packet(item, BAD_TAG, "failed init creates nothing");
+      settle();
+      expect_packet(init_ack_packet(fresh, 0, 0), NO_ASSOCIATION, "after a failed init");
+
+      // changes before a failure are kept
+      item = control_packet(s, SHUTDOWN, 0);
+      item.chunk(DATA, 5, 0);
+      expect_packet(item, BAD_LENGTH, "shutdown then a short data chunk");
+      expect_packet(data_packet(s, 0, 0, 1), ACCEPTED, "data in SHUTDOWN");
+      expect_packet(control_packet(s, COOKIE_ACK, 0), BAD_STATE, "kept SHUTDOWN state");
+      item = control_packet(s, ABORT, 1);
+      item.chunk(DATA, 40, 0);
+      expect_packet(item, BAD_STATE, "data after abort in one packet");
+      settle();
+      expect_packet(data_packet(s, 0, 0, 1), NO_ASSOCIATION, "after the abort");
+
+      // one packet of each reason in a burst with steady timing
+      set_rates(0, 0, 100, 0);
+      item = data_packet(m, 0, 0, 1);
+      item.records[0].tag_low ^= 1;
+      send(item);
+      send(data_packet(unknown, 0, 0, 0));
+      item = data_packet(m, 0, 0, 0);
+      item.vtag ^= 1;
+      send(item);
+      item = data_packet(m, 0, 0, 1);
+      item.records[0].length = 1;
+      send(item);
+      send(control_packet(m, SHUTDOWN_ACK, 1));
+      item = new_packet(m, 0, 0, 1);
+      item.chunk(20, 20, 0);
+      send(item);
+      send(control_packet(m, ABORT, 0, 0, 0, 1));
+      send(init_packet(m, 0, 0));
+      send(data_packet(m, 0, 0, 1, 4));
+
+      // bundled INIT with data on a new key
+      fresh = new_association(1);
+      item = init_packet(fresh, 1, 0);
+      item.chunk(DATA, 100, 0);
+      expect_packet(item, BAD_BUNDLING, "data after an init");
+    endtask
+
+    // TEST: MIXED
+    // Random life cycles of many associations; the model decides every
+    // outcome, and packets of different associations may pass each other
+    task send_stream(input association_info owner, input packet item);
+      item.stream = owner.stream;
+      item.optional = 1;
+      send(item);
+    endtask
+
+    function void place_handle(association_info owner, bit remote);
+      int target = (random.range(0, 3) << 8) | random.range(0, 255);
+      if (remote)
+        add_remote(owner, target);
+      else
+        add_local(owner, target);
+    endfunction
+
+    function packet broken_packet(association_info owner);
+      packet item = data_packet(owner, random.range(0, owner.remote_handles.size() - 1),
+                                random.range(0, owner.local_handles.size() - 1), random.chance(50),
+                                random.range(1, 3));
+      int pick = random.range(0, 7);
+      int last = item.records.size() - 1;
+      case (pick)
+        0: item.vtag ^= 32'h0000_0400;
+        1: item.records[last].length = 16'(random.range(0, 16));
+        2: item.records[random.range(0, last)].tag_low ^= 6'(random.range(1, 63));
+        3: item.chunk(random.range(12, 127) == 14 ? 15 : random.range(12, 127), 20, 0);
+        4: item.empty();
+        5: item.address(random.chance(50) ? KIND_ADD : KIND_DELETE, owner.remote_handles[0]);
+        6: begin
+          item.records.delete();
+          item.chunk(random.chance(50) ? ABORT : SHUTDOWN_COMPLETE, 8, 0, 1);
+        end
+        default: item.chunk(random.chance(50) ? INIT : INIT_ACK, 40, 7);
+      endcase
+      return item;
+    endfunction
+
+    task mixed_step(input association_info owner);
+      int remote_count = owner.remote_handles.size();
+      int local_count = owner.local_handles.size();
+      int pick = random.range(0, 99);
+      packet item;
+      case (owner.phase)
+        0: begin
+          owner.initiator_remote = random.chance(50);
+          send_stream(owner, init_packet(owner, owner.initiator_remote, random.chance(70)));
+          if (random.chance(10))
+            send_stream(owner, init_packet(owner, owner.initiator_remote, 0));
+          if (random.chance(5))
+            send_stream(owner, init_packet(owner, !owner.initiator_remote, 0));
+          owner.phase = 1;
+        end
+        1: begin
+          send_stream(owner, init_ack_packet(owner, !owner.initiator_remote, random.chance(70)));
+          owner.phase = 2;
+        end
+        2: begin
+          send_stream(owner, control_packet(owner, COOKIE_ECHO, owner.initiator_remote));
+          owner.phase = 3;
+        end
+        3: begin
+          send_stream(owner, control_packet(owner, COOKIE_ACK, !owner.initiator_remote));
+          owner.phase = 4;
+        end
+        4: begin
+          if (pick < 60)
+            send_stream(owner, data_packet(owner, random.range(0, remote_count - 1), random.range(0, local_count - 1),
+                                           random.chance(50), random.range(1, 4)));
+          else if (pick < 70) begin
+            bit remote = random.chance(50);
+            item = control_packet(owner, ASCONF, remote, random.range(0, remote_count - 1),
+                                  random.range(0, local_count - 1));
+            if (random.chance(85))
+              owner.serial = fresh_tag();
+            item.records[0].value = owner.serial;
+            if (remote && remote_count < 4 && random.chance(60)) begin
+              place_handle(owner, 1);
+              item.address(KIND_ADD, owner.remote_handles[remote_count]);
+            end else if (remote && remote_count > 1) begin
+              int victim = random.range(1, remote_count - 1);
+              item.address(KIND_DELETE, owner.remote_handles[victim]);
+              owner.remote_handles.delete(victim);
+            end else if (!remote && local_count < 2) begin
+              place_handle(owner, 0);
+              item.address(KIND_ADD, owner.local_handles[local_count]);
+            end else if (!remote) begin
+              item.address(KIND_DELETE, owner.local_handles[1]);
+              owner.local_handles.delete(1);
+            end
+            if (random.chance(20))
+              item.chunk(DATA, 100, 0);
+            send_stream(owner, item);
+          end else if (pick < 78)
+            send_stream(owner, broken_packet(owner));
+          else if (pick < 81) begin
+            owner.closer_remote = random.chance(50);
+            send_stream(owner, control_packet(owner, SHUTDOWN, owner.closer_remote,
+                                              random.range(0, remote_count - 1), random.range(0, local_count - 1)));
+            owner.phase = 5;
+          end else if (pick < 84) begin
+            send_stream(owner, control_packet(owner, ABORT, random.chance(50), random.range(0, remote_count - 1),
+                                              random.range(0, local_count - 1)));
+            owner.local_tag = fresh_tag();
+            owner.remote_tag = fresh_tag();
+            owner.phase = 0;
+          end else if (pick < 87)
+            send_stream(owner, init_packet(owner, random.chance(50), 0, random.range(0, remote_count - 1),
+                                           random.range(0, local_count - 1)));
+          else
+            send_stream(owner, control_packet(owner, random.chance(50) ? COOKIE_ACK : HEARTBEAT, random.chance(50),
+                                              random.range(0, remote_count - 1), random.range(0, local_count - 1)));
+        end
+        5: begin
+          if (random.chance(40))
+            send_stream(owner, data_packet(owner, 0, 0, random.chance(50), 2));
+          send_stream(owner, control_packet(owner, SHUTDOWN_ACK, !owner.closer_remote, random.range(0, remote_count - 1),
+                                            random.range(0, local_count - 1)));
+          owner.phase = 6;
+        end
+        default: begin
+          send_stream(owner, control_packet(owner, SHUTDOWN_COMPLETE, owner.closer_remote));
+          owner.local_tag = fresh_tag();
+          owner.remote_tag = fresh_tag();
+          owner.phase = 0;
+        end
+      endcase
+    endtask
+
+    task test_mixed();
+      association_info pool[$];
+      lookahead = 16;
+      set_rates(5, 10, 85, 1);
+      for (int i = 0; i < 40; i++) begin
+        association_info owner = new_association(random.range(0, 3));
+        repeat (random.range(0, 2))
+          place_handle(owner, 1);
+        if (random.chance(40))
+          place_handle(owner, 0);
+        owner.stream = i;
+        pool.push_back(owner);
+      end
+      for (int i = 0; i < 3000; i++) begin
+        mixed_step(pool[random.range(0, pool.size() - 1)]);
+        while (waiting.size() > 48)
+          @(posedge clk);
+        if (i % 700 == 699)
+          set_rates(random.range(0, 30), random.range(0, 30), random.range(40, 100), random.chance(50));
+      end
+      wait_drained();
+      lookahead = 1;
+      $display("mixed: %0d packets dropped for an undefined outcome", skipped);
+    endtask
+
+    // TEST: AXI4-LITE
+    task test_axi();
+      logic [31:0] data;
+      logic [31:0] epoch_value;
+      logic [11:0] unmapped[$];
+      logic [11:0] read_only[$];
+      association_info items[$];
+
+      // reset values
+      expect_register(ID_ADDRESS, ID_VALUE, "ID");
+      expect_register(CONTROL_ADDRESS, 32'h0, "CONTROL");
+      expect_register(STATUS_ADDRESS, 32'h3, "STATUS");
+      expect_register(EPOCH_ADDRESS, EPOCH_RESET, "EPOCH_PERIOD");
+      check_counters();
+
+      // strobes on EPOCH_PERIOD
+      epoch_value = EPOCH_RESET;
+      for (int i = 0; i < 40; i++) begin
+        logic [31:0] value = random.word();
+        logic [3:0]  strobe = i < 16 ? 4'(i) : 4'(random.range(0, 15));
+        write_register(EPOCH_ADDRESS, value, strobe);
+        for (int b = 0; b < 4; b++)
+          if (strobe[b])
+            epoch_value[8*b +: 8] = value[8*b +: 8];
+        expect_register(EPOCH_ADDRESS, epoch_value, "EPOCH_PERIOD after a strobed write");
+      end
+      write_register(EPOCH_ADDRESS, 32'h0);
+      epoch_value = 0;
+
+      // read-only and unmapped addresses
+      read_only = '{ID_ADDRESS, STATUS_ADDRESS, PACKETS_ADDRESS, VERDICTS_ADDRESS, STORE_FULL_ADDRESS, SCRUB_ADDRESS};
+      for (int r = 0; r < 12; r++)
+        read_only.push_back(VERDICT_COUNT_ADDRESS + 12'(4 * r));
+      for (int s = 0; s < 5; s++)
+        read_only.push_back(UPDATE_COUNT_ADDRESS + 12'(4 * s));
+      foreach (read_only[i])
+        write_register(read_only[i], random.word(), 4'hF, SLVERR);
+      expect_register(ID_ADDRESS, ID_VALUE, "ID after a write");
+      check_counters();
+      unmapped = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h070, 12'h074, 12'h07C, 12'h094, 12'h098, 12'h09C,
+                   12'h0A8, 12'h0AC, 12'h0C0, 12'h100, 12'h400, 12'h800, 12'hFFC};
+      for (int i = 0; i < 8; i++)
+        unmapped.push_back(12'h0B0 + 12'(4 * random.range(0, 980)));
+      foreach (unmapped[i]) begin
+        read_register(unmapped[i], data, SLVERR);
+        write_register(unmapped[i], random.word(), 4'(random.range(0, 15)), SLVERR);
+      end
+      expect_register(EPOCH_ADDRESS, epoch_value, "EPOCH_PERIOD after unmapped writes");
+
+      // CONTROL bits other than clear read 0
+      write_register(CONTROL_ADDRESS, 32'hFFFF_FFFE);
+      expect_register(CONTROL_ADDRESS, 32'h0, "CONTROL");
+
+      // traffic, then the counters, clear, and more traffic
+      set_rates(10, 10, 70, 1);
+      for (int i = 0; i < 12; i++)
+        items.push_back(new_association(i % 4));
+      open_many(items, 1);
+      foreach (items[i])
+        send(data_packet(items[i], 0, 0, 1, 2));
+      for (int i = 0; i < 6; i++) begin
+        packet item = data_packet(items[i], 0, 0, 0);
+        item.vtag ^= 32'h10;
+        send(item);
+      end
+      settle();
+      wait_cycles(200);
+      check_counters();
+      write_register(CONTROL_ADDRESS, 32'h1, 4'hE);
+      check_counters();
+      write_register(CONTROL_ADDRESS, 32'h1);
+      model.clear_counters();
+      check_counters();
+      expect_register(CONTROL_ADDRESS, 32'h0, "CONTROL after a clear");
+
+      // STATUS with packets held in flight
+      verdict_hold = 1;
+      for (int i = 0; i < 20; i++)
+        send(data_packet(items[i % 12], 0, 0, 1));
+      wait_cycles(100);
+      expect_register(STATUS_ADDRESS, 32'h1, "STATUS with packets in flight");
+      verdict_hold = 0;
+      settle();
+      wait_cycles(100);
+      check_counters();
+
+      // a write and a read in the same cycle: the write is served first
+      for (int i = 0; i < 40; i++) begin
+        logic [31:0] value = random.word();
+        logic [31:0] earlier = epoch_value;
+        int          write_response;
+        int          read_response;
+        longint      write_complete;
+        longint      read_complete;
+        int          order = random.range(0, 2);
+        fork
+          axi_write(EPOCH_ADDRESS, value, 4'hF, order, write_response, write_complete);
+          begin
+            repeat (random.range(0, 2))
+              @(posedge clk_axi);
+            axi_read(EPOCH_ADDRESS, data, read_response, read_complete);
+          end
+        join
+        if (write_response != OKAY || read_response != OKAY)
+          fail("write and read together not answered OKAY");
+        epoch_value = value;
+        if (read_complete >= write_complete && data !== value)
+          fail($sformatf("read completing %0d cycles after the write returns %08h, expected %08h",
+                         read_complete - write_complete, data, value));
+        if (read_complete < write_complete && data !== earlier)
+          fail($sformatf("read completing before the write returns %08h, expected %08h", data, earlier));
+      end
+      write_register(EPOCH_ADDRESS, 32'h0);
+
+      // counters during traffic at random ready timing
+      axi_ready_percent = 30;
+      foreach (items[i])
+        send(data_packet(items[i], 0, 0, 0, 3));
+      for (int i = 0; i < 20; i++) begin
+        read_register(VERDICTS_ADDRESS, data);
+        read_register(ID_ADDRESS, data);
+        if (data !== ID_VALUE)
+          fail("ID wrong during traffic");
+      end
+      axi_ready_percent = 100;
+      settle();
+      expect_register(EPOCH_ADDRESS, 32'h0, "EPOCH_PERIOD");
+    endtask
+
+    // TEST: RESETS
+    // An AXI transfer of one kind, with the reset started a number of clk
+    // cycles after the transfer is offered
+    task reset_during_transfer(input int kind, input int offset, input int which);
+      logic [31:0] value = random.word();
+      logic [31:0] probe_value = random.word();
+      logic [31:0] data;
+      logic [31:0] transfer_data;
+      logic [31:0] probe_data;
+      logic [31:0] epoch_before;
+      logic [31:0] wanted;
+      int          transfer_response;
+      longint      transfer_complete;
+      int          probe_response;
+      longint      probe_complete;
+      longint      release_axi_cycle;
+      real         phase = 0.05 + 0.9 * random.range(0, 99) / 100.0;
+
+      read_register(EPOCH_ADDRESS, epoch_before);
+      @(posedge clk_axi);
+      fork
+        begin
+          if (kind == 2)
+            axi_read(EPOCH_ADDRESS, transfer_data, transfer_response, transfer_complete);
+          else
+            axi_write(EPOCH_ADDRESS, value, 4'hF, kind + 1, transfer_response, transfer_complete);
+        end
+        begin
+          repeat (offset)
+            @(posedge clk);
+          #(period_ns * phase);
+          if (which != 1) begin
+            rst_n = 0;
+            core_reset_active = 1;
+            flush_traffic();
+          end
+          if (which != 0) begin
+            rst_axi_n = 0;
+            axi_generation++;
+            axi_awvalid = 0;
+            axi_wvalid = 0;
+            axi_arvalid = 0;
+            axi_bready = 0;
+            axi_rready = 0;
+          end
+          repeat (CORE_RESET_CYCLES)
+            @(posedge clk);
+          #(period_ns * phase);
+          if (which != 1) begin
+            rst_n = 1;
+            core_release_cycle = cycle + 1;
+            flush_traffic();
+            expected.delete();
+            pending.delete();
+            model.reset();
+            core_reset_active = 0;
+            last_verdict_cycle = cycle;
+            accepted = 0;
+            verdict_total = 0;
+          end
+          if (which != 0)
+            rst_axi_n = 1;
+          release_axi_cycle = axi_cycle;
+
+          // an access offered in the first cycle after the reset, on the other channel
+          @(posedge clk_axi);
+          if (kind == 2)
+            axi_write(EPOCH_ADDRESS, probe_value, 4'hF, 0, probe_response, probe_complete);
+          else
+            axi_read(EPOCH_ADDRESS, probe_data, probe_response, probe_complete);
+          if (probe_response != OKAY)
+            fail($sformatf("access in the first cycle after a reset answered %0d", probe_response));
+          if (probe_complete - release_axi_cycle > 9)
+            fail($sformatf("access offered after the reset taken %0d clk_axi cycles later",
+                           probe_complete - release_axi_cycle));
+        end
+      join
+
+      // a transfer taken by the slave is answered, with SLVERR and data 0 in a core reset
+      if (which == 0 && transfer_response < 0)
+        fail($sformatf("transfer kind %0d with rst_n at offset %0d never answered", kind, offset));
+      if (transfer_response == SLVERR && kind == 2 && transfer_data != 0)
+        fail("SLVERR read with nonzero data during rst_n");
+      if (transfer_response == OKAY && kind == 2 && transfer_data !== epoch_before && transfer_data !== EPOCH_RESET &&
+          transfer_data !== probe_value)
+        fail($sformatf("read across a reset returned %08h", transfer_data));
+      if (which == 1 && transfer_response >= 0 && transfer_response != OKAY)
+        fail("transfer answered with an error across rst_axi_n alone");
+
+      // the register after the reset and both transfers
+      read_register(EPOCH_ADDRESS, data);
+      if (kind == 2)
+        wanted = probe_value;
+      else if (transfer_response == OKAY && (which == 1 || transfer_complete >= release_axi_cycle))
+        wanted = value;
+      else
+        wanted = which == 1 ? epoch_before : EPOCH_RESET;
+      if (data !== wanted && !(which == 1 && kind != 2 && transfer_response < 0 && data === value))
+        fail($sformatf("EPOCH_PERIOD %08h after reset %0d with a transfer kind %0d at offset %0d (answer %0d at clk_axi cycle %0d, reset ended at %0d), expected %08h",
+                       data, which, kind, offset, transfer_response, transfer_complete, release_axi_cycle, wanted));
+      if (kind != 2 && which != 1 && probe_data !== EPOCH_RESET && probe_data !== value)
+        fail($sformatf("EPOCH_PERIOD read %08h right after rst_n", probe_data));
+      write_register(EPOCH_ADDRESS, 32'h0);
+    endtask
+
+    task reset_traffic(input association_info items[$], input int count);
+      for (int i = 0; i < count; i++) begin
+        association_info item = items[random.range(0, items.size() - 1)];
+        send(data_packet(item, 0, 0, random.chance(50), random.range(1, 4)));
+      end
+    endtask
+
+    task reopen(ref association_info items[$]);
+      items.delete();
+      for (int i = 0; i < 8; i++)
+        items.push_back(new_association(i % 4));
+      open_many(items, 0);
+    endtask
+
+    task test_resets();
+      association_info items[$];
+      logic [31:0] data;
+      packet first;
+      longint released_at;
+
+      set_rates(10, 10, 70, 1);
+
+      // a descriptor offered in the first cycle after the reset
+      first = init_packet(new_association(0), 1, 0);
+      core_reset(CORE_RESET_CYCLES, 0.3);
+      released_at = cycle;
+      send(first);
+      wait (expected.size() > 0);
+      while (expected.size() > 0 && expected[0].desc_cycle < 0)
+        @(posedge clk);
+      if (expected.size() > 0 && expected[0].desc_cycle - released_at > SWEEP_CYCLES + 24)
+        fail($sformatf("descriptor offered after rst_n taken %0d cycles later", expected[0].desc_cycle - released_at));
+      wait_sweep();
+      reopen(items);
+      settle();
+
+      // rst_axi_n alone during traffic and AXI accesses
+      reset_traffic(items, 300);
+      fork
+        begin
+          int     response;
+          longint complete;
+          for (int i = 0; i < 10; i++)
+            axi_read(VERDICTS_ADDRESS, data, response, complete);
+        end
+        begin
+          wait_cycles(random.range(10, 30));
+          axi_reset(AXI_RESET_CYCLES, 0.1 + 0.8 * random.range(0, 9) / 10.0);
+        end
+      join
+      expect_register(ID_ADDRESS, ID_VALUE, "ID after rst_axi_n");
+      settle();
+      wait_cycles(200);
+      check_counters();
+
+      // rst_n alone during traffic
+      reset_traffic(items, 300);
+      wait_cycles(random.range(40, 200));
+      core_reset(CORE_RESET_CYCLES, 0.1 + 0.8 * random.range(0, 9) / 10.0);
+      expect_register(STATUS_ADDRESS, 32'h2, "STATUS during the sweep");
+      check_counters();
+      wait_sweep();
+      reopen(items);
+      reset_traffic(items, 100);
+      settle();
+
+      // both together during traffic
+      reset_traffic(items, 300);
+      wait_cycles(random.range(40, 200));
+      both_resets(0.1 + 0.8 * random.range(0, 9) / 10.0);
+      wait_sweep();
+      check_counters();
+      expect_register(EPOCH_ADDRESS, EPOCH_RESET, "EPOCH_PERIOD after both resets");
+      reopen(items);
+      reset_traffic(items, 100);
+      settle();
+
+      // each reset in each clk cycle of a write (address first, data first) and a read
+      for (int which = 0; which < 3; which++)
+        for (int kind = 0; kind < 3; kind++)
+          for (int offset = 0; offset < 14; offset++)
+            reset_during_transfer(kind, offset, which);
+      wait_sweep();
+      reopen(items);
+      reset_traffic(items, 200);
+    endtask
+  endclass
+
+  // MAIN
+  initial begin
+    sequences run;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    model = new();
+    run = new();
+    tag_counter = 16'(random.word());
+    $display("run %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+
+    // both resets at their minimum length from the start state
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES)
+          @(posedge clk);
+        #(period_ns * 0.25);
+        rst_n = 1;
+        core_release_cycle = cycle + 1;
+        core_reset_active = 0;
+        last_verdict_cycle = cycle;
+      end
+      begin
+        repeat (AXI_RESET_CYCLES)
+          @(posedge clk_axi);
+        #(period_ns * 0.25);
+        rst_axi_n = 1;
+      end
+    join
+    run.wait_sweep();
+
+    case (test_name)
+      "workload": begin
+        cycle_limit = 40000;
+        run.test_workload();
+      end
+      "contention": begin
+        cycle_limit = 40000;
+        run.test_contention();
+      end
+      "addresses": begin
+        cycle_limit = 20000;
+        run.test_addresses();
+      end
+      "teardown": begin
+        cycle_limit = 30000;
+        run.test_teardown();
+      end
+      "exhaustion": begin
+        cycle_limit = 30000;
+        run.test_exhaustion();
+      end
+      "duplicate_init": begin
+        cycle_limit = 20000;
+        run.test_duplicate_init();
+      end
+      "long_packets": begin
+        cycle_limit = 30000;
+        run.test_long_packets();
+      end
+      "malformed": begin
+        cycle_limit = 20000;
+        run.test_malformed();
+      end
+      "mixed": begin
+        cycle_limit = 60000;
+        run.test_mixed();
+      end
+      "axi": begin
+        cycle_limit = 30000;
+        run.test_axi();
+      end
+      "resets": begin
+        cycle_limit = 40000;
+        run.test_resets();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    run.finish_run();
+  end
+
+endmodule
