@@ -321,10 +321,17 @@ module addr_sequencer (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (send_load) begin
-            seq_update_data <= {1'b0, pick, cfg_slice_id, engine_assoc, pair_hash[7:0], pair_key, 1'b1, !send_insert, pair_hash[9:8]};
-        end
+    logic update_clock;
+
+    clock_gate u_update_gate (
+        .clk       (clk),
+        .enable    (send_load),
+        .scan_en   (scan_en),
+        .gated_clk (update_clock)
+    );
+
+    always_ff @(posedge update_clock) begin
+        seq_update_data <= {1'b0, pick, cfg_slice_id, engine_assoc, pair_hash[7:0], pair_key, 1'b1, !send_insert, pair_hash[9:8]};
     end
 
     assign sent_bit     = send_load ? 16'd1 << pick : 16'd0;

@@ -56,20 +56,20 @@ module chunk_walker (
     localparam logic [2:0] SHUTDOWN      = 3'd6;
     localparam logic [2:0] SHUTDOWN_ACK  = 3'd7;
 
-    localparam logic [7:0] TYPE_DATA         = 8'd0;
-    localparam logic [7:0] TYPE_INIT         = 8'd1;
-    localparam logic [7:0] TYPE_INIT_ACK     = 8'd2;
-    localparam logic [7:0] TYPE_SACK         = 8'd3;
-    localparam logic [7:0] TYPE_HEARTBEAT    = 8'd4;
-    localparam logic [7:0] TYPE_HEARTBEAT_ACK = 8'd5;
-    localparam logic [7:0] TYPE_ABORT        = 8'd6;
-    localparam logic [7:0] TYPE_SHUTDOWN     = 8'd7;
-    localparam logic [7:0] TYPE_SHUTDOWN_ACK = 8'd8;
-    localparam logic [7:0] TYPE_COOKIE_ECHO  = 8'd10;
-    localparam logic [7:0] TYPE_COOKIE_ACK   = 8'd11;
+    localparam logic [7:0] TYPE_DATA              = 8'd0;
+    localparam logic [7:0] TYPE_INIT              = 8'd1;
+    localparam logic [7:0] TYPE_INIT_ACK          = 8'd2;
+    localparam logic [7:0] TYPE_SACK              = 8'd3;
+    localparam logic [7:0] TYPE_HEARTBEAT         = 8'd4;
+    localparam logic [7:0] TYPE_HEARTBEAT_ACK     = 8'd5;
+    localparam logic [7:0] TYPE_ABORT             = 8'd6;
+    localparam logic [7:0] TYPE_SHUTDOWN          = 8'd7;
+    localparam logic [7:0] TYPE_SHUTDOWN_ACK      = 8'd8;
+    localparam logic [7:0] TYPE_COOKIE_ECHO       = 8'd10;
+    localparam logic [7:0] TYPE_COOKIE_ACK        = 8'd11;
     localparam logic [7:0] TYPE_SHUTDOWN_COMPLETE = 8'd14;
-    localparam logic [7:0] TYPE_ASCONF_ACK   = 8'd128;
-    localparam logic [7:0] TYPE_ASCONF       = 8'd193;
+    localparam logic [7:0] TYPE_ASCONF_ACK        = 8'd128;
+    localparam logic [7:0] TYPE_ASCONF            = 8'd193;
 
     localparam logic [1:0] ADDRESS_NONE   = 2'd0;
     localparam logic [1:0] ADDRESS_APPLY  = 2'd1;
@@ -423,7 +423,7 @@ module chunk_walker (
     assign walk_job_kind   = torn_all ? JOB_TEARDOWN : (created_all ? JOB_NEW : JOB_CHANGE);
     assign walk_job_old    = first ? packet_record[253:99] : snapshot;
     assign walk_rehome     = rehome;
-    assign walk_chunk_wait = ready && !head_valid && !rehome;
+    assign walk_chunk_wait = packet_valid && !head_valid;
 
     assign verdict_valid = walk_done;
     assign verdict_data  = {reason_all, reason_all == REASON_ACCEPTED, seq};

@@ -50,7 +50,7 @@ module index_unit (
     // DESCRIPTOR QUEUE
     logic [3:0]   write_pointer;
     logic [3:0]   issue_pointer;
-    logic [2:0]   retire_pointer;
+    logic [7:0]   retire_select;
     logic [126:0] descriptor_entry [8];
     logic [7:0]   descriptor_clock;
     logic         lookup_pop;
@@ -72,18 +72,26 @@ module index_unit (
         assign descriptor_entry[i] = descriptor;
     end
 
-    assign lookup_pop  = lookup_valid && lookup_ready;
-    assign lookup_desc = descriptor_entry[retire_pointer];
+    assign lookup_pop = lookup_valid && lookup_ready;
+
+    always_comb begin
+        lookup_desc = 127'd0;
+        for (int i = 0; i < 8; i++) begin
+            lookup_desc = lookup_desc | (descriptor_entry[i] & {127{retire_select[i]}});
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer  <= 4'd0;
-            retire_pointer <= 3'd0;
-            desc_credit    <= 1'b0;
+            write_pointer <= 4'd0;
+            retire_select <= 8'd1;
+            desc_credit   <= 1'b0;
         end else begin
-            write_pointer  <= write_pointer + 4'(desc_valid);
-            retire_pointer <= retire_pointer + 3'(lookup_pop);
-            desc_credit    <= lookup_pop;
+            write_pointer <= write_pointer + 4'(desc_valid);
+            if (lookup_pop) begin
+                retire_select <= {retire_select[6:0], retire_select[7]};
+            end
+            desc_credit <= lookup_pop;
         end
     end
 
@@ -147,9 +155,18 @@ module index_unit (
     assign from_queue   = issue_pointer != write_pointer;
     assign issue_lookup = sweep_done && (from_queue || desc_valid) && !decide_update && !issue_update && !squash;
 
+    logic [7:0] issue_select;
+
     always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            issue_select[i] = issue_pointer[2:0] == 3'(i);
+        end
         if (from_queue) begin
-            lookup_fields = {descriptor_entry[issue_pointer[2:0]][126:119], descriptor_entry[issue_pointer[2:0]][71:0]};
+            lookup_fields = 80'd0;
+            for (int i = 0; i < 8; i++) begin
+                lookup_fields = lookup_fields
+                                | ({descriptor_entry[i][126:119], descriptor_entry[i][71:0]} & {80{issue_select[i]}});
+            end
         end else begin
             lookup_fields = {desc_data[126:119], desc_data[71:0]};
         end

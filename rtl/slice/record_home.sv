@@ -80,11 +80,12 @@ module record_home (
         return {2'd0, id[3:0]};
     endfunction
 
-    function automatic logic [288:0] response(input logic [1:0] slice, input logic [1:0] kind,
-                                              input logic [3:0] slot, input logic [8:0] index,
-                                              input logic [7:0] lease, input logic [6:0] waiter,
-                                              input logic fresh, input logic [255:0] record);
-        return {record, fresh, waiter, lease, index, slot, kind, slice};
+    // Response bits 32:0, the record above them is added where a grant carries it
+    function automatic logic [32:0] response(input logic [1:0] slice, input logic [1:0] kind,
+                                             input logic [3:0] slot, input logic [8:0] index,
+                                             input logic [7:0] lease, input logic [6:0] waiter,
+                                             input logic fresh);
+        return {fresh, waiter, lease, index, slot, kind, slice};
     endfunction
 
     // LOCK TABLE
@@ -110,7 +111,6 @@ module record_home (
     // ALLOCATION MAP
     logic [511:0] allocated;
     logic [15:0]  group_free;
-    logic [4:0]   group_lowest [16];
     logic         free_found;
     logic [8:0]   free_index;
     logic [1:0]   map_settle;
@@ -125,6 +125,7 @@ module record_home (
     logic         followup_valid;
     logic         followup_drain;
     logic [5:0]   followup_entry;
+    logic [5:0]   followup_head;
     logic [8:0]   followup_index;
     logic [1:0]   followup_slice;
     logic [3:0]   followup_slot;
@@ -153,6 +154,12 @@ module record_home (
     logic [6:0]   seq2;
     logic         free2;
     logic         read2;
+    logic [7:0]   lease2;
+    logic [1:0]   holder_slice2;
+    logic [3:0]   holder_slot2;
+    logic         waiting2;
+    logic [5:0]   head2;
+    logic [6:0]   head_seq2;
 
     logic         hold2;
     logic         execute2;
@@ -197,16 +204,29 @@ module record_home (
     logic             bypass1;
     logic             bypass_entry1;
 
+    logic [1:0] slice1;
+    logic       waiting1;
+    logic [5:0] head1;
+    logic [6:0] head_seq1;
+
     always_comb begin
-        entry1 = 6'd0;
-        lease1 = 8'd0;
-        slot1  = 4'd0;
+        entry1    = 6'd0;
+        lease1    = 8'd0;
+        slot1     = 4'd0;
+        slice1    = 2'd0;
+        waiting1  = 1'b0;
+        head1     = 6'd0;
+        head_seq1 = 7'd0;
         for (int i = 0; i < LOCKS; i++) begin
             match1[i] = lock_valid[i] && lock_index[i] == cam_index;
             if (match1[i]) begin
-                entry1 = entry1 | 6'(i);
-                lease1 = lease1 | lock_lease[i];
-                slot1  = slot1 | lock_slot[i];
+                entry1    = entry1 | 6'(i);
+                lease1    = lease1 | lock_lease[i];
+                slot1     = slot1 | lock_slot[i];
+                slice1    = slice1 | lock_slice[i];
+                waiting1  = waiting1 | lock_waiting[i];
+                head1     = head1 | lock_head[i];
+                head_seq1 = head_seq1 | lock_head_seq[i];
             end
         end
         hit1       = match1 != '0;
@@ -306,6 +326,12 @@ module record_home (
             seq2          <= fetch_data[23:17];
             free2         <= op1 == OP_WRITEBACK ? writeback_data[2] : hold_release_free;
             read2         <= needs_read1;
+            lease2        <= lease1;
+            holder_slice2 <= slice1;
+            holder_slot2  <= slot1;
+            waiting2      <= waiting1;
+            head2         <= head1;
+            head_seq2     <= head_seq1;
         end
     end
 
@@ -455,25 +481,15 @@ module record_home (
     end
 
     // STAGE 2 LOCK STATE
-    logic [7:0] lease2;
-    logic [1:0] holder_slice2;
-    logic [3:0] holder_slot2;
-    logic       waiting2;
-    logic [5:0] head2;
-    logic [6:0] head_seq2;
     logic [5:0] new_waiter;
     logic       new_head;
     logic [5:0] predecessor;
     logic [5:0] free_entry;
     logic [7:0] next_lease;
 
+    // The entry's fields come from the stage 1 lookup. No other operation on the same record can
+    // run while this one waits in stage 2, so they are still current.
     always_comb begin
-        lease2        = lock_lease[entry2];
-        holder_slice2 = lock_slice[entry2];
-        holder_slot2  = lock_slot[entry2];
-        waiting2      = lock_waiting[entry2];
-        head2         = lock_head[entry2];
-        head_seq2     = lock_head_seq[entry2];
         new_waiter    = waiter_id(slice2, slot2);
         new_head      = !waiting2 || older(seq2, head_seq2);
         next_lease    = lease_counter + 8'd1;
@@ -481,11 +497,11 @@ module record_home (
 
     // The queue is sorted, so exactly one waiter is older than the new one with a younger successor
     always_comb begin
-        predecessor       = 6'd0;
+        predecessor = 6'd0;
         for (int j = 0; j < WAITERS; j++) begin
             if (waiter_valid[j] && waiter_lock[j] == entry2 && older(waiter_seq[j], seq2)
                 && (waiter_tail[j] || older(seq2, waiter_next_seq[j]))) begin
-                predecessor       = predecessor | 6'(j);
+                predecessor = predecessor | 6'(j);
             end
         end
     end
@@ -509,7 +525,7 @@ module record_home (
 
     always_comb begin
         pop_entry    = followup_valid ? followup_entry : entry2;
-        pop_waiter   = lock_head[pop_entry];
+        pop_waiter   = followup_valid ? followup_head : head2;
         pop_owner    = waiter_owner(pop_waiter);
         pop_last     = waiter_tail[pop_waiter];
         pop_next     = waiter_next[pop_waiter];
@@ -525,7 +541,8 @@ module record_home (
     logic         start_recall;
     logic         drain_step;
     logic         respond2;
-    logic [288:0] response2;
+    logic [32:0]  response2;
+    logic         carry2;
     logic         allocate_now;
     logic         free_now;
 
@@ -539,7 +556,8 @@ module record_home (
         respond2      = 1'b0;
         allocate_now  = 1'b0;
         free_now      = 1'b0;
-        response2     = response(slice2, RESPONSE_GRANT, slot2, index2, next_lease, 7'd0, 1'b0, record2);
+        carry2        = 1'b0;
+        response2     = response(slice2, RESPONSE_GRANT, slot2, index2, next_lease, 7'd0, 1'b0);
         case (op2)
             OP_WRITEBACK, OP_RELEASE: begin
                 free_now = free2;
@@ -549,10 +567,11 @@ module record_home (
                     start_drain = 1'b1;
                 end else begin
                     grant_waiter = 1'b1;
+                    carry2       = 1'b1;
                     start_recall = !pop_last;
                     respond2     = 1'b1;
                     response2    = response(pop_owner[5:4], RESPONSE_GRANT, pop_owner[3:0], index2,
-                                            next_lease, 7'd0, 1'b0, record2);
+                                            next_lease, 7'd0, 1'b0);
                 end
             end
             OP_HOLD: begin
@@ -562,13 +581,14 @@ module record_home (
                 respond2 = !allocated2 || !hit2 || (new_head && holder_slot2 != SEQUENCER_SLOT);
                 if (!allocated2) begin
                     response2 = response(slice2, RESPONSE_UNASSIGNED, slot2, index2, lease_counter, 7'd0,
-                                         1'b0, 256'd0);
+                                         1'b0);
                 end else if (!hit2) begin
                     grant_new = 1'b1;
+                    carry2    = 1'b1;
                 end else begin
                     waiter_insert = 1'b1;
                     response2     = response(holder_slice2, RESPONSE_RECALL, holder_slot2, index2, lease2,
-                                             seq2, 1'b0, 256'd0);
+                                             seq2, 1'b0);
                 end
             end
             default: begin
@@ -577,10 +597,10 @@ module record_home (
                     grant_new    = 1'b1;
                     allocate_now = 1'b1;
                     response2    = response(slice2, RESPONSE_GRANT, slot2, free_index, next_lease, 7'd0,
-                                            1'b1, 256'd0);
+                                            1'b1);
                 end else begin
                     response2 = response(slice2, RESPONSE_FULL, slot2, index2, lease_counter, 7'd0,
-                                         1'b0, 256'd0);
+                                         1'b0);
                 end
             end
         endcase
@@ -590,16 +610,17 @@ module record_home (
 
     always_comb begin
         response_valid = followup_execute || (execute2 && respond2);
+        response_data[288:33] = record2 & {256{!followup_valid && carry2}};
         if (followup_valid) begin
             if (followup_drain) begin
-                response_data = response(pop_owner[5:4], RESPONSE_UNASSIGNED, pop_owner[3:0], followup_index,
-                                         lease_counter, 7'd0, 1'b0, 256'd0);
+                response_data[32:0] = response(pop_owner[5:4], RESPONSE_UNASSIGNED, pop_owner[3:0], followup_index,
+                                               lease_counter, 7'd0, 1'b0);
             end else begin
-                response_data = response(followup_slice, RESPONSE_RECALL, followup_slot, followup_index,
-                                         followup_lease, followup_seq, 1'b0, 256'd0);
+                response_data[32:0] = response(followup_slice, RESPONSE_RECALL, followup_slot, followup_index,
+                                               followup_lease, followup_seq, 1'b0);
             end
         end else begin
-            response_data = response2;
+            response_data[32:0] = response2;
         end
     end
 
@@ -648,28 +669,79 @@ module record_home (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (execute2 && grant_new) begin
-            lock_index[free_entry] <= allocate_now ? free_index : index2;
-            lock_lease[free_entry] <= next_lease;
-            lock_slice[free_entry] <= op2 == OP_HOLD ? cfg_slice_id : slice2;
-            lock_slot[free_entry]  <= op2 == OP_HOLD ? SEQUENCER_SLOT : slot2;
+    // Grants write one entry's holder, and hand-offs, inserts and drains one entry's queue head
+    logic       holder_write;
+    logic [5:0] holder_entry;
+    logic [8:0] holder_index;
+    logic [1:0] holder_slice;
+    logic [3:0] holder_slot;
+    logic       head_write;
+    logic [5:0] head_next;
+    logic [6:0] head_next_seq;
+
+    always_comb begin
+        holder_write = execute2 && (grant_new || grant_waiter);
+        holder_entry = grant_new ? free_entry : entry2;
+        holder_index = allocate_now ? free_index : index2;
+        if (grant_waiter) begin
+            holder_slice = pop_owner[5:4];
+            holder_slot  = pop_owner[3:0];
+        end else if (op2 == OP_HOLD) begin
+            holder_slice = cfg_slice_id;
+            holder_slot  = SEQUENCER_SLOT;
+        end else begin
+            holder_slice = slice2;
+            holder_slot  = slot2;
         end
-        if (execute2 && grant_waiter) begin
-            lock_lease[entry2]    <= next_lease;
-            lock_slice[entry2]    <= pop_owner[5:4];
-            lock_slot[entry2]     <= pop_owner[3:0];
-            lock_head[entry2]     <= pop_next;
-            lock_head_seq[entry2] <= pop_next_seq;
+        head_write    = (execute2 && (grant_waiter || (waiter_insert && new_head))) || drain_step;
+        head_next     = waiter_insert ? new_waiter : pop_next;
+        head_next_seq = waiter_insert ? seq2 : pop_next_seq;
+    end
+
+    // A hand-off rewrites the entry's own index, which equals index2
+    for (genvar i = 0; i < LOCKS; i++) begin : g_lock
+        logic holder_clock;
+        logic head_clock;
+
+        clock_gate u_holder_gate (
+            .clk       (clk),
+            .enable    (holder_write && holder_entry == 6'(i)),
+            .scan_en   (scan_en),
+            .gated_clk (holder_clock)
+        );
+
+        clock_gate u_head_gate (
+            .clk       (clk),
+            .enable    (head_write && pop_entry == 6'(i)),
+            .scan_en   (scan_en),
+            .gated_clk (head_clock)
+        );
+
+        logic [8:0] index;
+        logic [7:0] lease;
+        logic [1:0] slice;
+        logic [3:0] slot;
+        logic [5:0] head;
+        logic [6:0] head_seq;
+
+        always_ff @(posedge holder_clock) begin
+            index <= holder_index;
+            lease <= next_lease;
+            slice <= holder_slice;
+            slot  <= holder_slot;
         end
-        if (execute2 && waiter_insert && new_head) begin
-            lock_head[entry2]     <= new_waiter;
-            lock_head_seq[entry2] <= seq2;
+
+        always_ff @(posedge head_clock) begin
+            head     <= head_next;
+            head_seq <= head_next_seq;
         end
-        if (drain_step) begin
-            lock_head[followup_entry]     <= pop_next;
-            lock_head_seq[followup_entry] <= pop_next_seq;
-        end
+
+        assign lock_index[i]    = index;
+        assign lock_lease[i]    = lease;
+        assign lock_slice[i]    = slice;
+        assign lock_slot[i]     = slot;
+        assign lock_head[i]     = head;
+        assign lock_head_seq[i] = head_seq;
     end
 
     // WAITER UPDATE
@@ -686,23 +758,74 @@ module record_home (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (execute2 && waiter_insert) begin
-            waiter_lock[new_waiter] <= entry2;
-            waiter_seq[new_waiter]  <= seq2;
-            if (new_head) begin
-                waiter_next[new_waiter]     <= head2;
-                waiter_next_seq[new_waiter] <= head_seq2;
-                waiter_tail[new_waiter]     <= !waiting2;
+    // The new waiter takes the link of its predecessor, or the old head, and the predecessor links to it
+    logic       link_after;
+    logic [5:0] link_next;
+    logic [6:0] link_next_seq;
+    logic       link_tail;
+
+    always_comb begin
+        link_after = !new_head;
+        if (new_head) begin
+            link_next     = head2;
+            link_next_seq = head_seq2;
+            link_tail     = !waiting2;
+        end else begin
+            link_next     = waiter_next[predecessor];
+            link_next_seq = waiter_next_seq[predecessor];
+            link_tail     = waiter_tail[predecessor];
+        end
+    end
+
+    for (genvar j = 0; j < WAITERS; j++) begin : g_waiter
+        logic entry_clock;
+        logic link_clock;
+        logic predecessor_here;
+
+        assign predecessor_here = link_after && predecessor == 6'(j);
+
+        clock_gate u_entry_gate (
+            .clk       (clk),
+            .enable    (execute2 && waiter_insert && new_waiter == 6'(j)),
+            .scan_en   (scan_en),
+            .gated_clk (entry_clock)
+        );
+
+        clock_gate u_link_gate (
+            .clk       (clk),
+            .enable    (execute2 && waiter_insert && (new_waiter == 6'(j) || predecessor_here)),
+            .scan_en   (scan_en),
+            .gated_clk (link_clock)
+        );
+
+        logic [5:0] lock;
+        logic [6:0] seq;
+        logic [5:0] next;
+        logic [6:0] next_seq;
+        logic       tail;
+
+        always_ff @(posedge entry_clock) begin
+            lock <= entry2;
+            seq  <= seq2;
+        end
+
+        always_ff @(posedge link_clock) begin
+            if (predecessor_here) begin
+                next     <= new_waiter;
+                next_seq <= seq2;
+                tail     <= 1'b0;
             end else begin
-                waiter_next[new_waiter]     <= waiter_next[predecessor];
-                waiter_next_seq[new_waiter] <= waiter_next_seq[predecessor];
-                waiter_tail[new_waiter]     <= waiter_tail[predecessor];
-                waiter_next[predecessor]         <= new_waiter;
-                waiter_next_seq[predecessor]     <= seq2;
-                waiter_tail[predecessor]         <= 1'b0;
+                next     <= link_next;
+                next_seq <= link_next_seq;
+                tail     <= link_tail;
             end
         end
+
+        assign waiter_lock[j]     = lock;
+        assign waiter_seq[j]      = seq;
+        assign waiter_next[j]     = next;
+        assign waiter_next_seq[j] = next_seq;
+        assign waiter_tail[j]     = tail;
     end
 
     // FOLLOW-UP REGISTER
@@ -720,11 +843,14 @@ module record_home (
         if (execute2 && (start_drain || start_recall)) begin
             followup_drain <= start_drain;
             followup_entry <= entry2;
+            followup_head  <= head2;
             followup_index <= index2;
             followup_slice <= pop_owner[5:4];
             followup_slot  <= pop_owner[3:0];
             followup_lease <= next_lease;
             followup_seq   <= pop_next_seq;
+        end else if (drain_step) begin
+            followup_head <= pop_next;
         end
     end
 
@@ -734,11 +860,8 @@ module record_home (
             allocated  <= '0;
             map_settle <= 2'd0;
         end else begin
-            if (execute2 && allocate_now) begin
-                allocated[free_index] <= 1'b1;
-            end
-            if (execute2 && free_now) begin
-                allocated[index2] <= 1'b0;
+            if (execute2 && (allocate_now || free_now)) begin
+                allocated[holder_index] <= allocate_now;
             end
             if (execute2 && map_change2) begin
                 map_settle <= 2'd2;
@@ -748,16 +871,33 @@ module record_home (
         end
     end
 
-    // The lowest free index takes two cycles: a 32-bit search per group, then the lowest group
+    // The lowest free index takes two cycles: the groups with a free record, then the lowest free
+    // record of the lowest such group, read from the map one cycle later. A map change holds
+    // allocations for two cycles, so both steps see the same map.
+    logic [15:0] group_pick;
+    logic [31:0] group_bits;
+    logic [3:0]  group_number;
+    logic [4:0]  group_lowest;
+
+    always_comb begin
+        group_pick   = group_free & ~(group_free - 16'd1);
+        group_bits   = 32'd0;
+        group_number = 4'd0;
+        for (int g = 0; g < 16; g++) begin
+            group_bits   = group_bits | (allocated[32*g +: 32] & {32{group_pick[g]}});
+            group_number = group_number | (4'(g) & {4{group_pick[g]}});
+        end
+        group_lowest = 5'd0;
+        for (int b = 31; b >= 0; b--) begin
+            if (!group_bits[b]) begin
+                group_lowest = 5'(b);
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int g = 0; g < 16; g++) begin
-            group_free[g]   <= allocated[32*g +: 32] != 32'hffff_ffff;
-            group_lowest[g] <= 5'd0;
-            for (int b = 31; b >= 0; b--) begin
-                if (!allocated[32*g + b]) begin
-                    group_lowest[g] <= 5'(b);
-                end
-            end
+            group_free[g] <= allocated[32*g +: 32] != 32'hffff_ffff;
         end
     end
 
@@ -767,12 +907,7 @@ module record_home (
         end else begin
             free_found <= group_free != 16'd0;
         end
-        free_index <= 9'd0;
-        for (int g = 15; g >= 0; g--) begin
-            if (group_free[g]) begin
-                free_index <= {4'(g), group_lowest[g]};
-            end
-        end
+        free_index <= {group_number, group_lowest};
     end
 
     // SCRUBBER

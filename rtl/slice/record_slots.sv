@@ -58,6 +58,7 @@ module record_slots (
     localparam logic [2:0] SLOT_HOLD    = 3'd3;
     localparam logic [2:0] SLOT_RELEASE = 3'd4;
     localparam logic [2:0] SLOT_DEAD    = 3'd5;
+    localparam logic [2:0] SLOT_PAUSE   = 3'd6;
 
     localparam logic [1:0] MODE_WAIT   = 2'd0;
     localparam logic [1:0] MODE_RECORD = 2'd1;
@@ -89,6 +90,7 @@ module record_slots (
     logic [SLOTS-1:0] slot_fresh;
     logic [SLOTS-1:0] slot_full;
     logic [SLOTS-1:0] slot_rehome;
+    logic [SLOTS-1:0] slot_pause;
     logic [SLOTS-1:0] slot_job;
 
     // PACKET QUEUE
@@ -100,6 +102,8 @@ module record_slots (
     logic [3:0]   queue_count;
     logic [3:0]   head_slot;
     logic [SLOTS-1:0] head_select;
+    logic [QUEUE-1:0] read_select;
+    logic [QUEUE-1:0] write_select;
 
     function automatic logic [3:0] queue_next(input logic [3:0] pointer);
         return pointer == 4'(QUEUE - 1) ? 4'd0 : pointer + 4'd1;
@@ -173,9 +177,15 @@ module record_slots (
     logic [3:0] queue_after;
 
     assign packet_valid   = queue_count != 4'd0;
-    assign packet_desc    = queue_desc[read_pointer];
     assign packet_slotted = head_slot != NO_SLOT;
     assign read_after     = queue_next(read_pointer);
+
+    always_comb begin
+        packet_desc = 119'd0;
+        for (int e = 0; e < QUEUE; e++) begin
+            packet_desc = packet_desc | (queue_desc[e] & {119{read_select[e]}});
+        end
+    end
 
     always_comb begin
         packet_record = 256'd0;
@@ -184,17 +194,14 @@ module record_slots (
         end
     end
 
-    // Older attached packets keep a recalled slot; a younger head packet gives it up at a chunk boundary
+    // Older attached packets keep a recalled slot; a younger head packet gives it up at a chunk boundary.
+    // Packets attach in seq order, so only the oldest attached packet of each slot is compared.
     logic [SLOTS-1:0] keep;
+    logic [6:0]       first_seq [SLOTS];
 
     always_comb begin
-        keep = '0;
-        for (int e = 0; e < QUEUE; e++) begin
-            for (int s = 0; s < SLOTS; s++) begin
-                if (queue_valid[e] && queue_slot[e] == 4'(s) && older(queue_desc[e][118:112], slot_limit[s])) begin
-                    keep[s] = 1'b1;
-                end
-            end
+        for (int s = 0; s < SLOTS; s++) begin
+            keep[s] = slot_count[s] != 5'd0 && older(first_seq[s], slot_limit[s]);
         end
     end
 
@@ -242,13 +249,17 @@ module record_slots (
             head_slot     <= NO_SLOT;
             head_select   <= '0;
             queue_valid   <= '0;
+            read_select   <= QUEUE'(1);
+            write_select  <= QUEUE'(1);
         end else begin
             if (pop) begin
                 read_pointer              <= read_after;
+                read_select               <= {read_select[QUEUE-2:0], read_select[QUEUE-1]};
                 queue_valid[read_pointer] <= 1'b0;
             end
             if (accept) begin
                 write_pointer              <= queue_next(write_pointer);
+                write_select               <= {write_select[QUEUE-2:0], write_select[QUEUE-1]};
                 queue_valid[write_pointer] <= 1'b1;
             end
             queue_count <= queue_after + 4'(accept);
@@ -259,11 +270,25 @@ module record_slots (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            queue_desc[write_pointer] <= lookup_desc[118:0];
-            queue_slot[write_pointer] <= packet_slot;
+    for (genvar e = 0; e < QUEUE; e++) begin : g_entry
+        logic         entry_clock;
+        logic [118:0] desc;
+        logic [3:0]   slot;
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (accept && write_select[e]),
+            .scan_en   (scan_en),
+            .gated_clk (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            desc <= lookup_desc[118:0];
+            slot <= packet_slot;
         end
+
+        assign queue_desc[e] = desc;
+        assign queue_slot[e] = slot;
     end
 
     // FETCH SEND
@@ -296,38 +321,91 @@ module record_slots (
     logic [6:0] oldest_seq;
     logic       oldest_found;
 
+    logic [SLOTS-1:0] writeback_select;
+    logic [255:0]     writeback_record;
+    logic [7:0]       writeback_lease;
+    logic [10:0]      writeback_assoc;
+
     always_comb begin
-        writeback_found = 1'b0;
-        writeback_slot  = 4'd0;
+        writeback_found  = 1'b0;
+        writeback_slot   = 4'd0;
+        writeback_select = '0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
             if (slot_state[s] == SLOT_RELEASE && !slot_job[s]) begin
-                writeback_found = 1'b1;
-                writeback_slot  = 4'(s);
+                writeback_found  = 1'b1;
+                writeback_slot   = 4'(s);
+                writeback_select = SLOTS'(1) << s;
             end
         end
     end
 
+    always_comb begin
+        writeback_record = 256'd0;
+        writeback_lease  = 8'd0;
+        writeback_assoc  = 11'd0;
+        for (int s = 0; s < SLOTS; s++) begin
+            writeback_record = writeback_record | (slot_record[s] & {256{writeback_select[s]}});
+            writeback_lease  = writeback_lease | (slot_lease[s] & {8{writeback_select[s]}});
+            writeback_assoc  = writeback_assoc | (slot_assoc[s] & {11{writeback_select[s]}});
+        end
+    end
+
     // A torn-down record, or a new one whose INIT failed, is freed with its write-back
-    assign writeback_free       = slot_record[writeback_slot][66:64] == 3'd0;
+    assign writeback_free       = writeback_record[66:64] == 3'd0;
     assign slot_writeback_valid = writeback_found;
-    assign slot_writeback_data  = {slot_record[writeback_slot], slot_lease[writeback_slot],
-                                   slot_assoc[writeback_slot][8:0], 1'b0, writeback_free,
-                                   slot_assoc[writeback_slot][10:9]};
+    assign slot_writeback_data  = {writeback_record, writeback_lease, writeback_assoc[8:0], 1'b0, writeback_free,
+                                   writeback_assoc[10:9]};
     assign writeback_taken      = writeback_found && slot_writeback_ready;
 
-    // The refetch asks with the oldest packet still attached
-    logic [3:0] position;
+    // The refetch asks with the oldest packet still attached, searched from the read pointer on
+    logic [QUEUE-1:0] attached;
+    logic [QUEUE-1:0] attached_later;
+    logic [QUEUE-1:0] attached_search;
+    logic [QUEUE-1:0] oldest_select;
 
     always_comb begin
-        oldest_found = 1'b0;
-        oldest_seq   = lookup_seq;
-        position     = read_pointer;
-        for (int k = 0; k < QUEUE; k++) begin
-            if (!oldest_found && queue_valid[position] && queue_slot[position] == writeback_slot) begin
-                oldest_found = 1'b1;
-                oldest_seq   = queue_desc[position][118:112];
+        for (int e = 0; e < QUEUE; e++) begin
+            attached[e]       = queue_valid[e] && queue_slot[e] == writeback_slot;
+            attached_later[e] = attached[e] && 4'(e) >= read_pointer;
+        end
+        attached_search = attached_later != '0 ? attached_later : attached;
+        oldest_found    = attached != '0;
+        oldest_select   = attached_search & ~(attached_search - QUEUE'(1));
+        oldest_seq      = oldest_found ? 7'd0 : lookup_seq;
+        for (int e = 0; e < QUEUE; e++) begin
+            oldest_seq = oldest_seq | (queue_desc[e][118:112] & {7{oldest_select[e]}});
+        end
+    end
+
+    // The head slot's next attached packet, once the head packet leaves
+    logic [QUEUE-1:0] following;
+    logic [QUEUE-1:0] following_later;
+    logic [QUEUE-1:0] following_search;
+    logic [QUEUE-1:0] following_select;
+    logic             following_found;
+    logic [6:0]       following_seq;
+
+    always_comb begin
+        for (int e = 0; e < QUEUE; e++) begin
+            following[e]       = queue_valid[e] && !read_select[e] && queue_slot[e] == head_slot;
+            following_later[e] = following[e] && 4'(e) >= read_pointer;
+        end
+        following_search = following_later != '0 ? following_later : following;
+        following_found  = following != '0;
+        following_select = following_search & ~(following_search - QUEUE'(1));
+        following_seq    = following_found ? 7'd0 : lookup_seq;
+        for (int e = 0; e < QUEUE; e++) begin
+            following_seq = following_seq | (queue_desc[e][118:112] & {7{following_select[e]}});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < SLOTS; s++) begin
+            if (pop && head_select[s]) begin
+                first_seq[s] <= following_seq;
+            end else if (slot_count[s] == 5'd0) begin
+                first_seq[s] <= lookup_seq;
             end
-            position = queue_next(position);
         end
     end
 
@@ -396,6 +474,7 @@ module record_slots (
             slot_open     <= '0;
             slot_init     <= '0;
             slot_rehome   <= '0;
+            slot_pause    <= '0;
             slot_job      <= '0;
         end else begin
             for (int s = 0; s < SLOTS; s++) begin
@@ -444,19 +523,27 @@ module record_slots (
                         end else if ((slot_count[s] == 5'd0 && !attach_here[s])
                                      || (slot_recalled[s] && (!keep[s] || walk_chunk_wait))) begin
                             slot_state[s] <= SLOT_RELEASE;
+                            slot_pause[s] <= slot_recalled[s] && walk_chunk_wait;
                         end
                     end
                     SLOT_RELEASE: begin
                         if (writeback_taken && writeback_slot == 4'(s)) begin
                             slot_recalled[s] <= 1'b0;
                             slot_rehome[s]   <= 1'b0;
-                            if (slot_rehome[s] || count_next[s] != 5'd0) begin
+                            if (slot_rehome[s]) begin
                                 slot_state[s] <= SLOT_FETCH;
+                            end else if (count_next[s] != 5'd0) begin
+                                slot_state[s] <= slot_pause[s] ? SLOT_PAUSE : SLOT_FETCH;
                             end else begin
                                 slot_state[s] <= SLOT_FREE;
                                 slot_open[s]  <= 1'b0;
                                 slot_init[s]  <= 1'b0;
                             end
+                        end
+                    end
+                    SLOT_PAUSE: begin
+                        if (!walk_chunk_wait) begin
+                            slot_state[s] <= SLOT_FETCH;
                         end
                     end
                     default: begin
@@ -491,7 +578,6 @@ module record_slots (
                 slot_assoc[s]    <= lookup_assoc;
                 slot_allocate[s] <= !lookup_hit;
                 slot_seq[s]      <= lookup_seq;
-                slot_key[s]      <= lookup_desc[71:0];
             end
             if (grant[s]) begin
                 slot_lease[s] <= response_lease;
@@ -509,7 +595,6 @@ module record_slots (
                 slot_limit[s] <= response_waiter;
             end
             if (walk_rehome && head_select[s]) begin
-                slot_key[s]      <= packet_desc[71:0];
                 slot_allocate[s] <= 1'b1;
                 slot_seq[s]      <= packet_desc[118:112];
             end
@@ -518,6 +603,28 @@ module record_slots (
                 slot_seq[s]      <= oldest_seq;
             end
         end
+    end
+
+    // SLOT KEYS
+    for (genvar s = 0; s < SLOTS; s++) begin : g_key
+        logic        key_clock;
+        logic        key_rehome;
+        logic [71:0] key;
+
+        assign key_rehome = walk_rehome && head_select[s];
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (key_rehome || (take_free && free_slot == 4'(s))),
+            .scan_en   (scan_en),
+            .gated_clk (key_clock)
+        );
+
+        always_ff @(posedge key_clock) begin
+            key <= key_rehome ? packet_desc[71:0] : lookup_desc[71:0];
+        end
+
+        assign slot_key[s] = key;
     end
 
     // JOB REGISTER

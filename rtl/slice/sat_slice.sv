@@ -169,6 +169,8 @@ module sat_slice (
     logic         wb_store;
     logic         wb_pop;
     logic [3:0]   wb_entry_clock;
+    logic [3:0]   wb_head_select;
+    logic [276:0] wb_head_data;
 
     logic         writeback_valid;
     logic         writeback_ready;
@@ -176,9 +178,16 @@ module sat_slice (
     logic         update_ready;
 
     assign wb_rx_out_valid = wb_count != 3'd0 || wb_rx_valid_q;
-    assign wb_rx_out_data  = wb_count != 3'd0 ? wb_entry[wb_head] : wb_rx_data_q;
+    assign wb_rx_out_data  = wb_count != 3'd0 ? wb_head_data : wb_rx_data_q;
     assign wb_pop          = wb_rx_out_valid && wb_rx_out_ready;
     assign wb_store        = wb_rx_valid_q && !(wb_count == 3'd0 && wb_rx_out_ready);
+
+    always_comb begin
+        wb_head_data = 277'd0;
+        for (int k = 0; k < 4; k++) begin
+            wb_head_data = wb_head_data | (wb_entry[k] & {277{wb_head_select[k]}});
+        end
+    end
 
     // Kinds 2 and 3 are index updates, kinds 0 and 1 write-backs for the home
     assign update_valid    = wb_rx_out_valid && wb_rx_out_data[3];
@@ -187,13 +196,17 @@ module sat_slice (
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            wb_head      <= 2'd0;
-            wb_count     <= 3'd0;
-            wb_rx_credit <= 1'b0;
+            wb_head        <= 2'd0;
+            wb_head_select <= 4'd1;
+            wb_count       <= 3'd0;
+            wb_rx_credit   <= 1'b0;
         end else begin
             wb_head      <= wb_head + 2'(wb_pop && wb_count != 3'd0);
             wb_count     <= wb_count + 3'(wb_store) - 3'(wb_pop && wb_count != 3'd0);
             wb_rx_credit <= wb_pop;
+            if (wb_pop && wb_count != 3'd0) begin
+                wb_head_select <= {wb_head_select[2:0], wb_head_select[3]};
+            end
         end
     end
 
