@@ -549,9 +549,12 @@ block. Their minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4
 
 ``rst_n`` clears the distributor, the crossbars, the verdict collector, the
 register file (counters and registers to their reset values) and the
-slices. While it is active, and then while the slices sweep their index (256
-cycles), ``desc_ready`` and ``chunk_ready`` are low and ``verdict_valid``
-is low. Records in the record stores keep their contents, but every record
+slices. The synchronizer and the slices' port flops take three ``clk``
+edges, so outputs are defined from the fourth rising edge of ``clk`` after
+``rst_n`` falls. From then on while it is active, and then while the slices
+sweep their index (256 cycles), ``desc_ready`` and ``chunk_ready`` are low
+and ``verdict_valid`` is low. Before the first reset after power-up every
+output is undefined. Records in the record stores keep their contents, but every record
 is free after reset. While ``rst_n`` is active the AXI4-Lite slave takes no
 new transfer and answers every transfer that it has taken with SLVERR (read
 data 0).

@@ -11,7 +11,29 @@ set_parasitics
 # A fanout limit makes the placer's repair build trees for scan_en and the wide enables, where
 # slew repair alone strings buffers in a chain.
 set_max_fanout 24 [current_design]
-global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+
+# The target density is 0.6, or 0.1 above the logic's share of the rows outside the channels
+# where that is more.
+set block [ord::get_db_block]
+set logic 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set logic [expr {$logic + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + double([$box dx]) * [$box dy]}]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set rows [expr {$rows - double([$box getDX]) * [$box getDY]}]
+}
+set density [expr {max(0.60, min(0.95, $logic / $rows + 0.10))}]
+utl::info FLW 50 [format "Logic fills %.1f%% of the rows, target density %.2f." [expr {100 * $logic / $rows}] $density]
+global_placement -density $density -timing_driven
 
 # SCAN CHAINS
 # Four chains in each slice. The top has one chain for each clock, and its slices' chains are
@@ -23,6 +45,7 @@ if {$design eq "sat_slice"} {
     stitch_scan_chains 17 1 [lmap cell [all_registers -clock clk_axi -cells] {sta::sta_to_db_inst $cell}]
 }
 
+# Every endpoint is constrained once the chains are stitched.
 check_constraints
 
 # SPARE CELLS
@@ -32,6 +55,8 @@ if {$design eq "sat_slice"} {
     source [file dirname [info script]]/sat_slice/spares.tcl
 }
 
+# CHECKS
+check_macros
 global_connect
 check_supplies
 save_stage global_place

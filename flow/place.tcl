@@ -10,12 +10,15 @@ set_parasitics
 repair_tie_fanout -separation 1 $tie_low/L
 repair_tie_fanout -separation 1 $tie_high/H
 set_max_fanout 24 [current_design]
+
 estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# CHECKS
 check_placement -verbose
 check_macros
 global_connect
@@ -32,6 +35,17 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# THRESHOLD FLAVOURS
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] - flavour]} {
+        dict incr flavours $flavour
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+utl::info FLW 51 [format "Cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)." $cells \
+    [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $cells}]]
 
 save_stage place
 write_def $build/place.def

@@ -57,6 +57,13 @@ abc -D 1066 -constr $build/abc.constr {*}$abc_libs {*}$dont_use_args
 splitnets
 opt_clean -purge
 
+# BLACK BOX PARAMETERS
+# The front end leaves a parameter on each black-box instance, which the partition does not have
+# and OpenSTA's reader does not take.
+if {$design eq "sat_top"} {
+    setparam -unset k t:sat_slice
+}
+
 # CONSTANTS AND FEEDTHROUGHS
 hilomap -singleton -hicell $tie_high H -locell $tie_low L
 insbuf -buf $buffer_cell A Y
@@ -70,14 +77,18 @@ tee -q -o $build/synth_hierarchy.txt stat -hierarchy {*}$liberty_args
 # Instance path, cells with and without submodules, and area with submodules (um2).
 set report [read [open $build/synth_hierarchy.txt]]
 set table [open $build/cells_by_module.txt w]
-puts $table [format "%-64s %8s %8s %10s" module cells local area_um2]
+set rows {}
 foreach {- name} [regexp -all -inline -line {^=== (\S+) ===$} $report] {
     set block [string range $report [string first "=== $name ===" $report] end]
     if {![regexp -line {^\s+(\d+)\s+\S+\s+(\d+|-)\s+\S+\s+cells$} $block - cells local]
         || ![regexp {Chip area for [^:]*: (\S+)} $block - area]} {
         error "no cell count for $name in $build/synth_hierarchy.txt"
     }
-    puts $table [format "%-64s %8s %8s %10.1f" $name $cells $local $area]
+    lappend rows [list $name $cells $local $area]
+}
+puts $table [format "%-64s %8s %8s %10s" module cells local area_um2]
+foreach row [lsort -integer -decreasing -index 1 $rows] {
+    puts $table [format "%-64s %8s %8s %10.1f" {*}$row]
 }
 close $table
 

@@ -84,6 +84,7 @@ var
   interleaved: boolean;
   ignored: boolean;
   rejudged: boolean;
+  stale: boolean;
 
 -- HELPERS
 
@@ -360,8 +361,8 @@ ruleset s: Slice; r: Association do
     alias home: homes[r] do
     alias release: releases[s][r] do
       if RELEASE_CHECK & release.lease != 0 then
-        -- stale release, dropped
         undefine release;
+        stale := true;
         release.valid := false;
       else
         if RELEASE_CHECK then
@@ -546,6 +547,7 @@ begin
   interleaved := false;
   ignored := false;
   rejudged := false;
+  stale := false;
 end;
 
 -- PROPERTIES
@@ -557,6 +559,11 @@ invariant "single owner"
         (homes[r].leased & homes[r].holder = s & slots[s][r].lease = 0)
     end
   end;
+
+-- Per-pair order on the response crossbar and a waiting slot that
+-- ignores recalls leave no release for an old lease.
+invariant "no stale release"
+  WAIT_IGNORES_RECALL -> !stale;
 
 invariant "free record has no waiters"
   forall r: Association do

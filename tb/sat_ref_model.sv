@@ -153,6 +153,7 @@ package sat_ref_model;
     string       label = "";
     int          stream = -1;                 // packets of one stream keep their order
     bit          optional = 0;                // dropped when its outcome is not defined
+    bit          commutes = 0;                // any order among such packets gives the same outcome
 
     // outcome from the model
     int          reason;

@@ -146,7 +146,6 @@ module sat_tb;
   // PACKET IN FLIGHT
   class flight;
     packet  item;
-    longint ordinal;
     longint desc_cycle = -1;
     longint verdict_cycle = -1;
     bit     done = 0;
@@ -188,7 +187,6 @@ module sat_tb;
   bit             beat_pending = 0;
   longint         cycle = 0;
   longint         axi_cycle = 0;
-  longint         released = 0;
   longint         accepted = 0;
   longint         verdict_total = 0;
   longint         last_verdict_cycle = 0;
@@ -198,14 +196,11 @@ module sat_tb;
   bit             same_key_chaining = 0;
   int             lookahead = 1;
   longint         skipped = 0;
-  bit             release_enable = 1;
   bit             core_reset_active = 1;
   int             desc_gap = 0;
   int             chunk_gap = 0;
   int             ready_percent = 100;
-  int             lanes_max = 4;
   bit             lanes_random = 0;
-  bit             desc_hold = 0;
   bit             chunk_hold = 0;
   bit             verdict_hold = 0;
   int             slice_chunks[4];
@@ -217,11 +212,27 @@ module sat_tb;
   bit             used_keys[logic [71:0]];
 
   // FAILURE
+  bit failed = 0;
+
   function automatic void fail(string message);
+    if (failed)
+      return;
+    failed = 1;
     $display("ERROR cycle %0d time %0t: %s", cycle, $time, message);
     $display("BENCH FAIL %s", message);
     $finish;
   endfunction
+
+  // RESET PINS
+  // Both pins change between clock edges, through nonblocking assignments
+  logic rst_n_request = 0;
+  logic rst_axi_n_request = 0;
+
+  always @(rst_n_request)
+    rst_n <= rst_n_request;
+
+  always @(rst_axi_n_request)
+    rst_axi_n <= rst_axi_n_request;
 
   // CLOCKS
   initial begin
@@ -276,9 +287,11 @@ module sat_tb;
     foreach (pending[i]) begin
       packet p = pending[i].item;
       bit same_key = p.key() == key;
+      // index sets that an earlier packet's updates may not have reached
       foreach (p.updates[u]) begin
         index_update update = p.updates[u];
         if (update.set_id == lookup_set) begin
+          // An INIT right behind a packet of its own key attaches to that packet's slot
           if (!same_key || !same_key_chaining || !q.init)
             return 1;
           if (update.key == key && (update.status == PRESENT || update.status == SET_FULL))
@@ -289,8 +302,11 @@ module sat_tb;
             if (q.updates[v].set_id == update.set_id)
               return 1;
       end
-      if (!same_key && (p.writer || q.writer) && shares_association(p, q))
+      // one record walked from two keys
+      if (!same_key && (p.writer || q.writer) && !(p.commutes && q.commutes) && shares_association(p, q))
         return 1;
+
+      // allocations in a nearly full home
       if (q.allocate_home >= 0 && (p.allocate_home == q.allocate_home || p.free_home == q.allocate_home) &&
           model.free_records(q.allocate_home) < 16)
         return 1;
@@ -320,7 +336,7 @@ module sat_tb;
       if (waiting.size() == 0)
         last_release_cycle = now;
       position = 0;
-      while (release_enable && budget > 0 && position < waiting.size() && position < lookahead &&
+      while (budget > 0 && position < waiting.size() && position < lookahead &&
              desc_queue.size() < 6) begin
         packet q;
         flight item;
@@ -358,7 +374,6 @@ module sat_tb;
         waiting.delete(position);
         item = new();
         item.item = q;
-        item.ordinal = released++;
         pending.push_back(item);
         expected.push_back(item);
         desc_queue.push_back(item);
@@ -374,7 +389,7 @@ module sat_tb;
         desc_current = null;
       end
       if (desc_current == null) begin
-        if (desc_queue.size() > 0 && !desc_hold && !random.chance(desc_gap)) begin
+        if (desc_queue.size() > 0 && !random.chance(desc_gap)) begin
           desc_current = desc_queue.pop_front();
           desc_valid <= 1;
           desc_data <= desc_current.item.descriptor();
@@ -394,7 +409,7 @@ module sat_tb;
         if (chunk_queue.size() > 0 && !chunk_hold && !random.chance(chunk_gap)) begin
           logic [383:0] beat;
           int           lanes;
-          lanes = lanes_random ? random.range(1, lanes_max) : lanes_max;
+          lanes = lanes_random ? random.range(1, 4) : 4;
           for (int lane = 0; lane < 4; lane++) begin
             logic [95:0] filler;
             chunk_record record;
@@ -416,10 +431,11 @@ module sat_tb;
   end
 
   // VERDICT SINK AND SCOREBOARD
+  // A verdict taken while rst_n is low belongs to traffic that the reset drops
   always @(posedge clk) begin
     longint now;
     now = cycle;
-    if (verdict_valid && verdict_ready) begin
+    if (verdict_valid && verdict_ready && rst_n) begin
       flight item;
       if (expected.size() == 0)
         fail($sformatf("verdict for tag %04h with no packet in flight", verdict_tag));
@@ -494,6 +510,65 @@ module sat_tb;
   // AXI4-LITE MASTER STATE
   int  axi_generation = 0;
   int  axi_ready_percent = 70;
+
+  // Requests from the master's tasks reach the pins at the falling edge of
+  // clk_axi through nonblocking assignments, away from the rising edge.
+  logic        master_awvalid = 0;
+  logic [11:0] master_awaddr = '0;
+  logic        master_wvalid = 0;
+  logic [31:0] master_wdata = '0;
+  logic [3:0]  master_wstrb = '0;
+  logic        master_bready = 0;
+  logic        master_arvalid = 0;
+  logic [11:0] master_araddr = '0;
+  logic        master_rready = 0;
+
+  always @(negedge clk_axi) begin
+    axi_awvalid <= master_awvalid && rst_axi_n;
+    axi_awaddr <= master_awaddr;
+    axi_wvalid <= master_wvalid && rst_axi_n;
+    axi_wdata <= master_wdata;
+    axi_wstrb <= master_wstrb;
+    axi_bready <= master_bready;
+    axi_arvalid <= master_arvalid && rst_axi_n;
+    axi_araddr <= master_araddr;
+    axi_rready <= master_rready;
+  end
+
+  typedef struct {
+    longint      cycle;
+    logic        awvalid;
+    logic        wvalid;
+    logic        arvalid;
+    logic        awready;
+    logic        wready;
+    logic        arready;
+    logic        bvalid;
+    logic        bready;
+    logic [1:0]  bresp;
+    logic        rvalid;
+    logic        rready;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+  } axi_sample_t;
+  axi_sample_t sampled;
+
+  always @(posedge clk_axi) begin
+    sampled.cycle = axi_cycle;
+    sampled.awvalid = axi_awvalid;
+    sampled.wvalid = axi_wvalid;
+    sampled.arvalid = axi_arvalid;
+    sampled.awready = axi_awready;
+    sampled.wready = axi_wready;
+    sampled.arready = axi_arready;
+    sampled.bvalid = axi_bvalid;
+    sampled.bready = axi_bready;
+    sampled.bresp = axi_bresp;
+    sampled.rvalid = axi_rvalid;
+    sampled.rready = axi_rready;
+    sampled.rresp = axi_rresp;
+    sampled.rdata = axi_rdata;
+  end
 
   // AXI4-LITE PROTOCOL AND RESET BEHAVIOUR
   int          axi_low_edges = 0;
@@ -588,59 +663,66 @@ module sat_tb;
 
     // AXI4-LITE MASTER
 
+    // Outputs are judged as sampled at the edge and inputs change a tenth
+    // of a period after it, away from the edge.
+    task axi_edge();
+      @(posedge clk_axi);
+      #(period_ns * 0.1);
+    endtask
+
     task axi_address_phase(input bit is_write, input logic [11:0] address, input int delay,
-                                     input int generation, output longint taken);
+                           input int generation, output longint taken);
       taken = -1;
-      repeat (delay)
-        @(posedge clk_axi);
+      repeat (delay + 1)
+        axi_edge();
       if (generation != axi_generation)
         return;
       if (is_write) begin
-        axi_awaddr <= address;
-        axi_awvalid <= 1;
+        master_awaddr = address;
+        master_awvalid = 1;
       end else begin
-        axi_araddr <= address;
-        axi_arvalid <= 1;
+        master_araddr = address;
+        master_arvalid = 1;
       end
       forever begin
-        @(posedge clk_axi);
+        axi_edge();
         if (generation != axi_generation)
           return;
-        if (is_write ? axi_awready : axi_arready)
+        if (is_write ? sampled.awvalid && sampled.awready : sampled.arvalid && sampled.arready)
           break;
       end
-      taken = axi_cycle;
+      taken = sampled.cycle;
       if (is_write)
-        axi_awvalid <= 0;
+        master_awvalid = 0;
       else
-        axi_arvalid <= 0;
+        master_arvalid = 0;
     endtask
 
     task axi_data_phase(input logic [31:0] data, input logic [3:0] strobe, input int delay,
-                                  input int generation, output longint taken);
+                        input int generation, output longint taken);
       taken = -1;
-      repeat (delay)
-        @(posedge clk_axi);
+      repeat (delay + 1)
+        axi_edge();
       if (generation != axi_generation)
         return;
-      axi_wdata <= data;
-      axi_wstrb <= strobe;
-      axi_wvalid <= 1;
+      master_wdata = data;
+      master_wstrb = strobe;
+      master_wvalid = 1;
       forever begin
-        @(posedge clk_axi);
+        axi_edge();
         if (generation != axi_generation)
           return;
-        if (axi_wready)
+        if (sampled.wvalid && sampled.wready)
           break;
       end
-      taken = axi_cycle;
-      axi_wvalid <= 0;
+      taken = sampled.cycle;
+      master_wvalid = 0;
     endtask
 
     // order 0 address and data together, 1 address first, 2 data first
     task axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                             input int order, output int response, output longint complete);
-      int     generation = axi_generation;
+                   input int order, output int response, output longint complete);
+      int     generation;
       longint address_taken;
       longint data_taken;
       int     address_delay = order == 2 ? random.range(1, 3) : 0;
@@ -648,6 +730,9 @@ module sat_tb;
       int     waited = 0;
       response = -1;
       complete = -1;
+      while (!rst_axi_n || !rst_axi_n_request)
+        axi_edge();
+      generation = axi_generation;
       fork
         axi_address_phase(1, address, address_delay, generation, address_taken);
         axi_data_phase(data, strobe, data_delay, generation, data_taken);
@@ -655,46 +740,51 @@ module sat_tb;
       if (generation != axi_generation)
         return;
       complete = address_taken > data_taken ? address_taken : data_taken;
-      axi_bready <= random.chance(axi_ready_percent);
+      master_bready = random.chance(axi_ready_percent);
       forever begin
-        @(posedge clk_axi);
+        axi_edge();
         if (generation != axi_generation)
           break;
-        if (axi_bvalid && axi_bready) begin
-          response = int'(axi_bresp);
+        if (sampled.bvalid && sampled.bready) begin
+          response = int'(sampled.bresp);
           break;
         end
         if (++waited > 200)
           fail($sformatf("no write response for address %03h", address));
-        axi_bready <= random.chance(axi_ready_percent);
+        master_bready = random.chance(axi_ready_percent);
       end
-      axi_bready <= 0;
+      if (generation == axi_generation)
+        master_bready = 0;
     endtask
 
     task axi_read(input logic [11:0] address, output logic [31:0] data, output int response,
-                            output longint complete);
-      int generation = axi_generation;
+                  output longint complete);
+      int generation;
       int waited = 0;
       response = -1;
       data = '0;
+      while (!rst_axi_n || !rst_axi_n_request)
+        axi_edge();
+      generation = axi_generation;
       axi_address_phase(0, address, 0, generation, complete);
       if (generation != axi_generation)
         return;
-      axi_rready <= random.chance(axi_ready_percent);
+      master_rready = random.chance(axi_ready_percent);
       forever begin
-        @(posedge clk_axi);
+        axi_edge();
         if (generation != axi_generation)
           break;
-        if (axi_rvalid && axi_rready) begin
-          response = int'(axi_rresp);
-          data = axi_rdata;
+        if (sampled.rvalid && sampled.rready) begin
+          response = int'(sampled.rresp);
+          data = sampled.rdata;
           break;
         end
         if (++waited > 200)
           fail($sformatf("no read response for address %03h", address));
-        axi_rready <= random.chance(axi_ready_percent);
+        master_rready = random.chance(axi_ready_percent);
       end
-      axi_rready <= 0;
+      if (generation == axi_generation)
+        master_rready = 0;
     endtask
 
     task read_register(input logic [11:0] address, output logic [31:0] data, input int want = OKAY);
@@ -727,7 +817,7 @@ module sat_tb;
     task assert_core_reset(input real phase);
       @(posedge clk);
       #(period_ns * phase);
-      rst_n = 0;
+      rst_n_request = 0;
       core_reset_active = 1;
       flush_traffic();
     endtask
@@ -735,7 +825,7 @@ module sat_tb;
     task release_core_reset(input real phase);
       @(posedge clk);
       #(period_ns * phase);
-      rst_n = 1;
+      rst_n_request = 1;
       core_release_cycle = cycle + 1;
       flush_traffic();
       expected.delete();
@@ -750,19 +840,19 @@ module sat_tb;
     task assert_axi_reset(input real phase);
       @(posedge clk_axi);
       #(period_ns * phase);
-      rst_axi_n = 0;
+      rst_axi_n_request = 0;
       axi_generation++;
-      axi_awvalid = 0;
-      axi_wvalid = 0;
-      axi_arvalid = 0;
-      axi_bready = 0;
-      axi_rready = 0;
+      master_awvalid = 0;
+      master_wvalid = 0;
+      master_arvalid = 0;
+      master_bready = 0;
+      master_rready = 0;
     endtask
 
     task release_axi_reset(input real phase);
       @(posedge clk_axi);
       #(period_ns * phase);
-      rst_axi_n = 1;
+      rst_axi_n_request = 1;
     endtask
 
     task core_reset(input int length, input real phase);
@@ -1032,6 +1122,8 @@ module sat_tb;
         fail($sformatf("STATUS reads %08h when idle, expected 00000003", status));
       $display("run %s: %0d packets, %0d cycles, at most %0d in flight", test_name, model.packets, cycle,
                most_in_flight);
+      $display("verdicts by reason %p, updates by status %p, store full %0d, scrubbed %0d", model.verdict_count,
+               model.update_count, model.store_full, model.scrub_teardown);
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
       $finish;
@@ -1059,6 +1151,7 @@ module sat_tb;
     task test_workload();
       association_info items[$];
       association_info by_slice[4][$];
+      association_info remote_elsewhere[$];
       longint count;
       int     least;
       int     window = 1500;
@@ -1098,6 +1191,26 @@ module sat_tb;
       $display("FIGURE hot_packets_per_kcycle %0d", count * 1000 / window);
       settle();
 
+      // distinct associations walked on one slice with their records at
+      // another home, so every packet takes a slot for a whole round trip
+      for (int i = 0; i < 40; i++) begin
+        association_info item = new_association(i % 2 == 0 ? 0 : 3);
+        add_remote(item, (1 << 8) | random.range(0, 255));
+        remote_elsewhere.push_back(item);
+      end
+      open_many(remote_elsewhere, 1);
+      settle();
+      for (int i = 0; i < 1400; i++)
+        send(data_packet(remote_elsewhere[i % 40], 1, 0, random.chance(50), 1, 1));
+      measure_window(300, 800, count, least);
+      $display("one slice, records at other homes: %0d packets per 1000 cycles", count * 1000 / 800);
+      settle();
+      for (int i = 0; i < 1400; i++)
+        send(data_packet(by_slice[2][i % 16], 0, 0, random.chance(50), 1, 1));
+      measure_window(300, 800, count, least);
+      $display("one slice, sixteen associations in turn: %0d packets per 1000 cycles", count * 1000 / 800);
+      settle();
+
       // isolated packets of one to four chunks
       measure_latency = 1;
       for (int i = 0; i < 32; i++) begin
@@ -1118,13 +1231,53 @@ module sat_tb;
     endtask
 
     // TEST: CONTENTION
-    // Associations with two pairs on different slices; data-only traffic
-    // gives the same verdicts in every order of the two slices' grants.
+    // Associations with two pairs on different slices. Data, and address
+    // additions that commute, give the same outcome in every order of the
+    // two slices' grants.
     function association_info two_slice_association(int first, int second);
       association_info item = new_association(first);
       add_remote(item, (second << 8) | random.range(0, 255));
       return item;
     endfunction
+
+    // Two remote additions through the first pair and one local addition
+    // through the second, mixed with data on both pairs of each association
+    task commuting_additions(input association_info items[$]);
+      packet batch[$];
+      foreach (items[k]) begin
+        association_info x = items[k];
+        packet item;
+        for (int step = 0; step < 3; step++) begin
+          bit remote = step != 1;
+          if (remote && x.remote_handles.size() >= 4)
+            continue;
+          if (!remote && x.local_handles.size() >= 2)
+            continue;
+          item = control_packet(x, ASCONF, remote, remote ? 0 : 1, 0);
+          item.records[0].value = fresh_tag();
+          if (remote) begin
+            add_remote(x, (random.range(0, 3) << 8) | random.range(0, 255));
+            item.address(KIND_ADD, x.remote_handles[x.remote_handles.size() - 1]);
+          end else begin
+            add_local(x, (random.range(0, 3) << 8) | random.range(0, 255));
+            item.address(KIND_ADD, x.local_handles[1]);
+          end
+          batch.push_back(item);
+          batch.push_back(data_packet(x, remote ? 1 : 0, 0, random.chance(50), random.range(1, 3)));
+        end
+      end
+      // interleave the associations
+      for (int i = 0; i < batch.size(); i++) begin
+        int j = random.range(i, batch.size() - 1);
+        packet swap = batch[i];
+        batch[i] = batch[j];
+        batch[j] = swap;
+      end
+      foreach (batch[i]) begin
+        batch[i].commutes = 1;
+        send(batch[i]);
+      end
+    endtask
 
     task test_contention();
       association_info items[$];
@@ -1200,6 +1353,39 @@ module sat_tb;
         send(data_packet(x, 1, 0, 0, random.range(10, 20)));
       end
       wait_drained();
+
+      // address additions from two slices at once: in either order every
+      // pair is gained, so a lost record update shows as a missing pair
+      set_rates(0, 0, 100, 0);
+      commuting_additions(items);
+      settle();
+      foreach (items[k])
+        for (int r = 0; r < items[k].remote_handles.size(); r++)
+          for (int l = 0; l < items[k].local_handles.size(); l++)
+            expect_packet(data_packet(items[k], r, l, random.chance(50)), ACCEPTED, "pair added under contention");
+      settle();
+
+      // every record at one home, walked at the three other slices
+      begin
+        association_info homed[$];
+        for (int i = 0; i < 24; i++) begin
+          association_info item = new_association(2);
+          add_remote(item, (((i % 3 == 0) ? 0 : (i % 3 == 1) ? 1 : 3) << 8) | random.range(0, 255));
+          homed.push_back(item);
+        end
+        open_many(homed, 1);
+        settle();
+        set_rates(0, 0, 100, 0);
+        for (int i = 0; i < 900; i++)
+          send(data_packet(homed[random.range(0, 23)], 1, 0, random.chance(50), random.range(1, 2), 1));
+        commuting_additions(homed);
+        settle();
+        foreach (homed[k])
+          for (int r = 0; r < homed[k].remote_handles.size(); r++)
+            for (int l = 0; l < homed[k].local_handles.size(); l++)
+              expect_packet(data_packet(homed[k], r, l, random.chance(50)), ACCEPTED, "pair added at a busy home");
+        settle();
+      end
 
       // random mix with address changes on a third association under load
       set_rates(10, 10, 80, 1);
@@ -1355,6 +1541,21 @@ module sat_tb;
         expect_packet(data_packet(c, r, 1, 0), ACCEPTED, "pair of c");
       end
 
+      // a pair listed by a second association is present under the first
+      begin
+        association_info twin = new_association(2);
+        twin.remote_port = c.remote_port;
+        twin.local_port = c.local_port;
+        twin.local_handles[0] = c.local_handles[1];
+        twin.remote_handles.push_back(c.remote_handles[1]);
+        send(init_packet(twin, 1, 1));
+        settle();
+        expect_packet(data_packet(c, 1, 1, 1), ACCEPTED, "shared pair stays with the first association");
+        expect_packet(control_packet(twin, ABORT, 0), ACCEPTED, "abort of the second association");
+        settle();
+        expect_packet(data_packet(c, 1, 1, 0), ACCEPTED, "shared pair kept after the second's teardown");
+      end
+
       // records bundled after the address records
       item = control_packet(c, ASCONF, 1, 1, 1);
       item.records[0].value = 32'h3000_0003;
@@ -1369,43 +1570,58 @@ module sat_tb;
 
     // TEST: TEARDOWN
     task test_teardown();
-      association_info half_open;
-      association_info closing;
-      association_info active;
+      association_info half_open[$];
+      association_info closing[$];
+      association_info active[$];
       association_info items[$];
       association_info d;
       longint idle_since;
 
       set_rates(10, 10, 80, 1);
 
-      // ageing: a half-open association is scrubbed, an active one is kept
+      // ageing on every home: associations in INIT_IN or INIT_OUT,
+      // COOKIE_ECHOED and SHUTDOWN are scrubbed, active ones are kept
       write_register(EPOCH_ADDRESS, 32'd1);
-      half_open = new_association(1);
-      closing = new_association(2);
-      active = new_association(3);
-      add_remote(active, (0 << 8) | random.range(0, 255));
-      send(init_packet(half_open, 1, 0));
-      open_association(closing, 0, 0);
-      send(control_packet(closing, SHUTDOWN, 0));
-      open_association(active, 1, 1);
+      for (int h = 0; h < 4; h++) begin
+        half_open.push_back(new_association(h));
+        closing.push_back(new_association(h));
+        active.push_back(new_association(h));
+        add_remote(active[h], (((h + 1) % 4) << 8) | random.range(0, 255));
+        send(init_packet(half_open[h], h % 2, 0));
+        send(init_packet(closing[h], h % 2, 0));
+        send(init_ack_packet(closing[h], !(h % 2), 0));
+        send(control_packet(closing[h], COOKIE_ECHO, h % 2));
+        if (h < 2) begin
+          send(control_packet(closing[h], COOKIE_ACK, !(h % 2)));
+          send(control_packet(closing[h], SHUTDOWN, h % 2));
+        end
+        open_association(active[h], h % 2, 1);
+      end
       settle();
+
+      // stop ageing once the idle records are two or three epochs old, so
+      // that they stay due however long the scrubbers take
       idle_since = cycle;
       while (cycle < idle_since + 2300) begin
-        send(data_packet(active, random.range(0, 1), 0, random.chance(50), 2));
+        foreach (active[h])
+          send(data_packet(active[h], random.range(0, 1), 0, random.chance(50), 2));
         wait_cycles(300);
       end
       write_register(EPOCH_ADDRESS, 32'd0);
       for (int i = 0; i < 14; i++) begin
-        send(data_packet(active, random.range(0, 1), 0, random.chance(50), 1));
+        foreach (active[h])
+          send(data_packet(active[h], random.range(0, 1), 0, random.chance(50), 1));
         wait_cycles(300);
       end
       settle();
-      model.scrub(model.lookup(half_open.key(0, 0)));
-      model.scrub(model.lookup(closing.key(0, 0)));
-      expect_packet(init_ack_packet(half_open, 0, 0), NO_ASSOCIATION, "scrubbed half-open association");
-      expect_packet(data_packet(closing, 0, 0, 1), NO_ASSOCIATION, "scrubbed association in SHUTDOWN");
-      expect_packet(data_packet(active, 0, 0, 1), ACCEPTED, "active association kept");
-      expect_packet(data_packet(active, 1, 0, 0), ACCEPTED, "active association kept");
+      for (int h = 0; h < 4; h++) begin
+        model.scrub(model.lookup(half_open[h].key(0, 0)));
+        model.scrub(model.lookup(closing[h].key(0, 0)));
+        expect_packet(init_ack_packet(half_open[h], !(h % 2), 0), NO_ASSOCIATION, "scrubbed half-open association");
+        expect_packet(data_packet(closing[h], 0, 0, 1), NO_ASSOCIATION, "scrubbed closing association");
+        expect_packet(data_packet(active[h], 0, 0, 1), ACCEPTED, "active association kept");
+        expect_packet(data_packet(active[h], 1, 0, 0), ACCEPTED, "active association kept");
+      end
       settle();
 
       // associations with pairs on several slices
@@ -1445,7 +1661,7 @@ module sat_tb;
         for (int l = 0; l < items[2].local_handles.size(); l++)
           expect_packet(data_packet(items[2], r, l, random.chance(50)), NO_ASSOCIATION, "pair after complete");
 
-      // shutdown from the remote side, then the ack bundled with data
+      // shutdown from the remote side, across the second pairs
       expect_packet(control_packet(items[3], SHUTDOWN, 1, 1, 0), ACCEPTED, "inbound shutdown on a second pair");
       expect_packet(control_packet(items[3], SHUTDOWN_ACK, 0, 0, 1), ACCEPTED, "outbound shutdown ack");
       expect_packet(control_packet(items[3], SHUTDOWN_COMPLETE, 1, 1, 1), ACCEPTED, "inbound shutdown complete");
@@ -1471,7 +1687,7 @@ module sat_tb;
         settle();
       end
 
-      // abort of a half-open association and of the responder's INIT ACK state
+      // abort of a half-open association
       d = new_association(2);
       send(init_packet(d, 0, 0));
       settle();
@@ -1512,6 +1728,7 @@ module sat_tb;
       settle();
       expect_packet(data_packet(spare, 1, 0, 1), NO_ASSOCIATION, "added pair in a full set");
       expect_packet(data_packet(spare, 2, 0, 1), ACCEPTED, "added pair in another set");
+      expect_packet(control_packet(spare, ABORT, 0), ACCEPTED, "teardown with a pair never indexed");
 
       // a way freed by an abort is taken by the next insert
       expect_packet(control_packet(set_members[0], ABORT, 1), ACCEPTED, "abort frees a way");
@@ -1520,6 +1737,22 @@ module sat_tb;
       open_association(late, 0, 0);
       settle();
       expect_packet(data_packet(late, 0, 0, 1), ACCEPTED, "insert into the freed way");
+
+      // forty records in each of the other homes, every one still its own
+      // association after the others were allocated
+      begin
+        association_info spread[$];
+        bit              spread_side[$];
+        for (int i = 0; i < 120; i++) begin
+          spread.push_back(new_association(i % 3 == 2 ? 3 : i % 3, ((full_set & 255) + 1 + i / 3) % 256));
+          spread_side.push_back(random.chance(50));
+          send(init_packet(spread[i], spread_side[i], 0));
+        end
+        settle();
+        foreach (spread[i])
+          expect_packet(init_ack_packet(spread[i], !spread_side[i], 0), ACCEPTED, "one record for each association");
+        settle();
+      end
 
       // record store of home 2: 512 records, then store full
       for (int i = 0; i < RECORDS_PER_HOME; i++) begin
@@ -1567,7 +1800,7 @@ module sat_tb;
       retransmission.records[0].value = item.remote_tag ^ 32'h1;
       expect_packet(retransmission, INIT_COLLISION, "init with another tag");
       expect_packet(init_packet(item, 0, 0), INIT_COLLISION, "init from the other side");
-      expect_packet(init_ack_packet(item, 0, 0), ACCEPTED, "init ack right after");
+      expect_packet(init_ack_packet(item, 0, 0), ACCEPTED, "init ack after the duplicates");
       expect_packet(control_packet(item, COOKIE_ECHO, 1), ACCEPTED, "cookie echo right after");
       expect_packet(control_packet(item, COOKIE_ACK, 0), ACCEPTED, "cookie ack right after");
       expect_packet(data_packet(item, 0, 0, 1), ACCEPTED, "data right after");
@@ -1623,10 +1856,8 @@ module sat_tb;
 
       // descriptors far ahead of their chunks
       chunk_hold = 1;
-      for (int i = 0; i < 80; i++) begin
-        association_info item = items[random.range(0, items.size() - 1)];
-        send(data_packet(item, 0, 0, random.chance(50), random.range(17, 30)));
-      end
+      for (int i = 0; i < 80; i++)
+        send(data_packet(items[i % 16], 0, 0, random.chance(50), random.range(17, 30)));
       wait_cycles(200);
       if (most_in_flight < 64)
         fail($sformatf("only %0d packets in flight with chunks held back", most_in_flight));
@@ -1825,25 +2056,37 @@ module sat_tb;
       settle();
       expect_packet(data_packet(s, 0, 0, 1), NO_ASSOCIATION, "after the abort");
 
-      // one packet of each reason in a burst with steady timing
+      // one packet of each reason in a burst with steady timing, on every slice
       set_rates(0, 0, 100, 0);
-      item = data_packet(m, 0, 0, 1);
-      item.records[0].tag_low ^= 1;
-      send(item);
-      send(data_packet(unknown, 0, 0, 0));
-      item = data_packet(m, 0, 0, 0);
-      item.vtag ^= 1;
-      send(item);
-      item = data_packet(m, 0, 0, 1);
-      item.records[0].length = 1;
-      send(item);
-      send(control_packet(m, SHUTDOWN_ACK, 1));
-      item = new_packet(m, 0, 0, 1);
-      item.chunk(20, 20, 0);
-      send(item);
-      send(control_packet(m, ABORT, 0, 0, 0, 1));
-      send(init_packet(m, 0, 0));
-      send(data_packet(m, 0, 0, 1, 4));
+      for (int slice = 0; slice < 4; slice++) begin
+        association_info b = new_association(slice);
+        association_info nobody = new_association(slice);
+        open_association(b, slice % 2, 0);
+        settle();
+        item = data_packet(b, 0, 0, 1);
+        item.records[0].tag_low ^= 1;
+        expect_packet(item, TAG_MISMATCH, "burst");
+        expect_packet(data_packet(nobody, 0, 0, 0), NO_ASSOCIATION, "burst");
+        item = data_packet(b, 0, 0, 0);
+        item.vtag ^= 1;
+        expect_packet(item, BAD_TAG, "burst");
+        item = data_packet(b, 0, 0, 1);
+        item.records[0].length = 1;
+        expect_packet(item, BAD_LENGTH, "burst");
+        item = data_packet(b, 0, 0, 1);
+        item.chunk(INIT_ACK, 30, 0);
+        expect_packet(item, BAD_BUNDLING, "burst");
+        expect_packet(control_packet(b, SHUTDOWN_ACK, 1), BAD_STATE, "burst");
+        item = new_packet(b, 0, 0, 1);
+        item.chunk(20, 20, 0);
+        expect_packet(item, UNKNOWN_CHUNK, "burst");
+        expect_packet(control_packet(b, ABORT, 0, 0, 0, 1), T_BIT, "burst");
+        expect_packet(init_packet(b, 0, 0), INIT_COLLISION, "burst");
+        item = data_packet(b, 0, 0, 0);
+        item.address(KIND_ADD, 20'h00001);
+        expect_packet(item, MALFORMED, "burst");
+        expect_packet(data_packet(b, 0, 0, 1, 4), ACCEPTED, "burst");
+      end
 
       // bundled INIT with data on a new key
       fresh = new_association(1);
@@ -1873,7 +2116,7 @@ module sat_tb;
       packet item = data_packet(owner, random.range(0, owner.remote_handles.size() - 1),
                                 random.range(0, owner.local_handles.size() - 1), random.chance(50),
                                 random.range(1, 3));
-      int pick = random.range(0, 7);
+      int pick = random.range(0, 9);
       int last = item.records.size() - 1;
       case (pick)
         0: item.vtag ^= 32'h0000_0400;
@@ -1886,7 +2129,18 @@ module sat_tb;
           item.records.delete();
           item.chunk(random.chance(50) ? ABORT : SHUTDOWN_COMPLETE, 8, 0, 1);
         end
-        default: item.chunk(random.chance(50) ? INIT : INIT_ACK, 40, 7);
+        7: item.chunk(random.chance(50) ? INIT : INIT_ACK, 40, 7);
+        8: begin
+          item.records.delete();
+          item.chunk(random.chance(50) ? COOKIE_ECHO : SHUTDOWN_ACK, 12, 0);
+        end
+        default: begin
+          item.records.delete();
+          item.chunk(ASCONF, 12, fresh_tag());
+          item.address(KIND_ADD, owner.remote_handles[0]);
+          item.chunk(DATA, 17, 0);
+          item.chunk(SHUTDOWN_COMPLETE, 4, 0);
+        end
       endcase
       return item;
     endfunction
@@ -1924,8 +2178,7 @@ module sat_tb;
                                            random.chance(50), random.range(1, 4)));
           else if (pick < 70) begin
             bit remote = random.chance(50);
-            item = control_packet(owner, ASCONF, remote, random.range(0, remote_count - 1),
-                                  random.range(0, local_count - 1));
+            item = control_packet(owner, ASCONF, remote);
             if (random.chance(85))
               owner.serial = fresh_tag();
             item.records[0].value = owner.serial;
@@ -1950,18 +2203,15 @@ module sat_tb;
             send_stream(owner, broken_packet(owner));
           else if (pick < 81) begin
             owner.closer_remote = random.chance(50);
-            send_stream(owner, control_packet(owner, SHUTDOWN, owner.closer_remote,
-                                              random.range(0, remote_count - 1), random.range(0, local_count - 1)));
+            send_stream(owner, control_packet(owner, SHUTDOWN, owner.closer_remote));
             owner.phase = 5;
           end else if (pick < 84) begin
-            send_stream(owner, control_packet(owner, ABORT, random.chance(50), random.range(0, remote_count - 1),
-                                              random.range(0, local_count - 1)));
+            send_stream(owner, control_packet(owner, ABORT, random.chance(50)));
             owner.local_tag = fresh_tag();
             owner.remote_tag = fresh_tag();
             owner.phase = 0;
           end else if (pick < 87)
-            send_stream(owner, init_packet(owner, random.chance(50), 0, random.range(0, remote_count - 1),
-                                           random.range(0, local_count - 1)));
+            send_stream(owner, init_packet(owner, random.chance(50), 0));
           else
             send_stream(owner, control_packet(owner, random.chance(50) ? COOKIE_ACK : HEARTBEAT, random.chance(50),
                                               random.range(0, remote_count - 1), random.range(0, local_count - 1)));
@@ -1969,11 +2219,12 @@ module sat_tb;
         5: begin
           if (random.chance(40))
             send_stream(owner, data_packet(owner, 0, 0, random.chance(50), 2));
-          send_stream(owner, control_packet(owner, SHUTDOWN_ACK, !owner.closer_remote, random.range(0, remote_count - 1),
-                                            random.range(0, local_count - 1)));
+          send_stream(owner, control_packet(owner, SHUTDOWN_ACK, !owner.closer_remote));
           owner.phase = 6;
         end
         default: begin
+          if (random.chance(30))
+            send_stream(owner, data_packet(owner, 0, 0, random.chance(50), 1));
           send_stream(owner, control_packet(owner, SHUTDOWN_COMPLETE, owner.closer_remote));
           owner.local_tag = fresh_tag();
           owner.remote_tag = fresh_tag();
@@ -2014,6 +2265,7 @@ module sat_tb;
       logic [11:0] unmapped[$];
       logic [11:0] read_only[$];
       association_info items[$];
+      int          same_cycle;
 
       // reset values
       expect_register(ID_ADDRESS, ID_VALUE, "ID");
@@ -2094,6 +2346,7 @@ module sat_tb;
       check_counters();
 
       // a write and a read in the same cycle: the write is served first
+      same_cycle = 0;
       for (int i = 0; i < 40; i++) begin
         logic [31:0] value = random.word();
         logic [31:0] earlier = epoch_value;
@@ -2106,19 +2359,24 @@ module sat_tb;
           axi_write(EPOCH_ADDRESS, value, 4'hF, order, write_response, write_complete);
           begin
             repeat (random.range(0, 2))
-              @(posedge clk_axi);
+              axi_edge();
             axi_read(EPOCH_ADDRESS, data, read_response, read_complete);
           end
         join
         if (write_response != OKAY || read_response != OKAY)
           fail("write and read together not answered OKAY");
         epoch_value = value;
+        if (read_complete == write_complete)
+          same_cycle++;
         if (read_complete >= write_complete && data !== value)
           fail($sformatf("read completing %0d cycles after the write returns %08h, expected %08h",
                          read_complete - write_complete, data, value));
         if (read_complete < write_complete && data !== earlier)
           fail($sformatf("read completing before the write returns %08h, expected %08h", data, earlier));
       end
+      if (same_cycle == 0)
+        fail("no read completed in the same cycle as a write");
+      $display("axi: %0d of 40 reads completed in the same cycle as the write", same_cycle);
       write_register(EPOCH_ADDRESS, 32'h0);
 
       // counters during traffic at random ready timing
@@ -2168,24 +2426,24 @@ module sat_tb;
             @(posedge clk);
           #(period_ns * phase);
           if (which != 1) begin
-            rst_n = 0;
+            rst_n_request = 0;
             core_reset_active = 1;
             flush_traffic();
           end
           if (which != 0) begin
-            rst_axi_n = 0;
+            rst_axi_n_request = 0;
             axi_generation++;
-            axi_awvalid = 0;
-            axi_wvalid = 0;
-            axi_arvalid = 0;
-            axi_bready = 0;
-            axi_rready = 0;
+            master_awvalid = 0;
+            master_wvalid = 0;
+            master_arvalid = 0;
+            master_bready = 0;
+            master_rready = 0;
           end
           repeat (CORE_RESET_CYCLES)
             @(posedge clk);
           #(period_ns * phase);
           if (which != 1) begin
-            rst_n = 1;
+            rst_n_request = 1;
             core_release_cycle = cycle + 1;
             flush_traffic();
             expected.delete();
@@ -2197,11 +2455,10 @@ module sat_tb;
             verdict_total = 0;
           end
           if (which != 0)
-            rst_axi_n = 1;
+            rst_axi_n_request = 1;
           release_axi_cycle = axi_cycle;
 
           // an access offered in the first cycle after the reset, on the other channel
-          @(posedge clk_axi);
           if (kind == 2)
             axi_write(EPOCH_ADDRESS, probe_value, 4'hF, 0, probe_response, probe_complete);
           else
@@ -2241,10 +2498,15 @@ module sat_tb;
       write_register(EPOCH_ADDRESS, 32'h0);
     endtask
 
+    // Data with new associations among it, so that index updates and
+    // their answers are in flight when a reset comes
     task reset_traffic(input association_info items[$], input int count);
       for (int i = 0; i < count; i++) begin
         association_info item = items[random.range(0, items.size() - 1)];
-        send(data_packet(item, 0, 0, random.chance(50), random.range(1, 4)));
+        if (i % 10 == 5)
+          send(init_packet(new_association(random.range(0, 3)), random.chance(50), 0));
+        else
+          send(data_packet(item, 0, 0, random.chance(50), random.range(1, 4)));
       end
     endtask
 
@@ -2255,24 +2517,27 @@ module sat_tb;
       open_many(items, 0);
     endtask
 
+    // An INIT offered in the first cycle after rst_n ends is taken once the sweep is done
+    task first_descriptor();
+      longint released_at = cycle;
+      send(init_packet(new_association(random.range(0, 3)), 1, 0));
+      wait (expected.size() > 0);
+      while (expected.size() > 0 && expected[0].desc_cycle < 0)
+        @(posedge clk);
+      if (expected.size() == 0 || expected[0].desc_cycle - released_at > SWEEP_CYCLES + 24)
+        fail("descriptor offered after rst_n not taken when the index sweep ended");
+      $display("resets: descriptor offered after rst_n taken %0d cycles later", expected[0].desc_cycle - released_at);
+    endtask
+
     task test_resets();
       association_info items[$];
       logic [31:0] data;
-      packet first;
-      longint released_at;
 
       set_rates(10, 10, 70, 1);
 
       // a descriptor offered in the first cycle after the reset
-      first = init_packet(new_association(0), 1, 0);
       core_reset(CORE_RESET_CYCLES, 0.3);
-      released_at = cycle;
-      send(first);
-      wait (expected.size() > 0);
-      while (expected.size() > 0 && expected[0].desc_cycle < 0)
-        @(posedge clk);
-      if (expected.size() > 0 && expected[0].desc_cycle - released_at > SWEEP_CYCLES + 24)
-        fail($sformatf("descriptor offered after rst_n taken %0d cycles later", expected[0].desc_cycle - released_at));
+      first_descriptor();
       wait_sweep();
       reopen(items);
       settle();
@@ -2300,9 +2565,13 @@ module sat_tb;
       reset_traffic(items, 300);
       wait_cycles(random.range(40, 200));
       core_reset(CORE_RESET_CYCLES, 0.1 + 0.8 * random.range(0, 9) / 10.0);
-      expect_register(STATUS_ADDRESS, 32'h2, "STATUS during the sweep");
-      check_counters();
+      fork
+        first_descriptor();
+        expect_register(STATUS_ADDRESS, 32'h2, "STATUS during the sweep");
+      join
       wait_sweep();
+      settle();
+      check_counters();
       reopen(items);
       reset_traffic(items, 100);
       settle();
@@ -2311,7 +2580,9 @@ module sat_tb;
       reset_traffic(items, 300);
       wait_cycles(random.range(40, 200));
       both_resets(0.1 + 0.8 * random.range(0, 9) / 10.0);
+      first_descriptor();
       wait_sweep();
+      settle();
       check_counters();
       expect_register(EPOCH_ADDRESS, EPOCH_RESET, "EPOCH_PERIOD after both resets");
       reopen(items);
@@ -2321,7 +2592,7 @@ module sat_tb;
       // each reset in each clk cycle of a write (address first, data first) and a read
       for (int which = 0; which < 3; which++)
         for (int kind = 0; kind < 3; kind++)
-          for (int offset = 0; offset < 14; offset++)
+          for (int offset = 0; offset < 16; offset++)
             reset_during_transfer(kind, offset, which);
       wait_sweep();
       reopen(items);
@@ -2346,7 +2617,7 @@ module sat_tb;
         repeat (CORE_RESET_CYCLES)
           @(posedge clk);
         #(period_ns * 0.25);
-        rst_n = 1;
+        rst_n_request = 1;
         core_release_cycle = cycle + 1;
         core_reset_active = 0;
         last_verdict_cycle = cycle;
@@ -2355,7 +2626,7 @@ module sat_tb;
         repeat (AXI_RESET_CYCLES)
           @(posedge clk_axi);
         #(period_ns * 0.25);
-        rst_axi_n = 1;
+        rst_axi_n_request = 1;
       end
     join
     run.wait_sweep();

@@ -11,10 +11,10 @@ read_sdc_strict flow/sdc/sat_slice_func.sdc
 # OUTLINE
 # The outline is set by the top: two slices and an 8 um gap in the 486 um die height with 4 um
 # at each edge give 235 um, and the 160 um left of the spine less 4 um and 6 um gives 150 um.
-# The eight macros take 8 x 16.72 x 84 = 11,236 um2. Synthesis gave the logic area printed
-# below; scan, the clock tree, repair and the SRAM hold buffers add about 30% to it. At 5,700 um2
-# of logic, (11,236 + 1.3 x 5,700) / 0.52 = 35,860 um2 against the core's 34,500 um2, so the
-# routed partition lands close to 52% and the first placement sets the margin.
+# The core is 1.08 um inside it, 34,400 um2. The eight macros take 8 x 16.72 x 84 = 11,236 um2,
+# and scan, the clock tree, repair and the SRAM hold buffers add about 30% to the logic area
+# of synthesis, so the routed partition reaches 52% with (0.52 x 34,400 - 11,236) / 1.3 =
+# 5,120 um2 of synthesized logic. The stage prints the netlist's own figure.
 set width 150.0
 set height 235.0
 set margin 1.08
@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
 set logic_area [expr {$logic_area / pow([$block getDbUnitsPerMicron], 2)}]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
-utl::info FLW 10 [format "Logic %.0f um2, macros 11236 um2, core %.0f um2: %.1f%% before scan and repair." \
-    $logic_area $core_area [expr {100.0 * ($logic_area + 11236) / $core_area}]]
+utl::info FLW 10 [format "Logic %.0f um2, macros 11236 um2, core %.0f um2: %.1f%% before scan and repair, about %.1f%% routed." \
+    $logic_area $core_area [expr {100.0 * ($logic_area + 11236) / $core_area}] [expr {100.0 * (1.3 * $logic_area + 11236) / $core_area}]]
 
 # MACROS
 # Record macros in a row along the north edge, mirrored (MY), and index macros along the south
@@ -55,8 +55,8 @@ proc macros_matching {pattern} {
     }
     return [lsort -dictionary $found]
 }
-set record_macros [macros_matching *record*]
-set index_macros [macros_matching *index*]
+set record_macros [macros_matching u_home/*]
+set index_macros [macros_matching u_index/*]
 
 set macro_width 16.72
 set macro_height 84.0

@@ -28,6 +28,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {rst_n scan_* test_mode cfg_* desc_* chunk_* req_* rsp_* wb_*}]
 set_load 5 [all_outputs]
 
+# The timing views for the top are written without a driver on the clock, which the model
+# would count into every arc.
+if {![info exists ::env(SLICE_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
 # SPINE BUDGETS
 # Every input is registered at its port flop and every output comes from a flop. The spine takes
 # 500 ps to bring a registered message to the pin, and 817 ps from the pin to its next flop.

@@ -24,6 +24,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {rst_n scan_* test_mode cfg_* desc_* chunk_* req_* rsp_* wb_*}]
 set_load 5 [all_outputs]
 
+# The timing views for the top are written without a driver on the clock, which the model
+# would count into every arc.
+if {![info exists ::env(SLICE_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
 # PORTS
 # Every port is held to 3 ns either way during shift.
 set outside [at_mean_arrival clk]

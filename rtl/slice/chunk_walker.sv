@@ -370,7 +370,13 @@ module chunk_walker (
             end else if (address_change) begin
                 if (chunk_kind == 2'd1) begin
                     if (inbound) begin
-                        updated[131 + 20*(32'(remote_last) + 1) +: 20] = chunk_handle;
+                        // Written as a select per place: a variable part-select here comes out of
+                        // Yosys with a negative start, which Verilator simulates wrongly
+                        for (int i = 0; i < 4; i++) begin
+                            if (remote_last == 2'(i)) begin
+                                updated[151 + 20*i +: 20] = chunk_handle;
+                            end
+                        end
                         updated[252:251] = remote_last + 2'd1;
                     end else begin
                         updated[231 +: 20] = chunk_handle;
@@ -378,7 +384,11 @@ module chunk_walker (
                     end
                 end else begin
                     if (inbound) begin
-                        updated[131 + 20*free_place +: 20] = remote_handle[remote_last];
+                        for (int i = 0; i < 4; i++) begin
+                            if (free_place == 2'(i)) begin
+                                updated[131 + 20*i +: 20] = remote_handle[remote_last];
+                            end
+                        end
                         updated[252:251] = remote_last - 2'd1;
                     end else begin
                         updated[211 +: 20] = local_handle[!free_place[0]];

@@ -1,0 +1,163 @@
+LEVEL ?= sat_slice
+THREADS ?= 8
+CORNERS := SS TT FF
+
+BUILD := build/$(LEVEL)
+SLICE_BUILD := build/sat_slice
+export LEVEL BUILD SLICE_BUILD THREADS
+
+.PHONY: synth floorplan pdn global_place place abstract global_route check-floorplan flow-ci FORCE
+
+# RTL FILES
+# From the level's design file where there is one, else every file of the level's folders.
+ifeq ($(LEVEL),sat_slice)
+DESIGN_FILE := $(wildcard designs/sat_slice.json)
+RTL_FOLDERS := rtl/common rtl/slice
+else
+DESIGN_FILE := $(firstword $(wildcard designs/sat_top.json design.json))
+RTL_FOLDERS := rtl/common rtl/slice rtl/top
+endif
+ifneq ($(DESIGN_FILE),)
+RTL_FILES := $(wildcard $(shell jq -r '.files[]' $(DESIGN_FILE)))
+else
+RTL_FILES := $(wildcard $(addsuffix /*.sv,$(RTL_FOLDERS)))
+endif
+
+# STAGE RUNS
+# A stage's inputs file holds the hashes of its inputs and settings, and is rewritten only when
+# one changes, so a stage reruns on a change of content, not of date alone. The placer's results
+# depend on its thread count, so that is a setting of the OpenROAD stages.
+define inputs
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(LEVEL) $(1)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define openroad
+	@echo "$(LEVEL): $(1)"
+	@$(3) /usr/bin/time -f "$(LEVEL) $(1): %e s, %M kB" -a -o $(BUILD)/run_times.txt \
+	    openroad -no_init -no_splash -exit $(2) > $(BUILD)/$(1).log 2>&1 \
+	    || (grep -E '^\[(ERROR|WARNING)|^Error' $(BUILD)/$(1).log | tail -20; exit 1)
+endef
+
+COMMON := flow/settings.tcl flow/open.tcl
+
+# SYNTHESIS
+$(BUILD)/synth.inputs: flow/synth.tcl flow/settings.tcl $(RTL_FILES) FORCE
+	$(if $(RTL_FILES),,$(error No RTL files for $(LEVEL)))
+	$(call inputs,$(RTL_FILES))
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	@echo "$(LEVEL): synth"
+	@printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl_files.txt
+	@/usr/bin/time -f "$(LEVEL) synth: %e s, %M kB" -a -o $(BUILD)/run_times.txt \
+	    yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl > /dev/null \
+	    || (grep -E 'ERROR' $(BUILD)/synth.log | tail; exit 1)
+
+# FLOORPLAN
+ifeq ($(LEVEL),sat_top)
+SLICE_VIEWS := $(SLICE_BUILD)/sat_slice.lef $(foreach corner,$(CORNERS),$(SLICE_BUILD)/sat_slice_$(corner).lib)
+
+.PHONY: slice-views
+slice-views:
+	$(MAKE) --no-print-directory LEVEL=sat_slice abstract
+
+$(SLICE_VIEWS): slice-views
+endif
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SLICE_VIEWS) flow/$(LEVEL)/floorplan.tcl flow/scan.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call openroad,floorplan,flow/$(LEVEL)/floorplan.tcl)
+
+# POWER GRID
+$(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb flow/$(LEVEL)/pdn.tcl $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS))
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call openroad,pdn,flow/$(LEVEL)/pdn.tcl)
+
+# PLACEMENT
+$(BUILD)/global_place.inputs: $(BUILD)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/sat_slice/spares.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS))
+
+$(BUILD)/global_place.odb: $(BUILD)/global_place.inputs
+	$(call openroad,global_place,flow/global_place.tcl)
+
+$(BUILD)/place.inputs: $(BUILD)/global_place.odb flow/place.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS))
+
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(call openroad,place,flow/place.tcl)
+
+# PARTITION ABSTRACT
+# One session for each corner, so that each view has its own corner's delays.
+$(BUILD)/abstract.inputs: $(BUILD)/place.odb flow/abstract.tcl flow/sdc/sat_slice_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS))
+
+$(BUILD)/sat_slice_%.lib: $(BUILD)/abstract.inputs
+	$(call openroad,abstract_$*,flow/abstract.tcl,CORNER=$*)
+
+# The slow corner's session also writes the LEF.
+$(BUILD)/sat_slice.lef: $(BUILD)/sat_slice_SS.lib
+
+# TOP GLOBAL ROUTE
+$(BUILD)/global_route.inputs: $(BUILD)/place.odb flow/global_route.tcl $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS))
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.inputs
+	$(call openroad,global_route,flow/global_route.tcl)
+
+# TARGETS
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+abstract: $(BUILD)/sat_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/sat_slice_$(corner).lib)
+global_route: $(BUILD)/global_route.odb
+
+check-floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The partition through global placement. It stops on an SDC name that matches nothing, an
+# unconstrained endpoint, an illegal macro or an open supply.
+flow-ci:
+	$(MAKE) --no-print-directory LEVEL=sat_slice global_place
+
+FORCE:
+
+# CI
+# The README's test command. signoff exits non-zero only on a failure that signoff/pending does
+# not list.
+SIGNOFF_CORES ?= 8
+SIGNOFF_RUN := signoff run -j $(SIGNOFF_CORES)
+
+.PHONY: ci ci-function ci-mutants ci-early ci-floorplan pictures
+
+ci: ci-function ci-mutants ci-early ci-floorplan
+
+ci-function:
+	$(SIGNOFF_RUN) signoff/sat_slice.toml --only lock,design,bench --out build/ci/sat_slice_function
+	$(SIGNOFF_RUN) signoff/sat_top.toml --only lock,design,bench --out build/ci/sat_top_function
+
+ci-mutants:
+	$(SIGNOFF_RUN) signoff/sat_slice.toml --only mutants --out build/ci/sat_slice_mutants
+	$(SIGNOFF_RUN) signoff/sat_top.toml --only mutants --out build/ci/sat_top_mutants
+
+ci-early: flow-ci
+	$(SIGNOFF_RUN) signoff/sat_slice.toml --early build/sat_slice/global_place.odb --out build/ci/sat_slice_early
+	$(MAKE) --no-print-directory LEVEL=sat_top synth
+	$(SIGNOFF_RUN) signoff/sat_top.toml --early build/sat_top/synth.v --out build/ci/sat_top_early
+
+ci-floorplan: flow-ci
+	LEVEL=sat_slice BUILD=build/sat_slice DATABASE=build/sat_slice/global_place.odb \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# PICTURES
+# Placed layouts coloured by unit, for runs/.
+pictures:
+	$(PYTHON_EXE) scripts/layout_picture.py build/sat_slice/place.def runs/sat_slice_place.png
+	$(PYTHON_EXE) scripts/layout_picture.py build/sat_top/place.def runs/sat_top_place.png build/sat_slice/sat_slice.lef

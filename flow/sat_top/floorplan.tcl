@@ -1,0 +1,142 @@
+source [file dirname [info script]]/../open.tcl
+source [file dirname [info script]]/../scan.tcl
+
+# DESIGN
+read_lefs
+read_libraries SS
+read_verilog $build/synth.v
+link_design $design
+read_sdc_strict flow/sdc/sat_top_func.sdc
+
+# OUTLINE
+# The die is 400 x 486 um with a notch of a fifth of its width by a quarter of its height
+# (80 x 121.5 um) at the bottom centre, around the classifier. The die and the core are both
+# that notched polygon. The die's box is the bounding rectangle, and the floorplan covers the
+# notch with a placement blockage and an obstruction on every layer, so no rows, grid, cells or
+# wires fall in it.
+set width 400.0
+set height 486.0
+set notch_left 160.0
+set notch_right 240.0
+set notch_top 121.5
+set margin 1.08
+proc notched {inset} {
+    global width height notch_left notch_right notch_top
+    return [list $inset $inset \
+        [expr {$notch_left - $inset}] $inset \
+        [expr {$notch_left - $inset}] [expr {$notch_top + $inset}] \
+        [expr {$notch_right + $inset}] [expr {$notch_top + $inset}] \
+        [expr {$notch_right + $inset}] $inset \
+        [expr {$width - $inset}] $inset \
+        [expr {$width - $inset}] [expr {$height - $inset}] \
+        $inset [expr {$height - $inset}]]
+}
+initialize_floorplan -site $site -die_area [notched 0] -core_area [notched $margin]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SLICES
+# Each slice is 4 um from the die edge, 8 um from its neighbour above or below and 6 um from the
+# spine, the die's middle fifth above the notch. The right-hand copies are mirrored (MY), so
+# that every copy has its pins on the spine side. Heights are snapped to 0.192 um, where the
+# M4 and M6 tracks of the slice and the top coincide, and x to the placement sites.
+set slice_width 150.0
+set slice_height 235.0
+proc on_sites {x} {
+    global margin
+    return [expr {$margin + round(($x - $margin) / 0.054) * 0.054}]
+}
+proc on_tracks {y} {
+    return [expr {ceil($y / 0.192) * 0.192}]
+}
+set left [on_sites 4.05]
+set right [on_sites [expr {$width - 4.0 - $slice_width}]]
+set lower [on_tracks 4.0]
+set upper [on_tracks [expr {$lower + $slice_height + 8.0}]]
+foreach {name x y orientation} [list \
+    u_slice0 $left $lower R0 \
+    u_slice1 $left $upper R0 \
+    u_slice2 $right $lower MY \
+    u_slice3 $right $upper MY] {
+    set slice [get_cells $name]
+    if {[get_property [get_lib_cells -of_objects $slice] name] ne "sat_slice"} {
+        utl::error FLW 14 "$name is not a sat_slice."
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# TAPS
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2.0 \
+    -halo_width_y 2.0
+
+# PINS
+# Pins sit in rows of slots on every other track of two layers, spread evenly from one end of
+# the row to the other in the order given. Ingress enters on the notch's top edge, verdicts
+# leave on the top edge above the spine, clock, resets and scan beside them, and AXI4-Lite on
+# the left edge in the channel between u_slice0 and u_slice1.
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [lsort -dictionary [get_ports $pattern]] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+
+proc place_pin_row {names side from to at} {
+    if {$side eq "horizontal"} {
+        set layers {M5 0.012 0.096 M7 0.016 0.128}
+    } else {
+        set layers {M4 0.012 0.096 M6 0.016 0.128}
+    }
+    set slots {}
+    foreach {layer offset pitch} $layers {
+        for {set position [expr {$offset + ceil(($from - $offset) / $pitch) * $pitch}]} {$position <= $to} {set position [expr {$position + $pitch}]} {
+            lappend slots [list $layer $position]
+        }
+    }
+    set slots [lsort -real -index 1 $slots]
+    if {[llength $slots] < [llength $names]} {
+        utl::error FLW 15 "[llength $names] pins for [llength $slots] slots from $from to $to."
+    }
+    set index 0
+    foreach name $names {
+        lassign [lindex $slots [expr {$index * [llength $slots] / [llength $names]}]] layer position
+        set thickness [expr {$layer in {M4 M5} ? 0.024 : 0.032}]
+        if {$side eq "horizontal"} {
+            place_pin -pin_name $name -layer $layer -location [list $position [expr {$at + ($at > 0 && $at < 400 ? 0.15 : -0.15)}]] \
+                -pin_size [list $thickness 0.3]
+        } else {
+            place_pin -pin_name $name -layer $layer -location [list [expr {$at + 0.15}] $position] \
+                -pin_size [list 0.3 $thickness]
+        }
+        incr index
+    }
+}
+
+place_pin_row [port_names {desc_* chunk_*}] horizontal [expr {$notch_left + 2}] [expr {$notch_right - 2}] $notch_top
+place_pin_row [port_names {verdict_*}] horizontal [expr {$notch_left + 20}] [expr {$notch_right - 20}] $height
+place_pin_row [port_names {clk rst_n clk_axi rst_axi_n scan_en test_mode}] horizontal [expr {$notch_left - 12}] [expr {$notch_left - 2}] $height
+place_pin_row [port_names {scan_in* scan_out*}] horizontal [expr {$notch_right + 2}] [expr {$notch_right + 12}] $height
+set channel_bottom [expr {$lower + $slice_height}]
+place_pin_row [port_names {axi_*}] vertical [expr {$channel_bottom + 1}] [expr {$upper - 1}] 0
+
+set unplaced {}
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getFirstPinPlacementStatus] eq "NONE"} {
+        lappend unplaced [$port getName]
+    }
+}
+if {[llength $unplaced]} {
+    utl::error FLW 16 "Ports without a pin: $unplaced"
+}
+
+# SCAN FLOPS
+swap_scan_flops
+
+# CHECKS
+check_macros
+save_stage floorplan
