@@ -161,3 +161,7 @@ ci-floorplan: flow-ci
 pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py build/sat_slice/place.def runs/sat_slice_place.png
 	$(PYTHON_EXE) scripts/layout_picture.py build/sat_top/place.def runs/sat_top_place.png build/sat_slice/sat_slice.lef
+
+# PROTOCOL MODELS
+# The Murphi models of the record lease protocol, outside CI.
+-include model/model.mk

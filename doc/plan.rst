@@ -284,3 +284,54 @@ and 2.5% at the top, because the drops of the two levels add. Each SRAM
 macro is taken at 5 mW. The partition's grid runs on M1 to M6 with its
 pins on M6. The top's grid continues to M9, with M8 and M9 for power only,
 and is fed over each bump's footprint on M9.
+
+Partition port budgets
+----------------------
+
+The budgets count from the mean clock arrival at the registers, against
+the 1066.67 ps period less 32 ps of uncertainty. Every partition input ends
+at a port flop and every output comes from one, so the spine keeps most of
+each cycle. The spine's flop takes about 80 ps from its clock to its
+output, and a buffered wire costs about 0.5 ps a micron, so 500 ps covers
+the 330 um from the spine's middle to the farthest pin of a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - constraint
+     - the slice keeps
+     - the spine keeps
+   * - ``desc_``, ``chunk_``, ``*_rx_``, ``cfg_``, ``rst_n``, ``scan_in``
+     - input 500 ps (0 ps hold)
+     - 535 ps, pin to port flop
+     - 500 ps, its flop to the pin
+   * - ``*_tx_ready``
+     - input 650 ps
+     - 385 ps, ready to the enables of up to 290 ``tx`` flops
+     - 250 ps for valid to leave the slice, 400 ps for the wires there and
+       back and the arbiter
+   * - every output
+     - output 817 ps (0 ps hold)
+     - 250 ps, clock to pin
+     - 785 ps, pin to its flop
+
+The crossbar ready loop is thus 250 ps out of the slice and 400 ps in the
+spine, the 650 ps that the plan allows. Mirroring (MY) changes x only, so
+every pin keeps its height on the spine-facing edge and each budget holds
+in both orientations. Only the R0 placement has been timed. In the
+``shift`` mode every port has 3 ns each way.
+
+Measured against the plan
+-------------------------
+
+The latency budget was drawn up before the units were written. The first
+RTL (commit 1f43e8c) measures 18 cycles for an uncontended one-chunk
+packet at the ports. The index unit takes three cycles from its port flop
+to a lookup result (issue, match, decide) against the two of the budget,
+and the slice's other units match their shares.
+
+The descriptor queue of each slice holds eight descriptors, and the
+distributor starts with eight credits for each slice. The chunk buffer
+holds ``DEPTH`` records in four banks behind a head register, and the
+distributor starts with ``DEPTH`` credits.

@@ -208,6 +208,7 @@ module sat_tb;
   int             most_in_flight = 0;
   longint         latency_worst = 0;
   bit             measure_latency = 0;
+  association_info known_associations[$];
   logic [19:0]    used_handles[logic [19:0]];
   bit             used_keys[logic [71:0]];
 
@@ -951,6 +952,7 @@ module sat_tb;
         item.local_port[9:0] ^= 10'(item.hash(0, 0) ^ target);
       end while (used_keys.exists(item.key(0, 0)));
       used_keys[item.key(0, 0)] = 1;
+      known_associations.push_back(item);
       item.local_tag = fresh_tag();
       do
         item.remote_tag = fresh_tag();
@@ -1112,9 +1114,24 @@ module sat_tb;
       expect_register(SCRUB_ADDRESS, 32'(model.scrub_teardown), "SCRUB_TEARDOWN");
     endtask
 
+    // An empty packet passes every check but the association's, so it
+    // shows whether each pair still finds a live record
+    task probe_associations();
+      set_rates(0, 0, 100, 1);
+      foreach (known_associations[i])
+        for (int r = 0; r < known_associations[i].remote_handles.size(); r++)
+          for (int l = 0; l < known_associations[i].local_handles.size(); l++) begin
+            packet item = new_packet(known_associations[i], r, l, random.chance(50));
+            item.empty();
+            send(item);
+          end
+      settle();
+    endtask
+
     task finish_run();
       logic [31:0] status;
       settle();
+      probe_associations();
       wait_cycles(300);
       check_counters();
       read_register(STATUS_ADDRESS, status);
@@ -2413,6 +2430,8 @@ module sat_tb;
       real         phase = 0.05 + 0.9 * random.range(0, 99) / 100.0;
 
       read_register(EPOCH_ADDRESS, epoch_before);
+      repeat (4)
+        send(init_packet(new_association(random.range(0, 3)), random.chance(50), 0));
       @(posedge clk_axi);
       fork
         begin

@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and 32 ps of setup
+uncertainty, on estimated wires with ideal clocks. The SRAM has a typical
+view only, so every figure that passes through it is an estimate. A dash
+means that the stage did not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``slice-synth-1``
+     - 488f694
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 88,732 cells, 23,002 um2 with macros
+   * - ``slice-place-1``
+     - 488f694
+     - global placement
+     - -1094
+     - -4,075
+     - \-
+     - \-
+     - \-
+     - 88,732 cells
+   * - ``slice-synth-2``
+     - 1f43e8c
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 68,487 cells, 21,097 um2 with macros
+   * - ``slice-place-2``
+     - 630562a
+     - detailed placement
+     - -848
+     - -5,314
+     - -7
+     - \-
+     - \-
+     - 80,580 cells, 23,353 um2, 68%
+   * - ``top-place-1``
+     - 630562a
+     - detailed placement
+     - -946 (-44 with test ports held)
+     - -1,736
+     - -7
+     - \-
+     - \-
+     - 27,563 cells at synthesis, 76% of the spine rows
+   * - ``top-groute-1``
+     - 630562a
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 3,629 nets cross mid-height
+
+Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
+`top-place <top_place.rst>`_, `bench <bench.rst>`_. The placed layouts are
+``sat_slice_place.png`` and ``sat_top_place.png``, drawn by
+``scripts/layout_picture.py`` (``make pictures``) with each unit in its own
+colour.

@@ -1,0 +1,29 @@
+Top placement and global route
+==============================
+
+``make place LEVEL=sat_top`` and ``make global_route LEVEL=sat_top`` on the
+notched 400 x 486 um die, with the four slices as hardened blocks from the
+partition's placement-stage abstract. Figures through the slices rest on
+that abstract and are estimates.
+
+* Setup WNS -946 ps is ``scan_en`` into the slices, whose own ``scan_en``
+  tree is slow in the abstract. With ``scan_en`` and ``test_mode`` held as
+  sign-off holds them, WNS is -44 ps and TNS -229 ps, at the collector's
+  flops.
+* The global route has no overflow on M2 to M7, and 3,629 nets cross the
+  die's mid-height (243 um), against about 2,700 in the plan. M7 is 32%
+  used. This shows the spine's mid-height cut routing for design review
+  finding 15, at global route only. An earlier route with a stand-in
+  abstract had 42 overflows at the mouth of the AXI4-Lite channel.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M5             1104816        480039           43.45%             0 /  0 /  0
+    M7              728221        233870           32.12%             0 /  0 /  0
+    Total          6393290       2204648           34.48%             0 /  0 /  0
+    [INFO FLW-0060] 3629 nets cross the die's mid-height at 243.0 um.
+
+The top's own logic synthesized to 27,563 cells against the estimate of
+17,000: response crossbar 5,428, collector 5,417, distributor 5,397,
+write-back crossbar 5,214 and register file 4,388.
