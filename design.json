@@ -50,7 +50,8 @@
       "+test=malformed",
       "+test=axi",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,7 +2,7 @@ Testbench and mutants
 =====================
 
 ``signoff run signoff/sat_top.toml --only lock,design,bench`` on commit
-1f43e8c passed all eleven runs in 39 s of simulation. The workload run
+1f43e8c passed all eleven runs of that time in 39 s of simulation. The workload run
 printed::
 
     FIGURE packets_per_kcycle 1000
@@ -25,3 +25,22 @@ in the slot attach and recall logic, the home's lock-table gates and lease
 counter, the sequencer's scrub start and the walker's address-change
 decode. They need directed tests, and stand in ``signoff/pending`` until
 then.
+
+The bench then grew to twelve runs (commit of this record): the contention
+run gained commuting address additions from two slices, and a ``mixed`` run
+of random association lifecycles was added. Eleven runs pass and
+``contention`` fails::
+
+    BENCH FAIL UPDATE_COUNT[1] (084) reads 00000001, expected 00000000
+
+Three ASCONF additions to one association, released within three cycles
+through two slices, gave 6 inserted and 4 present answers where the
+specification gives 6 and 0: a sequencer job inserts pairs that another
+packet gained. The verdicts are right, only the update answers and their
+counters differ. The fix belongs in the slots' job hand-off and is open.
+
+Two more measurements, printed as plain lines by the workload run and not
+held to a goal: one-chunk packets of distinct associations all on one
+slice give 767 packets a kilocycle with records at other homes and 500
+with 16 associations at the local home, against the one packet a cycle
+that design review finding 16 expects of ten slots. That is open too.

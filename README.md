@@ -44,6 +44,13 @@ gave them.
   256-bit slots with their read and write ports, the lock table and the
   receive queues dominate.
 - Mutants: survivors in the slot and home control logic need better tests.
+  The check cannot start while the contention run fails.
+- The contention run fails: a sequencer job inserts index pairs that another
+  slice's packet gained, so the update counters read one `present` too
+  many. Verdicts are not affected.
+- One slice alone reaches 500 to 767 one-chunk packets a kilocycle of
+  distinct associations, short of the one a cycle that ten slots should
+  give.
 - The top level is synthesized but not yet placed with the partition's
   abstract, and the spine's global route has not been run.
 - Design review cases 24 (association restart) and 26 (INIT retried to a
