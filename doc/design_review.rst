@@ -4,7 +4,8 @@ Godetia-SAT design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: traffic across the units, limits, errors,
 resets, and the area, pin, timing and power budgets. A second reading of
-the plan added cases 21 to 26. Each row gives the failing case, its
+the plan added cases 21 to 26, and the cycle-level model of the lease
+protocol found case 27. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow's stages, and "model" names the Murphi
@@ -198,3 +199,11 @@ models of the record lease protocol.
      - None yet. Provisional index entries would let the INIT ACK's insert
        replace the stale one. Open.
      - not covered
+   * - 27
+     - A recall sent while its grant is still in the home's two-cycle SRAM
+       read reaches the waiting slot before the grant; the slot drops it,
+       and with chunk backpressure both slices hang.
+     - serious
+     - The recall joins the pending grant as its waiter field. The RTL's
+       home has not yet been checked against this case. Open.
+     - model (``model-faults``); no bench run yet

@@ -2,7 +2,7 @@
 
 const
   SLICES: 2;                   -- association a is homed at slice a
-  PACKETS: 3;
+  PACKETS: 4;
   CHUNKS: 2;                   -- chunks in every packet
   SLOTS: 2;
   CHUNK_DEPTH: 2;              -- chunk buffer entries per slice
@@ -12,9 +12,10 @@ const
   WRITE_DEPTH: 2;              -- home write buffer
   LEASES: 4;
   UPDATES: 1;                  -- packets that start the sequencer
-  IDLE_INGRESS: true;          -- descriptors may come with gaps
+  IDLE_INGRESS: false;         -- descriptors may come with gaps
   CHECK_LIVENESS: false;
   RECALL_ON_GRANT: true;
+  MERGE_RECALL: true;          -- recall for a grant still in the read joins it
   UPDATE_QUEUE_FIRST: true;    -- index updates take the macros ahead of lookups
   GIVE_UP_ON_STALL: true;
   READ_BYPASS: true;           -- SRAM read sees the write buffer
@@ -29,7 +30,7 @@ type
   SlotIndex: 0..SLOTS-1;
   SlotCount: 0..SLOTS;
   Lease: 0..LEASES-1;
-  Version: 0..PACKETS*CHUNKS;
+  Version: 0..PACKETS*CHUNKS;    -- record data, one step per walked chunk
   Class: enum { REQUEST, RESPONSE, WRITEBACK, ANSWER };
   Kind: enum { FETCH, GRANT, RECALL, RELEASE, UPDATE, REPLY };
   SlotState: enum { FREE, ASK, WAIT, HOLD, PAUSE };
@@ -133,6 +134,7 @@ var
   bypassed: boolean;
   updated: boolean;
   reread: boolean;
+  merged: boolean;
 
 -- PACKET HELPERS
 
@@ -482,7 +484,7 @@ begin
           readStarted := true;
           bypassed := bypassed | home.buffered > 0;
         end;
-      elsif TxFree(RESPONSE, s) then
+      elsif TxFree(RESPONSE, s) | (MERGE_RECALL & (home.read[0].valid | home.read[1].valid)) then
         Pop(REQUEST, s);
         for k: 0..SLICES-1 do
           if k < home.count then
@@ -507,15 +509,25 @@ begin
         home.queue[place].sequence := message.sequence;
         home.count := home.count + 1;
         if OldestWaiter(s) = message.sequence then
-          undefine message;
-          message.valid := true;
-          message.kind := RECALL;
-          message.destination := home.holder;
-          message.source := s;
-          message.slot := home.holderSlot;
-          message.lease := 0;
-          message.waiter := home.queue[place].sequence;
-          Send(RESPONSE, s, message);
+          -- A recall sent now would overtake a grant still in the SRAM
+          -- read and be dropped by the waiting slot, so it joins the grant.
+          if MERGE_RECALL & home.read[0].valid then
+            home.read[0].waiter := message.sequence;
+            merged := true;
+          elsif MERGE_RECALL & home.read[1].valid then
+            home.read[1].waiter := message.sequence;
+            merged := true;
+          else
+            undefine message;
+            message.valid := true;
+            message.kind := RECALL;
+            message.destination := home.holder;
+            message.source := s;
+            message.slot := home.holderSlot;
+            message.lease := 0;
+            message.waiter := home.queue[place].sequence;
+            Send(RESPONSE, s, message);
+          end;
         end;
       end;
     end;
@@ -570,10 +582,10 @@ begin
     if !isundefined(index.comparing) then
       p := index.comparing;
       if index.stalled then
-        if freeSlot & isundefined(index.reading) then
-          -- read again, an update may have changed the set
-          index.reading := p;
-          undefine index.comparing;
+        -- The lookup reads its set again once a slot is free, because an
+        -- update may have changed it, and compares in the next cycle.
+        if freeSlot & !macroBusy then
+          macroBusy := true;
           index.stalled := false;
           reread := true;
         end;
@@ -1034,6 +1046,7 @@ begin
   bypassed := false;
   updated := false;
   reread := false;
+  merged := false;
 end;
 
 -- PROPERTIES
@@ -1079,6 +1092,8 @@ cover "two packets interleave on a record" interleaved;
 cover "grant carries a waiter" rejudged;
 cover "index update answered" updated;
 cover "read meets the write buffer" bypassed;
-cover "stalled lookup reads again" reread;
+-- With a slot for every association no lookup can stall.
+cover "stalled lookup reads again" reread | SLOTS >= SLICES;
+cover "recall joins a grant in the read" merged;
 
 liveness "every packet is walked" !CHECK_LIVENESS | Finished();

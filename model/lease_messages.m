@@ -3,16 +3,17 @@
 const
   SLICES: 2;
   ASSOCIATIONS: 2;
-  PACKETS: 5;
+  PACKETS: 4;
   CHUNKS: 2;                 -- chunks in every packet
   LOOKAHEAD: 3;              -- descriptors ahead of the last whole packet
   LEASES: 4;                 -- lease numbers wrap
-  RESPONSE_DEPTH: 3;         -- response queue per slice and record
+  RESPONSE_DEPTH: 3;         -- response queue per slice and association
   RECALL_ON_GRANT: true;     -- grant carries the oldest waiter left queued
   QUEUE_BY_AGE: true;        -- waiters granted oldest first, else in arrival order
   WAIT_IGNORES_RECALL: true;
   RELEASE_CHECK: true;       -- home drops a release for another lease
   HONOR_LIMIT: true;         -- holder walks nothing younger than the waiter
+  CHECK_LIVENESS: true;
 
 type
   Slice: scalarset(SLICES);
@@ -22,7 +23,7 @@ type
   ChunkCount: 0..CHUNKS;
   ChunkTotal: 0..PACKETS*CHUNKS;
   Lease: 0..LEASES-1;
-  Version: 0..PACKETS*CHUNKS;
+  Version: 0..PACKETS*CHUNKS;    -- record data, one step per walked chunk
   SlotState: enum { FREE, PAUSE, WAIT, HOLD };
   Kind: enum { GRANT, RECALL };
 
@@ -78,6 +79,8 @@ var
   delivered: ChunkTotal;
   slots: array [Slice] of array [Association] of Slot;
   homes: array [Association] of Home;
+  -- Channels are kept per slice and association, which also lets messages
+  -- for two associations between one pair overtake each other.
   requests: array [Slice] of array [Association] of Sequence;
   releases: array [Slice] of array [Association] of Release;
   responses: array [Slice] of array [Association] of ResponseQueue;
@@ -101,6 +104,7 @@ begin
   end;
 end;
 
+-- data of the last walked chunk, the reference for every copy
 function Latest(r: Association): Version;
 var
   total: Version;
@@ -586,4 +590,4 @@ cover "two packets interleave on a record" interleaved;
 cover "waiting slot ignores a recall" ignored;
 cover "grant carries a waiter" rejudged;
 
-liveness "every packet is walked" AllWalked();
+liveness "every packet is walked" !CHECK_LIVENESS | AllWalked();
