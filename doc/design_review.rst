@@ -25,8 +25,10 @@ models of the record lease protocol.
        a, e on two multi-homed associations leave both walkers waiting
        with no recall sent.
      - serious
-     - Every request reaches the holder as a recall with the waiter's
-       sequence number; the holder attaches nothing younger.
+     - Every request reaches the holder as a recall, or as the waiter
+       field of its grant, with the waiter's sequence number. The holder
+       walks only packets older than the waiter, or already begun under
+       its lease, and then writes back.
      - model; ``contention``
    * - 2
      - A stale recall reaches a new slot of the old holder, which releases
@@ -40,8 +42,9 @@ models of the record lease protocol.
        for a chunk that is stuck behind a full chunk buffer at the older
        waiter's slice.
      - serious
-     - A walk stalled for a chunk gives up the record at a chunk boundary
-       and resumes after a new grant; the interleave is specified.
+     - A walk stalled for a chunk on a slot that knows a waiter gives the
+       record up at the chunk boundary and resumes after a new grant. The
+       interleave is specified.
      - model; ``contention``, ``long_packets``
    * - 4
      - A full reorder buffer stops the distributor and with it the chunks
@@ -67,8 +70,9 @@ models of the record lease protocol.
      - The sequencer holds a lease while its insert waits behind lookups
        at a slice whose slots are full.
      - serious
-     - Updates have their own queue and take the macros first; answers
-       use their own crossbar channel and credits.
+     - Updates have their own queue and take the macros ahead of
+       lookups, and a stalled lookup reads its set again. Answers use
+       their own crossbar channel and credits.
      - model; ``addresses``
    * - 8
      - Two inserts to one set a cycle apart take the same way.
@@ -164,8 +168,8 @@ models of the record lease protocol.
      - A recall sent to the old holder while it waits for a grant is lost,
        and two slices wait on each other.
      - serious
-     - With every grant the home sends the new holder a recall for the
-       oldest waiter still queued.
+     - Every grant names the oldest waiter still queued in its waiter
+       field, and the new holder treats it as a recall.
      - model; ``contention``
    * - 23
      - Nothing tells the walker a packet's direction, so a forged inbound
@@ -204,6 +208,7 @@ models of the record lease protocol.
        read reaches the waiting slot before the grant; the slot drops it,
        and with chunk backpressure both slices hang.
      - serious
-     - The recall joins the pending grant as its waiter field. The RTL's
-       home has not yet been checked against this case. Open.
+     - A recall for a lease whose grant is still in the SRAM read is
+       written into that grant's waiter field. The RTL's home has not
+       yet been checked against this case. Open.
      - model (``model-faults``); no bench run yet

@@ -447,21 +447,33 @@ anything, so a packet that arrived in between keeps its association.
 Ordering and contention
 -----------------------
 
-Verdicts leave in descriptor order. Packets of one key are walked in
-arrival order. Packets of one association on different keys may reach
-different slices, and are then walked in the order in which their slices
-were granted the record. That order is free, and the testbench checks only
-outcomes that every order gives.
+Verdicts leave in descriptor order. Each slice walks its packets in arrival
+order, so packets of one key are walked in arrival order. Packets of one
+association on different keys may reach different slices, and are then
+walked in the order in which their slices were granted the record. That
+order is free, and the testbench checks only outcomes that every order
+gives.
 
-A walk that waits for a chunk while another slice waits for its record
-gives the record up at the chunk boundary, and continues once it is granted
-again. Chunks of two packets can then interleave on one record. A holder
-gives up the record at the next chunk boundary when a waiter is older than
-the packet that it walks.
+Chunks of packets from two slices interleave on one record only after a
+stalled walk has given the record up (see "Record lease protocol"). Each
+chunk is checked against the record as the chunk walked before it on that
+record left it, from whichever packet. The chunks of one packet stay in
+order.
+
+Where requests meet at a home, the outcome is as follows.
+
+* A write-back and a fetch that reach one home in the same cycle are taken
+  write-back first. When the write-back leaves its record unleased, a fetch
+  for that record is granted with the written data.
+* Of two fetches for a record that is not leased, the first that the home
+  takes is granted and the other is queued. Which one comes first is free.
+* Fetches for a leased record are granted oldest ``seq`` first, whatever the
+  order in which they arrived.
 
 Index updates of one association reach the index after the verdict of the
 packet that caused them. A packet whose descriptor is accepted at least 64
-cycles after that verdict sees them.
+cycles after that verdict sees them. Whether a packet accepted earlier sees
+them is free.
 
 Registers
 ---------
@@ -706,6 +718,12 @@ destination and channel, and each ``rx_credit`` pulse returns one. The
 request crossbar has two channels (fetch and answer), each with its own
 flops and credits. A slice may send to itself.
 
+Messages from one source to one destination on one channel arrive in the
+order in which they were sent. When several sources send to one
+destination, the order in which the arbiter takes them is free. There is
+no order between channels, so a fetch can overtake a write-back that its
+slice sent earlier.
+
 **Fetch** (``req``, 26 bits)
 
 .. list-table::
@@ -758,11 +776,15 @@ flops and credits. A slice may send to itself.
    * - 24:17
      - lease number
    * - 31:25
-     - waiter's ``seq`` (recall)
+     - waiter's ``seq`` (recall, and a grant with bit 32 set)
    * - 32
-     - grant of a newly allocated record
+     - the grant names a waiter (0 in other kinds)
    * - 288:33
      - record (grant)
+
+A grant answers a fetch with the stored record and an allocate with a
+newly allocated record, so the slot knows from its own request which one
+it has been granted.
 
 **Write-back** (``wb``, 277 bits)
 
@@ -797,27 +819,57 @@ Record lease protocol
 
 The home of record ``r`` is slice ``r[10:9]`` of its association ID, and
 ``r[8:0]`` is its index there. Leases are exclusive and numbered by an
-8-bit counter in each home that advances at every grant.
+8-bit counter in each home that advances at every grant. A slice has at
+most one fetch for a record outstanding at a time.
+
+The home answers as follows.
 
 * A fetch for a free record answers ``not allocated``. A fetch for a record
   that is not leased is granted with the record's data.
-* A fetch for a leased record is queued at the home, oldest ``seq`` first.
-  When it becomes the oldest waiter, the holder is sent a recall that
-  carries the current lease number and the waiter's ``seq``.
-* A write-back ends the lease when its lease number is the current one, and
-  is dropped otherwise. When waiters are queued, the oldest is granted with
-  the written data. With every grant the home sends the new holder a recall
-  for the oldest waiter still queued.
-* A slot that is waiting for a grant ignores every recall. A slot ignores a
-  recall whose lease number is not its own.
-* A holder that receives a recall attaches no packet younger than the
-  waiter, walks the attached packets that are older and then writes back.
-  Attached packets that are younger are fetched again after the write-back
-  and queue behind.
-* The address-change sequencer holds the lease of its slot until every
-  update that it sent is answered. Its hold is never recalled.
+* A fetch for a leased record is queued, oldest ``seq`` first. This also
+  holds for a fetch from the holder's own slot that has overtaken its
+  write-back.
+* When a queued fetch becomes the oldest waiter, the holder is sent a
+  recall that carries the current lease number and the waiter's ``seq``.
+* Every grant carries the ``seq`` of the oldest waiter still queued in its
+  waiter field, when there is one. No recall is sent for a waiter that a
+  grant names.
+* A recall that falls due while the grant of its lease is still in the
+  home, in the SRAM read or waiting for the ``rsp`` transmit flop, is not
+  sent. Its waiter is written into that grant's waiter field instead, so
+  no recall for a lease leaves the home ahead of the lease's grant.
+* A write-back whose lease number is the current one ends the lease, and
+  the oldest waiter is granted with the written data. A write-back for
+  another lease is dropped. The rules here never make a slot send one, so
+  the testbench may treat one that reaches a home as an error.
 * An allocate takes the lowest free record index and grants it as a new
   record. With no free record it answers ``store full``.
+* The address-change sequencer holds the lease of its slot until every
+  update that it sent is answered. Its hold is never recalled.
+
+A slot acts on a recall only when it holds the recall's record under the
+recall's lease number. A slot that has begun its write-back, is waiting
+for a grant, is paused or holds another lease drops the recall.
+
+The holder's waiter is the oldest waiter named by its grant or by a recall
+since then. A holder without a waiter walks its attached packets and
+writes back when none is left. A holder with a waiter walks its attached
+packets in arrival order while the next one is older than the waiter or
+has already walked a chunk under this lease, and then writes back. The
+packets left stay attached, and the slot fetches again for the oldest of
+them as soon as its write-back has left. That fetch queues behind every
+older waiter.
+
+A walk is stalled when its next chunk, the packet's first included, is not
+in the slice's chunk buffer. A stalled walk gives the record up when the
+holder has a waiter. The slot writes back at that chunk boundary and
+pauses. Once the missing chunk is in the buffer, it fetches again for the
+packet and resumes the walk at that chunk under the new lease. A holder
+without a waiter keeps the record through a stall.
+
+While the sequencer holds a slot's lease, a recall only sets the holder's
+waiter. The slot walks the packets that the rule above allows, keeps the
+record through a stall and does not write back before the hold has ended.
 
 Record and index formats
 ------------------------

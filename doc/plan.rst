@@ -140,6 +140,53 @@ from their port flops. ``evt_update_*`` come from the sequencer,
 ``evt_store_full`` and ``evt_scrub`` from the home and ``evt_sweep_done``
 from the index unit, each through a port flop.
 
+Record slots and home
+---------------------
+
+The messages and the holder's duties are those of the record lease
+protocol in the interface note. This section gives the unit behaviour
+behind them.
+
+**Slots.** A slice keeps one slot per record. A packet whose record
+already has a slot attaches to it in every slot state (fetching, waiting,
+holding, writing back or paused), and a packet whose record has no slot
+takes a free slot, which sends the fetch (an allocate for an INIT). A
+lookup that finds no free slot stalls at the compare, and the lookups
+behind it wait. Once a slot frees, the stalled lookup reads its set again,
+because an update may have changed the set in the meantime.
+
+The walker's next chunk is always at the head of the chunk buffer,
+because the buffer holds only this slice's records in stream order and the
+walker takes the packets in that order. A walk is therefore stalled exactly
+when ``head_valid`` is low at a chunk boundary, and a paused slot fetches
+again when ``head_valid`` rises.
+
+**Index priority.** The index macros serve an update's write first, then
+an update's read, then a lookup's read, the second read of a stalled
+lookup included. An update therefore never waits behind lookups, so a
+lease that the sequencer holds for its updates is never held up by a
+lookup that waits for a slot.
+
+**Home.** The lock table holds, for each leased record, the holder's slice
+and slot, the lease number and the waiter queue sorted by ``seq``. It takes
+at most one message from each crossbar a cycle. The queue is kept oldest
+first to avoid granting the record to a younger waiter that must hand it
+back at once. Safety does not rest on that order, because every grant names
+the oldest waiter, and the message model passes with either order.
+
+A grant that follows a write-back carries the written data. Every other
+grant reads the record through the two-cycle SRAM read. The waiter field
+of a grant stays open until the grant enters the ``rsp`` transmit flop, so
+that a fetch that becomes the oldest waiter in that time can write its
+``seq`` there.
+
+The record of a write-back, unless the write-back frees it, enters the
+two-entry write buffer and is written to its bank in a later cycle in which
+that bank is not read. A read of a record whose write is still in the
+buffer returns the newest buffered entry for it. This covers the fetch that
+the home takes in the same cycle as the write-back that releases its
+record.
+
 Top units
 ---------
 
@@ -321,6 +368,82 @@ spine, the 650 ps that the plan allows. Mirroring (MY) changes x only, so
 every pin keeps its height on the spine-facing edge and each budget holds
 in both orientations. Only the R0 placement has been timed. In the
 ``shift`` mode every port has 3 ns each way.
+
+Protocol model checking
+-----------------------
+
+The record lease protocol is the block's main hazard, so we checked it
+with two small Murphi models. The message model holds only the protocol's
+messages, and a message that arrives in a state that does not expect it is
+an error. The cycle model steps the slot, home and index pipelines of two
+slices clock by clock, with the ingress beat and the crossbar credits. Both
+check single ownership, latest data, per-pair order and deadlock, and the
+smaller runs also check that every packet is walked in the end. ``make
+model`` runs them outside CI. The properties, the runs and the
+counterexamples are given in the model write-up, "Record lease protocol:
+model checking".
+
+Every rule of the record lease protocol and of "Record slots and home" is
+in the models where they cover it. For each rule below, a variant of the
+model without it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - model
+     - failure without it
+   * - every grant names the oldest waiter still queued
+     - message
+     - both walkers wait and no recall is sent (design review, cases 1
+       and 22)
+   * - a holder walks no packet younger than its waiter that it has not
+       begun under this lease
+     - message
+     - each of two slices keeps the record that the other's walker waits
+       for
+   * - a waiting slot drops recalls (the home's lease check alone is not
+       enough)
+     - message
+     - two slots hold one record (design review, case 2)
+   * - a recall for a grant still in the SRAM read joins the grant
+     - cycle
+     - the recall overtakes the grant and is dropped, and with a full chunk
+       buffer both slices hang (design review, case 27)
+   * - updates take the index macros ahead of lookups
+     - cycle
+     - the sequencer's insert waits behind a lookup that waits for the
+       sequencer's slot (design review, case 7)
+   * - a stalled walk gives the record up
+     - cycle
+     - a lease is held while its chunk waits behind a full chunk buffer
+       (design review, case 3)
+   * - reads see the write buffer
+     - cycle
+     - a grant carries the data from before the last write-back
+
+The models leave out the following.
+
+* The message model has no index, misses or allocation, no ``not
+  allocated`` answer, no sequencer, scrubber or credits. Its runs have two
+  or three slices, two records and four or five packets.
+* The cycle model has no index contents (hits, misses, set conflicts and
+  the set-hazard bypass), no allocation, deletes or teardown, no scrubber,
+  verdict path, reorder buffer or resets. It has two slices with at most
+  two slots each, two-entry chunk buffers, two-lane beats and at most one
+  sequencer job a run. Each of its homes holds one record, so every read
+  and write of a home falls in one bank.
+* Every packet in both models has two chunks, and liveness is proved only
+  at four packets in the message model and three in the cycle model.
+* A crossbar transfer in the cycle model takes three cycles, one more than
+  the budget. This moves every collision by a cycle and adds no stall.
+* Both models use two-bit lease numbers. In both, a slot that changed
+  nothing releases without data and the home grants the next waiter
+  through an SRAM read, whereas every write-back of the design carries the
+  record.
+
+The model write-up also lists eight cases for the testbench, one for each
+counterexample, that force the same message orders at the ports.
 
 Measured against the plan
 -------------------------
