@@ -85,17 +85,25 @@ module chunk_buffer #(
         end
     end
 
-    // HEAD REGISTER
+    // HEAD SIDE
+    // head_pop arrives late from the walker, so it only reaches the head-side clock gate, the
+    // head valid bit and the credit. Everything else is prepared from registers.
+    logic [COUNT_WIDTH-1:0] written;
+    logic [COUNT_WIDTH-1:0] taken;
     logic [1:0]             head_bank;
-    logic [COUNT_WIDTH-1:0] stored;
+    logic                   stored_any;
     logic                   head_load;
     logic                   head_clock;
 
-    assign head_load = (!head_valid || head_pop) && stored != '0;
+    assign tail_bank  = written[1:0];
+    assign head_bank  = taken[1:0];
+    assign stored_any = written != taken;
+    assign head_load  = (!head_valid || head_pop) && stored_any;
 
+    // Reset also opens the gate, so the head-side pointers are cleared
     clock_gate u_head_gate (
         .clk       (clk),
-        .enable    (head_load),
+        .enable    (head_load || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (head_clock)
     );
@@ -104,30 +112,44 @@ module chunk_buffer #(
         head_record <= bank_output[head_bank];
     end
 
-    // POINTERS AND CREDITS
-    always_ff @(posedge clk) begin
+    always_ff @(posedge head_clock) begin
         if (!rst_n) begin
-            tail_bank    <= 2'd0;
-            head_bank    <= 2'd0;
-            stored       <= '0;
-            head_valid   <= 1'b0;
-            chunk_credit <= 1'b0;
+            taken <= '0;
             for (int b = 0; b < 4; b++) begin
-                write_slot[b] <= BANK_DEPTH'(1);
-                read_slot[b]  <= BANK_DEPTH'(1);
+                read_slot[b] <= BANK_DEPTH'(1);
             end
         end else begin
-            tail_bank    <= tail_bank + write_count[1:0];
-            head_bank    <= head_bank + 2'(head_load);
-            stored       <= stored + COUNT_WIDTH'(write_count) - COUNT_WIDTH'(head_load);
-            head_valid   <= head_load || (head_valid && !head_pop);
-            chunk_credit <= head_valid && head_pop;
+            taken <= taken + COUNT_WIDTH'(1);
+            for (int b = 0; b < 4; b++) begin
+                if (head_bank == 2'(b)) begin
+                    read_slot[b] <= {read_slot[b][BANK_DEPTH-2:0], read_slot[b][BANK_DEPTH-1]};
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid   <= 1'b0;
+            chunk_credit <= 1'b0;
+        end else begin
+            head_valid   <= head_pop ? stored_any : (head_valid || stored_any);
+            chunk_credit <= head_pop && head_valid;
+        end
+    end
+
+    // TAIL SIDE
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            written <= '0;
+            for (int b = 0; b < 4; b++) begin
+                write_slot[b] <= BANK_DEPTH'(1);
+            end
+        end else begin
+            written <= written + COUNT_WIDTH'(write_count);
             for (int b = 0; b < 4; b++) begin
                 if (bank_write[b]) begin
                     write_slot[b] <= {write_slot[b][BANK_DEPTH-2:0], write_slot[b][BANK_DEPTH-1]};
-                end
-                if (head_load && head_bank == 2'(b)) begin
-                    read_slot[b] <= {read_slot[b][BANK_DEPTH-2:0], read_slot[b][BANK_DEPTH-1]};
                 end
             end
         end

@@ -7,10 +7,16 @@ module chunk_walker (
 
     input  logic         packet_valid,
     input  logic [118:0] packet_desc,
+    input  logic         packet_next_valid,
+    input  logic [118:0] packet_next_desc,
     input  logic         packet_slotted,
     input  logic [1:0]   packet_mode,
     input  logic         packet_fresh,
     input  logic [255:0] packet_record,
+    input  logic         packet_hold,
+    input  logic [255:0] packet_next_record,
+    input  logic         packet_next_hold,
+    input  logic         packet_next_same,
     input  logic         packet_job_room,
 
     input  logic         head_valid,
@@ -91,6 +97,8 @@ module chunk_walker (
     endfunction
 
     // PACKET FIELDS
+    logic [118:0] desc;
+    logic         desc_ready;
     logic [71:0] key;
     logic [19:0] key_remote;
     logic [19:0] key_local;
@@ -100,14 +108,14 @@ module chunk_walker (
     logic [5:0]  tag_low;
     logic [6:0]  seq;
 
-    assign key        = packet_desc[71:0];
+    assign key        = desc[71:0];
     assign key_remote = key[71:52];
     assign key_local  = key[51:32];
-    assign vtag       = packet_desc[103:72];
-    assign inbound    = packet_desc[104];
-    assign init       = packet_desc[105];
-    assign tag_low    = packet_desc[111:106];
-    assign seq        = packet_desc[118:112];
+    assign vtag       = desc[103:72];
+    assign inbound    = desc[104];
+    assign init       = desc[105];
+    assign tag_low    = desc[111:106];
+    assign seq        = desc[118:112];
 
     // CHUNK FIELDS
     logic        chunk_last;
@@ -141,6 +149,10 @@ module chunk_walker (
     logic         changed;
     logic [154:0] snapshot;
 
+    // WORKING RECORD
+    logic [255:0] record;
+    logic         record_ready;
+
     // RECORD FIELDS
     logic [31:0] local_tag;
     logic [31:0] remote_tag;
@@ -154,20 +166,20 @@ module chunk_walker (
     logic        local_last;
 
     always_comb begin
-        local_tag   = packet_record[31:0];
-        remote_tag  = packet_record[63:32];
-        state       = packet_record[66:64];
-        serial      = packet_record[98:67];
-        remote_port = packet_record[114:99];
-        local_port  = packet_record[130:115];
+        local_tag   = record[31:0];
+        remote_tag  = record[63:32];
+        state       = record[66:64];
+        serial      = record[98:67];
+        remote_port = record[114:99];
+        local_port  = record[130:115];
         for (int i = 0; i < 4; i++) begin
-            remote_handle[i] = packet_record[131 + 20*i +: 20];
+            remote_handle[i] = record[131 + 20*i +: 20];
         end
         for (int i = 0; i < 2; i++) begin
-            local_handle[i] = packet_record[211 + 20*i +: 20];
+            local_handle[i] = record[211 + 20*i +: 20];
         end
-        remote_last = packet_record[252:251];
-        local_last  = packet_record[253];
+        remote_last = record[252:251];
+        local_last  = record[253];
     end
 
     // ASSOCIATION MATCH
@@ -199,7 +211,7 @@ module chunk_walker (
     logic [3:0] miss_reason;
 
     assign first  = !walking;
-    assign ready  = packet_valid && packet_mode != MODE_WAIT;
+    assign ready  = desc_ready && packet_mode != MODE_WAIT && (packet_mode != MODE_RECORD || record_ready);
     assign rehome = ready && first && init && packet_slotted
                     && (packet_mode == MODE_MISS || (packet_mode == MODE_RECORD && record_miss));
 
@@ -214,7 +226,7 @@ module chunk_walker (
     logic [1:0]  address_context;
     logic        solo;
     logic        reflected;
-    logic [31:0] expected_tag;
+    logic        tag_differs;
     logic        known;
     logic        skipped;
     logic        state_ok;
@@ -228,9 +240,10 @@ module chunk_walker (
     assign solo           = chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK
                             || chunk_type == TYPE_SHUTDOWN_COMPLETE;
 
-    // Both tags reach the comparator through the select, and the T bit stays decoded
+    // Both tags are compared in parallel and the direction selects a result. A reflected tag is
+    // refused before the tag rule matters, so the T bit stays out of the select.
     assign reflected    = (chunk_type == TYPE_ABORT || chunk_type == TYPE_SHUTDOWN_COMPLETE) && chunk_flags[0];
-    assign expected_tag = (inbound ^ reflected) ? local_tag : remote_tag;
+    assign tag_differs  = inbound ? vtag != local_tag : vtag != remote_tag;
 
     assign init_retransmit = (inbound ? state == INIT_IN && chunk_value == remote_tag
                                       : state == INIT_OUT && chunk_value == local_tag);
@@ -297,7 +310,7 @@ module chunk_walker (
                 check_reason = REASON_BAD_BUNDLING;
             end else if (chunk_length < minimum_length(chunk_type)) begin
                 check_reason = REASON_BAD_LENGTH;
-            end else if (chunk_type == TYPE_INIT ? vtag != 32'd0 : !reflected && vtag != expected_tag) begin
+            end else if (chunk_type == TYPE_INIT ? vtag != 32'd0 : !reflected && tag_differs) begin
                 check_reason = REASON_BAD_TAG;
             end else if (reflected) begin
                 check_reason = REASON_T_BIT;
@@ -346,7 +359,7 @@ module chunk_walker (
     assign pass = walked && (first || !failed) && check_reason == REASON_ACCEPTED;
 
     always_comb begin
-        updated = packet_record;
+        updated = record;
         if (pass) begin
             updated[255:254] = epoch;
             if (chunk_kind == 2'd0) begin
@@ -412,8 +425,14 @@ module chunk_walker (
     assign changed_all = (first ? 1'b0 : changed) || (pass && address_change);
     assign job_needed  = walked && (created_all || torn_all || changed_all);
 
-    // A job is taken with the last record, so the walk waits there while the job register is busy
-    assign consume = ready && head_valid && !rehome && !(chunk_last && job_needed && !packet_job_room);
+    // A job is taken with the last record, so the walk waits there while the job register is busy.
+    // The wait is decided from the changes that the walk has made or that the record would make if
+    // it passed, not from the record's checks, which keeps them off the path to the pop.
+    logic job_possible;
+
+    assign job_possible = walked && ((!first && (created || torn || changed)) || address_change
+                                     || (chunk_kind == 2'd0 && ((chunk_type == TYPE_INIT && creating) || teardown && state_ok)));
+    assign consume      = ready && head_valid && !rehome && !(chunk_last && job_possible && !packet_job_room);
 
     always_comb begin
         if (!first && failed) begin
@@ -431,7 +450,7 @@ module chunk_walker (
     assign walk_done       = consume && chunk_last;
     assign walk_job        = job_needed;
     assign walk_job_kind   = torn_all ? JOB_TEARDOWN : (created_all ? JOB_NEW : JOB_CHANGE);
-    assign walk_job_old    = first ? packet_record[253:99] : snapshot;
+    assign walk_job_old    = snapshot;
     assign walk_rehome     = rehome;
     assign walk_chunk_wait = packet_valid && !head_valid;
 
@@ -471,17 +490,78 @@ module chunk_walker (
         end
     end
 
-    logic snapshot_clock;
+    // DESCRIPTOR LOADS
+    // The head packet's descriptor is held here once loaded, and the next packet's is loaded with
+    // the head packet's last record.
+    logic desc_clock;
+
+    clock_gate u_desc_gate (
+        .clk       (clk),
+        .enable    (consume ? chunk_last : !desc_ready),
+        .scan_en   (scan_en),
+        .gated_clk (desc_clock)
+    );
+
+    always_ff @(posedge desc_clock) begin
+        desc <= desc_ready ? packet_next_desc : packet_desc;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            desc_ready <= 1'b0;
+        end else if (consume && chunk_last) begin
+            desc_ready <= packet_next_valid;
+        end else begin
+            desc_ready <= desc_ready || packet_valid;
+        end
+    end
+
+    // RECORD LOADS
+    // The record is loaded a cycle ahead: the next packet's with the head packet's last record,
+    // otherwise the head packet's own whenever no record is walked. The load is chosen by an
+    // attempt to walk rather than by the walk itself, which keeps the checks off the select of
+    // 256 flops. An attempt that is not taken clears record_ready, so the record is loaded again
+    // in the next cycle.
+    // The snapshot is the record as the packet found it, or as its slot was granted it again after
+    // giving it up mid-walk, so the job leaves out pairs that another slice's packet gained in
+    // between. A walk that changed the handles before giving the record up keeps its first
+    // snapshot, so none of its own pairs is lost.
+    logic         attempt;
+    logic         keep_updated;
+    logic [255:0] record_next;
+    logic         snapshot_load;
+    logic         snapshot_clock;
+
+    assign attempt       = ready && head_valid;
+    assign keep_updated  = !chunk_last || packet_next_same;
+    assign record_next   = attempt ? (keep_updated ? updated : packet_next_record) : packet_record;
+    assign snapshot_load = consume ? chunk_last : !record_ready && !(walking && (created || torn || changed));
+
+    always_ff @(posedge clk) begin
+        record <= record_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            record_ready <= 1'b0;
+        end else if (consume) begin
+            record_ready <= keep_updated || packet_next_hold;
+        end else if (attempt) begin
+            record_ready <= 1'b0;
+        end else begin
+            record_ready <= packet_hold;
+        end
+    end
 
     clock_gate u_snapshot_gate (
         .clk       (clk),
-        .enable    (consume && first),
+        .enable    (snapshot_load),
         .scan_en   (scan_en),
         .gated_clk (snapshot_clock)
     );
 
     always_ff @(posedge snapshot_clock) begin
-        snapshot <= packet_record[253:99];
+        snapshot <= record_next[253:99];
     end
 
 endmodule

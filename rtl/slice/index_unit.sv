@@ -84,14 +84,29 @@ module index_unit (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 4'd0;
-            retire_select <= 8'd1;
             desc_credit   <= 1'b0;
         end else begin
             write_pointer <= write_pointer + 4'(desc_valid);
-            if (lookup_pop) begin
-                retire_select <= {retire_select[6:0], retire_select[7]};
-            end
-            desc_credit <= lookup_pop;
+            desc_credit   <= lookup_pop;
+        end
+    end
+
+    // lookup_ready arrives late, so it only reaches clock gates and a few flops. Reset opens the
+    // gate to clear the pointer.
+    logic retire_clock;
+
+    clock_gate u_retire_gate (
+        .clk       (clk),
+        .enable    (lookup_pop || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (retire_clock)
+    );
+
+    always_ff @(posedge retire_clock) begin
+        if (!rst_n) begin
+            retire_select <= 8'd1;
+        end else begin
+            retire_select <= {retire_select[6:0], retire_select[7]};
         end
     end
 
@@ -410,34 +425,52 @@ module index_unit (
     end
 
     // LOOKUP RESULTS
+    // While no result is valid a pop and no pop give the same next state, so lookup_ready selects
+    // between the two directly.
     logic [1:0]  result_valid;
-    logic [11:0] result_entry [2];
+    logic [11:0] result_first;
+    logic [11:0] result_second;
+    logic [11:0] result_new;
     logic        result_push;
+    logic [1:0]  result_valid_popped;
+    logic [1:0]  result_valid_kept;
+    logic [11:0] result_head_next;
 
     assign result_full  = result_valid[1];
     assign result_push  = decide_lookup && !result_full;
+    assign result_new   = {hit, hit_assoc};
     assign lookup_valid = result_valid[0];
-    assign lookup_hit   = result_entry[0][11];
-    assign lookup_assoc = result_entry[0][10:0];
+    assign lookup_hit   = result_first[11];
+    assign lookup_assoc = result_first[10:0];
+
+    assign result_valid_popped = {1'b0, result_valid[1] || result_push};
+    assign result_valid_kept   = result_push ? {result_valid[0], 1'b1} : result_valid;
+    assign result_head_next    = result_valid[1] ? result_second : result_new;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             result_valid <= 2'b00;
-        end else if (lookup_pop) begin
-            result_valid <= {1'b0, result_valid[1] || result_push};
-        end else if (result_push) begin
-            result_valid <= {result_valid[0], 1'b1};
+        end else begin
+            result_valid <= lookup_ready ? result_valid_popped : result_valid_kept;
         end
     end
 
+    logic result_head_clock;
+
+    clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (lookup_ready || !result_valid[0]),
+        .scan_en   (scan_en),
+        .gated_clk (result_head_clock)
+    );
+
+    always_ff @(posedge result_head_clock) begin
+        result_first <= result_head_next;
+    end
+
     always_ff @(posedge clk) begin
-        if (lookup_pop) begin
-            result_entry[0] <= result_valid[1] ? result_entry[1] : {hit, hit_assoc};
-        end else if (!result_valid[0]) begin
-            result_entry[0] <= {hit, hit_assoc};
-        end
         if (!result_valid[1]) begin
-            result_entry[1] <= {hit, hit_assoc};
+            result_second <= result_new;
         end
     end
 

@@ -170,31 +170,38 @@ module record_home (
     assign followup_execute = followup_valid && response_ready;
 
     // STAGE 1 SELECT
+    // Write-backs arrive late from the receive queue, so the other sources and the scrubber share
+    // one index and the write-back is chosen last.
     logic       candidate1;
     logic [2:0] op1;
     logic [8:0] index1;
-    logic [8:0] cam_index;
+    logic [8:0] other_index;
 
     always_comb begin
         candidate1 = writeback_valid || hold_release_valid || hold_request_valid || fetch_valid;
+        if (hold_release_valid) begin
+            op1         = OP_RELEASE;
+            other_index = hold_release_index;
+        end else if (hold_request_valid) begin
+            op1         = OP_HOLD;
+            other_index = hold_request_index;
+        end else begin
+            op1         = fetch_data[24] ? OP_ALLOCATE : OP_FETCH;
+            other_index = fetch_valid ? fetch_data[16:8] : scrub_pointer;
+        end
         if (writeback_valid) begin
             op1    = OP_WRITEBACK;
             index1 = writeback_data[12:4];
-        end else if (hold_release_valid) begin
-            op1    = OP_RELEASE;
-            index1 = hold_release_index;
-        end else if (hold_request_valid) begin
-            op1    = OP_HOLD;
-            index1 = hold_request_index;
         end else begin
-            op1    = fetch_data[24] ? OP_ALLOCATE : OP_FETCH;
-            index1 = fetch_data[16:8];
+            index1 = other_index;
         end
-        cam_index = candidate1 ? index1 : scrub_pointer;
     end
 
     // STAGE 1 LOOKUP
+    logic [LOCKS-1:0] match_writeback;
+    logic [LOCKS-1:0] match_other;
     logic [LOCKS-1:0] match1;
+    logic             hit_other;
     logic             hit1;
     logic [5:0]       entry1;
     logic [7:0]       lease1;
@@ -209,6 +216,13 @@ module record_home (
     logic [5:0] head1;
     logic [6:0] head_seq1;
 
+    // Each entry compares its own lease, so the lease check does not wait for the lookup's result
+    logic [7:0]       lease_named1;
+    logic [LOCKS-1:0] current_match1;
+    logic             current1;
+
+    assign lease_named1 = writeback_valid ? writeback_data[20:13] : hold_release_lease;
+
     always_comb begin
         entry1    = 6'd0;
         lease1    = 8'd0;
@@ -218,7 +232,9 @@ module record_home (
         head1     = 6'd0;
         head_seq1 = 7'd0;
         for (int i = 0; i < LOCKS; i++) begin
-            match1[i] = lock_valid[i] && lock_index[i] == cam_index;
+            match_writeback[i] = lock_valid[i] && lock_index[i] == writeback_data[12:4];
+            match_other[i]     = lock_valid[i] && lock_index[i] == other_index;
+            match1[i]          = writeback_valid ? match_writeback[i] : match_other[i];
             if (match1[i]) begin
                 entry1    = entry1 | 6'(i);
                 lease1    = lease1 | lock_lease[i];
@@ -229,77 +245,110 @@ module record_home (
                 head_seq1 = head_seq1 | lock_head_seq[i];
             end
         end
+        for (int i = 0; i < LOCKS; i++) begin
+            current_match1[i] = match1[i] && lock_lease[i] == lease_named1
+                                && (writeback_valid || lock_slot[i] == SEQUENCER_SLOT);
+        end
         hit1       = match1 != '0;
-        allocated1 = allocated[cam_index];
+        hit_other  = match_other != '0;
+        current1   = current_match1 != '0;
+
+        // Only reads and the scrubber use the map and the bypass, never a write-back
+        allocated1 = allocated[other_index];
         for (int k = 0; k < 2; k++) begin
-            buffer_match[k] = buffer_valid[k] && buffer_index[k] == cam_index;
+            buffer_match[k] = buffer_valid[k] && buffer_index[k] == other_index;
         end
         bypass1       = buffer_match != 2'b00;
         bypass_entry1 = buffer_match[1] && (!buffer_match[0] || buffer_newest);
     end
 
     // STAGE 1 ADMISSION
-    logic buffer_full;
-    logic buffer_room;
-    logic stage2_free;
-    logic conflict1;
-    logic lock_room;
-    logic settled;
-    logic needs_read1;
-    logic writeback_current;
-    logic release_current;
-    logic drop1;
-    logic advance1;
-    logic read1;
-    logic map_change2;
+    // Every source is checked on its own index against stage 2, the follow-up and the write buffer,
+    // so the ready outputs and the bank reads do not wait for the source select.
+    localparam int SOURCES = 4;
+
+    logic               buffer_full;
+    logic               buffer_room;
+    logic               stage2_free;
+    logic               lock_room;
+    logic               settled;
+    logic               needs_read1;
+    logic               allocate1;
+    logic [SOURCES-1:0] source_valid;
+    logic [8:0]         source_index [SOURCES];
+    logic [SOURCES-1:0] source_first;
+    logic [SOURCES-1:0] source_conflict;
+    logic [SOURCES-1:1] source_bypass;
+    logic [SOURCES-1:0] source_room;
+    logic [SOURCES-1:0] source_accept;
+    logic [SOURCES-1:1] source_read;
+    logic               advance1;
+    logic               map_change2;
 
     assign buffer_full = buffer_valid == 2'b11;
     assign buffer_room = !buffer_full;
     assign stage2_free = !valid2 || execute2;
-    assign conflict1   = (valid2 && index2 == index1) || (followup_valid && followup_index == index1);
     assign lock_room   = lock_count < 6'(LOCKS - 1);
     assign map_change2 = op2 == OP_ALLOCATE || ((op2 == OP_WRITEBACK || op2 == OP_RELEASE) && free2);
     assign settled     = map_settle <= 2'd1 && !(execute2 && map_change2);
     assign needs_read1 = (op1 == OP_FETCH || op1 == OP_HOLD || op1 == OP_RELEASE) && !bypass1;
+    assign allocate1   = fetch_data[24];
 
-    assign writeback_current = hit1 && lease1 == writeback_data[20:13];
-    assign release_current   = hit1 && lease1 == hold_release_lease && slot1 == SEQUENCER_SLOT;
+    // Write-back, release, hold, fetch in priority order
+    assign source_valid    = {fetch_valid, hold_request_valid, hold_release_valid, writeback_valid};
+    assign source_index[0] = writeback_data[12:4];
+    assign source_index[1] = hold_release_index;
+    assign source_index[2] = hold_request_index;
+    assign source_index[3] = fetch_data[16:8];
 
-    // Write-backs and releases for another lease are dropped in stage 1
     always_comb begin
-        drop1    = 1'b0;
-        advance1 = 1'b0;
-        case (op1)
-            OP_WRITEBACK: begin
-                drop1    = !conflict1 && !writeback_current;
-                advance1 = !conflict1 && writeback_current && stage2_free && (writeback_data[2] || buffer_room);
-            end
-            OP_RELEASE: begin
-                drop1    = !conflict1 && !release_current;
-                advance1 = !conflict1 && release_current && stage2_free && !(needs_read1 && buffer_full);
-            end
-            OP_ALLOCATE: begin
-                advance1 = stage2_free && settled && lock_room;
-            end
-            default: begin
-                advance1 = !conflict1 && stage2_free && lock_room && !(needs_read1 && buffer_full);
-            end
-        endcase
-        advance1 = advance1 && candidate1;
-        drop1    = drop1 && candidate1;
+        for (int s = 0; s < SOURCES; s++) begin
+            source_conflict[s] = (valid2 && index2 == source_index[s])
+                                 || (followup_valid && followup_index == source_index[s]);
+        end
+        for (int s = 1; s < SOURCES; s++) begin
+            source_bypass[s] = (buffer_valid[0] && buffer_index[0] == source_index[s])
+                               || (buffer_valid[1] && buffer_index[1] == source_index[s]);
+        end
+        source_first[0] = source_valid[0];
+        source_first[1] = source_valid[1] && !source_valid[0];
+        source_first[2] = source_valid[2] && source_valid[1:0] == 2'b00;
+        source_first[3] = source_valid[3] && source_valid[2:0] == 3'b000;
+
+        // A read that the write buffer cannot bypass waits for a free buffer entry
+        source_room[0] = !source_conflict[0] && (writeback_data[2] || buffer_room);
+        source_room[1] = !source_conflict[1] && (source_bypass[1] || buffer_room);
+        source_room[2] = !source_conflict[2] && (source_bypass[2] || buffer_room) && lock_room;
+        if (allocate1) begin
+            source_room[3] = settled && lock_room;
+        end else begin
+            source_room[3] = !source_conflict[3] && (source_bypass[3] || buffer_room) && lock_room;
+        end
+
+        for (int s = 0; s < SOURCES; s++) begin
+            source_accept[s] = source_first[s] && stage2_free && source_room[s];
+        end
+        source_read[1] = source_accept[1] && !source_bypass[1];
+        source_read[2] = source_accept[2] && !source_bypass[2];
+        source_read[3] = source_accept[3] && !source_bypass[3] && !allocate1;
     end
 
-    assign read1 = advance1 && needs_read1;
+    // A write-back or release for another lease is taken like a current one and then dropped
+    assign advance1 = (source_accept[1:0] != 2'b00 && current1) || source_accept[3:2] != 2'b00;
 
-    assign writeback_ready    = op1 == OP_WRITEBACK && (advance1 || drop1);
-    assign hold_release_ready = op1 == OP_RELEASE && (advance1 || drop1);
-    assign hold_request_ready = op1 == OP_HOLD && advance1;
-    assign fetch_ready        = (op1 == OP_FETCH || op1 == OP_ALLOCATE) && advance1;
+    assign writeback_ready    = source_accept[0];
+    assign hold_release_ready = source_accept[1];
+    assign hold_request_ready = source_accept[2];
+    assign fetch_ready        = source_accept[3];
 
     // WRITE BUFFER FILL
+    // The record is stored into the free entry before the lease check. No held stage 2 can be
+    // reading a free entry then, because stage 2 is free.
+    logic buffer_fill;
     logic buffer_write;
     logic buffer_slot;
 
+    assign buffer_fill  = writeback_valid && !writeback_data[2] && stage2_free && buffer_room;
     assign buffer_write = advance1 && op1 == OP_WRITEBACK && !writeback_data[2];
     assign buffer_slot  = buffer_valid[0];
 
@@ -313,7 +362,7 @@ module record_home (
     end
 
     always_ff @(posedge clk) begin
-        if (stage2_free && advance1) begin
+        if (stage2_free) begin
             op2           <= op1;
             index2        <= index1;
             hit2          <= hit1;
@@ -339,9 +388,8 @@ module record_home (
     logic         reread2;
     logic [1:0]   bank_read;
     logic [1:0]   bank_write;
+    logic [1:0]   bank_enable;
     logic [8:0]   read_index;
-    logic         drain;
-    logic         drain_slot;
     logic [1:0]   bank_busy;
     logic         scrub_consider;
     logic         scrub_read;
@@ -349,80 +397,88 @@ module record_home (
     logic [127:0] bank_high_data [2];
 
     // A held stage 2 reads its record again, so its data is fresh on the cycle it executes
-    assign reread2 = hold2 && read2;
+    assign reread2    = hold2 && read2;
+    assign read_index = reread2 ? index2 : other_index;
 
     always_comb begin
-        if (reread2) begin
-            read_index = index2;
-        end else if (read1) begin
-            read_index = index1;
-        end else begin
-            read_index = scrub_pointer;
-        end
         for (int b = 0; b < 2; b++) begin
-            bank_busy[b] = (reread2 || read1) && read_index[0] == 1'(b);
+            bank_busy[b] = reread2 && index2[0] == 1'(b);
+            for (int s = 1; s < SOURCES; s++) begin
+                bank_busy[b] = bank_busy[b] || (source_read[s] && source_index[s][0] == 1'(b));
+            end
         end
     end
 
-    // Drain the older buffer entry, or the other one when the older one's bank is busy
-    logic oldest;
+    // The older buffer entry drains in a cycle without a read of its bank. The entry, its data and
+    // its address come from registers alone, so the read decision only gates the write.
+    logic         drain_pending;
+    logic         drain_slot;
+    logic         drain_bank;
+    logic         drain;
+    logic [255:0] drain_record;
 
     always_comb begin
-        oldest     = buffer_valid == 2'b11 ? !buffer_newest : buffer_valid[1];
-        drain      = 1'b0;
-        drain_slot = oldest;
-        if (buffer_valid[oldest] && !bank_busy[buffer_index[oldest][0]]) begin
-            drain = 1'b1;
-        end else if (buffer_valid[!oldest] && !bank_busy[buffer_index[!oldest][0]]) begin
-            drain      = 1'b1;
-            drain_slot = !oldest;
+        drain_slot    = buffer_valid == 2'b11 ? !buffer_newest : buffer_valid[1];
+        drain_pending = buffer_valid != 2'b00;
+        drain_bank    = buffer_index[drain_slot][0];
+        drain_record  = buffer_record[drain_slot];
+        for (int b = 0; b < 2; b++) begin
+            bank_write[b] = drain_pending && drain_bank == 1'(b) && !bank_busy[b];
         end
+        drain = bank_write != 2'b00;
     end
 
+    // Without a candidate or a second read no bank is busy, so a pending drain on the scrubbed
+    // bank is a write there
     assign scrub_consider = !candidate1 && !reread2 && !scrub_valid && !scrub_reading
-                            && !(drain && buffer_index[drain_slot][0] == scrub_pointer[0]);
-    assign scrub_read     = scrub_consider && allocated1 && !hit1 && !bypass1;
+                            && !(drain_pending && drain_bank == scrub_pointer[0]);
+    // The scrubber reads an allocated record from its own map read and keeps the result only
+    // without a lock or buffered write, so the lock lookup stays off the macro enable.
+    logic scrub_fetch;
+
+    assign scrub_fetch    = scrub_consider && allocated[scrub_pointer];
+    assign scrub_read     = scrub_fetch && !hit_other && !bypass1;
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            bank_write[b] = drain && buffer_index[drain_slot][0] == 1'(b);
-            bank_read[b]  = (reread2 || read1 || scrub_read) && read_index[0] == 1'(b);
+            bank_read[b]   = bank_busy[b] || (scrub_fetch && scrub_pointer[0] == 1'(b));
+            bank_enable[b] = bank_read[b] || (drain_pending && drain_bank == 1'(b));
         end
     end
 
     sram_256x128 u_bank0_low (
         .clk        (clk),
-        .enable     (bank_read[0] || bank_write[0]),
+        .enable     (bank_enable[0]),
         .write      (bank_write[0]),
         .address    (bank_write[0] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
-        .write_data (buffer_record[drain_slot][127:0]),
+        .write_data (drain_record[127:0]),
         .read_data  (bank_low_data[0])
     );
 
     sram_256x128 u_bank0_high (
         .clk        (clk),
-        .enable     (bank_read[0] || bank_write[0]),
+        .enable     (bank_enable[0]),
         .write      (bank_write[0]),
         .address    (bank_write[0] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
-        .write_data (buffer_record[drain_slot][255:128]),
+        .write_data (drain_record[255:128]),
         .read_data  (bank_high_data[0])
     );
 
     sram_256x128 u_bank1_low (
         .clk        (clk),
-        .enable     (bank_read[1] || bank_write[1]),
+        .enable     (bank_enable[1]),
         .write      (bank_write[1]),
         .address    (bank_write[1] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
-        .write_data (buffer_record[drain_slot][127:0]),
+        .write_data (drain_record[127:0]),
         .read_data  (bank_low_data[1])
     );
 
     sram_256x128 u_bank1_high (
         .clk        (clk),
-        .enable     (bank_read[1] || bank_write[1]),
+        .enable     (bank_enable[1]),
         .write      (bank_write[1]),
         .address    (bank_write[1] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
-        .write_data (buffer_record[drain_slot][255:128]),
+        .write_data (drain_record[255:128]),
         .read_data  (bank_high_data[1])
     );
 
@@ -432,7 +488,7 @@ module record_home (
     for (genvar k = 0; k < 2; k++) begin : g_buffer
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (buffer_write && buffer_slot == 1'(k)),
+            .enable    (buffer_fill && buffer_slot == 1'(k)),
             .scan_en   (scan_en),
             .gated_clk (buffer_clock[k])
         );
@@ -441,7 +497,7 @@ module record_home (
         logic [255:0] record;
 
         always_ff @(posedge buffer_clock[k]) begin
-            index  <= index1;
+            index  <= writeback_data[12:4];
             record <= writeback_data[276:21];
         end
 
@@ -483,7 +539,7 @@ module record_home (
     // STAGE 2 LOCK STATE
     logic [5:0] new_waiter;
     logic       new_head;
-    logic [5:0] predecessor;
+    logic [WAITERS-1:0] predecessor;
     logic [5:0] free_entry;
     logic [7:0] next_lease;
 
@@ -495,14 +551,12 @@ module record_home (
         next_lease    = lease_counter + 8'd1;
     end
 
-    // The queue is sorted, so exactly one waiter is older than the new one with a younger successor
+    // The queue is sorted, so exactly one waiter is older than the new one with a younger successor.
+    // It stays one-hot, to select its link without an encoder.
     always_comb begin
-        predecessor = 6'd0;
         for (int j = 0; j < WAITERS; j++) begin
-            if (waiter_valid[j] && waiter_lock[j] == entry2 && older(waiter_seq[j], seq2)
-                && (waiter_tail[j] || older(seq2, waiter_next_seq[j]))) begin
-                predecessor = predecessor | 6'(j);
-            end
+            predecessor[j] = waiter_valid[j] && waiter_lock[j] == entry2 && older(waiter_seq[j], seq2)
+                             && (waiter_tail[j] || older(seq2, waiter_next_seq[j]));
         end
     end
 
@@ -771,9 +825,14 @@ module record_home (
             link_next_seq = head_seq2;
             link_tail     = !waiting2;
         end else begin
-            link_next     = waiter_next[predecessor];
-            link_next_seq = waiter_next_seq[predecessor];
-            link_tail     = waiter_tail[predecessor];
+            link_next     = 6'd0;
+            link_next_seq = 7'd0;
+            link_tail     = 1'b0;
+            for (int j = 0; j < WAITERS; j++) begin
+                link_next     = link_next | (waiter_next[j] & {6{predecessor[j]}});
+                link_next_seq = link_next_seq | (waiter_next_seq[j] & {7{predecessor[j]}});
+                link_tail     = link_tail | (waiter_tail[j] && predecessor[j]);
+            end
         end
     end
 
@@ -782,7 +841,7 @@ module record_home (
         logic link_clock;
         logic predecessor_here;
 
-        assign predecessor_here = link_after && predecessor == 6'(j);
+        assign predecessor_here = link_after && predecessor[j];
 
         clock_gate u_entry_gate (
             .clk       (clk),
@@ -952,7 +1011,7 @@ module record_home (
     end
 
     always_ff @(posedge clk) begin
-        if (scrub_read) begin
+        if (scrub_fetch) begin
             scrub_read_index <= scrub_pointer;
         end
         if (scrub_reading && scrub_aged) begin

@@ -34,10 +34,16 @@ module record_slots (
 
     output logic         packet_valid,
     output logic [118:0] packet_desc,
+    output logic         packet_next_valid,
+    output logic [118:0] packet_next_desc,
     output logic         packet_slotted,
     output logic [1:0]   packet_mode,
     output logic         packet_fresh,
     output logic [255:0] packet_record,
+    output logic         packet_hold,
+    output logic [255:0] packet_next_record,
+    output logic         packet_next_hold,
+    output logic         packet_next_same,
     output logic         packet_job_room,
     input  logic         walk_write,
     input  logic [255:0] walk_record,
@@ -92,6 +98,8 @@ module record_slots (
     logic [SLOTS-1:0] slot_rehome;
     logic [SLOTS-1:0] slot_pause;
     logic [SLOTS-1:0] slot_job;
+    logic             store_pending;
+    logic [SLOTS-1:0] store_select;
 
     // PACKET QUEUE
     logic [118:0] queue_desc [QUEUE];
@@ -102,6 +110,8 @@ module record_slots (
     logic [3:0]   queue_count;
     logic [3:0]   head_slot;
     logic [SLOTS-1:0] head_select;
+    logic [3:0]   second_slot;
+    logic [SLOTS-1:0] second_select;
     logic [QUEUE-1:0] read_select;
     logic [QUEUE-1:0] write_select;
 
@@ -180,52 +190,49 @@ module record_slots (
     assign packet_slotted = head_slot != NO_SLOT;
     assign read_after     = queue_next(read_pointer);
 
+    assign packet_next_valid = queue_count > 4'd1;
+
     always_comb begin
-        packet_desc = 119'd0;
+        packet_desc      = 119'd0;
+        packet_next_desc = 119'd0;
         for (int e = 0; e < QUEUE; e++) begin
-            packet_desc = packet_desc | (queue_desc[e] & {119{read_select[e]}});
+            packet_desc      = packet_desc | (queue_desc[e] & {119{read_select[e]}});
+            packet_next_desc = packet_next_desc | (queue_desc[(e + 1) % QUEUE] & {119{read_select[e]}});
         end
     end
 
-    always_comb begin
-        packet_record = 256'd0;
-        for (int s = 0; s < SLOTS; s++) begin
-            packet_record = packet_record | (slot_record[s] & {256{head_select[s]}});
-        end
-    end
 
     // Older attached packets keep a recalled slot; a younger head packet gives it up at a chunk boundary.
     // Packets attach in seq order, so only the oldest attached packet of each slot is compared.
     logic [SLOTS-1:0] keep;
     logic [6:0]       first_seq [SLOTS];
 
-    always_comb begin
-        for (int s = 0; s < SLOTS; s++) begin
-            keep[s] = slot_count[s] != 5'd0 && older(first_seq[s], slot_limit[s]);
-        end
-    end
+    // Head slot selects as one-hot AND-OR, not a priority chain
+    logic [SLOTS-1:0] slot_walkable;
+    logic [SLOTS-1:0] slot_dead;
 
     always_comb begin
-        packet_fresh    = 1'b0;
-        packet_job_room = !job_valid;
-        packet_mode     = MODE_MISS;
         for (int s = 0; s < SLOTS; s++) begin
-            if (head_select[s]) begin
-                packet_fresh    = slot_fresh[s];
-                packet_job_room = !job_valid && !slot_job[s];
-                if (slot_state[s] == SLOT_HOLD && !(slot_recalled[s] && !keep[s])) begin
-                    packet_mode = MODE_RECORD;
-                end else if (slot_state[s] == SLOT_DEAD) begin
-                    packet_mode = slot_full[s] ? MODE_FULL : MODE_MISS;
-                end else begin
-                    packet_mode = MODE_WAIT;
-                end
-            end
+            slot_walkable[s] = slot_state[s] == SLOT_HOLD && !(slot_recalled[s] && !keep[s]);
+            slot_dead[s]     = slot_state[s] == SLOT_DEAD;
+        end
+        packet_fresh    = (head_select & slot_fresh) != '0;
+        packet_job_room = !job_valid && (head_select & slot_job) == '0;
+        if (!packet_slotted) begin
+            packet_mode = MODE_MISS;
+        end else if ((head_select & slot_walkable) != '0) begin
+            packet_mode = MODE_RECORD;
+        end else if ((head_select & slot_dead) != '0) begin
+            packet_mode = (head_select & slot_full) != '0 ? MODE_FULL : MODE_MISS;
+        end else begin
+            packet_mode = MODE_WAIT;
         end
     end
 
     // QUEUE UPDATE
     logic [3:0] head_next;
+    logic [3:0] second_next;
+    logic [3:0] third_slot;
     logic       pop;
 
     assign pop         = walk_done;
@@ -241,6 +248,29 @@ module record_slots (
         end
     end
 
+    // The packet after the head, whose record the walker loads while the head's last record is walked
+    always_comb begin
+        third_slot = 4'd0;
+        for (int e = 0; e < QUEUE; e++) begin
+            third_slot = third_slot | (queue_slot[(e + 2) % QUEUE] & {4{read_select[e]}});
+        end
+        if (pop) begin
+            if (queue_count > 4'd2) begin
+                second_next = third_slot;
+            end else if (queue_count == 4'd2 && accept) begin
+                second_next = packet_slot;
+            end else begin
+                second_next = NO_SLOT;
+            end
+        end else if (queue_count > 4'd1) begin
+            second_next = second_slot;
+        end else if (queue_count == 4'd1 && accept) begin
+            second_next = packet_slot;
+        end else begin
+            second_next = NO_SLOT;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_pointer  <= 4'd0;
@@ -248,6 +278,8 @@ module record_slots (
             queue_count   <= 4'd0;
             head_slot     <= NO_SLOT;
             head_select   <= '0;
+            second_slot   <= NO_SLOT;
+            second_select <= '0;
             queue_valid   <= '0;
             read_select   <= QUEUE'(1);
             write_select  <= QUEUE'(1);
@@ -264,8 +296,10 @@ module record_slots (
             end
             queue_count <= queue_after + 4'(accept);
             head_slot   <= head_next;
+            second_slot <= second_next;
             for (int s = 0; s < SLOTS; s++) begin
-                head_select[s] <= head_next == 4'(s);
+                head_select[s]   <= head_next == 4'(s);
+                second_select[s] <= second_next == 4'(s);
             end
         end
     end
@@ -331,7 +365,7 @@ module record_slots (
         writeback_slot   = 4'd0;
         writeback_select = '0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
-            if (slot_state[s] == SLOT_RELEASE && !slot_job[s]) begin
+            if (slot_state[s] == SLOT_RELEASE && !slot_job[s] && !(store_pending && store_select[s])) begin
                 writeback_found  = 1'b1;
                 writeback_slot   = 4'(s);
                 writeback_select = SLOTS'(1) << s;
@@ -399,15 +433,6 @@ module record_slots (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int s = 0; s < SLOTS; s++) begin
-            if (pop && head_select[s]) begin
-                first_seq[s] <= following_seq;
-            end else if (slot_count[s] == 5'd0) begin
-                first_seq[s] <= lookup_seq;
-            end
-        end
-    end
 
     // RESPONSES
     logic [3:0]   response_slot;
@@ -430,12 +455,71 @@ module record_slots (
         end
     end
 
+    // WALKER STORE
+    // The walker's update reaches its slot a cycle later, so reads of that slot in between take
+    // the pending record and its write-back waits.
+    logic [255:0]     store_record;
+    logic             store_clock;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            store_pending <= 1'b0;
+            store_select  <= '0;
+        end else begin
+            store_pending <= walk_write;
+            if (walk_write) begin
+                store_select <= head_select;
+            end
+        end
+    end
+
+    clock_gate u_store_gate (
+        .clk       (clk),
+        .enable    (walk_write),
+        .scan_en   (scan_en),
+        .gated_clk (store_clock)
+    );
+
+    always_ff @(posedge store_clock) begin
+        store_record <= walk_record;
+    end
+
+    // WALKER LOADS
+    logic [255:0] head_stored;
+    logic [255:0] second_stored;
+    logic [SLOTS-1:0] slot_hold;
+    logic         head_grant;
+    logic         second_grant;
+    logic         head_pending;
+    logic         second_pending;
+
+    always_comb begin
+        head_stored   = 256'd0;
+        second_stored = 256'd0;
+        for (int s = 0; s < SLOTS; s++) begin
+            slot_hold[s]  = slot_state[s] == SLOT_HOLD;
+            head_stored   = head_stored | (slot_record[s] & {256{head_select[s]}});
+            second_stored = second_stored | (slot_record[s] & {256{second_select[s]}});
+        end
+    end
+
+    assign head_grant     = (grant & head_select) != '0;
+    assign second_grant   = (grant & second_select) != '0;
+    assign head_pending   = store_pending && (store_select & head_select) != '0;
+    assign second_pending = store_pending && (store_select & second_select) != '0;
+
+    assign packet_record      = head_grant ? response_record : (head_pending ? store_record : head_stored);
+    assign packet_hold        = packet_valid && ((slot_hold & head_select) != '0 || head_grant);
+    assign packet_next_record = second_grant ? response_record : (second_pending ? store_record : second_stored);
+    assign packet_next_hold   = (slot_hold & second_select) != '0 || second_grant;
+    assign packet_next_same   = (second_select & head_select) != '0;
+
     // SLOT RECORDS
     logic [SLOTS-1:0] record_clock;
     logic [SLOTS-1:0] record_write;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_record
-        assign record_write[s] = grant[s] || (walk_write && head_select[s]);
+        assign record_write[s] = grant[s] || (store_pending && store_select[s]);
 
         clock_gate u_gate (
             .clk       (clk),
@@ -447,7 +531,7 @@ module record_slots (
         logic [255:0] record;
 
         always_ff @(posedge record_clock[s]) begin
-            record <= grant[s] ? response_record : walk_record;
+            record <= grant[s] ? response_record : store_record;
         end
 
         assign slot_record[s] = record;
@@ -457,10 +541,82 @@ module record_slots (
     logic [SLOTS-1:0] attach_here;
     logic [4:0]       count_next [SLOTS];
 
+    // The counts are formed ahead of the attach and the walker's done, which select one late
+    logic [4:0]       count_up [SLOTS];
+    logic [4:0]       count_down [SLOTS];
+    logic [SLOTS-1:0] finish_here;
+    logic [SLOTS-1:0] attached_next;
+
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
             attach_here[s] = accept && packet_slot == 4'(s);
-            count_next[s]  = slot_count[s] + 5'(attach_here[s]) - 5'(walk_done && head_select[s]);
+            finish_here[s] = walk_done && head_select[s];
+            count_up[s]    = slot_count[s] + 5'd1;
+            count_down[s]  = slot_count[s] - 5'd1;
+            case ({attach_here[s], finish_here[s]})
+                2'b10: begin
+                    count_next[s]    = count_up[s];
+                    attached_next[s] = 1'b1;
+                end
+                2'b01: begin
+                    count_next[s]    = count_down[s];
+                    attached_next[s] = slot_count[s] != 5'd1;
+                end
+                default: begin
+                    count_next[s]    = slot_count[s];
+                    attached_next[s] = slot_count[s] != 5'd0;
+                end
+            endcase
+        end
+    end
+
+    // KEEP
+    // keep is registered from the next values of the count, the oldest seq and the waiter's seq,
+    // with the three candidate comparisons ahead of the pop that selects one.
+    logic [SLOTS-1:0] limit_load;
+    logic [6:0]       limit_next [SLOTS];
+    logic [SLOTS-1:0] keep_following;
+    logic [SLOTS-1:0] keep_lookup;
+    logic [SLOTS-1:0] keep_same;
+    logic [SLOTS-1:0] keep_next;
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            limit_load[s]     = slot_response_valid && response_slot == 4'(s) && response_kind == 2'd2
+                                && slot_state[s] == SLOT_HOLD && response_lease == slot_lease[s]
+                                && (!slot_recalled[s] || older(response_waiter, slot_limit[s]));
+            limit_next[s]     = limit_load[s] ? response_waiter : slot_limit[s];
+            keep_following[s] = older(following_seq, limit_next[s]);
+            keep_lookup[s]    = older(lookup_seq, limit_next[s]);
+            keep_same[s]      = older(first_seq[s], limit_next[s]);
+            if (pop && head_select[s]) begin
+                keep_next[s] = attached_next[s] && keep_following[s];
+            end else if (slot_count[s] == 5'd0) begin
+                keep_next[s] = attached_next[s] && keep_lookup[s];
+            end else begin
+                keep_next[s] = attached_next[s] && keep_same[s];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            keep <= '0;
+        end else begin
+            keep <= keep_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < SLOTS; s++) begin
+            if (pop && head_select[s]) begin
+                first_seq[s] <= following_seq;
+            end else if (slot_count[s] == 5'd0) begin
+                first_seq[s] <= lookup_seq;
+            end
+            if (limit_load[s]) begin
+                slot_limit[s] <= response_waiter;
+            end
         end
     end
 
@@ -532,7 +688,7 @@ module record_slots (
                             slot_rehome[s]   <= 1'b0;
                             if (slot_rehome[s]) begin
                                 slot_state[s] <= SLOT_FETCH;
-                            end else if (count_next[s] != 5'd0) begin
+                            end else if (attached_next[s]) begin
                                 slot_state[s] <= slot_pause[s] ? SLOT_PAUSE : SLOT_FETCH;
                             end else begin
                                 slot_state[s] <= SLOT_FREE;
@@ -551,7 +707,7 @@ module record_slots (
                             slot_state[s] <= SLOT_FETCH;
                             slot_open[s]  <= 1'b0;
                             slot_init[s]  <= 1'b1;
-                        end else if (count_next[s] == 5'd0) begin
+                        end else if (!attached_next[s]) begin
                             slot_state[s] <= SLOT_FREE;
                             slot_open[s]  <= 1'b0;
                             slot_init[s]  <= 1'b0;
@@ -588,11 +744,6 @@ module record_slots (
             end
             if (slot_response_valid && response_slot == 4'(s) && slot_state[s] == SLOT_WAIT) begin
                 slot_full[s] <= response_kind == 2'd3;
-            end
-            if (slot_response_valid && response_slot == 4'(s) && response_kind == 2'd2
-                && slot_state[s] == SLOT_HOLD && response_lease == slot_lease[s]
-                && (!slot_recalled[s] || older(response_waiter, slot_limit[s]))) begin
-                slot_limit[s] <= response_waiter;
             end
             if (walk_rehome && head_select[s]) begin
                 slot_allocate[s] <= 1'b1;

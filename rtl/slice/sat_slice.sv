@@ -141,14 +141,21 @@ module sat_slice (
     // An arrival is stored unless it passes straight through an empty queue
     assign fetch_store = req_rx_valid_q && !(fetch_count == 3'd0 && fetch_ready);
 
+    // The home's ready arrives late, so it selects between counts formed ahead of it
+    logic [2:0] fetch_count_taken;
+    logic [2:0] fetch_count_kept;
+
+    assign fetch_count_taken = fetch_count + 3'(req_rx_valid_q && fetch_count != 3'd0) - 3'(fetch_count != 3'd0);
+    assign fetch_count_kept  = fetch_count + 3'(req_rx_valid_q);
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             fetch_head    <= 2'd0;
             fetch_count   <= 3'd0;
             req_rx_credit <= 1'b0;
         end else begin
-            fetch_head    <= fetch_head + 2'(fetch_pop && fetch_count != 3'd0);
-            fetch_count   <= fetch_count + 3'(fetch_store) - 3'(fetch_pop && fetch_count != 3'd0);
+            fetch_head    <= fetch_head + 2'(fetch_ready && fetch_count != 3'd0);
+            fetch_count   <= fetch_ready ? fetch_count_taken : fetch_count_kept;
             req_rx_credit <= fetch_pop;
         end
     end
@@ -194,6 +201,12 @@ module sat_slice (
     assign writeback_valid = wb_rx_out_valid && !wb_rx_out_data[3];
     assign wb_rx_out_ready = wb_rx_out_data[3] ? update_ready : writeback_ready;
 
+    logic [2:0] wb_count_taken;
+    logic [2:0] wb_count_kept;
+
+    assign wb_count_taken = wb_count + 3'(wb_rx_valid_q && wb_count != 3'd0) - 3'(wb_count != 3'd0);
+    assign wb_count_kept  = wb_count + 3'(wb_rx_valid_q);
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             wb_head        <= 2'd0;
@@ -201,10 +214,10 @@ module sat_slice (
             wb_count       <= 3'd0;
             wb_rx_credit   <= 1'b0;
         end else begin
-            wb_head      <= wb_head + 2'(wb_pop && wb_count != 3'd0);
-            wb_count     <= wb_count + 3'(wb_store) - 3'(wb_pop && wb_count != 3'd0);
+            wb_head      <= wb_head + 2'(wb_rx_out_ready && wb_count != 3'd0);
+            wb_count     <= wb_rx_out_ready ? wb_count_taken : wb_count_kept;
             wb_rx_credit <= wb_pop;
-            if (wb_pop && wb_count != 3'd0) begin
+            if (wb_rx_out_ready && wb_count != 3'd0) begin
                 wb_head_select <= {wb_head_select[2:0], wb_head_select[3]};
             end
         end
@@ -304,10 +317,16 @@ module sat_slice (
     logic [3:0]   job_done_slot;
     logic         packet_valid;
     logic [118:0] packet_desc;
+    logic         packet_next_valid;
+    logic [118:0] packet_next_desc;
     logic         packet_slotted;
     logic [1:0]   packet_mode;
     logic         packet_fresh;
     logic [255:0] packet_record;
+    logic         packet_hold;
+    logic [255:0] packet_next_record;
+    logic         packet_next_hold;
+    logic         packet_next_same;
     logic         packet_job_room;
     logic         walk_write;
     logic [255:0] walk_record;
@@ -347,10 +366,16 @@ module sat_slice (
         .job_done_slot        (job_done_slot),
         .packet_valid         (packet_valid),
         .packet_desc          (packet_desc),
+        .packet_next_valid    (packet_next_valid),
+        .packet_next_desc     (packet_next_desc),
         .packet_slotted       (packet_slotted),
         .packet_mode          (packet_mode),
         .packet_fresh         (packet_fresh),
         .packet_record        (packet_record),
+        .packet_hold          (packet_hold),
+        .packet_next_record   (packet_next_record),
+        .packet_next_hold     (packet_next_hold),
+        .packet_next_same     (packet_next_same),
         .packet_job_room      (packet_job_room),
         .walk_write           (walk_write),
         .walk_record          (walk_record),
@@ -367,30 +392,36 @@ module sat_slice (
     logic [11:0]  walker_verdict_data;
 
     chunk_walker u_walker (
-        .clk             (clk),
-        .rst_n           (reset_n),
-        .scan_en         (scan_en),
-        .epoch           (epoch),
-        .packet_valid    (packet_valid),
-        .packet_desc     (packet_desc),
-        .packet_slotted  (packet_slotted),
-        .packet_mode     (packet_mode),
-        .packet_fresh    (packet_fresh),
-        .packet_record   (packet_record),
-        .packet_job_room (packet_job_room),
-        .head_valid      (head_valid),
-        .head_record     (head_record),
-        .head_pop        (head_pop),
-        .walk_write      (walk_write),
-        .walk_record     (walk_record),
-        .walk_done       (walk_done),
-        .walk_job        (walk_job),
-        .walk_job_kind   (walk_job_kind),
-        .walk_job_old    (walk_job_old),
-        .walk_rehome     (walk_rehome),
-        .walk_chunk_wait (walk_chunk_wait),
-        .verdict_valid   (walker_verdict_valid),
-        .verdict_data    (walker_verdict_data)
+        .clk                (clk),
+        .rst_n              (reset_n),
+        .scan_en            (scan_en),
+        .epoch              (epoch),
+        .packet_valid       (packet_valid),
+        .packet_desc        (packet_desc),
+        .packet_next_valid  (packet_next_valid),
+        .packet_next_desc   (packet_next_desc),
+        .packet_slotted     (packet_slotted),
+        .packet_mode        (packet_mode),
+        .packet_fresh       (packet_fresh),
+        .packet_record      (packet_record),
+        .packet_hold        (packet_hold),
+        .packet_next_record (packet_next_record),
+        .packet_next_hold   (packet_next_hold),
+        .packet_next_same   (packet_next_same),
+        .packet_job_room    (packet_job_room),
+        .head_valid         (head_valid),
+        .head_record        (head_record),
+        .head_pop           (head_pop),
+        .walk_write         (walk_write),
+        .walk_record        (walk_record),
+        .walk_done          (walk_done),
+        .walk_job           (walk_job),
+        .walk_job_kind      (walk_job_kind),
+        .walk_job_old       (walk_job_old),
+        .walk_rehome        (walk_rehome),
+        .walk_chunk_wait    (walk_chunk_wait),
+        .verdict_valid      (walker_verdict_valid),
+        .verdict_data       (walker_verdict_data)
     );
 
     logic         response_valid;
@@ -495,215 +526,83 @@ module sat_slice (
     );
 
     // TRANSMIT CHANNELS
-    // tx_ready may only gate its tx flop, so each source learns one cycle later, from registered
-    // copies, whether its offer was taken. Until then the offer waits in a holding register.
-
-    // FETCH TRANSMIT
-    logic [25:0] req_held_data;
-    logic        req_offered;
-    logic        req_tx_valid_last;
-    logic        req_tx_ready_last;
-    logic        req_taken;
-    logic        req_live;
-    logic        req_offer_valid;
-    logic [25:0] req_offer_data;
-
-    assign req_taken        = req_offered && (!req_tx_valid_last || req_tx_ready_last);
-    assign req_live         = req_offered && !req_taken;
-    assign slot_fetch_ready = !req_live;
-    assign req_offer_valid  = req_live || slot_fetch_valid;
-    assign req_offer_data   = req_live ? req_held_data : slot_fetch_data;
-
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            req_tx_valid      <= 1'b0;
-            req_offered       <= 1'b0;
-            req_tx_valid_last <= 1'b0;
-            req_tx_ready_last <= 1'b0;
-        end else begin
-            if (!req_tx_valid || req_tx_ready) begin
-                req_tx_valid <= req_offer_valid;
-            end
-            req_offered       <= req_offer_valid;
-            req_tx_valid_last <= req_tx_valid;
-            req_tx_ready_last <= req_tx_ready;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if ((!req_tx_valid || req_tx_ready) && req_offer_valid) begin
-            req_tx_data <= req_offer_data;
-        end
-        if (!req_live) begin
-            req_held_data <= slot_fetch_data;
-        end
-    end
-
-    // ANSWER TRANSMIT
-    logic [9:0] answer_held_data;
-    logic       answer_offered;
-    logic       answer_tx_valid_last;
-    logic       answer_tx_ready_last;
-    logic       answer_taken;
-    logic       answer_live;
-    logic       answer_offer_valid;
-    logic [9:0] answer_offer_data;
-
-    assign answer_taken       = answer_offered && (!answer_tx_valid_last || answer_tx_ready_last);
-    assign answer_live        = answer_offered && !answer_taken;
-    assign answer_ready       = !answer_live;
-    assign answer_offer_valid = answer_live || answer_valid;
-    assign answer_offer_data  = answer_live ? answer_held_data : answer_data;
-
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            req_tx_answer_valid  <= 1'b0;
-            answer_offered       <= 1'b0;
-            answer_tx_valid_last <= 1'b0;
-            answer_tx_ready_last <= 1'b0;
-        end else begin
-            if (!req_tx_answer_valid || req_tx_answer_ready) begin
-                req_tx_answer_valid <= answer_offer_valid;
-            end
-            answer_offered       <= answer_offer_valid;
-            answer_tx_valid_last <= req_tx_answer_valid;
-            answer_tx_ready_last <= req_tx_answer_ready;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if ((!req_tx_answer_valid || req_tx_answer_ready) && answer_offer_valid) begin
-            req_tx_answer_data <= answer_offer_data;
-        end
-        if (!answer_live) begin
-            answer_held_data <= answer_data;
-        end
-    end
-
-    // RESPONSE TRANSMIT
-    logic [288:0] rsp_held_data;
-    logic         rsp_offered;
-    logic         rsp_tx_valid_last;
-    logic         rsp_tx_ready_last;
-    logic         rsp_taken;
-    logic         rsp_live;
-    logic         rsp_offer_valid;
-    logic [288:0] rsp_offer_data;
-    logic         rsp_held_clock;
-    logic         rsp_tx_clock;
-
-    assign rsp_taken       = rsp_offered && (!rsp_tx_valid_last || rsp_tx_ready_last);
-    assign rsp_live        = rsp_offered && !rsp_taken;
-    assign response_ready  = !rsp_live;
-    assign rsp_offer_valid = rsp_live || response_valid;
-    assign rsp_offer_data  = rsp_live ? rsp_held_data : response_data;
-
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            rsp_tx_valid      <= 1'b0;
-            rsp_offered       <= 1'b0;
-            rsp_tx_valid_last <= 1'b0;
-            rsp_tx_ready_last <= 1'b0;
-        end else begin
-            if (!rsp_tx_valid || rsp_tx_ready) begin
-                rsp_tx_valid <= rsp_offer_valid;
-            end
-            rsp_offered       <= rsp_offer_valid;
-            rsp_tx_valid_last <= rsp_tx_valid;
-            rsp_tx_ready_last <= rsp_tx_ready;
-        end
-    end
-
-    clock_gate u_rsp_held_gate (
-        .clk       (clk),
-        .enable    (response_valid && !rsp_live),
-        .scan_en   (scan_en),
-        .gated_clk (rsp_held_clock)
+    tx_holding #(
+        .WIDTH (26)
+    ) u_req_tx (
+        .clk          (clk),
+        .rst_n        (reset_n),
+        .scan_en      (scan_en),
+        .source_valid (slot_fetch_valid),
+        .source_ready (slot_fetch_ready),
+        .source_data  (slot_fetch_data),
+        .tx_valid     (req_tx_valid),
+        .tx_data      (req_tx_data),
+        .tx_ready     (req_tx_ready)
     );
 
-    clock_gate u_rsp_tx_gate (
-        .clk       (clk),
-        .enable    ((!rsp_tx_valid || rsp_tx_ready) && rsp_offer_valid),
-        .scan_en   (scan_en),
-        .gated_clk (rsp_tx_clock)
+    tx_holding #(
+        .WIDTH (10)
+    ) u_answer_tx (
+        .clk          (clk),
+        .rst_n        (reset_n),
+        .scan_en      (scan_en),
+        .source_valid (answer_valid),
+        .source_ready (answer_ready),
+        .source_data  (answer_data),
+        .tx_valid     (req_tx_answer_valid),
+        .tx_data      (req_tx_answer_data),
+        .tx_ready     (req_tx_answer_ready)
     );
 
-    always_ff @(posedge rsp_held_clock) begin
-        rsp_held_data <= response_data;
-    end
+    tx_holding #(
+        .WIDTH (289)
+    ) u_rsp_tx (
+        .clk          (clk),
+        .rst_n        (reset_n),
+        .scan_en      (scan_en),
+        .source_valid (response_valid),
+        .source_ready (response_ready),
+        .source_data  (response_data),
+        .tx_valid     (rsp_tx_valid),
+        .tx_data      (rsp_tx_data),
+        .tx_ready     (rsp_tx_ready)
+    );
 
-    always_ff @(posedge rsp_tx_clock) begin
-        rsp_tx_data <= rsp_offer_data;
-    end
-
-    // WRITE-BACK TRANSMIT
+    // WRITE-BACK SOURCES
     logic         wb_turn_sequencer;
     logic         wb_pick_sequencer;
     logic         wb_source_valid;
+    logic         wb_source_ready;
     logic [276:0] wb_source_data;
-    logic [276:0] wb_held_data;
-    logic         wb_offered;
-    logic         wb_tx_valid_last;
-    logic         wb_tx_ready_last;
-    logic         wb_taken;
-    logic         wb_live;
-    logic         wb_offer_valid;
-    logic [276:0] wb_offer_data;
-    logic         wb_held_clock;
-    logic         wb_tx_clock;
 
     // Round robin between slot write-backs and sequencer updates
     assign wb_pick_sequencer    = seq_update_valid && (!slot_writeback_valid || wb_turn_sequencer);
     assign wb_source_valid      = seq_update_valid || slot_writeback_valid;
     assign wb_source_data       = wb_pick_sequencer ? {175'd0, seq_update_data} : slot_writeback_data;
-    assign wb_taken             = wb_offered && (!wb_tx_valid_last || wb_tx_ready_last);
-    assign wb_live              = wb_offered && !wb_taken;
-    assign seq_update_ready     = !wb_live && wb_pick_sequencer;
-    assign slot_writeback_ready = !wb_live && !wb_pick_sequencer;
-    assign wb_offer_valid       = wb_live || wb_source_valid;
-    assign wb_offer_data        = wb_live ? wb_held_data : wb_source_data;
+    assign seq_update_ready     = wb_source_ready && wb_pick_sequencer;
+    assign slot_writeback_ready = wb_source_ready && !wb_pick_sequencer;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            wb_tx_valid       <= 1'b0;
-            wb_offered        <= 1'b0;
-            wb_tx_valid_last  <= 1'b0;
-            wb_tx_ready_last  <= 1'b0;
             wb_turn_sequencer <= 1'b0;
-        end else begin
-            if (!wb_tx_valid || wb_tx_ready) begin
-                wb_tx_valid <= wb_offer_valid;
-            end
-            wb_offered       <= wb_offer_valid;
-            wb_tx_valid_last <= wb_tx_valid;
-            wb_tx_ready_last <= wb_tx_ready;
-            if (!wb_live && wb_source_valid) begin
-                wb_turn_sequencer <= !wb_pick_sequencer;
-            end
+        end else if (wb_source_ready && wb_source_valid) begin
+            wb_turn_sequencer <= !wb_pick_sequencer;
         end
     end
 
-    clock_gate u_wb_held_gate (
-        .clk       (clk),
-        .enable    (wb_source_valid && !wb_live),
-        .scan_en   (scan_en),
-        .gated_clk (wb_held_clock)
+    tx_holding #(
+        .WIDTH (277)
+    ) u_wb_tx (
+        .clk          (clk),
+        .rst_n        (reset_n),
+        .scan_en      (scan_en),
+        .source_valid (wb_source_valid),
+        .source_ready (wb_source_ready),
+        .source_data  (wb_source_data),
+        .tx_valid     (wb_tx_valid),
+        .tx_data      (wb_tx_data),
+        .tx_ready     (wb_tx_ready)
     );
-
-    clock_gate u_wb_tx_gate (
-        .clk       (clk),
-        .enable    ((!wb_tx_valid || wb_tx_ready) && wb_offer_valid),
-        .scan_en   (scan_en),
-        .gated_clk (wb_tx_clock)
-    );
-
-    always_ff @(posedge wb_held_clock) begin
-        wb_held_data <= wb_source_data;
-    end
-
-    always_ff @(posedge wb_tx_clock) begin
-        wb_tx_data <= wb_offer_data;
-    end
 
     // VERDICT AND EVENT PORT FLOPS
     always_ff @(posedge clk) begin

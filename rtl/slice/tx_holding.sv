@@ -1,0 +1,76 @@
+// Crossbar transmit flop with the holding register that keeps an offer until its take is known.
+module tx_holding #(
+    parameter int WIDTH = 26
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+
+    input  logic             source_valid,
+    output logic             source_ready,
+    input  logic [WIDTH-1:0] source_data,
+
+    output logic             tx_valid,
+    output logic [WIDTH-1:0] tx_data,
+    input  logic             tx_ready
+);
+
+    // tx_ready may only gate the tx flop, so the source learns one cycle later, from registered
+    // copies, whether its offer was taken. Until then the offer waits in the holding register.
+    logic             offered;
+    logic             tx_valid_last;
+    logic             tx_ready_last;
+    logic             taken;
+    logic             live;
+    logic             offer_valid;
+    logic [WIDTH-1:0] offer_data;
+    logic [WIDTH-1:0] held_data;
+    logic             held_clock;
+    logic             tx_clock;
+
+    assign taken        = offered && (!tx_valid_last || tx_ready_last);
+    assign live         = offered && !taken;
+    assign source_ready = !live;
+    assign offer_valid  = live || source_valid;
+    assign offer_data   = live ? held_data : source_data;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tx_valid      <= 1'b0;
+            offered       <= 1'b0;
+            tx_valid_last <= 1'b0;
+            tx_ready_last <= 1'b0;
+        end else begin
+            if (!tx_valid || tx_ready) begin
+                tx_valid <= offer_valid;
+            end
+            offered       <= offer_valid;
+            tx_valid_last <= tx_valid;
+            tx_ready_last <= tx_ready;
+        end
+    end
+
+    // HOLDING AND TRANSMIT REGISTERS
+    clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    (source_valid && !live),
+        .scan_en   (scan_en),
+        .gated_clk (held_clock)
+    );
+
+    clock_gate u_tx_gate (
+        .clk       (clk),
+        .enable    ((!tx_valid || tx_ready) && offer_valid),
+        .scan_en   (scan_en),
+        .gated_clk (tx_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+        held_data <= source_data;
+    end
+
+    always_ff @(posedge tx_clock) begin
+        tx_data <= offer_data;
+    end
+
+endmodule
