@@ -154,6 +154,8 @@ package sat_ref_model;
     int          stream = -1;                 // packets of one stream keep their order
     bit          optional = 0;                // dropped when its outcome is not defined
     bit          commutes = 0;                // any order among such packets gives the same outcome
+    bit          scrub_race = 0;              // may find its association torn down by a scrubber
+    bit          scripted = 0;                // outcome given by the test alone
 
     // outcome from the model
     int          reason;
@@ -824,6 +826,22 @@ package sat_ref_model;
         run_job(item, association, inserts, deletes);
       end
       finish(item, reason);
+    endfunction
+
+    // A packet whose outcome the test gives, for behaviour that the model does not have
+    function void script(packet item);
+      item.updates.delete();
+      item.ambiguous = 0;
+      item.indeterminate = 0;
+      item.touched = -1;
+      item.association = -1;
+      item.created = -1;
+      item.allocate_home = -1;
+      item.free_home = -1;
+      item.writer = 0;
+      item.teardown = 0;
+      packets++;
+      finish(item, item.expected_reason);
     endfunction
 
     function void finish(packet item, int reason);

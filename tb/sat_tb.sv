@@ -202,6 +202,9 @@ module sat_tb;
   int             ready_percent = 100;
   bit             lanes_random = 0;
   bit             chunk_hold = 0;
+  int             chunk_allowance = -1;     // chunk records that may still be sent, -1 for any
+  int             beat_lanes = 4;
+  int             race_outcome[int];        // reason seen by each association that raced a scrubber
   bit             verdict_hold = 0;
   int             slice_chunks[4];
   longint         full_stall_with_chunks = 0;
@@ -351,6 +354,20 @@ module sat_tb;
           position++;
           continue;
         end
+        if (q.scripted) begin
+          model.script(q);
+          waiting.delete(position);
+          item = new();
+          item.item = q;
+          pending.push_back(item);
+          expected.push_back(item);
+          desc_queue.push_back(item);
+          foreach (q.records[r])
+            chunk_queue.push_back(q.records[r]);
+          last_release_cycle = now;
+          budget--;
+          continue;
+        end
         model.begin_trial();
         model.process(q);
         if (q.optional && (q.ambiguous || q.indeterminate)) begin
@@ -407,10 +424,12 @@ module sat_tb;
         beat_pending = 0;
       end
       if (!beat_pending) begin
-        if (chunk_queue.size() > 0 && !chunk_hold && !random.chance(chunk_gap)) begin
+        if (chunk_queue.size() > 0 && !chunk_hold && chunk_allowance != 0 && !random.chance(chunk_gap)) begin
           logic [383:0] beat;
           int           lanes;
-          lanes = lanes_random ? random.range(1, 4) : 4;
+          lanes = lanes_random ? random.range(1, 4) : beat_lanes;
+          if (chunk_allowance > 0 && lanes > chunk_allowance)
+            lanes = chunk_allowance;
           for (int lane = 0; lane < 4; lane++) begin
             logic [95:0] filler;
             chunk_record record;
@@ -419,6 +438,8 @@ module sat_tb;
             if (lane < lanes && chunk_queue.size() > 0) begin
               record = chunk_queue.pop_front();
               beat[96*lane +: 96] = record.pack();
+              if (chunk_allowance > 0)
+                chunk_allowance--;
             end else
               beat[96*lane +: 96] = filler;
           end
@@ -431,16 +452,50 @@ module sat_tb;
     end
   end
 
+  // OUTPUTS DEFINED
+  // Every output is undefined until the first reset has acted, so the core
+  // ports are judged only after rst_n has been low at RESET_LATENCY edges of
+  // clk, and the AXI4-Lite ports after rst_axi_n has been low at three edges
+  // of clk_axi.
+  int  core_power_edges = 0;
+  int  axi_power_edges = 0;
+  wire core_defined = core_power_edges >= RESET_LATENCY;
+  wire axi_defined = axi_power_edges >= 3;
+
+  always @(posedge clk)
+    if (!rst_n && !core_defined)
+      core_power_edges <= core_power_edges + 1;
+
+  always @(posedge clk_axi)
+    if (!rst_axi_n && !axi_defined)
+      axi_power_edges <= axi_power_edges + 1;
+
   // VERDICT SINK AND SCOREBOARD
   // A verdict taken while rst_n is low belongs to traffic that the reset drops
   always @(posedge clk) begin
     longint now;
     now = cycle;
-    if (verdict_valid && verdict_ready && rst_n) begin
+    if (core_defined && verdict_valid && verdict_ready && rst_n) begin
       flight item;
       if (expected.size() == 0)
         fail($sformatf("verdict for tag %04h with no packet in flight", verdict_tag));
       item = expected.pop_front();
+
+      // A data packet that meets its association's teardown by a scrubber
+      // may find it gone, and then every later packet of it must too
+      if (item.item.scrub_race && item.item.association >= 0) begin
+        if (verdict_tag === item.item.packet_tag && !verdict_accept && verdict_reason === 4'(NO_ASSOCIATION) &&
+            item.item.reason == ACCEPTED) begin
+          model.verdict_count[ACCEPTED]--;
+          model.verdict_count[NO_ASSOCIATION]++;
+          item.item.reason = NO_ASSOCIATION;
+        end
+        if (race_outcome.exists(item.item.association) && race_outcome[item.item.association] != item.item.reason)
+          fail($sformatf("association %0d gave reason %0d after reason %0d while the scrubber ran: %s",
+                         item.item.association, item.item.reason, race_outcome[item.item.association],
+                         item.item.describe()));
+        race_outcome[item.item.association] = item.item.reason;
+      end
       if (verdict_tag !== item.item.packet_tag || verdict_accept !== (item.item.reason == ACCEPTED) ||
           verdict_reason !== 4'(item.item.reason))
         fail($sformatf("verdict tag %04h accept %0d reason %0d, expected tag %04h accept %0d reason %0d for %s",
@@ -476,13 +531,13 @@ module sat_tb;
   logic [20:0]  last_verdict_fields = '0;
 
   always @(posedge clk) begin
-    if (rst_n && last_verdict_valid && !last_verdict_ready) begin
+    if (core_defined && rst_n && last_verdict_valid && !last_verdict_ready) begin
       assert (verdict_valid)
       else fail("verdict_valid fell before verdict_ready");
       assert ({verdict_tag, verdict_accept, verdict_reason} == last_verdict_fields)
       else fail("verdict fields changed while verdict_valid waited for verdict_ready");
     end
-    last_verdict_valid <= verdict_valid && rst_n;
+    last_verdict_valid <= verdict_valid && rst_n && core_defined;
     last_verdict_ready <= verdict_ready;
     last_verdict_fields <= {verdict_tag, verdict_accept, verdict_reason};
   end
@@ -492,13 +547,13 @@ module sat_tb;
   longint core_release_cycle = 0;
 
   always @(posedge clk) begin
-    if (core_low_edges >= RESET_LATENCY) begin
+    if (core_defined && core_low_edges >= RESET_LATENCY) begin
       assert (!desc_ready && !chunk_ready)
       else fail("desc_ready or chunk_ready high during rst_n");
       assert (!verdict_valid)
       else fail("verdict_valid high during rst_n");
     end
-    if (rst_n && cycle < core_release_cycle + SWEEP_CYCLES) begin
+    if (core_defined && rst_n && cycle < core_release_cycle + SWEEP_CYCLES) begin
       assert (!desc_ready && !chunk_ready)
       else fail($sformatf("desc_ready or chunk_ready high %0d cycles after rst_n, during the index sweep",
                           cycle - core_release_cycle));
@@ -585,7 +640,7 @@ module sat_tb;
   int          reads_open = 0;
 
   always @(posedge clk_axi) begin
-    if (rst_axi_n && axi_low_edges == 0) begin
+    if (axi_defined && rst_axi_n && axi_low_edges == 0) begin
       if (last_bvalid && !last_bready) begin
         assert (axi_bvalid)
         else fail("axi_bvalid fell before axi_bready");
@@ -599,19 +654,19 @@ module sat_tb;
         else fail("axi_rdata or axi_rresp changed while axi_rvalid waited");
       end
     end
-    if (axi_low_edges >= 3) begin
+    if (axi_defined && axi_low_edges >= 3) begin
       assert (!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid)
       else fail("an axi ready or valid output is high during rst_axi_n");
     end
     // the other half of a write taken before the reset may still be taken
-    if (core_low_edges >= AXI_RESET_LATENCY) begin
+    if (axi_defined && core_low_edges >= AXI_RESET_LATENCY) begin
       assert (!(axi_awvalid && axi_awready && write_data == 0) && !(axi_wvalid && axi_wready && write_addresses == 0) &&
               !(axi_arvalid && axi_arready))
       else fail($sformatf("the AXI4-Lite slave took a new transfer %0d clk cycles into rst_n", core_low_edges));
     end
 
     // every transfer taken is answered once
-    if (!rst_axi_n || axi_low_edges > 0) begin
+    if (!axi_defined || !rst_axi_n || axi_low_edges > 0) begin
       writes_open = 0;
       write_addresses = 0;
       write_data = 0;
@@ -829,6 +884,7 @@ module sat_tb;
       rst_n_request = 1;
       core_release_cycle = cycle + 1;
       flush_traffic();
+      chunk_allowance = -1;
       expected.delete();
       pending.delete();
       model.reset();
@@ -1238,6 +1294,9 @@ module sat_tb;
       end
       measure_latency = 0;
       $display("FIGURE latency_cycles %0d", latency_worst);
+      if (latency_worst > 20)
+        fail($sformatf("isolated packet took %0d cycles from descriptor to verdict, beyond 20 and one per further chunk",
+                       latency_worst));
 
       // mixed readers with random timing for activity
       set_rates(20, 20, 70, 1);
@@ -1573,6 +1632,28 @@ module sat_tb;
         expect_packet(data_packet(c, 1, 1, 0), ACCEPTED, "shared pair kept after the second's teardown");
       end
 
+      // eight pairs on four slices for each of twelve associations opened
+      // back to back, so update answers from several index slices meet
+      begin
+        association_info wide[$];
+        for (int i = 0; i < 12; i++) begin
+          association_info item = new_association(i % 4);
+          for (int s = 1; s < 4; s++)
+            add_remote(item, (((i + s) % 4) << 8) | random.range(0, 255));
+          add_local(item, (((i + 2) % 4) << 8) | random.range(0, 255));
+          wide.push_back(item);
+        end
+        set_rates(0, 0, 100, 0);
+        open_many(wide, 1);
+        settle();
+        foreach (wide[k])
+          for (int r = 0; r < 4; r++)
+            for (int l = 0; l < 2; l++)
+              expect_packet(data_packet(wide[k], r, l, random.chance(50)), ACCEPTED, "pair of a wide association");
+        settle();
+        set_rates(10, 10, 80, 1);
+      end
+
       // records bundled after the address records
       item = control_packet(c, ASCONF, 1, 1, 1);
       item.records[0].value = 32'h3000_0003;
@@ -1585,6 +1666,93 @@ module sat_tb;
       expect_packet(data_packet(c, 1, 1, 1), ACCEPTED, "kept remote pair of c");
     endtask
 
+    // SCRUBBER AGAINST PACKETS
+    // Established associations are left idle until half-open sentinels of
+    // the same age are scrubbed, which marks the second epoch. The third
+    // follows 1024 cycles later, and data then reaches each association
+    // around the time that its scrubber finds it due. Each association is
+    // either torn down before its first packet or kept for good, never
+    // deleted after a packet refreshed it.
+    task scrub_race();
+      association_info racers[$];
+      association_info sentinels[$];
+      association_info order[$];
+      logic [31:0] base;
+      logic [31:0] count;
+      longint      marked;
+      int          kept = 0;
+      int          scrubbed = 0;
+
+      set_rates(0, 0, 100, 1);
+      for (int i = 0; i < 64; i++)
+        racers.push_back(new_association(i % 4));
+      open_many(racers, 0);
+      for (int h = 0; h < 4; h++) begin
+        sentinels.push_back(new_association(h));
+        send(init_packet(sentinels[h], h % 2, 0));
+      end
+      settle();
+      read_register(SCRUB_ADDRESS, base);
+      write_register(EPOCH_ADDRESS, 32'd1);
+      marked = cycle;
+      do
+        read_register(SCRUB_ADDRESS, count);
+      while (count < base + 4 && cycle < marked + 5000);
+      if (count < base + 4)
+        fail("half-open sentinels not scrubbed within three periods of 1024 cycles");
+      marked = cycle;
+      foreach (sentinels[h])
+        model.scrub(model.lookup(sentinels[h].key(0, 0)));
+
+      // one packet for each association spread over 1200 cycles, in random order
+      order = racers;
+      for (int i = 0; i < order.size(); i++) begin
+        int j = random.range(i, order.size() - 1);
+        association_info swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      wait_cycles(400);
+      foreach (order[i]) begin
+        packet item = data_packet(order[i], 0, 0, random.chance(50), 1, 1);
+        item.scrub_race = 1;
+        send(item);
+        wait_cycles(19);
+      end
+
+      // then each one every 300 cycles, which keeps a refreshed record young
+      for (int round = 0; round < 5; round++) begin
+        foreach (racers[i]) begin
+          packet item = data_packet(racers[i], 0, 0, random.chance(50), 1, 1);
+          item.scrub_race = 1;
+          send(item);
+          wait_cycles(4);
+        end
+        wait_cycles(40);
+      end
+      settle();
+      write_register(EPOCH_ADDRESS, 32'd0);
+
+      foreach (racers[i]) begin
+        int association = model.lookup(racers[i].key(0, 0));
+        if (!race_outcome.exists(association))
+          fail("an association of the scrubber race saw no packet");
+        if (race_outcome[association] == NO_ASSOCIATION) begin
+          model.scrub(association);
+          scrubbed++;
+        end else
+          kept++;
+      end
+      race_outcome.delete();
+      $display("teardown: scrubber race from %0d cycles after the sentinels, %0d kept, %0d scrubbed",
+               400, kept, scrubbed);
+      foreach (racers[i])
+        send(data_packet(racers[i], 0, 0, random.chance(50), 1, 1));
+      settle();
+      wait_cycles(100);
+      check_counters();
+    endtask
+
     // TEST: TEARDOWN
     task test_teardown();
       association_info half_open[$];
@@ -1592,14 +1760,36 @@ module sat_tb;
       association_info active[$];
       association_info items[$];
       association_info d;
+      association_info slow[4];
+      association_info late[4];
+      bit              late_answered = 0;
       longint idle_since;
 
       set_rates(10, 10, 80, 1);
 
+      // With a period of three epochs of 1024 cycles, a half-open association
+      // idle for less than 3072 cycles is at most one epoch old and is kept
+      write_register(EPOCH_ADDRESS, 32'd3);
+      for (int h = 0; h < 4; h++) begin
+        slow[h] = new_association(h);
+        send(init_packet(slow[h], h % 2, 0));
+      end
+      settle();
+      wait_cycles(2400);
+      for (int h = 0; h < 4; h++)
+        expect_packet(init_ack_packet(slow[h], !(h % 2), 0), ACCEPTED, "half-open kept with a period of three");
+      settle();
+      for (int h = 0; h < 4; h++)
+        expect_packet(control_packet(slow[h], ABORT, h % 2), ACCEPTED, "abort after the INIT ACK");
+      settle();
+
       // ageing on every home: associations in INIT_IN or INIT_OUT,
-      // COOKIE_ECHOED and SHUTDOWN are scrubbed, active ones are kept
+      // COOKIE_ECHOED and SHUTDOWN are scrubbed, active ones are kept, and a
+      // half-open one answered within one period is kept
       write_register(EPOCH_ADDRESS, 32'd1);
       for (int h = 0; h < 4; h++) begin
+        late[h] = new_association(h);
+        send(init_packet(late[h], h % 2, 0));
         half_open.push_back(new_association(h));
         closing.push_back(new_association(h));
         active.push_back(new_association(h));
@@ -1622,6 +1812,16 @@ module sat_tb;
       while (cycle < idle_since + 2300) begin
         foreach (active[h])
           send(data_packet(active[h], random.range(0, 1), 0, random.chance(50), 2));
+        if (cycle >= idle_since + 600 && !late_answered) begin
+          for (int h = 0; h < 4; h++) begin
+            expect_packet(init_ack_packet(late[h], !(h % 2), 0), ACCEPTED, "half-open answered within one period");
+            expect_packet(control_packet(late[h], COOKIE_ECHO, h % 2), ACCEPTED, "half-open answered within one period");
+            expect_packet(control_packet(late[h], COOKIE_ACK, !(h % 2)), ACCEPTED, "half-open answered within one period");
+          end
+          late_answered = 1;
+        end else if (late_answered)
+          foreach (late[h])
+            send(data_packet(late[h], 0, 0, random.chance(50), 1));
         wait_cycles(300);
       end
       write_register(EPOCH_ADDRESS, 32'd0);
@@ -1638,8 +1838,16 @@ module sat_tb;
         expect_packet(data_packet(closing[h], 0, 0, 1), NO_ASSOCIATION, "scrubbed closing association");
         expect_packet(data_packet(active[h], 0, 0, 1), ACCEPTED, "active association kept");
         expect_packet(data_packet(active[h], 1, 0, 0), ACCEPTED, "active association kept");
+        expect_packet(data_packet(late[h], 0, 0, 1), ACCEPTED, "answered association kept");
       end
       settle();
+      for (int h = 0; h < 4; h++) begin
+        expect_packet(control_packet(active[h], ABORT, 1), ACCEPTED, "abort before the scrubber race");
+        expect_packet(control_packet(late[h], ABORT, 0), ACCEPTED, "abort before the scrubber race");
+      end
+      settle();
+
+      scrub_race();
 
       // associations with pairs on several slices
       for (int i = 0; i < 8; i++) begin
@@ -1713,6 +1921,71 @@ module sat_tb;
       expect_packet(data_packet(d, 0, 0, 1), NO_ASSOCIATION, "after abort in INIT_OUT");
     endtask
 
+    // LEASES AT ONE HOME
+    // Forty associations homed at one slice, with pair s indexed at slice
+    // home + s. With their chunks held back, every slot of every slice holds
+    // or waits for one of these records, so the home's lock table and waiter
+    // queues fill.
+    task home_pressure(input int home);
+      association_info homed[$];
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 40; i++) begin
+        association_info item = new_association(home);
+        for (int s = 1; s < 4; s++)
+          add_remote(item, (((home + s) % 4) << 8) | random.range(0, 255));
+        homed.push_back(item);
+      end
+      open_many(homed, 1);
+      settle();
+
+      // every slot a holder
+      chunk_allowance = 0;
+      foreach (homed[i])
+        send(data_packet(homed[i], i % 4, 0, random.chance(50), 1, 1));
+      wait_descriptors();
+      wait_cycles(60);
+      chunk_allowance = -1;
+      settle();
+
+      // thirty holders, then waiters for the ten records locked last, so that
+      // records are handed from the high entries of the lock table
+      for (int round = 0; round < 2; round++) begin
+        chunk_allowance = 0;
+        for (int k = 0; k < 30; k++)
+          send(data_packet(homed[10 * round + k], k % 4, 0, random.chance(50), 2, 1));
+        for (int k = 20; k < 30; k++)
+          send(data_packet(homed[10 * round + k], (k + 1 + round) % 4, 0, random.chance(50), 1, 1));
+        wait_descriptors();
+        wait_cycles(60);
+        chunk_allowance = -1;
+        settle();
+      end
+
+      // ten holders, each with a waiter on every other slice
+      chunk_allowance = 0;
+      for (int k = 0; k < 10; k++)
+        send(data_packet(homed[k], k % 4, 0, random.chance(50), 2, 1));
+      for (int step = 1; step < 4; step++)
+        for (int k = 0; k < 10; k++)
+          send(data_packet(homed[k], (k + step) % 4, 0, random.chance(50), 1, 1));
+      wait_descriptors();
+      wait_cycles(60);
+      chunk_allowance = -1;
+      settle();
+
+      // every record once more from a slice that did not hold it, with a state change
+      foreach (homed[i])
+        expect_packet(control_packet(homed[i], SHUTDOWN, 1, (i + 2) % 4, 0), ACCEPTED, "shutdown after the pressure");
+      settle();
+      foreach (homed[i])
+        expect_packet(control_packet(homed[i], COOKIE_ACK, 0, (i + 3) % 4, 0), BAD_STATE, "each record kept its own state");
+      settle();
+      foreach (homed[i])
+        expect_packet(control_packet(homed[i], ABORT, 0, i % 4, 0), ACCEPTED, "abort after the pressure");
+      settle();
+    endtask
+
     // TEST: EXHAUSTION
     task test_exhaustion();
       association_info set_members[$];
@@ -1723,6 +1996,8 @@ module sat_tb;
       bit              remote_side[$];
       int full_set;
 
+      for (int home = 0; home < 4; home++)
+        home_pressure(home);
       set_rates(0, 0, 100, 0);
 
       // a set filled past four ways
@@ -1854,6 +2129,214 @@ module sat_tb;
       settle();
       foreach (many[i])
         send(data_packet(many[i], 0, 0, !sides[i]));
+      settle();
+
+      same_key_chaining = 1;
+      set_rates(0, 0, 100, 0);
+      // an INIT right behind a failed one, and an INIT right behind an ABORT,
+      // each finds its slot's record gone and takes a new one, many times on
+      // one slice
+      for (int i = 0; i < 12; i++) begin
+        association_info again = new_association(0);
+        packet failed_init = init_packet(again, 1, 0);
+        failed_init.vtag = 32'h0000_0055;
+        expect_packet(failed_init, BAD_TAG, "failed init before its retransmission");
+        expect_packet(init_packet(again, 1, 0), ACCEPTED, "init right behind a failed init");
+        wait_drained();
+        expect_packet(init_ack_packet(again, 0, 0), ACCEPTED, "init ack after the failed init");
+        expect_packet(control_packet(again, COOKIE_ECHO, 1), ACCEPTED, "cookie echo after the failed init");
+        expect_packet(control_packet(again, COOKIE_ACK, 0), ACCEPTED, "cookie ack after the failed init");
+        expect_packet(control_packet(again, ABORT, 1), ACCEPTED, "abort before a new init");
+        again.remote_tag = fresh_tag();
+        expect_packet(init_packet(again, 1, 0), ACCEPTED, "init right behind an abort");
+        wait_drained();
+      end
+      wait_cycles(SETTLE_CYCLES);
+
+      same_key_chaining = 0;
+    endtask
+
+    // LEASE CASES
+    // X is homed at slice 0 and Y at slice 1. Pair 0 of X and pair 1 of Y are
+    // indexed at slice 0, pair 1 of X and pair 0 of Y at slice 1.
+    task lease_pair(output association_info x, output association_info y);
+      x = new_association(0);
+      add_remote(x, (1 << 8) | random.range(0, 255));
+      y = new_association(1);
+      add_remote(y, (0 << 8) | random.range(0, 255));
+      open_association(x, 1, 1);
+      open_association(y, 0, 1);
+      settle();
+    endtask
+
+    function packet lease_data(association_info item, int remote, int chunks = 2);
+      return data_packet(item, remote, 0, random.chance(50), chunks, 1);
+    endfunction
+
+    task wait_descriptors();
+      while (waiting.size() > 0 || desc_queue.size() > 0 || desc_current != null)
+        @(posedge clk);
+    endtask
+
+    task lease_case_done(input string name, input longint start);
+      wait_drained();
+      if (cycle - start > 2000)
+        fail($sformatf("lease case %s took %0d cycles to its last verdict", name, cycle - start));
+      $display("lease case %s: last verdict %0d cycles after the first descriptor", name, cycle - start);
+      chunk_allowance = -1;
+      beat_lanes = 4;
+      settle();
+    endtask
+
+    task lease_cases();
+      association_info x;
+      association_info y;
+      association_info fillers[$];
+      association_info leased[$];
+      packet  item;
+      longint start;
+      int     base;
+      int     used_sets[int];
+      int     new_set;
+
+      set_rates(0, 0, 100, 0);
+
+      // lease_rejudge_arrival: second chunks of 10 and 11 held back 40 cycles
+      lease_pair(x, y);
+      start = cycle;
+      chunk_allowance = 1;
+      send(lease_data(x, 0));
+      send(lease_data(y, 0));
+      send(lease_data(x, 1));
+      send(lease_data(y, 1));
+      wait_descriptors();
+      wait_cycles(40);
+      chunk_allowance = -1;
+      lease_case_done("lease_rejudge_arrival", start);
+
+      // lease_rejudge_oldest: five back to back, chunks without pause
+      lease_pair(x, y);
+      start = cycle;
+      send(lease_data(x, 0));
+      send(lease_data(x, 1));
+      send(lease_data(y, 0));
+      send(lease_data(y, 1));
+      send(lease_data(x, 0));
+      lease_case_done("lease_rejudge_oldest", start);
+
+      // lease_stale_recall: chunks of 11 held back until X has been given up
+      lease_pair(x, y);
+      start = cycle;
+      chunk_allowance = 2;
+      send(lease_data(x, 0));
+      send(lease_data(x, 0));
+      send(lease_data(x, 1));
+      send(lease_data(y, 1));
+      wait_descriptors();
+      wait_cycles(30);
+      chunk_allowance = -1;
+      lease_case_done("lease_stale_recall", start);
+
+      // lease_wound: lookups at slice 0 delayed behind six others, and the
+      // chunks of slice 1's packets held back, so that 13 is granted X first
+      lease_pair(x, y);
+      for (int i = 0; i < 6; i++)
+        fillers.push_back(new_association(0));
+      open_many(fillers, 0);
+      settle();
+      start = cycle;
+      chunk_allowance = 6 + 4;
+      foreach (fillers[i])
+        send(lease_data(fillers[i], 0, 1));
+      send(lease_data(x, 0));
+      send(lease_data(y, 1));
+      send(lease_data(y, 0));
+      send(lease_data(x, 1));
+      wait_descriptors();
+      wait_cycles(60);
+      chunk_allowance = -1;
+      lease_case_done("lease_wound", start);
+
+      // lease_recall_in_read: 10.1 held back until X is recalled, then beats of two records
+      lease_pair(x, y);
+      start = cycle;
+      chunk_allowance = 0;
+      send(lease_data(x, 0));
+      send(lease_data(x, 0));
+      send(lease_data(x, 1));
+      wait_descriptors();
+      wait_cycles(25);
+      beat_lanes = 2;
+      chunk_allowance = -1;
+      lease_case_done("lease_recall_in_read", start);
+
+      // lease_update_priority: an ASCONF on X whose insert goes to slice 0,
+      // slice 0's other slots waiting for records that slice 1 holds, and a
+      // lookup that finds no free slot
+      lease_pair(x, y);
+      for (int i = 0; i < 9; i++) begin
+        association_info item = new_association(1);
+        add_remote(item, (0 << 8) | random.range(0, 255));
+        leased.push_back(item);
+        used_sets[item.hash(1, 0)] = 1;
+      end
+      used_sets[y.hash(1, 0)] = 1;
+      open_many(leased, 1);
+      settle();
+      do
+        new_set = random.range(0, 255);
+      while (used_sets.exists(new_set));
+      start = cycle;
+      chunk_allowance = 0;
+      item = control_packet(x, ASCONF, 1);
+      item.records[0].value = fresh_tag();
+      add_remote(x, (0 << 8) | new_set);
+      item.address(KIND_ADD, x.remote_handles[x.remote_handles.size() - 1]);
+      expect_packet(item, ACCEPTED, "lease_update_priority address addition");
+      foreach (leased[i])
+        send(lease_data(leased[i], 0, 1));
+      foreach (leased[i])
+        send(lease_data(leased[i], 1, 1));
+      send(lease_data(y, 1));
+      wait_descriptors();
+      wait_cycles(40);
+      chunk_allowance = -1;
+      lease_case_done("lease_update_priority", start);
+      expect_packet(lease_data(x, x.remote_handles.size() - 1), ACCEPTED, "pair added while a lookup stalled");
+      settle();
+
+      // lease_stall_give_up: 11 fills slice 1's chunk buffer, 12.2 and 13.1 share a beat
+      lease_pair(x, y);
+      start = cycle;
+      send(lease_data(x, 0, 1));
+      send(lease_data(x, 1, 16));
+      send(lease_data(x, 0));
+      send(lease_data(x, 1));
+      lease_case_done("lease_stall_give_up", start);
+
+      // lease_write_buffer_bypass: 12.2 held back until 11 has its verdict.
+      // 11 moves X to SHUTDOWN, and data passes in either state, so every
+      // order gives the same verdicts, and a lost write-back shows after.
+      lease_pair(x, y);
+      start = cycle;
+      base = int'(verdict_total);
+      chunk_allowance = 4;
+      item = lease_data(x, 0);
+      item.commutes = 1;
+      send(item);
+      item = control_packet(x, SHUTDOWN, 1, 1, 0);
+      item.commutes = 1;
+      send(item);
+      item = lease_data(x, 0);
+      item.commutes = 1;
+      send(item);
+      while (verdict_total < base + 2)
+        @(posedge clk);
+      chunk_allowance = -1;
+      lease_case_done("lease_write_buffer_bypass", start);
+      expect_packet(control_packet(x, COOKIE_ACK, 0), BAD_STATE, "SHUTDOWN kept through the write buffer");
+      expect_packet(lease_data(x, 1), ACCEPTED, "data in SHUTDOWN");
+      settle();
     endtask
 
     // TEST: LONG PACKETS
@@ -1870,6 +2353,8 @@ module sat_tb;
       end
       open_many(items, 1);
       settle();
+
+      lease_cases();
 
       // descriptors far ahead of their chunks
       chunk_hold = 1;
@@ -2103,6 +2588,35 @@ module sat_tb;
         item.address(KIND_ADD, 20'h00001);
         expect_packet(item, MALFORMED, "burst");
         expect_packet(data_packet(b, 0, 0, 1, 4), ACCEPTED, "burst");
+
+        // direction selects the tag
+        item = data_packet(b, 0, 0, 1, 1, 1);
+        item.vtag = b.remote_tag;
+        expect_packet(item, BAD_TAG, "forged inbound data with the remote tag");
+        item = data_packet(b, 0, 0, 0, 1, 1);
+        item.vtag = b.remote_tag;
+        expect_packet(item, ACCEPTED, "outbound data with the remote tag");
+        item = data_packet(b, 0, 0, 0, 1, 1);
+        item.vtag = b.local_tag;
+        expect_packet(item, BAD_TAG, "outbound data with the local tag");
+        item = control_packet(b, HEARTBEAT, 1);
+        item.vtag = b.remote_tag;
+        expect_packet(item, BAD_TAG, "forged inbound heartbeat with the remote tag");
+      end
+
+      // one reason through every reorder-buffer entry from every slice
+      for (int slice = 0; slice < 4; slice++) begin
+        association_info b = new_association(slice);
+        open_association(b, slice % 2, 0);
+        settle();
+        for (int i = 0; i < 64; i++)
+          expect_packet(control_packet(b, COOKIE_ECHO, slice % 2), BAD_STATE, "reason 5 through the reorder buffer");
+        for (int i = 0; i < 64; i++) begin
+          item = data_packet(b, 0, 0, 1, 1, 1);
+          item.records[0].tag_low ^= 6'h01;
+          expect_packet(item, TAG_MISMATCH, "reason 10 through the reorder buffer");
+        end
+        settle();
       end
 
       // bundled INIT with data on a new key
@@ -2561,6 +3075,36 @@ module sat_tb;
       reopen(items);
       settle();
 
+      // rst_n with descriptors taken and their chunks still waiting, one in mid-packet
+      chunk_allowance = 5;
+      for (int i = 0; i < 6; i++)
+        send(data_packet(items[i], 0, 0, random.chance(50), 3, 1));
+      wait_descriptors();
+      wait_cycles(20);
+      if (chunk_allowance != 0)
+        fail("chunk records of the held packets did not leave before the reset");
+      core_reset(CORE_RESET_CYCLES, 0.1 + 0.8 * random.range(0, 9) / 10.0);
+      wait_sweep();
+
+      // both streams restart at a packet boundary, first with a header-only packet
+      begin
+        association_info nobody = new_association(random.range(0, 3));
+        packet item = new_packet(nobody, 0, 0, 1);
+        item.empty();
+        if (item.records.size() != 1 || !item.records[0].last)
+          fail("a header-only packet must send one empty record with last set");
+        expect_packet(item, NO_ASSOCIATION, "header-only packet first after rst_n");
+      end
+      reopen(items);
+      settle();
+      foreach (items[i]) begin
+        packet item = new_packet(items[i], 0, 0, random.chance(50));
+        item.empty();
+        expect_packet(item, ACCEPTED, "header-only packet after rst_n");
+        expect_packet(data_packet(items[i], 0, 0, random.chance(50), 3, 1), ACCEPTED, "data after rst_n in mid-packet");
+      end
+      settle();
+
       // rst_axi_n alone during traffic and AXI accesses
       reset_traffic(items, 300);
       fork
@@ -2617,6 +3161,113 @@ module sat_tb;
       reopen(items);
       reset_traffic(items, 200);
     endtask
+    // TESTS OF BEHAVIOUR NOT YET BUILT
+    // Outcomes come from the test alone, one packet at a time.
+    task scripted(input packet item, input int reason, input string label);
+      item.scripted = 1;
+      expect_packet(item, reason, label);
+      wait_drained();
+    endtask
+
+    function packet tagged_packet(association_info item, int remote, int local_index, bit inbound,
+                                  logic [31:0] vtag, int chunk_type, logic [31:0] value = 0);
+      packet result = new_packet(item, remote, local_index, inbound);
+      result.vtag = vtag;
+      result.init = chunk_type == INIT;
+      result.chunk(chunk_type, minimum_length(chunk_type) + 8, value);
+      return result;
+    endfunction
+
+    // TEST: RESTART
+    // The remote endpoint restarts beside the live association. The live
+    // association keeps its tags until the restart's COOKIE ECHO, and the
+    // new tags hold after it.
+    task test_restart();
+      association_info a;
+      logic [31:0] restart_remote;
+      logic [31:0] restart_local;
+
+      set_rates(0, 0, 100, 0);
+      a = new_association(random.range(0, 3));
+      scripted(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init");
+      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, INIT_ACK, a.local_tag), ACCEPTED, "init ack");
+      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+      wait_cycles(SETTLE_CYCLES);
+      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "inbound data");
+      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "outbound data");
+
+      // restart from the remote endpoint
+      restart_remote = fresh_tag();
+      restart_local = fresh_tag();
+      scripted(tagged_packet(a, 0, 0, 1, 0, INIT, restart_remote), ACCEPTED, "restart init");
+      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "old tags after the restart init");
+      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "old tags after the restart init");
+      scripted(tagged_packet(a, 0, 0, 0, restart_remote, INIT_ACK, restart_local), ACCEPTED, "restart init ack");
+      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, SACK), ACCEPTED, "old tags after the restart init ack");
+      scripted(tagged_packet(a, 0, 0, 1, restart_local, COOKIE_ECHO), ACCEPTED, "restart cookie echo");
+      scripted(tagged_packet(a, 0, 0, 0, restart_remote, COOKIE_ACK), ACCEPTED, "restart cookie ack");
+      wait_cycles(SETTLE_CYCLES);
+
+      // the new tags hold, the old ones are refused
+      scripted(tagged_packet(a, 0, 0, 1, restart_local, DATA), ACCEPTED, "new tags after the restart");
+      scripted(tagged_packet(a, 0, 0, 0, restart_remote, DATA), ACCEPTED, "new tags after the restart");
+      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG, "old local tag after the restart");
+      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), BAD_TAG, "old remote tag after the restart");
+      scripted(tagged_packet(a, 0, 0, 1, restart_local, ABORT), ACCEPTED, "abort of the restarted association");
+      wait_cycles(FREE_SETTLE_CYCLES);
+      scripted(tagged_packet(a, 0, 0, 1, restart_local, DATA), NO_ASSOCIATION, "after the abort");
+    endtask
+
+    // TEST: INIT RETRY
+    // The INIT is retried to the second local address. The INIT ACK lists
+    // both local addresses, and afterwards both pairs lead to the one
+    // association that was established.
+    task test_init_retry();
+      association_info a;
+      packet item;
+
+      set_rates(0, 0, 100, 0);
+      a = new_association(random.range(0, 3));
+      add_local(a, (random.range(0, 3) << 8) | random.range(0, 255));
+      scripted(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init to the first local address");
+      wait_cycles(SETTLE_CYCLES);
+      scripted(tagged_packet(a, 0, 1, 1, 0, INIT, a.remote_tag), ACCEPTED, "init retried to the second local address");
+      item = tagged_packet(a, 0, 1, 0, a.remote_tag, INIT_ACK, a.local_tag);
+      item.address(KIND_ADD, a.local_handles[0]);
+      item.address(KIND_ADD, a.local_handles[1]);
+      scripted(item, ACCEPTED, "init ack from the second local address, listing both");
+      scripted(tagged_packet(a, 0, 1, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      scripted(tagged_packet(a, 0, 1, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+      wait_cycles(SETTLE_CYCLES);
+
+      // both pairs reach the association that was established
+      for (int l = 0; l < 2; l++) begin
+        scripted(tagged_packet(a, 0, l, 1, a.local_tag, DATA), ACCEPTED, "inbound data on each pair");
+        scripted(tagged_packet(a, 0, l, 0, a.remote_tag, DATA), ACCEPTED, "outbound data on each pair");
+      end
+      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, SHUTDOWN), ACCEPTED, "shutdown on the first pair");
+      scripted(tagged_packet(a, 0, 1, 0, a.remote_tag, COOKIE_ACK), BAD_STATE, "second pair sees the shutdown");
+      scripted(tagged_packet(a, 0, 1, 0, a.remote_tag, SHUTDOWN_ACK), ACCEPTED, "shutdown ack on the second pair");
+      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, SHUTDOWN_COMPLETE), ACCEPTED, "shutdown complete");
+      wait_cycles(FREE_SETTLE_CYCLES);
+      for (int l = 0; l < 2; l++)
+        scripted(tagged_packet(a, 0, l, 1, a.local_tag, DATA), NO_ASSOCIATION, "each pair after the teardown");
+    endtask
+
+    task finish_open();
+      settle();
+      wait_cycles(100);
+      expect_register(PACKETS_ADDRESS, 32'(model.packets), "PACKETS");
+      expect_register(VERDICTS_ADDRESS, 32'(model.verdicts), "VERDICTS");
+      for (int r = 0; r < 12; r++)
+        expect_register(VERDICT_COUNT_ADDRESS + 12'(4 * r), 32'(model.verdict_count[r]),
+                        $sformatf("VERDICT_COUNT[%0d]", r));
+      $display("run %s: %0d packets, %0d cycles", test_name, model.packets, cycle);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
   endclass
 
   // MAIN
@@ -2668,7 +3319,7 @@ module sat_tb;
         run.test_teardown();
       end
       "exhaustion": begin
-        cycle_limit = 30000;
+        cycle_limit = 45000;
         run.test_exhaustion();
       end
       "duplicate_init": begin
@@ -2694,6 +3345,16 @@ module sat_tb;
       "resets": begin
         cycle_limit = 40000;
         run.test_resets();
+      end
+      "restart": begin
+        cycle_limit = 10000;
+        run.test_restart();
+        run.finish_open();
+      end
+      "init_retry": begin
+        cycle_limit = 10000;
+        run.test_init_retry();
+        run.finish_open();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
