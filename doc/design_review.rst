@@ -168,9 +168,9 @@ models of the record lease protocol.
      - A recall sent to the old holder while it waits for a grant is lost,
        and two slices wait on each other.
      - serious
-     - Every grant names the oldest waiter still queued in its waiter
-       field, and the new holder treats it as a recall.
-     - model; ``contention``
+     - With every grant the home recalls the new holder for the oldest
+       waiter still queued (in the models, the grant's waiter field).
+     - model; ``contention``, ``long_packets``
    * - 23
      - Nothing tells the walker a packet's direction, so a forged inbound
        packet with the remote tag passes.
@@ -185,7 +185,8 @@ models of the record lease protocol.
      - None yet. The walker keeps the live tags and refuses the INIT with
        ``init_collision``, so a restarted peer cannot reconnect until the
        old association ages out or is aborted. Open.
-     - ``duplicate_init`` (the refusal only)
+     - ``duplicate_init`` (the refusal); ``make bench-open``
+       (``restart``), which fails
    * - 25
      - A reset in mid-packet, or a packet without chunks, makes
        descriptors and chunks lose step for good.
@@ -202,13 +203,14 @@ models of the record lease protocol.
      - serious
      - None yet. Provisional index entries would let the INIT ACK's insert
        replace the stale one. Open.
-     - not covered
+     - ``make bench-open`` (``init_retry``), which fails
    * - 27
      - A recall sent while its grant is still in the home's two-cycle SRAM
        read reaches the waiting slot before the grant; the slot drops it,
        and with chunk backpressure both slices hang.
      - serious
-     - A recall for a lease whose grant is still in the SRAM read is
-       written into that grant's waiter field. The RTL's home has not
-       yet been checked against this case. Open.
-     - model (``model-faults``); no bench run yet
+     - In the models, the recall is written into the grant's waiter
+       field. The design's home holds a fetch for a record until that
+       record's grant has left, so the recall trails the grant on the same
+       channel. This form is not model-checked.
+     - model (``model-faults``); ``long_packets``

@@ -776,15 +776,11 @@ slice sent earlier.
    * - 24:17
      - lease number
    * - 31:25
-     - waiter's ``seq`` (recall, and a grant with bit 32 set)
+     - waiter's ``seq`` (recall)
    * - 32
-     - the grant names a waiter (0 in other kinds)
+     - grant of a newly allocated record
    * - 288:33
      - record (grant)
-
-A grant answers a fetch with the stored record and an allocate with a
-newly allocated record, so the slot knows from its own request which one
-it has been granted.
 
 **Write-back** (``wb``, 277 bits)
 
@@ -831,13 +827,13 @@ The home answers as follows.
   write-back.
 * When a queued fetch becomes the oldest waiter, the holder is sent a
   recall that carries the current lease number and the waiter's ``seq``.
-* Every grant carries the ``seq`` of the oldest waiter still queued in its
-  waiter field, when there is one. No recall is sent for a waiter that a
-  grant names.
-* A recall that falls due while the grant of its lease is still in the
-  home, in the SRAM read or waiting for the ``rsp`` transmit flop, is not
-  sent. Its waiter is written into that grant's waiter field instead, so
-  no recall for a lease leaves the home ahead of the lease's grant.
+* With every grant to a record that still has waiters, the home sends the
+  new holder a recall for the oldest of them in the next cycle, on the same
+  ``rsp`` channel, so the recall arrives after its grant.
+* A fetch for a record whose grant is still in the home (in the SRAM read
+  or waiting for the ``rsp`` transmit flop) waits until that grant has
+  left. Its recall therefore never leaves the home ahead of the lease's
+  grant.
 * A write-back whose lease number is the current one ends the lease, and
   the oldest waiter is granted with the written data. A write-back for
   another lease is dropped. The rules here never make a slot send one, so
@@ -851,14 +847,17 @@ A slot acts on a recall only when it holds the recall's record under the
 recall's lease number. A slot that has begun its write-back, is waiting
 for a grant, is paused or holds another lease drops the recall.
 
-The holder's waiter is the oldest waiter named by its grant or by a recall
-since then. A holder without a waiter walks its attached packets and
-writes back when none is left. A holder with a waiter walks its attached
-packets in arrival order while the next one is older than the waiter or
-has already walked a chunk under this lease, and then writes back. The
-packets left stay attached, and the slot fetches again for the oldest of
-them as soon as its write-back has left. That fetch queues behind every
-older waiter.
+The holder's waiter is the oldest waiter named by a recall since its
+grant. A holder without a waiter walks its attached packets and
+writes back when none is left. A holder with a waiter attaches no packet
+younger than the waiter. Such a packet opens another slot of the same
+slice for the record, and that slot's fetch queues at the home. The holder
+walks its attached packets in arrival order while the next one is older
+than the waiter. A packet younger than the waiter whose walk has begun
+gives the record up at its next chunk boundary. The holder then writes
+back. The packets left stay attached, and the slot fetches again for the
+oldest of them as soon as its write-back has left. That fetch queues
+behind every older waiter.
 
 A walk is stalled when its next chunk, the packet's first included, is not
 in the slice's chunk buffer. A stalled walk gives the record up when the

@@ -171,14 +171,15 @@ lookup that waits for a slot.
 and slot, the lease number and the waiter queue sorted by ``seq``. It takes
 at most one message from each crossbar a cycle. The queue is kept oldest
 first to avoid granting the record to a younger waiter that must hand it
-back at once. Safety does not rest on that order, because every grant names
-the oldest waiter, and the message model passes with either order.
+back at once. Safety does not rest on that order, because the oldest waiter is
+recalled with every grant, and the message model passes with either
+order.
 
 A grant that follows a write-back carries the written data. Every other
-grant reads the record through the two-cycle SRAM read. The waiter field
-of a grant stays open until the grant enters the ``rsp`` transmit flop, so
-that a fetch that becomes the oldest waiter in that time can write its
-``seq`` there.
+grant reads the record through the two-cycle SRAM read. A request for a
+record cannot enter the home's second stage while that stage or the
+follow-up register holds the same record, so a recall for a waiter that
+arrives during the read leaves after the grant.
 
 The record of a write-back, unless the write-back frees it, enters the
 two-entry write buffer and is written to its bank in a later cycle in which
@@ -441,6 +442,24 @@ The models leave out the following.
   nothing releases without data and the home grants the next waiter
   through an SRAM read, whereas every write-back of the design carries the
   record.
+
+The design differs from the models in three rules of the lease
+protocol, and these differences are not model-checked.
+
+* The models carry the oldest waiter in the grant's waiter field. The home
+  of the design sends it as a recall in the cycle after the grant, on the
+  same ``rsp`` channel, and a fetch for a record whose grant is still in
+  the home waits until the grant has left. Every recall therefore reaches
+  its slot after its grant, which is the property that the cycle model's
+  case 27 needs.
+* The models keep one slot per record in a slice. The design opens a
+  second slot for a packet younger than the waiter of a recalled holder.
+* The models let a holder finish a packet begun under its lease. The
+  design gives the record up at the next chunk boundary of a begun packet
+  that is younger than the waiter.
+
+The testbench runs the eight lease cases against the design, but the
+models have not been rerun with these three rules.
 
 The model write-up also lists eight cases for the testbench, one for each
 counterexample, that force the same message orders at the ports.
