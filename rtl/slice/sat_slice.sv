@@ -199,7 +199,7 @@ module sat_slice (
     // Kinds 2 and 3 are index updates, kinds 0 and 1 write-backs for the home
     assign update_valid    = wb_rx_out_valid && wb_rx_out_data[3];
     assign writeback_valid = wb_rx_out_valid && !wb_rx_out_data[3];
-    assign wb_rx_out_ready = wb_rx_out_data[3] ? update_ready : writeback_ready;
+    assign wb_rx_out_ready = wb_rx_out_valid && (wb_rx_out_data[3] ? update_ready : writeback_ready);
 
     logic [2:0] wb_count_taken;
     logic [2:0] wb_count_kept;
