@@ -156,6 +156,7 @@ package sat_ref_model;
     bit          commutes = 0;                // any order among such packets gives the same outcome
     bit          scrub_race = 0;              // may find its association torn down by a scrubber
     bit          scripted = 0;                // outcome given by the test alone
+    bit          order_free = 0;              // the test gives it the same outcome in every order
 
     // outcome from the model
     int          reason;

@@ -207,6 +207,7 @@ module sat_tb;
   int             race_outcome[int];        // reason seen by each association that raced a scrubber
   bit             verdict_hold = 0;
   int             slice_chunks[4];
+  int             slice_descriptors[4];     // taken since rst_n, for each index slice
   longint         full_stall_with_chunks = 0;
   int             most_in_flight = 0;
   longint         latency_worst = 0;
@@ -288,6 +289,8 @@ module sat_tb;
   function automatic bit hazard(packet q);
     logic [71:0] key = q.key();
     int          lookup_set = q.set_id();
+    if (q.order_free)
+      return 0;
     foreach (pending[i]) begin
       packet p = pending[i].item;
       bit same_key = p.key() == key;
@@ -403,6 +406,7 @@ module sat_tb;
 
       if (desc_valid && desc_ready) begin
         desc_current.desc_cycle = now;
+        slice_descriptors[desc_current.item.slice()]++;
         accepted++;
         desc_current = null;
       end
@@ -884,6 +888,8 @@ module sat_tb;
       rst_n_request = 1;
       core_release_cycle = cycle + 1;
       flush_traffic();
+      foreach (slice_descriptors[s])
+        slice_descriptors[s] = 0;
       chunk_allowance = -1;
       expected.delete();
       pending.delete();
@@ -1753,6 +1759,46 @@ module sat_tb;
       check_counters();
     endtask
 
+    // IDLE RECORDS OF BOTH EPOCH PARITIES
+    // Eight established associations at home 0 are each walked once, 200
+    // cycles apart. The walks span more than one epoch of 1024 cycles, so
+    // the records carry epochs of both parities, and every one of them must
+    // be scrubbed once it is three epochs old.
+    task epoch_parities();
+      association_info idle[$];
+      logic [31:0] base;
+      logic [31:0] count;
+      longint      marked;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 8; i++)
+        idle.push_back(new_association(0));
+      open_many(idle, 0);
+      settle();
+      read_register(SCRUB_ADDRESS, base);
+      write_register(EPOCH_ADDRESS, 32'd1);
+      foreach (idle[i]) begin
+        expect_packet(data_packet(idle[i], 0, 0, random.chance(50), 1, 1), ACCEPTED, "walk that sets the epoch");
+        wait_drained();
+        wait_cycles(200);
+      end
+
+      // the last record is three epochs old within 3072 cycles of its walk
+      marked = cycle;
+      do
+        read_register(SCRUB_ADDRESS, count);
+      while (count < base + 8 && cycle < marked + 5000);
+      write_register(EPOCH_ADDRESS, 32'd0);
+      if (count != base + 8)
+        fail($sformatf("%0d of 8 idle established associations scrubbed %0d cycles after their last walk",
+                       count - base, cycle - marked));
+      foreach (idle[i]) begin
+        model.scrub(model.lookup(idle[i].key(0, 0)));
+        expect_packet(data_packet(idle[i], 0, 0, random.chance(50)), NO_ASSOCIATION, "idle association scrubbed");
+      end
+      settle();
+    endtask
+
     // TEST: TEARDOWN
     task test_teardown();
       association_info half_open[$];
@@ -1765,6 +1811,7 @@ module sat_tb;
       bit              late_answered = 0;
       longint idle_since;
 
+      epoch_parities();
       set_rates(10, 10, 80, 1);
 
       // With a period of three epochs of 1024 cycles, a half-open association
@@ -1995,6 +2042,10 @@ module sat_tb;
       association_info refused[$];
       bit              remote_side[$];
       int full_set;
+      int free_left;
+      association_info x;
+      association_info stale;
+      packet item;
 
       for (int home = 0; home < 4; home++)
         home_pressure(home);
@@ -2046,15 +2097,23 @@ module sat_tb;
         settle();
       end
 
-      // record store of home 2: 512 records, then store full
-      for (int i = 0; i < RECORDS_PER_HOME; i++) begin
-        association_info item = new_association(2, i % 256);
+      // X is homed at slice 1, with its second pair indexed at slice 0 away
+      // from set 8, which the packet on the lowest slot below looks up
+      x = new_association(1);
+      add_remote(x, (0 << 8) | random.range(9, 255));
+      open_association(x, 1, 1);
+      settle();
+
+      // record store of home 0 filled, then store full
+      free_left = model.free_records(0);
+      for (int i = 0; i < free_left; i++) begin
+        association_info item = new_association(0, i % 256);
         store_members.push_back(item);
         remote_side.push_back(random.chance(50));
         send(init_packet(item, remote_side[i], 0));
       end
       for (int i = 0; i < 6; i++) begin
-        association_info item = new_association(2, random.range(0, 255));
+        association_info item = new_association(0, random.range(0, 255));
         refused.push_back(item);
         expect_packet(init_packet(item, 1, 1), NO_RECORD, "init with the home store full");
       end
@@ -2067,9 +2126,38 @@ module sat_tb;
       // the abort carries the tag that the half-open association already knows
       expect_packet(control_packet(store_members[3], ABORT, !remote_side[3]), ACCEPTED, "abort in a full store");
       settle();
+
+      // A failing INIT on X's second pair, looked up while slice 1 walks a
+      // long packet and then an ASCONF that deletes the pair from X. The
+      // INIT's slot is granted X after the ASCONF, finds the pair gone, hands
+      // X back and allocates the freed record, which the failed INIT frees
+      // again. The tag fails in every order, and the freed record must be
+      // there for the next INIT.
+      send(data_packet(x, 0, 0, 1, 16, 1));
+      item = control_packet(x, ASCONF, 1);
+      item.records[0].value = fresh_tag();
+      item.address(KIND_DELETE, x.remote_handles[1]);
+      expect_packet(item, ACCEPTED, "asconf deletes the pair of a pending init");
+      expect_packet(init_ack_packet(store_members[8], !remote_side[8], 0), ACCEPTED, "packet on the lowest slot");
+      stale = new();
+      stale.remote_handles.push_back(x.remote_handles[1]);
+      stale.local_handles.push_back(x.local_handles[0]);
+      stale.remote_port = x.remote_port;
+      stale.local_port = x.local_port;
+      stale.remote_tag = fresh_tag();
+      stale.local_tag = fresh_tag();
+      item = init_packet(stale, 1, 0);
+      item.vtag = fresh_tag();
+      item.order_free = 1;
+      expect_packet(item, BAD_TAG, "failed init on a pair being deleted");
+      settle();
+      x.remote_handles.delete(1);
+
       expect_packet(init_packet(refused[0], 1, 0), ACCEPTED, "init takes the freed record");
       settle();
       expect_packet(init_packet(refused[1], 0, 0), NO_RECORD, "store full again");
+      expect_packet(data_packet(x, 0, 0, 1), ACCEPTED, "association kept through the asconf");
+      expect_packet(data_packet(stale, 0, 0, 1), NO_ASSOCIATION, "deleted pair and failed init left nothing");
       settle();
     endtask
 
@@ -2339,6 +2427,56 @@ module sat_tb;
       settle();
     endtask
 
+    // LEASE REFETCH ORDER
+    // A paused slot fetches again for the oldest packet still attached, and
+    // that packet's seq decides who walks the record next. X is homed at
+    // slice 2 and Z at slice 3, each with a pair at slices 0 and 1. At slice
+    // 0, 10 holds X and 11 holds Z, and 12 and 13 at slice 1 wait for Z and
+    // X. Only the first twelve chunks of 10 are sent, so both slots at slice
+    // 0 give their records up at the stall. Seven misses follow at slice 0,
+    // then 14 on X, so the slot queue of slice 0 wraps between 10 and 14.
+    // X must come back to slice 0 for 10, which is older than 13, or the two
+    // slices wait for each other.
+    task lease_refetch_order();
+      association_info x;
+      association_info z;
+      association_info nobody[$];
+      longint start;
+
+      set_rates(0, 0, 100, 0);
+      x = new_association(2);
+      add_remote(x, (0 << 8) | random.range(0, 255));
+      add_remote(x, (1 << 8) | random.range(0, 255));
+      z = new_association(3);
+      add_remote(z, (0 << 8) | random.range(0, 255));
+      add_remote(z, (1 << 8) | random.range(0, 255));
+      open_association(x, 1, 1);
+      open_association(z, 0, 1);
+      for (int i = 0; i < 7; i++)
+        nobody.push_back(new_association(0));
+      settle();
+
+      // the slot queue of slice 0 holds twelve packets, and 10 takes its last entry
+      while (slice_descriptors[0] % 12 != 11) begin
+        send(data_packet(nobody[0], 0, 0, 1));
+        wait_drained();
+      end
+
+      start = cycle;
+      chunk_allowance = 12;
+      send(lease_data(x, 1, 20));
+      send(lease_data(z, 1, 1));
+      send(lease_data(z, 2, 16));
+      foreach (nobody[i])
+        send(data_packet(nobody[i], 0, 0, 1));
+      send(lease_data(x, 2, 1));
+      send(lease_data(x, 1, 1));
+      wait_descriptors();
+      wait_cycles(80);
+      chunk_allowance = -1;
+      lease_case_done("lease_refetch_order", start);
+    endtask
+
     // TEST: LONG PACKETS
     task test_long_packets();
       association_info items[$];
@@ -2355,6 +2493,7 @@ module sat_tb;
       settle();
 
       lease_cases();
+      lease_refetch_order();
 
       // descriptors far ahead of their chunks
       chunk_hold = 1;
