@@ -323,33 +323,36 @@ module chunk_walker (
     end
 
     // ADDRESS CHANGES
+    // Both directions are decided in parallel and the direction selects a result, because the
+    // direction bit has a wide fanout and arrives late.
+    logic [3:0]  remote_at;
+    logic [1:0]  local_at;
     logic [3:0]  sender_at;
-    logic [1:0]  sender_last;
-    logic        sender_full;
+    logic        remote_change;
+    logic        local_change;
     logic [1:0]  free_place;
     logic        address_change;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            sender_at[i] = remote_handle[i] == chunk_handle && 2'(i) <= remote_last;
+            remote_at[i] = remote_handle[i] == chunk_handle && 2'(i) <= remote_last;
         end
-        if (!inbound) begin
-            sender_at = {2'b00, local_handle[1] == chunk_handle && local_last, local_handle[0] == chunk_handle};
-        end
-        sender_last = inbound ? remote_last : {1'b0, local_last};
-        sender_full = inbound ? remote_last == 2'd3 : local_last;
-        free_place  = 2'd0;
+        local_at  = {local_handle[1] == chunk_handle && local_last, local_handle[0] == chunk_handle};
+        sender_at = inbound ? remote_at : {2'b00, local_at};
+        free_place = 2'd0;
         for (int i = 3; i >= 0; i--) begin
             if (sender_at[i]) begin
                 free_place = 2'(i);
             end
         end
         if (chunk_kind == 2'd1) begin
-            address_change = sender_at == 4'd0 && !sender_full;
+            remote_change = remote_at == 4'd0 && remote_last != 2'd3;
+            local_change  = local_at == 2'd0 && !local_last;
         end else begin
-            address_change = sender_at != 4'd0 && sender_last != 2'd0;
+            remote_change = remote_at != 4'd0 && remote_last != 2'd0;
+            local_change  = local_at != 2'd0 && local_last;
         end
-        address_change = address_change && address_context == ADDRESS_APPLY;
+        address_change = (inbound ? remote_change : local_change) && address_context == ADDRESS_APPLY;
     end
 
     // RECORD UPDATE

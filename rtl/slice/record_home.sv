@@ -144,8 +144,8 @@ module record_home (
     logic         valid2;
     logic [2:0]   op2;
     logic [8:0]   index2;
-    logic         hit2;
-    logic [5:0]   entry2;
+    logic [LOCKS-1:0] match2;
+    logic [LOCKS-1:0] current_match2;
     logic         allocated2;
     logic         bypass2;
     logic         bypass_entry2;
@@ -154,6 +154,11 @@ module record_home (
     logic [6:0]   seq2;
     logic         free2;
     logic         read2;
+
+    // Lock entry fields, reduced from match2
+    logic         hit2;
+    logic         current2;
+    logic [5:0]   entry2;
     logic [7:0]   lease2;
     logic [1:0]   holder_slice2;
     logic [3:0]   holder_slot2;
@@ -202,56 +207,27 @@ module record_home (
     logic [LOCKS-1:0] match_other;
     logic [LOCKS-1:0] match1;
     logic             hit_other;
-    logic             hit1;
-    logic [5:0]       entry1;
-    logic [7:0]       lease1;
-    logic [3:0]       slot1;
     logic             allocated1;
     logic [1:0]       buffer_match;
     logic             bypass1;
     logic             bypass_entry1;
 
-    logic [1:0] slice1;
-    logic       waiting1;
-    logic [5:0] head1;
-    logic [6:0] head_seq1;
-
-    // Each entry compares its own lease, so the lease check does not wait for the lookup's result
+    // Each entry compares its own lease. The match vectors are registered and reduced in stage 2,
+    // so the compare is the last step of stage 1.
     logic [7:0]       lease_named1;
     logic [LOCKS-1:0] current_match1;
-    logic             current1;
 
     assign lease_named1 = writeback_valid ? writeback_data[20:13] : hold_release_lease;
 
     always_comb begin
-        entry1    = 6'd0;
-        lease1    = 8'd0;
-        slot1     = 4'd0;
-        slice1    = 2'd0;
-        waiting1  = 1'b0;
-        head1     = 6'd0;
-        head_seq1 = 7'd0;
         for (int i = 0; i < LOCKS; i++) begin
             match_writeback[i] = lock_valid[i] && lock_index[i] == writeback_data[12:4];
             match_other[i]     = lock_valid[i] && lock_index[i] == other_index;
             match1[i]          = writeback_valid ? match_writeback[i] : match_other[i];
-            if (match1[i]) begin
-                entry1    = entry1 | 6'(i);
-                lease1    = lease1 | lock_lease[i];
-                slot1     = slot1 | lock_slot[i];
-                slice1    = slice1 | lock_slice[i];
-                waiting1  = waiting1 | lock_waiting[i];
-                head1     = head1 | lock_head[i];
-                head_seq1 = head_seq1 | lock_head_seq[i];
-            end
+            current_match1[i]  = match1[i] && lock_lease[i] == lease_named1
+                                 && (writeback_valid || lock_slot[i] == SEQUENCER_SLOT);
         end
-        for (int i = 0; i < LOCKS; i++) begin
-            current_match1[i] = match1[i] && lock_lease[i] == lease_named1
-                                && (writeback_valid || lock_slot[i] == SEQUENCER_SLOT);
-        end
-        hit1       = match1 != '0;
-        hit_other  = match_other != '0;
-        current1   = current_match1 != '0;
+        hit_other = match_other != '0;
 
         // Only reads and the scrubber use the map and the bypass, never a write-back
         allocated1 = allocated[other_index];
@@ -268,6 +244,7 @@ module record_home (
     localparam int SOURCES = 4;
 
     logic               buffer_full;
+    logic [1:0]         buffer_taken;
     logic               buffer_room;
     logic               stage2_free;
     logic               lock_room;
@@ -281,15 +258,14 @@ module record_home (
     logic [SOURCES-1:1] source_bypass;
     logic [SOURCES-1:0] source_room;
     logic [SOURCES-1:0] source_accept;
-    logic [SOURCES-1:1] source_read;
     logic               advance1;
     logic               map_change2;
 
-    assign buffer_full = buffer_valid == 2'b11;
+    assign buffer_full = buffer_taken == 2'b11;
     assign buffer_room = !buffer_full;
     assign stage2_free = !valid2 || execute2;
     assign lock_room   = lock_count < 6'(LOCKS - 1);
-    assign map_change2 = op2 == OP_ALLOCATE || ((op2 == OP_WRITEBACK || op2 == OP_RELEASE) && free2);
+    assign map_change2 = op2 == OP_ALLOCATE || ((op2 == OP_WRITEBACK || op2 == OP_RELEASE) && free2 && current2);
     assign settled     = map_settle <= 2'd1 && !(execute2 && map_change2);
     assign needs_read1 = (op1 == OP_FETCH || op1 == OP_HOLD || op1 == OP_RELEASE) && !bypass1;
     assign allocate1   = fetch_data[24];
@@ -328,13 +304,10 @@ module record_home (
         for (int s = 0; s < SOURCES; s++) begin
             source_accept[s] = source_first[s] && stage2_free && source_room[s];
         end
-        source_read[1] = source_accept[1] && !source_bypass[1];
-        source_read[2] = source_accept[2] && !source_bypass[2];
-        source_read[3] = source_accept[3] && !source_bypass[3] && !allocate1;
     end
 
-    // A write-back or release for another lease is taken like a current one and then dropped
-    assign advance1 = (source_accept[1:0] != 2'b00 && current1) || source_accept[3:2] != 2'b00;
+    // A write-back or release for another lease enters stage 2 like a current one and is dropped there
+    assign advance1 = source_accept != '0;
 
     assign writeback_ready    = source_accept[0];
     assign hold_release_ready = source_accept[1];
@@ -342,15 +315,21 @@ module record_home (
     assign fetch_ready        = source_accept[3];
 
     // WRITE BUFFER FILL
-    // The record is stored into the free entry before the lease check. No held stage 2 can be
-    // reading a free entry then, because stage 2 is free.
+    // The record is stored into a free entry before the lease check, and the entry is reserved
+    // until stage 2 makes it valid or drops it. No held stage 2 can be reading a free entry then,
+    // because stage 2 is free.
     logic buffer_fill;
-    logic buffer_write;
+    logic buffer_keep1;
+    logic buffer_reserved;
+    logic buffer_commit;
     logic buffer_slot;
 
-    assign buffer_fill  = writeback_valid && !writeback_data[2] && stage2_free && buffer_room;
-    assign buffer_write = advance1 && op1 == OP_WRITEBACK && !writeback_data[2];
-    assign buffer_slot  = buffer_valid[0];
+    assign buffer_reserved = valid2 && op2 == OP_WRITEBACK && !free2;
+    assign buffer_taken    = buffer_valid | ({bypass_entry2, !bypass_entry2} & {2{buffer_reserved}});
+    assign buffer_keep1    = op1 == OP_WRITEBACK && !writeback_data[2];
+    assign buffer_fill     = writeback_valid && !writeback_data[2] && stage2_free && buffer_room;
+    assign buffer_commit   = execute2 && buffer_reserved && current2;
+    assign buffer_slot     = buffer_taken[0];
 
     // STAGE 2 REGISTER LOAD
     always_ff @(posedge clk) begin
@@ -363,24 +342,18 @@ module record_home (
 
     always_ff @(posedge clk) begin
         if (stage2_free) begin
-            op2           <= op1;
-            index2        <= index1;
-            hit2          <= hit1;
-            entry2        <= entry1;
-            allocated2    <= allocated1;
-            bypass2       <= bypass1 || buffer_write;
-            bypass_entry2 <= buffer_write ? buffer_slot : bypass_entry1;
-            slice2        <= fetch_data[3:2];
-            slot2         <= fetch_data[7:4];
-            seq2          <= fetch_data[23:17];
-            free2         <= op1 == OP_WRITEBACK ? writeback_data[2] : hold_release_free;
-            read2         <= needs_read1;
-            lease2        <= lease1;
-            holder_slice2 <= slice1;
-            holder_slot2  <= slot1;
-            waiting2      <= waiting1;
-            head2         <= head1;
-            head_seq2     <= head_seq1;
+            op2            <= op1;
+            index2         <= index1;
+            match2         <= match1;
+            current_match2 <= current_match1;
+            allocated2     <= allocated1;
+            bypass2        <= bypass1 || buffer_keep1;
+            bypass_entry2  <= buffer_keep1 ? buffer_slot : bypass_entry1;
+            slice2         <= fetch_data[3:2];
+            slot2          <= fetch_data[7:4];
+            seq2           <= fetch_data[23:17];
+            free2          <= op1 == OP_WRITEBACK ? writeback_data[2] : hold_release_free;
+            read2          <= needs_read1;
         end
     end
 
@@ -400,11 +373,19 @@ module record_home (
     assign reread2    = hold2 && read2;
     assign read_index = reread2 ? index2 : other_index;
 
+    // A bank is claimed by the first read source whether or not its read is taken, so the drain and
+    // the macro pins do not wait for the admission compares. Every read that is taken has room in
+    // the buffer, and without room no source claims a bank, so a full buffer always drains.
+    logic [SOURCES-1:1] source_claim;
+
     always_comb begin
+        source_claim[1] = source_first[1] && buffer_room;
+        source_claim[2] = source_first[2] && buffer_room;
+        source_claim[3] = source_first[3] && buffer_room && !allocate1;
         for (int b = 0; b < 2; b++) begin
             bank_busy[b] = reread2 && index2[0] == 1'(b);
             for (int s = 1; s < SOURCES; s++) begin
-                bank_busy[b] = bank_busy[b] || (source_read[s] && source_index[s][0] == 1'(b));
+                bank_busy[b] = bank_busy[b] || (source_claim[s] && source_index[s][0] == 1'(b));
             end
         end
     end
@@ -511,14 +492,14 @@ module record_home (
             buffer_newest <= 1'b0;
         end else begin
             for (int k = 0; k < 2; k++) begin
-                if (buffer_write && buffer_slot == 1'(k)) begin
+                if (buffer_commit && bypass_entry2 == 1'(k)) begin
                     buffer_valid[k] <= 1'b1;
                 end else if (drain && drain_slot == 1'(k)) begin
                     buffer_valid[k] <= 1'b0;
                 end
             end
-            if (buffer_write) begin
-                buffer_newest <= buffer_slot;
+            if (buffer_commit) begin
+                buffer_newest <= bypass_entry2;
             end
         end
     end
@@ -537,6 +518,29 @@ module record_home (
     end
 
     // STAGE 2 LOCK STATE
+    always_comb begin
+        entry2        = 6'd0;
+        lease2        = 8'd0;
+        holder_slot2  = 4'd0;
+        holder_slice2 = 2'd0;
+        waiting2      = 1'b0;
+        head2         = 6'd0;
+        head_seq2     = 7'd0;
+        for (int i = 0; i < LOCKS; i++) begin
+            if (match2[i]) begin
+                entry2        = entry2 | 6'(i);
+                lease2        = lease2 | lock_lease[i];
+                holder_slot2  = holder_slot2 | lock_slot[i];
+                holder_slice2 = holder_slice2 | lock_slice[i];
+                waiting2      = waiting2 | lock_waiting[i];
+                head2         = head2 | lock_head[i];
+                head_seq2     = head_seq2 | lock_head_seq[i];
+            end
+        end
+        hit2     = match2 != '0;
+        current2 = current_match2 != '0;
+    end
+
     logic [5:0] new_waiter;
     logic       new_head;
     logic [WAITERS-1:0] predecessor;
@@ -614,18 +618,20 @@ module record_home (
         response2     = response(slice2, RESPONSE_GRANT, slot2, index2, next_lease, 7'd0, 1'b0);
         case (op2)
             OP_WRITEBACK, OP_RELEASE: begin
-                free_now = free2;
-                if (!waiting2) begin
-                    lock_remove = 1'b1;
-                end else if (free2) begin
-                    start_drain = 1'b1;
-                end else begin
-                    grant_waiter = 1'b1;
-                    carry2       = 1'b1;
-                    start_recall = !pop_last;
-                    respond2     = 1'b1;
-                    response2    = response(pop_owner[5:4], RESPONSE_GRANT, pop_owner[3:0], index2,
-                                            next_lease, 7'd0, 1'b0);
+                if (current2) begin
+                    free_now = free2;
+                    if (!waiting2) begin
+                        lock_remove = 1'b1;
+                    end else if (free2) begin
+                        start_drain = 1'b1;
+                    end else begin
+                        grant_waiter = 1'b1;
+                        carry2       = 1'b1;
+                        start_recall = !pop_last;
+                        respond2     = 1'b1;
+                        response2    = response(pop_owner[5:4], RESPONSE_GRANT, pop_owner[3:0], index2,
+                                                next_lease, 7'd0, 1'b0);
+                    end
                 end
             end
             OP_HOLD: begin
@@ -1026,7 +1032,7 @@ module record_home (
             evt_scrub      <= 1'b0;
         end else begin
             evt_store_full <= execute2 && op2 == OP_ALLOCATE && !free_found;
-            evt_scrub      <= execute2 && op2 == OP_RELEASE && free2;
+            evt_scrub      <= execute2 && op2 == OP_RELEASE && free2 && current2;
         end
     end
 

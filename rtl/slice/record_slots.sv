@@ -119,7 +119,6 @@ module record_slots (
         return pointer == 4'(QUEUE - 1) ? 4'd0 : pointer + 4'd1;
     endfunction
 
-    // LOOKUP ATTACH
     logic [6:0]  lookup_seq;
     logic        lookup_init;
     logic [SLOTS-1:0] assoc_match;
@@ -137,13 +136,102 @@ module record_slots (
     logic        take_free;
     logic [3:0]  packet_slot;
 
-    assign lookup_seq  = lookup_desc[118:112];
-    assign lookup_init = lookup_desc[105];
+    // LOOKUP COMPARE
+    // Each lookup is compared with the slot fields one cycle ahead of its attach, and the compare is
+    // corrected for the fields written in that cycle. A lookup that cannot attach is compared again
+    // from its own register in the next cycle and tries again in the cycle after.
+    logic         attach_valid;
+    logic         attach_stale;
+    logic         attach_hit;
+    logic [10:0]  attach_assoc;
+    logic [118:0] attach_desc;
+    logic [SLOTS-1:0] attach_assoc_equal;
+    logic [SLOTS-1:0] attach_key_equal;
+    logic         attach_advance;
+    logic         refresh;
+    logic [10:0]  compare_assoc;
+    logic [71:0]  compare_key;
+    logic [SLOTS-1:0] assoc_equal;
+    logic [SLOTS-1:0] key_equal;
+    logic         taken_assoc_equal;
+    logic         taken_key_equal;
+    logic         granted_assoc_equal;
+    logic         rehome_key_equal;
+    logic [SLOTS-1:0] slot_taken;
+    logic [SLOTS-1:0] slot_regranted;
+    logic [SLOTS-1:0] slot_rehomed;
+    logic [255:0] response_record;
+    logic [SLOTS-1:0] grant;
+
+    assign refresh       = attach_valid && attach_stale;
+    assign compare_assoc = refresh ? attach_assoc : lookup_assoc;
+    assign compare_key   = refresh ? attach_desc[71:0] : lookup_desc[71:0];
 
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
-            assoc_match[s] = slot_open[s] && slot_assoc[s] == lookup_assoc;
-            key_match[s]   = slot_init[s] && slot_key[s] == lookup_desc[71:0];
+            assoc_equal[s]    = slot_assoc[s] == compare_assoc;
+            key_equal[s]      = slot_key[s] == compare_key;
+            slot_taken[s]     = take_free && free_slot == 4'(s);
+            slot_regranted[s] = grant[s] && slot_allocate[s];
+            slot_rehomed[s]   = walk_rehome && head_select[s];
+        end
+    end
+
+    assign taken_assoc_equal   = attach_assoc == compare_assoc;
+    assign taken_key_equal     = attach_desc[71:0] == compare_key;
+    assign granted_assoc_equal = {cfg_slice_id, slot_response_data[16:8]} == compare_assoc;
+    assign rehome_key_equal    = packet_desc[71:0] == compare_key;
+
+    assign attach_advance = !attach_valid || accept;
+    assign lookup_ready   = attach_advance;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            attach_valid <= 1'b0;
+            attach_stale <= 1'b0;
+        end else begin
+            if (attach_advance) begin
+                attach_valid <= lookup_valid;
+            end
+            attach_stale <= attach_valid && !attach_advance && !attach_stale;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < SLOTS; s++) begin
+            if (slot_taken[s]) begin
+                attach_assoc_equal[s] <= taken_assoc_equal;
+                attach_key_equal[s]   <= taken_key_equal;
+            end else begin
+                attach_assoc_equal[s] <= slot_regranted[s] ? granted_assoc_equal : assoc_equal[s];
+                attach_key_equal[s]   <= slot_rehomed[s] ? rehome_key_equal : key_equal[s];
+            end
+        end
+    end
+
+    logic attach_clock;
+
+    clock_gate u_attach_gate (
+        .clk       (clk),
+        .enable    (attach_advance && lookup_valid),
+        .scan_en   (scan_en),
+        .gated_clk (attach_clock)
+    );
+
+    always_ff @(posedge attach_clock) begin
+        attach_hit   <= lookup_hit;
+        attach_assoc <= lookup_assoc;
+        attach_desc  <= lookup_desc[118:0];
+    end
+
+    // LOOKUP ATTACH
+    assign lookup_seq  = attach_desc[118:112];
+    assign lookup_init = attach_desc[105];
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            assoc_match[s] = slot_open[s] && attach_assoc_equal[s];
+            key_match[s]   = slot_init[s] && attach_key_equal[s];
             forbidden[s]   = slot_state[s] == SLOT_HOLD && slot_recalled[s] && older(slot_limit[s], lookup_seq);
             free_slots[s]  = slot_state[s] == SLOT_FREE;
         end
@@ -158,9 +246,9 @@ module record_slots (
         free_found   = 1'b0;
         free_slot    = 4'd0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
-            if (lookup_hit ? assoc_match[s] : key_match[s] && lookup_init) begin
-                attach_found = !(lookup_hit && forbidden[s]);
-                close_found  = lookup_hit && forbidden[s];
+            if (attach_hit ? assoc_match[s] : key_match[s] && lookup_init) begin
+                attach_found = !(attach_hit && forbidden[s]);
+                close_found  = attach_hit && forbidden[s];
                 attach_slot  = 4'(s);
                 close_slot   = 4'(s);
             end
@@ -169,9 +257,8 @@ module record_slots (
                 free_slot  = 4'(s);
             end
         end
-        needs_slot   = !attach_found && (lookup_hit || lookup_init);
-        lookup_ready = queue_count != 4'(QUEUE) && (!needs_slot || free_found);
-        accept       = lookup_valid && lookup_ready;
+        needs_slot   = !attach_found && (attach_hit || lookup_init);
+        accept       = attach_valid && !attach_stale && queue_count != 4'(QUEUE) && (!needs_slot || free_found);
         take_free    = accept && needs_slot;
         if (attach_found) begin
             packet_slot = attach_slot;
@@ -317,7 +404,7 @@ module record_slots (
         );
 
         always_ff @(posedge entry_clock) begin
-            desc <= lookup_desc[118:0];
+            desc <= attach_desc;
             slot <= packet_slot;
         end
 
@@ -439,8 +526,6 @@ module record_slots (
     logic [1:0]   response_kind;
     logic [7:0]   response_lease;
     logic [6:0]   response_waiter;
-    logic [255:0] response_record;
-    logic [SLOTS-1:0] grant;
 
     assign response_kind   = slot_response_data[3:2];
     assign response_slot   = slot_response_data[7:4];
@@ -640,8 +725,8 @@ module record_slots (
                     SLOT_FREE: begin
                         if (take_free && free_slot == 4'(s)) begin
                             slot_state[s]    <= SLOT_FETCH;
-                            slot_open[s]     <= lookup_hit;
-                            slot_init[s]     <= !lookup_hit;
+                            slot_open[s]     <= attach_hit;
+                            slot_init[s]     <= !attach_hit;
                             slot_recalled[s] <= 1'b0;
                         end
                     end
@@ -731,8 +816,8 @@ module record_slots (
     always_ff @(posedge clk) begin
         for (int s = 0; s < SLOTS; s++) begin
             if (take_free && free_slot == 4'(s)) begin
-                slot_assoc[s]    <= lookup_assoc;
-                slot_allocate[s] <= !lookup_hit;
+                slot_assoc[s]    <= attach_assoc;
+                slot_allocate[s] <= !attach_hit;
                 slot_seq[s]      <= lookup_seq;
             end
             if (grant[s]) begin
@@ -772,7 +857,7 @@ module record_slots (
         );
 
         always_ff @(posedge key_clock) begin
-            key <= key_rehome ? packet_desc[71:0] : lookup_desc[71:0];
+            key <= key_rehome ? packet_desc[71:0] : attach_desc[71:0];
         end
 
         assign slot_key[s] = key;

@@ -623,10 +623,9 @@ module sat_slice (
         end
     end
 
+    // The data flops load every cycle, so the late walker valid reaches one flop only
     always_ff @(posedge clk) begin
-        if (walker_verdict_valid) begin
-            verdict_data <= walker_verdict_data;
-        end
+        verdict_data <= walker_verdict_data;
     end
 
 endmodule
