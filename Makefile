@@ -6,7 +6,7 @@ BUILD := build/$(LEVEL)
 SLICE_BUILD := build/sat_slice
 export LEVEL BUILD SLICE_BUILD THREADS
 
-.PHONY: synth floorplan pdn global_place place abstract global_route check-floorplan flow-ci FORCE
+.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route final gds views route check-floorplan flow-ci FORCE
 
 # RTL FILES
 # From the level's design file where there is one, else every file of the level's folders.
@@ -59,11 +59,28 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 ifeq ($(LEVEL),sat_top)
 SLICE_VIEWS := $(SLICE_BUILD)/sat_slice.lef $(foreach corner,$(CORNERS),$(SLICE_BUILD)/sat_slice_$(corner).lib)
 
+# The partition's stages hash their thread count, so the top asks for its views with the
+# partition's own count (SLICE_THREADS) to reuse a partition built with it.
+SLICE_THREADS ?= $(THREADS)
+
 .PHONY: slice-views
 slice-views:
-	$(MAKE) --no-print-directory LEVEL=sat_slice abstract
+	$(MAKE) --no-print-directory LEVEL=sat_slice THREADS=$(SLICE_THREADS) abstract
 
 $(SLICE_VIEWS): slice-views
+
+# The top's GDS takes in the slice's own.
+.PHONY: slice-layout
+slice-layout:
+	$(MAKE) --no-print-directory LEVEL=sat_slice THREADS=$(SLICE_THREADS) gds
+
+$(SLICE_BUILD)/final.gds: slice-layout
+
+# The top's own steps inside the shared stages: the clock tree balanced against the slices'
+# insertion delay, the routing capacity at the slices' corners and the GDS merge.
+$(BUILD)/cts.inputs: flow/sat_top/cts.tcl
+$(BUILD)/global_route.inputs: flow/sat_top/global_route.tcl
+$(BUILD)/gds.inputs: flow/sat_top/gds.py $(SLICE_BUILD)/final.gds
 endif
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SLICE_VIEWS) flow/$(LEVEL)/floorplan.tcl flow/scan.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
@@ -92,23 +109,70 @@ $(BUILD)/place.inputs: $(BUILD)/global_place.odb flow/place.tcl flow/sdc/$(LEVEL
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call openroad,place,flow/place.tcl)
 
-# PARTITION ABSTRACT
-# One session for each corner, so that each view has its own corner's delays.
-$(BUILD)/abstract.inputs: $(BUILD)/place.odb flow/abstract.tcl flow/sdc/sat_slice_func.sdc $(COMMON) FORCE
+# CLOCK TREE
+$(BUILD)/cts.inputs: $(BUILD)/place.odb flow/cts.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(THREADS) $(CORNERS))
 
-$(BUILD)/sat_slice_%.lib: $(BUILD)/abstract.inputs
-	$(call openroad,abstract_$*,flow/abstract.tcl,CORNER=$*)
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call openroad,cts,flow/cts.tcl)
 
-# The slow corner's session also writes the LEF.
-$(BUILD)/sat_slice.lef: $(BUILD)/sat_slice_SS.lib
+# GLOBAL ROUTE
+# Both levels route from their clock trees. ROUTE_FROM=place measures a level's routing
+# capacity from placement alone.
+ROUTE_FROM ?= cts
 
-# TOP GLOBAL ROUTE
-$(BUILD)/global_route.inputs: $(BUILD)/place.odb flow/global_route.tcl $(COMMON) FORCE
-	$(call inputs,$(THREADS) $(CORNERS))
+$(BUILD)/global_route.inputs: $(BUILD)/$(ROUTE_FROM).odb flow/global_route.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS) $(ROUTE_FROM))
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.inputs
-	$(call openroad,global_route,flow/global_route.tcl)
+	$(call openroad,global_route,flow/global_route.tcl,ROUTE_FROM=$(ROUTE_FROM))
+
+# DETAILED ROUTE
+$(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb flow/detail_route.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS))
+
+$(BUILD)/detail_route.odb: $(BUILD)/detail_route.inputs
+	$(call openroad,detail_route,flow/detail_route.tcl)
+
+# FILL, NETLIST AND PARASITICS
+# The final stage also writes the DEF, the netlist without physical cells, the extracted SPEF
+# of each corner and the SDC as read.
+FINAL_VIEWS := $(BUILD)/final.def $(BUILD)/$(LEVEL).v $(BUILD)/$(LEVEL).sdc $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).spef)
+
+$(BUILD)/final.inputs: $(BUILD)/detail_route.odb flow/final.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS))
+
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(call openroad,final,flow/final.tcl)
+
+$(FINAL_VIEWS): $(BUILD)/final.odb
+
+# GDS
+# The routed DEF merged with the kit's cell layouts.
+$(BUILD)/gds.inputs: $(BUILD)/final.def flow/gds.py FORCE
+	$(call inputs,)
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	@echo "$(LEVEL): gds"
+	@/usr/bin/time -f "$(LEVEL) gds: %e s, %M kB" -a -o $(BUILD)/run_times.txt \
+	    $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds.tmp > $(BUILD)/gds.log 2>&1 \
+	    || (tail -20 $(BUILD)/gds.log; exit 1)
+	@mv $(BUILD)/final.gds.tmp $(BUILD)/final.gds
+
+# PARTITION ABSTRACT
+# One session for each corner, so that each view has its own corner's delays. The views come
+# from the final database once it exists, and from placement before that.
+ABSTRACT_FROM ?= $(if $(wildcard $(BUILD)/final.odb),final,place)
+ABSTRACT_INPUTS := $(BUILD)/$(ABSTRACT_FROM).odb $(if $(filter final,$(ABSTRACT_FROM)),$(foreach corner,$(CORNERS),$(BUILD)/sat_slice_$(corner).spef))
+
+$(BUILD)/abstract.inputs: $(ABSTRACT_INPUTS) flow/abstract.tcl flow/sdc/sat_slice_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS) $(ABSTRACT_FROM))
+
+$(BUILD)/sat_slice_%.lib: $(BUILD)/abstract.inputs
+	$(call openroad,abstract_$*,flow/abstract.tcl,CORNER=$* ABSTRACT_FROM=$(ABSTRACT_FROM))
+
+# The slow corner's session also writes the LEF and the pin order.
+$(BUILD)/sat_slice.lef $(BUILD)/sat_slice_pins.txt: $(BUILD)/sat_slice_SS.lib
 
 # TARGETS
 synth: $(BUILD)/synth.v
@@ -116,8 +180,19 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
-abstract: $(BUILD)/sat_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/sat_slice_$(corner).lib)
+abstract: $(BUILD)/sat_slice.lef $(BUILD)/sat_slice_pins.txt $(foreach corner,$(CORNERS),$(BUILD)/sat_slice_$(corner).lib)
+cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# The hand-off views of the routed partition: abstract and pin order, Liberty for each corner,
+# netlist, SPEF for each corner and SDC.
+views: $(FINAL_VIEWS)
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) ABSTRACT_FROM=final abstract
+
+route: gds views
 
 check-floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -156,6 +231,27 @@ ci-floorplan: flow-ci
 	LEVEL=sat_slice BUILD=build/sat_slice DATABASE=build/sat_slice/global_place.odb \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# SIGN-OFF
+# Every level from its sources to GDS, the partition before the top, then the sign-off command
+# at each level and the project's own checks. Every step runs even after another has failed,
+# and the target fails at the end if any did. It takes hours, so it runs outside CI.
+SIGNOFF_THREADS ?= 3
+
+-include scripts/checks.mk
+
+.PHONY: signoff
+signoff:
+	@mkdir -p build/signoff; \
+	failed=""; \
+	step() { name=$$1; shift; echo "signoff step $$name: $$*"; "$$@" || failed="$$failed $$name"; }; \
+	step sat_slice-flow $(MAKE) --no-print-directory LEVEL=sat_slice THREADS=$(SIGNOFF_THREADS) route; \
+	step sat_top-flow $(MAKE) --no-print-directory LEVEL=sat_top THREADS=$(SIGNOFF_THREADS) gds; \
+	step sat_slice-signoff signoff run signoff/sat_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_slice; \
+	step sat_top-signoff signoff run signoff/sat_top.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_top; \
+	step own-checks $(MAKE) --no-print-directory own-checks; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 # PICTURES
 # Placed layouts coloured by unit, for runs/.
 pictures:
@@ -165,3 +261,6 @@ pictures:
 # PROTOCOL MODELS
 # The Murphi models of the record lease protocol, outside CI.
 -include model/model.mk
+
+# DIRECTED RUNS OUTSIDE THE BENCH
+-include tb/bench.mk

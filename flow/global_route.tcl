@@ -1,10 +1,23 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/report.tcl
 
-read_db $build/place.odb
-read_libraries SS
+# The route starts from the clock tree where the level has one, and from placement where the
+# run only measures the level's routing capacity.
+set source_stage [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "place"}]
+set clocked [expr {$source_stage ne "place"}]
+read_db $build/$source_stage.odb
+if {$clocked} {
+    set ::clock_tree_built 1
+    read_libraries {SS FF}
+} else {
+    read_libraries SS
+}
 set_cell_choice
 read_sdc_strict flow/sdc/${design}_func.sdc
 set_parasitics
+if {$clocked} {
+    set_wire_rc -clock -layer M5
+}
 
 # LAYERS
 # Signals on M2 to M7 at the top and M2 to M6 in a slice, with a quarter of each layer's
@@ -12,29 +25,71 @@ set_parasitics
 set top_layer [expr {$design eq "sat_top" ? $top_top_layer : $partition_top_layer}]
 set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $min_layer-$top_layer 0.25
+if {[file exists flow/$design/global_route.tcl]} {source flow/$design/global_route.tcl}
 
 # GLOBAL ROUTE
-# Ten rounds of congestion repair bound the run time. Any overflow left is reported, not fatal,
-# since this run measures the spine's capacity.
-global_route -congestion_report_file $build/global_route_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
+# Ten rounds of congestion repair bound the run time. The overflow is read from the router's
+# final report. A run from placement reports it and goes on, since it measures capacity.
+proc route_with_overflow {args} {
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error $message
+    }
+    set totals [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $log]
+    if {![llength $totals]} {
+        utl::error FLW 61 "No total overflow in the global router's report."
+    }
+    return [lindex $totals end]
+}
+set overflow [route_with_overflow -congestion_report_file $build/global_route_congestion.rpt \
+    -allow_congestion -congestion_iterations 10 -verbose]
+utl::info FLW 62 "Global route overflow: $overflow."
+if {$clocked && $overflow > 0} {
+    write_db $build/global_route_failed.odb
+    utl::error FLW 63 "Global route left $overflow overflow, see $build/global_route_congestion.rpt."
+}
+
+# TIMING
+# Judged on global-route parasitics, and repaired at the clock tree only. Hold repair here made
+# no progress in 19 minutes on global-route parasitics. On placement estimates it ran, but the
+# detailed placement after it, in the router's incremental mode, crashed in the router's
+# callback (GlobalRouter::addDirtyNet) on the nets of the new buffers.
+if {$clocked} {
+    # ANTENNAS
+    # The kit's LEF carries no antenna rules and no diode cell, so there is nothing to repair.
+    # The check still runs, to show that no rule applies.
+    check_antennas -report_file $build/global_route_antennas.rpt
+
+    estimate_parasitics -global_routing
+    check_constraints
+    report_stage global_route {SS FF}
+}
 
 # SPINE CUT
 # Nets whose guides cross the die's mid-height between the slices' east strips, where the
 # spine's wires meet the most tracks' demand.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set cut [expr {([$die yMin] + [$die yMax]) / 2}]
-set crossing 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        if {[$box yMin] < $cut && [$box yMax] > $cut} {
-            incr crossing
-            break
+if {$design eq "sat_top"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set cut [expr {([$die yMin] + [$die yMax]) / 2}]
+    set crossing 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box yMin] < $cut && [$box yMax] > $cut} {
+                incr crossing
+                break
+            }
         }
     }
+    utl::info FLW 60 "$crossing nets cross the die's mid-height at [ord::dbu_to_microns $cut] um."
 }
-utl::info FLW 60 "$crossing nets cross the die's mid-height at [ord::dbu_to_microns $cut] um."
 
+if {$clocked} {
+    global_connect
+    check_supplies
+}
 save_stage global_route

@@ -5,17 +5,28 @@ set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
 # LIBERTY
-# One corner a session, the standard cells first so that the session's units are ps and fF.
-# The kit's Liberty has timing groups on output pins, which OpenSTA reports and ignores.
-proc read_libraries {corner} {
+# One corner (SS, TT or FF), or several for repair, the standard cells first so that the
+# session's units are ps and fF. The kit's Liberty has timing groups on output pins, which
+# OpenSTA reports and ignores (STA-1212), its corners differ in a few XOR and XNOR arcs
+# (STA-1111), and the SRAM's one typical view serves every corner (STA-1140).
+proc read_libraries {corners} {
     global sram_lib build design
     suppress_message STA 1212
-    foreach lib [cell_libs $corner] {
-        read_liberty $lib
+    suppress_message STA 1111
+    suppress_message STA 1140
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        define_corners {*}$corners
     }
-    read_liberty $sram_lib
-    if {$design eq "sat_top"} {
-        read_liberty $::env(SLICE_BUILD)/sat_slice_$corner.lib
+    foreach corner $corners {
+        set corner_args [expr {$several ? [list -corner $corner] : {}}]
+        foreach lib [cell_libs $corner] {
+            read_liberty {*}$corner_args $lib
+        }
+        read_liberty {*}$corner_args $sram_lib
+        if {$design eq "sat_top"} {
+            read_liberty {*}$corner_args $::env(SLICE_BUILD)/sat_slice_$corner.lib
+        }
     }
 }
 

@@ -14,6 +14,13 @@ set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# At the slow corner on estimated wires, ahead of the clock tree, on the worst half of the
+# failing endpoints. On a netlist that missed by 850 ps it took 12 minutes and won back 440 ps.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 50 -max_iterations 40
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -204,16 +204,20 @@ foreach port [$block getBTerms] {
     set layer [[$box getTechLayer] getName]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    # The notch and the spine are the die's middle fifth
+    set die_width [microns [$die dx]]
+    set spine_left [expr {0.4 * $die_width}]
+    set spine_right [expr {0.6 * $die_width}]
     if {$level eq "sat_slice"} {
         set fits [expr {[$box xMax] == [$die xMax] && $y >= 124.0 && $y <= 232.0 && $layer in {M4 M6}}]
     } elseif {[string match desc_* $name] || [string match chunk_* $name]} {
-        set fits [expr {[$box yMin] == 121500 && $x > 160.0 && $x < 240.0 && $layer in {M5 M7}}]
+        set fits [expr {[$box yMin] == 121500 && $x > $spine_left && $x < $spine_right && $layer in {M5 M7}}]
     } elseif {[string match verdict_* $name]} {
-        set fits [expr {[$box yMax] == [$die yMax] && $x > 160.0 && $x < 240.0 && $layer in {M5 M7}}]
+        set fits [expr {[$box yMax] == [$die yMax] && $x > $spine_left && $x < $spine_right && $layer in {M5 M7}}]
     } elseif {[string match axi_* $name]} {
         set fits [expr {[$box xMin] == [$die xMin] && $y > 239.0 && $y < 247.1 && $layer in {M4 M6}}]
     } else {
-        set fits [expr {[$box yMax] == [$die yMax] && $x > 140.0 && $x < 260.0 && $layer in {M5 M7}}]
+        set fits [expr {[$box yMax] == [$die yMax] && $x > 0.35 * $die_width && $x < 0.65 * $die_width && $layer in {M5 M7}}]
     }
     if {!$fits} {
         miss "pin $name at ($x, $y) on $layer"

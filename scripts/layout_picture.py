@@ -42,7 +42,7 @@ block_layer = picture.layer(101, 0)
 die_layer = picture.layer(102, 0)
 unit_layers = [picture.layer(index + 1, 0) for index in range(len(units))]
 for instance in top.each_inst():
-    if instance.cell.name.startswith("VIA"):
+    if re.match(r"VIA|FILLER|DECAP|TAPCELL", instance.cell.name):
         continue
     name = str(instance.property("name") or "")
     size = sizes.get(instance.cell.name)

@@ -9,13 +9,14 @@ link_design $design
 read_sdc_strict flow/sdc/sat_slice_func.sdc
 
 # OUTLINE
-# The outline is set by the top: two slices and an 8 um gap in the 486 um die height with 4 um
-# at each edge give 235 um, and the 160 um left of the spine less 4 um and 6 um gives 150 um.
-# The core is 1.08 um inside it, 34,400 um2. The eight macros take 8 x 16.72 x 84 = 11,236 um2,
-# and scan, the clock tree, repair and the SRAM hold buffers add about 30% to the logic area
-# of synthesis, so the routed partition reaches 52% with (0.52 x 34,400 - 11,236) / 1.3 =
-# 5,120 um2 of synthesized logic. The stage prints the netlist's own figure.
-set width 150.0
+# The height is set by the top: two slices and an 8 um gap in the 486 um die height with 4 um
+# at each edge give 235 um. The width follows the first placement, whose cells and taps took
+# about 13,100 um2 at 70.8% of a 150 um wide core. The clock tree, hold buffers and repair add
+# about 15% and the pipelining of the long paths about 5%, so the routed logic reaches about
+# 15,800 um2. With the eight macros (8 x 16.72 x 84 = 11,236 um2), 52% needs
+# (15,800 + 11,236) / 0.52 = 52,000 um2, which is 226 x 235 um. The core is 1.08 um inside the
+# outline. The stage prints the netlist's own figure.
+set width 226.0
 set height 235.0
 set margin 1.08
 initialize_floorplan -site $site \
@@ -35,13 +36,18 @@ set logic_area [expr {$logic_area / pow([$block getDbUnitsPerMicron], 2)}]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
 utl::info FLW 10 [format "Logic %.0f um2, macros 11236 um2, core %.0f um2: %.1f%% before scan and repair, about %.1f%% routed." \
-    $logic_area $core_area [expr {100.0 * ($logic_area + 11236) / $core_area}] [expr {100.0 * (1.3 * $logic_area + 11236) / $core_area}]]
+    $logic_area $core_area [expr {100.0 * ($logic_area + 11236) / $core_area}] [expr {100.0 * (1.56 * $logic_area + 11236) / $core_area}]]
 
 # MACROS
 # Record macros in a row along the north edge, mirrored (MY), and index macros along the south
 # edge, turned (R180): both rows have their pins to the east and their read data towards the
 # band between them. Each macro has an 8 um channel east of it. The south row sits where its
 # turned pins fall on M4 tracks (0.024 um off the 0.048 um grid), the north row on the grid.
+#
+# Both rows start at the core's west edge. The macros' west edges carry no pins, so a strip west
+# of the rows would hold cells far from both the macro pins and the spine pins. With the rows at the west edge every cell lies between a macro
+# pin edge and the east pins, and the band and the east strip run at most 127 um from the last
+# macro's pin edge to the pins.
 proc macros_matching {pattern} {
     global sram_master
     set found {}

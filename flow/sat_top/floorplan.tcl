@@ -9,15 +9,16 @@ link_design $design
 read_sdc_strict flow/sdc/sat_top_func.sdc
 
 # OUTLINE
-# The die is 400 x 486 um with a notch of a fifth of its width by a quarter of its height
-# (80 x 121.5 um) at the bottom centre, around the classifier. The die and the core are both
-# that notched polygon. The die's box is the bounding rectangle, and the floorplan covers the
-# notch with a placement blockage and an obstruction on every layer, so no rows, grid, cells or
-# wires fall in it.
-set width 400.0
+# The die is 590 x 486 um: two 226 um slices with 4 um to the die edge and 6 um to the spine
+# on each side (2 x 236 um), and the spine between them as the die's middle fifth (118 um). The
+# notch is that fifth of the width by a quarter of the height (118 x 121.5 um, x 236 to 354)
+# at the bottom centre, around the classifier. The die and the core are both that notched
+# polygon, so the rows stop at the notch. The die's box is the bounding rectangle, and an
+# obstruction on every layer keeps the grid and the wires out of the notch.
+set width 590.0
 set height 486.0
-set notch_left 160.0
-set notch_right 240.0
+set notch_left 236.0
+set notch_right 354.0
 set notch_top 121.5
 set margin 1.08
 proc notched {inset} {
@@ -34,12 +35,21 @@ proc notched {inset} {
 initialize_floorplan -site $site -die_area [notched 0] -core_area [notched $margin]
 source $platform_dir/openRoad/make_tracks.tcl
 
+set block [ord::get_db_block]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+        odb::dbObstruction_create $block $layer \
+            [ord::microns_to_dbu $notch_left] 0 [ord::microns_to_dbu $notch_right] [ord::microns_to_dbu $notch_top]
+    }
+}
+
 # SLICES
-# Each slice is 4 um from the die edge, 8 um from its neighbour above or below and 6 um from the
-# spine, the die's middle fifth above the notch. The right-hand copies are mirrored (MY), so
+# Each 226 x 235 um slice is 4 um from the die edge, 8 um from its neighbour above or below
+# (4 + 235 + 8 + 235 + 4 = 486 um) and 6 um from the spine, the die's middle fifth above the
+# notch. The right-hand copies are mirrored (MY), so
 # that every copy has its pins on the spine side. Heights are snapped to 0.192 um, where the
 # M4 and M6 tracks of the slice and the top coincide, and x to the placement sites.
-set slice_width 150.0
+set slice_width 226.0
 set slice_height 235.0
 proc on_sites {x} {
     global margin
@@ -87,6 +97,7 @@ proc port_names {patterns} {
 }
 
 proc place_pin_row {names side from to at} {
+    global height
     if {$side eq "horizontal"} {
         set layers {M5 0.012 0.096 M7 0.016 0.128}
     } else {
@@ -107,7 +118,7 @@ proc place_pin_row {names side from to at} {
         lassign [lindex $slots [expr {$index * [llength $slots] / [llength $names]}]] layer position
         set thickness [expr {$layer in {M4 M5} ? 0.024 : 0.032}]
         if {$side eq "horizontal"} {
-            place_pin -pin_name $name -layer $layer -location [list $position [expr {$at + ($at > 0 && $at < 400 ? 0.15 : -0.15)}]] \
+            place_pin -pin_name $name -layer $layer -location [list $position [expr {$at + ($at < $height ? 0.15 : -0.15)}]] \
                 -pin_size [list $thickness 0.3]
         } else {
             place_pin -pin_name $name -layer $layer -location [list [expr {$at + 0.15}] $position] \

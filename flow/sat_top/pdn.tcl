@@ -13,7 +13,8 @@ set_voltage_domain -power VDD -ground VSS
 # Rails on M1 and M2 and M5 and M6 straps for the spine's cells, as in the slices. M7 straps
 # run upright over the whole die, slices included, 21.6 um apart, so that a pair takes 1.2 um
 # in each 21.6 um and leaves M7 to the spine's signals that cross the slices' east strips. M8
-# and M9 carry power only.
+# and M9 carry power only. The M9 pairs, 43.2 um apart across the 590 um die, are the columns
+# of the bump array, whose 16 um bumps feed them 43.2 um apart.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

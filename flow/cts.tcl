@@ -1,0 +1,141 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/report.tcl
+
+read_db $build/place.odb
+read_libraries {SS FF}
+set_cell_choice
+read_sdc_strict flow/sdc/${design}_func.sdc
+set_parasitics
+
+# CLOCK WIRES
+# The tree is routed on M4 to M6. The platform's clock estimate of 51 ohm/um is far above M5's
+# 19, so the tree is built against M5.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well ahead of the
+# flops, and hold repair would pay for it. Their clock pins leave the tree until it is built.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    lappend macro_clocks $pin [$pin getNet]
+    $pin disconnect
+}
+
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_[lindex $vt_flavours 0]
+# Dummy loads stay out: with both corners loaded the builder finds no layout for its dummy
+# inverter (CTS-0118), although the kit has one.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets \
+    -dont_use_dummy_load
+
+# Each macro gets a buffer of its own beside its clock pin, fed from the branch above the
+# nearest leaf that its own net feeds through buffers alone. The macro is then clocked about
+# as late as the flops on that leaf, with no clock gate in between. Hung on the leaf itself,
+# the four macros of a row put about 250 um of wire on one leaf and were clocked 330 ps after
+# its flops.
+proc clock_source {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return $net
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return NULL
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+set leaves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set leaf 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            set leaf 1
+            break
+        }
+    }
+    if {$leaf} {
+        lappend leaves $net [clock_source $net]
+    }
+}
+foreach {pin root} $macro_clocks {
+    lassign [$pin getAvgXY] - x y
+    set best NULL
+    set distance 1e12
+    foreach {net source} $leaves {
+        if {$source ne $root} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] bx by
+        set here [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$here < $distance} {
+            set distance $here
+            set best $net
+        }
+    }
+    if {$best eq "NULL"} {
+        utl::error FLW 80 "No leaf of the tree for [[$pin getInst] getName]."
+    }
+    set branch [[[$best getFirstOutput] getInst] findITerm A]
+    set name [[$pin getInst] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$branch getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 81 [format "%s clock from %s, %.1f um from the leaf's driver." \
+        $name [[$branch getNet] getName] [ord::dbu_to_microns $distance]]
+}
+global_connect
+
+# PROPAGATED CLOCKS
+# The SDC is read again once the tree is built, so that the port budgets count from the
+# registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc_strict flow/sdc/${design}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[file exists flow/$design/cts.tcl]} {source flow/$design/cts.tcl}
+report_clock_skew -digits 1
+report_stage cts_tree {SS FF}
+
+# TIMING REPAIR
+# Setup at the slow corner, then hold at both corners with a margin for the few picoseconds
+# that flat timing across the levels loses against the partition alone. Setup repair is left
+# out while the slow corner misses by more than a tenth of the period, since such a design
+# needs its RTL changed, and repair on it had not ended after 25 minutes.
+detailed_placement
+estimate_parasitics -placement
+set period [get_property [get_clocks clk] period]
+set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+if {$worst > -0.1 * $period} {
+    repair_timing -setup -repair_tns 50 -max_iterations 40
+} else {
+    utl::warn FLW 82 [format "Setup repair skipped: the slow corner misses by %.0f ps." [expr {-$worst}]]
+}
+repair_timing -hold -hold_margin 10
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+check_macros
+global_connect
+check_supplies
+
+# TIMING
+estimate_parasitics -placement
+check_constraints
+report_clock_skew -digits 1
+report_stage cts {SS FF}
+
+save_stage cts

@@ -1,0 +1,31 @@
+source [file dirname [info script]]/open.tcl
+
+read_db $build/global_route.odb
+set ::clock_tree_built 1
+read_libraries SS
+read_sdc_strict flow/sdc/${design}_func.sdc
+set_parasitics
+
+# DETAILED ROUTE
+# On the global router's guides, which the database keeps, and on the same layers.
+set top_layer [expr {$design eq "sat_top" ? $top_top_layer : $partition_top_layer}]
+set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $build/detail_route_drc.rpt -verbose 1
+
+# CHECKS
+# Violations left by the router are counted and reported, and the stage goes on so that the
+# sign-off deck judges the layout.
+set violations 0
+if {[file exists $build/detail_route_drc.rpt]} {
+    set report [open $build/detail_route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+}
+if {$violations} {
+    utl::warn FLW 91 "$violations routing violations, see $build/detail_route_drc.rpt."
+} else {
+    utl::info FLW 90 "No routing violations."
+}
+check_antennas -report_file $build/detail_route_antennas.rpt
+
+save_stage detail_route

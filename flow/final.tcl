@@ -1,0 +1,42 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/report.tcl
+
+read_db $build/detail_route.odb
+set ::clock_tree_built 1
+read_libraries {SS TT FF}
+read_sdc_strict flow/sdc/${design}_func.sdc
+set_parasitics
+
+# FILL
+# Fillers of the flavour that gives the taps. Decaps are left out, since they would count as
+# cells in the utilization figures.
+set flavour [lindex $vt_flavours 0]
+set fill_cells [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+check_macros
+save_stage final
+write_def $build/final.def
+
+# NETLIST
+# Without the taps, decaps and fillers, which have no logic.
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_$flavour] $build/$design.v
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner gets the same extracted SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {SS TT FF} {
+    file copy -force $build/final.spef $build/${design}_$corner.spef
+    read_spef -corner $corner $build/final.spef
+}
+
+# TIMING
+# Every corner on extracted parasitics with the tree's own clock arrivals.
+check_constraints
+report_clock_skew -digits 1
+report_stage final {SS TT FF}
+write_sdc -no_timestamp $build/$design.sdc

@@ -1,0 +1,202 @@
+# PARTITION CLOCK PINS
+# Each slice clocks its flops through its own tree, whose insertion delay the slice's view
+# gives as the clock pin's clock tree paths. On a leaf of the top's tree the slices' flops
+# would be clocked that much after the top's. Each slice's clock pin is moved to the clock net
+# whose arrival is nearest the top registers' mean arrival less that delay, so that the flops
+# on both sides of the spine ports are clocked together. Arrivals are the slow corner's.
+proc partition_latency {corner} {
+    set view [open $::env(SLICE_BUILD)/sat_slice_$corner.lib]
+    set text [read $view]
+    close $view
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} {
+        utl::error FLW 100 "The sat_slice $corner view has no clk pin."
+    }
+    set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
+    set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+    set delays {}
+    foreach kind {min max} {
+        if {![regexp [string map [list KIND $kind] $pattern] $clock_pin - delay]} {
+            utl::error FLW 101 "The sat_slice $corner view gives no $kind clock tree path."
+        }
+        lappend delays $delay
+    }
+    return $delays
+}
+
+proc pin_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+lassign [partition_latency SS] slice_earliest slice_latest
+set slice_latency [expr {($slice_earliest + $slice_latest) / 2.0}]
+report_worst_slack -max -digits 1
+set top_mean [mean_clock_arrival clk SS]
+utl::info FLW 102 [format "Top registers' mean clock arrival %.1f ps, slice tree %.1f to %.1f ps." \
+    $top_mean $slice_earliest $slice_latest]
+
+# A view written before the partition's tree has no insertion delay to balance against. The
+# slices then stay on the leaves that the generic step gave them.
+if {$slice_earliest <= 0.0} {
+    utl::warn FLW 103 "The slice view has no clock tree, so the slices' clock pins stay on the register tree."
+} else {
+    set target [expr {$top_mean - $slice_latency}]
+    set block [ord::get_db_block]
+
+    # Candidate nets: the root and every net of the clk tree that buffers alone drive from it,
+    # other than the slices' own clock nets
+    set root [[$block findBTerm clk] getNet]
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[string match *_clock [$net getName]] || [clock_source $net] ne $root} continue
+        if {$net eq $root} {
+            set box [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
+            lappend candidates [list $net 0.0 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        } else {
+            set driver [$net getFirstOutput]
+            lassign [$driver getAvgXY] - x y
+            lappend candidates [list $net [pin_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]] $x $y]
+        }
+    }
+
+    # Each slice keeps the buffer beside its clock pin, and the buffer's input moves. Its delay
+    # and wire are taken as they are now, from the input's arrival to the pin's. The input
+    # joins the tree net within 60 um whose arrival is nearest its target. Where that still
+    # misses by more than 15 ps late, the buffer gets a spur of its own from the clock port:
+    # a chain of clock buffers 70 um apart, kept inside the spine.
+    foreach candidate $candidates {
+        if {[lindex $candidate 0] eq $root} {
+            lassign $candidate - - port_x port_y
+        }
+    }
+    set reach [ord::microns_to_dbu 60.0]
+    set spacing [ord::microns_to_dbu 70.0]
+    set spine_left [ord::microns_to_dbu 237.0]
+    set spine_right [ord::microns_to_dbu 353.0]
+    foreach slice [get_cells -filter "ref_name == sat_slice" *] {
+        set name [get_full_name $slice]
+        set buffer [$block findInst ${name}_clock_buffer]
+        if {$buffer eq "NULL"} {
+            utl::error FLW 106 "$name has no clock buffer of its own."
+        }
+        set input [$buffer findITerm A]
+        set stage [expr {[pin_arrival [get_pins $name/clk]] - [pin_arrival [get_pins ${name}_clock_buffer/A]]}]
+        set wanted [expr {$target - $stage}]
+        lassign [$input getAvgXY] - x y
+        set best {}
+        foreach candidate $candidates {
+            lassign $candidate net arrival net_x net_y
+            if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+            if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+                set best [list $net $arrival]
+            }
+        }
+        $input disconnect
+        if {$best ne "" && [lindex $best 1] - $wanted <= 15.0} {
+            $input connect [lindex $best 0]
+            utl::info FLW 104 [format "%s clock buffer on %s at %.1f ps, for %.1f ps." \
+                $name [[lindex $best 0] getName] [lindex $best 1] $wanted]
+            continue
+        }
+        set length [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        set count [expr {max(1, int(ceil(double($length) / $spacing)))}]
+        set net $root
+        for {set index 1} {$index < $count} {incr index} {
+            set spur_x [expr {round($port_x + ($x - $port_x) * double($index) / $count)}]
+            set spur_x [expr {min(max($spur_x, $spine_left), $spine_right)}]
+            set spur_y [expr {round($port_y + ($y - $port_y) * double($index) / $count)}]
+            set spur [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_clock_spur_$index]
+            [$spur findITerm A] connect $net
+            set net [odb::dbNet_create $block ${name}_clock_spur_$index]
+            $net setSigType CLOCK
+            [$spur findITerm Y] connect $net
+            $spur setLocation $spur_x $spur_y
+            $spur setPlacementStatus PLACED
+        }
+        $input connect $net
+        utl::info FLW 107 [format "%s clock buffer on a spur of %d buffers from the port, %.1f um long, for %.1f ps." \
+            $name [expr {$count - 1}] [ord::dbu_to_microns $length] $wanted]
+    }
+    estimate_parasitics -placement
+
+    # DELAY CHAINS
+    # The spurs reach the slices' pins at different times, and the top's own tree reaches its
+    # registers later than any pin less the slices' insertion delay can be. Each early slice
+    # gets clock buffers ahead of its pin buffer until it is as late as the latest, and the
+    # top's tree gets a chain behind the port until its registers meet the slices' flops.
+    # A clock buffer stage is taken as 20 ps.
+    proc delay_chain {source loads count x y name} {
+        global clock_buffer
+        set block [ord::get_db_block]
+        set net $source
+        for {set index 1} {$index <= $count} {incr index} {
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_$index]
+            [$delay findITerm A] connect $net
+            set net [odb::dbNet_create $block ${name}_$index]
+            $net setSigType CLOCK
+            [$delay findITerm Y] connect $net
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+        }
+        foreach load $loads {
+            $load disconnect
+            $load connect $net
+        }
+    }
+
+    set latest 0.0
+    foreach slice [get_cells -filter "ref_name == sat_slice" *] {
+        set latest [expr {max($latest, [pin_arrival [get_pins [get_full_name $slice]/clk]])}]
+    }
+    foreach slice [get_cells -filter "ref_name == sat_slice" *] {
+        set name [get_full_name $slice]
+        set count [expr {int(round(($latest - [pin_arrival [get_pins $name/clk]]) / 20.0))}]
+        if {$count < 1} continue
+        set input [[$block findInst ${name}_clock_buffer] findITerm A]
+        lassign [$input getAvgXY] - x y
+        delay_chain [$input getNet] [list $input] $count $x $y ${name}_clock_delay
+        utl::info FLW 108 "$name clock delayed by $count buffers."
+    }
+    estimate_parasitics -placement
+
+    # The chain grows a buffer at a time until the registers' mean arrival meets the slices'
+    # flops. clk_axi is timed with clk, so its tree grows a chain until its registers meet
+    # those of clk.
+    set slices_mean 0.0
+    set slices [get_cells -filter "ref_name == sat_slice" *]
+    foreach slice $slices {
+        set slices_mean [expr {$slices_mean + [pin_arrival [get_pins [get_full_name $slice]/clk]] / [llength $slices]}]
+    }
+    set goal [expr {$slices_mean + $slice_latency}]
+    foreach clock {clk clk_axi} {
+        set end [[$block findBTerm $clock] getNet]
+        set tree_loads {}
+        foreach load [$end getITerms] {
+            if {![string match *_clock_* [[$load getInst] getName]]} {
+                lappend tree_loads $load
+            }
+        }
+        set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {[$box yMin] - [ord::microns_to_dbu 5.0]}]
+        set arrival [mean_clock_arrival $clock SS]
+        for {set index 1} {$index <= 40 && $arrival < $goal - 14.0} {incr index} {
+            delay_chain $end $tree_loads 1 $x $y ${clock}_tree_delay_$index
+            set end [$block findNet ${clock}_tree_delay_${index}_1]
+            estimate_parasitics -placement
+            set arrival [mean_clock_arrival $clock SS]
+        }
+        set goal [mean_clock_arrival clk SS]
+        utl::info FLW 109 [format "The %s tree delayed by %d buffers, its registers at %.1f ps." $clock [expr {$index - 1}] $arrival]
+    }
+    estimate_parasitics -placement
+    set top_mean [mean_clock_arrival clk SS]
+    global_connect
+
+    # The slices' flops against the top's, as the view gives them
+    foreach slice [get_cells -filter "ref_name == sat_slice" *] {
+        set arrival [pin_arrival [get_pins [get_full_name $slice]/clk]]
+        utl::info FLW 105 [format "%s: pin %.1f ps, its flops about %.1f ps, top registers %.1f ps." \
+            [get_full_name $slice] $arrival [expr {$arrival + $slice_latency}] $top_mean]
+    }
+}
