@@ -301,7 +301,15 @@ record's 256 bits are used in full.
 Floorplan
 ---------
 
-The partition is about 150 x 235 um with the spine to its east. The record
+The partition is 226 x 235 um with the spine to its east. The plan began
+at 150 x 235 um. The first placement needed 70.8% of that core against the
+52% target, because the partition synthesizes to about 2.7 times the
+cells of the estimate (see "Measured against the plan"), so the partition
+was made wider and kept its height. Placed cells and taps take about
+13,100 um2, the clock tree, hold buffers and repair about 15% more and the
+pipelining about 5%, which gives about 15,800 um2. At 52% with the macros'
+11,236 um2 that needs (15,800 + 11,236) / 0.52 = 52,000 um2 of core, about
+226 x 235 um. The record
 macros stand in a row of four along the north edge (MY) and the index
 macros in a row of four along the south edge (R180), so that both rows
 have their pins to the east and their read data towards the band between
@@ -315,8 +323,11 @@ The partition has 1,774 pins (the partition port table of the interface
 note). Over 108 um that is 16.4 pins a micron, against 36.4 horizontal
 tracks a micron on M4 (48 nm pitch) and M6 (64 nm pitch) together.
 
-The die is about 400 x 486 um with a notch of 80 x 121.5 um at bottom
-center for the classifier. The partitions sit 4 um from the die edge, 8 um
+The die is 590 x 486 um with a notch of 118 x 121.5 um at bottom center
+for the classifier, a fifth of the width by a quarter of the height. The
+width follows from the partition: two partitions of 226 um, 4 um at each
+die edge and 6 um at each side of the spine give 472 um, which is four
+fifths of the die. The partitions sit 4 um from the die edge, 8 um
 apart vertically and 6 um from the spine, which is the middle fifth of the
 die above the notch. ``u_slice0`` and ``u_slice1`` are left of the spine
 in R0, ``u_slice2`` and ``u_slice3`` right of it in MY, so that every copy
@@ -341,7 +352,7 @@ the 1066.67 ps period less 32 ps of uncertainty. Every partition input ends
 at a port flop and every output comes from one, so the spine keeps most of
 each cycle. The spine's flop takes about 80 ps from its clock to its
 output, and a buffered wire costs about 0.5 ps a micron, so 500 ps covers
-the 330 um from the spine's middle to the farthest pin of a slice.
+the about 345 um from the spine's middle to the farthest pin of a slice.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +482,21 @@ The latency budget was drawn up before the units were written. The first
 RTL (commit 1f43e8c) measures 18 cycles for an uncontended one-chunk
 packet at the ports. The index unit takes three cycles from its port flop
 to a lookup result (issue, match, decide) against the two of the budget,
-and the slice's other units match their shares.
+and the slice's other units match their shares. Pipelining for the clock
+added a compare stage ahead of the slot attach (commit 9aafec6), which
+registers the lookup and the slots' matches, so the one-chunk packet now
+takes 19 of the 20 cycles. The walker loads its record and descriptor a
+cycle ahead from the slot, with forwarding, and writes the slot a cycle
+after the walk, so neither adds a cycle.
+
+The partition synthesizes to 77,324 cells at commit 9aafec6, 69,673 of
+them without buffers and ties, with 18,176 registers (size check of the
+sign-off command). That is 2.7 times the estimate of 26,000. The ten
+256-bit slots with their read and write ports (31,152 cells) and the home
+with its 41-entry lock table (20,702) make up two thirds of it. The
+chunk-buffer depth stays at 16, because the buffer is about 4,400 cells and
+no depth from 12 to 20 comes near the estimate. The outline above is sized
+from this count.
 
 The descriptor queue of each slice holds eight descriptors, and the
 distributor starts with eight credits for each slice. The chunk buffer
