@@ -212,7 +212,7 @@ SIGNOFF_RUN := signoff run -j $(SIGNOFF_CORES)
 
 .PHONY: ci ci-function ci-mutants ci-early ci-floorplan pictures
 
-ci: ci-function ci-mutants ci-early ci-floorplan
+ci: ci-function ci-mutants ci-early ci-floorplan coverage
 
 ci-function:
 	$(SIGNOFF_RUN) signoff/sat_slice.toml --only lock,design,bench --out build/ci/sat_slice_function
@@ -264,3 +264,4 @@ pictures:
 
 # DIRECTED RUNS OUTSIDE THE BENCH
 -include tb/bench.mk
+-include tb/coverage.mk

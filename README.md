@@ -68,6 +68,7 @@ both levels, the flow of `sat_slice` through global placement, `signoff run
 
     make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, abstract
     make check-floorplan           # floorplan and scan targets on a placed database
+    make coverage                  # line and branch coverage of the RTL per level, 90% needed (in make ci)
     make model                     # the Murphi models of the record lease protocol
 
 ## Tools
