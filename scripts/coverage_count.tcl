@@ -189,6 +189,17 @@ foreach level [list $partition sat_top] {
     }
 }
 
+# Files with only instances and continuous assignments give no points.
+set counted_files {}
+foreach key [dict keys $lines] {
+    lappend counted_files [lindex $key 1]
+}
+foreach file [lsort $::env(RTL_FILES)] {
+    if {$file ni $counted_files} {
+        puts "note: no line or branch points in $file"
+    }
+}
+
 # LIMITS
 foreach level [list $partition sat_top] {
     foreach kind {lines branches} {
@@ -204,19 +215,16 @@ foreach level [list $partition sat_top] {
 }
 
 # UNREACHED
-# Unreached lines and arms, by file and line, for the run record.
-if {[info exists ::env(UNCOVERED)]} {
-    set report [open $::env(UNCOVERED) w]
-    foreach key [lsort -dictionary [dict keys [dict filter $branches value 0]]] {
-        lassign $key level file line column comment
-        puts $report "branch $level $file:$line column $column $comment"
-    }
-    foreach key [lsort -dictionary [dict keys [dict filter $lines value 0]]] {
-        lassign $key level file line
-        puts $report "line $level $file:$line"
-    }
-    close $report
+set report [open $::env(UNCOVERED) w]
+foreach key [lsort -dictionary [dict keys [dict filter $branches value 0]]] {
+    lassign $key level file line column comment
+    puts $report "branch $level $file:$line column $column $comment"
 }
+foreach key [lsort -dictionary [dict keys [dict filter $lines value 0]]] {
+    lassign $key level file line
+    puts $report "line $level $file:$line"
+}
+close $report
 
 if {$misses > 0} {
     puts "coverage: FAIL"

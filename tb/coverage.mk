@@ -63,4 +63,5 @@ coverage:
 	@verilator_coverage --write $(COVERAGE_BUILD)/merged.dat $(COVERAGE_DATA) > $(COVERAGE_BUILD)/merge.log 2>&1 \
 	    || { cat $(COVERAGE_BUILD)/merge.log; exit 1; }
 	@COVERAGE_FILE=$(COVERAGE_BUILD)/merged.dat COVERAGE_MIN=$(COVERAGE_MIN) PARTITION=sat_slice \
-	    UNCOVERED=$(COVERAGE_BUILD)/uncovered.txt tclsh scripts/coverage_count.tcl
+	    RTL_FILES="$(filter rtl/%,$(COVERAGE_SOURCES))" UNCOVERED=$(COVERAGE_BUILD)/uncovered.txt \
+	    tclsh scripts/coverage_count.tcl
