@@ -1312,6 +1312,71 @@ module sat_tb;
       end
     endtask
 
+    // An index set of the slice whose four ways are all free in the model
+    function int empty_set(int slice);
+      int  set_index;
+      bit  used;
+      do begin
+        set_index = random.range(0, 255);
+        used = 0;
+        for (int way = 0; way < 4; way++)
+          used |= model.index_valid[(slice << 8) | set_index][way];
+      end while (used);
+      return set_index;
+    endfunction
+
+    // ABORT WITH WAITERS
+    // X is homed at slice 0 with pairs at every slice. A packet that ends in
+    // an ABORT holds X at slice 1 while the other three slices wait for it,
+    // so the freeing write-back is answered with three not-allocated
+    // responses, one a cycle. A fetch of another record of the home at slice
+    // 2, with an allocation right behind it, is timed to meet these answers
+    // and waits for them in the home's second stage. Its grant must still
+    // carry the record. The fetch's delay is swept over the cycles around the
+    // write-back. A record freed ahead of the first round keeps every
+    // allocation off the aborted records. The test gives the waiters'
+    // outcomes, because the model would hold them back until the ABORT.
+    task abort_with_waiters();
+      association_info x[$];
+      association_info y[$];
+      association_info spare;
+      packet item;
+      int    waiter_pairs[3] = '{0, 2, 3};
+
+      set_rates(0, 0, 100, 0);
+      spare = new_association(0, empty_set(0));
+      send(init_packet(spare, 1, 0));
+      for (int i = 0; i < 17; i++) begin
+        x.push_back(new_association(0, empty_set(0)));
+        for (int s = 1; s < 4; s++)
+          add_remote(x[i], (s << 8) | empty_set(s));
+        y.push_back(new_association(0, empty_set(0)));
+        add_remote(y[i], (2 << 8) | empty_set(2));
+      end
+      open_many(x, 1);
+      open_many(y, 1);
+      settle();
+      send(control_packet(spare, ABORT, 0));
+      settle();
+
+      foreach (x[i]) begin
+        association_info z = new_association(0, empty_set(0));
+        item = data_packet(x[i], 1, 0, 1, 8, 1);
+        item.chunk(ABORT, 8, 0);
+        expect_packet(item, ACCEPTED, "abort held against three waiters");
+        foreach (waiter_pairs[w]) begin
+          item = data_packet(x[i], waiter_pairs[w], 0, 1, 1, 1);
+          item.scripted = 1;
+          expect_packet(item, NO_ASSOCIATION, "waiter of an aborted record");
+        end
+        wait_descriptors();
+        wait_cycles(24 + i);
+        expect_packet(data_packet(y[i], 1, 0, 1, 1, 1), ACCEPTED, "fetch that meets the not-allocated answers");
+        expect_packet(init_packet(z, 1, 0), ACCEPTED, "allocation behind the fetch");
+        settle();
+      end
+    endtask
+
     // TEST: CONTENTION
     // Associations with two pairs on different slices. Data, and address
     // additions that commute, give the same outcome in every order of the
@@ -1496,6 +1561,8 @@ module sat_tb;
         if (random.chance(5))
           wait_cycles(random.range(1, 20));
       end
+      settle();
+      abort_with_waiters();
     endtask
 
     // TEST: ADDRESSES
@@ -2161,12 +2228,24 @@ module sat_tb;
       settle();
     endtask
 
+    // An index set of slice 0 not yet in the list, added to it
+    function int free_set(ref bit sets[int]);
+      int set_index;
+      do
+        set_index = random.range(0, 255);
+      while (sets.exists(set_index));
+      sets[set_index] = 1;
+      return set_index;
+    endfunction
+
     // TEST: DUPLICATE INIT
     task test_duplicate_init();
       association_info item;
       association_info many[$];
       association_info burst;
+      association_info ahead[$];
       bit              sides[$];
+      bit              sets[int];
       packet retransmission;
 
       set_rates(0, 0, 100, 0);
@@ -2239,6 +2318,34 @@ module sat_tb;
         expect_packet(init_packet(again, 1, 0), ACCEPTED, "init right behind an abort");
         wait_drained();
       end
+      wait_cycles(SETTLE_CYCLES);
+
+      // An INIT on slot k of slice 0 and, some cycles later, an INIT with
+      // another tag on its key. The slot waits for its index insert before it
+      // writes back, so the second INIT finds the slot or, once the insert is
+      // in, the index. Packets of other associations take the slots below k.
+      // Every key of this phase has its own index set, to keep the timing
+      // free of set hazards.
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 9; i++)
+        ahead.push_back(new_association(0, free_set(sets)));
+      open_many(ahead, 0);
+      settle();
+      for (int slot = 0; slot < 10; slot++)
+        for (int gap = 10; gap <= 22; gap += 4) begin
+          association_info first = new_association(0, free_set(sets));
+          packet copy;
+          for (int i = 0; i < slot; i++)
+            send(data_packet(ahead[i], 0, 0, random.chance(50), 1, 1));
+          expect_packet(init_packet(first, 1, 0), ACCEPTED, "init on a given slot of slice 0");
+          wait_descriptors();
+          wait_cycles(gap);
+          copy = init_packet(first, 1, 0);
+          copy.records[0].value = first.remote_tag ^ 32'h1;
+          expect_packet(copy, INIT_COLLISION, "init with another tag while the first waits for its insert");
+          wait_drained();
+          wait_cycles(10);
+        end
       wait_cycles(SETTLE_CYCLES);
 
       same_key_chaining = 0;
@@ -2477,6 +2584,97 @@ module sat_tb;
       lease_case_done("lease_refetch_order", start);
     endtask
 
+    // LEASE KEEP ORDER
+    // A recalled holder walks its next attached packet while that packet is
+    // older than the waiter. X is homed at slice 2 with pairs at slices 0 and
+    // 1. At slice 0, 10 (twenty chunks) holds X, and 11 and 13 attach to its
+    // slot in queue entries 10 and 11. 12 at slice 1 waits for X. The holder
+    // walks 11, a SHUTDOWN, before it gives X up, so 12, a COOKIE ACK, finds
+    // the association shut down. These outcomes hold in one order only, so
+    // the test gives them.
+    task lease_keep_order();
+      association_info x;
+      association_info nobody;
+      packet  item;
+      longint start;
+
+      set_rates(0, 0, 100, 0);
+      x = new_association(2);
+      add_remote(x, (0 << 8) | empty_set(0));
+      add_remote(x, (1 << 8) | empty_set(1));
+      nobody = new_association(0);
+      open_association(x, 1, 1);
+      settle();
+
+      // 10 takes entry 9 of the slot queue of slice 0
+      while (slice_descriptors[0] % 12 != 9) begin
+        send(data_packet(nobody, 0, 0, 1));
+        wait_drained();
+      end
+
+      start = cycle;
+      item = lease_data(x, 1, 20);
+      item.scripted = 1;
+      expect_packet(item, ACCEPTED, "holder's long packet");
+      item = control_packet(x, SHUTDOWN, 1, 1);
+      item.scripted = 1;
+      expect_packet(item, ACCEPTED, "shutdown older than the waiter");
+      item = control_packet(x, COOKIE_ACK, 0, 2);
+      item.scripted = 1;
+      expect_packet(item, BAD_STATE, "waiter walked after the older shutdown");
+      item = lease_data(x, 1, 1);
+      item.scripted = 1;
+      expect_packet(item, ACCEPTED, "packet younger than the waiter");
+      lease_case_done("lease_keep_order", start);
+    endtask
+
+    // LEASE PAUSE
+    // A walk stalled with a waiter gives the record up and pauses until its
+    // chunk is in the buffer. X is homed at slice 2 with pairs at slices 0
+    // and 1. 10 (DATA, then a SHUTDOWN held back) walks X at slice 0, and 11,
+    // a COOKIE ACK at slice 1, is granted X during the stall. 10.2 and 11
+    // arrive in one beat, and 11 is walked while the paused slot fetches X
+    // again, so 11 finds the association established. Each round runs 10 on
+    // another slot of slice 0, the lower slots taken by packets ahead of it.
+    task lease_pause();
+      association_info x[$];
+      association_info ahead[$];
+      packet  item;
+      longint start;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 10; i++) begin
+        association_info one = new_association(2);
+        add_remote(one, (0 << 8) | empty_set(0));
+        add_remote(one, (1 << 8) | empty_set(1));
+        x.push_back(one);
+      end
+      for (int i = 0; i < 9; i++)
+        ahead.push_back(new_association(0));
+      open_many(x, 1);
+      open_many(ahead, 0);
+      settle();
+
+      for (int slot = 0; slot < 10; slot++) begin
+        start = cycle;
+        chunk_allowance = slot + 1;
+        for (int i = 0; i < slot; i++)
+          send(data_packet(ahead[i], 0, 0, random.chance(50), 1, 1));
+        item = new_packet(x[slot], 1, 0, 1);
+        item.chunk(DATA, 100, 0);
+        item.chunk(SHUTDOWN, 8, 0);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "walk stalled before its shutdown");
+        item = control_packet(x[slot], COOKIE_ACK, 0, 2);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "waiter walked while the stalled slot pauses");
+        wait_descriptors();
+        wait_cycles(60);
+        chunk_allowance = -1;
+        lease_case_done($sformatf("lease_pause slot %0d", slot), start);
+      end
+    endtask
+
     // TEST: LONG PACKETS
     task test_long_packets();
       association_info items[$];
@@ -2494,6 +2692,8 @@ module sat_tb;
 
       lease_cases();
       lease_refetch_order();
+      lease_keep_order();
+      lease_pause();
 
       // descriptors far ahead of their chunks
       chunk_hold = 1;
