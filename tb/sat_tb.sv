@@ -1312,16 +1312,16 @@ module sat_tb;
       end
     endtask
 
-    // An index set of the slice whose four ways are all free in the model
-    function int empty_set(int slice);
-      int  set_index;
-      bit  used;
+    // An index set of the slice with at least two ways free in the model
+    function int set_with_room(int slice);
+      int set_index;
+      int used;
       do begin
         set_index = random.range(0, 255);
         used = 0;
         for (int way = 0; way < 4; way++)
-          used |= model.index_valid[(slice << 8) | set_index][way];
-      end while (used);
+          used += int'(model.index_valid[(slice << 8) | set_index][way]);
+      end while (used > 2);
       return set_index;
     endfunction
 
@@ -1344,14 +1344,14 @@ module sat_tb;
       int    waiter_pairs[3] = '{0, 2, 3};
 
       set_rates(0, 0, 100, 0);
-      spare = new_association(0, empty_set(0));
+      spare = new_association(0, set_with_room(0));
       send(init_packet(spare, 1, 0));
       for (int i = 0; i < 17; i++) begin
-        x.push_back(new_association(0, empty_set(0)));
+        x.push_back(new_association(0, set_with_room(0)));
         for (int s = 1; s < 4; s++)
-          add_remote(x[i], (s << 8) | empty_set(s));
-        y.push_back(new_association(0, empty_set(0)));
-        add_remote(y[i], (2 << 8) | empty_set(2));
+          add_remote(x[i], (s << 8) | set_with_room(s));
+        y.push_back(new_association(0, set_with_room(0)));
+        add_remote(y[i], (2 << 8) | set_with_room(2));
       end
       open_many(x, 1);
       open_many(y, 1);
@@ -1360,7 +1360,7 @@ module sat_tb;
       settle();
 
       foreach (x[i]) begin
-        association_info z = new_association(0, empty_set(0));
+        association_info z = new_association(0, set_with_room(0));
         item = data_packet(x[i], 1, 0, 1, 8, 1);
         item.chunk(ABORT, 8, 0);
         expect_packet(item, ACCEPTED, "abort held against three waiters");
@@ -2107,6 +2107,7 @@ module sat_tb;
       association_info spare;
       association_info store_members[$];
       association_info refused[$];
+      association_info ahead[$];
       bit              remote_side[$];
       int full_set;
       int free_left;
@@ -2226,6 +2227,26 @@ module sat_tb;
       expect_packet(data_packet(x, 0, 0, 1), ACCEPTED, "association kept through the asconf");
       expect_packet(data_packet(stale, 0, 0, 1), NO_ASSOCIATION, "deleted pair and failed init left nothing");
       settle();
+
+      // An INIT refused on slot k of slice 0, and the same INIT again once
+      // that slot is free. The retry takes a slot of its own and is refused
+      // too. Packets of associations homed elsewhere take the slots below k.
+      for (int i = 0; i < 9; i++) begin
+        association_info item = new_association(1 + i % 3);
+        add_remote(item, (0 << 8) | set_with_room(0));
+        ahead.push_back(item);
+      end
+      open_many(ahead, 1);
+      settle();
+      for (int slot = 0; slot < 10; slot++) begin
+        association_info again = new_association(0, set_with_room(0));
+        for (int i = 0; i < slot; i++)
+          send(data_packet(ahead[i], 1, 0, random.chance(50), 1, 1));
+        expect_packet(init_packet(again, 1, 0), NO_RECORD, "init refused on a given slot of slice 0");
+        wait_drained();
+        expect_packet(init_packet(again, 1, 0), NO_RECORD, "same init once its slot is free");
+        settle();
+      end
     endtask
 
     // An index set of slice 0 not yet in the list, added to it
@@ -2600,8 +2621,8 @@ module sat_tb;
 
       set_rates(0, 0, 100, 0);
       x = new_association(2);
-      add_remote(x, (0 << 8) | empty_set(0));
-      add_remote(x, (1 << 8) | empty_set(1));
+      add_remote(x, (0 << 8) | set_with_room(0));
+      add_remote(x, (1 << 8) | set_with_room(1));
       nobody = new_association(0);
       open_association(x, 1, 1);
       settle();
@@ -2645,8 +2666,8 @@ module sat_tb;
       set_rates(0, 0, 100, 0);
       for (int i = 0; i < 10; i++) begin
         association_info one = new_association(2);
-        add_remote(one, (0 << 8) | empty_set(0));
-        add_remote(one, (1 << 8) | empty_set(1));
+        add_remote(one, (0 << 8) | set_with_room(0));
+        add_remote(one, (1 << 8) | set_with_room(1));
         x.push_back(one);
       end
       for (int i = 0; i < 9; i++)
