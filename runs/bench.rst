@@ -44,3 +44,118 @@ held to a goal: one-chunk packets of distinct associations all on one
 slice give 767 packets a kilocycle with records at other homes and 500
 with 16 associations at the local home, against the one packet a cycle
 that design review finding 16 expects of ten slots. That is open too.
+
+Directed cases for the partition survivors
+------------------------------------------
+
+The mutation run on commit 9aafec6 caught 28 of 30 mutants over all
+modules and 14 of 20 in control logic, which meets the control bar
+exactly. We read each of the eight survivors against the specification and
+added a case to an existing run wherever the survivor changes an outcome at
+the ports. Every case was first run on a copy of the RTL, kept outside the
+repository, with the mutation applied by hand. A drawn mutant can act on
+one slot of ten, so the slot cases run once for each slot of slice 0 and
+were checked with the mutation on each slot in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - case that catches it
+   * - 22 (all)
+     - The pause of a slot whose walk stalls with a waiter is never set.
+       The slot fetches again at once and takes the record back before the
+       waiter, whose chunk came in the beat of the stalled chunk, has
+       walked.
+     - ``long_packets``, lease_pause: a COOKIE ACK from slice 1 must be
+       walked before the SHUTDOWN that follows the stall at slice 0
+   * - 24 (all)
+     - ``following_later[10]`` stuck at 0. With the slot queue wrapped, a
+       recalled holder judges its next packet by a younger one and gives
+       the record up before an attached packet older than the waiter.
+     - ``long_packets``, lease_keep_order: the SHUTDOWN in queue entry 10
+       must be walked before the waiting COOKIE ACK
+   * - 91 (control)
+     - In the logic of ``slot_init``, one slot takes its ``SLOT_RELEASE``
+       branch in every state but free and holding. A slot that dies on a
+       full store keeps its INIT match when it frees.
+     - ``exhaustion``: an INIT refused for the full store and retried once
+       its slot is free must be refused again. With the mutation the retry
+       attaches to the free slot and the watchdog ends the run.
+
+The remaining five change no outcome that the ports can show.
+
+* 90 sets ``read2`` to 1, so a request held in the home's second stage
+  reads its record again even when it needs no read. The extra read is not
+  used, and it only delays a drain of the write buffer on that bank while
+  the stage is held. With the mutation on, the contention run of commit
+  bc5c877 took 18,773 cycles instead of 18,701 and passed. The bench could
+  see it only as a small loss of throughput under write-back pressure.
+* 94 inverts the turn of the shared ``wb`` transmit flop. While the flop
+  takes a message every cycle the last winner keeps the turn, so write-backs
+  and sequencer updates of one slice are taken in another order, and no
+  message is lost. The specification sets no order between the two. The
+  only bound that a delayed update could reach is the 64 cycles after which
+  a packet must see the index updates. A monitor in the copy of the RTL,
+  with our own version of the mutation, measured the longest wait of an
+  update at slice 0 over the twelve runs as 8 cycles, against 2 without.
+* 95 writes ``KIND_TEARDOWN`` into ``engine_kind`` in every cycle without a
+  start and holds it at a scrub start. The pair compare reads the register
+  only in the cycle after a start, and a scrub start always follows a cycle
+  without a start, so every compare sees the same kind.
+* 104 lets a write-back or release of another lease start the drain of the
+  waiter queue. The slots write back only under their current lease and the
+  sequencer's hold is never recalled, so no such message reaches a home from
+  the four slices. The spine at the partition's ports could send one, which
+  is why the proof cannot replace it.
+* 108 toggles bit 6 of the home's lease counter in every cycle without a
+  grant. Lease numbers are only compared between copies of one grant's
+  number. A recall for an ended lease reaches its slot ahead of that slot's
+  next grant from the same home, on the same channel, and is dropped there,
+  so no comparison changes.
+
+Two further cases check behaviour that the drawn mutants do not reach but
+hand-made variants of them do. In ``duplicate_init`` an INIT with another
+tag follows an INIT on each slot of slice 0 while that slot waits for its
+index insert, and must give ``init_collision``. This fails when the slot
+loses its INIT match on entering its write-back. In ``contention`` a fetch
+waits in the home's second stage behind the not-allocated answers of an
+ABORT with three waiters, with an allocation behind it, and its grant must
+still carry the record. This fails when ``read2`` is loaded in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, all (85% needed)
+     - 28 of 30 (9aafec6)
+     - 30 of 30 (eedeb19)
+   * - mutants caught, control (70% needed)
+     - 14 of 20 (9aafec6)
+     - 15 of 20 (eedeb19)
+   * - cycles of the twelve runs
+     - 159,068 (001d4c4)
+     - 171,270 (eedeb19)
+   * - simulation time of the twelve runs (at most 40 s)
+     - not measured
+     - 27.1 s (eedeb19)
+
+``signoff run signoff/sat_top.toml --only lock,design,bench`` on commit
+eedeb19 passed all twelve runs. The new cases add 4,298 cycles to
+``contention``, 2,992 to ``duplicate_init``, 2,680 to ``long_packets`` and
+2,232 to ``exhaustion``.
+
+``signoff run signoff/sat_slice.toml --only mutants`` on the same commit
+took 896 s at ``-j 3`` and reported::
+
+    PASS  mutants      2 of 2 items passed, 896 s
+    100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+Mutants 22 and 24 were caught by ``long_packets`` and 91 by
+``exhaustion``. The five survivors are those above. The hand-made
+mutations were checked only on the copy of the RTL, and neither the gate
+netlist nor coverage was run for this change.
