@@ -37,7 +37,8 @@ Three ASCONF additions to one association, released within three cycles
 through two slices, gave 6 inserted and 4 present answers where the
 specification gives 6 and 0: a sequencer job inserts pairs that another
 packet gained. The verdicts are right, only the update answers and their
-counters differ. The fix belongs in the slots' job hand-off and is open.
+counters differ. The fix went into the slots' job hand-off in commit
+d94de21, and ``contention`` has passed since.
 
 Two more measurements, printed as plain lines by the workload run and not
 held to a goal: one-chunk packets of distinct associations all on one
@@ -159,3 +160,29 @@ Mutants 22 and 24 were caught by ``long_packets`` and 91 by
 ``exhaustion``. The five survivors are those above. The hand-made
 mutations were checked only on the copy of the RTL, and neither the gate
 netlist nor coverage was run for this change.
+
+Top-level mutants
+-----------------
+
+``signoff run signoff/sat_top.toml --only mutants`` on commit 001d4c4
+(RTL of 9aafec6) caught 26 of 30 mutants over all modules (86.7%, 85%
+needed) and 16 of 20 in control logic (80%, 70% needed), with one more
+proved equivalent. The bar over all modules is met with one mutant to
+spare. The eight survivors were not yet read against the specification:
+
+- 16: ``holder_slice2`` bit 0 stuck at 0 in the home (``record_home.sv``
+  line 534)
+- 17: bit 4 of ``free_entry`` stuck at 0 in the home (line 571)
+- 18: the reset condition of the index unit's ``answer_pending`` inverted
+  (``index_unit.sv`` line 487)
+- 30: ``attached_next[6]`` stuck at 1 in the slots (``record_slots.sv``
+  line 795)
+- 99: bit 6 of the home's ``predecessor`` distance stuck at 1 (line 64)
+- 105: ``grant_new || grant_waiter`` stuck at 0 in the home's lease
+  advance (line 695)
+- 108: the slots' ``attach_valid`` reset stuck at 1 (``record_slots.sv``
+  line 189)
+- 109: ``assoc_match[3]`` stuck at 0 in the slots (line 233)
+
+This run was made before the directed cases above were added, so some of
+these may now be caught.

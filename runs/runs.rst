@@ -3,9 +3,13 @@ Runs
 
 Each row is a run that decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and 32 ps of setup
-uncertainty, on estimated wires with ideal clocks. The SRAM has a typical
-view only, so every figure that passes through it is an estimate. A dash
-means that the stage did not give the figure.
+uncertainty. Up to placement the wires are estimated and the clocks ideal,
+after the clock tree the clocks are propagated, and after detailed routing
+the parasitics are extracted. Placement reads the slow corner only, and
+later stages name the corner of each hold figure. The SRAM has a typical
+view only, so every figure that passes
+through it is an estimate. A dash means that the stage did not give the
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +77,69 @@ means that the stage did not give the figure.
      - 0
      - \-
      - 3,629 nets cross mid-height
+   * - ``slice-place-3``
+     - 5fd706a
+     - detailed placement, setup repair
+     - -139.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47.9% at global placement (226 x 235 um)
+   * - ``slice-cts-1``
+     - 5fd706a
+     - clock tree, hold repair
+     - -281.7
+     - -0.72
+     - -42.9 SS, -26 FF
+     - \-
+     - \-
+     - about 13,000 hold buffers
+   * - ``slice-groute-1``
+     - 5fd706a
+     - global route
+     - -297.1
+     - \-
+     - \-
+     - 0
+     - \-
+     - 24.7% of routing resources
+   * - ``top-place-2``
+     - ce80761
+     - detailed placement, setup repair
+     - -182.9 (-589.5 with test ports free)
+     - \-
+     - \-
+     - \-
+     - \-
+     - die 590 x 486 um
+   * - ``top-groute-2``
+     - ce80761
+     - global route from placement
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 4,193 nets cross mid-height, M5 31%, M7 18%
+   * - ``top-groute-3``
+     - ce80761
+     - global route from the clock tree
+     - \-
+     - \-
+     - \-
+     - 2 at u_slice2's corner, 0 with M4-M5 at 0.20
+     - \-
+     - \-
+   * - ``top-droute-1``
+     - ce80761
+     - detailed route, stopped at 20%
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,456
+     - 18.7 GB
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `top-place <top_place.rst>`_, `bench <bench.rst>`_. The placed layouts are

@@ -1,0 +1,100 @@
+Partition clock tree
+====================
+
+``make LEVEL=sat_slice THREADS=8 route`` on commit fd17018 (run
+``slice-cts-2``) placed the partition at -2.6 ps of setup slack (TNS -5.3
+ps) on estimated wires with ideal clocks, and then lost 250 ps once the
+clock tree was built:
+
+::
+
+    [INFO FLW-0070] cts_tree SS: setup WNS -247.6 ps, TNS -48.7 ns, hold WNS -71.3 ps.
+    [WARNING FLW-0082] Setup repair skipped: the slow corner misses by 252 ps.
+    [INFO RSZ-0046] Found 12260 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 13421 hold buffers.
+    [INFO FLW-0070] cts SS: setup WNS -249.2 ps, TNS -51.1 ns, hold WNS -45.1 ps.
+    [INFO FLW-0070] cts FF: setup WNS 70.6 ps, TNS 0.0 ns, hold WNS -37.6 ps.
+
+Setup
+-----
+
+The worst endpoints are clock-gate enables. A gate sits at the root of its
+own subtree, so its clock arrives the depth of that subtree ahead of the
+flops that launch its enable:
+
+::
+
+    443.6  clock network delay (propagated)          u_home/_40162_/CLK
+   1450.4  data arrival time                         u_rsp_tx/u_tx_gate/u_icg/ENA
+    242.6  clock network delay (propagated)          u_rsp_tx/u_tx_gate/u_icg/CLK
+   -247.6  slack (VIOLATED)
+
+The tree builder gave each gated net two levels of buffers (``CTS-0013``,
+``CTS-0018``) and balanced the gates early by that much. The second group
+of misses was the scan enable into the gates' ``SE`` pins (-230 ps), which
+the flow leaves free and sign-off holds at 0.
+
+Two trial runs of the clock stage alone, on the same placement with 4
+threads, split every gate by location into clones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gates after the split
+     - gate clock against launching flops
+     - setup WNS after the tree
+   * - clones of 24 flops, stock subtrees
+     - 80 gates split into 618 more
+     - 248 ps against 404 ps
+     - -686 ps (scan enable into the new ``SE`` pins)
+   * - clones of 16 flops (ICGx2), no subtree below a gate, free flops on
+       delay buffers
+     - 121 gates split into 962 more
+     - 284 ps against 415 ps
+     - -310 ps
+
+A gate's own delay at the slow corner (about 130 ps into 16 flops) is then
+the loss, so splitting gains about 70 ps and leaves the enables with about
+1 ns of logic still short. It was not kept. The changes taken into the next
+run (``slice-cts-3``) are at the cause instead. The crossbar transmit gates'
+enables no longer include the source's valid, which is the end of the
+home's deep logic, and the flow's SDC gives the scan enable and test mode
+no share of the cycle, since they change only while the tester holds the
+clock.
+
+Hold
+----
+
+A count of the hold misses on the same placement after the tree, before
+repair, by endpoint pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - endpoints
+     - scan input (``SI``)
+     - port inputs (``D``)
+     - SRAM write data and address
+     - other ``D``
+   * - FF
+     - 5,740
+     - 4,136
+     - 868
+     - about 580
+     - 163
+   * - SS
+     - 3,304
+     - 2,033
+     - 933
+     - about 300
+     - 34
+
+The repair used two or three buffers an endpoint and stopped at its limit of
+a fifth of the cells. About 200 port flops on the receive buses still miss
+hold by up to 52 ps at SS after global route, against a port budget of 0 ps
+at the mean clock arrival, because those flops are clocked about 70 ps after
+the mean. The next run frees the kit's delay cells (``HB*xp67``) for the
+hold repair and raises its buffer limit to 30%.

@@ -17,44 +17,55 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-This is the trial netlist, not signed off. The RTL of both levels passes the
-top-level testbench and meets the throughput and latency figures. The
-partition is placed, but its slow-corner timing is far from closed and its
-cell count is over the estimate. Figures name the commit of the run that
-gave them.
+This is the first full pass through the flow, not signed off. The RTL of
+both levels passes the top-level testbench and meets the throughput and
+latency figures. The partition meets its placed timing target and is being
+taken to detailed routing, where it still misses setup after the clock
+tree. The top level is placed and globally routed, and its detailed route
+has not yet converged. Figures name the commit of the run that gave them.
+The SRAM has a typical view only, so figures through it are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, 1f43e8c |
-| least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, 1f43e8c |
-| one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, 1f43e8c |
-| one-chunk latency, descriptor to verdict | at most 20 cycles | 18 | bench, workload, 1f43e8c |
-| partition cells (estimate) | about 26,000 | 68,487 (61,443 without buffers) | synthesis, 1f43e8c |
-| partition utilization | 52% | 68% (placed, before the clock tree) | slice placement, 1f43e8c |
-| placed setup slack at SS, partition | about -53 ps or better | -848 ps | slice placement, 1f43e8c |
-| mutants caught, partition | 85% and 70% | 73% and 60% | mutants, see runs |
+| packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, fd17018 |
+| least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, fd17018 |
+| one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, fd17018 |
+| one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, fd17018 |
+| mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, eedeb19 |
+| mutants caught, top (all, control) | 85%, 70% | 86.7%, 80% | mutants, 001d4c4 |
+| line and branch coverage, partition | 90%, 90% | 99.0%, 97.3% | coverage, b8328f2 |
+| line and branch coverage, top | 90%, 90% | 100%, 100% | coverage, b8328f2 |
+| partition cells at synthesis (estimate) | about 26,000 | 77,324 (69,673 without buffers and ties) | size, 9aafec6 |
+| partition utilization, placed | 52% | 47% | slice-place-4, fd17018 |
+| placed setup slack at SS, partition | about -53 ps or better | -2.6 ps (TNS -5.3 ps) | slice-place-4, fd17018 |
+| placed setup slack at SS, top, test ports held | about -53 ps or better | -182.9 ps | top-place-2, ce80761 |
+| setup slack at SS after the clock tree, partition | 0 | -249.2 ps | slice-cts-2, fd17018 |
+| hold slack after the clock tree, partition (SS, FF) | 0 | -45.1 ps, -37.6 ps | slice-cts-2, fd17018 |
+| global route overflow, partition and top | 0 | 0 and 0 | slice-groute-2 fd17018, top-groute-3 ce80761 |
+| SLVT share of cells, partition | at most 32% | 0.9% | slice-place-4, fd17018 |
 
 ## Open
 
-- Partition timing: the slot-to-walker path crosses the slot select, the
-  walker's rules and the slot update in one cycle (-848 ps). The record
-  home, chunk buffer and sequencer also miss by 250 to 750 ps. The RTL has
-  to be pipelined further.
-- Partition size: 68,487 cells against the estimate of 26,000. The ten
-  256-bit slots with their read and write ports, the lock table and the
-  receive queues dominate.
-- Mutants: survivors in the slot and home control logic need better tests.
-  The check cannot start while the contention run fails.
-- The contention run fails: a sequencer job inserts index pairs that another
-  slice's packet gained, so the update counters read one `present` too
-  many. Verdicts are not affected.
-- One slice alone reaches 500 to 767 one-chunk packets a kilocycle of
-  distinct associations, short of the one a cycle that ten slots should
-  give.
-- The top level is synthesized but not yet placed with the partition's
-  abstract, and the spine's global route has not been run.
-- Design review cases 24 (association restart) and 26 (INIT retried to a
-  second address) have no fix yet.
+- Partition timing after the clock tree: each clock gate drives a subtree
+  about 200 ps deep, so its enable loses that much against flops at the
+  leaves, and the worst enables carry about 1 ns of logic from the record
+  home. The clock stage skips setup repair while it misses by more than a
+  tenth of the period. Splitting the gates into clones of 16 flops with no
+  subtree won back about 70 ps in a trial run and was not kept (see
+  runs). The enables need a stage in the RTL.
+- Partition hold: 13,421 hold buffers at the clock tree, stopped at the
+  repair's buffer limit, and about 200 port flops on the receive buses
+  still miss hold against the port budget by up to 52 ps.
+- Top level: the detailed route has not converged, so the top has no GDS
+  and no sign-off run yet, and the flat timing, shift simulation and IR
+  drop on the routed netlists of both levels have not been run.
+- Partition size: 77,324 cells against the estimate of 26,000.
+- Design review cases 24 (association restart beside the live association)
+  and 26 (INIT retried to a second local address) have no fix. `make
+  bench-open` runs their directed tests, and both fail.
+- Mutants that survive the bench at both levels are listed in
+  [runs/bench.rst](runs/bench.rst).
+- RTL freeze has not been declared.
 
 ## Use
 
@@ -64,9 +75,15 @@ The test command, which CI runs:
 
 It runs `signoff run --only lock,design,bench` and the mutation check on
 both levels, the flow of `sat_slice` through global placement, `signoff run
---early` on both levels and the floorplan and scan check. Other targets:
+--early` on both levels, the floorplan and scan check, and the coverage
+count. Other targets:
 
-    make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, abstract
+    make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, cts, global_route, detail_route, final
+    make route LEVEL=sat_slice     # the partition to GDS with its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC)
+    make gds LEVEL=sat_top         # the top to GDS, building the partition first
+    make signoff                   # both levels to GDS, signoff run on each, then make own-checks
+    make own-checks                # scan shift, four-state reset, flat timing, layout and clock figures
+    make bench-open                # directed runs of behaviour not yet built (expected to fail)
     make check-floorplan           # floorplan and scan targets on a placed database
     make coverage                  # line and branch coverage of the RTL per level, 90% needed (in make ci)
     make model                     # the Murphi models of the record lease protocol
