@@ -68,7 +68,10 @@ set_output_delay {*}$outside -max 817 [get_ports {verdict_valid verdict_data[*] 
 set_output_delay {*}$outside -min 0 [get_ports {verdict_valid verdict_data[*] evt_*}]
 
 # SCAN
-set_input_delay {*}$outside -max 500 [get_ports {scan_en test_mode scan_in[*]}]
+# The scan enable and test mode change only while the tester holds the clock, so in the flow,
+# where they are left free, they take no share of the cycle. Sign-off holds them at 0.
+set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max 817 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -51,16 +51,19 @@ module tx_holding #(
     end
 
     // HOLDING AND TRANSMIT REGISTERS
+    // The gates' enables leave out the source's valid, which comes late from deep logic, and a
+    // gate's clock arrives ahead of the flops. Either register then loads a word that nobody
+    // reads: the holding register while no offer is live, the tx register with tx_valid low.
     clock_gate u_held_gate (
         .clk       (clk),
-        .enable    (source_valid && !live),
+        .enable    (!live),
         .scan_en   (scan_en),
         .gated_clk (held_clock)
     );
 
     clock_gate u_tx_gate (
         .clk       (clk),
-        .enable    ((!tx_valid || tx_ready) && offer_valid),
+        .enable    (!tx_valid || tx_ready),
         .scan_en   (scan_en),
         .gated_clk (tx_clock)
     );
