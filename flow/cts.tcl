@@ -120,7 +120,13 @@ if {$worst > -0.1 * $period} {
 } else {
     utl::warn FLW 82 [format "Setup repair skipped: the slow corner misses by %.0f ps." [expr {-$worst}]]
 }
-repair_timing -hold -hold_margin 10
+
+# Three quarters of the hold misses are scan shift paths into the next flop's scan input, and
+# most of the rest are port inputs and the SRAMs' write data. The kit's delay cells each do the
+# work of several buffers there, so they are freed for this repair, which with buffers alone
+# stopped at its limit of a fifth of the cells (13,421 buffers).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 # DETAILED PLACEMENT
 detailed_placement
