@@ -140,9 +140,64 @@ figure.
      - \-
      - 9,456
      - 18.7 GB
+   * - ``slice-place-4``
+     - fd17018
+     - detailed placement, setup repair
+     - -2.6
+     - -0.005
+     - -7.1 SS
+     - \-
+     - \-
+     - 87,402 cells, 24,291 um2, 47%
+   * - ``slice-cts-2``
+     - fd17018
+     - clock tree, hold repair
+     - -249.2
+     - -51.1
+     - -45.1 SS, -37.6 FF
+     - \-
+     - \-
+     - 13,421 hold buffers, 50%
+   * - ``slice-groute-2``
+     - fd17018
+     - global route
+     - -290.2
+     - -112.5
+     - -52.3 SS, -41.3 FF
+     - 0
+     - \-
+     - 24.2% of routing resources
+   * - ``slice-droute-1``
+     - fd17018
+     - detailed route, stopped at 90% of the first pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 25,260
+     - 33 GB with 8 threads
+   * - ``slice-place-5``
+     - 6162b3d
+     - detailed placement, setup repair
+     - 0.0
+     - 0.0
+     - -7.1 SS
+     - \-
+     - \-
+     - 87,263 cells, 24,278 um2, 47%
+   * - ``slice-cts-3``
+     - 886c843
+     - clock tree, hold repair with delay cells
+     - -178.1
+     - -50.2
+     - -2.2 SS, -25.3 FF
+     - \-
+     - \-
+     - 12,786 hold buffers, 26,235 um2, 50%
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
-`top-place <top_place.rst>`_, `bench <bench.rst>`_. The placed layouts are
+`slice-cts <slice_cts.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
+`coverage <coverage.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, drawn by
 ``scripts/layout_picture.py`` (``make pictures``) with each unit in its own
 colour.

@@ -98,3 +98,39 @@ hold by up to 52 ps at SS after global route, against a port budget of 0 ps
 at the mean clock arrival, because those flops are clocked about 70 ps after
 the mean. The next run frees the kit's delay cells (``HB*xp67``) for the
 hold repair and raises its buffer limit to 30%.
+
+Next run
+--------
+
+``slice-cts-3`` (commit 886c843, 6 threads) carries both changes, and its
+placement met setup (0.0 ps). After the tree:
+
+::
+
+    [INFO FLW-0070] cts_tree SS: setup WNS -178.7 ps, TNS -51.5 ns, hold WNS -87.1 ps.
+    [WARNING FLW-0082] Setup repair skipped: the slow corner misses by 183 ps.
+    [INFO RSZ-0046] Found 12808 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12786 hold buffers.
+    [INFO FLW-0070] cts SS: setup WNS -178.1 ps, TNS -50.2 ns, hold WNS -2.2 ps.
+    [INFO FLW-0070] cts FF: setup WNS 94.4 ps, TNS 0.0 ns, hold WNS -25.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``slice-cts-2`` (fd17018)
+     - ``slice-cts-3`` (886c843)
+   * - setup WNS at SS
+     - -249.2 ps
+     - -178.1 ps
+   * - hold WNS at SS and FF
+     - -45.1 ps, -37.6 ps
+     - -2.2 ps, -25.3 ps
+   * - hold buffers
+     - 13,421
+     - 12,786
+
+The worst setup endpoints are still gate enables (the slots' job gate, the
+write-back entry gates and the home's lock-holder gates), each about 180 ps
+short for the same reason. The hold repair still stops within its margin,
+though far closer.
