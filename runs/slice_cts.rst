@@ -134,3 +134,19 @@ The worst setup endpoints are still gate enables (the slots' job gate, the
 write-back entry gates and the home's lock-holder gates), each about 180 ps
 short for the same reason. The hold repair still stops within its margin,
 though far closer.
+
+A third trial of the clock stage alone, on the placement of ``slice-cts-3``
+with 3 threads, ran the setup repair in spite of the miss. In under 16
+minutes it took the slow corner from -178.7 ps to -83.9 ps (TNS -0.73 ns),
+with 1,038 cells resized and 37 buffers:
+
+::
+
+    final |  2 |  1038 |  37 |  0 |  1 | +0.0% | -83.907 | -733.0 | -2182.1 | 258 | u_rsp_tx/u_tx_gate/u_icg/ENA
+
+The rule that skips the repair beyond a tenth of the period therefore costs
+about 95 ps, and the next run should drop it. The worst endpoint left is the
+response transmit gate, whose enable is the crossbar's ready, which the port
+budget brings in at 650 ps, against a gate clocked about 180 ps ahead of
+the flops. A plain enable flop in place of that gate would end the path at a
+flop's clock. The trial was stopped during its hold repair.
