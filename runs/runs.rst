@@ -194,9 +194,27 @@ figure.
      - \-
      - \-
      - 12,786 hold buffers, 26,235 um2, 50%
+   * - ``slice-groute-3``
+     - 886c843
+     - global route
+     - -203.7
+     - -114.0
+     - -24.8 SS, -42.7 FF
+     - 0
+     - \-
+     - \-
+   * - ``slice-droute-2``
+     - 886c843
+     - detailed route, second pass at 80% when the session ended
+     - \-
+     - \-
+     - \-
+     - \-
+     - 40,735 after the first pass, 14,417 at 80% of the second
+     - 33 GB with 6 threads
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
-`slice-cts <slice_cts.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
+`slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
 `coverage <coverage.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, drawn by
 ``scripts/layout_picture.py`` (``make pictures``) with each unit in its own
