@@ -19,52 +19,61 @@ recorded in [runs/](runs/runs.rst).
 
 This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
-latency figures. The partition meets its placed timing target and is being
-taken to detailed routing, where it still misses setup after the clock
-tree. The top level is placed and globally routed, and its detailed route
-has not yet converged. Figures name the commit of the run that gave them.
+latency figures. The partition meets its placed timing target, misses
+setup by about 200 ps after the clock tree, and routes globally without
+overflow, but its detailed route has not yet finished. The top level is
+placed and globally routed, and its detailed route has not converged.
+Neither level has a GDS or a sign-off run yet. Figures name the commit of
+the run that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, fd17018 |
-| least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, fd17018 |
-| one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, fd17018 |
-| one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, fd17018 |
-| mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, eedeb19 |
-| mutants caught, top (all, control) | 85%, 70% | 86.7%, 80% | mutants, 001d4c4 |
-| line and branch coverage, partition | 90%, 90% | 99.0%, 97.3% | coverage, b8328f2 |
-| line and branch coverage, top | 90%, 90% | 100%, 100% | coverage, b8328f2 |
+| packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, b889d65 |
+| least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, b889d65 |
+| one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, b889d65 |
+| one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, b889d65 |
+| mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, 886c843 |
+| mutants caught, top (all, control) | 85%, 70% | 86.7%, 80% | mutants, 886c843 |
+| line and branch coverage, partition | 90%, 90% | 99.0%, 97.5% | coverage, b889d65 |
+| line and branch coverage, top | 90%, 90% | 100%, 100% | coverage, b889d65 |
 | partition cells at synthesis (estimate) | about 26,000 | 77,324 (69,673 without buffers and ties) | size, 9aafec6 |
-| partition utilization, placed | 52% | 47% | slice-place-4, fd17018 |
-| placed setup slack at SS, partition | about -53 ps or better | -2.6 ps (TNS -5.3 ps) | slice-place-4, fd17018 |
+| partition utilization, placed | 52% | 47% (50% after the clock tree) | slice-place-5, 6162b3d |
+| placed setup slack at SS, partition | about -53 ps or better | 0.0 ps | slice-place-5, 6162b3d |
 | placed setup slack at SS, top, test ports held | about -53 ps or better | -182.9 ps | top-place-2, ce80761 |
-| setup slack at SS after the clock tree, partition | 0 | -249.2 ps | slice-cts-2, fd17018 |
-| hold slack after the clock tree, partition (SS, FF) | 0 | -45.1 ps, -37.6 ps | slice-cts-2, fd17018 |
-| global route overflow, partition and top | 0 | 0 and 0 | slice-groute-2 fd17018, top-groute-3 ce80761 |
-| SLVT share of cells, partition | at most 32% | 0.9% | slice-place-4, fd17018 |
+| setup slack at SS after the clock tree, partition | 0 | -178.1 ps | slice-cts-3, 886c843 |
+| hold slack after the clock tree, partition (SS, FF) | 0 | -2.2 ps, -25.3 ps | slice-cts-3, 886c843 |
+| setup slack at SS after global route, partition | 0 | -203.7 ps | slice-groute-3, 886c843 |
+| global route overflow, partition and top | 0 | 0 and 0 | slice-groute-3 886c843, top-groute-3 ce80761 |
+| SLVT share of cells, partition | at most 32% | 1.1% | slice-place-5, 6162b3d |
 
 ## Open
 
-- Partition timing after the clock tree: each clock gate drives a subtree
-  about 200 ps deep, so its enable loses that much against flops at the
-  leaves, and the worst enables carry about 1 ns of logic from the record
-  home. The clock stage skips setup repair while it misses by more than a
-  tenth of the period. Splitting the gates into clones of 16 flops with no
-  subtree won back about 70 ps in a trial run and was not kept (see
-  runs). The enables need a stage in the RTL.
-- Partition hold: 13,421 hold buffers at the clock tree, stopped at the
-  repair's buffer limit, and about 200 port flops on the receive buses
-  still miss hold against the port budget by up to 52 ps.
-- Top level: the detailed route has not converged, so the top has no GDS
-  and no sign-off run yet, and the flat timing, shift simulation and IR
-  drop on the routed netlists of both levels have not been run.
+- Partition timing after the clock tree (-178.1 ps): each clock gate's
+  clock arrives ahead of the flops that launch its enable, by the depth of
+  the subtree below it, and the worst enables carry close to a cycle of
+  logic. The clock stage skips setup repair while it misses by more than a
+  tenth of the period, and a trial showed that the repair alone would gain
+  about 95 ps. The response transmit gate, whose enable is the crossbar's
+  ready, needs a plain enable flop. See [runs/slice_cts.rst](runs/slice_cts.rst).
+- Partition hold: 12,786 hold buffers and delay cells at the clock tree,
+  three quarters of the misses being scan shift paths, and -25.3 ps left at
+  FF.
+- Partition detailed route: 40,735 violations after the first pass, most
+  on M2, and not yet finished (see [runs/slice_route.rst](runs/slice_route.rst)).
+  A route takes 33 GB, so two cannot run side by side.
+- Top level: placed at -182.9 ps with the test ports held, globally routed
+  without overflow, and its detailed route has not converged. No GDS, hand-off
+  views, sign-off run, flat timing, shift simulation on routed netlists or
+  IR drop exist yet for either level.
 - Partition size: 77,324 cells against the estimate of 26,000.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
   bench-open` runs their directed tests, and both fail.
-- Mutants that survive the bench at both levels are listed in
-  [runs/bench.rst](runs/bench.rst).
+- Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
+  five at the partition that change nothing at the ports, and eight at the
+  top that have not been read yet. The top passes its bar with one mutant to
+  spare.
 - RTL freeze has not been declared.
 
 ## Use
@@ -90,8 +99,10 @@ count. Other targets:
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), Yosys with
+The project needs the machine's `signoff` command, which is the sign-off:
+only its SIGNOFF PASS counts as signed off. It also needs Yosys with
 `read_slang`, OpenROAD with OpenSTA, Verilator 5, Icarus Verilog, `jq`, GNU
-make, and `rumur` for `make model`. The ASAP7 platform is read from
+make, KLayout's Python module (`$PYTHON_EXE`) for the GDS and pictures, and
+`rumur` for `make model`. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`. `build/` holds every result and can be a link
 to a cache folder.
