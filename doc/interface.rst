@@ -586,7 +586,9 @@ Partition ports
 ``sat_slice`` has every port on its spine-facing edge. Every output comes
 from a flop and every input ends at a flop, except that each ``*_tx_ready``
 gates the enable of its ``tx`` flop in the same cycle. ``clk``, ``scan_en``
-and ``test_mode`` reach their loads through buffers only.
+and ``test_mode`` reach their loads through buffers only. A ``*_tx_data``
+bus is defined only while its valid is high, and can change while valid is
+low, because the ``tx`` flop then loads whatever the source offers.
 
 .. list-table::
    :header-rows: 1
