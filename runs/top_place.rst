@@ -27,3 +27,18 @@ that abstract and are estimates.
 The top's own logic synthesized to 27,563 cells against the estimate of
 17,000: response crossbar 5,428, collector 5,417, distributor 5,397,
 write-back crossbar 5,214 and register file 4,388.
+
+AXI4-Lite region
+----------------
+
+The top's placed setup miss on ce80761 (-182.9 ps with the test ports
+held) is the AXI4-Lite slave strung along the 226 um channel, into the
+register file's crossing from ``clk_axi`` to ``clk``. Trial runs of the top
+floorplan on fd17018 tried to hold the slave, its reset synchronizer and
+the register file in a placement region at the channel's mouth. The global
+placer counts the notch's 14,200 um2 blockage into the fixed area of every
+region, so a 40 x 100 um region got a target density below zero
+(``GPL-0302``) and diverged (``GPL-0307``), and regions large enough to
+absorb that count left cells that the detailed placer could not legalize
+(``DPL-0036``, ``DPL-0017``). No region is kept, and the crossing's fix is
+open.
