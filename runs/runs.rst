@@ -205,12 +205,12 @@ figure.
      - \-
    * - ``slice-droute-2``
      - 886c843
-     - detailed route, second pass at 80% when the session ended
+     - detailed route, stopped in its third pass
      - \-
      - \-
      - \-
      - \-
-     - 40,735 after the first pass, 14,417 at 80% of the second
+     - 40,735 after the first pass, 7,145 after the second
      - 33 GB with 6 threads
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,

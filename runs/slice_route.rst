@@ -22,8 +22,10 @@ pins:
     Short                0   3539    131   1159     28    480     28    117     16     66
     eolKeepOut           0  14322      0   1751      0   1013      0     57      0      6
 
-The second pass stood at 14,417 violations at 80% when the run had to stop,
-so the partition has no routed database, GDS or sign-off run yet. An
+The second pass ended with 7,145 violations, and the third had started
+when the session ended the run, so the partition has no routed database,
+GDS or sign-off run yet. The count fell from 40,735 to 7,145 in one pass,
+so the route may converge given the time. An
 earlier run on fd17018 (``slice-droute-1``, 8 threads) was stopped in its
 first pass with 25,260 violations at 90%, to free memory for this one. Two
 partition routes cannot run side by side on this machine (48 GB).
