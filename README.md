@@ -60,7 +60,7 @@ The SRAM has a typical view only, so figures through it are estimates.
   three quarters of the misses being scan shift paths, and -25.3 ps left at
   FF.
 - Partition detailed route: 40,735 violations after the first pass, most
-  on M2, and not yet finished (see [runs/slice_route.rst](runs/slice_route.rst)).
+  on M2, and 7,145 after the second, not yet finished (see [runs/slice_route.rst](runs/slice_route.rst)).
   A route takes 33 GB, so two cannot run side by side.
 - Top level: placed at -182.9 ps with the test ports held, globally routed
   without overflow, and its detailed route has not converged. No GDS, hand-off
