@@ -43,6 +43,28 @@ if {$slice_earliest <= 0.0} {
     set target [expr {$top_mean - $slice_latency}]
     set block [ord::get_db_block]
 
+    # SLICE CLOCK BUFFERS
+    # The generic step gives only the SRAMs a buffer of their own, so each slice gets one here,
+    # on the net that the tree builder gave its pin. It lands on the pin and is legalized into
+    # the strip between the slice and the spine.
+    foreach slice [get_cells -filter "ref_name == sat_slice" *] {
+        set name [get_full_name $slice]
+        if {[$block findInst ${name}_clock_buffer] ne "NULL"} continue
+        set pin [[$block findInst $name] findITerm clk]
+        set tree_net [$pin getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_clock_buffer]
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        $pin disconnect
+        [$buffer findITerm A] connect $tree_net
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        lassign [$pin getAvgXY] - x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+
     # Candidate nets: the root and every net of the clk tree that buffers alone drive from it,
     # other than the slices' own clock nets
     set root [[$block findBTerm clk] getNet]

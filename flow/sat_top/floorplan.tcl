@@ -132,6 +132,11 @@ place_pin_row [port_names {desc_* chunk_*}] horizontal [expr {$notch_left + 2}] 
 place_pin_row [port_names {verdict_*}] horizontal [expr {$notch_left + 20}] [expr {$notch_right - 20}] $height
 place_pin_row [port_names {clk rst_n clk_axi rst_axi_n scan_en test_mode}] horizontal [expr {$notch_left - 12}] [expr {$notch_left - 2}] $height
 place_pin_row [port_names {scan_in* scan_out*}] horizontal [expr {$notch_right + 2}] [expr {$notch_right + 12}] $height
+# The AXI4-Lite slave is placed freely and strings out along the channel. A placement region
+# cannot hold it on this die, because the global placer counts the notch's 14,200 um2 blockage
+# into the fixed area of every region. A 40 x 100 um region got a target density below zero
+# (GPL-0302) and diverged (GPL-0307), and the regions large enough for that count left cells
+# that the detailed placer could not legalize (DPL-0036, DPL-0017).
 set channel_bottom [expr {$lower + $slice_height}]
 place_pin_row [port_names {axi_*}] vertical [expr {$channel_bottom + 1}] [expr {$upper - 1}] 0
 
