@@ -128,11 +128,15 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.inputs
 	$(call openroad,global_route,flow/global_route.tcl,ROUTE_FROM=$(ROUTE_FROM))
 
 # DETAILED ROUTE
+# The router has a thread count of its own (ROUTE_THREADS), since it takes most of a level's
+# run time and most of the machine's memory, and runs beside other levels' earlier stages.
+ROUTE_THREADS ?= $(THREADS)
+
 $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb flow/detail_route.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
-	$(call inputs,$(THREADS) $(CORNERS))
+	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
 
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.inputs
-	$(call openroad,detail_route,flow/detail_route.tcl)
+	$(call openroad,detail_route,flow/detail_route.tcl,THREADS=$(ROUTE_THREADS))
 
 # FILL, NETLIST AND PARASITICS
 # The final stage also writes the DEF, the netlist without physical cells, the extracted SPEF

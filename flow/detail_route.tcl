@@ -10,7 +10,9 @@ set_parasitics
 # On the global router's guides, which the database keeps, and on the same layers.
 set top_layer [expr {$design eq "sat_top" ? $top_top_layer : $partition_top_layer}]
 set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $build/detail_route_drc.rpt -verbose 1
+# Fifteen passes bound the run: the partition's first two passes took 66 and 80 minutes on six
+# threads (886c843), and later passes work only around the violations left.
+detailed_route -output_drc $build/detail_route_drc.rpt -verbose 1 -droute_end_iter 15
 
 # CHECKS
 # Violations left by the router are counted and reported, and the stage goes on so that the

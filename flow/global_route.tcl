@@ -20,11 +20,16 @@ if {$clocked} {
 }
 
 # LAYERS
-# Signals on M2 to M7 at the top and M2 to M6 in a slice, with a quarter of each layer's
-# capacity held back as the kit's flow does.
+# Signals on M2 to M7 at the top and M2 to M6 in a slice. The kit's flow holds back a quarter
+# of each layer's capacity. M2 and M3 are held back more: every cell pin is reached through
+# them, and the partition's first detailed-route pass with a flat quarter (886c843) left
+# 40,735 violations, 26,300 of them on M2 and 9,300 on M3 (end-of-line keep-out, shorts and
+# spacing), at 12 to 33% global-route usage on each layer.
 set top_layer [expr {$design eq "sat_top" ? $top_top_layer : $partition_top_layer}]
 set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $min_layer-$top_layer 0.25
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.4
 if {[file exists flow/$design/global_route.tcl]} {source flow/$design/global_route.tcl}
 
 # GLOBAL ROUTE

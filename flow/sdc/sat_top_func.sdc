@@ -71,8 +71,10 @@ set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
 
 # SCAN
 # Half a period either way for the flow. Sign-off's shift mode holds them to its own budget.
-# Chains 0 to 16 shift on clk and chain 17, the register chain, on clk_axi.
-set_input_delay {*}$core -max 533 [get_ports {scan_en test_mode}]
+# Chains 0 to 16 shift on clk and chain 17, the register chain, on clk_axi. The scan enable and
+# test mode change only while the tester holds the clock, so they take no share of the cycle in
+# the flow, as in the partition's SDC. Sign-off holds them at 0.
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 533 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
