@@ -37,12 +37,12 @@ from = ["rst_n", "rst_axi_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pin and pass a sync_cell before any logic"
 
-# The scan ports are timed in the functional mode too, half a period each way, because the
-# tester's pins sit beside the clock pins on the top edge.
+# The scan outputs are timed in the functional mode too, half a period, because the tester's
+# pins sit beside the clock pins on the top edge. The scan inputs reach a register only while
+# scan_en is high, which this mode holds low, so they keep the budget of every other test port.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.533]
 output_ns = [0.0, 0.533]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
