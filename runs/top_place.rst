@@ -42,3 +42,35 @@ region, so a 40 x 100 um region got a target density below zero
 absorb that count left cells that the detailed placer could not legalize
 (``DPL-0036``, ``DPL-0017``). No region is kept, and the crossing's fix is
 open.
+
+Scan inputs in the functional mode
+----------------------------------
+
+Run ``top-place-3`` (commit 518c2ea, 4 threads) placed the top against the
+partition's views written from its clock-tree database (``ABSTRACT_FROM=cts``),
+so its figures are estimates. With ``scan_en`` and ``test_mode`` given no
+share of the cycle, the worst placed paths were the scan inputs, at half a
+period, into the slices' first scan flops:
+
+::
+
+    u_slice0/scan_in[0] (sat_slice)       628.6  857.6 -229.0 (VIOLATED)
+    u_slice2/scan_in[0] (sat_slice)       628.6  796.1 -167.5 (VIOLATED)
+    u_slice1/scan_in[0] (sat_slice)       628.6  677.0  -48.4 (VIOLATED)
+    u_slice0/req_tx_answer_ready (sat_slice)  549.5  576.0  -26.5 (VIOLATED)
+    u_reg_file/_8710_/D (SDFHx1_ASAP7_75t_L) 1005.3 1015.6  -10.3 (VIOLATED)
+
+The partition's view asks for a scan input 222 ps ahead of its clock,
+because the partition's hold repair put delay cells behind the pin, and the
+wire from the top edge to u_slice0 takes about 320 ps. A scan input reaches
+a register only while ``scan_en`` is high, which the functional mode holds
+low, so the functional SDC and the sign-off configuration now give the scan
+inputs no share of the cycle. Shift mode still times them.
+
+Without the scan inputs the worst endpoint is -26.5 ps, a slice's crossbar
+ready, and six endpoints miss in all (three crossbar readies, one register
+file flop at -10.3 ps and two distributor flops). This is within the placed
+target of about -53 ps. These figures come from
+a report on the placed database with the test ports held, since the
+stage's own report leaves them free (-236.6 ps there, the scan enable
+into the slices).

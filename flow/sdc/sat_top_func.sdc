@@ -24,6 +24,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # In the flow only, their setup paths are false: sign-off holds both at 0 in this mode and
+    # times them in shift mode. The partition's view asks for scan_en 724 ps ahead of the clock
+    # (its enable tree), which left the top's clock stage 378 ps short and skipping repair.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # DRIVERS AND LOADS
