@@ -212,6 +212,87 @@ figure.
      - \-
      - 40,735 after the first pass, 7,145 after the second
      - 33 GB with 6 threads
+   * - ``top-place-3``
+     - 518c2ea
+     - detailed placement, setup repair, partition views from its clock tree
+     - -26.5 with test ports held and scan inputs free of the cycle (-229.0 with them at half a period)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 52,683 cells
+   * - ``top-cts-2``
+     - 518c2ea
+     - clock tree, setup repair skipped, hold repair
+     - -213.3 with test ports held (-377.4 free)
+     - \-
+     - 16.7 SS, 6.7 FF
+     - \-
+     - \-
+     - \-
+   * - ``top-groute-4``
+     - 518c2ea
+     - global route, M2 0.55 and M3 0.4
+     - \-
+     - \-
+     - \-
+     - 15
+     - \-
+     - \-
+   * - ``top-groute-5``
+     - 518c2ea
+     - global route, M2 0.4 and M3 0.3
+     - \-
+     - \-
+     - \-
+     - 1 on M5
+     - \-
+     - \-
+   * - ``top-place-4``
+     - 7c4c25d
+     - detailed placement, setup repair
+     - -6.6
+     - -0.026
+     - -25.6 SS
+     - \-
+     - \-
+     - 52,615 cells, SLVT 2.5%
+   * - ``top-cts-3``
+     - 7c4c25d
+     - clock tree, setup repair in the top's step, hold repair
+     - -85.5
+     - -0.9
+     - 11.0 SS, 7.2 FF
+     - \-
+     - \-
+     - 727 hold buffers
+   * - ``top-groute-6``
+     - 7c4c25d
+     - global route, M2 0.4, M3 0.3, M4 and M5 0.15
+     - \-
+     - \-
+     - \-
+     - 5 (writeback crossbar at mid-height)
+     - \-
+     - \-
+   * - ``top-groute-7``
+     - 7c4c25d
+     - global route, M2 and M3 0.25, M4 and M5 0.15
+     - \-
+     - \-
+     - \-
+     - 2 (writeback crossbar)
+     - \-
+     - \-
+   * - ``slice-groute-4``
+     - 518c2ea
+     - global route from slice-cts-3, M2 0.55 and M3 0.4
+     - -201.8
+     - -114.2
+     - -20.1 SS, -38.0 FF
+     - 0
+     - \-
+     - M2 demand 228,925 (344,974 in slice-groute-3)
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
