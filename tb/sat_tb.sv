@@ -1303,6 +1303,7 @@ module sat_tb;
       if (latency_worst > 20)
         fail($sformatf("isolated packet took %0d cycles from descriptor to verdict, beyond 20 and one per further chunk",
                        latency_worst));
+      attached_latency(by_slice[0]);
 
       // mixed readers with random timing for activity
       set_rates(20, 20, 70, 1);
@@ -1310,6 +1311,40 @@ module sat_tb;
         association_info item = items[random.range(0, items.size() - 1)];
         send(data_packet(item, 0, 0, random.chance(50), random.range(1, 4)));
       end
+    endtask
+
+    // ATTACHED PACKET LATENCY
+    // A packet whose record already has a slot attaches to it and skips the
+    // fetch, so two packets of one association in consecutive cycles both
+    // meet the one-chunk latency. The pair runs once on each slot of slice 0,
+    // the lower slots taken by packets of records homed elsewhere.
+    task attached_latency(input association_info homed[$]);
+      association_info ahead[$];
+
+      for (int i = 0; i < 9; i++) begin
+        association_info item = new_association(1 + i % 3);
+        add_remote(item, (0 << 8) | random.range(0, 255));
+        ahead.push_back(item);
+      end
+      set_rates(0, 0, 100, 0);
+      open_many(ahead, 1);
+      settle();
+
+      latency_worst = 0;
+      measure_latency = 1;
+      for (int slot = 0; slot < 10; slot++) begin
+        association_info x = homed[slot];
+        for (int i = 0; i < slot; i++)
+          send(data_packet(ahead[i], 1, 0, random.chance(50), 1, 1));
+        send(data_packet(x, 0, 0, random.chance(50), 1, 1));
+        send(data_packet(x, 0, 0, random.chance(50), 1, 1));
+        settle();
+      end
+      measure_latency = 0;
+      $display("packets attached to a slot of slice 0: at most %0d cycles from descriptor to verdict", latency_worst);
+      if (latency_worst > 20)
+        fail($sformatf("packet behind one of its own association took %0d cycles from descriptor to verdict, beyond 20",
+                       latency_worst));
     endtask
 
     // An index set of the slice with at least two ways free in the model
@@ -1962,6 +1997,7 @@ module sat_tb;
       settle();
 
       scrub_race();
+      answer_pressure();
 
       // associations with pairs on several slices
       for (int i = 0; i < 8; i++) begin
@@ -2035,6 +2071,57 @@ module sat_tb;
       expect_packet(data_packet(d, 0, 0, 1), NO_ASSOCIATION, "after abort in INIT_OUT");
     endtask
 
+    // UPDATES FROM FOUR SEQUENCERS AT ONCE
+    // Sixteen associations, four walked at each slice, each with four remote
+    // and two local handles placed so that every index slice holds two of its
+    // pairs. Each association then replaces three remote handles in one
+    // ASCONF (six deletes and six inserts) and is aborted, all sixteen back to
+    // back. Every index slice answers every sequencer, so the answers meet at
+    // the spine and the index units see their answers held back. Every update
+    // must be answered and counted.
+    task answer_pressure();
+      association_info items[$];
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 16; i++) begin
+        association_info item = new_association(i % 4);
+        add_local(item, (((i % 4) ^ 3) << 8) | random.range(0, 255));
+        for (int r = 1; r < 4; r++)
+          add_remote(item, (((i % 4) ^ r) << 8) | random.range(0, 255));
+        items.push_back(item);
+      end
+      open_many(items, 1);
+      settle();
+      check_counters();
+
+      // three remote handles replaced by each association: six deletes and six inserts
+      foreach (items[i]) begin
+        association_info x = items[i];
+        packet item = control_packet(x, ASCONF, 1);
+        item.records[0].value = fresh_tag();
+        for (int r = 1; r < 4; r++)
+          item.address(KIND_DELETE, x.remote_handles[r]);
+        for (int r = 1; r < 4; r++) begin
+          add_remote(x, (((i % 4) ^ r ^ 1) << 8) | random.range(0, 255));
+          item.address(KIND_ADD, x.remote_handles[x.remote_handles.size() - 1]);
+        end
+        x.remote_handles = {x.remote_handles[0], x.remote_handles[4:6]};
+        expect_packet(item, ACCEPTED, "asconf replacing three handles");
+      end
+      settle();
+      check_counters();
+
+      foreach (items[i])
+        expect_packet(control_packet(items[i], ABORT, random.chance(50)), ACCEPTED, "abort with eight pairs");
+      settle();
+      check_counters();
+      foreach (items[i])
+        for (int r = 0; r < 4; r++)
+          for (int l = 0; l < 2; l++)
+            expect_packet(data_packet(items[i], r, l, random.chance(50)), NO_ASSOCIATION, "pair after the aborts");
+      settle();
+    endtask
+
     // LEASES AT ONE HOME
     // Forty associations homed at one slice, with pair s indexed at slice
     // home + s. With their chunks held back, every slot of every slice holds
@@ -2053,13 +2140,18 @@ module sat_tb;
       open_many(homed, 1);
       settle();
 
-      // every slot a holder
+      // every slot a holder, each with a state change that its write-back must keep
       chunk_allowance = 0;
       foreach (homed[i])
-        send(data_packet(homed[i], i % 4, 0, random.chance(50), 1, 1));
+        expect_packet(control_packet(homed[i], SHUTDOWN, random.chance(50), i % 4, 0), ACCEPTED,
+                      "shutdown by one of forty holders");
       wait_descriptors();
       wait_cycles(60);
       chunk_allowance = -1;
+      settle();
+      foreach (homed[i])
+        expect_packet(control_packet(homed[i], COOKIE_ACK, random.chance(50), (i + 1) % 4, 0), BAD_STATE,
+                      "shutdown kept by each of forty holders");
       settle();
 
       // thirty holders, then waiters for the ten records locked last, so that
@@ -2246,6 +2338,43 @@ module sat_tb;
         wait_drained();
         expect_packet(init_packet(again, 1, 0), NO_RECORD, "same init once its slot is free");
         settle();
+      end
+
+      // An INIT refused on slot k of slice 3 for a full store at home 3, and
+      // the same INIT again once an abort has freed a record there. The retry
+      // must be granted the freed record. Packets of associations homed at
+      // slices 1 and 2 take the slots below k.
+      begin
+        association_info members[$];
+        association_info elsewhere[$];
+        bit              member_side[$];
+
+        free_left = model.free_records(3);
+        for (int i = 0; i < free_left; i++) begin
+          association_info item = new_association(3, i % 256);
+          members.push_back(item);
+          member_side.push_back(random.chance(50));
+          send(init_packet(item, member_side[i], 0));
+        end
+        for (int i = 0; i < 9; i++) begin
+          association_info item = new_association(1 + i % 2);
+          add_remote(item, (3 << 8) | set_with_room(3));
+          elsewhere.push_back(item);
+        end
+        open_many(elsewhere, 1);
+        settle();
+
+        for (int slot = 0; slot < 10; slot++) begin
+          association_info again = new_association(3, set_with_room(3));
+          for (int i = 0; i < slot; i++)
+            send(data_packet(elsewhere[i], 1, 0, random.chance(50), 1, 1));
+          expect_packet(init_packet(again, 1, 0), NO_RECORD, "init refused on a given slot of slice 3");
+          wait_drained();
+          expect_packet(control_packet(members[slot], ABORT, !member_side[slot]), ACCEPTED, "abort frees a record at home 3");
+          settle();
+          expect_packet(init_packet(again, 1, 0), ACCEPTED, "same init once a record is free");
+          settle();
+        end
       end
     endtask
 
@@ -2696,6 +2825,105 @@ module sat_tb;
       end
     endtask
 
+    // LEASE RECALL ROUTE
+    // The recall reaches a holder on an odd slice, whose lock entry lies
+    // above others at the home. X is homed at slice 0 with pairs at every
+    // slice. Records of other associations homed at slice 0 are held first,
+    // so that the holder's grant takes lock entry 0 or 17. 10 at the holder's
+    // slice holds X with its chunks held back, 11 at slice 2 is a COOKIE ACK
+    // that waits, and 12 is a SHUTDOWN at the holder's slice. The stalled
+    // holder gives X up to 11, so 11 must find the association established.
+    task lease_recall_route();
+      association_info fillers[$];
+      association_info x;
+      packet  item;
+      longint start;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 17; i++) begin
+        association_info one = new_association(0);
+        add_remote(one, (1 << 8) | random.range(0, 255));
+        add_remote(one, (3 << 8) | random.range(0, 255));
+        fillers.push_back(one);
+      end
+      open_many(fillers, 1);
+      settle();
+
+      for (int round = 0; round < 4; round++) begin
+        int holder = round % 2 ? 3 : 1;
+        int held = round < 2 ? 0 : 17;
+
+        x = new_association(0);
+        for (int s = 1; s < 4; s++)
+          add_remote(x, (s << 8) | random.range(0, 255));
+        open_association(x, 1, 1);
+        settle();
+
+        start = cycle;
+        chunk_allowance = 0;
+        for (int i = 0; i < held; i++)
+          send(data_packet(fillers[i], i < 10 ? 0 : (holder == 1 ? 2 : 1), 0, random.chance(50), 1, 1));
+        wait_descriptors();
+        wait_cycles(40);
+        item = lease_data(x, holder, 1);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "holder on an odd slice");
+        wait_descriptors();
+        wait_cycles(30);
+        item = control_packet(x, COOKIE_ACK, 0, 2);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "waiter at slice 2 walked before the younger shutdown");
+        item = control_packet(x, SHUTDOWN, 1, holder);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "shutdown younger than the waiter");
+        wait_descriptors();
+        wait_cycles(60);
+        chunk_allowance = -1;
+        lease_case_done($sformatf("lease_recall_route slice %0d entry %0d", holder, held), start);
+      end
+    endtask
+
+    // LEASE INSERT BETWEEN
+    // A refetch joins the waiter queue between two waiters. X is homed at
+    // slice 3 with pairs at every slice. 10 at slice 1 walks a long packet
+    // under X, 11 at slice 2 and 12 at slice 0 wait, 13 at slice 1 attaches
+    // to the holder's slot and 14 at slice 3 waits last. The holder gives X
+    // up before 13, and its refetch for 13 must be queued after 12 and ahead
+    // of 14, or 13 is never granted. 12 runs on each slot of slice 0 in turn,
+    // the lower slots taken by packets of records homed elsewhere.
+    task lease_insert_between();
+      association_info ahead[$];
+      association_info x;
+      longint start;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 9; i++) begin
+        association_info one = new_association(1 + i % 2);
+        add_remote(one, (0 << 8) | set_with_room(0));
+        ahead.push_back(one);
+      end
+      open_many(ahead, 1);
+      settle();
+
+      for (int slot = 0; slot < 10; slot++) begin
+        x = new_association(3);
+        for (int s = 0; s < 3; s++)
+          add_remote(x, (s << 8) | random.range(0, 255));
+        open_association(x, 0, 1);
+        settle();
+
+        start = cycle;
+        send(lease_data(x, 2, 32));
+        for (int i = 0; i < slot; i++)
+          send(data_packet(ahead[i], 1, 0, random.chance(50), 1, 1));
+        send(lease_data(x, 3, 1));
+        send(lease_data(x, 1, 1));
+        send(lease_data(x, 2, 1));
+        send(lease_data(x, 0, 1));
+        lease_case_done($sformatf("lease_insert_between slot %0d", slot), start);
+      end
+    endtask
+
     // TEST: LONG PACKETS
     task test_long_packets();
       association_info items[$];
@@ -2715,6 +2943,8 @@ module sat_tb;
       lease_refetch_order();
       lease_keep_order();
       lease_pause();
+      lease_recall_route();
+      lease_insert_between();
 
       // descriptors far ahead of their chunks
       chunk_hold = 1;
