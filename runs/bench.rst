@@ -184,5 +184,139 @@ spare. The eight survivors were not yet read against the specification:
   line 189)
 - 109: ``assoc_match[3]`` stuck at 0 in the slots (line 233)
 
-This run was made before the directed cases above were added, so some of
-these may now be caught.
+This run was made before the directed cases above were added. A second
+run on commit 886c843, with those cases, caught the same 26 and 16 and left
+the same eight survivors.
+
+Directed cases for the top-level survivors
+------------------------------------------
+
+We read the eight survivors against the specification and added a case
+wherever a survivor changes an outcome at the ports. Each case was first
+run on a copy of the RTL, kept outside the repository, with the mutation
+applied by hand to the drawn instance. The lock entry of 16 and 17 and the
+waiter of 99 were read from the mutated netlist of the run, because the
+mutants of a loop name only its line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - case that catches it
+   * - 16 (all)
+     - At home 0, a recall for the holder in lock entry 17 goes to slice 0
+       or 2 when the holder is on slice 1 or 3. The holder never learns of
+       its waiter, keeps the record through its stall and walks a younger
+       packet of its own slice first.
+     - ``long_packets``, lease_recall_route: a COOKIE ACK waiting at slice 2
+       must be walked before the younger SHUTDOWN at the holder's slice,
+       with the holder on slice 1 and on slice 3 and its lock in entry 0 and
+       entry 17. With the mutation the COOKIE ACK gets ``bad_state``.
+   * - 17 (all)
+     - At home 1, once entries 0 to 16 of the lock table are held, a grant
+       takes the held entry 16 below the lowest free one. The lease held
+       there is lost, and its holder's write-back is dropped.
+     - ``exhaustion``, home_pressure: the forty holders at each home now
+       walk a SHUTDOWN, and a COOKIE ACK on each association afterwards
+       must get ``bad_state``. With the mutation one is accepted.
+   * - 99 (control)
+     - At home 3 a new waiter that belongs right after waiter 3 (slice 0,
+       slot 3), when that waiter has a successor, is linked nowhere and is
+       never granted.
+     - ``long_packets``, lease_insert_between: the refetch of a holder that
+       gave its record up joins the queue between two waiters, with the
+       first of them on each slot of slice 0 in turn. With the mutation the
+       watchdog ends the run.
+   * - 109 (control)
+     - Slot 3 of slice 0 never matches a lookup by association, so a packet
+       whose record that slot holds takes a slot of its own, fetches, and
+       waits for the holder's write-back.
+     - ``workload``, attached_latency: two packets of one association in
+       consecutive cycles, on each slot of slice 0, must both meet the
+       20-cycle latency, because the second attaches to the first one's
+       slot and skips the fetch. With the mutation it takes 28 cycles.
+
+Four survivors change no outcome that we could show at the ports.
+
+* 30 keeps slot 6 of slice 3 dead once the slot has died. Only the state
+  register is mutated: the slot's match flags are cleared as in the design,
+  so no packet attaches to the dead slot, and slice 3 works with nine slots
+  until the next reset. That costs throughput only when ten records are
+  needed at slice 3 at once. Our hand-made mutation also kept the flags,
+  and the new ``exhaustion`` case caught it: an INIT refused on each slot
+  of slice 3 for a full store at home 3 is sent again after an ABORT has
+  freed a record there, and must be accepted. With that variant the retry
+  attached to the dead slot and got ``no_record``. We read the drawn
+  mutant in the mutated netlist only after the mutation run, which it
+  survived. The case stays, because it checks that a refused INIT leaves
+  no trace in its slot.
+
+* 18 removes the limit of two outstanding answers in the index unit of
+  slice 2, so an answer is lost when a third is decided while the
+  two-entry answer register is full and held back. The index unit takes
+  two cycles for each update, because an update's read and write use the
+  same macro port, so answers are decided at most every other cycle. The
+  answer transmit flop is held back only when another index unit answers
+  the same sequencer in the same cycle, and the round-robin arbiter holds
+  one answer back for three cycles at most. In nine runs of the earlier
+  bench, probed in the copy of the RTL with the mutation on, no index unit
+  ever had an answer held back. We added a phase to
+  ``teardown`` in which sixteen associations, four walked at each slice,
+  each replace three remote handles in one ASCONF and are then aborted,
+  with two pairs of each association at every index slice. The answers
+  of the four sequencers then meet at the spine, and slice 2's answer
+  transmit was held back in 17 cycles of the run, but with the mutation on
+  its answer register never held two answers, and the run passed. The
+  phase stays in the bench, because it checks the update counts of four
+  sequencers working at once.
+* 105 stops the lease counter of home 3, so every grant there carries
+  lease number 1. A slot only compares the lease number of a recall, and a
+  recall for an ended lease reaches its slot ahead of that slot's next
+  grant from the same home, on the same channel, and is dropped there. A
+  home only compares the number of a write-back or release, and no slot or
+  sequencer sends one for an ended lease. No comparison changes. With the
+  mutation on, ``long_packets``, ``contention`` and ``exhaustion`` passed.
+* 108 takes ``attach_valid`` of slice 1 out of reset. During the reset the
+  slot queue is empty and every slot is free, so the attach register takes
+  the index unit's lookup, which the reset has cleared, from the second
+  cycle of the slice's reset on. Every reset of the specified length
+  clears it. With the mutation on, ``resets`` (seeds 1 and 2) and ``axi``
+  passed.
+
+The figures below come from ``signoff run signoff/sat_top.toml --only
+lock,design,bench`` and ``--only mutants`` (at ``-j 2``) on commit 2f31e6f.
+The bench passed all twelve runs. The machine was shared with routing runs,
+so the run times are longer than those of eedeb19 for the same work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, all (85% needed)
+     - 26 of 30 (886c843)
+     - 28 of 30, 93.3% (2f31e6f)
+   * - mutants caught, control (70% needed)
+     - 16 of 20 (886c843)
+     - 18 of 20, 90% (2f31e6f)
+   * - cycles of the twelve runs
+     - 171,270 (eedeb19)
+     - 194,804 (2f31e6f)
+   * - simulation time of the twelve runs (at most 40 s)
+     - 27.1 s (eedeb19)
+     - 32.8 s (2f31e6f)
+
+The mutation run reported::
+
+    PASS  mutants      2 of 2 items passed, 1899 s
+
+Mutants 16 and 99 were caught by ``long_packets``, 17 by ``exhaustion``
+and 109 by ``workload``. The new cases add 1,286 cycles to ``workload``,
+2,396 to ``teardown``, 13,092 to ``exhaustion`` and 6,760 to
+``long_packets``. The store fill at home 3 takes most of the
+exhaustion share. The survivors are 18, 30, 105 and 108, read above. ``make
+coverage`` on the same commit passed with 99.0% of lines and 97.7% of
+branches in the partition and 100% of both in the top. The gate netlists
+were not simulated for this change.

@@ -34,7 +34,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, b889d65 |
 | one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, b889d65 |
 | mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, 886c843 |
-| mutants caught, top (all, control) | 85%, 70% | 86.7%, 80% | mutants, 886c843 |
+| mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | mutants, 2f31e6f |
 | line and branch coverage, partition | 90%, 90% | 99.0%, 97.5% | coverage, b889d65 |
 | line and branch coverage, top | 90%, 90% | 100%, 100% | coverage, b889d65 |
 | partition cells at synthesis (estimate) | about 26,000 | 77,324 (69,673 without buffers and ties) | size, 9aafec6 |
@@ -71,9 +71,8 @@ The SRAM has a typical view only, so figures through it are estimates.
   and 26 (INIT retried to a second local address) have no fix. `make
   bench-open` runs their directed tests, and both fail.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
-  five at the partition that change nothing at the ports, and eight at the
-  top that have not been read yet. The top passes its bar with one mutant to
-  spare.
+  five at the partition and four at the top. None of them changes an
+  outcome that the bench could show at the ports.
 - RTL freeze has not been declared.
 
 ## Use
