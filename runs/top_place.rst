@@ -74,3 +74,66 @@ target of about -53 ps. These figures come from
 a report on the placed database with the test ports held, since the
 stage's own report leaves them free (-236.6 ps there, the scan enable
 into the slices).
+
+Clock tree and global route on 7c4c25d
+--------------------------------------
+
+Run ``top-place-4`` placed the top at -6.6 ps (TNS -26 ps) with the flow's
+SDC, which now treats the scan enable and test mode setup paths as false
+and gives the scan inputs no share of the cycle. The partition's views again
+came from its clock-tree database, so the figures are estimates.
+
+The top's clock step now repairs setup itself (``top-cts-3``). Before that,
+``top-cts-2`` had skipped the repair under the shared stage's tenth-of-a-period
+rule and missed by 213 ps with the test ports held.
+
+::
+
+    [INFO FLW-0105] u_slice1: pin 515.9 ps, its flops about 743.3 ps, top registers 692.5 ps.
+    [INFO FLW-0070] cts_tree SS: setup WNS -92.6 ps, TNS -1.5 ns, hold WNS -162.4 ps.
+    [INFO FLW-0070] cts SS: setup WNS -85.5 ps, TNS -0.9 ns, hold WNS 11.0 ps.
+    [INFO FLW-0070] cts FF: setup WNS 115.3 ps, TNS 0.0 ns, hold WNS 7.2 ps.
+
+The worst path is the crossbar's same-cycle ready. It leaves u_slice1 on
+``rsp_tx_data`` 220 ps after its clock, crosses the response crossbar's
+arbiter and reaches u_slice3's ``rsp_tx_ready`` 535 ps later, and the
+partition's view asks for the ready 270 ps ahead of its clock. u_slice1's
+flops are clocked 51 ps after the top's registers, and that counts against
+the path too. The top's part of the path takes 535 ps, where the two
+slices' clocks and views leave it 450 ps.
+
+The global route overflows in the write-back crossbar, where the spine
+meets the channel between the slice rows at mid-height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M2, M3 adjustment
+     - M4, M5 adjustment
+     - overflow
+   * - ``top-groute-4`` (from ``top-cts-2``)
+     - 0.55, 0.4
+     - 0.20
+     - 15
+   * - ``top-groute-5`` (from ``top-cts-2``)
+     - 0.4, 0.3
+     - 0.20
+     - 1, on M5 at (359.7, 238.3) um
+   * - ``top-groute-6`` (from ``top-cts-3``)
+     - 0.4, 0.3
+     - 0.15
+     - 5
+   * - ``top-groute-7`` (from ``top-cts-3``)
+     - 0.25, 0.25
+     - 0.15
+     - 2
+
+A trial that kept 90% of M2 to M5 in a band across the spine at
+mid-height (``set_global_routing_region_adjustment``) gave 169 overflows
+and was not kept. The global placer packs the top's logic at a target
+density of 0.6 although it fills only 13.7% of the rows, so the crossbars
+crowd the spine's middle. The next top run should set a lower target
+density for the top. The shared placement script was not changed in this
+session, since the partition's routed chain depends on it. The top has
+not been routed in detail on this commit.
