@@ -159,9 +159,9 @@ $(BUILD)/gds.inputs: $(BUILD)/final.def flow/gds.py FORCE
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	@echo "$(LEVEL): gds"
 	@/usr/bin/time -f "$(LEVEL) gds: %e s, %M kB" -a -o $(BUILD)/run_times.txt \
-	    $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds.tmp > $(BUILD)/gds.log 2>&1 \
+	    $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $(BUILD)/final.tmp.gds > $(BUILD)/gds.log 2>&1 \
 	    || (tail -20 $(BUILD)/gds.log; exit 1)
-	@mv $(BUILD)/final.gds.tmp $(BUILD)/final.gds
+	@mv $(BUILD)/final.tmp.gds $(BUILD)/final.gds
 
 # PARTITION ABSTRACT
 # One session for each corner, so that each view has its own corner's delays. The views come

@@ -8,10 +8,14 @@ read_sdc_strict flow/sdc/${design}_func.sdc
 set_parasitics
 
 # FILL
-# Fillers of the flavour that gives the taps. Decaps are left out, since they would count as
-# cells in the utilization figures.
+# Fillers of every flavour, since the filler step takes each gap's from its neighbours' threshold
+# voltage (DPL-0050 with the tap flavour's alone). Decaps are left out, since they would count
+# as cells in the utilization figures.
 set flavour [lindex $vt_flavours 0]
-set fill_cells [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+set fill_cells {}
+foreach vt $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
