@@ -36,3 +36,79 @@ the placer makes it, and the hold repair's 12,786 buffers and delay cells,
 which add pins in the densest rows. Whether the kit's ``HB*xp67`` delay
 cells, freed for the hold repair in this run, are harder to reach than
 buffers has not been checked.
+
+Route with M2 held back
+-----------------------
+
+The next route (commit 518c2ea) starts from the same clock-tree database
+(``slice-cts-3``). Its global route holds back 55% of M2 and 40% of M3 in
+place of the kit's quarter (``slice-groute-4``). M2's demand fell from
+344,974 to 228,925 with no overflow, and setup stayed at -201.8 ps. The
+detailed route (``slice-droute-3``) ran on 11 threads and ended with no
+violations after five passes, in 2 h 52 min at a peak of 40.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations, ``slice-droute-2`` (M2 at 0.25, 6 threads)
+     - violations, ``slice-droute-3`` (M2 at 0.55, 11 threads)
+     - minutes, ``slice-droute-3``
+   * - 0
+     - 40,735
+     - 30,882
+     - 41
+   * - 1
+     - 7,145
+     - 5,043
+     - 55
+   * - 2
+     - stopped
+     - 3,879
+     - 39
+   * - 3
+     - \-
+     - 145
+     - 27
+   * - 4 and 5
+     - \-
+     - 9, then 0
+     - 10
+
+The first pass still leaves most of its violations on M2 (10,968 of them
+end-of-line keep-out), so the router's pin access in the dense rows remains
+the slowest part. ``check_antennas`` reports nothing, since the kit's LEF
+carries no antenna rules.
+
+Final stage
+-----------
+
+The final stage adds fillers of all three flavours, extracts parasitics and
+writes the DEF, netlist, SPEF and SDC (``slice-final-1``). The first try
+stopped with ``DPL-0050`` (no filler for the RVT gaps), since fillers of the
+tap flavour alone were given. The GDS merge then stopped on a temporary
+file name that KLayout could not read. Both are fixed in 2bb5020.
+
+::
+
+    [INFO FLW-0070] final SS: setup WNS -186.7 ps, TNS -62.2 ns, hold WNS -11.8 ps.
+    [INFO FLW-0070] final TT: setup WNS 1.4 ps, TNS 0.0 ns, hold WNS -24.9 ps.
+    [INFO FLW-0070] final FF: setup WNS 93.2 ps, TNS 0.0 ns, hold WNS -34.7 ps.
+
+Setup improved by 15 ps against global route. The worst endpoints are still
+clock-gate enables (``u_slots/u_job_gate`` -186.7 ps, ``u_rsp_tx/u_tx_gate``
+-179.0 ps, the home's holder gates about -145 ps). The project's own scripts
+measured the routed partition as follows:
+
+::
+
+    PASS utilization 51.8% of 52%
+    PASS SLVT 1.0% of 94868 cells (LVT 32635, RVT 61280, SLVT 953), of 32%
+    FIGURE clk at SS: insertion 219.2 to 299.6 ps (mean 246.0) over 18180 registers, skew 80.4 ps between late arrivals
+    FIGURE clk at FF: insertion 125.5 to 173.0 ps (mean 141.7) over 18180 registers, skew 47.6 ps between late arrivals
+
+Reading the final SPEF back gave 95 warnings (``STA-1648``, ``STA-1650``)
+for the scan output buffers, whose names have escaped brackets. Those nets
+stay unannotated in the stage's own report. The sign-off command extracts
+its own parasitics, so its timing does not depend on them.
+``runs/sat_slice_route.png`` shows the routed cells by unit.

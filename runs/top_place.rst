@@ -65,7 +65,10 @@ because the partition's hold repair put delay cells behind the pin, and the
 wire from the top edge to u_slice0 takes about 320 ps. A scan input reaches
 a register only while ``scan_en`` is high, which the functional mode holds
 low, so the functional SDC and the sign-off configuration now give the scan
-inputs no share of the cycle. Shift mode still times them.
+inputs no share of the cycle. Shift mode still times them. Sign-off's
+early run on the top then failed, since it wants every functional input
+budget above 0, so the inputs now keep 100 ps outside the top (commit
+after 2bb5020).
 
 Without the scan inputs the worst endpoint is -26.5 ps, a slice's crossbar
 ready, and six endpoints miss in all (three crossbar readies, one register
@@ -80,7 +83,7 @@ Clock tree and global route on 7c4c25d
 
 Run ``top-place-4`` placed the top at -6.6 ps (TNS -26 ps) with the flow's
 SDC, which now treats the scan enable and test mode setup paths as false
-and gives the scan inputs no share of the cycle. The partition's views again
+and gave the scan inputs no share of the cycle. The partition's views again
 came from its clock-tree database, so the figures are estimates.
 
 The top's clock step now repairs setup itself (``top-cts-3``). Before that,

@@ -39,11 +39,18 @@ reason = "both resets are asynchronous at the pin and pass a sync_cell before an
 
 # The scan outputs are timed in the functional mode too, half a period, because the tester's
 # pins sit beside the clock pins on the top edge. The scan inputs reach a register only while
-# scan_en is high, which this mode holds low, so they keep the budget of every other test port.
+# scan_en is high, which this mode holds low, so the outside takes none of the cycle.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.533]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -79,15 +79,15 @@ set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
 # holds the scan ports to its own budget. The scan enable and test mode change only while the
 # tester holds the clock, so they take no share of the cycle here, as in the partition's SDC.
 # The scan inputs reach a register only while scan_en is high, which this mode holds low, so
-# they take none either. At half a period they missed by up to 229 ps at the slices' first scan
-# flops after placement, whose inputs carry the partition's hold delay cells.
+# the outside keeps only 100 ps. At half a period they missed by up to 229 ps at the slices'
+# first scan flops after placement, whose inputs carry the partition's hold delay cells.
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 533 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$register -max 0 [get_ports {scan_in[17]}]
+set_input_delay {*}$register -max 100 [get_ports {scan_in[17]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[17]}]
 set_output_delay {*}$register -max 1067 [get_ports {scan_out[17]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[17]}]
