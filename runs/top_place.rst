@@ -67,8 +67,7 @@ a register only while ``scan_en`` is high, which the functional mode holds
 low, so the functional SDC and the sign-off configuration now give the scan
 inputs no share of the cycle. Shift mode still times them. Sign-off's
 early run on the top then failed, since it wants every functional input
-budget above 0, so the inputs now keep 100 ps outside the top (commit
-after 2bb5020).
+budget above 0, so the inputs now keep 100 ps outside the top (dff82ce).
 
 Without the scan inputs the worst endpoint is -26.5 ps, a slice's crossbar
 ready, and six endpoints miss in all (three crossbar readies, one register
