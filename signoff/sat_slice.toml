@@ -18,6 +18,11 @@ sdc = ["flow/sdc/sat_slice_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/sat_slice_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a test port of the plan's set, which the partition does not read: its resets are synchronous, so there is no reset bypass, and its clock gates take scan_en"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
