@@ -96,7 +96,10 @@ proc drive_scan_out {block name net near} {
             }
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+    # No brackets in the name: SPEF readers then miss the escaped instance and leave its nets
+    # partly unannotated.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+        "[string map {[ _ ] ""} $name]_buffer"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
     $buffer setLocation {*}[$near getLocation]
