@@ -293,10 +293,38 @@ figure.
      - 0
      - \-
      - M2 demand 228,925 (344,974 in slice-groute-3)
+   * - ``slice-droute-3``
+     - 518c2ea
+     - detailed route, 11 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 after five passes (30,882 after the first)
+     - 40.4 GB peak, 2 h 52 min
+   * - ``slice-final-1``
+     - 2bb5020
+     - fill, extraction, GDS and views
+     - -186.7
+     - -62.2
+     - -11.8 SS, -24.9 TT, -34.7 FF
+     - \-
+     - \-
+     - 51.8% utilization, 94,868 cells, SLVT 1.0%
+   * - ``slice-signoff-1``
+     - 2bb5020
+     - ``signoff run`` on the routed partition
+     - -189.6 (1,845 endpoints)
+     - -62.2
+     - -29.3 FF (114 endpoints)
+     - \-
+     - see slice_route.rst
+     - \-
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
 `coverage <coverage.rst>`_. The placed layouts are
-``sat_slice_place.png`` and ``sat_top_place.png``, drawn by
+``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
+is ``sat_slice_route.png`` (from ``slice-final-1``), drawn by
 ``scripts/layout_picture.py`` (``make pictures``) with each unit in its own
 colour.

@@ -8,7 +8,7 @@ per packet in arrival order. It is built in ASAP7 at 937.5 MHz as a top
 level, `sat_top`, around four copies of one hardened partition, `sat_slice`,
 with 32 SRAM macros.
 
-![sat_slice after placement](runs/sat_slice_place.png)
+![sat_slice after detailed routing, cells coloured by unit](runs/sat_slice_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats,
 registers and resets are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,12 +19,14 @@ recorded in [runs/](runs/runs.rst).
 
 This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
-latency figures. The partition meets its placed timing target, misses
-setup by about 200 ps after the clock tree, and routes globally without
-overflow, but its detailed route has not yet finished. The top level is
-placed and globally routed, and its detailed route has not converged.
-Neither level has a GDS or a sign-off run yet. Figures name the commit of
-the run that gave them.
+latency figures. The partition is routed with no router violations, has a
+GDS and hand-off views, and has had its first whole `signoff run` (layout
+of 2bb5020), which fails on setup, hold, slew, port buffers and
+parasitics as listed in `signoff/pending`. The top level meets its placed
+timing target on the partition's clock-tree views, misses setup by 85 ps
+after its clock tree, and its global route still overflows by two in the
+write-back crossbar, so it has no detailed route, GDS or sign-off run.
+Figures name the commit of the run that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
 
 | target | limit | measured | run |
@@ -35,37 +37,49 @@ The SRAM has a typical view only, so figures through it are estimates.
 | one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, b889d65 |
 | mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, 886c843 |
 | mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | mutants, 2f31e6f |
-| line and branch coverage, partition | 90%, 90% | 99.0%, 97.5% | coverage, b889d65 |
-| line and branch coverage, top | 90%, 90% | 100%, 100% | coverage, b889d65 |
+| line and branch coverage, partition | 90%, 90% | 99.0%, 97.7% | coverage, 2f31e6f |
+| line and branch coverage, top | 90%, 90% | 100%, 100% | coverage, 2f31e6f |
 | partition cells at synthesis (estimate) | about 26,000 | 77,324 (69,673 without buffers and ties) | size, 9aafec6 |
 | partition utilization, placed | 52% | 47% (50% after the clock tree) | slice-place-5, 6162b3d |
 | placed setup slack at SS, partition | about -53 ps or better | 0.0 ps | slice-place-5, 6162b3d |
-| placed setup slack at SS, top, test ports held | about -53 ps or better | -182.9 ps | top-place-2, ce80761 |
+| placed setup slack at SS, top | about -53 ps or better | -6.6 ps (estimate, partition's clock-tree views) | top-place-4, 7c4c25d |
+| setup slack at SS after the clock tree, top | 0 | -85.5 ps (estimate, same views) | top-cts-3, 7c4c25d |
 | setup slack at SS after the clock tree, partition | 0 | -178.1 ps | slice-cts-3, 886c843 |
 | hold slack after the clock tree, partition (SS, FF) | 0 | -2.2 ps, -25.3 ps | slice-cts-3, 886c843 |
-| setup slack at SS after global route, partition | 0 | -203.7 ps | slice-groute-3, 886c843 |
-| global route overflow, partition and top | 0 | 0 and 0 | slice-groute-3 886c843, top-groute-3 ce80761 |
-| SLVT share of cells, partition | at most 32% | 1.1% | slice-place-5, 6162b3d |
+| setup slack at SS after global route, partition | 0 | -201.8 ps | slice-groute-4, 518c2ea |
+| global route overflow, partition | 0 | 0 | slice-groute-4, 518c2ea |
+| global route overflow, top | 0 | 2 | top-groute-7, 7c4c25d |
+| detailed route violations, partition | 0 | 0 after five passes | slice-droute-3, 518c2ea |
+| setup slack at SS, routed partition, sign-off | 0 | -189.6 ps, 1,845 endpoints | signoff run, 2bb5020 layout |
+| hold slack at FF, routed partition, sign-off | 0 | -29.3 ps, 114 endpoints | signoff run, 2bb5020 layout |
+| partition utilization, routed | 52% | 51.8% | measure_layout, slice-final-1 |
+| SLVT share of cells, partition, routed | at most 32% | 1.0% | measure_layout, slice-final-1 |
+| clock insertion at SS and FF, partition | no limit set | 219 to 300 ps, 126 to 173 ps | measure_clocks, slice-final-1 |
 
 ## Open
 
-- Partition timing after the clock tree (-178.1 ps): each clock gate's
-  clock arrives ahead of the flops that launch its enable, by the depth of
-  the subtree below it, and the worst enables carry close to a cycle of
-  logic. The clock stage skips setup repair while it misses by more than a
-  tenth of the period, and a trial showed that the repair alone would gain
-  about 95 ps. The response transmit gate, whose enable is the crossbar's
-  ready, needs a plain enable flop. See [runs/slice_cts.rst](runs/slice_cts.rst).
-- Partition hold: 12,786 hold buffers and delay cells at the clock tree,
-  three quarters of the misses being scan shift paths, and -25.3 ps left at
-  FF.
-- Partition detailed route: 40,735 violations after the first pass, most
-  on M2, and 7,145 after the second, not yet finished (see [runs/slice_route.rst](runs/slice_route.rst)).
-  A route takes 33 GB, so two cannot run side by side.
-- Top level: placed at -182.9 ps with the test ports held, globally routed
-  without overflow, and its detailed route has not converged. No GDS, hand-off
-  views, sign-off run, flat timing, shift simulation on routed netlists or
-  IR drop exist yet for either level.
+- Partition setup (-189.6 ps at sign-off): the worst endpoints are clock-gate
+  enables, whose clock arrives ahead of the flops that launch the enable by
+  the depth of the subtree below the gate. The clock stage skips setup
+  repair while it misses by more than a tenth of the period, and a trial
+  showed that the repair alone would gain about 95 ps. The response
+  transmit gate, whose enable is the crossbar's ready, needs a plain enable
+  flop. See [runs/slice_cts.rst](runs/slice_cts.rst).
+- Partition hold (-29.3 ps at FF, 114 endpoints) at the receive-bus port
+  flops, 36 pins over the slow corner's slew limit behind hold delay cells,
+  and 49 ports that meet logic with no buffer between.
+- The partition's scan output buffers had brackets in their names, so
+  sign-off left eight nets without parasitics. Fixed for the next build
+  (c27108e), not yet rebuilt.
+- Top level: its global route overflows by two in the write-back crossbar,
+  because the placer packs the spine at a density of 0.6 while the top's
+  logic fills 13.7% of its rows. The top needs a lower target density and a
+  rebuild on the routed partition's views. Then its detailed route, GDS,
+  sign-off run, flat timing, shift simulation on routed netlists and IR drop.
+  The crossbar's same-cycle ready from one slice to another needs 535 ps of
+  the 450 ps that the slices' clocks and views leave (see [runs/top_place.rst](runs/top_place.rst)).
+- A partition detailed route takes about 3 hours and 40 GB, so two cannot
+  run side by side.
 - Partition size: 77,324 cells against the estimate of 26,000.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
@@ -73,7 +87,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
   five at the partition and four at the top. None of them changes an
   outcome that the bench could show at the ports.
-- RTL freeze has not been declared.
+- RTL freeze has not been declared, since the partition's clock-gate
+  enables still call for an RTL change.
 
 ## Use
 
