@@ -68,6 +68,10 @@ The SRAM has a typical view only, so figures through it are estimates.
 - Partition hold (-29.3 ps at FF, 114 endpoints) at the receive-bus port
   flops, 36 pins over the slow corner's slew limit behind hold delay cells,
   and 49 ports that meet logic with no buffer between.
+- Sign-off's rtl check cannot match about 15,500 registers of the routed
+  partition to the RTL, because they lost their RTL names in synthesis.
+  Its drc, lvs (metal traced, no device deck in the kit), equiv, gatesim
+  and crossings checks pass.
 - The partition's scan output buffers had brackets in their names, so
   sign-off left eight nets without parasitics. Fixed for the next build
   (c27108e), not yet rebuilt.
