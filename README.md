@@ -21,7 +21,7 @@ This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
 latency figures. The partition is routed with no router violations, has a
 GDS and hand-off views, and has had its first whole `signoff run` (layout
-of 2bb5020), which fails on setup, hold, slew, port buffers and
+of 2bb5020), which fails on setup, hold, slew, port buffers, register names and
 parasitics as listed in `signoff/pending`. The top level meets its placed
 timing target on the partition's clock-tree views, misses setup by 85 ps
 after its clock tree, and its global route still overflows by two in the
