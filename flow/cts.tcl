@@ -97,8 +97,9 @@ global_connect
 
 # PROPAGATED CLOCKS
 # The SDC is read again once the tree is built, so that the port budgets count from the
-# registers' mean clock arrival.
+# registers' mean clock arrival, with the inputs' hold margin for the repair below.
 set ::clock_tree_built 1
+set ::input_hold_margin 40
 read_sdc_strict flow/sdc/${design}_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -108,24 +109,24 @@ report_stage cts_tree {SS FF}
 
 # TIMING REPAIR
 # Setup at the slow corner, then hold at both corners with a margin for the few picoseconds
-# that flat timing across the levels loses against the partition alone. Setup repair is left
-# out while the slow corner misses by more than a tenth of the period, since such a design
-# needs its RTL changed, and repair on it had not ended after 25 minutes.
+# that flat timing across the levels loses against the partition alone. Setup repair is bounded
+# by its iterations, since on a design that misses by a tenth of the period it had not ended
+# after 25 minutes unbounded. Most of what the tree costs is at clock-gate enables, whose gate
+# is clocked a branch ahead of its flops.
 detailed_placement
 estimate_parasitics -placement
-set period [get_property [get_clocks clk] period]
-set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-if {$worst > -0.1 * $period} {
-    repair_timing -setup -repair_tns 50 -max_iterations 40
-} else {
-    utl::warn FLW 82 [format "Setup repair skipped: the slow corner misses by %.0f ps." [expr {-$worst}]]
-}
+repair_timing -setup -repair_tns 50 -max_iterations 40
 
 # Three quarters of the hold misses are scan shift paths into the next flop's scan input, and
 # most of the rest are port inputs and the SRAMs' write data. The kit's delay cells each do the
 # work of several buffers there, so they are freed for this repair, which with buffers alone
 # stopped at its limit of a fifth of the cells (13,421 buffers).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# The delay cells' weak outputs left 36 pins over the slew limit once the wires were extracted
+# (sign-off of 2bb5020), so an electrical repair with a margin follows, and hold repair again
+# for what that repair sped up.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_design -slew_margin 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 # DETAILED PLACEMENT

@@ -13,7 +13,9 @@ set_parasitics
 set_max_fanout 24 [current_design]
 
 # The target density is 0.6, or 0.1 above the logic's share of the rows outside the channels
-# where that is more.
+# where that is more. The top's logic fills only about 14% of its spine, and at 0.6 the placer
+# packed the write-back crossbar at mid-height, where global routing overflowed (top-groute-4 to
+# 7), so the top spreads at 0.1 above its share, with 0.3 at least.
 set block [ord::get_db_block]
 set logic 0
 foreach inst [$block getInsts] {
@@ -31,7 +33,8 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     set rows [expr {$rows - double([$box getDX]) * [$box getDY]}]
 }
-set density [expr {max(0.60, min(0.95, $logic / $rows + 0.10))}]
+set floor [expr {$design eq "sat_top" ? 0.30 : 0.60}]
+set density [expr {max($floor, min(0.95, $logic / $rows + 0.10))}]
 utl::info FLW 50 [format "Logic fills %.1f%% of the rows, target density %.2f." [expr {100 * $logic / $rows}] $density]
 global_placement -density $density -timing_driven
 

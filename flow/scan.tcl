@@ -63,7 +63,8 @@ proc stitch_scan_chains {first chains instances} {
             [$inst findITerm SI] connect $previous
             set previous [[$inst findITerm QN] getNet]
             if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+                # Plain characters only, as for the scan output buffers below.
+                set previous [odb::dbNet_create $block "[string map {[ _ ] _ \\ _ $ _} [$inst getName]]_scan"]
                 [$inst findITerm QN] connect $previous
             }
         }

@@ -36,6 +36,10 @@ synth -top $design -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # FLOPS
+# Each flop is named after the register bit that it drives, so that the netlist's registers
+# match the RTL's by name.
+splitnets
+yosys rename -wire t:*DFF*
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
 opt
 setundef -zero

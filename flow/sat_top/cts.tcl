@@ -222,12 +222,3 @@ if {$slice_earliest <= 0.0} {
             [get_full_name $slice] $arrival [expr {$arrival + $slice_latency}] $top_mean]
     }
 }
-
-# SETUP REPAIR
-# The shared stage skips setup repair beyond a tenth of the period, a rule made for the
-# partition's logic. The top's misses after the tree are its crossbar readies into the slices and
-# the register file's inputs (-213 ps with the test ports held, run top-cts-2 on 518c2ea), which
-# placement had met within 27 ps, so the top repairs them here whatever the margin.
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 50 -max_iterations 40

@@ -75,3 +75,13 @@ set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max 817 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# HOLD MARGIN AT THE INPUTS
+# Only the clock-tree stage's hold repair sets ::input_hold_margin. The receive ports' flops,
+# clocked after the mean arrival, missed hold by 29 ps at FF once routed (sign-off of the layout
+# of 2bb5020), although repair at the tree had met them with its 10 ps margin. That repair
+# therefore times the data inputs' hold this much earlier; sign-off, the views and every other
+# stage read the budgets above.
+if {[info exists ::input_hold_margin]} {
+    set_input_delay {*}$outside -min [expr {-$::input_hold_margin}] [get_ports -filter "direction == input" {rst_n cfg_* desc_* chunk_* req_* rsp_* wb_* scan_in*}]
+}

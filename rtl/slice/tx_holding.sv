@@ -26,7 +26,6 @@ module tx_holding #(
     logic [WIDTH-1:0] offer_data;
     logic [WIDTH-1:0] held_data;
     logic             held_clock;
-    logic             tx_clock;
 
     assign taken        = offered && (!tx_valid_last || tx_ready_last);
     assign live         = offered && !taken;
@@ -50,10 +49,10 @@ module tx_holding #(
         end
     end
 
-    // HOLDING AND TRANSMIT REGISTERS
-    // The gates' enables leave out the source's valid, which comes late from deep logic, and a
-    // gate's clock arrives ahead of the flops. Either register then loads a word that nobody
-    // reads: the holding register while no offer is live, the tx register with tx_valid low.
+    // HOLDING REGISTER
+    // The gate's enable leaves out the source's valid, which comes late from deep logic, and the
+    // gate's clock arrives ahead of the flops. The register then loads a word that nobody reads
+    // while no offer is live.
     clock_gate u_held_gate (
         .clk       (clk),
         .enable    (!live),
@@ -61,19 +60,18 @@ module tx_holding #(
         .gated_clk (held_clock)
     );
 
-    clock_gate u_tx_gate (
-        .clk       (clk),
-        .enable    (!tx_valid || tx_ready),
-        .scan_en   (scan_en),
-        .gated_clk (tx_clock)
-    );
-
     always_ff @(posedge held_clock) begin
         held_data <= source_data;
     end
 
-    always_ff @(posedge tx_clock) begin
-        tx_data <= offer_data;
+    // TRANSMIT REGISTER
+    // A plain enable, not a clock gate: tx_ready comes from the arbiter in the same cycle, and a
+    // gate's enable is due a clock-tree branch earlier than a flop's data. With tx_valid low the
+    // register loads a word that nobody reads.
+    always_ff @(posedge clk) begin
+        if (!tx_valid || tx_ready) begin
+            tx_data <= offer_data;
+        end
     end
 
 endmodule
