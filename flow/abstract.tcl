@@ -1,14 +1,15 @@
 source [file dirname [info script]]/open.tcl
 
 # The views come from the final database and its extracted parasitics once the partition is
-# routed, and from placement with estimated wires and ideal clocks before that.
+# routed, from the clock tree with estimated wires and propagated clocks for an early top, and
+# from placement with estimated wires and ideal clocks before that.
 set corner $::env(CORNER)
 set source_stage [expr {[info exists ::env(ABSTRACT_FROM)] ? $::env(ABSTRACT_FROM) : "place"}]
 set routed [expr {$source_stage eq "final"}]
 read_db $build/$source_stage.odb
 read_libraries $corner
 set ::env(SLICE_VIEW) 1
-if {$routed} {
+if {$source_stage ne "place"} {
     set ::clock_tree_built 1
 }
 read_sdc_strict flow/sdc/sat_slice_func.sdc
