@@ -129,6 +129,36 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 repair_design -slew_margin 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
+# PORT BUFFERS
+# Every port meets a buffer: an input's only load, or an output's driver. Most ports have one
+# by now from the repairs, and the rest get one beside the logic that they meet. Buffers on
+# every port at placement (buffer_ports) packed 1,771 cells along the pin edge, and global
+# routing overflowed there by 5,223.
+proc port_buffered {net output} {
+    set pins [$net getITerms]
+    if {$output} {
+        set driver [$net getFirstOutput]
+        return [expr {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]}]
+    }
+    return [expr {[llength $pins] == 1 && [regexp {^(BUF|HB)} [[[[lindex $pins 0] getInst] getMaster] getName]]}]
+}
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {SIGNAL}} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} continue
+    set output [expr {[$port getIoType] eq "OUTPUT"}]
+    if {[port_buffered $net $output]} continue
+    set near [expr {$output ? [$net getFirstOutput] : [lindex [$net getITerms] 0]}]
+    if {$near eq "NULL"} continue
+    lassign [[$near getInst] getLocation] x y
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name [string map {[ _ ] ""} [$port getName]]_port_buffer
+    incr port_buffers
+}
+utl::info FLW 83 "Buffers added at $port_buffers ports."
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

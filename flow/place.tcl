@@ -6,12 +6,6 @@ set_cell_choice
 read_sdc_strict flow/sdc/${design}_func.sdc
 set_parasitics
 
-# PORT BUFFERS
-# Every port meets one buffer beside its pin, so that the load seen from outside and the drive
-# seen inside do not depend on the logic behind it (49 ports met logic directly at the
-# partition's sign-off of 2bb5020).
-buffer_ports -inputs -outputs -buffer_cell $buffer_cell
-
 # ELECTRICAL REPAIR
 repair_tie_fanout -separation 1 $tie_low/L
 repair_tie_fanout -separation 1 $tie_high/H
