@@ -28,12 +28,17 @@ if {$clocked} {
 set top_layer [expr {$design eq "sat_top" ? $top_top_layer : $partition_top_layer}]
 set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $min_layer-$top_layer 0.25
-set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.4
+# The partition's 1,775 pins sit on M4 and M6 along 108 um of its east edge, and the strip of
+# port flops inside them overflows with more held back: by 1,642 with a quarter above M3 and
+# 55% on M2 (0614727, M4 793, M2 460, M6 305), by 484 with 15% above M3 (M4 219, M2 149, M6 103),
+# and by 75 with 10% above M3 and half of M2 (M4 32, M2 19, M6 19). M4 and up keep 5% back.
+set_global_routing_layer_adjustment M4-$top_layer 0.05
 if {[file exists flow/$design/global_route.tcl]} {source flow/$design/global_route.tcl}
 
 # GLOBAL ROUTE
-# Ten rounds of congestion repair bound the run time. The overflow is read from the router's
+# Twenty rounds of congestion repair bound the run time. The overflow is read from the router's
 # final report. A run from placement reports it and goes on, since it measures capacity.
 proc route_with_overflow {args} {
     utl::teeStringBegin
@@ -49,7 +54,7 @@ proc route_with_overflow {args} {
     return [lindex $totals end]
 }
 set overflow [route_with_overflow -congestion_report_file $build/global_route_congestion.rpt \
-    -allow_congestion -congestion_iterations 10 -verbose]
+    -allow_congestion -congestion_iterations 20 -verbose]
 utl::info FLW 62 "Global route overflow: $overflow."
 if {$clocked && $overflow > 0} {
     write_db $build/global_route_failed.odb
