@@ -320,6 +320,87 @@ figure.
      - \-
      - see slice_route.rst
      - \-
+   * - ``slice-place-6``
+     - b77360d
+     - detailed placement, setup repair, buffers on every port (8 threads)
+     - -12.0
+     - -0.806
+     - 12.2 SS
+     - \-
+     - \-
+     - 90,254 cells, SLVT 1.1%, 1,771 port buffers
+   * - ``slice-cts-4``
+     - b77360d
+     - clock tree, setup repair always, hold repair with a 40 ps input margin, slew repair
+     - -47.0
+     - -12.8
+     - 13.7 SS, -5.5 FF
+     - \-
+     - \-
+     - 1,886 hold buffers; worst u_slots/u_job_gate enable
+   * - ``slice-groute-5``
+     - b77360d
+     - global route, M2 0.55, M3 0.4, a quarter above
+     - \-
+     - \-
+     - \-
+     - 5,223 (M2 1,497, M4 2,112, M6 892), all in the east pin strip
+     - \-
+     - \-
+   * - ``slice-cts-5``
+     - 0614727
+     - clock tree, port buffers only where a port meets logic
+     - -45.2
+     - -11.1
+     - 14.0 SS, -5.9 FF
+     - \-
+     - \-
+     - 4,266 hold buffers, 228 port buffers
+   * - ``slice-groute-6``
+     - 0614727
+     - global route, same layers as slice-groute-5
+     - \-
+     - \-
+     - \-
+     - 1,642 (M4 793, M2 460, M6 305), east pin strip
+     - \-
+     - \-
+   * - ``slice-groute-7``
+     - 0614727
+     - global route, M4 to M6 0.15
+     - \-
+     - \-
+     - \-
+     - 484 (M4 219, M2 149, M6 103)
+     - \-
+     - \-
+   * - ``slice-groute-8``
+     - 0614727
+     - global route, M4 to M6 0.10, M2 0.5, 20 rounds
+     - \-
+     - \-
+     - \-
+     - 75 (M4 32, M2 19, M6 19)
+     - \-
+     - \-
+   * - ``slice-groute-9``
+     - 40723bb
+     - global route, M4 to M6 0.05, M2 0.45
+     - \-
+     - \-
+     - \-
+     - 33, in one gcell column at x 217 um, y 159 to 172 um
+     - \-
+     - \-
+   * - ``top-place-5``
+     - 0ca30bc
+     - detailed placement at a target density of 0.30, partition views from slice-cts-4
+     - -22.8
+     - -0.023
+     - 11.8 SS
+     - \-
+     - \-
+     - 51,456 cells, SLVT 1.5%
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

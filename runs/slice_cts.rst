@@ -150,3 +150,40 @@ response transmit gate, whose enable is the crossbar's ready, which the port
 budget brings in at 650 ps, against a gate clocked about 180 ps ahead of
 the flops. A plain enable flop in place of that gate would end the path at a
 flop's clock. The trial was stopped during its hold repair.
+
+Clock tree with setup repair always
+-----------------------------------
+
+``make LEVEL=sat_slice THREADS=8 global_route`` on b77360d (run
+``slice-cts-4``) carries the changes that the partition's first sign-off
+run called for: the crossbar transmit register on a plain enable in place
+of its clock gate, setup repair after the tree bounded by its iterations
+instead of skipped, an electrical repair with a 20% slew margin and a
+second hold repair after the delay cells, and the inputs' hold timed 40 ps
+early in that repair only. From the clock stage's log:
+
+::
+
+    [INFO FLW-0070] cts_tree SS: setup WNS -248.2 ps, TNS -53.4 ns, hold WNS -89.1 ps.
+        final |       2 |     989 |       49 |      0 |     1 |    +0.0% |  -45.695 |    -4399.3 |    -6590.1 |    697 | u_slots/u_job_gate/u_icg/ENA
+    [INFO RSZ-0032] Inserted 1886 hold buffers.
+    [INFO FLW-0070] cts SS: setup WNS -47.0 ps, TNS -12.8 ns, hold WNS 13.7 ps.
+    [INFO FLW-0070] cts FF: setup WNS 70.6 ps, TNS 0.0 ns, hold WNS -5.5 ps.
+
+Setup after the tree went from -178.1 ps (``slice-cts-3``) to -47.0 ps,
+and the worst endpoint is now the slots' job gate, not the transmit gate.
+That run also buffered every port at placement, which put 1,771 buffers
+along the pin edge, and its global route overflowed there by 5,223. The
+next run (``slice-cts-5``, 0614727) buffers at the end of the clock stage
+only the ports that the repairs left bare, beside the logic that they
+meet:
+
+::
+
+    [INFO FLW-0083] Buffers added at 228 ports.
+    [INFO FLW-0070] cts SS: setup WNS -45.2 ps, TNS -11.1 ns, hold WNS 14.0 ps.
+    [INFO FLW-0070] cts FF: setup WNS 89.9 ps, TNS 0.0 ns, hold WNS -5.9 ps.
+
+The hold repair stopped within its margin at a write-back transmit flop
+(``u_wb_tx/tx_data[192]``, -11.5 ps against the 10 ps margin), whose data
+now loops through its own enable multiplexer.
