@@ -185,5 +185,5 @@ meet:
     [INFO FLW-0070] cts FF: setup WNS 89.9 ps, TNS 0.0 ns, hold WNS -5.9 ps.
 
 The hold repair stopped within its margin at a write-back transmit flop
-(``u_wb_tx/tx_data[192]``, -11.5 ps against the 10 ps margin), whose data
-now loops through its own enable multiplexer.
+(``u_wb_tx/tx_data[192]``, -11.5 ps against the 10 ps margin). Its path
+was not read.
