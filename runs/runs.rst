@@ -401,6 +401,24 @@ figure.
      - \-
      - \-
      - 51,456 cells, SLVT 1.5%
+   * - ``top-cts-5``
+     - ef1b40a
+     - clock tree, setup repair in the shared stage, hold repair, 17 port buffers
+     - -116.5
+     - -5.1
+     - 8.5 SS, 3.2 FF
+     - \-
+     - \-
+     - 3,975 hold buffers; top registers at about 873 ps
+   * - ``top-groute-8``
+     - ef1b40a
+     - global route, M2 and M3 0.25, M4 and M5 0.15, M6 and M7 0.05
+     - -129.7
+     - -35.1
+     - 8.6 SS, -2.9 FF
+     - 0
+     - \-
+     - 25.4% of resources, 3,967 nets cross mid-height
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

@@ -139,3 +139,32 @@ crowd the spine's middle. The next top run should set a lower target
 density for the top. The shared placement script was not changed in this
 session, since the partition's routed chain depends on it. The top has
 not been routed in detail on this commit.
+
+Lower target density
+--------------------
+
+``make LEVEL=sat_top THREADS=4 SLICE_THREADS=8 ABSTRACT_FROM=cts
+global_route`` on 0ca30bc and ef1b40a (runs ``top-place-5``,
+``top-cts-5``, ``top-groute-8``), on the partition's views from its clock
+tree of 0614727 (estimates), places the top at a target density of 0.30
+where the logic fills 13.8% of the rows:
+
+::
+
+    [INFO FLW-0050] Logic fills 13.8% of the rows, target density 0.30.
+    worst slack max -22.8
+    [INFO FLW-0070] cts SS: setup WNS -116.5 ps, TNS -5.1 ns, hold WNS 8.5 ps.
+    [INFO FLW-0070] cts FF: setup WNS 45.3 ps, TNS 0.0 ns, hold WNS 3.2 ps.
+    Total          9766317       2480112           25.39%             0 /  0 /  0
+    [INFO FLW-0070] global_route SS: setup WNS -129.7 ps, TNS -35.1 ns, hold WNS 8.6 ps.
+    [INFO FLW-0070] global_route FF: setup WNS 136.9 ps, TNS 0.0 ns, hold WNS -2.9 ps.
+
+Global routing now ends with no overflow, at 25% of the resources, with
+M2 and M3 held back by a quarter and M4 and up by 5% to 15%. The worst
+setup paths at global route are a slice's ready into the response
+crossbar's data gate (-129.7 ps), the distributor's head beat into its
+credit counters (-121 ps) and the AXI4-Lite slave into the register file
+(-117 ps). The top's own clock tree reaches its registers at about 842 ps
+at the slow corner before they are delayed to meet the slices (873 ps),
+which is far more than the partition's 288 to 464 ps; why has not been
+read. The top has not been routed in detail on these views.
