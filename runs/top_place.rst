@@ -166,5 +166,24 @@ crossbar's data gate (-129.7 ps), the distributor's head beat into its
 credit counters (-121 ps) and the AXI4-Lite slave into the register file
 (-117 ps). The top's own clock tree reaches its registers at about 842 ps
 at the slow corner before they are delayed to meet the slices (873 ps),
-which is far more than the partition's 288 to 464 ps; why has not been
-read. The top has not been routed in detail on these views.
+far more than the partition's 288 to 464 ps. A clock path to the
+distributor's credit counters, read on the clock-tree database at SS:
+
+::
+
+    280.8 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+    458.0 ^ delaybuf_124_clk/Y (BUFx12_ASAP7_75t_L)
+    ...     delaybuf_125_clk to delaybuf_136_clk, 23.9 ps each
+    769.1 ^ delaybuf_137_clk/Y (BUFx12_ASAP7_75t_L)
+    797.7 ^ clkbuf_leaf_20_clk/Y (BUFx12_ASAP7_75t_L)
+    871.9 ^ u_distributor/u_head_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+    984.1 ^ u_distributor/head_beat[286]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The tree builder adds a chain of 14 delay buffers (about 335 ps) on the
+register tree, about the slices' own insertion delay, which it reads from
+their views and balances against. The top's step then moves each slice's
+clock pin to meet the registers, so the chain is not needed:
+``clock_tree_synthesis -no_insertion_delay`` at the top is the next trial.
+It changes the shared clock stage, and with it the partition's hash, so it
+was not made while the partition was being routed. The top has not been
+routed in detail on these views.
