@@ -181,9 +181,21 @@ distributor's credit counters, read on the clock-tree database at SS:
 
 The tree builder adds a chain of 14 delay buffers (about 335 ps) on the
 register tree, about the slices' own insertion delay, which it reads from
-their views and balances against. The top's step then moves each slice's
-clock pin to meet the registers, so the chain is not needed:
-``clock_tree_synthesis -no_insertion_delay`` at the top is the next trial.
-It changes the shared clock stage, and with it the partition's hash, so it
-was not made while the partition was being routed. The top has not been
+their views and balances against. A trial of the top's clock stage alone
+with ``clock_tree_synthesis -no_insertion_delay`` (same placement, flow
+files of ef1b40a with that flag, 3 threads, stopped after the step below)
+brought the registers to 475 ps, but the slices' clock pins could come no
+earlier than 422 to 453 ps, on spurs of one to six buffers and 84 to 457 um
+from the clock port, so the top's step delayed its registers again, to
+821.5 ps:
+
+::
+
+    [INFO FLW-0102] Top registers' mean clock arrival 475.0 ps, slice tree 288.0 to 463.5 ps.
+    [INFO FLW-0107] u_slice2 clock buffer on a spur of 6 buffers from the port, 457.2 um long, for 48.3 ps.
+    [INFO FLW-0109] The clk tree delayed by 12 buffers, its registers at 821.5 ps.
+
+The top's clock latency is therefore set by the path from the clock port
+to the farthest slice's pin plus the slice's own tree, not by the chain,
+and the flag gains about 50 ps. It was not kept. The top has not been
 routed in detail on these views.
