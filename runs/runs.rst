@@ -419,11 +419,38 @@ figure.
      - 0
      - \-
      - 25.4% of resources, 3,967 nets cross mid-height
+   * - ``slice-groute-10``
+     - ef1b40a
+     - global route, as slice-groute-9, up to 40 overflows left to the detailed router
+     - -114.2
+     - -52.1
+     - 11.3 SS, -6.0 FF
+     - 33
+     - \-
+     - worst: receive port through two HB4 delay cells
+   * - ``slice-droute-4``
+     - ef1b40a
+     - detailed route, 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 after 12 passes (27,020 after the first)
+     - 41.5 GB peak, 1 h 32 min
+   * - ``slice-final-2``
+     - ef1b40a
+     - fill, extraction, GDS and views
+     - -99.8
+     - -30.6
+     - 9.8 SS, -1.7 TT, -11.6 FF
+     - \-
+     - \-
+     - 52.5% utilization, 97,177 cells, SLVT 1.8%
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
 `coverage <coverage.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
-is ``sat_slice_route.png`` (from ``slice-final-1``), drawn by
+is ``sat_slice_route.png`` (from ``slice-final-2``), drawn by
 ``scripts/layout_picture.py`` (``make pictures``) with each unit in its own
 colour.

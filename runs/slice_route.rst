@@ -112,3 +112,56 @@ for the scan output buffers, whose names have escaped brackets. Those nets
 stay unannotated in the stage's own report. The sign-off command extracts
 its own parasitics, so its timing does not depend on them.
 ``runs/sat_slice_route.png`` shows the routed cells by unit.
+
+Second route
+------------
+
+``make LEVEL=sat_slice THREADS=8 ROUTE_THREADS=12 route`` on ef1b40a
+(runs ``slice-groute-10``, ``slice-droute-4``, ``slice-final-2``) routes
+the partition built with the changes of ``slice-cts-5``. Its global route
+left 33 overflows in one gcell column inside the clock, reset, test and
+verdict pins (x 217 um, y 159 to 172 um) after four trials of layer
+adjustments (runs ``slice-groute-5`` to ``slice-groute-9``), and the flow
+now lets the detailed router clear up to 40 there. It did, in 1 h 32 min
+on 12 threads at a peak of 41.5 GB:
+
+::
+
+    Completing 100% with 27020 violations.     (first pass)
+    Completing 100% with 7409 violations.      (second pass)
+    Completing 100% with 6406 violations.      (third pass)
+    Completing 100% with 0 violations.         (after nine more)
+    [INFO FLW-0090] No routing violations.
+    [INFO FLW-0070] final SS: setup WNS -99.8 ps, TNS -30.6 ns, hold WNS 9.8 ps.
+    [INFO FLW-0070] final TT: setup WNS 8.8 ps, TNS 0.0 ns, hold WNS -1.7 ps.
+    [INFO FLW-0070] final FF: setup WNS 39.4 ps, TNS 0.0 ns, hold WNS -11.6 ps.
+
+Setup at SS went from -186.7 ps (``slice-final-1``) to -99.8 ps, and TNS
+from -62.2 ns to -30.6 ns. The clock-gate enables are no longer the worst
+endpoints. The worst are now receive-port flops (``rsp_rx_data[281]``
+-99.8 ps, ``chunk_data[356]`` -94.6 ps), whose inputs pass through two
+HB4 delay cells that the hold repair added with its 40 ps input margin.
+The first of them drives 20.5 fF at a slew of 492 ps at global route, so
+the cells were legalised far apart in the crowded strip inside the pins.
+The SPEF read back with no STA-1648 or STA-1650 warnings, since the scan
+buffers' names have no brackets now.
+
+The project's own scripts on the routed partition:
+
+::
+
+    MISS utilization 52.5% over 52%
+    PASS 6 channels, widest 8.34 um between u_home/u_bank0_high/u_macro and u_home/u_bank0_low/u_macro, of 10 um
+    PASS pins on their sides (right 1774)
+    PASS SLVT 1.8% of 97177 cells (LVT 32943, RVT 62440, SLVT 1794), of 32%
+    FIGURE clk at SS: insertion 206.1 to 296.0 ps (mean 244.1) over 18180 registers, skew 90.0 ps between late arrivals
+    FIGURE clk at FF: insertion 118.3 to 172.3 ps (mean 142.5) over 18180 registers, skew 54.1 ps between late arrivals
+
+The picture (``sat_slice_route.png``) shows why the pin strip is crowded:
+the placer packs the logic at its target density of 0.6 against the pins
+in the north-east, while the logic fills 38% of the rows, and leaves the
+south-east quarter of the core nearly empty. A placement that uses that
+room is the next step for both the congestion and the port paths. A trial
+of routability-driven global placement was started on the same commit and
+stopped during its clock stage to keep memory for the detailed route, so
+it gave no result.
