@@ -6,7 +6,7 @@ BUILD := build/$(LEVEL)
 SLICE_BUILD := build/sat_slice
 export LEVEL BUILD SLICE_BUILD THREADS
 
-.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route final gds views route check-floorplan flow-ci FORCE
+.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco final gds views route check-floorplan flow-ci FORCE
 
 # RTL FILES
 # From the level's design file where there is one, else every file of the level's folders.
@@ -138,6 +138,16 @@ $(BUILD)/detail_route.inputs: $(BUILD)/global_route.odb flow/detail_route.tcl fl
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.inputs
 	$(call openroad,detail_route,flow/detail_route.tcl,THREADS=$(ROUTE_THREADS))
 
+# TIMING ECO
+# Setup, hold and slew repair on the routed database and its extracted parasitics, with only
+# the new and changed cells placed and their nets routed again. The final stage does not read
+# its result yet.
+$(BUILD)/eco.inputs: $(BUILD)/detail_route.odb flow/eco.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call openroad,eco,flow/eco.tcl,THREADS=$(ROUTE_THREADS))
+
 # FILL, NETLIST AND PARASITICS
 # The final stage also writes the DEF, the netlist without physical cells, the extracted SPEF
 # of each corner and the SDC as read.
@@ -188,6 +198,7 @@ abstract: $(BUILD)/sat_slice.lef $(BUILD)/sat_slice_pins.txt $(foreach corner,$(
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
