@@ -446,6 +446,15 @@ figure.
      - \-
      - \-
      - 52.5% utilization, 97,177 cells, SLVT 1.8%
+   * - ``slice-signoff-2``
+     - ef1b40a
+     - ``signoff run`` on the routed partition, 22 checks pass
+     - -107.1 (1,652 endpoints)
+     - -33.9
+     - -1.7 TT, -11.6 FF (24 endpoints)
+     - \-
+     - 3 of 3 deck runs clean
+     - IR 0.53% VDD, 0.56% VSS; 20 slew pins
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

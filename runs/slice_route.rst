@@ -165,3 +165,33 @@ room is the next step for both the congestion and the port paths. A trial
 of routability-driven global placement was started on the same commit and
 stopped during its clock stage to keep memory for the detailed route, so
 it gave no result.
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/sat_slice.toml -j 8`` on the layout of ef1b40a
+(``slice-signoff-2``), 60 minutes:
+
+::
+
+    SIGNOFF FAIL sat_slice (not signed off): 22 passed; failed: ir, parasitics, record; open: rtl, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    fail setup/func/SS: -0.10705 ns (at least 0), rsp_rx_data[281] to rsp_rx_data_q[281]$_DFF_P_/D; 1652 of 37521 endpoints miss, by 33.87 ns in all
+    fail output_setup/func/SS: -0.033299 ns (at least 0), u_rsp_tx/tx_data[75]$_DFFE_PP_/QN to rsp_tx_data[75]; 23 of 636 endpoints miss, by 0.2133 ns in all
+    fail hold/func/FF: -0.011586 ns (at least 0), u_index/decide_assoc[9]$_DFF_P_/QN to u_index/u_way3/u_macro/wd_in[53]; 24 of 37521 endpoints miss, by 0.1194 ns in all
+    fail slew/func/SS: 20 pins over; worst hold20048/A 0.4895 ns (at most 0.32), hold32978/Y 0.4761 ns (at most 0.32)
+    fail registers: 6976 of 17907 registers' next states differ from the RTL
+    fail drop/VDD: 0.52757 % (at most 0.5), 3.69 mV at u_home/u_bank0_high/u_macro_clock_buffer (19.602, 233.55)
+    fail drop/VSS: 0.56014 % (at most 0.5), 3.92 mV at u_index/u_way3/u_macro_clock_buffer (93.906, 1.62)
+
+Passed: lock, size, design, structure, bench, coverage, equiv, crossings,
+grid, placement, lvs (metal traced), macros, gatesim, power (80.1 mW, an
+estimate through the SRAM's typical view), corners, drc (3 of 3, on 111 of
+552 windows), mutants, routing, exceptions, clocks, constrained and sdc.
+The parasitics check failed only because its pending row had nothing left
+to cover: the eight scan-buffer nets are annotated now, and the row is
+gone. The record check failed for want of a row in runs/signoff.csv.
+Against the first run (layout of 2bb5020), setup went from -189.6 ps with
+1,845 endpoints to -107.1 ps with 1,652, FF hold from -29.3 ps with 114
+endpoints to -11.6 ps with 24, slew pins from 36 to 20, the port-buffer
+item passes, and the rtl check matches 17,907 registers by name where it
+matched 2,606. Its remaining differences have not been read.

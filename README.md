@@ -26,8 +26,9 @@ repair after hold repair. It routes with no router violations and has a
 GDS and hand-off views. Its `signoff run` on that layout passes drc, lvs
 (metal traced, since the kit has no device deck), equiv, gatesim,
 crossings, parasitics, power and the other checks listed in
-[runs/slice_route.rst](runs/slice_route.rst). It misses slack, electrical
-and rtl, which stand in `signoff/pending`. The top level routes globally with
+[runs/slice_route.rst](runs/slice_route.rst). It misses slack, electrical,
+rtl and ir, and has no row in runs/signoff.csv for its record check; all
+five stand in `signoff/pending`. The top level routes globally with
 no overflow on the partition's clock-tree views, and misses setup there by
 130 ps (estimate). It has no detailed route, GDS or sign-off run.
 Figures name the run and commit that gave them.
@@ -54,6 +55,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 | setup slack at SS, routed partition, sign-off | 0 | -107.1 ps, 1,652 endpoints | signoff run, ef1b40a layout |
 | hold slack, routed partition, sign-off (TT, FF) | 0 | -1.7 ps (1 endpoint), -11.6 ps (24) | signoff run, ef1b40a layout |
 | slew at SS, routed partition, sign-off | at most 0.32 ns | 20 pins over, worst 0.49 ns | signoff run, ef1b40a layout |
+| static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.53%, 0.56% | signoff run, ef1b40a layout |
+| power, partition, sign-off (estimate) | no limit set | 80.1 mW | signoff run, ef1b40a layout |
 | partition utilization, routed | 52% | 52.5% (missed) | measure_layout, slice-final-2 |
 | SLVT share of cells, partition, routed | at most 32% | 1.8% | measure_layout, slice-final-2 |
 | clock insertion at SS and FF, partition | no limit set | 206 to 296 ps (skew 90 ps), 118 to 172 ps (skew 54 ps) | measure_clocks, slice-final-2 |
@@ -73,9 +76,12 @@ The SRAM has a typical view only, so figures through it are estimates.
   [flow/eco.tcl](flow/eco.tcl)) has been run once, as a trial outside make,
   through its repairs. Estimated on the changed nets, setup went from
   -99.8 ps to -25.7 ps with 741 cells resized, and hold met its 5 ps
-  margin with 98 buffers. Its incremental detailed route was stopped by the
-  machine's memory limit while a sign-off run shared the machine. The final
-  stage does not read its result yet.
+  margin with 98 buffers. Its incremental detailed route was killed twice
+  by the machine's memory limit (at 27 and 35 GB) while a sign-off run
+  shared the machine, so it has no routed result. The final stage does not
+  read it yet.
+- Partition IR drop: 0.53% on VDD and 0.56% on VSS against 0.5%, at the
+  SRAM clock buffers on the core's north and south edges.
 - Sign-off's rtl check now matches the registers by name (17,907), but
   finds 6,976 registers' next states and 552 SRAM inputs different from
   the RTL, with 36 RTL and 232 netlist registers left without a partner.
