@@ -141,7 +141,7 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.inputs
 # TIMING ECO
 # Setup, hold and slew repair on the routed database and its extracted parasitics, with only
 # the new and changed cells placed and their nets routed again. The final stage does not read
-# its result yet.
+# its result, since its detailed route does not yet converge.
 $(BUILD)/eco.inputs: $(BUILD)/detail_route.odb flow/eco.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
 

@@ -33,23 +33,93 @@ set_global_routing_layer_adjustment M4-$top_layer 0.05
 if {[file exists flow/$design/global_route.tcl]} {source flow/$design/global_route.tcl}
 global_route -start_incremental
 
-# REPAIRS
-# Buffers are not removed, so that no net merges into another whose wires are kept.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# HOLD DELAY CELLS ON SETUP PATHS
+# The tree stage's hold repair put two or three HB4 delay cells on some receive-port inputs.
+# Legalised apart in the crowded strip inside the pins, each drives a long wire and takes 0.25
+# to 0.3 ns at SS, so these ports missed setup by up to 100 ps, while their flops kept 140 to
+# 180 ps of hold slack at FF (partition layout of ef1b40a). Where a failing setup path at SS
+# passes two or more delay cells and its endpoint keeps over 100 ps of hold slack at FF, the
+# slowest of them becomes a plain buffer in its place. Removed instead, the cell's nets would
+# merge under the incremental global route, which then stops (GRT-0703). The hold repair below
+# puts back what a swap overdoes.
+report_checks -path_delay max -corner SS -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 \
+    -format full > $build/eco_setup_paths.rpt
+report_checks -path_delay min -corner FF -group_path_count 1000000 -endpoint_path_count 1 \
+    -format end > $build/eco_hold_ends.rpt
+set hold_slack [dict create]
+set report [open $build/eco_hold_ends.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line - pin slack]} {
+        dict set hold_slack $pin $slack
+    }
+}
+close $report
+set report [open $build/eco_setup_paths.rpt]
+set paths [lrange [split [string map {"Startpoint: " \x01} [read $report]] \x01] 1 end]
+close $report
+set slow_cells {}
+foreach path $paths {
+    set cells {}
+    foreach {- delay cell} [regexp -all -inline -line {^\s+(-?[0-9.]+)\s+-?[0-9.]+ [\^v] (hold[0-9]+)/Y } $path] {
+        lappend cells [list $cell $delay]
+    }
+    if {[llength $cells] < 2} continue
+    if {![regexp -line {^\s+-?[0-9.]+\s+-?[0-9.]+ [\^v] (\S+) \([^)]*\)\n\s+-?[0-9.]+\s+data arrival time} $path - endpoint]} {
+        utl::error FLW 98 "ECO: no endpoint pin in a setup path of $build/eco_setup_paths.rpt."
+    }
+    if {![dict exists $hold_slack $endpoint] || [dict get $hold_slack $endpoint] <= 100} continue
+    lappend slow_cells [lindex [lsort -real -decreasing -index 1 $cells] 0 0]
+}
+set slow_cells [lsort -unique $slow_cells]
+utl::info FLW 99 "ECO: [llength $paths] failing setup paths; [llength $slow_cells] delay cells become buffers."
+foreach name $slow_cells {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+}
+
+# SRAM CLOCK BUFFERS
+# Each SRAM's clock buffer stands beside the macro's clock pin. For the macros along the north
+# and south core edges that is the outermost row, whose rail the grid feeds from one side only:
+# the static drop there read 0.53% on VDD and 0.56% on VSS against the limit of 0.5%, and a
+# tenth of that one row in (sign-off of the layout of ef1b40a). Buffers within two rows of the
+# core's edge move four rows inward.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set inward {}
+foreach inst [$block getInsts] {
+    if {![string match *_clock_buffer [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    if {$y - [$core yMin] < 2 * $row_height} {
+        $inst setLocation $x [expr {$y + 4 * $row_height}]
+    } elseif {[$core yMax] - ($y + $height) < 2 * $row_height} {
+        $inst setLocation $x [expr {$y - 4 * $row_height}]
+    } else {
+        continue
+    }
+    lappend inward $inst
+}
+utl::info FLW 110 "ECO: [llength $inward] SRAM clock buffers move off the core's outer rows."
+
+# REPAIRS
+# No other buffer is removed, so that no net merges into another whose wires are kept.
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations 30 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_buffer_removal
 
 # PLACEMENT
-# Cells that the repairs left alone are locked while the new and resized ones are legalised.
+# Cells that the repairs left alone are locked while the new, resized and moved ones are
+# legalised.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -60,6 +130,12 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach inst $inward {
+    lassign [$inst getLocation] x y
+    if {$y - [$core yMin] < 2 * $row_height || [$core yMax] - ($y + [[$inst getMaster] getHeight]) < 2 * $row_height} {
+        utl::warn FLW 111 "ECO: [$inst getName] is legalised back onto an outer row."
+    }
+}
 
 # ROUTING
 # Every net on a new, resized or moved cell loses its wires and is routed again.
