@@ -140,8 +140,9 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.inputs
 
 # TIMING ECO
 # Setup, hold and slew repair on the routed database and its extracted parasitics, with only
-# the new and changed cells placed and their nets routed again. The final stage does not read
-# its result, since its detailed route does not yet converge.
+# the new and changed cells placed, then a detailed route of every signal net from the new
+# guides. The final stage does not read its result: the stage's route has not yet been run to
+# its end.
 $(BUILD)/eco.inputs: $(BUILD)/detail_route.odb flow/eco.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
 

@@ -3,7 +3,8 @@ source [file dirname [info script]]/report.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
 # Setup, hold and slew repair on extracted parasitics, with only the new and changed cells
-# placed and only their nets routed again. The rest of the layout stays as routed.
+# placed. The changed nets get new global routes and every signal net is routed again in
+# detail from the guides; the placement of the other cells stays as it was.
 read_db $build/detail_route.odb
 set ::clock_tree_built 1
 read_libraries {SS FF}
@@ -138,7 +139,8 @@ foreach inst $inward {
 }
 
 # ROUTING
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized or moved cell loses its wires, and the global router gives it new
+# guides.
 set dirty [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -158,8 +160,19 @@ dict for {name net} $dirty {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 95 "ECO: $changed cells new, resized or moved; [dict size $dirty] nets to route again."
+utl::info FLW 95 "ECO: $changed cells new, resized or moved; [dict size $dirty] nets with new guides."
 global_route -end_incremental
+
+# The detailed router then routes every signal net again from its guides. With the untouched
+# nets' wires kept, its first pass on the partition found 1.48 million violations at 30% and
+# passed 45 GB, where a route from guides alone had 8,571 at 30% and 26 GB (layout of ef1b40a).
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 15
 
 set violations 0

@@ -195,3 +195,52 @@ Against the first run (layout of 2bb5020), setup went from -189.6 ps with
 endpoints to -11.6 ps with 24, slew pins from 36 to 20, the port-buffer
 item passes, and the rtl check matches 17,907 registers by name where it
 matched 2,606. Its remaining differences have not been read.
+
+Timing ECO on the routed partition
+----------------------------------
+
+``make eco LEVEL=sat_slice THREADS=8 ROUTE_THREADS=12`` on the routed
+database of ef1b40a (run ``slice-eco-1``, commit 2449be4's
+``flow/eco.tcl`` before the route change that followed it), alone on the
+machine. Read on the extracted wires of the routed partition, 1,683
+endpoints missed setup at SS. Only 25 of them pass hold delay cells: the
+receive-port paths, each through two or three HB4 cells worth 0.5 to
+0.57 ns at SS, with 140 to 180 ps of hold slack left at FF. The rest are
+register paths (1,167, worst ``u_slots/head_select`` to
+``u_walker/walk_job_old`` at -73.0 ps, and ``u_slots/slot_state`` to
+``u_wb_tx/tx_data`` at -68.2 ps) and the arbiters' ready inputs into the
+transmit registers (``rsp_tx_ready`` 286 endpoints, ``wb_tx_ready`` 176,
+both near -40 ps). The stage's own lines:
+
+::
+
+    [INFO FLW-0070] eco_routed SS: setup WNS -99.8 ps, TNS -30.6 ns, hold WNS 9.8 ps.
+    [INFO FLW-0070] eco_routed FF: setup WNS 39.4 ps, TNS 0.0 ns, hold WNS -11.6 ps.
+    [INFO FLW-0099] ECO: 1683 failing setup paths; 24 delay cells become buffers.
+    [INFO FLW-0110] ECO: 4 SRAM clock buffers move off the core's outer rows.
+    [INFO RSZ-0051] Resized 693 instances: 82 up, 0 up match, 0 down, 611 VT
+        final |       0 |     693 |        0 |      6 |     3 |    +0.0% |  -18.563 |     -425.3 |      -64.2 |     28 | rsp_tx_data[75]
+    [INFO RSZ-0032] Inserted 98 hold buffers.
+    [INFO FLW-0095] ECO: 776 cells new, resized or moved; 1786 nets to route again.
+
+Estimated on the changed nets, setup went from -99.8 ps to -18.6 ps with
+28 endpoints left, worst the transmit output ``rsp_tx_data[75]``. A first
+try that removed the delay cells stopped in the incremental global route
+(GRT-0703), so the stage swaps them for BUFx4 cells in place. The
+incremental detailed route did not converge:
+
+::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:03:45, memory = 34591.99 (MB).
+    Completing 30% with 1485673 violations.
+    elapsed time = 00:06:07, memory = 45125.29 (MB).
+
+The full route of the same partition from guides alone stood at 8,571
+violations and 26 GB at 30% of its first pass. With the untouched nets'
+wires kept in the database, the router re-routes every net over them. The
+run was stopped before the machine ran out of memory. The stage now
+destroys every signal wire after the incremental global route and routes
+all nets from their guides, as the first route did (about 1.5 hours and
+41.5 GB, so nothing else can run beside it). That version has not been
+run, so the final stage still reads the detailed route.
