@@ -7,21 +7,22 @@ source [file dirname [info script]]/report.tcl
 # detail from the guides; the placement of the other cells stays as it was.
 read_db $build/detail_route.odb
 set ::clock_tree_built 1
-read_libraries {SS FF}
+read_libraries {SS TT FF}
 set_cell_choice
 read_sdc_strict flow/sdc/${design}_func.sdc
 set_parasitics
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners read the same SPEF, as in the final
-# stage. Repairs estimate the nets that they change.
+# The kit has one set of extraction rules, so every corner reads the same SPEF, as in the final
+# stage. Repairs estimate the nets that they change. Hold is repaired at TT as well, where
+# sign-off found a scan input 1.7 ps short (layout of ef1b40a).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco_routed.spef
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
     read_spef -corner $corner $build/eco_routed.spef
 }
-report_stage eco_routed {SS FF}
+report_stage eco_routed {SS TT FF}
 
 # ROUTING GRID
 # The same layers and capacities as the global route stage.
@@ -108,9 +109,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 110 "ECO: [llength $inward] SRAM clock buffers move off the core's outer rows."
 
 # REPAIRS
-# No other buffer is removed, so that no net merges into another whose wires are kept.
+# No buffer is removed, since a removal under the incremental global route stops it (GRT-0703).
+# Setup repair had 28 endpoints left after 30 iterations (slice-eco-1), so it takes up to 60.
 repair_design -slew_margin 10
-repair_timing -setup -repair_tns 100 -max_iterations 30 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -max_iterations 60 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_buffer_removal
 
 # PLACEMENT
@@ -188,14 +190,14 @@ if {$violations} {
 }
 
 # CHECKS AND TIMING
-# Both corners again on parasitics extracted from the new wires.
+# Every corner again on parasitics extracted from the new wires.
 global_connect
 check_supplies
 check_macros
 save_stage eco
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco.spef
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
     read_spef -corner $corner $build/eco.spef
 }
-report_stage eco {SS FF}
+report_stage eco {SS TT FF}
