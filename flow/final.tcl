@@ -21,6 +21,20 @@ global_connect
 check_placement -verbose
 check_supplies
 check_macros
+
+# NET NAMES
+# Yosys cannot read a netlist in which a net and an instance share a name, and the top's clock
+# delay chains and spurs name each buffer and its output net alike (sign-off of the layout of
+# bb118bc stopped on clk_axi_tree_delay_10_1). Such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] == 0 && [$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+utl::info FLW 112 "$renamed nets renamed apart from instances."
 save_stage final
 write_def $build/final.def
 

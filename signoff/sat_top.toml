@@ -1,6 +1,9 @@
 include = "signoff/sat_top.limits.toml"
 design = "design.json"
 patience = 6
+# clk_axi is clk divided by two outside the block, rising edges aligned (interface, Top-level ports), so
+# the two keep a fixed phase and the SDC times their paths together.
+related_clocks = [["clk", "clk_axi"]]
 
 [files]
 synth = "build/sat_top/synth.v"
@@ -24,6 +27,23 @@ sdc = ["flow/sdc/sat_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/sat_top_shift.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32 bits wide at word addresses (interface, Registers), so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]", "desc_data[4]", "desc_data[5]",
+         "chunk_data[52]", "chunk_data[53]", "chunk_data[148]", "chunk_data[149]",
+         "chunk_data[244]", "chunk_data[245]", "chunk_data[340]", "chunk_data[341]"]
+reason = "reserved bits, ignored: descriptor bits 5:0 and bits 53:52 of each lane's chunk record (interface, Descriptor and Chunk record)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10) (interface, Registers), so the low response bit is always 0"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
