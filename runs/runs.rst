@@ -455,11 +455,84 @@ figure.
      - \-
      - 3 of 3 deck runs clean
      - IR 0.53% VDD, 0.56% VSS; 20 slew pins
+   * - ``slice-eco-1``
+     - 2449be4
+     - ECO repairs, incremental detailed route stopped at 30% of its first pass
+     - -18.6 (estimate)
+     - \-
+     - 5 ps margin met (estimate)
+     - \-
+     - 1,485,673 at 30%, 45 GB
+     - 693 resized, 98 hold buffers
+   * - ``slice-eco-2``
+     - bb118bc
+     - ECO repairs, every net routed again; stopped at 40% of the first pass
+     - -18.6 (estimate)
+     - \-
+     - 5 ps margin met (estimate)
+     - \-
+     - 27,193 at 40%, 43 GB
+     - 653 resized, 98 hold buffers
+   * - ``top-place-6``
+     - 2449be4
+     - placement on the routed partition's views
+     - -18.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 51,148 cells, SLVT 1.9%
+   * - ``top-cts-6``
+     - 2449be4
+     - clock tree, repairs
+     - -115.1
+     - -6.6
+     - 11.7 SS, 8.6 FF
+     - \-
+     - \-
+     - \-
+   * - ``top-groute-9``
+     - 2449be4
+     - global route
+     - -144.3
+     - -38.0
+     - 10.6 SS, -3.4 FF
+     - 0
+     - \-
+     - \-
+   * - ``top-droute-2``
+     - 2449be4
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 after 8 passes (20,032 after the first)
+     - 31.6 GB peak, 58 min
+   * - ``top-final-1``
+     - aaa5e54
+     - fill, extraction, GDS (final stage run again to rename 56 nets)
+     - -163.5
+     - -67.1
+     - -10.8 SS, -5.6 TT, -12.6 FF
+     - \-
+     - \-
+     - utilization 83.5%, SLVT 4.9%
+   * - ``slice-signoff-3``
+     - aaa5e54
+     - ``signoff run --record`` on the layout of ef1b40a, 23 checks pass
+     - -107.1 (1,652 endpoints)
+     - -33.9
+     - -1.7 TT, -11.6 FF (24 endpoints)
+     - \-
+     - 3 of 3 deck runs clean
+     - IR 0.53% VDD, 0.56% VSS; 20 slew pins
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
-`coverage <coverage.rst>`_. The placed layouts are
+`coverage <coverage.rst>`_, `top-route <top_route.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
-is ``sat_slice_route.png`` (from ``slice-final-2``), drawn by
-``scripts/layout_picture.py`` (``make pictures``) with each unit in its own
-colour.
+is ``sat_slice_route.png`` (from ``slice-final-2``) and the routed top
+``sat_top_route.png`` (from ``top-final-1``), all drawn by
+``scripts/layout_picture.py`` with each unit in its own colour (``make
+pictures`` draws the placed ones; the routed ones take the final DEF).

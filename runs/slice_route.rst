@@ -244,3 +244,43 @@ destroys every signal wire after the incremental global route and routes
 all nets from their guides, as the first route did (about 1.5 hours and
 41.5 GB, so nothing else can run beside it). That version has not been
 run, so the final stage still reads the detailed route.
+
+The stage as changed at bb118bc (every signal net routed again from its
+guides, hold repaired at TT too, 60 setup iterations) was run once in make
+(``slice-eco-2``). Its repairs gave -18.6 ps (estimate) with 25 endpoints
+left, 653 cells resized and 98 hold buffers. The route's first pass then
+went as the first full route did by violations, but not by memory:
+
+::
+
+    [INFO FLW-0095] ECO: 735 cells new, resized or moved; 1679 nets with new guides.
+    Completing 10% with 35426 violations.
+    elapsed time = 00:00:20, memory = 40064.34 (MB).
+    Completing 40% with 27193 violations.
+    elapsed time = 00:08:42, memory = 43275.55 (MB).
+
+The session that runs the repairs keeps three corners of Liberty, the
+parasitics and the timing graph, so the router starts at 40 GB where the
+route stage started at 8 GB. The run was stopped at 40% so that the top's
+sign-off could run. The next version writes the repaired database and
+routes it in a session of its own.
+
+Third partition sign-off run
+----------------------------
+
+``signoff run signoff/sat_slice.toml -j 6 --record`` on the same layout
+(``slice-signoff-3``, final stage rerun at aaa5e54 with no net renamed),
+67 minutes, beside the top's run:
+
+::
+
+    SIGNOFF FAIL sat_slice (not signed off): 23 passed; failed: record; open: rtl, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    fail pending/*: nothing fails under the pending row sat_slice:record: remove the row
+
+The figures are those of ``slice-signoff-2``, and the run wrote the
+partition's rows in ``runs/signoff.csv``, so the record row in
+``signoff/pending`` is gone. The rtl check lists 36 RTL registers with no
+partner (the chunk buffer's ``write_slot`` and ``read_slot`` rings among
+them) and 232 netlist registers with none (among them ``chunk_data_q``
+bits of the reserved chunk-record field, which the hierarchical netlist
+keeps and the flattened RTL drops as unread).

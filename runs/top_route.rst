@@ -1,0 +1,81 @@
+Top routing and sign-off
+========================
+
+Build on the routed partition's views
+-------------------------------------
+
+``make gds LEVEL=sat_top THREADS=8 SLICE_THREADS=8 ROUTE_THREADS=12`` at
+commit 2449be4 (runs ``top-place-6``, ``top-cts-6``, ``top-groute-9``,
+``top-droute-2``, ``top-final-1``), on the views that the routed partition
+of ef1b40a gives (``slice-final-2``). The final stage was run again at
+aaa5e54, which renames 56 nets that shared their names with the clock
+delay buffers that drive them (the first sign-off run stopped in Yosys on
+``clk_axi_tree_delay_10_1``). The stage's own lines:
+
+::
+
+    [INFO FLW-0051] Cells 51148: LVT 32767, RVT 17420, SLVT 961 (1.9%).        (place)
+    worst slack max -18.2                                                       (place, SS, ideal clocks)
+    [INFO FLW-0109] The clk tree delayed by 2 buffers, its registers at 797.8 ps.
+    [INFO FLW-0109] The clk_axi tree delayed by 23 buffers, its registers at 801.5 ps.
+    [INFO FLW-0070] cts SS: setup WNS -115.1 ps, TNS -6.6 ns, hold WNS 11.7 ps.
+    [INFO FLW-0070] cts FF: setup WNS 124.0 ps, TNS 0.0 ns, hold WNS 8.6 ps.
+    [INFO FLW-0062] Global route overflow: 0.
+    [INFO FLW-0070] global_route SS: setup WNS -144.3 ps, TNS -38.0 ns, hold WNS 10.6 ps.
+    [INFO FLW-0070] global_route FF: setup WNS 135.9 ps, TNS 0.0 ns, hold WNS -3.4 ps.
+    violations after each pass: 20032, 4040, 3041, 152, 11, 4, 4, 0
+    [INFO FLW-0090] No routing violations.                                      (58 min, 12 threads, 31.6 GB peak)
+    [INFO FLW-0112] 56 nets renamed apart from instances.
+    [INFO FLW-0070] final SS: setup WNS -163.5 ps, TNS -67.1 ns, hold WNS -10.8 ps.
+    [INFO FLW-0070] final TT: setup WNS 66.8 ps, TNS 0.0 ns, hold WNS -5.6 ps.
+    [INFO FLW-0070] final FF: setup WNS 130.8 ps, TNS 0.0 ns, hold WNS -12.6 ps.
+
+The first final stage, before the nets were renamed, read -124.0 ps at SS
+and -8.8 ps of hold at FF; the cause of the 40 ps between the two readings
+has not been found. Sign-off and flat timing read -163.5 ps.
+
+The worst path at every stage from the tree on runs from the AXI slave
+(``clk_axi``) into the register file (``clk``): ``request_write`` is clocked
+at 860.5 ps, ``response_data`` at 735.1 ps, so the launch comes 125 ps
+after the capture. The ``clk_axi`` tree was lengthened by 23 buffers until
+the mean of its 102 registers met that of ``clk`` (801.5 against 797.8 ps
+at the tree); the register file's flops sit early on the ``clk`` tree. The
+picture is ``sat_top_route.png``.
+
+Own checks on the routed levels
+-------------------------------
+
+``make reset-sim``, ``make scan-shift``, ``make measurements`` and ``make
+flat-timing`` on the final databases of both levels (slice layout of
+ef1b40a, top of 2449be4/aaa5e54):
+
+::
+
+    PASS rtl: 0 unknown control outputs in 1220 core and 608 register samples after reset, 7 s
+    PASS synth: 0 unknown control outputs in 1220 core and 608 register samples after reset, 91 s
+    PASS u_slice3 chains 12: 4544 straight, 13: 4544 straight, 14: 4544 straight, 15: 4544 straight, 18176 of 18176 scan flops
+    PASS top chains 16: 6443 inverted, 17: 100 straight, 6543 of 6543 scan flops
+    scan_shift: every chain shifts
+    MISS utilization 52.5% over 52%                                      (sat_slice)
+    PASS SLVT 4.9% of 41135 cells (LVT 18304, RVT 20817, SLVT 2014), of 32%      (sat_top)
+    FIGURE utilization 83.5% (no target at this level)                   (sat_top)
+    FIGURE clk at SS: insertion 488.0 to 679.6 ps (mean 604.2) over 6445 registers, skew 191.6 ps between late arrivals
+    FIGURE clk at SS: 4 macro clock pins at 280.7 to 449.9 ps, -323.5 to -154.3 ps from the registers' mean
+    FIGURE clk_axi at SS: insertion 652.0 to 667.5 ps (mean 655.8) over 102 registers, skew 15.5 ps between late arrivals
+    MISS setup WNS -163.5 ps, TNS -234.5 ns at SS                        (flat, 429,879 instances)
+    MISS setup -151.6 ps out of u_slice1 (R0), u_slice1/u_rsp_tx/tx_data[0]$_DFFE_PP_/QN to u_response_xbar/rx_data[95]$_DFF_P_/D
+    MISS setup -143.8 ps into u_slice2 (MY), u_slice0/u_answer_tx/tx_data[0]$_DFFE_PP_/QN to u_slice2/u_answer_tx/tx_data[4]$_DFFE_PP_/D
+    MISS setup -112.0 ps through the slices' test pins, scan_in[15] to u_slice3/g_wb_entry[2].message[95]$_DFF_P_/SI
+    MISS hold WNS -12.6 ps, TNS -0.5 ns at FF                            (flat)
+    PASS hold 30.1 ps into u_slice1 (R0), u_response_xbar/rx_data[333]$_DFF_P_/QN to u_slice1/rsp_rx_data_q[44]$_DFF_P_/D
+    PASS hold 30.4 ps out of u_slice3 (MY), u_slice3/u_answer_tx/tx_data[3]$_DFFE_PP_/QN to u_answer_xbar/rx_data[33]$_DFF_P_/D
+    flat_timing: 1 misses at FF
+
+Flat timing at SS found 10 misses, among them every slice boundary; at FF
+every boundary holds by 30 ps or more and the one miss is the top's own
+-12.6 ps (the register file into the AXI slave's read data). The
+flat TNS (-234.5 ns) counts the partitions' own misses four times. Each
+scan chain of both levels shifts a pattern through on the routed
+netlists. The top's clock insertion spreads over 192 ps at SS, and the
+slices' clock pins are reached 154 to 324 ps ahead of the top's
+registers, as the balancing against the slices' own trees intends.

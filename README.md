@@ -10,6 +10,8 @@ with 32 SRAM macros.
 
 ![sat_slice after detailed routing, cells coloured by unit](runs/sat_slice_route.png)
 
+![sat_top after detailed routing, the four slices in grey](runs/sat_top_route.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats,
 registers and resets are in [doc/interface.rst](doc/interface.rst), and the
 design review is in [doc/design_review.rst](doc/design_review.rst). Runs are
@@ -19,18 +21,17 @@ recorded in [runs/](runs/runs.rst).
 
 This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
-latency figures. The partition was rebuilt on ef1b40a with the crossbar
-transmit register on a plain enable, register names kept through
-synthesis, setup repair after the clock tree, port buffers and a slew
-repair after hold repair. It routes with no router violations and has a
-GDS and hand-off views. Its `signoff run` on that layout passes drc, lvs
-(metal traced, since the kit has no device deck), equiv, gatesim,
-crossings, parasitics, power and the other checks listed in
-[runs/slice_route.rst](runs/slice_route.rst). It misses slack, electrical,
-rtl and ir, and has no row in runs/signoff.csv for its record check; all
-five stand in `signoff/pending`. The top level routes globally with
-no overflow on the partition's clock-tree views, and misses setup there by
-130 ps (estimate). It has no detailed route, GDS or sign-off run.
+latency figures. The partition (layout of ef1b40a) routes with no router
+violations, has a GDS and hand-off views, and its third `signoff run`
+passes 23 checks, record among them; it misses slack, electrical, rtl and
+ir, all four in `signoff/pending`. The top level was built on the routed
+partition's views at 2449be4: it routes with no violations in 58 minutes,
+has a GDS that takes in the partition's, and each scan chain of both levels
+shifts on the routed netlists. Its first whole `signoff run` misses slack,
+electrical, clocks and ir (see [runs/top_route.rst](runs/top_route.rst)),
+each in `signoff/pending`. A timing ECO stage on the routed partition
+repairs setup to an estimated -18.6 ps, but its detailed route has not yet
+been run to its end, so the final stage does not read it.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
 
@@ -46,60 +47,63 @@ The SRAM has a typical view only, so figures through it are estimates.
 | line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 40723bb |
 | partition cells at synthesis (estimate) | about 26,000 | 77,324 (69,673 without buffers and ties) | size, 9aafec6 |
 | placed setup slack at SS, partition | about -53 ps or better | -12.0 ps | slice-place-6, b77360d |
-| placed setup slack at SS, top | about -53 ps or better | -22.8 ps (estimate, partition's clock-tree views) | top-place-5, 0ca30bc |
+| placed setup slack at SS, top | about -53 ps or better | -18.2 ps | top-place-6, 2449be4 |
 | setup slack at SS after the clock tree, partition | 0 | -45.2 ps | slice-cts-5, 0614727 |
-| setup slack at SS after the clock tree, top | 0 | -116.5 ps (estimate) | top-cts-5, ef1b40a |
+| setup slack at SS after the clock tree, top | 0 | -115.1 ps (estimate) | top-cts-6, 2449be4 |
 | global route overflow, partition | 0 | 33, cleared by the detailed router | slice-groute-10, ef1b40a |
-| global route overflow, top | 0 | 0 (estimate) | top-groute-8, ef1b40a |
+| global route overflow, top | 0 | 0 | top-groute-9, 2449be4 |
+| detailed route violations, top | 0 | 0 after 8 passes, 58 min | top-droute-2, 2449be4 |
 | detailed route violations, partition | 0 | 0 after 12 passes, 1 h 32 min | slice-droute-4, ef1b40a |
-| setup slack at SS, routed partition, sign-off | 0 | -107.1 ps, 1,652 endpoints | signoff run, ef1b40a layout |
-| hold slack, routed partition, sign-off (TT, FF) | 0 | -1.7 ps (1 endpoint), -11.6 ps (24) | signoff run, ef1b40a layout |
-| slew at SS, routed partition, sign-off | at most 0.32 ns | 20 pins over, worst 0.49 ns | signoff run, ef1b40a layout |
-| static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.53%, 0.56% | signoff run, ef1b40a layout |
-| power, partition, sign-off (estimate) | no limit set | 80.1 mW | signoff run, ef1b40a layout |
+| setup slack at SS, routed partition, sign-off | 0 | -107.1 ps, 1,652 endpoints | slice-signoff-3, ef1b40a layout |
+| hold slack, routed partition, sign-off (TT, FF) | 0 | -1.7 ps (1 endpoint), -11.6 ps (24) | slice-signoff-3, ef1b40a layout |
+| slew at SS, routed partition, sign-off | at most 0.32 ns | 20 pins over, worst 0.49 ns | slice-signoff-3, ef1b40a layout |
+| static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.53%, 0.56% | slice-signoff-3, ef1b40a layout |
+| power, partition, sign-off (estimate) | no limit set | 80.1 mW | slice-signoff-3, ef1b40a layout |
 | partition utilization, routed | 52% | 52.5% (missed) | measure_layout, slice-final-2 |
 | SLVT share of cells, partition, routed | at most 32% | 1.8% | measure_layout, slice-final-2 |
 | clock insertion at SS and FF, partition | no limit set | 206 to 296 ps (skew 90 ps), 118 to 172 ps (skew 54 ps) | measure_clocks, slice-final-2 |
 
 ## Open
 
-- Partition setup (-107.1 ps at sign-off): the worst endpoints are now
-  receive-port flops whose inputs pass through two HB4 hold delay cells.
-  The hold repair added them with a 40 ps input margin, and they were
-  legalised far apart in the strip of port flops inside the pins. The
-  same cells carry the 20 pins over the slew limit. The placer packs the
-  logic at its target density of 0.6 against the pins while the
-  south-east quarter of the core stays nearly empty (see the picture), and
-  that strip also needs 95% of M4 to M6 in global routing. The next build
-  should spread the logic into that room.
-- A timing ECO stage on the routed database (`make eco`,
-  [flow/eco.tcl](flow/eco.tcl)) has been run once, as a trial outside make,
-  through its repairs. Estimated on the changed nets, setup went from
-  -99.8 ps to -25.7 ps with 741 cells resized, and hold met its 5 ps
-  margin with 98 buffers. Its incremental detailed route was killed twice
-  by the machine's memory limit (at 27 and 35 GB) while a sign-off run
-  shared the machine, so it has no routed result. The final stage does not
-  read it yet.
-- Partition IR drop: 0.53% on VDD and 0.56% on VSS against 0.5%, at the
-  SRAM clock buffers on the core's north and south edges.
-- Sign-off's rtl check now matches the registers by name (17,907), but
-  finds 6,976 registers' next states and 552 SRAM inputs different from
-  the RTL, with 36 RTL and 232 netlist registers left without a partner.
-  equiv (netlist against synthesis) and gatesim pass. The cause has not
-  been read.
+- Partition setup (-107.1 ps at sign-off, 1,683 endpoints on the flow's
+  own reading): 25 endpoints are receive ports behind two or three HB4
+  hold delay cells (0.5 to 0.57 ns at SS) with 140 to 180 ps of hold
+  slack to spare; the rest are register paths and the arbiters' ready
+  inputs, most within 75 ps. The ECO stage ([flow/eco.tcl](flow/eco.tcl))
+  swaps the slowest delay cell of each such port for a buffer, moves the
+  SRAM clock buffers off the core's outer rows (the IR miss), and repairs
+  setup to -18.6 ps with 25 endpoints left (estimate, `slice-eco-2`).
+  Its detailed route keeps no wire: kept wires gave 1.48 million
+  violations at 30% of the first pass (`slice-eco-1`). Run in the same
+  session as the repairs, the route started at 40 GB and was stopped at
+  40% of its first pass; it needs a session of its own. The placer also
+  packs the logic at 0.6 against the pins and leaves the south-east
+  quarter empty, which the next full build should change.
+- Partition IR drop (0.53% VDD, 0.56% VSS against 0.5%) is at SRAM clock
+  buffers on the core's outermost rows; the ECO stage moves them.
+- Partition rtl check: 6,976 registers' next states and 552 SRAM inputs
+  differ from the RTL, with 36 RTL and 232 netlist registers unpartnered.
+  equiv and gatesim pass. The unpartnered registers have been read in part
+  (see [runs/slice_route.rst](runs/slice_route.rst)); why their
+  neighbours' next states differ has not been found.
 - The partition's utilization after routing is 52.5% against its 52%
   target.
-- Top level: it routes globally with no overflow at a target density of
-  0.30, but misses setup by 130 ps at global route on the partition's
-  clock-tree views. Its clock reaches its registers at about 842 ps at SS,
-  set by the path from the clock port to the farthest slice's pin plus the
-  slice's own tree (see [runs/top_place.rst](runs/top_place.rst)). The top
-  still needs a build on the routed partition's views, its detailed route,
-  GDS, sign-off run, flat timing, shift simulation on routed netlists and
-  IR drop. The crossbar's same-cycle ready from one slice to another was
-  535 ps against 450 ps left in the last reading (top-cts-3).
-- A partition detailed route takes about 1.5 to 3 hours and 40 GB, so two
-  cannot run side by side, nor a route beside a sign-off run.
+- Top timing: -163.5 ps at SS in sign-off and in flat timing. The worst
+  paths cross from the AXI slave (`clk_axi`, clocked at 860 ps) into the
+  register file (`clk`, 735 ps); the `clk_axi` tree is balanced to the
+  mean of `clk`, not to the register file's flops. Flat timing misses at
+  every slice boundary by 31 to 152 ps (the spine's crossbar data into and
+  out of the slices). Hold misses by up to 12.6 ps at FF, and in shift
+  mode `rst_n` misses hold into the core reset synchronizer by 176 ps.
+- Top electrical, clocks and IR: 66 pins over the slew limit at SS
+  (worst in the distributor, 0.80 ns), port-register skew of 85 ps
+  against 53 ps and clock-pin slew of 236 ps at the AXI slave, and static
+  drop of 6.5% (VDD) and 5.9% (VSS) at the slices against the top's 2.5%
+  share. The drop's cause has not been read beyond its place.
+- A partition detailed route takes about 1.5 hours and 40 GB, so it
+  cannot run beside another route or a sign-off run.
+- `make signoff` has not been run whole; its steps were run one by one on
+  the layouts above.
 - Partition size: 77,324 cells against the estimate of 26,000.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
@@ -108,8 +112,8 @@ The SRAM has a typical view only, so figures through it are estimates.
   five at the partition and four at the top. That none of them changes an
   outcome at the ports rests, for top mutants 30 and 108, on the reasoning
   there, not on a run.
-- RTL freeze has not been declared, since the partition's and the top's
-  timing may still call for RTL changes.
+- RTL freeze has not been declared, since both levels' timing may still
+  call for RTL changes. The routed outlines are not yet stated as goals.
 
 ## Use
 
