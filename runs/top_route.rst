@@ -79,3 +79,32 @@ scan chain of both levels shifts a pattern through on the routed
 netlists. The top's clock insertion spreads over 192 ps at SS, and the
 slices' clock pins are reached 154 to 324 ps ahead of the top's
 registers, as the balancing against the slices' own trees intends.
+
+First top sign-off run
+----------------------
+
+``signoff run signoff/sat_top.toml -j 10 --record`` (``top-signoff-1``) on
+the top layout of 2449be4 (final stage of aaa5e54), 52 minutes, alone. An
+earlier run beside the ECO lost its routing check and then itself to the
+machine's memory.
+
+::
+
+    SIGNOFF FAIL sat_top (not signed off): 24 passed; failed: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.16353 ns (at least 0), u_axi_slave/request_write$_SDFF_PN0_/QN to u_reg_file/response_data[23]$_SDFFE_PN0P_/D; 1502 of 17659 endpoints miss, by 66.98 ns in all
+    fail hold/func/FF: -0.012556 ns (at least 0), u_reg_file/response_data[15]$_SDFFE_PN0P_/QN to u_axi_slave/axi_rdata[15]$_SDFFE_PN0P_/D; 14 of 17657 endpoints miss, by 0.04433 ns in all
+    fail hold/shift/SS: -0.17614 ns (at least 0), rst_n to u_core_reset_sync/u_stage1/D; 5 of 17659 endpoints miss, by 0.2795 ns in all
+    fail slew/func/SS: 66 pins over; worst u_distributor/_8095_/Y 0.7958 ns (at most 0.32), u_distributor/_8101_/Y 0.7701 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.084831 ns (at most 0.053334), u_core_reset_sync/u_stage2/CLK at 0.826, mean 0.7412; 753 of 1016 port registers over
+    fail slew/func/TT: 235.92 ps (at most 60), u_axi_slave/write_address[1]$_DFFE_PP_/CLK; 109 of 6547 pins over
+    fail drop/VDD: 6.5319 % (at most 2.5), 45.7 mV at u_slice2 (473.023, 119.409)
+    fail drop/VSS: 5.9489 % (at most 2.5), 41.6 mV at u_slice1 (117.045, 364.797)
+    fail sat_slice: /var/cache/godetia-build/signoff_slice3/report.json says FAIL
+
+Passed: lock, size, design, structure (with the reserved inputs and the
+constant response bits listed), equiv, bench, coverage, gatesim,
+placement, crossings (clk and clk_axi listed as related clocks), rtl,
+mutants, lvs (metal traced), grid, parasitics, corners, power, drc (3 of
+3), sdc, exceptions, constrained, macros, routing and goals. The run wrote
+the top's rows in ``runs/signoff.csv``. The misses stand in
+``signoff/pending``.

@@ -59,6 +59,12 @@ The SRAM has a typical view only, so figures through it are estimates.
 | slew at SS, routed partition, sign-off | at most 0.32 ns | 20 pins over, worst 0.49 ns | slice-signoff-3, ef1b40a layout |
 | static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.53%, 0.56% | slice-signoff-3, ef1b40a layout |
 | power, partition, sign-off (estimate) | no limit set | 80.1 mW | slice-signoff-3, ef1b40a layout |
+| setup slack at SS, routed top, sign-off | 0 | -163.5 ps, 1,502 endpoints | top-signoff-1, 2449be4 layout |
+| hold slack at FF, routed top, sign-off | 0 | -12.6 ps (14 endpoints) | top-signoff-1, 2449be4 layout |
+| static IR drop, top, sign-off (VDD, VSS) | at most 2.5% | 6.5%, 5.9% | top-signoff-1, 2449be4 layout |
+| flat timing across both levels (SS setup, FF hold) | 0 | -163.5 ps, -12.6 ps | make flat-timing, aaa5e54 |
+| scan shift through every chain, routed | every chain | 4 slice chains and 2 top chains shift | make scan-shift, aaa5e54 |
+| top utilization, routed | no target set | 83.5% | measure_layout, top-final-1 |
 | partition utilization, routed | 52% | 52.5% (missed) | measure_layout, slice-final-2 |
 | SLVT share of cells, partition, routed | at most 32% | 1.8% | measure_layout, slice-final-2 |
 | clock insertion at SS and FF, partition | no limit set | 206 to 296 ps (skew 90 ps), 118 to 172 ps (skew 54 ps) | measure_clocks, slice-final-2 |
