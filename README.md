@@ -27,8 +27,8 @@ passes 23 checks, record among them; it misses slack, electrical, rtl and
 ir, all four in `signoff/pending`. The top level was built on the routed
 partition's views at 2449be4: it routes with no violations in 58 minutes,
 has a GDS that takes in the partition's, and each scan chain of both levels
-shifts on the routed netlists. Its first whole `signoff run` misses slack,
-electrical, clocks and ir (see [runs/top_route.rst](runs/top_route.rst)),
+shifts on the routed netlists. Its first whole `signoff run` passes 24 checks and misses slack,
+electrical, clocks, ir and levels (see [runs/top_route.rst](runs/top_route.rst)),
 each in `signoff/pending`. A timing ECO stage on the routed partition
 repairs setup to an estimated -18.6 ps, but its detailed route has not yet
 been run to its end, so the final stage does not read it.
