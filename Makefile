@@ -6,7 +6,7 @@ BUILD := build/$(LEVEL)
 SLICE_BUILD := build/sat_slice
 export LEVEL BUILD SLICE_BUILD THREADS
 
-.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco final gds views route check-floorplan flow-ci FORCE
+.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco eco_route final gds views route check-floorplan flow-ci FORCE
 
 # RTL FILES
 # From the level's design file where there is one, else every file of the level's folders.
@@ -140,25 +140,34 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.inputs
 
 # TIMING ECO
 # Setup, hold and slew repair on the routed database and its extracted parasitics, with only
-# the new and changed cells placed, then a detailed route of every signal net from the new
-# guides. The final stage does not read its result: the stage's route has not yet been run to
-# its end.
-$(BUILD)/eco.inputs: $(BUILD)/detail_route.odb flow/eco.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+# the new and changed cells placed and new guides for their nets (eco), then a detailed route
+# of every signal net from the guides in a session of its own (eco_route).
+$(BUILD)/eco.inputs: $(BUILD)/detail_route.odb flow/eco.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(call openroad,eco,flow/eco.tcl,THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/eco_route.inputs: $(BUILD)/eco.odb flow/eco_route.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
+
+$(BUILD)/eco_route.odb: $(BUILD)/eco_route.inputs
+	$(call openroad,eco_route,flow/eco_route.tcl,THREADS=$(ROUTE_THREADS))
+
+# The routed database that the final stage fills: the partition's after its timing ECO, the
+# top's from its detailed route, since the top's ECO has not been run.
+FINAL_FROM ?= $(if $(filter sat_slice,$(LEVEL)),eco_route,detail_route)
 
 # FILL, NETLIST AND PARASITICS
 # The final stage also writes the DEF, the netlist without physical cells, the extracted SPEF
 # of each corner and the SDC as read.
 FINAL_VIEWS := $(BUILD)/final.def $(BUILD)/$(LEVEL).v $(BUILD)/$(LEVEL).sdc $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).spef)
 
-$(BUILD)/final.inputs: $(BUILD)/detail_route.odb flow/final.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
-	$(call inputs,$(THREADS) $(CORNERS))
+$(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS) $(FINAL_FROM))
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
-	$(call openroad,final,flow/final.tcl)
+	$(call openroad,final,flow/final.tcl,FINAL_FROM=$(FINAL_FROM))
 
 $(FINAL_VIEWS): $(BUILD)/final.odb
 
@@ -200,6 +209,7 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
+eco_route: $(BUILD)/eco_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

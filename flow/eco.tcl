@@ -3,8 +3,8 @@ source [file dirname [info script]]/report.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
 # Setup, hold and slew repair on extracted parasitics, with only the new and changed cells
-# placed. The changed nets get new global routes and every signal net is routed again in
-# detail from the guides; the placement of the other cells stays as it was.
+# placed. The changed nets get new global routes; the eco_route stage routes every signal net
+# again in detail from the guides. The placement of the other cells stays as it was.
 read_db $build/detail_route.odb
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
@@ -165,39 +165,7 @@ dict for {name net} $dirty {
 utl::info FLW 95 "ECO: $changed cells new, resized or moved; [dict size $dirty] nets with new guides."
 global_route -end_incremental
 
-# The detailed router then routes every signal net again from its guides. With the untouched
-# nets' wires kept, its first pass on the partition found 1.48 million violations at 30% and
-# passed 45 GB, where a route from guides alone had 8,571 at 30% and 26 GB (layout of ef1b40a).
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 15
-
-set violations 0
-if {[file exists $build/eco_drc.rpt]} {
-    set report [open $build/eco_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-}
-if {$violations} {
-    utl::warn FLW 96 "$violations routing violations after the ECO, see $build/eco_drc.rpt."
-} else {
-    utl::info FLW 97 "No routing violations after the ECO."
-}
-
-# CHECKS AND TIMING
-# Every corner again on parasitics extracted from the new wires.
-global_connect
-check_supplies
-check_macros
+# The repaired database keeps its guides, and the eco_route stage routes it in a session of its
+# own: routed in this session, the detailed route began at 40 GB, beside the three corners'
+# timing data (slice-eco-2).
 save_stage eco
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $build/eco.spef
-}
-report_stage eco {SS TT FF}

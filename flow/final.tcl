@@ -1,7 +1,8 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/report.tcl
 
-read_db $build/detail_route.odb
+# The routed database: the partition's after its timing ECO, the top's from its detailed route.
+read_db $build/$::env(FINAL_FROM).odb
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
 read_sdc_strict flow/sdc/${design}_func.sdc

@@ -132,7 +132,7 @@ both levels, the flow of `sat_slice` through global placement, `signoff run
 --early` on both levels, the floorplan and scan check, and the coverage
 count. Other targets:
 
-    make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, cts, global_route, detail_route, eco, final
+    make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, cts, global_route, detail_route, eco, eco_route, final
     make route LEVEL=sat_slice     # the partition to GDS with its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC)
     make gds LEVEL=sat_top         # the top to GDS, building the partition first
     make signoff                   # both levels to GDS, signoff run on each, then make own-checks
