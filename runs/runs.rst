@@ -527,6 +527,15 @@ figure.
      - \-
      - 3 of 3 deck runs clean
      - IR 0.53% VDD, 0.56% VSS; 20 slew pins
+   * - ``outline-1``
+     - af83758, with the outline figure that the commit of this row adds
+     - ``scripts/measure_layout.tcl`` on the final databases of ``slice-final-2`` and ``top-final-1``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - die 226.0 x 235.0 um, core 50,682 um2 (partition); die 590.0 x 486.0 um, core 262,059 um2 (top)
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

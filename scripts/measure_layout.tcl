@@ -49,6 +49,10 @@ foreach macro $macros {
     set box [$macro getBBox]
     set area [expr {$area + double([$box getDX]) * [$box getDY]}]
 }
+# OUTLINE
+# The die's box and the core's placeable area (rows and macros), as goals for later layouts.
+puts [format "FIGURE outline: die %.3f x %.3f um (box), core %.0f um2 of rows and macros" \
+    [microns [$die dx]] [microns [$die dy]] [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]]
 if {$area == 0} {
     miss "no rows in $database"
 } else {

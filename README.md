@@ -69,6 +69,18 @@ The SRAM has a typical view only, so figures through it are estimates.
 | SLVT share of cells, partition, routed | at most 32% | 1.8% | measure_layout, slice-final-2 |
 | clock insertion at SS and FF, partition | no limit set | 206 to 296 ps (skew 90 ps), 118 to 172 ps (skew 54 ps) | measure_clocks, slice-final-2 |
 
+### Routed outlines
+
+The outlines that the routed layouts use, as `scripts/measure_layout.tcl`
+reads them from the final databases (partition layout of ef1b40a, top
+layout of 2449be4; run `outline-1`). They are stated here so that
+later layouts can take them as goals.
+
+| level | die (box) | core: rows and macros | utilization, routed |
+|---|---|---|---|
+| `sat_slice` | 226.0 x 235.0 um | 50,682 um2 | 52.5% (target 52%) |
+| `sat_top` | 590.0 x 486.0 um, notched | 262,059 um2, the four slices counted as macros | 83.5% |
+
 ## Open
 
 - Partition setup (-107.1 ps at sign-off, 1,683 endpoints on the flow's
