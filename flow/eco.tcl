@@ -166,6 +166,5 @@ utl::info FLW 95 "ECO: $changed cells new, resized or moved; [dict size $dirty] 
 global_route -end_incremental
 
 # The repaired database keeps its guides, and the eco_route stage routes it in a session of its
-# own: routed in this session, the detailed route began at 40 GB, beside the three corners'
-# timing data (slice-eco-2).
+# own, so that a route can be run again without the repairs.
 save_stage eco

@@ -259,11 +259,10 @@ went as the first full route did by violations, but not by memory:
     Completing 40% with 27193 violations.
     elapsed time = 00:08:42, memory = 43275.55 (MB).
 
-The session that runs the repairs keeps three corners of Liberty, the
-parasitics and the timing graph, so the router starts at 40 GB where the
-route stage started at 8 GB. The run was stopped at 40% so that the top's
-sign-off could run. The next version writes the repaired database and
-routes it in a session of its own.
+The memory figures above are from the router's second pass (the first
+optimization iteration), not from its start, as ``slice-eco-3`` later
+showed: a route of its own goes the same way. The run was stopped at 40%
+of that pass so that the top's sign-off could run.
 
 Third partition sign-off run
 ----------------------------
@@ -284,3 +283,95 @@ partner (the chunk buffer's ``write_slot`` and ``read_slot`` rings among
 them) and 232 netlist registers with none (among them ``chunk_data_q``
 bits of the reserved chunk-record field, which the hierarchical netlist
 keeps and the flattened RTL drops as unread).
+
+ECO in two sessions
+-------------------
+
+At af83758 the ECO is two stages: ``eco`` makes the repairs and saves the
+database with its guides, and ``eco_route`` routes every signal net again
+from them in an openroad session of its own. The final stage now fills the
+ECO's route. Both were run in make with 12 router threads (``slice-eco-3``
+and ``slice-eco-route-1``):
+
+::
+
+    [INFO FLW-0070] eco_routed SS: setup WNS -99.8 ps, TNS -30.6 ns, hold WNS 9.8 ps.
+    [INFO FLW-0099] ECO: 1683 failing setup paths; 24 delay cells become buffers.
+    [INFO FLW-0110] ECO: 4 SRAM clock buffers move off the core's outer rows.
+    [INFO RSZ-0032] Inserted 98 hold buffers.
+    [INFO FLW-0095] ECO: 735 cells new, resized or moved; 1679 nets with new guides.
+    sat_slice eco: 436.71 s, 5808620 kB
+    [INFO DRT-0199]   Number of violations = 35426.
+    [INFO DRT-0199]   Number of violations = 7817.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0097] No routing violations after the ECO.
+    [INFO FLW-0070] eco_route SS: setup WNS -255.3 ps, TNS -1.0 ns, hold WNS 10.6 ps.
+    sat_slice eco_route: 6386.31 s, 43958628 kB
+
+The repairs took 7 minutes and 5.8 GB. The route took 1 hour 46 minutes
+and peaked at 44.0 GB, as the first route did (42.5 GB), so the router's
+own memory, not the repair session's, fills the machine.
+
+The repairs cleared almost every failing endpoint, but the three worst
+came out worse. On each of three receive ports (``rsp_rx_data[66]``,
+``chunk_data[374]``, ``rsp_rx_data[1]``) the hold repair put an HB4 on
+each side of the buffer that had replaced the slowest delay cell. The
+first of them stands apart from its port in the crowded strip and drives
+a long wire:
+
+::
+
+         1   22.1  529.1  288.6 1193.1 ^ hold32166/Y (HB4xp67_ASAP7_75t_R)
+         1   26.7  105.9  164.2 1357.3 ^ hold19635/Y (BUFx4_ASAP7_75t_L)
+         1    3.6  100.9  253.6 1610.9 ^ hold32167/Y (HB4xp67_ASAP7_75t_R)
+
+The swap was taken only where the endpoint kept over 100 ps of hold
+slack at FF, but the repair also works at TT now, and it mends hold with
+HB4 cells wherever they land. The next ECO round should keep the swapped
+ports out of the hold repair, or repair them with buffers placed beside
+the port.
+
+Final stage (``slice-final-3``):
+
+::
+
+    [INFO FLW-0070] final SS: setup WNS -250.1 ps, TNS -0.9 ns, hold WNS 1.3 ps.
+    [INFO FLW-0070] final TT: setup WNS -21.5 ps, TNS -0.0 ns, hold WNS -4.8 ps.
+    [INFO FLW-0070] final FF: setup WNS 49.4 ps, TNS 0.0 ns, hold WNS -8.6 ps.
+
+Fourth partition sign-off run
+-----------------------------
+
+``signoff run signoff/sat_slice.toml -j 12 --record`` on the layout of
+af83758 (``slice-signoff-4``, 16:18 to 17:0x UTC):
+
+::
+
+    OPEN  slack        31 of 36 items passed, 1847 s
+        fail setup/func/SS: -0.25768 ns (at least 0), rsp_rx_data[66] to rsp_rx_data_q[66]$_DFF_P_/D; 152 of 37521 endpoints miss, by 1.224 ns in all
+        fail output_setup/func/SS: -0.009562 ns (at least 0), u_rsp_tx/tx_data[75]$_DFFE_PP_/QN to rsp_tx_data[75]; 2 of 636 endpoints miss, by 0.0113 ns in all
+        fail setup/func/TT: -0.026212 ns (at least 0), rsp_rx_data[66] to rsp_rx_data_q[66]$_DFF_P_/D; 1 of 37521 endpoints miss, by 0.02621 ns in all
+        fail hold/func/FF: -0.004388 ns (at least 0), rsp_rx_data[281] to rsp_rx_data_q[281]$_DFF_P_/D; 1 of 37521 endpoints miss, by 0.004388 ns in all
+    OPEN  electrical   1 of 13 items passed, 1845 s
+        fail slew/func/SS: 10 pins over; worst hold19682/A 0.6417 ns (at most 0.32), hold32296/Y 0.6119 ns (at most 0.32)
+        fail capacitance/func/SS: 1 pins over; worst hold32296/Y 25.39 fF (at most 23.04)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-signoff-3 (ef1b40a)
+     - slice-signoff-4 (af83758)
+   * - setup at SS
+     - -107.1 ps, 1,652 endpoints, 33.9 ns in all
+     - -257.7 ps, 152 endpoints, 1.22 ns in all
+   * - setup at TT
+     - met
+     - -26.2 ps, 1 endpoint
+   * - hold at TT, FF
+     - -1.7 ps (1), -11.6 ps (24)
+     - met, -4.4 ps (1)
+   * - slew pins over 0.32 ns at SS
+     - 20
+     - 10, and one pin over 23.04 fF

@@ -21,17 +21,18 @@ recorded in [runs/](runs/runs.rst).
 
 This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
-latency figures. The partition (layout of ef1b40a) routes with no router
-violations, has a GDS and hand-off views, and its third `signoff run`
-passes 23 checks, record among them; it misses slack, electrical, rtl and
-ir, all four in `signoff/pending`. The top level was built on the routed
-partition's views at 2449be4: it routes with no violations in 58 minutes,
-has a GDS that takes in the partition's, and each scan chain of both levels
-shifts on the routed netlists. Its first whole `signoff run` passes 24 checks and misses slack,
-electrical, clocks, ir and levels (see [runs/top_route.rst](runs/top_route.rst)),
-each in `signoff/pending`. A timing ECO stage on the routed partition
-repairs setup to an estimated -18.6 ps, but its detailed route has not yet
-been run to its end, so the final stage does not read it.
+latency figures. The partition (layout of af83758) routes with no router
+violations after a timing ECO on its routed database, has a GDS and
+hand-off views, and its fourth `signoff run` misses slack, electrical, rtl
+and ir, all in `signoff/pending`. The ECO took setup from 1,652 failing
+endpoints to 152, but three receive ports came out worse (-257.7 ps). The
+top level was built on the partition's earlier views (layout of ef1b40a)
+at 2449be4: it routes with no violations in 58 minutes, has a GDS that
+takes in the partition's, and each scan chain of both levels shifts on the
+routed netlists. Its first whole `signoff run` passes 24 checks and misses
+slack, electrical, clocks, ir and levels (see
+[runs/top_route.rst](runs/top_route.rst)), each in `signoff/pending`. It
+has not been built again on the partition's ECO views.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
 
@@ -54,9 +55,9 @@ The SRAM has a typical view only, so figures through it are estimates.
 | global route overflow, top | 0 | 0 | top-groute-9, 2449be4 |
 | detailed route violations, top | 0 | 0 after 8 passes, 58 min | top-droute-2, 2449be4 |
 | detailed route violations, partition | 0 | 0 after 12 passes, 1 h 32 min | slice-droute-4, ef1b40a |
-| setup slack at SS, routed partition, sign-off | 0 | -107.1 ps, 1,652 endpoints | slice-signoff-3, ef1b40a layout |
-| hold slack, routed partition, sign-off (TT, FF) | 0 | -1.7 ps (1 endpoint), -11.6 ps (24) | slice-signoff-3, ef1b40a layout |
-| slew at SS, routed partition, sign-off | at most 0.32 ns | 20 pins over, worst 0.49 ns | slice-signoff-3, ef1b40a layout |
+| setup slack at SS, routed partition, sign-off | 0 | -257.7 ps, 152 endpoints (-107.1 ps, 1,652 before the ECO) | slice-signoff-4, af83758 layout |
+| hold slack, routed partition, sign-off (TT, FF) | 0 | met, -4.4 ps (1 endpoint) | slice-signoff-4, af83758 layout |
+| slew at SS, routed partition, sign-off | at most 0.32 ns | 10 pins over, worst 0.64 ns | slice-signoff-4, af83758 layout |
 | static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.53%, 0.56% | slice-signoff-3, ef1b40a layout |
 | power, partition, sign-off (estimate) | no limit set | 80.1 mW | slice-signoff-3, ef1b40a layout |
 | setup slack at SS, routed top, sign-off | 0 | -163.5 ps, 1,502 endpoints | top-signoff-1, 2449be4 layout |
@@ -83,27 +84,27 @@ later layouts can take them as goals.
 
 ## Open
 
-- Partition setup (-107.1 ps at sign-off, 1,683 endpoints on the flow's
-  own reading): 25 endpoints are receive ports behind two or three HB4
-  hold delay cells (0.5 to 0.57 ns at SS) with 140 to 180 ps of hold
-  slack to spare; the rest are register paths and the arbiters' ready
-  inputs, most within 75 ps. The ECO stage ([flow/eco.tcl](flow/eco.tcl))
-  swaps the slowest delay cell of each such port for a buffer, moves the
-  SRAM clock buffers off the core's outer rows (the IR miss), and repairs
-  setup to -18.6 ps with 25 endpoints left (estimate, `slice-eco-2`).
-  Its detailed route keeps no wire: kept wires gave 1.48 million
-  violations at 30% of the first pass (`slice-eco-1`). Run in the same
-  session as the repairs, the route started at 40 GB and was stopped at
-  40% of its first pass; it needs a session of its own. The placer also
-  packs the logic at 0.6 against the pins and leaves the south-east
+- Partition setup: -257.7 ps at SS with 152 endpoints (slice-signoff-4).
+  The ECO stage ([flow/eco.tcl](flow/eco.tcl)) swapped the slowest hold
+  delay cell on each slow receive port for a buffer and repaired setup,
+  hold and slew; its route ([flow/eco_route.tcl](flow/eco_route.tcl))
+  runs in a session of its own, 1 hour 46 minutes at 44 GB. On three
+  receive ports the hold repair then put an HB4 on each side of the new
+  buffer, and the first drives a long wire, so these three came out
+  worse. The next ECO round should keep the swapped ports out of the hold
+  repair (see [runs/slice_route.rst](runs/slice_route.rst)). The placer
+  also packs the logic at 0.6 against the pins and leaves the south-east
   quarter empty, which the next full build should change.
-- Partition IR drop (0.53% VDD, 0.56% VSS against 0.5%) is at SRAM clock
-  buffers on the core's outermost rows; the ECO stage moves them.
+- Partition electrical: 10 slew pins and one capacitance pin, all at the
+  three receive ports above.
 - Partition rtl check: 6,976 registers' next states and 552 SRAM inputs
-  differ from the RTL, with 36 RTL and 232 netlist registers unpartnered.
-  equiv and gatesim pass. The unpartnered registers have been read in part
-  (see [runs/slice_route.rst](runs/slice_route.rst)); why their
-  neighbours' next states differ has not been found.
+  differ from the RTL, with 36 RTL and 232 netlist registers unpartnered,
+  in both the third and fourth runs. equiv and gatesim pass. The causes
+  read so far are in synthesis: Yosys re-encodes four state registers
+  one-hot (its `fsm` pass), and the chunk buffer's slot rings and records
+  are named through flattened arrays, so they lose their partners and the
+  registers that read them differ. Synthesis with `-nofsm` and slot rings
+  that keep their names have not been built yet.
 - The partition's utilization after routing is 52.5% against its 52%
   target.
 - Top timing: -163.5 ps at SS in sign-off and in flat timing. The worst
@@ -111,14 +112,20 @@ later layouts can take them as goals.
   register file (`clk`, 735 ps); the `clk_axi` tree is balanced to the
   mean of `clk`, not to the register file's flops. Flat timing misses at
   every slice boundary by 31 to 152 ps (the spine's crossbar data into and
-  out of the slices). Hold misses by up to 12.6 ps at FF, and in shift
-  mode `rst_n` misses hold into the core reset synchronizer by 176 ps.
+  out of the slices). Hold misses by up to 12.6 ps at FF. In shift mode
+  `rst_n` missed hold into the core reset synchronizer by 176 ps, since
+  its first stage is clocked 181 ps after the port register that the input
+  delay counts from. The shift SDC now has the functional mode's hold
+  exception from the asynchronous resets; no sign-off has run on it.
 - Top electrical, clocks and IR: 66 pins over the slew limit at SS
   (worst in the distributor, 0.80 ns), port-register skew of 85 ps
   against 53 ps and clock-pin slew of 236 ps at the AXI slave, and static
-  drop of 6.5% (VDD) and 5.9% (VSS) at the slices against the top's 2.5%
-  share. The drop's cause has not been read beyond its place.
-- A partition detailed route takes about 1.5 hours and 40 GB, so it
+  drop of 6.5% (VDD) and 5.9% (VSS) against the top's 2.5% share. The
+  worst node of each net is a slice's centre, where the check puts the
+  slice's whole power. Among the top's own cells the worst is 5.8%, in the
+  strip between the stacked left slices, which has rails and M5 stubs but
+  no M6 strap to reach the M7 straps.
+- A partition detailed route takes about 1.75 hours and 44 GB, so it
   cannot run beside another route or a sign-off run.
 - `make signoff` has not been run whole; its steps were run one by one on
   the layouts above.
@@ -130,8 +137,8 @@ later layouts can take them as goals.
   five at the partition and four at the top. That none of them changes an
   outcome at the ports rests, for top mutants 30 and 108, on the reasoning
   there, not on a run.
-- RTL freeze has not been declared, since both levels' timing may still
-  call for RTL changes. The routed outlines are not yet stated as goals.
+- RTL freeze has not been declared. The top's slice-boundary misses may
+  still call for RTL changes, and cases 24 and 26 above are open.
 
 ## Use
 
