@@ -536,6 +536,42 @@ figure.
      - \-
      - \-
      - die 226.0 x 235.0 um, core 50,682 um2 (partition); die 590.0 x 486.0 um, core 262,059 um2 (top)
+   * - ``slice-eco-3``
+     - af83758
+     - ECO repairs on the routed database of ef1b40a, saved with new guides
+     - -99.8 before repair
+     - -30.6 before repair
+     - 9.8 SS, -1.7 TT, -11.6 FF before repair
+     - \-
+     - \-
+     - 735 cells new, resized or moved; 98 hold buffers; 7 min, 5.8 GB
+   * - ``slice-eco-route-1``
+     - af83758
+     - detailed route of every signal net from the ECO's guides
+     - -255.3
+     - -1.0
+     - 10.6 SS
+     - \-
+     - 0 after 10 passes (35,426 after the first)
+     - 1 h 46 min, 44.0 GB peak
+   * - ``slice-final-3``
+     - af83758
+     - fill, extraction, GDS and views from the ECO's route
+     - -250.1
+     - -0.9
+     - 1.3 SS, -4.8 TT, -8.6 FF
+     - \-
+     - \-
+     - \-
+   * - ``slice-signoff-4``
+     - af83758
+     - ``signoff run --record`` on the layout of af83758, unfinished at 17:40 (ir, clocks, routing and 9 other checks had not reported)
+     - -257.7 (152 endpoints)
+     - -1.2
+     - met TT, -4.4 FF (1 endpoint)
+     - \-
+     - see the record
+     - 10 slew pins, 1 capacitance pin
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

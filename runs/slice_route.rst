@@ -344,7 +344,15 @@ Fourth partition sign-off run
 -----------------------------
 
 ``signoff run signoff/sat_slice.toml -j 12 --record`` on the layout of
-af83758 (``slice-signoff-4``, 16:18 to 17:0x UTC):
+af83758 (``slice-signoff-4``), started at 16:18 UTC. By 17:40 it had
+passed lock, size, structure, design, bench, equiv, coverage, crossings,
+mutants, lvs, gatesim, drc, placement, parasitics, corners and power, and
+failed rtl (the same figures as the third run), electrical and slack.
+Macros, grid, routing, ir, clocks, sdc, constrained, exceptions, levels,
+goals, faults and record had not reported, since the timing audits of
+each mode ran single-threaded for over 30 minutes each. The run was
+unfinished when this record was written, so it wrote no rows to
+``runs/signoff.csv`` and its IR figure is not known:
 
 ::
 

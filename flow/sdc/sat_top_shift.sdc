@@ -58,7 +58,9 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[17]}]
 
 # RESETS
 # Both resets are asynchronous at the pin and reach only the first stage of their sync_cell, as
-# in the functional mode, so the wire to the synchronizer has no hold check here either. The
-# shift mode's hold check on rst_n read -176 ps against the synchronizer's first stage, which
-# is clocked 181 ps after the port register that its input delay counts from (top-signoff-1).
+# in the functional mode, so the wire to the synchronizer keeps a bound of one core period in
+# place of the cycle, with no hold check. The shift mode's hold check on rst_n read -176 ps
+# against the synchronizer's first stage, which is clocked 181 ps after the port register that
+# its input delay counts from (top-signoff-1).
+set_max_delay 1066 -ignore_clock_latency -from [get_ports {rst_n rst_axi_n}]
 set_false_path -hold -from [get_ports {rst_n rst_axi_n}]

@@ -23,8 +23,10 @@ This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
 latency figures. The partition (layout of af83758) routes with no router
 violations after a timing ECO on its routed database, has a GDS and
-hand-off views, and its fourth `signoff run` misses slack, electrical, rtl
-and ir, all in `signoff/pending`. The ECO took setup from 1,652 failing
+hand-off views. Its fourth `signoff run` fails slack, electrical and rtl,
+all in `signoff/pending`; its ir, clocks, routing and nine other checks
+had not reported when this was written, so the ir row still gives the
+third run's figure. The ECO took setup from 1,652 failing
 endpoints to 152, but three receive ports came out worse (-257.7 ps). The
 top level was built on the partition's earlier views (layout of ef1b40a)
 at 2449be4: it routes with no violations in 58 minutes, has a GDS that
@@ -115,8 +117,9 @@ later layouts can take them as goals.
   out of the slices). Hold misses by up to 12.6 ps at FF. In shift mode
   `rst_n` missed hold into the core reset synchronizer by 176 ps, since
   its first stage is clocked 181 ps after the port register that the input
-  delay counts from. The shift SDC now has the functional mode's hold
-  exception from the asynchronous resets; no sign-off has run on it.
+  delay counts from. The shift SDC now gives the asynchronous resets the
+  functional mode's one-period bound and no hold check; no whole sign-off
+  has run on it.
 - Top electrical, clocks and IR: 66 pins over the slew limit at SS
   (worst in the distributor, 0.80 ns), port-register skew of 85 ps
   against 53 ps and clock-pin slew of 236 ps at the AXI slave, and static
