@@ -31,8 +31,11 @@ setattr -unset init
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
-# Each module keeps its boundary, so cells stay countable by unit.
-synth -top $design -noabc -extra-map +/choices/kogge-stone.v
+# Each module keeps its boundary, so cells stay countable by unit. State registers keep the
+# RTL's encoding (-nofsm): recoded one-hot, the sequencer's engine_phase and scrub_state, the
+# home unit's op2 and the walker's address_mode lost their partners in the partition's rtl check
+# (slice-signoff-3 and slice-signoff-4).
+synth -top $design -nofsm -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # FLOPS

@@ -53,8 +53,12 @@ module chunk_buffer #(
     end
 
     // BANKS
-    logic [BANK_DEPTH-1:0] write_slot [4];
-    logic [BANK_DEPTH-1:0] read_slot [4];
+    // The slot rings are packed arrays: as unpacked ones, synthesis took each ring for a memory
+    // written whole in every cycle, merged its four words into one and renamed the registers
+    // (write_slot[0][0] to [0][15] for write_slot[b][i]), so that the partition's rtl check
+    // found no partner for them.
+    logic [3:0][BANK_DEPTH-1:0] write_slot;
+    logic [3:0][BANK_DEPTH-1:0] read_slot;
     logic [95:0]           entry [4][BANK_DEPTH];
     logic [BANK_DEPTH-1:0] entry_clock [4];
     logic [95:0]           bank_output [4];
