@@ -46,10 +46,14 @@ foreach inst [$block getInsts] {
 # Legalised apart in the crowded strip inside the pins, each drives a long wire and takes 0.25
 # to 0.3 ns at SS, so these ports missed setup by up to 100 ps, while their flops kept 140 to
 # 180 ps of hold slack at FF (partition layout of ef1b40a). Where a failing setup path at SS
-# passes two or more delay cells and its endpoint keeps over 100 ps of hold slack at FF, the
-# slowest of them becomes a plain buffer in its place. Removed instead, the cell's nets would
-# merge under the incremental global route, which then stops (GRT-0703). The hold repair below
-# puts back what a swap overdoes.
+# passes two or more delay cells and its endpoint keeps over 100 ps of hold slack at FF, its
+# delay cells are taken from the slowest: each becomes the fastest of a buffer and the smaller
+# delay cells that keeps every path through it at least the hold margin below clear of hold at
+# all three corners, or stays as it was. In slice-eco-3 the slowest cell alone became a buffer
+# whatever its hold, and the worst three receive ports came out of the ECO 150 ps worse, behind
+# HB4 cells that drove long wires at 0.47 to 0.61 ns of slew (slice-signoff-4). A swap never
+# removes a cell: removed, the cell's nets would merge under the incremental global route,
+# which then stops (GRT-0703).
 report_checks -path_delay max -corner SS -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 \
     -format full > $build/eco_setup_paths.rpt
 report_checks -path_delay min -corner FF -group_path_count 1000000 -endpoint_path_count 1 \
@@ -65,10 +69,10 @@ close $report
 set report [open $build/eco_setup_paths.rpt]
 set paths [lrange [split [string map {"Startpoint: " \x01} [read $report]] \x01] 1 end]
 close $report
-set slow_cells {}
+set delay_cells [dict create]
 foreach path $paths {
     set cells {}
-    foreach {- delay cell} [regexp -all -inline -line {^\s+(-?[0-9.]+)\s+-?[0-9.]+ [\^v] (hold[0-9]+)/Y } $path] {
+    foreach {- delay cell} [regexp -all -inline -line {^\s+(-?[0-9.]+)\s+-?[0-9.]+ [\^v] (\S+)/Y \(HB[0-9]xp67_} $path] {
         lappend cells [list $cell $delay]
     }
     if {[llength $cells] < 2} continue
@@ -76,13 +80,45 @@ foreach path $paths {
         utl::error FLW 98 "ECO: no endpoint pin in a setup path of $build/eco_setup_paths.rpt."
     }
     if {![dict exists $hold_slack $endpoint] || [dict get $hold_slack $endpoint] <= 100} continue
-    lappend slow_cells [lindex [lsort -real -decreasing -index 1 $cells] 0 0]
+    foreach cell $cells {
+        lassign $cell name delay
+        if {![dict exists $delay_cells $name] || [dict get $delay_cells $name] < $delay} {
+            dict set delay_cells $name $delay
+        }
+    }
 }
-set slow_cells [lsort -unique $slow_cells]
-utl::info FLW 99 "ECO: [llength $paths] failing setup paths; [llength $slow_cells] delay cells become buffers."
-foreach name $slow_cells {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+set swap_hold_margin 15
+set swapped [dict create]
+set ordered {}
+dict for {name delay} $delay_cells {
+    lappend ordered [list $name $delay]
 }
+foreach entry [lsort -real -decreasing -index 1 $ordered] {
+    set name [lindex $entry 0]
+    set inst [get_cells $name]
+    set original [get_property $inst ref_name]
+    regexp {_ASAP7_75t_(\S+)$} $original - flavour
+    set kept ""
+    foreach candidate [list BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_$flavour HB2xp67_ASAP7_75t_$flavour \
+        HB3xp67_ASAP7_75t_$flavour] {
+        if {$candidate eq $original} break
+        replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+        if {[get_property [get_pins $name/Y] slack_min] >= $swap_hold_margin} {
+            set kept $candidate
+            break
+        }
+    }
+    if {$kept eq ""} {
+        replace_cell $inst [lindex [get_lib_cells */$original] 0]
+    } else {
+        dict set swapped $name $kept
+    }
+}
+set swap_counts [dict create]
+dict for {name cell} $swapped {
+    dict incr swap_counts $cell
+}
+utl::info FLW 99 "ECO: [llength $paths] failing setup paths pass [dict size $delay_cells] delay cells with hold to spare; [dict size $swapped] become faster cells ($swap_counts)."
 
 # SRAM CLOCK BUFFERS
 # Each SRAM's clock buffer stands beside the macro's clock pin. For the macros along the north
@@ -111,9 +147,11 @@ utl::info FLW 110 "ECO: [llength $inward] SRAM clock buffers move off the core's
 # REPAIRS
 # No buffer is removed, since a removal under the incremental global route stops it (GRT-0703).
 # Setup repair had 28 endpoints left after 30 iterations (slice-eco-1), so it takes up to 60.
+# Hold is repaired with a margin of 15 ps: with 5 ps, sign-off read -4.4 ps at FF on a receive
+# port once its new buffers' wires were routed and extracted (slice-signoff-4).
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations 60 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_buffer_removal
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -skip_buffer_removal
 
 # PLACEMENT
 # Cells that the repairs left alone are locked while the new, resized and moved ones are
