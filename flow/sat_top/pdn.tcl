@@ -34,8 +34,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICE GRID
-# The slices' supply pins are their M6 straps, which the M7 straps cross.
-define_pdn_grid -name slices -macro -cells sat_slice -halo {2.0 2.0 2.0 2.0}
+# The slices' supply pins are their M6 straps, which the M7 straps cross. The halo is 2 um on
+# the pin sides and 0.5 um above and below, since the top's rows start 2 um out from the
+# slices there. With 2 um all round, pdngen dropped the M2 to M5 vias of the lowest VDD rail in
+# the 8 um strip between stacked slices (PDN-0195) and left only 32 nm M6 slivers without M5
+# vias in the strips along the die's north and south edges, so those rails hung on M1 and M2
+# from the spine (run top-pdn-1).
+define_pdn_grid -name slices -macro -cells sat_slice -halo {2.0 0.5 2.0 0.5}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
