@@ -222,3 +222,47 @@ if {$slice_earliest <= 0.0} {
             [get_full_name $slice] $arrival [expr {$arrival + $slice_latency}] $top_mean]
     }
 }
+
+# CONSTANT SLICE INPUTS
+# Synthesis drives the reserved chunk bits of the slice trunk from one tie cell through eight
+# buffers, each of which reaches all four slices. Repair leaves constant nets alone, and these
+# read 0.61 to 0.65 ns of slew at SS at global route (run top-groute-10). The buffers go, and
+# each slice pin gets a tie cell of its own beside it.
+set block [ord::get_db_block]
+set tie_buffers 0
+foreach {master pin} [list $tie_low L $tie_high H] {
+    foreach tie [$block getInsts] {
+        if {[[$tie getMaster] getName] ne $master} continue
+        set output [$tie findITerm $pin]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set tie_net [$output getNet]
+        set buffers {}
+        foreach load [$tie_net getITerms] {
+            set inst [$load getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set buffered [[$inst findITerm Y] getNet]
+            if {$buffered ne "NULL" && ![llength [$buffered getBTerms]]} {
+                lappend buffers $inst
+            }
+        }
+        foreach buffer $buffers {
+            set buffered [[$buffer findITerm Y] getNet]
+            set sinks {}
+            foreach sink [$buffered getITerms] {
+                if {[$sink getInst] ne $buffer} {
+                    lappend sinks $sink
+                }
+            }
+            foreach sink $sinks {
+                $sink disconnect
+                $sink connect $tie_net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffered
+            incr tie_buffers
+        }
+    }
+}
+utl::info FLW 115 "$tie_buffers buffers of constant nets removed."
+repair_tie_fanout -separation 1 $tie_low/L
+repair_tie_fanout -separation 1 $tie_high/H
