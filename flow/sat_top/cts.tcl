@@ -182,35 +182,97 @@ if {$slice_earliest <= 0.0} {
     estimate_parasitics -placement
 
     # The chain grows a buffer at a time until the registers' mean arrival meets the slices'
-    # flops. clk_axi is timed with clk, so its tree grows a chain until its registers meet
-    # those of clk.
+    # flops.
     set slices_mean 0.0
     set slices [get_cells -filter "ref_name == sat_slice" *]
     foreach slice $slices {
         set slices_mean [expr {$slices_mean + [pin_arrival [get_pins [get_full_name $slice]/clk]] / [llength $slices]}]
     }
     set goal [expr {$slices_mean + $slice_latency}]
-    foreach clock {clk clk_axi} {
-        set end [[$block findBTerm $clock] getNet]
-        set tree_loads {}
-        foreach load [$end getITerms] {
-            if {![string match *_clock_* [[$load getInst] getName]]} {
-                lappend tree_loads $load
+    set end [[$block findBTerm clk] getNet]
+    set tree_loads {}
+    foreach load [$end getITerms] {
+        if {![string match *_clock_* [[$load getInst] getName]]} {
+            lappend tree_loads $load
+        }
+    }
+    set box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMin] - [ord::microns_to_dbu 5.0]}]
+    set arrival [mean_clock_arrival clk SS]
+    for {set index 1} {$index <= 40 && $arrival < $goal - 14.0} {incr index} {
+        delay_chain $end $tree_loads 1 $x $y clk_tree_delay_$index
+        set end [$block findNet clk_tree_delay_${index}_1]
+        estimate_parasitics -placement
+        set arrival [mean_clock_arrival clk SS]
+    }
+    utl::info FLW 109 [format "The clk tree delayed by %d buffers, its registers at %.1f ps." [expr {$index - 1}] $arrival]
+
+    # CLK_AXI BALANCE
+    # clk_axi meets clk only at the register file's flops (and the core reset synchronizer),
+    # so its registers are balanced against the clk flops that its paths start or end at,
+    # not against every clk register.
+    set axi_root [[$block findBTerm clk_axi] getNet]
+    set partners {}
+    foreach path_end [find_timing_paths -from [get_clocks clk_axi] -to [get_clocks clk] -path_delay max \
+                          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend partners [get_full_name [get_cells -of_objects [[$path_end vertex] pin]]]
+    }
+    foreach path_end [find_timing_paths -from [get_clocks clk] -to [get_clocks clk_axi] -path_delay max \
+                          -group_path_count 100000 -endpoint_path_count 1000] {
+        # The path's pins run from the endpoint back to the clock port, so the launching
+        # register is the first clock pin on the way.
+        foreach pin [[$path_end path] pins] {
+            if {[string match */CLK [get_full_name $pin]]} {
+                lappend partners [get_full_name [get_cells -of_objects $pin]]
+                break
             }
         }
-        set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {[$box yMin] - [ord::microns_to_dbu 5.0]}]
-        set arrival [mean_clock_arrival $clock SS]
-        for {set index 1} {$index <= 40 && $arrival < $goal - 14.0} {incr index} {
-            delay_chain $end $tree_loads 1 $x $y ${clock}_tree_delay_$index
-            set end [$block findNet ${clock}_tree_delay_${index}_1]
-            estimate_parasitics -placement
-            set arrival [mean_clock_arrival $clock SS]
-        }
-        set goal [mean_clock_arrival clk SS]
-        utl::info FLW 109 [format "The %s tree delayed by %d buffers, its registers at %.1f ps." $clock [expr {$index - 1}] $arrival]
     }
+    set partner_times {}
+    foreach name [lsort -unique $partners] {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin ne "" && "clk" in [lmap found [get_property $pin clocks] {get_name $found}]} {
+            lappend partner_times [pin_arrival $pin]
+        }
+    }
+    if {![llength $partner_times]} {
+        utl::error FLW 114 "No clk register meets clk_axi."
+    }
+    set goal [expr {[tcl::mathop::+ {*}$partner_times] / [llength $partner_times]}]
+    proc axi_mean {} {
+        set times [lmap pin [all_registers -clock clk_axi -clock_pins] {pin_arrival $pin}]
+        return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+
+    # The chain runs from the clock port down the spine's west edge and along the channel to
+    # the tree's root, a buffer every 20 um, so that no buffer of it drives the whole way.
+    set box [lindex [[lindex [[$block findBTerm clk_axi] getBPins] 0] getBoxes] 0]
+    set port_x [expr {max(([$box xMin] + [$box xMax]) / 2, $spine_left)}]
+    set port_y [$box yMin]
+    set root [lindex [$axi_root getITerms] 0]
+    lassign [[$root getInst] getLocation] root_x root_y
+    set step [ord::microns_to_dbu 20.0]
+    set end $axi_root
+    set tree_loads [$axi_root getITerms]
+    set arrival [axi_mean]
+    for {set index 1} {$index <= 40 && $arrival < $goal - 14.0} {incr index} {
+        set along [expr {$index * $step}]
+        set down [expr {$port_y - $root_y}]
+        if {$along < $down} {
+            set x $port_x
+            set y [expr {$port_y - $along}]
+        } else {
+            set y $root_y
+            set x [expr {$port_x - min($along - $down, $port_x - $root_x)}]
+        }
+        delay_chain $end $tree_loads 1 $x $y clk_axi_tree_delay_$index
+        set end [$block findNet clk_axi_tree_delay_${index}_1]
+        estimate_parasitics -placement
+        set arrival [axi_mean]
+    }
+    utl::info FLW 109 [format "The clk_axi tree delayed by %d buffers, its registers at %.1f ps against %.1f ps at %d clk flops that it meets." \
+        [expr {$index - 1}] $arrival $goal [llength $partner_times]]
     estimate_parasitics -placement
     set top_mean [mean_clock_arrival clk SS]
     global_connect
