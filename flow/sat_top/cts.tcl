@@ -208,11 +208,109 @@ if {$slice_earliest <= 0.0} {
     }
     utl::info FLW 109 [format "The clk tree delayed by %d buffers, its registers at %.1f ps." [expr {$index - 1}] $arrival]
 
+    # CLK_AXI LEAVES
+    # The slave's registers string out along the channel between u_slice0 and u_slice1, and the
+    # tree builder's leaves reached them from the spine over wires of up to 70 um, at 250 ps of
+    # clock-pin slew at TT against 60 (run top-groute-10). The registers are grouped along the
+    # channel, at most 8 within 16 um, and each group gets a clock buffer of its own.
+    set axi_sinks {}
+    foreach pin [all_registers -clock clk_axi -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] - x y
+        lappend axi_sinks [list $iterm $x $y]
+    }
+    set span [ord::microns_to_dbu 16.0]
+    set groups {}
+    set group {}
+    foreach sink [lsort -integer -index 1 [lsort -integer -index 2 $axi_sinks]] {
+        lassign $sink - x y
+        if {[llength $group]} {
+            lassign [lindex $group 0] - first_x first_y
+            if {[llength $group] >= 8 || $x - $first_x > $span || abs($y - $first_y) > $span} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $sink
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    set index 0
+    foreach group $groups {
+        incr index
+        set leaf [[lindex [lindex $group 0] 0] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clk_axi_group_buffer_$index]
+        set net [odb::dbNet_create $block clk_axi_group_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+    }
+    utl::info FLW 113 "clk_axi registers in $index groups of their own clock buffer."
+
+    # The tree builder's own clk_axi buffers sit in the spine. Each buffer that clocks only
+    # the slave's registers moves to their mean place, so that those branches stay inside the
+    # channel. The reset synchronizer's branch stays, since its registers sit beside their port
+    # on the top edge, and moved along with the slave's, it was reached 280 ps after them at
+    # SS (top-groute-11).
+    proc place_over_sinks {net} {
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set below [[$inst findITerm Y] getNet]
+            place_over_sinks $below
+            set sinks [sinks_below $below]
+            if {![llength $sinks]} continue
+            set sum_x 0
+            set sum_y 0
+            set outside 0
+            foreach sink $sinks {
+                lassign $sink x y name
+                incr sum_x $x
+                incr sum_y $y
+                if {![string match u_axi_slave/* $name]} {
+                    set outside 1
+                }
+            }
+            if {!$outside} {
+                $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+            }
+        }
+    }
+    proc sinks_below {net} {
+        set sinks {}
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend sinks {*}[sinks_below [[$inst findITerm Y] getNet]]
+            } else {
+                lassign [$load getAvgXY] - x y
+                lappend sinks [list $x $y [$inst getName]]
+            }
+        }
+        return $sinks
+    }
+    set axi_root [[$block findBTerm clk_axi] getNet]
+    place_over_sinks $axi_root
+    estimate_parasitics -placement
+
     # CLK_AXI BALANCE
     # clk_axi meets clk only at the register file's flops (and the core reset synchronizer),
     # so its registers are balanced against the clk flops that its paths start or end at,
     # not against every clk register.
-    set axi_root [[$block findBTerm clk_axi] getNet]
     set partners {}
     foreach path_end [find_timing_paths -from [get_clocks clk_axi] -to [get_clocks clk] -path_delay max \
                           -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
