@@ -572,6 +572,87 @@ figure.
      - \-
      - see the record
      - 10 slew pins, 1 capacitance pin
+   * - ``slice-synth-3``
+     - 04cc30a
+     - synthesis, state encodings kept (-nofsm), slot rings packed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 78,835 cells, 22,559 um2 with macros
+   * - ``slice-place-7``
+     - 04cc30a
+     - global placement, scan stitching and detailed placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 88,806 cells, SLVT 0.9%, four chains of 4,542 or 4,543 flops
+   * - ``slice-cts-6``
+     - 04cc30a
+     - clock tree and repairs
+     - -27.1
+     - -2.8
+     - 14.2 SS, -16.7 FF
+     - \-
+     - \-
+     - before repair -214.3 ps, -48.9 ns
+   * - ``slice-groute-11``
+     - 04cc30a
+     - global route
+     - -70.1
+     - -10.7
+     - 10.4 SS, -9.9 FF
+     - 22
+     - \-
+     - 13 min, 3.7 GB
+   * - ``slice-droute-5``
+     - 04cc30a
+     - detailed route with ``-droute_end_iter 1``, stopped in the first optimization pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 35,909 at 10% of the first optimization pass
+     - the initial pass took 30 min
+   * - ``slice-droute-6``
+     - 04f4bba
+     - detailed route, initial pass only (``-droute_end_iter 0``), 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,466 (the ECO's route replaces it)
+     - 26 min, 38.5 GB peak
+   * - ``slice-eco-4``
+     - 34f32a0
+     - ECO repairs on the extracted route of slice-droute-6, saved with new guides
+     - -88.6 before repair, -43.7 after (estimate)
+     - -5.7 before repair, -0.54 after (estimate)
+     - 9.2 SS, 2.1 TT, -7.2 FF before repair
+     - \-
+     - \-
+     - 96 delay cells swapped (65 to BUFx4), 2,543 hold buffers, 2,912 cells new, resized or moved, 5,714 nets; 15 min, 5.7 GB
+   * - ``top-groute-10``
+     - 5456adb
+     - global route on the partition's clock-tree views of 04cc30a, new grid, old clock steps, 4 threads
+     - -159.7 (estimate)
+     - -89.9 (estimate)
+     - -4.2 SS, -15.4 FF
+     - 0
+     - \-
+     - 16 slew pins over the limit at SS
+   * - ``top-groute-12``
+     - 1468927
+     - as top-groute-10, clk_axi balanced and grouped, tie cells per slice pin, port buffers at their pins, electrical repair before the route
+     - -153.2 (estimate)
+     - -46.7 (estimate)
+     - -8.8 SS, -18.2 FF
+     - 0
+     - \-
+     - 2 slew pins over the limit at SS, clk_axi clock-pin slew 11.6 ps at TT
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

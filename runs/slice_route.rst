@@ -383,3 +383,44 @@ unfinished when this record was written, so it wrote no rows to
    * - slew pins over 0.32 ns at SS
      - 20
      - 10, and one pin over 23.04 fF
+
+Rebuild with the RTL's encodings and a second ECO
+-------------------------------------------------
+
+The partition was built again from synthesis at 04cc30a. Synthesis now
+keeps the RTL's state encodings (``-nofsm``), and the chunk buffer's slot
+rings are packed arrays, so that the registers that the rtl check could not
+pair keep the RTL's names (``engine_phase[0]``, ``scrub_state[0]`` to
+``[2]``, ``write_slot[0]`` to ``[15]``). The trial synthesis without
+memory inference (``--no-implicit-memories``) was dropped, since it renamed
+every other array's registers (``answer_entry[0][10]`` became
+``answer_entry[10]``).
+
+The partition's own detailed route now runs its initial pass only
+(``slice-droute-6``, 26 minutes, 30,466 violations). The ECO extracts
+that route and the eco_route stage routes every signal net again, so the
+route is needed only for its wires' parasitics. A first try with
+``-droute_end_iter 1`` also ran the first optimization pass and was
+stopped (``slice-droute-5``).
+
+The ECO (``slice-eco-4``) now swaps every delay cell of a failing setup
+path, from the slowest, for the fastest of BUFx4, HB1, HB2 and HB3 that
+keeps every path through the cell 15 ps clear of hold at SS, TT and FF:
+
+::
+
+    [INFO FLW-0070] eco_routed SS: setup WNS -88.6 ps, TNS -5.7 ns, hold WNS 9.2 ps.
+    [INFO FLW-0070] eco_routed TT: setup WNS -16.1 ps, TNS -0.0 ns, hold WNS 2.1 ps.
+    [INFO FLW-0070] eco_routed FF: setup WNS 15.7 ps, TNS 0.0 ns, hold WNS -7.2 ps.
+    [INFO FLW-0099] ECO: 471 failing setup paths pass 96 delay cells with hold to spare; 96 become faster cells (BUFx4_ASAP7_75t_L 65 HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 17 HB3xp67_ASAP7_75t_R 2).
+    [INFO RSZ-0046] Found 2487 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2543 hold buffers.
+    [INFO FLW-0095] ECO: 2912 cells new, resized or moved; 5714 nets with new guides.
+
+The hold repair's margin went from 5 ps to 15 ps, since the fourth
+sign-off run read -4.4 ps at FF on a port that the ECO had left 5 ps
+clear. With 15 ps the repair found 2,487 endpoints under the margin,
+against 98 buffers with 5 ps in ``slice-eco-3``, and its 2,543 buffers
+add 0.7% to the cell area. Most of the endpoints are scan inputs
+(the last one repaired was ``u_home/g_waiter[21].seq[1]$_DFF_P_/SI``).
+A margin between the two has not been tried.

@@ -108,3 +108,85 @@ mutants, lvs (metal traced), grid, parasitics, corners, power, drc (3 of
 3), sdc, exceptions, constrained, macros, routing and goals. The run wrote
 the top's rows in ``runs/signoff.csv``. The misses stand in
 ``signoff/pending``.
+
+Clock, grid and slew changes judged at global route
+---------------------------------------------------
+
+The top was placed and routed globally on the partition's views from its
+clock-tree database of 04cc30a (``ABSTRACT_FROM=cts``, estimated wires and
+propagated clocks), with 4 threads. These figures rest on global-route
+parasitics and on early partition views, so they are estimates. No
+detailed route, sign-off run, IR analysis or skew measurement of
+``scripts/measure_clocks.tcl`` has run on these changes.
+
+Power grid (``top-pdn-1``, ``top-pdn-2``). With a 2 um halo all round the
+slices, pdngen dropped the M2 to M5 vias of the lowest VDD rail (y 241.1
+um) in both strips between stacked slices (PDN-0195 at 85 places), which is
+where ``top-signoff-1`` read its 5.8%. The strips along the north and south
+die edges got 32 nm M6 slivers with no via to M5 (PDN-0110 at 262 places).
+With a 0.5 um halo above and below the slices, the strip between u_slice0
+and u_slice1 has an M6 strap of each net with 42 vias to M5 and 10 to M7,
+and every rail there has its vias to M5. Two PDN-0110 warnings remain, at
+the spine's east edge (x 357.9 um).
+
+Clocks and slew. ``top-groute-10`` is the old clock and route steps with
+the new grid, ``top-groute-12`` the committed state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-groute-10``
+     - ``top-groute-12``
+   * - setup at SS, worst and TNS
+     - -159.7 ps, -89.9 ns
+     - -153.2 ps, -46.7 ns
+   * - setup clk_axi to clk at SS
+     - -159.7 ps (773 of 782 endpoints fail)
+     - -153.2 ps (758 fail)
+   * - hold clk_axi to clk, clk to clk_axi at FF
+     - 20.8 ps, 13.3 ps
+     - 20.1 ps, 36.6 ps
+   * - worst hold at SS, FF
+     - -4.2 ps, -15.4 ps
+     - -8.8 ps, -18.2 ps
+   * - clk_axi clock-pin slew at TT
+     - 250.3 ps, 102 pins over 60 ps
+     - 11.6 ps, none over
+   * - slew and capacitance pins over the limit at SS
+     - 16, 0
+     - 2, 0 (both in the clk_axi tree)
+   * - overflow
+     - 0
+     - 0
+
+- clk_axi is now balanced against the 783 clk flops that its paths meet
+  (the register file and the core reset synchronizer). At global route
+  their mean already equalled the clk_axi mean (1013.0 against 1012.2 ps),
+  so the balance gains little. Most of the miss is the 5% derate on two
+  trees of about 1 ns that share no path: the worst endpoint's flop is
+  captured on its early arrival of 880.8 ps. The rest is the
+  ``axi_phase`` path into the counters, through a 135 ps hold buffer. The
+  860 ps and 735 ps read in ``top-signoff-1`` were the late launch and
+  early capture arrivals. Closing it needs a shorter or shared insertion
+  delay; no exception has been written.
+- The tree builder gave clk_axi no leaf buffers (CTS-0100, 452.9 um of
+  sink wire on average). The slave's registers are grouped, at most 8
+  within 16 um, each group with a clock buffer of its own. Moving every
+  clk_axi buffer into the channel (``top-groute-11``) gave -115.4 ps on
+  clk_axi to clk but clocked the reset synchronizer 280 ps after the
+  slave, and moving the synchronizer too (``top-groute-13``) made
+  ``rst_axi_n`` miss its 1066 ps bound by about 380 ps, so neither was kept.
+- The eight worst slew pins (0.61 to 0.65 ns) were buffers that carried
+  the reserved chunk bits from one tie cell to all four slices. Repair
+  leaves constant nets alone. Each slice pin now has a tie cell of its own.
+- The scan_in[12] to [15] port buffers stood beside their logic, up to
+  300 um from the pins. Input port buffers over 30 um from their pin now
+  move to it, and an electrical repair with 40% slew and 20% capacitance
+  margins runs before the route (963 violations, 908 buffers).
+- The worst slice-boundary paths are the crossbars' same-cycle readies
+  (u_slice0 ``req_tx_answer_ready`` -96.4 ps, ``req_tx_ready`` -86.3 ps,
+  ``rsp_tx_ready`` -79.9 ps). On the worst, the sending slice takes 592 ps
+  from its clock pin to its output pin, the top's crossbar and arbiter
+  about 505 ps, and the receiving slice's pin is clocked 78 ps before the
+  sending one's, about 55 ps of it derate on the slice clock spurs.
