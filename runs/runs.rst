@@ -635,6 +635,15 @@ figure.
      - \-
      - \-
      - 96 delay cells swapped (65 to BUFx4), 2,543 hold buffers, 2,912 cells new, resized or moved, 5,714 nets; 15 min, 5.7 GB
+   * - ``slice-eco-route-2``
+     - 34f32a0
+     - detailed route of every signal net after slice-eco-4, 12 threads, stopped in its tenth optimization pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,606 after the initial pass, 4,293 after the ninth optimization pass, not converging
+     - 2 h 55 min, 41.9 GB peak
    * - ``top-groute-10``
      - 5456adb
      - global route on the partition's clock-tree views of 04cc30a, new grid, old clock steps, 4 threads

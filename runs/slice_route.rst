@@ -421,6 +421,44 @@ The hold repair's margin went from 5 ps to 15 ps, since the fourth
 sign-off run read -4.4 ps at FF on a port that the ECO had left 5 ps
 clear. With 15 ps the repair found 2,487 endpoints under the margin,
 against 98 buffers with 5 ps in ``slice-eco-3``, and its 2,543 buffers
-add 0.7% to the cell area. Most of the endpoints are scan inputs
-(the last one repaired was ``u_home/g_waiter[21].seq[1]$_DFF_P_/SI``).
-A margin between the two has not been tried.
+add 0.7% to the cell area. The repair's last line names a scan input
+(``u_home/g_waiter[21].seq[1]$_DFF_P_/SI``); which kinds of endpoint the
+others are has not been counted. A margin between the two has not been
+tried.
+
+The ECO's route (``slice-eco-route-2``, 12 threads) did not converge, and
+it was stopped in its tenth optimization pass, 2 h 55 min after it began:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations, ``slice-eco-route-1`` (98 hold buffers)
+     - violations, ``slice-eco-route-2`` (2,543 hold buffers)
+     - minutes, ``slice-eco-route-2``
+   * - initial
+     - 35,426
+     - 36,606
+     - 24 (after 12 minutes of pin access)
+   * - 1 to 3
+     - \-
+     - 13,593, 11,721, 5,832
+     - 36, 30, 23
+   * - 4 to 9
+     - \-
+     - 5,313, 5,157, 4,915, 4,866, 4,577, 4,293
+     - 9, 9, 8, 7, 11, 13
+   * - end
+     - 0 after 10 passes
+     - stopped
+     - \-
+
+From the fourth pass on, each pass kept only two to four of its twelve
+threads busy (CPU time against elapsed time),
+so the violations left sit in a few regions. The router writes its
+violation report only at the end, so where they are has not been read.
+The one change against ``slice-eco-route-1`` that adds cells is the hold
+repair's 2,543 buffers, and that is the likely cause, but no run has
+tested it. There is no final database, GDS, view or sign-off run of this
+layout. The ECO's database (``eco.odb``) and its input route are saved, so
+the next round starts from the ECO stage with a smaller hold margin.

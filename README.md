@@ -21,20 +21,24 @@ recorded in [runs/](runs/runs.rst).
 
 This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
-latency figures. The partition (layout of af83758) routes with no router
-violations after a timing ECO on its routed database, has a GDS and
-hand-off views. Its fourth `signoff run` fails slack, electrical and rtl,
-all in `signoff/pending`; its ir, clocks, routing and nine other checks
-had not reported when this was written, so the ir row still gives the
-third run's figure. The ECO took setup from 1,652 failing
-endpoints to 152, but three receive ports came out worse (-257.7 ps). The
-top level was built on the partition's earlier views (layout of ef1b40a)
-at 2449be4: it routes with no violations in 58 minutes, has a GDS that
-takes in the partition's, and each scan chain of both levels shifts on the
-routed netlists. Its first whole `signoff run` passes 24 checks and misses
-slack, electrical, clocks, ir and levels (see
-[runs/top_route.rst](runs/top_route.rst)), each in `signoff/pending`. It
-has not been built again on the partition's ECO views.
+latency figures. The last complete partition layout (af83758) routes with
+no router violations after a timing ECO and has a GDS and hand-off views.
+Its fourth `signoff run` failed slack, electrical and rtl, and was
+unfinished when its figures were recorded. The partition has since been
+rebuilt from synthesis (04cc30a) with the RTL's state encodings kept, for
+the rtl check, and a second ECO that swaps delay cells only where hold
+allows. That ECO's hold repair added 2,543 buffers, and its route did not
+converge (4,293 violations after nine optimization passes,
+`slice-eco-route-2`), so it was stopped. There is no layout, sign-off run
+or view of this build yet. The top level was built on the partition's
+earlier views (layout of ef1b40a) at 2449be4: it routes with no violations
+in 58 minutes, has a GDS that takes in the partition's, and each scan
+chain of both levels shifts on the routed netlists. Its first whole
+`signoff run` passes 24 checks and misses slack, electrical, clocks, ir
+and levels (see [runs/top_route.rst](runs/top_route.rst)), each in
+`signoff/pending`. The top's clock, power grid and electrical repair steps
+have since changed and were judged at global route only, on the
+partition's clock-tree views (`top-groute-12`, estimates).
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
 
@@ -51,12 +55,13 @@ The SRAM has a typical view only, so figures through it are estimates.
 | partition cells at synthesis (estimate) | about 26,000 | 77,324 (69,673 without buffers and ties) | size, 9aafec6 |
 | placed setup slack at SS, partition | about -53 ps or better | -12.0 ps | slice-place-6, b77360d |
 | placed setup slack at SS, top | about -53 ps or better | -18.2 ps | top-place-6, 2449be4 |
-| setup slack at SS after the clock tree, partition | 0 | -45.2 ps | slice-cts-5, 0614727 |
+| setup slack at SS after the clock tree, partition | 0 | -27.1 ps | slice-cts-6, 04cc30a |
 | setup slack at SS after the clock tree, top | 0 | -115.1 ps (estimate) | top-cts-6, 2449be4 |
-| global route overflow, partition | 0 | 33, cleared by the detailed router | slice-groute-10, ef1b40a |
-| global route overflow, top | 0 | 0 | top-groute-9, 2449be4 |
+| global route overflow, partition | 0 | 22, left to the detailed router | slice-groute-11, 04cc30a |
+| global route overflow, top | 0 | 0 | top-groute-12, 1468927 (partition clock-tree views) |
 | detailed route violations, top | 0 | 0 after 8 passes, 58 min | top-droute-2, 2449be4 |
-| detailed route violations, partition | 0 | 0 after 12 passes, 1 h 32 min | slice-droute-4, ef1b40a |
+| detailed route violations, partition | 0 | 0 after 10 passes, 1 h 46 min (ECO route) | slice-eco-route-1, af83758 |
+| detailed route violations, partition, second ECO | 0 | 4,293 after 9 passes, stopped | slice-eco-route-2, 34f32a0 |
 | setup slack at SS, routed partition, sign-off | 0 | -257.7 ps, 152 endpoints (-107.1 ps, 1,652 before the ECO) | slice-signoff-4, af83758 layout |
 | hold slack, routed partition, sign-off (TT, FF) | 0 | met, -4.4 ps (1 endpoint) | slice-signoff-4, af83758 layout |
 | slew at SS, routed partition, sign-off | at most 0.32 ns | 10 pins over, worst 0.64 ns | slice-signoff-4, af83758 layout |
@@ -86,50 +91,64 @@ later layouts can take them as goals.
 
 ## Open
 
-- Partition setup: -257.7 ps at SS with 152 endpoints (slice-signoff-4).
-  The ECO stage ([flow/eco.tcl](flow/eco.tcl)) swapped the slowest hold
-  delay cell on each slow receive port for a buffer and repaired setup,
-  hold and slew; its route ([flow/eco_route.tcl](flow/eco_route.tcl))
-  runs in a session of its own, 1 hour 46 minutes at 44 GB. On three
-  receive ports the hold repair then put an HB4 on each side of the new
-  buffer, and the first drives a long wire, so these three came out
-  worse. The next ECO round should keep the swapped ports out of the hold
-  repair (see [runs/slice_route.rst](runs/slice_route.rst)). The placer
+- Partition route after the second ECO (`slice-eco-route-2`): the
+  violations fell from 36,606 to 4,293 in nine passes and then barely
+  moved, with two to four of the twelve threads busy, so the run was
+  stopped. Its hold repair, at a 15 ps margin in place of 5 ps, added
+  2,543 buffers where the first ECO added 98, which is the likely cause.
+  The next round reruns the ECO stage (its input route is saved) with a
+  margin between the two, or hold repair at FF only, and reads where the
+  router's violations sit (see [runs/slice_route.rst](runs/slice_route.rst)).
+- Partition setup: -257.7 ps at SS with 152 endpoints in the last layout
+  (slice-signoff-4). The worst three receive ports passed three HB4 delay
+  cells, of which the first ECO made only the slowest a buffer. The ECO
+  ([flow/eco.tcl](flow/eco.tcl)) now swaps each delay cell of a failing
+  path for the fastest cell that keeps hold at all three corners (96
+  swapped in `slice-eco-4`); no routed layout has judged it yet. The placer
   also packs the logic at 0.6 against the pins and leaves the south-east
   quarter empty, which the next full build should change.
-- Partition electrical: 10 slew pins and one capacitance pin, all at the
-  three receive ports above.
+- Partition electrical: 10 slew pins and one capacitance pin in the last
+  layout, all at the three receive ports above.
 - Partition rtl check: 6,976 registers' next states and 552 SRAM inputs
   differ from the RTL, with 36 RTL and 232 netlist registers unpartnered,
   in both the third and fourth runs. equiv and gatesim pass. The causes
-  read so far are in synthesis: Yosys re-encodes four state registers
-  one-hot (its `fsm` pass), and the chunk buffer's slot rings and records
-  are named through flattened arrays, so they lose their partners and the
-  registers that read them differ. Synthesis with `-nofsm` and slot rings
-  that keep their names have not been built yet.
+  read were in synthesis: Yosys re-encoded four state registers one-hot
+  (its `fsm` pass), and merged each of the chunk buffer's slot rings into
+  one memory word. Synthesis now runs with `-nofsm` and the rings are
+  packed arrays (04cc30a), which keeps the RTL's names in the synthesized
+  netlist; the check has not run on a layout of it.
 - The partition's utilization after routing is 52.5% against its 52%
   target.
-- Top timing: -163.5 ps at SS in sign-off and in flat timing. The worst
-  paths cross from the AXI slave (`clk_axi`, clocked at 860 ps) into the
-  register file (`clk`, 735 ps); the `clk_axi` tree is balanced to the
-  mean of `clk`, not to the register file's flops. Flat timing misses at
-  every slice boundary by 31 to 152 ps (the spine's crossbar data into and
-  out of the slices). Hold misses by up to 12.6 ps at FF. In shift mode
-  `rst_n` missed hold into the core reset synchronizer by 176 ps, since
-  its first stage is clocked 181 ps after the port register that the input
-  delay counts from. The shift SDC now gives the asynchronous resets the
+- Top timing: -163.5 ps at SS in sign-off and in flat timing (layout of
+  2449be4). The worst paths cross from the AXI slave (`clk_axi`) into the
+  register file (`clk`). The `clk_axi` tree is now balanced against the
+  clk flops that it meets, but at global route these already share its
+  mean arrival, and the miss (-153.2 ps, `top-groute-12`, estimate) is
+  mostly the 5% derate on two trees of about 1 ns that share no path.
+  Closing it needs a shorter or shared insertion delay. The worst
+  slice-boundary paths are the crossbars' same-cycle readies (-96.4 ps at
+  global route). Hold misses by up to 12.6 ps at FF. In shift mode `rst_n`
+  missed hold into the core reset synchronizer by 176 ps, since its first
+  stage is clocked 181 ps after the port register that the input delay
+  counts from. The shift SDC now gives the asynchronous resets the
   functional mode's one-period bound and no hold check; no whole sign-off
   has run on it.
-- Top electrical, clocks and IR: 66 pins over the slew limit at SS
-  (worst in the distributor, 0.80 ns), port-register skew of 85 ps
-  against 53 ps and clock-pin slew of 236 ps at the AXI slave, and static
-  drop of 6.5% (VDD) and 5.9% (VSS) against the top's 2.5% share. The
-  worst node of each net is a slice's centre, where the check puts the
-  slice's whole power. Among the top's own cells the worst is 5.8%, in the
-  strip between the stacked left slices, which has rails and M5 stubs but
-  no M6 strap to reach the M7 straps.
+- Top electrical, clocks and IR (layout of 2449be4): 66 pins over the slew
+  limit at SS, port-register skew of 85 ps against 53 ps, clock-pin slew
+  of 236 ps at the AXI slave, and static drop of 6.5% (VDD) and 5.9% (VSS)
+  against the top's 2.5% share, whose worst node is a slice's centre,
+  where the check puts the slice's whole power. Since then, the top ties
+  each constant slice pin on its own, moves input port buffers to their
+  pins and repairs slew before the route (2 pins left at global route),
+  groups the slave's clock pins under buffers of their own (11.6 ps of
+  clock-pin slew), and feeds the strips between and beside the slices from
+  M7, where pdngen had dropped their vias (`top-pdn-2`). None of this has
+  been routed, and no IR analysis has run on the new grid.
+- The top has not been built on a routed partition since ef1b40a.
 - A partition detailed route takes about 1.75 hours and 44 GB, so it
-  cannot run beside another route or a sign-off run.
+  cannot run beside another route or a sign-off run. The route before the
+  ECO now stops after its initial pass (26 minutes, `slice-droute-6`),
+  since the ECO's route replaces it.
 - `make signoff` has not been run whole; its steps were run one by one on
   the layouts above.
 - Partition size: 77,324 cells against the estimate of 26,000.
