@@ -147,11 +147,13 @@ utl::info FLW 110 "ECO: [llength $inward] SRAM clock buffers move off the core's
 # REPAIRS
 # No buffer is removed, since a removal under the incremental global route stops it (GRT-0703).
 # Setup repair had 28 endpoints left after 30 iterations (slice-eco-1), so it takes up to 60.
-# Hold is repaired with a margin of 15 ps: with 5 ps, sign-off read -4.4 ps at FF on a receive
-# port once its new buffers' wires were routed and extracted (slice-signoff-4).
+# Hold is repaired with a margin of 10 ps. With 5 ps, sign-off read -4.4 ps at FF on a receive
+# port once its new buffers' wires were routed and extracted (slice-signoff-4). With 15 ps the
+# repair added 2,543 buffers (slice-eco-4), against 98 with 5 ps, and the route that followed
+# did not converge (slice-eco-route-2).
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations 60 -skip_buffer_removal
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -skip_buffer_removal
 
 # PLACEMENT
 # Cells that the repairs left alone are locked while the new, resized and moved ones are

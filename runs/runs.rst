@@ -644,6 +644,15 @@ figure.
      - \-
      - 36,606 after the initial pass, 4,293 after the ninth optimization pass, not converging
      - 2 h 55 min, 41.9 GB peak
+   * - ``slice-eco-5``
+     - (this commit)
+     - as slice-eco-4 with a 10 ps hold margin, not yet routed
+     - -88.6 before repair, -43.7 after (estimate)
+     - -5.7 before repair, -0.54 after (estimate)
+     - 9.2 SS, 2.1 TT, -7.2 FF before repair
+     - \-
+     - \-
+     - 96 delay cells swapped, 463 hold buffers, 832 cells new, resized or moved, 1,664 nets; 8 min, 5.6 GB
    * - ``top-groute-10``
      - 5456adb
      - global route on the partition's clock-tree views of 04cc30a, new grid, old clock steps, 4 threads

@@ -462,3 +462,15 @@ repair's 2,543 buffers, and that is the likely cause, but no run has
 tested it. There is no final database, GDS, view or sign-off run of this
 layout. The ECO's database (``eco.odb``) and its input route are saved, so
 the next round starts from the ECO stage with a smaller hold margin.
+
+The ECO stage was run again with a hold margin of 10 ps (``slice-eco-5``,
+8 minutes). The swaps and the setup repair came out as before, and the hold
+repair found 463 endpoints under the margin and added 463 buffers:
+
+::
+
+    [INFO RSZ-0046] Found 463 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 463 hold buffers.
+    [INFO FLW-0095] ECO: 832 cells new, resized or moved; 1664 nets with new guides.
+
+Its route has not been run.

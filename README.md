@@ -96,9 +96,9 @@ later layouts can take them as goals.
   moved, with two to four of the twelve threads busy, so the run was
   stopped. Its hold repair, at a 15 ps margin in place of 5 ps, added
   2,543 buffers where the first ECO added 98, which is the likely cause.
-  The next round reruns the ECO stage (its input route is saved) with a
-  margin between the two, or hold repair at FF only, and reads where the
-  router's violations sit (see [runs/slice_route.rst](runs/slice_route.rst)).
+  The ECO stage now repairs hold with a 10 ps margin, which adds 463
+  buffers (`slice-eco-5`); its route has not been run (see
+  [runs/slice_route.rst](runs/slice_route.rst)).
 - Partition setup: -257.7 ps at SS with 152 endpoints in the last layout
   (slice-signoff-4). The worst three receive ports passed three HB4 delay
   cells, of which the first ECO made only the slowest a buffer. The ECO
