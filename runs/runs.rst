@@ -645,7 +645,7 @@ figure.
      - 36,606 after the initial pass, 4,293 after the ninth optimization pass, not converging
      - 2 h 55 min, 41.9 GB peak
    * - ``slice-eco-5``
-     - (this commit)
+     - 32b03f0
      - as slice-eco-4 with a 10 ps hold margin, not yet routed
      - -88.6 before repair, -43.7 after (estimate)
      - -5.7 before repair, -0.54 after (estimate)
