@@ -166,20 +166,30 @@ if {$slice_earliest <= 0.0} {
         }
     }
 
+    # The chain grows a buffer at a time, each followed by a new estimate, until the pin is
+    # within 8 ps of the latest. Sized at once from 20 ps a buffer, the chains left the pins
+    # 48.5 ps apart (537.2 ps at u_slice1 against 488.7 ps at u_slice0 in top-groute-14), and
+    # the crossbars' ready paths from u_slice1 and u_slice2 into u_slice0 were the worst at
+    # global route (-80.0 ps). Grown one at a time, they were 8.7 ps apart (top-groute-15).
     set latest 0.0
     foreach slice [get_cells -filter "ref_name == sat_slice" *] {
         set latest [expr {max($latest, [pin_arrival [get_pins [get_full_name $slice]/clk]])}]
     }
     foreach slice [get_cells -filter "ref_name == sat_slice" *] {
         set name [get_full_name $slice]
-        set count [expr {int(round(($latest - [pin_arrival [get_pins $name/clk]]) / 20.0))}]
-        if {$count < 1} continue
         set input [[$block findInst ${name}_clock_buffer] findITerm A]
         lassign [$input getAvgXY] - x y
-        delay_chain [$input getNet] [list $input] $count $x $y ${name}_clock_delay
-        utl::info FLW 108 "$name clock delayed by $count buffers."
+        set count 0
+        while {$count < 40 && [pin_arrival [get_pins $name/clk]] < $latest - 8.0} {
+            incr count
+            delay_chain [$input getNet] [list $input] 1 $x $y ${name}_clock_delay_$count
+            estimate_parasitics -placement
+        }
+        if {$count} {
+            utl::info FLW 108 [format "%s clock delayed by %d buffers, its pin at %.1f ps against %.1f ps." \
+                $name $count [pin_arrival [get_pins $name/clk]] $latest]
+        }
     }
-    estimate_parasitics -placement
 
     # The chain grows a buffer at a time until the registers' mean arrival meets the slices'
     # flops.
@@ -337,7 +347,14 @@ if {$slice_earliest <= 0.0} {
     if {![llength $partner_times]} {
         utl::error FLW 114 "No clk register meets clk_axi."
     }
-    set goal [expr {[tcl::mathop::+ {*}$partner_times] / [llength $partner_times]}]
+    # The slave's registers are clocked ahead of those flops. The write paths into the register
+    # file's decode and epoch timer take a whole clk period of data at SS (1.04 ns, -153.2 ps at
+    # global route in top-groute-12), and the worst path back, from the core reset synchronizer
+    # to the slave, had 178.6 ps to spare. A lead of 120 ps left -73.9 ps and +68.3 ps
+    # (top-groute-15), and 160 ps left -40.9 ps at 101 register file endpoints and +25.1 ps
+    # (top-groute-16), all on the partition's clock-tree views.
+    set axi_lead 160.0
+    set goal [expr {[tcl::mathop::+ {*}$partner_times] / [llength $partner_times] - $axi_lead}]
     proc axi_mean {} {
         set times [lmap pin [all_registers -clock clk_axi -clock_pins] {pin_arrival $pin}]
         return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -369,8 +386,8 @@ if {$slice_earliest <= 0.0} {
         estimate_parasitics -placement
         set arrival [axi_mean]
     }
-    utl::info FLW 109 [format "The clk_axi tree delayed by %d buffers, its registers at %.1f ps against %.1f ps at %d clk flops that it meets." \
-        [expr {$index - 1}] $arrival $goal [llength $partner_times]]
+    utl::info FLW 109 [format "The clk_axi tree delayed by %d buffers, its registers at %.1f ps against %.1f ps (%.0f ps ahead of the %d clk flops that it meets)." \
+        [expr {$index - 1}] $arrival $goal $axi_lead [llength $partner_times]]
     estimate_parasitics -placement
     set top_mean [mean_clock_arrival clk SS]
     global_connect
