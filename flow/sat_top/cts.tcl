@@ -315,6 +315,40 @@ if {$slice_earliest <= 0.0} {
     }
     set axi_root [[$block findBTerm clk_axi] getNet]
     place_over_sinks $axi_root
+
+    # A moved buffer can lie far from the buffer that drives it, which stays in the spine: the
+    # slave's first two levels were 280 and 300 um from theirs, at 364 and 421 ps of slew at SS
+    # against 320 (top-groute-16). Such a wire gets a clock buffer every 60 um.
+    set reach [ord::microns_to_dbu 60.0]
+    set repeaters 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_clk_axi [$inst getName]]} continue
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] - from_x from_y
+        lassign [$input getAvgXY] - to_x to_y
+        set count [expr {int(ceil(double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $reach)) - 1}]
+        if {$count < 1} continue
+        $input disconnect
+        set source $net
+        for {set index 1} {$index <= $count} {incr index} {
+            set name [$inst getName]_repeater_$index
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+            [$repeater findITerm A] connect $source
+            set source [odb::dbNet_create $block $name]
+            $source setSigType CLOCK
+            [$repeater findITerm Y] connect $source
+            set share [expr {double($index) / ($count + 1)}]
+            $repeater setLocation [expr {round($from_x + ($to_x - $from_x) * $share)}] \
+                [expr {round($from_y + ($to_y - $from_y) * $share)}]
+            $repeater setPlacementStatus PLACED
+            incr repeaters
+        }
+        $input connect $source
+    }
+    utl::info FLW 117 "$repeaters clock buffers on the long wires of the clk_axi tree."
     estimate_parasitics -placement
 
     # CLK_AXI BALANCE
@@ -361,28 +395,35 @@ if {$slice_earliest <= 0.0} {
     }
 
     # The chain runs from the clock port down the spine's west edge and along the channel to
-    # the tree's root, a buffer every 20 um, so that no buffer of it drives the whole way.
+    # the tree's root, so that no buffer of it drives the whole way. Its buffers are spread
+    # evenly over that path each time one is added (from top-groute-17). Before, they stood
+    # 20 um apart from the port, and those past the root's distance were stacked beside it.
     set box [lindex [[lindex [[$block findBTerm clk_axi] getBPins] 0] getBoxes] 0]
     set port_x [expr {max(([$box xMin] + [$box xMax]) / 2, $spine_left)}]
     set port_y [$box yMin]
     set root [lindex [$axi_root getITerms] 0]
     lassign [[$root getInst] getLocation] root_x root_y
-    set step [ord::microns_to_dbu 20.0]
+    set down [expr {$port_y - $root_y}]
+    set across [expr {max($port_x - $root_x, 0)}]
     set end $axi_root
     set tree_loads [$axi_root getITerms]
+    set chain {}
     set arrival [axi_mean]
     for {set index 1} {$index <= 40 && $arrival < $goal - 14.0} {incr index} {
-        set along [expr {$index * $step}]
-        set down [expr {$port_y - $root_y}]
-        if {$along < $down} {
-            set x $port_x
-            set y [expr {$port_y - $along}]
-        } else {
-            set y $root_y
-            set x [expr {$port_x - min($along - $down, $port_x - $root_x)}]
-        }
-        delay_chain $end $tree_loads 1 $x $y clk_axi_tree_delay_$index
+        delay_chain $end $tree_loads 1 $port_x $port_y clk_axi_tree_delay_$index
         set end [$block findNet clk_axi_tree_delay_${index}_1]
+        lappend chain [$block findInst clk_axi_tree_delay_${index}_1]
+        set count [llength $chain]
+        set position 0
+        foreach delay $chain {
+            incr position
+            set along [expr {($down + $across) * $position / ($count + 1)}]
+            if {$along < $down} {
+                $delay setLocation $port_x [expr {$port_y - $along}]
+            } else {
+                $delay setLocation [expr {$port_x - ($along - $down)}] $root_y
+            }
+        }
         estimate_parasitics -placement
         set arrival [axi_mean]
     }
