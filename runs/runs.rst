@@ -671,6 +671,42 @@ figure.
      - 0
      - \-
      - 2 slew pins over the limit at SS, clk_axi clock-pin slew 11.6 ps at TT
+   * - ``top-groute-14``
+     - 1468927 with a 120 ps clk_axi lead
+     - as top-groute-12, clk_axi clocked 120 ps ahead of the clk flops that it meets
+     - -80.0 (estimate)
+     - -15.4 (estimate)
+     - -9.2 SS, -13.3 FF
+     - 0
+     - \-
+     - slice clock pins 48.5 ps apart at the clock stage
+   * - ``top-groute-15``
+     - 1468927 with a 120 ps lead and the slice pins balanced a buffer at a time
+     - as top-groute-14, slice clock delay chains grown one buffer at a time
+     - -77.2 (estimate)
+     - -23.1 (estimate)
+     - 0.0 SS, -18.4 FF
+     - 0
+     - \-
+     - slice clock pins 8.7 ps apart at the clock stage; register file worst -73.9 ps
+   * - ``top-groute-16``
+     - cee7510
+     - as top-groute-15 with a 160 ps clk_axi lead
+     - -82.7 (estimate)
+     - -4.6 (estimate)
+     - -9.3 SS, -18.4 FF
+     - 0
+     - \-
+     - register file worst -40.9 ps at 101 endpoints; 2 slew pins in the clk_axi tree
+   * - ``top-groute-17``
+     - 691fc89
+     - as top-groute-16, clock buffers every 60 um on the clk_axi tree's long wires
+     - -79.1 (estimate)
+     - -4.7 (estimate)
+     - -0.3 SS, -18.5 FF
+     - 0
+     - \-
+     - no slew or capacitance pin over the limit
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

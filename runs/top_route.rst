@@ -190,3 +190,77 @@ the new grid, ``top-groute-12`` the committed state:
   from its clock pin to its output pin, the top's crossbar and arbiter
   about 505 ps, and the receiving slice's pin is clocked 78 ps before the
   sending one's, about 55 ps of it derate on the slice clock spurs.
+
+Slice pin balance and clk_axi lead, judged at global route
+----------------------------------------------------------
+
+Runs ``top-groute-14`` to ``top-groute-17``, as ``top-groute-12`` (the
+partition's clock-tree views of 04cc30a, 4 threads, global-route
+parasitics: estimates), each on one change to ``flow/sat_top/cts.tcl``.
+No detailed route or sign-off run has been made of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup at SS, worst and TNS
+     - worst register file path (clk_axi to clk)
+     - worst path from clk to clk_axi
+   * - ``top-groute-12``
+     - none
+     - -153.2 ps, -46.7 ns
+     - -153.2 ps
+     - 178.6 ps
+   * - ``top-groute-14``
+     - clk_axi 120 ps ahead of the clk flops it meets
+     - -80.0 ps, -15.4 ns
+     - above -80 ps
+     - not read
+   * - ``top-groute-15``
+     - and slice pins balanced a buffer at a time
+     - -77.2 ps, -23.1 ns
+     - -73.9 ps (549 endpoints)
+     - 68.3 ps
+   * - ``top-groute-16``
+     - and a 160 ps lead
+     - -82.7 ps, -4.6 ns
+     - -40.9 ps (101 endpoints)
+     - 25.1 ps
+   * - ``top-groute-17``
+     - and clock buffers on the clk_axi tree's long wires
+     - -79.1 ps, -4.7 ns
+     - below the five worst of clk
+     - 57.4 ps
+
+- clk_axi to clk. The write paths from the slave's request registers into
+  the register file's decode and epoch timer carry a full clk period of
+  data at SS (1.04 ns at ``top-groute-12``, most of it buffers on wires
+  from the channel into the spine). The paths back, from the register
+  file's response and the core reset synchronizer to the slave, had
+  178.6 ps to spare. clk_axi is now clocked a fixed lead ahead of the clk
+  flops that it meets; the chain behind its port is shorter by that much.
+- Slice clock pins. The delay chains ahead of the slices' clock buffers
+  were sized at once from 20 ps a buffer, and left the pins 48.5 ps apart
+  at the clock stage (u_slice1 537.2 ps, u_slice0 488.7 ps). Grown a
+  buffer at a time with a new estimate after each, they end 8.7 ps apart
+  (465.6 to 474.3 ps), and 11.5 ps apart at global route (472.1 to
+  483.6 ps, late arrivals at SS).
+- clk_axi slew. Both pins over the slew limit at SS in ``top-groute-12``
+  and ``top-groute-16`` were the inputs of the slave's first two tree
+  levels (clkbuf_1_0_0_clk_axi and clkbuf_2_2_0_clk_axi, 364 and 421 ps),
+  which the clock stage moves over the slave's registers in the channel
+  while their drivers stay in the spine, 280 and 300 um away. Such wires
+  now get a clock buffer every 60 um (14 buffers), and no pin is over the
+  limit.
+- What remains. Worst slacks at ``top-groute-17``; counts of failing
+  endpoints from ``top-groute-16``, read by repeating its global route in
+  a scratch session and grouping the failing endpoints by unit: the
+  crossbars' same-cycle readies between slices (-79.1 ps; 13 endpoints),
+  the distributor's port clock gate and credit counters from
+  ``desc_valid`` (-73.1 ps; 5, through a 150 ps hold buffer at the input),
+  ``verdict_ready`` into the collector (-48.9 ps at ``top-groute-16``; 95),
+  the distributor's own paths (-55.4 ps at ``top-groute-16``; 28),
+  scan_in[3] into u_slice0 (-53.5 ps at ``top-groute-16``) and the core
+  reset synchronizer's output into u_slice0 and u_slice2 (-46.2 ps at
+  ``top-groute-16``).
