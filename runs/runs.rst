@@ -653,6 +653,24 @@ figure.
      - \-
      - \-
      - 96 delay cells swapped, 463 hold buffers, 832 cells new, resized or moved, 1,664 nets; 8 min, 5.6 GB
+   * - ``slice-eco-route-3``
+     - 32b03f0
+     - detailed route of every signal net after slice-eco-5, 12 threads
+     - -38.5
+     - -3.9
+     - 4.6 SS
+     - \-
+     - 0 after seven passes (36,050 after the initial pass)
+     - 1 h 41 min, 42.6 GB peak; 13 slew pins and one capacitance pin at SS
+   * - ``slice-final-4``
+     - 32b03f0
+     - fill, extraction, GDS and views from slice-eco-route-3
+     - -37.8
+     - -4.1
+     - 4.6 SS, -0.6 TT, -4.2 FF (one endpoint)
+     - \-
+     - \-
+     - 52.8% utilization (target 52%), 98,824 cells, SLVT 2.2% (``scripts/measure_layout.tcl``)
    * - ``top-groute-10``
      - 5456adb
      - global route on the partition's clock-tree views of 04cc30a, new grid, old clock steps, 4 threads

@@ -473,4 +473,62 @@ repair found 463 endpoints under the margin and added 463 buffers:
     [INFO RSZ-0032] Inserted 463 hold buffers.
     [INFO FLW-0095] ECO: 832 cells new, resized or moved; 1664 nets with new guides.
 
-Its route has not been run.
+Its route, ``slice-eco-route-3`` (12 threads, every signal net from the
+ECO's guides), converged in seven optimization passes, 1 h 35 min of
+routing and 1 h 41 min for the stage, at 42.6 GB peak:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 36050.
+    [INFO DRT-0199]   Number of violations = 8036.
+    [INFO DRT-0199]   Number of violations = 6974.
+    [INFO DRT-0199]   Number of violations = 618.
+    [INFO DRT-0199]   Number of violations = 84.
+    [INFO DRT-0199]   Number of violations = 56.
+    [INFO DRT-0199]   Number of violations = 56.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0097] No routing violations after the ECO.
+    [INFO FLW-0070] eco_route SS: setup WNS -38.5 ps, TNS -3.9 ns, hold WNS 4.6 ps.
+
+The initial pass left as many violations as with 2,543 buffers (36,050
+against 36,606), but the first optimization pass left 8,036 against
+13,593, and the third 618 against 5,832. The hold buffers are thus the
+likely cause of ``slice-eco-route-2``'s stall, as read above; the
+regions where it stalled were not read.
+
+Thirteen pins are over the slew limit at SS on the extracted wires, and
+one output over its capacitance limit. The worst two are hold buffers
+that the ECO added, with the repair of slew running before the hold
+repair and not after it:
+
+::
+
+    hold19686/A                           320.00  632.79 -312.79 (VIOLATED)
+    hold33566/Y                           320.00  612.34 -292.34 (VIOLATED)
+    _5854_/A                              320.00  344.40  -24.40 (VIOLATED)
+    _5786_/A                              320.00  332.95  -12.95 (VIOLATED)
+    u_slots/_39462_/A                     320.00  322.17   -2.17 (VIOLATED)
+    (eight more u_slots pins, 0.9 to 1.9 ps over)
+    hold33566/Y                            23.04   25.84   -2.80 (VIOLATED)
+
+The final stage on this route (``slice-final-4``, 32b03f0) reads:
+
+::
+
+    [INFO FLW-0070] final SS: setup WNS -37.8 ps, TNS -4.1 ns, hold WNS 4.6 ps.
+    [INFO FLW-0070] final TT: setup WNS 11.4 ps, TNS 0.0 ns, hold WNS -0.6 ps.
+    [INFO FLW-0070] final FF: setup WNS 37.9 ps, TNS 0.0 ns, hold WNS -4.2 ps.
+
+- Setup at SS. The worst paths are the response port's output flops to
+  their pins (``rsp_tx_data[17]`` -37.8 ps: the flop and its buffer stand
+  away from the pin, and the last wire takes 94 ps at 35.3 fF) and the
+  arbiter's ``rsp_tx_ready`` into the same flops' enables (-29.6 ps). On
+  the latter the port's buffer stands away from the pin as well, and the
+  pin's wire takes 130 ps at 261 ps of slew. The top moves such input port
+  buffers to their pins at its global route; the partition does not yet.
+- Hold. One endpoint misses, ``rsp_rx_data_q[242]`` into
+  ``u_slots/g_record[0].record[82]`` (-4.2 ps at FF, -0.6 ps at TT), after
+  the ECO's hold repair at a 10 ps margin on its own estimates.
+- ``scripts/measure_layout.tcl`` on ``final.odb``: utilization 52.8%
+  against the target of 52%, 98,824 cells, SLVT 2.2%, six channels of at
+  most 8.34 um, all 1,774 signal pins on the east side.
