@@ -725,6 +725,33 @@ figure.
      - 0
      - \-
      - no slew or capacitance pin over the limit
+   * - ``slice-signoff-5``
+     - 32b03f0
+     - ``signoff run --record`` on the layout of slice-final-4
+     - -34.1 (296 endpoints)
+     - -5.28
+     - -0.6 TT, -4.2 FF (1 endpoint)
+     - \-
+     - passed
+     - 13 slew pins, 1 capacitance pin; IR 0.51% VDD, 0.57% VSS; rtl: 2 registers differ
+   * - ``top-cts-18``
+     - 024b14d
+     - clock tree and repairs on the partition's routed views of 32b03f0
+     - -87.6
+     - -10.6
+     - 12.4 SS, 2.4 FF
+     - \-
+     - \-
+     - 2,646 hold buffers; slice clock pins 419.4 to 430.0 ps; clk_axi 160 ps ahead, 17 long-wire buffers
+   * - ``top-groute-18``
+     - 024b14d
+     - global route after top-cts-18, 4 threads
+     - -118.6
+     - -41.3
+     - -40.2 SS, -36.3 FF
+     - 0
+     - \-
+     - 1,251 buffers from the electrical repair; 77% utilization
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
