@@ -532,3 +532,45 @@ The final stage on this route (``slice-final-4``, 32b03f0) reads:
 - ``scripts/measure_layout.tcl`` on ``final.odb``: utilization 52.8%
   against the target of 52%, 98,824 cells, SLVT 2.2%, six channels of at
   most 8.34 um, all 1,774 signal pins on the east side.
+
+Fifth sign-off run
+------------------
+
+``signoff run -j 10 signoff/sat_slice.toml --record`` on this layout
+(``slice-signoff-5``, 32b03f0 with the records of 16e5530; 1 h 53 min,
+beside the top's runs). It passes 23 checks, drc, lvs, routing, clocks,
+gatesim and equiv among them, and leaves four open, each on the pending
+list:
+
+::
+
+    OPEN  rtl          5 of 6 items passed, 484 s
+            fail registers: 2 of 17931 registers' next states differ from the RTL: u_wb_tx.held_data[3], u_wb_tx.tx_data[3]
+            note: 1 registers of the RTL have no partner: seq_update_data[3]
+    OPEN  ir           0 of 2 items passed, 2514 s
+            fail drop/VDD: 0.51314 % (at most 0.5), 3.59 mV at u_home/u_bank0_high/u_macro_clock_buffer (19.602, 232.47)
+            fail drop/VSS: 0.57229 % (at most 0.5), 4.01 mV at u_home/u_bank1_low/u_macro_clock_buffer (93.906, 232.2)
+    OPEN  electrical   3 of 13 items passed, 2677 s
+            fail slew/func/SS: 13 pins over; worst hold19686/A 0.6328 ns (at most 0.32), hold33566/Y 0.6123 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst hold33566/Y 25.84 fF (at most 23.04)
+    OPEN  slack        30 of 36 items passed, 2679 s
+            fail setup/func/SS: -0.034076 ns (at least 0), rsp_tx_ready to u_rsp_tx/tx_data[104]$_DFFE_PP_/D; 296 of 37509 endpoints miss, by 5.283 ns in all
+            fail output_setup/func/SS: -0.033277 ns (at least 0), u_rsp_tx/tx_data[17]$_DFFE_PP_/QN to rsp_tx_data[17]; 5 of 636 endpoints miss, by 0.08515 ns in all
+            fail hold/func/FF: -0.004178 ns (at least 0), rsp_rx_data_q[242]$_DFF_P_/QN to u_slots/g_record[0].record[82]$_DFF_P_/SI; 1 of 37509 endpoints miss, by 0.004178 ns in all
+    SIGNOFF OPEN sat_slice (not signed off): 23 passed; open: rtl, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+- rtl. Of the fourth run's 6,976 differing registers, two remain. The
+  address sequencer's ``seq_update_data`` has no reset, and its bit 3 is
+  loaded only with a constant 1; synthesis replaced that register by the
+  constant, so it has no partner, and the write-back port's two registers
+  that take it differ. The fix is in the RTL.
+- slack. Setup at SS missed by 34.1 ps at 296 endpoints (the fourth run:
+  257.7 ps at 152, before its ECO 107.1 ps at 1,652). The causes are read
+  under the final stage above. The one hold miss is the final stage's.
+- electrical. As the final stage read: two of the ECO's hold buffers, and
+  eleven pins within 25 ps of the limit.
+- ir. The SRAM clock buffers on the north edge still carry the worst drop,
+  four rows in from the edge, where the ECO moved them.
+- The run recorded 17 figures in ``runs/signoff.csv``, among them 80.1 mW
+  of power (an estimate, since the SRAM has a typical view only) and
+  76,290 timed endpoints.
