@@ -537,7 +537,7 @@ Fifth sign-off run
 ------------------
 
 ``signoff run -j 10 signoff/sat_slice.toml --record`` on this layout
-(``slice-signoff-5``, 32b03f0 with the records of 16e5530; 1 h 53 min,
+(``slice-signoff-5``, the layout of 32b03f0 from the checkout of 024b14d; 1 h 53 min,
 beside the top's runs). It passes 23 checks, drc, lvs, routing, clocks,
 gatesim and equiv among them, and leaves four open, each on the pending
 list:
