@@ -752,6 +752,24 @@ figure.
      - 0
      - \-
      - 1,251 buffers from the electrical repair; 77% utilization
+   * - ``top-droute-3``
+     - 024b14d
+     - detailed route after top-groute-18, 12 threads (two earlier tries were ended by the kernel's out-of-memory killer beside the partition's sign-off run)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 after five passes (20,759 after the initial pass)
+     - 50.6 min, 31.4 GB peak
+   * - ``top-final-2``
+     - 024b14d
+     - fill, extraction and GDS from top-droute-3
+     - -147.6
+     - -63.6
+     - -50.0 SS, -45.4 TT, -43.2 FF
+     - \-
+     - \-
+     - 77% utilization; 3 slew pins over the limit at SS
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

@@ -264,3 +264,42 @@ No detailed route or sign-off run has been made of them.
   scan_in[3] into u_slice0 (-53.5 ps at ``top-groute-16``) and the core
   reset synchronizer's output into u_slice0 and u_slice2 (-46.2 ps at
   ``top-groute-16``).
+
+Build on the partition's routed views of 32b03f0
+------------------------------------------------
+
+The top was rebuilt from its floorplan on the partition's final views
+(``slice-final-4``), with the clock steps above, 4 threads and a
+12-thread detailed route (``top-cts-18``, ``top-groute-18``,
+``top-droute-3``, ``top-final-2``; commit 024b14d). The first two tries of
+the detailed route were ended by the kernel's out-of-memory killer
+(26 to 27 GB each) beside the partition's sign-off run; the third ran
+once the sign-off's routing check had finished, and routed with no
+violations in five passes (50.6 min, 31.4 GB).
+
+::
+
+    [INFO FLW-0070] cts SS: setup WNS -87.6 ps, TNS -10.6 ns, hold WNS 12.4 ps.
+    [INFO FLW-0070] global_route SS: setup WNS -118.6 ps, TNS -41.3 ns, hold WNS -40.2 ps.
+    [INFO FLW-0070] final SS: setup WNS -147.6 ps, TNS -63.6 ns, hold WNS -50.0 ps.
+    [INFO FLW-0070] final TT: setup WNS 52.9 ps, TNS 0.0 ns, hold WNS -45.4 ps.
+    [INFO FLW-0070] final FF: setup WNS 98.8 ps, TNS 0.0 ns, hold WNS -43.2 ps.
+
+- On the routed views the slices' own trees are shorter (265.1 to 360.1
+  ps at SS, against 316.7 to 493.1 ps in the clock-tree views), so the
+  top's registers were balanced at 734.0 ps, and the four slice pins at
+  419.4 to 430.0 ps. u_slice2's pin was reached by a spur of six buffers,
+  457 um from the port.
+- Setup. The worst paths run from u_slice2's write-back output through
+  the write-back crossbar's arbiter into its receive flops (-147.6 ps):
+  the receiving flop is clocked at 581.0 ps on its early arrival, 150 ps
+  before the top registers' mean, while the slice's output leaves 508.8 ps
+  after its pin. The register file's write paths are no longer among the
+  five worst of clk.
+- Hold. The worst misses are scan-shift hops between the crossbars'
+  flops (-50.0 ps at SS, -43.2 ps at FF), where the capturing flop is
+  clocked about 200 ps after the launching one. These appeared at global
+  route (-40.2 ps, after 12.4 ps at the clock stage). The top has no
+  timing ECO after its route, so nothing repaired them.
+- Three pins are over the slew limit at SS, the worst 345 ps
+  (``max_length33415/A``), against 66 in ``top-signoff-1``.
