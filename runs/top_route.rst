@@ -292,9 +292,10 @@ violations in five passes (50.6 min, 31.4 GB).
   457 um from the port.
 - Setup. The worst paths run from u_slice2's write-back output through
   the write-back crossbar's arbiter into its receive flops (-147.6 ps):
-  the receiving flop is clocked at 581.0 ps on its early arrival, 150 ps
-  before the top registers' mean, while the slice's output leaves 508.8 ps
-  after its pin. The register file's write paths are no longer among the
+  the receiving flop is clocked at 581.0 ps on its early arrival (about
+  612 ps without the 5% derate, some 120 ps before the top registers'
+  mean of 734.0 ps at the clock stage), while the slice's output leaves
+  508.8 ps after its pin. The register file's write paths are no longer among the
   five worst of clk.
 - Hold. The worst misses are scan-shift hops between the crossbars'
   flops (-50.0 ps at SS, -43.2 ps at FF), where the capturing flop is

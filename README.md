@@ -62,20 +62,21 @@ The SRAM has a typical view only, so figures through it are estimates.
 | detailed route violations, top | 0 | 0 after 8 passes, 58 min | top-droute-2, 2449be4 |
 | detailed route violations, partition | 0 | 0 after 10 passes, 1 h 46 min (ECO route) | slice-eco-route-1, af83758 |
 | detailed route violations, partition, second ECO | 0 | 4,293 after 9 passes, stopped | slice-eco-route-2, 34f32a0 |
-| setup slack at SS, routed partition, sign-off | 0 | -257.7 ps, 152 endpoints (-107.1 ps, 1,652 before the ECO) | slice-signoff-4, af83758 layout |
-| hold slack, routed partition, sign-off (TT, FF) | 0 | met, -4.4 ps (1 endpoint) | slice-signoff-4, af83758 layout |
-| slew at SS, routed partition, sign-off | at most 0.32 ns | 10 pins over, worst 0.64 ns | slice-signoff-4, af83758 layout |
-| static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.53%, 0.56% | slice-signoff-3, ef1b40a layout |
-| power, partition, sign-off (estimate) | no limit set | 80.1 mW | slice-signoff-3, ef1b40a layout |
+| detailed route violations, partition, third ECO | 0 | 0 after 7 passes, 1 h 41 min | slice-eco-route-3, 32b03f0 |
+| setup slack at SS, routed partition, sign-off | 0 | -34.1 ps, 296 endpoints | slice-signoff-5, 32b03f0 layout |
+| hold slack, routed partition, sign-off (TT, FF) | 0 | -0.6 ps, -4.2 ps (1 endpoint) | slice-signoff-5, 32b03f0 layout |
+| slew at SS, routed partition, sign-off | at most 0.32 ns | 13 pins over, worst 0.63 ns | slice-signoff-5, 32b03f0 layout |
+| static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.51%, 0.57% | slice-signoff-5, 32b03f0 layout |
+| power, partition, sign-off (estimate) | no limit set | 80.1 mW | slice-signoff-5, 32b03f0 layout |
 | setup slack at SS, routed top, sign-off | 0 | -163.5 ps, 1,502 endpoints | top-signoff-1, 2449be4 layout |
 | hold slack at FF, routed top, sign-off | 0 | -12.6 ps (14 endpoints) | top-signoff-1, 2449be4 layout |
 | static IR drop, top, sign-off (VDD, VSS) | at most 2.5% | 6.5%, 5.9% | top-signoff-1, 2449be4 layout |
 | flat timing across both levels (SS setup, FF hold) | 0 | -163.5 ps, -12.6 ps | make flat-timing, aaa5e54 |
 | scan shift through every chain, routed | every chain | 4 slice chains and 2 top chains shift | make scan-shift, aaa5e54 |
 | top utilization, routed | no target set | 83.5% | measure_layout, top-final-1 |
-| partition utilization, routed | 52% | 52.5% (missed) | measure_layout, slice-final-2 |
-| SLVT share of cells, partition, routed | at most 32% | 1.8% | measure_layout, slice-final-2 |
-| clock insertion at SS and FF, partition | no limit set | 206 to 296 ps (skew 90 ps), 118 to 172 ps (skew 54 ps) | measure_clocks, slice-final-2 |
+| partition utilization, routed | 52% | 52.8% (missed) | measure_layout, slice-final-4 |
+| SLVT share of cells, partition, routed | at most 32% | 2.2% | measure_layout, slice-final-4 |
+| clock insertion at SS and FF, partition | no limit set | 218 to 297 ps (skew 79 ps), 125 to 172 ps (skew 47 ps) | measure_clocks, slice-final-4 |
 
 ### Routed outlines
 
