@@ -770,6 +770,33 @@ figure.
      - \-
      - \-
      - 77% utilization; 3 slew pins over the limit at SS
+   * - ``top-signoff-2``
+     - 024b14d
+     - ``signoff run --record`` on the layout of top-final-2
+     - -147.6 (1,605 endpoints)
+     - -63.5
+     - -50.0 SS, -45.4 TT, -43.2 FF (42 endpoints)
+     - \-
+     - passed
+     - 3 slew pins; port skew 103.4 ps on clk; IR 6.52% VDD, 5.94% VSS
+   * - ``top-signoff-3``
+     - 024b14d with the shift SDC's reset arrivals
+     - ``signoff run --only slack,sdc`` on the layout of top-final-2
+     - -147.6
+     - -63.5
+     - as top-signoff-2
+     - \-
+     - \-
+     - shift-mode setup met (-2.70 ns on rst_n in top-signoff-2)
+   * - ``flat-2``
+     - 024b14d
+     - ``make flat-timing`` on the final databases of both levels
+     - -154.4
+     - -114.7
+     - -43.2 FF (the top's own flops), -5.2 FF into u_slice2
+     - \-
+     - \-
+     - all four slices in place, extracted parasitics
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

@@ -33,11 +33,11 @@ set core_scan_in [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]
 set core_scan_out [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]
 
 # PORTS
-# Every port is held to 3 ns either way, the AXI4-Lite ports and the register chain against
-# clk_axi and the rest against clk.
-set core_inputs [get_ports -filter "direction == input" {rst_n desc_* chunk_* verdict_*}]
+# Every port but the resets is held to 3 ns either way, the AXI4-Lite ports and the register
+# chain against clk_axi and the rest against clk.
+set core_inputs [get_ports -filter "direction == input" {desc_* chunk_* verdict_*}]
 set core_outputs [get_ports -filter "direction == output" {desc_* chunk_* verdict_*}]
-set register_inputs [get_ports -filter "direction == input" {rst_axi_n axi_*}]
+set register_inputs [get_ports -filter "direction == input" axi_*]
 set register_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -61,6 +61,10 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[17]}]
 # in the functional mode, so the wire to the synchronizer keeps a bound of one core period in
 # place of the cycle, with no hold check. The shift mode's hold check on rst_n read -176 ps
 # against the synchronizer's first stage, which is clocked 181 ps after the port register that
-# its input delay counts from (top-signoff-1).
+# its input delay counts from (top-signoff-1). Each reset arrives at its clock's edge, as in the
+# functional mode: with the ports' 3 ns input delay as well, the bound read -2.70 ns at SS
+# (top-signoff-2).
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register 0 [get_ports rst_axi_n]
 set_max_delay 1066 -ignore_clock_latency -from [get_ports {rst_n rst_axi_n}]
 set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
