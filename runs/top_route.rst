@@ -304,3 +304,49 @@ violations in five passes (50.6 min, 31.4 GB).
   timing ECO after its route, so nothing repaired them.
 - Three pins are over the slew limit at SS, the worst 345 ps
   (``max_length33415/A``), against 66 in ``top-signoff-1``.
+
+Second sign-off run
+-------------------
+
+``signoff run -j 12 signoff/sat_top.toml --record`` on ``top-final-2``
+(``top-signoff-2``, from the checkout of 3b54d1b; 1 h 3 min, the last
+part beside the own checks). It read the partition's run
+``slice-signoff-5`` for its levels check.
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 1835 s
+            fail slew/func/SS: 3 pins over; worst max_length33415/A 0.3452 ns (at most 0.32), u_reg_file/place24982/A 0.3299 ns (at most 0.32)
+    OPEN  slack        19 of 30 items passed, 1838 s
+            fail setup/func/SS: -0.14756 ns (at least 0), u_slice2/wb_tx_valid to u_writeback_xbar/rx_data[198]$_DFF_P_/D; 1605 of 17659 endpoints miss, by 63.49 ns in all
+            fail output_setup/func/SS: -0.041552 ns (at least 0), u_slice3/scan_out[3] to scan_out[15]; 4 of 81 endpoints miss, by 0.08096 ns in all
+            fail hold/func/FF: -0.043241 ns (at least 0), u_response_xbar/rx_data[6]$_DFF_P_/QN to u_fetch_xbar/credit[2][1]$_SDFF_PN0_/SI; 42 of 17657 endpoints miss, by 0.338 ns in all
+            fail setup/shift/SS: -2.6969 ns (at least 0), rst_n to u_core_reset_sync/u_stage1/D; 2 of 17659 endpoints miss, by 5.336 ns in all
+    OPEN  ir           0 of 2 items passed, 2705 s
+            fail drop/VDD: 6.5196 % (at most 2.5), 45.6 mV at u_slice2 (473.023, 119.409)
+            fail drop/VSS: 5.9383 % (at most 2.5), 41.6 mV at u_slice1 (117.045, 364.797)
+    OPEN  clocks       10 of 16 items passed, 3008 s
+            fail port_skew/func/SS/clk: 0.10337 ns (at most 0.053334), u_reg_file/epoch_period[22]$_SDFFE_PN1P_/CLK at 0.7805, mean 0.6772; 799 of 1017 port registers over
+            fail port_skew/func/SS/clk_axi: 0.11237 ns (at most 0.10667), u_axi_reset_sync/u_stage2/CLK at 0.5107, mean 0.6231; 1 of 97 port registers over
+            fail slew/func/TT: 107.17 ps (at most 60), u_distributor/slice_desc_data[110]$_DFF_P_/CLK; 11 of 6547 pins over
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN sat_top (not signed off): 24 passed; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+- Passed: drc, lvs, routing, rtl, equiv, gatesim, crossings, mutants,
+  grid, power, sdc, constrained, exceptions, goals and ten more.
+- The shift mode's setup miss on ``rst_n`` came from the shift SDC, which
+  gave both resets the ports' 3 ns input delay on top of their 1066 ps
+  bound. With the resets arriving at their clock's edge, as in the
+  functional mode, ``signoff run --only slack,sdc`` on the same layout
+  (``top-signoff-3``) no longer fails shift setup, and the top's early run
+  on its synthesized netlist passes sdc, constrained and exceptions with
+  the new SDC.
+- Flat timing across both levels (``make flat-timing``, ``flat-2``, all
+  four slices in place with their extracted parasitics): -154.4 ps setup
+  at SS, worst out of u_slice2 into the write-back crossbar, and into
+  u_slice0 -140.1 ps on the answer crossbar's ready; -43.2 ps hold at FF
+  at the top's own flops, and -5.2 ps into u_slice2 on a chunk input.
+- ``scripts/measure_clocks.tcl`` on ``top-final-2``: clk reaches its
+  6,445 registers at 407.8 to 613.4 ps at SS (205.6 ps of skew between
+  late arrivals), and the slices' clock pins at 196.8 to 306.0 ps; clk_axi
+  reaches its 102 registers at 396.1 to 492.7 ps.
