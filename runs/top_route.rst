@@ -309,7 +309,7 @@ Second sign-off run
 -------------------
 
 ``signoff run -j 12 signoff/sat_top.toml --record`` on ``top-final-2``
-(``top-signoff-2``, from the checkout of 3b54d1b; 1 h 3 min, the last
+(``top-signoff-2``, from the checkout of 6153706; 1 h 2 min, the last
 part beside the own checks). It read the partition's run
 ``slice-signoff-5`` for its levels check.
 
