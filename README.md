@@ -142,7 +142,7 @@ later layouts can take them as goals.
   whole power; unchanged by the grid change.
 - `make signoff` has not been run whole; its steps were run one by one
   on the layouts above, from the build cache.
-- Partition size: 77,324 cells at synthesis against the estimate of 26,000.
+- Partition size: 78,827 cells at synthesis against the estimate of 26,000.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
   bench-open` runs their directed tests, and both fail.
