@@ -73,7 +73,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | static IR drop, top, sign-off (VDD, VSS) | at most 2.5% | 6.52%, 5.94% | top-signoff-2, 024b14d layout |
 | flat timing across both levels (SS setup, FF hold) | 0 | -154.4 ps, -43.2 ps (-5.2 ps into u_slice2) | make flat-timing, flat-2, 024b14d layout |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | RTL view does not build in Icarus (miss); synthesized netlists: none unknown | make reset-sim, 024b14d |
-| scan shift through every chain, routed | every chain | 4 slice chains and 2 top chains shift | make scan-shift, aaa5e54 |
+| scan shift through every chain, routed | every chain | all 16 slice chains (four in each slice) and the top's 2 shift | make scan-shift, 024b14d layout |
 | top utilization, routed | no target set | 83.6% | measure_layout, top-final-2 |
 | partition utilization, routed | 52% | 52.8% (missed) | measure_layout, slice-final-4 |
 | SLVT share of cells, partition, routed | at most 32% | 2.2% | measure_layout, slice-final-4 |
