@@ -124,25 +124,96 @@ utl::info FLW 99 "ECO: [llength $paths] failing setup paths pass [dict size $del
 # Each SRAM's clock buffer stands beside the macro's clock pin. For the macros along the north
 # and south core edges that is the outermost row, whose rail the grid feeds from one side only:
 # the static drop there read 0.53% on VDD and 0.56% on VSS against the limit of 0.5%, and a
-# tenth of that one row in (sign-off of the layout of ef1b40a). Buffers within two rows of the
-# core's edge move four rows inward.
+# tenth of that one row in (sign-off of the layout of ef1b40a). Four rows in, the drop still
+# read 0.51% and 0.57% (slice-signoff-5): the buffer's current, 26 uA on VDD and 23 uA on VSS,
+# ran along 3.5 to 4.7 um of the 18 nm M2 rail to the nearest M5 strap of its net, where cells
+# elsewhere stand at most 2.7 um from one. Buffers within two rows of the core's edge move four
+# rows inward, and every SRAM clock buffer moves across its row to straddle the nearest pair of
+# VDD and VSS straps on M5 that lies clear of the macros and their halo.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set halo [ord::microns_to_dbu 1.0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc m5_straps {block net_name} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+    return $straps
+}
+set vdd_straps [m5_straps $block VDD]
+set vss_straps [m5_straps $block VSS]
+proc clear_of_macros {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            return 0
+        }
+    }
+    return 1
+}
 set inward {}
 foreach inst [$block getInsts] {
     if {![string match *_clock_buffer [$inst getName]]} continue
     lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     if {$y - [$core yMin] < 2 * $row_height} {
-        $inst setLocation $x [expr {$y + 4 * $row_height}]
+        set y [expr {$y + 4 * $row_height}]
     } elseif {[$core yMax] - ($y + $height) < 2 * $row_height} {
-        $inst setLocation $x [expr {$y - 4 * $row_height}]
-    } else {
-        continue
+        set y [expr {$y - 4 * $row_height}]
     }
+    set best ""
+    foreach strap $vdd_straps {
+        lassign $strap vdd_x strap_y0 strap_y1
+        if {$strap_y0 > $y || $strap_y1 < $y + $height} continue
+        set vss_x ""
+        foreach other $vss_straps {
+            lassign $other other_x other_y0 other_y1
+            if {$other_y0 > $y || $other_y1 < $y + $height} continue
+            if {$vss_x eq "" || abs($other_x - $vdd_x) < abs($vss_x - $vdd_x)} {
+                set vss_x $other_x
+            }
+        }
+        if {$vss_x eq "" || abs($vss_x - $vdd_x) > $width} continue
+        set left [expr {($vdd_x + $vss_x - $width) / 2}]
+        set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_width) * $site_width}]
+        if {![clear_of_macros $macro_boxes $left $y [expr {$left + $width}] [expr {$y + $height}]]} continue
+        if {$left < [$core xMin] || $left + $width > [$core xMax]} continue
+        if {$best eq "" || abs($left - $x) < abs($best - $x)} {
+            set best $left
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 118 "ECO: no pair of M5 straps clear of the macros for [$inst getName]."
+    }
+    $inst setLocation $best $y
     lappend inward $inst
 }
-utl::info FLW 110 "ECO: [llength $inward] SRAM clock buffers move off the core's outer rows."
+# The buffers hold their new places through legalisation, and the cells under them move aside.
+set displaced [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $inward $inst] >= 0} continue
+    set box [$inst getBBox]
+    foreach buffer $inward {
+        set target [$buffer getBBox]
+        if {[$box xMin] < [$target xMax] && [$box xMax] > [$target xMin]
+            && [$box yMin] < [$target yMax] && [$box yMax] > [$target yMin]} {
+            dict set displaced [$inst getName] 1
+        }
+    }
+}
+utl::info FLW 110 "ECO: [llength $inward] SRAM clock buffers move onto the M5 straps, [dict size $displaced] cells aside."
 
 # REPAIRS
 # No buffer is removed, since a removal under the incremental global route stops it (GRT-0703).
@@ -154,6 +225,10 @@ utl::info FLW 110 "ECO: [llength $inward] SRAM clock buffers move off the core's
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations 60 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -skip_buffer_removal
+# The hold buffers are placed after the slew repair: in slice-signoff-5 the two worst of the 13
+# pins over the slew limit were on hold buffers (hold19686/A at 0.63 ns, hold33566/Y at 0.61 ns
+# and 25.8 fF), so the slew and capacitance repair runs again after the hold repair.
+repair_design -slew_margin 10
 
 # PLACEMENT
 # Cells that the repairs left alone are locked while the new, resized and moved ones are
@@ -163,10 +238,15 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]
         || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    if {[dict exists $displaced $name]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+foreach inst $inward {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 detailed_placement
 foreach inst $locked {

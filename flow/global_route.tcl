@@ -37,6 +37,44 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-$top_layer 0.05
 if {[file exists flow/$design/global_route.tcl]} {source flow/$design/global_route.tcl}
 
+# PORT BUFFERS
+# The clock step puts a port buffer beside the logic that the input meets. At the top, for the
+# scan inputs, that lies up to 300 um from the pin, so the port's driver reached its buffer at
+# up to 390 ps of slew at SS (run top-groute-10). In the partition, rsp_tx_ready's buffer stood
+# 116 um from its pin, whose wire then took 130 ps at 261 ps of slew and gave the partition's
+# worst setup path (slice-signoff-5). At both levels an input port buffer more than 30 um from
+# its pin moves to the pin.
+if {$clocked} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 30.0]
+    set moved 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT"} continue
+        set net [$port getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {![string match *_port_buffer* [$buffer getName]]} continue
+        set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [$buffer getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} continue
+        $buffer setLocation $pin_x $pin_y
+        incr moved
+    }
+    utl::info FLW 116 "$moved input port buffers moved to their pins."
+
+    # ELECTRICAL REPAIR
+    # Placement estimates read short of the routed wires. With the clock step's 20% slew margin,
+    # 66 pins were over the slew limit at SS after the top's detailed route (top-signoff-1), so
+    # both levels repair again here with wider margins, which also buffers the moved ports'
+    # long wires.
+    estimate_parasitics -placement
+    repair_design -slew_margin 40 -cap_margin 20
+    detailed_placement
+    check_placement
+}
+
 # GLOBAL ROUTE
 # Twenty rounds of congestion repair bound the run time. The overflow is read from the router's
 # final report. A run from placement reports it and goes on, since it measures capacity.

@@ -330,9 +330,15 @@ module addr_sequencer (
         .gated_clk (update_clock)
     );
 
+    // Bits 101 and 3 are constants of the update's format, driven outside the register, so that
+    // no register of the RTL is one that synthesis replaces by a constant.
     always_ff @(posedge update_clock) begin
-        seq_update_data <= {1'b0, pick, cfg_slice_id, engine_assoc, pair_hash[7:0], pair_key, 1'b1, !send_insert, pair_hash[9:8]};
+        seq_update_data[100:4] <= {pick, cfg_slice_id, engine_assoc, pair_hash[7:0], pair_key};
+        seq_update_data[2:0]   <= {!send_insert, pair_hash[9:8]};
     end
+
+    assign seq_update_data[101] = 1'b0;
+    assign seq_update_data[3]   = 1'b1;
 
     assign sent_bit     = send_load ? 16'd1 << pick : 16'd0;
     assign answered_bit = seq_answer_valid ? 16'd1 << seq_answer_data[8:5] : 16'd0;

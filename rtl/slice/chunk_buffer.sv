@@ -119,15 +119,19 @@ module chunk_buffer #(
     always_ff @(posedge head_clock) begin
         if (!rst_n) begin
             taken <= '0;
-            for (int b = 0; b < 4; b++) begin
-                read_slot[b] <= BANK_DEPTH'(1);
-            end
         end else begin
             taken <= taken + COUNT_WIDTH'(1);
-            for (int b = 0; b < 4; b++) begin
-                if (head_bank == 2'(b)) begin
-                    read_slot[b] <= {read_slot[b][BANK_DEPTH-2:0], read_slot[b][BANK_DEPTH-1]};
-                end
+        end
+    end
+
+    // One process a ring, indexed by a generate variable: Icarus does not take a part-select of
+    // a packed array indexed by a procedural loop variable.
+    for (genvar b = 0; b < 4; b++) begin : g_read_ring
+        always_ff @(posedge head_clock) begin
+            if (!rst_n) begin
+                read_slot[b] <= BANK_DEPTH'(1);
+            end else if (head_bank == 2'(b)) begin
+                read_slot[b] <= {read_slot[b][BANK_DEPTH-2:0], read_slot[b][BANK_DEPTH-1]};
             end
         end
     end
@@ -146,15 +150,17 @@ module chunk_buffer #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             written <= '0;
-            for (int b = 0; b < 4; b++) begin
-                write_slot[b] <= BANK_DEPTH'(1);
-            end
         end else begin
             written <= written + COUNT_WIDTH'(write_count);
-            for (int b = 0; b < 4; b++) begin
-                if (bank_write[b]) begin
-                    write_slot[b] <= {write_slot[b][BANK_DEPTH-2:0], write_slot[b][BANK_DEPTH-1]};
-                end
+        end
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_write_ring
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                write_slot[b] <= BANK_DEPTH'(1);
+            end else if (bank_write[b]) begin
+                write_slot[b] <= {write_slot[b][BANK_DEPTH-2:0], write_slot[b][BANK_DEPTH-1]};
             end
         end
     end
