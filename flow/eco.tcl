@@ -14,8 +14,9 @@ set_parasitics
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner reads the same SPEF, as in the final
-# stage. Repairs estimate the nets that they change. Hold is repaired at TT as well, where
-# sign-off found a scan input 1.7 ps short (layout of ef1b40a).
+# stage. The repairs judge the nets that they change by wire load models (EST-0027), which give
+# them no wire. Hold is repaired at TT as well, where sign-off found a scan input 1.7 ps short
+# (layout of ef1b40a).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco_routed.spef
@@ -225,33 +226,45 @@ utl::info FLW 110 "ECO: [llength $inward] SRAM clock buffers move onto the M5 st
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations 60 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -skip_buffer_removal
-# The hold buffers are placed after the slew repair: in slice-signoff-5 the two worst of the 13
-# pins over the slew limit were on hold buffers (hold19686/A at 0.63 ns, hold33566/Y at 0.61 ns
-# and 25.8 fF), so the slew and capacitance repair runs again after the hold repair.
-repair_design -slew_margin 10
 
 # PLACEMENT
 # Cells that the repairs left alone are locked while the new, resized and moved ones are
-# legalised.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]
-        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    if {[dict exists $displaced $name]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+# legalised. The moved SRAM clock buffers hold their places.
+proc legalise_changes {} {
+    global before displaced inward
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        if {[dict exists $displaced $name]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $inward {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
-foreach inst $inward {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalise_changes
+
+# The hold repair's buffers come after the slew repair and were judged with no wire. In
+# slice-signoff-5 the two worst of the 13 pins over the slew limit were on them: hold33566, an
+# HB1 put at the chunk_data[316] pin, drove 27 um at 0.61 ns and 25.8 fF, and the buffer that
+# it fed saw 0.63 ns. Once they are legalised, every net is estimated from the placement, which
+# replaces the extracted parasitics (an estimate kept from before the SPEF stopped the repair
+# with EST-0104), and the slew and capacitance repair runs again, with the margins of the
+# global route stage, since estimates read short of the routed wires. With a 10 ps margin it
+# found nothing when this ECO ran on the database of slice-droute-6.
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 20
+legalise_changes
 check_placement -verbose
 foreach inst $inward {
     lassign [$inst getLocation] x y
