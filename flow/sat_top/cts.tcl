@@ -1,3 +1,85 @@
+# CLOCK GATE BRANCHES
+# The tree builder puts the clock gates on the root's macro tree, with the slices, and the
+# ungated registers on a register tree of their own, some four stages deeper, and the two meet
+# only roughly. On the routed layout of 024b14d (top-final-2, read with its SS parasitics) the
+# gated registers were clocked 75 ps ahead of the ungated ones on average and the clk tree
+# spread over 233 ps, and hold broke on scan hops between the two kinds from global route on.
+# Each gate whose registers' mean arrival is more than 10 ps ahead of the ungated registers'
+# mean gets clock buffers ahead of its clock pin, a round at a time with a new estimate, until
+# it is within 10 ps or has 12. At the clock stage on the same partition views, the spread of
+# the estimated arrivals went from 197.7 to 89.2 ps (top-cts-19).
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $inst
+        }
+        if {![string match BUF* $master]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+set block [ord::get_db_block]
+set gated [dict create]
+set ungated {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} continue
+    set gate [clock_gate_of $iterm]
+    if {$gate eq "NULL"} {
+        lappend ungated $pin
+    } else {
+        dict lappend gated [$gate getName] $pin
+    }
+}
+if {![llength $ungated] || ![dict size $gated]} {
+    utl::error FLW 119 "The clk tree has [llength $ungated] ungated registers and [dict size $gated] clock gates."
+}
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+set gate_delays [dict create]
+for {set round 1} {$round <= 12} {incr round} {
+    set target [mean_arrival $ungated]
+    set early 0
+    dict for {name pins} $gated {
+        if {[mean_arrival $pins] >= $target - 10.0} continue
+        set gate [$block findInst $name]
+        set clock_pin [$gate findITerm CLK]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_clock_delay_$round]
+        set net [odb::dbNet_create $block ${name}_clock_delay_$round]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect [$clock_pin getNet]
+        $clock_pin disconnect
+        [$delay findITerm Y] connect $net
+        $clock_pin connect $net
+        $delay setLocation {*}[$gate getLocation]
+        $delay setPlacementStatus PLACED
+        dict incr gate_delays $name
+        incr early
+    }
+    if {!$early} break
+    estimate_parasitics -placement
+}
+set late 0.0
+dict for {name pins} $gated {
+    set late [expr {max($late, $target - [mean_arrival $pins])}]
+}
+utl::info FLW 120 [format "%d of %d clock gates delayed by %d clock buffers in all; ungated registers at %.1f ps, the earliest gate's registers %.1f ps ahead." \
+    [dict size $gate_delays] [dict size $gated] [tcl::mathop::+ 0 {*}[dict values $gate_delays]] $target $late]
+
 # PARTITION CLOCK PINS
 # Each slice clocks its flops through its own tree, whose insertion delay the slice's view
 # gives as the clock pin's clock tree paths. On a leaf of the top's tree the slices' flops
