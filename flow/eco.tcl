@@ -223,8 +223,12 @@ utl::info FLW 110 "ECO: [llength $inward] SRAM clock buffers move onto the M5 st
 # port once its new buffers' wires were routed and extracted (slice-signoff-4). With 15 ps the
 # repair added 2,543 buffers (slice-eco-4), against 98 with 5 ps, and the route that followed
 # did not converge (slice-eco-route-2).
+# Setup repair resizes and swaps threshold voltage only. Its rebuffering builds trees from the
+# global routes, which on the partition's database of 3d34dad stopped the stage (RSZ-0074, a
+# route found to 1 of the 3 pins of u_rsp_tx/_0036_); on earlier databases every such attempt
+# had failed (RSZ-0075) and the repair had inserted no buffer (slice-eco-5).
 repair_design -slew_margin 10
-repair_timing -setup -repair_tns 100 -max_iterations 60 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -max_iterations 60 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -skip_buffer_removal
 
 # PLACEMENT
