@@ -797,6 +797,123 @@ figure.
      - \-
      - \-
      - all four slices in place, extracted parasitics
+   * - ``top-cts-19``
+     - 8c484f1
+     - clock tree and repairs on the partition's routed views of 32b03f0, each clock gate's branch delayed to the ungated registers' mean
+     - -107.1
+     - -28.0
+     - 13.6 SS, 4.5 FF
+     - \-
+     - \-
+     - 18 of 85 gates delayed by 27 buffers; estimated clk spread 758.5 to 847.7 ps at SS against 646.6 to 844.3 ps in top-cts-18
+   * - ``top-groute-19``
+     - 8c484f1
+     - global route after top-cts-19, 4 threads
+     - -118.6
+     - -41.4
+     - -26.6 SS, -28.4 FF
+     - 0
+     - \-
+     - worst setup the AXI slave's write into the register file, as in top-groute-18
+   * - ``top-cts-20``
+     - 8c484f1 with the tree builder's delay buffers taken out (not kept)
+     - as top-cts-19, the builder's 98 delay buffers taken out and the branches balanced again
+     - -335.8
+     - -41.7
+     - 16.5 SS, 8.3 FF
+     - \-
+     - \-
+     - 298 gate delay buffers; u_slice1, hung near the root, came 240 ps late behind the port's 10-buffer chain
+   * - ``top-groute-20``
+     - as top-cts-20
+     - global route after top-cts-20
+     - -293.2
+     - -75.2
+     - 8.3 SS, -30.2 FF
+     - 0
+     - \-
+     - not kept
+   * - ``top-cts-21``
+     - as top-cts-20 with every slice on a spur from the port (not kept)
+     - as top-cts-20
+     - -139.1
+     - -5.2
+     - 11.3 SS, 8.4 FF
+     - \-
+     - \-
+     - slice pins 421.5 to 436.3 ps; the 457 um spur to u_slice2 sets the top registers at 754.8 ps
+   * - ``top-groute-21``
+     - as top-cts-21
+     - global route after top-cts-21
+     - -148.6
+     - -17.7
+     - -3.5 SS, -34.5 FF
+     - 0
+     - \-
+     - not kept: worse WNS and FF hold than top-groute-19 (136 ps between two response crossbar gates at FF)
+   * - ``slice-synth-4``
+     - 3d34dad
+     - synthesis, the sequencer's constant bits outside its register, the chunk buffer's rings in one process each
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 78,852 cells, 22,548 um2 with macros
+   * - ``slice-place-8``
+     - 3d34dad
+     - global placement, scan stitching and detailed placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 88,629 cells, SLVT 1.0%, four chains of 4,542 or 4,543 flops
+   * - ``slice-cts-7``
+     - 3d34dad
+     - clock tree and repairs
+     - -45.7
+     - -13.2
+     - 10.0 SS, -2.3 FF
+     - \-
+     - \-
+     - 2,390 hold buffers
+   * - ``slice-groute-12``
+     - 3d34dad
+     - global route, 4 input port buffers moved to their pins, electrical repair with the top's margins
+     - -154.5
+     - -59.8
+     - 9.9 SS, -6.9 FF
+     - 2
+     - \-
+     - 394 cells resized and 278 buffers on 135 nets by the repair; worst setup the receive ports' chained delay cells; 11 min, 4.0 GB
+   * - ``slice-droute-7``
+     - 3d34dad
+     - detailed route, initial pass only, 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 31,223 (the ECO's route replaces it)
+     - 21 min, 38.8 GB peak
+   * - ``slice-eco-6``
+     - a24277b
+     - ECO repairs on the extracted route of slice-droute-7
+     - -190.8 before repair
+     - -25.2 before repair
+     - 12.6 SS, 2.5 TT, -9.0 FF before repair
+     - \-
+     - \-
+     - stopped in setup repair (RSZ-0074, a global route to 1 of 3 pins)
+   * - ``slice-eco-7``
+     - 0ce8386
+     - as slice-eco-6, setup repair by resizing and threshold voltage only
+     - -190.8 before repair, -12.3 after (estimate)
+     - -25.2 before repair
+     - 12.6 SS, 2.5 TT, -9.0 FF before repair
+     - \-
+     - \-
+     - 57 delay cells swapped, 647 cells resized, 358 hold buffers, 24 buffers from the second slew repair; 1,262 cells new, resized or moved, 2,764 nets; 9 min, 5.8 GB
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

@@ -350,3 +350,49 @@ part beside the own checks). It read the partition's run
   6,445 registers at 407.8 to 613.4 ps at SS (205.6 ps of skew between
   late arrivals), and the slices' clock pins at 196.8 to 306.0 ps; clk_axi
   reaches its 102 registers at 396.1 to 492.7 ps.
+
+Clock gate branches
+-------------------
+
+The routed top of ``top-final-2`` was read again at SS with its own
+parasitics (a scratch OpenSTA session, not a project script), its clk
+register clock pins grouped by whether a clock gate lies on their clock
+path. The 4,816 gated registers were clocked at a mean of 701.3 ps and
+the 1,633 ungated ones at 776.5 ps, over a spread of 597.6 to 830.7 ps.
+The tree builder hangs the 85 gates on the root's macro tree, with the
+slices, and the ungated registers on a register tree of their own, and
+puts chains of delay buffers on both (110 in all) to meet the slices'
+insertion delay from their views. The worst hold misses from global route
+on are scan hops from a gated register to an ungated one.
+
+- ``top-cts-19`` (8c484f1, on the partition's routed views of 32b03f0):
+  each gate whose registers are more than 10 ps ahead of the ungated
+  registers' mean gets clock buffers ahead of its clock pin. 18 gates took
+  27 buffers, and the estimated spread of the clk registers at the end of
+  the stage went from 646.6 to 844.3 ps (``top-cts-18``) to 758.5 to
+  847.7 ps. At global route (``top-groute-19``) hold went from -40.2 to
+  -26.6 ps at SS and from -36.3 to -28.4 ps at FF. Setup stayed at
+  -118.6 ps, on the AXI slave's write into the register file, whose path
+  carries two delay cells from the clock stage's hold repair. Kept.
+- ``top-cts-20``: as 19 with the tree builder's delay buffers taken out
+  (98 at that point), so that the delay that the slices need sits in the
+  one chain behind the port, which every register shares, and the 5%
+  derates no longer count against hold across the branches below it. The
+  gates then took 298 buffers to balance, and u_slice1, hung on a tree
+  net near the root, came 240 ps late once the port's chain grew to ten
+  buffers (-335.8 ps). Hold at global route was 8.3 ps at SS and -30.2 ps
+  at FF (``top-groute-20``). Not kept.
+- ``top-cts-21``: as 20 with every slice on a spur from the port. The
+  slices' pins met at 421.5 to 436.3 ps, set by the 457 um spur to
+  u_slice2, and the port's chain then put the top registers at 754.8 ps.
+  At global route (``top-groute-21``): -148.6 ps and -17.7 ns of setup,
+  -3.5 ps of hold at SS and -34.5 ps at FF, where two of the response
+  crossbar's gates were 136 ps apart. Not kept: both the worst setup and
+  FF hold are worse than in ``top-groute-19``.
+
+What these show, and what was not tried: the top's insertion delay of
+about 750 ps at SS is set by the slices' pins, which the clock reaches no
+earlier than about 420 ps over the spur to u_slice2, plus the slices' own
+tree of about 310 ps. A faster spur (wider wires on M6 and M7, which the
+tree estimate does not model) would shorten the whole tree. No top ECO
+after the route has been tried.
