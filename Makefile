@@ -6,7 +6,7 @@ BUILD := build/$(LEVEL)
 SLICE_BUILD := build/sat_slice
 export LEVEL BUILD SLICE_BUILD THREADS
 
-.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco eco_route final gds views route check-floorplan flow-ci FORCE
+.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco eco_route route_repair final gds views route check-floorplan flow-ci FORCE
 
 # RTL FILES
 # From the level's design file where there is one, else every file of the level's folders.
@@ -154,9 +154,17 @@ $(BUILD)/eco_route.inputs: $(BUILD)/eco.odb flow/eco_route.tcl flow/report.tcl f
 $(BUILD)/eco_route.odb: $(BUILD)/eco_route.inputs
 	$(call openroad,eco_route,flow/eco_route.tcl,THREADS=$(ROUTE_THREADS))
 
-# The routed database that the final stage fills: the partition's after its timing ECO, the
-# top's from its detailed route, since the top's ECO has not been run.
-FINAL_FROM ?= $(if $(filter sat_slice,$(LEVEL)),eco_route,detail_route)
+# ROUTE REPAIR
+# The nets in the ECO route's violations are routed again on the routed database.
+$(BUILD)/route_repair.inputs: $(BUILD)/eco_route.odb flow/route_repair.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
+
+$(BUILD)/route_repair.odb: $(BUILD)/route_repair.inputs
+	$(call openroad,route_repair,flow/route_repair.tcl,THREADS=$(ROUTE_THREADS))
+
+# The routed database that the final stage fills: the partition's after its timing ECO and the
+# route repair, the top's from its detailed route, since the top's ECO has not been run.
+FINAL_FROM ?= $(if $(filter sat_slice,$(LEVEL)),route_repair,detail_route)
 
 # FILL, NETLIST AND PARASITICS
 # The final stage also writes the DEF, the netlist without physical cells, the extracted SPEF
@@ -210,6 +218,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 eco_route: $(BUILD)/eco_route.odb
+route_repair: $(BUILD)/route_repair.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
