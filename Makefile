@@ -155,16 +155,19 @@ $(BUILD)/eco_route.odb: $(BUILD)/eco_route.inputs
 	$(call openroad,eco_route,flow/eco_route.tcl,THREADS=$(ROUTE_THREADS))
 
 # ROUTE REPAIR
-# The nets in the ECO route's violations are routed again on the routed database.
+# The nets in the ECO route's violations are routed again on the routed database. Not yet in
+# the default flow: its first run, on the layout of 0ce8386, had 2,841 violations after its
+# initial pass and was still in its first optimization pass after 44 minutes, where it was
+# stopped (slice-route-repair-1). FINAL_FROM=route_repair takes it in.
 $(BUILD)/route_repair.inputs: $(BUILD)/eco_route.odb flow/route_repair.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
 
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.inputs
 	$(call openroad,route_repair,flow/route_repair.tcl,THREADS=$(ROUTE_THREADS))
 
-# The routed database that the final stage fills: the partition's after its timing ECO and the
-# route repair, the top's from its detailed route, since the top's ECO has not been run.
-FINAL_FROM ?= $(if $(filter sat_slice,$(LEVEL)),route_repair,detail_route)
+# The routed database that the final stage fills: the partition's after its timing ECO, the
+# top's from its detailed route, since the top's ECO has not been run.
+FINAL_FROM ?= $(if $(filter sat_slice,$(LEVEL)),eco_route,detail_route)
 
 # FILL, NETLIST AND PARASITICS
 # The final stage also writes the DEF, the netlist without physical cells, the extracted SPEF
