@@ -914,6 +914,24 @@ figure.
      - \-
      - \-
      - 57 delay cells swapped, 647 cells resized, 358 hold buffers, 24 buffers from the second slew repair; 1,262 cells new, resized or moved, 2,764 nets; 9 min, 5.8 GB
+   * - ``slice-eco-route-4``
+     - 0ce8386
+     - detailed route of every signal net after slice-eco-7, 12 threads
+     - -17.3
+     - -0.4
+     - 10.5 SS
+     - \-
+     - 156 after fifteen passes (38,523 after the initial pass), all within x 200 to 240 um and y 160 to 180 um
+     - 2 h 19 min, 43.9 GB peak
+   * - ``slice-route-repair-1``
+     - 2d5cabf
+     - route repair on slice-eco-route-4: the 86 signal nets named in its 156 violations lose their wires and the router runs again, 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,841 after the initial pass, 2,490 at 60% of the first optimization pass, stopped
+     - 44 min, 37 GB; not kept, the final stage reads slice-eco-route-4
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

@@ -49,7 +49,12 @@ if {$level eq "sat_top"} {
 }
 
 # PARASITICS
-# Extracted from the routed wires, or estimated from the placement before routing.
+# Read from the final stage's SPEF of the corner where the layout is routed, or estimated from
+# the placement before routing. Extracted again in this session (extract_parasitics with the
+# kit's rules), the top's clock paths of the layout of 024b14d read about a quarter shorter
+# than with that SPEF (u_reg_file/epoch_period[22] at 591.7 ps against 829.4 ps at SS), and
+# sign-off's clocks check gave that register 780.5 ps without the 5% derate; the figures of
+# that layout in runs/ before this change came from the shorter reading.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -58,9 +63,13 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set wires "extracted wires"
+    set spef [file dirname $database]/${level}_$corner.spef
+    if {![file exists $spef]} {
+        puts "MISS no parasitics $spef for the routed $database"
+        exit 2
+    }
+    read_spef $spef
+    set wires "parasitics of $spef"
 } else {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
