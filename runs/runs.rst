@@ -932,6 +932,33 @@ figure.
      - \-
      - 2,841 after the initial pass, 2,490 at 60% of the first optimization pass, stopped
      - 44 min, 37 GB; not kept, the final stage reads slice-eco-route-4
+   * - ``slice-final-5``
+     - 01601bd
+     - fill, extraction, GDS and views from slice-eco-route-4
+     - -17.3
+     - -0.4
+     - 10.5 SS, 0.4 TT, -6.9 FF (one endpoint)
+     - \-
+     - 156 left from slice-eco-route-4
+     - 52.8% utilization (target 52%), 98,841 cells, SLVT 2.3%; clk 351.8 to 453.9 ps at SS (``scripts/measure_clocks.tcl``, 63b410f)
+   * - ``top-cts-22``
+     - 63b410f
+     - clock tree and repairs on the partition's routed views of slice-final-5, 4 threads
+     - -128.1
+     - -5.0
+     - 8.5 SS, 8.1 FF
+     - \-
+     - \-
+     - 17 of 85 gates delayed by 23 buffers; slice pins 495.0 to 509.5 ps, top registers 804.1 ps; 3,456 hold buffers
+   * - ``top-groute-22``
+     - 63b410f
+     - global route after top-cts-22, 4 threads
+     - -112.0
+     - -10.7
+     - -11.2 SS, -14.0 FF
+     - 0
+     - \-
+     - worst setup verdict_ready into the collector; 1,168 buffers from the electrical repair; 77% utilization
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

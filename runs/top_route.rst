@@ -349,7 +349,15 @@ part beside the own checks). It read the partition's run
 - ``scripts/measure_clocks.tcl`` on ``top-final-2``: clk reaches its
   6,445 registers at 407.8 to 613.4 ps at SS (205.6 ps of skew between
   late arrivals), and the slices' clock pins at 196.8 to 306.0 ps; clk_axi
-  reaches its 102 registers at 396.1 to 492.7 ps.
+  reaches its 102 registers at 396.1 to 492.7 ps. These came from the
+  script's own extraction, which read the clock paths about a quarter
+  shorter than the final stage's SPEF. With that SPEF (63b410f), clk
+  reaches its registers at 597.6 to 830.7 ps at SS (233.1 ps of skew) and
+  381.5 to 523.7 ps at FF (142.2 ps), the slices' pins at 366.6 to
+  433.2 ps at SS, and clk_axi its registers at 541.6 to 691.7 ps at SS
+  (150.1 ps) and 344.3 to 441.2 ps at FF. Sign-off's clocks check put
+  ``u_reg_file/epoch_period[22]`` at 780.5 ps at SS, which the SPEF
+  reading gives as 829.4 ps with the 5% late derate.
 
 Clock gate branches
 -------------------
@@ -396,3 +404,12 @@ earlier than about 420 ps over the spur to u_slice2, plus the slices' own
 tree of about 310 ps. A faster spur (wider wires on M6 and M7, which the
 tree estimate does not model) would shorten the whole tree. No top ECO
 after the route has been tried.
+
+On the partition's views of its rebuild (``slice-final-5``), the top was
+taken to global route with the clock gate balance (``top-cts-22`` and
+``top-groute-22``, 63b410f): 17 gates took 23 buffers, the slices' pins
+met at 495.0 to 509.5 ps with the top's registers at 804.1 ps, and at
+global route setup read -112.0 ps and -10.7 ns (worst ``verdict_ready``
+into the collector) and hold -11.2 ps at SS and -14.0 ps at FF, with no
+overflow. Its detailed route has not been run: it needs about 31 GB, and
+the partition's sign-off ran beside it.
