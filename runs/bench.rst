@@ -320,3 +320,21 @@ exhaustion share. The survivors are 18, 30, 105 and 108, read above. ``make
 coverage`` on the same commit passed with 99.0% of lines and 97.7% of
 branches in the partition and 100% of both in the top. The gate netlists
 were not simulated for this change.
+
+Draw after the RTL changes of 3d34dad
+-------------------------------------
+
+The RTL changes of 3d34dad (the sequencer's constant bits, the chunk
+buffer's rings) changed the top's draw. ``signoff run signoff/sat_top.toml
+--only mutants`` in a dry run of CI on 01601bd caught 28 of 30 mutants
+over all modules (93.3%) and 17 of 20 in control logic (85%, one more
+proved equivalent), with survivors 18, 30, 104, 107 and 110. From their
+descriptions, 18 and 30 are the mutants read above, 104 (the home's
+``lease_advance`` in slice 3) and 107 (``attach_valid`` of slice 1 taken
+out of reset) look like the earlier 105 and 108, and 110 (``limit_load``
+of slice 0 with ``distance != 7'd0 && !distance[6]`` stuck at 1 in
+``record_slots.sv`` line 672) is new. None of the three has been read
+against the specification or has a directed case; they stand as listed
+survivors. The partition's draw is unchanged: the sign-off run
+``slice-signoff-6`` caught 30 of 30 and 15 of 20, with survivors 90, 94,
+95, 104 and 108 as above.

@@ -959,12 +959,21 @@ figure.
      - 0
      - \-
      - worst setup verdict_ready into the collector; 1,168 buffers from the electrical repair; 77% utilization
+   * - ``slice-signoff-6``
+     - 63b410f
+     - ``signoff run --record`` on the layout of slice-final-5
+     - -17.3 (110 endpoints)
+     - -0.49
+     - -6.9 FF (1 endpoint)
+     - \-
+     - failed: 26 markers, 17 shorts, 156 router violations in one spot
+     - 20 checks pass, rtl, ir (0.27%, 0.35%) and electrical among them; clocks: port skew 55.0 ps, 5 slew pins at TT
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
 `coverage <coverage.rst>`_, `top-route <top_route.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
-is ``sat_slice_route.png`` (from ``slice-final-2``) and the routed top
+is ``sat_slice_route.png`` (from ``slice-final-5``) and the routed top
 ``sat_top_route.png`` (from ``top-final-1``), all drawn by
 ``scripts/layout_picture.py`` with each unit in its own colour (``make
 pictures`` draws the placed ones; the routed ones take the final DEF).

@@ -574,3 +574,141 @@ list:
 - The run recorded 17 figures in ``runs/signoff.csv``, among them 80.1 mW
   of power (an estimate, since the SRAM has a typical view only) and
   76,290 timed endpoints.
+
+Rebuild with the RTL fixes and a third ECO
+------------------------------------------
+
+The partition was rebuilt from synthesis at 3d34dad, with these changes
+(each commit names its reason):
+
+- RTL. The address sequencer's ``seq_update_data[101]`` and ``[3]`` are
+  constants of the update's format, now driven outside its register, so
+  that no RTL register is one that synthesis replaces by a constant; on the
+  layout of 32b03f0 the rtl check already passed with this RTL (a scratch
+  ``signoff run --only rtl``). The chunk buffer's slot rings are written
+  by one process a ring, indexed by a generate variable, so the four-state
+  reset simulation's RTL view builds in Icarus again.
+- Global route. Input port buffers more than 30 um from their pins move to
+  them (4 here; ``rsp_tx_ready``'s stood 116 um away in the last layout),
+  and an electrical repair with the top's margins follows (394 cells
+  resized, 278 buffers). The overflow fell from 22 to 2; setup at SS read
+  -154.5 ps, on receive ports behind two or three of the clock stage's
+  delay cells, which the ECO's swap is for.
+- ECO (``flow/eco.tcl``). The SRAM clock buffers straddle the nearest
+  VDD and VSS straps on M5 clear of the macros: in ``slice-signoff-5``
+  their current ran 3.5 to 4.7 um along the 18 nm M2 rail to the nearest
+  strap, where other cells stand at most 2.7 um from one. After the hold
+  repair the changed cells are legalised, every net is estimated from the
+  placement and the slew repair runs again with the global route stage's
+  margins, since the repairs judge their own new nets by wire load models
+  (EST-0027). Setup repair resizes and swaps threshold voltage only: its
+  rebuffering stopped the first try (``slice-eco-6``, RSZ-0074), and had
+  inserted nothing in earlier ECOs.
+
+The ECO (``slice-eco-7``) read -190.8 ps and -25.2 ns at SS on the
+extracted initial route, and -12.3 ps after its repairs on its own
+estimate, with 358 hold buffers, 647 cells resized and 24 buffers from
+the second slew repair.
+
+The ECO's route (``slice-eco-route-4``, 12 threads, 2 h 19 min, 43.9 GB)
+did not converge: 38,523 violations after the initial pass, then 10,244,
+8,960, 2,074, 1,224, 868, 704, 469, 335, 326, 275, 233, 227, 156 and 156
+after its fifteen passes, against seven passes to none for the ECO of
+32b03f0. All 156 lie within x 200 to 240 um and y 160 to 180 um, among
+the receive ports' nets in the strip inside the pins, where the global
+route has always kept its last overflows: end-of-line keep-out on M4
+(36) and M2 (24), shorts on M2 to M5 (34), and spacing. The ECO changed
+1,262 cells and 2,764 nets against 832 and 1,664 then, and the global
+route stage's new repair had added 278 buffers and resized 394 cells
+before it; which of these crowded the strip has not been read. Its
+extracted timing at SS: -17.3 ps setup, -0.4 ns in all, and 10.5 ps of
+hold.
+
+A route repair stage (``flow/route_repair.tcl``) was added after it: the
+86 signal nets named in the violations lose their wires, and the router
+runs again on the routed database with the other wires in place.
+It had 2,841 violations after its initial pass, which took the time of a
+full one, and was stopped 44 minutes in, at 2,490 violations 60% through
+its first optimization pass (``slice-route-repair-1``). It stays in the
+repository outside the default flow (``FINAL_FROM=route_repair``), and
+the final stage read the ECO's route.
+
+Final stage (``slice-final-5``, from ``slice-eco-route-4``):
+
+::
+
+    [INFO FLW-0070] final SS: setup WNS -17.3 ps, TNS -0.4 ns, hold WNS 10.5 ps.
+    [INFO FLW-0070] final TT: setup WNS 40.9 ps, TNS 0.0 ns, hold WNS 0.4 ps.
+    [INFO FLW-0070] final FF: setup WNS 68.5 ps, TNS 0.0 ns, hold WNS -6.9 ps.
+
+- Setup at SS: -17.3 ps against -37.8 ps for the layout of 32b03f0, worst
+  from ``rsp_rx_data_q[5]`` into the walker's ``walk_job_old``, and
+  -11.1 ps at the ``rsp_tx_data[48]`` output; ``rsp_tx_ready`` is no
+  longer among the worst.
+- Hold at FF: -6.9 ps on a scan hop in the record slots
+  (``u_slots/store_record[149]`` to ``u_slots/g_record[2].record[201]``),
+  whose flops are clocked 38.6 ps apart; the ECO repaired hold at a 10 ps
+  margin on its own estimates.
+- ``scripts/measure_layout.tcl``: utilization 52.8% against the target of
+  52%, 98,841 cells, SLVT 2.3%, six channels of at most 8.34 um, all
+  1,774 signal pins on the east side.
+- ``scripts/measure_clocks.tcl`` (with the final stage's SPEF): clk
+  reaches its 18,174 registers at 351.8 to 453.9 ps at SS (102.1 ps of
+  skew) and 206.9 to 275.3 ps at FF (68.4 ps), and the eight SRAMs at
+  428.9 to 441.8 ps at SS. The script's earlier figures, from its own
+  extraction, read about a quarter shorter (218 to 297 ps at SS for the
+  layout of 32b03f0); those figures are not comparable with these.
+- ``runs/sat_slice_route.png`` shows the routed cells by unit: the logic
+  is packed into the northern two thirds and against the east edge, and
+  the south-east quarter holds only the spare cells.
+
+Sixth sign-off run
+------------------
+
+``signoff run -j 12 signoff/sat_slice.toml --record`` on ``slice-final-5``
+(``slice-signoff-6``, from the checkout of 63b410f; 1 h 54 min, beside the
+top's stages to global route):
+
+::
+
+    FAIL  drc          3 of 8 items passed, 992 s
+            fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (217.57, 166.06) in sat_slice, (217.57, 166.08) in sat_slice; stock blocks have none
+            fail rule/M4.S.2: 14 of 'Min. horizontal spacing between M4 : 40nm' at (220.49, 178.62) in sat_slice, (220.50, 178.62) in sat_slice, (220.16, 178.33) in sat_slice and 11 more; stock blocks have none
+            fail rule/M5.S.2: 6 of 'Min. vertical spacing between M5 : 40nm' at (221.68, 177.71) in sat_slice, (221.68, 177.72) in sat_slice, (217.16, 171.83) in sat_slice and 3 more; stock blocks have none
+            fail rule/V4.S.1-2-3: 3 of 'Min. spacing between V4 : 33nm' at (218.05, 172.72) in sat_slice, (221.24, 170.58) in sat_slice, (220.81, 170.05) in sat_slice; stock blocks have none
+            fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (221.68, 177.71) in sat_slice; stock blocks have none
+    FAIL  lvs          6 of 7 items passed, 1744 s
+            fail shorts: 17 shorts: net35223 to rsp_rx_data[133], net21560 to net21616 to net21657 to net34782, net21790 to net34712 to rsp_rx_data[1] to rsp_rx_data_q[126], net19895 to rsp_rx_data[210], rsp_rx_valid to u_slots/_20248_ and 12 more
+    FAIL  electrical   13 of 14 items passed, 2302 s
+            fail pending/*: nothing fails under the pending row sat_slice:electrical: remove the row
+    OPEN  slack        32 of 36 items passed, 2304 s
+            fail setup/func/SS: -0.017297 ns (at least 0), rsp_rx_data_q[5]$_DFF_P_/QN to u_walker/walk_job_old[46]$_DFF_P_/D; 110 of 37509 endpoints miss, by 0.4863 ns in all
+            fail output_setup/func/SS: -0.008262 ns (at least 0), u_rsp_tx/tx_data[48]$_DFFE_PP_/QN to rsp_tx_data[48]; 7 of 636 endpoints miss, by 0.02369 ns in all
+            fail hold/func/FF: -0.006861 ns (at least 0), u_slots/store_record[149]$_DFF_P_/QN to u_slots/g_record[2].record[201]$_DFF_P_/SI; 1 of 37509 endpoints miss, by 0.006861 ns in all
+            fail hold/shift/FF: -0.006861 ns (at least 0), u_slots/store_record[149]$_DFF_P_/QN to u_slots/g_record[2].record[201]$_DFF_P_/SI; 1 of 37509 endpoints miss, by 0.006861 ns in all
+    FAIL  ir           2 of 3 items passed, 2438 s
+            fail pending/*: nothing fails under the pending row sat_slice:ir: remove the row
+    FAIL  clocks       7 of 10 items passed, 6008 s
+            fail port_skew/func/SS/clk: 0.054985 ns (at most 0.053334), rsp_rx_data_q[261]$_DFF_P_/CLK at 0.4238, mean 0.3689; 45 of 1767 port registers over
+            fail slew/func/TT: 71.478 ps (at most 60), u_slots/g_record[0].record[76]$_DFF_P_/CLK; 5 of 18174 pins over
+            fail slew/shift/TT: 71.478 ps (at most 60), u_slots/g_record[0].record[76]$_DFF_P_/CLK; 5 of 18174 pins over
+    FAIL  routing      4 of 25 items passed, 6685 s
+            fail rules/Cut_Short/V3: 1 in .../routing/violations.txt: rsp_rx_valid and u_slots/_20248_ at 220.617 175.644 um
+    SIGNOFF FAIL sat_slice (not signed off): 20 passed; failed: routing, ir, drc, lvs, clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+- Passed: rtl (the two registers of ``slice-signoff-5`` are gone), equiv,
+  gatesim, crossings, mutants, coverage, grid, power, placement, macros,
+  parasitics, corners, sdc, constrained, exceptions and five more.
+- electrical and ir pass on this layout; they fail only because their
+  pending rows from ``slice-signoff-5`` were still listed. IR reads 0.27%
+  on VDD and 0.35% on VSS, against 0.51% and 0.57% before the SRAM clock
+  buffers moved onto the straps.
+- drc, lvs and routing fail at the spot where the ECO's route stopped, and
+  the clocks check's skew and slew misses lie at or beside it (the receive
+  port flops and the record slots); clocks passed on the layout of
+  32b03f0.
+- slack: setup -17.3 ps at 110 endpoints (-34.1 ps at 296 before), hold
+  -6.9 ps at one scan hop.
+- The run recorded 17 figures in ``runs/signoff.csv``, among them 80.3 mW
+  of power (an estimate: the SRAM has a typical view only) and 78,844
+  cells at synthesis.
