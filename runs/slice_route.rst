@@ -662,6 +662,16 @@ Final stage (``slice-final-5``, from ``slice-eco-route-4``):
   is packed into the northern two thirds and against the east edge, and
   the south-east quarter holds only the spare cells.
 
+What fills the spot: in the window of x 200 to 226 um and y 155 to
+185 um, cells cover 74.4% of the area in both this layout and that of
+32b03f0 (a scratch odb count, 3,910 cells against 3,800), against 52.8%
+over the core. About a third of them are hold buffers (1,320 and 1,333),
+most from the clock stage's hold repair on the receive ports, and the
+rest are the port flops and their logic. The rebuild added 75 repair
+buffers there. The density alone therefore does not tell the two routes
+apart; that the strip is filled to three quarters by port flops and their
+hold buffers is what both share.
+
 Sixth sign-off run
 ------------------
 

@@ -113,8 +113,10 @@ later layouts can take them as goals.
   pins (`slice-eco-route-4`), where sign-off finds DRC markers and shorts
   (`slice-signoff-6`). The ECO of 32b03f0 converged in seven passes; this
   one changed 1,262 cells against 832, after a global route stage that now
-  adds an electrical repair (278 buffers). Which of these crowded the
-  strip has not been read. The route repair stage
+  adds an electrical repair (278 buffers). In the spot, cells cover 74%
+  of the area in both layouts, a third of them hold buffers on the
+  receive ports from the clock stage; which change tipped the route has
+  not been read. The route repair stage
   ([flow/route_repair.tcl](flow/route_repair.tcl)) took the time of a full
   route in its first pass and was stopped, so it is outside the default
   flow. The placer also packs the logic into the northern two thirds and
