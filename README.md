@@ -30,11 +30,14 @@ its hold repair. Its ECO route stopped at its fifteenth pass with 156
 violations, all in one spot of the strip inside the receive pins
 (`slice-eco-route-4`), and a route repair stage was stopped before it
 finished, so the layout (`slice-final-5`) keeps them. Its sixth `signoff
-run` (`slice-signoff-6`) passes 20 checks, rtl, ir, electrical, equiv,
-gatesim, crossings and mutants among them, fails drc (26 markers), lvs
-(17 shorts), routing and clocks (port-register skew 55.0 ps against
-53.3 ps, clock-pin slew at 5 pins), all at or beside that spot, and leaves
-slack open (-17.3 ps setup at SS, -6.9 ps hold at FF at one endpoint).
+run` (`slice-signoff-6`) passes 20 checks, rtl, equiv, gatesim,
+crossings and mutants among them. Its ir (0.27% and 0.35%) and electrical
+(no pin over) items are met, and the two checks failed only on their
+pending rows from the run before, which are removed since. It fails drc
+(26 markers), lvs (17 shorts), routing and clocks (port-register skew
+55.0 ps against 53.3 ps, clock-pin slew at 5 pins), all at or beside that
+spot, and leaves slack open (-17.3 ps setup at SS, -6.9 ps hold at FF at
+one endpoint).
 The partition's layout before it (32b03f0,
 `slice-signoff-5`) was clean in drc, lvs and routing but left rtl, ir,
 electrical and slack open. The top was last routed at 024b14d on that
