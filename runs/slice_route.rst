@@ -709,8 +709,9 @@ top's stages to global route):
 - Passed: rtl (the two registers of ``slice-signoff-5`` are gone), equiv,
   gatesim, crossings, mutants, coverage, grid, power, placement, macros,
   parasitics, corners, sdc, constrained, exceptions and five more.
-- electrical and ir pass on this layout; they fail only because their
-  pending rows from ``slice-signoff-5`` were still listed. IR reads 0.27%
+- electrical and ir find nothing over their limits on this layout; the two
+  checks failed only because their pending rows from ``slice-signoff-5``
+  were still listed (removed since). IR reads 0.27%
   on VDD and 0.35% on VSS, against 0.51% and 0.57% before the SRAM clock
   buffers moved onto the straps.
 - drc, lvs and routing fail at the spot where the ECO's route stopped, and
