@@ -165,9 +165,9 @@ $(BUILD)/route_repair.inputs: $(BUILD)/eco_route.odb flow/route_repair.tcl flow/
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.inputs
 	$(call openroad,route_repair,flow/route_repair.tcl,THREADS=$(ROUTE_THREADS))
 
-# The routed database that the final stage fills: the partition's after its timing ECO, the
-# top's from its detailed route, since the top's ECO has not been run.
-FINAL_FROM ?= $(if $(filter sat_slice,$(LEVEL)),eco_route,detail_route)
+# The routed database that the final stage fills: that of the timing ECO's route, at both
+# levels.
+FINAL_FROM ?= eco_route
 
 # FILL, NETLIST AND PARASITICS
 # The final stage also writes the DEF, the netlist without physical cells, the extracted SPEF

@@ -32,6 +32,68 @@ set clock_buffer BUFx12_ASAP7_75t_[lindex $vt_flavours 0]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets \
     -dont_use_dummy_load
 
+# CROWDED BRANCHES
+# The tree's last branching level splits the sinks by their mean count, so where the flops
+# crowd, as at the receive ports along the partition's east edge, one branch buffer drove 28
+# leaf buffers over 36 um (60 fF once routed). Its leaves were clocked 60 ps after the
+# registers' mean at FF (slice-final-5), and hold repair paid for that with about three delay
+# cells on each receive port. A branch with more than 20 leaf buffers is split in two along its
+# longer side; the second half gets a copy of the branch buffer, fed from the same net.
+proc split_branch {net} {
+    global block
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [[$load getInst] getLocation] x y
+            lappend loads [list $load $x $y]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name [$driver getName]_split
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sx 0
+    set sy 0
+    foreach load $moved {
+        lassign $load pin x y
+        $pin disconnect
+        $pin connect $copy_net
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 82 [format "%s: %d leaf buffers, %d of them moved to %s." \
+        [$net getName] [llength $loads] [llength $moved] $name]
+}
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    if {![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+    set leaves 0
+    set others 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+            incr leaves
+        } else {
+            incr others
+        }
+    }
+    if {$leaves > 20 && $others == 0} {
+        split_branch $net
+    }
+}
+
 # Each macro gets a buffer of its own beside its clock pin, fed from the branch above the
 # nearest leaf that its own net feeds through buffers alone. The macro is then clocked about
 # as late as the flops on that leaf, with no clock gate in between. Hung on the leaf itself,
@@ -97,9 +159,12 @@ global_connect
 
 # PROPAGATED CLOCKS
 # The SDC is read again once the tree is built, so that the port budgets count from the
-# registers' mean clock arrival, with the inputs' hold margin for the repair below.
+# registers' mean clock arrival, with the inputs' hold margin for the repair below. On the layout
+# of slice-final-5, receive port paths lost 10 to 24 ps of hold at FF from this stage's estimate
+# to the extracted wires, and the ECO's hold repair on the routed wires takes what remains, so
+# the margin is 25 ps (it was 40, set after a miss of 29 ps on the layout of 2bb5020).
 set ::clock_tree_built 1
-set ::input_hold_margin 40
+set ::input_hold_margin 25
 read_sdc_strict flow/sdc/${design}_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -163,9 +163,20 @@ proc clear_of_macros {boxes x0 y0 x1 y1} {
     }
     return 1
 }
+# A buffer counts as an SRAM's only when it drives an SRAM's clock pin: the top's buffers at
+# the partitions' clock pins carry the same suffix and stay where the clock stage put them.
+proc drives_sram {inst} {
+    global sram_master
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq $sram_master} {
+            return 1
+        }
+    }
+    return 0
+}
 set inward {}
 foreach inst [$block getInsts] {
-    if {![string match *_clock_buffer [$inst getName]]} continue
+    if {![string match *_clock_buffer [$inst getName]] || ![drives_sram $inst]} continue
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
