@@ -968,6 +968,51 @@ figure.
      - \-
      - failed: 26 markers, 17 shorts, 156 router violations in one spot
      - 20 checks pass, rtl, ir (0.27%, 0.35%) and electrical among them; clocks: port skew 55.0 ps, 5 slew pins at TT
+   * - ``slice-cts-8``
+     - f9a2968
+     - clock stage with three crowded branches split and a 25 ps input hold margin, on slice-place-8
+     - -46.1
+     - -11.4
+     - 10.0 SS, 6.9 FF
+     - \-
+     - \-
+     - 12,983 hold cells in the database (13,398 in slice-cts-7); 626 in the 10 x 21 um window of the unfinished route (747); 17 min
+   * - ``slice-groute-13``
+     - f9a2968
+     - global route after slice-cts-8
+     - -81.3
+     - -45.9
+     - -21.8 SS, -21.0 FF
+     - 0
+     - \-
+     - 5 input port buffers moved, 393 cells resized and 273 buffers on 133 nets by the repair; 3 min, 3.9 GB
+   * - ``slice-droute-8``
+     - f9a2968
+     - detailed route, initial pass only, 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 31,626 (the ECO's route replaces it)
+     - 25 min, 39.1 GB peak
+   * - ``slice-eco-8``
+     - f9a2968
+     - ECO repairs on the extracted route of slice-droute-8
+     - -71.2 before repair, 0.03 after (estimate)
+     - -22.8 before repair
+     - -8.9 SS, -10.1 TT, -15.0 FF before repair
+     - \-
+     - \-
+     - 21 delay cells swapped, 722 cells resized, 263 hold buffers, 22 buffers from the second slew repair; 1,326 cells new, resized or moved, 2,972 nets; 9 min, 5.8 GB
+   * - ``top-eco-trial-1``
+     - 39b54a7 (scratch)
+     - ECO repairs on the routed top of 024b14d (partition views of 32b03f0), 4 threads; its route not run
+     - -147.6 before repair, -111.3 after (estimate, 28 endpoints)
+     - -21.7 before repair
+     - -50.0 SS, -64.9 TT, -76.0 FF before repair; 10.0 after (estimate)
+     - \-
+     - \-
+     - 684 cells resized, 650 hold buffers, 20 slew buffers; 1,264 cells new, resized or moved; 5 min, 4.5 GB
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

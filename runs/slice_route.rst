@@ -723,3 +723,61 @@ top's stages to global route):
 - The run recorded 17 figures in ``runs/signoff.csv``, among them 80.3 mW
   of power (an estimate: the SRAM has a typical view only) and 78,844
   cells at synthesis.
+
+Rebuild from the clock stage for the crowded receive strip
+----------------------------------------------------------
+
+Cause of the unfinished route, read on the databases of the rebuild of
+3d34dad (scratch odb and OpenSTA sessions):
+
+- Cells in the window of x 200 to 226 um and y 155 to 185 um, stage by
+  stage: 54.5% of its area after placement, 73.8% after the clock stage,
+  73.9% after global route and 74.4% after the ECO. The clock stage's hold
+  repair put 1,284 delay cells there; the ECO added 52. In the 10 x 21 um
+  window of the 156 violations (x 214 to 224 um, y 160 to 181 um, at the
+  east pins), cells whose outlines reach into it cover 105% of its area in
+  this layout and 104% in that of 32b03f0, 747 and 754 of them delay
+  cells. Both layouts are equally full there; the earlier one's route
+  happened to converge.
+- The receive ports' flops there were clocked late. One last-level
+  branch buffer of the register tree, ``clkbuf_5_29__f_clk_regs``, drove
+  28 leaf buffers in a column 7 um wide and 36 um tall along the east edge
+  (60 fF once routed); its leaves took 70 ps at FF against about 24 ps
+  elsewhere, so that ``rsp_rx_data_q[261]`` was clocked at 275.3 ps
+  against the registers' mean of 215.6 ps at FF, and at 423.8 ps against
+  368.9 ps at SS (the clocks check's port skew miss). Two more branches
+  drove 25 and 22 leaves. The tree builder's last level splits the sinks
+  by their mean count (14 a branch), so a crowded region gets a
+  crowded branch.
+- The receive ports' hold paths then carried two or three HB4 delay cells
+  each, with hold slack to spare once routed: 65.7 ps at FF on
+  ``rsp_rx_data[261]`` and 95.3 ps on ``rsp_rx_data[138]`` (extracted,
+  slice-final-5), where the clock stage had repaired to 10 ps above its
+  input margin of 40 ps. From the clock stage's estimate (both corners,
+  clock wires on M5, no margin) to the extracted wires these paths lost
+  9.7 to 23.5 ps of hold at FF.
+
+Changes (f9a2968): the clock stage splits each last-level branch that
+drives more than 20 leaf buffers into two halves along its longer side,
+the second half on a copy of the branch buffer fed from the same net
+(three branches in the partition); the inputs' hold margin at the clock
+stage falls from 40 to 25 ps, since the ECO's hold repair on the routed
+wires takes what the estimate misses.
+
+- Clock stage (``slice-cts-8``, 17 min): setup -46.1 ps and -11.4 ns at
+  SS, hold 10.0 ps at SS and 6.9 ps at FF (-2.3 ps before). The database
+  holds 12,983 delay cells and buffers from hold repair, against 13,398;
+  the 10 x 21 um window holds 626 of them against 747 (100.3% of its area
+  against 104.8%). ``rsp_rx_data_q[261]`` is clocked 9.3 ps earlier at
+  FF and its input carries two delay cells instead of three.
+- Global route (``slice-groute-13``, 3 min): overflow 0 (was 2), setup
+  -81.3 ps and -45.9 ns at SS (was -154.5 ps and -59.8 ns), hold -21.8 ps
+  at SS and -21.0 ps at FF, left to the ECO.
+- Initial detailed route (``slice-droute-8``, 25 min, 39.1 GB): 31,626
+  violations, which the ECO's route replaces.
+- ECO (``slice-eco-8``, 9 min, 5.8 GB): -71.2 ps and -22.8 ns at SS before
+  repair (-190.8 ps before), hold -8.9 ps at SS, -10.1 ps at TT and
+  -15.0 ps at FF; 21 delay cells swapped, 722 cells resized, 263 hold
+  buffers (358 before), 22 buffers from the second slew repair; setup
+  0.03 ps on its own estimates; 1,326 cells new, resized or moved, and
+  2,972 nets with new guides.

@@ -413,3 +413,30 @@ global route setup read -112.0 ps and -10.7 ns (worst ``verdict_ready``
 into the collector) and hold -11.2 ps at SS and -14.0 ps at FF, with no
 overflow. Its detailed route has not been run: it needs about 31 GB, and
 the partition's sign-off ran beside it.
+
+Timing ECO at the top
+---------------------
+
+A trial of the ECO script of 39b54a7 on the routed top of 024b14d (its
+``detail_route`` database, on the partition views of 32b03f0; scratch run
+``top-eco-trial-1`` at 4 threads, 5 min, 4.5 GB) read -147.6 ps and
+-21.7 ns of setup at SS and hold of -50.0 ps at SS, -64.9 ps at TT and
+-76.0 ps at FF on its own extraction, as ``top-signoff-2`` did. Setup
+repair by resizing and threshold voltage left -111.3 ps at 28 endpoints
+(worst ``u_slice2/req_tx_answer_ready``); hold repair inserted 650 buffers
+and met its 10 ps margin on its own estimates; the slew repair after it
+added 20 buffers. 1,264 cells were new, resized or moved. The trial's
+route was not run.
+
+The same trial moved four buffers of the top's clock stage onto M5 straps,
+since they share the ``_clock_buffer`` suffix of the partition's SRAM clock
+buffers; the ECO now moves only buffers that drive an SRAM's clock pin.
+Its own extraction also gave 1,001 STA-1652 warnings ("pin not found"),
+on nets that the top's clock stage names as it names the buffers that
+drive them (``u_slice2_clock_delay_1_1`` is both): the SPEF's name map then
+lists the name twice. The final stage's SPEF of 024b14d lists it once and
+its reading gave none; why the two differ has not been read.
+
+From f9a2968 both levels route the same way: an initial detailed route,
+the ECO on its extraction, and the ECO's route of every signal net from
+new guides, which the final stage fills.

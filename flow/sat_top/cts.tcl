@@ -58,8 +58,10 @@ for {set round 1} {$round <= 12} {incr round} {
         if {[mean_arrival $pins] >= $target - 10.0} continue
         set gate [$block findInst $name]
         set clock_pin [$gate findITerm CLK]
+        # New nets take a _net suffix throughout: a net named as an instance appears twice in
+        # the SPEF's name map, and its reader then loses that net's wires (STA-1652).
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_clock_delay_$round]
-        set net [odb::dbNet_create $block ${name}_clock_delay_$round]
+        set net [odb::dbNet_create $block ${name}_clock_delay_${round}_net]
         $net setSigType CLOCK
         [$delay findITerm A] connect [$clock_pin getNet]
         $clock_pin disconnect
@@ -211,7 +213,7 @@ if {$slice_earliest <= 0.0} {
             set spur_y [expr {round($port_y + ($y - $port_y) * double($index) / $count)}]
             set spur [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_clock_spur_$index]
             [$spur findITerm A] connect $net
-            set net [odb::dbNet_create $block ${name}_clock_spur_$index]
+            set net [odb::dbNet_create $block ${name}_clock_spur_${index}_net]
             $net setSigType CLOCK
             [$spur findITerm Y] connect $net
             $spur setLocation $spur_x $spur_y
@@ -236,7 +238,7 @@ if {$slice_earliest <= 0.0} {
         for {set index 1} {$index <= $count} {incr index} {
             set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_$index]
             [$delay findITerm A] connect $net
-            set net [odb::dbNet_create $block ${name}_$index]
+            set net [odb::dbNet_create $block ${name}_${index}_net]
             $net setSigType CLOCK
             [$delay findITerm Y] connect $net
             $delay setLocation $x $y
@@ -294,7 +296,7 @@ if {$slice_earliest <= 0.0} {
     set arrival [mean_clock_arrival clk SS]
     for {set index 1} {$index <= 40 && $arrival < $goal - 14.0} {incr index} {
         delay_chain $end $tree_loads 1 $x $y clk_tree_delay_$index
-        set end [$block findNet clk_tree_delay_${index}_1]
+        set end [$block findNet clk_tree_delay_${index}_1_net]
         estimate_parasitics -placement
         set arrival [mean_clock_arrival clk SS]
     }
@@ -419,7 +421,7 @@ if {$slice_earliest <= 0.0} {
             set name [$inst getName]_repeater_$index
             set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
             [$repeater findITerm A] connect $source
-            set source [odb::dbNet_create $block $name]
+            set source [odb::dbNet_create $block ${name}_net]
             $source setSigType CLOCK
             [$repeater findITerm Y] connect $source
             set share [expr {double($index) / ($count + 1)}]
@@ -493,7 +495,7 @@ if {$slice_earliest <= 0.0} {
     set arrival [axi_mean]
     for {set index 1} {$index <= 40 && $arrival < $goal - 14.0} {incr index} {
         delay_chain $end $tree_loads 1 $port_x $port_y clk_axi_tree_delay_$index
-        set end [$block findNet clk_axi_tree_delay_${index}_1]
+        set end [$block findNet clk_axi_tree_delay_${index}_1_net]
         lappend chain [$block findInst clk_axi_tree_delay_${index}_1]
         set count [llength $chain]
         set position 0
