@@ -1013,12 +1013,30 @@ figure.
      - \-
      - \-
      - 684 cells resized, 650 hold buffers, 20 slew buffers; 1,264 cells new, resized or moved; 5 min, 4.5 GB
+   * - ``slice-eco-route-5``
+     - f9a2968
+     - detailed route of every signal net after slice-eco-8, 12 threads
+     - -25.6
+     - -0.7
+     - 6.6 SS
+     - \-
+     - 0 after seven passes (37,223 after the initial pass)
+     - 1 h 42 min, 43.3 GB peak
+   * - ``slice-final-6``
+     - f9a2968
+     - fill, extraction, GDS and views from slice-eco-route-5
+     - -6.9
+     - -0.0
+     - 6.6 SS, -2.9 TT, -9.8 FF
+     - \-
+     - 0
+     - 52.7% utilization (target 52%), 98,489 cells, SLVT 2.4%; clk 353.7 to 433.1 ps at SS (skew 79.3 ps), 207.1 to 254.3 ps at FF (47.2 ps), ``scripts/measure_clocks.tcl``; 4 min
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
 `coverage <coverage.rst>`_, `top-route <top_route.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
-is ``sat_slice_route.png`` (from ``slice-final-5``) and the routed top
+is ``sat_slice_route.png`` (from ``slice-final-6``) and the routed top
 ``sat_top_route.png`` (from ``top-final-1``), all drawn by
 ``scripts/layout_picture.py`` with each unit in its own colour (``make
 pictures`` draws the placed ones; the routed ones take the final DEF).

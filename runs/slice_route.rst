@@ -781,3 +781,37 @@ wires takes what the estimate misses.
   buffers (358 before), 22 buffers from the second slew repair; setup
   0.03 ps on its own estimates; 1,326 cells new, resized or moved, and
   2,972 nets with new guides.
+- ECO route (``slice-eco-route-5``, 12 threads, 1 h 42 min, 43.3 GB):
+  37,223 violations after the initial pass, then 7,681, 6,638, 492, 79,
+  39, 39 and 0 after its seventh optimization pass. The strip that stopped
+  ``slice-eco-route-4`` at 156 routed clean.
+
+Final stage (``slice-final-6``, from ``slice-eco-route-5``, 4 min)::
+
+    [INFO FLW-0070] final SS: setup WNS -6.9 ps, TNS -0.0 ns, hold WNS 6.6 ps.
+    [INFO FLW-0070] final TT: setup WNS 67.4 ps, TNS 0.0 ns, hold WNS -2.9 ps.
+    [INFO FLW-0070] final FF: setup WNS 104.9 ps, TNS 0.0 ns, hold WNS -9.8 ps.
+
+- Setup at SS: -6.9 ps (was -17.3 ps), on ``chunk_data[193]``, whose
+  input carries three HB4 delay cells (472 ps at SS) to a flop clocked
+  35.6 ps before the registers' mean; -3.0 and -1.5 ps on two receive
+  ports, and nothing else below zero.
+- Hold: -9.8 ps at FF and -2.9 ps at TT on one endpoint, the same scan hop
+  as in ``slice-final-5`` (``u_slots/store_record[149]`` to
+  ``u_slots/g_record[2].record[201]``): a direct QN to SI connection with
+  no delay cell, between flops clocked 198.4 and 239.9 ps at FF (the
+  second behind a record slot's clock gate). The ECO had met it at its
+  10 ps margin on the wires before its route, which routes the clock nets
+  again too. The next endpoints at FF have 1.7 ps and more. There is no
+  ECO on this final routed database (a scratch OpenSTA session on the
+  final SPEF of each corner).
+- ``scripts/measure_layout.tcl``: utilization 52.7% against 52% (miss),
+  98,489 cells, SLVT 2.4%, six channels of at most 8.34 um, all 1,774
+  signal pins on the east side.
+- ``scripts/measure_clocks.tcl`` (final stage's SPEF): clk reaches its
+  18,174 registers at 353.7 to 433.1 ps at SS (79.3 ps of skew, against
+  102.1 ps in ``slice-final-5``) and 207.1 to 254.3 ps at FF (47.2 ps,
+  against 68.4 ps); the eight SRAMs at 430.7 to 445.0 ps at SS.
+- ``runs/sat_slice_route.png`` is redrawn from this layout; the placement
+  is that of ``slice-place-8``, so the logic still fills the northern two
+  thirds and the east edge.
