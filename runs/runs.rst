@@ -1031,6 +1031,60 @@ figure.
      - \-
      - 0
      - 52.7% utilization (target 52%), 98,489 cells, SLVT 2.4%; clk 353.7 to 433.1 ps at SS (skew 79.3 ps), 207.1 to 254.3 ps at FF (47.2 ps), ``scripts/measure_clocks.tcl``; 4 min
+   * - ``top-cts-23``
+     - 104de90
+     - clock stage on the partition views of slice-final-6, one crowded branch split, 4 threads
+     - -65.2
+     - -3.4
+     - 20.5 SS, 6.0 FF
+     - \-
+     - \-
+     - 25 of 85 gates delayed by 43 buffers; slice pins 483.3 to 493.1 ps, top registers 794.4 ps; 3,275 hold cells in the database; 11 min
+   * - ``top-groute-23``
+     - 104de90
+     - global route after top-cts-23, 4 threads
+     - -70.8
+     - -2.4
+     - -56.1 SS, -36.2 FF
+     - 0
+     - \-
+     - 1,167 buffers on 974 nets and 319 cells resized by the electrical repair; 2 min
+   * - ``top-droute-4``
+     - 104de90
+     - detailed route, initial pass only, 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,862 (the ECO's route replaces it)
+     - 14 min, 28.5 GB peak
+   * - ``top-eco-1``
+     - 104de90
+     - ECO repairs on the extracted route of top-droute-4, 12 threads
+     - -82.6 before repair, -23.1 after (estimate, 4 endpoints)
+     - -4.6 before repair
+     - -40.8 SS, -31.5 TT, -26.7 FF before repair; 10.0 after (estimate)
+     - \-
+     - \-
+     - 261 cells resized, 187 hold buffers, 17 slew buffers; 442 cells new, resized or moved, 930 nets; worst u_slice0/req_tx_ready; 3 min, 4.6 GB
+   * - ``top-eco-route-1``
+     - 104de90
+     - detailed route of every signal net after top-eco-1, 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,961 after the initial pass, 7,832 at 80% of the first optimization pass
+     - killed by the kernel for memory at 26 min (32.5 GB, beside slice-signoff-7); run again
+   * - ``slice-signoff-7``
+     - 104de90
+     - ``signoff run --record`` on the layout of slice-final-6
+     - -0.6 (1 endpoint); -4.1 at 13 outputs
+     - -0.02
+     - -9.8 FF, -2.9 TT (1 endpoint)
+     - \-
+     - clean: no marker, short, open or router violation
+     - 22 checks pass; drc, lvs, routing and clocks failed only on stale pending rows (removed); port skew 35.5 ps; IR 0.25%, 0.34%; 80.2 mW (estimate)
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

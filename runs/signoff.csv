@@ -4,18 +4,18 @@ sat_slice,bench_hot_packets_per_kcycle,1000
 sat_slice,bench_latency_cycles,19
 sat_slice,bench_packets_per_kcycle,1000
 sat_slice,bench_slice_chunks_per_kcycle,1000
-sat_slice,cell_area_um2,15270.6
+sat_slice,cell_area_um2,15234.6
 sat_slice,core_area_um2,52094.2
 sat_slice,die_area_um2,53110
 sat_slice,excepted_endpoints,0
 sat_slice,exceptions,4
-sat_slice,hold_slack_ns,-0.006861
+sat_slice,hold_slack_ns,-0.009828
 sat_slice,period_ns,1.06667
-sat_slice,power_mw,80.2839
-sat_slice,setup_slack_ns,-0.017297
+sat_slice,power_mw,80.1825
+sat_slice,setup_slack_ns,-0.004052
 sat_slice,synth_cells,78844
 sat_slice,timed_endpoints,76290
-sat_slice,wire_length_um,828977
+sat_slice,wire_length_um,818947
 sat_top,bench_cycles,18793
 sat_top,bench_hot_packets_per_kcycle,1000
 sat_top,bench_latency_cycles,19

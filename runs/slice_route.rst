@@ -815,3 +815,45 @@ Final stage (``slice-final-6``, from ``slice-eco-route-5``, 4 min)::
 - ``runs/sat_slice_route.png`` is redrawn from this layout; the placement
   is that of ``slice-place-8``, so the logic still fills the northern two
   thirds and the east edge.
+
+Seventh sign-off run
+--------------------
+
+``signoff run -j 8 signoff/sat_slice.toml --record`` on ``slice-final-6``
+(``slice-signoff-7``, from the checkout of 104de90; 1 h 42 min, beside the
+top's stages):
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1274 s
+            fail pending/*: nothing fails under the pending row sat_slice:drc: remove the row
+    FAIL  lvs          7 of 8 items passed, 1317 s
+            fail pending/*: nothing fails under the pending row sat_slice:lvs: remove the row
+    OPEN  slack        30 of 36 items passed, 1481 s
+            fail output_setup/func/SS: -0.004052 ns (at least 0), u_rsp_tx/tx_data[3]$_DFFE_PP_/QN to rsp_tx_data[3]; 13 of 636 endpoints miss, by 0.0243 ns in all
+            fail setup/func/SS: -0.000562 ns (at least 0), chunk_data[193] to chunk_data_q[193]$_DFF_P_/D; 1 of 37509 endpoints miss, by 0.000562 ns in all
+            fail hold/func/TT: -0.002905 ns (at least 0), u_slots/store_record[149]$_DFF_P_/QN to u_slots/g_record[2].record[201]$_DFF_P_/SI; 1 of 37509 endpoints miss, by 0.002905 ns in all
+            fail hold/func/FF: -0.009828 ns (at least 0), u_slots/store_record[149]$_DFF_P_/QN to u_slots/g_record[2].record[201]$_DFF_P_/SI; 1 of 37509 endpoints miss, by 0.009828 ns in all
+    PASS  ir           2 of 2 items passed, 3563 s
+    FAIL  clocks       10 of 11 items passed, 5160 s
+            fail pending/*: nothing fails under the pending row sat_slice:clocks: remove the row
+    FAIL  routing      6 of 7 items passed, 5615 s
+            fail pending/*: nothing fails under the pending row sat_slice:routing: remove the row
+    SIGNOFF FAIL sat_slice (not signed off): 22 passed; failed: routing, drc, lvs, clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+(The slack lines of shift mode, the same hold endpoint, and the pending
+row's text after each line are left out here.)
+
+- drc, lvs, routing and clocks find nothing on this layout: no deck
+  marker, no short or open, no router violation, port-register skew
+  35.5 ps at SS against 53.3 ps (27.5 ps at TT, 22.1 ps at FF), clock-pin
+  slew at most 56.8 ps at TT against 60 ps. The four checks failed only
+  on their pending rows from ``slice-signoff-6``, which are removed since.
+- ir: 0.25% on VDD and 0.34% on VSS against 0.5%.
+- slack: setup -0.6 ps at one input (``chunk_data[193]``) and -4.1 ps at
+  13 response outputs; hold -9.8 ps at FF and -2.9 ps at TT at the one scan
+  hop of the final stage. This is the only open item of the partition.
+- 22 checks pass, rtl, equiv, gatesim, crossings, mutants (the same five
+  survivors), electrical, ir and power among them. Power reads 80.2 mW
+  (an estimate: the SRAM has a typical view only). The run recorded
+  17 figures in ``runs/signoff.csv``.
