@@ -1076,6 +1076,15 @@ figure.
      - \-
      - 20,961 after the initial pass, 7,832 at 80% of the first optimization pass
      - killed by the kernel for memory at 26 min (32.5 GB, beside slice-signoff-7); run again
+   * - ``top-eco-route-2``
+     - 104de90
+     - as top-eco-route-1, run again
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14,219 at 80% of the first optimization pass
+     - killed by the kernel for memory at 9.5 min (26.5 GB, beside the last checks of slice-signoff-7); run again
    * - ``slice-signoff-7``
      - 104de90
      - ``signoff run --record`` on the layout of slice-final-6

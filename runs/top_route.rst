@@ -440,3 +440,30 @@ its reading gave none; why the two differ has not been read.
 From f9a2968 both levels route the same way: an initial detailed route,
 the ECO on its extraction, and the ECO's route of every signal net from
 new guides, which the final stage fills.
+
+Rebuild on the partition of f9a2968
+-----------------------------------
+
+The top was built again at 104de90 on the views of ``slice-final-6``,
+through the route scheme of both levels (initial detailed route, ECO, ECO
+route):
+
+- Clock stage (``top-cts-23``, 11 min): one last-level branch with 21
+  leaf buffers split (``clknet_4_9_0_clk_regs``); 25 of 85 clock gates
+  delayed by 43 buffers; the slices' pins at 483.3 to 493.1 ps and the
+  top's registers at 794.4 ps on estimates; setup -65.2 ps and -3.4 ns at
+  SS (-128.1 ps in ``top-cts-22``), hold 20.5 ps at SS and 6.0 ps at FF;
+  3,275 hold cells in the database.
+- Global route (``top-groute-23``, 2 min): no overflow; setup -70.8 ps
+  and -2.4 ns at SS (-112.0 ps in ``top-groute-22``), hold -56.1 ps at SS
+  and -36.2 ps at FF after the electrical repair's 1,167 buffers.
+- Initial detailed route (``top-droute-4``, 14 min, 28.5 GB): 20,862
+  violations, which the ECO's route replaces.
+- ECO (``top-eco-1``, 3 min): -82.6 ps and -4.6 ns at SS and hold -40.8 ps
+  at SS, -31.5 ps at TT and -26.7 ps at FF before repair; after it -23.1 ps
+  at 4 endpoints (worst ``u_slice0/req_tx_ready``) and hold at its 10 ps
+  margin on its own estimates, with 261 cells resized, 187 hold buffers
+  and 17 slew buffers. Its extraction gave no STA-1652 warning.
+- ECO route: killed twice by the kernel for memory while the partition's
+  sign-off ran beside it (``top-eco-route-1`` at 32.5 GB, 26 min in;
+  ``top-eco-route-2`` at 26.5 GB, 9.5 min in).
