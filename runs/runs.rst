@@ -1085,6 +1085,15 @@ figure.
      - \-
      - 14,219 at 80% of the first optimization pass
      - killed by the kernel for memory at 9.5 min (26.5 GB, beside the last checks of slice-signoff-7); run again
+   * - ``top-eco-route-3``
+     - 104de90
+     - as top-eco-route-1, run again beside a CI dry run
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,961 after the initial pass, 4,080 after the first optimization pass (38 min in)
+     - not finished when the records were written; its result is not recorded
    * - ``slice-signoff-7``
      - 104de90
      - ``signoff run --record`` on the layout of slice-final-6

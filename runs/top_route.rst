@@ -467,3 +467,7 @@ route):
 - ECO route: killed twice by the kernel for memory while the partition's
   sign-off ran beside it (``top-eco-route-1`` at 32.5 GB, 26 min in;
   ``top-eco-route-2`` at 26.5 GB, 9.5 min in).
+- A third ECO route (``top-eco-route-3``), alone beside a CI dry run,
+  read 20,961 violations after its initial pass and 4,080 after the
+  first optimization pass (38 min in); it had not finished when these
+  records were written, and its result is not recorded.

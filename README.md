@@ -21,35 +21,26 @@ recorded in [runs/](runs/runs.rst).
 
 This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
-latency figures. The partition was rebuilt from synthesis at 3d34dad with
-two RTL fixes (the sequencer's constant bits outside their register, the
-chunk buffer's rings in one process each), input port buffers moved to
-their pins with an electrical repair at global route, and an ECO that
-puts the SRAM clock buffers on the M5 straps and repairs slew again after
-its hold repair. Its ECO route stopped at its fifteenth pass with 156
-violations, all in one spot of the strip inside the receive pins
-(`slice-eco-route-4`), and a route repair stage was stopped before it
-finished, so the layout (`slice-final-5`) keeps them. Its sixth `signoff
-run` (`slice-signoff-6`) passes 20 checks, rtl, equiv, gatesim,
-crossings and mutants among them. Its ir (0.27% and 0.35%) and electrical
-(no pin over) items are met, and the two checks failed only on their
-pending rows from the run before, which are removed since. It fails drc
-(26 markers), lvs (17 shorts), routing and clocks (port-register skew
-55.0 ps against 53.3 ps, clock-pin slew at 5 pins), all at or beside that
-spot, and leaves slack open (-17.3 ps setup at SS, -6.9 ps hold at FF at
-one endpoint).
-The partition's layout before it (32b03f0,
-`slice-signoff-5`) was clean in drc, lvs and routing but left rtl, ir,
-electrical and slack open. The top was last routed at 024b14d on that
-earlier partition: its second `signoff run` (`top-signoff-2`) passes 24
-checks, drc, lvs, routing, rtl and equiv among them, and leaves slack
-(-147.6 ps setup at SS, -43.2 ps hold at FF), electrical (3 slew pins),
-clocks (port-register skew 103 ps against 53 ps), ir (6.5% against 2.5%)
-and levels open. On the new partition's views, with a clock stage that
-now balances each clock gate's branch against the ungated registers, the
-top was taken to global route only (`top-groute-22`: -112.0 ps setup,
--11.2 ps hold at SS and -14.0 ps at FF, against -118.6, -40.2 and
--36.3 ps on the earlier views and clock stage).
+latency figures. The partition was rebuilt from its clock stage at
+f9a2968: the tree's crowded last-level branches are split in two, and the
+receive ports' hold margin at the tree is 25 ps instead of 40. The strip
+inside its receive pins, where the route of the layout before stopped with
+156 violations, now holds 626 delay cells instead of 747, and the ECO's
+route converged in seven passes (`slice-eco-route-5`). Its seventh
+`signoff run` (`slice-signoff-7`) finds drc, lvs, routing, clocks, ir
+and electrical clean; drc, lvs, routing and clocks failed there only on
+their pending rows from the layout before, which are removed since. It
+leaves slack open, the partition's only open item: -0.6 ps setup at SS at
+one input, -4.1 ps at 13 outputs, and -9.8 ps hold at FF at one scan hop.
+The top was rebuilt on that partition's views at 104de90, with the timing
+ECO after its route that both levels now run, to its ECO (`top-eco-1`:
+-23.1 ps setup at 4 endpoints, hold met on its own estimates). Its ECO
+route was killed twice by the kernel for memory beside the partition's
+sign-off, and a third run had not finished when this status was written,
+so the rebuilt top has no routed layout, final stage or sign-off run.
+The top's last sign-off run stands on its layout of 024b14d over the
+partition's layout of 32b03f0 (`top-signoff-2`: 24 checks pass; slack,
+electrical, clocks, ir and levels open).
 Every miss stands in `signoff/pending` with its figure and cause.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
@@ -60,29 +51,32 @@ The SRAM has a typical view only, so figures through it are estimates.
 | least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
 | one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
 | one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, b77360d |
-| mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, slice-signoff-6 |
+| mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, slice-signoff-7 |
 | mutants caught, top (all, control) | 85%, 70% | 93.3%, 85% | mutants, CI dry run of 01601bd |
 | line and branch coverage, partition | 90%, 90% | 99.0%, 97.7% | make coverage, 40723bb |
 | line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 40723bb |
 | partition cells at synthesis (estimate) | about 26,000 | 78,852 | slice-synth-4, 3d34dad |
 | placed setup slack at SS, partition | about -53 ps or better | -12.0 ps | slice-place-6, b77360d |
 | placed setup slack at SS, top | about -53 ps or better | -18.2 ps | top-place-6, 2449be4 |
-| setup slack at SS after the clock tree, partition | 0 | -45.7 ps | slice-cts-7, 3d34dad |
-| setup slack at SS after the clock tree, top | 0 | -128.1 ps | top-cts-22, 63b410f (partition views of slice-final-5) |
-| setup and hold slack at global route, top (SS; hold SS, FF) | 0 | -112.0 ps; -11.2 ps, -14.0 ps | top-groute-22, 63b410f |
-| global route overflow, partition | 0 | 2, left to the detailed router | slice-groute-12, 3d34dad |
-| global route overflow, top | 0 | 0 | top-groute-22, 63b410f |
+| setup slack at SS after the clock tree, partition | 0 | -46.1 ps | slice-cts-8, f9a2968 |
+| setup slack at SS after the clock tree, top | 0 | -65.2 ps | top-cts-23, 104de90 (partition views of slice-final-6) |
+| setup and hold slack at global route, top (SS; hold SS, FF) | 0 | -70.8 ps; -56.1 ps, -36.2 ps | top-groute-23, 104de90 |
+| setup and hold slack after the ECO, top (SS; estimate) | 0 | -23.1 ps (4 endpoints); 10.0 ps | top-eco-1, 104de90 |
+| global route overflow, partition | 0 | 0 | slice-groute-13, f9a2968 |
+| global route overflow, top | 0 | 0 | top-groute-23, 104de90 |
 | detailed route violations, top | 0 | 0 after 5 passes, 51 min | top-droute-3, 024b14d |
 | detailed route violations, partition | 0 | 0 after 10 passes, 1 h 46 min (ECO route) | slice-eco-route-1, af83758 |
 | detailed route violations, partition, second ECO | 0 | 4,293 after 9 passes, stopped | slice-eco-route-2, 34f32a0 |
 | detailed route violations, partition, third ECO | 0 | 0 after 7 passes, 1 h 41 min | slice-eco-route-3, 32b03f0 |
 | detailed route violations, partition, fourth ECO | 0 | 156 after 15 passes, 2 h 19 min (missed) | slice-eco-route-4, 0ce8386 |
-| setup slack at SS, routed partition, sign-off | 0 | -17.3 ps, 110 endpoints | slice-signoff-6, layout of 3d34dad to 0ce8386 |
-| routing, DRC and LVS, routed partition, sign-off | clean | 156 router violations, 26 DRC markers, 17 shorts in one spot (missed) | slice-signoff-6, layout of 3d34dad to 0ce8386 |
-| hold slack, routed partition, sign-off (FF) | 0 | -6.9 ps (1 endpoint) | slice-signoff-6, layout of 3d34dad to 0ce8386 |
-| slew at SS, routed partition, sign-off | at most 0.32 ns | none over | slice-signoff-6, layout of 3d34dad to 0ce8386 |
-| static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.27%, 0.35% | slice-signoff-6, layout of 3d34dad to 0ce8386 |
-| power, partition, sign-off (estimate) | no limit set | 80.3 mW | slice-signoff-6, layout of 3d34dad to 0ce8386 |
+| detailed route violations, partition, fifth ECO | 0 | 0 after 7 passes, 1 h 42 min | slice-eco-route-5, f9a2968 |
+| setup slack at SS, routed partition, sign-off | 0 | -0.6 ps (1 endpoint); -4.1 ps at 13 outputs | slice-signoff-7, layout of f9a2968 |
+| routing, DRC and LVS, routed partition, sign-off | clean | clean | slice-signoff-7, layout of f9a2968 |
+| hold slack, routed partition, sign-off (FF) | 0 | -9.8 ps (1 endpoint) | slice-signoff-7, layout of f9a2968 |
+| slew at SS, routed partition, sign-off | at most 0.32 ns | none over | slice-signoff-7, layout of f9a2968 |
+| static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.25%, 0.34% | slice-signoff-7, layout of f9a2968 |
+| power, partition, sign-off (estimate) | no limit set | 80.2 mW | slice-signoff-7, layout of f9a2968 |
+| port-register skew and clock-pin slew, partition, sign-off | 53.3 ps; 60 ps at TT | 35.5 ps at SS; 56.8 ps | slice-signoff-7, layout of f9a2968 |
 | setup slack at SS, routed top, sign-off | 0 | -147.6 ps, 1,605 endpoints | top-signoff-2, 024b14d layout |
 | hold slack at FF, routed top, sign-off | 0 | -43.2 ps (42 endpoints) | top-signoff-2, 024b14d layout |
 | slew at SS, routed top, sign-off | at most 0.32 ns | 3 pins over, worst 0.345 ns | top-signoff-2, 024b14d layout |
@@ -91,47 +85,43 @@ The SRAM has a typical view only, so figures through it are estimates.
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, 3d34dad |
 | scan shift through every chain, routed | every chain | all 16 slice chains (four in each slice) and the top's 2 shift | make scan-shift, 024b14d layout |
 | top utilization, routed | no target set | 83.6% | measure_layout, top-final-2 |
-| partition utilization, routed | 52% | 52.8% (missed) | measure_layout, slice-final-5 |
-| SLVT share of cells, partition, routed | at most 32% | 2.3% | measure_layout, slice-final-5 |
-| clock insertion at SS and FF, partition | no limit set | 351.8 to 453.9 ps (skew 102.1 ps), 206.9 to 275.3 ps (skew 68.4 ps) | measure_clocks 63b410f, slice-final-5 |
+| partition utilization, routed | 52% | 52.7% (missed) | measure_layout, slice-final-6 |
+| SLVT share of cells, partition, routed | at most 32% | 2.4% | measure_layout, slice-final-6 |
+| clock insertion at SS and FF, partition | no limit set | 353.7 to 433.1 ps (skew 79.3 ps), 207.1 to 254.3 ps (skew 47.2 ps) | measure_clocks 63b410f, slice-final-6 |
 | clock insertion at SS and FF, top (clk) | no limit set | 597.6 to 830.7 ps (skew 233.1 ps), 381.5 to 523.7 ps (skew 142.2 ps) | measure_clocks 63b410f, top-final-2 |
 
 ### Routed outlines
 
 The outlines that the routed layouts use, as `scripts/measure_layout.tcl`
-reads them from the final databases (partition layout of `slice-final-5`,
+reads them from the final databases (partition layout of `slice-final-6`,
 top layout of 024b14d, `make measurements`). They are stated here so that
 later layouts can take them as goals.
 
 | level | die (box) | core: rows and macros | utilization, routed |
 |---|---|---|---|
-| `sat_slice` | 226.0 x 235.0 um | 50,682 um2 | 52.8% (target 52%) |
+| `sat_slice` | 226.0 x 235.0 um | 50,682 um2 | 52.7% (target 52%) |
 | `sat_top` | 590.0 x 486.0 um, notched | 262,059 um2, the four slices counted as macros | 83.6% |
 
 ## Open
 
-- Partition route: the ECO's route of the rebuild stopped at its
-  fifteenth pass with 156 violations, all within x 200 to 240 um and
-  y 160 to 180 um among the receive ports' nets in the strip inside the
-  pins (`slice-eco-route-4`), where sign-off finds DRC markers and shorts
-  (`slice-signoff-6`). The ECO of 32b03f0 converged in seven passes; this
-  one changed 1,262 cells against 832, after a global route stage that now
-  adds an electrical repair (278 buffers). In the spot, cells cover 74%
-  of the area in both layouts, a third of them hold buffers on the
-  receive ports from the clock stage; which change tipped the route has
-  not been read. The route repair stage
-  ([flow/route_repair.tcl](flow/route_repair.tcl)) took the time of a full
-  route in its first pass and was stopped, so it is outside the default
-  flow. The placer also packs the logic into the northern two thirds and
-  against the pins, and leaves the south-east quarter empty
+- Partition slack, its only open item in `slice-signoff-7`: -0.6 ps
+  setup at SS on `chunk_data[193]`, whose input carries three delay cells
+  from the clock stage's hold repair, and -4.1 ps at 13 `rsp_tx_data`
+  outputs; hold -9.8 ps at FF and -2.9 ps at TT at one scan hop in the
+  record slots (`u_slots/store_record[149]` to
+  `u_slots/g_record[2].record[201]`), which the ECO met on the wires before
+  its route. There is no ECO on the final routed database; the route
+  repair stage ([flow/route_repair.tcl](flow/route_repair.tcl)), which
+  could carry one, took the time of a full route in its one trial.
+- The partition's utilization after routing is 52.7% against its 52%
+  target (98,489 cells). The placer packs the logic into the northern two
+  thirds and against the pins and leaves the south-east quarter empty
   ([runs/sat_slice_route.png](runs/sat_slice_route.png)).
-- Partition slack: -17.3 ps setup at SS at 110 endpoints (worst
-  `rsp_rx_data_q[5]` into the walker) and -8.3 ps at the `rsp_tx_data[48]`
-  output; hold -6.9 ps at FF at one scan hop in the record slots. The ECO
-  judges these on its own estimates; there is no ECO on the final routed
-  database.
-- The partition's utilization after routing is 52.8% against its 52%
-  target (98,841 cells).
+- The clock stage's hold repair puts 12,983 delay cells and buffers into
+  the partition (`slice-cts-8`). In a 10 x 21 um window of the receive
+  strip inside the pins, the cells that reach into it cover 100.3% of its
+  area (104.8% before). The route converged there in `slice-eco-route-5`
+  but not in `slice-eco-route-4`, so the margin is small.
 - Top setup: -147.6 ps at SS at 1,605 endpoints in sign-off, -154.4 ps in
   flat timing (`top-signoff-2`, layout of 024b14d). The worst paths leave
   the slices into the crossbars, whose flops the top's clk tree clocks
@@ -144,12 +134,14 @@ later layouts can take them as goals.
   worst since clk_axi leads its partner flops by 160 ps. The crossbars'
   same-cycle readies between slices miss in flat timing by up to 140 ps.
 - Top hold: -50.0 ps at SS and -43.2 ps at FF (42 endpoints at FF), on
-  scan hops between the crossbars' flops about 200 ps apart in the tree.
-  Hold was met after the clock stage and missed from global route on;
-  the top has no timing ECO after its route. The clock stage now delays
-  the clock gates' branches to the ungated registers (8c484f1), judged at
-  global route only (-11.2 ps at SS, -14.0 ps at FF in `top-groute-22`);
-  the top has not been routed with it.
+  scan hops between the crossbars' flops about 200 ps apart in the tree
+  (`top-signoff-2`). Hold was met after the clock stage and missed from
+  global route on. Since f9a2968 the top runs the timing ECO after an
+  initial route, as the partition does: on the rebuild of 104de90 it
+  repaired hold from -40.8 ps at SS and -26.7 ps at FF to its margin on
+  its own estimates (`top-eco-1`), and left -23.1 ps of setup at
+  4 endpoints. The rebuilt top has not been routed to the end, so none of
+  this is judged on its routed wires yet.
 - Top clocks: port-register skew 103.4 ps at SS against 53.3 ps, and
   clock-pin slew of 107 ps at TT at 11 pins in the distributor.
 - Top electrical: 3 slew pins at SS (66 in `top-signoff-1`).
