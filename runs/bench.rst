@@ -338,3 +338,82 @@ against the specification or has a directed case; they stand as listed
 survivors. The partition's draw is unchanged: the sign-off run
 ``slice-signoff-6`` caught 30 of 30 and 15 of 20, with survivors 90, 94,
 95, 104 and 108 as above.
+
+Mutant 110 of the top's draw
+----------------------------
+
+Mutant 110 makes the age comparison in the slots' ``limit_load`` always
+true. The mutated netlist places it on slot 5 of slice 0. A recall that
+reaches that slot under its lease after an earlier recall then always
+replaces the holder's waiter, whereas the design keeps the older of the two.
+With a younger waiter in its place, the holder would walk attached packets
+that are younger than the first waiter ahead of it.
+
+We read it against the specification (interface, Record lease protocol) and
+found no sequence of packets at the top's ports that brings this about, so
+no case was added. The reasons are these.
+
+* A home sends a recall under a lease in two cases only. One follows the
+  grant and names the oldest waiter still queued, and another is sent when
+  a queued fetch becomes the oldest waiter. Every later recall of a lease
+  therefore names a waiter older than all earlier ones, and the last waiter
+  named is also the oldest.
+* The grant's recall waits in the home's follow-up register, which holds the
+  second stage, so no later recall of that lease can leave the home ahead
+  of it. A crossbar source sends one message at a time and the slots take
+  responses without a queue, so recalls reach the slot in the order in
+  which they left.
+* At most 64 sequence numbers are in use, and they are freed in order. A
+  queued waiter and the holder's current waiter are both unfinished, so the
+  seven-bit comparison orders them exactly.
+
+The removed comparison is thus true in every cycle in which it is read, and
+the mutant is equivalent in the assembled top. At the partition's own ports
+a younger recall could arrive, so this holds for the top only.
+
+We applied the mutation by hand to a copy of the RTL kept outside the
+repository, once on slot 5 of slice 0 and once on every slot of slice 0. A
+monitor in the copy counted, on every slot of the four slices, the recalls
+that arrive under a lease already recalled, and those among them that name
+a waiter not older than the current one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - twelve runs
+     - later recalls
+     - with a younger waiter
+   * - unmutated
+     - pass
+     - 206
+     - 0
+   * - slot 5 of slice 0 mutated
+     - pass
+     - 206 (7 on that slot)
+     - 0
+   * - every slot of slice 0 mutated
+     - pass
+     - 206 (55 on slice 0)
+     - 0
+
+The logs of both mutated builds, less their run times, are identical to
+those of the unmutated one. Twenty more ``mixed`` runs (seeds 4 to 23) on
+the build with every slot of slice 0 mutated gave 117 later recalls, none
+with a younger waiter, and logs identical to the unmutated build's.
+
+The sign-off runs below are on commit c2374e0, whose RTL and testbench this
+record leaves unchanged. ``--only lock,design,bench`` passed all twelve
+runs in 194,804 cycles, with 15.4 s of RTL simulation as the command
+reports it (21.9 s as the sum of the runs' own wall times). ``--only
+mutants`` at ``-j 2`` reported::
+
+    PASS  mutants      2 of 2 items passed, 1698 s
+    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+    85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The survivors are 18, 30, 104, 107 and 110, the same as in the draw above.
+Mutant 110 stays a survivor, because the command's two proofs for it
+ended without a result and no run can catch it. 104 and 107 have not yet been read
+against the specification. Neither the gate netlists nor coverage was run
+for this record.
