@@ -6,7 +6,7 @@ BUILD := build/$(LEVEL)
 SLICE_BUILD := build/sat_slice
 export LEVEL BUILD SLICE_BUILD THREADS
 
-.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco eco_route route_repair final gds views route check-floorplan flow-ci FORCE
+.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco eco_route route_repair vt_swap final gds views route check-floorplan flow-ci FORCE
 
 # RTL FILES
 # From the level's design file where there is one, else every file of the level's folders.
@@ -165,9 +165,19 @@ $(BUILD)/route_repair.inputs: $(BUILD)/eco_route.odb flow/route_repair.tcl flow/
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.inputs
 	$(call openroad,route_repair,flow/route_repair.tcl,THREADS=$(ROUTE_THREADS))
 
-# The routed database that the final stage fills: that of the timing ECO's route, at both
+# THRESHOLD VOLTAGE ECO
+# Flavour swaps on the routed database for the last setup and hold misses. No wire changes, so
+# the ECO route's parasitics serve.
+$(BUILD)/vt_swap.inputs: $(BUILD)/eco_route.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS))
+
+$(BUILD)/vt_swap.odb: $(BUILD)/vt_swap.inputs
+	$(call openroad,vt_swap,flow/vt_swap.tcl)
+	$(call openroad,vt_apply,flow/vt_apply.tcl)
+
+# The routed database that the final stage fills: that of the threshold voltage ECO, at both
 # levels.
-FINAL_FROM ?= eco_route
+FINAL_FROM ?= vt_swap
 
 # FILL, NETLIST AND PARASITICS
 # The final stage also writes the DEF, the netlist without physical cells, the extracted SPEF
@@ -222,6 +232,7 @@ detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 eco_route: $(BUILD)/eco_route.odb
 route_repair: $(BUILD)/route_repair.odb
+vt_swap: $(BUILD)/vt_swap.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
