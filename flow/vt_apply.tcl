@@ -7,6 +7,24 @@ source [file dirname [info script]]/report.tcl
 read_db $build/eco_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+# The flavours differ only in their implant layers, which the LEF draws as obstructions.
+proc layout_of {master} {
+    set shapes {}
+    foreach term [$master getMTerms] {
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                lappend shapes [list [$term getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ni {ROUTING CUT}} continue
+        lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
 set list [open $build/vt_swap.txt]
 set swaps [split [string trim [read $list]] "\n"]
 close $list
@@ -16,12 +34,9 @@ foreach swap $swaps {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
         utl::error FLW 134 "Swap list: $name is not a $from in the routed database."
     }
-    set old [$inst getMaster]
     set new [$db findMaster $to]
-    set old_pins [lsort [lmap term [$old getMTerms] {$term getName}]]
-    set new_pins [lsort [lmap term [$new getMTerms] {$term getName}]]
-    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] || $old_pins ne $new_pins} {
-        utl::error FLW 135 "Swap list: $to does not share the footprint and pins of $from."
+    if {$new eq "NULL" || [layout_of [$inst getMaster]] ne [layout_of $new]} {
+        utl::error FLW 135 "Swap list: $to does not have the size, pins and obstructions of $from."
     }
     $inst swapMaster $new
 }

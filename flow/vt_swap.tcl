@@ -11,7 +11,6 @@ source [file dirname [info script]]/report.tcl
 read_db $build/eco_route.odb
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
-set_cell_choice
 read_sdc_strict flow/sdc/${design}_func.sdc
 set_parasitics
 foreach corner {SS TT FF} {
@@ -20,9 +19,9 @@ foreach corner {SS TT FF} {
 report_stage vt_swap_before {SS TT FF}
 
 # A swap here marks its nets for the global router, which must be running: without it the
-# session stops in GlobalRouter::addDirtyNet. The repair and the incremental route's end then
-# destroy the marked nets' wires (42 and 67 nets in the first trials of this stage), so this
-# session's database is not saved.
+# session stops in GlobalRouter::addDirtyNet. The incremental route's end then destroys the
+# marked nets' wires (67 nets in the first trial of this stage), so this session's database is
+# not saved.
 set top_layer [expr {$design eq "sat_top" ? $top_top_layer : $partition_top_layer}]
 set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
 global_route -start_incremental
@@ -33,26 +32,25 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# SETUP
-# Faster flavours on the failing paths at SS, with 5 ps to spare, since the flow's slack read
-# 2.8 ps below sign-off's at the worst output (slice-signoff-7).
-repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -max_iterations 200
-
-# HOLD
-# For each endpoint short of the hold margin at TT or FF, the cells of its data path take a
-# slower flavour one at a time, while setup through each keeps the setup margin at SS. A scan
-# hop from QN straight to SI has no cell but its flops: swapped to RVT, the launching flop of the
-# one short hop after the ECO route of f9a2968 gained 8.4 ps at FF of the 9.8 that it lacked.
-# The leaf clock buffer of the launching flop comes last, if every flop that it clocks keeps
-# both margins.
-set hold_margin 3
+# SWAPS
+# A cell only changes flavour, its name otherwise kept, since only the flavours of one cell share
+# their pins and obstructions. The resizer's own threshold voltage move also takes cells of
+# another drive or family with the same footprint (HB4xp67 for BUFx4, BUFx10 for BUFx12f), whose
+# pins lie elsewhere. A swap is kept only if its endpoint gains and every guarded pin keeps its
+# margin or, where it already lacked it, loses nothing.
 set setup_margin 5
-proc slower_cell {name} {
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name - stem flavour]} {
+set hold_margin 3
+set faster {R L SL}
+set slower {SL L R}
+proc next_flavour {name order} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name - stem flavour]} {
         return ""
     }
-    set next $stem[expr {$flavour eq "SL" ? "L" : "R"}]
-    return [expr {[get_lib_cells -quiet */$next] eq "" ? "" : $next}]
+    set next [lindex $order [expr {[lsearch -exact $order $flavour] + 1}]]
+    if {$next eq "" || [get_lib_cells -quiet */$stem$next] eq ""} {
+        return ""
+    }
+    return $stem$next
 }
 proc worst_slack {pins kind corners} {
     set worst 1e30
@@ -78,67 +76,107 @@ proc data_pins {inst} {
     }
     return $pins
 }
-# One swap, kept only if the endpoint gains and the listed pins keep their margins or, where
-# they already lacked them, lose nothing. A flop's own data inputs are always listed, since a
-# slower flop has a longer hold time.
-proc try_swap {inst endpoint setup_pins hold_pins} {
-    global setup_margin hold_margin
+# Each guard is a list of pins, max or min, its corners and its margin.
+proc try_swap {inst order endpoint goal guards} {
     set original [get_property $inst ref_name]
-    set candidate [slower_cell $original]
+    set candidate [next_flavour $original $order]
     if {$candidate eq ""} {
         return 0
     }
-    lappend hold_pins {*}[data_pins $inst]
-    set old_end [worst_slack [list $endpoint] min {TT FF}]
-    set old_setup [worst_slack $setup_pins max SS]
-    set old_hold [worst_slack $hold_pins min {TT FF}]
+    set old_goal [worst_slack [list $endpoint] {*}$goal]
+    set old_guards [lmap guard $guards {worst_slack [lindex $guard 0] [lindex $guard 1] [lindex $guard 2]}]
     replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
-    set new_setup [worst_slack $setup_pins max SS]
-    set new_hold [worst_slack $hold_pins min {TT FF}]
-    if {[worst_slack [list $endpoint] min {TT FF}] <= $old_end
-        || ($new_setup < $setup_margin && $new_setup < $old_setup)
-        || ($new_hold < $hold_margin && $new_hold < $old_hold)} {
+    set kept [expr {[worst_slack [list $endpoint] {*}$goal] > $old_goal}]
+    foreach guard $guards old $old_guards {
+        lassign $guard pins kind corners margin
+        set new [worst_slack $pins $kind $corners]
+        if {$new < $margin && $new < $old} {
+            set kept 0
+        }
+    }
+    if {!$kept} {
         replace_cell $inst [lindex [get_lib_cells */$original] 0]
         return 0
     }
-    utl::info FLW 130 "Hold: [get_full_name $inst] from $original to $candidate, [get_full_name $endpoint] at [format %.1f [worst_slack [list $endpoint] min {TT FF}]] ps."
+    utl::info FLW 130 "[get_full_name $inst] from $original to $candidate, [get_full_name $endpoint] at [format %.1f [worst_slack [list $endpoint] {*}$goal]] ps."
     return 1
 }
 proc pin_object {name} {
     set pin [get_pins -quiet $name]
     return [expr {$pin eq "" ? [get_ports $name] : $pin}]
 }
-
-# The short endpoints are listed before any swap, since a new timing search frees the paths of
-# the last one.
-set targets [dict create]
-foreach corner {TT FF} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $hold_margin] {
-        set endpoint [get_full_name [get_property $path endpoint]]
-        if {[dict exists $targets $endpoint]} continue
-        set cells {}
-        foreach point [get_property $path points] {
-            set inst [get_cells -quiet -of_objects [get_pins -quiet [get_full_name [get_property $point pin]]]]
-            if {$inst ne "" && [lsearch -exact $cells [get_full_name $inst]] < 0} {
-                lappend cells [get_full_name $inst]
-            }
+# The cells of an endpoint's worst path, listed before any swap, since a new timing search
+# frees the paths of the last one.
+proc path_cells {endpoint kind corner} {
+    set path [lindex [find_timing_paths -path_delay $kind -corner $corner -to $endpoint] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+        set inst [get_cells -quiet -of_objects [get_pins -quiet [get_full_name [get_property $point pin]]]]
+        if {$inst ne "" && [lsearch -exact $cells [get_full_name $inst]] < 0} {
+            lappend cells [get_full_name $inst]
         }
-        dict set targets $endpoint [list [get_full_name [get_property $path startpoint]] $cells]
+    }
+    return [list [get_full_name [get_property $path startpoint]] $cells]
+}
+proc short_endpoints {kind corners margin} {
+    set names {}
+    foreach corner $corners {
+        foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+            lappend names [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# SETUP
+# Faster flavours on the worst path into each endpoint short of the setup margin at SS, in up
+# to four rounds as the worst path moves. The margin is 5 ps, since the flow's slack read 2.8 ps
+# below sign-off's at the partition's worst output (slice-signoff-7). Hold through the cell and
+# at a flop's own inputs is guarded at every corner.
+set setup_swaps 0
+set setup_left 0
+foreach name [short_endpoints max SS $setup_margin] {
+    set endpoint [pin_object $name]
+    for {set round 0} {$round < 4} {incr round} {
+        if {[worst_slack [list $endpoint] max SS] >= $setup_margin} break
+        set gained 0
+        foreach cell [lindex [path_cells $endpoint max SS] 1] {
+            set inst [get_cells $cell]
+            set pins [concat [output_pins $inst] [data_pins $inst]]
+            set guards [list [list $pins min {SS TT FF} $hold_margin] [list [data_pins $inst] max SS $setup_margin]]
+            incr gained [try_swap $inst $faster $endpoint {max SS} $guards]
+            if {[worst_slack [list $endpoint] max SS] >= $setup_margin} break
+        }
+        incr setup_swaps $gained
+        if {!$gained} break
+    }
+    if {[worst_slack [list $endpoint] max SS] < $setup_margin} {
+        incr setup_left
+        utl::warn FLW 131 "Setup: $name stays at [format %.1f [worst_slack [list $endpoint] max SS]] ps."
     }
 }
+
+# HOLD
+# Slower flavours on the worst path into each endpoint short of the hold margin, with setup
+# through the cell and at a flop's own inputs guarded at SS. A scan hop from QN straight to SI
+# has no cell but its flops: swapped to RVT, the launching flop of the one short hop after the
+# ECO route of f9a2968 gained 8.4 ps at FF of the 9.8 that it lacked. The leaf clock buffer of
+# the launching flop comes last, if every flop that it clocks keeps both margins.
 set hold_swaps 0
 set hold_left 0
-dict for {endpoint_name target} $targets {
-    lassign $target start cells
-    set endpoint [pin_object $endpoint_name]
-    foreach name $cells {
-        if {[worst_slack [list $endpoint] min {TT FF}] >= $hold_margin} break
-        set inst [get_cells $name]
-        incr hold_swaps [try_swap $inst $endpoint [output_pins $inst] {}]
+foreach name [short_endpoints min {SS TT FF} $hold_margin] {
+    set endpoint [pin_object $name]
+    lassign [path_cells $endpoint min FF] start cells
+    foreach cell $cells {
+        if {[worst_slack [list $endpoint] min {SS TT FF}] >= $hold_margin} break
+        set inst [get_cells $cell]
+        set guards [list [list [output_pins $inst] max SS $setup_margin] \
+            [list [data_pins $inst] max SS $setup_margin] [list [data_pins $inst] min {SS TT FF} $hold_margin]]
+        incr hold_swaps [try_swap $inst $slower $endpoint {min {SS TT FF}} $guards]
     }
     set start_inst [get_cells -quiet -of_objects [get_pins -quiet $start]]
-    if {[worst_slack [list $endpoint] min {TT FF}] < $hold_margin && $start_inst ne ""} {
+    if {[worst_slack [list $endpoint] min {SS TT FF}] < $hold_margin && $start_inst ne ""} {
         set clock_pin [lindex [get_pins -of_objects $start_inst -filter "is_register_clock==1"] 0]
         set leaf [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
         if {$leaf ne ""} {
@@ -149,12 +187,13 @@ dict for {endpoint_name target} $targets {
                 lappend setup_pins {*}[output_pins $flop]
                 lappend hold_pins {*}[data_pins $flop]
             }
-            incr hold_swaps [try_swap $leaf $endpoint $setup_pins $hold_pins]
+            set guards [list [list $setup_pins max SS $setup_margin] [list $hold_pins min {SS TT FF} $hold_margin]]
+            incr hold_swaps [try_swap $leaf $slower $endpoint {min {SS TT FF}} $guards]
         }
     }
-    if {[worst_slack [list $endpoint] min {TT FF}] < $hold_margin} {
+    if {[worst_slack [list $endpoint] min {SS TT FF}] < $hold_margin} {
         incr hold_left
-        utl::warn FLW 131 "Hold: $endpoint_name stays at [format %.1f [worst_slack [list $endpoint] min {TT FF}]] ps."
+        utl::warn FLW 131 "Hold: $name stays at [format %.1f [worst_slack [list $endpoint] min {SS TT FF}]] ps."
     }
 }
 
@@ -170,5 +209,5 @@ foreach inst [$block getInsts] {
 }
 close $list
 file rename -force $build/vt_swap.txt.tmp $build/vt_swap.txt
-utl::info FLW 132 "Threshold voltage ECO: $swapped cells swapped, $hold_swaps of them for hold; $hold_left hold endpoints short of the margin."
+utl::info FLW 132 "Threshold voltage ECO: $swapped cells swapped, $setup_swaps for setup and $hold_swaps for hold; $setup_left setup and $hold_left hold endpoints short of their margins."
 report_stage vt_swap_chosen {SS TT FF}
