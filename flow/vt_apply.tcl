@@ -64,9 +64,9 @@ save_stage vt_swap
 # On the ECO route's parasitics, which the swaps leave valid.
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
-read_sdc_strict flow/sdc/${design}_func.sdc
 set_parasitics
 foreach corner {SS TT FF} {
     read_spef -corner $corner $build/eco_route.spef
 }
+read_sdc_strict flow/sdc/${design}_func.sdc
 report_stage vt_swap {SS TT FF}

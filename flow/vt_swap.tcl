@@ -8,14 +8,19 @@ source [file dirname [info script]]/report.tcl
 # SS at 21 endpoints and -9.8 ps of hold at FF at one scan hop (slice-final-6), and a route after
 # any new cell takes 25 minutes at the least. This session chooses the swaps and lists them, and
 # flow/vt_apply.tcl makes them on the routed database.
+
+# The parasitics are read ahead of the SDC, whose port budgets take the register nearest the
+# mean clock arrival as the SDC is read. Read after it, they left that register 25 ps later than
+# sign-off's at SS, and rsp_tx_data[244] read 24.4 ps of slack here and -0.7 ps in sign-off
+# (slice-signoff-8).
 read_db $build/eco_route.odb
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
-read_sdc_strict flow/sdc/${design}_func.sdc
 set_parasitics
 foreach corner {SS TT FF} {
     read_spef -corner $corner $build/eco_route.spef
 }
+read_sdc_strict flow/sdc/${design}_func.sdc
 report_stage vt_swap_before {SS TT FF}
 
 # A swap here marks its nets for the global router, which must be running: without it the
