@@ -471,3 +471,93 @@ route):
   read 20,961 violations after its initial pass and 4,080 after the
   first optimization pass (38 min in); it had not finished when these
   records were written, and its result is not recorded.
+
+ECO route, final stage and fourth sign-off run
+----------------------------------------------
+
+Run alone on the machine, the ECO route of ``top-eco-1`` converged
+(``top-eco-route-4``, 55 min, 32.3 GB). The router's violations after
+each pass were 20,961, 4,080, 3,407, 151, 28, 6, 6 and 0. The final stage
+(``top-final-2``) read, on its own extraction:
+
+::
+
+    final SS: setup WNS -30.9 ps, TNS -0.1 ns, hold WNS -14.3 ps.
+    final TT: setup WNS 96.3 ps, TNS 0.0 ns, hold WNS -13.1 ps.
+    final FF: setup WNS 147.2 ps, TNS 0.0 ns, hold WNS -14.3 ps.
+
+``signoff run -j 8 signoff/sat_top.toml --record`` on this layout
+(``top-signoff-4``, 50 min, beside the partition's stages) ended
+``SIGNOFF OPEN sat_top (not signed off): 24 passed; open: ir, slack,
+clocks, electrical, levels``. drc, lvs and routing pass on the top for the
+first time since the layout of 024b14d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-signoff-2`` (024b14d)
+     - ``top-signoff-4`` (c2374e0)
+   * - setup at SS
+     - -147.6 ps, 1,605 endpoints
+     - -30.9 ps, 15 endpoints, 0.113 ns in all
+   * - hold
+     - -50.0 ps at SS, -43.2 ps at FF (42 endpoints at FF)
+     - -14.3 ps at SS and FF, -13.1 ps at TT (1 endpoint)
+   * - port-register skew on clk at SS (at most 53.3 ps)
+     - 103.4 ps, 799 of 1,017 registers
+     - 63.9 ps, 1 of 1,016 registers
+   * - clock-pin slew at TT (at most 60 ps)
+     - 107 ps, 11 pins
+     - 150.2 ps, 11 pins
+   * - slew at SS (at most 0.32 ns)
+     - 3 pins
+     - 1 pin, 0.332 ns
+   * - static drop, VDD and VSS (at most 2.5%)
+     - 6.52%, 5.94%
+     - 6.53%, 5.95%
+   * - power (estimate)
+     - 334.5 mW
+     - 335.2 mW
+
+- The worst setup paths leave one slice's request or response output and
+  end at another slice's ready input or at a crossbar's receive flop in
+  the same cycle. The worst, ``u_slice3/req_tx_data[1]`` to
+  ``u_slice0/req_tx_ready``, spends 546 ps in the slice's view and 310 ps
+  in three gates of the fetch crossbar's arbitration, all SLVT already.
+- The one hold endpoint is a scan hop from
+  ``u_writeback_xbar/rx_data[263]`` straight to the SI pin of
+  ``u_reg_file/counter[7][6]``, clocked 704.5 and 788.6 ps at SS.
+- The port skew miss is the core reset synchronizer's second stage,
+  clocked at 815.8 ps against the port registers' mean of 751.9 ps. The
+  clock-pin slew miss is at 11 flops of the distributor
+  (``u_distributor/slice_desc_valid[1]``).
+- IR: the worst nodes are again the slices' centres. The check feeds each
+  slice's 80.2 mW in at the midpoint of each of its 43 M6 straps, 15.7 um
+  from the nearest M7 strap of the top, where about 1 mA flows in from
+  each side along 0.288 um of M6. The top's own cells read 2.93% on VDD
+  (``clkbuf_leaf_2_clk_regs``) and 2.66% on VSS (``clkbuf_leaf_0_clk_regs``),
+  both in the 8 um strip between stacked slices, so the top misses its
+  2.5% share on its own cells too (``ir/VDD.voltage.csv`` and
+  ``VSS.voltage.csv`` of the run, read with awk).
+- levels reads the partition's last sign-off report (``slice-signoff-7``),
+  which failed.
+
+Threshold voltage ECO on the top
+--------------------------------
+
+The partition's new threshold voltage ECO (``flow/vt_swap.tcl`` and
+``flow/vt_apply.tcl``, 1208a25) was tried on ``top-eco-route-4`` in a
+scratch copy of the build, followed by the final stage and ``signoff run
+--only slack`` (``top-vt-trial-1``). It changed 30 cells' flavours, 27
+for setup and 3 for hold (the scan hop's two flops and the launching
+flop's leaf clock buffer to RVT). Sign-off then found hold met at every
+corner in both modes and setup at -30.9 ps at 7 endpoints, 0.041 ns in
+all. The worst endpoint keeps its slack, since every cell on its path is
+SLVT. A rebuild of the top on ``slice-final-7`` with the stage in its flow
+reached global route (clock stage -97.9 ps and -2.9 ns at SS; global
+route with no overflow, -73.8 ps and -13.6 ns, hold -2.6 ps at SS and
+-21.8 ps at FF on estimates) and was stopped there, since the partition's
+stage changed again (48bad37); its build was lost with the machine. The
+remaining setup paths need the crossbars' readies registered, which is
+an RTL change.
