@@ -1103,12 +1103,85 @@ figure.
      - \-
      - clean: no marker, short, open or router violation
      - 22 checks pass; drc, lvs, routing and clocks failed only on stale pending rows (removed); port skew 35.5 ps; IR 0.25%, 0.34%; 80.2 mW (estimate)
+   * - ``top-eco-route-4``
+     - c2374e0
+     - ECO route of ``top-eco-1`` (every signal net from the ECO's guides), alone on the machine
+     - -30.9
+     - -0.1
+     - -14.3
+     - \-
+     - 20,961 after the initial pass, then 4,080, 3,407, 151, 28, 6, 6 and 0 (55 min, 32.3 GB)
+     - \-
+   * - ``top-final-2``
+     - c2374e0
+     - fill, netlist, SPEF and SDC of ``top-eco-route-4``
+     - -30.9
+     - -0.1
+     - -14.3 SS, -13.1 TT, -14.3 FF
+     - \-
+     - \-
+     - \-
+   * - ``top-signoff-4``
+     - c2374e0
+     - ``signoff run -j 8 --record`` on ``top-final-2`` (partition of ``slice-final-6``)
+     - -30.9 (15 endpoints)
+     - -0.11
+     - -14.3 SS, -13.1 TT, -14.3 FF (1 endpoint)
+     - \-
+     - clean: drc, lvs and routing pass
+     - 24 checks pass; open: slack, clocks (port skew 63.9 ps at 1 register), electrical (1 pin), ir (6.53%), levels; 335.2 mW (estimate)
+   * - ``slice-vt-trial-1`` to ``-4``
+     - c2374e0 and the uncommitted stage
+     - threshold voltage ECO on ``slice-eco-route-5``, trials of the stage before its commit
+     - -6.9 before, +5.5 after
+     - 0.0
+     - -9.8 FF before, +3.1 FF after
+     - \-
+     - the global router's incremental end and the resizer destroyed the wires of 67 and 42 swapped nets; the resizer also swapped 7 HB4xp67 cells for BUFx4, whose pins differ
+     - none kept: the stage now chooses in one session and swaps in another, flavours of one cell only
+   * - ``slice-vt-swap-1``
+     - 1208a25
+     - threshold voltage ECO on ``slice-eco-route-5``
+     - +5.5
+     - 0.0
+     - 19.6 SS, 13.8 TT, 3.1 FF
+     - \-
+     - every wire kept
+     - 26 cells change flavour: 20 for setup (7 HB4xp67 R to L, 13 flops L to SLVT), 6 for hold (5 flops L to RVT, one leaf clock buffer L to RVT)
+   * - ``slice-final-7``
+     - 1208a25
+     - fill, netlist, SPEF, SDC, GDS and views of ``slice-vt-swap-1``
+     - +5.5
+     - 0.0
+     - 19.6 SS, 13.8 TT, 3.1 FF
+     - \-
+     - \-
+     - \-
+   * - ``top-vt-trial-1``
+     - 1208a25
+     - threshold voltage ECO and final stage on ``top-eco-route-4``, in a scratch copy, with ``signoff run --only slack``
+     - -30.9 (7 endpoints)
+     - -0.04
+     - 17.4 SS, 10.2 TT, 1.6 FF in the flow; met in sign-off
+     - \-
+     - \-
+     - 30 cells change flavour (27 for setup, 3 for hold); the worst endpoint keeps -30.9 ps, all SLVT already
+   * - ``slice-signoff-8``
+     - 1208a25
+     - ``signoff run -j 8 --record`` on ``slice-final-7``, stopped with the machine at 2,218 s
+     - -0.7 (4 outputs)
+     - 0.0
+     - met
+     - \-
+     - drc, lvs and routing pass
+     - every check reported by then passes but slack; the flow had read the four outputs 25 ps optimistic (SDC read before the parasitics)
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
 `coverage <coverage.rst>`_, `top-route <top_route.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
-is ``sat_slice_route.png`` (from ``slice-final-6``) and the routed top
-``sat_top_route.png`` (from ``top-final-1``), all drawn by
+is ``sat_slice_route.png`` (from ``slice-final-6``, whose cells ``slice-final-7``
+keeps in place) and the routed top ``sat_top_route.png`` (from
+``top-final-2``), all drawn by
 ``scripts/layout_picture.py`` with each unit in its own colour (``make
 pictures`` draws the placed ones; the routed ones take the final DEF).

@@ -21,26 +21,22 @@ recorded in [runs/](runs/runs.rst).
 
 This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
-latency figures. The partition was rebuilt from its clock stage at
-f9a2968: the tree's crowded last-level branches are split in two, and the
-receive ports' hold margin at the tree is 25 ps instead of 40. The strip
-inside its receive pins, where the route of the layout before stopped with
-156 violations, now holds 626 delay cells instead of 747, and the ECO's
-route converged in seven passes (`slice-eco-route-5`). Its seventh
-`signoff run` (`slice-signoff-7`) finds drc, lvs, routing, clocks, ir
-and electrical clean; drc, lvs, routing and clocks failed there only on
-their pending rows from the layout before, which are removed since. It
-leaves slack open, the partition's only open item: -0.6 ps setup at SS at
-one input, -4.1 ps at 13 outputs, and -9.8 ps hold at FF at one scan hop.
-The top was rebuilt on that partition's views at 104de90, with the timing
-ECO after its route that both levels now run, to its ECO (`top-eco-1`:
--23.1 ps setup at 4 endpoints, hold met on its own estimates). Its ECO
-route was killed twice by the kernel for memory beside the partition's
-sign-off, and a third run had not finished when this status was written,
-so the rebuilt top has no routed layout, final stage or sign-off run.
-The top's last sign-off run stands on its layout of 024b14d over the
-partition's layout of 32b03f0 (`top-signoff-2`: 24 checks pass; slack,
-electrical, clocks, ir and levels open).
+latency figures. The partition's layout of f9a2968 left only slack open
+in its seventh `signoff run` (`slice-signoff-7`). Both levels now end
+their flow with a threshold voltage ECO on the routed database
+([flow/vt_swap.tcl](flow/vt_swap.tcl), [flow/vt_apply.tcl](flow/vt_apply.tcl)),
+which swaps cells between flavours of one cell and keeps every wire. On
+the partition it swapped 26 cells (`slice-vt-swap-1`), and its eighth run
+(`slice-signoff-8`, stopped with the machine at 2,218 s) had found every
+check passing by then but slack, which missed by -0.7 ps at four response
+outputs only: the flow reads the SDC before the parasitics and so read
+those outputs 25 ps optimistic (runs/slice_route.rst, "Eighth sign-off
+run"). The stage reads them first since 48bad37, and the partition is
+being rebuilt from synthesis with it. The top, routed on the partition's
+layout of f9a2968 (`top-final-2`, c2374e0), routed clean and its fourth
+run (`top-signoff-4`) passes 24 checks and leaves slack (-30.9 ps setup at
+15 endpoints, -14.3 ps hold at one scan hop), clocks, electrical (one
+pin), ir and levels open.
 Every miss stands in `signoff/pending` with its figure and cause.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
@@ -70,6 +66,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 | detailed route violations, partition, third ECO | 0 | 0 after 7 passes, 1 h 41 min | slice-eco-route-3, 32b03f0 |
 | detailed route violations, partition, fourth ECO | 0 | 156 after 15 passes, 2 h 19 min (missed) | slice-eco-route-4, 0ce8386 |
 | detailed route violations, partition, fifth ECO | 0 | 0 after 7 passes, 1 h 42 min | slice-eco-route-5, f9a2968 |
+| setup slack at SS, routed partition, sign-off | 0 | -0.7 ps at 4 outputs; every other endpoint met | slice-signoff-8, layout of 1208a25 (stopped at 2,218 s) |
+| hold slack, routed partition, sign-off (all corners) | 0 | met | slice-signoff-8, layout of 1208a25 |
 | setup slack at SS, routed partition, sign-off | 0 | -0.6 ps (1 endpoint); -4.1 ps at 13 outputs | slice-signoff-7, layout of f9a2968 |
 | routing, DRC and LVS, routed partition, sign-off | clean | clean | slice-signoff-7, layout of f9a2968 |
 | hold slack, routed partition, sign-off (FF) | 0 | -9.8 ps (1 endpoint) | slice-signoff-7, layout of f9a2968 |
@@ -77,10 +75,11 @@ The SRAM has a typical view only, so figures through it are estimates.
 | static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.25%, 0.34% | slice-signoff-7, layout of f9a2968 |
 | power, partition, sign-off (estimate) | no limit set | 80.2 mW | slice-signoff-7, layout of f9a2968 |
 | port-register skew and clock-pin slew, partition, sign-off | 53.3 ps; 60 ps at TT | 35.5 ps at SS; 56.8 ps | slice-signoff-7, layout of f9a2968 |
-| setup slack at SS, routed top, sign-off | 0 | -147.6 ps, 1,605 endpoints | top-signoff-2, 024b14d layout |
-| hold slack at FF, routed top, sign-off | 0 | -43.2 ps (42 endpoints) | top-signoff-2, 024b14d layout |
-| slew at SS, routed top, sign-off | at most 0.32 ns | 3 pins over, worst 0.345 ns | top-signoff-2, 024b14d layout |
-| static IR drop, top, sign-off (VDD, VSS) | at most 2.5% | 6.52%, 5.94% | top-signoff-2, 024b14d layout |
+| setup slack at SS, routed top, sign-off | 0 | -30.9 ps, 15 endpoints | top-signoff-4, c2374e0 layout |
+| hold slack, routed top, sign-off (SS, FF) | 0 | -14.3 ps, -14.3 ps (1 endpoint) | top-signoff-4, c2374e0 layout |
+| slew at SS, routed top, sign-off | at most 0.32 ns | 1 pin over, 0.332 ns | top-signoff-4, c2374e0 layout |
+| static IR drop, top, sign-off (VDD, VSS) | at most 2.5% | 6.53%, 5.95% | top-signoff-4, c2374e0 layout |
+| power, top, sign-off (estimate) | no limit set | 335.2 mW | top-signoff-4, c2374e0 layout |
 | flat timing across both levels (SS setup, FF hold) | 0 | -154.4 ps, -43.2 ps (-5.2 ps into u_slice2) | make flat-timing, flat-2, 024b14d layout |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, 3d34dad |
 | scan shift through every chain, routed | every chain | all 16 slice chains (four in each slice) and the top's 2 shift | make scan-shift, 024b14d layout |
@@ -104,15 +103,14 @@ later layouts can take them as goals.
 
 ## Open
 
-- Partition slack, its only open item in `slice-signoff-7`: -0.6 ps
-  setup at SS on `chunk_data[193]`, whose input carries three delay cells
-  from the clock stage's hold repair, and -4.1 ps at 13 `rsp_tx_data`
-  outputs; hold -9.8 ps at FF and -2.9 ps at TT at one scan hop in the
-  record slots (`u_slots/store_record[149]` to
-  `u_slots/g_record[2].record[201]`), which the ECO met on the wires before
-  its route. There is no ECO on the final routed database; the route
-  repair stage ([flow/route_repair.tcl](flow/route_repair.tcl)), which
-  could carry one, took the time of a full route in its one trial.
+- Partition slack, its only open item: -0.7 ps output setup at SS at
+  four `rsp_tx_data` outputs in `slice-signoff-8` (layout of 1208a25),
+  after the threshold voltage ECO had met every other setup and hold
+  endpoint. The flow's stages read the SDC before the parasitics, so the
+  port budgets' reference register is chosen on clock arrivals without
+  wires, and the flow reads the partition's outputs about 25 ps
+  optimistic at SS. The threshold voltage ECO reads the parasitics first
+  since 48bad37; the other stages do not, which would rebuild both levels.
 - The partition's utilization after routing is 52.7% against its 52%
   target (98,489 cells). The placer packs the logic into the northern two
   thirds and against the pins and leaves the south-east quarter empty
@@ -122,40 +120,37 @@ later layouts can take them as goals.
   strip inside the pins, the cells that reach into it cover 100.3% of its
   area (104.8% before). The route converged there in `slice-eco-route-5`
   but not in `slice-eco-route-4`, so the margin is small.
-- Top setup: -147.6 ps at SS at 1,605 endpoints in sign-off, -154.4 ps in
-  flat timing (`top-signoff-2`, layout of 024b14d). The worst paths leave
-  the slices into the crossbars, whose flops the top's clk tree clocks
-  over a spread of 233.1 ps at SS (597.6 to 830.7 ps,
-  `scripts/measure_clocks.tcl` with the final stage's SPEF; the script's
-  own extraction had read 205.6 ps, a quarter short), and u_slice2's pin
-  hangs on a six-buffer spur 457 um from the port, which sets the whole
-  tree's insertion delay (runs/top_route.rst, "Clock gate branches"). The register file's write paths from the
-  AXI slave, -153.2 ps at global route before, are no longer among the
-  worst since clk_axi leads its partner flops by 160 ps. The crossbars'
-  same-cycle readies between slices miss in flat timing by up to 140 ps.
-- Top hold: -50.0 ps at SS and -43.2 ps at FF (42 endpoints at FF), on
-  scan hops between the crossbars' flops about 200 ps apart in the tree
-  (`top-signoff-2`). Hold was met after the clock stage and missed from
-  global route on. Since f9a2968 the top runs the timing ECO after an
-  initial route, as the partition does: on the rebuild of 104de90 it
-  repaired hold from -40.8 ps at SS and -26.7 ps at FF to its margin on
-  its own estimates (`top-eco-1`), and left -23.1 ps of setup at
-  4 endpoints. The rebuilt top has not been routed to the end, so none of
-  this is judged on its routed wires yet.
-- Top clocks: port-register skew 103.4 ps at SS against 53.3 ps, and
-  clock-pin slew of 107 ps at TT at 11 pins in the distributor.
-- Top electrical: 3 slew pins at SS (66 in `top-signoff-1`).
-- Top IR: 6.52% (VDD) and 5.94% (VSS) against the top's 2.5% share, with
-  the worst node at a slice's centre, where the check puts the slice's
-  whole power; unchanged by the grid change.
+- Top setup: -30.9 ps at SS at 15 endpoints, 0.113 ns in all
+  (`top-signoff-4`, layout of c2374e0). The worst paths leave one slice's
+  request or response output and end at another slice's ready input or a
+  crossbar's receive flop in the same cycle: `u_slice3/req_tx_data[1]` to
+  `u_slice0/req_tx_ready` spends 546 ps in the slice's view and 310 ps in
+  three SLVT gates of the fetch crossbar's arbitration. No flavour swap
+  or placement meets it; the crossbars' readies need a register, an RTL
+  change.
+- Top hold: -14.3 ps at SS and FF at one scan hop
+  (`u_writeback_xbar/rx_data[263]` to `u_reg_file/counter[7][6]/SI`).
+  A threshold voltage ECO trial on the same layout met it
+  (`top-vt-trial-1`); the top has not been rebuilt with the stage.
+- Top clocks: port-register skew 63.9 ps at SS against 53.3 ps at one
+  register, the core reset synchronizer's second stage; clock-pin slew of
+  150.2 ps at TT at 11 flops in the distributor.
+- Top electrical: 1 slew pin at SS, 0.332 ns.
+- Top IR: 6.53% (VDD) and 5.95% (VSS) against the top's 2.5% share at the
+  slices' centres, where the check feeds each slice's current in at the
+  midpoints of its M6 straps; the top's own cells read 2.93% and 2.66% in
+  the strip between stacked slices, so the top's grid misses too.
+- Top levels: the top stands on the partition's layout of f9a2968, not on
+  the layout that sign-off judges last.
 - Partition size: 78,827 cells at synthesis against the estimate of 26,000.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
   bench-open` runs their directed tests, and both fail.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
   five at the partition and, since the RTL change of 3d34dad changed the
-  top's draw, five at the top, of which 104, 107 and 110 have not been
-  read against the specification. That 18 and 30 change no outcome at
+  top's draw, five at the top. Mutant 110 changes no outcome at the ports (read
+  against the lease protocol, runs/bench.rst, "Mutant 110 of the top's
+  draw"); 104 and 107 have not been read against the specification. That 18 and 30 change no outcome at
   the ports rests on the reasoning there, not on a run.
 - RTL freeze has not been declared. The two RTL changes that the runs
   called for are made (3d34dad), but the top's crossbar readies and
