@@ -5,7 +5,6 @@ source [file dirname [info script]]/report.tcl
 read_db $build/$::env(FINAL_FROM).odb
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
-read_sdc_strict flow/sdc/${design}_func.sdc
 set_parasitics
 
 # FILL
@@ -52,6 +51,12 @@ foreach corner {SS TT FF} {
     file copy -force $build/final.spef $build/${design}_$corner.spef
     read_spef -corner $corner $build/final.spef
 }
+
+# CONSTRAINTS
+# Read after the parasitics, as sign-off reads them: the port budgets take the register nearest
+# the mean clock arrival as the SDC is read, and read before the wires that register stood 25 ps
+# late at SS, so the partition's outputs read 25 ps optimistic here (slice-signoff-8).
+read_sdc_strict flow/sdc/${design}_func.sdc
 
 # TIMING
 # Every corner on extracted parasitics with the tree's own clock arrivals.
