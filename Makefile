@@ -284,7 +284,11 @@ ci-floorplan: flow-ci
 # Every level from its sources to GDS, the partition before the top, then the sign-off command
 # at each level and the project's own checks. Every step runs even after another has failed,
 # and the target fails at the end if any did. It takes hours, so it runs outside CI.
-SIGNOFF_THREADS ?= 3
+# The thread counts are those of the recorded runs, since a route repeats exactly only at the
+# same count: the partition places with 8 and routes with 12, the top places with 4.
+SIGNOFF_SLICE_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 4
+SIGNOFF_ROUTE_THREADS ?= 12
 
 -include scripts/checks.mk
 
@@ -293,8 +297,8 @@ signoff:
 	@mkdir -p build/signoff; \
 	failed=""; \
 	step() { name=$$1; shift; echo "signoff step $$name: $$*"; "$$@" || failed="$$failed $$name"; }; \
-	step sat_slice-flow $(MAKE) --no-print-directory LEVEL=sat_slice THREADS=$(SIGNOFF_THREADS) route; \
-	step sat_top-flow $(MAKE) --no-print-directory LEVEL=sat_top THREADS=$(SIGNOFF_THREADS) gds; \
+	step sat_slice-flow $(MAKE) --no-print-directory LEVEL=sat_slice THREADS=$(SIGNOFF_SLICE_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) route; \
+	step sat_top-flow $(MAKE) --no-print-directory LEVEL=sat_top THREADS=$(SIGNOFF_TOP_THREADS) SLICE_THREADS=$(SIGNOFF_SLICE_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) gds; \
 	step sat_slice-signoff signoff run signoff/sat_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_slice; \
 	step sat_top-signoff signoff run signoff/sat_top.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_top; \
 	step own-checks $(MAKE) --no-print-directory own-checks; \
