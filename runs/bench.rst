@@ -417,3 +417,136 @@ Mutant 110 stays a survivor, because the command's two proofs for it
 ended without a result and no run can catch it. 104 and 107 have not yet been read
 against the specification. Neither the gate netlists nor coverage was run
 for this record.
+
+Mutants 104 and 107 of the top's draw
+-------------------------------------
+
+``signoff run signoff/sat_top.toml --only mutants -j 2 --out build/mut`` on
+commit 2e1bfd6 took 1,796 s and drew the same survivors as before
+(18, 30, 104, 107 and 110). Its ``mutants.csv`` names the two mutants as
+follows.
+
+- 104 (control): ``record_home.sv`` line 695, ``grant_new || grant_waiter``
+  stuck at 0 in ``execute2 && (grant_new || grant_waiter)``, in the logic
+  of ``u_slice3.u_home.lease_advance``. The lease counter of home 3 stays
+  at 0, so every grant and every sequencer hold that home gives carries
+  lease number 1.
+- 107 (control): ``record_slots.sv`` line 189, the slice's reset stuck
+  inactive in ``if (!rst_n) begin``, in the logic of
+  ``u_slice1.u_slots.attach_valid`` only. The attach register of slice 1
+  keeps loading ``lookup_valid`` while ``attach_advance`` is high, in reset
+  as out of it, and ``attach_stale`` still resets.
+
+These are the mutations of the earlier 105 and 108. The command's proofs
+for both ended without a result. We read them against the specification
+(interface, Record lease protocol and Resets).
+
+Mutant 107 changes no outcome at the ports.
+
+* ``lookup_valid`` is the index unit's ``result_valid[0]``, which resets.
+  In the slice's second reset cycle the slot queue is empty, every slot is
+  free and ``attach_stale`` is 0, so ``accept`` equals ``attach_valid`` and
+  ``attach_advance`` is 1. The register then takes ``lookup_valid``, which
+  is 0, and holds 0 until the reset ends. The specification's shortest
+  ``rst_n`` is 8 cycles, and the slice's own reset lasted 8 cycles in
+  every reset of the bench.
+* ``lookup_ready`` is ``attach_advance``, which is 1 from the second reset
+  cycle on with or without the mutation, so the index unit sees no change.
+* A mutated ``attach_valid`` that is still 1 in the second reset cycle
+  makes one accept there, with the stale lookup of the attach register.
+  It writes only registers without a reset: queue entry 0, the compare
+  flags and, if the lookup needs a slot, the association, allocate flag,
+  ``seq`` and key of slot 0. Every one of them is written again
+  when a packet takes that slot or entry after the reset, before anything
+  reads it under a valid, and the walker's idle descriptor reaches no port,
+  because the verdict collector reads a slice's verdict data only with its
+  valid.
+
+We found a sequence in which mutant 104 changes what the ports show, so
+it is not equivalent at the top, although no run has reached it. The lease
+number is compared in two places.
+
+* The home compares it on a write-back or release. A slot writes back only
+  the lease that it holds, and a lease ends only with its holder's
+  write-back or release, so every write-back reaches its home under the
+  current lease, with or without the mutation. A sequencer release after a
+  refused hold names a record that a slot holds, and
+  ``(writeback_valid || lock_slot == SEQUENCER_SLOT)`` drops it either way.
+* A slot compares it on a recall. It compares the lease number only, not
+  the record index that the recall carries. The reading of 105 above held that a
+  recall for an ended lease reaches its slot ahead of that slot's next
+  grant from the same home. That holds for the same record but not for
+  another record of the same home, because a fetch can overtake the
+  write-back that its slice sent earlier.
+
+The window at home 3 is this.
+
+#. Slot ``s`` of some slice holds record ``r`` of home 3 under lease
+   ``L``, finishes its packets, writes back and is free again.
+#. A packet of another association whose record ``r'`` is also at home 3
+   takes slot ``s`` once it is free and fetches ``r'``.
+#. The write-back of ``r`` waits in the write-back channel, for example
+   behind index updates at the head of slice 3's write-back receive queue,
+   which the index unit takes every other cycle. The fetch of ``r'``
+   reaches the home first and is granted under lease ``L'``.
+#. Before the write-back of ``r`` arrives, a fetch for ``r`` from another
+   slot becomes its oldest waiter, and the home sends slot ``s`` a recall
+   that names ``r`` and lease ``L``. It arrives after the grant of ``r'``,
+   on the same channel.
+
+In the design ``L'`` differs from ``L`` and slot ``s`` drops the recall.
+With the mutation both are 1, and slot ``s`` takes the recall as one for
+``r'``. It then gives ``r'`` up before a packet younger than the waiter
+of ``r``, or opens another slot for such a packet, and the record makes a
+round trip that the design does not make. The protocol keeps the order
+of each pair through a recall, so the outcomes stay those of the design,
+but verdicts and readies come later. The bench does not reach this window.
+A case would need the write-back to home 3 held back by about four cycles
+more than the fetch behind it, and a third fetch timed into the gap, and
+we have not written one. Mutant 104 stays a survivor.
+
+We applied each mutation by hand to a copy of the RTL kept outside the
+repository, on the drawn instance only (``cfg_slice_id`` 3 for 104, 1 for
+107). Monitors in the copy counted the recalls that reach a slot in
+``SLOT_HOLD`` and those among them that name another record or lease, the
+write-backs and releases that reach a home on a held record but are not
+current, and the value of slice 1's ``attach_valid`` in every reset cycle
+and at every reset's end. A trace of every output port, written on every
+change, was compared with that of the unmutated copy. The copies were
+built with Verilator 5.046 and run with the plusargs of ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - twelve runs, wall time
+     - port trace
+     - monitors
+   * - unmutated
+     - pass, 24.4 s
+     - reference
+     - 2,927 recalls at a held slot, none for another record or lease; one
+       release not current (a refused scrub hold, ``teardown``)
+   * - 104 on the home of slice 3
+     - pass, 25.0 s
+     - identical in all twelve
+     - the same counts
+   * - 107 on the slots of slice 1
+     - pass, 21.5 s
+     - identical in all twelve
+     - 212 resets of the slice. ``attach_valid`` was 1 in two of their
+       cycles, the first cycle of one reset and the second of another
+       (only the second differs from the design), and 0 at every reset's
+       end
+
+The logs of both mutated copies, less their run times and monitor lines,
+are identical to those of the unmutated one. To look for the window of
+104 we ran ``mixed`` with seeds 4 to 43, ``contention`` with seeds 2 to 21
+and ``long_packets`` with seeds 2 to 21 on the unmutated copy and the
+copy with 104. All 80 runs passed on each, 51,189 recalls reached a held
+slot, none of them for another record or lease, and the port traces of
+the two copies are identical.
+
+The bench, the RTL and the draw are unchanged by this record. Neither the
+gate netlists nor coverage was run, and the window of 104 was not reached
+in any run.

@@ -148,10 +148,14 @@ later layouts can take them as goals.
   bench-open` runs their directed tests, and both fail.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
   five at the partition and, since the RTL change of 3d34dad changed the
-  top's draw, five at the top. Mutant 110 changes no outcome at the ports (read
-  against the lease protocol, runs/bench.rst, "Mutant 110 of the top's
-  draw"); 104 and 107 have not been read against the specification. That 18 and 30 change no outcome at
-  the ports rests on the reasoning there, not on a run.
+  top's draw, five at the top. Mutants 110 and 107 change no outcome at
+  the ports (runs/bench.rst, "Mutant 110 of the top's draw" and "Mutants
+  104 and 107 of the top's draw"). Mutant 104, the lease counter of home 3
+  stopped, does change the ports' timing in one window: a fetch of another
+  record of that home overtakes a slot's write-back, and the home's recall
+  for the ended lease then reaches the slot under its new lease. No run has
+  reached that window and it has no directed case yet. That 18 and 30
+  change no outcome at the ports rests on the reasoning there, not on a run.
 - RTL freeze has not been declared. The two RTL changes that the runs
   called for are made (3d34dad), but the top's crossbar readies and
   register file paths may call for more, and cases 24 and 26 are open.
