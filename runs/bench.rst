@@ -414,8 +414,8 @@ mutants`` at ``-j 2`` reported::
 
 The survivors are 18, 30, 104, 107 and 110, the same as in the draw above.
 Mutant 110 stays a survivor, because the command's two proofs for it
-ended without a result and no run can catch it. 104 and 107 have not yet been read
-against the specification. Neither the gate netlists nor coverage was run
+ended without a result and no run can catch it. 104 and 107 are read in
+the next section. Neither the gate netlists nor coverage was run
 for this record.
 
 Mutants 104 and 107 of the top's draw

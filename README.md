@@ -156,6 +156,12 @@ later layouts can take them as goals.
   for the ended lease then reaches the slot under its new lease. No run has
   reached that window and it has no directed case yet. That 18 and 30
   change no outcome at the ports rests on the reasoning there, not on a run.
+- A slot's recall check compares the lease number only, while the
+  interface has a slot act on a recall only when it holds the recall's
+  record under the recall's lease, and a recall does not name its home.
+  Whether a stale recall from another home with an equal lease number can
+  reach a slot has not been checked by a model run or a test (found while
+  reading mutant 104, runs/bench.rst).
 - RTL freeze has not been declared. The two RTL changes that the runs
   called for are made (3d34dad), but the top's crossbar readies and
   register file paths may call for more, and cases 24 and 26 are open.
