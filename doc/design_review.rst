@@ -36,7 +36,7 @@ models of the record lease protocol.
      - serious
      - Numbered leases on grants, recalls and write-backs; a waiting slot
        ignores recalls; the home drops a write-back of another lease.
-     - model; ``contention``
+     - model; ``contention``, ``long_packets``
    * - 3
      - A younger packet walked at one slice holds the record while waiting
        for a chunk that is stuck behind a full chunk buffer at the older

@@ -550,3 +550,146 @@ the two copies are identical.
 The bench, the RTL and the draw are unchanged by this record. Neither the
 gate netlists nor coverage was run, and the window of 104 was not reached
 in any run.
+
+Directed case for mutant 104
+----------------------------
+
+We wrote a case that reaches the window of mutant 104 described above.
+``lease_other_record`` runs in ``long_packets`` after the other lease
+cases. R and Q are homed at slice 3, each with a pair at slice 0.
+
+#. Three aborts are walked at slices 1, 2 and 3. Six or eight pairs of
+   each are indexed at slice 3, each in a set of its own, so 20 deletes
+   reach slice 3's write-back receive queue, which its index unit drains
+   every other cycle.
+#. Twelve cycles later, 10 on R is walked in slot 0 of slice 0, ahead of
+   nine packets of associations homed at slice 0 that take slots 1 to 9.
+#. 11, a two-chunk packet on Q, waits for a slot and takes slot 0 as soon
+   as R's write-back has left it. 12 on R takes slot 1 after it.
+#. R's write-back waits behind the deletes, and both fetches reach home 3
+   ahead of it. Q is granted to slot 0, and the fetch of 12 makes the home
+   send slot 0 a recall for R's lease one cycle later on the same channel.
+#. The second chunk of 11 is held back until every older verdict is out,
+   and 60 cycles more.
+
+In the design slot 0 holds Q under the next lease number and drops the
+recall. It keeps Q through the stall, since Q has no waiter, and walks the
+chunk as soon as it arrives. With the mutation both numbers are 1, so the
+slot takes the recall, gives Q up at the stall, pauses and fetches Q again
+once the chunk is in its buffer. A first round without 12 measures the
+delay from the held chunk to the verdict of 11, and the case fails when the
+round with 12 takes longer.
+
+We applied the mutation by hand to a copy of the RTL kept outside the
+repository, on the home of slice 3 only (``cfg_slice_id`` 3), and built
+both copies with Verilator 5.046. A monitor in a copy of the bench showed
+the recall for R's record 17 reaching slot 0 in both, under lease 108
+against the slot's 109 in the design and under 1 against 1 with the
+mutation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - ``long_packets``
+     - verdict after the held chunk, without and with 12
+     - other eleven runs
+   * - unmutated
+     - pass
+     - 10 and 10 cycles
+     - pass
+   * - 104 on the home of slice 3
+     - fail
+     - 10 and 19 cycles
+     - pass
+
+The mutated copy fails with::
+
+    BENCH FAIL a recall of another record's ended lease delayed the stalled walk by 9 cycles
+
+The window depends on how many cycles the aborts go ahead of 10. We ran
+the case on both copies with gaps of 0 to 20 cycles in steps of two and of
+24, 28 and 32. The unmutated copy passed at every gap. The mutated copy
+failed at 4, 8 to 16 and 20 to 32 and passed at 0, 2, 6 and 18, where R's write-back reached the home ahead of the fetch of 12,
+either before the deletes had built up or because the spine's round robin
+let it through at once. The case uses 12. The result did not change with
+the seed (seeds 2 to 9, with every earlier case of the run).
+
+The sign-off runs were made on the commit of this record at ``-j 2``,
+beside a routing job. ``signoff run signoff/sat_top.toml --only
+lock,design,bench`` passed all twelve runs, and ``long_packets`` printed::
+
+    lease case lease_other_record: verdict 10 cycles after the held chunk alone, 10 with the recall
+
+``--only mutants`` reported::
+
+    PASS  mutants      2 of 2 items passed, 1571 s
+    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+    90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+Mutant 104 was caught by ``long_packets`` with the same line as the copy
+of the RTL. The survivors are 18, 30, 107 and 110, all read above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, top, control (70% needed)
+     - 17 of 20, 85% (2e1bfd6)
+     - 18 of 20, 90%
+   * - mutants caught, top, all (85% needed)
+     - 28 of 30, 93.3% (2e1bfd6)
+     - 28 of 30, 93.3%
+   * - cycles of ``long_packets``
+     - 20,163 (83d7299)
+     - 21,619
+   * - cycles of the twelve runs
+     - 194,804 (c2374e0)
+     - 196,260
+   * - RTL simulation of the twelve runs, as the command reports it (at most 40 s)
+     - 15.4 s (c2374e0)
+     - 17.4 s
+
+Neither the gate netlists nor coverage was run for this record.
+
+The slot's recall check
+-----------------------
+
+A recall finds its slot by its destination slice (bits 1:0) and slot (bits
+7:4) alone, and the slot compares only the lease number. The recall carries
+the record index but not its home, and each home numbers its leases with a
+counter of its own. So a recall from one home can reach a slot that holds a
+record of another home under an equal number, and the slot then acts on it.
+The sequence is the window above with Q homed elsewhere.
+
+#. Slot ``s`` holds record ``r`` of home A under lease ``L``, writes back
+   and is free. The write-back is held up on its way to A, for example
+   behind index updates in A's write-back queue.
+#. The slot takes a packet for record ``q`` of home B and is granted ``q``
+   under lease ``M``.
+#. A fetch for ``r`` from another slot reaches A ahead of the write-back
+   and becomes the oldest waiter, so A sends slot ``s`` a recall for ``r``
+   under ``L``. It comes from another home than the grant, so it may arrive
+   after it.
+#. When ``M`` equals ``L``, the slot takes the recall as one for ``q``.
+
+The interface (Record lease protocol) has the slot drop such a recall.
+Outcomes at the ports stay those that the specification gives, as with
+mutant 104, but the holder gives ``q`` up at its next stall, or before any
+packet younger than the waiter, and the record makes a round trip. At one
+home the two numbers differ unless its counter wraps while the write-back
+is held up.
+
+We reproduced it on the unmutated RTL in a copy of the bench that ran this
+case alone in ``long_packets``. Q was homed at slice 2, and data packets
+were sent ahead of the round until the lease counters of homes 2 and 3,
+read by a monitor in the copy, were equal. Home 3's recall for its record
+5 under lease 28 reached slot 0 while it held Q's record, also index 5, at
+home 2 under lease 28, and the verdict of 11 came 19 cycles after the held
+chunk instead of 10. Since both records had index 5, a compare of the index
+would not have dropped this recall. The slot would need the recall's home
+as well, for example in the record field that a recall leaves unused. The
+RTL is unchanged. The sign-off bench has no case for it, because the bench
+cannot read the lease counters to time equal numbers.

@@ -2924,6 +2924,105 @@ module sat_tb;
       end
     endtask
 
+    // A set for a new remote handle whose pairs with both local handles
+    // fall in sets not yet taken
+    function int free_pair_set(association_info item, ref bit sets[int]);
+      int offset = (item.hash(0, 1) ^ item.hash(0, 0)) & 255;
+      int set_index;
+      do
+        set_index = random.range(0, 255);
+      while (sets.exists(set_index) || sets.exists(set_index ^ offset));
+      sets[set_index] = 1;
+      sets[set_index ^ offset] = 1;
+      return set_index;
+    endfunction
+
+    // LEASE OTHER RECORD
+    // A recall for an ended lease can reach its slot after the slot has been
+    // granted another record of the same home, and must be dropped there. R
+    // and Q are homed at slice 3 with a pair at slice 0. Aborts walked at
+    // slices 1, 2 and 3 first fill slice 3's write-back queue with index
+    // deletes. At slice 0, 10 walks R in slot 0 ahead of nine packets that
+    // take the other slots, so 11 on Q takes slot 0 as soon as R's write-back
+    // has left, and 12 on R takes slot 1. R's write-back waits behind the
+    // deletes, both fetches reach the home ahead of it, and the fetch of 12
+    // makes the home recall R's lease from slot 0 after Q's grant. The second
+    // chunk of 11 is held back. Slot 0 holds Q without a waiter and keeps it
+    // through the stall, so 11 must give its verdict as soon after that
+    // chunk as in a first round without 12.
+    task lease_other_record();
+      association_info fillers[$];
+      association_info flood[$];
+      bit              flood_sets[int];
+      association_info r;
+      association_info q;
+      longint resume[2];
+      longint sent;
+      int     base;
+      int     older;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 9; i++)
+        fillers.push_back(new_association(0));
+      open_many(fillers, 0);
+      settle();
+
+      for (int round = 0; round < 2; round++) begin
+        r = new_association(3);
+        add_remote(r, (0 << 8) | set_with_room(0));
+        q = new_association(3);
+        add_remote(q, (0 << 8) | set_with_room(0));
+        open_association(r, 1, 1);
+        open_association(q, 0, 1);
+
+        // Six of the eight pairs of each abort, all eight at slice 3, are
+        // indexed at slice 3, each in a set of its own. Sets shared between
+        // the aborts would hold the later ones back behind the earlier deletes.
+        flood.delete();
+        flood_sets.delete();
+        for (int i = 0; i < 3; i++) begin
+          association_info one = new_association(1 + i, free_set(flood_sets));
+          add_local(one, ((1 + i) << 8) | free_set(flood_sets));
+          for (int k = 0; k < 3; k++)
+            add_remote(one, (3 << 8) | free_pair_set(one, flood_sets));
+          flood.push_back(one);
+        end
+        open_many(flood, 1);
+        settle();
+
+        base = int'(verdict_total);
+        older = flood.size() + 1 + fillers.size();
+        chunk_allowance = older + 1;
+        foreach (flood[i])
+          send(control_packet(flood[i], ABORT, i % 2, 0, 0));
+
+        // A gap of 12 cycles puts R's write-back among the deletes, in the
+        // middle of the gaps (8 to 16) that reach the recall
+        wait_descriptors();
+        wait_cycles(12);
+        send(data_packet(r, 1, 0, random.chance(50), 1, 1));
+        foreach (fillers[i])
+          send(data_packet(fillers[i], 0, 0, random.chance(50), 1, 1));
+        send(data_packet(q, 1, 0, random.chance(50), 2, 1));
+        if (round == 1)
+          send(data_packet(r, 1, 0, random.chance(50), 1, 1));
+        while (verdict_total < base + older)
+          @(posedge clk);
+        wait_cycles(60);
+        sent = cycle;
+        chunk_allowance = -1;
+        while (verdict_total < base + older + 1)
+          @(posedge clk);
+        resume[round] = cycle - sent;
+        settle();
+      end
+      $display("lease case lease_other_record: verdict %0d cycles after the held chunk alone, %0d with the recall",
+               resume[0], resume[1]);
+      if (resume[1] > resume[0])
+        fail($sformatf("a recall of another record's ended lease delayed the stalled walk by %0d cycles",
+                       resume[1] - resume[0]));
+    endtask
+
     // TEST: LONG PACKETS
     task test_long_packets();
       association_info items[$];
@@ -2945,6 +3044,7 @@ module sat_tb;
       lease_pause();
       lease_recall_route();
       lease_insert_between();
+      lease_other_record();
 
       // descriptors far ahead of their chunks
       chunk_hold = 1;

@@ -48,7 +48,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
 | one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, b77360d |
 | mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, slice-signoff-7 |
-| mutants caught, top (all, control) | 85%, 70% | 93.3%, 85% | mutants, CI dry run of 01601bd |
+| mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | mutants, runs/bench.rst "Directed case for mutant 104" |
 | line and branch coverage, partition | 90%, 90% | 99.0%, 97.7% | make coverage, 40723bb |
 | line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 40723bb |
 | partition cells at synthesis (estimate) | about 26,000 | 78,852 | slice-synth-4, 3d34dad |
@@ -147,24 +147,27 @@ later layouts can take them as goals.
   and 26 (INIT retried to a second local address) have no fix. `make
   bench-open` runs their directed tests, and both fail.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
-  five at the partition and, since the RTL change of 3d34dad changed the
-  top's draw, five at the top. Mutants 110 and 107 change no outcome at
-  the ports (runs/bench.rst, "Mutant 110 of the top's draw" and "Mutants
-  104 and 107 of the top's draw"). Mutant 104, the lease counter of home 3
-  stopped, does change the ports' timing in one window: a fetch of another
-  record of that home overtakes a slot's write-back, and the home's recall
-  for the ended lease then reaches the slot under its new lease. No run has
-  reached that window and it has no directed case yet. That 18 and 30
-  change no outcome at the ports rests on the reasoning there, not on a run.
-- A slot's recall check compares the lease number only, while the
-  interface has a slot act on a recall only when it holds the recall's
-  record under the recall's lease, and a recall does not name its home.
-  Whether a stale recall from another home with an equal lease number can
-  reach a slot has not been checked by a model run or a test (found while
-  reading mutant 104, runs/bench.rst).
+  five at the partition and four at the top (18, 30, 107 and 110).
+  Mutants 110 and 107 change no outcome at the ports (runs/bench.rst,
+  "Mutant 110 of the top's draw" and "Mutants 104 and 107 of the top's
+  draw"). That 18 and 30 change no outcome at the ports rests on the
+  reasoning there, not on a run. Mutant 104, the lease counter of home 3
+  stopped, is now caught by a directed case in `long_packets`
+  (`lease_other_record`), in which a recall for a slot's ended lease
+  reaches it after a grant of another record of the same home.
+- A slot's recall check compares the lease number only, and a recall does
+  not name its home, so a recall from one home can reach a slot that holds
+  a record of another home under an equal lease number, and the slot acts
+  on it against the interface (Record lease protocol). Outcomes stay the
+  same, but the record makes an extra round trip. A copy of the bench
+  reproduced it on the RTL with the lease counters of homes 2 and 3 made
+  equal (runs/bench.rst, "The slot's recall check"). The fix, the home in
+  the recall and compared by the slot, is an RTL change and is not made.
+  The sign-off bench has no case for it, since it cannot read the counters.
 - RTL freeze has not been declared. The two RTL changes that the runs
   called for are made (3d34dad), but the top's crossbar readies and
-  register file paths may call for more, and cases 24 and 26 are open.
+  register file paths may call for more, the slot's recall check needs
+  the recall's home, and cases 24 and 26 are open.
 - `make signoff` has not been run whole: from a clean checkout it takes
   longer than a working session on this machine (the partition alone
   about 4 h to GDS at its stage times and 2 h of sign-off).
