@@ -1175,6 +1175,51 @@ figure.
      - \-
      - drc, lvs and routing pass
      - every check reported by then passes but slack; the flow had read the four outputs 25 ps optimistic (SDC read before the parasitics)
+   * - ``slice-eco-route-6``
+     - 1d29fa2
+     - rebuild from synthesis; every stage to here repeats ``slice-cts-8`` to ``slice-eco-route-5``
+     - \-
+     - \-
+     - \-
+     - \-
+     - 37,223, then 7,681, 6,638, 492, 79, 39, 39 and 0 (1 h 55 min, 42.6 GB)
+     - \-
+   * - ``slice-vt-swap-2``
+     - 48bad37 (in 1d29fa2)
+     - threshold voltage ECO with the SPEF read ahead of the SDC
+     - -3.2 before, +4.0 after
+     - 0.0
+     - -9.8 FF before, 3.1 FF after
+     - \-
+     - every wire kept
+     - 50 swaps: 40 flops L to SL and 3 HB4xp67 R to L for setup, 6 flops and one leaf clock buffer L to R for hold
+   * - ``slice-final-8``
+     - 1d29fa2
+     - fill, netlist, SPEF, SDC (read after the SPEF), GDS and views of ``slice-vt-swap-2``
+     - +4.0
+     - 0.0
+     - 17.7 SS, 12.0 TT, 3.1 FF
+     - \-
+     - \-
+     - utilization 52.7%, SLVT 2.4%
+   * - ``slice-signoff-9``
+     - 6258141
+     - ``signoff run -j 10 --record`` on ``slice-final-8``, no pending row for the partition
+     - met
+     - 0.0
+     - met
+     - \-
+     - drc and lvs pass
+     - every check reported within 2 h 03 min passes, slack among them; ir, power, clocks and routing not yet reported
+   * - ``top-groute-24``
+     - 6258141
+     - the top on the views of ``slice-final-8``, to global route
+     - -127.6
+     - -15.5
+     - -20.8 SS, -17.4 FF
+     - \-
+     - overflow 0
+     - clock stage ``top-cts-24``: -92.7 ps; worst path inside the distributor, 103 ps of clock spread against it
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

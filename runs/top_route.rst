@@ -561,3 +561,33 @@ route with no overflow, -73.8 ps and -13.6 ns, hold -2.6 ps at SS and
 stage changed again (48bad37); its build was lost with the machine. The
 remaining setup paths need the crossbars' readies registered, which is
 an RTL change.
+
+Rebuild on the partition of slice-final-8
+-----------------------------------------
+
+The top was rebuilt to global route on the views of ``slice-final-8``
+(1d29fa2 with the records after it, ``make LEVEL=sat_top THREADS=4
+SLICE_THREADS=8 global_route``), beside the partition's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold, SS and FF
+   * - clock stage (``top-cts-24``, 9 min)
+     - -92.7 ps, -8.1 ns
+     - 12.4 ps, 8.0 ps
+   * - global route (``top-groute-24``, 2 min, overflow 0)
+     - -127.6 ps, -15.5 ns
+     - -20.8 ps, -17.4 ps
+
+The worst path at global route lies inside the distributor, from
+``u_distributor/head_beat[191]`` to ``u_distributor/described[4]``: 17
+gates and a hold delay cell (130 ps), launched at 795.9 ps and captured
+at 692.5 ps, so 103 ps of the clk tree's spread count against it. On the
+partition of ``slice-final-7`` the same stage read -73.8 ps. The ECO after
+the initial detailed route repairs such paths on the routed wires
+(``top-eco-1`` took -70.8 ps to -23.1 ps). The detailed route, ECO and
+sign-off of this rebuild were not run, since the top's detailed route
+needs about 32 GB beside the partition's sign-off run.

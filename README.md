@@ -21,22 +21,24 @@ recorded in [runs/](runs/runs.rst).
 
 This is the first full pass through the flow, not signed off. The RTL of
 both levels passes the top-level testbench and meets the throughput and
-latency figures. The partition's layout of f9a2968 left only slack open
-in its seventh `signoff run` (`slice-signoff-7`). Both levels now end
-their flow with a threshold voltage ECO on the routed database
-([flow/vt_swap.tcl](flow/vt_swap.tcl), [flow/vt_apply.tcl](flow/vt_apply.tcl)),
-which swaps cells between flavours of one cell and keeps every wire. On
-the partition it swapped 26 cells (`slice-vt-swap-1`), and its eighth run
-(`slice-signoff-8`, stopped with the machine at 2,218 s) had found every
-check passing by then but slack, which missed by -0.7 ps at four response
-outputs only: the flow reads the SDC before the parasitics and so read
-those outputs 25 ps optimistic (runs/slice_route.rst, "Eighth sign-off
-run"). The stage reads them first since 48bad37, and the partition is
-being rebuilt from synthesis with it. The top, routed on the partition's
-layout of f9a2968 (`top-final-2`, c2374e0), routed clean and its fourth
-run (`top-signoff-4`) passes 24 checks and leaves slack (-30.9 ps setup at
+latency figures. The partition was rebuilt from
+synthesis at 1d29fa2; every stage repeated its earlier result up to the
+ECO route. Both levels now end their flow with a threshold voltage ECO on
+the routed database ([flow/vt_swap.tcl](flow/vt_swap.tcl),
+[flow/vt_apply.tcl](flow/vt_apply.tcl)), which swaps cells between
+flavours of one cell and keeps every wire, and it and the final stage
+read the SDC after the parasitics, as sign-off does. On the partition it
+made 50 swaps and left setup at +4.0 ps at SS and hold at 3.1 ps at FF
+(`slice-final-8`). Its ninth `signoff run` (`slice-signoff-9`, with no
+pending row for the partition) had passed every check that had reported
+when this status was written, slack, drc, lvs and mutants among them; ir,
+power, clocks and routing had not reported (runs/slice_route.rst, "Ninth
+sign-off run"). The top, routed on the partition's layout of f9a2968
+(`top-final-2`, c2374e0), routed clean and its fourth run
+(`top-signoff-4`) passes 24 checks and leaves slack (-30.9 ps setup at
 15 endpoints, -14.3 ps hold at one scan hop), clocks, electrical (one
-pin), ir and levels open.
+pin), ir and levels open. Its rebuild on `slice-final-8` reached global
+route only (`top-groute-24`: -127.6 ps at SS, no overflow).
 Every miss stands in `signoff/pending` with its figure and cause.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
@@ -47,7 +49,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
 | one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
 | one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, b77360d |
-| mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, slice-signoff-7 |
+| mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, slice-signoff-9 |
 | mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | mutants, runs/bench.rst "Directed case for mutant 104" |
 | line and branch coverage, partition | 90%, 90% | 99.0%, 97.7% | make coverage, 40723bb |
 | line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 40723bb |
@@ -66,12 +68,10 @@ The SRAM has a typical view only, so figures through it are estimates.
 | detailed route violations, partition, third ECO | 0 | 0 after 7 passes, 1 h 41 min | slice-eco-route-3, 32b03f0 |
 | detailed route violations, partition, fourth ECO | 0 | 156 after 15 passes, 2 h 19 min (missed) | slice-eco-route-4, 0ce8386 |
 | detailed route violations, partition, fifth ECO | 0 | 0 after 7 passes, 1 h 42 min | slice-eco-route-5, f9a2968 |
-| setup slack at SS, routed partition, sign-off | 0 | -0.7 ps at 4 outputs; every other endpoint met | slice-signoff-8, layout of 1208a25 (stopped at 2,218 s) |
-| hold slack, routed partition, sign-off (all corners) | 0 | met | slice-signoff-8, layout of 1208a25 |
-| setup slack at SS, routed partition, sign-off | 0 | -0.6 ps (1 endpoint); -4.1 ps at 13 outputs | slice-signoff-7, layout of f9a2968 |
-| routing, DRC and LVS, routed partition, sign-off | clean | clean | slice-signoff-7, layout of f9a2968 |
-| hold slack, routed partition, sign-off (FF) | 0 | -9.8 ps (1 endpoint) | slice-signoff-7, layout of f9a2968 |
-| slew at SS, routed partition, sign-off | at most 0.32 ns | none over | slice-signoff-7, layout of f9a2968 |
+| setup and hold slack, routed partition, sign-off | 0 | met (slack passes 36 of 36 items) | slice-signoff-9, layout of 1d29fa2 |
+| DRC and LVS, routed partition, sign-off | clean | clean | slice-signoff-9, layout of 1d29fa2 |
+| routing, routed partition, sign-off | clean | clean | slice-signoff-7, layout of f9a2968 |
+| slew at SS, routed partition, sign-off | at most 0.32 ns | none over | slice-signoff-9, layout of 1d29fa2 |
 | static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.25%, 0.34% | slice-signoff-7, layout of f9a2968 |
 | power, partition, sign-off (estimate) | no limit set | 80.2 mW | slice-signoff-7, layout of f9a2968 |
 | port-register skew and clock-pin slew, partition, sign-off | 53.3 ps; 60 ps at TT | 35.5 ps at SS; 56.8 ps | slice-signoff-7, layout of f9a2968 |
@@ -103,14 +103,11 @@ later layouts can take them as goals.
 
 ## Open
 
-- Partition slack, its only open item: -0.7 ps output setup at SS at
-  four `rsp_tx_data` outputs in `slice-signoff-8` (layout of 1208a25),
-  after the threshold voltage ECO had met every other setup and hold
-  endpoint. The flow's stages read the SDC before the parasitics, so the
-  port budgets' reference register is chosen on clock arrivals without
-  wires, and the flow reads the partition's outputs about 25 ps
-  optimistic at SS. The threshold voltage ECO reads the parasitics first
-  since 48bad37; the other stages do not, which would rebuild both levels.
+- The flow's stages before the threshold voltage ECO read the SDC before
+  the parasitics, so the port budgets' reference register is chosen on
+  clock arrivals without wires and those stages see the partition's
+  outputs about 25 ps optimistic at SS. The ECO and the final stage read
+  them first; changing the others would rebuild both levels.
 - The partition's utilization after routing is 52.7% against its 52%
   target (98,489 cells). The placer packs the logic into the northern two
   thirds and against the pins and leaves the south-east quarter empty
