@@ -1209,8 +1209,8 @@ figure.
      - 0.0
      - met
      - \-
-     - drc and lvs pass
-     - every check reported within 2 h 03 min passes, slack among them; ir, power, clocks and routing not yet reported
+     - drc, lvs and routing pass
+     - SIGNOFF PASS, 27 checks (2 h 25 min); setup +4.19 ps, hold +3.06 ps, port skew 35.5 ps, IR 0.25% and 0.34%, 80.2 mW (estimate)
    * - ``top-groute-24``
      - 6258141
      - the top on the views of ``slice-final-8``, to global route
@@ -1225,8 +1225,8 @@ Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
 `coverage <coverage.rst>`_, `top-route <top_route.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
-is ``sat_slice_route.png`` (from ``slice-final-6``, whose cells ``slice-final-7``
-keeps in place) and the routed top ``sat_top_route.png`` (from
+is ``sat_slice_route.png`` (from ``slice-final-6``; drawn again from
+``slice-final-8``, it came out the same file) and the routed top ``sat_top_route.png`` (from
 ``top-final-2``), all drawn by
 ``scripts/layout_picture.py`` with each unit in its own colour (``make
 pictures`` draws the placed ones; the routed ones take the final DEF).

@@ -9,10 +9,10 @@ sat_slice,core_area_um2,52094.2
 sat_slice,die_area_um2,53110
 sat_slice,excepted_endpoints,0
 sat_slice,exceptions,4
-sat_slice,hold_slack_ns,-0.009828
+sat_slice,hold_slack_ns,0.003056
 sat_slice,period_ns,1.06667
-sat_slice,power_mw,80.1825
-sat_slice,setup_slack_ns,-0.004052
+sat_slice,power_mw,80.1887
+sat_slice,setup_slack_ns,0.00419
 sat_slice,synth_cells,78844
 sat_slice,timed_endpoints,76290
 sat_slice,wire_length_um,818947

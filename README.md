@@ -19,7 +19,7 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-This is the first full pass through the flow, not signed off. The RTL of
+This is the first full pass through the flow. The partition is signed off; the top is not. The RTL of
 both levels passes the top-level testbench and meets the throughput and
 latency figures. The partition was rebuilt from
 synthesis at 1d29fa2; every stage repeated its earlier result up to the
@@ -30,9 +30,8 @@ flavours of one cell and keeps every wire, and it and the final stage
 read the SDC after the parasitics, as sign-off does. On the partition it
 made 50 swaps and left setup at +4.0 ps at SS and hold at 3.1 ps at FF
 (`slice-final-8`). Its ninth `signoff run` (`slice-signoff-9`, with no
-pending row for the partition) had passed every check that had reported
-when this status was written, slack, drc, lvs and mutants among them; ir,
-power, clocks and routing had not reported (runs/slice_route.rst, "Ninth
+pending row for the partition) ends in SIGNOFF PASS with 27 checks: the
+partition's layout of 1d29fa2 is signed off (runs/slice_route.rst, "Ninth
 sign-off run"). The top, routed on the partition's layout of f9a2968
 (`top-final-2`, c2374e0), routed clean and its fourth run
 (`top-signoff-4`) passes 24 checks and leaves slack (-30.9 ps setup at
@@ -68,13 +67,12 @@ The SRAM has a typical view only, so figures through it are estimates.
 | detailed route violations, partition, third ECO | 0 | 0 after 7 passes, 1 h 41 min | slice-eco-route-3, 32b03f0 |
 | detailed route violations, partition, fourth ECO | 0 | 156 after 15 passes, 2 h 19 min (missed) | slice-eco-route-4, 0ce8386 |
 | detailed route violations, partition, fifth ECO | 0 | 0 after 7 passes, 1 h 42 min | slice-eco-route-5, f9a2968 |
-| setup and hold slack, routed partition, sign-off | 0 | met (slack passes 36 of 36 items) | slice-signoff-9, layout of 1d29fa2 |
-| DRC and LVS, routed partition, sign-off | clean | clean | slice-signoff-9, layout of 1d29fa2 |
-| routing, routed partition, sign-off | clean | clean | slice-signoff-7, layout of f9a2968 |
+| setup and hold slack, routed partition, sign-off | 0 | +4.19 ps, +3.06 ps | slice-signoff-9, layout of 1d29fa2 |
+| routing, DRC and LVS, routed partition, sign-off | clean | clean | slice-signoff-9, layout of 1d29fa2 |
 | slew at SS, routed partition, sign-off | at most 0.32 ns | none over | slice-signoff-9, layout of 1d29fa2 |
-| static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.25%, 0.34% | slice-signoff-7, layout of f9a2968 |
-| power, partition, sign-off (estimate) | no limit set | 80.2 mW | slice-signoff-7, layout of f9a2968 |
-| port-register skew and clock-pin slew, partition, sign-off | 53.3 ps; 60 ps at TT | 35.5 ps at SS; 56.8 ps | slice-signoff-7, layout of f9a2968 |
+| static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.25%, 0.34% | slice-signoff-9, layout of 1d29fa2 |
+| power, partition, sign-off (estimate) | no limit set | 80.2 mW | slice-signoff-9, layout of 1d29fa2 |
+| port-register skew and clock-pin slew, partition, sign-off | 53.3 ps; 60 ps at TT | 35.5 ps at SS; 56.8 ps | slice-signoff-9, layout of 1d29fa2 |
 | setup slack at SS, routed top, sign-off | 0 | -30.9 ps, 15 endpoints | top-signoff-4, c2374e0 layout |
 | hold slack, routed top, sign-off (SS, FF) | 0 | -14.3 ps, -14.3 ps (1 endpoint) | top-signoff-4, c2374e0 layout |
 | slew at SS, routed top, sign-off | at most 0.32 ns | 1 pin over, 0.332 ns | top-signoff-4, c2374e0 layout |
