@@ -159,6 +159,13 @@ later layouts can take them as goals.
   equal (runs/bench.rst, "The slot's recall check"). The fix, the home in
   the recall and compared by the slot, is an RTL change and is not made.
   The sign-off bench has no case for it, since it cannot read the counters.
+- In `record_slots.sv` the stall signal `walk_chunk_wait` is shared by all
+  of a slice's slots, so a recalled slot that still has attached packets
+  older than its waiter also gives up its record when another slot's walk
+  stalls for a chunk, while the interface ties the give-up to a stalled
+  walk on that holder. It costs a round trip and changes no outcome in
+  the bench; it was found by reading the RTL and has not been checked by a
+  run or a model.
 - RTL freeze has not been declared. The two RTL changes that the runs
   called for are made (3d34dad), but the top's crossbar readies and
   register file paths may call for more, the slot's recall check needs
