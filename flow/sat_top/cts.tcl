@@ -1,3 +1,162 @@
+# LONG LEAVES
+# The tree builder clusters a clock gate's registers into leaves by count, and some leaves of
+# the distributor's and the crossbars' gated clocks reached two groups of registers beside two
+# slices' pins, up to 120 um apart (the u_distributor/send_clk leaves at y 130 and 250 um).
+# With global-route parasitics their clock pins read up to 140 ps of slew at TT against 60
+# (top-groute-24), and top-signoff-4 failed clock-pin slew at 11 of them. A leaf whose
+# registers span more than 50 um (half perimeter) is split at the widest gap along its longer
+# side, and the group farther from the leaf buffer gets a copy of it, fed from the same net
+# and placed at the group's centre.
+proc split_long_leaf {net} {
+    set block [ord::get_db_block]
+    set output [$net getFirstOutput]
+    set driver [$output getInst]
+    lassign [$output getAvgXY] - driver_x driver_y
+    set loads {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] - x y
+        lappend loads [list $load $x $y]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || $width + $height <= [ord::microns_to_dbu 50.0]} {
+        return 0
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+        set gap [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    set groups [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]]
+    set distances {}
+    foreach group $groups {
+        set sx 0
+        set sy 0
+        foreach load $group {
+            incr sx [lindex $load 1]
+            incr sy [lindex $load 2]
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        lappend distances [list [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}] $cx $cy]
+    }
+    set far [expr {[lindex $distances 0 0] > [lindex $distances 1 0] ? 0 : 1}]
+    set name [$driver getName]_far
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_far]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load [lindex $groups $far] {
+        set pin [lindex $load 0]
+        $pin disconnect
+        $pin connect $copy_net
+    }
+    $copy setLocation [lindex $distances $far 1] [lindex $distances $far 2]
+    $copy setPlacementStatus PLACED
+    return 1
+}
+set block [ord::get_db_block]
+set long_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [llength [$net getBTerms]]} continue
+    if {![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+    set leaf 1
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE" } {
+            set leaf 0
+        }
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set leaf 0
+        }
+    }
+    if {$leaf} {
+        incr long_leaves [split_long_leaf $net]
+    }
+}
+utl::info FLW 121 "$long_leaves clock leaves split in two."
+estimate_parasitics -placement
+
+# LATE LEAVES
+# The clock nets' repair buffers can feed a leaf from far off. The core reset synchronizer's
+# leaf buffer, at the top edge beside the reset port, hung on a wire of 130 um from a repair
+# buffer in the spine (wire31970 at y 352 um) and clocked both stages 41 ps after the clk
+# registers' mean with global-route parasitics (top-groute-24); at sign-off its second stage
+# was the one port register over the skew limit (63.9 ps against 53.3, top-signoff-4). A leaf
+# buffer more than 80 um from its driver, whose registers are clocked more than 25 ps after
+# the clk registers' mean, moves its input to the nearest net of the clk tree whose driver is
+# a buffer, stands within 60 um of it, is reached no later than the leaf's input is now, and
+# comes through buffers alone from the same net as the leaf's input (the clock port's or a
+# clock gate's), so that no register changes its gate.
+proc gate_net {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+set mean [mean_clock_arrival clk SS]
+set late_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [llength [$net getBTerms]]} continue
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+    set registers {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+            lappend registers [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+    }
+    if {![llength $registers]} continue
+    if {"clk" ni [lmap found [get_property [lindex $registers 0] clocks] {get_name $found}]} continue
+    set input [$leaf_buffer findITerm A]
+    set feed [$input getNet]
+    set feeder [$feed getFirstOutput]
+    if {$feeder eq "NULL"} continue
+    lassign [$input getAvgXY] - x y
+    lassign [$feeder getAvgXY] - fx fy
+    if {abs($x - $fx) + abs($y - $fy) <= [ord::microns_to_dbu 80.0]} continue
+    set arrival [tcl::mathop::+ {*}[lmap pin $registers {get_property $pin arrival_max_rise}]]
+    set arrival [expr {$arrival / [llength $registers]}]
+    if {$arrival <= $mean + 25.0} continue
+    set now [get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise]
+    set gate [gate_net $feed]
+    set best NULL
+    set distance [ord::microns_to_dbu 60.0]
+    foreach candidate [$block getNets] {
+        if {$candidate eq $feed || [$candidate getSigType] ne "CLOCK" || [$candidate getFirstOutput] eq "NULL"} continue
+        set driver [$candidate getFirstOutput]
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {"clk" ni [lmap found [get_property [get_pins [[$driver getInst] getName]/Y] clocks] {get_name $found}]} continue
+        lassign [$driver getAvgXY] - dx dy
+        set here [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$here >= $distance} continue
+        if {[get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] > $now} continue
+        if {[gate_net $candidate] ne $gate} continue
+        set distance $here
+        set best $candidate
+    }
+    if {$best eq "NULL"} continue
+    $input disconnect
+    $input connect $best
+    incr late_leaves
+    utl::info FLW 122 [format "%s: registers at %.1f ps against a mean of %.1f ps; input moved from %s to %s, %.1f um off." \
+        [$leaf_buffer getName] $arrival $mean [$feed getName] [$best getName] [ord::dbu_to_microns $distance]]
+}
+utl::info FLW 123 "$late_leaves late clock leaves moved."
+estimate_parasitics -placement
+
 # CLOCK GATE BRANCHES
 # The tree builder puts the clock gates on the root's macro tree, with the slices, and the
 # ungated registers on a register tree of their own, some four stages deeper, and the two meet

@@ -11,18 +11,32 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 and M5 and M6 straps for the spine's cells, as in the slices. M7 straps
-# run upright over the whole die, slices included, 21.6 um apart, so that a pair takes 1.2 um
-# in each 21.6 um and leaves M7 to the spine's signals that cross the slices' east strips. M8
-# and M9 carry power only. The M9 pairs, 43.2 um apart across the 590 um die, are the columns
-# of the bump array, whose 16 um bumps feed them 43.2 um apart.
+# run upright over the whole die, slices included, 10.8 um apart, so that a pair takes 1.2 um
+# in each 10.8 um and leaves the rest of M7 to the spine's signals that cross the slices' east
+# strips. M8 and M9 carry power only. The M9 pairs stand 10.8 um apart; every fourth pair lies
+# under a column of the bump array, whose 16 um bumps feed them 43.2 um apart.
+#
+# Static drop: sign-off feeds each slice's current in at the midpoint of each of its M6 supply
+# straps, so the whole slice's current enters the top's grid along the slice's middle line. With
+# M7 and M8 21.6 um apart and M9 43.2 um apart (the layout of top-signoff-4) the check read
+# 6.53% on VDD against the top's 2.5% share. Trials of OpenROAD's analyze_power_grid on the
+# power grid stage alone (top-ir-trial-1 in runs/runs.rst; its script was not kept, so the
+# figures are estimates that sign-off's ir check on the routed top replaces), with the kit's
+# sheet resistances, the slices at 80.2 mW each and the bump points of signoff/sat_top.toml as
+# sources, read 6.69% on VDD for that grid; with M7 at 10.8 um 3.92%; with that M7 offset so
+# that a VDD strap stands within 0.5 um of each slice's middle line (x 117.05 and 473.02 um)
+# 3.12%; with M8 at 5.4 um as well 2.26% (2.07% on VSS); with M9 at 10.8 um as well 2.17% and
+# 2.00%. M8 and M9 hold no signal wires, so their pitch costs no routing; M7's halved pitch
+# takes another 5.5% of the M7 tracks from the spine's vertical wires over the east strips.
+# These figures leave out the spine's own cells.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 8.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 7.33
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
