@@ -502,3 +502,26 @@ The descriptor queue of each slice holds eight descriptors, and the
 distributor starts with eight credits for each slice. The chunk buffer
 holds ``DEPTH`` records in four banks behind a head register, and the
 distributor starts with ``DEPTH`` credits.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3d34dad, the last change to ``rtl/``. The
+partition's signed-off layout (``slice-final-8``, built at 1d29fa2) and the
+top's layouts since ``top-final-2`` are built from it. From this commit on,
+an RTL change needs a reason from a report, a review or a failing test, and
+its commit message names that reason. These reasons stand at the freeze,
+and each may call for a change:
+
+- The top misses setup at SS by 30.9 ps on paths from one slice's request
+  or response output, through a crossbar's arbitration, to another slice's
+  ready input in the same cycle (sign-off report of ``top-signoff-4``).
+  Meeting it needs a registered ready in the crossbars.
+- Design review cases 24 and 26 have no fix, and their directed tests fail
+  (``make bench-open``).
+- A slot's recall check compares the lease number only, so a recall from
+  one home can reach a slot that holds another home's record under an
+  equal number (runs/bench.rst, "The slot's recall check").
+- The slots share one chunk-wait signal, so a recalled slot can give up
+  its record on another slot's stall. This was found by reading the RTL
+  and has not been checked by a run or a model.

@@ -166,10 +166,10 @@ later layouts can take them as goals.
   walk on that holder. It costs a round trip and changes no outcome in
   the bench; it was found by reading the RTL and has not been checked by a
   run or a model.
-- RTL freeze has not been declared. The two RTL changes that the runs
-  called for are made (3d34dad), but the top's crossbar readies and
-  register file paths may call for more, the slot's recall check needs
-  the recall's home, and cases 24 and 26 are open.
+- RTL freeze is declared at 3d34dad (doc/plan.rst, "RTL freeze"). The
+  top's crossbar readies, the slot's recall check, the shared chunk-wait
+  signal and cases 24 and 26 stand there as reasons that may call for an
+  RTL change after the freeze.
 - `make signoff` has not been run whole: from a clean checkout it takes
   longer than a working session on this machine (the partition alone
   about 4 h to GDS at its stage times and 2 h of sign-off).
