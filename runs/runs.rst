@@ -1220,6 +1220,60 @@ figure.
      - \-
      - overflow 0
      - clock stage ``top-cts-24``: -92.7 ps; worst path inside the distributor, 103 ps of clock spread against it
+   * - ``top-ir-trial-1``
+     - 6258141 and the uncommitted grid of 5ea5e18
+     - OpenROAD's analyze_power_grid on the top's power grid stage alone, each slice at 80.2 mW, fed at the bump points of signoff/sat_top.toml, the kit's sheet resistances; the script was not kept
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - static drop on VDD (estimate, the top's own cells left out): 6.69% for the grid of top-signoff-4 (sign-off read 6.53%), 3.92% with M7 10.8 um apart, 3.12% with M7 offset onto the slices' middle lines, 2.26% (VSS 2.07%) with M8 5.4 um apart as well, 2.17% (VSS 2.00%) with M9 10.8 um apart as well, the grid of 5ea5e18
+   * - ``top-early-trial-1``
+     - 5ea5e18
+     - the top on the partition's views from placement (the rebuild of 1d29fa2 at its placement), to the clock stage and to global route from placement
+     - \-
+     - \-
+     - \-
+     - 0 from placement; M7 14.9% used
+     - \-
+     - the clock stage split 13 leaves (FLW-121) and moved 10 late leaves (FLW-122), each by the stage's rule onto a net that buffers alone join to the same gate, and was stopped in its hold repair, which read -5.3 ns of hold on the placement views, not a figure of the routed partition's
+   * - ``slice-final-9``
+     - 11f98a4
+     - the partition rebuilt from synthesis on a new machine (its RTL and flow as at 1d29fa2), ``make LEVEL=sat_slice THREADS=8 ROUTE_THREADS=12 route``
+     - +4.0
+     - 0.0
+     - 17.7 SS, 12.0 TT, 3.1 FF
+     - 0
+     - 0 after the ECO route (31,626 after the initial route, 37,223, 7,681 and 492 in the ECO route's first passes)
+     - every stage repeats ``slice-final-8``: 78,852 cells at synthesis, clock stage -46.1 ps, global route -81.3 ps, ECO -71.2 ps before repair with 263 hold buffers, 50 threshold voltage swaps; 3 h 9 min of stage time to the views (ECO route 1 h 42 min, 43.1 GB peak)
+   * - ``slice-slack-10``
+     - 11f98a4
+     - ``signoff run -j 4 --only slack`` on ``slice-final-9``
+     - +4.19
+     - 0.0
+     - +3.06
+     - \-
+     - \-
+     - the figures of ``slice-signoff-9``; 1,228 s
+   * - ``top-cts-25``
+     - 5ea5e18
+     - the top on the views of ``slice-final-9``, with the grid of 5ea5e18 and its first clock leaf moves, to global route; stopped in detailed route
+     - -378.2 (clock stage), -386.7 (global route)
+     - -26.5
+     - 17.1 SS, 8.0 FF (clock stage)
+     - 0
+     - \-
+     - 12 leaves split; one of 7 late leaves, ``clkbuf_leaf_189_clk_regs``, moved from the register tree's fourth level onto a delay buffer's net at the root's first level, so that ``u_collector`` registers were clocked about 470 ps early; the move now needs the new net to be reached no earlier than the leaf's input less its registers' lateness
+   * - ``top-groute-26``
+     - the clock stage of 5ea5e18 with that bound
+     - the same top again from the clock stage (``top-cts-26``: -124.5 ps, hold 14.8 SS, 8.2 FF)
+     - -97.0
+     - -7.8
+     - -22.6 SS, -24.2 FF
+     - 0
+     - \-
+     - 12 leaves split, 4 late leaves moved; 16 of 85 gates delayed by 25 buffers; worst path ``desc_valid`` into ``u_distributor/outstanding[6]``, 110 ps of clock spread against it (``top-groute-24``: -127.6 ps)
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

@@ -94,9 +94,12 @@ estimate_parasitics -placement
 # was the one port register over the skew limit (63.9 ps against 53.3, top-signoff-4). A leaf
 # buffer more than 80 um from its driver, whose registers are clocked more than 25 ps after
 # the clk registers' mean, moves its input to the nearest net of the clk tree whose driver is
-# a buffer, stands within 60 um of it, is reached no later than the leaf's input is now, and
-# comes through buffers alone from the same net as the leaf's input (the clock port's or a
-# clock gate's), so that no register changes its gate.
+# a buffer, stands within 60 um of it, is reached no later than the leaf's input is now and no
+# earlier than that less the registers' lateness, and comes through buffers alone from the same
+# net as the leaf's input (the clock port's or a clock gate's), so that no register changes its
+# gate. Without the lower bound, a first run moved a leaf of the collector from the register
+# tree's fourth level onto a delay buffer's net at the root's first level, which clocked its
+# registers some 470 ps early and gave -378 ps of setup at the clock stage (top-cts-25).
 proc gate_net {net} {
     while {1} {
         set driver [$net getFirstOutput]
@@ -131,6 +134,7 @@ foreach net [$block getNets] {
     set arrival [expr {$arrival / [llength $registers]}]
     if {$arrival <= $mean + 25.0} continue
     set now [get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise]
+    set earliest [expr {$now - ($arrival - $mean)}]
     set gate [gate_net $feed]
     set best NULL
     set distance [ord::microns_to_dbu 60.0]
@@ -142,7 +146,8 @@ foreach net [$block getNets] {
         lassign [$driver getAvgXY] - dx dy
         set here [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$here >= $distance} continue
-        if {[get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] > $now} continue
+        set reached [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+        if {$reached > $now || $reached < $earliest} continue
         if {[gate_net $candidate] ne $gate} continue
         set distance $here
         set best $candidate
