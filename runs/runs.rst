@@ -1274,6 +1274,51 @@ figure.
      - 0
      - \-
      - 12 leaves split, 4 late leaves moved; 16 of 85 gates delayed by 25 buffers; worst path ``desc_valid`` into ``u_distributor/outstanding[6]``, 110 ps of clock spread against it (``top-groute-24``: -127.6 ps)
+   * - ``top-droute-5``
+     - d67c3d0
+     - detailed route of ``top-groute-26``, initial pass only, 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,963 (the ECO's route replaces it)
+     - 16 min, 29.4 GB peak
+   * - ``top-eco-2``
+     - d67c3d0
+     - ECO repairs on the extracted route of ``top-droute-5``
+     - -83.0 before repair, -47.8 after (estimate)
+     - -11.6 before repair
+     - -24.1 SS, -25.8 TT, -29.9 FF before repair; 10.0 after (estimate)
+     - \-
+     - \-
+     - 335 cells resized (281 flavour swaps), 73 pin swaps, 742 hold buffers, 34 slew buffers; 1,081 cells new, resized or moved, 2,197 nets; 4 min, 4.7 GB
+   * - ``top-eco-route-5``
+     - d67c3d0
+     - detailed route of every signal net after ``top-eco-2``, 12 threads
+     - -48.7
+     - -2.5
+     - 15.8 SS
+     - \-
+     - 0 after seven passes (21,525, 4,588, 3,313, 193, 7, 2, 2, 0)
+     - 1 h 13 min, 33.3 GB peak
+   * - ``top-vt-swap-1``
+     - d67c3d0
+     - threshold voltage ECO on ``top-eco-route-5``
+     - -31.2 before, -27.5 after
+     - -0.7
+     - 9.7 SS, 9.5 TT, 3.7 FF after
+     - \-
+     - every wire kept
+     - 98 swaps, all for setup; 71 setup endpoints short of the stage's margin; 13 min
+   * - ``top-final-3``
+     - d67c3d0
+     - fill, netlist, SPEF, SDC and GDS of ``top-vt-swap-1`` on the partition of ``slice-final-9``
+     - -27.5
+     - -0.7
+     - 9.7 SS, 9.5 TT, 3.7 FF
+     - \-
+     - \-
+     - ``sat_top_route.png`` drawn from it
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
@@ -1281,6 +1326,6 @@ Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 ``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
 is ``sat_slice_route.png`` (from ``slice-final-6``; drawn again from
 ``slice-final-8``, it came out the same file) and the routed top ``sat_top_route.png`` (from
-``top-final-2``), all drawn by
+``top-final-3``), all drawn by
 ``scripts/layout_picture.py`` with each unit in its own colour (``make
 pictures`` draws the placed ones; the routed ones take the final DEF).

@@ -40,7 +40,7 @@ at 860.5 ps, ``response_data`` at 735.1 ps, so the launch comes 125 ps
 after the capture. The ``clk_axi`` tree was lengthened by 23 buffers until
 the mean of its 102 registers met that of ``clk`` (801.5 against 797.8 ps
 at the tree); the register file's flops sit early on the ``clk`` tree. The
-picture is ``sat_top_route.png``.
+picture was ``sat_top_route.png``, since drawn again from later layouts.
 
 Own checks on the routed levels
 -------------------------------
@@ -591,3 +591,72 @@ the initial detailed route repairs such paths on the routed wires
 (``top-eco-1`` took -70.8 ps to -23.1 ps). The detailed route, ECO and
 sign-off of this rebuild were not run, since the top's detailed route
 needs about 32 GB beside the partition's sign-off run.
+
+Rebuild on a new machine: second power grid and clock leaves
+------------------------------------------------------------
+
+The machine was replaced and every build was lost. The partition was
+rebuilt from synthesis (``slice-final-9``, ``make LEVEL=sat_slice
+THREADS=8 ROUTE_THREADS=12 route``, 3 h 9 min of stage time) and repeated
+``slice-final-8`` at every stage that reports a figure; ``signoff run
+--only slack`` on it read the figures of ``slice-signoff-9`` (+4.19 ps,
++3.06 ps), and the drawing of its final DEF is the same file as
+``sat_slice_route.png``.
+
+The top was then rebuilt on its views (``make LEVEL=sat_top THREADS=4
+SLICE_THREADS=8 ROUTE_THREADS=12 gds``) with two changes:
+
+- Power grid (5ea5e18): M7 straps 10.8 um apart instead of 21.6, offset
+  so that a VDD strap lies within 0.5 um of each slice's middle line, M8
+  5.4 um apart instead of 21.6 and M9 10.8 um apart instead of 43.2,
+  against the 6.53% static drop of ``top-signoff-4`` at the slices'
+  centres. The reasoning and the trial estimates (2.17% on VDD for this
+  grid, ``top-ir-trial-1``) stand in ``flow/sat_top/pdn.tcl``. A global
+  route from placement on the partition's placement views kept overflow
+  at 0 with 14.9% of M7 used (``top-early-trial-1``).
+- Clock stage (5ea5e18, d67c3d0): leaves whose registers span more than
+  50 um are split, and late leaf buffers far from their drivers move to a
+  nearer net of the same gate's tree, against the clock-pin slew and port
+  skew misses of ``top-signoff-4``. In the first run (``top-cts-25``) one
+  move took ``clkbuf_leaf_189_clk_regs`` from the register tree's fourth
+  level onto a delay buffer's net at the root's first level, so that
+  registers of ``u_collector`` were clocked about 470 ps early and the
+  stage read -378.2 ps. A move now needs the new net to be reached no
+  earlier than the leaf's input less its registers' lateness; the run was
+  stopped in detailed route and repeated from the clock stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold
+     - notes
+   * - clock stage (``top-cts-26``, 9 min)
+     - -124.5 ps, -4.3 ns
+     - 14.8 ps SS, 8.2 ps FF
+     - 12 leaves split, 4 late leaves moved; worst path ``u_slice3/scan_out[3]`` to the port ``scan_out[15]`` through a BUFx2 port buffer, 608 ps of slew at the port, which the electrical repair of the global route stage takes
+   * - global route (``top-groute-26``, 2 min, overflow 0)
+     - -97.0 ps, -7.8 ns
+     - -22.6 ps SS, -24.2 ps FF
+     - worst path ``desc_valid`` into ``u_distributor/outstanding[6]``, launched at 831.1 ps and captured at 720.5 ps
+   * - initial detailed route (``top-droute-5``, 16 min, 29.4 GB)
+     - \-
+     - \-
+     - 20,963 violations (the ECO route replaces it)
+   * - ECO (``top-eco-2``, 4 min)
+     - -83.0 ps before repair, -47.8 ps after (estimate)
+     - -24.1 ps SS, -29.9 ps FF before repair, 10.0 ps after (estimate)
+     - 335 cells resized (281 of them flavour swaps), 73 pin swaps, 742 hold buffers, 34 slew buffers; 1,081 cells new, resized or moved
+   * - ECO route (``top-eco-route-5``, 1 h 13 min, 33.3 GB)
+     - -48.7 ps, -2.5 ns
+     - 15.8 ps SS
+     - 21,525 violations after the initial pass, then 4,588, 3,313, 193, 7, 2, 2 and 0
+   * - threshold voltage ECO (``top-vt-swap-1``, 13 min)
+     - -31.2 ps before (parasitics read ahead of the SDC), -27.5 ps after
+     - 9.7 ps SS, 9.5 ps TT, 3.7 ps FF after
+     - 98 swaps, all for setup; 71 setup endpoints still short of the stage's margin
+   * - final stage (``top-final-3``)
+     - -27.5 ps, -0.7 ns
+     - 9.7 ps SS, 9.5 ps TT, 3.7 ps FF
+     - ``runs/sat_top_route.png`` is drawn from this layout
