@@ -660,3 +660,45 @@ SLICE_THREADS=8 ROUTE_THREADS=12 gds``) with two changes:
      - -27.5 ps, -0.7 ns
      - 9.7 ps SS, 9.5 ps TT, 3.7 ps FF
      - ``runs/sat_top_route.png`` is drawn from this layout
+
+``signoff run -j 10 --record signoff/sat_top.toml`` on ``top-final-3``
+(``top-signoff-5``) had reported these by 3,070 s, when this record was
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-signoff-4`` (c2374e0)
+     - ``top-signoff-5`` (d67c3d0)
+   * - setup at SS
+     - -30.9 ps, 15 endpoints, 0.113 ns in all
+     - -24.8 ps, 49 endpoints, 0.521 ns in all
+   * - hold
+     - -14.3 ps at SS and FF, -13.1 ps at TT (1 endpoint)
+     - met at every corner
+   * - slew at SS (at most 0.32 ns)
+     - 1 pin, 0.332 ns
+     - none over (electrical passes)
+   * - static drop, VDD and VSS (at most 2.5%)
+     - 6.53%, 5.95%
+     - 0.57%, 0.37%
+   * - lvs
+     - passes
+     - passes
+
+- The five worst setup endpoints, all that the report lists, run from the
+  input ``verdict_ready`` into ``u_collector`` (``present[45]``, ``[46]``,
+  ``[39]``, ``in_flight[4]``, ``[6]``). The port's budget of 587 ps counts
+  from the reference register ``u_reg_file/counter[14][31]``, clocked at
+  784.3 ps; ``u_collector/present[45]`` is clocked at 699.3 ps by
+  ``clkbuf_leaf_34_clk_regs``.
+- The static drop fell by a factor of eleven, more than the trial of the
+  grid alone predicted (2.17%, ``top-ir-trial-1``, whose script was not
+  kept, so the difference was not traced). Both figures rest on the
+  slices' power as their views give it, so they are estimates.
+- ``measure_layout`` and ``measure_clocks`` on ``top-final-3``: utilization
+  83.7%, SLVT 3.2% of 43,001 cells, two channels (widest 8.07 um), every
+  slice's 1,774 pins on its spine-facing edge; clk at SS 711.1 to 836.3 ps
+  over 6,445 registers (skew 125.2 ps, against 233.1 ps in
+  ``top-final-2``), clk_axi 512.8 to 692.5 ps over 102 registers.

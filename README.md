@@ -32,12 +32,17 @@ made 50 swaps and left setup at +4.0 ps at SS and hold at 3.1 ps at FF
 (`slice-final-8`). Its ninth `signoff run` (`slice-signoff-9`, with no
 pending row for the partition) ends in SIGNOFF PASS with 27 checks: the
 partition's layout of 1d29fa2 is signed off (runs/slice_route.rst, "Ninth
-sign-off run"). The top, routed on the partition's layout of f9a2968
-(`top-final-2`, c2374e0), routed clean and its fourth run
-(`top-signoff-4`) passes 24 checks and leaves slack (-30.9 ps setup at
-15 endpoints, -14.3 ps hold at one scan hop), clocks, electrical (one
-pin), ir and levels open. Its rebuild on `slice-final-8` reached global
-route only (`top-groute-24`: -127.6 ps at SS, no overflow).
+sign-off run"). The machine was replaced before the last runs of this pass, and the
+partition, rebuilt from synthesis on the new one (`slice-final-9`),
+repeated `slice-final-8` at every stage that reports a figure and in
+sign-off slack (+4.19 ps, +3.06 ps). The top was rebuilt on it at d67c3d0
+with a denser power grid above M6 and two new clock-leaf steps
+(runs/top_route.rst, "Rebuild on a new machine"). It routed clean and ends
+its flow at -27.5 ps setup at SS with hold met at every corner
+(`top-final-3`). Its fifth run (`top-signoff-5`) clears the IR drop
+(0.57% and 0.37% against 6.53% and 5.95%), the slew pin and the hold
+misses of `top-signoff-4`, and leaves setup at -24.8 ps at 49 endpoints;
+the checks still running when this was written are listed under Open.
 Every miss stands in `signoff/pending` with its figure and cause.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
@@ -73,19 +78,20 @@ The SRAM has a typical view only, so figures through it are estimates.
 | static IR drop, partition, sign-off (VDD, VSS) | at most 0.5% | 0.25%, 0.34% | slice-signoff-9, layout of 1d29fa2 |
 | power, partition, sign-off (estimate) | no limit set | 80.2 mW | slice-signoff-9, layout of 1d29fa2 |
 | port-register skew and clock-pin slew, partition, sign-off | 53.3 ps; 60 ps at TT | 35.5 ps at SS; 56.8 ps | slice-signoff-9, layout of 1d29fa2 |
-| setup slack at SS, routed top, sign-off | 0 | -30.9 ps, 15 endpoints | top-signoff-4, c2374e0 layout |
-| hold slack, routed top, sign-off (SS, FF) | 0 | -14.3 ps, -14.3 ps (1 endpoint) | top-signoff-4, c2374e0 layout |
-| slew at SS, routed top, sign-off | at most 0.32 ns | 1 pin over, 0.332 ns | top-signoff-4, c2374e0 layout |
-| static IR drop, top, sign-off (VDD, VSS) | at most 2.5% | 6.53%, 5.95% | top-signoff-4, c2374e0 layout |
+| setup slack at SS, routed top, sign-off | 0 | -24.8 ps, 49 endpoints | top-signoff-5, d67c3d0 layout |
+| hold slack, routed top, sign-off | 0 | met at every corner | top-signoff-5, d67c3d0 layout |
+| electrical (slew at SS at most 0.32 ns), routed top, sign-off | clean | clean | top-signoff-5, d67c3d0 layout |
+| static IR drop, top, sign-off (VDD, VSS) | at most 2.5% | 0.57%, 0.37% (estimate: slices' power from their views) | top-signoff-5, d67c3d0 layout |
+| LVS, routed top, sign-off | clean | clean | top-signoff-5, d67c3d0 layout |
 | power, top, sign-off (estimate) | no limit set | 335.2 mW | top-signoff-4, c2374e0 layout |
 | flat timing across both levels (SS setup, FF hold) | 0 | -154.4 ps, -43.2 ps (-5.2 ps into u_slice2) | make flat-timing, flat-2, 024b14d layout |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, 3d34dad |
 | scan shift through every chain, routed | every chain | all 16 slice chains (four in each slice) and the top's 2 shift | make scan-shift, 024b14d layout |
-| top utilization, routed | no target set | 83.6% | measure_layout, top-final-2 |
+| top utilization, routed | no target set | 83.7% | measure_layout, top-final-3 |
 | partition utilization, routed | 52% | 52.7% (missed) | measure_layout, slice-final-6 |
 | SLVT share of cells, partition, routed | at most 32% | 2.4% | measure_layout, slice-final-6 |
 | clock insertion at SS and FF, partition | no limit set | 353.7 to 433.1 ps (skew 79.3 ps), 207.1 to 254.3 ps (skew 47.2 ps) | measure_clocks 63b410f, slice-final-6 |
-| clock insertion at SS and FF, top (clk) | no limit set | 597.6 to 830.7 ps (skew 233.1 ps), 381.5 to 523.7 ps (skew 142.2 ps) | measure_clocks 63b410f, top-final-2 |
+| clock insertion at SS, top (clk) | no limit set | 711.1 to 836.3 ps (skew 125.2 ps; 233.1 ps in top-final-2) | measure_clocks, top-final-3 |
 
 ### Routed outlines
 
@@ -97,7 +103,7 @@ later layouts can take them as goals.
 | level | die (box) | core: rows and macros | utilization, routed |
 |---|---|---|---|
 | `sat_slice` | 226.0 x 235.0 um | 50,682 um2 | 52.7% (target 52%) |
-| `sat_top` | 590.0 x 486.0 um, notched | 262,059 um2, the four slices counted as macros | 83.6% |
+| `sat_top` | 590.0 x 486.0 um, notched | 262,059 um2, the four slices counted as macros | 83.7% (`top-final-3`) |
 
 ## Open
 
@@ -115,28 +121,22 @@ later layouts can take them as goals.
   strip inside the pins, the cells that reach into it cover 100.3% of its
   area (104.8% before). The route converged there in `slice-eco-route-5`
   but not in `slice-eco-route-4`, so the margin is small.
-- Top setup: -30.9 ps at SS at 15 endpoints, 0.113 ns in all
-  (`top-signoff-4`, layout of c2374e0). The worst paths leave one slice's
-  request or response output and end at another slice's ready input or a
-  crossbar's receive flop in the same cycle: `u_slice3/req_tx_data[1]` to
-  `u_slice0/req_tx_ready` spends 546 ps in the slice's view and 310 ps in
-  three SLVT gates of the fetch crossbar's arbitration. No flavour swap
-  or placement meets it; the crossbars' readies need a register, an RTL
-  change.
-- Top hold: -14.3 ps at SS and FF at one scan hop
-  (`u_writeback_xbar/rx_data[263]` to `u_reg_file/counter[7][6]/SI`).
-  A threshold voltage ECO trial on the same layout met it
-  (`top-vt-trial-1`); the top has not been rebuilt with the stage.
-- Top clocks: port-register skew 63.9 ps at SS against 53.3 ps at one
-  register, the core reset synchronizer's second stage; clock-pin slew of
-  150.2 ps at TT at 11 flops in the distributor.
-- Top electrical: 1 slew pin at SS, 0.332 ns.
-- Top IR: 6.53% (VDD) and 5.95% (VSS) against the top's 2.5% share at the
-  slices' centres, where the check feeds each slice's current in at the
-  midpoints of its M6 straps; the top's own cells read 2.93% and 2.66% in
-  the strip between stacked slices, so the top's grid misses too.
-- Top levels: the top stands on the partition's layout of f9a2968, not on
-  the layout that sign-off judges last.
+- Top setup: -24.8 ps at SS at 49 endpoints, 0.521 ns in all
+  (`top-signoff-5`, layout of d67c3d0). The five worst, all that the
+  report lists, run from the input `verdict_ready` into `u_collector`:
+  the port's budget counts from the reference register, clocked at
+  784.3 ps, and the collector's registers are clocked at 699.3 ps, so
+  85 ps of the clk tree's spread count against a miss of 24.8 ps. In
+  `top-signoff-4` the worst paths were the crossbars' same-cycle readies
+  (-30.9 ps), which only a registered ready (an RTL change) meets; the
+  report does not show whether they are among the other 44 endpoints.
+- Top sign-off checks not finished when this was written (`top-signoff-5`,
+  started at 13:45 with `-j 10`): clocks, drc, routing, levels and the
+  checks after them. The `signoff/pending` rows for clocks (63.9 ps of
+  port skew in `top-signoff-4`) and levels stay until they report.
+- The own checks on `slice-final-9` and `top-final-3`: reset simulation
+  passes; measurements as in the table; the scan shift simulation and flat
+  timing had not finished when this was written.
 - Partition size: 78,827 cells at synthesis against the estimate of 26,000.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
