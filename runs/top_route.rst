@@ -702,3 +702,16 @@ written:
   slice's 1,774 pins on its spine-facing edge; clk at SS 711.1 to 836.3 ps
   over 6,445 registers (skew 125.2 ps, against 233.1 ps in
   ``top-final-2``), clk_axi 512.8 to 692.5 ps over 102 registers.
+- clocks (reported at 4,032 s) stays open: port-register skew on clk
+  69.0 ps at SS at ``u_distributor/desc_credits[0][3]`` (669.9 ps against
+  a mean of 738.9 ps), on clk_axi 143.7 ps at SS and 112.9 ps at TT at
+  ``u_axi_reset_sync/u_stage2`` (483.3 ps against 627.1 ps), clock-pin slew
+  178.5 ps at TT at ``u_core_reset_sync/u_stage1/CLK``. The reset
+  synchronizer's port skew and the distributor's 11 slew pins of
+  ``top-signoff-4`` are gone.
+- ``make flat-timing`` on both final netlists with their SPEF (flat-3): at
+  SS -64.0 ps, TNS -39.8 ns; worst ``u_distributor/slice_chunk_data[165]``
+  into ``u_slice3`` (-64.0 ps), then the slices' response outputs into
+  other slices (-62.7 ps, ``u_slice3/u_rsp_tx/tx_data[1]`` to
+  ``u_slice1/u_rsp_tx/tx_data[19]``). The FF run and the scan shift
+  simulation had not ended when this was recorded.

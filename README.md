@@ -42,7 +42,7 @@ its flow at -27.5 ps setup at SS with hold met at every corner
 (`top-final-3`). Its fifth run (`top-signoff-5`) clears the IR drop
 (0.57% and 0.37% against 6.53% and 5.95%), the slew pin and the hold
 misses of `top-signoff-4`, and leaves setup at -24.8 ps at 49 endpoints;
-the checks still running when this was written are listed under Open.
+clocks and the checks still running when this was written are listed under Open.
 Every miss stands in `signoff/pending` with its figure and cause.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
@@ -85,6 +85,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | LVS, routed top, sign-off | clean | clean | top-signoff-5, d67c3d0 layout |
 | power, top, sign-off (estimate) | no limit set | 335.2 mW | top-signoff-4, c2374e0 layout |
 | flat timing across both levels (SS setup, FF hold) | 0 | -154.4 ps, -43.2 ps (-5.2 ps into u_slice2) | make flat-timing, flat-2, 024b14d layout |
+| flat timing across both levels, SS setup | 0 | -64.0 ps, TNS -39.8 ns | make flat-timing, flat-3, top-final-3 on slice-final-9 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, 3d34dad |
 | scan shift through every chain, routed | every chain | all 16 slice chains (four in each slice) and the top's 2 shift | make scan-shift, 024b14d layout |
 | top utilization, routed | no target set | 83.7% | measure_layout, top-final-3 |
@@ -130,13 +131,25 @@ later layouts can take them as goals.
   `top-signoff-4` the worst paths were the crossbars' same-cycle readies
   (-30.9 ps), which only a registered ready (an RTL change) meets; the
   report does not show whether they are among the other 44 endpoints.
+- Top clocks (`top-signoff-5`): port-register skew on clk 69.0 ps at SS
+  against 53.3 ps at one register (`u_distributor/desc_credits[0][3]`,
+  69 ps early); on clk_axi 143.7 ps at SS against 106.7 ps
+  (`u_axi_reset_sync/u_stage2`, 144 ps early) and 112.9 ps at TT; clock-pin
+  slew 178.5 ps at TT at `u_core_reset_sync/u_stage1`. The distributor's
+  11 slew pins of `top-signoff-4` are gone.
 - Top sign-off checks not finished when this was written (`top-signoff-5`,
-  started at 13:45 with `-j 10`): clocks, drc, routing, levels and the
-  checks after them. The `signoff/pending` rows for clocks (63.9 ps of
-  port skew in `top-signoff-4`) and levels stay until they report.
+  started at 13:45 with `-j 10`, 4,033 s in): drc, routing, levels and the
+  checks after them. The `signoff/pending` row for levels stays until it
+  reports.
+- Flat timing across both levels on `slice-final-9` and `top-final-3`
+  (`make flat-timing`): setup -64.0 ps at SS, TNS -39.8 ns, worst
+  `u_distributor/slice_chunk_data[165]` into `u_slice3`, and -62.7 ps from
+  `u_slice3`'s response outputs to `u_slice1` (-154.4 ps in flat-2). The
+  views read these paths better than the flat netlists do. Hold at FF had
+  not reported when this was written.
 - The own checks on `slice-final-9` and `top-final-3`: reset simulation
-  passes; measurements as in the table; the scan shift simulation and flat
-  timing had not finished when this was written.
+  passes; measurements as in the table; the scan shift simulation had run
+  over an hour without ending when this was written.
 - Partition size: 78,827 cells at synthesis against the estimate of 26,000.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
