@@ -1321,13 +1321,13 @@ figure.
      - ``sat_top_route.png`` drawn from it
    * - ``top-signoff-5``
      - 3f9d16d
-     - ``signoff run -j 10 --record signoff/sat_top.toml`` on ``top-final-3``, beside the project's own checks; not finished when recorded
+     - ``signoff run -j 10 --record signoff/sat_top.toml`` on ``top-final-3``, beside the project's own checks, with no sign-off run of the partition's own in the build folder
      - -24.8 (49 endpoints)
      - -0.52
      - met at SS, TT and FF
      - \-
-     - lvs passes; drc and routing had not reported
-     - ir passes (0.57% VDD, 0.37% VSS), electrical passes, both with pending rows to remove; slack open; 19 more checks pass; clocks, drc, routing, levels and those after them had not reported at 3,070 s
+     - drc, lvs and routing pass
+     - SIGNOFF FAIL, 24 passed (4,510 s); ir and electrical fail only on their pending rows; open slack, clocks and levels (no run of the partition's own); power 14.4 mW and drop 0.57%, 0.37% leave the slices out
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

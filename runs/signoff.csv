@@ -21,16 +21,16 @@ sat_top,bench_hot_packets_per_kcycle,1000
 sat_top,bench_latency_cycles,19
 sat_top,bench_packets_per_kcycle,1000
 sat_top,bench_slice_chunks_per_kcycle,1000
-sat_top,cell_area_um2,6356.76
+sat_top,cell_area_um2,6400.3
 sat_top,core_area_um2,284396
 sat_top,die_area_um2,286740
 sat_top,excepted_endpoints,8
 sat_top,exceptions,8
-sat_top,hold_slack_ns,-0.01431
+sat_top,hold_slack_ns,0.003676
 sat_top,max_delays_ns,1.066
 sat_top,period_ns,1.06667
-sat_top,power_mw,335.159
-sat_top,setup_slack_ns,-0.030919
+sat_top,power_mw,14.4279
+sat_top,setup_slack_ns,-0.024761
 sat_top,synth_cells,27600
 sat_top,timed_endpoints,35480
-sat_top,wire_length_um,1.42316e+06
+sat_top,wire_length_um,1.42041e+06

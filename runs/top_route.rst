@@ -682,10 +682,10 @@ written:
      - none over (electrical passes)
    * - static drop, VDD and VSS (at most 2.5%)
      - 6.53%, 5.95%
-     - 0.57%, 0.37%
-   * - lvs
-     - passes
-     - passes
+     - 0.57%, 0.37%, without the slices' current (see below)
+   * - drc, lvs and routing
+     - pass
+     - pass
 
 - The five worst setup endpoints, all that the report lists, run from the
   input ``verdict_ready`` into ``u_collector`` (``present[45]``, ``[46]``,
@@ -693,10 +693,17 @@ written:
   from the reference register ``u_reg_file/counter[14][31]``, clocked at
   784.3 ps; ``u_collector/present[45]`` is clocked at 699.3 ps by
   ``clkbuf_leaf_34_clk_regs``.
-- The static drop fell by a factor of eleven, more than the trial of the
-  grid alone predicted (2.17%, ``top-ir-trial-1``, whose script was not
-  kept, so the difference was not traced). Both figures rest on the
-  slices' power as their views give it, so they are estimates.
+- The run ended ``SIGNOFF FAIL sat_top (not signed off): 24 passed;
+  failed: ir, electrical; open: slack, clocks, levels`` at 4,510 s. ir and
+  electrical failed only on their pending rows, under which nothing
+  failed. levels read ``sat_slice: no run of its own has judged this
+  GDS``: the partition's whole sign-off run was lost with the old machine
+  and only its slack was run on the rebuild (``slice-slack-10``). The top
+  then counts none of the slices' power: the run's power was 14.4 mW
+  (335.2 mW in ``top-signoff-4``, of which 320.8 mW the slices'), and its
+  static drop of 0.57% and 0.37% leaves the slices' current out, so it
+  says nothing of the new grid. The trial estimate with the slices' current
+  is 2.17% (``top-ir-trial-1``).
 - ``measure_layout`` and ``measure_clocks`` on ``top-final-3``: utilization
   83.7%, SLVT 3.2% of 43,001 cells, two channels (widest 8.07 um), every
   slice's 1,774 pins on its spine-facing edge; clk at SS 711.1 to 836.3 ps

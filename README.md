@@ -39,10 +39,13 @@ sign-off slack (+4.19 ps, +3.06 ps). The top was rebuilt on it at d67c3d0
 with a denser power grid above M6 and two new clock-leaf steps
 (runs/top_route.rst, "Rebuild on a new machine"). It routed clean and ends
 its flow at -27.5 ps setup at SS with hold met at every corner
-(`top-final-3`). Its fifth run (`top-signoff-5`) clears the IR drop
-(0.57% and 0.37% against 6.53% and 5.95%), the slew pin and the hold
-misses of `top-signoff-4`, and leaves setup at -24.8 ps at 49 endpoints;
-clocks and the checks still running when this was written are listed under Open.
+(`top-final-3`). Its fifth run (`top-signoff-5`) clears the slew pin and the hold
+misses of `top-signoff-4`, passes drc, lvs and routing, and leaves setup
+at -24.8 ps at 49 endpoints, clocks and levels open. Its build folder
+held no sign-off run of the partition's own, so the run counted none of
+the slices' power (14.4 mW in all against 335.2 mW in `top-signoff-4`),
+and its IR drop of 0.57% and 0.37% leaves the slices' current out: the
+top's drop with it is not known for this layout.
 Every miss stands in `signoff/pending` with its figure and cause.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
@@ -81,8 +84,9 @@ The SRAM has a typical view only, so figures through it are estimates.
 | setup slack at SS, routed top, sign-off | 0 | -24.8 ps, 49 endpoints | top-signoff-5, d67c3d0 layout |
 | hold slack, routed top, sign-off | 0 | met at every corner | top-signoff-5, d67c3d0 layout |
 | electrical (slew at SS at most 0.32 ns), routed top, sign-off | clean | clean | top-signoff-5, d67c3d0 layout |
-| static IR drop, top, sign-off (VDD, VSS) | at most 2.5% | 0.57%, 0.37% (estimate: slices' power from their views) | top-signoff-5, d67c3d0 layout |
-| LVS, routed top, sign-off | clean | clean | top-signoff-5, d67c3d0 layout |
+| static IR drop, top, sign-off (VDD, VSS) | at most 2.5% | 6.53%, 5.95% | top-signoff-4, c2374e0 layout |
+| static IR drop, top, sign-off, without the slices' current (VDD, VSS) | not a valid figure | 0.57%, 0.37% | top-signoff-5, d67c3d0 layout |
+| DRC, LVS and routing, routed top, sign-off | clean | clean | top-signoff-5, d67c3d0 layout |
 | power, top, sign-off (estimate) | no limit set | 335.2 mW | top-signoff-4, c2374e0 layout |
 | flat timing across both levels (SS setup, FF hold) | 0 | -154.4 ps, -43.2 ps (-5.2 ps into u_slice2) | make flat-timing, flat-2, 024b14d layout |
 | flat timing across both levels, SS setup | 0 | -64.0 ps, TNS -39.8 ns | make flat-timing, flat-3, top-final-3 on slice-final-9 |
@@ -137,10 +141,17 @@ later layouts can take them as goals.
   (`u_axi_reset_sync/u_stage2`, 144 ps early) and 112.9 ps at TT; clock-pin
   slew 178.5 ps at TT at `u_core_reset_sync/u_stage1`. The distributor's
   11 slew pins of `top-signoff-4` are gone.
-- Top sign-off checks not finished when this was written (`top-signoff-5`,
-  started at 13:45 with `-j 10`, 4,033 s in): drc, routing, levels and the
-  checks after them. The `signoff/pending` row for levels stays until it
-  reports.
+- Top levels and IR: `top-signoff-5` ended SIGNOFF FAIL (24 passed;
+  failed ir and electrical, whose pending rows it found nothing under;
+  open slack, clocks and levels). levels reads "no run of its own has
+  judged this GDS": the partition's own sign-off run (`slice-signoff-9`)
+  was lost with the old machine, and only a slack run was made on the
+  rebuild. Without it the top counts none of the slices' power, so its
+  power (14.4 mW) and IR drop (0.57%, 0.37%) leave the slices out. A
+  whole `signoff run` of the partition into build/signoff (about 2.5 h),
+  then the top's again, gives both. The ir row was removed from
+  `signoff/pending` as the run asked; the drop with the slices' current
+  is not known for this layout (trial estimate 2.17%).
 - Flat timing across both levels on `slice-final-9` and `top-final-3`
   (`make flat-timing`): setup -64.0 ps at SS, TNS -39.8 ns, worst
   `u_distributor/slice_chunk_data[165]` into `u_slice3`, and -62.7 ps from
