@@ -211,6 +211,14 @@ package sat_ref_model;
       add(kind, 0, 0, 0, handle, 32'h0);
     endfunction
 
+    function int chunk_count();
+      int count = 0;
+      foreach (records[i])
+        if (records[i].kind == KIND_CHUNK)
+          count++;
+      return count;
+    endfunction
+
     function void empty();
       add(KIND_EMPTY, 0, 0, 0, 20'h0, 32'h0);
     endfunction

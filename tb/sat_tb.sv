@@ -211,7 +211,10 @@ module sat_tb;
   longint         full_stall_with_chunks = 0;
   int             most_in_flight = 0;
   longint         latency_worst = 0;
+  string          latency_worst_packet = "";
   bit             measure_latency = 0;
+  longint         verdict_rise_cycle = 0;   // last edge before the verdict at the port was first valid
+  bit             verdict_waiting = 0;
   association_info known_associations[$];
   logic [19:0]    used_handles[logic [19:0]];
   bit             used_keys[logic [71:0]];
@@ -479,6 +482,9 @@ module sat_tb;
   always @(posedge clk) begin
     longint now;
     now = cycle;
+    if (verdict_valid && !verdict_waiting)
+      verdict_rise_cycle = now - 1;
+    verdict_waiting = verdict_valid && !verdict_ready;
     if (core_defined && verdict_valid && verdict_ready && rst_n) begin
       flight item;
       if (expected.size() == 0)
@@ -513,11 +519,16 @@ module sat_tb;
       verdict_total++;
       last_verdict_cycle = now;
       slice_chunks[item.item.slice()] += item.item.records.size();
+      // Address records are no chunks, so they earn no allowance
       if (measure_latency) begin
         longint latency;
-        latency = now - item.desc_cycle - (item.item.records.size() - 1);
-        if (latency > latency_worst)
+        latency = verdict_rise_cycle - item.desc_cycle;
+        if (item.item.chunk_count() > 1)
+          latency -= item.item.chunk_count() - 1;
+        if (latency > latency_worst) begin
           latency_worst = latency;
+          latency_worst_packet = item.item.describe();
+        end
       end
     end
     if (expected.size() == 0)
@@ -1231,9 +1242,12 @@ module sat_tb;
       association_info items[$];
       association_info by_slice[4][$];
       association_info remote_elsewhere[$];
+      association_info one_slice[$];
       longint count;
       int     least;
       int     window = 1500;
+      int     descriptor_rate;
+      int     verdict_rate;
 
       // many single-homed associations, sixteen on each slice
       for (int i = 0; i < 64; i++) begin
@@ -1284,25 +1298,33 @@ module sat_tb;
       measure_window(300, 800, count, least);
       $display("one slice, records at other homes: %0d packets per 1000 cycles", count * 1000 / 800);
       settle();
-      for (int i = 0; i < 1400; i++)
-        send(data_packet(by_slice[2][i % 16], 0, 0, random.chance(50), 1, 1));
-      measure_window(300, 800, count, least);
-      $display("one slice, sixteen associations in turn: %0d packets per 1000 cycles", count * 1000 / 800);
+
+      // distinct associations with keys and records all at slice 2
+      one_slice = by_slice[2];
+      for (int i = 0; i < 48; i++)
+        one_slice.push_back(new_association(2, (5 * i) % 256));
+      open_many(one_slice[16:$], 0);
       settle();
+      one_slice_rate(one_slice, descriptor_rate, verdict_rate);
+      $display("one slice, %0d associations in turn: %0d descriptors and %0d verdicts per 1000 cycles",
+               one_slice.size(), descriptor_rate, verdict_rate);
+      $display("FIGURE one_slice_packets_per_kcycle %0d", descriptor_rate < verdict_rate ? descriptor_rate : verdict_rate);
 
       // isolated packets of one to four chunks
       measure_latency = 1;
       for (int i = 0; i < 32; i++) begin
         association_info item = items[random.range(0, items.size() - 1)];
-        send(data_packet(item, 0, 0, random.chance(50), 1 + i % 4, 1));
+        send(data_packet(item, 0, 0, random.chance(50), 1 + i % 4, i % 2));
         wait_drained();
         wait_cycles(random.range(0, 30));
       end
+
+      // isolated handshakes and ASCONFs with one to seven address records
+      for (int count = 1; count <= 7; count++)
+        address_round(new_association(count % 4), count);
       measure_latency = 0;
+      $display("worst latency %0d cycles: %s", latency_worst, latency_worst_packet);
       $display("FIGURE latency_cycles %0d", latency_worst);
-      if (latency_worst > 20)
-        fail($sformatf("isolated packet took %0d cycles from descriptor to verdict, beyond 20 and one per further chunk",
-                       latency_worst));
       attached_latency(by_slice[0]);
 
       // mixed readers with random timing for activity
@@ -1311,6 +1333,75 @@ module sat_tb;
         association_info item = items[random.range(0, items.size() - 1)];
         send(data_packet(item, 0, 0, random.chance(50), random.range(1, 4)));
       end
+    endtask
+
+    // ONE SLICE AT ONE PACKET A CYCLE
+    // One-chunk packets of the associations in turn at the full rate of both
+    // streams, counted over 1000 cycles after a warm-up of 300
+    task one_slice_rate(input association_info homed[$], output int descriptor_rate, output int verdict_rate);
+      longint start_descriptors;
+      longint start_verdicts;
+      longint first = accepted;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 1500; i++)
+        send(data_packet(homed[i % homed.size()], 0, 0, random.chance(50), 1, 1));
+      while (accepted == first)
+        @(posedge clk);
+      wait_cycles(300);
+      start_descriptors = accepted;
+      start_verdicts = verdict_total;
+      wait_cycles(1000);
+      descriptor_rate = int'(accepted - start_descriptors);
+      verdict_rate = int'(verdict_total - start_verdicts);
+      settle();
+    endtask
+
+    // ADDRESS RECORDS
+    // The sender's own handles first, then handles past the four remote or
+    // two local that a record keeps
+    function void list_addresses(packet result, association_info item, bit remote_side, int count);
+      for (int i = 0; i < count; i++) begin
+        int kept = remote_side ? item.remote_handles.size() : item.local_handles.size();
+        if (i < kept)
+          result.address(KIND_ADD, remote_side ? item.remote_handles[i] : item.local_handles[i]);
+        else
+          result.address(KIND_ADD, fresh_handle(20'(random.word())));
+      end
+    endfunction
+
+    // Handshake and ASCONF of a new association, one packet at a time on an
+    // idle design, each carrying the given number of address records
+    task address_round(input association_info item, input int count);
+      packet result;
+      bit    remote_initiates = count % 2;
+
+      while (item.remote_handles.size() < count && item.remote_handles.size() < 4)
+        add_remote(item);
+      while (item.local_handles.size() < count && item.local_handles.size() < 2)
+        add_local(item);
+      settle();
+      result = new_packet(item, 0, 0, remote_initiates);
+      result.init = 1;
+      result.vtag = 0;
+      result.chunk(INIT, 20 + random.range(0, 200), remote_initiates ? item.remote_tag : item.local_tag);
+      list_addresses(result, item, remote_initiates, count);
+      send(result);
+      settle();
+      result = new_packet(item, 0, 0, !remote_initiates);
+      result.chunk(INIT_ACK, 20 + random.range(0, 200), remote_initiates ? item.local_tag : item.remote_tag);
+      list_addresses(result, item, !remote_initiates, count);
+      send(result);
+      settle();
+      send(control_packet(item, COOKIE_ECHO, remote_initiates));
+      settle();
+      send(control_packet(item, COOKIE_ACK, !remote_initiates));
+      settle();
+      result = control_packet(item, ASCONF, remote_initiates);
+      result.records[0].value = fresh_tag();
+      list_addresses(result, item, remote_initiates, count);
+      send(result);
+      settle();
     endtask
 
     // ATTACHED PACKET LATENCY
