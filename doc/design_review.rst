@@ -130,7 +130,8 @@ models of the record lease protocol.
      - Eight record slots give eight packets in nine cycles.
      - serious
      - Ten slots.
-     - ``workload`` (``packets_per_kcycle``)
+     - ``workload`` (``one_slice_packets_per_kcycle``), which misses its
+       goal
    * - 17
      - Index macros in MY put their read data 47 to 84 um from the
        compare.

@@ -693,3 +693,47 @@ would not have dropped this recall. The slot would need the recall's home
 as well, for example in the record field that a recall leaves unused. The
 RTL is unchanged. The sign-off bench has no case for it, because the bench
 cannot read the lease counters to time equal numbers.
+
+One slice at one packet a cycle, and latency with address records
+------------------------------------------------------------------
+
+The workload run held two measurements to nothing. The one-slice rates
+were plain lines, and the latency figure timed only DATA packets and
+allowed a cycle for every record. On 8c11c27 the workload sends one-chunk
+DATA packets of 64 established associations in turn, with keys and
+records all at slice 2, and counts descriptors and verdicts over 1000
+cycles after 300 of warm-up. The latency figure now counts from the
+descriptor's transfer to the rise of ``verdict_valid``, allows one cycle
+per chunk after the first, and also times the handshake and an ASCONF of
+seven new associations with one to seven address records, each packet
+alone on an idle design.
+
+``signoff run signoff/sat_top.toml --only bench,goals`` passed all twelve
+runs in 14.6 s of simulation, and the workload printed::
+
+    one slice, records at other homes: 767 packets per 1000 cycles
+    one slice, 64 associations in turn: 400 descriptors and 400 verdicts per 1000 cycles
+    FIGURE one_slice_packets_per_kcycle 400
+    worst latency 25 cycles: tag 4eb7 key d6a0227b58301bf8f4  in init vtag 00000000 records [0:1 len 179 f0] [1:0 len 0 f0] ...
+    FIGURE latency_cycles 25
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - before (b77360d)
+     - 8c11c27
+   * - ``bench_one_slice_packets_per_kcycle``
+     - at least 1000
+     - not measured (400 and 767 as plain lines)
+     - 400
+   * - ``bench_latency_cycles``
+     - at most 20
+     - 19, DATA only, counted to the transfer
+     - 25, INIT with seven address records
+
+One-chunk DATA packets read 18 under the new count. Both goals are missed
+and stand in ``signoff/pending``. The home admits one request a cycle, so
+a packet's fetch and write-back take two of its cycles, and the walker
+spends a cycle on every address record.

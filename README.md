@@ -20,8 +20,10 @@ recorded in [runs/](runs/runs.rst).
 ## Status
 
 This is the first full pass through the flow. The partition is signed off; the top is not. The RTL of
-both levels passes the top-level testbench and meets the throughput and
-latency figures. The partition was rebuilt from
+both levels passes the top-level testbench and meets the throughput
+figures with the packets spread over the four slices. It misses the
+throughput of one slice (400 packets a kilocycle against 1000) and the
+latency bound (25 cycles against 20). The partition was rebuilt from
 synthesis at 1d29fa2; every stage repeated its earlier result up to the
 ECO route. Both levels now end their flow with a threshold voltage ECO on
 the routed database ([flow/vt_swap.tcl](flow/vt_swap.tcl),
@@ -55,7 +57,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 | packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, b77360d |
 | least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
 | one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
-| one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, b77360d |
+| one slice, one-chunk packets of distinct associations, keys and records in the slice, packets per kilocycle | at least 1000 | 400 (missed) | bench, workload, 8c11c27 |
+| one-chunk latency, descriptor to the rise of verdict_valid, address records included | at most 20 cycles | 25, INIT with seven address records (missed) | bench, workload, 8c11c27 |
 | mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, slice-signoff-9 |
 | mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | mutants, runs/bench.rst "Directed case for mutant 104" |
 | line and branch coverage, partition | 90%, 90% | 99.0%, 97.7% | make coverage, 40723bb |
@@ -162,6 +165,21 @@ later layouts can take them as goals.
   passes; measurements as in the table; the scan shift simulation had run
   over an hour without ending when this was written.
 - Partition size: 78,827 cells at synthesis against the estimate of 26,000.
+- One slice takes 400 one-chunk packets a kilocycle against 1000 when 64
+  associations with keys and records all in that slice are sent in turn,
+  and 767 when the records are spread over the four homes (workload run).
+  The home's first stage admits one request a cycle (write-back, release,
+  hold or fetch, in that order), so every packet's fetch and write-back
+  take two of its cycles. A slot is also held longer than the nine cycles
+  that sized the ten slots, so the ten slots alone fall short. Both need
+  an RTL change (design review case 16).
+- A one-chunk packet with address records misses the latency bound: an
+  INIT with seven address records takes 25 cycles from the descriptor's
+  transfer to the rise of `verdict_valid`, one with three 21, against 20
+  (workload run). The walker spends a cycle on every record, address
+  records included, after 18 cycles for the first, so every address
+  record past the second costs a cycle over the bound. One-chunk DATA
+  packets take 18.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
   bench-open` runs their directed tests, and both fail.
