@@ -169,7 +169,6 @@ package sat_ref_model;
     int          free_home;
     bit          ambiguous;
     string       ambiguity;
-    bit          indeterminate;               // a tag that the record never received was compared
     index_update updates[$];
 
     function logic [71:0] key();
@@ -581,7 +580,6 @@ package sat_ref_model;
       item.updates.delete();
       item.ambiguous = 0;
       item.ambiguity = "";
-      item.indeterminate = 0;
       item.created = -1;
       item.allocate_home = -1;
       item.free_home = -1;
@@ -690,8 +688,11 @@ package sat_ref_model;
           reason = T_BIT;
           break;
         end else begin
-          if (!known[item.inbound ? 0 : 1])
-            item.indeterminate = 1;
+          // A tag that no INIT or INIT ACK has named matches nothing
+          if (!known[item.inbound ? 0 : 1]) begin
+            reason = BAD_TAG;
+            break;
+          end
           if (item.vtag != expected_tag) begin
             reason = BAD_TAG;
             break;
@@ -841,7 +842,6 @@ package sat_ref_model;
     function void script(packet item);
       item.updates.delete();
       item.ambiguous = 0;
-      item.indeterminate = 0;
       item.touched = -1;
       item.association = -1;
       item.created = -1;
