@@ -3988,7 +3988,10 @@ module sat_tb;
       scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "old tags after the restart init");
       scripted(tagged_packet(a, 0, 0, 0, restart_remote, INIT_ACK, restart_local), ACCEPTED, "restart init ack");
       scripted(tagged_packet(a, 0, 0, 1, a.local_tag, SACK), ACCEPTED, "old tags after the restart init ack");
+      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "old tags after the restart init ack");
       scripted(tagged_packet(a, 0, 0, 1, restart_local, COOKIE_ECHO), ACCEPTED, "restart cookie echo");
+      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG, "old local tag after the restart cookie echo");
+      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, SACK), BAD_TAG, "old remote tag after the restart cookie echo");
       scripted(tagged_packet(a, 0, 0, 0, restart_remote, COOKIE_ACK), ACCEPTED, "restart cookie ack");
       wait_cycles(SETTLE_CYCLES);
 
@@ -4003,14 +4006,40 @@ module sat_tb;
     endtask
 
     // TEST: INIT RETRY
-    // The INIT is retried to the second local address. The INIT ACK lists
-    // both local addresses, and afterwards both pairs lead to the one
-    // association that was established.
+    // The INIT is retried to the second local address, and the handshake
+    // completes through the first or the second. Afterwards both pairs lead
+    // to the one association that was established.
     task test_init_retry();
       association_info a;
+      association_info b;
       packet item;
 
       set_rates(0, 0, 100, 0);
+
+      // answered from the first local address, echoed to the second
+      b = new_association(random.range(0, 3));
+      add_local(b, (random.range(0, 3) << 8) | random.range(0, 255));
+      scripted(tagged_packet(b, 0, 0, 1, 0, INIT, b.remote_tag), ACCEPTED, "init to the first local address");
+      wait_cycles(SETTLE_CYCLES);
+      scripted(tagged_packet(b, 0, 1, 1, 0, INIT, b.remote_tag), ACCEPTED, "init retried to the second local address");
+      wait_cycles(SETTLE_CYCLES);
+      item = tagged_packet(b, 0, 0, 0, b.remote_tag, INIT_ACK, b.local_tag);
+      item.address(KIND_ADD, b.local_handles[1]);
+      scripted(item, ACCEPTED, "init ack from the first local address, listing the second");
+      wait_cycles(SETTLE_CYCLES);
+      scripted(tagged_packet(b, 0, 1, 1, b.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo to the second local address");
+      scripted(tagged_packet(b, 0, 0, 0, b.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack from the first local address");
+      wait_cycles(SETTLE_CYCLES);
+      for (int l = 0; l < 2; l++) begin
+        scripted(tagged_packet(b, 0, l, 1, b.local_tag, DATA), ACCEPTED, "inbound data on each pair");
+        scripted(tagged_packet(b, 0, l, 0, b.remote_tag, DATA), ACCEPTED, "outbound data on each pair");
+      end
+      scripted(tagged_packet(b, 0, 1, 1, b.local_tag, ABORT), ACCEPTED, "abort on the second pair");
+      wait_cycles(FREE_SETTLE_CYCLES);
+      for (int l = 0; l < 2; l++)
+        scripted(tagged_packet(b, 0, l, 1, b.local_tag, DATA), NO_ASSOCIATION, "each pair after the abort");
+
+      // answered from the second local address, listing both
       a = new_association(random.range(0, 3));
       add_local(a, (random.range(0, 3) << 8) | random.range(0, 255));
       scripted(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init to the first local address");
