@@ -182,7 +182,18 @@ later layouts can take them as goals.
   packets take 18.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
-  bench-open` runs their directed tests, and both fail.
+  bench-open` runs their directed tests (`restart`, `init_retry`), and
+  both fail. Their outcomes are given by the tests, because the reference
+  model has neither behaviour.
+- A tag that no INIT or INIT ACK has named matches tag 0. After an
+  INIT, a DATA packet with tag 0 from the initiator gets `bad_state`
+  and an ABORT with tag 0 tears the half-open association down, where
+  both must get `bad_tag` (RFC 4960, sections 3.3.2 and 8.5.1). The
+  reference model gives `bad_tag`, and the directed run `unnamed_tag` of
+  `make bench-open` fails on the DATA packet.
+- `make bench-open` also runs `one_slice` and `address_latency`, the
+  one-slice throughput and the latency with address records above, held
+  to 1000 packets a kilocycle and 20 cycles. Both fail.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
   five at the partition and four at the top (18, 30, 107 and 110).
   Mutants 110 and 107 change no outcome at the ports (runs/bench.rst,
@@ -211,7 +222,8 @@ later layouts can take them as goals.
 - RTL freeze is declared at 3d34dad (doc/plan.rst, "RTL freeze"). The
   top's crossbar readies, the slot's recall check, the shared chunk-wait
   signal and cases 24 and 26 stand there as reasons that may call for an
-  RTL change after the freeze.
+  RTL change after the freeze. The one-slice throughput, the latency with
+  address records and the unnamed tag also need an RTL change.
 - `make signoff` has not been run whole: from a clean checkout it takes
   longer than a working session on this machine (the partition alone
   about 4 h to GDS at its stage times and 2 h of sign-off).
