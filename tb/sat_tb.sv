@@ -1340,14 +1340,15 @@ module sat_tb;
     // ONE SLICE AT ONE PACKET A CYCLE
     // One-chunk packets of the associations in turn at the full rate of both
     // streams, counted over 1000 cycles after a warm-up of 300
-    task one_slice_rate(input association_info homed[$], output int descriptor_rate, output int verdict_rate);
+    task one_slice_rate(input association_info homed[$], output int descriptor_rate, output int verdict_rate,
+                        input int remote = 0);
       longint start_descriptors;
       longint start_verdicts;
       longint first = accepted;
 
       set_rates(0, 0, 100, 0);
       for (int i = 0; i < 1500; i++)
-        send(data_packet(homed[i % homed.size()], 0, 0, random.chance(50), 1, 1));
+        send(data_packet(homed[i % homed.size()], remote, 0, random.chance(50), 1, 1));
       while (accepted == first)
         @(posedge clk);
       wait_cycles(300);
@@ -4111,25 +4112,51 @@ module sat_tb;
     endtask
 
     // TEST: ONE SLICE
-    // 64 associations with keys and records all in one slice, one packet a
-    // cycle of the next in turn
+    // One packet a cycle of 64 associations in turn, with keys and records
+    // all in one slice, with the keys spread over the slices and the
+    // records in one home, and with the keys in one slice and the records
+    // spread over the homes. Each set of the index takes at most one key.
     task test_one_slice();
-      association_info items[$];
+      association_info local_records[$];
+      association_info one_home[$];
+      association_info spread_homes[$];
       int              slice = random.range(0, 3);
-      int              descriptor_rate;
-      int              verdict_rate;
+      int              home = (slice + 1) % 4;
+      int              descriptors[3];
+      int              verdicts[3];
+      bit              missed = 0;
 
       set_rates(0, 0, 100, 0);
-      for (int i = 0; i < 64; i++)
-        items.push_back(new_association(slice, (4 * i + 1) % 256));
-      open_many(items, 0);
+      for (int i = 0; i < 64; i++) begin
+        association_info item;
+        local_records.push_back(new_association(slice, 4 * i + 1));
+        item = new_association(home, 4 * i + 1);
+        add_remote(item, ((i % 4) << 8) | (16 * (i / 4) + 3));
+        one_home.push_back(item);
+        item = new_association(i % 4, 16 * (i / 4) + 7);
+        add_remote(item, (slice << 8) | (4 * i + 2));
+        spread_homes.push_back(item);
+      end
+      open_many(local_records, 0);
+      open_many(one_home, 1);
+      open_many(spread_homes, 1);
       settle();
-      one_slice_rate(items, descriptor_rate, verdict_rate);
-      $display("slice %0d, 64 associations in turn: %0d descriptors and %0d verdicts per 1000 cycles", slice,
-               descriptor_rate, verdict_rate);
-      if (descriptor_rate < 1000 || verdict_rate < 1000)
-        fail($sformatf("one slice took %0d descriptors and sent %0d verdicts in 1000 cycles, expected 1000 of each",
-                       descriptor_rate, verdict_rate));
+
+      one_slice_rate(local_records, descriptors[0], verdicts[0]);
+      one_slice_rate(one_home, descriptors[1], verdicts[1], 1);
+      one_slice_rate(spread_homes, descriptors[2], verdicts[2], 1);
+      $display("keys and records at slice %0d: %0d descriptors and %0d verdicts per 1000 cycles", slice,
+               descriptors[0], verdicts[0]);
+      $display("keys spread, records at home %0d: %0d descriptors and %0d verdicts per 1000 cycles", home,
+               descriptors[1], verdicts[1]);
+      $display("keys at slice %0d, records spread: %0d descriptors and %0d verdicts per 1000 cycles", slice,
+               descriptors[2], verdicts[2]);
+      foreach (descriptors[i])
+        if (descriptors[i] < 1000 || verdicts[i] < 1000)
+          missed = 1;
+      if (missed)
+        fail($sformatf("one packet a cycle not met: %0d, %0d and %0d descriptors and %0d, %0d and %0d verdicts in 1000 cycles, expected 1000 of each",
+                       descriptors[0], descriptors[1], descriptors[2], verdicts[0], verdicts[1], verdicts[2]));
     endtask
 
     task finish_open();
@@ -4242,7 +4269,7 @@ module sat_tb;
         run.test_address_latency();
       end
       "one_slice": begin
-        cycle_limit = 15000;
+        cycle_limit = 25000;
         run.test_one_slice();
       end
       default: fail($sformatf("unknown test %s", test_name));
