@@ -67,6 +67,10 @@ package sat_ref_model;
     logic [2:0]       remote_count;
     logic [1:0][19:0] local_handles;
     logic [1:0]       local_count;
+    logic [1:0]       restart_phase;              // 0 none, 1 INIT seen, 2 INIT ACK seen
+    logic             restart_inbound;            // direction of the restart's INIT
+    logic [31:0]      restart_local_tag;
+    logic [31:0]      restart_remote_tag;
   } association_t;
 
   function automatic logic [9:0] key_hash(logic [71:0] key);
@@ -257,6 +261,11 @@ package sat_ref_model;
     longint unsigned store_full;
     longint unsigned scrub_teardown;
 
+    // Rules of behaviour that the design does not have yet, off in the
+    // sign-off runs
+    bit              restart_rule = 0;            // an INIT with a new tag restarts an established association
+    bit              provisional_entries = 0;     // an entry of an association that has seen only its INIT gives way
+
     // undo journal for a trial walk
     typedef struct {
       int           what;                     // 0 index entry, 1 record
@@ -390,11 +399,21 @@ package sat_ref_model;
       return count;
     endfunction
 
+    function bit only_init_seen(int association);
+      return allocated[association] && store[association].state inside {INIT_IN, INIT_OUT};
+    endfunction
+
     function int insert(logic [71:0] key, int association);
       int set_id = int'(key_hash(key));
       for (int w = 0; w < 4; w++)
-        if (index_valid[set_id][w] && index_key[set_id][w] == key)
+        if (index_valid[set_id][w] && index_key[set_id][w] == key) begin
+          int owner = index_association[set_id][w];
+          if (provisional_entries && owner != association && only_init_seen(owner) && !only_init_seen(association)) begin
+            write_entry(set_id, w, 1, key, association);
+            return INSERTED;
+          end
           return PRESENT;
+        end
       for (int w = 0; w < 4; w++)
         if (!index_valid[set_id][w]) begin
           write_entry(set_id, w, 1, key, association);
@@ -631,6 +650,13 @@ package sat_ref_model;
         chunk_record current = item.records[i];
         int chunk_type = int'(current.chunk_type);
         logic [31:0] expected_tag = item.inbound ? record.local_tag : record.remote_tag;
+        bit restart_chunk;
+
+        // During a restart its INIT ACK and COOKIE ECHO carry the restart's tags
+        restart_chunk = record.restart_phase == 1 && chunk_type == INIT_ACK && item.inbound != record.restart_inbound ||
+                        record.restart_phase == 2 && chunk_type == COOKIE_ECHO && item.inbound == record.restart_inbound;
+        if (restart_chunk)
+          expected_tag = item.inbound ? record.restart_local_tag : record.restart_remote_tag;
 
         if (current.tag_low != item.packet_tag[5:0]) begin
           reason = TAG_MISMATCH;
@@ -689,7 +715,7 @@ package sat_ref_model;
           break;
         end else begin
           // A tag that no INIT or INIT ACK has named matches nothing
-          if (!known[item.inbound ? 0 : 1]) begin
+          if (!known[item.inbound ? 0 : 1] && !restart_chunk) begin
             reason = BAD_TAG;
             break;
           end
@@ -722,6 +748,14 @@ package sat_ref_model;
           end else if (record.state == (item.inbound ? INIT_IN : INIT_OUT) &&
                        current.value == (item.inbound ? record.remote_tag : record.local_tag)) begin
             // retransmission
+          end else if (restart_rule && record.state == ESTABLISHED &&
+                       current.value != (item.inbound ? record.remote_tag : record.local_tag)) begin
+            record.restart_phase = 1;
+            record.restart_inbound = item.inbound;
+            if (item.inbound)
+              record.restart_remote_tag = current.value;
+            else
+              record.restart_local_tag = current.value;
           end else begin
             reason = INIT_COLLISION;
             break;
@@ -732,21 +766,34 @@ package sat_ref_model;
         end else begin
           case (chunk_type)
             INIT_ACK: begin
-              if (record.state != (item.inbound ? INIT_OUT : INIT_IN)) begin
+              if (restart_chunk) begin
+                record.restart_phase = 2;
+                if (item.inbound)
+                  record.restart_remote_tag = current.value;
+                else
+                  record.restart_local_tag = current.value;
+              end else if (record.state != (item.inbound ? INIT_OUT : INIT_IN)) begin
+                reason = BAD_STATE;
+                break;
+              end else begin
+                record.state = INIT_ACK_SEEN;
+                if (item.inbound)
+                  record.remote_tag = current.value;
+                else
+                  record.local_tag = current.value;
+                known[item.inbound ? 1 : 0] = 1;
+              end
+            end
+            COOKIE_ECHO: begin
+              if (!restart_chunk && !(record.state inside {INIT_ACK_SEEN, COOKIE_ECHOED})) begin
                 reason = BAD_STATE;
                 break;
               end
-              record.state = INIT_ACK_SEEN;
-              if (item.inbound)
-                record.remote_tag = current.value;
-              else
-                record.local_tag = current.value;
-              known[item.inbound ? 1 : 0] = 1;
-            end
-            COOKIE_ECHO: begin
-              if (!(record.state inside {INIT_ACK_SEEN, COOKIE_ECHOED})) begin
-                reason = BAD_STATE;
-                break;
+              // the restart replaces the live tags
+              if (restart_chunk) begin
+                record.local_tag = record.restart_local_tag;
+                record.remote_tag = record.restart_remote_tag;
+                record.restart_phase = 0;
               end
               record.state = COOKIE_ECHOED;
             end

@@ -3946,11 +3946,10 @@ module sat_tb;
       reset_traffic(items, 200);
     endtask
     // TESTS OF BEHAVIOUR NOT YET BUILT
-    // Outcomes come from the test alone, one packet at a time.
-    task scripted(input packet item, input int reason, input string label);
-      item.scripted = 1;
+    // One packet at a time, its outcome from the model and the test
+    task checked(input packet item, input int reason, input string label);
       expect_packet(item, reason, label);
-      wait_drained();
+      settle();
     endtask
 
     function packet tagged_packet(association_info item, int remote, int local_index, bit inbound,
@@ -3972,38 +3971,36 @@ module sat_tb;
       logic [31:0] restart_local;
 
       set_rates(0, 0, 100, 0);
+      model.restart_rule = 1;
       a = new_association(random.range(0, 3));
-      scripted(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init");
-      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, INIT_ACK, a.local_tag), ACCEPTED, "init ack");
-      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
-      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
-      wait_cycles(SETTLE_CYCLES);
-      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "inbound data");
-      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "outbound data");
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, INIT_ACK, a.local_tag), ACCEPTED, "init ack");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "inbound data");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "outbound data");
 
       // restart from the remote endpoint
       restart_remote = fresh_tag();
       restart_local = fresh_tag();
-      scripted(tagged_packet(a, 0, 0, 1, 0, INIT, restart_remote), ACCEPTED, "restart init");
-      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "old tags after the restart init");
-      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "old tags after the restart init");
-      scripted(tagged_packet(a, 0, 0, 0, restart_remote, INIT_ACK, restart_local), ACCEPTED, "restart init ack");
-      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, SACK), ACCEPTED, "old tags after the restart init ack");
-      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "old tags after the restart init ack");
-      scripted(tagged_packet(a, 0, 0, 1, restart_local, COOKIE_ECHO), ACCEPTED, "restart cookie echo");
-      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG, "old local tag after the restart cookie echo");
-      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, SACK), BAD_TAG, "old remote tag after the restart cookie echo");
-      scripted(tagged_packet(a, 0, 0, 0, restart_remote, COOKIE_ACK), ACCEPTED, "restart cookie ack");
-      wait_cycles(SETTLE_CYCLES);
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, restart_remote), ACCEPTED, "restart init");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "old tags after the restart init");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "old tags after the restart init");
+      checked(tagged_packet(a, 0, 0, 0, restart_remote, INIT_ACK, restart_local), ACCEPTED, "restart init ack");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, SACK), ACCEPTED, "old tags after the restart init ack");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "old tags after the restart init ack");
+      checked(tagged_packet(a, 0, 0, 1, restart_local, COOKIE_ECHO), ACCEPTED, "restart cookie echo");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG, "old local tag after the restart cookie echo");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, SACK), BAD_TAG, "old remote tag after the restart cookie echo");
+      checked(tagged_packet(a, 0, 0, 0, restart_remote, COOKIE_ACK), ACCEPTED, "restart cookie ack");
 
       // the new tags hold, the old ones are refused
-      scripted(tagged_packet(a, 0, 0, 1, restart_local, DATA), ACCEPTED, "new tags after the restart");
-      scripted(tagged_packet(a, 0, 0, 0, restart_remote, DATA), ACCEPTED, "new tags after the restart");
-      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG, "old local tag after the restart");
-      scripted(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), BAD_TAG, "old remote tag after the restart");
-      scripted(tagged_packet(a, 0, 0, 1, restart_local, ABORT), ACCEPTED, "abort of the restarted association");
-      wait_cycles(FREE_SETTLE_CYCLES);
-      scripted(tagged_packet(a, 0, 0, 1, restart_local, DATA), NO_ASSOCIATION, "after the abort");
+      checked(tagged_packet(a, 0, 0, 1, restart_local, DATA), ACCEPTED, "new tags after the restart");
+      checked(tagged_packet(a, 0, 0, 0, restart_remote, DATA), ACCEPTED, "new tags after the restart");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG, "old local tag after the restart");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), BAD_TAG, "old remote tag after the restart");
+      checked(tagged_packet(a, 0, 0, 1, restart_local, ABORT), ACCEPTED, "abort of the restarted association");
+      checked(tagged_packet(a, 0, 0, 1, restart_local, DATA), NO_ASSOCIATION, "after the abort");
     endtask
 
     // TEST: INIT RETRY
@@ -4016,62 +4013,49 @@ module sat_tb;
       packet item;
 
       set_rates(0, 0, 100, 0);
+      model.provisional_entries = 1;
 
       // answered from the first local address, echoed to the second
       b = new_association(random.range(0, 3));
       add_local(b, (random.range(0, 3) << 8) | random.range(0, 255));
-      scripted(tagged_packet(b, 0, 0, 1, 0, INIT, b.remote_tag), ACCEPTED, "init to the first local address");
-      wait_cycles(SETTLE_CYCLES);
-      scripted(tagged_packet(b, 0, 1, 1, 0, INIT, b.remote_tag), ACCEPTED, "init retried to the second local address");
-      wait_cycles(SETTLE_CYCLES);
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, b.remote_tag), ACCEPTED, "init to the first local address");
+      checked(tagged_packet(b, 0, 1, 1, 0, INIT, b.remote_tag), ACCEPTED, "init retried to the second local address");
       item = tagged_packet(b, 0, 0, 0, b.remote_tag, INIT_ACK, b.local_tag);
       item.address(KIND_ADD, b.local_handles[1]);
-      scripted(item, ACCEPTED, "init ack from the first local address, listing the second");
-      wait_cycles(SETTLE_CYCLES);
-      scripted(tagged_packet(b, 0, 1, 1, b.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo to the second local address");
-      scripted(tagged_packet(b, 0, 0, 0, b.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack from the first local address");
-      wait_cycles(SETTLE_CYCLES);
+      checked(item, ACCEPTED, "init ack from the first local address, listing the second");
+      checked(tagged_packet(b, 0, 1, 1, b.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo to the second local address");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack from the first local address");
       for (int l = 0; l < 2; l++) begin
-        scripted(tagged_packet(b, 0, l, 1, b.local_tag, DATA), ACCEPTED, "inbound data on each pair");
-        scripted(tagged_packet(b, 0, l, 0, b.remote_tag, DATA), ACCEPTED, "outbound data on each pair");
+        checked(tagged_packet(b, 0, l, 1, b.local_tag, DATA), ACCEPTED, "inbound data on each pair");
+        checked(tagged_packet(b, 0, l, 0, b.remote_tag, DATA), ACCEPTED, "outbound data on each pair");
       end
-      scripted(tagged_packet(b, 0, 1, 1, b.local_tag, ABORT), ACCEPTED, "abort on the second pair");
-      wait_cycles(FREE_SETTLE_CYCLES);
+      checked(tagged_packet(b, 0, 1, 1, b.local_tag, ABORT), ACCEPTED, "abort on the second pair");
       for (int l = 0; l < 2; l++)
-        scripted(tagged_packet(b, 0, l, 1, b.local_tag, DATA), NO_ASSOCIATION, "each pair after the abort");
+        checked(tagged_packet(b, 0, l, 1, b.local_tag, DATA), NO_ASSOCIATION, "each pair after the abort");
 
       // answered from the second local address, listing both
       a = new_association(random.range(0, 3));
       add_local(a, (random.range(0, 3) << 8) | random.range(0, 255));
-      scripted(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init to the first local address");
-      wait_cycles(SETTLE_CYCLES);
-      scripted(tagged_packet(a, 0, 1, 1, 0, INIT, a.remote_tag), ACCEPTED, "init retried to the second local address");
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init to the first local address");
+      checked(tagged_packet(a, 0, 1, 1, 0, INIT, a.remote_tag), ACCEPTED, "init retried to the second local address");
       item = tagged_packet(a, 0, 1, 0, a.remote_tag, INIT_ACK, a.local_tag);
       item.address(KIND_ADD, a.local_handles[0]);
       item.address(KIND_ADD, a.local_handles[1]);
-      scripted(item, ACCEPTED, "init ack from the second local address, listing both");
-      scripted(tagged_packet(a, 0, 1, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
-      scripted(tagged_packet(a, 0, 1, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
-      wait_cycles(SETTLE_CYCLES);
+      checked(item, ACCEPTED, "init ack from the second local address, listing both");
+      checked(tagged_packet(a, 0, 1, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      checked(tagged_packet(a, 0, 1, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
 
       // both pairs reach the association that was established
       for (int l = 0; l < 2; l++) begin
-        scripted(tagged_packet(a, 0, l, 1, a.local_tag, DATA), ACCEPTED, "inbound data on each pair");
-        scripted(tagged_packet(a, 0, l, 0, a.remote_tag, DATA), ACCEPTED, "outbound data on each pair");
+        checked(tagged_packet(a, 0, l, 1, a.local_tag, DATA), ACCEPTED, "inbound data on each pair");
+        checked(tagged_packet(a, 0, l, 0, a.remote_tag, DATA), ACCEPTED, "outbound data on each pair");
       end
-      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, SHUTDOWN), ACCEPTED, "shutdown on the first pair");
-      scripted(tagged_packet(a, 0, 1, 0, a.remote_tag, COOKIE_ACK), BAD_STATE, "second pair sees the shutdown");
-      scripted(tagged_packet(a, 0, 1, 0, a.remote_tag, SHUTDOWN_ACK), ACCEPTED, "shutdown ack on the second pair");
-      scripted(tagged_packet(a, 0, 0, 1, a.local_tag, SHUTDOWN_COMPLETE), ACCEPTED, "shutdown complete");
-      wait_cycles(FREE_SETTLE_CYCLES);
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, SHUTDOWN), ACCEPTED, "shutdown on the first pair");
+      checked(tagged_packet(a, 0, 1, 0, a.remote_tag, COOKIE_ACK), BAD_STATE, "second pair sees the shutdown");
+      checked(tagged_packet(a, 0, 1, 0, a.remote_tag, SHUTDOWN_ACK), ACCEPTED, "shutdown ack on the second pair");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, SHUTDOWN_COMPLETE), ACCEPTED, "shutdown complete");
       for (int l = 0; l < 2; l++)
-        scripted(tagged_packet(a, 0, l, 1, a.local_tag, DATA), NO_ASSOCIATION, "each pair after the teardown");
-    endtask
-
-    // One packet at a time, its outcome from the model and the test
-    task checked(input packet item, input int reason, input string label);
-      expect_packet(item, reason, label);
-      settle();
+        checked(tagged_packet(a, 0, l, 1, a.local_tag, DATA), NO_ASSOCIATION, "each pair after the teardown");
     endtask
 
     // TEST: UNNAMED TAG
