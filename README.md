@@ -183,8 +183,8 @@ later layouts can take them as goals.
 - Design review cases 24 (association restart beside the live association)
   and 26 (INIT retried to a second local address) have no fix. `make
   bench-open` runs their directed tests (`restart`, `init_retry`), and
-  both fail. Their outcomes are given by the tests, because the reference
-  model has neither behaviour.
+  both fail. The reference model has both behaviours as rules that only
+  these runs switch on.
 - A tag that no INIT or INIT ACK has named matches tag 0. After an
   INIT, a DATA packet with tag 0 from the initiator gets `bad_state`
   and an ABORT with tag 0 tears the half-open association down, where
