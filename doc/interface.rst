@@ -19,7 +19,8 @@ data stays stable until the transfer. Valid never waits for ready.
 Sequence numbers are 7 bits, a reorder-buffer slot (bits 5:0) and a wrap
 bit (bit 6). Sequence number ``a`` is older than ``b`` when
 ``(b - a) mod 128`` lies in 1 to 63. At most 64 packets are in flight, so
-the comparison is always defined.
+the comparison is always defined. A verdict waiting at the port has left
+the reorder buffer, so with ``verdict_ready`` low 65 descriptors are taken.
 
 Top-level ports
 ---------------
@@ -280,7 +281,9 @@ refused with ``no_association``, and its records are consumed.
 Records are walked in order. Each record's changes take effect as it is
 walked. A packet that fails keeps the changes of its earlier records, and
 nothing changes after its first failure. The rules of each record are
-checked in this order: ``tag_low``, kind, bundling, length, tag, state.
+checked in this order: ``tag_low``, kind, bundling, length, tag, unknown
+type, state. An INIT that misses while its home's record store is full is
+refused with ``no_record`` before any rule is checked.
 
 **Tag rule.** The expected tag is ``L`` for an inbound packet and ``R`` for
 an outbound one. An INIT must carry tag 0. An ABORT or SHUTDOWN COMPLETE
@@ -288,7 +291,9 @@ with the T bit set is refused with ``t_bit``. Every other chunk must carry
 the expected tag.
 
 **Bundling.** INIT, INIT ACK and SHUTDOWN COMPLETE must be the packet's
-only chunk. Address records after them do not count as chunks.
+only chunk. Address records after them do not count as chunks. The rule
+fails at the second chunk of such a packet, so a single chunk walked first
+keeps its changes.
 
 **Length.** The chunk length must be at least:
 
@@ -422,22 +427,26 @@ and the local side for an outbound one. Address records after an INIT or an
 INIT ACK add handles to the sender's side. Address records after an ASCONF
 add (kind 1) or delete (kind 2) handles on the sender's side, and are
 applied only when the ASCONF's serial number differs from the stored one.
-The ASCONF then stores its serial number. A new INIT record stores the
-packet's own remote and local handles first. An add of a handle already
-present, or beyond four remote or two local handles, is ignored. A delete
-of a handle that is absent, or of the side's only handle, is ignored. A
-delete moves the side's last handle into the freed place.
+The ASCONF then stores its serial number. A new record holds ASCONF serial
+0, so a first ASCONF with serial 0 changes no handle. A new INIT record
+stores the packet's own remote and local handles first. An add of a handle
+already present, or beyond four remote or two local handles, is ignored. A
+delete of a handle that is absent, or of the side's only handle, is
+ignored. A delete moves the side's last handle into the freed place.
 
 **Index updates.** After a packet that changed the handles of a record,
 the pairs (remote handle, local handle) that the record gained are inserted
 into the index with the record's ports, and the pairs that it lost are
-deleted. A teardown deletes every pair and then frees the record. An insert
-of a key that is present (under any association) answers ``present`` and
-changes nothing. A delete removes the key only when its entry names the
-same association, and otherwise answers ``absent``.
+deleted. A teardown deletes the pairs that the record held when its packet
+began, and then frees the record. A packet's deletes reach the index before
+its inserts. An insert of a key that is present (under any association)
+answers ``present`` and changes nothing. A delete removes the key only when
+its entry names the same association, and otherwise answers ``absent``.
 
-**Ageing.** Each walk writes the home's current epoch into the record. The
-epoch is two bits and advances every ``EPOCH_PERIOD`` times 1024 cycles.
+**Ageing.** Each record that passes writes the home's current epoch into
+the record, so a packet refused at its first record leaves the age alone.
+The epoch is two bits and advances every ``EPOCH_PERIOD`` times 1024
+cycles. A write of ``EPOCH_PERIOD`` restarts the epoch timer.
 The age of a record is the current epoch less the record's, modulo 4. The
 scrubber tears down an association in states INIT_IN to COOKIE_ECHOED,
 SHUTDOWN or SHUTDOWN_ACK of age 2 or more, and one in ESTABLISHED of age
@@ -452,13 +461,17 @@ order, so packets of one key are walked in arrival order. Packets of one
 association on different keys may reach different slices, and are then
 walked in the order in which their slices were granted the record. That
 order is free, and the testbench checks only outcomes that every order
-gives.
+gives. Packets of one association that alternate between keys of different
+slices move the record at each change, one record round trip each, so the
+throughput figures hold for distinct associations and for one association
+on one key.
 
 Chunks of packets from two slices interleave on one record only after a
-stalled walk has given the record up (see "Record lease protocol"). Each
-chunk is checked against the record as the chunk walked before it on that
-record left it, from whichever packet. The chunks of one packet stay in
-order.
+walk has given the record up at a chunk boundary (a stalled walk with a
+waiter, or a begun packet younger than the waiter, see "Record lease
+protocol"). Each chunk is checked against the record as the chunk walked
+before it on that record left it, from whichever packet. The chunks of one
+packet stay in order.
 
 Where requests meet at a home, the outcome is as follows.
 
@@ -478,8 +491,8 @@ them is free.
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. ``axi_wstrb`` selects the
-bytes of a write. Reserved bits read 0.
+The registers are 32 bits wide at word addresses. Address bits 1:0 are
+ignored. ``axi_wstrb`` selects the bytes of a write. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -567,13 +580,14 @@ edges, so outputs are defined from the fourth rising edge of ``clk`` after
 sweep their index (256 cycles), ``desc_ready`` and ``chunk_ready`` are low
 and ``verdict_valid`` is low. Before the first reset after power-up every
 output is undefined. Records in the record stores keep their contents, but every record
-is free after reset. While ``rst_n`` is active the AXI4-Lite slave takes no
-new transfer and answers every transfer that it has taken with SLVERR (read
-data 0).
+is free after reset. While ``rst_n`` is active, from the fourth rising edge
+of ``clk`` after it falls, the AXI4-Lite slave takes no new transfer and
+answers every transfer that it has taken with SLVERR (read data 0).
 
-``rst_axi_n`` clears only the AXI4-Lite slave. While it is active all
-``axi_*`` ready and valid outputs are low, and a transfer in progress is
-dropped. Traffic through the core goes on.
+``rst_axi_n`` clears only the AXI4-Lite slave. The ``axi_*`` ready and
+valid outputs are low from the second rising edge of ``clk_axi`` after
+``rst_axi_n`` falls. A transfer taken before then may act on a register and
+is dropped unanswered. Traffic through the core goes on.
 
 A transfer offered in the first cycle after either reset ends waits until
 the slave takes it, which is within 8 ``clk_axi`` cycles after ``rst_axi_n``
