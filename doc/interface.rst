@@ -441,7 +441,10 @@ deleted. A teardown deletes the pairs that the record held when its packet
 began, and then frees the record. A packet's deletes reach the index before
 its inserts. An insert of a key that is present (under any association)
 answers ``present`` and changes nothing. A delete removes the key only when
-its entry names the same association, and otherwise answers ``absent``.
+its entry names the same association, and otherwise answers ``absent``. A
+record freed by a teardown is free for an INIT whose descriptor is accepted
+at least 320 cycles after the teardown's verdict. An INIT accepted earlier
+may find the store full.
 
 **Ageing.** Each record that passes writes the home's current epoch into
 the record, so a packet refused at its first record leaves the age alone.
