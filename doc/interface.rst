@@ -524,7 +524,9 @@ ignored. ``axi_wstrb`` selects the bytes of a write. Reserved bits read 0.
      - ``EPOCH_PERIOD``
      - RW
      - 0x00E0_0000
-     - epoch period in units of 1024 cycles; 0 stops ageing
+     - epoch period in units of 1024 cycles, 0 to stop ageing. Without
+       traffic, every aged association is torn down in its epoch at 16 or
+       more. Values 1 to 15 are not supported.
    * - 0x010
      - ``PACKETS``
      - RO
