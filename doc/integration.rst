@@ -14,8 +14,12 @@ Hand-off views
 an OpenROAD session of its own and from an SDC without a driving cell on
 the clock, so that no view carries another corner's delays or the clock
 port's driver. The abstract blocks M1 to M6 only, and the top routes over
-the partition on M7. GDS, netlist and SPEF views follow from routing,
-which has not been run yet.
+the partition on M7. ``make route LEVEL=sat_slice`` builds the partition to
+GDS and writes these views from the routed database, with its netlist
+without physical cells, the extracted SPEF of each corner and the SDC as
+read. ``make gds LEVEL=sat_top`` builds the top to GDS with the partition's
+layout merged in, and writes the same netlist, SPEF and SDC views of the
+top. The views are written to ``build/``, and none is committed.
 
 Partition pins
 --------------

@@ -54,7 +54,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 |---|---|---|---|
 | packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, b77360d |
 | least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
-| one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
+| one hot association on one address pair, packets per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
 | one-chunk latency, descriptor to verdict | at most 20 cycles | 19 | bench, workload, b77360d |
 | mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, slice-signoff-9 |
 | mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | mutants, runs/bench.rst "Directed case for mutant 104" |
