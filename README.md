@@ -56,7 +56,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 |---|---|---|---|
 | packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, b77360d |
 | least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
-| one hot association, packets per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
+| one hot association on one address pair, packets per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
 | one slice, one-chunk packets of distinct associations, keys and records in the slice, packets per kilocycle | at least 1000 | 400 (missed) | bench, workload, 8c11c27 |
 | one-chunk latency, descriptor to the rise of verdict_valid, address records included | at most 20 cycles | 25, INIT with seven address records (missed) | bench, workload, 8c11c27 |
 | mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, slice-signoff-9 |
