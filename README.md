@@ -219,6 +219,18 @@ later layouts can take them as goals.
   walk on that holder. It costs a round trip and changes no outcome in
   the bench; it was found by reading the RTL and has not been checked by a
   run or a model.
+- The interface's figures for index updates (64 cycles after the verdict)
+  and for a freed record (320 cycles after the teardown's verdict) rest on
+  scratch runs and on reading the RTL, not on a bound that a test holds.
+  In scratch runs with several slices loading one index slice, a
+  teardown's freed record was taken again after at most 182 cycles, and a
+  job's index updates were answered 80 to 110 cycles after its verdict.
+  Whether a packet accepted 64 cycles after a verdict can miss one of its
+  updates has not been checked. The bench waits only 136 cycles before an
+  INIT into a nearly full home after a teardown, and its traffic never
+  loads one index slice so.
+- `EPOCH_PERIOD` of 16 was measured without traffic; traffic slows the
+  scrubber, by an amount not measured.
 - RTL freeze is declared at 3d34dad (doc/plan.rst, "RTL freeze"). The
   top's crossbar readies, the slot's recall check, the shared chunk-wait
   signal and cases 24 and 26 stand there as reasons that may call for an
