@@ -480,14 +480,20 @@ Measured against the plan
 
 The latency budget was drawn up before the units were written. The first
 RTL (commit 1f43e8c) measures 18 cycles for an uncontended one-chunk
-packet at the ports. The index unit takes three cycles from its port flop
-to a lookup result (issue, match, decide) against the two of the budget,
-and the slice's other units match their shares. Pipelining for the clock
-added a compare stage ahead of the slot attach (commit 9aafec6), which
-registers the lookup and the slots' matches, so the one-chunk packet now
-takes 19 of the 20 cycles. The walker loads its record and descriptor a
-cycle ahead from the slot, with forwarding, and writes the slot a cycle
-after the walk, so neither adds a cycle.
+packet, counted to the verdict's transfer. The index unit takes three
+cycles from its port flop to a lookup result (issue, match, decide)
+against the two of the budget, and the slice's other units match their
+shares. Pipelining for the clock added a compare stage ahead of the slot
+attach (commit 9aafec6), which registers the lookup and the slots'
+matches. The walker loads its record and descriptor a cycle ahead from
+the slot, with forwarding, and writes the slot a cycle after the walk, so
+neither adds a cycle.
+
+In the workload run at 8c11c27, a one-chunk DATA packet takes 18 cycles
+from the descriptor's transfer to the rise of ``verdict_valid``. The
+walker spends a cycle on every address record as well, so a one-chunk
+INIT with seven address records takes 25 and misses the bound. The miss
+stands in ``signoff/pending``.
 
 The partition synthesizes to 77,324 cells at commit 9aafec6, 69,673 of
 them without buffers and ties, with 18,176 registers (size check of the
