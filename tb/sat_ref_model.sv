@@ -266,6 +266,9 @@ package sat_ref_model;
     bit              restart_rule = 0;            // an INIT with a new tag restarts an established association
     bit              provisional_entries = 0;     // an entry of an association that has seen only its INIT gives way
 
+    // Rule of the ECO design, off for the frozen design
+    bit              reflected_tag_rule = 0;      // ABORT and SHUTDOWN COMPLETE with the T bit carry the sender's own tag
+
     // undo journal for a trial walk
     typedef struct {
       int           what;                     // 0 index entry, 1 record
@@ -650,6 +653,7 @@ package sat_ref_model;
         chunk_record current = item.records[i];
         int chunk_type = int'(current.chunk_type);
         logic [31:0] expected_tag = item.inbound ? record.local_tag : record.remote_tag;
+        logic [31:0] reflected_tag = item.inbound ? record.remote_tag : record.local_tag;
         bit restart_chunk;
 
         // During a restart its INIT ACK and COOKIE ECHO carry the restart's tags
@@ -711,8 +715,18 @@ package sat_ref_model;
             break;
           end
         end else if ((chunk_type == ABORT || chunk_type == SHUTDOWN_COMPLETE) && current.flags[0]) begin
-          reason = T_BIT;
-          break;
+          if (!reflected_tag_rule) begin
+            reason = T_BIT;
+            break;
+          end
+          if (!known[item.inbound ? 1 : 0]) begin
+            reason = BAD_TAG;
+            break;
+          end
+          if (item.vtag != reflected_tag) begin
+            reason = BAD_TAG;
+            break;
+          end
         end else begin
           // A tag that no INIT or INIT ACK has named matches nothing
           if (!known[item.inbound ? 0 : 1] && !restart_chunk) begin

@@ -1143,6 +1143,19 @@ module sat_tb;
       return result;
     endfunction
 
+    // T bit set, with the given tag
+    function packet t_bit_packet(association_info item, int chunk_type, bit inbound, logic [31:0] vtag,
+                                 int remote = 0, int local_index = 0);
+      packet result = control_packet(item, chunk_type, inbound, remote, local_index, 1);
+      result.vtag = vtag;
+      return result;
+    endfunction
+
+    // The frozen walker refuses every T bit, the reflected tag rule checks the tag
+    function int t_bit_outcome(int reflected_outcome);
+      return model.reflected_tag_rule ? reflected_outcome : T_BIT;
+    endfunction
+
     // Four-way handshake on the first pair, each side listing all its handles
     task open_association(input association_info item, input bit remote_initiates = 1,
                                     input bit addresses = 1);
@@ -2104,7 +2117,7 @@ module sat_tb;
       settle();
 
       // ABORT from each side, with and without the T bit
-      expect_packet(control_packet(items[0], ABORT, 1, 0, 0, 1), T_BIT, "abort with the T bit");
+      expect_packet(control_packet(items[0], ABORT, 1, 0, 0, 1), t_bit_outcome(BAD_TAG), "abort with the T bit");
       expect_packet(data_packet(items[0], 0, 0, 1), ACCEPTED, "after a refused abort");
       expect_packet(control_packet(items[0], ABORT, 1), ACCEPTED, "inbound abort");
       expect_packet(data_packet(items[0], 0, 0, 0), NO_ASSOCIATION, "same pair after abort");
@@ -2122,7 +2135,8 @@ module sat_tb;
       expect_packet(control_packet(items[2], SHUTDOWN_COMPLETE, 0), BAD_STATE, "complete before the ack");
       expect_packet(control_packet(items[2], SHUTDOWN_ACK, 1), ACCEPTED, "shutdown ack");
       expect_packet(data_packet(items[2], 0, 0, 1), BAD_STATE, "data after shutdown ack");
-      expect_packet(control_packet(items[2], SHUTDOWN_COMPLETE, 0, 0, 0, 1), T_BIT, "complete with the T bit");
+      expect_packet(control_packet(items[2], SHUTDOWN_COMPLETE, 0, 0, 0, 1), t_bit_outcome(BAD_TAG),
+                    "complete with the T bit");
       expect_packet(control_packet(items[2], SHUTDOWN_COMPLETE, 0), ACCEPTED, "shutdown complete");
       expect_packet(control_packet(items[2], SHUTDOWN_COMPLETE, 0), NO_ASSOCIATION, "second complete");
       settle();
@@ -3283,11 +3297,12 @@ module sat_tb;
       expect_packet(item, BAD_TAG, "init with a nonzero tag");
 
       // T bit
-      expect_packet(control_packet(m, ABORT, 1, 0, 0, 1), T_BIT, "abort with the T bit");
+      expect_packet(control_packet(m, ABORT, 1, 0, 0, 1), t_bit_outcome(BAD_TAG), "abort with the T bit");
       item = control_packet(m, ABORT, 1, 0, 0, 8'hFF);
       item.vtag = 32'h1234_5678;
-      expect_packet(item, T_BIT, "T bit checked before the tag");
-      expect_packet(control_packet(m, SHUTDOWN_COMPLETE, 0, 0, 0, 1), T_BIT, "shutdown complete with the T bit");
+      expect_packet(item, t_bit_outcome(BAD_TAG), "every flag set and a foreign tag");
+      expect_packet(control_packet(m, SHUTDOWN_COMPLETE, 0, 0, 0, 1), t_bit_outcome(BAD_TAG),
+                    "shutdown complete with the T bit");
       expect_packet(data_packet(m, 0, 0, 1), ACCEPTED, "no teardown after a T bit");
       item = control_packet(m, DATA, 1, 0, 0, 8'h01);
       expect_packet(item, ACCEPTED, "T bit ignored on data");
@@ -3366,7 +3381,7 @@ module sat_tb;
         item = new_packet(b, 0, 0, 1);
         item.chunk(20, 20, 0);
         expect_packet(item, UNKNOWN_CHUNK, "burst");
-        expect_packet(control_packet(b, ABORT, 0, 0, 0, 1), T_BIT, "burst");
+        expect_packet(control_packet(b, ABORT, 0, 0, 0, 1), t_bit_outcome(BAD_TAG), "burst");
         expect_packet(init_packet(b, 0, 0), INIT_COLLISION, "burst");
         item = data_packet(b, 0, 0, 0);
         item.address(KIND_ADD, 20'h00001);
@@ -3408,6 +3423,106 @@ module sat_tb;
       item = init_packet(fresh, 1, 0);
       item.chunk(DATA, 100, 0);
       expect_packet(item, BAD_BUNDLING, "data after an init");
+    endtask
+
+    // An empty packet on every pair, accepted while the association lives
+    task probe_pairs(input association_info item, input bit live, input string label);
+      for (int r = 0; r < item.remote_handles.size(); r++)
+        for (int l = 0; l < item.local_handles.size(); l++) begin
+          packet probe = new_packet(item, r, l, random.chance(50));
+          probe.empty();
+          expect_packet(probe, live ? ACCEPTED : NO_ASSOCIATION, label);
+        end
+    endtask
+
+    // REFLECTED TAG
+    // ABORT and SHUTDOWN COMPLETE with the T bit on associations with pairs
+    // at two slices. Under the reflected tag rule an inbound one carries R
+    // and an outbound one L, and a teardown removes every pair. Without the
+    // rule each is refused with t_bit, and a later chunk without the T bit
+    // tears the association down, so both designs end in the same state.
+    task reflected_tag();
+      association_info items[$];
+      association_info x;
+      bit              rule = model.reflected_tag_rule;
+
+      set_rates(10, 10, 80, 1);
+      for (int i = 0; i < 4; i++) begin
+        x = new_association(i);
+        add_remote(x, (((i + 1) % 4) << 8) | random.range(0, 255));
+        items.push_back(x);
+      end
+      open_many(items, 1);
+      expect_packet(control_packet(items[2], SHUTDOWN, 0), ACCEPTED, "outbound shutdown");
+      expect_packet(control_packet(items[2], SHUTDOWN_ACK, 1), ACCEPTED, "inbound shutdown ack");
+      expect_packet(control_packet(items[3], SHUTDOWN, 1), ACCEPTED, "inbound shutdown");
+      expect_packet(control_packet(items[3], SHUTDOWN_ACK, 0), ACCEPTED, "outbound shutdown ack");
+      settle();
+
+      // inbound ABORT
+      x = items[0];
+      expect_packet(t_bit_packet(x, ABORT, 1, x.local_tag), t_bit_outcome(BAD_TAG), "inbound abort, T bit, tag L");
+      expect_packet(t_bit_packet(x, SHUTDOWN_COMPLETE, 1, x.remote_tag), t_bit_outcome(BAD_STATE),
+                    "inbound shutdown complete, T bit, tag R, when established");
+      probe_pairs(x, 1, "after the refused packets");
+      expect_packet(t_bit_packet(x, ABORT, 1, x.remote_tag, 1, 0), t_bit_outcome(ACCEPTED),
+                    "inbound abort, T bit, tag R, on the second pair");
+      probe_pairs(x, !rule, "after the inbound abort with the T bit");
+      expect_packet(control_packet(x, ABORT, 1), rule ? NO_ASSOCIATION : ACCEPTED, "inbound abort");
+      probe_pairs(x, 0, "after both aborts");
+
+      // outbound ABORT
+      x = items[1];
+      expect_packet(t_bit_packet(x, ABORT, 0, x.remote_tag), t_bit_outcome(BAD_TAG), "outbound abort, T bit, tag R");
+      expect_packet(t_bit_packet(x, SHUTDOWN_COMPLETE, 0, x.local_tag), t_bit_outcome(BAD_STATE),
+                    "outbound shutdown complete, T bit, tag L, when established");
+      probe_pairs(x, 1, "after the refused packets");
+      expect_packet(t_bit_packet(x, ABORT, 0, x.local_tag), t_bit_outcome(ACCEPTED), "outbound abort, T bit, tag L");
+      probe_pairs(x, !rule, "after the outbound abort with the T bit");
+      expect_packet(control_packet(x, ABORT, 0, 1, 0), rule ? NO_ASSOCIATION : ACCEPTED, "outbound abort");
+      probe_pairs(x, 0, "after both aborts");
+
+      // outbound SHUTDOWN COMPLETE in SHUTDOWN_ACK
+      x = items[2];
+      expect_packet(t_bit_packet(x, SHUTDOWN_COMPLETE, 0, x.remote_tag), t_bit_outcome(BAD_TAG),
+                    "outbound shutdown complete, T bit, tag R");
+      expect_packet(t_bit_packet(x, SHUTDOWN_COMPLETE, 1, x.local_tag), t_bit_outcome(BAD_TAG),
+                    "inbound shutdown complete, T bit, tag L");
+      probe_pairs(x, 1, "after the refused packets");
+      expect_packet(t_bit_packet(x, SHUTDOWN_COMPLETE, 0, x.local_tag, 1, 0), t_bit_outcome(ACCEPTED),
+                    "outbound shutdown complete, T bit, tag L, on the second pair");
+      probe_pairs(x, !rule, "after the outbound shutdown complete with the T bit");
+      expect_packet(control_packet(x, SHUTDOWN_COMPLETE, 0), rule ? NO_ASSOCIATION : ACCEPTED,
+                    "outbound shutdown complete");
+      probe_pairs(x, 0, "after both shutdown completes");
+
+      // inbound SHUTDOWN COMPLETE in SHUTDOWN_ACK
+      x = items[3];
+      expect_packet(t_bit_packet(x, SHUTDOWN_COMPLETE, 1, x.remote_tag), t_bit_outcome(ACCEPTED),
+                    "inbound shutdown complete, T bit, tag R");
+      probe_pairs(x, !rule, "after the inbound shutdown complete with the T bit");
+      expect_packet(control_packet(x, SHUTDOWN_COMPLETE, 1, 1, 0), rule ? NO_ASSOCIATION : ACCEPTED,
+                    "inbound shutdown complete");
+      probe_pairs(x, 0, "after both shutdown completes");
+
+      // After an INIT only the initiator's tag is named, and the other one
+      // matches nothing, 0 included
+      for (int direction = 0; direction < 2; direction++) begin
+        bit          inbound = direction == 0;
+        logic [31:0] initiate_tag;
+
+        x = new_association(random.range(0, 3));
+        initiate_tag = inbound ? x.remote_tag : x.local_tag;
+        expect_packet(init_packet(x, inbound, 0), ACCEPTED, "init");
+        expect_packet(t_bit_packet(x, ABORT, !inbound, 0), t_bit_outcome(BAD_TAG), "abort, T bit, unnamed tag 0");
+        probe_pairs(x, 1, "after the abort with the unnamed tag");
+        expect_packet(t_bit_packet(x, ABORT, inbound, initiate_tag), t_bit_outcome(ACCEPTED),
+                      "abort by the initiator, T bit, its own tag");
+        probe_pairs(x, !rule, "after the abort by the initiator");
+        expect_packet(control_packet(x, ABORT, !inbound), rule ? NO_ASSOCIATION : ACCEPTED, "abort by the receiver");
+        probe_pairs(x, 0, "after both aborts");
+      end
+      settle();
     endtask
 
     // TEST: MIXED
@@ -4220,6 +4335,7 @@ module sat_tb;
       end
       "malformed": begin
         cycle_limit = 20000;
+        run.reflected_tag();
         run.test_malformed();
       end
       "mixed": begin
