@@ -116,10 +116,14 @@ module record_home (
     logic [1:0]   map_settle;
 
     // WRITE BUFFER
-    logic [1:0]   buffer_valid;
-    logic [8:0]   buffer_index [2];
-    logic [255:0] buffer_record [2];
-    logic         buffer_newest;
+    // Three entries let a write-back enter in every cycle while each entry is reserved for a
+    // cycle and may wait a cycle for its bank
+    localparam int BUFFER = 3;
+
+    logic [BUFFER-1:0] buffer_valid;
+    logic [8:0]        buffer_index [BUFFER];
+    logic [255:0]      buffer_record [BUFFER];
+    logic [BUFFER-1:0] buffer_before [BUFFER];   // [k][j]: entry k was committed before entry j
 
     // FOLLOW-UP
     logic         followup_valid;
@@ -140,7 +144,23 @@ module record_home (
 
     assign epoch = epoch_counter;
 
-    // STAGE 2 REGISTER
+    // HAND-OFF REGISTER
+    // A write-back whose record has waiters passes the grant to the request lane through here
+    logic         handoff_valid;
+    logic [8:0]   handoff_index;
+    logic [7:0]   handoff_lease;
+    logic         handoff_free;
+
+    // WRITE-BACK STAGE 2 REGISTER
+    logic             write_valid2;
+    logic [8:0]       write_index2;
+    logic [LOCKS-1:0] write_match2;
+    logic [LOCKS-1:0] write_current_match2;
+    logic             write_free2;
+    logic [7:0]       write_lease2;
+    logic [1:0]       write_entry2;
+
+    // REQUEST STAGE 2 REGISTER
     logic         valid2;
     logic [2:0]   op2;
     logic [8:0]   index2;
@@ -148,7 +168,7 @@ module record_home (
     logic [LOCKS-1:0] current_match2;
     logic         allocated2;
     logic         bypass2;
-    logic         bypass_entry2;
+    logic [1:0]   bypass_entry2;
     logic [1:0]   slice2;
     logic [3:0]   slot2;
     logic [6:0]   seq2;
@@ -169,110 +189,135 @@ module record_home (
     logic         hold2;
     logic         execute2;
     logic         followup_execute;
+    logic         write_execute2;
 
     assign hold2            = valid2 && (followup_valid || !response_ready);
     assign execute2         = valid2 && !hold2;
     assign followup_execute = followup_valid && response_ready;
+    assign write_execute2   = write_valid2 && !handoff_valid;
 
     // STAGE 1 SELECT
-    // Write-backs arrive late from the receive queue, so the other sources and the scrubber share
-    // one index and the write-back is chosen last.
+    // Write-backs have a lane of their own. The other sources and the scrubber share the request
+    // lane's index.
     logic       candidate1;
     logic [2:0] op1;
     logic [8:0] index1;
-    logic [8:0] other_index;
 
     always_comb begin
-        candidate1 = writeback_valid || hold_release_valid || hold_request_valid || fetch_valid;
-        if (hold_release_valid) begin
-            op1         = OP_RELEASE;
-            other_index = hold_release_index;
-        end else if (hold_request_valid) begin
-            op1         = OP_HOLD;
-            other_index = hold_request_index;
-        end else begin
-            op1         = fetch_data[24] ? OP_ALLOCATE : OP_FETCH;
-            other_index = fetch_valid ? fetch_data[16:8] : scrub_pointer;
-        end
-        if (writeback_valid) begin
+        candidate1 = writeback_valid || handoff_valid || hold_release_valid || hold_request_valid || fetch_valid;
+        if (handoff_valid) begin
             op1    = OP_WRITEBACK;
-            index1 = writeback_data[12:4];
+            index1 = handoff_index;
+        end else if (hold_release_valid) begin
+            op1    = OP_RELEASE;
+            index1 = hold_release_index;
+        end else if (hold_request_valid) begin
+            op1    = OP_HOLD;
+            index1 = hold_request_index;
         end else begin
-            index1 = other_index;
+            op1    = fetch_data[24] ? OP_ALLOCATE : OP_FETCH;
+            index1 = fetch_valid ? fetch_data[16:8] : scrub_pointer;
         end
     end
 
     // STAGE 1 LOOKUP
-    logic [LOCKS-1:0] match_writeback;
-    logic [LOCKS-1:0] match_other;
-    logic [LOCKS-1:0] match1;
-    logic             hit_other;
-    logic             allocated1;
-    logic [1:0]       buffer_match;
-    logic             bypass1;
-    logic             bypass_entry1;
+    logic [LOCKS-1:0]  match_writeback;
+    logic [LOCKS-1:0]  current_writeback;
+    logic [LOCKS-1:0]  match1;
+    logic              hit1;
+    logic              allocated1;
+    logic [BUFFER-1:0] buffer_match;
+    logic [BUFFER-1:0] buffer_newest;
+    logic              bypass1;
+    logic [1:0]        bypass_entry1;
 
     // Each entry compares its own lease. The match vectors are registered and reduced in stage 2,
     // so the compare is the last step of stage 1.
     logic [7:0]       lease_named1;
     logic [LOCKS-1:0] current_match1;
 
-    assign lease_named1 = writeback_valid ? writeback_data[20:13] : hold_release_lease;
+    assign lease_named1 = handoff_valid ? handoff_lease : hold_release_lease;
 
     always_comb begin
         for (int i = 0; i < LOCKS; i++) begin
-            match_writeback[i] = lock_valid[i] && lock_index[i] == writeback_data[12:4];
-            match_other[i]     = lock_valid[i] && lock_index[i] == other_index;
-            match1[i]          = writeback_valid ? match_writeback[i] : match_other[i];
-            current_match1[i]  = match1[i] && lock_lease[i] == lease_named1
-                                 && (writeback_valid || lock_slot[i] == SEQUENCER_SLOT);
+            match_writeback[i]   = lock_valid[i] && lock_index[i] == writeback_data[12:4];
+            current_writeback[i] = match_writeback[i] && lock_lease[i] == writeback_data[20:13];
+            match1[i]            = lock_valid[i] && lock_index[i] == index1;
+            current_match1[i]    = match1[i] && lock_lease[i] == lease_named1
+                                   && (handoff_valid || lock_slot[i] == SEQUENCER_SLOT);
         end
-        hit_other = match_other != '0;
+        hit1 = match1 != '0;
 
-        // Only reads and the scrubber use the map and the bypass, never a write-back
-        allocated1 = allocated[other_index];
-        for (int k = 0; k < 2; k++) begin
-            buffer_match[k] = buffer_valid[k] && buffer_index[k] == other_index;
+        allocated1 = allocated[index1];
+        for (int k = 0; k < BUFFER; k++) begin
+            buffer_match[k] = buffer_valid[k] && buffer_index[k] == index1;
         end
-        bypass1       = buffer_match != 2'b00;
-        bypass_entry1 = buffer_match[1] && (!buffer_match[0] || buffer_newest);
+
+        // The newest matching entry wins
+        bypass_entry1 = 2'd0;
+        for (int k = 0; k < BUFFER; k++) begin
+            buffer_newest[k] = buffer_match[k];
+            for (int j = 0; j < BUFFER; j++) begin
+                if (j != k) begin
+                    buffer_newest[k] = buffer_newest[k] && !(buffer_match[j] && buffer_before[k][j]);
+                end
+            end
+            bypass_entry1 = bypass_entry1 | (2'(k) & {2{buffer_newest[k]}});
+        end
+        bypass1 = buffer_match != '0;
     end
 
     // STAGE 1 ADMISSION
-    // Every source is checked on its own index against stage 2, the follow-up and the write buffer,
-    // so the ready outputs and the bank reads do not wait for the source select.
+    // Every source is checked on its own index against both stage 2 lanes, the hand-off, the
+    // follow-up and the write buffer, so the ready outputs and the bank reads do not wait for the
+    // source select. A request for the record of a write-back offered in the same cycle waits, so
+    // the write-back is taken first.
     localparam int SOURCES = 4;
 
     logic               buffer_full;
-    logic [1:0]         buffer_taken;
+    logic [BUFFER-1:0]  buffer_taken;
     logic               buffer_room;
     logic               stage2_free;
+    logic               write_stage2_free;
     logic               lock_room;
     logic               settled;
     logic               needs_read1;
     logic               allocate1;
+    logic [8:0]         writeback_index;
+    logic               write_conflict;
     logic [SOURCES-1:0] source_valid;
     logic [8:0]         source_index [SOURCES];
     logic [SOURCES-1:0] source_first;
     logic [SOURCES-1:0] source_conflict;
-    logic [SOURCES-1:1] source_bypass;
+    logic [SOURCES-1:0] source_bypass;
     logic [SOURCES-1:0] source_room;
     logic [SOURCES-1:0] source_accept;
     logic               advance1;
     logic               map_change2;
 
-    assign buffer_full = buffer_taken == 2'b11;
-    assign buffer_room = !buffer_full;
-    assign stage2_free = !valid2 || execute2;
-    assign lock_room   = lock_count < 6'(LOCKS - 1);
-    assign map_change2 = op2 == OP_ALLOCATE || ((op2 == OP_WRITEBACK || op2 == OP_RELEASE) && free2 && current2);
-    assign settled     = map_settle <= 2'd1 && !(execute2 && map_change2);
-    assign needs_read1 = (op1 == OP_FETCH || op1 == OP_HOLD || op1 == OP_RELEASE) && !bypass1;
-    assign allocate1   = fetch_data[24];
+    assign buffer_full       = buffer_taken == '1;
+    assign buffer_room       = !buffer_full;
+    assign stage2_free       = !valid2 || execute2;
+    assign write_stage2_free = !write_valid2 || write_execute2;
+    assign lock_room         = lock_count < 6'(LOCKS - 1);
+    assign map_change2       = op2 == OP_ALLOCATE || ((op2 == OP_WRITEBACK || op2 == OP_RELEASE) && free2 && current2);
+    // A write-back that may free its record holds allocations as a map change does
+    assign settled           = map_settle <= 2'd1 && !(execute2 && map_change2) && !(write_valid2 && write_free2);
+    assign needs_read1       = op1 != OP_ALLOCATE && !bypass1;
+    assign allocate1         = fetch_data[24];
+    assign writeback_index   = writeback_data[12:4];
 
-    // Write-back, release, hold, fetch in priority order
-    assign source_valid    = {fetch_valid, hold_request_valid, hold_release_valid, writeback_valid};
-    assign source_index[0] = writeback_data[12:4];
+    // Write-back lane
+    assign write_conflict  = (write_valid2 && write_index2 == writeback_index)
+                             || (valid2 && index2 == writeback_index)
+                             || (followup_valid && followup_index == writeback_index)
+                             || (handoff_valid && handoff_index == writeback_index);
+    assign writeback_ready = writeback_valid && write_stage2_free && !write_conflict
+                             && (writeback_data[2] || buffer_room);
+
+    // Request lane: hand-off, release, hold, fetch in priority order
+    assign source_valid    = {fetch_valid, hold_request_valid, hold_release_valid, handoff_valid};
+    assign source_index[0] = handoff_index;
     assign source_index[1] = hold_release_index;
     assign source_index[2] = hold_request_index;
     assign source_index[3] = fetch_data[16:8];
@@ -280,11 +325,14 @@ module record_home (
     always_comb begin
         for (int s = 0; s < SOURCES; s++) begin
             source_conflict[s] = (valid2 && index2 == source_index[s])
-                                 || (followup_valid && followup_index == source_index[s]);
-        end
-        for (int s = 1; s < SOURCES; s++) begin
-            source_bypass[s] = (buffer_valid[0] && buffer_index[0] == source_index[s])
-                               || (buffer_valid[1] && buffer_index[1] == source_index[s]);
+                                 || (followup_valid && followup_index == source_index[s])
+                                 || (write_valid2 && write_index2 == source_index[s])
+                                 || (writeback_valid && writeback_index == source_index[s])
+                                 || (s != 0 && handoff_valid && handoff_index == source_index[s]);
+            source_bypass[s]   = 1'b0;
+            for (int k = 0; k < BUFFER; k++) begin
+                source_bypass[s] = source_bypass[s] || (buffer_valid[k] && buffer_index[k] == source_index[s]);
+            end
         end
         source_first[0] = source_valid[0];
         source_first[1] = source_valid[1] && !source_valid[0];
@@ -292,7 +340,7 @@ module record_home (
         source_first[3] = source_valid[3] && source_valid[2:0] == 3'b000;
 
         // A read that the write buffer cannot bypass waits for a free buffer entry
-        source_room[0] = !source_conflict[0] && (writeback_data[2] || buffer_room);
+        source_room[0] = !source_conflict[0] && (source_bypass[0] || buffer_room);
         source_room[1] = !source_conflict[1] && (source_bypass[1] || buffer_room);
         source_room[2] = !source_conflict[2] && (source_bypass[2] || buffer_room) && lock_room;
         if (allocate1) begin
@@ -306,37 +354,52 @@ module record_home (
         end
     end
 
-    // A write-back or release for another lease enters stage 2 like a current one and is dropped there
+    // A release for another lease enters stage 2 like a current one and is dropped there
     assign advance1 = source_accept != '0;
 
-    assign writeback_ready    = source_accept[0];
     assign hold_release_ready = source_accept[1];
     assign hold_request_ready = source_accept[2];
     assign fetch_ready        = source_accept[3];
 
     // WRITE BUFFER FILL
     // The record is stored into a free entry before the lease check, and the entry is reserved
-    // until stage 2 makes it valid or drops it. No held stage 2 can be reading a free entry then,
-    // because stage 2 is free.
-    logic buffer_fill;
-    logic buffer_keep1;
-    logic buffer_reserved;
-    logic buffer_commit;
-    logic buffer_slot;
+    // until the write-back lane commits or drops it. An entry that a request in stage 2 reads as
+    // its bypass is not refilled either, since it may drain while the request is held.
+    logic       buffer_fill;
+    logic       buffer_reserved;
+    logic       buffer_reading;
+    logic       buffer_commit;
+    logic [1:0] buffer_slot;
 
-    assign buffer_reserved = valid2 && op2 == OP_WRITEBACK && !free2;
-    assign buffer_taken    = buffer_valid | ({bypass_entry2, !bypass_entry2} & {2{buffer_reserved}});
-    assign buffer_keep1    = op1 == OP_WRITEBACK && !writeback_data[2];
-    assign buffer_fill     = writeback_valid && !writeback_data[2] && stage2_free && buffer_room;
-    assign buffer_commit   = execute2 && buffer_reserved && current2;
-    assign buffer_slot     = buffer_taken[0];
+    assign buffer_reserved = write_valid2 && !write_free2;
+    assign buffer_reading  = valid2 && bypass2;
+    assign buffer_fill     = writeback_valid && !writeback_data[2] && write_stage2_free && buffer_room;
+
+    always_comb begin
+        for (int k = 0; k < BUFFER; k++) begin
+            buffer_taken[k] = buffer_valid[k] || (buffer_reserved && write_entry2 == 2'(k))
+                              || (buffer_reading && bypass_entry2 == 2'(k));
+        end
+        buffer_slot = 2'd0;
+        for (int k = BUFFER - 1; k >= 0; k--) begin
+            if (!buffer_taken[k]) begin
+                buffer_slot = 2'(k);
+            end
+        end
+    end
 
     // STAGE 2 REGISTER LOAD
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            valid2 <= 1'b0;
-        end else if (stage2_free) begin
-            valid2 <= advance1;
+            valid2       <= 1'b0;
+            write_valid2 <= 1'b0;
+        end else begin
+            if (stage2_free) begin
+                valid2 <= advance1;
+            end
+            if (write_stage2_free) begin
+                write_valid2 <= writeback_ready;
+            end
         end
     end
 
@@ -347,13 +410,59 @@ module record_home (
             match2         <= match1;
             current_match2 <= current_match1;
             allocated2     <= allocated1;
-            bypass2        <= bypass1 || buffer_keep1;
-            bypass_entry2  <= buffer_keep1 ? buffer_slot : bypass_entry1;
+            bypass2        <= bypass1;
+            bypass_entry2  <= bypass_entry1;
             slice2         <= fetch_data[3:2];
             slot2          <= fetch_data[7:4];
             seq2           <= fetch_data[23:17];
-            free2          <= op1 == OP_WRITEBACK ? writeback_data[2] : hold_release_free;
+            free2          <= op1 == OP_WRITEBACK ? handoff_free : hold_release_free;
             read2          <= needs_read1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_stage2_free) begin
+            write_index2         <= writeback_index;
+            write_match2         <= match_writeback;
+            write_current_match2 <= current_writeback;
+            write_free2          <= writeback_data[2];
+            write_lease2         <= writeback_data[20:13];
+            write_entry2         <= buffer_slot;
+        end
+    end
+
+    // WRITE-BACK LANE
+    // A current write-back without waiters ends its lease here. One with waiters leaves the lock
+    // entry to the hand-off, which grants the oldest waiter through the request lane's read.
+    logic write_current2;
+    logic write_waiting2;
+    logic write_keep;
+    logic write_remove;
+    logic write_handoff;
+    logic write_free_now;
+
+    assign write_current2 = write_current_match2 != '0;
+    assign write_waiting2 = (write_match2 & lock_waiting) != '0;
+    assign write_keep     = write_execute2 && write_current2 && !write_free2;
+    assign write_remove   = write_execute2 && write_current2 && !write_waiting2;
+    assign write_handoff  = write_execute2 && write_current2 && write_waiting2;
+    assign write_free_now = write_remove && write_free2;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            handoff_valid <= 1'b0;
+        end else if (write_handoff) begin
+            handoff_valid <= 1'b1;
+        end else if (source_accept[0]) begin
+            handoff_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_handoff) begin
+            handoff_index <= write_index2;
+            handoff_lease <= write_lease2;
+            handoff_free  <= write_free2;
         end
     end
 
@@ -371,59 +480,82 @@ module record_home (
 
     // A held stage 2 reads its record again, so its data is fresh on the cycle it executes
     assign reread2    = hold2 && read2;
-    assign read_index = reread2 ? index2 : other_index;
+    assign read_index = reread2 ? index2 : index1;
 
-    // A bank is claimed by the first read source whether or not its read is taken, so the drain and
+    // A bank is claimed by the first read source whether or not its read is taken, so the writes and
     // the macro pins do not wait for the admission compares. Every read that is taken has room in
     // the buffer, and without room no source claims a bank, so a full buffer always drains.
-    logic [SOURCES-1:1] source_claim;
+    logic [SOURCES-1:0] source_claim;
 
     always_comb begin
+        source_claim[0] = source_first[0] && buffer_room;
         source_claim[1] = source_first[1] && buffer_room;
         source_claim[2] = source_first[2] && buffer_room;
         source_claim[3] = source_first[3] && buffer_room && !allocate1;
         for (int b = 0; b < 2; b++) begin
             bank_busy[b] = reread2 && index2[0] == 1'(b);
-            for (int s = 1; s < SOURCES; s++) begin
+            for (int s = 0; s < SOURCES; s++) begin
                 bank_busy[b] = bank_busy[b] || (source_claim[s] && source_index[s][0] == 1'(b));
             end
         end
     end
 
-    // The older buffer entry drains in a cycle without a read of its bank. The entry, its data and
-    // its address come from registers alone, so the read decision only gates the write.
-    logic         drain_pending;
-    logic         drain_slot;
-    logic         drain_bank;
-    logic         drain;
-    logic [255:0] drain_record;
+    // Each bank takes the oldest valid entry of its own in a cycle without a read of it. Entries
+    // of one record share a bank, so they still drain in order. A bank without a valid entry takes
+    // the write-back lane's reserved entry from stage 2 once its lease is found current. The
+    // entries, their data and their addresses come from registers alone, so the read decision and
+    // the lease check only gate the writes.
+    logic [BUFFER-1:0] bank_entry [2];
+    logic [BUFFER-1:0] bank_oldest [2];
+    logic [1:0]        bank_queued;
+    logic [1:0]        bank_slot [2];
+    logic [1:0]        bank_pending;
+    logic [1:0]        bank_allowed;
+    logic [1:0]        bank_direct;
 
     always_comb begin
-        drain_slot    = buffer_valid == 2'b11 ? !buffer_newest : buffer_valid[1];
-        drain_pending = buffer_valid != 2'b00;
-        drain_bank    = buffer_index[drain_slot][0];
-        drain_record  = buffer_record[drain_slot];
         for (int b = 0; b < 2; b++) begin
-            bank_write[b] = drain_pending && drain_bank == 1'(b) && !bank_busy[b];
+            bank_slot[b] = 2'd0;
+            for (int k = 0; k < BUFFER; k++) begin
+                bank_entry[b][k] = buffer_valid[k] && buffer_index[k][0] == 1'(b);
+            end
+            for (int k = 0; k < BUFFER; k++) begin
+                bank_oldest[b][k] = bank_entry[b][k];
+                for (int j = 0; j < BUFFER; j++) begin
+                    if (j != k) begin
+                        bank_oldest[b][k] = bank_oldest[b][k] && !(bank_entry[b][j] && buffer_before[j][k]);
+                    end
+                end
+                bank_slot[b] = bank_slot[b] | (2'(k) & {2{bank_oldest[b][k]}});
+            end
+            bank_queued[b] = bank_entry[b] != '0;
+            if (!bank_queued[b]) begin
+                bank_slot[b] = write_entry2;
+            end
+            bank_pending[b] = bank_queued[b] || (buffer_reserved && write_index2[0] == 1'(b));
+            bank_allowed[b] = bank_queued[b] || (write_keep && write_index2[0] == 1'(b));
+            bank_write[b]   = bank_allowed[b] && !bank_busy[b];
+            bank_direct[b]  = bank_write[b] && !bank_queued[b];
         end
-        drain = bank_write != 2'b00;
     end
 
-    // Without a candidate or a second read no bank is busy, so a pending drain on the scrubbed
+    assign buffer_commit = write_keep && bank_direct == 2'b00;
+
+    // Without a candidate or a second read no bank is busy, so a pending write on the scrubbed
     // bank is a write there
     assign scrub_consider = !candidate1 && !reread2 && !scrub_valid && !scrub_reading
-                            && !(drain_pending && drain_bank == scrub_pointer[0]);
+                            && !bank_pending[scrub_pointer[0]];
     // The scrubber reads an allocated record from its own map read and keeps the result only
     // without a lock or buffered write, so the lock lookup stays off the macro enable.
     logic scrub_fetch;
 
     assign scrub_fetch    = scrub_consider && allocated[scrub_pointer];
-    assign scrub_read     = scrub_fetch && !hit_other && !bypass1;
+    assign scrub_read     = scrub_fetch && !hit1 && !bypass1;
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             bank_read[b]   = bank_busy[b] || (scrub_fetch && scrub_pointer[0] == 1'(b));
-            bank_enable[b] = bank_read[b] || (drain_pending && drain_bank == 1'(b));
+            bank_enable[b] = bank_read[b] || bank_pending[b];
         end
     end
 
@@ -431,8 +563,8 @@ module record_home (
         .clk        (clk),
         .enable     (bank_enable[0]),
         .write      (bank_write[0]),
-        .address    (bank_write[0] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
-        .write_data (drain_record[127:0]),
+        .address    (bank_write[0] ? buffer_index[bank_slot[0]][8:1] : read_index[8:1]),
+        .write_data (buffer_record[bank_slot[0]][127:0]),
         .read_data  (bank_low_data[0])
     );
 
@@ -440,8 +572,8 @@ module record_home (
         .clk        (clk),
         .enable     (bank_enable[0]),
         .write      (bank_write[0]),
-        .address    (bank_write[0] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
-        .write_data (drain_record[255:128]),
+        .address    (bank_write[0] ? buffer_index[bank_slot[0]][8:1] : read_index[8:1]),
+        .write_data (buffer_record[bank_slot[0]][255:128]),
         .read_data  (bank_high_data[0])
     );
 
@@ -449,8 +581,8 @@ module record_home (
         .clk        (clk),
         .enable     (bank_enable[1]),
         .write      (bank_write[1]),
-        .address    (bank_write[1] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
-        .write_data (drain_record[127:0]),
+        .address    (bank_write[1] ? buffer_index[bank_slot[1]][8:1] : read_index[8:1]),
+        .write_data (buffer_record[bank_slot[1]][127:0]),
         .read_data  (bank_low_data[1])
     );
 
@@ -458,18 +590,18 @@ module record_home (
         .clk        (clk),
         .enable     (bank_enable[1]),
         .write      (bank_write[1]),
-        .address    (bank_write[1] ? buffer_index[drain_slot][8:1] : read_index[8:1]),
-        .write_data (drain_record[255:128]),
+        .address    (bank_write[1] ? buffer_index[bank_slot[1]][8:1] : read_index[8:1]),
+        .write_data (buffer_record[bank_slot[1]][255:128]),
         .read_data  (bank_high_data[1])
     );
 
     // WRITE BUFFER STORAGE
-    logic [1:0] buffer_clock;
+    logic [BUFFER-1:0] buffer_clock;
 
-    for (genvar k = 0; k < 2; k++) begin : g_buffer
+    for (genvar k = 0; k < BUFFER; k++) begin : g_buffer
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (buffer_fill && buffer_slot == 1'(k)),
+            .enable    (buffer_fill && buffer_slot == 2'(k)),
             .scan_en   (scan_en),
             .gated_clk (buffer_clock[k])
         );
@@ -488,18 +620,29 @@ module record_home (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            buffer_valid  <= 2'b00;
-            buffer_newest <= 1'b0;
+            buffer_valid <= '0;
         end else begin
-            for (int k = 0; k < 2; k++) begin
-                if (buffer_commit && bypass_entry2 == 1'(k)) begin
+            for (int k = 0; k < BUFFER; k++) begin
+                if (buffer_commit && write_entry2 == 2'(k)) begin
                     buffer_valid[k] <= 1'b1;
-                end else if (drain && drain_slot == 1'(k)) begin
+                end else if ((bank_write[0] && bank_queued[0] && bank_slot[0] == 2'(k))
+                             || (bank_write[1] && bank_queued[1] && bank_slot[1] == 2'(k))) begin
                     buffer_valid[k] <= 1'b0;
                 end
             end
-            if (buffer_commit) begin
-                buffer_newest <= bypass_entry2;
+        end
+    end
+
+    // Every other entry is older than the one committed
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int k = 0; k < BUFFER; k++) begin
+                buffer_before[k] <= '0;
+            end
+        end else if (buffer_commit) begin
+            for (int k = 0; k < BUFFER; k++) begin
+                buffer_before[k][write_entry2] <= 2'(k) != write_entry2;
+                buffer_before[write_entry2][k] <= 1'b0;
             end
         end
     end
@@ -704,14 +847,21 @@ module record_home (
             if (lease_advance) begin
                 lease_counter <= next_lease;
             end
+            lock_count <= lock_count + 6'(execute2 && grant_new) - 6'(execute2 && lock_remove)
+                          - 6'(drain_step && pop_last) - 6'(write_remove);
+            // The write-back lane's entry differs from every entry that the request lane or the
+            // follow-up changes, since their records differ
+            for (int i = 0; i < LOCKS; i++) begin
+                if (write_remove && write_match2[i]) begin
+                    lock_valid[i] <= 1'b0;
+                end
+            end
             if (execute2 && grant_new) begin
                 lock_valid[free_entry]   <= 1'b1;
                 lock_waiting[free_entry] <= 1'b0;
-                lock_count               <= lock_count + 6'd1;
             end
             if (execute2 && lock_remove) begin
                 lock_valid[entry2] <= 1'b0;
-                lock_count         <= lock_count - 6'd1;
             end
             if (execute2 && waiter_insert) begin
                 lock_waiting[entry2] <= 1'b1;
@@ -723,7 +873,6 @@ module record_home (
                 lock_waiting[followup_entry] <= !pop_last;
                 if (pop_last) begin
                     lock_valid[followup_entry] <= 1'b0;
-                    lock_count                 <= lock_count - 6'd1;
                 end
             end
         end
@@ -928,7 +1077,10 @@ module record_home (
             if (execute2 && (allocate_now || free_now)) begin
                 allocated[holder_index] <= allocate_now;
             end
-            if (execute2 && map_change2) begin
+            if (write_free_now) begin
+                allocated[write_index2] <= 1'b0;
+            end
+            if ((execute2 && map_change2) || (write_valid2 && write_free2)) begin
                 map_settle <= 2'd2;
             end else if (map_settle != 2'd0) begin
                 map_settle <= map_settle - 2'd1;

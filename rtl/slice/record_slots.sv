@@ -100,6 +100,7 @@ module record_slots (
     logic [SLOTS-1:0] slot_job;
     logic             store_pending;
     logic [SLOTS-1:0] store_select;
+    logic [255:0]     store_record;
 
     // PACKET QUEUE
     logic [118:0] queue_desc [QUEUE];
@@ -413,9 +414,11 @@ module record_slots (
     end
 
     // FETCH SEND
+    // A slot taken while no other fetch waits offers its fetch in the same cycle, from the lookup
     logic             fetch_found;
     logic [3:0]       fetch_slot;
     logic             fetch_taken;
+    logic             fetch_direct;
 
     always_comb begin
         fetch_found = 1'b0;
@@ -428,11 +431,20 @@ module record_slots (
         end
     end
 
-    assign slot_fetch_valid = fetch_found;
-    assign slot_fetch_data  = {1'b0, slot_allocate[fetch_slot], slot_seq[fetch_slot], slot_assoc[fetch_slot][8:0],
+    assign slot_fetch_valid = fetch_found || take_free;
+    assign fetch_taken      = fetch_found && slot_fetch_ready;
+    assign fetch_direct     = take_free && !fetch_found && slot_fetch_ready;
+
+    always_comb begin
+        if (fetch_found) begin
+            slot_fetch_data = {1'b0, slot_allocate[fetch_slot], slot_seq[fetch_slot], slot_assoc[fetch_slot][8:0],
                                fetch_slot, cfg_slice_id,
                                slot_allocate[fetch_slot] ? cfg_slice_id : slot_assoc[fetch_slot][10:9]};
-    assign fetch_taken      = fetch_found && slot_fetch_ready;
+        end else begin
+            slot_fetch_data = {1'b0, !attach_hit, lookup_seq, attach_assoc[8:0], free_slot, cfg_slice_id,
+                               attach_hit ? attach_assoc[10:9] : cfg_slice_id};
+        end
+    end
 
     // WRITE-BACK SEND
     logic       writeback_found;
@@ -443,6 +455,7 @@ module record_slots (
     logic       oldest_found;
 
     logic [SLOTS-1:0] writeback_select;
+    logic             writeback_stored;
     logic [255:0]     writeback_record;
     logic [7:0]       writeback_lease;
     logic [10:0]      writeback_assoc;
@@ -452,7 +465,7 @@ module record_slots (
         writeback_slot   = 4'd0;
         writeback_select = '0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
-            if (slot_state[s] == SLOT_RELEASE && !slot_job[s] && !(store_pending && store_select[s])) begin
+            if (slot_state[s] == SLOT_RELEASE && !slot_job[s]) begin
                 writeback_found  = 1'b1;
                 writeback_slot   = 4'(s);
                 writeback_select = SLOTS'(1) << s;
@@ -460,12 +473,14 @@ module record_slots (
         end
     end
 
+    // A slot released right after its last walk takes its record from the walker store
     always_comb begin
-        writeback_record = 256'd0;
+        writeback_stored = store_pending && (store_select & writeback_select) != '0;
+        writeback_record = store_record & {256{writeback_stored}};
         writeback_lease  = 8'd0;
         writeback_assoc  = 11'd0;
         for (int s = 0; s < SLOTS; s++) begin
-            writeback_record = writeback_record | (slot_record[s] & {256{writeback_select[s]}});
+            writeback_record = writeback_record | (slot_record[s] & {256{writeback_select[s] && !writeback_stored}});
             writeback_lease  = writeback_lease | (slot_lease[s] & {8{writeback_select[s]}});
             writeback_assoc  = writeback_assoc | (slot_assoc[s] & {11{writeback_select[s]}});
         end
@@ -541,9 +556,8 @@ module record_slots (
     end
 
     // WALKER STORE
-    // The walker's update reaches its slot a cycle later, so reads of that slot in between take
-    // the pending record and its write-back waits.
-    logic [255:0]     store_record;
+    // The walker's update reaches its slot a cycle later, so reads of that slot in between,
+    // its write-back included, take the pending record.
     logic             store_clock;
 
     always_ff @(posedge clk) begin
@@ -724,7 +738,7 @@ module record_slots (
                 case (slot_state[s])
                     SLOT_FREE: begin
                         if (take_free && free_slot == 4'(s)) begin
-                            slot_state[s]    <= SLOT_FETCH;
+                            slot_state[s]    <= fetch_direct ? SLOT_WAIT : SLOT_FETCH;
                             slot_open[s]     <= attach_hit;
                             slot_init[s]     <= !attach_hit;
                             slot_recalled[s] <= 1'b0;
@@ -761,8 +775,7 @@ module record_slots (
                             slot_rehome[s] <= 1'b1;
                             slot_open[s]   <= 1'b0;
                             slot_init[s]   <= 1'b1;
-                        end else if ((slot_count[s] == 5'd0 && !attach_here[s])
-                                     || (slot_recalled[s] && (!keep[s] || walk_chunk_wait))) begin
+                        end else if (!attached_next[s] || (slot_recalled[s] && (!keep[s] || walk_chunk_wait))) begin
                             slot_state[s] <= SLOT_RELEASE;
                             slot_pause[s] <= slot_recalled[s] && walk_chunk_wait;
                         end
