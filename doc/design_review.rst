@@ -4,8 +4,9 @@ Godetia-SAT design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: traffic across the units, limits, errors,
 resets, and the area, pin, timing and power budgets. A second reading of
-the plan added cases 21 to 26, and the cycle-level model of the lease
-protocol found case 27. Each row gives the failing case, its
+the plan added cases 21 to 26, the cycle-level model of the lease
+protocol found case 27, and a measurement of one slice on the RTL found
+case 28. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow's stages, and "model" names the Murphi
@@ -214,3 +215,17 @@ models of the record lease protocol.
        record's grant has left, so the recall trails the grant on the same
        channel. This form is not model-checked.
      - model (``model-faults``); ``long_packets``
+   * - 28
+     - One slice at one packet a cycle of distinct associations, case 16
+       on the RTL: the home takes one request a cycle, so a fetch and a
+       write-back of each packet take two, and a slot is taken again only
+       12 to 13 cycles after its take. One slice reaches 400 to 769
+       packets a kilocycle.
+     - serious
+     - A write-back lane beside the request lane, each with its own lock
+       lookup; a write-back with waiters grants through a hand-off into the
+       request lane's read; a three-entry write buffer with a write for
+       each bank that is not read. A slot offers its fetch in the cycle of
+       its take and writes back in the cycle after its last walk, so it is
+       free again after ten cycles.
+     - ``workload`` (``one_slice_packets_per_kcycle``); model

@@ -462,9 +462,10 @@ order.
 
 Where requests meet at a home, the outcome is as follows.
 
-* A write-back and a fetch that reach one home in the same cycle are taken
-  write-back first. When the write-back leaves its record unleased, a fetch
-  for that record is granted with the written data.
+* A write-back and a fetch that reach one home in the same cycle are both
+  taken in that cycle when they name different records. A fetch for the
+  record of the write-back is taken after it. When the write-back leaves
+  its record unleased, that fetch is granted with the written data.
 * Of two fetches for a record that is not leased, the first that the home
   takes is granted and the other is queued. Which one comes first is free.
 * Fetches for a leased record are granted oldest ``seq`` first, whatever the
@@ -832,10 +833,11 @@ The home answers as follows.
 * With every grant to a record that still has waiters, the home sends the
   new holder a recall for the oldest of them in the next cycle, on the same
   ``rsp`` channel, so the recall arrives after its grant.
-* A fetch for a record whose grant is still in the home (in the SRAM read
-  or waiting for the ``rsp`` transmit flop) waits until that grant has
-  left. Its recall therefore never leaves the home ahead of the lease's
-  grant.
+* A fetch for a record whose write-back or grant is still in the home (the
+  write-back's lane, the hand-off to the oldest waiter, the SRAM read or
+  the wait for the ``rsp`` transmit flop) waits until the lease has ended
+  or the grant has left. Its recall therefore never leaves the home ahead
+  of the lease's grant.
 * A write-back whose lease number is the current one ends the lease, and
   the oldest waiter is granted with the written data. A write-back for
   another lease is dropped. The rules here never make a slot send one, so

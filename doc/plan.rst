@@ -47,7 +47,8 @@ partition's registered reset, active low, synchronously.
 
 ``record_home``
    Four record macros in two banks, the lock table with its waiter queues,
-   the two-entry write buffer, the allocation map and the scrubber.
+   the write-back and request lanes, the three-entry write buffer, the
+   allocation map and the scrubber.
 
 ``chunk_walker``
    Walks each packet's records from the chunk buffer against its slot's
@@ -150,7 +151,10 @@ behind them.
 **Slots.** A slice keeps one slot per record. A packet whose record
 already has a slot attaches to it in every slot state (fetching, waiting,
 holding, writing back or paused), and a packet whose record has no slot
-takes a free slot, which sends the fetch (an allocate for an INIT). A
+takes a free slot, which sends the fetch (an allocate for an INIT). The
+fetch is offered in the cycle of the take unless another slot's fetch
+waits. A holder writes back in the cycle after the walk of its last
+attached packet, taking the record from the walker's pending store. A
 lookup that finds no free slot stalls at the compare, and the lookups
 behind it wait. Once a slot frees, the stalled lookup reads its set again,
 because an update may have changed the set in the meantime.
@@ -175,18 +179,44 @@ back at once. Safety does not rest on that order, because the oldest waiter is
 recalled with every grant, and the message model passes with either
 order.
 
-A grant that follows a write-back carries the written data. Every other
-grant reads the record through the two-cycle SRAM read. A request for a
-record cannot enter the home's second stage while that stage or the
-follow-up register holds the same record, so a recall for a waiter that
-arrives during the read leaves after the grant.
+The home has two lanes of two stages, each with its own lock lookup, so a
+write-back and a request (a fetch, an allocate, or the sequencer's hold or
+release) enter the second stage in the same cycle. At one packet a cycle a
+home takes a fetch and a write-back in every cycle.
 
-The record of a write-back, unless the write-back frees it, enters the
-two-entry write buffer and is written to its bank in a later cycle in which
-that bank is not read. A read of a record whose write is still in the
-buffer returns the newest buffered entry for it. This covers the fetch that
-the home takes in the same cycle as the write-back that releases its
-record.
+* The write-back lane checks the lease in its second stage. A current
+  write-back without waiters ends the lease there. One whose record has
+  waiters leaves the lock entry to the one-entry hand-off register, and
+  the lane holds while that register is full.
+* The request lane takes the hand-off ahead of its other sources, in the
+  cycle after the write-back's second stage. The hand-off grants the oldest
+  waiter as the sequencer's release does, through the two-cycle read, so
+  every grant reads its record.
+* A request for a record cannot enter the second stage while either
+  lane's second stage, the hand-off or the follow-up register holds that
+  record, or while a write-back for it is offered in the same cycle. A
+  write-back waits in the same way while the request lane's second stage,
+  the hand-off or the follow-up register holds its record. A fetch that
+  meets the write-back of its record is therefore taken after it, and a
+  recall for a waiter that arrives during the read leaves after the grant.
+
+The record of a write-back, unless the write-back frees it, is stored into
+a free entry of the three-entry write buffer in the cycle it is taken, and
+the entry is reserved until the lease check. A current record is written
+from the write-back lane's second stage when its bank holds no older entry
+and is not read in that cycle, and is queued otherwise. Each bank writes its
+oldest queued entry in a cycle in which it is not read, so both banks can
+be written in one cycle. Entries of one record share a bank, so they are
+written in order. The first request source claims its bank for the read
+whether or not it is taken, so a fetch that waits for the write-back of its
+record keeps that write queued. A read of a record whose write is queued
+returns the newest entry for it, and an entry that a held request reads
+this way is not refilled until the request has left. A read that cannot
+bypass waits for a free entry, so a full buffer always drains. An entry
+filled in cycle t is free again in t+2 when its bank is not read in t+1,
+and in t+3 when it is read in t+1 but not in t+2. Three entries therefore
+let a write-back enter in every cycle while no bank is read two cycles in
+a row.
 
 Top units
 ---------
@@ -279,10 +309,15 @@ each further chunk adds one cycle.
 Sizes
 -----
 
-**Record slots.** A slot is held from the compare to its write-back: fetch
-2, home read 2, response 2, walk 1, write-back 1 and the attach cycle, 9
-cycles. At one packet a cycle of distinct associations on one slice, nine
-slots are busy at once, so we use ten.
+**Record slots.** A slot is taken in the attach cycle, which also offers
+its fetch. The fetch crosses the spine in 2 cycles, the home reads in 2,
+the grant crosses back in 2 and reaches the slot in the next cycle, the
+walk takes 1, and the write-back leaves in the cycle after the walk, 9
+cycles after the take. The slot can be taken again in the tenth cycle, so
+at one packet a cycle of distinct associations on one slice ten slots are
+in use at once, and we use ten. There is no spare slot. A fetch that waits
+at the home, in the spine or behind a recall keeps its slot longer, and the
+slice then takes fewer than one packet a cycle.
 
 **Chunk buffer.** A slice keeps walking while the next packet's record is
 on its way, so the buffer must hold the records that arrive during a
@@ -444,7 +479,8 @@ The models leave out the following.
   verdict path, reorder buffer or resets. It has two slices with at most
   two slots each, two-entry chunk buffers, two-lane beats and at most one
   sequencer job a run. Each of its homes holds one record, so every read
-  and write of a home falls in one bank.
+  and write of a home falls in one bank, and the write buffer writes at
+  most one entry a cycle.
 * Every packet in both models has two chunks, and liveness is proved only
   at four packets in the message model and three in the cycle model.
 * A crossbar transfer in the cycle model takes three cycles, one more than
@@ -484,10 +520,11 @@ packet at the ports. The index unit takes three cycles from its port flop
 to a lookup result (issue, match, decide) against the two of the budget,
 and the slice's other units match their shares. Pipelining for the clock
 added a compare stage ahead of the slot attach (commit 9aafec6), which
-registers the lookup and the slots' matches, so the one-chunk packet now
-takes 19 of the 20 cycles. The walker loads its record and descriptor a
-cycle ahead from the slot, with forwarding, and writes the slot a cycle
-after the walk, so neither adds a cycle.
+registers the lookup and the slots' matches. The attach cycle also offers
+the fetch, so the one-chunk packet takes 18 of the 20 cycles. The walker
+loads its record and descriptor a cycle ahead from the slot, with
+forwarding, and writes the slot a cycle after the walk, so neither adds a
+cycle.
 
 The partition synthesizes to 77,324 cells at commit 9aafec6, 69,673 of
 them without buffers and ties, with 18,176 registers (size check of the

@@ -9,7 +9,7 @@ const
   LANES: 2;                    -- chunk records per beat
   QUEUE_DEPTH: 1;              -- crossbar destination queue
   UPDATE_DEPTH: 2;             -- index update queue
-  WRITE_DEPTH: 2;              -- home write buffer
+  WRITE_DEPTH: 3;              -- home write buffer
   LEASES: 4;
   UPDATES: 1;                  -- packets that start the sequencer
   IDLE_INGRESS: false;         -- descriptors may come with gaps
@@ -97,6 +97,9 @@ type
     buffered: 0..WRITE_DEPTH;
     buffer: array [0..WRITE_DEPTH-1] of Version;
     read: array [0..1] of Message;         -- SRAM read, two cycles
+    writing: boolean;                      -- write-back in its lane's second stage
+    handoff: boolean;                      -- grant to the oldest waiter not yet read
+    fetched: boolean;                      -- fetch in the request lane's second stage
   end;
 
   Index: record
@@ -400,15 +403,33 @@ begin
   end;
 end;
 
--- The lock table takes one message from each crossbar in a cycle, the
--- write-back first, so a fetch can meet the write it follows.
+-- The lock table takes one message from each crossbar in a cycle, in two
+-- lanes. A write-back ends its lease in the cycle after it is taken, or,
+-- with waiters, leaves the grant to the hand-off, which starts the SRAM read
+-- in the cycle after that. A fetch for a record that a write-back or the
+-- hand-off holds waits, and so does a write-back for a record whose fetch
+-- was taken in the cycle before.
 procedure HomeStep(s: Slice; var readStarted: boolean);
 var
   message: Message;
   w: Waiter;
   place: 0..SLICES;
+  busy: boolean;
+  fetchedBefore: boolean;
+  filled: boolean;
 begin
   alias home: homes[s] do
+
+    -- record held by the write-back lane at the start of the cycle
+    busy := home.writing | home.handoff;
+    if crossbars[WRITEBACK].rx[s].count > 0 then
+      if crossbars[WRITEBACK].rx[s].entry[0].kind = RELEASE then
+        busy := true;
+      end;
+    end;
+    fetchedBefore := home.fetched;
+    home.fetched := false;
+    filled := false;
 
     -- read pipeline
     if home.read[1].valid & TxFree(RESPONSE, s) then
@@ -420,6 +441,28 @@ begin
       home.read[1] := home.read[0];
       undefine home.read[0];
       home.read[0].valid := false;
+    end;
+
+    -- hand-off into the request lane, ahead of fetches
+    if home.handoff & !home.read[0].valid then
+      AgeLeases(s);
+      TakeWaiter(s, w);
+      home.read[0] := GrantMessage(s, w, SramRead(s));
+      readStarted := true;
+      bypassed := bypassed | home.buffered > 0;
+      home.handoff := false;
+    end;
+
+    -- write-back lane, second stage
+    if home.writing & !home.handoff then
+      home.writing := false;
+      if home.count > 0 then
+        home.handoff := true;
+      else
+        home.leased := false;
+        undefine home.holder;
+        undefine home.holderSlot;
+      end;
     end;
 
     -- write-back crossbar: release or index update
@@ -436,42 +479,32 @@ begin
         Pop(WRITEBACK, s);
       else
         assert home.leased & home.holder = message.source & home.holderSlot = message.slot "release from a slot that holds no lease";
-        if (!message.dirty | home.buffered < WRITE_DEPTH) &
-           (home.count = 0 |
-            (message.dirty & TxFree(RESPONSE, s)) |
-            (!message.dirty & !home.read[0].valid)) then
+        if (!message.dirty | home.buffered < WRITE_DEPTH) & !home.writing & !fetchedBefore then
           Pop(WRITEBACK, s);
           if message.dirty then
             assert message.data = Latest(s) "write-back carries stale data";
             home.buffer[home.buffered] := message.data;
             home.buffered := home.buffered + 1;
+            filled := true;
           end;
-          if home.count > 0 then
-            AgeLeases(s);
-            TakeWaiter(s, w);
-            if message.dirty then
-              Send(RESPONSE, s, GrantMessage(s, w, message.data));
-            else
-              home.read[0] := GrantMessage(s, w, SramRead(s));
-              readStarted := true;
-              bypassed := bypassed | home.buffered > 0;
-            end;
-          else
-            home.leased := false;
-            undefine home.holder;
-            undefine home.holderSlot;
-          end;
+          home.writing := true;
         end;
       end;
     end;
 
     -- request crossbar: fetch
-    if crossbars[REQUEST].rx[s].count > 0 then
+    -- A fetch claims the SRAM whether or not it is taken, so the write of its
+    -- record can wait in the buffer until the fetch reads it.
+    if crossbars[REQUEST].rx[s].count > 0 & home.buffered < WRITE_DEPTH then
+      readStarted := true;
+    end;
+    if crossbars[REQUEST].rx[s].count > 0 & !busy then
       message := crossbars[REQUEST].rx[s].entry[0];
       assert message.kind = FETCH "unexpected message on the request crossbar";
       if !home.leased then
         if !home.read[0].valid then
           Pop(REQUEST, s);
+          home.fetched := true;
           assert home.count = 0 "waiters behind a free record";
           AgeLeases(s);
           w.slice := message.source;
@@ -486,6 +519,7 @@ begin
         end;
       elsif TxFree(RESPONSE, s) | (MERGE_RECALL & (home.read[0].valid | home.read[1].valid)) then
         Pop(REQUEST, s);
+        home.fetched := true;
         for k: 0..SLICES-1 do
           if k < home.count then
             assert home.queue[k].slice != message.source "second waiter from one slice";
@@ -532,8 +566,9 @@ begin
       end;
     end;
 
-    -- write buffer drains when the SRAM is not read
-    if !readStarted & home.buffered > 0 then
+    -- write buffer drains when the SRAM is not read, from the cycle after
+    -- an entry is filled
+    if !readStarted & home.buffered > (filled ? 1 : 0) then
       home.memory := home.buffer[0];
       for k: 0..WRITE_DEPTH-2 do
         if k + 1 < home.buffered then
@@ -894,7 +929,7 @@ begin
         return false;
       end;
     end;
-    if homes[s].leased | homes[s].buffered > 0 then
+    if homes[s].leased | homes[s].buffered > 0 | homes[s].writing | homes[s].handoff then
       return false;
     end;
     for c: Class do
@@ -1026,6 +1061,9 @@ begin
     homes[s].buffered := 0;
     homes[s].read[0].valid := false;
     homes[s].read[1].valid := false;
+    homes[s].writing := false;
+    homes[s].handoff := false;
+    homes[s].fetched := false;
     indexes[s].stalled := false;
     indexes[s].updates := 0;
     sequencers[s].state := IDLE;
