@@ -669,6 +669,22 @@ module record_slots (
         end
     end
 
+    // RELEASE
+    // A holder releases once no packet is left or a waiter takes the record. The decision is
+    // formed for both outcomes of the head packet's walk, and the walker's late done selects one.
+    logic [SLOTS-1:0] release_kept;
+    logic [SLOTS-1:0] release_finished;
+    logic [SLOTS-1:0] release_now;
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            release_kept[s]     = (slot_count[s] == 5'd0 && !attach_here[s])
+                                  || (slot_recalled[s] && (!keep[s] || walk_chunk_wait));
+            release_finished[s] = release_kept[s] || (slot_count[s] == 5'd1 && head_select[s] && !attach_here[s]);
+            release_now[s]      = walk_done ? release_finished[s] : release_kept[s];
+        end
+    end
+
     // KEEP
     // keep is registered from the next values of the count, the oldest seq and the waiter's seq,
     // with the three candidate comparisons ahead of the pop that selects one.
@@ -775,7 +791,7 @@ module record_slots (
                             slot_rehome[s] <= 1'b1;
                             slot_open[s]   <= 1'b0;
                             slot_init[s]   <= 1'b1;
-                        end else if (!attached_next[s] || (slot_recalled[s] && (!keep[s] || walk_chunk_wait))) begin
+                        end else if (release_now[s]) begin
                             slot_state[s] <= SLOT_RELEASE;
                             slot_pause[s] <= slot_recalled[s] && walk_chunk_wait;
                         end
