@@ -223,9 +223,9 @@ models of the record lease protocol.
        packets a kilocycle.
      - serious
      - A write-back lane beside the request lane, each with its own lock
-       lookup; a write-back with waiters grants through a hand-off into the
-       request lane's read; a three-entry write buffer with a write for
-       each bank that is not read. A slot offers its fetch in the cycle of
-       its take and writes back in the cycle after its last walk, so it is
-       free again after ten cycles.
+       lookup; a write-back with waiters hands its lock entry to the
+       request lane, which grants in the next cycle; a three-entry write
+       buffer with a write for each bank that is not read. A slot offers
+       its fetch in the cycle of its take and writes back in the cycle
+       after its last walk, so it is free again after ten cycles.
      - ``workload`` (``one_slice_packets_per_kcycle``); model

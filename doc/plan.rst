@@ -186,12 +186,14 @@ home takes a fetch and a write-back in every cycle.
 
 * The write-back lane checks the lease in its second stage. A current
   write-back without waiters ends the lease there. One whose record has
-  waiters leaves the lock entry to the one-entry hand-off register, and
-  the lane holds while that register is full.
-* The request lane takes the hand-off ahead of its other sources, in the
-  cycle after the write-back's second stage. The hand-off grants the oldest
-  waiter as the sequencer's release does, through the two-cycle read, so
-  every grant reads its record.
+  waiters hands its lock entry to the request lane's second stage for the
+  next cycle, in which that stage takes no other source and grants the
+  oldest waiter with the record from the write-back's buffer entry.
+* While the request lane's second stage is held, the hand-off waits in the
+  one-entry hand-off register instead, and the write-back lane holds while
+  that register is full. The request lane takes the register ahead of its
+  other sources and grants as the sequencer's release does, through the
+  two-cycle read.
 * A request for a record cannot enter the second stage while either
   lane's second stage, the hand-off or the follow-up register holds that
   record, or while a write-back for it is offered in the same cycle. A
@@ -210,13 +212,13 @@ be written in one cycle. Entries of one record share a bank, so they are
 written in order. The first request source claims its bank for the read
 whether or not it is taken, so a fetch that waits for the write-back of its
 record keeps that write queued. A read of a record whose write is queued
-returns the newest entry for it, and an entry that a held request reads
-this way is not refilled until the request has left. A read that cannot
-bypass waits for a free entry, so a full buffer always drains. An entry
-filled in cycle t is free again in t+2 when its bank is not read in t+1,
-and in t+3 when it is read in t+1 but not in t+2. Three entries therefore
-let a write-back enter in every cycle while no bank is read two cycles in
-a row.
+returns the newest entry for it. An entry that the request lane's second
+stage reads, by this bypass or for a hand-off, is not refilled until that
+stage has left. A read that cannot bypass waits for a free entry, so a
+full buffer always drains. An entry filled in cycle t is free again in t+2
+when its bank is not read in t+1, and in t+3 when it is read in t+1 but
+not in t+2. Three entries therefore let a write-back enter in every cycle
+while no bank is read two cycles in a row.
 
 Top units
 ---------

@@ -405,10 +405,10 @@ end;
 
 -- The lock table takes one message from each crossbar in a cycle, in two
 -- lanes. A write-back ends its lease in the cycle after it is taken, or,
--- with waiters, leaves the grant to the hand-off, which starts the SRAM read
--- in the cycle after that. A fetch for a record that a write-back or the
--- hand-off holds waits, and so does a write-back for a record whose fetch
--- was taken in the cycle before.
+-- with waiters, starts the grant's read then, or in a later cycle through
+-- the hand-off while the read is busy. A fetch for a record that a
+-- write-back or the hand-off holds waits, and so does a write-back for a
+-- record whose fetch was taken in the cycle before.
 procedure HomeStep(s: Slice; var readStarted: boolean);
 var
   message: Message;
@@ -456,7 +456,13 @@ begin
     -- write-back lane, second stage
     if home.writing & !home.handoff then
       home.writing := false;
-      if home.count > 0 then
+      if home.count > 0 & !home.read[0].valid then
+        AgeLeases(s);
+        TakeWaiter(s, w);
+        home.read[0] := GrantMessage(s, w, SramRead(s));
+        readStarted := true;
+        bypassed := bypassed | home.buffered > 0;
+      elsif home.count > 0 then
         home.handoff := true;
       else
         home.leased := false;

@@ -146,6 +146,7 @@ module record_home (
 
     // HAND-OFF REGISTER
     // A write-back whose record has waiters passes the grant to the request lane through here
+    // when the request lane's stage 2 is held
     logic         handoff_valid;
     logic [8:0]   handoff_index;
     logic [7:0]   handoff_lease;
@@ -159,6 +160,12 @@ module record_home (
     logic             write_free2;
     logic [7:0]       write_lease2;
     logic [1:0]       write_entry2;
+    logic             write_current2;
+    logic             write_waiting2;
+    logic             write_keep;
+    logic             write_remove;
+    logic             write_handoff;
+    logic             write_free_now;
 
     // REQUEST STAGE 2 REGISTER
     logic         valid2;
@@ -350,7 +357,7 @@ module record_home (
         end
 
         for (int s = 0; s < SOURCES; s++) begin
-            source_accept[s] = source_first[s] && stage2_free && source_room[s];
+            source_accept[s] = source_first[s] && stage2_free && !write_handoff && source_room[s];
         end
     end
 
@@ -395,7 +402,7 @@ module record_home (
             write_valid2 <= 1'b0;
         end else begin
             if (stage2_free) begin
-                valid2 <= advance1;
+                valid2 <= advance1 || write_handoff;
             end
             if (write_stage2_free) begin
                 write_valid2 <= writeback_ready;
@@ -403,20 +410,34 @@ module record_home (
         end
     end
 
+    // A hand-off from the write-back lane enters stage 2 straight from that lane's registers, and
+    // its record is read from the lane's buffer entry, which the bypass then keeps from a refill
     always_ff @(posedge clk) begin
         if (stage2_free) begin
-            op2            <= op1;
-            index2         <= index1;
-            match2         <= match1;
-            current_match2 <= current_match1;
-            allocated2     <= allocated1;
-            bypass2        <= bypass1;
-            bypass_entry2  <= bypass_entry1;
-            slice2         <= fetch_data[3:2];
-            slot2          <= fetch_data[7:4];
-            seq2           <= fetch_data[23:17];
-            free2          <= op1 == OP_WRITEBACK ? handoff_free : hold_release_free;
-            read2          <= needs_read1;
+            slice2 <= fetch_data[3:2];
+            slot2  <= fetch_data[7:4];
+            seq2   <= fetch_data[23:17];
+            if (write_handoff) begin
+                op2            <= OP_WRITEBACK;
+                index2         <= write_index2;
+                match2         <= write_match2;
+                current_match2 <= write_current_match2;
+                allocated2     <= 1'b1;
+                bypass2        <= !write_free2;
+                bypass_entry2  <= write_entry2;
+                free2          <= write_free2;
+                read2          <= 1'b0;
+            end else begin
+                op2            <= op1;
+                index2         <= index1;
+                match2         <= match1;
+                current_match2 <= current_match1;
+                allocated2     <= allocated1;
+                bypass2        <= bypass1;
+                bypass_entry2  <= bypass_entry1;
+                free2          <= op1 == OP_WRITEBACK ? handoff_free : hold_release_free;
+                read2          <= needs_read1;
+            end
         end
     end
 
@@ -432,15 +453,9 @@ module record_home (
     end
 
     // WRITE-BACK LANE
-    // A current write-back without waiters ends its lease here. One with waiters leaves the lock
-    // entry to the hand-off, which grants the oldest waiter through the request lane's read.
-    logic write_current2;
-    logic write_waiting2;
-    logic write_keep;
-    logic write_remove;
-    logic write_handoff;
-    logic write_free_now;
-
+    // A current write-back without waiters ends its lease here. One with waiters hands its lock
+    // entry to the request lane, whose stage 2 grants the oldest waiter: in the next cycle, or
+    // through the hand-off register and stage 1 while that stage 2 is held.
     assign write_current2 = write_current_match2 != '0;
     assign write_waiting2 = (write_match2 & lock_waiting) != '0;
     assign write_keep     = write_execute2 && write_current2 && !write_free2;
@@ -451,7 +466,7 @@ module record_home (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             handoff_valid <= 1'b0;
-        end else if (write_handoff) begin
+        end else if (write_handoff && !stage2_free) begin
             handoff_valid <= 1'b1;
         end else if (source_accept[0]) begin
             handoff_valid <= 1'b0;

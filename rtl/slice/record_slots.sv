@@ -447,6 +447,8 @@ module record_slots (
     end
 
     // WRITE-BACK SEND
+    // A holder with no packet left offers its write-back at once, in the cycle after its last
+    // walk, and leaves for the release state only if the write-back is not taken then
     logic       writeback_found;
     logic [3:0] writeback_slot;
     logic       writeback_taken;
@@ -465,7 +467,7 @@ module record_slots (
         writeback_slot   = 4'd0;
         writeback_select = '0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
-            if (slot_state[s] == SLOT_RELEASE && !slot_job[s]) begin
+            if ((slot_state[s] == SLOT_RELEASE || (slot_state[s] == SLOT_HOLD && slot_count[s] == 5'd0)) && !slot_job[s]) begin
                 writeback_found  = 1'b1;
                 writeback_slot   = 4'(s);
                 writeback_select = SLOTS'(1) << s;
@@ -669,22 +671,6 @@ module record_slots (
         end
     end
 
-    // RELEASE
-    // A holder releases once no packet is left or a waiter takes the record. The decision is
-    // formed for both outcomes of the head packet's walk, and the walker's late done selects one.
-    logic [SLOTS-1:0] release_kept;
-    logic [SLOTS-1:0] release_finished;
-    logic [SLOTS-1:0] release_now;
-
-    always_comb begin
-        for (int s = 0; s < SLOTS; s++) begin
-            release_kept[s]     = (slot_count[s] == 5'd0 && !attach_here[s])
-                                  || (slot_recalled[s] && (!keep[s] || walk_chunk_wait));
-            release_finished[s] = release_kept[s] || (slot_count[s] == 5'd1 && head_select[s] && !attach_here[s]);
-            release_now[s]      = walk_done ? release_finished[s] : release_kept[s];
-        end
-    end
-
     // KEEP
     // keep is registered from the next values of the count, the oldest seq and the waiter's seq,
     // with the three candidate comparisons ahead of the pop that selects one.
@@ -791,7 +777,17 @@ module record_slots (
                             slot_rehome[s] <= 1'b1;
                             slot_open[s]   <= 1'b0;
                             slot_init[s]   <= 1'b1;
-                        end else if (release_now[s]) begin
+                        end else if (writeback_taken && writeback_slot == 4'(s)) begin
+                            slot_recalled[s] <= 1'b0;
+                            if (attach_here[s]) begin
+                                slot_state[s] <= SLOT_FETCH;
+                            end else begin
+                                slot_state[s] <= SLOT_FREE;
+                                slot_open[s]  <= 1'b0;
+                                slot_init[s]  <= 1'b0;
+                            end
+                        end else if ((slot_count[s] == 5'd0 && !attach_here[s])
+                                     || (slot_recalled[s] && (!keep[s] || walk_chunk_wait))) begin
                             slot_state[s] <= SLOT_RELEASE;
                             slot_pause[s] <= slot_recalled[s] && walk_chunk_wait;
                         end
