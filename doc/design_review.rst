@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: traffic across the units, limits, errors,
 resets, and the area, pin, timing and power budgets. A second reading of
 the plan added cases 21 to 26, and the cycle-level model of the lease
-protocol found case 27. Each row gives the failing case, its
+protocol found case 27. Case 28 comes from the review of the open index
+entries that fix case 26. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow's stages, and "model" names the Murphi
@@ -201,9 +202,12 @@ models of the record lease protocol.
        and the first pair is never indexed for the association that is
        established.
      - serious
-     - None yet. Provisional index entries would let the INIT ACK's insert
-       replace the stale one. Open.
-     - ``make bench-open`` (``init_retry``), which fails
+     - The inserts after an INIT that creates a record make open entries
+       that keep its initiate tag. An INIT ACK that changes its record's
+       handles claims each pair gained, which takes an open entry of
+       another association with the same initiate tag, and confirms each
+       pair kept, which makes its own open entries final.
+     - ``make bench-open`` (``init_retry``)
    * - 27
      - A recall sent while its grant is still in the home's two-cycle SRAM
        read reaches the waiting slot before the grant; the slot drops it,
@@ -214,3 +218,15 @@ models of the record lease protocol.
        record's grant has left, so the recall trails the grant on the same
        channel. This form is not model-checked.
      - model (``model-faults``); ``long_packets``
+   * - 28
+     - With replaceable entries, a sender that knows an association's
+       addresses and ports lists them in its own INIT and INIT ACK and
+       takes that association's pairs, established or half-open.
+     - serious
+     - An INIT never replaces an entry, a final entry is never replaced,
+       and a claim takes another association's open entry only with an
+       equal initiate tag, which such a sender does not know. An
+       established association whose INIT ACK changed no handles keeps its
+       INIT's open entries, which a claim with its initiate tag can still
+       take. Open for that case.
+     - Not in the testbench

@@ -431,10 +431,39 @@ delete moves the side's last handle into the freed place.
 **Index updates.** After a packet that changed the handles of a record,
 the pairs (remote handle, local handle) that the record gained are inserted
 into the index with the record's ports, and the pairs that it lost are
-deleted. A teardown deletes every pair and then frees the record. An insert
-of a key that is present (under any association) answers ``present`` and
-changes nothing. A delete removes the key only when its entry names the
-same association, and otherwise answers ``absent``.
+deleted. A teardown deletes every pair and then frees the record. A delete
+removes the key only when its entry names the same association, and
+otherwise answers ``absent``.
+
+An index entry is open or final. The inserts after an INIT that created a
+record make open entries, which keep the INIT's initiate tag as their
+handshake tag. Every other insert makes a final entry. An insert of an
+absent key answers ``inserted``, or ``set full`` when its set has no free
+way. An insert of a present key answers ``present`` and changes nothing,
+except in the two cases below, which both follow an INIT ACK that changed
+the handles of its record.
+
+* Each pair that the record gained is inserted as a claim, whose handshake
+  tag is the INIT ACK's verification tag (the initiate tag of the record's
+  own INIT). A claim of a key whose entry is open, names another
+  association and has an equal handshake tag rewrites that entry as a
+  final entry of the claiming association and answers ``inserted``. A
+  claim of a key whose open entry names its own association makes the
+  entry final and answers ``present``.
+* Each pair that the record had before the INIT ACK is confirmed. A confirm
+  makes an open entry of its own association final and changes nothing
+  else. It never inserts a key. Its answer is not counted in
+  ``UPDATE_COUNT``.
+
+An INIT retried to another address of the peer (the SCTP specification,
+section 5.1) creates a second record with the same initiate tag. The
+claims make the pairs that an INIT ACK adds lead to the copy that walks
+it, and its confirms keep that copy's other pairs. A final entry is never
+replaced, and neither an INIT nor an ASCONF replaces any entry. An
+established association whose INIT ACK changed no handles keeps the open
+entries of its INIT, so a claim from an association with the same
+initiate tag can still take them. When two associations claim each
+other's keys, which claim reaches an entry first is free.
 
 **Ageing.** Each walk writes the home's current epoch into the record. The
 epoch is two bits and advances every ``EPOCH_PERIOD`` times 1024 cycles.
@@ -529,7 +558,7 @@ bytes of a write. Reserved bits read 0.
      - RO
      - 0
      - index update answers with status ``s``: 0 inserted, 1 present,
-       2 set full, 3 deleted, 4 absent
+       2 set full, 3 deleted, 4 absent (confirms are not counted)
    * - 0x0A0
      - ``STORE_FULL``
      - RO
@@ -810,7 +839,11 @@ slice sent earlier.
    * - 96:95
      - slice of the sequencer (insert, delete)
    * - 101:97
-     - update id (insert, delete)
+     - update id (insert, delete), bit 101 set in a confirm
+   * - 103:102
+     - 0 plain insert or delete, 1 open insert, 2 claim, 3 confirm
+   * - 135:104
+     - handshake tag (open insert, claim)
 
 Record lease protocol
 ---------------------
@@ -843,7 +876,8 @@ The home answers as follows.
 * An allocate takes the lowest free record index and grants it as a new
   record. With no free record it answers ``store full``.
 * The address-change sequencer holds the lease of its slot until every
-  update that it sent is answered. Its hold is never recalled.
+  update that it sent, other than a confirm, is answered. Its hold is never
+  recalled.
 
 A slot acts on a recall only when it holds the recall's record under the
 recall's lease number. A slot that has begun its write-back, is waiting
@@ -917,8 +951,12 @@ bank's two macros.
      - key
    * - 54:44
      - association ID
-   * - 43:0
+   * - 43
+     - open
+   * - 42:32
      - reserved, written 0
+   * - 31:0
+     - handshake tag (open entry)
 
 **Hash.** The key is padded with eight zero bits above bit 71 and folded
 into ten bits: ``h = k[9:0] ^ k[19:10] ^ ... ^ k[79:70]``. The index slice

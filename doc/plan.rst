@@ -72,22 +72,24 @@ are those of the interface note.
        ``lookup_assoc[10:0]``, ``lookup_desc[126:0]``
      - ``index_unit``, ``record_slots``
      - one result per descriptor, in order
-   * - ``update_valid``, ``update_ready``, ``update_data[101:0]``
+   * - ``update_valid``, ``update_ready``, ``update_data[135:0]``
      - ``wb`` receive queue, ``index_unit``
-     - insert and delete messages (bits 101:0 of the ``wb`` format)
+     - insert and delete messages (bits 135:0 of the ``wb`` format)
    * - ``answer_valid``, ``answer_ready``, ``answer_data[9:0]``
      - ``index_unit``, ``req_tx_answer`` flop
      - update answers
    * - ``job_valid``, ``job_ready``, ``job_slot[3:0]``,
-       ``job_kind[1:0]``, ``job_assoc[10:0]``, ``job_old_record[255:0]``,
-       ``job_new_record[255:0]``
+       ``job_kind[1:0]``, ``job_assoc[10:0]``, ``job_tag[31:0]``,
+       ``job_old_record[255:0]``, ``job_new_record[255:0]``
      - ``record_slots``, ``addr_sequencer``
-     - kind 0: a new record, insert every pair of the new record; kind 1:
-       a change, insert the pairs gained and delete the pairs lost; kind 2:
-       a teardown, delete every pair of the old record
+     - kind 0: a new record, open inserts of every pair of the new record;
+       kind 1: a change, insert the pairs gained and delete the pairs lost;
+       kind 2: a teardown, delete every pair of the old record; kind 3: a
+       change by an INIT ACK, claims of the pairs gained and confirms of
+       the pairs kept. ``job_tag`` is the initiate tag of the record's INIT
    * - ``job_done_valid``, ``job_done_slot[3:0]``
      - ``addr_sequencer``, ``record_slots``
-     - every update of the slot's job is answered
+     - every update of the slot's job but its confirms is answered
    * - ``scrub_valid``, ``scrub_ready``, ``scrub_index[8:0]``
      - ``record_home``, ``addr_sequencer``
      - a record that the scrubber found aged
@@ -105,7 +107,7 @@ are those of the interface note.
      - ``addr_sequencer``, ``record_home``
      - end of the sequencer's lease, freeing the record when set
    * - ``seq_update_valid``, ``seq_update_ready``,
-       ``seq_update_data[101:0]``
+       ``seq_update_data[135:0]``
      - ``addr_sequencer``, ``wb`` transmit arbiter
      - inserts and deletes
    * - ``seq_answer_valid``, ``seq_answer_data[9:0]``
@@ -292,8 +294,9 @@ and the four cycles of the credit loop back to the distributor. That gives
 cycle.
 
 **Index.** 256 sets of four ways in each slice give 4,096 keys for 2,048
-associations, two keys per association on average. The 72-bit key and the
-11-bit association ID fit one 128-bit entry.
+associations, two keys per association on average. The 72-bit key, the
+11-bit association ID, the open bit and the 32-bit handshake tag fit one
+128-bit entry.
 
 **Records.** 512 records in each home, in four macros of two banks. The
 record's 256 bits are used in full.
@@ -506,7 +509,7 @@ distributor starts with ``DEPTH`` credits.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3d34dad, the last change to ``rtl/``. The
+The RTL is frozen at commit 3d34dad. The
 partition's signed-off layout (``slice-final-8``, built at 1d29fa2) and the
 top's layouts since ``top-final-2`` are built from it. From this commit on,
 an RTL change needs a reason from a report, a review or a failing test, and
@@ -517,8 +520,8 @@ and each may call for a change:
   or response output, through a crossbar's arbitration, to another slice's
   ready input in the same cycle (sign-off report of ``top-signoff-4``).
   Meeting it needs a registered ready in the crossbars.
-- Design review cases 24 and 26 have no fix, and their directed tests fail
-  (``make bench-open``).
+- Design review case 24 has no fix, and its directed test fails (``make
+  bench-open``, ``restart``).
 - A slot's recall check compares the lease number only, so a recall from
   one home can reach a slot that holds another home's record under an
   equal number (runs/bench.rst, "The slot's recall check").

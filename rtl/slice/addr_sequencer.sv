@@ -11,6 +11,7 @@ module addr_sequencer (
     input  logic [3:0]   job_slot,
     input  logic [1:0]   job_kind,
     input  logic [10:0]  job_assoc,
+    input  logic [31:0]  job_tag,
     input  logic [255:0] job_old_record,
     input  logic [255:0] job_new_record,
     output logic         job_done_valid,
@@ -35,7 +36,7 @@ module addr_sequencer (
 
     output logic         seq_update_valid,
     input  logic         seq_update_ready,
-    output logic [101:0] seq_update_data,
+    output logic [135:0] seq_update_data,
     input  logic         seq_answer_valid,
     input  logic [9:0]   seq_answer_data,
 
@@ -43,9 +44,10 @@ module addr_sequencer (
     output logic [2:0]   evt_update_status
 );
 
-    localparam logic [1:0] KIND_NEW      = 2'd0;
-    localparam logic [1:0] KIND_CHANGE   = 2'd1;
-    localparam logic [1:0] KIND_TEARDOWN = 2'd2;
+    localparam logic [1:0] KIND_NEW       = 2'd0;
+    localparam logic [1:0] KIND_CHANGE    = 2'd1;
+    localparam logic [1:0] KIND_TEARDOWN  = 2'd2;
+    localparam logic [1:0] KIND_HANDSHAKE = 2'd3;
 
     localparam logic [2:0] STATE_CLOSED      = 3'd0;
     localparam logic [2:0] STATE_ESTABLISHED = 3'd5;
@@ -170,6 +172,7 @@ module addr_sequencer (
     logic [1:0]   engine_phase;
     logic [1:0]   engine_kind;
     logic [10:0]  engine_assoc;
+    logic [31:0]  engine_tag;
     logic [3:0]   engine_slot;
     logic [154:0] old_fields;
     logic [154:0] new_fields;
@@ -208,6 +211,7 @@ module addr_sequencer (
         if (start_job) begin
             engine_kind  <= job_kind;
             engine_assoc <= job_assoc;
+            engine_tag   <= job_tag;
             engine_slot  <= job_slot;
         end else if (start_scrub) begin
             engine_kind  <= KIND_TEARDOWN;
@@ -232,6 +236,7 @@ module addr_sequencer (
     logic [1:0]  new_local_kept;
     logic [7:0]  delete_pairs;
     logic [7:0]  insert_pairs;
+    logic [7:0]  kept_pairs;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -272,12 +277,15 @@ module addr_sequencer (
         end
     end
 
+    // A handshake also confirms the pairs that the record already had, so that its INIT's open
+    // entries become final
     always_comb begin
         for (int p = 0; p < 8; p++) begin
+            kept_pairs[p]   = new_remote_kept[p/2] && new_local_kept[p%2];
             delete_pairs[p] = engine_kind != KIND_NEW && old_remote_used[p/2] && old_local_used[p%2]
-                && !(engine_kind == KIND_CHANGE && old_remote_kept[p/2] && old_local_kept[p%2]);
+                && !(engine_kind[0] && old_remote_kept[p/2] && old_local_kept[p%2]);
             insert_pairs[p] = engine_kind != KIND_TEARDOWN && new_remote_used[p/2] && new_local_used[p%2]
-                && !(engine_kind == KIND_CHANGE && new_remote_kept[p/2] && new_local_kept[p%2]);
+                && !(engine_kind == KIND_CHANGE && kept_pairs[p]);
         end
     end
 
@@ -295,6 +303,9 @@ module addr_sequencer (
     logic [9:0]   pair_hash;
     logic [15:0]  sent_bit;
     logic [15:0]  answered_bit;
+    logic         send_confirm;
+    logic [7:0]   confirm_pairs;
+    logic [1:0]   insert_flavor;
 
     // Updates 0 to 7 delete old pairs, 8 to 15 insert new pairs (remote handle p[2:1], local p[0])
     always_comb begin
@@ -306,13 +317,14 @@ module addr_sequencer (
         end
     end
 
-    assign send_load   = engine_phase == ENGINE_SEND && send_mask != 16'd0 && (!seq_update_valid || seq_update_ready);
-    assign send_insert = pick[3];
-    assign pair_remote = send_insert ? new_remote[pick[2:1]] : old_remote[pick[2:1]];
-    assign pair_local  = send_insert ? new_local[pick[0]] : old_local[pick[0]];
-    assign pair_ports  = send_insert ? new_fields[31:0] : old_fields[31:0];
-    assign pair_key    = {pair_remote, pair_local, pair_ports[15:0], pair_ports[31:16]};
-    assign padded_key  = {8'd0, pair_key};
+    assign send_load    = engine_phase == ENGINE_SEND && send_mask != 16'd0 && (!seq_update_valid || seq_update_ready);
+    assign send_insert  = pick[3];
+    assign send_confirm = send_insert && confirm_pairs[pick[2:0]];
+    assign pair_remote  = send_insert ? new_remote[pick[2:1]] : old_remote[pick[2:1]];
+    assign pair_local   = send_insert ? new_local[pick[0]] : old_local[pick[0]];
+    assign pair_ports   = send_insert ? new_fields[31:0] : old_fields[31:0];
+    assign pair_key     = {pair_remote, pair_local, pair_ports[15:0], pair_ports[31:16]};
+    assign padded_key   = {8'd0, pair_key};
 
     always_comb begin
         pair_hash = 10'd0;
@@ -330,18 +342,23 @@ module addr_sequencer (
         .gated_clk (update_clock)
     );
 
-    // Bits 101 and 3 are constants of the update's format, driven outside the register, so that
-    // no register of the RTL is one that synthesis replaces by a constant.
+    // Flavor 0 plain insert or delete, 1 open, 2 claim, 3 confirm
+    assign insert_flavor[1] = send_insert && engine_kind == KIND_HANDSHAKE;
+    assign insert_flavor[0] = send_insert && (engine_kind == KIND_NEW || send_confirm);
+
+    // Bit 3 is a constant of the update's format, driven outside the register, so that no register
+    // of the RTL is one that synthesis replaces by a constant. Update id bit 4 marks a confirm.
     always_ff @(posedge update_clock) begin
-        seq_update_data[100:4] <= {pick, cfg_slice_id, engine_assoc, pair_hash[7:0], pair_key};
-        seq_update_data[2:0]   <= {!send_insert, pair_hash[9:8]};
+        seq_update_data[135:101] <= {engine_tag, insert_flavor, send_confirm};
+        seq_update_data[100:4]   <= {pick, cfg_slice_id, engine_assoc, pair_hash[7:0], pair_key};
+        seq_update_data[2:0]     <= {!send_insert, pair_hash[9:8]};
     end
 
-    assign seq_update_data[101] = 1'b0;
-    assign seq_update_data[3]   = 1'b1;
+    assign seq_update_data[3] = 1'b1;
 
+    // A confirm changes no owner and is not waited for, so its answer is dropped
     assign sent_bit     = send_load ? 16'd1 << pick : 16'd0;
-    assign answered_bit = seq_answer_valid ? 16'd1 << seq_answer_data[8:5] : 16'd0;
+    assign answered_bit = seq_answer_valid && !seq_answer_data[9] ? 16'd1 << seq_answer_data[8:5] : 16'd0;
     assign engine_done  = engine_phase == ENGINE_SEND && send_mask == 16'd0 && !seq_update_valid && outstanding == 16'd0;
 
     always_ff @(posedge clk) begin
@@ -350,6 +367,7 @@ module addr_sequencer (
             engine_scrub     <= 1'b0;
             send_mask        <= 16'd0;
             outstanding      <= 16'd0;
+            confirm_pairs    <= 8'd0;
             seq_update_valid <= 1'b0;
             job_done_valid   <= 1'b0;
         end else begin
@@ -361,8 +379,9 @@ module addr_sequencer (
                     end
                 end
                 ENGINE_COMPARE: begin
-                    engine_phase <= ENGINE_SEND;
-                    send_mask    <= {insert_pairs, delete_pairs};
+                    engine_phase  <= ENGINE_SEND;
+                    send_mask     <= {insert_pairs, delete_pairs};
+                    confirm_pairs <= engine_kind == KIND_HANDSHAKE ? kept_pairs : 8'd0;
                 end
                 default: begin
                     if (engine_done) begin
@@ -376,7 +395,7 @@ module addr_sequencer (
             end else if (seq_update_ready) begin
                 seq_update_valid <= 1'b0;
             end
-            outstanding    <= (outstanding | sent_bit) & ~answered_bit;
+            outstanding    <= (outstanding | (send_confirm ? 16'd0 : sent_bit)) & ~answered_bit;
             job_done_valid <= engine_done && !engine_scrub;
         end
     end
@@ -387,7 +406,7 @@ module addr_sequencer (
             evt_update_valid  <= 1'b0;
             evt_update_status <= 3'd0;
         end else begin
-            evt_update_valid <= seq_answer_valid;
+            evt_update_valid <= seq_answer_valid && !seq_answer_data[9];
             if (seq_answer_valid) begin
                 evt_update_status <= seq_answer_data[4:2];
             end

@@ -16,7 +16,7 @@ module index_unit (
 
     input  logic         update_valid,
     output logic         update_ready,
-    input  logic [101:0] update_data,
+    input  logic [135:0] update_data,
 
     output logic         answer_valid,
     input  logic         answer_ready,
@@ -113,11 +113,11 @@ module index_unit (
     // UPDATE QUEUE
     logic [1:0]  update_write;
     logic [1:0]  update_read;
-    logic [98:0] update_entry [2];
-    logic [1:0]  update_clock;
-    logic        update_waiting;
-    logic        update_full;
-    logic [98:0] update_head;
+    logic [132:0] update_entry [2];
+    logic [1:0]   update_clock;
+    logic         update_waiting;
+    logic         update_full;
+    logic [132:0] update_head;
 
     assign update_waiting = update_write != update_read;
     assign update_full    = update_write == {~update_read[1], update_read[0]};
@@ -133,10 +133,10 @@ module index_unit (
             .gated_clk (update_clock[i])
         );
 
-        logic [98:0] update;
+        logic [132:0] update;
 
         always_ff @(posedge update_clock[i]) begin
-            update <= {update_data[101:4], update_data[2]};
+            update <= {update_data[135:4], update_data[2]};
         end
 
         assign update_entry[i] = update;
@@ -146,6 +146,8 @@ module index_unit (
     logic        decide_lookup;
     logic        decide_update;
     logic        decide_delete;
+    logic        decide_open;
+    logic [31:0] decide_tag;
     logic [71:0] decide_key;
     logic [7:0]  decide_set;
     logic [10:0] decide_assoc;
@@ -208,7 +210,8 @@ module index_unit (
 
     assign issue_set = issue_update ? update_head[80:73] : lookup_fields[79:72];
     assign address   = decide_update ? decide_set : (sweep_done ? issue_set : sweep_set);
-    assign write_data = (decide_update && !decide_delete) ? {1'b1, decide_key, decide_assoc, 44'd0} : 128'd0;
+    assign write_data = (decide_update && !decide_delete) ? {1'b1, decide_key, decide_assoc, decide_open, 11'd0, decide_tag}
+                                                          : 128'd0;
 
     // The update in the decide stage owns the macros for its write cycle
     for (genvar w = 0; w < 4; w++) begin : g_enable
@@ -256,6 +259,10 @@ module index_unit (
     logic        match_lookup;
     logic        match_update;
     logic        match_delete;
+    logic        match_open;
+    logic        match_claim;
+    logic        match_confirm;
+    logic [31:0] match_tag;
     logic [71:0] match_key;
     logic [7:0]  match_set;
     logic [10:0] match_assoc;
@@ -281,6 +288,10 @@ module index_unit (
         end
         match_set     <= issue_set;
         match_delete  <= update_head[0];
+        match_open    <= update_head[99] && !update_head[100];
+        match_claim   <= update_head[100];
+        match_confirm <= update_head[99] && update_head[100];
+        match_tag     <= update_head[132:101];
         match_assoc   <= update_head[91:81];
         match_source  <= update_head[93:92];
         match_id      <= update_head[98:94];
@@ -289,14 +300,19 @@ module index_unit (
 
     // Partial key compare right after the macros, finished in the decide stage
     logic [3:0]  partial_equal [4];
+    logic [1:0]  tag_partial [4];
     logic [3:0]  owner_equal;
     logic        follow;
     logic        follow_key;
     logic        follow_owner;
+    logic        follow_tag;
 
     for (genvar w = 0; w < 4; w++) begin : g_partial
         for (genvar g = 0; g < 4; g++) begin : g_group
             assign partial_equal[w][g] = read_data[w][55 + 18*g +: 18] == match_key[18*g +: 18];
+        end
+        for (genvar g = 0; g < 2; g++) begin : g_tag_group
+            assign tag_partial[w][g] = read_data[w][16*g +: 16] == match_tag[16*g +: 16];
         end
         assign owner_equal[w] = read_data[w][54:44] == match_assoc;
     end
@@ -305,17 +321,23 @@ module index_unit (
     assign follow       = decide_update && match_set == decide_set;
     assign follow_key   = match_key == decide_key;
     assign follow_owner = match_assoc == decide_assoc;
+    assign follow_tag   = match_tag == decide_tag;
 
     // DECIDE STAGE
     logic [1:0]  decide_source;
     logic [4:0]  decide_id;
     logic [3:0]  decide_partial [4];
+    logic [1:0]  decide_tag_partial [4];
     logic [3:0]  decide_valid_way;
+    logic [3:0]  decide_open_way;
+    logic        decide_claim;
+    logic        decide_confirm;
     logic [10:0] decide_assoc_way [4];
     logic [3:0]  decide_owner_way;
     logic        decide_follow;
     logic        decide_follow_key;
     logic        decide_follow_owner;
+    logic        decide_follow_tag;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -329,6 +351,10 @@ module index_unit (
 
     always_ff @(posedge clk) begin
         decide_delete       <= match_delete;
+        decide_open         <= match_open;
+        decide_claim        <= match_claim;
+        decide_confirm      <= match_confirm;
+        decide_tag          <= match_tag;
         decide_key          <= match_key;
         decide_set          <= match_set;
         decide_assoc        <= match_assoc;
@@ -339,16 +365,20 @@ module index_unit (
         decide_follow       <= follow;
         decide_follow_key   <= follow_key;
         decide_follow_owner <= follow_owner;
+        decide_follow_tag   <= follow_tag;
         for (int w = 0; w < 4; w++) begin
-            decide_partial[w]   <= partial_equal[w];
-            decide_valid_way[w] <= read_data[w][127];
-            decide_assoc_way[w] <= read_data[w][54:44];
+            decide_partial[w]     <= partial_equal[w];
+            decide_tag_partial[w] <= tag_partial[w];
+            decide_valid_way[w]   <= read_data[w][127];
+            decide_open_way[w]    <= read_data[w][43];
+            decide_assoc_way[w]   <= read_data[w][54:44];
         end
     end
 
     // Last write, for the operation one stage behind it
     logic [3:0]  written_way;
     logic        written_insert;
+    logic        written_open;
     logic [10:0] written_assoc;
 
     always_ff @(posedge clk) begin
@@ -361,6 +391,7 @@ module index_unit (
 
     always_ff @(posedge clk) begin
         written_insert <= !decide_delete;
+        written_open   <= decide_open;
         written_assoc  <= decide_assoc;
     end
 
@@ -368,8 +399,11 @@ module index_unit (
     logic [3:0]  entry_valid;
     logic [3:0]  entry_key;
     logic [3:0]  entry_owner;
+    logic [3:0]  entry_open;
+    logic [3:0]  entry_tag;
     logic [10:0] entry_assoc [4];
     logic [3:0]  hit_way;
+    logic [3:0]  claim_way;
     logic [3:0]  free_way;
     logic [3:0]  insert_way;
     logic [3:0]  delete_way;
@@ -384,8 +418,11 @@ module index_unit (
             entry_valid[w] = bypass[w] ? written_insert : decide_valid_way[w];
             entry_key[w]   = bypass[w] ? decide_follow_key : &decide_partial[w];
             entry_owner[w] = bypass[w] ? decide_follow_owner : decide_owner_way[w];
+            entry_open[w]  = bypass[w] ? written_open : decide_open_way[w];
+            entry_tag[w]   = bypass[w] ? decide_follow_tag : &decide_tag_partial[w];
             entry_assoc[w] = bypass[w] ? written_assoc : decide_assoc_way[w];
             hit_way[w]     = entry_valid[w] && entry_key[w];
+            claim_way[w]   = decide_claim && hit_way[w] && entry_open[w] && (entry_owner[w] || entry_tag[w] && !decide_confirm);
             hit_assoc      = hit_assoc | (entry_assoc[w] & {11{hit_way[w]}});
         end
     end
@@ -402,19 +439,27 @@ module index_unit (
     // A key sits in one way at most, so no priority is needed
     assign delete_way = hit_way & entry_owner;
 
+    // A claim rewrites an open entry in place, its own as final and another's as its own. A
+    // confirm only makes its own final.
     always_comb begin
         if (!decide_update) begin
             way_write = 4'd0;
         end else if (decide_delete) begin
             way_write = delete_way;
+        end else if (decide_confirm) begin
+            way_write = claim_way;
         end else begin
-            way_write = insert_way;
+            way_write = insert_way | claim_way;
         end
     end
 
     always_comb begin
         if (decide_delete) begin
             status = (|delete_way) ? STATUS_DELETED : STATUS_ABSENT;
+        end else if (decide_confirm) begin
+            status = (|claim_way) ? STATUS_PRESENT : STATUS_ABSENT;
+        end else if (|(claim_way & ~entry_owner)) begin
+            status = STATUS_INSERTED;
         end else if (hit) begin
             status = STATUS_PRESENT;
         end else if (|free_way) begin

@@ -27,6 +27,7 @@ module record_slots (
     output logic [3:0]   job_slot,
     output logic [1:0]   job_kind,
     output logic [10:0]  job_assoc,
+    output logic [31:0]  job_tag,
     output logic [255:0] job_old_record,
     output logic [255:0] job_new_record,
     input  logic         job_done_valid,
@@ -51,6 +52,7 @@ module record_slots (
     input  logic         walk_job,
     input  logic [1:0]   walk_job_kind,
     input  logic [154:0] walk_job_old,
+    input  logic [31:0]  walk_job_tag,
     input  logic         walk_rehome,
     input  logic         walk_chunk_wait
 );
@@ -880,6 +882,7 @@ module record_slots (
         job_kind  <= walk_job_kind;
         job_assoc <= slot_assoc[head_slot];
         job_old   <= walk_job_old;
+        job_tag   <= walk_job_tag;
         job_new   <= walk_record[253:99];
     end
 

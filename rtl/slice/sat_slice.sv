@@ -276,7 +276,7 @@ module sat_slice (
         .lookup_desc    (lookup_desc),
         .update_valid   (update_valid),
         .update_ready   (update_ready),
-        .update_data    (wb_rx_out_data[101:0]),
+        .update_data    (wb_rx_out_data[135:0]),
         .answer_valid   (answer_valid),
         .answer_ready   (answer_ready),
         .answer_data    (answer_data),
@@ -311,6 +311,7 @@ module sat_slice (
     logic [3:0]   job_slot;
     logic [1:0]   job_kind;
     logic [10:0]  job_assoc;
+    logic [31:0]  job_tag;
     logic [255:0] job_old_record;
     logic [255:0] job_new_record;
     logic         job_done_valid;
@@ -334,6 +335,7 @@ module sat_slice (
     logic         walk_job;
     logic [1:0]   walk_job_kind;
     logic [154:0] walk_job_old;
+    logic [31:0]  walk_job_tag;
     logic         walk_rehome;
     logic         walk_chunk_wait;
 
@@ -360,6 +362,7 @@ module sat_slice (
         .job_slot             (job_slot),
         .job_kind             (job_kind),
         .job_assoc            (job_assoc),
+        .job_tag              (job_tag),
         .job_old_record       (job_old_record),
         .job_new_record       (job_new_record),
         .job_done_valid       (job_done_valid),
@@ -383,6 +386,7 @@ module sat_slice (
         .walk_job             (walk_job),
         .walk_job_kind        (walk_job_kind),
         .walk_job_old         (walk_job_old),
+        .walk_job_tag         (walk_job_tag),
         .walk_rehome          (walk_rehome),
         .walk_chunk_wait      (walk_chunk_wait)
     );
@@ -418,6 +422,7 @@ module sat_slice (
         .walk_job           (walk_job),
         .walk_job_kind      (walk_job_kind),
         .walk_job_old       (walk_job_old),
+        .walk_job_tag       (walk_job_tag),
         .walk_rehome        (walk_rehome),
         .walk_chunk_wait    (walk_chunk_wait),
         .verdict_valid      (walker_verdict_valid),
@@ -482,7 +487,7 @@ module sat_slice (
 
     logic         seq_update_valid;
     logic         seq_update_ready;
-    logic [101:0] seq_update_data;
+    logic [135:0] seq_update_data;
     logic         update_event_valid;
     logic [2:0]   update_event_status;
 
@@ -497,6 +502,7 @@ module sat_slice (
         .job_slot           (job_slot),
         .job_kind           (job_kind),
         .job_assoc          (job_assoc),
+        .job_tag            (job_tag),
         .job_old_record     (job_old_record),
         .job_new_record     (job_new_record),
         .job_done_valid     (job_done_valid),
@@ -578,7 +584,7 @@ module sat_slice (
     // Round robin between slot write-backs and sequencer updates
     assign wb_pick_sequencer    = seq_update_valid && (!slot_writeback_valid || wb_turn_sequencer);
     assign wb_source_valid      = seq_update_valid || slot_writeback_valid;
-    assign wb_source_data       = wb_pick_sequencer ? {175'd0, seq_update_data} : slot_writeback_data;
+    assign wb_source_data       = wb_pick_sequencer ? {141'd0, seq_update_data} : slot_writeback_data;
     assign seq_update_ready     = wb_source_ready && wb_pick_sequencer;
     assign slot_writeback_ready = wb_source_ready && !wb_pick_sequencer;
 
