@@ -79,14 +79,16 @@ are those of the interface note.
      - ``index_unit``, ``req_tx_answer`` flop
      - update answers
    * - ``job_valid``, ``job_ready``, ``job_slot[3:0]``,
-       ``job_kind[1:0]``, ``job_assoc[10:0]``, ``job_tag[31:0]``,
+       ``job_kind[1:0]``, ``job_assoc[10:0]``, ``job_inbound``,
        ``job_old_record[255:0]``, ``job_new_record[255:0]``
      - ``record_slots``, ``addr_sequencer``
      - kind 0: a new record, open inserts of every pair of the new record;
        kind 1: a change, insert the pairs gained and delete the pairs lost;
-       kind 2: a teardown, delete every pair of the old record; kind 3: a
-       change by an INIT ACK, claims of the pairs gained and confirms of
-       the pairs kept. ``job_tag`` is the initiate tag of the record's INIT
+       kind 2: a teardown, delete every pair of the old record. A change
+       into state INIT_ACK is an INIT ACK's, which claims the pairs gained
+       and confirms the pairs kept. The old record carries bits 253:99, the
+       new record bits 253:99 and 66:0, and ``job_inbound`` is the packet's
+       direction, which selects the INIT's initiate tag
    * - ``job_done_valid``, ``job_done_slot[3:0]``
      - ``addr_sequencer``, ``record_slots``
      - every update of the slot's job but its confirms is answered

@@ -11,7 +11,7 @@ module addr_sequencer (
     input  logic [3:0]   job_slot,
     input  logic [1:0]   job_kind,
     input  logic [10:0]  job_assoc,
-    input  logic [31:0]  job_tag,
+    input  logic         job_inbound,
     input  logic [255:0] job_old_record,
     input  logic [255:0] job_new_record,
     output logic         job_done_valid,
@@ -50,6 +50,7 @@ module addr_sequencer (
     localparam logic [1:0] KIND_HANDSHAKE = 2'd3;
 
     localparam logic [2:0] STATE_CLOSED      = 3'd0;
+    localparam logic [2:0] STATE_INIT_ACK    = 3'd3;
     localparam logic [2:0] STATE_ESTABLISHED = 3'd5;
 
     localparam logic [2:0] SCRUB_IDLE    = 3'd0;
@@ -177,6 +178,8 @@ module addr_sequencer (
     logic [154:0] old_fields;
     logic [154:0] new_fields;
     logic         start_job;
+    logic         job_handshake;
+    logic [31:0]  job_tag;
     logic         old_clock;
     logic         new_clock;
 
@@ -203,15 +206,21 @@ module addr_sequencer (
         old_fields <= start_scrub ? scrub_fields : job_old_record[253:PAIR_LOW];
     end
 
+    // A change walked into state INIT_ACK is an INIT ACK's, since no other chunk changes handles there
+    assign job_handshake = job_kind == KIND_CHANGE && job_new_record[66:64] == STATE_INIT_ACK;
+
+    // Initiate tag of the record's INIT: the sender's tag after an INIT, the receiver's after an INIT ACK
+    assign job_tag = job_inbound == (job_kind == KIND_NEW) ? job_new_record[63:32] : job_new_record[31:0];
+
     always_ff @(posedge new_clock) begin
         new_fields <= job_new_record[253:PAIR_LOW];
+        engine_tag <= job_tag;
     end
 
     always_ff @(posedge clk) begin
         if (start_job) begin
-            engine_kind  <= job_kind;
+            engine_kind  <= job_handshake ? KIND_HANDSHAKE : job_kind;
             engine_assoc <= job_assoc;
-            engine_tag   <= job_tag;
             engine_slot  <= job_slot;
         end else if (start_scrub) begin
             engine_kind  <= KIND_TEARDOWN;

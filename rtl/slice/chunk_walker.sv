@@ -29,7 +29,6 @@ module chunk_walker (
     output logic         walk_job,
     output logic [1:0]   walk_job_kind,
     output logic [154:0] walk_job_old,
-    output logic [31:0]  walk_job_tag,
     output logic         walk_rehome,
     output logic         walk_chunk_wait,
 
@@ -82,10 +81,9 @@ module chunk_walker (
     localparam logic [1:0] ADDRESS_APPLY  = 2'd1;
     localparam logic [1:0] ADDRESS_IGNORE = 2'd2;
 
-    localparam logic [1:0] JOB_NEW       = 2'd0;
-    localparam logic [1:0] JOB_CHANGE    = 2'd1;
-    localparam logic [1:0] JOB_TEARDOWN  = 2'd2;
-    localparam logic [1:0] JOB_HANDSHAKE = 2'd3;
+    localparam logic [1:0] JOB_NEW      = 2'd0;
+    localparam logic [1:0] JOB_CHANGE   = 2'd1;
+    localparam logic [1:0] JOB_TEARDOWN = 2'd2;
 
     function automatic logic [15:0] minimum_length(input logic [7:0] chunk_type);
         case (chunk_type)
@@ -149,7 +147,6 @@ module chunk_walker (
     logic         created;
     logic         torn;
     logic         changed;
-    logic         acked;
     logic [154:0] snapshot;
 
     // WORKING RECORD
@@ -422,7 +419,6 @@ module chunk_walker (
     logic       created_all;
     logic       torn_all;
     logic       changed_all;
-    logic       acked_all;
     logic       job_needed;
     logic       consume;
     logic [3:0] reason_all;
@@ -430,7 +426,6 @@ module chunk_walker (
     assign created_all = (first ? 1'b0 : created) || (pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating);
     assign torn_all    = (first ? 1'b0 : torn) || (pass && chunk_kind == 2'd0 && teardown);
     assign changed_all = (first ? 1'b0 : changed) || (pass && address_change);
-    assign acked_all   = (first ? 1'b0 : acked) || (pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT_ACK);
     assign job_needed  = walked && (created_all || torn_all || changed_all);
 
     // A job is taken with the last record, so the walk waits there while the job register is busy.
@@ -457,13 +452,10 @@ module chunk_walker (
     assign walk_record     = updated;
     assign walk_done       = consume && chunk_last;
     assign walk_job        = job_needed;
-    assign walk_job_kind   = torn_all ? JOB_TEARDOWN : (created_all ? JOB_NEW : (acked_all ? JOB_HANDSHAKE : JOB_CHANGE));
+    assign walk_job_kind   = torn_all ? JOB_TEARDOWN : (created_all ? JOB_NEW : JOB_CHANGE);
     assign walk_job_old    = snapshot;
     assign walk_rehome     = rehome;
     assign walk_chunk_wait = packet_valid && !head_valid;
-
-    // Initiate tag of the INIT: the sender's tag of a new record, else the INIT ACK's verification tag
-    assign walk_job_tag = created_all ? (inbound ? updated[63:32] : updated[31:0]) : vtag;
 
     assign verdict_valid = walk_done;
     assign verdict_data  = {reason_all, reason_all == REASON_ACCEPTED, seq};
@@ -487,7 +479,6 @@ module chunk_walker (
             created       <= created_all;
             torn          <= torn_all;
             changed       <= changed_all;
-            acked         <= acked_all;
             if (chunk_kind == 2'd0) begin
                 if (chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK) begin
                     address_mode <= ADDRESS_APPLY;

@@ -27,7 +27,7 @@ module record_slots (
     output logic [3:0]   job_slot,
     output logic [1:0]   job_kind,
     output logic [10:0]  job_assoc,
-    output logic [31:0]  job_tag,
+    output logic         job_inbound,
     output logic [255:0] job_old_record,
     output logic [255:0] job_new_record,
     input  logic         job_done_valid,
@@ -52,7 +52,6 @@ module record_slots (
     input  logic         walk_job,
     input  logic [1:0]   walk_job_kind,
     input  logic [154:0] walk_job_old,
-    input  logic [31:0]  walk_job_tag,
     input  logic         walk_rehome,
     input  logic         walk_chunk_wait
 );
@@ -868,6 +867,7 @@ module record_slots (
     // JOB REGISTER
     logic [154:0] job_old;
     logic [154:0] job_new;
+    logic [66:0]  job_state;
     logic         job_clock;
 
     clock_gate u_job_gate (
@@ -881,9 +881,10 @@ module record_slots (
         job_slot  <= head_slot;
         job_kind  <= walk_job_kind;
         job_assoc <= slot_assoc[head_slot];
-        job_old   <= walk_job_old;
-        job_tag   <= walk_job_tag;
-        job_new   <= walk_record[253:99];
+        job_old     <= walk_job_old;
+        job_new     <= walk_record[253:99];
+        job_state   <= walk_record[66:0];
+        job_inbound <= packet_desc[104];
     end
 
     always_ff @(posedge clk) begin
@@ -897,6 +898,6 @@ module record_slots (
     end
 
     assign job_old_record = {2'b00, job_old, 99'd0};
-    assign job_new_record = {2'b00, job_new, 99'd0};
+    assign job_new_record = {2'b00, job_new, 32'd0, job_state};
 
 endmodule

@@ -311,7 +311,7 @@ module sat_slice (
     logic [3:0]   job_slot;
     logic [1:0]   job_kind;
     logic [10:0]  job_assoc;
-    logic [31:0]  job_tag;
+    logic         job_inbound;
     logic [255:0] job_old_record;
     logic [255:0] job_new_record;
     logic         job_done_valid;
@@ -335,7 +335,6 @@ module sat_slice (
     logic         walk_job;
     logic [1:0]   walk_job_kind;
     logic [154:0] walk_job_old;
-    logic [31:0]  walk_job_tag;
     logic         walk_rehome;
     logic         walk_chunk_wait;
 
@@ -362,7 +361,7 @@ module sat_slice (
         .job_slot             (job_slot),
         .job_kind             (job_kind),
         .job_assoc            (job_assoc),
-        .job_tag              (job_tag),
+        .job_inbound          (job_inbound),
         .job_old_record       (job_old_record),
         .job_new_record       (job_new_record),
         .job_done_valid       (job_done_valid),
@@ -386,7 +385,6 @@ module sat_slice (
         .walk_job             (walk_job),
         .walk_job_kind        (walk_job_kind),
         .walk_job_old         (walk_job_old),
-        .walk_job_tag         (walk_job_tag),
         .walk_rehome          (walk_rehome),
         .walk_chunk_wait      (walk_chunk_wait)
     );
@@ -422,7 +420,6 @@ module sat_slice (
         .walk_job           (walk_job),
         .walk_job_kind      (walk_job_kind),
         .walk_job_old       (walk_job_old),
-        .walk_job_tag       (walk_job_tag),
         .walk_rehome        (walk_rehome),
         .walk_chunk_wait    (walk_chunk_wait),
         .verdict_valid      (walker_verdict_valid),
@@ -502,7 +499,7 @@ module sat_slice (
         .job_slot           (job_slot),
         .job_kind           (job_kind),
         .job_assoc          (job_assoc),
-        .job_tag            (job_tag),
+        .job_inbound        (job_inbound),
         .job_old_record     (job_old_record),
         .job_new_record     (job_new_record),
         .job_done_valid     (job_done_valid),
