@@ -699,7 +699,8 @@ low, because the ``tx`` flop then loads whatever the source offers.
    * - ``evt_update_valid``, ``evt_update_status``
      - out
      - 1, 3
-     - an update answer received by this slice's sequencer
+     - an update answer received by this slice's sequencer, other than a
+       confirm's
    * - ``evt_store_full``
      - out
      - 1
