@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: traffic across the units, limits, errors,
 resets, and the area, pin, timing and power budgets. A second reading of
 the plan added cases 21 to 26, and the cycle-level model of the lease
-protocol found case 27. Case 28 comes from the review of the open index
-entries that fix case 26. Each row gives the failing case, its
+protocol found case 27. Case 28 is the hazard of the open index entries
+that fix case 26. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow's stages, and "model" names the Murphi

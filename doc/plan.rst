@@ -511,12 +511,12 @@ distributor starts with ``DEPTH`` credits.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3d34dad. The
-partition's signed-off layout (``slice-final-8``, built at 1d29fa2) and the
-top's layouts since ``top-final-2`` are built from it. From this commit on,
-an RTL change needs a reason from a report, a review or a failing test, and
-its commit message names that reason. These reasons stand at the freeze,
-and each may call for a change:
+The RTL is frozen at commit 3d34dad. The partition's signed-off layout
+(``slice-final-8``, built at 1d29fa2) and the top's layouts since
+``top-final-2`` are built from it. From this commit on, an RTL change needs
+a reason from a report, a review or a failing test, and its commit message
+names that reason. These reasons stand at the freeze, and each may call
+for a change:
 
 - The top misses setup at SS by 30.9 ps on paths from one slice's request
   or response output, through a crossbar's arbitration, to another slice's
