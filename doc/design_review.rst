@@ -203,10 +203,11 @@ models of the record lease protocol.
        established.
      - serious
      - The inserts after an INIT that creates a record make open entries
-       that keep its initiate tag. An INIT ACK that changes its record's
-       handles claims each pair gained, which takes an open entry of
-       another association with the same initiate tag, and confirms each
-       pair kept, which makes its own open entries final.
+       that keep its initiate tag. Every other insert claims: it takes an
+       open entry of another association whose initiate tag equals one of
+       the claiming record's tags. An INIT ACK that changes its record's
+       handles also confirms each pair kept, which makes its own open
+       entries final.
      - ``make bench-open`` (``init_retry``)
    * - 27
      - A recall sent while its grant is still in the home's two-cycle SRAM
@@ -224,9 +225,10 @@ models of the record lease protocol.
        takes that association's pairs, established or half-open.
      - serious
      - An INIT never replaces an entry, a final entry is never replaced,
-       and a claim takes another association's open entry only with an
-       equal initiate tag, which such a sender does not know. An
-       established association whose INIT ACK changed no handles keeps its
-       INIT's open entries, which a claim with its initiate tag can still
-       take. Open for that case.
+       and a claim takes another association's open entry only when one
+       of its record's tags equals that entry's initiate tag, which such a
+       sender does not know. An established association whose INIT ACK
+       changed no handles keeps its INIT's open entries, which a claim
+       from a record holding its initiate tag can still take. Open for
+       that case.
      - Not in the testbench

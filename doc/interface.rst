@@ -436,34 +436,36 @@ removes the key only when its entry names the same association, and
 otherwise answers ``absent``.
 
 An index entry is open or final. The inserts after an INIT that created a
-record make open entries, which keep the INIT's initiate tag as their
-handshake tag. Every other insert makes a final entry. An insert of an
-absent key answers ``inserted``, or ``set full`` when its set has no free
-way. An insert of a present key answers ``present`` and changes nothing,
-except in the two cases below, which both follow an INIT ACK that changed
-the handles of its record.
+record are open inserts. They make open entries, which keep the INIT's
+initiate tag as their handshake tag. Every other insert is a claim, which
+carries both tags of its record. An insert of an absent key makes an entry
+and answers ``inserted``, or answers ``set full`` when its set has no free
+way. An insert of a present key acts as follows.
 
-* Each pair that the record gained is inserted as a claim, whose handshake
-  tag is the INIT ACK's verification tag (the initiate tag of the record's
-  own INIT). A claim of a key whose entry is open, names another
-  association and has an equal handshake tag rewrites that entry as a
-  final entry of the claiming association and answers ``inserted``. A
-  claim of a key whose open entry names its own association makes the
+* A claim of a key with an open entry of another association, whose
+  handshake tag equals either tag of the claiming record, rewrites that
+  entry as a final entry of the claiming association and answers
+  ``inserted``.
+* A claim of a key with an open entry of its own association makes the
   entry final and answers ``present``.
-* Each pair that the record had before the INIT ACK is confirmed. A confirm
-  makes an open entry of its own association final and changes nothing
-  else. It never inserts a key. Its answer is not counted in
-  ``UPDATE_COUNT``.
+* Any other insert answers ``present`` and changes nothing.
+
+After an INIT ACK that changed the handles of its record, each pair that
+the record had before the INIT ACK is also confirmed. A confirm makes an
+open entry of its own association final and changes nothing else. It never
+inserts a key, and its answer is not counted in ``UPDATE_COUNT``.
 
 An INIT retried to another address of the peer (the SCTP specification,
 section 5.1) creates a second record with the same initiate tag. The
-claims make the pairs that an INIT ACK adds lead to the copy that walks
-it, and its confirms keep that copy's other pairs. A final entry is never
-replaced, and neither an INIT nor an ASCONF replaces any entry. An
-established association whose INIT ACK changed no handles keeps the open
-entries of its INIT, so a claim from an association with the same
-initiate tag can still take them. When two associations claim each
-other's keys, which claim reaches an entry first is free.
+claims make every pair that one copy adds, by its INIT ACK or later by
+ASCONF, lead to that copy, and its confirms make its other pairs final. A
+final entry is never replaced, and an INIT never replaces an entry. A
+claim needs the other association's initiate tag, which a sender that
+knows only the addresses and ports does not have. An established
+association whose INIT ACK changed no handles keeps the open entries of
+its INIT, so a claim from a record that holds its initiate tag can still
+take them. When two associations claim each other's keys, which claim
+reaches an entry first is free.
 
 **Ageing.** Each walk writes the home's current epoch into the record. The
 epoch is two bits and advances every ``EPOCH_PERIOD`` times 1024 cycles.
@@ -842,9 +844,11 @@ slice sent earlier.
    * - 101:97
      - update id (insert, delete), bit 101 set in a confirm
    * - 103:102
-     - 0 plain insert or delete, 1 open insert, 2 claim, 3 confirm
+     - 0 delete, 1 open insert, 2 claim, 3 confirm
    * - 135:104
-     - handshake tag (open insert, claim)
+     - handshake tag (open insert), local tag (claim)
+   * - 167:136
+     - remote tag (claim)
 
 Record lease protocol
 ---------------------

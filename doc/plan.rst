@@ -72,23 +72,22 @@ are those of the interface note.
        ``lookup_assoc[10:0]``, ``lookup_desc[126:0]``
      - ``index_unit``, ``record_slots``
      - one result per descriptor, in order
-   * - ``update_valid``, ``update_ready``, ``update_data[135:0]``
+   * - ``update_valid``, ``update_ready``, ``update_data[167:0]``
      - ``wb`` receive queue, ``index_unit``
-     - insert and delete messages (bits 135:0 of the ``wb`` format)
+     - insert and delete messages (bits 167:0 of the ``wb`` format)
    * - ``answer_valid``, ``answer_ready``, ``answer_data[9:0]``
      - ``index_unit``, ``req_tx_answer`` flop
      - update answers
    * - ``job_valid``, ``job_ready``, ``job_slot[3:0]``,
-       ``job_kind[1:0]``, ``job_assoc[10:0]``, ``job_inbound``,
-       ``job_old_record[255:0]``, ``job_new_record[255:0]``
+       ``job_kind[1:0]``, ``job_assoc[10:0]``, ``job_old_record[255:0]``,
+       ``job_new_record[255:0]``
      - ``record_slots``, ``addr_sequencer``
      - kind 0: a new record, open inserts of every pair of the new record;
-       kind 1: a change, insert the pairs gained and delete the pairs lost;
-       kind 2: a teardown, delete every pair of the old record. A change
-       into state INIT_ACK is an INIT ACK's, which claims the pairs gained
-       and confirms the pairs kept. The old record carries bits 253:99, the
-       new record bits 253:99 and 66:0, and ``job_inbound`` is the packet's
-       direction, which selects the INIT's initiate tag
+       kind 1: a change, claims of the pairs gained and deletes of the
+       pairs lost; kind 2: a teardown, delete every pair of the old record.
+       A change into state INIT_ACK is an INIT ACK's, which also confirms
+       the pairs kept. The old record carries bits 253:99, the new record
+       bits 253:99 and 66:0 (tags and state)
    * - ``job_done_valid``, ``job_done_slot[3:0]``
      - ``addr_sequencer``, ``record_slots``
      - every update of the slot's job but its confirms is answered
@@ -109,7 +108,7 @@ are those of the interface note.
      - ``addr_sequencer``, ``record_home``
      - end of the sequencer's lease, freeing the record when set
    * - ``seq_update_valid``, ``seq_update_ready``,
-       ``seq_update_data[135:0]``
+       ``seq_update_data[167:0]``
      - ``addr_sequencer``, ``wb`` transmit arbiter
      - inserts and deletes
    * - ``seq_answer_valid``, ``seq_answer_data[9:0]``

@@ -11,7 +11,6 @@ module addr_sequencer (
     input  logic [3:0]   job_slot,
     input  logic [1:0]   job_kind,
     input  logic [10:0]  job_assoc,
-    input  logic         job_inbound,
     input  logic [255:0] job_old_record,
     input  logic [255:0] job_new_record,
     output logic         job_done_valid,
@@ -36,7 +35,7 @@ module addr_sequencer (
 
     output logic         seq_update_valid,
     input  logic         seq_update_ready,
-    output logic [135:0] seq_update_data,
+    output logic [167:0] seq_update_data,
     input  logic         seq_answer_valid,
     input  logic [9:0]   seq_answer_data,
 
@@ -50,6 +49,7 @@ module addr_sequencer (
     localparam logic [1:0] KIND_HANDSHAKE = 2'd3;
 
     localparam logic [2:0] STATE_CLOSED      = 3'd0;
+    localparam logic [2:0] STATE_INIT_IN     = 3'd1;
     localparam logic [2:0] STATE_INIT_ACK    = 3'd3;
     localparam logic [2:0] STATE_ESTABLISHED = 3'd5;
 
@@ -173,13 +173,14 @@ module addr_sequencer (
     logic [1:0]   engine_phase;
     logic [1:0]   engine_kind;
     logic [10:0]  engine_assoc;
-    logic [31:0]  engine_tag;
+    logic [31:0]  engine_local_tag;
+    logic [31:0]  engine_remote_tag;
     logic [3:0]   engine_slot;
     logic [154:0] old_fields;
     logic [154:0] new_fields;
     logic         start_job;
     logic         job_handshake;
-    logic [31:0]  job_tag;
+    logic         job_remote_init;
     logic         old_clock;
     logic         new_clock;
 
@@ -209,12 +210,13 @@ module addr_sequencer (
     // A change walked into state INIT_ACK is an INIT ACK's, since no other chunk changes handles there
     assign job_handshake = job_kind == KIND_CHANGE && job_new_record[66:64] == STATE_INIT_ACK;
 
-    // Initiate tag of the record's INIT: the sender's tag after an INIT, the receiver's after an INIT ACK
-    assign job_tag = job_inbound == (job_kind == KIND_NEW) ? job_new_record[63:32] : job_new_record[31:0];
+    // An open insert carries its INIT's initiate tag in the local tag's place
+    assign job_remote_init = job_kind == KIND_NEW && job_new_record[66:64] == STATE_INIT_IN;
 
     always_ff @(posedge new_clock) begin
-        new_fields <= job_new_record[253:PAIR_LOW];
-        engine_tag <= job_tag;
+        new_fields        <= job_new_record[253:PAIR_LOW];
+        engine_local_tag  <= job_remote_init ? job_new_record[63:32] : job_new_record[31:0];
+        engine_remote_tag <= job_new_record[63:32];
     end
 
     always_ff @(posedge clk) begin
@@ -351,14 +353,14 @@ module addr_sequencer (
         .gated_clk (update_clock)
     );
 
-    // Flavor 0 plain insert or delete, 1 open, 2 claim, 3 confirm
-    assign insert_flavor[1] = send_insert && engine_kind == KIND_HANDSHAKE;
+    // Flavor 0 delete, 1 open, 2 claim, 3 confirm
+    assign insert_flavor[1] = send_insert && engine_kind != KIND_NEW;
     assign insert_flavor[0] = send_insert && (engine_kind == KIND_NEW || send_confirm);
 
     // Bit 3 is a constant of the update's format, driven outside the register, so that no register
     // of the RTL is one that synthesis replaces by a constant. Update id bit 4 marks a confirm.
     always_ff @(posedge update_clock) begin
-        seq_update_data[135:101] <= {engine_tag, insert_flavor, send_confirm};
+        seq_update_data[167:101] <= {engine_remote_tag, engine_local_tag, insert_flavor, send_confirm};
         seq_update_data[100:4]   <= {pick, cfg_slice_id, engine_assoc, pair_hash[7:0], pair_key};
         seq_update_data[2:0]     <= {!send_insert, pair_hash[9:8]};
     end

@@ -16,7 +16,7 @@ module index_unit (
 
     input  logic         update_valid,
     output logic         update_ready,
-    input  logic [135:0] update_data,
+    input  logic [167:0] update_data,
 
     output logic         answer_valid,
     input  logic         answer_ready,
@@ -113,11 +113,11 @@ module index_unit (
     // UPDATE QUEUE
     logic [1:0]  update_write;
     logic [1:0]  update_read;
-    logic [132:0] update_entry [2];
+    logic [164:0] update_entry [2];
     logic [1:0]   update_clock;
     logic         update_waiting;
     logic         update_full;
-    logic [132:0] update_head;
+    logic [164:0] update_head;
 
     assign update_waiting = update_write != update_read;
     assign update_full    = update_write == {~update_read[1], update_read[0]};
@@ -133,10 +133,10 @@ module index_unit (
             .gated_clk (update_clock[i])
         );
 
-        logic [132:0] update;
+        logic [164:0] update;
 
         always_ff @(posedge update_clock[i]) begin
-            update <= {update_data[135:4], update_data[2]};
+            update <= {update_data[167:4], update_data[2]};
         end
 
         assign update_entry[i] = update;
@@ -263,6 +263,7 @@ module index_unit (
     logic        match_claim;
     logic        match_confirm;
     logic [31:0] match_tag;
+    logic [31:0] match_other_tag;
     logic [71:0] match_key;
     logic [7:0]  match_set;
     logic [10:0] match_assoc;
@@ -286,21 +287,23 @@ module index_unit (
         end else begin
             match_key <= lookup_fields[71:0];
         end
-        match_set     <= issue_set;
-        match_delete  <= update_head[0];
-        match_open    <= update_head[99] && !update_head[100];
-        match_claim   <= update_head[100];
-        match_confirm <= update_head[99] && update_head[100];
-        match_tag     <= update_head[132:101];
-        match_assoc   <= update_head[91:81];
-        match_source  <= update_head[93:92];
-        match_id      <= update_head[98:94];
-        match_pointer <= issue_pointer;
+        match_set       <= issue_set;
+        match_delete    <= update_head[0];
+        match_open      <= update_head[99] && !update_head[100];
+        match_claim     <= update_head[100];
+        match_confirm   <= update_head[99] && update_head[100];
+        match_tag       <= update_head[132:101];
+        match_other_tag <= update_head[164:133];
+        match_assoc     <= update_head[91:81];
+        match_source    <= update_head[93:92];
+        match_id        <= update_head[98:94];
+        match_pointer   <= issue_pointer;
     end
 
     // Partial key compare right after the macros, finished in the decide stage
     logic [3:0]  partial_equal [4];
     logic [1:0]  tag_partial [4];
+    logic [1:0]  other_tag_partial [4];
     logic [3:0]  owner_equal;
     logic        follow;
     logic        follow_key;
@@ -312,7 +315,8 @@ module index_unit (
             assign partial_equal[w][g] = read_data[w][55 + 18*g +: 18] == match_key[18*g +: 18];
         end
         for (genvar g = 0; g < 2; g++) begin : g_tag_group
-            assign tag_partial[w][g] = read_data[w][16*g +: 16] == match_tag[16*g +: 16];
+            assign tag_partial[w][g]       = read_data[w][16*g +: 16] == match_tag[16*g +: 16];
+            assign other_tag_partial[w][g] = read_data[w][16*g +: 16] == match_other_tag[16*g +: 16];
         end
         assign owner_equal[w] = read_data[w][54:44] == match_assoc;
     end
@@ -321,13 +325,14 @@ module index_unit (
     assign follow       = decide_update && match_set == decide_set;
     assign follow_key   = match_key == decide_key;
     assign follow_owner = match_assoc == decide_assoc;
-    assign follow_tag   = match_tag == decide_tag;
+    assign follow_tag   = match_tag == decide_tag || match_other_tag == decide_tag;
 
     // DECIDE STAGE
     logic [1:0]  decide_source;
     logic [4:0]  decide_id;
     logic [3:0]  decide_partial [4];
     logic [1:0]  decide_tag_partial [4];
+    logic [1:0]  decide_other_tag_partial [4];
     logic [3:0]  decide_valid_way;
     logic [3:0]  decide_open_way;
     logic        decide_claim;
@@ -367,11 +372,12 @@ module index_unit (
         decide_follow_owner <= follow_owner;
         decide_follow_tag   <= follow_tag;
         for (int w = 0; w < 4; w++) begin
-            decide_partial[w]     <= partial_equal[w];
-            decide_tag_partial[w] <= tag_partial[w];
-            decide_valid_way[w]   <= read_data[w][127];
-            decide_open_way[w]    <= read_data[w][43];
-            decide_assoc_way[w]   <= read_data[w][54:44];
+            decide_partial[w]           <= partial_equal[w];
+            decide_tag_partial[w]       <= tag_partial[w];
+            decide_other_tag_partial[w] <= other_tag_partial[w];
+            decide_valid_way[w]         <= read_data[w][127];
+            decide_open_way[w]          <= read_data[w][43];
+            decide_assoc_way[w]         <= read_data[w][54:44];
         end
     end
 
@@ -419,7 +425,7 @@ module index_unit (
             entry_key[w]   = bypass[w] ? decide_follow_key : &decide_partial[w];
             entry_owner[w] = bypass[w] ? decide_follow_owner : decide_owner_way[w];
             entry_open[w]  = bypass[w] ? written_open : decide_open_way[w];
-            entry_tag[w]   = bypass[w] ? decide_follow_tag : &decide_tag_partial[w];
+            entry_tag[w]   = bypass[w] ? decide_follow_tag : &decide_tag_partial[w] || &decide_other_tag_partial[w];
             entry_assoc[w] = bypass[w] ? written_assoc : decide_assoc_way[w];
             hit_way[w]     = entry_valid[w] && entry_key[w];
             claim_way[w]   = decide_claim && hit_way[w] && entry_open[w] && (entry_owner[w] || entry_tag[w] && !decide_confirm);

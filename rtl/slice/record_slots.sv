@@ -27,7 +27,6 @@ module record_slots (
     output logic [3:0]   job_slot,
     output logic [1:0]   job_kind,
     output logic [10:0]  job_assoc,
-    output logic         job_inbound,
     output logic [255:0] job_old_record,
     output logic [255:0] job_new_record,
     input  logic         job_done_valid,
@@ -881,10 +880,9 @@ module record_slots (
         job_slot  <= head_slot;
         job_kind  <= walk_job_kind;
         job_assoc <= slot_assoc[head_slot];
-        job_old     <= walk_job_old;
-        job_new     <= walk_record[253:99];
-        job_state   <= walk_record[66:0];
-        job_inbound <= packet_desc[104];
+        job_old   <= walk_job_old;
+        job_new   <= walk_record[253:99];
+        job_state <= walk_record[66:0];
     end
 
     always_ff @(posedge clk) begin

@@ -276,7 +276,7 @@ module sat_slice (
         .lookup_desc    (lookup_desc),
         .update_valid   (update_valid),
         .update_ready   (update_ready),
-        .update_data    (wb_rx_out_data[135:0]),
+        .update_data    (wb_rx_out_data[167:0]),
         .answer_valid   (answer_valid),
         .answer_ready   (answer_ready),
         .answer_data    (answer_data),
@@ -311,7 +311,6 @@ module sat_slice (
     logic [3:0]   job_slot;
     logic [1:0]   job_kind;
     logic [10:0]  job_assoc;
-    logic         job_inbound;
     logic [255:0] job_old_record;
     logic [255:0] job_new_record;
     logic         job_done_valid;
@@ -361,7 +360,6 @@ module sat_slice (
         .job_slot             (job_slot),
         .job_kind             (job_kind),
         .job_assoc            (job_assoc),
-        .job_inbound          (job_inbound),
         .job_old_record       (job_old_record),
         .job_new_record       (job_new_record),
         .job_done_valid       (job_done_valid),
@@ -484,7 +482,7 @@ module sat_slice (
 
     logic         seq_update_valid;
     logic         seq_update_ready;
-    logic [135:0] seq_update_data;
+    logic [167:0] seq_update_data;
     logic         update_event_valid;
     logic [2:0]   update_event_status;
 
@@ -499,7 +497,6 @@ module sat_slice (
         .job_slot           (job_slot),
         .job_kind           (job_kind),
         .job_assoc          (job_assoc),
-        .job_inbound        (job_inbound),
         .job_old_record     (job_old_record),
         .job_new_record     (job_new_record),
         .job_done_valid     (job_done_valid),
@@ -581,7 +578,7 @@ module sat_slice (
     // Round robin between slot write-backs and sequencer updates
     assign wb_pick_sequencer    = seq_update_valid && (!slot_writeback_valid || wb_turn_sequencer);
     assign wb_source_valid      = seq_update_valid || slot_writeback_valid;
-    assign wb_source_data       = wb_pick_sequencer ? {141'd0, seq_update_data} : slot_writeback_data;
+    assign wb_source_data       = wb_pick_sequencer ? {109'd0, seq_update_data} : slot_writeback_data;
     assign seq_update_ready     = wb_source_ready && wb_pick_sequencer;
     assign slot_writeback_ready = wb_source_ready && !wb_pick_sequencer;
 
