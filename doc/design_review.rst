@@ -6,7 +6,8 @@ working concrete cases through it: traffic across the units, limits, errors,
 resets, and the area, pin, timing and power budgets. A second reading of
 the plan added cases 21 to 26, the cycle-level model of the lease
 protocol found case 27, and a measurement of one slice on the RTL found
-case 28. Each row gives the failing case, its
+case 28. Case 29 is the hazard of the open index entries that fix case
+26. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow's stages, and "model" names the Murphi
@@ -203,9 +204,13 @@ models of the record lease protocol.
        and the first pair is never indexed for the association that is
        established.
      - serious
-     - None yet. Provisional index entries would let the INIT ACK's insert
-       replace the stale one. Open.
-     - ``make bench-open`` (``init_retry``), which fails
+     - The inserts after an INIT that creates a record make open entries
+       that keep its initiate tag. Every other insert claims: it takes an
+       open entry of another association whose initiate tag equals one of
+       the claiming record's tags. An INIT ACK that changes its record's
+       handles also confirms each pair kept, which makes its own open
+       entries final.
+     - ``make bench-open`` (``init_retry``)
    * - 27
      - A recall sent while its grant is still in the home's two-cycle SRAM
        read reaches the waiting slot before the grant; the slot drops it,
@@ -230,3 +235,16 @@ models of the record lease protocol.
        its fetch in the cycle of its take and writes back in the cycle
        after its last walk, so it is free again after ten cycles.
      - ``workload`` (``one_slice_packets_per_kcycle``); model
+   * - 29
+     - With replaceable entries, a sender that knows an association's
+       addresses and ports lists them in its own INIT and INIT ACK and
+       takes that association's pairs, established or half-open.
+     - serious
+     - An INIT never replaces an entry, a final entry is never replaced,
+       and a claim takes another association's open entry only when one
+       of its record's tags equals that entry's initiate tag, which such a
+       sender does not know. An established association whose INIT ACK
+       changed no handles keeps its INIT's open entries, which a claim
+       from a record holding its initiate tag can still take. Open for
+       that case.
+     - Not in the testbench

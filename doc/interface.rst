@@ -439,12 +439,42 @@ the pairs (remote handle, local handle) that the record gained are inserted
 into the index with the record's ports, and the pairs that it lost are
 deleted. A teardown deletes the pairs that the record held when its packet
 began, and then frees the record. A packet's deletes reach the index before
-its inserts. An insert of a key that is present (under any association)
-answers ``present`` and changes nothing. A delete removes the key only when
-its entry names the same association, and otherwise answers ``absent``. A
-record freed by a teardown is free for an INIT whose descriptor is accepted
-at least 320 cycles after the teardown's verdict. An INIT accepted earlier
-may find the store full.
+its inserts. A delete removes the key only when its entry names the same
+association, and otherwise answers ``absent``. A record freed by a teardown
+is free for an INIT whose descriptor is accepted at least 320 cycles after
+the teardown's verdict. An INIT accepted earlier may find the store full.
+
+An index entry is open or final. The inserts after an INIT that created a
+record are open inserts. They make open entries, which keep the INIT's
+initiate tag as their handshake tag. Every other insert is a claim, which
+carries both tags of its record. An insert of an absent key makes an entry
+and answers ``inserted``, or answers ``set full`` when its set has no free
+way. An insert of a present key acts as follows.
+
+* A claim of a key with an open entry of another association, whose
+  handshake tag equals either tag of the claiming record, rewrites that
+  entry as a final entry of the claiming association and answers
+  ``inserted``.
+* A claim of a key with an open entry of its own association makes the
+  entry final and answers ``present``.
+* Any other insert answers ``present`` and changes nothing.
+
+After an INIT ACK that changed the handles of its record, each pair that
+the record had before the INIT ACK is also confirmed. A confirm makes an
+open entry of its own association final and changes nothing else. It never
+inserts a key, and its answer is not counted in ``UPDATE_COUNT``.
+
+An INIT retried to another address of the peer (the SCTP specification,
+section 5.1) creates a second record with the same initiate tag. The
+claims make every pair that one copy adds, by its INIT ACK or later by
+ASCONF, lead to that copy, and its confirms make its other pairs final. A
+final entry is never replaced, and an INIT never replaces an entry. A
+claim needs the other association's initiate tag, which a sender that
+knows only the addresses and ports does not have. An established
+association whose INIT ACK changed no handles keeps the open entries of
+its INIT, so a claim from a record that holds its initiate tag can still
+take them. When two associations claim each other's keys, which claim
+reaches an entry first is free.
 
 **Ageing.** Each record that passes writes the home's current epoch into
 the record, so a packet refused at its first record leaves the age alone.
@@ -548,7 +578,7 @@ ignored. ``axi_wstrb`` selects the bytes of a write. Reserved bits read 0.
      - RO
      - 0
      - index update answers with status ``s``: 0 inserted, 1 present,
-       2 set full, 3 deleted, 4 absent
+       2 set full, 3 deleted, 4 absent (confirms are not counted)
    * - 0x0A0
      - ``STORE_FULL``
      - RO
@@ -690,7 +720,8 @@ low, because the ``tx`` flop then loads whatever the source offers.
    * - ``evt_update_valid``, ``evt_update_status``
      - out
      - 1, 3
-     - an update answer received by this slice's sequencer
+     - an update answer received by this slice's sequencer, other than a
+       confirm's
    * - ``evt_store_full``
      - out
      - 1
@@ -830,7 +861,13 @@ slice sent earlier.
    * - 96:95
      - slice of the sequencer (insert, delete)
    * - 101:97
-     - update id (insert, delete)
+     - update id (insert, delete), bit 101 set in a confirm
+   * - 103:102
+     - 0 delete, 1 open insert, 2 claim, 3 confirm
+   * - 135:104
+     - handshake tag (open insert), local tag (claim)
+   * - 167:136
+     - remote tag (claim)
 
 Record lease protocol
 ---------------------
@@ -864,7 +901,8 @@ The home answers as follows.
 * An allocate takes the lowest free record index and grants it as a new
   record. With no free record it answers ``store full``.
 * The address-change sequencer holds the lease of its slot until every
-  update that it sent is answered. Its hold is never recalled.
+  update that it sent, other than a confirm, is answered. Its hold is never
+  recalled.
 
 A slot acts on a recall only when it holds the recall's record under the
 recall's lease number. A slot that has begun its write-back, is waiting
@@ -938,8 +976,12 @@ bank's two macros.
      - key
    * - 54:44
      - association ID
-   * - 43:0
+   * - 43
+     - open
+   * - 42:32
      - reserved, written 0
+   * - 31:0
+     - handshake tag (open entry)
 
 **Hash.** The key is padded with eight zero bits above bit 71 and folded
 into ten bits: ``h = k[9:0] ^ k[19:10] ^ ... ^ k[79:70]``. The index slice

@@ -891,6 +891,7 @@ module record_slots (
     // JOB REGISTER
     logic [154:0] job_old;
     logic [154:0] job_new;
+    logic [66:0]  job_state;
     logic         job_clock;
 
     clock_gate u_job_gate (
@@ -906,6 +907,7 @@ module record_slots (
         job_assoc <= slot_assoc[head_slot];
         job_old   <= walk_job_old;
         job_new   <= walk_record[253:99];
+        job_state <= walk_record[66:0];
     end
 
     always_ff @(posedge clk) begin
@@ -919,6 +921,6 @@ module record_slots (
     end
 
     assign job_old_record = {2'b00, job_old, 99'd0};
-    assign job_new_record = {2'b00, job_new, 99'd0};
+    assign job_new_record = {2'b00, job_new, 32'd0, job_state};
 
 endmodule

@@ -276,7 +276,7 @@ module sat_slice (
         .lookup_desc    (lookup_desc),
         .update_valid   (update_valid),
         .update_ready   (update_ready),
-        .update_data    (wb_rx_out_data[101:0]),
+        .update_data    (wb_rx_out_data[167:0]),
         .answer_valid   (answer_valid),
         .answer_ready   (answer_ready),
         .answer_data    (answer_data),
@@ -482,7 +482,7 @@ module sat_slice (
 
     logic         seq_update_valid;
     logic         seq_update_ready;
-    logic [101:0] seq_update_data;
+    logic [167:0] seq_update_data;
     logic         update_event_valid;
     logic [2:0]   update_event_status;
 
@@ -578,7 +578,7 @@ module sat_slice (
     // Round robin between slot write-backs and sequencer updates
     assign wb_pick_sequencer    = seq_update_valid && (!slot_writeback_valid || wb_turn_sequencer);
     assign wb_source_valid      = seq_update_valid || slot_writeback_valid;
-    assign wb_source_data       = wb_pick_sequencer ? {175'd0, seq_update_data} : slot_writeback_data;
+    assign wb_source_data       = wb_pick_sequencer ? {109'd0, seq_update_data} : slot_writeback_data;
     assign seq_update_ready     = wb_source_ready && wb_pick_sequencer;
     assign slot_writeback_ready = wb_source_ready && !wb_pick_sequencer;
 
