@@ -285,7 +285,9 @@ checked in this order: ``tag_low``, kind, bundling, length, tag, state.
 **Tag rule.** The expected tag is ``L`` for an inbound packet and ``R`` for
 an outbound one. An INIT must carry tag 0. An ABORT or SHUTDOWN COMPLETE
 with the T bit set is refused with ``t_bit``. Every other chunk must carry
-the expected tag.
+the expected tag. A tag that no INIT or INIT ACK has named matches
+nothing. A new record holds 0 in both tags, and SCTP never gives tag 0, so
+an expected tag of 0 refuses every packet with ``bad_tag``.
 
 **Bundling.** INIT, INIT ACK and SHUTDOWN COMPLETE must be the packet's
 only chunk. Address records after them do not count as chunks.

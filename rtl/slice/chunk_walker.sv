@@ -242,8 +242,10 @@ module chunk_walker (
 
     // Both tags are compared in parallel and the direction selects a result. A reflected tag is
     // refused before the tag rule matters, so the T bit stays out of the select.
+    // A side that no INIT or INIT ACK has named holds 0, and no valid tag is 0, so a packet tag of
+    // 0 matches neither side.
     assign reflected    = (chunk_type == TYPE_ABORT || chunk_type == TYPE_SHUTDOWN_COMPLETE) && chunk_flags[0];
-    assign tag_differs  = inbound ? vtag != local_tag : vtag != remote_tag;
+    assign tag_differs  = vtag == 32'd0 || (inbound ? vtag != local_tag : vtag != remote_tag);
 
     assign init_retransmit = (inbound ? state == INIT_IN && chunk_value == remote_tag
                                       : state == INIT_OUT && chunk_value == local_tag);
