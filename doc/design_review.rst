@@ -214,3 +214,13 @@ models of the record lease protocol.
        record's grant has left, so the recall trails the grant on the same
        channel. This form is not model-checked.
      - model (``model-faults``); ``long_packets``
+   * - 28
+     - A one-chunk INIT or ASCONF with three or more address records
+       misses the 20-cycle bound, because the walker takes one record a
+       cycle and address records are not chunks.
+     - serious
+     - Each chunk-buffer bank has a front register, so the walker sees
+       the four oldest records. It takes a record with up to three address
+       records of its packet behind it: adds, and a delete first behind a
+       chunk other than an INIT. Credits return one a cycle.
+     - none in the testbench yet

@@ -38,8 +38,9 @@ partition's registered reset, active low, synchronously.
    teardown, and for the scrubber's candidates. One job at a time.
 
 ``chunk_buffer``
-   Takes up to four records a cycle in lane order and gives one a cycle to
-   the walker. Depth is the parameter ``DEPTH`` (12 to 20).
+   Takes up to four records a cycle in lane order and shows the walker the
+   four oldest, of which it takes up to four a cycle. Depth is the
+   parameter ``DEPTH`` (12 to 20).
 
 ``record_slots``
    Ten record slots with their attached packets, fetches, recalls and
@@ -111,9 +112,11 @@ are those of the interface note.
    * - ``seq_answer_valid``, ``seq_answer_data[9:0]``
      - ``req_rx_answer`` queue, ``addr_sequencer``
      - answers, always taken
-   * - ``head_valid``, ``head_record[95:0]``, ``head_pop``
+   * - ``head_valid``, ``head_record[95:0]``, ``ahead_valid[2:0]``,
+       ``ahead_record[287:0]``, ``head_pop``, ``head_extra[1:0]``
      - ``chunk_buffer``, ``chunk_walker``
-     - the oldest record and its removal
+     - the four oldest records, and the removal of the oldest with
+       ``head_extra`` more
    * - ``fetch_valid``, ``fetch_ready``, ``fetch_data[25:0]``
      - ``req_rx`` queue, ``record_home``
      - fetch requests
@@ -273,8 +276,14 @@ allow.
      - 15
 
 A packet that hits a slot that already holds its record skips the fetch,
-the home read and the response. The walker takes one record a cycle, so
-each further chunk adds one cycle.
+the home read and the response. The walker takes one record a cycle, and
+with it up to three address records of the same packet that follow it.
+These are adds, except that the first address record after a chunk other
+than an INIT may be a delete. Each further chunk therefore adds one cycle,
+while address records add none as long as the packet's records take at
+most two walker cycles. A one-chunk packet meets the bound with up to seven
+address records, of which only the first and the fourth may be deletes,
+and each further group of up to four address records adds one cycle.
 
 Sizes
 -----
@@ -500,8 +509,11 @@ from this count.
 
 The descriptor queue of each slice holds eight descriptors, and the
 distributor starts with eight credits for each slice. The chunk buffer
-holds ``DEPTH`` records in four banks behind a head register, and the
-distributor starts with ``DEPTH`` credits.
+holds ``DEPTH`` records in four banks, each behind a front register, so
+the walker sees the four oldest records at once. The distributor starts
+with ``DEPTH`` credits. Up to four records leave the buffer in a cycle, but
+their credits return one a cycle, so the distributor never counts fewer
+records than the buffer holds.
 
 RTL freeze
 ----------

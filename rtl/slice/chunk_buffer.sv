@@ -13,12 +13,15 @@ module chunk_buffer #(
 
     output logic         head_valid,
     output logic [95:0]  head_record,
-    input  logic         head_pop
+    output logic [2:0]   ahead_valid,
+    output logic [287:0] ahead_record,
+    input  logic         head_pop,
+    input  logic [1:0]   head_extra
 );
 
-    // The head register holds one record, so the banks need room for DEPTH - 1
-    localparam int BANK_DEPTH = (DEPTH + 2) / 4;
-    localparam int COUNT_WIDTH = $clog2(4 * BANK_DEPTH + 1);
+    // Each bank has a front register, so the banks need room for DEPTH - 4
+    localparam int BANK_DEPTH = (DEPTH - 1) / 4;
+    localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
     // LANE RANKS
     logic [3:0] lane_mask;
@@ -89,60 +92,111 @@ module chunk_buffer #(
         end
     end
 
-    // HEAD SIDE
-    // head_pop arrives late from the walker, so it only reaches the head-side clock gate, the
-    // head valid bit and the credit. Everything else is prepared from registers.
+    // FRONTS
+    // Each bank's oldest record waits in the bank's front register, so the walker sees the four
+    // oldest records at once. head_pop arrives late from the walker, so it only reaches the
+    // front clock gates, the front valid bits and the credit. Everything else is prepared from
+    // registers.
     logic [COUNT_WIDTH-1:0] written;
     logic [COUNT_WIDTH-1:0] taken;
+    logic [COUNT_WIDTH-1:0] stored;
+    logic [COUNT_WIDTH-1:0] owed;
+    logic [COUNT_WIDTH-1:0] owed_next;
+    logic [2:0]             popped;
     logic [1:0]             head_bank;
-    logic                   stored_any;
-    logic                   head_load;
-    logic                   head_clock;
+    logic [3:0]             front_valid;
+    logic [95:0]            front [4];
+    logic [1:0]             distance [4];
+    logic [3:0]             front_taken;
+    logic [3:0]             front_load;
+    logic                   taken_clock;
 
-    assign tail_bank  = written[1:0];
-    assign head_bank  = taken[1:0];
-    assign stored_any = written != taken;
-    assign head_load  = (!head_valid || head_pop) && stored_any;
+    assign tail_bank = written[1:0];
+    assign head_bank = taken[1:0];
+    assign stored    = written - taken;
+    assign popped    = 3'(head_extra) + 3'd1;
 
-    // Reset also opens the gate, so the head-side pointers are cleared
-    clock_gate u_head_gate (
-        .clk       (clk),
-        .enable    (head_load || !rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (head_clock)
-    );
-
-    always_ff @(posedge head_clock) begin
-        head_record <= bank_output[head_bank];
-    end
-
-    always_ff @(posedge head_clock) begin
-        if (!rst_n) begin
-            taken <= '0;
-        end else begin
-            taken <= taken + COUNT_WIDTH'(1);
+    // A front loads its bank's next record when it is empty or its record leaves
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            distance[b]    = 2'(b) - head_bank;
+            front_taken[b] = head_pop && distance[b] <= head_extra;
+            if (front_valid[b]) begin
+                front_load[b] = front_taken[b] && COUNT_WIDTH'(distance[b]) + COUNT_WIDTH'(4) < stored;
+            end else begin
+                front_load[b] = COUNT_WIDTH'(distance[b]) < stored;
+            end
         end
     end
 
-    // One process a ring, indexed by a generate variable: Icarus does not take a part-select of
-    // a packed array indexed by a procedural loop variable.
-    for (genvar b = 0; b < 4; b++) begin : g_read_ring
-        always_ff @(posedge head_clock) begin
+    for (genvar b = 0; b < 4; b++) begin : g_front
+        logic front_clock;
+
+        // Reset also opens the gate, so the read ring is cleared
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (front_load[b] || !rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (front_clock)
+        );
+
+        always_ff @(posedge front_clock) begin
+            front[b] <= bank_output[b];
+        end
+
+        // Indexed by a generate variable: Icarus does not take a part-select of a packed array
+        // indexed by a procedural loop variable.
+        always_ff @(posedge front_clock) begin
             if (!rst_n) begin
                 read_slot[b] <= BANK_DEPTH'(1);
-            end else if (head_bank == 2'(b)) begin
+            end else begin
                 read_slot[b] <= {read_slot[b][BANK_DEPTH-2:0], read_slot[b][BANK_DEPTH-1]};
             end
         end
     end
 
+    clock_gate u_taken_gate (
+        .clk       (clk),
+        .enable    (head_pop || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (taken_clock)
+    );
+
+    always_ff @(posedge taken_clock) begin
+        if (!rst_n) begin
+            taken <= '0;
+        end else begin
+            taken <= taken + COUNT_WIDTH'(popped);
+        end
+    end
+
+    // WALKER VIEW
+    always_comb begin
+        head_valid  = front_valid[head_bank];
+        head_record = front[head_bank];
+        for (int j = 1; j < 4; j++) begin
+            ahead_valid[j-1]             = front_valid[head_bank + 2'(j)];
+            ahead_record[96*(j-1) +: 96] = front[head_bank + 2'(j)];
+        end
+    end
+
+    // CREDITS
+    // Up to four records leave a cycle but the credit returns one a cycle, so the rest are owed.
+    // The distributor then counts a record as held until its credit returns, which is never
+    // less than the buffer holds.
+    assign owed_next = owed + (head_pop ? COUNT_WIDTH'(popped) : '0);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            head_valid   <= 1'b0;
+            front_valid  <= 4'd0;
+            owed         <= '0;
             chunk_credit <= 1'b0;
         end else begin
-            head_valid   <= head_pop ? stored_any : (head_valid || stored_any);
-            chunk_credit <= head_pop && head_valid;
+            for (int b = 0; b < 4; b++) begin
+                front_valid[b] <= front_load[b] || (front_valid[b] && !front_taken[b]);
+            end
+            owed         <= owed_next - COUNT_WIDTH'(owed_next != '0);
+            chunk_credit <= owed_next != '0;
         end
     end
 

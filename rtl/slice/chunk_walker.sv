@@ -21,7 +21,10 @@ module chunk_walker (
 
     input  logic         head_valid,
     input  logic [95:0]  head_record,
+    input  logic [2:0]   ahead_valid,
+    input  logic [287:0] ahead_record,
     output logic         head_pop,
+    output logic [1:0]   head_extra,
 
     output logic         walk_write,
     output logic [255:0] walk_record,
@@ -135,6 +138,35 @@ module chunk_walker (
     assign chunk_length  = head_record[69:54];
     assign chunk_handle  = head_record[51:32];
     assign chunk_value   = head_record[31:0];
+
+    // ADDRESS RECORDS BEHIND THE HEAD
+    // Up to three address records of the head's packet that follow it are walked with it: adds,
+    // and a delete as the first of them behind a chunk other than an INIT. They are taken from the
+    // kinds and last bits alone, so the count is ready from the buffer's registers.
+    logic [3:1]  extra_take;
+    logic [3:0]  extra_last;
+    logic [1:0]  extra_kind [1:3];
+    logic [5:0]  extra_tag_low [1:3];
+    logic [19:0] extra_handle [1:3];
+    logic        batch_last;
+
+    always_comb begin
+        extra_last[0] = chunk_last;
+        for (int i = 1; i < 4; i++) begin
+            extra_last[i]    = ahead_record[96*(i-1) + 94];
+            extra_kind[i]    = ahead_record[96*(i-1) + 86 +: 2];
+            extra_tag_low[i] = ahead_record[96*(i-1) + 88 +: 6];
+            extra_handle[i]  = ahead_record[96*(i-1) + 32 +: 20];
+        end
+        extra_take[1] = ahead_valid[0] && !chunk_last
+                        && (extra_kind[1] == 2'd1 || (extra_kind[1] == 2'd2 && chunk_kind == 2'd0 && chunk_type != TYPE_INIT));
+        for (int i = 2; i < 4; i++) begin
+            extra_take[i] = extra_take[i-1] && ahead_valid[i-1] && !extra_last[i-1] && extra_kind[i] == 2'd1;
+        end
+        head_extra = 2'(extra_take[1]) + 2'(extra_take[2]) + 2'(extra_take[3]);
+        batch_last = extra_take[3] ? extra_last[3] : (extra_take[2] ? extra_last[2]
+                                                   : (extra_take[1] ? extra_last[1] : chunk_last));
+    end
 
     // WALK STATE
     logic         walking;
@@ -357,6 +389,21 @@ module chunk_walker (
         address_change = (inbound ? remote_change : local_change) && address_context == ADDRESS_APPLY;
     end
 
+    // CONTEXT AFTER THE HEAD
+    logic [1:0] context_next;
+
+    always_comb begin
+        if (chunk_kind != 2'd0) begin
+            context_next = address_context;
+        end else if (chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK) begin
+            context_next = ADDRESS_APPLY;
+        end else if (chunk_type == TYPE_ASCONF) begin
+            context_next = chunk_value != serial ? ADDRESS_APPLY : ADDRESS_IGNORE;
+        end else begin
+            context_next = ADDRESS_NONE;
+        end
+    end
+
     // RECORD UPDATE
     logic         pass;
     logic [255:0] updated;
@@ -417,6 +464,141 @@ module chunk_walker (
         end
     end
 
+    // ADDRESS RECORDS BEHIND THE HEAD: CHECKS
+    logic [3:1] extra_fails;
+    logic [3:0] extra_reason [1:3];
+    logic [3:0] batch_reason;
+    logic [3:0] extra_pass;
+
+    always_comb begin
+        extra_pass[0] = pass;
+        for (int i = 1; i < 4; i++) begin
+            extra_fails[i]  = extra_take[i] && (extra_tag_low[i] != tag_low || context_next == ADDRESS_NONE);
+            extra_reason[i] = extra_tag_low[i] != tag_low ? REASON_TAG_MISMATCH : REASON_MALFORMED;
+            extra_pass[i]   = extra_pass[i-1] && extra_take[i] && !extra_fails[i];
+        end
+        batch_reason = check_reason;
+        for (int i = 3; i >= 1; i--) begin
+            if (check_reason == REASON_ACCEPTED && extra_fails[i]) begin
+                batch_reason = extra_reason[i];
+            end
+        end
+    end
+
+    // ADDRESS RECORDS BEHIND THE HEAD: HANDLES
+    // Each add is compared with the handles as the packet found them, corrected for the group's
+    // one add or delete before it, so that no compare waits for an update. An add that is present
+    // or repeats an earlier add of the group is ignored, and the others take the places after the
+    // sender's last handle in order while there is room. A delete behind the head follows a chunk
+    // that leaves the handles as they are.
+    logic         head_add;
+    logic         head_delete;
+    logic         head_new;
+    logic [3:0]   extra_remote_at;
+    logic [1:0]   extra_local_at;
+    logic [3:0]   extra_sender_at;
+    logic [1:0]   extra_free_place;
+    logic         extra_delete;
+    logic         group_delete;
+    logic [19:0]  group_handle;
+    logic [3:1]   extra_remote_found;
+    logic [3:1]   extra_local_found;
+    logic [3:1]   extra_found;
+    logic [3:1]   extra_add;
+    logic [1:0]   extra_rank [1:3];
+    logic [2:0]   extra_place [1:3];
+    logic [1:0]   remote_count;
+    logic         local_count;
+    logic [2:0]   remote_after;
+    logic         extra_changed;
+    logic [255:0] walked_record;
+
+    assign head_add    = pass && address_change && chunk_kind == 2'd1;
+    assign head_delete = pass && address_change && chunk_kind == 2'd2;
+    assign head_new    = pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating;
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            extra_remote_at[k] = remote_handle[k] == extra_handle[1] && 2'(k) <= remote_last;
+        end
+        extra_local_at   = {local_handle[1] == extra_handle[1] && local_last, local_handle[0] == extra_handle[1]};
+        extra_sender_at  = inbound ? extra_remote_at : {2'b00, extra_local_at};
+        extra_free_place = 2'd0;
+        for (int k = 3; k >= 0; k--) begin
+            if (extra_sender_at[k]) begin
+                extra_free_place = 2'(k);
+            end
+        end
+        extra_delete = extra_pass[1] && extra_kind[1] == 2'd2 && context_next == ADDRESS_APPLY
+                       && (inbound ? extra_remote_at != 4'd0 && remote_last != 2'd0 : extra_local_at != 2'd0 && local_last);
+        group_delete = head_delete || extra_delete;
+        group_handle = chunk_kind == 2'd0 ? extra_handle[1] : chunk_handle;
+
+        for (int i = 1; i < 4; i++) begin
+            extra_remote_found[i] = 1'b0;
+            for (int k = 0; k < 4; k++) begin
+                extra_remote_found[i] = extra_remote_found[i] || (remote_handle[k] == extra_handle[i] && 2'(k) <= remote_last);
+            end
+            extra_local_found[i] = local_handle[0] == extra_handle[i] || (local_handle[1] == extra_handle[i] && local_last);
+            if (head_new) begin
+                extra_found[i] = extra_handle[i] == (inbound ? key_remote : key_local);
+            end else begin
+                extra_found[i] = ((inbound ? extra_remote_found[i] : extra_local_found[i])
+                                  && !(group_delete && extra_handle[i] == group_handle))
+                                 || (head_add && extra_handle[i] == chunk_handle);
+            end
+            for (int j = 1; j < i; j++) begin
+                extra_found[i] = extra_found[i] || (extra_kind[j] == 2'd1 && extra_handle[i] == extra_handle[j]);
+            end
+            extra_add[i] = extra_pass[i] && extra_kind[i] == 2'd1 && context_next == ADDRESS_APPLY && !extra_found[i];
+        end
+        remote_count  = updated[252:251] - 2'(extra_delete);
+        local_count   = updated[253] && !extra_delete;
+        extra_rank[1] = 2'd0;
+        extra_rank[2] = 2'(extra_add[1]);
+        extra_rank[3] = 2'(extra_add[1]) + 2'(extra_add[2]);
+        for (int i = 1; i < 4; i++) begin
+            extra_place[i] = 3'(remote_count) + 3'd1 + 3'(extra_rank[i]);
+        end
+        remote_after  = 3'(remote_count) + 3'(extra_rank[3]) + 3'(extra_add[3]);
+        extra_changed = extra_delete || (extra_add != 3'd0 && (inbound ? remote_count != 2'd3 : !local_count));
+    end
+
+    always_comb begin
+        walked_record = updated;
+        if (extra_delete) begin
+            if (inbound) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (extra_free_place == 2'(k)) begin
+                        walked_record[131 + 20*k +: 20] = remote_handle[remote_last];
+                    end
+                end
+            end else begin
+                walked_record[211 +: 20] = local_handle[!extra_free_place[0]];
+            end
+        end
+        if (inbound) begin
+            for (int i = 1; i < 4; i++) begin
+                for (int place = 1; place < 4; place++) begin
+                    if (extra_add[i] && extra_place[i] == 3'(place)) begin
+                        walked_record[131 + 20*place +: 20] = extra_handle[i];
+                    end
+                end
+            end
+            walked_record[252:251] = remote_after > 3'd3 ? 2'd3 : remote_after[1:0];
+        end else begin
+            walked_record[253] = local_count;
+            if (extra_add != 3'd0 && !local_count) begin
+                for (int i = 3; i >= 1; i--) begin
+                    if (extra_add[i]) begin
+                        walked_record[231 +: 20] = extra_handle[i];
+                    end
+                end
+                walked_record[253] = 1'b1;
+            end
+        end
+    end
+
     // COMMIT
     logic       created_all;
     logic       torn_all;
@@ -427,7 +609,7 @@ module chunk_walker (
 
     assign created_all = (first ? 1'b0 : created) || (pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating);
     assign torn_all    = (first ? 1'b0 : torn) || (pass && chunk_kind == 2'd0 && teardown);
-    assign changed_all = (first ? 1'b0 : changed) || (pass && address_change);
+    assign changed_all = (first ? 1'b0 : changed) || (pass && address_change) || extra_changed;
     assign job_needed  = walked && (created_all || torn_all || changed_all);
 
     // A job is taken with the last record, so the walk waits there while the job register is busy.
@@ -435,9 +617,9 @@ module chunk_walker (
     // it passed, not from the record's checks, which keeps them off the path to the pop.
     logic job_possible;
 
-    assign job_possible = walked && ((!first && (created || torn || changed)) || address_change
+    assign job_possible = walked && ((!first && (created || torn || changed)) || address_change || extra_take[1]
                                      || (chunk_kind == 2'd0 && ((chunk_type == TYPE_INIT && creating) || teardown && state_ok)));
-    assign consume      = ready && head_valid && !rehome && !(chunk_last && job_possible && !packet_job_room);
+    assign consume      = ready && head_valid && !rehome && !(batch_last && job_possible && !packet_job_room);
 
     always_comb begin
         if (!first && failed) begin
@@ -445,14 +627,14 @@ module chunk_walker (
         end else if (!walked) begin
             reason_all = miss_reason;
         end else begin
-            reason_all = check_reason;
+            reason_all = batch_reason;
         end
     end
 
     assign head_pop        = consume;
     assign walk_write      = consume && walked;
-    assign walk_record     = updated;
-    assign walk_done       = consume && chunk_last;
+    assign walk_record     = walked_record;
+    assign walk_done       = consume && batch_last;
     assign walk_job        = job_needed;
     assign walk_job_kind   = torn_all ? JOB_TEARDOWN : (created_all ? JOB_NEW : JOB_CHANGE);
     assign walk_job_old    = snapshot;
@@ -467,13 +649,13 @@ module chunk_walker (
         if (!rst_n) begin
             walking <= 1'b0;
         end else if (consume) begin
-            walking <= !chunk_last;
+            walking <= !batch_last;
         end
     end
 
     always_ff @(posedge clk) begin
         if (consume) begin
-            failed        <= !walked || (!first && failed) || check_reason != REASON_ACCEPTED;
+            failed        <= !walked || (!first && failed) || batch_reason != REASON_ACCEPTED;
             failed_reason <= reason_all;
             missing       <= !walked;
             chunk_seen    <= (!first && chunk_seen) || chunk_kind == 2'd0;
@@ -481,17 +663,7 @@ module chunk_walker (
             created       <= created_all;
             torn          <= torn_all;
             changed       <= changed_all;
-            if (chunk_kind == 2'd0) begin
-                if (chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK) begin
-                    address_mode <= ADDRESS_APPLY;
-                end else if (chunk_type == TYPE_ASCONF) begin
-                    address_mode <= chunk_value != serial ? ADDRESS_APPLY : ADDRESS_IGNORE;
-                end else begin
-                    address_mode <= ADDRESS_NONE;
-                end
-            end else begin
-                address_mode <= address_context;
-            end
+            address_mode  <= context_next;
         end
     end
 
@@ -502,7 +674,7 @@ module chunk_walker (
 
     clock_gate u_desc_gate (
         .clk       (clk),
-        .enable    (consume ? chunk_last : !desc_ready),
+        .enable    (consume ? batch_last : !desc_ready),
         .scan_en   (scan_en),
         .gated_clk (desc_clock)
     );
@@ -514,7 +686,7 @@ module chunk_walker (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             desc_ready <= 1'b0;
-        end else if (consume && chunk_last) begin
+        end else if (consume && batch_last) begin
             desc_ready <= packet_next_valid;
         end else begin
             desc_ready <= desc_ready || packet_valid;
@@ -538,9 +710,9 @@ module chunk_walker (
     logic         snapshot_clock;
 
     assign attempt       = ready && head_valid;
-    assign keep_updated  = !chunk_last || packet_next_same;
-    assign record_next   = attempt ? (keep_updated ? updated : packet_next_record) : packet_record;
-    assign snapshot_load = consume ? chunk_last : !record_ready && !(walking && (created || torn || changed));
+    assign keep_updated  = !batch_last || packet_next_same;
+    assign record_next   = attempt ? (keep_updated ? walked_record : packet_next_record) : packet_record;
+    assign snapshot_load = consume ? batch_last : !record_ready && !(walking && (created || torn || changed));
 
     always_ff @(posedge clk) begin
         record <= record_next;

@@ -286,6 +286,9 @@ module sat_slice (
     logic         head_valid;
     logic [95:0]  head_record;
     logic         head_pop;
+    logic [1:0]   head_extra;
+    logic [2:0]   ahead_valid;
+    logic [287:0] ahead_record;
 
     chunk_buffer u_chunks (
         .clk          (clk),
@@ -297,7 +300,10 @@ module sat_slice (
         .chunk_credit (chunk_credit),
         .head_valid   (head_valid),
         .head_record  (head_record),
-        .head_pop     (head_pop)
+        .ahead_valid  (ahead_valid),
+        .ahead_record (ahead_record),
+        .head_pop     (head_pop),
+        .head_extra   (head_extra)
     );
 
     logic         slot_fetch_valid;
@@ -411,7 +417,10 @@ module sat_slice (
         .packet_job_room    (packet_job_room),
         .head_valid         (head_valid),
         .head_record        (head_record),
+        .ahead_valid        (ahead_valid),
+        .ahead_record       (ahead_record),
         .head_pop           (head_pop),
+        .head_extra         (head_extra),
         .walk_write         (walk_write),
         .walk_record        (walk_record),
         .walk_done          (walk_done),
