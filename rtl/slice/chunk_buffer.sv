@@ -140,9 +140,15 @@ module chunk_buffer #(
             .gated_clk (front_clock)
         );
 
+        // Held in the generate block: as an unpacked array written from four clocks, the fronts
+        // were taken by synthesis for a memory
+        logic [95:0] record;
+
         always_ff @(posedge front_clock) begin
-            front[b] <= bank_output[b];
+            record <= bank_output[b];
         end
+
+        assign front[b] = record;
 
         // Indexed by a generate variable: Icarus does not take a part-select of a packed array
         // indexed by a procedural loop variable.
