@@ -182,11 +182,12 @@ models of the record lease protocol.
      - An association restart (an INIT with a new tag on a live
        association) cannot be held beside the live tags.
      - serious
-     - None yet. The walker keeps the live tags and refuses the INIT with
-       ``init_collision``, so a restarted peer cannot reconnect until the
-       old association ages out or is aborted. Open.
-     - ``duplicate_init`` (the refusal); ``make bench-open``
-       (``restart``), which fails
+     - The restart's tags are held in one of four restart entries in the
+       walker of the key's index slice, beside the live record, until its
+       COOKIE ECHO writes them into the record. A restart beyond four
+       pending in a slice is refused with ``init_collision``.
+     - ``duplicate_init`` (INITs with the live tag); ``make bench-open``
+       (``restart``)
    * - 25
      - A reset in mid-packet, or a packet without chunks, makes
        descriptors and chunks lose step for good.

@@ -249,7 +249,8 @@ is that of the first record that failed.
      - ABORT or SHUTDOWN COMPLETE with the T bit set
    * - 8
      - ``init_collision``
-     - an INIT on a live association that is not a retransmission
+     - an INIT on a live association that is neither a retransmission nor
+       a restart (see "Restart")
    * - 9
      - ``no_record``
      - an INIT found the home's record store full
@@ -287,7 +288,9 @@ an outbound one. An INIT must carry tag 0. An ABORT or SHUTDOWN COMPLETE
 with the T bit set is refused with ``t_bit``. Every other chunk must carry
 the expected tag. A tag that no INIT or INIT ACK has named matches
 nothing. A new record holds 0 in both tags, and SCTP never gives tag 0, so
-an expected tag of 0 refuses every packet with ``bad_tag``.
+an expected tag of 0 refuses every packet with ``bad_tag``. The INIT ACK
+and COOKIE ECHO of a restart carry the restart's tags instead (see
+"Restart").
 
 **Bundling.** INIT, INIT ACK and SHUTDOWN COMPLETE must be the packet's
 only chunk. Address records after them do not count as chunks.
@@ -388,14 +391,25 @@ only chunk. Address records after them do not count as chunks.
        inbound, ``L`` when outbound) is the initiate tag; ports, the
        sender's handle and the receiver's handle are stored
    * - INIT, live record
-     - INIT_IN or INIT_OUT of the same direction, same initiate tag
-     - none (a retransmission); otherwise ``init_collision``
+     - INIT_IN or INIT_OUT of the same direction, same initiate tag (a
+       retransmission); ESTABLISHED, initiate tag other than the sender's
+       tag (a restart)
+     - none for a retransmission; a restart opens the key's restart entry
+       and leaves the record unchanged; otherwise ``init_collision``
    * - INIT ACK
      - INIT_IN when outbound, INIT_OUT when inbound
      - state INIT_ACK; the sender's tag is the initiate tag
+   * - INIT ACK, restart
+     - ESTABLISHED, with the restart's tag
+     - the initiate tag is kept in the restart entry; the record is
+       unchanged
    * - COOKIE ECHO
      - INIT_ACK, COOKIE_ECHOED
      - state COOKIE_ECHOED
+   * - COOKIE ECHO, restart
+     - ESTABLISHED, with the restart's tag
+     - state COOKIE_ECHOED; the record takes both tags of the restart
+       entry, which is closed
    * - COOKIE ACK
      - COOKIE_ECHOED, ESTABLISHED
      - state ESTABLISHED
@@ -418,6 +432,38 @@ only chunk. Address records after them do not count as chunks.
 
 A failed state rule gives ``bad_state``. Teardown sets the state to CLOSED,
 and records after it in the same packet fail with ``bad_state``.
+
+**Restart.** An endpoint that restarts sends an INIT with a new initiate
+tag on the addresses and ports of its live association, and the new
+association replaces the old one at its COOKIE ECHO (RFC 4960, section
+5.2.4). An INIT on an ESTABLISHED record whose initiate tag differs from
+the sender's tag in the record opens a restart entry for the packet's key.
+The entry holds the INIT's direction and initiate tag, and it is kept in
+the key's index slice beside the record, whose tags stay as they are.
+
+* An INIT ACK in the other direction whose tag is the entry's initiate tag
+  passes the tag rule, is allowed in ESTABLISHED and stores its initiate
+  tag in the entry.
+* A COOKIE ECHO in the INIT's direction whose tag is the INIT ACK's
+  initiate tag passes the tag rule and is allowed in ESTABLISHED. The
+  record then takes the INIT's initiate tag as the restarting side's tag
+  and the INIT ACK's as the other side's, and the state becomes
+  COOKIE_ECHOED. The entry is closed.
+* Every other packet is checked against the record's tags, so the old
+  tags hold until the COOKIE ECHO and the new ones from then on.
+* An INIT with the entry's direction and initiate tag is a retransmission
+  and changes nothing. A restart INIT with another tag or direction
+  replaces the key's entry.
+* Address records after a restart's INIT or INIT ACK are ignored, so the
+  restarted association keeps the old one's handles.
+
+Each slice holds four restart entries, for the keys that hash to it. An
+entry is free two epochs after its INIT or INIT ACK, or once the restart's
+COOKIE ECHO, a teardown or an INIT that creates an association passes on
+its key. A restart INIT that finds neither its key's entry nor a free one
+is refused with ``init_collision``. The restart's INIT ACK and COOKIE ECHO
+must use the key of its INIT. On another key they meet only the record's
+tags and fail as they would without a restart.
 
 **Addresses.** The sender's side is the remote side for an inbound packet
 and the local side for an outbound one. Address records after an INIT or an

@@ -52,7 +52,7 @@ partition's registered reset, active low, synchronously.
 
 ``chunk_walker``
    Walks each packet's records from the chunk buffer against its slot's
-   record and sends the verdict.
+   record and sends the verdict. Holds the slice's four restart entries.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -307,6 +307,14 @@ associations, two keys per association on average. The 72-bit key and the
 **Records.** 512 records in each home, in four macros of two banks. The
 record's 256 bits are used in full.
 
+**Restart entries.** A pending restart needs two more tags than the record
+holds, so its entry stays in the walker of the key's index slice, where
+every packet of the key is walked. An entry is 141 bits (key, direction,
+two tags, a flag for the INIT ACK, epoch and valid bit). Four entries cost
+564 flops in each slice. A restart handshake takes a few round trips, far
+less than the two epochs after which an entry is free, so four entries are
+exhausted only when four restarts on one slice's keys overlap.
+
 Floorplan
 ---------
 
@@ -518,19 +526,19 @@ records than the buffer holds.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3d34dad, the last change to ``rtl/``. The
-partition's signed-off layout (``slice-final-8``, built at 1d29fa2) and the
-top's layouts since ``top-final-2`` are built from it. From this commit on,
-an RTL change needs a reason from a report, a review or a failing test, and
-its commit message names that reason. These reasons stand at the freeze,
-and each may call for a change:
+The RTL is frozen at commit 3d34dad. The partition's signed-off layout
+(``slice-final-8``, built at 1d29fa2) and the top's layouts since
+``top-final-2`` are built from it, and none from a later RTL change. From
+this commit on, an RTL change needs a reason from a report, a review or a
+failing test, and its commit message names that reason. These reasons
+stand at the freeze, and each may call for a change:
 
 - The top misses setup at SS by 30.9 ps on paths from one slice's request
   or response output, through a crossbar's arbitration, to another slice's
   ready input in the same cycle (sign-off report of ``top-signoff-4``).
   Meeting it needs a registered ready in the crossbars.
-- Design review cases 24 and 26 have no fix, and their directed tests fail
-  (``make bench-open``).
+- Design review case 26 has no fix, and its directed test fails (``make
+  bench-open``, ``init_retry``).
 - A slot's recall check compares the lease number only, so a recall from
   one home can reach a slot that holds another home's record under an
   equal number (runs/bench.rst, "The slot's recall check").

@@ -253,6 +253,55 @@ module chunk_walker (
         miss_reason = packet_mode[0] && packet_mode[1] ? REASON_NO_RECORD : REASON_NO_ASSOCIATION;
     end
 
+    // RESTARTS
+    // An INIT with a new tag on an ESTABLISHED association opens a restart entry for its key. The
+    // live tags stay in the record until the restart's COOKIE ECHO, which writes the entry's tags
+    // into it. Every packet of a key is walked in its index slice, so the entries live here.
+    localparam int RESTARTS = 4;
+
+    logic [RESTARTS-1:0] restart_valid;
+    logic [71:0]         restart_key [RESTARTS];
+    logic                restart_inbound [RESTARTS];
+    logic                restart_acked [RESTARTS];
+    logic [31:0]         restart_init_tag [RESTARTS];
+    logic [31:0]         restart_ack_tag [RESTARTS];
+    logic [1:0]          restart_epoch [RESTARTS];
+
+    logic [RESTARTS-1:0] restart_live;
+    logic [RESTARTS-1:0] restart_hit;
+    logic [RESTARTS-1:0] restart_repeats;
+    logic [RESTARTS-1:0] restart_acks;
+    logic [RESTARTS-1:0] restart_echoes;
+    logic [RESTARTS-1:0] restart_free;
+    logic                restart_init;
+    logic                restart_ack;
+    logic                restart_echo;
+    logic [31:0]         restart_echo_init_tag;
+    logic [31:0]         restart_echo_ack_tag;
+
+    // An entry ages out two epochs after its last write
+    always_comb begin
+        restart_echo_init_tag = 32'd0;
+        restart_echo_ack_tag  = 32'd0;
+        for (int e = 0; e < RESTARTS; e++) begin
+            restart_live[e]    = restart_valid[e] && 2'(epoch - restart_epoch[e]) < 2'd2;
+            restart_hit[e]     = restart_live[e] && restart_key[e] == key;
+            restart_repeats[e] = restart_hit[e] && restart_inbound[e] == inbound && chunk_value == restart_init_tag[e];
+            restart_acks[e]    = restart_hit[e] && restart_inbound[e] != inbound && vtag == restart_init_tag[e];
+            restart_echoes[e]  = restart_hit[e] && restart_inbound[e] == inbound && restart_acked[e]
+                                 && vtag == restart_ack_tag[e];
+            if (restart_echoes[e]) begin
+                restart_echo_init_tag = restart_echo_init_tag | restart_init_tag[e];
+                restart_echo_ack_tag  = restart_echo_ack_tag | restart_ack_tag[e];
+            end
+        end
+        restart_free = ~restart_live;
+        restart_init = state == ESTABLISHED && (restart_hit != '0 || restart_free != '0)
+                       && chunk_value != (inbound ? remote_tag : local_tag);
+        restart_ack  = chunk_type == TYPE_INIT_ACK && state == ESTABLISHED && vtag != 32'd0 && restart_acks != '0;
+        restart_echo = chunk_type == TYPE_COOKIE_ECHO && state == ESTABLISHED && vtag != 32'd0 && restart_echoes != '0;
+    end
+
     // RECORD CHECKS
     logic        address_record;
     logic [1:0]  address_context;
@@ -291,17 +340,17 @@ module chunk_walker (
         teardown   = 1'b0;
         case (chunk_type)
             TYPE_INIT: begin
-                state_ok = creating || init_retransmit;
+                state_ok = creating || init_retransmit || restart_init;
                 if (creating) begin
                     state_next = inbound ? INIT_IN : INIT_OUT;
                 end
             end
             TYPE_INIT_ACK: begin
-                state_ok   = inbound ? state == INIT_OUT : state == INIT_IN;
-                state_next = INIT_ACK;
+                state_ok   = (inbound ? state == INIT_OUT : state == INIT_IN) || restart_ack;
+                state_next = restart_ack ? state : INIT_ACK;
             end
             TYPE_COOKIE_ECHO: begin
-                state_ok   = state == INIT_ACK || state == COOKIE_ECHOED;
+                state_ok   = state == INIT_ACK || state == COOKIE_ECHOED || restart_echo;
                 state_next = COOKIE_ECHOED;
             end
             TYPE_COOKIE_ACK: begin
@@ -344,7 +393,8 @@ module chunk_walker (
                 check_reason = REASON_BAD_BUNDLING;
             end else if (chunk_length < minimum_length(chunk_type)) begin
                 check_reason = REASON_BAD_LENGTH;
-            end else if (chunk_type == TYPE_INIT ? vtag != 32'd0 : !reflected && tag_differs) begin
+            end else if (chunk_type == TYPE_INIT ? vtag != 32'd0
+                                                 : !reflected && tag_differs && !restart_ack && !restart_echo) begin
                 check_reason = REASON_BAD_TAG;
             end else if (reflected) begin
                 check_reason = REASON_T_BIT;
@@ -396,7 +446,7 @@ module chunk_walker (
         if (chunk_kind != 2'd0) begin
             context_next = address_context;
         end else if (chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK) begin
-            context_next = ADDRESS_APPLY;
+            context_next = (chunk_type == TYPE_INIT ? restart_init : restart_ack) ? ADDRESS_IGNORE : ADDRESS_APPLY;
         end else if (chunk_type == TYPE_ASCONF) begin
             context_next = chunk_value != serial ? ADDRESS_APPLY : ADDRESS_IGNORE;
         end else begin
@@ -422,11 +472,18 @@ module chunk_walker (
                     updated[230:211] = key_local;
                     updated[253:251] = 3'd0;
                 end
-                if ((chunk_type == TYPE_INIT && creating) || chunk_type == TYPE_INIT_ACK) begin
+                if ((chunk_type == TYPE_INIT && creating) || (chunk_type == TYPE_INIT_ACK && !restart_ack)) begin
                     if (inbound) begin
                         updated[63:32] = chunk_value;
                     end else begin
                         updated[31:0] = chunk_value;
+                    end
+                end
+                if (chunk_type == TYPE_COOKIE_ECHO && restart_echo) begin
+                    if (inbound) begin
+                        updated[63:0] = {restart_echo_init_tag, restart_echo_ack_tag};
+                    end else begin
+                        updated[63:0] = {restart_echo_ack_tag, restart_echo_init_tag};
                     end
                 end
                 if (chunk_type == TYPE_ASCONF) begin
@@ -664,6 +721,88 @@ module chunk_walker (
             torn          <= torn_all;
             changed       <= changed_all;
             address_mode  <= context_next;
+        end
+    end
+
+    // RESTART ENTRIES
+    // A restart INIT takes its key's entry, or else the lowest free one, unless it repeats the
+    // entry's INIT. The entry of a key is dropped when the restart's COOKIE ECHO, a teardown or a
+    // new association's INIT passes on it.
+    logic                restart_write_init;
+    logic                restart_write_ack;
+    logic                restart_clear;
+    logic [RESTARTS-1:0] restart_pick;
+    logic [RESTARTS-1:0] restart_target;
+
+    assign restart_write_init = consume && pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && restart_init
+                                && restart_repeats == '0;
+    assign restart_write_ack  = consume && pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT_ACK && restart_ack;
+    assign restart_clear      = consume && pass && chunk_kind == 2'd0
+                                && ((chunk_type == TYPE_COOKIE_ECHO && restart_echo) || teardown || head_new);
+
+    always_comb begin
+        restart_pick = '0;
+        for (int e = RESTARTS - 1; e >= 0; e--) begin
+            if (restart_free[e]) begin
+                restart_pick = RESTARTS'(1) << e;
+            end
+        end
+        restart_target = restart_hit != '0 ? restart_hit : restart_pick;
+    end
+
+    for (genvar e = 0; e < RESTARTS; e++) begin : g_restart
+        logic init_clock;
+        logic ack_clock;
+
+        clock_gate u_init_gate (
+            .clk       (clk),
+            .enable    (restart_write_init && restart_target[e]),
+            .scan_en   (scan_en),
+            .gated_clk (init_clock)
+        );
+
+        clock_gate u_ack_gate (
+            .clk       (clk),
+            .enable    ((restart_write_init && restart_target[e]) || (restart_write_ack && restart_acks[e])),
+            .scan_en   (scan_en),
+            .gated_clk (ack_clock)
+        );
+
+        // Held in the generate block, so that synthesis does not take the entries for a memory
+        logic [71:0] entry_key;
+        logic        entry_inbound;
+        logic [31:0] entry_init_tag;
+        logic        entry_acked;
+        logic [31:0] entry_ack_tag;
+        logic [1:0]  entry_epoch;
+
+        always_ff @(posedge init_clock) begin
+            entry_key      <= key;
+            entry_inbound  <= inbound;
+            entry_init_tag <= chunk_value;
+        end
+
+        always_ff @(posedge ack_clock) begin
+            entry_acked   <= restart_write_ack;
+            entry_ack_tag <= chunk_value;
+            entry_epoch   <= epoch;
+        end
+
+        assign restart_key[e]      = entry_key;
+        assign restart_inbound[e]  = entry_inbound;
+        assign restart_init_tag[e] = entry_init_tag;
+        assign restart_acked[e]    = entry_acked;
+        assign restart_ack_tag[e]  = entry_ack_tag;
+        assign restart_epoch[e]    = entry_epoch;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                restart_valid[e] <= 1'b0;
+            end else if (restart_clear && restart_hit[e]) begin
+                restart_valid[e] <= 1'b0;
+            end else if (restart_write_init && restart_target[e]) begin
+                restart_valid[e] <= 1'b1;
+            end
         end
     end
 

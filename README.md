@@ -162,9 +162,9 @@ later layouts can take them as goals.
   passes; measurements as in the table; the scan shift simulation had run
   over an hour without ending when this was written.
 - Partition size: 78,827 cells at synthesis against the estimate of 26,000.
-- Design review cases 24 (association restart beside the live association)
-  and 26 (INIT retried to a second local address) have no fix. `make
-  bench-open` runs their directed tests, and both fail.
+- Design review case 26 (INIT retried to a second local address) has no
+  fix. `make bench-open` runs its directed test, which fails, beside the
+  restart test of case 24, which passes.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
   five at the partition and four at the top (18, 30, 107 and 110).
   Mutants 110 and 107 change no outcome at the ports (runs/bench.rst,
@@ -192,8 +192,8 @@ later layouts can take them as goals.
   run or a model.
 - RTL freeze is declared at 3d34dad (doc/plan.rst, "RTL freeze"). The
   top's crossbar readies, the slot's recall check, the shared chunk-wait
-  signal and cases 24 and 26 stand there as reasons that may call for an
-  RTL change after the freeze.
+  signal and case 26 stand there as reasons that may call for an RTL
+  change after the freeze.
 - `make signoff` has not been run whole: from a clean checkout it takes
   longer than a working session on this machine (the partition alone
   about 4 h to GDS at its stage times and 2 h of sign-off).
