@@ -220,8 +220,8 @@ models of the record lease protocol.
        misses the 20-cycle bound, because the walker takes one record a
        cycle and address records are not chunks.
      - serious
-     - Each chunk-buffer bank has a front register, so the walker sees
-       the four oldest records. It takes a record with up to three address
+     - A window of four registers in the chunk buffer holds the four
+       oldest records. The walker takes a record with up to three address
        records of its packet behind it: adds, and a delete first behind a
        chunk other than an INIT. Credits return one a cycle.
      - none in the testbench yet

@@ -113,10 +113,12 @@ are those of the interface note.
      - ``req_rx_answer`` queue, ``addr_sequencer``
      - answers, always taken
    * - ``head_valid``, ``head_record[95:0]``, ``ahead_valid[2:0]``,
-       ``ahead_record[287:0]``, ``head_pop``, ``head_extra[1:0]``
+       ``ahead_record[287:0]``, ``head_attempt``, ``head_pop``,
+       ``head_extra[1:0]``
      - ``chunk_buffer``, ``chunk_walker``
-     - the four oldest records, and the removal of the oldest with
-       ``head_extra`` more
+     - the four oldest records; the walker's attempt on the oldest, for
+       which the window is prepared, and its removal with ``head_extra``
+       more
    * - ``fetch_valid``, ``fetch_ready``, ``fetch_data[25:0]``
      - ``req_rx`` queue, ``record_home``
      - fetch requests
@@ -517,9 +519,10 @@ from this count.
 
 The descriptor queue of each slice holds eight descriptors, and the
 distributor starts with eight credits for each slice. The chunk buffer
-holds ``DEPTH`` records in four banks, each behind a front register, so
-the walker sees the four oldest records at once. The distributor starts
-with ``DEPTH`` credits. Up to four records leave the buffer in a cycle, but
+holds ``DEPTH`` records in four banks behind a window of four registers,
+which holds the four oldest records in stream order, so the walker reads
+each record it may take from a register. The distributor starts with
+``DEPTH`` credits. Up to four records leave the buffer in a cycle, but
 their credits return one a cycle, so the distributor never counts fewer
 records than the buffer holds.
 

@@ -15,13 +15,15 @@ module chunk_buffer #(
     output logic [95:0]  head_record,
     output logic [2:0]   ahead_valid,
     output logic [287:0] ahead_record,
+    input  logic         head_attempt,
     input  logic         head_pop,
     input  logic [1:0]   head_extra
 );
 
-    // Each bank has a front register, so the banks need room for DEPTH - 4
-    localparam int BANK_DEPTH = (DEPTH - 1) / 4;
-    localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+    // The window holds at least one record whenever the walker can stall with records waiting,
+    // so the banks need room for DEPTH - 1
+    localparam int BANK_DEPTH = (DEPTH + 2) / 4;
+    localparam int COUNT_WIDTH = $clog2(4 * BANK_DEPTH + 1);
 
     // LANE RANKS
     logic [3:0] lane_mask;
@@ -92,23 +94,26 @@ module chunk_buffer #(
         end
     end
 
-    // FRONTS
-    // Each bank's oldest record waits in the bank's front register, so the walker sees the four
-    // oldest records at once. head_pop arrives late from the walker, so it only reaches the
-    // front clock gates, the front valid bits and the credit. Everything else is prepared from
-    // registers.
+    // WINDOW
+    // The four oldest records wait in the window in stream order, so the walker reads each from a
+    // register. head_pop arrives late from the walker, so it only reaches clock gates, valid bits
+    // and the credit. While the walker attempts a record, the window is prepared for the pop of
+    // the records that the walker takes, and it is loaded only if they leave. Otherwise its empty
+    // places fill from the banks.
     logic [COUNT_WIDTH-1:0] written;
     logic [COUNT_WIDTH-1:0] taken;
     logic [COUNT_WIDTH-1:0] stored;
-    logic [COUNT_WIDTH-1:0] owed;
-    logic [COUNT_WIDTH-1:0] owed_next;
     logic [2:0]             popped;
     logic [1:0]             head_bank;
-    logic [3:0]             front_valid;
-    logic [95:0]            front [4];
-    logic [1:0]             distance [4];
-    logic [3:0]             front_taken;
-    logic [3:0]             front_load;
+    logic [3:0]             window_valid;
+    logic [95:0]            window [4];
+    logic [95:0]            shifted [4];
+    logic [3:0]             shifted_valid;
+    logic [3:0]             filled_valid;
+    logic [3:0]             window_load;
+    logic [3:0]             shift_read;
+    logic [3:0]             fill_read;
+    logic [3:0]             bank_read;
     logic                   taken_clock;
 
     assign tail_bank = written[1:0];
@@ -116,43 +121,69 @@ module chunk_buffer #(
     assign stored    = written - taken;
     assign popped    = 3'(head_extra) + 3'd1;
 
-    // A front loads its bank's next record when it is empty or its record leaves
+    // Place j after the pop holds record taken + popped + j, from the window while it is there,
+    // else from its bank, whose next record it is
     always_comb begin
-        for (int b = 0; b < 4; b++) begin
-            distance[b]    = 2'(b) - head_bank;
-            front_taken[b] = head_pop && distance[b] <= head_extra;
-            if (front_valid[b]) begin
-                front_load[b] = front_taken[b] && COUNT_WIDTH'(distance[b]) + COUNT_WIDTH'(4) < stored;
-            end else begin
-                front_load[b] = COUNT_WIDTH'(distance[b]) < stored;
+        shift_read = 4'd0;
+        fill_read  = 4'd0;
+        for (int j = 0; j < 4; j++) begin
+            logic [2:0] source;
+            logic [1:0] bank;
+            source           = 3'(j) + popped;
+            bank             = head_bank + source[1:0];
+            shifted[j]       = bank_output[bank];
+            shifted_valid[j] = COUNT_WIDTH'(source) < stored;
+            for (int k = 1; k < 4; k++) begin
+                if (source == 3'(k) && window_valid[k]) begin
+                    shifted[j] = window[k];
+                end
             end
+            if ((source > 3'd3 || !window_valid[source[1:0]]) && shifted_valid[j]) begin
+                shift_read[bank] = 1'b1;
+            end
+            filled_valid[j] = window_valid[j] || COUNT_WIDTH'(j) < stored;
+            if (!window_valid[j] && COUNT_WIDTH'(j) < stored) begin
+                fill_read[head_bank + 2'(j)] = 1'b1;
+            end
+            window_load[j] = head_attempt ? head_pop : !window_valid[j] && COUNT_WIDTH'(j) < stored;
         end
+        bank_read = head_attempt ? (head_pop ? shift_read : 4'd0) : fill_read;
     end
 
-    for (genvar b = 0; b < 4; b++) begin : g_front
-        logic front_clock;
+    for (genvar j = 0; j < 4; j++) begin : g_window
+        logic window_clock;
 
-        // Reset also opens the gate, so the read ring is cleared
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (front_load[b] || !rst_n),
+            .enable    (window_load[j]),
             .scan_en   (scan_en),
-            .gated_clk (front_clock)
+            .gated_clk (window_clock)
         );
 
-        // Held in the generate block: as an unpacked array written from four clocks, the fronts
-        // were taken by synthesis for a memory
+        // Held in the generate block: as an unpacked array written from four clocks, the window
+        // was taken by synthesis for a memory
         logic [95:0] record;
 
-        always_ff @(posedge front_clock) begin
-            record <= bank_output[b];
+        always_ff @(posedge window_clock) begin
+            record <= head_attempt ? shifted[j] : bank_output[head_bank + 2'(j)];
         end
 
-        assign front[b] = record;
+        assign window[j] = record;
+    end
 
-        // Indexed by a generate variable: Icarus does not take a part-select of a packed array
-        // indexed by a procedural loop variable.
-        always_ff @(posedge front_clock) begin
+    // One ring a bank, advanced when the bank gives the window a record. Reset also opens the
+    // gate, so the ring is cleared.
+    for (genvar b = 0; b < 4; b++) begin : g_read_ring
+        logic read_clock;
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (bank_read[b] || !rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (read_clock)
+        );
+
+        always_ff @(posedge read_clock) begin
             if (!rst_n) begin
                 read_slot[b] <= BANK_DEPTH'(1);
             end else begin
@@ -176,33 +207,35 @@ module chunk_buffer #(
         end
     end
 
-    // WALKER VIEW
-    always_comb begin
-        head_valid  = front_valid[head_bank];
-        head_record = front[head_bank];
-        for (int j = 1; j < 4; j++) begin
-            ahead_valid[j-1]             = front_valid[head_bank + 2'(j)];
-            ahead_record[96*(j-1) +: 96] = front[head_bank + 2'(j)];
-        end
-    end
+    assign head_valid   = window_valid[0];
+    assign head_record  = window[0];
+    assign ahead_valid  = window_valid[3:1];
+    assign ahead_record = {window[3], window[2], window[1]};
 
     // CREDITS
     // Up to four records leave a cycle but the credit returns one a cycle, so the rest are owed.
     // The distributor then counts a record as held until its credit returns, which is never
-    // less than the buffer holds.
-    assign owed_next = owed + (head_pop ? COUNT_WIDTH'(popped) : '0);
+    // less than the buffer holds. Both outcomes of the pop are prepared ahead of it.
+    logic [COUNT_WIDTH-1:0] owed;
+    logic [COUNT_WIDTH-1:0] owed_popped;
+    logic [COUNT_WIDTH-1:0] owed_idle;
+
+    assign owed_popped = owed + COUNT_WIDTH'(head_extra);
+    assign owed_idle   = owed - COUNT_WIDTH'(owed != '0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            front_valid  <= 4'd0;
+            window_valid <= 4'd0;
             owed         <= '0;
             chunk_credit <= 1'b0;
         end else begin
-            for (int b = 0; b < 4; b++) begin
-                front_valid[b] <= front_load[b] || (front_valid[b] && !front_taken[b]);
+            if (head_attempt) begin
+                window_valid <= head_pop ? shifted_valid : window_valid;
+            end else begin
+                window_valid <= filled_valid;
             end
-            owed         <= owed_next - COUNT_WIDTH'(owed_next != '0);
-            chunk_credit <= owed_next != '0;
+            owed         <= head_pop ? owed_popped : owed_idle;
+            chunk_credit <= head_pop || owed != '0;
         end
     end
 

@@ -23,6 +23,7 @@ module chunk_walker (
     input  logic [95:0]  head_record,
     input  logic [2:0]   ahead_valid,
     input  logic [287:0] ahead_record,
+    output logic         head_attempt,
     output logic         head_pop,
     output logic [1:0]   head_extra,
 
@@ -455,6 +456,8 @@ module chunk_walker (
     end
 
     // RECORD UPDATE
+    // The head's change and the address records' changes behind it are made as if the head passed,
+    // and the pass selects the result last, which keeps the checks off the handle logic.
     logic         pass;
     logic [255:0] updated;
 
@@ -462,60 +465,58 @@ module chunk_walker (
 
     always_comb begin
         updated = record;
-        if (pass) begin
-            updated[255:254] = epoch;
-            if (chunk_kind == 2'd0) begin
-                updated[66:64] = state_next;
-                if (chunk_type == TYPE_INIT && creating) begin
-                    updated[130:99]  = {key[15:0], key[31:16]};
-                    updated[150:131] = key_remote;
-                    updated[230:211] = key_local;
-                    updated[253:251] = 3'd0;
-                end
-                if ((chunk_type == TYPE_INIT && creating) || (chunk_type == TYPE_INIT_ACK && !restart_ack)) begin
-                    if (inbound) begin
-                        updated[63:32] = chunk_value;
-                    end else begin
-                        updated[31:0] = chunk_value;
-                    end
-                end
-                if (chunk_type == TYPE_COOKIE_ECHO && restart_echo) begin
-                    if (inbound) begin
-                        updated[63:0] = {restart_echo_init_tag, restart_echo_ack_tag};
-                    end else begin
-                        updated[63:0] = {restart_echo_ack_tag, restart_echo_init_tag};
-                    end
-                end
-                if (chunk_type == TYPE_ASCONF) begin
-                    updated[98:67] = chunk_value;
-                end
-            end else if (address_change) begin
-                if (chunk_kind == 2'd1) begin
-                    if (inbound) begin
-                        // Written as a select per place: a variable part-select here comes out of
-                        // Yosys with a negative start, which Verilator simulates wrongly
-                        for (int i = 0; i < 4; i++) begin
-                            if (remote_last == 2'(i)) begin
-                                updated[151 + 20*i +: 20] = chunk_handle;
-                            end
-                        end
-                        updated[252:251] = remote_last + 2'd1;
-                    end else begin
-                        updated[231 +: 20] = chunk_handle;
-                        updated[253]       = 1'b1;
-                    end
+        updated[255:254] = epoch;
+        if (chunk_kind == 2'd0) begin
+            updated[66:64] = state_next;
+            if (chunk_type == TYPE_INIT && creating) begin
+                updated[130:99]  = {key[15:0], key[31:16]};
+                updated[150:131] = key_remote;
+                updated[230:211] = key_local;
+                updated[253:251] = 3'd0;
+            end
+            if ((chunk_type == TYPE_INIT && creating) || (chunk_type == TYPE_INIT_ACK && !restart_ack)) begin
+                if (inbound) begin
+                    updated[63:32] = chunk_value;
                 end else begin
-                    if (inbound) begin
-                        for (int i = 0; i < 4; i++) begin
-                            if (free_place == 2'(i)) begin
-                                updated[131 + 20*i +: 20] = remote_handle[remote_last];
-                            end
+                    updated[31:0] = chunk_value;
+                end
+            end
+            if (chunk_type == TYPE_COOKIE_ECHO && restart_echo) begin
+                if (inbound) begin
+                    updated[63:0] = {restart_echo_init_tag, restart_echo_ack_tag};
+                end else begin
+                    updated[63:0] = {restart_echo_ack_tag, restart_echo_init_tag};
+                end
+            end
+            if (chunk_type == TYPE_ASCONF) begin
+                updated[98:67] = chunk_value;
+            end
+        end else if (address_change) begin
+            if (chunk_kind == 2'd1) begin
+                if (inbound) begin
+                    // Written as a select per place: a variable part-select here comes out of
+                    // Yosys with a negative start, which Verilator simulates wrongly
+                    for (int i = 0; i < 4; i++) begin
+                        if (remote_last == 2'(i)) begin
+                            updated[151 + 20*i +: 20] = chunk_handle;
                         end
-                        updated[252:251] = remote_last - 2'd1;
-                    end else begin
-                        updated[211 +: 20] = local_handle[!free_place[0]];
-                        updated[253]       = 1'b0;
                     end
+                    updated[252:251] = remote_last + 2'd1;
+                end else begin
+                    updated[231 +: 20] = chunk_handle;
+                    updated[253]       = 1'b1;
+                end
+            end else begin
+                if (inbound) begin
+                    for (int i = 0; i < 4; i++) begin
+                        if (free_place == 2'(i)) begin
+                            updated[131 + 20*i +: 20] = remote_handle[remote_last];
+                        end
+                    end
+                    updated[252:251] = remote_last - 2'd1;
+                end else begin
+                    updated[211 +: 20] = local_handle[!free_place[0]];
+                    updated[253]       = 1'b0;
                 end
             end
         end
@@ -527,8 +528,9 @@ module chunk_walker (
     logic [3:0] batch_reason;
     logic [3:0] extra_pass;
 
+    // An address record behind the head passes when the head and every record before it pass
     always_comb begin
-        extra_pass[0] = pass;
+        extra_pass[0] = 1'b1;
         for (int i = 1; i < 4; i++) begin
             extra_fails[i]  = extra_take[i] && (extra_tag_low[i] != tag_low || context_next == ADDRESS_NONE);
             extra_reason[i] = extra_tag_low[i] != tag_low ? REASON_TAG_MISMATCH : REASON_MALFORMED;
@@ -547,7 +549,7 @@ module chunk_walker (
     // one add or delete before it, so that no compare waits for an update. An add that is present
     // or repeats an earlier add of the group is ignored, and the others take the places after the
     // sender's last handle in order while there is room. A delete behind the head follows a chunk
-    // that leaves the handles as they are.
+    // that leaves the handles as they are. The changes are made as if the context applied them.
     logic         head_add;
     logic         head_delete;
     logic         head_new;
@@ -570,9 +572,9 @@ module chunk_walker (
     logic         extra_changed;
     logic [255:0] walked_record;
 
-    assign head_add    = pass && address_change && chunk_kind == 2'd1;
-    assign head_delete = pass && address_change && chunk_kind == 2'd2;
-    assign head_new    = pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating;
+    assign head_add    = address_change && chunk_kind == 2'd1;
+    assign head_delete = address_change && chunk_kind == 2'd2;
+    assign head_new    = chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating;
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -586,7 +588,7 @@ module chunk_walker (
                 extra_free_place = 2'(k);
             end
         end
-        extra_delete = extra_pass[1] && extra_kind[1] == 2'd2 && context_next == ADDRESS_APPLY
+        extra_delete = extra_pass[1] && extra_kind[1] == 2'd2
                        && (inbound ? extra_remote_at != 4'd0 && remote_last != 2'd0 : extra_local_at != 2'd0 && local_last);
         group_delete = head_delete || extra_delete;
         group_handle = chunk_kind == 2'd0 ? extra_handle[1] : chunk_handle;
@@ -607,7 +609,7 @@ module chunk_walker (
             for (int j = 1; j < i; j++) begin
                 extra_found[i] = extra_found[i] || (extra_kind[j] == 2'd1 && extra_handle[i] == extra_handle[j]);
             end
-            extra_add[i] = extra_pass[i] && extra_kind[i] == 2'd1 && context_next == ADDRESS_APPLY && !extra_found[i];
+            extra_add[i] = extra_pass[i] && extra_kind[i] == 2'd1 && !extra_found[i];
         end
         remote_count  = updated[252:251] - 2'(extra_delete);
         local_count   = updated[253] && !extra_delete;
@@ -618,43 +620,53 @@ module chunk_walker (
             extra_place[i] = 3'(remote_count) + 3'd1 + 3'(extra_rank[i]);
         end
         remote_after  = 3'(remote_count) + 3'(extra_rank[3]) + 3'(extra_add[3]);
-        extra_changed = extra_delete || (extra_add != 3'd0 && (inbound ? remote_count != 2'd3 : !local_count));
+        // A group that applies address records asks for a job whether or not they change a handle,
+        // which keeps the handle compares off the path to the job register. A job without a
+        // change sends no update.
+        extra_changed = pass && context_next == ADDRESS_APPLY && extra_pass[1];
     end
 
+    logic [255:0] grouped;
+    logic [255:0] applied;
+
     always_comb begin
-        walked_record = updated;
+        grouped = updated;
         if (extra_delete) begin
             if (inbound) begin
                 for (int k = 0; k < 4; k++) begin
                     if (extra_free_place == 2'(k)) begin
-                        walked_record[131 + 20*k +: 20] = remote_handle[remote_last];
+                        grouped[131 + 20*k +: 20] = remote_handle[remote_last];
                     end
                 end
             end else begin
-                walked_record[211 +: 20] = local_handle[!extra_free_place[0]];
+                grouped[211 +: 20] = local_handle[!extra_free_place[0]];
             end
         end
         if (inbound) begin
             for (int i = 1; i < 4; i++) begin
                 for (int place = 1; place < 4; place++) begin
                     if (extra_add[i] && extra_place[i] == 3'(place)) begin
-                        walked_record[131 + 20*place +: 20] = extra_handle[i];
+                        grouped[131 + 20*place +: 20] = extra_handle[i];
                     end
                 end
             end
-            walked_record[252:251] = remote_after > 3'd3 ? 2'd3 : remote_after[1:0];
+            grouped[252:251] = remote_after > 3'd3 ? 2'd3 : remote_after[1:0];
         end else begin
-            walked_record[253] = local_count;
+            grouped[253] = local_count;
             if (extra_add != 3'd0 && !local_count) begin
                 for (int i = 3; i >= 1; i--) begin
                     if (extra_add[i]) begin
-                        walked_record[231 +: 20] = extra_handle[i];
+                        grouped[231 +: 20] = extra_handle[i];
                     end
                 end
-                walked_record[253] = 1'b1;
+                grouped[253] = 1'b1;
             end
         end
     end
+
+    // The records behind the head apply together or not at all, so their context selects last
+    assign applied       = context_next == ADDRESS_APPLY ? grouped : updated;
+    assign walked_record = pass ? applied : record;
 
     // COMMIT
     logic       created_all;
@@ -670,11 +682,13 @@ module chunk_walker (
     assign job_needed  = walked && (created_all || torn_all || changed_all);
 
     // A job is taken with the last record, so the walk waits there while the job register is busy.
-    // The wait is decided from the changes that the walk has made or that the record would make if
-    // it passed, not from the record's checks, which keeps them off the path to the pop.
+    // The wait is decided from the changes that the walk has made or that its records could make if
+    // they passed, not from the records' checks or the handle compares, which keeps them off the
+    // path to the pop. An address record that turns out to change nothing may therefore wait.
     logic job_possible;
 
-    assign job_possible = walked && ((!first && (created || torn || changed)) || address_change || extra_take[1]
+    assign job_possible = walked && ((!first && (created || torn || changed))
+                                     || (address_record && address_context == ADDRESS_APPLY) || extra_take[1]
                                      || (chunk_kind == 2'd0 && ((chunk_type == TYPE_INIT && creating) || teardown && state_ok)));
     assign consume      = ready && head_valid && !rehome && !(batch_last && job_possible && !packet_job_room);
 
@@ -849,6 +863,7 @@ module chunk_walker (
     logic         snapshot_clock;
 
     assign attempt       = ready && head_valid;
+    assign head_attempt  = attempt;
     assign keep_updated  = !batch_last || packet_next_same;
     assign record_next   = attempt ? (keep_updated ? walked_record : packet_next_record) : packet_record;
     assign snapshot_load = consume ? batch_last : !record_ready && !(walking && (created || torn || changed));

@@ -287,6 +287,7 @@ module sat_slice (
     logic [95:0]  head_record;
     logic         head_pop;
     logic [1:0]   head_extra;
+    logic         head_attempt;
     logic [2:0]   ahead_valid;
     logic [287:0] ahead_record;
 
@@ -302,6 +303,7 @@ module sat_slice (
         .head_record  (head_record),
         .ahead_valid  (ahead_valid),
         .ahead_record (ahead_record),
+        .head_attempt (head_attempt),
         .head_pop     (head_pop),
         .head_extra   (head_extra)
     );
@@ -419,6 +421,7 @@ module sat_slice (
         .head_record        (head_record),
         .ahead_valid        (ahead_valid),
         .ahead_record       (ahead_record),
+        .head_attempt       (head_attempt),
         .head_pop           (head_pop),
         .head_extra         (head_extra),
         .walk_write         (walk_write),
