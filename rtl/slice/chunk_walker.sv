@@ -261,6 +261,8 @@ module chunk_walker (
     localparam int RESTARTS = 4;
 
     logic [RESTARTS-1:0] restart_valid;
+    logic [RESTARTS-1:0] restart_old;
+    logic [RESTARTS-1:0] restart_match;
     logic [71:0]         restart_key [RESTARTS];
     logic                restart_inbound [RESTARTS];
     logic                restart_acked [RESTARTS];
@@ -280,13 +282,12 @@ module chunk_walker (
     logic [31:0]         restart_echo_init_tag;
     logic [31:0]         restart_echo_ack_tag;
 
-    // An entry ages out two epochs after its last write
     always_comb begin
         restart_echo_init_tag = 32'd0;
         restart_echo_ack_tag  = 32'd0;
         for (int e = 0; e < RESTARTS; e++) begin
-            restart_live[e]    = restart_valid[e] && 2'(epoch - restart_epoch[e]) < 2'd2;
-            restart_hit[e]     = restart_live[e] && restart_key[e] == key;
+            restart_live[e]    = restart_valid[e] && !restart_old[e];
+            restart_hit[e]     = restart_live[e] && restart_match[e];
             restart_repeats[e] = restart_hit[e] && restart_inbound[e] == inbound && chunk_value == restart_init_tag[e];
             restart_acks[e]    = restart_hit[e] && restart_inbound[e] != inbound && vtag == restart_init_tag[e];
             restart_echoes[e]  = restart_hit[e] && restart_inbound[e] == inbound && restart_acked[e]
@@ -818,22 +819,64 @@ module chunk_walker (
                 restart_valid[e] <= 1'b1;
             end
         end
+
+        // An entry ages out two epochs after its last write. The age is registered to keep the
+        // epoch's subtraction off the checks, so a write clears it at once.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                restart_old[e] <= 1'b0;
+            end else if ((restart_write_init && restart_target[e]) || (restart_write_ack && restart_acks[e])) begin
+                restart_old[e] <= 1'b0;
+            end else begin
+                restart_old[e] <= 2'(epoch - restart_epoch[e]) >= 2'd2;
+            end
+        end
     end
 
     // DESCRIPTOR LOADS
     // The head packet's descriptor is held here once loaded, and the next packet's is loaded with
     // the head packet's last record.
-    logic desc_clock;
+    logic         desc_clock;
+    logic         desc_load;
+    logic [118:0] desc_next;
+
+    assign desc_load = consume ? batch_last : !desc_ready;
+    assign desc_next = desc_ready ? packet_next_desc : packet_desc;
 
     clock_gate u_desc_gate (
         .clk       (clk),
-        .enable    (consume ? batch_last : !desc_ready),
+        .enable    (desc_load),
         .scan_en   (scan_en),
         .gated_clk (desc_clock)
     );
 
     always_ff @(posedge desc_clock) begin
-        desc <= desc_ready ? packet_next_desc : packet_desc;
+        desc <= desc_next;
+    end
+
+    // RESTART KEY MATCHES
+    // Each entry's key is compared with the descriptor as it loads, so that the checks see a
+    // registered match. An entry written for the head packet takes its key.
+    logic                next_same_key;
+    logic [RESTARTS-1:0] restart_next_match;
+    logic [RESTARTS-1:0] restart_written;
+
+    always_comb begin
+        next_same_key = desc_next[71:0] == key;
+        for (int e = 0; e < RESTARTS; e++) begin
+            restart_next_match[e] = restart_key[e] == desc_next[71:0];
+            restart_written[e]    = restart_write_init && restart_target[e];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < RESTARTS; e++) begin
+            if (desc_load) begin
+                restart_match[e] <= restart_written[e] ? next_same_key : restart_next_match[e];
+            end else if (restart_written[e]) begin
+                restart_match[e] <= 1'b1;
+            end
+        end
     end
 
     always_ff @(posedge clk) begin
