@@ -183,13 +183,18 @@ module chunk_buffer #(
             .gated_clk (read_clock)
         );
 
+        // Held in the generate block, since the rings now run on four clocks
+        logic [BANK_DEPTH-1:0] ring;
+
         always_ff @(posedge read_clock) begin
             if (!rst_n) begin
-                read_slot[b] <= BANK_DEPTH'(1);
+                ring <= BANK_DEPTH'(1);
             end else begin
-                read_slot[b] <= {read_slot[b][BANK_DEPTH-2:0], read_slot[b][BANK_DEPTH-1]};
+                ring <= {ring[BANK_DEPTH-2:0], ring[BANK_DEPTH-1]};
             end
         end
+
+        assign read_slot[b] = ring;
     end
 
     clock_gate u_taken_gate (

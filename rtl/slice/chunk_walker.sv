@@ -144,6 +144,7 @@ module chunk_walker (
     // Up to three address records of the head's packet that follow it are walked with it: adds,
     // and a delete as the first of them behind a chunk other than an INIT. They are taken from the
     // kinds and last bits alone, so the count is ready from the buffer's registers.
+    logic [3:1]  extra_fit;
     logic [3:1]  extra_take;
     logic [3:0]  extra_last;
     logic [1:0]  extra_kind [1:3];
@@ -159,11 +160,12 @@ module chunk_walker (
             extra_tag_low[i] = ahead_record[96*(i-1) + 88 +: 6];
             extra_handle[i]  = ahead_record[96*(i-1) + 32 +: 20];
         end
-        extra_take[1] = ahead_valid[0] && !chunk_last
-                        && (extra_kind[1] == 2'd1 || (extra_kind[1] == 2'd2 && chunk_kind == 2'd0 && chunk_type != TYPE_INIT));
+        extra_fit[1] = ahead_valid[0] && !chunk_last
+                       && (extra_kind[1] == 2'd1 || (extra_kind[1] == 2'd2 && chunk_kind == 2'd0 && chunk_type != TYPE_INIT));
         for (int i = 2; i < 4; i++) begin
-            extra_take[i] = extra_take[i-1] && ahead_valid[i-1] && !extra_last[i-1] && extra_kind[i] == 2'd1;
+            extra_fit[i] = ahead_valid[i-1] && !extra_last[i-1] && extra_kind[i] == 2'd1;
         end
+        extra_take = {extra_fit[3] && extra_fit[2] && extra_fit[1], extra_fit[2] && extra_fit[1], extra_fit[1]};
         head_extra = 2'(extra_take[1]) + 2'(extra_take[2]) + 2'(extra_take[3]);
         batch_last = extra_take[3] ? extra_last[3] : (extra_take[2] ? extra_last[2]
                                                    : (extra_take[1] ? extra_last[1] : chunk_last));
@@ -531,12 +533,14 @@ module chunk_walker (
 
     // An address record behind the head passes when the head and every record before it pass
     always_comb begin
-        extra_pass[0] = 1'b1;
         for (int i = 1; i < 4; i++) begin
             extra_fails[i]  = extra_take[i] && (extra_tag_low[i] != tag_low || context_next == ADDRESS_NONE);
             extra_reason[i] = extra_tag_low[i] != tag_low ? REASON_TAG_MISMATCH : REASON_MALFORMED;
-            extra_pass[i]   = extra_pass[i-1] && extra_take[i] && !extra_fails[i];
         end
+        extra_pass[0] = 1'b1;
+        extra_pass[1] = extra_take[1] && !extra_fails[1];
+        extra_pass[2] = extra_pass[1] && extra_take[2] && !extra_fails[2];
+        extra_pass[3] = extra_pass[2] && extra_take[3] && !extra_fails[3];
         batch_reason = check_reason;
         for (int i = 3; i >= 1; i--) begin
             if (check_reason == REASON_ACCEPTED && extra_fails[i]) begin
