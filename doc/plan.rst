@@ -281,11 +281,12 @@ A packet that hits a slot that already holds its record skips the fetch,
 the home read and the response. The walker takes one record a cycle, and
 with it up to three address records of the same packet that follow it.
 These are adds, except that the first address record after a chunk other
-than an INIT may be a delete. Each further chunk therefore adds one cycle,
-while address records add none as long as the packet's records take at
-most two walker cycles. A one-chunk packet meets the bound with up to seven
-address records, of which only the first and the fourth may be deletes,
-and each further group of up to four address records adds one cycle.
+than an INIT may be a delete. Each further chunk therefore adds one cycle.
+Up to three address records after a chunk add none, and each further group
+of up to four adds one. At the 19 cycles measured for a one-chunk packet
+(see "Measured against the plan"), a one-chunk packet meets the bound with
+up to seven address records, of which only the first and the fourth may be
+deletes.
 
 Sizes
 -----

@@ -161,7 +161,10 @@ later layouts can take them as goals.
 - The own checks on `slice-final-9` and `top-final-3`: reset simulation
   passes; measurements as in the table; the scan shift simulation had run
   over an hour without ending when this was written.
-- Partition size: 78,827 cells at synthesis against the estimate of 26,000.
+- Partition size: 78,827 cells at synthesis of the frozen RTL against the
+  estimate of 26,000. The RTL changes since the freeze (address records
+  walked with their chunk, restart entries) synthesize to 89,420 cells and
+  have not been placed.
 - Design review case 26 (INIT retried to a second local address) has no
   fix. `make bench-open` runs its directed test, which fails, beside the
   restart test of case 24, which passes.
@@ -214,7 +217,7 @@ count. Other targets:
     make gds LEVEL=sat_top         # the top to GDS, building the partition first
     make signoff                   # both levels to GDS, signoff run on each, then make own-checks
     make own-checks                # scan shift, four-state reset, flat timing, layout and clock figures
-    make bench-open                # directed runs of behaviour not yet built (expected to fail)
+    make bench-open                # directed runs of design review cases 24 and 26 (26 is not built and fails)
     make check-floorplan           # floorplan and scan targets on a placed database
     make coverage                  # line and branch coverage of the RTL per level, 90% needed (in make ci)
     make model                     # the Murphi models of the record lease protocol
