@@ -7,7 +7,8 @@ resets, and the area, pin, timing and power budgets. A second reading of
 the plan added cases 21 to 26, the cycle-level model of the lease
 protocol found case 27, and a measurement of one slice on the RTL found
 case 28. Case 29 is the hazard of the open index entries that fix case
-26. Each row gives the failing case, its
+26, and case 30 is the latency of address records found by the
+workload's latency figure. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow's stages, and "model" names the Murphi
@@ -185,11 +186,12 @@ models of the record lease protocol.
      - An association restart (an INIT with a new tag on a live
        association) cannot be held beside the live tags.
      - serious
-     - None yet. The walker keeps the live tags and refuses the INIT with
-       ``init_collision``, so a restarted peer cannot reconnect until the
-       old association ages out or is aborted. Open.
-     - ``duplicate_init`` (the refusal); ``make bench-open``
-       (``restart``), which fails
+     - The restart's tags are held in one of four restart entries in the
+       walker of the key's index slice, beside the live record, until its
+       COOKIE ECHO writes them into the record. A restart beyond four
+       pending in a slice is refused with ``init_collision``.
+     - ``duplicate_init`` (INITs with the live tag); ``make bench-open``
+       (``restart``)
    * - 25
      - A reset in mid-packet, or a packet without chunks, makes
        descriptors and chunks lose step for good.
@@ -248,3 +250,13 @@ models of the record lease protocol.
        from a record holding its initiate tag can still take. Open for
        that case.
      - Not in the testbench
+   * - 30
+     - A one-chunk INIT or ASCONF with three or more address records
+       misses the 20-cycle bound, because the walker takes one record a
+       cycle and address records are not chunks.
+     - serious
+     - A window of four registers in the chunk buffer holds the four
+       oldest records. The walker takes a record with up to three address
+       records of its packet behind it: adds, and a delete first behind a
+       chunk other than an INIT. Credits return one a cycle.
+     - none in the testbench yet

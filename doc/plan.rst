@@ -38,8 +38,9 @@ partition's registered reset, active low, synchronously.
    teardown, and for the scrubber's candidates. One job at a time.
 
 ``chunk_buffer``
-   Takes up to four records a cycle in lane order and gives one a cycle to
-   the walker. Depth is the parameter ``DEPTH`` (12 to 20).
+   Takes up to four records a cycle in lane order and shows the walker the
+   four oldest, of which it takes up to four a cycle. Depth is the
+   parameter ``DEPTH`` (12 to 20).
 
 ``record_slots``
    Ten record slots with their attached packets, fetches, recalls and
@@ -52,7 +53,7 @@ partition's registered reset, active low, synchronously.
 
 ``chunk_walker``
    Walks each packet's records from the chunk buffer against its slot's
-   record and sends the verdict.
+   record and sends the verdict. Holds the slice's four restart entries.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -115,9 +116,13 @@ are those of the interface note.
    * - ``seq_answer_valid``, ``seq_answer_data[9:0]``
      - ``req_rx_answer`` queue, ``addr_sequencer``
      - answers, always taken
-   * - ``head_valid``, ``head_record[95:0]``, ``head_pop``
+   * - ``head_valid``, ``head_record[95:0]``, ``ahead_valid[2:0]``,
+       ``ahead_record[287:0]``, ``head_attempt``, ``head_pop``,
+       ``head_extra[1:0]``
      - ``chunk_buffer``, ``chunk_walker``
-     - the oldest record and its removal
+     - the four oldest records; the walker's attempt on the oldest, for
+       which the window is prepared, and its removal with ``head_extra``
+       more
    * - ``fetch_valid``, ``fetch_ready``, ``fetch_data[25:0]``
      - ``req_rx`` queue, ``record_home``
      - fetch requests
@@ -308,8 +313,15 @@ allow.
      - 15
 
 A packet that hits a slot that already holds its record skips the fetch,
-the home read and the response. The walker takes one record a cycle, so
-each further chunk adds one cycle.
+the home read and the response. The walker takes one record a cycle, and
+with it up to three address records of the same packet that follow it.
+These are adds, except that the first address record after a chunk other
+than an INIT may be a delete. Each further chunk therefore adds one cycle.
+Up to three address records after a chunk add none, and each further group
+of up to four adds one. At the 19 cycles measured for a one-chunk packet
+(see "Measured against the plan"), a one-chunk packet meets the bound with
+up to seven address records, of which only the first and the fourth may be
+deletes.
 
 Sizes
 -----
@@ -338,6 +350,14 @@ associations, two keys per association on average. The 72-bit key, the
 
 **Records.** 512 records in each home, in four macros of two banks. The
 record's 256 bits are used in full.
+
+**Restart entries.** A pending restart needs two more tags than the record
+holds, so its entry stays in the walker of the key's index slice, where
+every packet of the key is walked. An entry is 141 bits (key, direction,
+two tags, a flag for the INIT ACK, epoch and valid bit). Four entries cost
+564 flops in each slice. A restart handshake takes a few round trips, far
+less than the two epochs after which an entry is free, so four entries are
+exhausted only when four restarts on one slice's keys overlap.
 
 Floorplan
 ---------
@@ -548,25 +568,27 @@ from this count.
 
 The descriptor queue of each slice holds eight descriptors, and the
 distributor starts with eight credits for each slice. The chunk buffer
-holds ``DEPTH`` records in four banks behind a head register, and the
-distributor starts with ``DEPTH`` credits.
+holds ``DEPTH`` records in four banks behind a window of four registers,
+which holds the four oldest records in stream order, so the walker reads
+each record it may take from a register. The distributor starts with
+``DEPTH`` credits. Up to four records leave the buffer in a cycle, but
+their credits return one a cycle, so the distributor never counts fewer
+records than the buffer holds.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 3d34dad. The partition's signed-off layout
 (``slice-final-8``, built at 1d29fa2) and the top's layouts since
-``top-final-2`` are built from it. From this commit on, an RTL change needs
-a reason from a report, a review or a failing test, and its commit message
-names that reason. These reasons stand at the freeze, and each may call
-for a change:
+``top-final-2`` are built from it, and none from a later RTL change. From
+this commit on, an RTL change needs a reason from a report, a review or a
+failing test, and its commit message names that reason. These reasons
+stand at the freeze, and each may call for a change:
 
 - The top misses setup at SS by 30.9 ps on paths from one slice's request
   or response output, through a crossbar's arbitration, to another slice's
   ready input in the same cycle (sign-off report of ``top-signoff-4``).
   Meeting it needs a registered ready in the crossbars.
-- Design review case 24 has no fix, and its directed test fails (``make
-  bench-open``, ``restart``).
 - A slot's recall check compares the lease number only, so a recall from
   one home can reach a slot that holds another home's record under an
   equal number (runs/bench.rst, "The slot's recall check").

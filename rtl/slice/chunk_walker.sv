@@ -21,7 +21,11 @@ module chunk_walker (
 
     input  logic         head_valid,
     input  logic [95:0]  head_record,
+    input  logic [2:0]   ahead_valid,
+    input  logic [287:0] ahead_record,
+    output logic         head_attempt,
     output logic         head_pop,
+    output logic [1:0]   head_extra,
 
     output logic         walk_write,
     output logic [255:0] walk_record,
@@ -136,6 +140,37 @@ module chunk_walker (
     assign chunk_handle  = head_record[51:32];
     assign chunk_value   = head_record[31:0];
 
+    // ADDRESS RECORDS BEHIND THE HEAD
+    // Up to three address records of the head's packet that follow it are walked with it: adds,
+    // and a delete as the first of them behind a chunk other than an INIT. They are taken from the
+    // kinds and last bits alone, so the count is ready from the buffer's registers.
+    logic [3:1]  extra_fit;
+    logic [3:1]  extra_take;
+    logic [3:0]  extra_last;
+    logic [1:0]  extra_kind [1:3];
+    logic [5:0]  extra_tag_low [1:3];
+    logic [19:0] extra_handle [1:3];
+    logic        batch_last;
+
+    always_comb begin
+        extra_last[0] = chunk_last;
+        for (int i = 1; i < 4; i++) begin
+            extra_last[i]    = ahead_record[96*(i-1) + 94];
+            extra_kind[i]    = ahead_record[96*(i-1) + 86 +: 2];
+            extra_tag_low[i] = ahead_record[96*(i-1) + 88 +: 6];
+            extra_handle[i]  = ahead_record[96*(i-1) + 32 +: 20];
+        end
+        extra_fit[1] = ahead_valid[0] && !chunk_last
+                       && (extra_kind[1] == 2'd1 || (extra_kind[1] == 2'd2 && chunk_kind == 2'd0 && chunk_type != TYPE_INIT));
+        for (int i = 2; i < 4; i++) begin
+            extra_fit[i] = ahead_valid[i-1] && !extra_last[i-1] && extra_kind[i] == 2'd1;
+        end
+        extra_take = {extra_fit[3] && extra_fit[2] && extra_fit[1], extra_fit[2] && extra_fit[1], extra_fit[1]};
+        head_extra = 2'(extra_take[1]) + 2'(extra_take[2]) + 2'(extra_take[3]);
+        batch_last = extra_take[3] ? extra_last[3] : (extra_take[2] ? extra_last[2]
+                                                   : (extra_take[1] ? extra_last[1] : chunk_last));
+    end
+
     // WALK STATE
     logic         walking;
     logic         failed;
@@ -221,6 +256,56 @@ module chunk_walker (
         miss_reason = packet_mode[0] && packet_mode[1] ? REASON_NO_RECORD : REASON_NO_ASSOCIATION;
     end
 
+    // RESTARTS
+    // An INIT with a new tag on an ESTABLISHED association opens a restart entry for its key. The
+    // live tags stay in the record until the restart's COOKIE ECHO, which writes the entry's tags
+    // into it. Every packet of a key is walked in its index slice, so the entries live here.
+    localparam int RESTARTS = 4;
+
+    logic [RESTARTS-1:0] restart_valid;
+    logic [RESTARTS-1:0] restart_old;
+    logic [RESTARTS-1:0] restart_match;
+    logic [71:0]         restart_key [RESTARTS];
+    logic                restart_inbound [RESTARTS];
+    logic                restart_acked [RESTARTS];
+    logic [31:0]         restart_init_tag [RESTARTS];
+    logic [31:0]         restart_ack_tag [RESTARTS];
+    logic [1:0]          restart_epoch [RESTARTS];
+
+    logic [RESTARTS-1:0] restart_live;
+    logic [RESTARTS-1:0] restart_hit;
+    logic [RESTARTS-1:0] restart_repeats;
+    logic [RESTARTS-1:0] restart_acks;
+    logic [RESTARTS-1:0] restart_echoes;
+    logic [RESTARTS-1:0] restart_free;
+    logic                restart_init;
+    logic                restart_ack;
+    logic                restart_echo;
+    logic [31:0]         restart_echo_init_tag;
+    logic [31:0]         restart_echo_ack_tag;
+
+    always_comb begin
+        restart_echo_init_tag = 32'd0;
+        restart_echo_ack_tag  = 32'd0;
+        for (int e = 0; e < RESTARTS; e++) begin
+            restart_live[e]    = restart_valid[e] && !restart_old[e];
+            restart_hit[e]     = restart_live[e] && restart_match[e];
+            restart_repeats[e] = restart_hit[e] && restart_inbound[e] == inbound && chunk_value == restart_init_tag[e];
+            restart_acks[e]    = restart_hit[e] && restart_inbound[e] != inbound && vtag == restart_init_tag[e];
+            restart_echoes[e]  = restart_hit[e] && restart_inbound[e] == inbound && restart_acked[e]
+                                 && vtag == restart_ack_tag[e];
+            if (restart_echoes[e]) begin
+                restart_echo_init_tag = restart_echo_init_tag | restart_init_tag[e];
+                restart_echo_ack_tag  = restart_echo_ack_tag | restart_ack_tag[e];
+            end
+        end
+        restart_free = ~restart_live;
+        restart_init = state == ESTABLISHED && (restart_hit != '0 || restart_free != '0)
+                       && chunk_value != (inbound ? remote_tag : local_tag);
+        restart_ack  = chunk_type == TYPE_INIT_ACK && state == ESTABLISHED && vtag != 32'd0 && restart_acks != '0;
+        restart_echo = chunk_type == TYPE_COOKIE_ECHO && state == ESTABLISHED && vtag != 32'd0 && restart_echoes != '0;
+    end
+
     // RECORD CHECKS
     logic        address_record;
     logic [1:0]  address_context;
@@ -242,8 +327,10 @@ module chunk_walker (
 
     // Both tags are compared in parallel and the direction selects a result. A reflected tag is
     // refused before the tag rule matters, so the T bit stays out of the select.
+    // A side that no INIT or INIT ACK has named holds 0, and no valid tag is 0, so a packet tag of
+    // 0 matches neither side.
     assign reflected    = (chunk_type == TYPE_ABORT || chunk_type == TYPE_SHUTDOWN_COMPLETE) && chunk_flags[0];
-    assign tag_differs  = inbound ? vtag != local_tag : vtag != remote_tag;
+    assign tag_differs  = vtag == 32'd0 || (inbound ? vtag != local_tag : vtag != remote_tag);
 
     assign init_retransmit = (inbound ? state == INIT_IN && chunk_value == remote_tag
                                       : state == INIT_OUT && chunk_value == local_tag);
@@ -257,17 +344,17 @@ module chunk_walker (
         teardown   = 1'b0;
         case (chunk_type)
             TYPE_INIT: begin
-                state_ok = creating || init_retransmit;
+                state_ok = creating || init_retransmit || restart_init;
                 if (creating) begin
                     state_next = inbound ? INIT_IN : INIT_OUT;
                 end
             end
             TYPE_INIT_ACK: begin
-                state_ok   = inbound ? state == INIT_OUT : state == INIT_IN;
-                state_next = INIT_ACK;
+                state_ok   = (inbound ? state == INIT_OUT : state == INIT_IN) || restart_ack;
+                state_next = restart_ack ? state : INIT_ACK;
             end
             TYPE_COOKIE_ECHO: begin
-                state_ok   = state == INIT_ACK || state == COOKIE_ECHOED;
+                state_ok   = state == INIT_ACK || state == COOKIE_ECHOED || restart_echo;
                 state_next = COOKIE_ECHOED;
             end
             TYPE_COOKIE_ACK: begin
@@ -310,7 +397,8 @@ module chunk_walker (
                 check_reason = REASON_BAD_BUNDLING;
             end else if (chunk_length < minimum_length(chunk_type)) begin
                 check_reason = REASON_BAD_LENGTH;
-            end else if (chunk_type == TYPE_INIT ? vtag != 32'd0 : !reflected && tag_differs) begin
+            end else if (chunk_type == TYPE_INIT ? vtag != 32'd0
+                                                 : !reflected && tag_differs && !restart_ack && !restart_echo) begin
                 check_reason = REASON_BAD_TAG;
             end else if (reflected) begin
                 check_reason = REASON_T_BIT;
@@ -355,7 +443,24 @@ module chunk_walker (
         address_change = (inbound ? remote_change : local_change) && address_context == ADDRESS_APPLY;
     end
 
+    // CONTEXT AFTER THE HEAD
+    logic [1:0] context_next;
+
+    always_comb begin
+        if (chunk_kind != 2'd0) begin
+            context_next = address_context;
+        end else if (chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK) begin
+            context_next = (chunk_type == TYPE_INIT ? restart_init : restart_ack) ? ADDRESS_IGNORE : ADDRESS_APPLY;
+        end else if (chunk_type == TYPE_ASCONF) begin
+            context_next = chunk_value != serial ? ADDRESS_APPLY : ADDRESS_IGNORE;
+        end else begin
+            context_next = ADDRESS_NONE;
+        end
+    end
+
     // RECORD UPDATE
+    // The head's change and the address records' changes behind it are made as if the head passed,
+    // and the pass selects the result last, which keeps the checks off the handle logic.
     logic         pass;
     logic [255:0] updated;
 
@@ -363,57 +468,210 @@ module chunk_walker (
 
     always_comb begin
         updated = record;
-        if (pass) begin
-            updated[255:254] = epoch;
-            if (chunk_kind == 2'd0) begin
-                updated[66:64] = state_next;
-                if (chunk_type == TYPE_INIT && creating) begin
-                    updated[130:99]  = {key[15:0], key[31:16]};
-                    updated[150:131] = key_remote;
-                    updated[230:211] = key_local;
-                    updated[253:251] = 3'd0;
-                end
-                if ((chunk_type == TYPE_INIT && creating) || chunk_type == TYPE_INIT_ACK) begin
-                    if (inbound) begin
-                        updated[63:32] = chunk_value;
-                    end else begin
-                        updated[31:0] = chunk_value;
-                    end
-                end
-                if (chunk_type == TYPE_ASCONF) begin
-                    updated[98:67] = chunk_value;
-                end
-            end else if (address_change) begin
-                if (chunk_kind == 2'd1) begin
-                    if (inbound) begin
-                        // Written as a select per place: a variable part-select here comes out of
-                        // Yosys with a negative start, which Verilator simulates wrongly
-                        for (int i = 0; i < 4; i++) begin
-                            if (remote_last == 2'(i)) begin
-                                updated[151 + 20*i +: 20] = chunk_handle;
-                            end
-                        end
-                        updated[252:251] = remote_last + 2'd1;
-                    end else begin
-                        updated[231 +: 20] = chunk_handle;
-                        updated[253]       = 1'b1;
-                    end
+        updated[255:254] = epoch;
+        if (chunk_kind == 2'd0) begin
+            updated[66:64] = state_next;
+            if (chunk_type == TYPE_INIT && creating) begin
+                updated[130:99]  = {key[15:0], key[31:16]};
+                updated[150:131] = key_remote;
+                updated[230:211] = key_local;
+                updated[253:251] = 3'd0;
+            end
+            if ((chunk_type == TYPE_INIT && creating) || (chunk_type == TYPE_INIT_ACK && !restart_ack)) begin
+                if (inbound) begin
+                    updated[63:32] = chunk_value;
                 end else begin
-                    if (inbound) begin
-                        for (int i = 0; i < 4; i++) begin
-                            if (free_place == 2'(i)) begin
-                                updated[131 + 20*i +: 20] = remote_handle[remote_last];
-                            end
+                    updated[31:0] = chunk_value;
+                end
+            end
+            if (chunk_type == TYPE_COOKIE_ECHO && restart_echo) begin
+                if (inbound) begin
+                    updated[63:0] = {restart_echo_init_tag, restart_echo_ack_tag};
+                end else begin
+                    updated[63:0] = {restart_echo_ack_tag, restart_echo_init_tag};
+                end
+            end
+            if (chunk_type == TYPE_ASCONF) begin
+                updated[98:67] = chunk_value;
+            end
+        end else if (address_change) begin
+            if (chunk_kind == 2'd1) begin
+                if (inbound) begin
+                    // Written as a select per place: a variable part-select here comes out of
+                    // Yosys with a negative start, which Verilator simulates wrongly
+                    for (int i = 0; i < 4; i++) begin
+                        if (remote_last == 2'(i)) begin
+                            updated[151 + 20*i +: 20] = chunk_handle;
                         end
-                        updated[252:251] = remote_last - 2'd1;
-                    end else begin
-                        updated[211 +: 20] = local_handle[!free_place[0]];
-                        updated[253]       = 1'b0;
                     end
+                    updated[252:251] = remote_last + 2'd1;
+                end else begin
+                    updated[231 +: 20] = chunk_handle;
+                    updated[253]       = 1'b1;
+                end
+            end else begin
+                if (inbound) begin
+                    for (int i = 0; i < 4; i++) begin
+                        if (free_place == 2'(i)) begin
+                            updated[131 + 20*i +: 20] = remote_handle[remote_last];
+                        end
+                    end
+                    updated[252:251] = remote_last - 2'd1;
+                end else begin
+                    updated[211 +: 20] = local_handle[!free_place[0]];
+                    updated[253]       = 1'b0;
                 end
             end
         end
     end
+
+    // ADDRESS RECORDS BEHIND THE HEAD: CHECKS
+    logic [3:1] extra_fails;
+    logic [3:0] extra_reason [1:3];
+    logic [3:0] batch_reason;
+    logic [3:0] extra_pass;
+
+    // An address record behind the head passes when the head and every record before it pass
+    always_comb begin
+        for (int i = 1; i < 4; i++) begin
+            extra_fails[i]  = extra_take[i] && (extra_tag_low[i] != tag_low || context_next == ADDRESS_NONE);
+            extra_reason[i] = extra_tag_low[i] != tag_low ? REASON_TAG_MISMATCH : REASON_MALFORMED;
+        end
+        extra_pass[0] = 1'b1;
+        extra_pass[1] = extra_take[1] && !extra_fails[1];
+        extra_pass[2] = extra_pass[1] && extra_take[2] && !extra_fails[2];
+        extra_pass[3] = extra_pass[2] && extra_take[3] && !extra_fails[3];
+        batch_reason = check_reason;
+        for (int i = 3; i >= 1; i--) begin
+            if (check_reason == REASON_ACCEPTED && extra_fails[i]) begin
+                batch_reason = extra_reason[i];
+            end
+        end
+    end
+
+    // ADDRESS RECORDS BEHIND THE HEAD: HANDLES
+    // Each add is compared with the handles as the packet found them, corrected for the group's
+    // one add or delete before it, so that no compare waits for an update. An add that is present
+    // or repeats an earlier add of the group is ignored, and the others take the places after the
+    // sender's last handle in order while there is room. A delete behind the head follows a chunk
+    // that leaves the handles as they are. The changes are made as if the context applied them.
+    logic         head_add;
+    logic         head_delete;
+    logic         head_new;
+    logic [3:0]   extra_remote_at;
+    logic [1:0]   extra_local_at;
+    logic [3:0]   extra_sender_at;
+    logic [1:0]   extra_free_place;
+    logic         extra_delete;
+    logic         group_delete;
+    logic [19:0]  group_handle;
+    logic [3:1]   extra_remote_found;
+    logic [3:1]   extra_local_found;
+    logic [3:1]   extra_found;
+    logic [3:1]   extra_add;
+    logic [1:0]   extra_rank [1:3];
+    logic [2:0]   extra_place [1:3];
+    logic [1:0]   remote_count;
+    logic         local_count;
+    logic [2:0]   remote_after;
+    logic         extra_changed;
+    logic [255:0] walked_record;
+
+    assign head_add    = address_change && chunk_kind == 2'd1;
+    assign head_delete = address_change && chunk_kind == 2'd2;
+    assign head_new    = chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating;
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            extra_remote_at[k] = remote_handle[k] == extra_handle[1] && 2'(k) <= remote_last;
+        end
+        extra_local_at   = {local_handle[1] == extra_handle[1] && local_last, local_handle[0] == extra_handle[1]};
+        extra_sender_at  = inbound ? extra_remote_at : {2'b00, extra_local_at};
+        extra_free_place = 2'd0;
+        for (int k = 3; k >= 0; k--) begin
+            if (extra_sender_at[k]) begin
+                extra_free_place = 2'(k);
+            end
+        end
+        extra_delete = extra_pass[1] && extra_kind[1] == 2'd2
+                       && (inbound ? extra_remote_at != 4'd0 && remote_last != 2'd0 : extra_local_at != 2'd0 && local_last);
+        group_delete = head_delete || extra_delete;
+        group_handle = chunk_kind == 2'd0 ? extra_handle[1] : chunk_handle;
+
+        for (int i = 1; i < 4; i++) begin
+            extra_remote_found[i] = 1'b0;
+            for (int k = 0; k < 4; k++) begin
+                extra_remote_found[i] = extra_remote_found[i] || (remote_handle[k] == extra_handle[i] && 2'(k) <= remote_last);
+            end
+            extra_local_found[i] = local_handle[0] == extra_handle[i] || (local_handle[1] == extra_handle[i] && local_last);
+            if (head_new) begin
+                extra_found[i] = extra_handle[i] == (inbound ? key_remote : key_local);
+            end else begin
+                extra_found[i] = ((inbound ? extra_remote_found[i] : extra_local_found[i])
+                                  && !(group_delete && extra_handle[i] == group_handle))
+                                 || (head_add && extra_handle[i] == chunk_handle);
+            end
+            for (int j = 1; j < i; j++) begin
+                extra_found[i] = extra_found[i] || (extra_kind[j] == 2'd1 && extra_handle[i] == extra_handle[j]);
+            end
+            extra_add[i] = extra_pass[i] && extra_kind[i] == 2'd1 && !extra_found[i];
+        end
+        remote_count  = updated[252:251] - 2'(extra_delete);
+        local_count   = updated[253] && !extra_delete;
+        extra_rank[1] = 2'd0;
+        extra_rank[2] = 2'(extra_add[1]);
+        extra_rank[3] = 2'(extra_add[1]) + 2'(extra_add[2]);
+        for (int i = 1; i < 4; i++) begin
+            extra_place[i] = 3'(remote_count) + 3'd1 + 3'(extra_rank[i]);
+        end
+        remote_after  = 3'(remote_count) + 3'(extra_rank[3]) + 3'(extra_add[3]);
+        // A group that applies address records asks for a job whether or not they change a handle,
+        // which keeps the handle compares off the path to the job register. A job without a
+        // change sends no update.
+        extra_changed = pass && context_next == ADDRESS_APPLY && extra_pass[1];
+    end
+
+    logic [255:0] grouped;
+    logic [255:0] applied;
+
+    always_comb begin
+        grouped = updated;
+        if (extra_delete) begin
+            if (inbound) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (extra_free_place == 2'(k)) begin
+                        grouped[131 + 20*k +: 20] = remote_handle[remote_last];
+                    end
+                end
+            end else begin
+                grouped[211 +: 20] = local_handle[!extra_free_place[0]];
+            end
+        end
+        if (inbound) begin
+            for (int i = 1; i < 4; i++) begin
+                for (int place = 1; place < 4; place++) begin
+                    if (extra_add[i] && extra_place[i] == 3'(place)) begin
+                        grouped[131 + 20*place +: 20] = extra_handle[i];
+                    end
+                end
+            end
+            grouped[252:251] = remote_after > 3'd3 ? 2'd3 : remote_after[1:0];
+        end else begin
+            grouped[253] = local_count;
+            if (extra_add != 3'd0 && !local_count) begin
+                for (int i = 3; i >= 1; i--) begin
+                    if (extra_add[i]) begin
+                        grouped[231 +: 20] = extra_handle[i];
+                    end
+                end
+                grouped[253] = 1'b1;
+            end
+        end
+    end
+
+    // The records behind the head apply together or not at all, so their context selects last
+    assign applied       = context_next == ADDRESS_APPLY ? grouped : updated;
+    assign walked_record = pass ? applied : record;
 
     // COMMIT
     logic       created_all;
@@ -425,17 +683,19 @@ module chunk_walker (
 
     assign created_all = (first ? 1'b0 : created) || (pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating);
     assign torn_all    = (first ? 1'b0 : torn) || (pass && chunk_kind == 2'd0 && teardown);
-    assign changed_all = (first ? 1'b0 : changed) || (pass && address_change);
+    assign changed_all = (first ? 1'b0 : changed) || (pass && address_change) || extra_changed;
     assign job_needed  = walked && (created_all || torn_all || changed_all);
 
     // A job is taken with the last record, so the walk waits there while the job register is busy.
-    // The wait is decided from the changes that the walk has made or that the record would make if
-    // it passed, not from the record's checks, which keeps them off the path to the pop.
+    // The wait is decided from the changes that the walk has made or that its records could make if
+    // they passed, not from the records' checks or the handle compares, which keeps them off the
+    // path to the pop. An address record that turns out to change nothing may therefore wait.
     logic job_possible;
 
-    assign job_possible = walked && ((!first && (created || torn || changed)) || address_change
+    assign job_possible = walked && ((!first && (created || torn || changed))
+                                     || (address_record && address_context == ADDRESS_APPLY) || extra_take[1]
                                      || (chunk_kind == 2'd0 && ((chunk_type == TYPE_INIT && creating) || teardown && state_ok)));
-    assign consume      = ready && head_valid && !rehome && !(chunk_last && job_possible && !packet_job_room);
+    assign consume      = ready && head_valid && !rehome && !(batch_last && job_possible && !packet_job_room);
 
     always_comb begin
         if (!first && failed) begin
@@ -443,14 +703,14 @@ module chunk_walker (
         end else if (!walked) begin
             reason_all = miss_reason;
         end else begin
-            reason_all = check_reason;
+            reason_all = batch_reason;
         end
     end
 
     assign head_pop        = consume;
     assign walk_write      = consume && walked;
-    assign walk_record     = updated;
-    assign walk_done       = consume && chunk_last;
+    assign walk_record     = walked_record;
+    assign walk_done       = consume && batch_last;
     assign walk_job        = job_needed;
     assign walk_job_kind   = torn_all ? JOB_TEARDOWN : (created_all ? JOB_NEW : JOB_CHANGE);
     assign walk_job_old    = snapshot;
@@ -465,13 +725,13 @@ module chunk_walker (
         if (!rst_n) begin
             walking <= 1'b0;
         end else if (consume) begin
-            walking <= !chunk_last;
+            walking <= !batch_last;
         end
     end
 
     always_ff @(posedge clk) begin
         if (consume) begin
-            failed        <= !walked || (!first && failed) || check_reason != REASON_ACCEPTED;
+            failed        <= !walked || (!first && failed) || batch_reason != REASON_ACCEPTED;
             failed_reason <= reason_all;
             missing       <= !walked;
             chunk_seen    <= (!first && chunk_seen) || chunk_kind == 2'd0;
@@ -479,16 +739,100 @@ module chunk_walker (
             created       <= created_all;
             torn          <= torn_all;
             changed       <= changed_all;
-            if (chunk_kind == 2'd0) begin
-                if (chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK) begin
-                    address_mode <= ADDRESS_APPLY;
-                end else if (chunk_type == TYPE_ASCONF) begin
-                    address_mode <= chunk_value != serial ? ADDRESS_APPLY : ADDRESS_IGNORE;
-                end else begin
-                    address_mode <= ADDRESS_NONE;
-                end
+            address_mode  <= context_next;
+        end
+    end
+
+    // RESTART ENTRIES
+    // A restart INIT takes its key's entry, or else the lowest free one, unless it repeats the
+    // entry's INIT. The entry of a key is dropped when the restart's COOKIE ECHO, a teardown or a
+    // new association's INIT passes on it.
+    logic                restart_write_init;
+    logic                restart_write_ack;
+    logic                restart_clear;
+    logic [RESTARTS-1:0] restart_pick;
+    logic [RESTARTS-1:0] restart_target;
+
+    assign restart_write_init = consume && pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && restart_init
+                                && restart_repeats == '0;
+    assign restart_write_ack  = consume && pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT_ACK && restart_ack;
+    assign restart_clear      = consume && pass && chunk_kind == 2'd0
+                                && ((chunk_type == TYPE_COOKIE_ECHO && restart_echo) || teardown || head_new);
+
+    always_comb begin
+        restart_pick = '0;
+        for (int e = RESTARTS - 1; e >= 0; e--) begin
+            if (restart_free[e]) begin
+                restart_pick = RESTARTS'(1) << e;
+            end
+        end
+        restart_target = restart_hit != '0 ? restart_hit : restart_pick;
+    end
+
+    for (genvar e = 0; e < RESTARTS; e++) begin : g_restart
+        logic init_clock;
+        logic ack_clock;
+
+        clock_gate u_init_gate (
+            .clk       (clk),
+            .enable    (restart_write_init && restart_target[e]),
+            .scan_en   (scan_en),
+            .gated_clk (init_clock)
+        );
+
+        clock_gate u_ack_gate (
+            .clk       (clk),
+            .enable    ((restart_write_init && restart_target[e]) || (restart_write_ack && restart_acks[e])),
+            .scan_en   (scan_en),
+            .gated_clk (ack_clock)
+        );
+
+        // Held in the generate block, so that synthesis does not take the entries for a memory
+        logic [71:0] entry_key;
+        logic        entry_inbound;
+        logic [31:0] entry_init_tag;
+        logic        entry_acked;
+        logic [31:0] entry_ack_tag;
+        logic [1:0]  entry_epoch;
+
+        always_ff @(posedge init_clock) begin
+            entry_key      <= key;
+            entry_inbound  <= inbound;
+            entry_init_tag <= chunk_value;
+        end
+
+        always_ff @(posedge ack_clock) begin
+            entry_acked   <= restart_write_ack;
+            entry_ack_tag <= chunk_value;
+            entry_epoch   <= epoch;
+        end
+
+        assign restart_key[e]      = entry_key;
+        assign restart_inbound[e]  = entry_inbound;
+        assign restart_init_tag[e] = entry_init_tag;
+        assign restart_acked[e]    = entry_acked;
+        assign restart_ack_tag[e]  = entry_ack_tag;
+        assign restart_epoch[e]    = entry_epoch;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                restart_valid[e] <= 1'b0;
+            end else if (restart_clear && restart_hit[e]) begin
+                restart_valid[e] <= 1'b0;
+            end else if (restart_write_init && restart_target[e]) begin
+                restart_valid[e] <= 1'b1;
+            end
+        end
+
+        // An entry ages out two epochs after its last write. The age is registered to keep the
+        // epoch's subtraction off the checks, so a write clears it at once.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                restart_old[e] <= 1'b0;
+            end else if ((restart_write_init && restart_target[e]) || (restart_write_ack && restart_acks[e])) begin
+                restart_old[e] <= 1'b0;
             end else begin
-                address_mode <= address_context;
+                restart_old[e] <= 2'(epoch - restart_epoch[e]) >= 2'd2;
             end
         end
     end
@@ -496,23 +840,53 @@ module chunk_walker (
     // DESCRIPTOR LOADS
     // The head packet's descriptor is held here once loaded, and the next packet's is loaded with
     // the head packet's last record.
-    logic desc_clock;
+    logic         desc_clock;
+    logic         desc_load;
+    logic [118:0] desc_next;
+
+    assign desc_load = consume ? batch_last : !desc_ready;
+    assign desc_next = desc_ready ? packet_next_desc : packet_desc;
 
     clock_gate u_desc_gate (
         .clk       (clk),
-        .enable    (consume ? chunk_last : !desc_ready),
+        .enable    (desc_load),
         .scan_en   (scan_en),
         .gated_clk (desc_clock)
     );
 
     always_ff @(posedge desc_clock) begin
-        desc <= desc_ready ? packet_next_desc : packet_desc;
+        desc <= desc_next;
+    end
+
+    // RESTART KEY MATCHES
+    // Each entry's key is compared with the descriptor as it loads, so that the checks see a
+    // registered match. An entry written for the head packet takes its key.
+    logic                next_same_key;
+    logic [RESTARTS-1:0] restart_next_match;
+    logic [RESTARTS-1:0] restart_written;
+
+    always_comb begin
+        next_same_key = desc_next[71:0] == key;
+        for (int e = 0; e < RESTARTS; e++) begin
+            restart_next_match[e] = restart_key[e] == desc_next[71:0];
+            restart_written[e]    = restart_write_init && restart_target[e];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < RESTARTS; e++) begin
+            if (desc_load) begin
+                restart_match[e] <= restart_written[e] ? next_same_key : restart_next_match[e];
+            end else if (restart_written[e]) begin
+                restart_match[e] <= 1'b1;
+            end
+        end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             desc_ready <= 1'b0;
-        end else if (consume && chunk_last) begin
+        end else if (consume && batch_last) begin
             desc_ready <= packet_next_valid;
         end else begin
             desc_ready <= desc_ready || packet_valid;
@@ -536,9 +910,10 @@ module chunk_walker (
     logic         snapshot_clock;
 
     assign attempt       = ready && head_valid;
-    assign keep_updated  = !chunk_last || packet_next_same;
-    assign record_next   = attempt ? (keep_updated ? updated : packet_next_record) : packet_record;
-    assign snapshot_load = consume ? chunk_last : !record_ready && !(walking && (created || torn || changed));
+    assign head_attempt  = attempt;
+    assign keep_updated  = !batch_last || packet_next_same;
+    assign record_next   = attempt ? (keep_updated ? walked_record : packet_next_record) : packet_record;
+    assign snapshot_load = consume ? batch_last : !record_ready && !(walking && (created || torn || changed));
 
     always_ff @(posedge clk) begin
         record <= record_next;

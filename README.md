@@ -256,7 +256,7 @@ count. Other targets:
     make gds LEVEL=sat_top         # the top to GDS, building the partition first
     make signoff                   # both levels to GDS, signoff run on each, then make own-checks
     make own-checks                # scan shift, four-state reset, flat timing, layout and clock figures
-    make bench-open                # directed runs of behaviour not yet built (expected to fail)
+    make bench-open                # directed runs of design review cases 24 and 26 (26 is not built and fails)
     make check-floorplan           # floorplan and scan targets on a placed database
     make coverage                  # line and branch coverage of the RTL per level, 90% needed (in make ci)
     make model                     # the Murphi models of the record lease protocol
