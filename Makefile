@@ -259,13 +259,18 @@ FORCE:
 SIGNOFF_CORES ?= 8
 SIGNOFF_RUN := signoff run -j $(SIGNOFF_CORES)
 
-.PHONY: ci ci-function ci-mutants ci-early ci-floorplan pictures
+.PHONY: ci ci-function ci-eco ci-mutants ci-early ci-floorplan pictures
 
-ci: ci-function ci-mutants ci-early ci-floorplan coverage
+ci: ci-function ci-eco ci-mutants ci-early ci-floorplan coverage
 
 ci-function:
 	$(SIGNOFF_RUN) signoff/sat_slice.toml --only lock,design,bench --out build/ci/sat_slice_function
 	$(SIGNOFF_RUN) signoff/sat_top.toml --only lock,design,bench --out build/ci/sat_top_function
+
+# The ECO's patched copy passes the bench with the ECO's rule.
+ci-eco: eco-source
+	$(SIGNOFF_RUN) signoff/sat_slice_eco.toml --only lock,design,bench --out build/ci/sat_slice_eco_function
+	$(SIGNOFF_RUN) signoff/sat_top_eco.toml --only lock,design,bench --out build/ci/sat_top_eco_function
 
 ci-mutants:
 	$(SIGNOFF_RUN) signoff/sat_slice.toml --only mutants --out build/ci/sat_slice_mutants
@@ -314,6 +319,9 @@ pictures:
 # PROTOCOL MODELS
 # The Murphi models of the record lease protocol, outside CI.
 -include model/model.mk
+
+# ECO OF REQUIREMENT 7
+-include eco/eco.mk
 
 # DIRECTED RUNS OUTSIDE THE BENCH
 -include tb/bench.mk
