@@ -247,7 +247,7 @@ is that of the first record that failed.
      - unknown type whose two upper bits are 00 or 01
    * - 7
      - ``t_bit``
-     - ABORT or SHUTDOWN COMPLETE with the T bit set
+     - ABORT or SHUTDOWN COMPLETE with the T bit set (frozen design only)
    * - 8
      - ``init_collision``
      - an INIT on a live association that is neither a retransmission nor
@@ -294,6 +294,12 @@ nothing. A new record holds 0 in both tags, and SCTP never gives tag 0, so
 an expected tag of 0 refuses every packet with ``bad_tag``. The INIT ACK
 and COOKIE ECHO of a restart carry the restart's tags instead (see
 "Restart").
+
+The ECO design (the patch in ``eco/``) changes one rule. There an ABORT or
+SHUTDOWN COMPLETE with the T bit set must carry the sender's own tag, ``R``
+for an inbound packet and ``L`` for an outbound one (the SCTP
+specification, section 8.5.1, rules B and C), and is otherwise refused
+with ``bad_tag``. The ECO design never gives ``t_bit``.
 
 **Bundling.** INIT, INIT ACK and SHUTDOWN COMPLETE must be the packet's
 only chunk. Address records after them do not count as chunks. The rule
