@@ -64,20 +64,14 @@ module record_home (
         return distance != 7'd0 && !distance[6];
     endfunction
 
-    // Waiter entries are addressed by requesting slice and slot
+    // Waiter entries are addressed by requesting slot and slice. Slots 0 to 9 fill entries 0 to
+    // 39, and the owner is read back from the entry number without arithmetic.
     function automatic logic [5:0] waiter_id(input logic [1:0] slice, input logic [3:0] slot);
-        return {1'b0, slice, 3'b000} + {3'b000, slice, 1'b0} + {2'b00, slot};
+        return {slot, slice};
     endfunction
 
     function automatic logic [5:0] waiter_owner(input logic [5:0] id);
-        if (id >= 6'd30) begin
-            return {2'd3, 4'(id - 6'd30)};
-        end else if (id >= 6'd20) begin
-            return {2'd2, 4'(id - 6'd20)};
-        end else if (id >= 6'd10) begin
-            return {2'd1, 4'(id - 6'd10)};
-        end
-        return {2'd0, id[3:0]};
+        return {id[1:0], id[5:2]};
     endfunction
 
     // Response bits 32:0, the record above them is added where a grant carries it
