@@ -132,6 +132,7 @@ module record_home (
 
     // SCRUBBER
     logic [8:0]   scrub_pointer;
+    logic         scrub_allocated;     // allocated[scrub_pointer]
     logic         scrub_reading;
     logic [8:0]   scrub_read_index;
     logic [1:0]   epoch_counter;
@@ -237,6 +238,12 @@ module record_home (
     logic [7:0]       lease_named1;
     logic [LOCKS-1:0] current_match1;
 
+    // Only holds and fetches read their map bit, so its index skips the hand-off and release
+    // sources and the scrubber
+    logic [8:0]       request_index1;
+
+    assign request_index1 = hold_request_valid ? hold_request_index : fetch_data[16:8];
+
     assign lease_named1 = handoff_valid ? handoff_lease : hold_release_lease;
 
     always_comb begin
@@ -249,7 +256,7 @@ module record_home (
         end
         hit1 = match1 != '0;
 
-        allocated1 = allocated[index1];
+        allocated1 = allocated[request_index1];
         for (int k = 0; k < BUFFER; k++) begin
             buffer_match[k] = buffer_valid[k] && buffer_index[k] == index1;
         end
@@ -554,11 +561,11 @@ module record_home (
     // bank is a write there
     assign scrub_consider = !candidate1 && !reread2 && !scrub_valid && !scrub_reading
                             && !bank_pending[scrub_pointer[0]];
-    // The scrubber reads an allocated record from its own map read and keeps the result only
+    // The scrubber reads an allocated record from its own map bit and keeps the result only
     // without a lock or buffered write, so the lock lookup stays off the macro enable.
     logic scrub_fetch;
 
-    assign scrub_fetch    = scrub_consider && allocated[scrub_pointer];
+    assign scrub_fetch    = scrub_consider && scrub_allocated;
     assign scrub_read     = scrub_fetch && !hit1 && !bypass1;
 
     always_comb begin
@@ -1078,12 +1085,40 @@ module record_home (
     end
 
     // ALLOCATION MAP UPDATE
+    logic       map_write;
+    logic [8:0] scrub_ahead;
+    logic       scrub_here_next;
+    logic       scrub_ahead_next;
+
+    assign map_write   = execute2 && (allocate_now || free_now);
+    assign scrub_ahead = scrub_pointer + 9'd1;
+
+    // The scrubber's map bit is kept a cycle ahead, for the pointer held and the pointer advanced,
+    // so the 512-way map read stays off the macro enable. The lane's free wins over the request
+    // lane's write, as in the map itself.
+    always_comb begin
+        scrub_here_next = scrub_allocated;
+        if (map_write && holder_index == scrub_pointer) begin
+            scrub_here_next = allocate_now;
+        end
+        if (write_free_now && write_index2 == scrub_pointer) begin
+            scrub_here_next = 1'b0;
+        end
+        scrub_ahead_next = allocated[scrub_ahead];
+        if (map_write && holder_index == scrub_ahead) begin
+            scrub_ahead_next = allocate_now;
+        end
+        if (write_free_now && write_index2 == scrub_ahead) begin
+            scrub_ahead_next = 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             allocated  <= '0;
             map_settle <= 2'd0;
         end else begin
-            if (execute2 && (allocate_now || free_now)) begin
+            if (map_write) begin
                 allocated[holder_index] <= allocate_now;
             end
             if (write_free_now) begin
@@ -1157,13 +1192,17 @@ module record_home (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            scrub_pointer <= 9'd0;
-            scrub_reading <= 1'b0;
+            scrub_pointer   <= 9'd0;
+            scrub_allocated <= 1'b0;
+            scrub_reading   <= 1'b0;
             scrub_valid   <= 1'b0;
             epoch_counter <= 2'd0;
         end else begin
             if (scrub_consider) begin
-                scrub_pointer <= scrub_pointer + 9'd1;
+                scrub_pointer   <= scrub_ahead;
+                scrub_allocated <= scrub_ahead_next;
+            end else begin
+                scrub_allocated <= scrub_here_next;
             end
             scrub_reading <= scrub_read;
             if (scrub_reading && scrub_aged) begin
