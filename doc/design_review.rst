@@ -7,8 +7,9 @@ resets, and the area, pin, timing and power budgets. A second reading of
 the plan added cases 21 to 26, the cycle-level model of the lease
 protocol found case 27, and a measurement of one slice on the RTL found
 case 28. Case 29 is the hazard of the open index entries that fix case
-26, and case 30 is the latency of address records found by the
-workload's latency figure. Each row gives the failing case, its
+26, case 30 is the latency of address records found by the workload's
+latency figure, and case 31 is the hazard of the home's queue writes,
+which were moved a cycle late for timing. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow's stages, and "model" names the Murphi
@@ -260,3 +261,17 @@ models of the record lease protocol.
        records of its packet behind it: adds, and a delete first behind a
        chunk other than an INIT. Credits return one a cycle.
      - none in the testbench yet
+   * - 31
+     - The home writes a queue head and the waiter links in the cycle
+       after the grant, insert or drain step that changes them. An
+       operation on the same record in that cycle would read the old
+       head or links: a second grant to the waiter just granted, or an
+       insert linked at its old place.
+     - serious
+     - None needed. The second stage takes no operation on a record
+       that it or the follow-up register holds, so the next one on that
+       record reaches it two cycles later. A drain follows only a release
+       or write-back, which changes no link, and reads its own position.
+       The waiter's record, ``seq`` and valid bit are still written at
+       once, because inserts for other records compare them.
+     - ``contention``, ``mixed``

@@ -210,6 +210,19 @@ home takes a fetch and a write-back in every cycle.
   meets the write-back of its record is therefore taken after it, and a
   recall for a waiter that arrives during the read leaves after the grant.
 
+A queue head and the waiter links are written in the cycle after the
+operation that changes them (a grant to a waiter, an insert or a drain
+step), from registers that it loads, so the head reduction and the search
+for the new waiter's place end in registers rather than in the write
+enables of every entry.
+The waiter's own entry (record and ``seq``) and its valid bit are written
+in the operation's cycle, because an insert for another record compares
+them. Only the second stage reads a head or a link for its own record, and
+by the rule above the next operation on that record reaches the second
+stage two cycles after the last one at the earliest. A drain reads the
+links from the follow-up register's position in the queue, and starts
+only from a release or write-back, which changes no link.
+
 The record of a write-back, unless the write-back frees it, is stored into
 a free entry of the three-entry write buffer in the cycle it is taken, and
 the entry is reserved until the lease check. A current record is written

@@ -733,20 +733,25 @@ module record_home (
     end
 
     // QUEUE HEAD FOR HAND-OFF AND DRAIN
+    // Stage 2 pops its entry's head and a drain the follow-up's own, each through its own select
     logic [5:0] pop_entry;
     logic [5:0] pop_waiter;
-    logic [5:0] pop_owner;
-    logic       pop_last;
-    logic [5:0] pop_next;
-    logic [6:0] pop_next_seq;
+    logic [5:0] head_owner2;
+    logic       head_last2;
+    logic [6:0] head_next_seq2;
+    logic [5:0] drain_owner;
+    logic       drain_last;
+    logic [5:0] drain_next;
 
     always_comb begin
-        pop_entry    = followup_valid ? followup_entry : entry2;
-        pop_waiter   = followup_valid ? followup_head : head2;
-        pop_owner    = waiter_owner(pop_waiter);
-        pop_last     = waiter_tail[pop_waiter];
-        pop_next     = waiter_next[pop_waiter];
-        pop_next_seq = waiter_next_seq[pop_waiter];
+        pop_entry      = followup_valid ? followup_entry : entry2;
+        pop_waiter     = followup_valid ? followup_head : head2;
+        head_owner2    = waiter_owner(head2);
+        head_last2     = waiter_tail[head2];
+        head_next_seq2 = waiter_next_seq[head2];
+        drain_owner    = waiter_owner(followup_head);
+        drain_last     = waiter_tail[followup_head];
+        drain_next     = waiter_next[followup_head];
     end
 
     // STAGE 2 ACTIONS
@@ -786,9 +791,9 @@ module record_home (
                     end else begin
                         grant_waiter = 1'b1;
                         carry2       = 1'b1;
-                        start_recall = !pop_last;
+                        start_recall = !head_last2;
                         respond2     = 1'b1;
-                        response2    = response(pop_owner[5:4], RESPONSE_GRANT, pop_owner[3:0], index2,
+                        response2    = response(head_owner2[5:4], RESPONSE_GRANT, head_owner2[3:0], index2,
                                                 next_lease, 7'd0, 1'b0);
                     end
                 end
@@ -832,8 +837,8 @@ module record_home (
         response_data[288:33] = record2 & {256{!followup_valid && carry2}};
         if (followup_valid) begin
             if (followup_drain) begin
-                response_data[32:0] = response(pop_owner[5:4], RESPONSE_UNASSIGNED, pop_owner[3:0], followup_index,
-                                               lease_counter, 7'd0, 1'b0);
+                response_data[32:0] = response(drain_owner[5:4], RESPONSE_UNASSIGNED, drain_owner[3:0],
+                                               followup_index, lease_counter, 7'd0, 1'b0);
             end else begin
                 response_data[32:0] = response(followup_slice, RESPONSE_RECALL, followup_slot, followup_index,
                                                followup_lease, followup_seq, 1'b0);
@@ -864,7 +869,7 @@ module record_home (
                 lease_counter <= next_lease;
             end
             lock_count <= lock_count + 6'(execute2 && grant_new) - 6'(execute2 && lock_remove)
-                          - 6'(drain_step && pop_last) - 6'(write_remove);
+                          - 6'(drain_step && drain_last) - 6'(write_remove);
             // The write-back lane's entry differs from every entry that the request lane or the
             // follow-up changes, since their records differ
             for (int i = 0; i < LOCKS; i++) begin
@@ -883,11 +888,11 @@ module record_home (
                 lock_waiting[entry2] <= 1'b1;
             end
             if (execute2 && grant_waiter) begin
-                lock_waiting[entry2] <= !pop_last;
+                lock_waiting[entry2] <= !head_last2;
             end
             if (drain_step) begin
-                lock_waiting[followup_entry] <= !pop_last;
-                if (pop_last) begin
+                lock_waiting[followup_entry] <= !drain_last;
+                if (drain_last) begin
                     lock_valid[followup_entry] <= 1'b0;
                 end
             end
@@ -904,13 +909,31 @@ module record_home (
     logic [5:0] head_next;
     logic [6:0] head_next_seq;
 
+    // LATE QUEUE WRITES
+    // Queue heads and waiter links are written a cycle after the operation, from registers. The
+    // next operation on the same record reaches stage 2 two cycles later at the earliest, and a
+    // drain reads its own register, so nothing reads them in between. Waiter entries and their
+    // valid bits are still written at once, since other records' inserts compare them.
+    logic               head_late;
+    logic [5:0]         head_late_entry;
+    logic               head_late_insert;
+    logic [5:0]         head_late_waiter;
+    logic [5:0]         late_new_waiter;
+    logic [6:0]         late_seq;
+    logic               link_late;
+    logic               link_late_after;
+    logic [WAITERS-1:0] link_late_predecessor;
+    logic [5:0]         link_late_head;
+    logic [6:0]         link_late_head_seq;
+    logic               link_late_tail;
+
     always_comb begin
         holder_write = execute2 && (grant_new || grant_waiter);
         holder_entry = grant_new ? free_entry : entry2;
         holder_index = allocate_now ? free_index : index2;
         if (grant_waiter) begin
-            holder_slice = pop_owner[5:4];
-            holder_slot  = pop_owner[3:0];
+            holder_slice = head_owner2[5:4];
+            holder_slot  = head_owner2[3:0];
         end else if (op2 == OP_HOLD) begin
             holder_slice = cfg_slice_id;
             holder_slot  = SEQUENCER_SLOT;
@@ -918,9 +941,35 @@ module record_home (
             holder_slice = slice2;
             holder_slot  = slot2;
         end
-        head_write    = (execute2 && (grant_waiter || (waiter_insert && new_head))) || drain_step;
-        head_next     = waiter_insert ? new_waiter : pop_next;
-        head_next_seq = waiter_insert ? seq2 : pop_next_seq;
+        head_write   = (execute2 && (grant_waiter || (waiter_insert && new_head))) || drain_step;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head_late <= 1'b0;
+            link_late <= 1'b0;
+        end else begin
+            head_late <= head_write;
+            link_late <= execute2 && waiter_insert;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        late_new_waiter       <= new_waiter;
+        late_seq              <= seq2;
+        head_late_entry       <= pop_entry;
+        head_late_insert      <= waiter_insert;
+        head_late_waiter      <= pop_waiter;
+        link_late_after       <= !new_head;
+        link_late_predecessor <= predecessor;
+        link_late_head        <= head2;
+        link_late_head_seq    <= head_seq2;
+        link_late_tail        <= !waiting2;
+    end
+
+    always_comb begin
+        head_next     = head_late_insert ? late_new_waiter : waiter_next[head_late_waiter];
+        head_next_seq = head_late_insert ? late_seq : waiter_next_seq[head_late_waiter];
     end
 
     // A hand-off rewrites the entry's own index, which equals index2
@@ -937,7 +986,7 @@ module record_home (
 
         clock_gate u_head_gate (
             .clk       (clk),
-            .enable    (head_write && pop_entry == 6'(i)),
+            .enable    (head_late && head_late_entry == 6'(i)),
             .scan_en   (scan_en),
             .gated_clk (head_clock)
         );
@@ -977,32 +1026,33 @@ module record_home (
             if (execute2 && waiter_insert) begin
                 waiter_valid[new_waiter] <= 1'b1;
             end
-            if ((execute2 && grant_waiter) || drain_step) begin
-                waiter_valid[pop_waiter] <= 1'b0;
+            if (execute2 && grant_waiter) begin
+                waiter_valid[head2] <= 1'b0;
+            end
+            if (drain_step) begin
+                waiter_valid[followup_head] <= 1'b0;
             end
         end
     end
 
     // The new waiter takes the link of its predecessor, or the old head, and the predecessor links to it
-    logic       link_after;
     logic [5:0] link_next;
     logic [6:0] link_next_seq;
     logic       link_tail;
 
     always_comb begin
-        link_after = !new_head;
-        if (new_head) begin
-            link_next     = head2;
-            link_next_seq = head_seq2;
-            link_tail     = !waiting2;
+        if (!link_late_after) begin
+            link_next     = link_late_head;
+            link_next_seq = link_late_head_seq;
+            link_tail     = link_late_tail;
         end else begin
             link_next     = 6'd0;
             link_next_seq = 7'd0;
             link_tail     = 1'b0;
             for (int j = 0; j < WAITERS; j++) begin
-                link_next     = link_next | (waiter_next[j] & {6{predecessor[j]}});
-                link_next_seq = link_next_seq | (waiter_next_seq[j] & {7{predecessor[j]}});
-                link_tail     = link_tail | (waiter_tail[j] && predecessor[j]);
+                link_next     = link_next | (waiter_next[j] & {6{link_late_predecessor[j]}});
+                link_next_seq = link_next_seq | (waiter_next_seq[j] & {7{link_late_predecessor[j]}});
+                link_tail     = link_tail | (waiter_tail[j] && link_late_predecessor[j]);
             end
         end
     end
@@ -1012,7 +1062,7 @@ module record_home (
         logic link_clock;
         logic predecessor_here;
 
-        assign predecessor_here = link_after && predecessor[j];
+        assign predecessor_here = link_late_after && link_late_predecessor[j];
 
         clock_gate u_entry_gate (
             .clk       (clk),
@@ -1023,7 +1073,7 @@ module record_home (
 
         clock_gate u_link_gate (
             .clk       (clk),
-            .enable    (execute2 && waiter_insert && (new_waiter == 6'(j) || predecessor_here)),
+            .enable    (link_late && (late_new_waiter == 6'(j) || predecessor_here)),
             .scan_en   (scan_en),
             .gated_clk (link_clock)
         );
@@ -1041,8 +1091,8 @@ module record_home (
 
         always_ff @(posedge link_clock) begin
             if (predecessor_here) begin
-                next     <= new_waiter;
-                next_seq <= seq2;
+                next     <= late_new_waiter;
+                next_seq <= late_seq;
                 tail     <= 1'b0;
             end else begin
                 next     <= link_next;
@@ -1064,7 +1114,7 @@ module record_home (
             followup_valid <= 1'b0;
         end else if (execute2 && (start_drain || start_recall)) begin
             followup_valid <= 1'b1;
-        end else if (followup_execute && (!followup_drain || pop_last)) begin
+        end else if (followup_execute && (!followup_drain || drain_last)) begin
             followup_valid <= 1'b0;
         end
     end
@@ -1075,12 +1125,12 @@ module record_home (
             followup_entry <= entry2;
             followup_head  <= head2;
             followup_index <= index2;
-            followup_slice <= pop_owner[5:4];
-            followup_slot  <= pop_owner[3:0];
+            followup_slice <= head_owner2[5:4];
+            followup_slot  <= head_owner2[3:0];
             followup_lease <= next_lease;
-            followup_seq   <= pop_next_seq;
+            followup_seq   <= head_next_seq2;
         end else if (drain_step) begin
-            followup_head <= pop_next;
+            followup_head <= drain_next;
         end
     end
 
