@@ -1,13 +1,11 @@
 # OPEN BEHAVIOUR
-# Directed runs of behaviour that the design does not have yet: one slice at
-# one packet a cycle, a tag that no INIT has named, the latency of packets
-# with address records, an association restart beside the live association
-# and an INIT retried to a second local address. Each is expected to fail
-# until the design has the behaviour, and none is a run of the sign-off
-# bench.
+# One slice at one packet a cycle of distinct associations, in three
+# placements of keys and records. The sign-off bench has no run to spare
+# for it, and its workload run measures the same rate as the figure
+# one_slice_packets_per_kcycle.
 
 OPEN_BUILD ?= build/bench_open
-OPEN_TESTS := one_slice unnamed_tag address_latency restart init_retry
+OPEN_TESTS := one_slice
 OPEN_JOBS ?= 1
 KIT_FAKERAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 OPEN_SOURCES := $(wildcard tb/cells/*.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv) tb/sat_ref_model.sv tb/sat_tb.sv

@@ -67,11 +67,20 @@ package sat_ref_model;
     logic [2:0]       remote_count;
     logic [1:0][19:0] local_handles;
     logic [1:0]       local_count;
-    logic [1:0]       restart_phase;              // 0 none, 1 INIT seen, 2 INIT ACK seen
-    logic             restart_inbound;            // direction of the restart's INIT
-    logic [31:0]      restart_local_tag;
-    logic [31:0]      restart_remote_tag;
   } association_t;
+
+  // RESTART ENTRY
+  typedef struct packed {
+    logic             valid;
+    logic [71:0]      key;
+    logic             inbound;                    // direction of the restart's INIT
+    logic [31:0]      init_tag;                   // initiate tag of the INIT
+    logic             answered;                   // INIT ACK seen
+    logic [31:0]      answer_tag;                 // initiate tag of the INIT ACK
+    logic [1:0]       epoch;
+  } restart_entry_t;
+
+  localparam int RESTART_ENTRIES = 4;
 
   function automatic logic [9:0] key_hash(logic [71:0] key);
     logic [79:0] padded;
@@ -140,6 +149,7 @@ package sat_ref_model;
     int          set_id;
     bit          insert;
     int          status;
+    bit          confirm;                     // answer not counted
   endclass
 
   // PACKET
@@ -250,6 +260,10 @@ package sat_ref_model;
     bit           index_valid[1024][4];
     logic [71:0]  index_key[1024][4];
     int           index_association[1024][4];
+    bit           index_open[1024][4];
+    logic [31:0]  index_tag[1024][4];         // handshake tag of an open entry
+    restart_entry_t restarts[4][RESTART_ENTRIES];
+    logic [1:0]   epoch;
     bit           allocated[2048];
     association_t store[2048];
     bit [1:0]     tag_known[2048];            // bit 0 local tag written, bit 1 remote tag written
@@ -261,22 +275,20 @@ package sat_ref_model;
     longint unsigned store_full;
     longint unsigned scrub_teardown;
 
-    // Rules of behaviour that the design does not have yet, off in the
-    // sign-off runs
-    bit              restart_rule = 0;            // an INIT with a new tag restarts an established association
-    bit              provisional_entries = 0;     // an entry of an association that has seen only its INIT gives way
-
     // Rule of the ECO design, off for the frozen design
     bit              reflected_tag_rule = 0;      // ABORT and SHUTDOWN COMPLETE with the T bit carry the sender's own tag
 
     // undo journal for a trial walk
     typedef struct {
-      int           what;                     // 0 index entry, 1 record
+      int           what;                     // 0 index entry, 1 record, 2 restart entry
       int           position;
       int           way;
       bit           valid;
       logic [71:0]  key;
       int           association;
+      bit           open;
+      logic [31:0]  tag;
+      restart_entry_t restart;
       bit           was_allocated;
       association_t record;
       bit [1:0]     known;
@@ -294,7 +306,12 @@ package sat_ref_model;
         index_valid[s][w] = 0;
         index_key[s][w] = '0;
         index_association[s][w] = -1;
+        index_open[s][w] = 0;
+        index_tag[s][w] = '0;
       end
+      foreach (restarts[s, e])
+        restarts[s][e] = '0;
+      epoch = 0;
       foreach (allocated[a]) begin
         allocated[a] = 0;
         tag_known[a] = 2'b00;
@@ -342,6 +359,10 @@ package sat_ref_model;
           index_valid[entry.position][entry.way] = entry.valid;
           index_key[entry.position][entry.way] = entry.key;
           index_association[entry.position][entry.way] = entry.association;
+          index_open[entry.position][entry.way] = entry.open;
+          index_tag[entry.position][entry.way] = entry.tag;
+        end else if (entry.what == 2) begin
+          restarts[entry.position][entry.way] = entry.restart;
         end else begin
           allocated[entry.position] = entry.was_allocated;
           store[entry.position] = entry.record;
@@ -358,7 +379,8 @@ package sat_ref_model;
       scrub_teardown = saved_counts[20];
     endfunction
 
-    function void write_entry(int set_id, int way, bit valid, logic [71:0] key, int association);
+    function void write_entry(int set_id, int way, bit valid, logic [71:0] key, int association,
+                              bit open = 0, logic [31:0] tag = 0);
       journal_t entry;
       entry.what = 0;
       entry.position = set_id;
@@ -366,10 +388,24 @@ package sat_ref_model;
       entry.valid = index_valid[set_id][way];
       entry.key = index_key[set_id][way];
       entry.association = index_association[set_id][way];
+      entry.open = index_open[set_id][way];
+      entry.tag = index_tag[set_id][way];
       journal.push_back(entry);
       index_valid[set_id][way] = valid;
       index_key[set_id][way] = key;
       index_association[set_id][way] = association;
+      index_open[set_id][way] = open;
+      index_tag[set_id][way] = open ? tag : 32'h0;
+    endfunction
+
+    function void write_restart(int slice, int way, restart_entry_t value);
+      journal_t entry;
+      entry.what = 2;
+      entry.position = slice;
+      entry.way = way;
+      entry.restart = restarts[slice][way];
+      journal.push_back(entry);
+      restarts[slice][way] = value;
     endfunction
 
     function void write_record(int association, bit is_allocated, association_t record, bit [1:0] known);
@@ -402,16 +438,20 @@ package sat_ref_model;
       return count;
     endfunction
 
-    function bit only_init_seen(int association);
-      return allocated[association] && store[association].state inside {INIT_IN, INIT_OUT};
-    endfunction
-
-    function int insert(logic [71:0] key, int association);
+    // An open insert makes an open entry, a claim takes an open entry of
+    // another association whose handshake tag it holds
+    function int insert(logic [71:0] key, int association, bit open, logic [31:0] handshake_tag,
+                        logic [31:0] local_tag, logic [31:0] remote_tag);
       int set_id = int'(key_hash(key));
       for (int w = 0; w < 4; w++)
         if (index_valid[set_id][w] && index_key[set_id][w] == key) begin
-          int owner = index_association[set_id][w];
-          if (provisional_entries && owner != association && only_init_seen(owner) && !only_init_seen(association)) begin
+          if (open || !index_open[set_id][w])
+            return PRESENT;
+          if (index_association[set_id][w] == association) begin
+            write_entry(set_id, w, 1, key, association);
+            return PRESENT;
+          end
+          if (index_tag[set_id][w] == local_tag || index_tag[set_id][w] == remote_tag) begin
             write_entry(set_id, w, 1, key, association);
             return INSERTED;
           end
@@ -419,10 +459,62 @@ package sat_ref_model;
         end
       for (int w = 0; w < 4; w++)
         if (!index_valid[set_id][w]) begin
-          write_entry(set_id, w, 1, key, association);
+          write_entry(set_id, w, 1, key, association, open, handshake_tag);
           return INSERTED;
         end
       return SET_FULL;
+    endfunction
+
+    function void confirm(logic [71:0] key, int association);
+      int set_id = int'(key_hash(key));
+      for (int w = 0; w < 4; w++)
+        if (index_valid[set_id][w] && index_key[set_id][w] == key && index_open[set_id][w] &&
+            index_association[set_id][w] == association)
+          write_entry(set_id, w, 1, key, association);
+    endfunction
+
+    function bit entry_open(logic [71:0] key);
+      int set_id = int'(key_hash(key));
+      for (int w = 0; w < 4; w++)
+        if (index_valid[set_id][w] && index_key[set_id][w] == key)
+          return index_open[set_id][w];
+      return 0;
+    endfunction
+
+    // RESTART ENTRIES
+    function int find_restart(int slice, logic [71:0] key);
+      for (int e = 0; e < RESTART_ENTRIES; e++)
+        if (restarts[slice][e].valid && restarts[slice][e].key == key)
+          return e;
+      return -1;
+    endfunction
+
+    function int free_restart(int slice);
+      for (int e = 0; e < RESTART_ENTRIES; e++)
+        if (!restarts[slice][e].valid)
+          return e;
+      return -1;
+    endfunction
+
+    function void close_restart(int slice, logic [71:0] key);
+      int way = find_restart(slice, key);
+      if (way >= 0)
+        write_restart(slice, way, '0);
+    endfunction
+
+    // An entry is free two epochs after its INIT or INIT ACK
+    function void advance_epoch();
+      epoch++;
+      foreach (restarts[s, e])
+        if (restarts[s][e].valid && 2'(epoch - restarts[s][e].epoch) >= 2)
+          restarts[s][e] = '0;
+    endfunction
+
+    function int pending_restarts(int slice);
+      int count = 0;
+      for (int e = 0; e < RESTART_ENTRIES; e++)
+        count += int'(restarts[slice][e].valid);
+      return count;
     endfunction
 
     function int remove(logic [71:0] key, int association);
@@ -535,7 +627,8 @@ package sat_ref_model;
     endfunction
 
     // INDEX JOB
-    function void run_job(packet item, int association, logic [71:0] inserts[$], logic [71:0] deletes[$]);
+    function void run_job(packet item, int association, logic [71:0] inserts[$], logic [71:0] deletes[$],
+                          logic [71:0] confirms[$], bit open, logic [31:0] handshake_tag);
       int free_before[int];
       int wanted[int];
       int deleting[int];
@@ -558,15 +651,6 @@ package sat_ref_model;
         end
       end
 
-      foreach (inserts[i]) begin
-        index_update update = new();
-        update.key = inserts[i];
-        update.set_id = int'(key_hash(inserts[i]));
-        update.insert = 1;
-        update.status = insert(inserts[i], association);
-        update_count[update.status]++;
-        item.updates.push_back(update);
-      end
       foreach (deletes[i]) begin
         index_update update = new();
         update.key = deletes[i];
@@ -574,6 +658,26 @@ package sat_ref_model;
         update.insert = 0;
         update.status = remove(deletes[i], association);
         update_count[update.status]++;
+        item.updates.push_back(update);
+      end
+      foreach (inserts[i]) begin
+        index_update update = new();
+        update.key = inserts[i];
+        update.set_id = int'(key_hash(inserts[i]));
+        update.insert = 1;
+        update.status = insert(inserts[i], association, open, handshake_tag, store[association].local_tag,
+                               store[association].remote_tag);
+        update_count[update.status]++;
+        item.updates.push_back(update);
+      end
+      foreach (confirms[i]) begin
+        index_update update = new();
+        update.key = confirms[i];
+        update.set_id = int'(key_hash(confirms[i]));
+        update.insert = 1;
+        update.confirm = 1;
+        update.status = PRESENT;
+        confirm(confirms[i], association);
         item.updates.push_back(update);
       end
     endfunction
@@ -594,10 +698,16 @@ package sat_ref_model;
       bit           torn_down = 0;
       bit           init_passed = 0;
       bit           sender_remote;
+      bit           restart_handshake = 0;
+      bit           handles_answered = 0;
+      int           slice = item.slice();
+      int           restart_way;
+      restart_entry_t restart;
       logic [71:0]  old_keys[$];
       logic [71:0]  new_keys[$];
       logic [71:0]  inserts[$];
       logic [71:0]  deletes[$];
+      logic [71:0]  confirms[$];
 
       item.updates.delete();
       item.ambiguous = 0;
@@ -654,13 +764,18 @@ package sat_ref_model;
         int chunk_type = int'(current.chunk_type);
         logic [31:0] expected_tag = item.inbound ? record.local_tag : record.remote_tag;
         logic [31:0] reflected_tag = item.inbound ? record.remote_tag : record.local_tag;
-        bit restart_chunk;
+        bit restart_chunk = 0;
 
-        // During a restart its INIT ACK and COOKIE ECHO carry the restart's tags
-        restart_chunk = record.restart_phase == 1 && chunk_type == INIT_ACK && item.inbound != record.restart_inbound ||
-                        record.restart_phase == 2 && chunk_type == COOKIE_ECHO && item.inbound == record.restart_inbound;
-        if (restart_chunk)
-          expected_tag = item.inbound ? record.restart_local_tag : record.restart_remote_tag;
+        // The restart's INIT ACK and COOKIE ECHO carry the restart entry's tags
+        restart_way = is_new ? -1 : find_restart(slice, item.key());
+        if (restart_way >= 0) begin
+          restart = restarts[slice][restart_way];
+          if (chunk_type == INIT_ACK && item.inbound != restart.inbound && restart.init_tag != 0)
+            restart_chunk = item.vtag == restart.init_tag;
+          if (chunk_type == COOKIE_ECHO && item.inbound == restart.inbound && restart.answered &&
+              restart.answer_tag != 0)
+            restart_chunk = item.vtag == restart.answer_tag;
+        end
 
         if (current.tag_low != item.packet_tag[5:0]) begin
           reason = TAG_MISMATCH;
@@ -680,6 +795,8 @@ package sat_ref_model;
             reason = MALFORMED;
             break;
           end
+          if (restart_handshake)
+            continue;
           if (last_chunk == ASCONF) begin
             if (apply_addresses) begin
               if (current.kind == KIND_ADD)
@@ -727,9 +844,9 @@ package sat_ref_model;
             reason = BAD_TAG;
             break;
           end
-        end else begin
-          // A tag that no INIT or INIT ACK has named matches nothing
-          if (!known[item.inbound ? 0 : 1] && !restart_chunk) begin
+        end else if (!restart_chunk) begin
+          // A tag that no INIT or INIT ACK has named matches nothing, and SCTP never gives tag 0
+          if (!known[item.inbound ? 0 : 1] || expected_tag == 0) begin
             reason = BAD_TAG;
             break;
           end
@@ -759,17 +876,28 @@ package sat_ref_model;
             record.remote_count = 0;
             record.local_count = 0;
             init_passed = 1;
+            close_restart(slice, item.key());
           end else if (record.state == (item.inbound ? INIT_IN : INIT_OUT) &&
                        current.value == (item.inbound ? record.remote_tag : record.local_tag)) begin
             // retransmission
-          end else if (restart_rule && record.state == ESTABLISHED &&
+          end else if (record.state == ESTABLISHED &&
                        current.value != (item.inbound ? record.remote_tag : record.local_tag)) begin
-            record.restart_phase = 1;
-            record.restart_inbound = item.inbound;
-            if (item.inbound)
-              record.restart_remote_tag = current.value;
-            else
-              record.restart_local_tag = current.value;
+            // restart: a retransmission keeps the entry, another INIT replaces it
+            restart_handshake = 1;
+            if (restart_way < 0 || restart.inbound != item.inbound || restart.init_tag != current.value) begin
+              restart_entry_t opened = '0;
+              int way = restart_way >= 0 ? restart_way : free_restart(slice);
+              if (way < 0) begin
+                reason = INIT_COLLISION;
+                break;
+              end
+              opened.valid = 1;
+              opened.key = item.key();
+              opened.inbound = item.inbound;
+              opened.init_tag = current.value;
+              opened.epoch = epoch;
+              write_restart(slice, way, opened);
+            end
           end else begin
             reason = INIT_COLLISION;
             break;
@@ -781,11 +909,15 @@ package sat_ref_model;
           case (chunk_type)
             INIT_ACK: begin
               if (restart_chunk) begin
-                record.restart_phase = 2;
-                if (item.inbound)
-                  record.restart_remote_tag = current.value;
-                else
-                  record.restart_local_tag = current.value;
+                if (record.state != ESTABLISHED) begin
+                  reason = BAD_STATE;
+                  break;
+                end
+                restart.answered = 1;
+                restart.answer_tag = current.value;
+                restart.epoch = epoch;
+                write_restart(slice, restart_way, restart);
+                restart_handshake = 1;
               end else if (record.state != (item.inbound ? INIT_OUT : INIT_IN)) begin
                 reason = BAD_STATE;
                 break;
@@ -796,18 +928,28 @@ package sat_ref_model;
                 else
                   record.local_tag = current.value;
                 known[item.inbound ? 1 : 0] = 1;
+                handles_answered = 1;
               end
             end
             COOKIE_ECHO: begin
-              if (!restart_chunk && !(record.state inside {INIT_ACK_SEEN, COOKIE_ECHOED})) begin
+              if (restart_chunk) begin
+                if (record.state != ESTABLISHED) begin
+                  reason = BAD_STATE;
+                  break;
+                end
+                // the restarting side takes the INIT's tag, the other side the INIT ACK's
+                if (restart.inbound) begin
+                  record.remote_tag = restart.init_tag;
+                  record.local_tag = restart.answer_tag;
+                end else begin
+                  record.local_tag = restart.init_tag;
+                  record.remote_tag = restart.answer_tag;
+                end
+                known = 2'b11;
+                write_restart(slice, restart_way, '0);
+              end else if (!(record.state inside {INIT_ACK_SEEN, COOKIE_ECHOED})) begin
                 reason = BAD_STATE;
                 break;
-              end
-              // the restart replaces the live tags
-              if (restart_chunk) begin
-                record.local_tag = record.restart_local_tag;
-                record.remote_tag = record.restart_remote_tag;
-                record.restart_phase = 0;
               end
               record.state = COOKIE_ECHOED;
             end
@@ -840,6 +982,7 @@ package sat_ref_model;
               pairs(record, old_keys);
               record.state = CLOSED;
               torn_down = 1;
+              close_restart(slice, item.key());
             end
             ABORT: begin
               if (record.state == CLOSED) begin
@@ -849,6 +992,7 @@ package sat_ref_model;
               pairs(record, old_keys);
               record.state = CLOSED;
               torn_down = 1;
+              close_restart(slice, item.key());
             end
             default: begin
               if (!(record.state inside {COOKIE_ECHOED, ESTABLISHED, SHUTDOWN_SEEN})) begin
@@ -877,12 +1021,12 @@ package sat_ref_model;
         item.created = association;
         write_record(association, 1, record, known);
         pairs(record, new_keys);
-        run_job(item, association, new_keys, deletes);
+        run_job(item, association, new_keys, deletes, confirms, 1, item.inbound ? record.remote_tag : record.local_tag);
       end else if (torn_down) begin
         item.teardown = 1;
         item.free_home = association / RECORDS_PER_HOME;
         write_record(association, 1, record, known);
-        run_job(item, association, inserts, old_keys);
+        run_job(item, association, inserts, old_keys, confirms, 0, 0);
         write_record(association, 0, record, known);
       end else begin
         write_record(association, 1, record, known);
@@ -894,7 +1038,10 @@ package sat_ref_model;
         foreach (old_keys[i])
           if (!contains(new_keys, old_keys[i]))
             deletes.push_back(old_keys[i]);
-        run_job(item, association, inserts, deletes);
+        // an INIT ACK that changed the handles confirms the pairs held before it
+        if (handles_answered && (inserts.size() > 0 || deletes.size() > 0))
+          confirms = old_keys;
+        run_job(item, association, inserts, deletes, confirms, 0, 0);
       end
       finish(item, reason);
     endfunction
@@ -928,7 +1075,7 @@ package sat_ref_model;
       packet        item = new();
       record = store[association];
       pairs(record, keys);
-      run_job(item, association, none, keys);
+      run_job(item, association, none, keys, none, 0, 0);
       record.state = CLOSED;
       write_record(association, 0, record, tag_known[association]);
       scrub_teardown++;

@@ -4060,7 +4060,6 @@ module sat_tb;
       reopen(items);
       reset_traffic(items, 200);
     endtask
-    // TESTS OF BEHAVIOUR NOT YET BUILT
     // One packet at a time, its outcome from the model and the test
     task checked(input packet item, input int reason, input string label);
       expect_packet(item, reason, label);
@@ -4086,7 +4085,6 @@ module sat_tb;
       logic [31:0] restart_local;
 
       set_rates(0, 0, 100, 0);
-      model.restart_rule = 1;
       a = new_association(random.range(0, 3));
       checked(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init");
       checked(tagged_packet(a, 0, 0, 0, a.remote_tag, INIT_ACK, a.local_tag), ACCEPTED, "init ack");
@@ -4128,7 +4126,6 @@ module sat_tb;
       packet item;
 
       set_rates(0, 0, 100, 0);
-      model.provisional_entries = 1;
 
       // answered from the first local address, echoed to the second
       b = new_association(random.range(0, 3));
@@ -4258,19 +4255,6 @@ module sat_tb;
                        descriptors[0], descriptors[1], descriptors[2], verdicts[0], verdicts[1], verdicts[2]));
     endtask
 
-    task finish_open();
-      settle();
-      wait_cycles(100);
-      expect_register(PACKETS_ADDRESS, 32'(model.packets), "PACKETS");
-      expect_register(VERDICTS_ADDRESS, 32'(model.verdicts), "VERDICTS");
-      for (int r = 0; r < 12; r++)
-        expect_register(VERDICT_COUNT_ADDRESS + 12'(4 * r), 32'(model.verdict_count[r]),
-                        $sformatf("VERDICT_COUNT[%0d]", r));
-      $display("run %s: %0d packets, %0d cycles", test_name, model.packets, cycle);
-      $display("BENCH PASS");
-      $finish;
-    endtask
-
   endclass
 
   // MAIN
@@ -4316,6 +4300,8 @@ module sat_tb;
       "addresses": begin
         cycle_limit = 20000;
         run.test_addresses();
+        run.test_address_latency();
+        run.test_init_retry();
       end
       "teardown": begin
         cycle_limit = 30000;
@@ -4328,6 +4314,7 @@ module sat_tb;
       "duplicate_init": begin
         cycle_limit = 20000;
         run.test_duplicate_init();
+        run.test_restart();
       end
       "long_packets": begin
         cycle_limit = 30000;
@@ -4337,6 +4324,7 @@ module sat_tb;
         cycle_limit = 20000;
         run.reflected_tag();
         run.test_malformed();
+        run.test_unnamed_tag();
       end
       "mixed": begin
         cycle_limit = 60000;
@@ -4349,24 +4337,6 @@ module sat_tb;
       "resets": begin
         cycle_limit = 40000;
         run.test_resets();
-      end
-      "restart": begin
-        cycle_limit = 10000;
-        run.test_restart();
-        run.finish_open();
-      end
-      "init_retry": begin
-        cycle_limit = 10000;
-        run.test_init_retry();
-        run.finish_open();
-      end
-      "unnamed_tag": begin
-        cycle_limit = 10000;
-        run.test_unnamed_tag();
-      end
-      "address_latency": begin
-        cycle_limit = 10000;
-        run.test_address_latency();
       end
       "one_slice": begin
         cycle_limit = 25000;
