@@ -4255,6 +4255,493 @@ module sat_tb;
                        descriptors[0], descriptors[1], descriptors[2], verdicts[0], verdicts[1], verdicts[2]));
     endtask
 
+    // Handshake of one association on its first pair, each step checked
+    task open_checked(input association_info item, input bit remote_initiates, input bit addresses = 0);
+      packet result;
+      result = init_packet(item, remote_initiates, addresses);
+      checked(result, ACCEPTED, "init");
+      result = init_ack_packet(item, !remote_initiates, addresses);
+      checked(result, ACCEPTED, "init ack");
+      checked(control_packet(item, COOKIE_ECHO, remote_initiates), ACCEPTED, "cookie echo");
+      checked(control_packet(item, COOKIE_ACK, !remote_initiates), ACCEPTED, "cookie ack");
+    endtask
+
+    // TEST: RESTART LIMITS
+    task test_restart_limits();
+      association_info a;
+      association_info b;
+      association_info fill[$];
+      association_info other;
+      logic [31:0] first_tag;
+      logic [31:0] second_tag;
+      logic [31:0] answer_tag;
+      logic [31:0] pending_tags[$];
+      int          slice = random.range(0, 3);
+      int          room;
+      packet       item;
+
+      set_rates(0, 0, 100, 0);
+
+      // local restart, then the old tags until the COOKIE ECHO
+      a = new_association(slice);
+      open_checked(a, 1);
+      first_tag = fresh_tag();
+      answer_tag = fresh_tag();
+      checked(tagged_packet(a, 0, 0, 0, 0, INIT, first_tag), ACCEPTED, "local restart init");
+      checked(tagged_packet(a, 0, 0, 0, 0, INIT, first_tag), ACCEPTED, "restart init retransmitted");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "old local tag after the restart init");
+      checked(tagged_packet(a, 0, 0, 1, first_tag, INIT_ACK, answer_tag), ACCEPTED, "restart init ack");
+      checked(tagged_packet(a, 0, 0, 0, 0, INIT, first_tag), ACCEPTED, "restart init after its init ack");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, SACK), ACCEPTED, "old remote tag after the restart init ack");
+      checked(tagged_packet(a, 0, 0, 1, answer_tag, COOKIE_ECHO), BAD_TAG, "restart cookie echo from the wrong side");
+      checked(tagged_packet(a, 0, 0, 0, answer_tag, COOKIE_ECHO), ACCEPTED, "restart cookie echo");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), BAD_TAG, "old remote tag after the cookie echo");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG, "old local tag after the cookie echo");
+      checked(tagged_packet(a, 0, 0, 0, answer_tag, COOKIE_ECHO), ACCEPTED, "cookie echo with the new tag");
+      checked(tagged_packet(a, 0, 0, 1, first_tag, COOKIE_ACK), ACCEPTED, "restart cookie ack");
+      a.local_tag = first_tag;
+      a.remote_tag = answer_tag;
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "new local tag");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "new remote tag");
+
+      // a repeated restart INIT with another tag or direction replaces the entry
+      first_tag = fresh_tag();
+      second_tag = fresh_tag();
+      answer_tag = fresh_tag();
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, first_tag), ACCEPTED, "restart init");
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, second_tag), ACCEPTED, "restart init with another tag");
+      checked(tagged_packet(a, 0, 0, 0, first_tag, INIT_ACK, answer_tag), BAD_TAG, "init ack to the replaced init");
+      checked(tagged_packet(a, 0, 0, 0, 0, INIT, second_tag), ACCEPTED, "restart init from the other side");
+      checked(tagged_packet(a, 0, 0, 0, second_tag, INIT_ACK, answer_tag), BAD_TAG,
+              "init ack to the init of the other side");
+      checked(tagged_packet(a, 0, 0, 1, second_tag, INIT_ACK, answer_tag), ACCEPTED, "init ack to the last init");
+      checked(tagged_packet(a, 0, 0, 0, answer_tag, COOKIE_ECHO), ACCEPTED, "cookie echo of the last init");
+      checked(tagged_packet(a, 0, 0, 1, second_tag, COOKIE_ACK), ACCEPTED, "cookie ack of the last init");
+      a.local_tag = second_tag;
+      a.remote_tag = answer_tag;
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "tags of the last init");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "tags of the last init");
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), INIT_COLLISION, "init with the live tag");
+
+      // address records after a restart's INIT and INIT ACK are ignored
+      first_tag = fresh_tag();
+      answer_tag = fresh_tag();
+      add_remote(a);
+      add_local(a);
+      item = tagged_packet(a, 0, 0, 1, 0, INIT, first_tag);
+      item.address(KIND_ADD, a.remote_handles[1]);
+      checked(item, ACCEPTED, "restart init with an address");
+      item = tagged_packet(a, 0, 0, 0, first_tag, INIT_ACK, answer_tag);
+      item.address(KIND_ADD, a.local_handles[1]);
+      checked(item, ACCEPTED, "restart init ack with an address");
+      checked(tagged_packet(a, 0, 0, 1, answer_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      a.remote_tag = first_tag;
+      a.local_tag = answer_tag;
+      checked(tagged_packet(a, 1, 0, 1, a.local_tag, DATA), NO_ASSOCIATION, "remote address of the restart init");
+      checked(tagged_packet(a, 0, 1, 0, a.remote_tag, DATA), NO_ASSOCIATION, "local address of the restart init ack");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+
+      // restarts only from ESTABLISHED
+      b = new_association(slice);
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, b.remote_tag), ACCEPTED, "init");
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, fresh_tag()), INIT_COLLISION, "restart in INIT_IN");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, INIT_ACK, b.local_tag), ACCEPTED, "init ack");
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, fresh_tag()), INIT_COLLISION, "restart in INIT_ACK");
+      checked(tagged_packet(b, 0, 0, 1, b.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, fresh_tag()), INIT_COLLISION, "restart in COOKIE_ECHOED");
+      checked(tagged_packet(b, 0, 0, 0, 0, INIT, fresh_tag()), INIT_COLLISION, "restart in COOKIE_ECHOED");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, SHUTDOWN), ACCEPTED, "shutdown");
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, fresh_tag()), INIT_COLLISION, "restart in SHUTDOWN");
+      checked(tagged_packet(b, 0, 0, 1, b.local_tag, SHUTDOWN_ACK), ACCEPTED, "shutdown ack");
+      checked(tagged_packet(b, 0, 0, 0, 0, INIT, fresh_tag()), INIT_COLLISION, "restart in SHUTDOWN_ACK");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, SHUTDOWN_COMPLETE), ACCEPTED, "shutdown complete");
+
+      // the INIT ACK and COOKIE ECHO must use the key of the INIT
+      b = new_association(slice);
+      add_remote(b, ((slice + 1) % 4) << 8 | random.range(0, 255));
+      open_checked(b, 0, 1);
+      first_tag = fresh_tag();
+      answer_tag = fresh_tag();
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, first_tag), ACCEPTED, "restart init on the first pair");
+      checked(tagged_packet(b, 1, 0, 0, first_tag, INIT_ACK, answer_tag), BAD_TAG, "restart init ack on the second pair");
+      checked(tagged_packet(b, 0, 0, 0, first_tag, INIT_ACK, answer_tag), ACCEPTED, "restart init ack on the first pair");
+      checked(tagged_packet(b, 1, 0, 1, answer_tag, COOKIE_ECHO), BAD_TAG, "restart cookie echo on the second pair");
+      checked(tagged_packet(b, 1, 0, 1, b.local_tag, DATA), ACCEPTED, "old tag on the second pair");
+      checked(tagged_packet(b, 0, 0, 1, answer_tag, COOKIE_ECHO), ACCEPTED, "restart cookie echo on the first pair");
+      b.remote_tag = first_tag;
+      b.local_tag = answer_tag;
+      checked(tagged_packet(b, 1, 0, 0, b.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack on the second pair");
+      checked(tagged_packet(b, 1, 0, 1, b.local_tag, DATA), ACCEPTED, "new tag on the second pair");
+
+      // four pending restarts in a slice, the fifth refused
+      room = RESTART_ENTRIES - model.pending_restarts(slice);
+      for (int i = 0; i <= room; i++) begin
+        association_info item_association = new_association(slice);
+        open_checked(item_association, random.chance(50));
+        fill.push_back(item_association);
+      end
+      for (int i = 0; i < room; i++) begin
+        pending_tags.push_back(fresh_tag());
+        checked(tagged_packet(fill[i], 0, 0, i % 2, 0, INIT, pending_tags[i]), ACCEPTED, "pending restart");
+      end
+      checked(tagged_packet(fill[room], 0, 0, 1, 0, INIT, fresh_tag()), INIT_COLLISION, "fifth pending restart");
+      other = new_association((slice + 2) % 4);
+      open_checked(other, 1);
+      if (model.pending_restarts((slice + 2) % 4) < RESTART_ENTRIES)
+        checked(tagged_packet(other, 0, 0, 1, 0, INIT, fresh_tag()), ACCEPTED, "restart in another slice");
+
+      // a restart's COOKIE ECHO frees its entry
+      answer_tag = fresh_tag();
+      checked(tagged_packet(fill[0], 0, 0, 1, pending_tags[0], INIT_ACK, answer_tag), ACCEPTED, "restart init ack");
+      checked(tagged_packet(fill[0], 0, 0, 0, answer_tag, COOKIE_ECHO), ACCEPTED, "restart cookie echo");
+      checked(tagged_packet(fill[room], 0, 0, 1, 0, INIT, fresh_tag()), ACCEPTED,
+              "restart after a cookie echo freed an entry");
+
+      // an abort on the key frees its entry
+      checked(tagged_packet(fill[1], 0, 0, 1, fill[1].local_tag, ABORT), ACCEPTED, "abort of a pending restart");
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, fresh_tag()), ACCEPTED, "restart after an abort freed an entry");
+
+      // a teardown on another key leaves the entry until an INIT creates on its key
+      checked(tagged_packet(b, 1, 0, 1, b.local_tag, ABORT), ACCEPTED, "abort on the other pair");
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, fresh_tag()), INIT_COLLISION, "entry of a torn-down association held");
+      b.remote_tag = fresh_tag();
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, b.remote_tag), ACCEPTED, "init that creates on the held key");
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, fresh_tag()), ACCEPTED, "restart after a creating init");
+
+      // end the pending restarts
+      checked(tagged_packet(fill[0], 0, 0, 1, pending_tags[0], COOKIE_ACK), ACCEPTED, "cookie ack");
+      for (int i = 2; i <= room; i++)
+        checked(tagged_packet(fill[i], 0, 0, 1, fill[i].local_tag, ABORT), ACCEPTED, "abort");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, ABORT), ACCEPTED, "abort");
+      checked(tagged_packet(b, 0, 0, 1, 0, INIT, b.remote_tag), ACCEPTED, "init retransmitted");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, ABORT), ACCEPTED, "abort");
+      if (model.pending_restarts((slice + 2) % 4) > 0)
+        checked(tagged_packet(other, 0, 0, 1, other.local_tag, ABORT), ACCEPTED, "abort");
+    endtask
+
+    // TEST: RESTART AGEING
+    // From a core reset, with one epoch every 1024 cycles. Each step sits
+    // 400 cycles into its epoch, away from the timer's edges.
+    task epoch_step(input longint start, input int step);
+      while (cycle < start + 1024 * step + 400)
+        @(posedge clk);
+      while (model.epoch != 2'(step))
+        model.advance_epoch();
+    endtask
+
+    task test_restart_ageing();
+      association_info items[$];
+      logic [31:0] init_tag[3];
+      logic [31:0] answer_tag[3];
+      longint start;
+      int     slice = random.range(0, 3);
+
+      settle();
+      core_reset(CORE_RESET_CYCLES, 0.25);
+      wait_sweep();
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 3; i++)
+        items.push_back(new_association(slice));
+      open_many(items, 0);
+      settle();
+      foreach (init_tag[i]) begin
+        init_tag[i] = fresh_tag();
+        answer_tag[i] = fresh_tag();
+      end
+
+      write_register(EPOCH_ADDRESS, 32'd1);
+      start = cycle;
+      epoch_step(start, 0);
+      checked(tagged_packet(items[0], 0, 0, 1, 0, INIT, init_tag[0]), ACCEPTED, "restart init in epoch 0");
+      checked(tagged_packet(items[1], 0, 0, 0, 0, INIT, init_tag[1]), ACCEPTED, "restart init in epoch 0");
+      checked(tagged_packet(items[2], 0, 0, 1, 0, INIT, init_tag[2]), ACCEPTED, "restart init in epoch 0");
+
+      epoch_step(start, 1);
+      checked(tagged_packet(items[0], 0, 0, 0, init_tag[0], INIT_ACK, answer_tag[0]), ACCEPTED,
+              "restart init ack one epoch after its init");
+      checked(tagged_packet(items[1], 0, 0, 1, items[1].local_tag, DATA), ACCEPTED, "data in epoch 1");
+      checked(tagged_packet(items[2], 0, 0, 1, items[2].local_tag, DATA), ACCEPTED, "data in epoch 1");
+
+      epoch_step(start, 2);
+      checked(tagged_packet(items[0], 0, 0, 1, answer_tag[0], COOKIE_ECHO), ACCEPTED,
+              "restart cookie echo one epoch after its init ack");
+      checked(tagged_packet(items[1], 0, 0, 1, init_tag[1], INIT_ACK, answer_tag[1]), BAD_TAG,
+              "restart init ack two epochs after its init");
+      checked(tagged_packet(items[2], 0, 0, 0, init_tag[2], INIT_ACK, answer_tag[2]), BAD_TAG,
+              "restart init ack two epochs after its init");
+      checked(tagged_packet(items[0], 0, 0, 0, init_tag[0], COOKIE_ACK), ACCEPTED, "cookie ack");
+      checked(tagged_packet(items[1], 0, 0, 0, items[1].remote_tag, DATA), ACCEPTED, "data in epoch 2");
+      checked(tagged_packet(items[2], 0, 0, 0, items[2].remote_tag, DATA), ACCEPTED, "data in epoch 2");
+      write_register(EPOCH_ADDRESS, 32'd0);
+      items[0].remote_tag = init_tag[0];
+      items[0].local_tag = answer_tag[0];
+      checked(tagged_packet(items[0], 0, 0, 1, items[0].local_tag, DATA), ACCEPTED, "restarted association");
+    endtask
+
+    // An association of an outside sender that knows the victim's ports and
+    // local handle, on a remote handle of its own
+    function association_info impostor(association_info victim);
+      association_info item = new();
+      do begin
+        item.remote_handles.delete();
+        item.local_handles.delete();
+        item.remote_port = victim.remote_port;
+        item.local_port = victim.local_port;
+        item.remote_handles.push_back(fresh_handle(20'(random.word())));
+        item.local_handles.push_back(victim.local_handles[0]);
+      end while (used_keys.exists(item.key(0, 0)));
+      used_keys[item.key(0, 0)] = 1;
+      known_associations.push_back(item);
+      item.local_tag = fresh_tag();
+      item.remote_tag = fresh_tag();
+      item.serial = fresh_tag();
+      return item;
+    endfunction
+
+    function packet asconf_packet(association_info item, bit inbound, int kind, logic [19:0] handle);
+      packet result = tagged_packet(item, 0, 0, inbound, inbound ? item.local_tag : item.remote_tag, ASCONF,
+                                    fresh_tag());
+      result.address(kind, handle);
+      return result;
+    endfunction
+
+    // TEST: INDEX CLAIMS
+    task test_index_claims();
+      association_info a;
+      association_info copy;
+      association_info victim;
+      association_info intruder;
+      packet item;
+
+      set_rates(0, 0, 100, 0);
+
+      // an INIT retried to a second local address, the pair claimed by ASCONF
+      a = new_association(random.range(0, 3));
+      add_local(a, (random.range(0, 3) << 8) | random.range(0, 255));
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init to the first local address");
+      checked(tagged_packet(a, 0, 1, 1, 0, INIT, a.remote_tag), ACCEPTED, "init retried to the second local address");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, INIT_ACK, a.local_tag), ACCEPTED, "init ack without addresses");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+      checked(tagged_packet(a, 0, 1, 1, a.local_tag, DATA), BAD_TAG, "second pair leads to the retried copy");
+      checked(asconf_packet(a, 0, KIND_ADD, a.local_handles[1]), ACCEPTED, "asconf adds the second local address");
+      checked(tagged_packet(a, 0, 1, 1, a.local_tag, DATA), ACCEPTED, "second pair claimed by the asconf");
+      checked(tagged_packet(a, 0, 1, 0, a.remote_tag, DATA), ACCEPTED, "second pair claimed by the asconf");
+
+      // an INIT ACK that adds a pair confirms the pairs before it, so a later claim fails
+      a = new_association(random.range(0, 3));
+      add_local(a, (random.range(0, 3) << 8) | random.range(0, 255));
+      add_local(a);
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init to the first local address");
+      checked(tagged_packet(a, 0, 1, 1, 0, INIT, a.remote_tag), ACCEPTED, "init retried to the second local address");
+      item = tagged_packet(a, 0, 0, 0, a.remote_tag, INIT_ACK, a.local_tag);
+      item.address(KIND_ADD, a.local_handles[2]);
+      checked(item, ACCEPTED, "init ack that adds a third local address");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+      copy = new();
+      copy.remote_handles = a.remote_handles;
+      copy.local_handles = {a.local_handles[1], a.local_handles[0]};
+      copy.remote_port = a.remote_port;
+      copy.local_port = a.local_port;
+      copy.remote_tag = a.remote_tag;
+      copy.local_tag = fresh_tag();
+      item = tagged_packet(copy, 0, 0, 0, copy.remote_tag, INIT_ACK, copy.local_tag);
+      item.address(KIND_ADD, a.local_handles[0]);
+      checked(item, ACCEPTED, "init ack of the retried copy that lists the first local address");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "confirmed first pair kept");
+      checked(tagged_packet(a, 0, 1, 1, a.local_tag, DATA), BAD_TAG, "second pair kept by the retried copy");
+      checked(tagged_packet(copy, 0, 0, 1, copy.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo of the retried copy");
+
+      // an established association whose INIT ACK changed no handles keeps its
+      // open entries, which a record holding its initiate tag can take
+      a = new_association(random.range(0, 3));
+      add_local(a, (random.range(0, 3) << 8) | random.range(0, 255));
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, INIT_ACK, a.local_tag), ACCEPTED, "init ack without addresses");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+      copy = new();
+      copy.remote_handles = a.remote_handles;
+      copy.local_handles = {a.local_handles[1], a.local_handles[0]};
+      copy.remote_port = a.remote_port;
+      copy.local_port = a.local_port;
+      copy.remote_tag = a.remote_tag;
+      copy.local_tag = fresh_tag();
+      checked(tagged_packet(copy, 0, 0, 1, 0, INIT, copy.remote_tag), ACCEPTED, "init with the same tag on another pair");
+      item = tagged_packet(copy, 0, 0, 0, copy.remote_tag, INIT_ACK, copy.local_tag);
+      item.address(KIND_ADD, a.local_handles[0]);
+      checked(item, ACCEPTED, "its init ack lists the established pair");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG, "open entry of the established pair taken");
+      checked(tagged_packet(a, 0, 0, 1, copy.local_tag, DATA), BAD_STATE, "pair leads to the half-open copy");
+
+      // a sender that knows only addresses and ports takes no pair
+      victim = new_association(random.range(0, 3));
+      add_local(victim);
+      open_checked(victim, 1, 1);
+      intruder = impostor(victim);
+      item = tagged_packet(intruder, 0, 0, 1, 0, INIT, intruder.remote_tag);
+      item.address(KIND_ADD, victim.remote_handles[0]);
+      checked(item, ACCEPTED, "init that lists the established association's remote address");
+      item = tagged_packet(intruder, 0, 0, 0, intruder.remote_tag, INIT_ACK, intruder.local_tag);
+      item.address(KIND_ADD, victim.local_handles[1]);
+      checked(item, ACCEPTED, "init ack that lists its other local address");
+      checked(tagged_packet(intruder, 0, 0, 1, intruder.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+      checked(tagged_packet(intruder, 0, 0, 0, intruder.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+      for (int l = 0; l < 2; l++) begin
+        checked(tagged_packet(victim, 0, l, 1, victim.local_tag, DATA), ACCEPTED, "established pair kept");
+        checked(tagged_packet(victim, 0, l, 1, intruder.local_tag, DATA), BAD_TAG, "established pair kept");
+      end
+
+      // the same against a half-open association and an established one with open entries
+      for (int established = 0; established < 2; established++) begin
+        victim = new_association(random.range(0, 3));
+        checked(tagged_packet(victim, 0, 0, 1, 0, INIT, victim.remote_tag), ACCEPTED, "init");
+        if (established) begin
+          checked(tagged_packet(victim, 0, 0, 0, victim.remote_tag, INIT_ACK, victim.local_tag), ACCEPTED, "init ack");
+          checked(tagged_packet(victim, 0, 0, 1, victim.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+          checked(tagged_packet(victim, 0, 0, 0, victim.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+        end
+        copy = impostor(victim);
+        item = tagged_packet(copy, 0, 0, 1, 0, INIT, copy.remote_tag);
+        item.address(KIND_ADD, victim.remote_handles[0]);
+        checked(item, ACCEPTED, "init that lists the victim's remote address");
+        intruder = impostor(victim);
+        open_checked(intruder, random.chance(50));
+        checked(asconf_packet(intruder, 1, KIND_ADD, victim.remote_handles[0]), ACCEPTED,
+                "asconf that adds the victim's remote address");
+        if (established)
+          checked(tagged_packet(victim, 0, 0, 1, victim.local_tag, DATA), ACCEPTED, "open entry kept");
+        else
+          checked(tagged_packet(victim, 0, 0, 0, victim.remote_tag, INIT_ACK, victim.local_tag), ACCEPTED,
+                  "half-open association kept");
+        checked(tagged_packet(intruder, 0, 0, 1, intruder.local_tag, ABORT), ACCEPTED, "abort of the intruder");
+        checked(tagged_packet(copy, 0, 0, 0, copy.remote_tag, ABORT), ACCEPTED, "abort of the half-open intruder");
+        checked(tagged_packet(victim, 0, 0, 1, victim.local_tag, ABORT), ACCEPTED, "victim's pair survives the aborts");
+      end
+    endtask
+
+    // TEST: TAG ZERO
+    // Tag 0 is never named, so it passes no chunk in either direction
+    task test_tag_zero();
+      association_info a;
+      int types[$];
+
+      set_rates(0, 0, 100, 0);
+      types = '{DATA, INIT_ACK, SACK, HEARTBEAT, HEARTBEAT_ACK, ABORT, SHUTDOWN, SHUTDOWN_ACK, ERROR,
+                COOKIE_ECHO, COOKIE_ACK, SHUTDOWN_COMPLETE, ASCONF_ACK, ASCONF, 12, 64, 133, 200};
+      a = new_association(random.range(0, 3));
+      open_checked(a, random.chance(50));
+      for (int inbound = 0; inbound < 2; inbound++)
+        foreach (types[i])
+          expect_packet(tagged_packet(a, 0, 0, inbound, 0, types[i]), BAD_TAG,
+                        $sformatf("type %0d with tag 0", types[i]));
+      settle();
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "live tags after tag 0");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "live tags after tag 0");
+
+      // an INIT that names tag 0
+      for (int inbound = 0; inbound < 2; inbound++) begin
+        a = new_association(random.range(0, 3));
+        checked(tagged_packet(a, 0, 0, inbound, 0, INIT, 0), ACCEPTED, "init with initiate tag 0");
+        checked(tagged_packet(a, 0, 0, !inbound, 0, INIT_ACK, a.local_tag), BAD_TAG, "init ack with tag 0");
+        checked(tagged_packet(a, 0, 0, !inbound, 0, ABORT), BAD_TAG, "abort with tag 0");
+        checked(tagged_packet(a, 0, 0, inbound, 0, ABORT), BAD_TAG, "abort with tag 0");
+        checked(tagged_packet(a, 0, 0, inbound, 0, INIT, 0), ACCEPTED, "init with initiate tag 0 retransmitted");
+      end
+    endtask
+
+    // TEST: ADDRESS GROUPS
+    // ASCONFs of one to seven adds and deletes in random order over a pool
+    // of handles on both sides, each followed by a probe of every pair
+    task test_address_groups();
+      association_info a;
+      logic [19:0] remote_pool[$];
+      logic [19:0] local_pool[$];
+
+      set_rates(0, 0, 100, 0);
+      a = new_association(random.range(0, 3));
+      for (int i = 0; i < 3; i++)
+        add_remote(a);
+      add_local(a);
+      open_checked(a, 1, 1);
+      remote_pool = a.remote_handles;
+      local_pool = a.local_handles;
+      for (int i = 0; i < 2; i++) begin
+        remote_pool.push_back(fresh_handle(20'(random.word())));
+        local_pool.push_back(fresh_handle(20'(random.word())));
+      end
+
+      for (int round = 0; round < 16; round++) begin
+        bit    inbound = random.chance(50);
+        int    count = random.range(1, 7);
+        packet item = tagged_packet(a, 0, 0, inbound, inbound ? a.local_tag : a.remote_tag, ASCONF, fresh_tag());
+        for (int i = 0; i < count; i++) begin
+          int kind = random.chance(50) ? KIND_ADD : KIND_DELETE;
+          if (inbound)
+            item.address(kind, remote_pool[random.range(0, remote_pool.size() - 1)]);
+          else
+            item.address(kind, local_pool[random.range(0, local_pool.size() - 1)]);
+        end
+        item.optional = 1;
+        send(item);
+        settle();
+
+        // probes, and the pair that the next ASCONF is sent on
+        foreach (remote_pool[r])
+          foreach (local_pool[l]) begin
+            packet probe = new_packet(a, 0, 0, random.chance(50));
+            probe.remote_handle = remote_pool[r];
+            probe.local_handle = local_pool[l];
+            probe.empty();
+            send(probe);
+          end
+        settle();
+        for (int r = 0; r < remote_pool.size(); r++)
+          for (int l = 0; l < local_pool.size(); l++)
+            if (model.live(model.lookup(make_key(remote_pool[r], local_pool[l], a.remote_port, a.local_port)),
+                           probe_on(a, remote_pool[r], local_pool[l]))) begin
+              a.remote_handles[0] = remote_pool[r];
+              a.local_handles[0] = local_pool[l];
+            end
+      end
+    endtask
+
+    function packet probe_on(association_info item, logic [19:0] remote_handle, logic [19:0] local_handle);
+      packet result = new_packet(item);
+      result.remote_handle = remote_handle;
+      result.local_handle = local_handle;
+      return result;
+    endfunction
+
+    // ASCONFs with deletes first and fourth, each alone on an idle design
+    task asconf_latency();
+      association_info a;
+
+      set_rates(0, 0, 100, 0);
+      a = new_association(random.range(0, 3));
+      for (int i = 0; i < 3; i++)
+        add_remote(a);
+      add_local(a);
+      open_checked(a, 1, 1);
+      measure_latency = 1;
+      latency_bound = 1;
+      for (int count = 1; count <= 7; count++) begin
+        packet item = tagged_packet(a, 0, 0, 1, a.local_tag, ASCONF, fresh_tag());
+        for (int i = 0; i < count; i++) begin
+          if (i == 0 || i == 3)
+            item.address(KIND_DELETE, a.remote_handles[3 - i / 3]);
+          else
+            item.address(KIND_ADD, fresh_handle(20'(random.word())));
+        end
+        checked(item, ACCEPTED, $sformatf("asconf with %0d address records", count));
+        settle();
+      end
+      latency_bound = 0;
+      measure_latency = 0;
+    endtask
+
   endclass
 
   // MAIN
@@ -4298,10 +4785,13 @@ module sat_tb;
         run.test_contention();
       end
       "addresses": begin
-        cycle_limit = 20000;
+        cycle_limit = 32000;
         run.test_addresses();
         run.test_address_latency();
+        run.asconf_latency();
         run.test_init_retry();
+        run.test_index_claims();
+        run.test_address_groups();
       end
       "teardown": begin
         cycle_limit = 30000;
@@ -4312,9 +4802,11 @@ module sat_tb;
         run.test_exhaustion();
       end
       "duplicate_init": begin
-        cycle_limit = 20000;
+        cycle_limit = 32000;
         run.test_duplicate_init();
         run.test_restart();
+        run.test_restart_limits();
+        run.test_restart_ageing();
       end
       "long_packets": begin
         cycle_limit = 30000;
@@ -4325,6 +4817,7 @@ module sat_tb;
         run.reflected_tag();
         run.test_malformed();
         run.test_unnamed_tag();
+        run.test_tag_zero();
       end
       "mixed": begin
         cycle_limit = 60000;
