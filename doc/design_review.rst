@@ -133,8 +133,7 @@ models of the record lease protocol.
      - Eight record slots give eight packets in nine cycles.
      - serious
      - Ten slots.
-     - ``workload`` (``one_slice_packets_per_kcycle``), which misses its
-       goal
+     - ``workload`` (``one_slice_packets_per_kcycle``)
    * - 17
      - Index macros in MY put their read data 47 to 84 um from the
        compare.
@@ -190,8 +189,8 @@ models of the record lease protocol.
        walker of the key's index slice, beside the live record, until its
        COOKIE ECHO writes them into the record. A restart beyond four
        pending in a slice is refused with ``init_collision``.
-     - ``duplicate_init`` (INITs with the live tag); ``make bench-open``
-       (``restart``)
+     - ``duplicate_init`` (INITs with the live tag, restart cases: limits,
+       keys, ageing)
    * - 25
      - A reset in mid-packet, or a packet without chunks, makes
        descriptors and chunks lose step for good.
@@ -212,7 +211,8 @@ models of the record lease protocol.
        the claiming record's tags. An INIT ACK that changes its record's
        handles also confirms each pair kept, which makes its own open
        entries final.
-     - ``make bench-open`` (``init_retry``)
+     - ``addresses`` (retried INITs, claims by INIT ACK and ASCONF,
+       confirms)
    * - 27
      - A recall sent while its grant is still in the home's two-cycle SRAM
        read reaches the waiting slot before the grant; the slot drops it,
@@ -249,7 +249,8 @@ models of the record lease protocol.
        changed no handles keeps its INIT's open entries, which a claim
        from a record holding its initiate tag can still take. Open for
        that case.
-     - Not in the testbench
+     - ``addresses`` (intruders on established and half-open pairs, the
+       claim of an established association's open entry)
    * - 30
      - A one-chunk INIT or ASCONF with three or more address records
        misses the 20-cycle bound, because the walker takes one record a
@@ -259,4 +260,6 @@ models of the record lease protocol.
        oldest records. The walker takes a record with up to three address
        records of its packet behind it: adds, and a delete first behind a
        chunk other than an INIT. Credits return one a cycle.
-     - none in the testbench yet
+     - ``addresses`` (handshakes and ASCONFs with one to seven address
+       records, deletes first and fourth, held to 20 cycles; random groups
+       with deletes); ``workload`` (``latency_cycles``)

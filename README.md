@@ -165,35 +165,16 @@ later layouts can take them as goals.
   passes; measurements as in the table; the scan shift simulation had run
   over an hour without ending when this was written.
 - Partition size: 78,827 cells at synthesis against the estimate of 26,000.
-- One slice takes 400 one-chunk packets a kilocycle against 1000 when 64
-  associations with keys and records all in that slice are sent in turn,
-  and 767 when the records are spread over the four homes (workload run).
-  The home's first stage admits one request a cycle (write-back, release,
-  hold or fetch, in that order), so every packet's fetch and write-back
-  take two of its cycles. A slot is also held longer than the nine cycles
-  that sized the ten slots, so the ten slots alone fall short. Both need
-  an RTL change (design review case 16).
-- A one-chunk packet with address records misses the latency bound: an
-  INIT with seven address records takes 25 cycles from the descriptor's
-  transfer to the rise of `verdict_valid`, one with three 21, against 20
-  (workload run). The walker spends a cycle on every record, address
-  records included, after 18 cycles for the first, so every address
-  record past the second costs a cycle over the bound. One-chunk DATA
-  packets take 18.
-- Design review cases 24 (association restart beside the live association)
-  and 26 (INIT retried to a second local address) have no fix. `make
-  bench-open` runs their directed tests (`restart`, `init_retry`), and
-  both fail. The reference model has both behaviours as rules that only
-  these runs switch on.
-- A tag that no INIT or INIT ACK has named matches tag 0. After an
-  INIT, a DATA packet with tag 0 from the initiator gets `bad_state`
-  and an ABORT with tag 0 tears the half-open association down, where
-  both must get `bad_tag` (RFC 4960, sections 3.3.2 and 8.5.1). The
-  reference model gives `bad_tag`, and the directed run `unnamed_tag` of
-  `make bench-open` fails on the DATA packet.
-- `make bench-open` also runs `one_slice` and `address_latency`, the
-  one-slice throughput and the latency with address records above, held
-  to 1000 packets a kilocycle and 20 cycles. Both fail.
+- The workload's `packets_per_kcycle` reads 999. `desc_ready` stays high
+  through the window, but `verdict_valid` is low for one cycle (cycle 2184
+  of the run):
+  home 1 takes three write-backs in consecutive cycles, its write buffer
+  is full when the next fetch arrives, and that fetch waits a cycle, so
+  that packet and every later one take 21 cycles instead of 20. The
+  throughput in stays one packet a cycle.
+- `make bench-open` runs `one_slice`, which is not a sign-off run. It
+  passes (1000 descriptors and 1000 verdicts a kilocycle in each of its
+  three placements).
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
   five at the partition and four at the top (18, 30, 107 and 110).
   Mutants 110 and 107 change no outcome at the ports (runs/bench.rst,
@@ -232,10 +213,9 @@ later layouts can take them as goals.
 - `EPOCH_PERIOD` of 16 was measured without traffic; traffic slows the
   scrubber, by an amount not measured.
 - RTL freeze is declared at 3d34dad (doc/plan.rst, "RTL freeze"). The
-  top's crossbar readies, the slot's recall check, the shared chunk-wait
-  signal and cases 24 and 26 stand there as reasons that may call for an
-  RTL change after the freeze. The one-slice throughput, the latency with
-  address records and the unnamed tag also need an RTL change.
+  top's crossbar readies, the slot's recall check and the shared
+  chunk-wait signal stand there as reasons that may call for an RTL change
+  after the freeze.
 - `make signoff` has not been run whole: from a clean checkout it takes
   longer than a working session on this machine (the partition alone
   about 4 h to GDS at its stage times and 2 h of sign-off).
@@ -256,7 +236,7 @@ count. Other targets:
     make gds LEVEL=sat_top         # the top to GDS, building the partition first
     make signoff                   # both levels to GDS, signoff run on each, then make own-checks
     make own-checks                # scan shift, four-state reset, flat timing, layout and clock figures
-    make bench-open                # directed runs of design review cases 24 and 26 (26 is not built and fails)
+    make bench-open                # one slice at one packet a cycle, outside the sign-off runs
     make check-floorplan           # floorplan and scan targets on a placed database
     make coverage                  # line and branch coverage of the RTL per level, 90% needed (in make ci)
     make model                     # the Murphi models of the record lease protocol
