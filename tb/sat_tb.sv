@@ -4420,6 +4420,58 @@ module sat_tb;
         checked(tagged_packet(other, 0, 0, 1, other.local_tag, ABORT), ACCEPTED, "abort");
     endtask
 
+    // A restart in each of the four entries of slice 0, the ones below taken
+    // by pending restarts, with COOKIE ECHOs that must not meet the entry
+    task restart_entries();
+      set_rates(0, 0, 100, 0);
+      for (int position = 0; position < RESTART_ENTRIES; position++) begin
+        association_info fillers[$];
+        association_info x;
+        association_info y;
+        logic [31:0]     init_tag = fresh_tag();
+        logic [31:0]     answer_tag = fresh_tag();
+        bit              inbound = position % 2;
+
+        for (int i = 0; i < position; i++)
+          fillers.push_back(new_association(0));
+        x = new_association(0);
+        y = new_association(0);
+        fillers.push_back(x);
+        fillers.push_back(y);
+        open_many(fillers, 0);
+        settle();
+        void'(fillers.pop_back());
+        void'(fillers.pop_back());
+        foreach (fillers[i])
+          expect_packet(tagged_packet(fillers[i], 0, 0, 1, 0, INIT, fresh_tag()), ACCEPTED, "pending restart");
+        settle();
+
+        checked(tagged_packet(x, 0, 0, inbound, 0, INIT, init_tag), ACCEPTED, "restart init");
+        checked(tagged_packet(x, 0, 0, inbound, 0, INIT, init_tag), ACCEPTED, "restart init retransmitted");
+        checked(tagged_packet(x, 0, 0, !inbound, init_tag, INIT_ACK, answer_tag), ACCEPTED, "restart init ack");
+        checked(tagged_packet(x, 0, 0, !inbound, answer_tag, COOKIE_ECHO), BAD_TAG,
+                "restart cookie echo from the wrong side");
+        checked(tagged_packet(x, 0, 0, inbound, answer_tag ^ 32'h0001_0000, COOKIE_ECHO), BAD_TAG,
+                "restart cookie echo with another tag");
+        checked(tagged_packet(x, 0, 0, inbound, inbound ? x.local_tag : x.remote_tag, COOKIE_ECHO), BAD_STATE,
+                "cookie echo with the live tag during a restart");
+        checked(tagged_packet(y, 0, 0, inbound, answer_tag, COOKIE_ECHO), BAD_TAG,
+                "restart cookie echo on another key of the slice");
+        checked(tagged_packet(y, 0, 0, !inbound, init_tag, INIT_ACK, answer_tag), BAD_TAG,
+                "restart init ack on another key of the slice");
+        checked(tagged_packet(x, 0, 0, inbound, answer_tag, COOKIE_ECHO), ACCEPTED, "restart cookie echo");
+        checked(tagged_packet(x, 0, 0, !inbound, init_tag, COOKIE_ACK), ACCEPTED, "restart cookie ack");
+        x.remote_tag = inbound ? init_tag : answer_tag;
+        x.local_tag = inbound ? answer_tag : init_tag;
+        checked(tagged_packet(x, 0, 0, 1, x.local_tag, DATA), ACCEPTED, "new local tag");
+        checked(tagged_packet(x, 0, 0, 0, x.remote_tag, DATA), ACCEPTED, "new remote tag");
+        checked(tagged_packet(y, 0, 0, 1, y.local_tag, DATA), ACCEPTED, "other key untouched");
+        foreach (fillers[i])
+          expect_packet(tagged_packet(fillers[i], 0, 0, 1, fillers[i].local_tag, ABORT), ACCEPTED, "abort");
+        settle();
+      end
+    endtask
+
     // TEST: RESTART AGEING
     // From a core reset, with one epoch every 1024 cycles. Each step sits
     // 400 cycles into its epoch, away from the timer's edges.
@@ -4802,10 +4854,11 @@ module sat_tb;
         run.test_exhaustion();
       end
       "duplicate_init": begin
-        cycle_limit = 32000;
+        cycle_limit = 45000;
         run.test_duplicate_init();
         run.test_restart();
         run.test_restart_limits();
+        run.restart_entries();
         run.test_restart_ageing();
       end
       "long_packets": begin
