@@ -1314,16 +1314,19 @@ module sat_tb;
       $display("one slice, records at other homes: %0d packets per 1000 cycles", count * 1000 / 800);
       settle();
 
-      // distinct associations with keys and records all at slice 2
-      one_slice = by_slice[2];
+      // distinct associations with keys and records all at slice 0
+      one_slice = by_slice[0];
       for (int i = 0; i < 48; i++)
-        one_slice.push_back(new_association(2, (5 * i) % 256));
+        one_slice.push_back(new_association(0, (5 * i) % 256));
       open_many(one_slice[16:$], 0);
       settle();
       one_slice_rate(one_slice, descriptor_rate, verdict_rate);
       $display("one slice, %0d associations in turn: %0d descriptors and %0d verdicts per 1000 cycles",
                one_slice.size(), descriptor_rate, verdict_rate);
       $display("FIGURE one_slice_packets_per_kcycle %0d", descriptor_rate < verdict_rate ? descriptor_rate : verdict_rate);
+      if (descriptor_rate < 1000)
+        fail($sformatf("one slice took %0d descriptors in 1000 cycles of distinct associations, expected one a cycle",
+                       descriptor_rate));
 
       // isolated packets of one to four chunks
       measure_latency = 1;
