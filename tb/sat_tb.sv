@@ -4423,52 +4423,89 @@ module sat_tb;
         checked(tagged_packet(other, 0, 0, 1, other.local_tag, ABORT), ACCEPTED, "abort");
     endtask
 
-    // A restart in each of the four entries of slice 0, the ones below taken
-    // by pending restarts, with COOKIE ECHOs that must not meet the entry
+    // A restart in each of the four restart entries of every slice, the
+    // entries below taken by pending restarts, with COOKIE ECHOs that must
+    // not meet the entry. The slices run side by side, one step at a time,
+    // and each entry takes two restarts whose tags differ in every bit.
     task restart_entries();
       set_rates(0, 0, 100, 0);
       for (int position = 0; position < RESTART_ENTRIES; position++) begin
         association_info fillers[$];
-        association_info x;
-        association_info y;
-        logic [31:0]     init_tag = fresh_tag();
-        logic [31:0]     answer_tag = fresh_tag();
+        association_info opened[$];
+        association_info x[4];
+        association_info y[4];
+        logic [31:0]     init_tag[4];
+        logic [31:0]     answer_tag[4];
         bit              inbound = position % 2;
 
-        for (int i = 0; i < position; i++)
-          fillers.push_back(new_association(0));
-        x = new_association(0);
-        y = new_association(0);
-        fillers.push_back(x);
-        fillers.push_back(y);
-        open_many(fillers, 0);
+        for (int slice = 0; slice < 4; slice++) begin
+          for (int i = 0; i < position; i++)
+            fillers.push_back(new_association(slice));
+          x[slice] = new_association(slice);
+          y[slice] = new_association(slice);
+          opened.push_back(x[slice]);
+          opened.push_back(y[slice]);
+        end
+        foreach (fillers[i])
+          opened.push_back(fillers[i]);
+        open_many(opened, 0);
         settle();
-        void'(fillers.pop_back());
-        void'(fillers.pop_back());
         foreach (fillers[i])
           expect_packet(tagged_packet(fillers[i], 0, 0, 1, 0, INIT, fresh_tag()), ACCEPTED, "pending restart");
         settle();
 
-        checked(tagged_packet(x, 0, 0, inbound, 0, INIT, init_tag), ACCEPTED, "restart init");
-        checked(tagged_packet(x, 0, 0, inbound, 0, INIT, init_tag), ACCEPTED, "restart init retransmitted");
-        checked(tagged_packet(x, 0, 0, !inbound, init_tag, INIT_ACK, answer_tag), ACCEPTED, "restart init ack");
-        checked(tagged_packet(x, 0, 0, !inbound, answer_tag, COOKIE_ECHO), BAD_TAG,
-                "restart cookie echo from the wrong side");
-        checked(tagged_packet(x, 0, 0, inbound, answer_tag ^ 32'h0001_0000, COOKIE_ECHO), BAD_TAG,
-                "restart cookie echo with another tag");
-        checked(tagged_packet(x, 0, 0, inbound, inbound ? x.local_tag : x.remote_tag, COOKIE_ECHO), BAD_STATE,
-                "cookie echo with the live tag during a restart");
-        checked(tagged_packet(y, 0, 0, inbound, answer_tag, COOKIE_ECHO), BAD_TAG,
-                "restart cookie echo on another key of the slice");
-        checked(tagged_packet(y, 0, 0, !inbound, init_tag, INIT_ACK, answer_tag), BAD_TAG,
-                "restart init ack on another key of the slice");
-        checked(tagged_packet(x, 0, 0, inbound, answer_tag, COOKIE_ECHO), ACCEPTED, "restart cookie echo");
-        checked(tagged_packet(x, 0, 0, !inbound, init_tag, COOKIE_ACK), ACCEPTED, "restart cookie ack");
-        x.remote_tag = inbound ? init_tag : answer_tag;
-        x.local_tag = inbound ? answer_tag : init_tag;
-        checked(tagged_packet(x, 0, 0, 1, x.local_tag, DATA), ACCEPTED, "new local tag");
-        checked(tagged_packet(x, 0, 0, 0, x.remote_tag, DATA), ACCEPTED, "new remote tag");
-        checked(tagged_packet(y, 0, 0, 1, y.local_tag, DATA), ACCEPTED, "other key untouched");
+        for (int round = 0; round < 2; round++) begin
+          for (int slice = 0; slice < 4; slice++) begin
+            init_tag[slice] = round == 0 ? fresh_tag() : ~init_tag[slice];
+            answer_tag[slice] = round == 0 ? fresh_tag() : ~answer_tag[slice];
+            expect_packet(tagged_packet(x[slice], 0, 0, inbound, 0, INIT, init_tag[slice]), ACCEPTED, "restart init");
+          end
+          settle();
+          for (int slice = 0; slice < 4; slice++)
+            expect_packet(tagged_packet(x[slice], 0, 0, inbound, 0, INIT, init_tag[slice]), ACCEPTED,
+                          "restart init retransmitted");
+          settle();
+          for (int slice = 0; slice < 4; slice++)
+            expect_packet(tagged_packet(x[slice], 0, 0, !inbound, init_tag[slice], INIT_ACK, answer_tag[slice]),
+                          ACCEPTED, "restart init ack");
+          settle();
+          for (int slice = 0; slice < 4; slice++)
+            expect_packet(tagged_packet(x[slice], 0, 0, !inbound, answer_tag[slice], COOKIE_ECHO), BAD_TAG,
+                          "restart cookie echo from the wrong side");
+          settle();
+          for (int slice = 0; slice < 4; slice++)
+            expect_packet(tagged_packet(x[slice], 0, 0, inbound, answer_tag[slice] ^ 32'h0001_0000, COOKIE_ECHO),
+                          BAD_TAG, "restart cookie echo with another tag");
+          settle();
+          for (int slice = 0; slice < 4; slice++)
+            expect_packet(tagged_packet(x[slice], 0, 0, inbound, inbound ? x[slice].local_tag : x[slice].remote_tag,
+                                        COOKIE_ECHO), BAD_STATE, "cookie echo with the live tag during a restart");
+          settle();
+          for (int slice = 0; slice < 4; slice++)
+            expect_packet(tagged_packet(y[slice], 0, 0, inbound, answer_tag[slice], COOKIE_ECHO), BAD_TAG,
+                          "restart cookie echo on another key of the slice");
+          settle();
+          for (int slice = 0; slice < 4; slice++)
+            expect_packet(tagged_packet(y[slice], 0, 0, !inbound, init_tag[slice], INIT_ACK, answer_tag[slice]),
+                          BAD_TAG, "restart init ack on another key of the slice");
+          settle();
+          for (int slice = 0; slice < 4; slice++)
+            expect_packet(tagged_packet(x[slice], 0, 0, inbound, answer_tag[slice], COOKIE_ECHO), ACCEPTED,
+                          "restart cookie echo");
+          settle();
+          for (int slice = 0; slice < 4; slice++)
+            expect_packet(tagged_packet(x[slice], 0, 0, !inbound, init_tag[slice], COOKIE_ACK), ACCEPTED,
+                          "restart cookie ack");
+          settle();
+          for (int slice = 0; slice < 4; slice++) begin
+            x[slice].remote_tag = inbound ? init_tag[slice] : answer_tag[slice];
+            x[slice].local_tag = inbound ? answer_tag[slice] : init_tag[slice];
+            expect_packet(tagged_packet(x[slice], 0, 0, 1, x[slice].local_tag, DATA), ACCEPTED, "new local tag");
+            expect_packet(tagged_packet(x[slice], 0, 0, 0, x[slice].remote_tag, DATA), ACCEPTED, "new remote tag");
+            expect_packet(tagged_packet(y[slice], 0, 0, 1, y[slice].local_tag, DATA), ACCEPTED, "other key untouched");
+          end
+          settle();
+        end
         foreach (fillers[i])
           expect_packet(tagged_packet(fillers[i], 0, 0, 1, fillers[i].local_tag, ABORT), ACCEPTED, "abort");
         settle();
