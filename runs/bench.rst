@@ -737,3 +737,156 @@ One-chunk DATA packets read 18 under the new count. Both goals are missed
 and stand in ``signoff/pending``. The home admits one request a cycle, so
 a packet's fetch and write-back take two of its cycles, and the walker
 spends a cycle on every address record.
+
+Restart entries, index claims and address groups in the sign-off runs
+---------------------------------------------------------------------
+
+The RTL now has the restart entries, the open and final index entries
+with claims and confirms, the walker's address groups and the home's two
+lanes. The reference model was brought to the interface's rules: a
+restart is held in one of four entries of the key's index slice (key,
+direction, both tags, epoch), an entry is free two epochs after its INIT
+or INIT ACK or once a COOKIE ECHO, a teardown or a creating INIT passes on
+its key, the inserts after a creating INIT make open entries with the
+INIT's tag, every other insert claims, an INIT ACK that changes the
+handles confirms the pairs before it, and an expected tag of 0 refuses
+every packet. The rule switches of the model are gone, except the ECO's.
+
+The directed cases moved into the sign-off runs, and new ones were
+added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - ``duplicate_init``
+     - restart, restart limits (local restart, repeated INITs with the
+       same or another tag or direction, restarts outside ESTABLISHED, the
+       INIT ACK and COOKIE ECHO on another key, a fifth pending restart,
+       entries freed by a COOKIE ECHO, an ABORT and a creating INIT), a
+       restart in each entry of slice 0, ageing after a core reset with
+       ``EPOCH_PERIOD`` 1
+   * - ``addresses``
+     - latency of handshakes and ASCONFs with one to seven address
+       records (deletes first and fourth), INIT retry, index claims
+       (claims by INIT ACK and ASCONF, confirms, intruders on established
+       and half-open pairs, the claim of an established association's
+       open entry), random address groups with deletes
+   * - ``malformed``
+     - unnamed tag, tag 0 on every chunk type in both directions, an INIT
+       that names tag 0
+   * - ``workload``
+     - one slice at one descriptor a cycle (now a failure below 1000)
+
+Each new case was run once on the RTL before its change, in a copy of
+the bench that ran the case alone. The first failing packet of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - RTL
+     - first failure
+   * - restart limits, ageing
+     - 9c7036a
+     - the restart INIT gets ``init_collision``
+   * - tag 0
+     - 9c7036a
+     - an INIT ACK with tag 0 after an INIT that named tag 0 is accepted
+   * - ASCONF latency
+     - 9c7036a
+     - an ASCONF with three address records takes 21 cycles
+   * - index claims
+     - 4858026
+     - the pair added by ASCONF still leads to the retried copy
+       (``bad_tag``)
+
+The random address groups pass on 9c7036a, which walks one record a
+cycle. They are there for the groups of the present walker.
+
+``signoff run -j 3 --only lock,design,bench`` passed at both levels at
+commit e0218af, in 70 s (top) and 74 s (partition), with 27.1 s of
+simulation over the twelve runs at the top (Verilator's wall times in
+the run logs).
+
+The workload's ``packets_per_kcycle`` of 999
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figure counts verdicts over 1500 cycles, from cycle 1231 to 2731 of
+the workload run, and gets 1499. A monitor in a copy of the bench showed
+that ``desc_ready`` and ``desc_valid`` stay high through the window, so
+1500 descriptors are taken, and that ``verdict_valid`` is low in exactly
+one cycle, 2184. The window is counted right. The packet behind the gap
+(tag 2bb6, slice 1, record 515) takes 21 cycles instead of 20, and every
+later one 21 too. At slice 1's ports its fetch leaves one cycle after that
+of the packet ahead (record 517), but its grant leaves the home two
+cycles after that packet's grant. Inside the home, the write lane takes
+the write-backs of records 5, 7 and 13 in three consecutive cycles, so all
+three write-buffer entries are taken when the fetch of record 3 arrives.
+The buffer cannot bypass it, so the fetch waits a cycle for a free entry
+(``source_room`` in ``record_home.sv``). The throughput in stays one
+packet a cycle. The figure misses its goal of 1000 and stands in
+``signoff/pending``.
+
+Mutants after the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's mutation run at commit 9e6b870 (``signoff run -j 3
+signoff/sat_slice.toml --only mutants``) caught 28 of 30 over all modules
+and 13 of 20 in control logic, one short of the bar. Three survivors were
+in the walker's restart entries, and the mutants act on one entry of slice
+0 alone, where the cases ran on a random slice and the lowest free entry:
+
+* 16: the key, direction and INIT ACK terms of ``restart_echoes`` stuck at
+  1, so a COOKIE ECHO with an entry's INIT ACK tag restarts any key of the
+  slice, from either side.
+* 22 and 90: the COOKIE ECHO's tag compare stuck at 0 (no restart
+  completes) and at 1 (any COOKIE ECHO from the INIT's side completes it).
+
+``duplicate_init`` now walks a restart in each of the four entries of every
+slice, the entries below taken by pending restarts, with COOKIE ECHOs from
+the wrong side, with another tag, with the live tag and on another key of
+the slice, and two restarts per entry whose tags differ in every bit. A
+copy of the RTL with each of the three changes on entry 3 alone failed it
+(at the COOKIE ECHO from the wrong side, the completing COOKIE ECHO and
+the COOKIE ECHO with another tag). Survivor 107, the write lane's conflict
+with its own stage 2 stuck at 1, halves a home's write-backs and changes
+no outcome. The workload now fails when one slice takes fewer than 1000
+descriptors in 1000 cycles of distinct associations, measured at slice 0.
+A copy of the RTL with that change took 477.
+
+At commit e0218af the partition's run caught 29 of 30 over all modules
+and 15 of 20 in control logic (801 s at ``-j 3``). The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason
+   * - 28 (all)
+     - a constant address bit of a ``slot_state`` write inverted
+     - not read against the specification yet
+   * - 91
+     - ``read2`` set whenever stage 2 is free
+     - an extra read that nothing uses, as 90 above
+   * - 96
+     - the shared ``wb`` flop's turn inverted
+     - write-backs and updates taken in another order, as 94 above
+   * - 105
+     - a write-back of another lease starts the waiter drain
+     - no slot sends one, as 104 above
+   * - 106
+     - the scrubber's bank check reads the other bank
+     - the scrubber runs only with ``EPOCH_PERIOD`` set, and the check
+       only moves its read; not checked by a run
+   * - 109
+     - bit 6 of the lease counter toggles without a grant
+     - lease numbers are compared only between copies of one grant's
+       number, as 108 above
+
+``make coverage`` at e0218af passed: the partition 99.1% of lines (1699 of
+1714) and 97.6% of branches (584 of 598), the top 100% of both. The
+walker's ``minimum_length`` function and the restart match's update in a
+cycle without a descriptor load stay unreached.

@@ -172,18 +172,26 @@ later layouts can take them as goals.
   is full when the next fetch arrives, and that fetch waits a cycle, so
   that packet and every later one take 21 cycles instead of 20. The
   throughput in stays one packet a cycle.
+- A restart's INIT ACK or COOKIE ECHO that reaches its record after the
+  record has left ESTABLISHED (a SHUTDOWN in between) gets `bad_tag` from
+  the RTL, which applies the restart entry only in ESTABLISHED. The
+  interface says such a chunk passes the tag rule and is allowed in
+  ESTABLISHED, which reads as `bad_state`, and so does RFC 4960 (section
+  5.2.4, a restart's COOKIE ECHO in SHUTDOWN-ACK-SENT is refused for the
+  state). The reference model gives `bad_state`. No sign-off run sends
+  such a packet until the interface settles the reason.
 - `make bench-open` runs `one_slice`, which is not a sign-off run. It
   passes (1000 descriptors and 1000 verdicts a kilocycle in each of its
   three placements).
-- Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst):
-  five at the partition and four at the top (18, 30, 107 and 110).
-  Mutants 110 and 107 change no outcome at the ports (runs/bench.rst,
-  "Mutant 110 of the top's draw" and "Mutants 104 and 107 of the top's
-  draw"). That 18 and 30 change no outcome at the ports rests on the
-  reasoning there, not on a run. Mutant 104, the lease counter of home 3
-  stopped, is now caught by a directed case in `long_packets`
-  (`lease_other_record`), in which a recall for a slot's ended lease
-  reaches it after a grant of another record of the same home.
+- Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst)
+  ("Mutants after the mended RTL"). The partition's run at e0218af caught
+  29 of 30 and 15 of 20 in control logic. Of its six survivors, four
+  change no outcome at the ports by the reasoning there, 106 (the
+  scrubber's bank check) has not been checked by a run, and 28 (a
+  `slot_state` write address) has not been read yet.
+  The top's run at 9e6b870 caught 27 of 30 and 16 of 20 in control logic
+  (one more proved equivalent), with restart survivors in slice 3 (94 and
+  99) that the cases of e0218af are meant for.
 - A slot's recall check compares the lease number only, and a recall does
   not name its home, so a recall from one home can reach a slot that holds
   a record of another home under an equal lease number, and the slot acts
