@@ -886,6 +886,15 @@ and 15 of 20 in control logic (801 s at ``-j 3``). The survivors:
      - lease numbers are compared only between copies of one grant's
        number, as 108 above
 
+The top's run caught 27 of 30 over all modules and 16 of 20 in control
+logic at 9e6b870, with restart survivors in slice 3 (94, the entry's age
+compare inverted, and 99, one bit of the COOKIE ECHO's INIT ACK tag). At
+e0218af it caught 27 of 30 and 18 of 20, one more proved equivalent (1457
+s at ``-j 3``). Its survivors are 18 (the write buffer's oldest entry of
+a bank), 19 and 110 (the reset of slice 2's answer flop and of slice 1's
+attach), 20 (a write-buffer bypass) and 91 (a home response on every
+stage 2 step), none of them read against the specification yet.
+
 ``make coverage`` at e0218af passed: the partition 99.1% of lines (1699 of
 1714) and 97.6% of branches (584 of 598), the top 100% of both. The
 walker's ``minimum_length`` function and the restart match's update in a

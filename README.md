@@ -189,9 +189,9 @@ later layouts can take them as goals.
   change no outcome at the ports by the reasoning there, 106 (the
   scrubber's bank check) has not been checked by a run, and 28 (a
   `slot_state` write address) has not been read yet.
-  The top's run at 9e6b870 caught 27 of 30 and 16 of 20 in control logic
-  (one more proved equivalent), with restart survivors in slice 3 (94 and
-  99) that the cases of e0218af are meant for.
+  The top's run at e0218af caught 27 of 30 and 18 of 20 in control logic
+  (one more proved equivalent). Its survivors (18, 19 and 20 of all, 91
+  and 110 of control) have not been read against the specification yet.
 - A slot's recall check compares the lease number only, and a recall does
   not name its home, so a recall from one home can reach a slot that holds
   a record of another home under an equal lease number, and the slot acts
