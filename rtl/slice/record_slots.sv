@@ -114,6 +114,7 @@ module record_slots (
     logic [3:0]   second_slot;
     logic [SLOTS-1:0] second_select;
     logic [QUEUE-1:0] read_select;
+    logic [QUEUE-1:0] next_select;
     logic [QUEUE-1:0] write_select;
 
     function automatic logic [3:0] queue_next(input logic [3:0] pointer);
@@ -148,6 +149,7 @@ module record_slots (
     logic [118:0] attach_desc;
     logic [SLOTS-1:0] attach_assoc_equal;
     logic [SLOTS-1:0] attach_key_equal;
+    logic [SLOTS-1:0] attach_after_limit;
     logic         attach_advance;
     logic         refresh;
     logic [10:0]  compare_assoc;
@@ -163,6 +165,8 @@ module record_slots (
     logic [SLOTS-1:0] slot_rehomed;
     logic [255:0] response_record;
     logic [SLOTS-1:0] grant;
+    logic [SLOTS-1:0] limit_load;
+    logic [6:0]       limit_next [SLOTS];
 
     assign refresh       = attach_valid && attach_stale;
     assign compare_assoc = refresh ? attach_assoc : lookup_assoc;
@@ -198,6 +202,27 @@ module record_slots (
         end
     end
 
+    // The limit compare of the registered lookup is formed from the next limit and both possible
+    // next lookups, and the lookup's load selects one
+    logic             attach_load;
+    logic [6:0]       lookup_next_seq;
+    logic [SLOTS-1:0] limit_before_next;
+    logic [SLOTS-1:0] limit_before_held;
+
+    assign attach_load     = attach_advance && lookup_valid;
+    assign lookup_next_seq = lookup_desc[118:112];
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            limit_before_next[s] = older(limit_next[s], lookup_next_seq);
+            limit_before_held[s] = older(limit_next[s], attach_desc[118:112]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        attach_after_limit <= attach_load ? limit_before_next : limit_before_held;
+    end
+
     always_ff @(posedge clk) begin
         for (int s = 0; s < SLOTS; s++) begin
             if (slot_taken[s]) begin
@@ -214,7 +239,7 @@ module record_slots (
 
     clock_gate u_attach_gate (
         .clk       (clk),
-        .enable    (attach_advance && lookup_valid),
+        .enable    (attach_load),
         .scan_en   (scan_en),
         .gated_clk (attach_clock)
     );
@@ -233,7 +258,7 @@ module record_slots (
         for (int s = 0; s < SLOTS; s++) begin
             assoc_match[s] = slot_open[s] && attach_assoc_equal[s];
             key_match[s]   = slot_init[s] && attach_key_equal[s];
-            forbidden[s]   = slot_state[s] == SLOT_HOLD && slot_recalled[s] && older(slot_limit[s], lookup_seq);
+            forbidden[s]   = slot_state[s] == SLOT_HOLD && slot_recalled[s] && attach_after_limit[s];
             free_slots[s]  = slot_state[s] == SLOT_FREE;
         end
     end
@@ -280,12 +305,14 @@ module record_slots (
 
     assign packet_next_valid = queue_count > 4'd1;
 
+    // The next packet's descriptor has its own select, the read select turned by one place, which
+    // halves the load on each
     always_comb begin
         packet_desc      = 119'd0;
         packet_next_desc = 119'd0;
         for (int e = 0; e < QUEUE; e++) begin
             packet_desc      = packet_desc | (queue_desc[e] & {119{read_select[e]}});
-            packet_next_desc = packet_next_desc | (queue_desc[(e + 1) % QUEUE] & {119{read_select[e]}});
+            packet_next_desc = packet_next_desc | (queue_desc[e] & {119{next_select[e]}});
         end
     end
 
@@ -370,11 +397,13 @@ module record_slots (
             second_select <= '0;
             queue_valid   <= '0;
             read_select   <= QUEUE'(1);
+            next_select   <= QUEUE'(2);
             write_select  <= QUEUE'(1);
         end else begin
             if (pop) begin
                 read_pointer              <= read_after;
                 read_select               <= {read_select[QUEUE-2:0], read_select[QUEUE-1]};
+                next_select               <= {next_select[QUEUE-2:0], next_select[QUEUE-1]};
                 queue_valid[read_pointer] <= 1'b0;
             end
             if (accept) begin
@@ -674,24 +703,52 @@ module record_slots (
     // KEEP
     // keep is registered from the next values of the count, the oldest seq and the waiter's seq,
     // with the three candidate comparisons ahead of the pop that selects one.
-    logic [SLOTS-1:0] limit_load;
-    logic [6:0]       limit_next [SLOTS];
-    logic [SLOTS-1:0] keep_following;
     logic [SLOTS-1:0] keep_lookup;
     logic [SLOTS-1:0] keep_same;
     logic [SLOTS-1:0] keep_next;
 
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
-            limit_load[s]     = slot_response_valid && response_slot == 4'(s) && response_kind == 2'd2
-                                && slot_state[s] == SLOT_HOLD && response_lease == slot_lease[s]
-                                && (!slot_recalled[s] || older(response_waiter, slot_limit[s]));
-            limit_next[s]     = limit_load[s] ? response_waiter : slot_limit[s];
-            keep_following[s] = older(following_seq, limit_next[s]);
-            keep_lookup[s]    = older(lookup_seq, limit_next[s]);
-            keep_same[s]      = older(first_seq[s], limit_next[s]);
+            limit_load[s]  = slot_response_valid && response_slot == 4'(s) && response_kind == 2'd2
+                             && slot_state[s] == SLOT_HOLD && response_lease == slot_lease[s]
+                             && (!slot_recalled[s] || older(response_waiter, slot_limit[s]));
+            limit_next[s]  = limit_load[s] ? response_waiter : slot_limit[s];
+            keep_lookup[s] = older(lookup_seq, limit_next[s]);
+            keep_same[s]   = older(first_seq[s], limit_next[s]);
+        end
+    end
+
+    // Only the head slot keeps its record for the following packet, so every queued seq is compared
+    // with the head slot's limit and with the waiter's seq, and the search for that packet selects a
+    // compare, not a seq
+    logic [6:0]       head_limit;
+    logic             head_limit_load;
+    logic [QUEUE-1:0] queued_before_limit;
+    logic [QUEUE-1:0] queued_before_waiter;
+    logic             keep_following;
+
+    always_comb begin
+        head_limit      = 7'd0;
+        head_limit_load = 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+            head_limit      = head_limit | (slot_limit[s] & {7{head_select[s]}});
+            head_limit_load = head_limit_load || (limit_load[s] && head_select[s]);
+        end
+        for (int e = 0; e < QUEUE; e++) begin
+            queued_before_limit[e]  = older(queue_desc[e][118:112], head_limit);
+            queued_before_waiter[e] = older(queue_desc[e][118:112], response_waiter);
+        end
+        if (head_limit_load) begin
+            keep_following = (following_select & queued_before_waiter) != '0;
+        end else begin
+            keep_following = (following_select & queued_before_limit) != '0;
+        end
+    end
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
             if (pop && head_select[s]) begin
-                keep_next[s] = attached_next[s] && keep_following[s];
+                keep_next[s] = attached_next[s] && (following_found ? keep_following : keep_lookup[s]);
             end else if (slot_count[s] == 5'd0) begin
                 keep_next[s] = attached_next[s] && keep_lookup[s];
             end else begin
