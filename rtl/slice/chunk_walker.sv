@@ -265,6 +265,7 @@ module chunk_walker (
     logic [RESTARTS-1:0] restart_valid;
     logic [RESTARTS-1:0] restart_old;
     logic [RESTARTS-1:0] restart_match;
+    logic [RESTARTS-1:0] restart_same_direction;
     logic [71:0]         restart_key [RESTARTS];
     logic                restart_inbound [RESTARTS];
     logic                restart_acked [RESTARTS];
@@ -290,9 +291,9 @@ module chunk_walker (
         for (int e = 0; e < RESTARTS; e++) begin
             restart_live[e]    = restart_valid[e] && !restart_old[e];
             restart_hit[e]     = restart_live[e] && restart_match[e];
-            restart_repeats[e] = restart_hit[e] && restart_inbound[e] == inbound && chunk_value == restart_init_tag[e];
-            restart_acks[e]    = restart_hit[e] && restart_inbound[e] != inbound && vtag == restart_init_tag[e];
-            restart_echoes[e]  = restart_hit[e] && restart_inbound[e] == inbound && restart_acked[e]
+            restart_repeats[e] = restart_hit[e] && restart_same_direction[e] && chunk_value == restart_init_tag[e];
+            restart_acks[e]    = restart_hit[e] && !restart_same_direction[e] && vtag == restart_init_tag[e];
+            restart_echoes[e]  = restart_hit[e] && restart_same_direction[e] && restart_acked[e]
                                  && vtag == restart_ack_tag[e];
             if (restart_echoes[e]) begin
                 restart_echo_init_tag = restart_echo_init_tag | restart_init_tag[e];
@@ -318,6 +319,9 @@ module chunk_walker (
     logic [2:0]  state_next;
     logic        teardown;
     logic        init_retransmit;
+    logic        tag_checked;
+    logic        tag_refused;
+    logic [3:0]  check_clear;
     logic [3:0]  check_reason;
 
     assign address_record  = chunk_kind == 2'd1 || chunk_kind == 2'd2;
@@ -385,29 +389,33 @@ module chunk_walker (
         endcase
     end
 
-    // First failing rule in the order tag_low, kind, bundling, length, tag, state
+    // First failing rule in the order tag_low, kind, bundling, length, tag, state. The tag compare
+    // arrives last, so the rules around it are decided without it and the tag rule selects late.
     always_comb begin
-        check_reason = REASON_ACCEPTED;
+        tag_refused  = chunk_type == TYPE_INIT ? vtag != 32'd0 : !reflected && tag_differs && !restart_ack && !restart_echo;
+        tag_checked  = 1'b0;
+        check_clear  = REASON_ACCEPTED;
         if (chunk_tag_low != tag_low) begin
-            check_reason = REASON_TAG_MISMATCH;
+            check_clear = REASON_TAG_MISMATCH;
         end else if (address_record ? address_context == ADDRESS_NONE : chunk_kind == 2'd3 && !(first && chunk_last)) begin
-            check_reason = REASON_MALFORMED;
+            check_clear = REASON_MALFORMED;
         end else if (chunk_kind == 2'd0) begin
             if (!first && chunk_seen && (solo || solo_seen)) begin
-                check_reason = REASON_BAD_BUNDLING;
+                check_clear = REASON_BAD_BUNDLING;
             end else if (chunk_length < minimum_length(chunk_type)) begin
-                check_reason = REASON_BAD_LENGTH;
-            end else if (chunk_type == TYPE_INIT ? vtag != 32'd0
-                                                 : !reflected && tag_differs && !restart_ack && !restart_echo) begin
-                check_reason = REASON_BAD_TAG;
-            end else if (reflected) begin
-                check_reason = REASON_T_BIT;
-            end else if (!known && !skipped) begin
-                check_reason = REASON_UNKNOWN_CHUNK;
-            end else if (!state_ok) begin
-                check_reason = chunk_type == TYPE_INIT ? REASON_INIT_COLLISION : REASON_BAD_STATE;
+                check_clear = REASON_BAD_LENGTH;
+            end else begin
+                tag_checked = 1'b1;
+                if (reflected) begin
+                    check_clear = REASON_T_BIT;
+                end else if (!known && !skipped) begin
+                    check_clear = REASON_UNKNOWN_CHUNK;
+                end else if (!state_ok) begin
+                    check_clear = chunk_type == TYPE_INIT ? REASON_INIT_COLLISION : REASON_BAD_STATE;
+                end
             end
         end
+        check_reason = tag_checked && tag_refused ? REASON_BAD_TAG : check_clear;
     end
 
     // ADDRESS CHANGES
@@ -529,6 +537,7 @@ module chunk_walker (
     logic [3:1] extra_fails;
     logic [3:0] extra_reason [1:3];
     logic [3:0] batch_reason;
+    logic [3:0] batch_clear;
     logic [3:0] extra_pass;
 
     // An address record behind the head passes when the head and every record before it pass
@@ -542,9 +551,13 @@ module chunk_walker (
         extra_pass[2] = extra_pass[1] && extra_take[2] && !extra_fails[2];
         extra_pass[3] = extra_pass[2] && extra_take[3] && !extra_fails[3];
         batch_reason = check_reason;
+        batch_clear  = check_clear;
         for (int i = 3; i >= 1; i--) begin
             if (check_reason == REASON_ACCEPTED && extra_fails[i]) begin
                 batch_reason = extra_reason[i];
+            end
+            if (check_clear == REASON_ACCEPTED && extra_fails[i]) begin
+                batch_clear = extra_reason[i];
             end
         end
     end
@@ -569,11 +582,14 @@ module chunk_walker (
     logic [3:1]   extra_local_found;
     logic [3:1]   extra_found;
     logic [3:1]   extra_add;
-    logic [1:0]   extra_rank [1:3];
-    logic [2:0]   extra_place [1:3];
-    logic [1:0]   remote_count;
+    logic [3:0]   last_at;
+    logic [3:0]   count_at;
+    logic [2:0]   rank_at [1:3];
+    logic [3:1]   lands [1:3];
     logic         local_count;
-    logic [2:0]   remote_after;
+    logic [2:0]   count_sum;
+    logic [1:0]   last_after [4];
+    logic [1:0]   remote_after;
     logic         extra_changed;
     logic [255:0] walked_record;
 
@@ -616,15 +632,48 @@ module chunk_walker (
             end
             extra_add[i] = extra_pass[i] && extra_kind[i] == 2'd1 && !extra_found[i];
         end
-        remote_count  = updated[252:251] - 2'(extra_delete);
-        local_count   = updated[253] && !extra_delete;
-        extra_rank[1] = 2'd0;
-        extra_rank[2] = 2'(extra_add[1]);
-        extra_rank[3] = 2'(extra_add[1]) + 2'(extra_add[2]);
-        for (int i = 1; i < 4; i++) begin
-            extra_place[i] = 3'(remote_count) + 3'd1 + 3'(extra_rank[i]);
+        local_count = updated[253] && !extra_delete;
+
+        // Add i takes the place after the sender's last handle, as the head and a delete behind it
+        // leave it, plus its rank among the adds. The places and the last handle are selected by
+        // one-hot counts, so that neither the head's change nor the adds wait for a sum.
+        last_at = 4'b0001 << remote_last;
+        if (head_new) begin
+            count_at = 4'b0001;
+        end else if (extra_delete || (inbound && address_change && chunk_kind[1])) begin
+            count_at = {last_at[0], last_at[3:1]};
+        end else if (inbound && head_add) begin
+            count_at = {last_at[2:0], last_at[3]};
+        end else begin
+            count_at = last_at;
         end
-        remote_after  = 3'(remote_count) + 3'(extra_rank[3]) + 3'(extra_add[3]);
+        rank_at[1] = 3'b001;
+        rank_at[2] = {1'b0, extra_add[1], !extra_add[1]};
+        rank_at[3] = {extra_add[1] && extra_add[2], extra_add[1] != extra_add[2], !extra_add[1] && !extra_add[2]};
+        for (int i = 1; i < 4; i++) begin
+            for (int place = 1; place < 4; place++) begin
+                lands[i][place] = 1'b0;
+                for (int rank = 0; rank < place; rank++) begin
+                    lands[i][place] = lands[i][place] || (rank_at[i][rank] && count_at[place - 1 - rank]);
+                end
+                lands[i][place] = lands[i][place] && extra_add[i];
+            end
+        end
+        for (int k = 0; k < 4; k++) begin
+            last_after[k] = 2'd0;
+            for (int count = 0; count < 4; count++) begin
+                count_sum = 3'(count) + 3'(k);
+                if (count_at[count]) begin
+                    last_after[k] = last_after[k] | (count_sum > 3'd3 ? 2'd3 : count_sum[1:0]);
+                end
+            end
+        end
+        case (extra_add)
+            3'b000:                 remote_after = last_after[0];
+            3'b001, 3'b010, 3'b100: remote_after = last_after[1];
+            3'b111:                 remote_after = last_after[3];
+            default:                remote_after = last_after[2];
+        endcase
         // A group that applies address records asks for a job whether or not they change a handle,
         // which keeps the handle compares off the path to the job register. A job without a
         // change sends no update.
@@ -650,12 +699,12 @@ module chunk_walker (
         if (inbound) begin
             for (int i = 1; i < 4; i++) begin
                 for (int place = 1; place < 4; place++) begin
-                    if (extra_add[i] && extra_place[i] == 3'(place)) begin
+                    if (lands[i][place]) begin
                         grouped[131 + 20*place +: 20] = extra_handle[i];
                     end
                 end
             end
-            grouped[252:251] = remote_after > 3'd3 ? 2'd3 : remote_after[1:0];
+            grouped[252:251] = remote_after;
         end else begin
             grouped[253] = local_count;
             if (extra_add != 3'd0 && !local_count) begin
@@ -679,6 +728,8 @@ module chunk_walker (
     logic       changed_all;
     logic       job_needed;
     logic       consume;
+    logic [3:0] reason_clear;
+    logic       reason_tag;
     logic [3:0] reason_all;
 
     assign created_all = (first ? 1'b0 : created) || (pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating);
@@ -699,12 +750,14 @@ module chunk_walker (
 
     always_comb begin
         if (!first && failed) begin
-            reason_all = failed_reason;
+            reason_clear = failed_reason;
         end else if (!walked) begin
-            reason_all = miss_reason;
+            reason_clear = miss_reason;
         end else begin
-            reason_all = batch_reason;
+            reason_clear = batch_clear;
         end
+        reason_tag = (first || !failed) && walked && tag_checked && tag_refused;
+        reason_all = reason_tag ? REASON_BAD_TAG : reason_clear;
     end
 
     assign head_pop        = consume;
@@ -718,7 +771,7 @@ module chunk_walker (
     assign walk_chunk_wait = packet_valid && !head_valid;
 
     assign verdict_valid = walk_done;
-    assign verdict_data  = {reason_all, reason_all == REASON_ACCEPTED, seq};
+    assign verdict_data  = {reason_all, !reason_tag && reason_clear == REASON_ACCEPTED, seq};
 
     // WALK REGISTERS
     always_ff @(posedge clk) begin
@@ -859,26 +912,33 @@ module chunk_walker (
     end
 
     // RESTART KEY MATCHES
-    // Each entry's key is compared with the descriptor as it loads, so that the checks see a
-    // registered match. An entry written for the head packet takes its key.
+    // Each entry's key and direction are compared with the descriptor as it loads, so that the
+    // checks see registered matches. An entry written for the head packet takes its key and
+    // direction.
     logic                next_same_key;
+    logic                next_same_direction;
     logic [RESTARTS-1:0] restart_next_match;
+    logic [RESTARTS-1:0] restart_next_direction;
     logic [RESTARTS-1:0] restart_written;
 
     always_comb begin
-        next_same_key = desc_next[71:0] == key;
+        next_same_key       = desc_next[71:0] == key;
+        next_same_direction = desc_next[104] == inbound;
         for (int e = 0; e < RESTARTS; e++) begin
-            restart_next_match[e] = restart_key[e] == desc_next[71:0];
-            restart_written[e]    = restart_write_init && restart_target[e];
+            restart_next_match[e]     = restart_key[e] == desc_next[71:0];
+            restart_next_direction[e] = restart_inbound[e] == desc_next[104];
+            restart_written[e]        = restart_write_init && restart_target[e];
         end
     end
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < RESTARTS; e++) begin
             if (desc_load) begin
-                restart_match[e] <= restart_written[e] ? next_same_key : restart_next_match[e];
+                restart_match[e]          <= restart_written[e] ? next_same_key : restart_next_match[e];
+                restart_same_direction[e] <= restart_written[e] ? next_same_direction : restart_next_direction[e];
             end else if (restart_written[e]) begin
-                restart_match[e] <= 1'b1;
+                restart_match[e]          <= 1'b1;
+                restart_same_direction[e] <= 1'b1;
             end
         end
     end
