@@ -1,8 +1,7 @@
 diff --git a/rtl/slice/chunk_walker.sv b/rtl/slice/chunk_walker.sv
-index 4c68b1e..184c1c7 100644
 --- a/rtl/slice/chunk_walker.sv
 +++ b/rtl/slice/chunk_walker.sv
-@@ -325,12 +325,12 @@ module chunk_walker (
+@@ -329,12 +329,12 @@
      assign solo           = chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK
                              || chunk_type == TYPE_SHUTDOWN_COMPLETE;
  
@@ -18,18 +17,26 @@ index 4c68b1e..184c1c7 100644
  
      assign init_retransmit = (inbound ? state == INIT_IN && chunk_value == remote_tag
                                        : state == INIT_OUT && chunk_value == local_tag);
-@@ -398,10 +398,8 @@ module chunk_walker (
-             end else if (chunk_length < minimum_length(chunk_type)) begin
-                 check_reason = REASON_BAD_LENGTH;
-             end else if (chunk_type == TYPE_INIT ? vtag != 32'd0
--                                                 : !reflected && tag_differs && !restart_ack && !restart_echo) begin
-+                                                 : tag_differs && !restart_ack && !restart_echo) begin
-                 check_reason = REASON_BAD_TAG;
--            end else if (reflected) begin
--                check_reason = REASON_T_BIT;
-             end else if (!known && !skipped) begin
-                 check_reason = REASON_UNKNOWN_CHUNK;
-             end else if (!state_ok) begin
+@@ -392,7 +392,7 @@
+     // First failing rule in the order tag_low, kind, bundling, length, tag, state. The tag compare
+     // arrives last, so the rules around it are decided without it and the tag rule selects late.
+     always_comb begin
+-        tag_refused  = chunk_type == TYPE_INIT ? vtag != 32'd0 : !reflected && tag_differs && !restart_ack && !restart_echo;
++        tag_refused  = chunk_type == TYPE_INIT ? vtag != 32'd0 : tag_differs && !restart_ack && !restart_echo;
+         tag_checked  = 1'b0;
+         check_clear  = REASON_ACCEPTED;
+         if (chunk_tag_low != tag_low) begin
+@@ -406,9 +406,7 @@
+                 check_clear = REASON_BAD_LENGTH;
+             end else begin
+                 tag_checked = 1'b1;
+-                if (reflected) begin
+-                    check_clear = REASON_T_BIT;
+-                end else if (!known && !skipped) begin
++                if (!known && !skipped) begin
+                     check_clear = REASON_UNKNOWN_CHUNK;
+                 end else if (!state_ok) begin
+                     check_clear = chunk_type == TYPE_INIT ? REASON_INIT_COLLISION : REASON_BAD_STATE;
 diff --git a/tb/sat_ref_model.sv b/tb/sat_ref_model.sv
 index 47b11a5..ce3df62 100644
 --- a/tb/sat_ref_model.sv
