@@ -469,10 +469,14 @@ module chunk_walker (
     // RECORD UPDATE
     // The head's change and the address records' changes behind it are made as if the head passed,
     // and the pass selects the result last, which keeps the checks off the handle logic.
+    logic         tag_failed;
+    logic         pass_clear;
     logic         pass;
     logic [255:0] updated;
 
-    assign pass = walked && (first || !failed) && check_reason == REASON_ACCEPTED;
+    assign tag_failed = tag_checked && tag_refused;
+    assign pass_clear = walked && (first || !failed) && check_clear == REASON_ACCEPTED;
+    assign pass       = pass_clear && !tag_failed;
 
     always_comb begin
         updated = record;
@@ -726,6 +730,8 @@ module chunk_walker (
     logic       created_all;
     logic       torn_all;
     logic       changed_all;
+    logic       job_kept;
+    logic       job_passed;
     logic       job_needed;
     logic       consume;
     logic [3:0] reason_clear;
@@ -735,7 +741,12 @@ module chunk_walker (
     assign created_all = (first ? 1'b0 : created) || (pass && chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating);
     assign torn_all    = (first ? 1'b0 : torn) || (pass && chunk_kind == 2'd0 && teardown);
     assign changed_all = (first ? 1'b0 : changed) || (pass && address_change) || extra_changed;
-    assign job_needed  = walked && (created_all || torn_all || changed_all);
+
+    // The job as the pass would ask for it, with the tag rule applied last
+    assign job_kept    = walked && !first && (created || torn || changed);
+    assign job_passed  = pass_clear && ((chunk_kind == 2'd0 && ((chunk_type == TYPE_INIT && creating) || teardown))
+                                        || address_change || (context_next == ADDRESS_APPLY && extra_pass[1]));
+    assign job_needed  = job_kept || (job_passed && !tag_failed);
 
     // A job is taken with the last record, so the walk waits there while the job register is busy.
     // The wait is decided from the changes that the walk has made or that its records could make if
@@ -756,7 +767,7 @@ module chunk_walker (
         end else begin
             reason_clear = batch_clear;
         end
-        reason_tag = (first || !failed) && walked && tag_checked && tag_refused;
+        reason_tag = (first || !failed) && walked && tag_failed;
         reason_all = reason_tag ? REASON_BAD_TAG : reason_clear;
     end
 
