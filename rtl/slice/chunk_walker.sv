@@ -303,8 +303,8 @@ module chunk_walker (
         restart_free = ~restart_live;
         restart_init = state == ESTABLISHED && (restart_hit != '0 || restart_free != '0)
                        && chunk_value != (inbound ? remote_tag : local_tag);
-        restart_ack  = chunk_type == TYPE_INIT_ACK && state == ESTABLISHED && vtag != 32'd0 && restart_acks != '0;
-        restart_echo = chunk_type == TYPE_COOKIE_ECHO && state == ESTABLISHED && vtag != 32'd0 && restart_echoes != '0;
+        restart_ack  = chunk_type == TYPE_INIT_ACK && vtag != 32'd0 && restart_acks != '0;
+        restart_echo = chunk_type == TYPE_COOKIE_ECHO && vtag != 32'd0 && restart_echoes != '0;
     end
 
     // RECORD CHECKS
@@ -354,11 +354,11 @@ module chunk_walker (
                 end
             end
             TYPE_INIT_ACK: begin
-                state_ok   = (inbound ? state == INIT_OUT : state == INIT_IN) || restart_ack;
+                state_ok   = (inbound ? state == INIT_OUT : state == INIT_IN) || restart_ack && state == ESTABLISHED;
                 state_next = restart_ack ? state : INIT_ACK;
             end
             TYPE_COOKIE_ECHO: begin
-                state_ok   = state == INIT_ACK || state == COOKIE_ECHOED || restart_echo;
+                state_ok   = state == INIT_ACK || state == COOKIE_ECHOED || restart_echo && state == ESTABLISHED;
                 state_next = COOKIE_ECHOED;
             end
             TYPE_COOKIE_ACK: begin
