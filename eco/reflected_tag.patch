@@ -1,7 +1,8 @@
 diff --git a/rtl/slice/chunk_walker.sv b/rtl/slice/chunk_walker.sv
+index 3d4ee14..b2d82b4 100644
 --- a/rtl/slice/chunk_walker.sv
 +++ b/rtl/slice/chunk_walker.sv
-@@ -329,12 +329,12 @@
+@@ -329,12 +329,12 @@ module chunk_walker (
      assign solo           = chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK
                              || chunk_type == TYPE_SHUTDOWN_COMPLETE;
  
@@ -17,7 +18,7 @@ diff --git a/rtl/slice/chunk_walker.sv b/rtl/slice/chunk_walker.sv
  
      assign init_retransmit = (inbound ? state == INIT_IN && chunk_value == remote_tag
                                        : state == INIT_OUT && chunk_value == local_tag);
-@@ -392,7 +392,7 @@
+@@ -392,7 +392,7 @@ module chunk_walker (
      // First failing rule in the order tag_low, kind, bundling, length, tag, state. The tag compare
      // arrives last, so the rules around it are decided without it and the tag rule selects late.
      always_comb begin
@@ -26,7 +27,7 @@ diff --git a/rtl/slice/chunk_walker.sv b/rtl/slice/chunk_walker.sv
          tag_checked  = 1'b0;
          check_clear  = REASON_ACCEPTED;
          if (chunk_tag_low != tag_low) begin
-@@ -406,9 +406,7 @@
+@@ -406,9 +406,7 @@ module chunk_walker (
                  check_clear = REASON_BAD_LENGTH;
              end else begin
                  tag_checked = 1'b1;
@@ -38,11 +39,11 @@ diff --git a/rtl/slice/chunk_walker.sv b/rtl/slice/chunk_walker.sv
                  end else if (!state_ok) begin
                      check_clear = chunk_type == TYPE_INIT ? REASON_INIT_COLLISION : REASON_BAD_STATE;
 diff --git a/tb/sat_ref_model.sv b/tb/sat_ref_model.sv
-index 47b11a5..ce3df62 100644
+index 567c646..be78417 100644
 --- a/tb/sat_ref_model.sv
 +++ b/tb/sat_ref_model.sv
-@@ -267,7 +267,7 @@ package sat_ref_model;
-     bit              provisional_entries = 0;     // an entry of an association that has seen only its INIT gives way
+@@ -276,7 +276,7 @@ package sat_ref_model;
+     longint unsigned scrub_teardown;
  
      // Rule of the ECO design, off for the frozen design
 -    bit              reflected_tag_rule = 0;      // ABORT and SHUTDOWN COMPLETE with the T bit carry the sender's own tag
