@@ -4512,6 +4512,64 @@ module sat_tb;
       end
     endtask
 
+    // A restart's INIT ACK or COOKIE ECHO that finds its record out of
+    // ESTABLISHED passes the tag rule on the restart entry and is refused
+    // for the state, so the association goes on with its old tags.
+    task restart_after_shutdown();
+      association_info a;
+      association_info b;
+      logic [31:0]     init_tag;
+      logic [31:0]     answer_tag;
+      int              slice = random.range(0, 3);
+
+      set_rates(0, 0, 100, 0);
+
+      // remote restart, its INIT ACK after a SHUTDOWN
+      a = new_association(slice);
+      open_checked(a, 1);
+      init_tag = fresh_tag();
+      answer_tag = fresh_tag();
+      checked(tagged_packet(a, 0, 0, 1, 0, INIT, init_tag), ACCEPTED, "restart init");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, SHUTDOWN), ACCEPTED, "shutdown after the restart init");
+      checked(tagged_packet(a, 0, 0, 0, init_tag, INIT_ACK, answer_tag), BAD_STATE, "restart init ack in SHUTDOWN");
+      checked(tagged_packet(a, 0, 0, 1, answer_tag, COOKIE_ECHO), BAD_TAG, "cookie echo of the refused init ack");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), ACCEPTED, "old local tag in SHUTDOWN");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, DATA), ACCEPTED, "old remote tag in SHUTDOWN");
+      checked(tagged_packet(a, 0, 0, 1, answer_tag, DATA), BAD_TAG, "new local tag in SHUTDOWN");
+      checked(tagged_packet(a, 0, 0, 0, init_tag, DATA), BAD_TAG, "new remote tag in SHUTDOWN");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, SHUTDOWN_ACK), ACCEPTED, "shutdown ack");
+      checked(tagged_packet(a, 0, 0, 0, init_tag, INIT_ACK, answer_tag), BAD_STATE,
+              "restart init ack in SHUTDOWN_ACK");
+      checked(tagged_packet(a, 0, 0, 0, a.remote_tag, SHUTDOWN_ACK), ACCEPTED, "old remote tag in SHUTDOWN_ACK");
+      checked(tagged_packet(a, 0, 0, 0, init_tag, SHUTDOWN_ACK), BAD_TAG, "new remote tag in SHUTDOWN_ACK");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, SHUTDOWN_COMPLETE), ACCEPTED, "shutdown complete");
+      checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), NO_ASSOCIATION, "after the shutdown complete");
+
+      // local restart, its COOKIE ECHO after the INIT ACK and a SHUTDOWN
+      b = new_association(slice);
+      open_checked(b, 0);
+      init_tag = fresh_tag();
+      answer_tag = fresh_tag();
+      checked(tagged_packet(b, 0, 0, 0, 0, INIT, init_tag), ACCEPTED, "local restart init");
+      checked(tagged_packet(b, 0, 0, 1, init_tag, INIT_ACK, answer_tag), ACCEPTED, "restart init ack");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, SHUTDOWN), ACCEPTED, "shutdown after the restart init ack");
+      checked(tagged_packet(b, 0, 0, 0, answer_tag, COOKIE_ECHO), BAD_STATE, "restart cookie echo in SHUTDOWN");
+      checked(tagged_packet(b, 0, 0, 1, b.local_tag, DATA), ACCEPTED, "old local tag in SHUTDOWN");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, DATA), ACCEPTED, "old remote tag in SHUTDOWN");
+      checked(tagged_packet(b, 0, 0, 1, init_tag, DATA), BAD_TAG, "new local tag in SHUTDOWN");
+      checked(tagged_packet(b, 0, 0, 0, answer_tag, DATA), BAD_TAG, "new remote tag in SHUTDOWN");
+
+      // the same COOKIE ECHO in SHUTDOWN_ACK
+      checked(tagged_packet(b, 0, 0, 1, b.local_tag, SHUTDOWN_ACK), ACCEPTED, "shutdown ack");
+      checked(tagged_packet(b, 0, 0, 0, answer_tag, COOKIE_ECHO), BAD_STATE, "restart cookie echo in SHUTDOWN_ACK");
+      checked(tagged_packet(b, 0, 0, 1, b.local_tag, SHUTDOWN_ACK), ACCEPTED, "old local tag in SHUTDOWN_ACK");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, DATA), BAD_STATE, "old remote tag in SHUTDOWN_ACK");
+      checked(tagged_packet(b, 0, 0, 1, init_tag, SHUTDOWN_ACK), BAD_TAG, "new local tag in SHUTDOWN_ACK");
+      checked(tagged_packet(b, 0, 0, 0, answer_tag, DATA), BAD_TAG, "new remote tag in SHUTDOWN_ACK");
+      checked(tagged_packet(b, 0, 0, 0, b.remote_tag, SHUTDOWN_COMPLETE), ACCEPTED, "shutdown complete");
+      checked(tagged_packet(b, 0, 0, 1, b.local_tag, DATA), NO_ASSOCIATION, "after the shutdown complete");
+    endtask
+
     // TEST: RESTART AGEING
     // From a core reset, with one epoch every 1024 cycles. Each step sits
     // 400 cycles into its epoch, away from the timer's edges.
@@ -4899,6 +4957,7 @@ module sat_tb;
         run.test_restart();
         run.test_restart_limits();
         run.restart_entries();
+        run.restart_after_shutdown();
         run.test_restart_ageing();
       end
       "long_packets": begin

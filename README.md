@@ -172,14 +172,6 @@ later layouts can take them as goals.
   is full when the next fetch arrives, and that fetch waits a cycle, so
   that packet and every later one take 21 cycles instead of 20. The
   throughput in stays one packet a cycle.
-- A restart's INIT ACK or COOKIE ECHO that reaches its record after the
-  record has left ESTABLISHED (a SHUTDOWN in between) gets `bad_tag` from
-  the RTL, which applies the restart entry only in ESTABLISHED. The
-  interface says such a chunk passes the tag rule and is allowed in
-  ESTABLISHED, which reads as `bad_state`, and so does RFC 4960 (section
-  5.2.4, a restart's COOKIE ECHO in SHUTDOWN-ACK-SENT is refused for the
-  state). The reference model gives `bad_state`. No sign-off run sends
-  such a packet until the interface settles the reason.
 - `make bench-open` runs `one_slice`, which is not a sign-off run. It
   passes (1000 descriptors and 1000 verdicts a kilocycle in each of its
   three placements).
