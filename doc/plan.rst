@@ -591,12 +591,16 @@ records than the buffer holds.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3d34dad. The partition's signed-off layout
-(``slice-final-8``, built at 1d29fa2) and the top's layouts since
-``top-final-2`` are built from it, and none from a later RTL change. From
-this commit on, an RTL change needs a reason from a report, a review or a
-failing test, and its commit message names that reason. These reasons
-stand at the freeze, and each may call for a change:
+The RTL is frozen at commit 1e34d15. The first freeze, at 3d34dad, is the
+RTL of the partition's signed-off layout (``slice-final-8``, built at
+1d29fa2, and ``slice-final-9``) and of the top's layouts since
+``top-final-2``. The RTL of 1e34d15 mends design review cases 16 and 28,
+24, 26 and 29, and 30, and the unnamed tag of the tag rule, with the
+home's, slots' and walker's paths restructured for timing (design review
+case 31), and no layout has been built from it yet. From this commit on,
+an RTL change needs a reason from a report, a review or a failing test,
+and its commit message names that reason. These reasons stand at the
+freeze, and each may call for a change:
 
 - The top misses setup at SS by 30.9 ps on paths from one slice's request
   or response output, through a crossbar's arbitration, to another slice's
@@ -608,3 +612,9 @@ stand at the freeze, and each may call for a change:
 - The slots share one chunk-wait signal, so a recalled slot can give up
   its record on another slot's stall. This was found by reading the RTL
   and has not been checked by a run or a model.
+- The workload's ``packets_per_kcycle`` reads 999, because a fetch waits
+  a cycle for an entry of a home's full write buffer (runs/bench.rst,
+  "The workload's packets_per_kcycle of 999").
+- The partition places at -32.2 ps at SS with ideal clocks, worst from
+  the walker's direction bit into its record and job registers
+  (runs/slice_place.rst, "Placement of the mended RTL").

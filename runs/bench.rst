@@ -899,3 +899,51 @@ stage 2 step), none of them read against the specification yet.
 1714) and 97.6% of branches (584 of 598), the top 100% of both. The
 walker's ``minimum_length`` function and the restart match's update in a
 cycle without a descriptor load stay unreached.
+
+Mutants at the freeze of 1e34d15
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI's mutation run on a clean clone of e0d0692 (the RTL of 1e34d15 with
+the restart case of ``duplicate_init``, ``make ci``) passes at both levels.
+The partition caught 28 of 30 over all modules and 16 of 20 in control
+logic (93.3%, 80%, 417 s), the top 27 of 30 and 19 of 20 (90%, 95%,
+644 s). The timing changes of the home, slots and walker moved the draw,
+and these survivors have not been read against the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - change, as the run gives it
+   * - partition
+     - 18 (all)
+     - bit 5 of ``b - a`` stuck at 1 in ``distance != 7'd0`` (``record_slots.sv``, ``queued_before_limit``)
+   * - partition
+     - 27 (all)
+     - a constant address bit of a ``slot_state`` write inverted
+   * - partition
+     - 92
+     - ``read2`` set whenever stage 2 is free (``record_home.sv``)
+   * - partition
+     - 99
+     - ``wb_turn_sequencer`` inverted (``sat_slice.sv``)
+   * - partition
+     - 107
+     - ``start_drain`` set on every current write-back (``record_home.sv``)
+   * - partition
+     - 108
+     - the scrubber's bank bit inverted in ``bank_busy`` (``record_home.sv``)
+   * - top
+     - 18 (all)
+     - ``bank_oldest`` term stuck at 0 in slice 3's home
+   * - top
+     - 19 (all)
+     - the index unit's ``answer_pending`` reset inverted in slice 2
+   * - top
+     - 20 (all)
+     - ``buffer_valid[1]`` inverted in slice 1's ``source_bypass``
+   * - top
+     - 91
+     - ``respond2`` stuck at 1 in slice 2's ``response_valid``
+

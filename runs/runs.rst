@@ -1328,6 +1328,24 @@ figure.
      - \-
      - drc, lvs and routing pass
      - SIGNOFF FAIL, 24 passed (4,510 s); ir and electrical fail only on their pending rows; open slack, clocks and levels (no run of the partition's own); power 14.4 mW and drop 0.57%, 0.37% leave the slices out
+   * - ``slice-place-7``
+     - fd92fee
+     - detailed placement, setup repair, buffers on every port (8 threads)
+     - -33.4
+     - -4.731
+     - -7.1 SS
+     - \-
+     - \-
+     - 106,324 cells, SLVT 1.5%
+   * - ``slice-place-8``
+     - e0d0692
+     - detailed placement, setup repair, buffers on every port (8 threads)
+     - -32.2
+     - -1.140
+     - -7.1 SS
+     - \-
+     - \-
+     - 106,330 cells, SLVT 1.9%
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

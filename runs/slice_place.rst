@@ -56,3 +56,80 @@ RTL shrinks or the outline grows. ``check_floorplan.tcl`` passes every
 other target on run 2: macro rows and orientations, channels, pins on the
 east edge on M4 and M6, layers, and four balanced chains of 4,323 and 4,324
 flops.
+
+Placement of the mended RTL
+---------------------------
+
+The RTL that mends design review cases 16, 24, 26 and 30 and the
+unnamed tag grows the partition from 78,852 to 94,207 cells at synthesis
+(fd92fee): the walker and chunk buffer double for the address groups and
+restart entries, and the home gains its write-back lane and write
+buffer. ``make LEVEL=sat_slice THREADS=8 place`` on it (``slice-place-7``)
+read::
+
+    worst slack max -33.4
+    tns max -4730.9
+    worst slack min -7.1
+    Design area 26838 um^2 52% utilization.
+
+Of its 336 failing endpoints, 230 were in the home: from the second
+stage's match registers through the lock lookup into the queue heads and
+waiter links (123 endpoints, -29.3 ps), and from the scrubber's pointer
+through a 512-way map read into the macros' enables (-33.4 ps). The rest
+were the walker's direction bit into its verdict (-25.1 ps), the slots'
+keep and attach logic (-21.6 ps) and the chunk buffer's records into the
+walker (-15.8 ps). The home's queue writes then moved a cycle after their
+operation (design review case 31), the scrubber's map bit is kept a cycle
+ahead, and the walker and slots decide their tag rule and limit compares
+last. Trial placements of each unit's change alone at four threads, not
+kept, read -24.4 ps (home) and -22.7 ps (walker and slots).
+
+``slice-place-8`` places both together with the restart fix of 1e34d15
+(e0d0692, eight threads, 95,518 cells at synthesis)::
+
+    worst slack max -32.2
+    tns max -1140.4
+    worst slack min -7.1
+    Design area 26894 um2 52% utilization.
+    Cells 106330: LVT 42784, RVT 61536, SLVT 2010 (1.9%).
+
+TNS falls from -4.73 ns to -1.14 ns and the home has no failing endpoint
+left, but the worst slack barely moves. Its 213 endpoints, grouped by
+start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - worst (ps)
+   * - ``u_walker/inbound``
+     - ``u_walker/walk_job_old``, ``record``, ``local_handle``
+     - 60
+     - -32.2
+   * - ``rsp_rx_data_q``
+     - ``u_slots/keep``
+     - 6
+     - -25.0
+   * - ``u_slots/slot_state``
+     - ``u_wb_tx/tx_data``
+     - 40
+     - -17.8
+   * - ``rsp_tx_ready``
+     - ``u_rsp_tx/tx_data``
+     - 60
+     - -9.4
+   * - ``u_rsp_tx``, ``u_req_tx`` ``tx_data``
+     - the output ports
+     - 8
+     - -6.8
+   * - ``scan_en``
+     - scan enables in the sequencer, slots and home
+     - 24
+     - -3.9
+
+The walker's direction bit selects both the tag compare and the address
+changes, and in the trial of the walker alone its record paths read -2.5
+ps, so the restart fix of 1e34d15 or the placement moved it; which one
+has not been found. The partition is not routed at this RTL.

@@ -19,52 +19,47 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-This is the first full pass through the flow. The partition is signed off; the top is not. The RTL of
-both levels passes the top-level testbench and meets the throughput
-figures with the packets spread over the four slices. It misses the
-throughput of one slice (400 packets a kilocycle against 1000) and the
-latency bound (25 cycles against 20). The partition was rebuilt from
-synthesis at 1d29fa2; every stage repeated its earlier result up to the
-ECO route. Both levels now end their flow with a threshold voltage ECO on
-the routed database ([flow/vt_swap.tcl](flow/vt_swap.tcl),
-[flow/vt_apply.tcl](flow/vt_apply.tcl)), which swaps cells between
-flavours of one cell and keeps every wire, and it and the final stage
-read the SDC after the parasitics, as sign-off does. On the partition it
-made 50 swaps and left setup at +4.0 ps at SS and hold at 3.1 ps at FF
-(`slice-final-8`). Its ninth `signoff run` (`slice-signoff-9`, with no
-pending row for the partition) ends in SIGNOFF PASS with 27 checks: the
-partition's layout of 1d29fa2 is signed off (runs/slice_route.rst, "Ninth
-sign-off run"). The machine was replaced before the last runs of this pass, and the
-partition, rebuilt from synthesis on the new one (`slice-final-9`),
-repeated `slice-final-8` at every stage that reports a figure and in
-sign-off slack (+4.19 ps, +3.06 ps). The top was rebuilt on it at d67c3d0
-with a denser power grid above M6 and two new clock-leaf steps
-(runs/top_route.rst, "Rebuild on a new machine"). It routed clean and ends
-its flow at -27.5 ps setup at SS with hold met at every corner
-(`top-final-3`). Its fifth run (`top-signoff-5`) clears the slew pin and the hold
-misses of `top-signoff-4`, passes drc, lvs and routing, and leaves setup
-at -24.8 ps at 49 endpoints, clocks and levels open. Its build folder
-held no sign-off run of the partition's own, so the run counted none of
-the slices' power (14.4 mW in all against 335.2 mW in `top-signoff-4`),
-and its IR drop of 0.57% and 0.37% leaves the slices' current out: the
-top's drop with it is not known for this layout.
+This is the first full pass through the flow. The layouts in runs/ are
+built from the RTL of the first freeze, 3d34dad. On them the partition is
+signed off (`slice-signoff-9`, SIGNOFF PASS, layout of 1d29fa2, rebuilt
+on a new machine as `slice-final-9` with the same figures) and the top is
+not (`top-signoff-5`, layout of d67c3d0: setup -24.8 ps, clocks and levels
+open). After them, five faults against the requirements were mended in
+the RTL (design review cases 16 and 28, 24, 26 and 29, 30, and the
+interface's tag rule for an unnamed tag), and the home's,
+slots' and walker's paths were restructured for timing. The RTL is now
+frozen at 1e34d15 (doc/plan.rst, "RTL freeze"). No layout has been built
+from it yet: both levels must be laid out again and signed off, and the
+ECO of requirement 7 made on that layout. Its RTL and bench change is the
+patch in [eco/](eco/reflected_tag.patch), which CI applies to a copy and
+runs the bench on; the ECO script on the routed database has not been
+written. At 1e34d15 the bench meets one packet a cycle on one slice and
+the latency bound with address records, and misses `packets_per_kcycle`
+by one (999). The partition places at -32.2 ps at SS with ideal clocks
+(`slice-place-8`, 106,330 cells), against -12.0 ps for the first freeze's
+RTL (`slice-place-6`).
+Both levels end their flow with a threshold voltage ECO on the routed
+database ([flow/vt_swap.tcl](flow/vt_swap.tcl),
+[flow/vt_apply.tcl](flow/vt_apply.tcl)). Rows named ECO in the table below
+(`eco`, `eco_route`) are these repair stages of the flow, not the ECO of
+requirement 7.
 Every miss stands in `signoff/pending` with its figure and cause.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, b77360d |
-| least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
-| one hot association on one address pair, packets per kilocycle | at least 1000 | 1000 | bench, workload, b77360d |
-| one slice, one-chunk packets of distinct associations, keys and records in the slice, packets per kilocycle | at least 1000 | 400 (missed) | bench, workload, 8c11c27 |
-| one-chunk latency, descriptor to the rise of verdict_valid, address records included | at most 20 cycles | 25, INIT with seven address records (missed) | bench, workload, 8c11c27 |
-| mutants caught, partition (all, control) | 85%, 70% | 100%, 75% | mutants, slice-signoff-9 |
-| mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | mutants, runs/bench.rst "Directed case for mutant 104" |
+| packets per kilocycle, one-chunk packets | at least 1000 | 999 (missed) | bench, workload, e0d0692 |
+| least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, e0d0692 |
+| one hot association on one address pair, packets per kilocycle | at least 1000 | 1000 | bench, workload, e0d0692 |
+| one slice, one-chunk packets of distinct associations, keys and records in the slice, packets per kilocycle | at least 1000 | 1000 | bench, workload, e0d0692 |
+| one-chunk latency, descriptor to the rise of verdict_valid, up to seven address records | at most 20 cycles | 18 | bench, workload, e0d0692 |
+| mutants caught, partition (all, control) | 85%, 70% | 93.3%, 80% | mutants, CI run of e0d0692 |
+| mutants caught, top (all, control) | 85%, 70% | 90%, 95% | mutants, CI run of e0d0692 |
 | line and branch coverage, partition | 90%, 90% | 99.0%, 97.7% | make coverage, 40723bb |
 | line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 40723bb |
-| partition cells at synthesis (estimate) | about 26,000 | 78,852 | slice-synth-4, 3d34dad |
-| placed setup slack at SS, partition | about -53 ps or better | -12.0 ps | slice-place-6, b77360d |
+| partition cells at synthesis (estimate) | about 26,000 | 95,518 | slice-place-8, e0d0692 |
+| placed setup slack at SS, partition | about -53 ps or better | -32.2 ps | slice-place-8, e0d0692 |
 | placed setup slack at SS, top | about -53 ps or better | -18.2 ps | top-place-6, 2449be4 |
 | setup slack at SS after the clock tree, partition | 0 | -46.1 ps | slice-cts-8, f9a2968 |
 | setup slack at SS after the clock tree, top | 0 | -65.2 ps | top-cts-23, 104de90 (partition views of slice-final-6) |
@@ -164,7 +159,15 @@ later layouts can take them as goals.
 - The own checks on `slice-final-9` and `top-final-3`: reset simulation
   passes; measurements as in the table; the scan shift simulation had run
   over an hour without ending when this was written.
-- Partition size: 78,827 cells at synthesis against the estimate of 26,000.
+- Partition size: 95,518 cells at synthesis at 1e34d15 (`slice-place-8`)
+  against the estimate of 26,000, and 52% of the core at placement
+  before the clock tree, where the first freeze's RTL routed at 52.7%.
+- The partition places at -32.2 ps at SS with ideal clocks, TNS -1.14
+  ns, 213 endpoints (`slice-place-8`, runs/slice_place.rst, "Placement of
+  the mended RTL"). The worst run from the walker's direction bit into
+  its record and job registers; the first freeze's RTL placed at -12.0
+  ps and closed only after much repair, so this RTL may need more
+  restructuring before its layout closes.
 - The workload's `packets_per_kcycle` reads 999. `desc_ready` stays high
   through the window, but `verdict_valid` is low for one cycle (cycle 2184
   of the run):
@@ -175,15 +178,13 @@ later layouts can take them as goals.
 - `make bench-open` runs `one_slice`, which is not a sign-off run. It
   passes (1000 descriptors and 1000 verdicts a kilocycle in each of its
   three placements).
-- Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst)
-  ("Mutants after the mended RTL"). The partition's run at e0218af caught
-  29 of 30 and 15 of 20 in control logic. Of its six survivors, four
-  change no outcome at the ports by the reasoning there, 106 (the
-  scrubber's bank check) has not been checked by a run, and 28 (a
-  `slot_state` write address) has not been read yet.
-  The top's run at e0218af caught 27 of 30 and 18 of 20 in control logic
-  (one more proved equivalent). Its survivors (18, 19 and 20 of all, 91
-  and 110 of control) have not been read against the specification yet.
+- Mutants at e0d0692 (CI's mutation run, runs/bench.rst, "Mutants at
+  the freeze of 1e34d15"): the partition's run caught 28 of 30 and 16 of
+  20 in control logic, the top's 27 of 30 and 19 of 20. The survivors
+  (partition 18, 27, 92, 99, 107 and 108; top 18, 19, 20 and 91) moved
+  with the timing changes of the home, slots and walker and have not been
+  read against the specification. The reasoning for the survivors of
+  e0218af stands in runs/bench.rst, "Mutants after the mended RTL".
 - A slot's recall check compares the lease number only, and a recall does
   not name its home, so a recall from one home can reach a slot that holds
   a record of another home under an equal lease number, and the slot acts
@@ -212,10 +213,32 @@ later layouts can take them as goals.
   loads one index slice so.
 - `EPOCH_PERIOD` of 16 was measured without traffic; traffic slows the
   scrubber, by an amount not measured.
-- RTL freeze is declared at 3d34dad (doc/plan.rst, "RTL freeze"). The
-  top's crossbar readies, the slot's recall check and the shared
-  chunk-wait signal stand there as reasons that may call for an RTL change
-  after the freeze.
+- RTL freeze is declared at 1e34d15 (doc/plan.rst, "RTL freeze"). The
+  top's crossbar readies, the slot's recall check, the shared chunk-wait
+  signal, the workload's 999 and the placed timing of this RTL stand
+  there as reasons that may call for an RTL change after the freeze.
+- No layout of either level has been built from the RTL of 1e34d15, so
+  every layout figure in the table is of the first freeze's RTL, and the
+  partition's signed-off layout no longer matches the RTL. Both levels
+  must be laid out again and signed off at both levels.
+- The ECO of requirement 7 is not made. Its RTL and bench change stands
+  as [eco/reflected_tag.patch](eco/reflected_tag.patch), which `make
+  eco-source` applies to a copy under build/eco, and CI runs the bench on
+  that copy at both levels (`make ci-eco`). The sign-off configurations
+  `signoff/sat_slice_eco.toml` and `signoff/sat_top_eco.toml` hold the
+  [frozen] table and the instance-change goal (under 2% of the
+  partition's instances), but the ECO script on the routed database, the
+  ECO's layout and its sign-off runs, and flat timing of the ECO design do
+  not exist yet. They wait for the new layout.
+- The bench times one-chunk packets with up to seven address records
+  (worst 18 cycles). The walker takes a record and up to three address
+  records of its packet a cycle, as the stream brings four records a
+  beat, so a packet with more address records takes a further cycle for
+  every four. The count at which the 20-cycle bound is missed has not
+  been measured, and the interface sets no limit on address records.
+- Design review case 29: an established association whose INIT ACK
+  changed no handles keeps its INIT's open index entries, so a claim from
+  a record that holds its initiate tag can still take them.
 - `make signoff` has not been run whole: from a clean checkout it takes
   longer than a working session on this machine (the partition alone
   about 4 h to GDS at its stage times and 2 h of sign-off).
