@@ -250,19 +250,20 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run --only lock,design,bench` and the mutation check on
-both levels, the flow of `sat_slice` through global placement, `signoff run
+both levels, the same bench on the ECO's patched copy at both levels, the flow of `sat_slice` through global placement, `signoff run
 --early` on both levels, the floorplan and scan check, and the coverage
 count. Other targets:
 
     make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, cts, global_route, detail_route, eco, eco_route, route_repair, final
     make route LEVEL=sat_slice     # the partition to GDS with its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC)
     make gds LEVEL=sat_top         # the top to GDS, building the partition first
-    make signoff                   # both levels to GDS, signoff run on each, then make own-checks
+    make signoff                   # both levels to GDS, signoff run on each, then make own-checks (the ECO is not in it yet)
     make own-checks                # scan shift, four-state reset, flat timing, layout and clock figures
     make bench-open                # one slice at one packet a cycle, outside the sign-off runs
     make check-floorplan           # floorplan and scan targets on a placed database
     make coverage                  # line and branch coverage of the RTL per level, 90% needed (in make ci)
     make model                     # the Murphi models of the record lease protocol
+    make eco-source                # the ECO's RTL and bench: eco/reflected_tag.patch applied to a copy under build/eco
 
 ## Tools
 
