@@ -160,8 +160,9 @@ later layouts can take them as goals.
   passes; measurements as in the table; the scan shift simulation had run
   over an hour without ending when this was written.
 - Partition size: 95,518 cells at synthesis at 1e34d15 (`slice-place-8`)
-  against the estimate of 26,000, and 52% of the core at placement
-  before the clock tree, where the first freeze's RTL routed at 52.7%.
+  against the estimate of 26,000. The floorplan check reads 53.0% of the
+  core at global placement against the 52% target (listed in
+  `signoff/pending`), where the first freeze's RTL routed at 52.7%.
 - The partition places at -32.2 ps at SS with ideal clocks, TNS -1.14
   ns, 213 endpoints (`slice-place-8`, runs/slice_place.rst, "Placement of
   the mended RTL"). The worst run from the walker's direction bit into
