@@ -56,8 +56,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 | one-chunk latency, descriptor to the rise of verdict_valid, up to seven address records | at most 20 cycles | 18 | bench, workload, e0d0692 |
 | mutants caught, partition (all, control) | 85%, 70% | 93.3%, 80% | mutants, CI run of e0d0692 |
 | mutants caught, top (all, control) | 85%, 70% | 90%, 95% | mutants, CI run of e0d0692 |
-| line and branch coverage, partition | 90%, 90% | 99.0%, 97.7% | make coverage, 40723bb |
-| line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 40723bb |
+| line and branch coverage, partition | 90%, 90% | 99.3%, 97.7% | make coverage, CI run of 098e7be |
+| line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, CI run of 098e7be |
 | partition cells at synthesis (estimate) | about 26,000 | 95,518 | slice-place-8, e0d0692 |
 | placed setup slack at SS, partition | about -53 ps or better | -32.2 ps | slice-place-8, e0d0692 |
 | placed setup slack at SS, top | about -53 ps or better | -18.2 ps | top-place-6, 2449be4 |
@@ -88,7 +88,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | power, top, sign-off (estimate) | no limit set | 335.2 mW | top-signoff-4, c2374e0 layout |
 | flat timing across both levels (SS setup, FF hold) | 0 | -154.4 ps, -43.2 ps (-5.2 ps into u_slice2) | make flat-timing, flat-2, 024b14d layout |
 | flat timing across both levels, SS setup | 0 | -64.0 ps, TNS -39.8 ns | make flat-timing, flat-3, top-final-3 on slice-final-9 |
-| four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, 3d34dad |
+| four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, 1e34d15 |
 | scan shift through every chain, routed | every chain | all 16 slice chains (four in each slice) and the top's 2 shift | make scan-shift, 024b14d layout |
 | top utilization, routed | no target set | 83.7% | measure_layout, top-final-3 |
 | partition utilization, routed | 52% | 52.7% (missed) | measure_layout, slice-final-6 |
