@@ -214,12 +214,25 @@ later layouts can take them as goals.
   loads one index slice so.
 - `EPOCH_PERIOD` of 16 was measured without traffic; traffic slows the
   scrubber, by an amount not measured.
+- The cycle model of the lease protocol (`model/lease_cycles.m`) has the
+  home's two lanes and write buffer but writes queue heads and waiter
+  links in the cycle of their operation, where the RTL writes them a
+  cycle later (design review case 31). It was not run again after that
+  change, and it holds one record per home, so the per-bank writes are
+  not model-checked.
+- An INIT whose initiate tag is 0 creates a record, as the interface's
+  rules give, where RFC 4960 (section 3.3.2) has the receiver abort it.
+- The bench's random address groups with deletes pass on the RTL before
+  the address-group change as well, so they have not been seen to fail on
+  a bad input. The restart case after a SHUTDOWN covers the INIT ACK on a
+  remote restart and the COOKIE ECHO on a local one, not the other pairs.
 - RTL freeze is declared at 1e34d15 (doc/plan.rst, "RTL freeze"). The
   top's crossbar readies, the slot's recall check, the shared chunk-wait
   signal, the workload's 999 and the placed timing of this RTL stand
   there as reasons that may call for an RTL change after the freeze.
 - No layout of either level has been built from the RTL of 1e34d15, so
-  every layout figure in the table is of the first freeze's RTL, and the
+  every routed and sign-off figure in the table is of the first freeze's
+  RTL, and the
   partition's signed-off layout no longer matches the RTL. Both levels
   must be laid out again and signed off at both levels.
 - The ECO of requirement 7 is not made. Its RTL and bench change stands
