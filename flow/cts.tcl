@@ -181,6 +181,7 @@ report_stage cts_tree {SS FF}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 50 -max_iterations 40
+repair_timing -setup -repair_tns 100 -max_iterations 100 -setup_margin 5
 
 # Three quarters of the hold misses are scan shift paths into the next flop's scan input, and
 # most of the rest are port inputs and the SRAMs' write data. The kit's delay cells each do the

@@ -15,11 +15,13 @@ estimate_parasitics -placement
 repair_design
 
 # SETUP REPAIR
-# At the slow corner on estimated wires, ahead of the clock tree, on the worst half of the
-# failing endpoints. On a netlist that missed by 850 ps it took 12 minutes and won back 440 ps.
+# At the slow corner on estimated wires, ahead of the clock tree. A single repair stops with
+# RSZ-0062 while moves remain (-32.2 ps on the RTL of 1e34d15), and a second one, which picks
+# its endpoints afresh with a 5 ps margin, met timing there with 168 more resizes.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 50 -max_iterations 40
+repair_timing -setup -repair_tns 100 -max_iterations 100
+repair_timing -setup -repair_tns 100 -max_iterations 100 -setup_margin 5
 
 # DETAILED PLACEMENT
 detailed_placement
