@@ -1346,6 +1346,15 @@ figure.
      - \-
      - \-
      - 106,330 cells, SLVT 1.9%
+   * - ``slice-place-9``
+     - ca702a9
+     - detailed placement, setup repair twice, the second with a 5 ps margin (8 threads)
+     - +5.6
+     - 0.0
+     - -7.1 SS
+     - \-
+     - \-
+     - 106,357 cells, SLVT 1.9%, 52% utilization
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

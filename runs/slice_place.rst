@@ -132,4 +132,23 @@ start and end:
 The walker's direction bit selects both the tag compare and the address
 changes, and in the trial of the walker alone its record paths read -2.5
 ps, so the restart fix of 1e34d15 or the placement moved it; which one
-has not been found. The partition is not routed at this RTL.
+has not been found.
+
+Second setup repair
+~~~~~~~~~~~~~~~~~~~
+
+The repair of ``slice-place-8`` stopped with RSZ-0062 at -35.8 ps after
+2,051 threshold voltage swaps, with faster flavours still free (SLVT was
+1.9% of cells against a limit of 32%). A repair over every failing
+endpoint with 100 iterations, run alone, ended at -42.6 ps. Run twice,
+the second time with a 5 ps margin, so that it picks its endpoints again
+from the improved netlist, it met timing (``slice-place-9``, ca702a9, on
+the global placement of ``slice-place-8``, eight threads)::
+
+    final |       0 |     168 |       26 |      0 |     6 |    +0.0% |    5.036 |        0.0 |        0.0 |      0 | u_walker/walk_job_old\[58\]$_DFF_P_/D
+    worst slack max 5.6
+    tns max 0.0
+    worst slack min -7.1
+    Cells 106357: LVT 42814, RVT 61517, SLVT 2026 (1.9%).
+
+The tree stage's setup repair runs twice in the same way.
