@@ -1355,6 +1355,24 @@ figure.
      - \-
      - \-
      - 106,357 cells, SLVT 1.9%, 52% utilization
+   * - ``slice-cts-9``
+     - ca702a9
+     - clock tree, setup repair twice, hold repair (61 min)
+     - -23.4
+     - -0.8
+     - -4.2 SS, -14.7 FF
+     - \-
+     - \-
+     - 1,346 hold buffers, 56% utilization
+   * - ``slice-groute-11``
+     - ca702a9
+     - global route
+     - \-
+     - \-
+     - \-
+     - 91, all at x 215 to 218 um, y 143 to 169 um (M4 46, M2 25, M6 17, M5 3)
+     - \-
+     - cells cover 90 to 110% of the rows at x 212 to 224 um, y 136 to 176 um
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

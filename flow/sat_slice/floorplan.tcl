@@ -88,6 +88,18 @@ foreach name [concat $record_macros $index_macros] {
         -soft
 }
 
+# PIN STRIP
+# The global placer packs the port flops against the pins, and the clock stage's hold repair
+# then fills the strip inside the chunk pins with delay cells. On the RTL of 1e34d15 the cells
+# there covered 90 to 110% of the rows from x 212 to 224 um, and global routing left 91
+# overflows in the gcells at x 215 to 218 um, y 143 to 169 um (slice-groute-11). A soft
+# blockage keeps the global placer's logic out of the strip along the pins, so that only
+# legalized and repair cells go there.
+set pin_bottom 124.0
+set pin_top 232.0
+set strip 10.0
+create_blockage -region [list [expr {[$core xMax] / 1000.0 - $strip}] $pin_bottom [expr {[$core xMax] / 1000.0}] $pin_top] -soft
+
 # TAPS
 # Rows stop 1 um short of each macro.
 tapcell -distance 25 \
@@ -112,8 +124,6 @@ set groups {
     {wb_rx_*}
     {wb_tx_*}
 }
-set pin_bottom 124.0
-set pin_top 232.0
 set ports [lmap port [$block getBTerms] {$port getName}]
 set total 0
 set group_ports {}
