@@ -2011,6 +2011,61 @@ module sat_tb;
       settle();
     endtask
 
+    // SCRUBBER HOLDS AMONG FETCHES
+    // Twelve half-open associations at home 2 age for two epochs. From just
+    // before the second epoch, one-chunk packets of eight established
+    // associations homed at 2 keep home 2's request lane busy in about half
+    // the cycles until the scrubber has torn down all twelve. Its holds and
+    // releases then meet fetches of other records, and each fetch must still
+    // be granted its own record.
+    task scrub_holds_among_fetches();
+      association_info active[$];
+      association_info aged[$];
+      logic [31:0]     base;
+      logic [31:0]     count;
+      longint          marked;
+      bit              stopped = 0;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 8; i++)
+        active.push_back(new_association(2));
+      open_many(active, 0);
+      for (int i = 0; i < 12; i++) begin
+        aged.push_back(new_association(2));
+        send(init_packet(aged[i], 1, 0));
+      end
+      settle();
+      read_register(SCRUB_ADDRESS, base);
+      write_register(EPOCH_ADDRESS, 32'd1);
+      marked = cycle;
+      wait_cycles(1900);
+      set_rates(50, 0, 100, 0);
+      do begin
+        for (int i = 0; i < 32; i++)
+          send(data_packet(active[i % 8], 0, 0, random.chance(50), 1, 1));
+        wait_descriptors();
+        if (!stopped && cycle > marked + 2150) begin
+          write_register(EPOCH_ADDRESS, 32'd0);
+          stopped = 1;
+        end
+        read_register(SCRUB_ADDRESS, count);
+      end while (count < base + 12 && cycle < marked + 5000);
+      if (!stopped)
+        write_register(EPOCH_ADDRESS, 32'd0);
+      settle();
+      if (count != base + 12)
+        fail($sformatf("%0d of 12 aged half-open associations scrubbed %0d cycles after ageing began",
+                       count - base, cycle - marked));
+      foreach (aged[i]) begin
+        model.scrub(model.lookup(aged[i].key(0, 0)));
+        expect_packet(init_ack_packet(aged[i], 0, 0), NO_ASSOCIATION, "aged half-open association scrubbed");
+      end
+      foreach (active[i])
+        expect_packet(control_packet(active[i], ABORT, 1), ACCEPTED, "abort after the scrubber holds");
+      set_rates(0, 0, 100, 0);
+      settle();
+    endtask
+
     // TEST: TEARDOWN
     task test_teardown();
       association_info half_open[$];
@@ -2024,6 +2079,7 @@ module sat_tb;
       longint idle_since;
 
       epoch_parities();
+      scrub_holds_among_fetches();
       set_rates(10, 10, 80, 1);
 
       // With a period of three epochs of 1024 cycles, a half-open association
@@ -2180,6 +2236,52 @@ module sat_tb;
       expect_packet(control_packet(d, ABORT, 1), ACCEPTED, "abort in INIT_OUT");
       settle();
       expect_packet(data_packet(d, 0, 0, 1), NO_ASSOCIATION, "after abort in INIT_OUT");
+      settle();
+
+      init_on_freed_record();
+    endtask
+
+    // INIT ON A FREED RECORD
+    // X is homed at slice 1 and has a second pair at slice 0. An INIT on that
+    // pair is looked up before X's ABORT deletes it, and waits for a slot
+    // while ten packets of slice 0 hold every slot without their chunks. Once
+    // X is freed and the chunks flow, the INIT takes slot 0, which the first
+    // holder frees, and its fetch finds X's record not allocated. The slot
+    // then allocates a new record for the INIT. Either lookup result gives
+    // the INIT the same outcome.
+    task init_on_freed_record();
+      association_info x;
+      association_info holders[$];
+      bit              sets[int];
+      packet           item;
+
+      set_rates(0, 0, 100, 0);
+      x = new_association(1);
+      add_remote(x, (0 << 8) | random.range(0, 255));
+      sets[x.hash(1, 0) & 255] = 1;
+      open_association(x, 1, 1);
+      for (int i = 0; i < 10; i++)
+        holders.push_back(new_association(0, free_set(sets)));
+      open_many(holders, 0);
+      settle();
+
+      chunk_allowance = 0;
+      expect_packet(control_packet(x, ABORT, 1), ACCEPTED, "abort on the first pair");
+      foreach (holders[i])
+        expect_packet(data_packet(holders[i], 0, 0, random.chance(50), 1, 1), ACCEPTED,
+                      "packet holding a slot of slice 0");
+      x.remote_tag = fresh_tag();
+      item = init_packet(x, 1, 0, 1);
+      item.order_free = 1;
+      expect_packet(item, ACCEPTED, "init on the second pair of the aborted association");
+      wait_descriptors();
+      wait_cycles(20);
+      chunk_allowance = 1;
+      wait_cycles(150);
+      chunk_allowance = -1;
+      wait_drained();
+      expect_packet(control_packet(x, ABORT, 0, 1), ACCEPTED, "abort of the new association");
+      settle();
     endtask
 
     // UPDATES FROM FOUR SEQUENCERS AT ONCE
@@ -4944,7 +5046,7 @@ module sat_tb;
         run.test_address_groups();
       end
       "teardown": begin
-        cycle_limit = 30000;
+        cycle_limit = 38000;
         run.test_teardown();
       end
       "exhaustion": begin
