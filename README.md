@@ -54,10 +54,10 @@ The SRAM has a typical view only, so figures through it are estimates.
 | one hot association on one address pair, packets per kilocycle | at least 1000 | 1000 | bench, workload, e0d0692 |
 | one slice, one-chunk packets of distinct associations, keys and records in the slice, packets per kilocycle | at least 1000 | 1000 | bench, workload, e0d0692 |
 | one-chunk latency, descriptor to the rise of verdict_valid, up to seven address records | at most 20 cycles | 18 | bench, workload, e0d0692 |
-| mutants caught, partition (all, control) | 85%, 70% | 93.3%, 80% | mutants, CI run of e0d0692 |
-| mutants caught, top (all, control) | 85%, 70% | 90%, 95% | mutants, CI run of e0d0692 |
-| line and branch coverage, partition | 90%, 90% | 99.3%, 97.7% | make coverage, CI run of 098e7be |
-| line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, CI run of 098e7be |
+| mutants caught, partition (all, control) | 85%, 70% | 96.7%, 80% | mutants, 6895d37 |
+| mutants caught, top (all, control) | 85%, 70% | 90%, 100% | mutants, 6895d37 |
+| line and branch coverage, partition | 90%, 90% | 99.5%, 97.6% | make coverage, 6895d37 |
+| line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 6895d37 |
 | partition cells at synthesis (estimate) | about 26,000 | 95,518 | slice-place-8, e0d0692 |
 | placed setup slack at SS, partition | about -53 ps or better | -32.2 ps | slice-place-8, e0d0692 |
 | placed setup slack at SS, top | about -53 ps or better | -18.2 ps | top-place-6, 2449be4 |
@@ -179,13 +179,16 @@ later layouts can take them as goals.
 - `make bench-open` runs `one_slice`, which is not a sign-off run. It
   passes (1000 descriptors and 1000 verdicts a kilocycle in each of its
   three placements).
-- Mutants at e0d0692 (CI's mutation run, runs/bench.rst, "Mutants at
-  the freeze of 1e34d15"): the partition's run caught 28 of 30 and 16 of
-  20 in control logic, the top's 27 of 30 and 19 of 20. The survivors
-  (partition 18, 27, 92, 99, 107 and 108; top 18, 19, 20 and 91) moved
-  with the timing changes of the home, slots and walker and have not been
-  read against the specification. The reasoning for the survivors of
-  e0218af stands in runs/bench.rst, "Mutants after the mended RTL".
+- Mutants at 6895d37 (runs record "Testbench and mutants", section
+  "Survivors of 1e34d15 read against the specification"): the
+  partition's run caught 29 of 30 and 16 of 20 in control logic, the
+  top's 27 of 30 and 20 of 20. Partition 18 is equivalent in the
+  assembled top and partition 107 at every level, but the command's proofs
+  did not finish. Partition 92 and top 20 change timing only. Partition 99 (the write-back flop's turn) and 108 (the
+  bank that the sequencer's release claims), and top 18 (the drain order
+  of the write buffer) and 19 (the index unit's answer limit), could
+  change an outcome only in windows that no run reaches, and no case
+  catches them.
 - A slot's recall check compares the lease number only, and a recall does
   not name its home, so a recall from one home can reach a slot that holds
   a record of another home under an equal lease number, and the slot acts
