@@ -21,3 +21,55 @@ $(ECO_BUILD)/design.json: design.json $(ECO_BUILD)/source.stamp
 
 $(ECO_BUILD)/sat_slice.json: designs/sat_slice.json $(ECO_BUILD)/source.stamp
 	jq '.files |= map("$(ECO_BUILD)/" + .) | .bench.files |= map("$(ECO_BUILD)/" + .) | .model |= "$(ECO_BUILD)/" + .' $< > $@
+
+# PATCHED SYNTHESIS
+# The patched copy synthesized by the flow's own script. It is the equivalence start of the ECO's
+# sign-off, and the logic edit is screened against it.
+ECO_DIR := build/sat_slice_eco
+ECO_RTL := $(addprefix $(ECO_BUILD)/,$(wildcard rtl/common/*.sv rtl/slice/*.sv))
+
+# The routed partition is the ECO's start. ECO_FROM=build/sat_slice/place.odb runs the logic edit
+# on its placement while no route exists.
+ECO_FROM ?= $(SLICE_BUILD)/final.odb
+ECO_MAKE = $(MAKE) --no-print-directory LEVEL=sat_slice BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" \
+    FINAL_FROM=logic_eco ECO_FROM=$(ECO_FROM)
+export ECO_FROM
+
+.PHONY: eco-synth eco-edit eco-slice
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+
+# LOGIC EDIT
+# The frozen database's netlist, and the edit that makes it the patched RTL, found and screened
+# by eco/logic_edit.py.
+$(ECO_DIR)/frozen.inputs: $(ECO_FROM) eco/frozen_netlist.tcl FORCE
+	$(call inputs,)
+
+$(ECO_DIR)/frozen.v: $(ECO_DIR)/frozen.inputs
+	$(call openroad,frozen_netlist,eco/frozen_netlist.tcl)
+
+$(ECO_DIR)/logic_edit.inputs: $(ECO_DIR)/frozen.v $(ECO_DIR)/synth.v eco/logic_edit.py FORCE
+	$(call inputs,)
+
+$(ECO_DIR)/logic_edit.txt: $(ECO_DIR)/logic_edit.inputs
+	@echo "sat_slice: logic_edit"
+	@python3 eco/logic_edit.py $(ECO_DIR)/frozen.v $(ECO_DIR)/synth.v $@.tmp > $(ECO_DIR)/logic_edit.log 2>&1 \
+	    || (tail -5 $(ECO_DIR)/logic_edit.log; exit 1)
+	@cat $(ECO_DIR)/logic_edit.log
+	@mv $@.tmp $@
+
+# The edit on the frozen database, its new cells placed and its changed nets routed.
+$(ECO_DIR)/logic_eco.inputs: $(ECO_FROM) $(ECO_DIR)/logic_edit.txt eco/reflected_tag.tcl $(COMMON) FORCE
+	$(call inputs,$(ROUTE_THREADS))
+
+$(ECO_DIR)/logic_eco.odb: $(ECO_DIR)/logic_eco.inputs
+	$(call openroad,logic_eco,eco/reflected_tag.tcl,THREADS=$(ROUTE_THREADS))
+
+eco-edit: eco-source
+	$(ECO_MAKE) $(ECO_DIR)/logic_eco.odb
+
+# FINAL VIEWS
+# The flow's final, GDS and abstract stages on the edited database: fill, netlist, SPEF, SDC,
+# GDS, LEF and Liberty per corner, into build/sat_slice_eco.
+eco-slice: eco-source
+	$(ECO_MAKE) route
