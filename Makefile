@@ -286,9 +286,10 @@ ci-floorplan: flow-ci
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition before the top, then the sign-off command
-# at each level and the project's own checks. Every step runs even after another has failed,
-# and the target fails at the end if any did. It takes hours, so it runs outside CI.
+# Every level from its sources to GDS, the partition before the top, then the ECO on the routed
+# partition, the sign-off command at each level and the project's own checks. Every step runs
+# even after another has failed, and the target fails at the end if any did. It takes hours, so
+# it runs outside CI.
 # The thread counts are those of the recorded runs, since a route repeats exactly only at the
 # same count: the partition places with 8 and routes with 12, the top places with 4.
 SIGNOFF_SLICE_THREADS ?= 8
@@ -304,8 +305,11 @@ signoff:
 	step() { name=$$1; shift; echo "signoff step $$name: $$*"; "$$@" || failed="$$failed $$name"; }; \
 	step sat_slice-flow $(MAKE) --no-print-directory LEVEL=sat_slice THREADS=$(SIGNOFF_SLICE_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) route; \
 	step sat_top-flow $(MAKE) --no-print-directory LEVEL=sat_top THREADS=$(SIGNOFF_TOP_THREADS) SLICE_THREADS=$(SIGNOFF_SLICE_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) gds; \
+	step eco-flow $(MAKE) --no-print-directory THREADS=$(SIGNOFF_SLICE_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) eco-top; \
 	step sat_slice-signoff signoff run signoff/sat_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_slice; \
 	step sat_top-signoff signoff run signoff/sat_top.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_top; \
+	step sat_slice_eco-signoff signoff run signoff/sat_slice_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_slice_eco; \
+	step sat_top_eco-signoff signoff run signoff/sat_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_top_eco; \
 	step own-checks $(MAKE) --no-print-directory own-checks; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

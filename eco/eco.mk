@@ -53,13 +53,14 @@ $(ECO_DIR)/logic_edit.inputs: $(ECO_DIR)/frozen.v $(ECO_DIR)/synth.v eco/logic_e
 
 $(ECO_DIR)/logic_edit.txt: $(ECO_DIR)/logic_edit.inputs
 	@echo "sat_slice: logic_edit"
-	@python3 eco/logic_edit.py $(ECO_DIR)/frozen.v $(ECO_DIR)/synth.v $@.tmp > $(ECO_DIR)/logic_edit.log 2>&1 \
-	    || (tail -5 $(ECO_DIR)/logic_edit.log; exit 1)
+	@python3 eco/logic_edit.py $(ECO_DIR)/frozen.v $(ECO_DIR)/synth.v $@.tmp \
+	    > $(ECO_DIR)/logic_edit.log 2>&1 || (tail -5 $(ECO_DIR)/logic_edit.log; exit 1)
 	@cat $(ECO_DIR)/logic_edit.log
 	@mv $@.tmp $@
 
 # The edit on the frozen database, its new cells placed and its changed nets routed.
-$(ECO_DIR)/logic_eco.inputs: $(ECO_FROM) $(ECO_DIR)/logic_edit.txt eco/reflected_tag.tcl $(COMMON) FORCE
+$(ECO_DIR)/logic_eco.inputs: $(ECO_FROM) $(ECO_DIR)/logic_edit.txt eco/reflected_tag.tcl $(COMMON) \
+    FORCE
 	$(call inputs,$(ROUTE_THREADS))
 
 $(ECO_DIR)/logic_eco.odb: $(ECO_DIR)/logic_eco.inputs
@@ -73,3 +74,26 @@ eco-edit: eco-source
 # GDS, LEF and Liberty per corner, into build/sat_slice_eco.
 eco-slice: eco-source
 	$(ECO_MAKE) route
+
+# TOP LAYOUT
+# The top's own routed layout, unchanged, with the ECO partition's GDS in its four slices.
+ECO_TOP_DIR := build/sat_top_eco
+
+$(ECO_TOP_DIR)/gds.inputs: build/sat_top/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/sat_slice.lef \
+    flow/gds.py flow/sat_top/gds.py FORCE
+	$(call inputs,)
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/gds.inputs
+	@echo "sat_top: eco gds"
+	@LEVEL=sat_top SLICE_BUILD=$(ECO_DIR) $(PYTHON_EXE) flow/gds.py build/sat_top/final.def $@.tmp \
+	    > $(ECO_TOP_DIR)/gds.log 2>&1 || (tail -20 $(ECO_TOP_DIR)/gds.log; exit 1)
+	@mv $@.tmp $@
+
+.PHONY: eco-top eco-signoff
+eco-top: eco-slice
+	$(MAKE) --no-print-directory $(ECO_TOP_DIR)/final.gds
+
+# SIGN-OFF OF THE ECO
+eco-signoff: eco-top
+	$(SIGNOFF_RUN) signoff/sat_slice_eco.toml --out build/signoff/sat_slice_eco
+	$(SIGNOFF_RUN) signoff/sat_top_eco.toml --out build/signoff/sat_top_eco

@@ -32,8 +32,9 @@ frozen at 1e34d15 (doc/plan.rst, "RTL freeze"). No layout has been built
 from it yet: both levels must be laid out again and signed off, and the
 ECO of requirement 7 made on that layout. Its RTL and bench change is the
 patch in [eco/](eco/reflected_tag.patch), which CI applies to a copy and
-runs the bench on; the ECO script on the routed database has not been
-written. At 1e34d15 the bench meets one packet a cycle on one slice and
+runs the bench on, and its script on the frozen database is described
+under "Reflected tag ECO" below. It has run on the placement of 1e34d15
+only, since the routed partition does not exist yet. At 1e34d15 the bench meets one packet a cycle on one slice and
 the latency bound with address records, and misses `packets_per_kcycle`
 by one (999). The partition places at -32.2 ps at SS with ideal clocks
 (`slice-place-8`, 106,330 cells), against -12.0 ps for the first freeze's
@@ -235,15 +236,17 @@ later layouts can take them as goals.
   RTL, and the
   partition's signed-off layout no longer matches the RTL. Both levels
   must be laid out again and signed off at both levels.
-- The ECO of requirement 7 is not made. Its RTL and bench change stands
-  as [eco/reflected_tag.patch](eco/reflected_tag.patch), which `make
-  eco-source` applies to a copy under build/eco, and CI runs the bench on
-  that copy at both levels (`make ci-eco`). The sign-off configurations
-  `signoff/sat_slice_eco.toml` and `signoff/sat_top_eco.toml` hold the
-  [frozen] table and the instance-change goal (under 2% of the
-  partition's instances), but the ECO script on the routed database, the
-  ECO's layout and its sign-off runs, and flat timing of the ECO design do
-  not exist yet. They wait for the new layout.
+- The ECO of requirement 7 has run on the partition's placement only
+  (`ECO_FROM=build/sat_slice/place.odb`). Its routing steps, the final
+  stage and views, `make eco-top`, the frozen check, the ECO's sign-off
+  runs at both levels and flat timing of the ECO design wait for the
+  routed partition. The incremental detailed route reroutes 238 nets
+  around the wires that stay; its run time and memory on this partition
+  are not known, and the timing ECO's route with the untouched wires kept
+  passed 45 GB (`slice-eco-1`).
+- signoff's `eco_instance_change_pct` may also count the fill cells that
+  the ECO removes to make room (none on the placement, which has no fill);
+  the edit itself changes 237 instances.
 - The bench times one-chunk packets with up to seven address records
   (worst 18 cycles). The walker takes a record and up to three address
   records of its packet a cycle, as the stream brings four records a
@@ -256,6 +259,55 @@ later layouts can take them as goals.
 - `make signoff` has not been run whole: from a clean checkout it takes
   longer than a working session on this machine (the partition alone
   about 4 h to GDS at its stage times and 2 h of sign-off).
+
+## Reflected tag ECO
+
+Requirement 7's change is made on the frozen partition's routed database,
+`build/sat_slice/final.odb`, and not by a new layout. `make eco-slice`
+runs it as stages that rerun when their inputs' content changes, into
+`build/sat_slice_eco`:
+
+1. `make eco-source` applies [eco/reflected_tag.patch](eco/reflected_tag.patch)
+   to a copy of the RTL and bench under `build/eco`.
+2. The flow's synthesis turns the patched copy into
+   `build/sat_slice_eco/synth.v`, the ECO's equivalence start.
+3. [eco/logic_edit.py](eco/logic_edit.py) reads the frozen database's
+   netlist and finds the walker gate that reads the chunk's T bit, which
+   is where the reflected term enters, and the tag compare under its loads.
+   The T bit reader's old loads are tied inactive, a copy of the compare
+   with its direction pins inverted gives the other side's result, and an
+   AO22 at each compare output selects between the two by the reflected
+   term. The term arrives late, so it stays out of the compare, and the
+   original compare is swapped to SLVT to carry the select. The edit is
+   simulated against the patched synthesis on 8,192 random vectors, biased
+   towards reflected ABORT and SHUTDOWN COMPLETE chunks, and is written
+   only if no register, output or macro pin differs.
+4. [eco/reflected_tag.tcl](eco/reflected_tag.tcl) applies the edit. Each
+   new cell takes the place of the nearest run of fill cells that is wide
+   enough, with every other cell locked through `detailed_placement`, and
+   the changed nets lose their wires and are routed again
+   (`global_route -start_incremental` and `-end_incremental`,
+   `detailed_route`).
+5. The flow's final, GDS and abstract stages write the netlist, SPEF, GDS,
+   LEF and Liberty per corner. `make eco-top` puts the ECO partition's GDS
+   into the top's routed layout (`build/sat_top_eco/final.gds`, from
+   `build/sat_top/final.def`), and `make eco-signoff` runs both ECO
+   configurations.
+
+`make eco-edit ECO_FROM=build/sat_slice/place.odb` runs steps 1 to 4 on the
+placement (no routing) while no routed database exists. The edit and its
+placement are those of 61d950e, and on the placement of 1e34d15 they gave:
+
+| figure | result |
+|---|---|
+| cells added (copy of the compare 111, selects 2, inverters 12, tie 1) | 126 |
+| cells swapped to SLVT | 111 |
+| changed instances, share of the placement's 106,338 | 0.22% (goal under 2%) |
+| `signoff --only equiv` against the patched synthesis | pass: 20,004 registers, 632 outputs, 1,112 macro inputs |
+| `signoff --only equiv` on the unedited placement | fail: 431 registers differ |
+| setup WNS at SS, estimated wires, before and after | +5.6 ps and +5.6 ps |
+| setup slack at the tag rule's gate, before and after | +14.3 ps and +52.7 ps |
+| bench on the patched copy (`make ci-eco`) | pass at both levels |
 
 ## Use
 
@@ -271,13 +323,16 @@ count. Other targets:
     make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, cts, global_route, detail_route, eco, eco_route, route_repair, final
     make route LEVEL=sat_slice     # the partition to GDS with its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC)
     make gds LEVEL=sat_top         # the top to GDS, building the partition first
-    make signoff                   # both levels to GDS, signoff run on each, then make own-checks (the ECO is not in it yet)
+    make signoff                   # both levels to GDS, the ECO, signoff run on each, then make own-checks
     make own-checks                # scan shift, four-state reset, flat timing, layout and clock figures
     make bench-open                # one slice at one packet a cycle, outside the sign-off runs
     make check-floorplan           # floorplan and scan targets on a placed database
     make coverage                  # line and branch coverage of the RTL per level, 90% needed (in make ci)
     make model                     # the Murphi models of the record lease protocol
     make eco-source                # the ECO's RTL and bench: eco/reflected_tag.patch applied to a copy under build/eco
+    make eco-slice                 # the ECO on build/sat_slice/final.odb, to its GDS and views in build/sat_slice_eco
+    make eco-top                   # the top's routed layout with the ECO partition's GDS
+    make eco-signoff               # signoff run on both ECO configurations
 
 ## Tools
 
