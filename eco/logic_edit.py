@@ -429,16 +429,17 @@ def compare(edited, patched, seed):
 def find_edit(netlist):
     direction = netlist.tree(netlist.registers[DIRECTION][2], 1)
 
-    # Reflected term: the walker's gates that read the T bit
+    # Reflected term: the walker's gates that read the T bit, more than one if timing repair
+    # cloned the first
     t_bit = netlist.tree(T_BIT, 0)
     readers = sorted({instance for net in t_bit for instance, _ in netlist.loads.get(net, [])
                       if instance.startswith(WALKER) and polarity_cell(cell_base(netlist.cells[instance][0])) is None})
-    if len(readers) != 1:
-        raise RuntimeError('expected one walker gate on the T bit, found %s' % readers)
-    reader = readers[0]
-    master, pins = netlist.cells[reader]
-    reflected_net = pins['Y']
-    reflected = netlist.tree(reflected_net, 0)
+    if not readers:
+        raise RuntimeError('no walker gate reads ' + T_BIT)
+    reader_nets = [netlist.cells[reader][1]['Y'] for reader in readers]
+    reflected = {}
+    for net in reader_nets:
+        reflected.update(netlist.tree(net, 0))
     uses = [(instance, pin, net) for net in reflected for instance, pin in netlist.loads.get(net, [])
             if polarity_cell(cell_base(netlist.cells[instance][0])) is None]
 
@@ -458,7 +459,7 @@ def find_edit(netlist):
                 compare_outputs.add(net)
                 cone |= seen
     if not compare_outputs:
-        raise RuntimeError('no tag compare found at the loads of ' + reflected_net)
+        raise RuntimeError('no tag compare found at the loads of %s' % ' '.join(reader_nets))
 
     # The compare gates that the direction reaches
     reached = set()
@@ -471,7 +472,7 @@ def find_edit(netlist):
                 reached.add(output)
                 queue.append(output)
     consumers = {instance for instance, _, _ in uses}
-    return reflected_net, direction, uses, sorted(reached), sorted(compare_outputs), consumers
+    return reader_nets, direction, uses, sorted(reached), sorted(compare_outputs), consumers
 
 
 def apply_edit(netlist, reflected_net, direction, uses, reached, compare_outputs, consumers, reflected_polarity):
@@ -543,10 +544,11 @@ def main():
     frozen_path, patched_path, edit_path = sys.argv[1:4]
     frozen = Netlist(frozen_path)
     patched = Netlist(patched_path)
-    reflected_net, direction, uses, reached, compare_outputs, consumers = find_edit(frozen)
+    reader_nets, direction, uses, reached, compare_outputs, consumers = find_edit(frozen)
+    reflected_net = reader_nets[0]
 
-    # The T bit reader gives !reflected in the frozen synthesis; its polarity is taken from
-    # simulation rather than from its cell
+    # The T bit reader gives !reflected in the frozen synthesis. Each reader's polarity is taken
+    # from simulation rather than from its cell, and every one must carry the term.
     mask = (1 << VECTORS) - 1
     values, forced = stimulus(sorted(frozen.registers), frozen.inputs, 1)
     state = frozen.simulate(values, forced, mask)
@@ -557,12 +559,17 @@ def main():
         abort &= forced[name] if wanted_abort else ~forced[name] & mask
         shutdown_complete &= forced[name] if wanted_complete else ~forced[name] & mask
     reflected = (abort | shutdown_complete) & forced[T_BIT]
-    if state[reflected_net] == reflected:
-        polarity = 0
-    elif state[reflected_net] == ~reflected & mask:
-        polarity = 1
-    else:
-        raise RuntimeError('%s does not carry the reflected term' % reflected_net)
+    polarities = set()
+    for net in reader_nets:
+        if state[net] == reflected:
+            polarities.add(0)
+        elif state[net] == ~reflected & mask:
+            polarities.add(1)
+        else:
+            raise RuntimeError('%s does not carry the reflected term' % net)
+    if len(polarities) != 1:
+        raise RuntimeError('the T bit readers %s differ in polarity' % ' '.join(reader_nets))
+    polarity = polarities.pop()
 
     before = compare(frozen, patched, 2)
     cells, near, moves, swaps = apply_edit(frozen, reflected_net, direction, uses, reached, compare_outputs, consumers, polarity)

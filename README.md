@@ -245,8 +245,8 @@ later layouts can take them as goals.
   are not known, and the timing ECO's route with the untouched wires kept
   passed 45 GB (`slice-eco-1`).
 - signoff's `eco_instance_change_pct` may also count the fill cells that
-  the ECO removes to make room (none on the placement, which has no fill);
-  the edit itself changes 237 instances.
+  the ECO removes to make room and that the final stage puts back. The
+  placement has no fill, so this is not known.
 - The bench times one-chunk packets with up to seven address records
   (worst 18 cycles). The walker takes a record and up to three address
   records of its packet a cycle, as the stream brings four records a
@@ -295,16 +295,21 @@ runs it as stages that rerun when their inputs' content changes, into
    configurations.
 
 `make eco-edit ECO_FROM=build/sat_slice/place.odb` runs steps 1 to 4 on the
-placement (no routing) while no routed database exists. The edit and its
-placement are those of 61d950e, and on the placement of 1e34d15 they gave:
+placement (no routing) while no routed database exists. On the placement
+of 1e34d15 the edit gave the figures below. For the frozen and goal checks
+the placement stood in for `build/sat_slice/final.odb`, and the edited
+placement for `build/sat_slice_eco/final.odb`.
 
 | figure | result |
 |---|---|
 | cells added (copy of the compare 111, selects 2, inverters 12, tie 1) | 126 |
 | cells swapped to SLVT | 111 |
-| changed instances, share of the placement's 106,338 | 0.22% (goal under 2%) |
-| `signoff --only equiv` against the patched synthesis | pass: 20,004 registers, 632 outputs, 1,112 macro inputs |
-| `signoff --only equiv` on the unedited placement | fail: 431 registers differ |
+| `eco_instance_change_pct` (signoff frozen and goals, of 98,463 placed cells) | 0.24% (goal under 2%) |
+| signoff frozen: ports, pins, pin order, outline, clock tree | 0 changes each |
+| signoff equiv against the patched synthesis | pass: 20,004 registers, 632 outputs, 1,112 macro inputs |
+| signoff equiv on the unedited placement | fail: 431 registers differ |
+| signoff gatesim, the patched bench on the edited netlist | pass, 24 of 24 |
+| signoff structure | pass |
 | setup WNS at SS, estimated wires, before and after | +5.6 ps and +5.6 ps |
 | setup slack at the tag rule's gate, before and after | +14.3 ps and +52.7 ps |
 | bench on the patched copy (`make ci-eco`) | pass at both levels |
