@@ -74,7 +74,8 @@ foreach line [split [string trim [read $edit]] "\n"] {
 close $edit
 global_connect
 check_supplies
-utl::info FLW 130 "Reflected tag ECO: [llength $new_cells] cells added, $swapped swapped, $moved pins moved, [dict size $changed_nets] nets changed."
+utl::info FLW 130 [format "ECO: %d cells added, %d swapped, %d pins moved, %d nets changed." \
+    [llength $new_cells] $swapped $moved [dict size $changed_nets]]
 
 # PLACEMENT
 # A copy of a compare gate starts at its original. Every other new cell goes to the middle of the
@@ -99,8 +100,9 @@ while {[llength $unplaced]} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
             foreach other [$net getITerms] {
-                if {[$other getInst] eq $inst || [[$other getInst] getPlacementStatus] eq "NONE"} continue
-                lassign [[$other getInst] getLocation] other_x other_y
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+                lassign [$neighbour getLocation] other_x other_y
                 incr x $other_x
                 incr y $other_y
                 incr count
@@ -178,12 +180,16 @@ foreach inst $new_cells {
     $inst setOrient [dict get $row_orients $y]
     $inst setLocation $x $y
 }
-utl::info FLW 133 "Reflected tag ECO: $cleared fill cells removed for the new cells."
+utl::info FLW 133 "ECO: $cleared fill cells removed for the new cells."
 
 # Only the new cells move in legalisation.
+set new_names [dict create]
+foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -213,7 +219,7 @@ if {$routed} {
         close $report
     }
     if {$violations} {
-        utl::warn FLW 131 "$violations routing violations after the reflected tag ECO, see $build/logic_eco_drc.rpt."
+        utl::warn FLW 131 "$violations routing violations, see $build/logic_eco_drc.rpt."
     }
     check_antennas -report_file $build/logic_eco_antennas.rpt
 }

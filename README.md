@@ -244,9 +244,6 @@ later layouts can take them as goals.
   around the wires that stay; its run time and memory on this partition
   are not known, and the timing ECO's route with the untouched wires kept
   passed 45 GB (`slice-eco-1`).
-- signoff's `eco_instance_change_pct` may also count the fill cells that
-  the ECO removes to make room and that the final stage puts back. The
-  placement has no fill, so this is not known.
 - The bench times one-chunk packets with up to seven address records
   (worst 18 cycles). The walker takes a record and up to three address
   records of its packet a cycle, as the stream brings four records a
@@ -305,6 +302,7 @@ placement for `build/sat_slice_eco/final.odb`.
 | cells added (copy of the compare 111, selects 2, inverters 12, tie 1) | 126 |
 | cells swapped to SLVT | 111 |
 | `eco_instance_change_pct` (signoff frozen and goals, of 98,463 placed cells) | 0.24% (goal under 2%) |
+| the same on the filled placement (487 fill cells removed for the new cells, 64 put back) | 0.24%, fill not counted |
 | signoff frozen: ports, pins, pin order, outline, clock tree | 0 changes each |
 | signoff equiv against the patched synthesis | pass: 20,004 registers, 632 outputs, 1,112 macro inputs |
 | signoff equiv on the unedited placement | fail: 431 registers differ |
