@@ -1346,10 +1346,47 @@ figure.
      - \-
      - \-
      - 106,330 cells, SLVT 1.9%
+   * - ``slice-reflected-1``
+     - 97bb24c (trial)
+     - reflected tag ECO on the placement of 1e34d15, select through the compare
+     - -296.0
+     - -224.6
+     - \-
+     - \-
+     - \-
+     - 3 cells added
+   * - ``slice-reflected-2``
+     - 97bb24c (trial)
+     - reflected tag ECO on the placement, select after the compare, copy in RVT and LVT
+     - -93.3
+     - -35.4
+     - \-
+     - \-
+     - \-
+     - 126 cells added
+   * - ``slice-reflected-3``
+     - 97bb24c (trial)
+     - reflected tag ECO on the placement, copy in SLVT
+     - -14.1
+     - -0.066
+     - \-
+     - \-
+     - \-
+     - 126 cells added
+   * - ``slice-reflected-4``
+     - 61d950e
+     - reflected tag ECO on the placement, copy and original compare in SLVT
+     - +5.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - 126 cells added, 111 swapped, 0.24% (signoff frozen and goals)
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
-`coverage <coverage.rst>`_, `top-route <top_route.rst>`_. The placed layouts are
+`coverage <coverage.rst>`_, `top-route <top_route.rst>`_,
+`slice-reflected <slice_reflected.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
 is ``sat_slice_route.png`` (from ``slice-final-6``; drawn again from
 ``slice-final-8``, it came out the same file) and the routed top ``sat_top_route.png`` (from

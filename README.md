@@ -293,9 +293,10 @@ runs it as stages that rerun when their inputs' content changes, into
 
 `make eco-edit ECO_FROM=build/sat_slice/place.odb` runs steps 1 to 4 on the
 placement (no routing) while no routed database exists. On the placement
-of 1e34d15 the edit gave the figures below. For the frozen and goal checks
-the placement stood in for `build/sat_slice/final.odb`, and the edited
-placement for `build/sat_slice_eco/final.odb`.
+of 1e34d15 the script of e0cc370 gave the figures below
+([runs/slice_reflected.rst](runs/slice_reflected.rst)). For the frozen and
+goal checks the placement stood in for `build/sat_slice/final.odb`, and the
+edited placement for `build/sat_slice_eco/final.odb`.
 
 | figure | result |
 |---|---|
