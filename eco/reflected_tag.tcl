@@ -202,7 +202,7 @@ check_placement -verbose
 
 # ROUTING
 # The changed nets lose their wires and get new guides, and the router routes them around the
-# wires that stay.
+# wires that stay. Fifteen passes bound the run, as in the eco_route stage.
 if {$routed} {
     dict for {name -} $changed_nets {
         set net [$block findNet $name]
@@ -211,7 +211,7 @@ if {$routed} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $build/logic_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build/logic_eco_drc.rpt -verbose 1 -droute_end_iter 15
     set violations 0
     if {[file exists $build/logic_eco_drc.rpt]} {
         set report [open $build/logic_eco_drc.rpt]
