@@ -1382,6 +1382,15 @@ figure.
      - \-
      - \-
      - 126 cells added, 111 swapped, 0.24% (signoff frozen and goals)
+   * - ``slice-reflected-5``
+     - d19ea90
+     - reflected tag ECO on the clock tree database of 1e34d15, propagated clocks
+     - -20.2
+     - -0.65
+     - \-
+     - \-
+     - \-
+     - 126 cells added, 99 swapped, 0.19% (signoff frozen and goals)
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

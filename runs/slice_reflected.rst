@@ -103,5 +103,39 @@ frozen figures were 126 cells added, 111 resized, none removed or moved.
 With fill, 487 fill cells made room for the new cells and the fill put 64
 back; signoff counted none of them.
 
-Not run: the routing steps, the final stage's parasitics and views, and
-every check that needs the routed layout. Hold was not measured.
+On the clock tree database
+--------------------------
+
+The partition's clock stage finished after these runs, and its route did not
+(its global route stopped). The same script on the clock tree database
+(``slice-reflected-5``, propagated clocks, estimated wires) found the same
+compare after the clock stage's repairs, added the same 126 cells and
+swapped 99, since the repairs had made 12 of the compare's gates SLVT
+already:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 68 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  frozen       5 of 5 items passed, 85 s
+    figures: ... eco_instance_change_pct=0.19218
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS (ps)
+     - TNS (ns)
+     - slack at the tag rule's gate (ps)
+   * - clock tree, no ECO
+     - -20.2
+     - -0.65
+     - +30.9
+   * - ``slice-reflected-5``
+     - -20.2
+     - -0.65
+     - +6.7
+
+Not run: the routing steps on the partition, the final stage's parasitics
+and views, and every check that needs the routed layout. Hold was not
+measured.

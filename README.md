@@ -313,6 +313,14 @@ edited placement for `build/sat_slice_eco/final.odb`.
 | setup slack at the tag rule's gate, before and after | +14.3 ps and +52.7 ps |
 | bench on the patched copy (`make ci-eco`) | pass at both levels |
 
+The same script on the partition's clock tree database
+(`ECO_FROM=build/sat_slice/cts.odb`, propagated clocks) added the same 126
+cells and swapped 99, since the clock stage's repair had already made some
+of the compare SLVT. Standing in for the routed partition there, it gave
+`eco_instance_change_pct` 0.19% of 117,078 placed cells with the clock tree
+unchanged, equiv and structure passed, and setup WNS stayed at -20.2 ps
+(TNS -0.65 ns), with the tag rule's gate going from +30.9 to +6.7 ps.
+
 ## Use
 
 The test command, which CI runs:
