@@ -1387,7 +1387,7 @@ figure.
      - reflected tag ECO on the clock tree database of 1e34d15, propagated clocks
      - -20.2
      - -0.65
-     - \-
+     - -27.5 FF (as before the ECO)
      - \-
      - \-
      - 126 cells added, 99 swapped, 0.19% (signoff frozen and goals)

@@ -124,18 +124,21 @@ already:
    :header-rows: 1
 
    * - database
-     - setup WNS (ps)
+     - setup WNS at SS (ps)
      - TNS (ns)
      - slack at the tag rule's gate (ps)
+     - hold WNS at FF (ps)
    * - clock tree, no ECO
      - -20.2
      - -0.65
      - +30.9
+     - -27.5
    * - ``slice-reflected-5``
      - -20.2
      - -0.65
      - +6.7
+     - -27.5
 
-Not run: the routing steps on the partition, the final stage's parasitics
-and views, and every check that needs the routed layout. Hold was not
-measured.
+Hold at FF is that of the clock stage, which the flow's later stages
+repair. Not run: the routing steps on the partition, the final stage's
+parasitics and views, and every check that needs the routed layout.

@@ -33,8 +33,9 @@ from it yet: both levels must be laid out again and signed off, and the
 ECO of requirement 7 made on that layout. Its RTL and bench change is the
 patch in [eco/](eco/reflected_tag.patch), which CI applies to a copy and
 runs the bench on, and its script on the frozen database is described
-under "Reflected tag ECO" below. It has run on the placement of 1e34d15
-only, since the routed partition does not exist yet. At 1e34d15 the bench meets one packet a cycle on one slice and
+under "Reflected tag ECO" below. It has run on the placement and the clock
+tree database of 1e34d15 only, since the routed partition does not exist
+yet. At 1e34d15 the bench meets one packet a cycle on one slice and
 the latency bound with address records, and misses `packets_per_kcycle`
 by one (999). The partition places at -32.2 ps at SS with ideal clocks
 (`slice-place-8`, 106,330 cells), against -12.0 ps for the first freeze's
@@ -236,8 +237,8 @@ later layouts can take them as goals.
   RTL, and the
   partition's signed-off layout no longer matches the RTL. Both levels
   must be laid out again and signed off at both levels.
-- The ECO of requirement 7 has run on the partition's placement only
-  (`ECO_FROM=build/sat_slice/place.odb`). Its routing steps, the final
+- The ECO of requirement 7 has run on the partition's placement and clock
+  tree database only (`ECO_FROM=build/sat_slice/place.odb`, `cts.odb`). Its routing steps, the final
   stage and views, `make eco-top`, the frozen check, the ECO's sign-off
   runs at both levels and flat timing of the ECO design wait for the
   routed partition. The incremental detailed route reroutes 238 nets
@@ -320,6 +321,7 @@ of the compare SLVT. Standing in for the routed partition there, it gave
 `eco_instance_change_pct` 0.19% of 117,078 placed cells with the clock tree
 unchanged, equiv and structure passed, and setup WNS stayed at -20.2 ps
 (TNS -0.65 ns), with the tag rule's gate going from +30.9 to +6.7 ps.
+Hold at FF stayed at the clock stage's -27.5 ps.
 
 ## Use
 
