@@ -1373,10 +1373,56 @@ figure.
      - 91, all at x 215 to 218 um, y 143 to 169 um (M4 46, M2 25, M6 17, M5 3)
      - \-
      - cells cover 90 to 110% of the rows at x 212 to 224 um, y 136 to 176 um
+   * - ``slice-reflected-1``
+     - 97bb24c (trial)
+     - reflected tag ECO on the placement of 1e34d15, select through the compare
+     - -296.0
+     - -224.6
+     - \-
+     - \-
+     - \-
+     - 3 cells added
+   * - ``slice-reflected-2``
+     - 97bb24c (trial)
+     - reflected tag ECO on the placement, select after the compare, copy in RVT and LVT
+     - -93.3
+     - -35.4
+     - \-
+     - \-
+     - \-
+     - 126 cells added
+   * - ``slice-reflected-3``
+     - 97bb24c (trial)
+     - reflected tag ECO on the placement, copy in SLVT
+     - -14.1
+     - -0.066
+     - \-
+     - \-
+     - \-
+     - 126 cells added
+   * - ``slice-reflected-4``
+     - 61d950e
+     - reflected tag ECO on the placement, copy and original compare in SLVT
+     - +5.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - 126 cells added, 111 swapped, 0.24% (signoff frozen and goals)
+   * - ``slice-reflected-5``
+     - d19ea90
+     - reflected tag ECO on the clock tree database of 1e34d15, propagated clocks
+     - -20.2
+     - -0.65
+     - -27.5 FF (as before the ECO)
+     - \-
+     - \-
+     - 126 cells added, 99 swapped, 0.19% (signoff frozen and goals)
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
-`coverage <coverage.rst>`_, `top-route <top_route.rst>`_. The placed layouts are
+`coverage <coverage.rst>`_, `top-route <top_route.rst>`_,
+`slice-reflected <slice_reflected.rst>`_. The placed layouts are
 ``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
 is ``sat_slice_route.png`` (from ``slice-final-6``; drawn again from
 ``slice-final-8``, it came out the same file) and the routed top ``sat_top_route.png`` (from
