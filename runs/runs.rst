@@ -1373,6 +1373,33 @@ figure.
      - 91, all at x 215 to 218 um, y 143 to 169 um (M4 46, M2 25, M6 17, M5 3)
      - \-
      - cells cover 90 to 110% of the rows at x 212 to 224 um, y 136 to 176 um
+   * - ``slice-place-10``
+     - 5987bd6
+     - detailed placement after a global placement kept out of a 10 um strip along the pins
+     - +5.4
+     - 0.0
+     - -6.4 SS
+     - \-
+     - \-
+     - 106,757 cells, SLVT 1.5%, 52% utilization; the strip holds only taps
+   * - ``slice-cts-10``
+     - 5987bd6
+     - clock tree, setup repair twice, hold repair (40 min)
+     - -15.1
+     - -1.2
+     - -5.1 SS, -15.3 FF
+     - \-
+     - \-
+     - 56% utilization
+   * - ``slice-groute-12``
+     - 5987bd6
+     - global route (1 min 23 s, against 18 min 36 s in ``slice-groute-11``)
+     - -40.7
+     - -5.7
+     - -34.6 SS, -30.7 FF
+     - 0
+     - \-
+     - 30.1% of routing resources
    * - ``slice-reflected-1``
      - 97bb24c (trial)
      - reflected tag ECO on the placement of 1e34d15, select through the compare
