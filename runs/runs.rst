@@ -1450,7 +1450,7 @@ Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
 `coverage <coverage.rst>`_, `top-route <top_route.rst>`_,
 `slice-reflected <slice_reflected.rst>`_. The placed layouts are
-``sat_slice_place.png`` and ``sat_top_place.png``, and the routed partition
+``sat_slice_place.png`` (from ``slice-place-10``) and ``sat_top_place.png``, and the routed partition
 is ``sat_slice_route.png`` (from ``slice-final-6``; drawn again from
 ``slice-final-8``, it came out the same file) and the routed top ``sat_top_route.png`` (from
 ``top-final-3``), all drawn by
