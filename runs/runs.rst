@@ -1355,7 +1355,7 @@ figure.
      - \-
      - \-
      - 106,357 cells, SLVT 1.9%, 52% utilization
-   * - ``slice-cts-9``
+   * - ``slice-cts-10``
      - ca702a9
      - clock tree, setup repair twice, hold repair (61 min)
      - -23.4
@@ -1364,7 +1364,7 @@ figure.
      - \-
      - \-
      - 1,346 hold buffers, 56% utilization
-   * - ``slice-groute-11``
+   * - ``slice-groute-14``
      - ca702a9
      - global route
      - \-
@@ -1382,7 +1382,7 @@ figure.
      - \-
      - \-
      - 106,757 cells, SLVT 1.5%, 52% utilization; the strip holds only taps
-   * - ``slice-cts-10``
+   * - ``slice-cts-11``
      - 5987bd6
      - clock tree, setup repair twice, hold repair (40 min)
      - -15.1
@@ -1391,9 +1391,9 @@ figure.
      - \-
      - \-
      - 56% utilization
-   * - ``slice-groute-12``
+   * - ``slice-groute-15``
      - 5987bd6
-     - global route (1 min 23 s, against 18 min 36 s in ``slice-groute-11``)
+     - global route (1 min 23 s, against 18 min 36 s in ``slice-groute-14``)
      - -40.7
      - -5.7
      - -34.6 SS, -30.7 FF

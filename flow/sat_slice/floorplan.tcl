@@ -92,7 +92,7 @@ foreach name [concat $record_macros $index_macros] {
 # The global placer packs the port flops against the pins, and the clock stage's hold repair
 # then fills the strip inside the chunk pins with delay cells. On the RTL of 1e34d15 the cells
 # there covered 90 to 110% of the rows from x 212 to 224 um, and global routing left 91
-# overflows in the gcells at x 215 to 218 um, y 143 to 169 um (slice-groute-11). A soft
+# overflows in the gcells at x 215 to 218 um, y 143 to 169 um (slice-groute-14). A soft
 # blockage keeps the global placer's logic out of the strip along the pins, so that only
 # legalized and repair cells go there.
 set pin_bottom 124.0

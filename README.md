@@ -19,27 +19,31 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-This is the first full pass through the flow. The layouts in runs/ are
-built from the RTL of the first freeze, 3d34dad. On them the partition is
-signed off (`slice-signoff-9`, SIGNOFF PASS, layout of 1d29fa2, rebuilt
-on a new machine as `slice-final-9` with the same figures) and the top is
-not (`top-signoff-5`, layout of d67c3d0: setup -24.8 ps, clocks and levels
+The routed layouts and sign-off figures in runs/ are of the RTL of the
+first freeze, 3d34dad. On them the partition is signed off
+(`slice-signoff-9`, SIGNOFF PASS, layout of 1d29fa2, rebuilt on a new
+machine as `slice-final-9` with the same figures) and the top is not
+(`top-signoff-5`, layout of d67c3d0: setup -24.8 ps, clocks and levels
 open). After them, five faults against the requirements were mended in
 the RTL (design review cases 16 and 28, 24, 26 and 29, 30, and the
-interface's tag rule for an unnamed tag), and the home's,
-slots' and walker's paths were restructured for timing. The RTL is now
-frozen at 1e34d15 (doc/plan.rst, "RTL freeze"). No layout has been built
-from it yet: both levels must be laid out again and signed off, and the
-ECO of requirement 7 made on that layout. Its RTL and bench change is the
-patch in [eco/](eco/reflected_tag.patch), which CI applies to a copy and
-runs the bench on, and its script on the frozen database is described
-under "Reflected tag ECO" below. It has run on the placement and the clock
-tree database of 1e34d15 only, since the routed partition does not exist
-yet. At 1e34d15 the bench meets one packet a cycle on one slice and
-the latency bound with address records, and misses `packets_per_kcycle`
-by one (999). The partition places at -32.2 ps at SS with ideal clocks
-(`slice-place-8`, 106,330 cells), against -12.0 ps for the first freeze's
-RTL (`slice-place-6`).
+interface's tag rule for an unnamed tag), and the home's, slots' and
+walker's paths were restructured for timing. The RTL is now frozen at
+1e34d15 (doc/plan.rst, "RTL freeze"). At 1e34d15 the bench meets one
+packet a cycle on one slice and the latency bound with address records,
+and misses `packets_per_kcycle` by one (999).
+
+The partition's new layout from that RTL has reached the detailed route
+and is not finished: it places at +5.4 ps at SS with ideal clocks
+(`slice-place-10`, 106,757 cells), reads -15.1 ps after the clock tree
+(`slice-cts-11`) and -40.7 ps at global route with no overflow
+(`slice-groute-15`). Placement and the clock stage now run setup repair
+twice, and the global placer keeps its logic out of a 10 um strip along
+the pins. No layout of the top has been built from this RTL, and neither
+level has been signed off on it. The ECO of requirement 7 has its RTL and
+bench patch in [eco/](eco/reflected_tag.patch), which CI applies to a
+copy and runs the bench on, and its script on the frozen database,
+described under "Reflected tag ECO" below. The script has run on the
+partition's placement and clock tree database only.
 Both levels end their flow with a threshold voltage ECO on the routed
 database ([flow/vt_swap.tcl](flow/vt_swap.tcl),
 [flow/vt_apply.tcl](flow/vt_apply.tcl)). Rows named ECO in the table below
@@ -61,13 +65,13 @@ The SRAM has a typical view only, so figures through it are estimates.
 | line and branch coverage, partition | 90%, 90% | 99.5%, 97.6% | make coverage, 6895d37 |
 | line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 6895d37 |
 | partition cells at synthesis (estimate) | about 26,000 | 95,518 | slice-place-8, e0d0692 |
-| placed setup slack at SS, partition | about -53 ps or better | -32.2 ps | slice-place-8, e0d0692 |
+| placed setup slack at SS, partition | about -53 ps or better | +5.4 ps | slice-place-10, 5987bd6 |
 | placed setup slack at SS, top | about -53 ps or better | -18.2 ps | top-place-6, 2449be4 |
-| setup slack at SS after the clock tree, partition | 0 | -46.1 ps | slice-cts-8, f9a2968 |
+| setup slack at SS after the clock tree, partition | 0 | -15.1 ps | slice-cts-11, 5987bd6 |
 | setup slack at SS after the clock tree, top | 0 | -65.2 ps | top-cts-23, 104de90 (partition views of slice-final-6) |
 | setup and hold slack at global route, top (SS; hold SS, FF) | 0 | -70.8 ps; -56.1 ps, -36.2 ps | top-groute-23, 104de90 |
 | setup and hold slack after the ECO, top (SS; estimate) | 0 | -23.1 ps (4 endpoints); 10.0 ps | top-eco-1, 104de90 |
-| global route overflow, partition | 0 | 0 | slice-groute-13, f9a2968 |
+| global route overflow, partition | 0 | 0 | slice-groute-15, 5987bd6 |
 | global route overflow, top | 0 | 0 | top-groute-23, 104de90 |
 | detailed route violations, top | 0 | 0 after 5 passes, 51 min | top-droute-3, 024b14d |
 | detailed route violations, partition | 0 | 0 after 10 passes, 1 h 46 min (ECO route) | slice-eco-route-1, af83758 |
@@ -235,11 +239,13 @@ later layouts can take them as goals.
   top's crossbar readies, the slot's recall check, the shared chunk-wait
   signal, the workload's 999 and the placed timing of this RTL stand
   there as reasons that may call for an RTL change after the freeze.
-- No layout of either level has been built from the RTL of 1e34d15, so
-  every routed and sign-off figure in the table is of the first freeze's
-  RTL, and the
-  partition's signed-off layout no longer matches the RTL. Both levels
-  must be laid out again and signed off at both levels.
+- The partition's layout of the RTL of 1e34d15 has reached the detailed
+  route only, and the top has none, so every routed and sign-off figure
+  in the table is of the first freeze's RTL, and the partition's
+  signed-off layout no longer matches the RTL. Both levels must be routed
+  and signed off on it. From sources to GDS the partition takes about
+  3 h 30 min at its stage times and its sign-off about 2 h 30 min, the
+  top about 2 h 20 min and 1 h 15 min, longer than a working session.
 - The ECO of requirement 7 has run on the partition's placement and clock
   tree database only (`ECO_FROM=build/sat_slice/place.odb`, `cts.odb`). Its routing steps, the final
   stage and views, `make eco-top`, the frozen check, the ECO's sign-off
