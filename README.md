@@ -166,15 +166,16 @@ later layouts can take them as goals.
   passes; measurements as in the table; the scan shift simulation had run
   over an hour without ending when this was written.
 - Partition size: 95,518 cells at synthesis at 1e34d15 (`slice-place-8`)
-  against the estimate of 26,000. The floorplan check reads 53.0% of the
+  against the estimate of 26,000. The floorplan check reads 53.1% of the
   core at global placement against the 52% target (listed in
-  `signoff/pending`), where the first freeze's RTL routed at 52.7%.
-- The partition places at -32.2 ps at SS with ideal clocks, TNS -1.14
-  ns, 213 endpoints (`slice-place-8`, runs/slice_place.rst, "Placement of
-  the mended RTL"). The worst run from the walker's direction bit into
-  its record and job registers; the first freeze's RTL placed at -12.0
-  ps and closed only after much repair, so this RTL may need more
-  restructuring before its layout closes.
+  `signoff/pending`), where the first freeze's RTL routed at 52.7%, and
+  the clock stage leaves 56% (`slice-cts-11`).
+- With one setup repair the partition placed at -32.2 ps (`slice-place-8`),
+  the worst paths from the walker's direction bit into its record and job
+  registers. A second repair with a 5 ps margin closes placement
+  (runs/slice_place.rst, "Second setup repair"). Whether the routed
+  layout closes is not known until its detailed route and repair stages
+  have run.
 - The workload's `packets_per_kcycle` reads 999. `desc_ready` stays high
   through the window, but `verdict_valid` is low for one cycle (cycle 2184
   of the run):
