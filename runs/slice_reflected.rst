@@ -2,7 +2,7 @@ Reflected tag ECO
 =================
 
 The ECO of requirement 7 was made on the partition's placement of 1e34d15
-(``build/sat_slice/place.odb`` as the flow left it at 04:14), since the
+(``slice-place-9``, ca702a9), since the
 routed partition was still being built. Setup slack is at SS with wires
 estimated from the placement and ideal clocks, as in the placement runs.
 
