@@ -311,6 +311,7 @@ signoff:
 	step sat_slice_eco-signoff signoff run signoff/sat_slice_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_slice_eco; \
 	step sat_top_eco-signoff signoff run signoff/sat_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/sat_top_eco; \
 	step own-checks $(MAKE) --no-print-directory own-checks; \
+	step eco-flat-timing $(MAKE) --no-print-directory eco-flat-timing; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

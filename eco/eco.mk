@@ -97,3 +97,9 @@ eco-top: eco-slice
 eco-signoff: eco-top
 	$(SIGNOFF_RUN) signoff/sat_slice_eco.toml --out build/signoff/sat_slice_eco
 	$(SIGNOFF_RUN) signoff/sat_top_eco.toml --out build/signoff/sat_top_eco
+
+# FLAT TIMING OF THE ECO DESIGN
+# The top's routed netlist with the ECO partition's, as make flat-timing reads the frozen design.
+.PHONY: eco-flat-timing
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing CHECKS_SLICE_DIR=$(ECO_DIR) CHECKS_BUILD=build/checks_eco

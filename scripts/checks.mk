@@ -4,6 +4,7 @@
 # (final by default, place before routing) and fails when one is missing.
 CHECKS_STAGE ?= final
 CHECKS_BUILD := build/checks
+CHECKS_SLICE_DIR ?= build/sat_slice
 CHECKS_NETLIST = $(CHECKS_BUILD)/netlist/$(1)_$(CHECKS_STAGE).v
 CHECKS_MODELS := $(CHECKS_BUILD)/cells.v
 CHECKS_RTL := $(wildcard $(shell jq -r '.files[]' design.json))
@@ -39,6 +40,7 @@ checks-netlists:
 	@mkdir -p $(CHECKS_BUILD)/netlist
 	@for level in sat_slice sat_top; do \
 	    database=build/$$level/$(CHECKS_STAGE).odb; \
+	    if [ $$level = sat_slice ]; then database=$(CHECKS_SLICE_DIR)/$(CHECKS_STAGE).odb; fi; \
 	    netlist=$(CHECKS_BUILD)/netlist/$${level}_$(CHECKS_STAGE).v; \
 	    if [ ! -f $$database ]; then echo "MISS no database $$database"; exit 2; fi; \
 	    if [ ! -f $$netlist ] || [ $$database -nt $$netlist ]; then \

@@ -357,6 +357,7 @@ count. Other targets:
     make eco-slice                 # the ECO on build/sat_slice/final.odb, to its GDS and views in build/sat_slice_eco
     make eco-top                   # the top's routed layout with the ECO partition's GDS
     make eco-signoff               # signoff run on both ECO configurations
+    make eco-flat-timing           # flat timing of the top with the ECO partition (make flat-timing reads the frozen one)
 
 ## Tools
 
