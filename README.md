@@ -347,7 +347,7 @@ count. Other targets:
     make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, cts, global_route, detail_route, eco, eco_route, route_repair, final
     make route LEVEL=sat_slice     # the partition to GDS with its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC)
     make gds LEVEL=sat_top         # the top to GDS, building the partition first
-    make signoff                   # both levels to GDS, the ECO, signoff run on each, then make own-checks
+    make signoff                   # both levels to GDS, the ECO, signoff run on each, make own-checks and eco-flat-timing
     make own-checks                # scan shift, four-state reset, flat timing, layout and clock figures
     make bench-open                # one slice at one packet a cycle, outside the sign-off runs
     make check-floorplan           # floorplan and scan targets on a placed database
