@@ -1400,6 +1400,24 @@ figure.
      - 0
      - \-
      - 30.1% of routing resources
+   * - ``slice-droute-10``
+     - 5987bd6
+     - detailed route, initial pass, 12 threads (39 min)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 34,450 (the ECO route replaces it)
+     - 41.9 GB peak
+   * - ``slice-eco-10``
+     - 5987bd6
+     - ECO repairs on the extracted route of ``slice-droute-10`` (14 min)
+     - -40.4 before repair, -23.8 after (estimate)
+     - -5.3 before repair
+     - -28.4 SS, -23.7 TT, -30.1 FF before repair
+     - \-
+     - \-
+     - 524 cells resized (438 flavour swaps), 743 hold buffers; 1,965 cells new, resized or moved, 3,670 nets
    * - ``slice-reflected-1``
      - 97bb24c (trial)
      - reflected tag ECO on the placement of 1e34d15, select through the compare
