@@ -1418,6 +1418,15 @@ figure.
      - \-
      - \-
      - 524 cells resized (438 flavour swaps), 743 hold buffers; 1,965 cells new, resized or moved, 3,670 nets
+   * - ``slice-eco-route-7``
+     - 5987bd6
+     - detailed route of every signal net after ``slice-eco-10``, 12 threads; not finished when recorded
+     - \-
+     - \-
+     - \-
+     - \-
+     - 32,738 after the first pass, 7,460 after the second (``slice-final-9``: 37,223 and 7,681)
+     - 42 GB in use
    * - ``slice-reflected-1``
      - 97bb24c (trial)
      - reflected tag ECO on the placement of 1e34d15, select through the compare

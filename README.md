@@ -32,11 +32,13 @@ walker's paths were restructured for timing. The RTL is now frozen at
 packet a cycle on one slice and the latency bound with address records,
 and misses `packets_per_kcycle` by one (999).
 
-The partition's new layout from that RTL has reached the detailed route
-and is not finished: it places at +5.4 ps at SS with ideal clocks
-(`slice-place-10`, 106,757 cells), reads -15.1 ps after the clock tree
-(`slice-cts-11`) and -40.7 ps at global route with no overflow
-(`slice-groute-15`). Placement and the clock stage now run setup repair
+The partition's new layout from that RTL is not finished: it places at
++5.4 ps at SS with ideal clocks (`slice-place-10`, 106,757 cells), reads
+-15.1 ps after the clock tree (`slice-cts-11`), -40.7 ps at global route
+with no overflow (`slice-groute-15`) and -23.8 ps after the ECO stage's
+repairs (`slice-eco-10`, estimate), and its ECO route was in its third
+pass when this was written (7,460 violations after the second,
+`slice-eco-route-7`). Placement and the clock stage now run setup repair
 twice, and the global placer keeps its logic out of a 10 um strip along
 the pins. No layout of the top has been built from this RTL, and neither
 level has been signed off on it. The ECO of requirement 7 has its RTL and
@@ -240,8 +242,8 @@ later layouts can take them as goals.
   top's crossbar readies, the slot's recall check, the shared chunk-wait
   signal, the workload's 999 and the placed timing of this RTL stand
   there as reasons that may call for an RTL change after the freeze.
-- The partition's layout of the RTL of 1e34d15 has reached the detailed
-  route only, and the top has none, so every routed and sign-off figure
+- The partition's layout of the RTL of 1e34d15 has reached the ECO
+  stage's detailed route only, and the top has none, so every routed and sign-off figure
   in the table is of the first freeze's RTL, and the partition's
   signed-off layout no longer matches the RTL. Both levels must be routed
   and signed off on it. From sources to GDS the partition takes about
