@@ -233,7 +233,7 @@ models of the record lease protocol.
      - serious
      - A write-back lane beside the request lane, each with its own lock
        lookup; a write-back with waiters hands its lock entry to the
-       request lane, which grants in the next cycle; a three-entry write
+       request lane, which grants in the next cycle; a write
        buffer with a write for each bank that is not read. A slot offers
        its fetch in the cycle of its take and writes back in the cycle
        after its last walk, so it is free again after ten cycles.

@@ -48,7 +48,7 @@ partition's registered reset, active low, synchronously.
 
 ``record_home``
    Four record macros in two banks, the lock table with its waiter queues,
-   the write-back and request lanes, the three-entry write buffer, the
+   the write-back and request lanes, the four-entry write buffer, the
    allocation map and the scrubber.
 
 ``chunk_walker``
@@ -224,7 +224,7 @@ links from the follow-up register's position in the queue, and starts
 only from a release or write-back, which changes no link.
 
 The record of a write-back, unless the write-back frees it, is stored into
-a free entry of the three-entry write buffer in the cycle it is taken, and
+a free entry of the four-entry write buffer in the cycle it is taken, and
 the entry is reserved until the lease check. A current record is written
 from the write-back lane's second stage when its bank holds no older entry
 and is not read in that cycle, and is queued otherwise. Each bank writes its
@@ -239,7 +239,8 @@ stage has left. A read that cannot bypass waits for a free entry, so a
 full buffer always drains. An entry filled in cycle t is free again in t+2
 when its bank is not read in t+1, and in t+3 when it is read in t+1 but
 not in t+2. Three entries therefore let a write-back enter in every cycle
-while no bank is read two cycles in a row.
+while no bank is read two cycles in a row, and the fourth is free for a
+fetch that cannot bypass.
 
 Top units
 ---------

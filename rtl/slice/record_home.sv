@@ -110,9 +110,9 @@ module record_home (
     logic [1:0]   map_settle;
 
     // WRITE BUFFER
-    // Three entries let a write-back enter in every cycle while each entry is reserved for a
-    // cycle and may wait a cycle for its bank
-    localparam int BUFFER = 3;
+    // Four entries let a write-back enter in every cycle while each entry is reserved for a
+    // cycle and may wait a cycle for its bank, and keep one free for a fetch that it cannot bypass
+    localparam int BUFFER = 4;
 
     logic [BUFFER-1:0] buffer_valid;
     logic [8:0]        buffer_index [BUFFER];
