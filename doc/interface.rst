@@ -539,6 +539,9 @@ scrubber tears down an association in states INIT_IN to COOKIE_ECHOED,
 SHUTDOWN or SHUTDOWN_ACK of age 2 or more, and one in ESTABLISHED of age
 3. Under the lease it checks state and age again before it deletes
 anything, so a packet that arrived in between keeps its association.
+The scrubber reads a record only in a cycle in which its home takes no
+request, so traffic that gives a home a request every cycle defers its
+teardowns, and an aged association can then outlive its epoch.
 
 Ordering and contention
 -----------------------
