@@ -30,6 +30,7 @@ module sat_tb;
   // RUN OPTIONS
   string test_name = "workload";
   int    seed = 1;
+  int    rate_seed = 1;                     // first of the four draws of random_rate
   real   period_ns = 1.0667;
 
   // PORTS
@@ -1258,6 +1259,9 @@ module sat_tb;
       association_info by_slice[4][$];
       association_info remote_elsewhere[$];
       association_info one_slice[$];
+      association_info deleting;
+      logic [19:0]     remote_pool[$];
+      logic [19:0]     local_pool[$];
       longint count;
       int     least;
       int     window = 1500;
@@ -1340,6 +1344,13 @@ module sat_tb;
       // isolated handshakes and ASCONFs with one to seven address records
       for (int count = 1; count <= 7; count++)
         address_round(new_association(count % 4), count);
+
+      // isolated ASCONFs of deletes only, and one mixed order from each side
+      delete_order_association(deleting, remote_pool, local_pool);
+      for (int count = 1; count <= 7; count++)
+        asconf_order(deleting, remote_pool, local_pool, count % 2, count, (1 << count) - 1);
+      asconf_order(deleting, remote_pool, local_pool, 1, 7, 'b0101110);
+      asconf_order(deleting, remote_pool, local_pool, 0, 7, 'b0101110);
       measure_latency = 0;
       $display("worst latency %0d cycles: %s", latency_worst, latency_worst_packet);
       $display("FIGURE latency_cycles %0d", latency_worst);
@@ -1374,6 +1385,46 @@ module sat_tb;
       descriptor_rate = int'(accepted - start_descriptors);
       verdict_rate = int'(verdict_total - start_verdicts);
       settle();
+    endtask
+
+    // RANDOM TRAFFIC AT ONE PACKET A CYCLE
+    // One-chunk DATA packets at the full rate of both streams, each of an
+    // association and a direction drawn at random. Descriptors and verdicts
+    // are counted in five windows of 1000 cycles after a warm-up of 300,
+    // once for each of four seeds of the draw.
+    task random_rate(input association_info items[$], input int first_seed);
+      string missed = "";
+
+      set_rates(0, 0, 100, 0);
+      for (int draw_seed = first_seed; draw_seed < first_seed + 4; draw_seed++) begin
+        random_source draw = new(draw_seed);
+        longint       first = accepted;
+        int           descriptors[5];
+        int           verdicts[5];
+
+        for (int i = 0; i < 5400; i++)
+          send(data_packet(items[draw.range(0, items.size() - 1)], 0, 0, draw.chance(50), 1, 1));
+        while (accepted == first)
+          @(posedge clk);
+        wait_cycles(300);
+        foreach (descriptors[w]) begin
+          longint start_descriptors = accepted;
+          longint start_verdicts = verdict_total;
+          wait_cycles(1000);
+          descriptors[w] = int'(accepted - start_descriptors);
+          verdicts[w] = int'(verdict_total - start_verdicts);
+          if (descriptors[w] < 1000 || verdicts[w] < 1000)
+            missed = {missed, $sformatf(" seed %0d kilocycle %0d: %0d descriptors and %0d verdicts;", draw_seed, w + 1,
+                                        descriptors[w], verdicts[w])};
+        end
+        $display("random traffic, seed %0d: %0d, %0d, %0d, %0d and %0d descriptors, %0d, %0d, %0d, %0d and %0d verdicts in five kilocycles",
+                 draw_seed, descriptors[0], descriptors[1], descriptors[2], descriptors[3], descriptors[4],
+                 verdicts[0], verdicts[1], verdicts[2], verdicts[3], verdicts[4]);
+        settle();
+      end
+      if (missed != "")
+        fail($sformatf("random traffic below one packet a cycle, expected 1000 descriptors and 1000 verdicts in every kilocycle:%s",
+                       missed));
     endtask
 
     // ADDRESS RECORDS
@@ -4360,6 +4411,20 @@ module sat_tb;
                        descriptors[0], descriptors[1], descriptors[2], verdicts[0], verdicts[1], verdicts[2]));
     endtask
 
+    // TEST: RANDOM RATE
+    // 64 associations like the workload's, sixteen on each slice, under the
+    // draws of rate_seed and the three seeds after it
+    task test_random_rate();
+      association_info items[$];
+
+      for (int i = 0; i < 64; i++)
+        items.push_back(new_association(i % 4));
+      set_rates(0, 0, 100, 0);
+      open_many(items, 0);
+      settle();
+      random_rate(items, rate_seed);
+    endtask
+
     // Handshake of one association on its first pair, each step checked
     task open_checked(input association_info item, input bit remote_initiates, input bit addresses = 0);
       packet result;
@@ -4994,6 +5059,130 @@ module sat_tb;
       measure_latency = 0;
     endtask
 
+    // ASCONF DELETE ORDERS
+    // Bit i of a mask makes address record i a delete: one delete at each
+    // place, all deletes, deletes at alternate places and one random mix
+    function void delete_orders(int count, ref int masks[$]);
+      int full = (1 << count) - 1;
+      int found[int];
+      masks.delete();
+      for (int i = 0; i < count; i++)
+        masks.push_back(1 << i);
+      masks.push_back(full);
+      masks.push_back(full & 'b1010101);
+      masks.push_back(full & 'b0101010);
+      masks.push_back(random.range(1, full));
+      for (int i = masks.size() - 1; i >= 0; i--)
+        if (masks[i] == 0 || found.exists(masks[i]))
+          masks.delete(i);
+        else
+          found[masks[i]] = 1;
+    endfunction
+
+    // An ASCONF from one side with deletes where the mask sets them, timed
+    // alone on an idle design, then an empty probe of every pair of the
+    // pools. A delete mostly names a handle that the side holds. While the
+    // side holds one handle, and one time in four, it names any handle of the
+    // pool, so absent handles and the only handle are deleted too. An add
+    // names a handle that the side lacks.
+    task asconf_order(input association_info a, input logic [19:0] remote_pool[$], input logic [19:0] local_pool[$],
+                      input bit inbound, input int count, input int mask);
+      association_t record = model.store[model.lookup(a.key(0, 0))];
+      logic [19:0]  pool[$] = inbound ? remote_pool : local_pool;
+      packet        item = tagged_packet(a, 0, 0, inbound, inbound ? a.local_tag : a.remote_tag, ASCONF, fresh_tag());
+
+      for (int i = 0; i < count; i++) begin
+        logic [19:0] held[$];
+        logic [19:0] lacking[$];
+        logic [19:0] handle;
+        if (inbound)
+          for (int r = 0; r <= int'(record.remote_count); r++)
+            held.push_back(record.remote_handles[r]);
+        else
+          for (int l = 0; l <= int'(record.local_count); l++)
+            held.push_back(record.local_handles[l]);
+        foreach (pool[p])
+          if (!(pool[p] inside {held}))
+            lacking.push_back(pool[p]);
+        if (mask[i]) begin
+          if (held.size() > 1 && !random.chance(25))
+            handle = held[random.range(0, held.size() - 1)];
+          else
+            handle = pool[random.range(0, pool.size() - 1)];
+          model.delete_handle(record, inbound, handle);
+          item.address(KIND_DELETE, handle);
+        end else begin
+          if (lacking.size() > 0)
+            handle = lacking[random.range(0, lacking.size() - 1)];
+          else
+            handle = pool[random.range(0, pool.size() - 1)];
+          model.add_handle(record, inbound, handle);
+          item.address(KIND_ADD, handle);
+        end
+      end
+      measure_latency = 1;
+      expect_packet(item, ACCEPTED, $sformatf("asconf with deletes %07b of %0d address records", mask, count));
+      wait_drained();
+      measure_latency = 0;
+
+      // probes, and a live pair for the next ASCONF
+      foreach (remote_pool[r])
+        foreach (local_pool[l]) begin
+          packet probe = probe_on(a, remote_pool[r], local_pool[l]);
+          probe.inbound = random.chance(50);
+          probe.vtag = probe.inbound ? a.local_tag : a.remote_tag;
+          probe.empty();
+          send(probe);
+        end
+      settle();
+      foreach (remote_pool[r])
+        foreach (local_pool[l])
+          if (model.live(model.lookup(make_key(remote_pool[r], local_pool[l], a.remote_port, a.local_port)),
+                         probe_on(a, remote_pool[r], local_pool[l]))) begin
+            a.remote_handles[0] = remote_pool[r];
+            a.local_handles[0] = local_pool[l];
+          end
+    endtask
+
+    // An established association with four remote and two local handles,
+    // and pools of two more remote handles and one more local handle
+    task delete_order_association(output association_info a, output logic [19:0] remote_pool[$],
+                                  output logic [19:0] local_pool[$]);
+      a = new_association(random.range(0, 3));
+      for (int i = 0; i < 3; i++)
+        add_remote(a);
+      add_local(a);
+      open_checked(a, 1, 1);
+      remote_pool = a.remote_handles;
+      local_pool = a.local_handles;
+      for (int i = 0; i < 2; i++)
+        remote_pool.push_back(fresh_handle(20'(random.word())));
+      local_pool.push_back(fresh_handle(20'(random.word())));
+    endtask
+
+    // Every order of delete_orders from each side, held to the one-chunk bound
+    task asconf_delete_latency();
+      association_info a;
+      logic [19:0]     remote_pool[$];
+      logic [19:0]     local_pool[$];
+      int              masks[$];
+
+      set_rates(0, 0, 100, 0);
+      delete_order_association(a, remote_pool, local_pool);
+      latency_bound = 1;
+      for (int count = 1; count <= 7; count++) begin
+        delete_orders(count, masks);
+        if (count == 7)
+          masks.push_back('b0101110);
+        foreach (masks[m]) begin
+          asconf_order(a, remote_pool, local_pool, 1, count, masks[m]);
+          asconf_order(a, remote_pool, local_pool, 0, count, masks[m]);
+        end
+      end
+      latency_bound = 0;
+      $display("worst latency %0d cycles: %s", latency_worst, latency_worst_packet);
+    endtask
+
   endclass
 
   // MAIN
@@ -5001,6 +5190,7 @@ module sat_tb;
     sequences run;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rate_seed=%d", rate_seed));
     random = new(seed);
     model = new();
     run = new();
@@ -5037,10 +5227,11 @@ module sat_tb;
         run.test_contention();
       end
       "addresses": begin
-        cycle_limit = 32000;
+        cycle_limit = 60000;
         run.test_addresses();
         run.test_address_latency();
         run.asconf_latency();
+        run.asconf_delete_latency();
         run.test_init_retry();
         run.test_index_claims();
         run.test_address_groups();
@@ -5076,6 +5267,7 @@ module sat_tb;
       "mixed": begin
         cycle_limit = 60000;
         run.test_mixed();
+        run.test_random_rate();
       end
       "axi": begin
         cycle_limit = 30000;
@@ -5088,6 +5280,10 @@ module sat_tb;
       "one_slice": begin
         cycle_limit = 25000;
         run.test_one_slice();
+      end
+      "random_rate": begin
+        cycle_limit = 30000;
+        run.test_random_rate();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
