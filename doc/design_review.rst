@@ -259,11 +259,12 @@ models of the record lease protocol.
      - serious
      - A window of four registers in the chunk buffer holds the four
        oldest records. The walker takes a record with up to three address
-       records of its packet behind it: adds, and a delete first behind a
-       chunk other than an INIT. Credits return one a cycle.
+       records of its packet behind it, adds and deletes in any order.
+       Credits return one a cycle.
      - ``addresses`` (handshakes and ASCONFs with one to seven address
-       records, deletes first and fourth, held to 20 cycles; random groups
-       with deletes); ``workload`` (``latency_cycles``)
+       records held to 20 cycles, with deletes in every place and in mixed
+       orders; random groups with deletes); ``workload``
+       (``latency_cycles``)
    * - 31
      - The home writes a queue head and the waiter links in the cycle
        after the grant, insert or drain step that changes them. An

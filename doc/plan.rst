@@ -328,14 +328,12 @@ allow.
 
 A packet that hits a slot that already holds its record skips the fetch,
 the home read and the response. The walker takes one record a cycle, and
-with it up to three address records of the same packet that follow it.
-These are adds, except that the first address record after a chunk other
-than an INIT may be a delete. Each further chunk therefore adds one cycle.
+with it up to three address records of the same packet that follow it,
+adds and deletes in any order. Each further chunk therefore adds one cycle.
 Up to three address records after a chunk add none, and each further group
-of up to four adds one. At the 19 cycles measured for a one-chunk packet
-(see "Measured against the plan"), a one-chunk packet meets the bound with
-up to seven address records, of which only the first and the fourth may be
-deletes.
+of up to four adds one. At the 17 cycles measured for a one-chunk packet
+without address records (see "Measured against the plan"), a one-chunk
+packet meets the bound with up to eleven address records of either kind.
 
 Sizes
 -----
@@ -565,11 +563,10 @@ matches. The attach cycle also offers the fetch. The walker loads its
 record and descriptor a cycle ahead from the slot, with forwarding, and
 writes the slot a cycle after the walk, so neither adds a cycle.
 
-In the workload run at 8c11c27, a one-chunk DATA packet takes 18 cycles
-from the descriptor's transfer to the rise of ``verdict_valid``. The
-walker spends a cycle on every address record as well, so a one-chunk
-INIT with seven address records takes 25 and misses the bound. The miss
-stands in ``signoff/pending``.
+A one-chunk DATA packet alone on an idle design takes 17 cycles from the
+descriptor's transfer to the rise of ``verdict_valid``. In the workload
+run, the worst isolated one-chunk packet, with up to seven address records,
+takes 18 (``latency_cycles``).
 
 The partition synthesizes to 77,324 cells at commit 9aafec6, 69,673 of
 them without buffers and ties, with 18,176 registers (size check of the

@@ -81,9 +81,11 @@ module chunk_walker (
     localparam logic [7:0] TYPE_ASCONF_ACK        = 8'd128;
     localparam logic [7:0] TYPE_ASCONF            = 8'd193;
 
+    // Bit 0 is set where address records apply, and bit 1 as well where every one of them adds
     localparam logic [1:0] ADDRESS_NONE   = 2'd0;
     localparam logic [1:0] ADDRESS_APPLY  = 2'd1;
     localparam logic [1:0] ADDRESS_IGNORE = 2'd2;
+    localparam logic [1:0] ADDRESS_ADD    = 2'd3;
 
     localparam logic [1:0] JOB_NEW      = 2'd0;
     localparam logic [1:0] JOB_CHANGE   = 2'd1;
@@ -141,9 +143,9 @@ module chunk_walker (
     assign chunk_value   = head_record[31:0];
 
     // ADDRESS RECORDS BEHIND THE HEAD
-    // Up to three address records of the head's packet that follow it are walked with it: adds,
-    // and a delete as the first of them behind a chunk other than an INIT. They are taken from the
-    // kinds and last bits alone, so the count is ready from the buffer's registers.
+    // Up to three address records of the head's packet that follow it are walked with it, of
+    // either kind and in any order. They are taken from the kinds and last bits alone, so the
+    // count is ready from the buffer's registers.
     logic [3:1]  extra_fit;
     logic [3:1]  extra_take;
     logic [3:0]  extra_last;
@@ -160,10 +162,8 @@ module chunk_walker (
             extra_tag_low[i] = ahead_record[96*(i-1) + 88 +: 6];
             extra_handle[i]  = ahead_record[96*(i-1) + 32 +: 20];
         end
-        extra_fit[1] = ahead_valid[0] && !chunk_last
-                       && (extra_kind[1] == 2'd1 || (extra_kind[1] == 2'd2 && chunk_kind == 2'd0 && chunk_type != TYPE_INIT));
-        for (int i = 2; i < 4; i++) begin
-            extra_fit[i] = ahead_valid[i-1] && !extra_last[i-1] && extra_kind[i] == 2'd1;
+        for (int i = 1; i < 4; i++) begin
+            extra_fit[i] = ahead_valid[i-1] && !extra_last[i-1] && (extra_kind[i] == 2'd1 || extra_kind[i] == 2'd2);
         end
         extra_take = {extra_fit[3] && extra_fit[2] && extra_fit[1], extra_fit[2] && extra_fit[1], extra_fit[1]};
         head_extra = 2'(extra_take[1]) + 2'(extra_take[2]) + 2'(extra_take[3]);
@@ -423,10 +423,8 @@ module chunk_walker (
     // direction bit has a wide fanout and arrives late.
     logic [3:0]  remote_at;
     logic [1:0]  local_at;
-    logic [3:0]  sender_at;
     logic        remote_change;
     logic        local_change;
-    logic [1:0]  free_place;
     logic        address_change;
 
     always_comb begin
@@ -434,21 +432,14 @@ module chunk_walker (
             remote_at[i] = remote_handle[i] == chunk_handle && 2'(i) <= remote_last;
         end
         local_at  = {local_handle[1] == chunk_handle && local_last, local_handle[0] == chunk_handle};
-        sender_at = inbound ? remote_at : {2'b00, local_at};
-        free_place = 2'd0;
-        for (int i = 3; i >= 0; i--) begin
-            if (sender_at[i]) begin
-                free_place = 2'(i);
-            end
-        end
-        if (chunk_kind == 2'd1) begin
+        if (chunk_kind == 2'd1 || address_context[1]) begin
             remote_change = remote_at == 4'd0 && remote_last != 2'd3;
             local_change  = local_at == 2'd0 && !local_last;
         end else begin
             remote_change = remote_at != 4'd0 && remote_last != 2'd0;
             local_change  = local_at != 2'd0 && local_last;
         end
-        address_change = (inbound ? remote_change : local_change) && address_context == ADDRESS_APPLY;
+        address_change = (inbound ? remote_change : local_change) && address_context[0];
     end
 
     // CONTEXT AFTER THE HEAD
@@ -458,7 +449,7 @@ module chunk_walker (
         if (chunk_kind != 2'd0) begin
             context_next = address_context;
         end else if (chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK) begin
-            context_next = (chunk_type == TYPE_INIT ? restart_init : restart_ack) ? ADDRESS_IGNORE : ADDRESS_APPLY;
+            context_next = (chunk_type == TYPE_INIT ? restart_init : restart_ack) ? ADDRESS_IGNORE : ADDRESS_ADD;
         end else if (chunk_type == TYPE_ASCONF) begin
             context_next = chunk_value != serial ? ADDRESS_APPLY : ADDRESS_IGNORE;
         end else begin
@@ -467,8 +458,8 @@ module chunk_walker (
     end
 
     // RECORD UPDATE
-    // The head's change and the address records' changes behind it are made as if the head passed,
-    // and the pass selects the result last, which keeps the checks off the handle logic.
+    // The head's change and the address records' changes are made as if the head passed, and the
+    // pass selects the result last, which keeps the checks off the handle logic.
     logic         tag_failed;
     logic         pass_clear;
     logic         pass;
@@ -506,34 +497,6 @@ module chunk_walker (
             if (chunk_type == TYPE_ASCONF) begin
                 updated[98:67] = chunk_value;
             end
-        end else if (address_change) begin
-            if (chunk_kind == 2'd1) begin
-                if (inbound) begin
-                    // Written as a select per place: a variable part-select here comes out of
-                    // Yosys with a negative start, which Verilator simulates wrongly
-                    for (int i = 0; i < 4; i++) begin
-                        if (remote_last == 2'(i)) begin
-                            updated[151 + 20*i +: 20] = chunk_handle;
-                        end
-                    end
-                    updated[252:251] = remote_last + 2'd1;
-                end else begin
-                    updated[231 +: 20] = chunk_handle;
-                    updated[253]       = 1'b1;
-                end
-            end else begin
-                if (inbound) begin
-                    for (int i = 0; i < 4; i++) begin
-                        if (free_place == 2'(i)) begin
-                            updated[131 + 20*i +: 20] = remote_handle[remote_last];
-                        end
-                    end
-                    updated[252:251] = remote_last - 2'd1;
-                end else begin
-                    updated[211 +: 20] = local_handle[!free_place[0]];
-                    updated[253]       = 1'b0;
-                end
-            end
         end
     end
 
@@ -566,164 +529,279 @@ module chunk_walker (
         end
     end
 
-    // ADDRESS RECORDS BEHIND THE HEAD: HANDLES
-    // Each add is compared with the handles as the packet found them, corrected for the group's
-    // one add or delete before it, so that no compare waits for an update. An add that is present
-    // or repeats an earlier add of the group is ignored, and the others take the places after the
-    // sender's last handle in order while there is room. A delete behind the head follows a chunk
-    // that leaves the handles as they are. The changes are made as if the context applied them.
-    logic         head_add;
-    logic         head_delete;
-    logic         head_new;
-    logic [3:0]   extra_remote_at;
-    logic [1:0]   extra_local_at;
-    logic [3:0]   extra_sender_at;
-    logic [1:0]   extra_free_place;
-    logic         extra_delete;
-    logic         group_delete;
-    logic [19:0]  group_handle;
-    logic [3:1]   extra_remote_found;
-    logic [3:1]   extra_local_found;
-    logic [3:1]   extra_found;
-    logic [3:1]   extra_add;
-    logic [3:0]   last_at;
-    logic [3:0]   count_at;
-    logic [2:0]   rank_at [1:3];
-    logic [3:1]   lands [1:3];
-    logic         local_count;
-    logic [2:0]   count_sum;
-    logic [1:0]   last_after [4];
-    logic [1:0]   remote_after;
-    logic         extra_changed;
-    logic [255:0] walked_record;
+    // GROUP HANDLES
+    // The head, when it is an address record, and the address records behind it are the group's
+    // records 0 to 3. Every handle compare is made at once, against the sender's handles as the
+    // group finds them and against the group's other records. Small networks of one-hot place
+    // contents then apply the records in order, and one select per place picks the handle. The
+    // group is placed as if its context applied it, and the context selects last.
+    logic        head_new;
+    logic        group_adds;
+    logic [19:0] group_handle [4];
+    logic [3:0]  group_valid;
+    logic [3:0]  group_delete;
+    logic        tags_match;
+    logic [3:0]  group_same [4];          // records i and j carry one handle, j < i
+    logic [3:0]  remote_same [4];
+    logic [1:0]  local_same [4];
+    logic [3:1]  key_remote_same;
+    logic [3:1]  key_local_same;
+    logic        extra_changed;
 
-    assign head_add    = address_change && chunk_kind == 2'd1;
-    assign head_delete = address_change && chunk_kind == 2'd2;
-    assign head_new    = chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating;
+    assign head_new = chunk_kind == 2'd0 && chunk_type == TYPE_INIT && creating;
+
+    // Behind an INIT or INIT ACK every address record adds, whatever its kind
+    assign group_adds = chunk_kind == 2'd0 ? chunk_type == TYPE_INIT || chunk_type == TYPE_INIT_ACK : address_context[1];
 
     always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            extra_remote_at[k] = remote_handle[k] == extra_handle[1] && 2'(k) <= remote_last;
-        end
-        extra_local_at   = {local_handle[1] == extra_handle[1] && local_last, local_handle[0] == extra_handle[1]};
-        extra_sender_at  = inbound ? extra_remote_at : {2'b00, extra_local_at};
-        extra_free_place = 2'd0;
-        for (int k = 3; k >= 0; k--) begin
-            if (extra_sender_at[k]) begin
-                extra_free_place = 2'(k);
-            end
-        end
-        extra_delete = extra_pass[1] && extra_kind[1] == 2'd2
-                       && (inbound ? extra_remote_at != 4'd0 && remote_last != 2'd0 : extra_local_at != 2'd0 && local_last);
-        group_delete = head_delete || extra_delete;
-        group_handle = chunk_kind == 2'd0 ? extra_handle[1] : chunk_handle;
-
+        group_handle[0] = chunk_handle;
+        group_valid[0]  = address_record;
+        group_delete[0] = chunk_kind == 2'd2;
+        tags_match      = 1'b1;
         for (int i = 1; i < 4; i++) begin
-            extra_remote_found[i] = 1'b0;
+            tags_match      = tags_match && extra_tag_low[i] == tag_low;
+            group_handle[i] = extra_handle[i];
+            group_valid[i]  = extra_take[i] && tags_match;
+            group_delete[i] = extra_kind[i] == 2'd2;
+        end
+
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                group_same[i][j] = j < i && group_handle[i] == group_handle[j];
+            end
             for (int k = 0; k < 4; k++) begin
-                extra_remote_found[i] = extra_remote_found[i] || (remote_handle[k] == extra_handle[i] && 2'(k) <= remote_last);
+                remote_same[i][k] = group_handle[i] == remote_handle[k];
             end
-            extra_local_found[i] = local_handle[0] == extra_handle[i] || (local_handle[1] == extra_handle[i] && local_last);
-            if (head_new) begin
-                extra_found[i] = extra_handle[i] == (inbound ? key_remote : key_local);
-            end else begin
-                extra_found[i] = ((inbound ? extra_remote_found[i] : extra_local_found[i])
-                                  && !(group_delete && extra_handle[i] == group_handle))
-                                 || (head_add && extra_handle[i] == chunk_handle);
+            for (int k = 0; k < 2; k++) begin
+                local_same[i][k] = group_handle[i] == local_handle[k];
             end
-            for (int j = 1; j < i; j++) begin
-                extra_found[i] = extra_found[i] || (extra_kind[j] == 2'd1 && extra_handle[i] == extra_handle[j]);
-            end
-            extra_add[i] = extra_pass[i] && extra_kind[i] == 2'd1 && !extra_found[i];
         end
-        local_count = updated[253] && !extra_delete;
-
-        // Add i takes the place after the sender's last handle, as the head and a delete behind it
-        // leave it, plus its rank among the adds. The places and the last handle are selected by
-        // one-hot counts, so that neither the head's change nor the adds wait for a sum.
-        last_at = 4'b0001 << remote_last;
-        if (head_new) begin
-            count_at = 4'b0001;
-        end else if (extra_delete || (inbound && address_change && chunk_kind[1])) begin
-            count_at = {last_at[0], last_at[3:1]};
-        end else if (inbound && head_add) begin
-            count_at = {last_at[2:0], last_at[3]};
-        end else begin
-            count_at = last_at;
-        end
-        rank_at[1] = 3'b001;
-        rank_at[2] = {1'b0, extra_add[1], !extra_add[1]};
-        rank_at[3] = {extra_add[1] && extra_add[2], extra_add[1] != extra_add[2], !extra_add[1] && !extra_add[2]};
         for (int i = 1; i < 4; i++) begin
-            for (int place = 1; place < 4; place++) begin
-                lands[i][place] = 1'b0;
-                for (int rank = 0; rank < place; rank++) begin
-                    lands[i][place] = lands[i][place] || (rank_at[i][rank] && count_at[place - 1 - rank]);
-                end
-                lands[i][place] = lands[i][place] && extra_add[i];
-            end
+            key_remote_same[i] = group_handle[i] == key_remote;
+            key_local_same[i]  = group_handle[i] == key_local;
         end
-        for (int k = 0; k < 4; k++) begin
-            last_after[k] = 2'd0;
-            for (int count = 0; count < 4; count++) begin
-                count_sum = 3'(count) + 3'(k);
-                if (count_at[count]) begin
-                    last_after[k] = last_after[k] | (count_sum > 3'd3 ? 2'd3 : count_sum[1:0]);
-                end
-            end
-        end
-        case (extra_add)
-            3'b000:                 remote_after = last_after[0];
-            3'b001, 3'b010, 3'b100: remote_after = last_after[1];
-            3'b111:                 remote_after = last_after[3];
-            default:                remote_after = last_after[2];
-        endcase
+
         // A group that applies address records asks for a job whether or not they change a handle,
         // which keeps the handle compares off the path to the job register. A job without a
         // change sends no update.
-        extra_changed = pass && context_next == ADDRESS_APPLY && extra_pass[1];
+        extra_changed = pass && context_next[0] && extra_pass[1];
+    end
+
+    // Sources 0 to 3 are the side's places as the group finds them, 4 to 7 the group's records
+    logic [19:0] remote_placed [4];
+    logic [1:0]  remote_after;
+    logic [19:0] local_placed [2];
+    logic        local_after;
+
+    for (genvar side = 0; side < 2; side++) begin : g_side
+        localparam int PLACES = side == 0 ? 4 : 2;
+
+        logic [PLACES-1:0] start_last;
+        logic [PLACES-1:0] start_use;
+        logic [PLACES-1:0] start_same [4];
+
+        always_comb begin
+            start_last = side == 0 ? PLACES'(1) << remote_last : PLACES'(1) << local_last;
+            for (int place = 0; place < PLACES; place++) begin
+                start_use[place] = start_last >> place != '0;
+            end
+            for (int i = 0; i < 4; i++) begin
+                for (int k = 0; k < PLACES; k++) begin
+                    start_same[i][k] = side == 0 ? remote_same[i][k] : local_same[i][k];
+                end
+            end
+        end
+
+        // ASCONF
+        // Each step keeps, for every later record, whether the side holds its handle and in which
+        // place, so that a record finds its place without a compare after the steps before it.
+        // The match bits of places after the last are kept clear.
+        logic [7:0]        change_holds [PLACES];
+        logic [PLACES-1:0] change_last;
+        logic [3:0]        listed;
+        logic [PLACES-1:0] same_at [4];
+        logic [7:0]        moved_holds;
+        logic [3:0]        moved_same;
+        logic              grows;
+        logic              shrinks;
+        logic              kept;
+
+        always_comb begin
+            for (int place = 0; place < PLACES; place++) begin
+                change_holds[place] = 8'(1) << place;
+            end
+            change_last = start_last;
+            for (int m = 0; m < 4; m++) begin
+                same_at[m] = start_same[m] & start_use;
+                listed[m]  = same_at[m] != '0;
+            end
+
+            for (int i = 0; i < 4; i++) begin
+                grows   = group_valid[i] && !group_delete[i] && !listed[i] && !change_last[PLACES-1];
+                shrinks = group_valid[i] && group_delete[i] && listed[i] && !change_last[0];
+                kept    = group_delete[i] ? listed[i] && !shrinks : listed[i] || grows;
+                moved_holds = 8'd0;
+                moved_same  = 4'd0;
+                for (int place = 0; place < PLACES; place++) begin
+                    if (change_last[place]) begin
+                        moved_holds = moved_holds | change_holds[place];
+                        for (int m = 0; m < 4; m++) begin
+                            moved_same[m] = moved_same[m] | same_at[m][place];
+                        end
+                    end
+                end
+
+                // A delete moves the last handle into the freed place, an add takes the place
+                // after the last
+                for (int place = 0; place < PLACES; place++) begin
+                    if (shrinks && change_last[place]) begin
+                        for (int m = 0; m < 4; m++) begin
+                            same_at[m][place] = 1'b0;
+                        end
+                    end else if (shrinks && same_at[i][place]) begin
+                        change_holds[place] = moved_holds;
+                        for (int m = 0; m < 4; m++) begin
+                            same_at[m][place] = moved_same[m];
+                        end
+                    end else if (grows && place > 0 && change_last[place - 1]) begin
+                        change_holds[place] = 8'(1) << (4 + i);
+                        for (int m = 0; m < 4; m++) begin
+                            same_at[m][place] = group_same[m][i];
+                        end
+                    end
+                end
+                for (int m = 0; m < 4; m++) begin
+                    if (group_same[m][i]) begin
+                        listed[m] = kept;
+                    end
+                end
+                if (grows) begin
+                    change_last = change_last << 1;
+                end else if (shrinks) begin
+                    change_last = change_last >> 1;
+                end
+            end
+        end
+
+        // INIT AND INIT ACK
+        // Every record adds, so a record that is new to the side and to the records before it
+        // takes the place after the last plus the number of such records before it, while there
+        // is room. A new record starts from the key's handle alone.
+        logic [PLACES-1:0] add_start_last;
+        logic [PLACES-1:0] add_start_use;
+        logic [3:0]        fresh;
+        logic [PLACES-1:0] lands [4];
+        logic [3:0]        rank_at [4];
+        logic [7:0]        add_holds [PLACES];
+        logic [PLACES-1:0] add_last;
+        logic              held;
+
+        always_comb begin
+            add_start_last = head_new ? PLACES'(1) : start_last;
+            add_start_use  = head_new ? PLACES'(1) : start_use;
+            for (int i = 0; i < 4; i++) begin
+                if (head_new && i > 0) begin
+                    held = side == 0 ? key_remote_same[i] : key_local_same[i];
+                end else begin
+                    held = (start_same[i] & add_start_use) != '0;
+                end
+                for (int j = 0; j < 4; j++) begin
+                    held = held || (group_valid[j] && group_same[i][j]);
+                end
+                fresh[i] = group_valid[i] && !held;
+            end
+
+            rank_at[0] = 4'b0001;
+            for (int i = 1; i < 4; i++) begin
+                rank_at[i] = fresh[i-1] ? rank_at[i-1] << 1 : rank_at[i-1];
+            end
+            for (int place = 0; place < PLACES; place++) begin
+                add_holds[place] = 8'(1) << place;
+            end
+            add_last = add_start_last;
+            for (int i = 0; i < 4; i++) begin
+                for (int place = 0; place < PLACES; place++) begin
+                    lands[i][place] = 1'b0;
+                    for (int rank = 0; rank < place; rank++) begin
+                        lands[i][place] = lands[i][place] || (rank_at[i][rank] && add_start_last[place - 1 - rank]);
+                    end
+                    lands[i][place] = lands[i][place] && fresh[i];
+                    if (lands[i][place]) begin
+                        add_holds[place] = 8'(1) << (4 + i);
+                        add_last         = PLACES'(1) << place;
+                    end
+                end
+            end
+        end
+
+        // PLACE SELECT
+        // The places' own handles are read from the updated record by offset. A named copy of
+        // them would give the record's flops its name in synthesis.
+        logic [7:0]        holds [PLACES];
+        logic [PLACES-1:0] last_at;
+
+        always_comb begin
+            for (int place = 0; place < PLACES; place++) begin
+                holds[place] = group_adds ? add_holds[place] : change_holds[place];
+            end
+            last_at = group_adds ? add_last : change_last;
+        end
+
+        for (genvar place = 0; place < PLACES; place++) begin : g_place
+            logic [19:0] placed;
+
+            always_comb begin
+                placed = 20'd0;
+                for (int k = 0; k < PLACES; k++) begin
+                    placed = placed | (updated[(side == 0 ? 131 : 211) + 20*k +: 20] & {20{holds[place][k]}});
+                end
+                for (int k = 0; k < 4; k++) begin
+                    placed = placed | (group_handle[k] & {20{holds[place][4 + k]}});
+                end
+            end
+
+            if (side == 0) begin : g_remote
+                assign remote_placed[place] = placed;
+            end else begin : g_local
+                assign local_placed[place] = placed;
+            end
+        end
+
+        if (side == 0) begin : g_remote_last
+            always_comb begin
+                remote_after = 2'd0;
+                for (int place = 0; place < 4; place++) begin
+                    if (last_at[place]) begin
+                        remote_after = remote_after | 2'(place);
+                    end
+                end
+            end
+        end else begin : g_local_last
+            assign local_after = last_at[1];
+        end
     end
 
     logic [255:0] grouped;
     logic [255:0] applied;
+    logic [255:0] walked_record;
 
     always_comb begin
         grouped = updated;
-        if (extra_delete) begin
-            if (inbound) begin
-                for (int k = 0; k < 4; k++) begin
-                    if (extra_free_place == 2'(k)) begin
-                        grouped[131 + 20*k +: 20] = remote_handle[remote_last];
-                    end
-                end
-            end else begin
-                grouped[211 +: 20] = local_handle[!extra_free_place[0]];
-            end
-        end
         if (inbound) begin
-            for (int i = 1; i < 4; i++) begin
-                for (int place = 1; place < 4; place++) begin
-                    if (lands[i][place]) begin
-                        grouped[131 + 20*place +: 20] = extra_handle[i];
-                    end
-                end
+            for (int place = 0; place < 4; place++) begin
+                grouped[131 + 20*place +: 20] = remote_placed[place];
             end
             grouped[252:251] = remote_after;
         end else begin
-            grouped[253] = local_count;
-            if (extra_add != 3'd0 && !local_count) begin
-                for (int i = 3; i >= 1; i--) begin
-                    if (extra_add[i]) begin
-                        grouped[231 +: 20] = extra_handle[i];
-                    end
-                end
-                grouped[253] = 1'b1;
+            for (int place = 0; place < 2; place++) begin
+                grouped[211 + 20*place +: 20] = local_placed[place];
             end
+            grouped[253] = local_after;
         end
     end
 
     // The records behind the head apply together or not at all, so their context selects last
-    assign applied       = context_next == ADDRESS_APPLY ? grouped : updated;
+    assign applied       = context_next[0] ? grouped : updated;
     assign walked_record = pass ? applied : record;
 
     // COMMIT
@@ -745,7 +823,7 @@ module chunk_walker (
     // The job as the pass would ask for it, with the tag rule applied last
     assign job_kept    = walked && !first && (created || torn || changed);
     assign job_passed  = pass_clear && ((chunk_kind == 2'd0 && ((chunk_type == TYPE_INIT && creating) || teardown))
-                                        || address_change || (context_next == ADDRESS_APPLY && extra_pass[1]));
+                                        || address_change || (context_next[0] && extra_pass[1]));
     assign job_needed  = job_kept || (job_passed && !tag_failed);
 
     // A job is taken with the last record, so the walk waits there while the job register is busy.
@@ -755,7 +833,7 @@ module chunk_walker (
     logic job_possible;
 
     assign job_possible = walked && ((!first && (created || torn || changed))
-                                     || (address_record && address_context == ADDRESS_APPLY) || extra_take[1]
+                                     || (address_record && address_context[0]) || extra_take[1]
                                      || (chunk_kind == 2'd0 && ((chunk_type == TYPE_INIT && creating) || teardown && state_ok)));
     assign consume      = ready && head_valid && !rehome && !(batch_last && job_possible && !packet_job_room);
 
