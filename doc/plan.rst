@@ -331,9 +331,9 @@ the home read and the response. The walker takes one record a cycle, and
 with it up to three address records of the same packet that follow it,
 adds and deletes in any order. Each further chunk therefore adds one cycle.
 Up to three address records after a chunk add none, and each further group
-of up to four adds one. At the 17 cycles measured for a one-chunk packet
-without address records (see "Measured against the plan"), a one-chunk
-packet meets the bound with up to eleven address records of either kind.
+of up to four adds one. A one-chunk packet with up to seven address
+records of either kind meets the bound with two cycles to spare (see
+"Measured against the plan"), so up to eleven fit.
 
 Sizes
 -----
@@ -563,10 +563,11 @@ matches. The attach cycle also offers the fetch. The walker loads its
 record and descriptor a cycle ahead from the slot, with forwarding, and
 writes the slot a cycle after the walk, so neither adds a cycle.
 
-A one-chunk DATA packet alone on an idle design takes 17 cycles from the
-descriptor's transfer to the rise of ``verdict_valid``. In the workload
-run, the worst isolated one-chunk packet, with up to seven address records,
-takes 18 (``latency_cycles``).
+In the workload run at cd19a67, the worst one-chunk packet alone on an
+idle design takes 18 cycles from the descriptor's transfer to the rise of
+``verdict_valid`` (``latency_cycles``). The packets timed are DATA, INITs,
+INIT ACKs and ASCONFs with up to seven address records, adds and deletes
+in any order, and the worst is an INIT with four.
 
 The partition synthesizes to 77,324 cells at commit 9aafec6, 69,673 of
 them without buffers and ties, with 18,176 registers (size check of the
@@ -589,30 +590,24 @@ records than the buffer holds.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1e34d15. The first freeze, at 3d34dad, is the
-RTL of the partition's signed-off layout (``slice-final-8``, built at
-1d29fa2, and ``slice-final-9``) and of the top's layouts since
-``top-final-2``. The RTL of 1e34d15 mends design review cases 16 and 28,
-24, 26 and 29, and 30, and the unnamed tag of the tag rule, with the
-home's, slots' and walker's paths restructured for timing (design review
-case 31), and no layout has been built from it yet. From this commit on,
-an RTL change needs a reason from a report, a review or a failing test,
-and its commit message names that reason. These reasons stand at the
-freeze, and each may call for a change:
+The RTL is frozen at commit cd19a67, and the layouts of both levels are
+built from it. Against the first freeze (3d34dad) it mends design review
+cases 16 and 28, 24, 26 and 29, and 30, and the unnamed tag of the tag
+rule, with the home's, slots' and walker's paths restructured for timing
+(design review case 31). Its home has a four-entry write buffer, and its
+walker takes adds and deletes in any order in a group. From this commit on, an RTL change needs a reason
+from a report, a review or a failing test, and its commit message names
+that reason. These reasons stand at the freeze, and each may call for a
+change:
 
-- The top misses setup at SS by 30.9 ps on paths from one slice's request
+- The top missed setup at SS by 30.9 ps on paths from one slice's request
   or response output, through a crossbar's arbitration, to another slice's
-  ready input in the same cycle (sign-off report of ``top-signoff-4``).
-  Meeting it needs a registered ready in the crossbars.
+  ready input in the same cycle, on the first freeze's layout (sign-off
+  report of ``top-signoff-4``). Meeting it needs a registered ready in the
+  crossbars.
 - A slot's recall check compares the lease number only, so a recall from
   one home can reach a slot that holds another home's record under an
   equal number (runs/bench.rst, "The slot's recall check").
 - The slots share one chunk-wait signal, so a recalled slot can give up
   its record on another slot's stall. This was found by reading the RTL
   and has not been checked by a run or a model.
-- The workload's ``packets_per_kcycle`` reads 999, because a fetch waits
-  a cycle for an entry of a home's full write buffer (runs/bench.rst,
-  "The workload's packets_per_kcycle of 999").
-- The partition places at -32.2 ps at SS with ideal clocks, worst from
-  the walker's direction bit into its record and job registers
-  (runs/slice_place.rst, "Placement of the mended RTL").
