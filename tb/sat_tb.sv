@@ -4363,6 +4363,102 @@ module sat_tb;
       $display("worst latency %0d cycles: %s", latency_worst, latency_worst_packet);
     endtask
 
+    // DELETE RECORDS IN A HANDSHAKE
+    // Address records behind an INIT or INIT ACK add their handle whatever
+    // their kind. Bit i of the mask makes address record i a delete, which
+    // names a handle that the side holds or lacks, one time in two each. An
+    // add names a handle that the side lacks.
+    function void handshake_addresses(packet item, association_t record, bit remote_side, logic [19:0] pool[$],
+                                      int count, int mask);
+      for (int i = 0; i < count; i++) begin
+        logic [19:0] held[$];
+        logic [19:0] lacking[$];
+        logic [19:0] handle;
+        if (remote_side)
+          for (int r = 0; r <= int'(record.remote_count); r++)
+            held.push_back(record.remote_handles[r]);
+        else
+          for (int l = 0; l <= int'(record.local_count); l++)
+            held.push_back(record.local_handles[l]);
+        foreach (pool[p])
+          if (!(pool[p] inside {held}))
+            lacking.push_back(pool[p]);
+        if (mask[i] && random.chance(50))
+          handle = held[random.range(0, held.size() - 1)];
+        else
+          handle = lacking[random.range(0, lacking.size() - 1)];
+        model.add_handle(record, remote_side, handle);
+        item.address(mask[i] ? KIND_DELETE : KIND_ADD, handle);
+      end
+    endfunction
+
+    // A new association whose INIT and INIT ACK carry deletes where their
+    // masks set them. Each is timed alone on an idle design, and an empty
+    // probe of every pair of six remote and three local handles follows.
+    task handshake_delete_round(input bit remote_initiates, input int count, input int init_mask,
+                                input int ack_mask);
+      association_info a = new_association(random.range(0, 3));
+      logic [19:0]     remote_pool[$] = a.remote_handles;
+      logic [19:0]     local_pool[$] = a.local_handles;
+      association_t    record = '0;
+      packet           item;
+      string           label;
+
+      for (int i = 0; i < 5; i++)
+        remote_pool.push_back(fresh_handle(20'(random.word())));
+      for (int i = 0; i < 2; i++)
+        local_pool.push_back(fresh_handle(20'(random.word())));
+
+      // INIT
+      record.remote_handles[0] = a.remote_handles[0];
+      record.local_handles[0] = a.local_handles[0];
+      item = new_packet(a, 0, 0, remote_initiates);
+      item.init = 1;
+      item.vtag = 0;
+      item.chunk(INIT, 20 + random.range(0, 200), remote_initiates ? a.remote_tag : a.local_tag);
+      handshake_addresses(item, record, remote_initiates, remote_initiates ? remote_pool : local_pool, count,
+                          init_mask);
+      label = $sformatf("init with deletes %07b of %0d address records", init_mask, count);
+      measure_latency = 1;
+      expect_packet(item, ACCEPTED, label);
+      wait_drained();
+      measure_latency = 0;
+
+      // INIT ACK, held back until the INIT's pairs are in the index
+      record = model.store[model.lookup(a.key(0, 0))];
+      item = new_packet(a, 0, 0, !remote_initiates);
+      item.chunk(INIT_ACK, 20 + random.range(0, 200), remote_initiates ? a.local_tag : a.remote_tag);
+      handshake_addresses(item, record, !remote_initiates, remote_initiates ? local_pool : remote_pool, count,
+                          ack_mask);
+      label = $sformatf("init ack with deletes %07b of %0d address records", ack_mask, count);
+      measure_latency = 1;
+      expect_packet(item, ACCEPTED, label);
+      wait_drained();
+      measure_latency = 0;
+      probe_pools(a, remote_pool, local_pool, $sformatf("probe after an init and init ack with deletes %07b and %07b",
+                                                       init_mask, ack_mask));
+    endtask
+
+    // Count, INIT mask and INIT ACK mask of each round, with deletes first,
+    // in the middle, last, in several places and in every place. Every
+    // round runs once with each side initiating.
+    task handshake_deletes();
+      int     orders[8][3] = '{'{1, 'b1, 'b1}, '{2, 'b01, 'b10}, '{3, 'b010, 'b101}, '{4, 'b1000, 'b0110},
+                               '{5, 'b10101, 'b00100}, '{6, 'b111111, 'b000001}, '{7, 'b1111111, 'b0001000},
+                               '{7, 'b0101110, 'b1000001}};
+      longint start;
+
+      set_rates(0, 0, 100, 0);
+      settle();
+      start = cycle;
+      latency_bound = 1;
+      foreach (orders[o])
+        for (int side = 0; side < 2; side++)
+          handshake_delete_round(side == 0, orders[o][0], orders[o][1], orders[o][2]);
+      latency_bound = 0;
+      $display("handshakes with delete records: 32 packets timed and probed in %0d cycles", cycle - start);
+    endtask
+
     // TEST: ONE SLICE
     // One packet a cycle of 64 associations in turn, with keys and records
     // all in one slice, with the keys spread over the slices and the
@@ -5032,6 +5128,21 @@ module sat_tb;
       return result;
     endfunction
 
+    // An empty probe of every pair of the pools, its outcome from the model
+    task probe_pools(input association_info a, input logic [19:0] remote_pool[$], input logic [19:0] local_pool[$],
+                     input string label = "");
+      foreach (remote_pool[r])
+        foreach (local_pool[l]) begin
+          packet probe = probe_on(a, remote_pool[r], local_pool[l]);
+          probe.inbound = random.chance(50);
+          probe.vtag = probe.inbound ? a.local_tag : a.remote_tag;
+          probe.label = label;
+          probe.empty();
+          send(probe);
+        end
+      settle();
+    endtask
+
     // ASCONFs with deletes first and fourth, each alone on an idle design
     task asconf_latency();
       association_info a;
@@ -5126,15 +5237,7 @@ module sat_tb;
       measure_latency = 0;
 
       // probes, and a live pair for the next ASCONF
-      foreach (remote_pool[r])
-        foreach (local_pool[l]) begin
-          packet probe = probe_on(a, remote_pool[r], local_pool[l]);
-          probe.inbound = random.chance(50);
-          probe.vtag = probe.inbound ? a.local_tag : a.remote_tag;
-          probe.empty();
-          send(probe);
-        end
-      settle();
+      probe_pools(a, remote_pool, local_pool);
       foreach (remote_pool[r])
         foreach (local_pool[l])
           if (model.live(model.lookup(make_key(remote_pool[r], local_pool[l], a.remote_port, a.local_port)),
@@ -5230,6 +5333,7 @@ module sat_tb;
         cycle_limit = 60000;
         run.test_addresses();
         run.test_address_latency();
+        run.handshake_deletes();
         run.asconf_latency();
         run.asconf_delete_latency();
         run.test_init_retry();
