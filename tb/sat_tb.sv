@@ -4367,9 +4367,11 @@ module sat_tb;
     // Address records behind an INIT or INIT ACK add their handle whatever
     // their kind. Bit i of the mask makes address record i a delete, which
     // names a handle that the side holds or lacks, one time in two each. An
-    // add names a handle that the side lacks.
+    // add names a handle that the side lacks. A held mask, when given, picks
+    // a held handle for every record whose bit is set and a lacking one for
+    // the others, whatever their kind.
     function void handshake_addresses(packet item, association_t record, bit remote_side, logic [19:0] pool[$],
-                                      int count, int mask);
+                                      int count, int mask, int held_mask = -1);
       for (int i = 0; i < count; i++) begin
         logic [19:0] held[$];
         logic [19:0] lacking[$];
@@ -4383,7 +4385,7 @@ module sat_tb;
         foreach (pool[p])
           if (!(pool[p] inside {held}))
             lacking.push_back(pool[p]);
-        if (mask[i] && random.chance(50))
+        if (held_mask >= 0 ? held_mask[i] : mask[i] && random.chance(50))
           handle = held[random.range(0, held.size() - 1)];
         else
           handle = lacking[random.range(0, lacking.size() - 1)];
@@ -4396,8 +4398,8 @@ module sat_tb;
     // masks set them. Each is timed alone on an idle design, and an empty
     // probe of every pair of six remote and three local handles follows.
     task handshake_delete_round(input bit remote_initiates, input int count, input int init_mask,
-                                input int ack_mask);
-      association_info a = new_association(random.range(0, 3));
+                                input int ack_mask, input int slice = -1, input int held_mask = -1);
+      association_info a = new_association(slice < 0 ? random.range(0, 3) : slice);
       logic [19:0]     remote_pool[$] = a.remote_handles;
       logic [19:0]     local_pool[$] = a.local_handles;
       association_t    record = '0;
@@ -4417,8 +4419,10 @@ module sat_tb;
       item.vtag = 0;
       item.chunk(INIT, 20 + random.range(0, 200), remote_initiates ? a.remote_tag : a.local_tag);
       handshake_addresses(item, record, remote_initiates, remote_initiates ? remote_pool : local_pool, count,
-                          init_mask);
+                          init_mask, held_mask);
       label = $sformatf("init with deletes %07b of %0d address records", init_mask, count);
+      if (held_mask >= 0)
+        label = $sformatf("%s, held %07b", label, held_mask);
       measure_latency = 1;
       expect_packet(item, ACCEPTED, label);
       wait_drained();
@@ -4429,14 +4433,18 @@ module sat_tb;
       item = new_packet(a, 0, 0, !remote_initiates);
       item.chunk(INIT_ACK, 20 + random.range(0, 200), remote_initiates ? a.local_tag : a.remote_tag);
       handshake_addresses(item, record, !remote_initiates, remote_initiates ? local_pool : remote_pool, count,
-                          ack_mask);
+                          ack_mask, held_mask);
       label = $sformatf("init ack with deletes %07b of %0d address records", ack_mask, count);
+      if (held_mask >= 0)
+        label = $sformatf("%s, held %07b", label, held_mask);
       measure_latency = 1;
       expect_packet(item, ACCEPTED, label);
       wait_drained();
       measure_latency = 0;
-      probe_pools(a, remote_pool, local_pool, $sformatf("probe after an init and init ack with deletes %07b and %07b",
-                                                       init_mask, ack_mask));
+      label = $sformatf("probe after an init and init ack with deletes %07b and %07b", init_mask, ack_mask);
+      if (held_mask >= 0)
+        label = $sformatf("%s, held %07b", label, held_mask);
+      probe_pools(a, remote_pool, local_pool, label);
     endtask
 
     // Count, INIT mask and INIT ACK mask of each round, with deletes first,
@@ -4457,6 +4465,25 @@ module sat_tb;
           handshake_delete_round(side == 0, orders[o][0], orders[o][1], orders[o][2]);
       latency_bound = 0;
       $display("handshakes with delete records: 32 packets timed and probed in %0d cycles", cycle - start);
+    endtask
+
+    // HELD RECORDS IN A HANDSHAKE
+    // Records three and four name handles that the side holds, so the fifth
+    // is the first new handle of the walker's second group and takes the
+    // fourth remote place. Each slice walks a round with each side
+    // initiating.
+    task handshake_held_records();
+      longint start;
+
+      set_rates(0, 0, 100, 0);
+      settle();
+      start = cycle;
+      latency_bound = 1;
+      for (int slice = 0; slice < 4; slice++)
+        for (int side = 0; side < 2; side++)
+          handshake_delete_round(side == 0, 5, 'b01010, 'b10001, slice, 'b01100);
+      latency_bound = 0;
+      $display("handshakes with held records: 16 packets timed and probed in %0d cycles", cycle - start);
     endtask
 
     // TEST: ONE SLICE
@@ -4989,6 +5016,32 @@ module sat_tb;
       checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG, "open entry of the established pair taken");
       checked(tagged_packet(a, 0, 0, 1, copy.local_tag, DATA), BAD_STATE, "pair leads to the half-open copy");
 
+      // the same with a refused packet of two chunks walked between the INIT
+      // ACK and the COOKIE ECHO, on every index slice. It changes no handle,
+      // so the open entries stay open.
+      for (int slice = 0; slice < 4; slice++) begin
+        a = new_association(slice);
+        add_local(a, (random.range(0, 3) << 8) | random.range(0, 255));
+        checked(tagged_packet(a, 0, 0, 1, 0, INIT, a.remote_tag), ACCEPTED, "init");
+        checked(tagged_packet(a, 0, 0, 0, a.remote_tag, INIT_ACK, a.local_tag), ACCEPTED, "init ack without addresses");
+        checked(data_packet(a, 0, 0, 1, 2, 1), BAD_STATE, "two data chunks before the cookie echo");
+        checked(tagged_packet(a, 0, 0, 1, a.local_tag, COOKIE_ECHO), ACCEPTED, "cookie echo");
+        checked(tagged_packet(a, 0, 0, 0, a.remote_tag, COOKIE_ACK), ACCEPTED, "cookie ack");
+        copy = new();
+        copy.remote_handles = a.remote_handles;
+        copy.local_handles = {a.local_handles[1], a.local_handles[0]};
+        copy.remote_port = a.remote_port;
+        copy.local_port = a.local_port;
+        copy.remote_tag = a.remote_tag;
+        copy.local_tag = fresh_tag();
+        checked(tagged_packet(copy, 0, 0, 1, 0, INIT, copy.remote_tag), ACCEPTED, "init with the same tag on another pair");
+        item = tagged_packet(copy, 0, 0, 0, copy.remote_tag, INIT_ACK, copy.local_tag);
+        item.address(KIND_ADD, a.local_handles[0]);
+        checked(item, ACCEPTED, "its init ack lists the established pair");
+        checked(tagged_packet(a, 0, 0, 1, a.local_tag, DATA), BAD_TAG,
+                "open entry taken after a refused packet of two chunks");
+      end
+
       // a sender that knows only addresses and ports takes no pair
       victim = new_association(random.range(0, 3));
       add_local(victim);
@@ -5334,6 +5387,7 @@ module sat_tb;
         run.test_addresses();
         run.test_address_latency();
         run.handshake_deletes();
+        run.handshake_held_records();
         run.asconf_latency();
         run.asconf_delete_latency();
         run.test_init_retry();
