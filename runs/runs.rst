@@ -1472,6 +1472,51 @@ figure.
      - \-
      - \-
      - 126 cells added, 99 swapped, 0.19% (signoff frozen and goals)
+   * - ``slice-place-11``
+     - cd19a67
+     - detailed placement of the frozen RTL (write buffer of four, walker groups in any order)
+     - +5.6
+     - 0.0
+     - -4.4 SS
+     - \-
+     - \-
+     - 108,123 cells, SLVT 2.1%, 52% utilization (53.7% by check_floorplan at global placement)
+   * - ``slice-cts-12``
+     - cd19a67
+     - clock tree, setup repair twice, hold repair (46 min)
+     - -41.8
+     - -6.2
+     - -17.8 SS, -20.4 FF
+     - \-
+     - \-
+     - 1,033 hold buffers, 57% utilization; worst from the input wb_tx_ready into u_wb_tx's transmit register
+   * - ``slice-groute-16``
+     - cd19a67
+     - global route (3 min 42 s)
+     - -56.9
+     - -11.6
+     - -45.4 SS, -29.0 FF
+     - 0
+     - \-
+     - 31.4% of routing resources
+   * - ``slice-droute-11``
+     - cd19a67
+     - detailed route, initial pass, 12 threads (29 min)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 34,567 (the ECO route replaces it)
+     - 43.1 GB peak
+   * - ``slice-eco-11``
+     - cd19a67
+     - ECO repairs on the extracted route of ``slice-droute-11`` (17 min)
+     - -65.5 before repair, -21.2 after (estimate)
+     - -8.7 before repair
+     - -39.6 SS, -28.5 TT, -27.2 FF before repair
+     - \-
+     - \-
+     - 778 cells resized (594 flavour swaps), 1,608 hold buffers; 164 endpoints still failing, worst u_walker/walk_job_old[77]
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
