@@ -76,10 +76,11 @@ freeze's final databases; the floorplans have not changed since).
 ## Open
 
 - The partition's layout of cd19a67 past the ECO stage: its ECO route,
-  threshold voltage ECO, final stage, GDS and views. Then the top's layout on the partition's views, `signoff run` at both
-  levels, the project's own checks (`make own-checks`), and the ECO of
-  requirement 7 on the routed partition (`make eco-slice`, `eco-top`,
-  `eco-signoff`, `eco-flat-timing`). From sources to GDS the partition
+  threshold voltage ECO, final stage, GDS and views. Then the top's
+  layout on the partition's views, `signoff run` at both levels, the
+  project's own checks (`make own-checks`), and the ECO of requirement 7
+  on the routed partition (`make eco-slice`, `eco-top`, `eco-signoff`,
+  `eco-flat-timing`). From sources to GDS the partition
   takes about 3 h 30 min and its sign-off about 2 h 30 min, the top about
   2 h 20 min and 1 h 15 min, so the whole runs over more than one working
   session and depends on the build folder surviving between them.
@@ -128,6 +129,10 @@ freeze's final databases; the floorplans have not changed since).
   scratch runs and on reading the RTL, not on a bound that a test holds.
   Whether a packet accepted 64 cycles after a verdict can miss one of its
   updates has not been checked.
+- The workload run prints its rate figures but does not fail on them, so
+  only the sign-off command's goals check, which CI does not run, fails a
+  rate under 1000. Top mutant 109 dropped the four-chunk rate to 960
+  chunks a kilocycle and passed the workload run.
 - The write buffer's fourth entry kept every kilocycle at 1000 verdicts in
   the bench's four random draws and in sixteen more seeds run outside
   it (`+test=random_rate`); no proof shows that a fetch never waits for an
