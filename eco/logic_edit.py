@@ -423,43 +423,110 @@ def compare(edited, patched, seed):
 
 # EDIT
 # The patch moves the reflected term out of the tag rule and the reason and into the select of
-# the tag compare. The term enters the frozen netlist only at the gate that reads the chunk's T
-# bit, so that gate's old loads are tied inactive, and the compare is the logic under those loads
-# that depends on the packet tag, the record tags and the direction alone.
-def find_edit(netlist):
+# the tag compare. The term enters the frozen netlist only at the walker gates that read the
+# chunk's T bit. A reader that gives the term alone has its loads tied inactive and drives the
+# new select. A reader that merges the term into other logic has its T bit pin tied inactive
+# instead. The compare is the logic that depends on the packet tag, the record tags and the
+# direction alone, and is taken where it meets the term nearest to the readers.
+MEETING_DEPTH = 3                              # gate levels searched below the readers
+
+
+def reflected_term(netlist, seed):
+    # Simulated nets of the frozen netlist, and the vector of the reflected term
+    mask = (1 << VECTORS) - 1
+    values, forced = stimulus(sorted(netlist.registers), netlist.inputs, seed)
+    state = netlist.simulate(values, forced, mask)
+    abort = shutdown_complete = mask
+    for bit, name in enumerate(CHUNK_TYPE):
+        abort &= forced[name] if (TYPE_ABORT >> bit) & 1 else ~forced[name] & mask
+        shutdown_complete &= forced[name] if (TYPE_SHUTDOWN_COMPLETE >> bit) & 1 else ~forced[name] & mask
+    return state, (abort | shutdown_complete) & forced[T_BIT], mask
+
+
+def find_edit(netlist, state, reflected, mask):
     direction = netlist.tree(netlist.registers[DIRECTION][2], 1)
 
-    # Reflected term: the walker's gates that read the T bit, more than one if timing repair
-    # cloned the first
+    # T bit readers, more than one where synthesis shared the decode or timing repair cloned a
+    # gate. Each is sorted by simulation, since its cell does not show what it merges.
     t_bit = netlist.tree(T_BIT, 0)
-    readers = sorted({instance for net in t_bit for instance, _ in netlist.loads.get(net, [])
-                      if instance.startswith(WALKER) and polarity_cell(cell_base(netlist.cells[instance][0])) is None})
+    readers = sorted((instance, pin, t_bit[net]) for net in t_bit for instance, pin in netlist.loads.get(net, [])
+                     if instance.startswith(WALKER) and polarity_cell(cell_base(netlist.cells[instance][0])) is None)
     if not readers:
         raise RuntimeError('no walker gate reads ' + T_BIT)
-    reader_nets = [netlist.cells[reader][1]['Y'] for reader in readers]
-    reflected = {}
-    for net in reader_nets:
-        reflected.update(netlist.tree(net, 0))
-    uses = [(instance, pin, net) for net in reflected for instance, pin in netlist.loads.get(net, [])
-            if polarity_cell(cell_base(netlist.cells[instance][0])) is None]
+    sources = []
+    merging = []
+    for instance, pin, polarity in readers:
+        output = netlist.cells[instance][1]['Y']
+        if state[output] == reflected:
+            sources.append((instance, output, 0))
+        elif state[output] == ~reflected & mask:
+            sources.append((instance, output, 1))
+        else:
+            merging.append((instance, pin, polarity))
 
-    # Tag compare: the inputs of the reflected term's loads that depend on the packet tag, the
-    # record tags and the direction alone
+    # Old uses of the term, tied to the level that a chunk without the T bit gives
+    term_nets = set(t_bit)
+    ties = []
+    for _, output, polarity in sources:
+        for net, level in netlist.tree(output, polarity).items():
+            term_nets.add(net)
+            for instance, pin in netlist.loads.get(net, []):
+                if polarity_cell(cell_base(netlist.cells[instance][0])) is None:
+                    ties.append((instance, pin, level))
+    ties.extend(merging)
+
+    # Select term. With no reader that gives it alone, a NAND2 rebuilds it from a merging
+    # reader's T bit and the chunk type decode beside it.
+    term_cell = None
+    if sources:
+        term = sources[0][1:]
+    else:
+        for instance, pin, polarity in merging:
+            pins = netlist.cells[instance][1]
+            for other in FUNCTIONS[cell_base(netlist.cells[instance][0])][0]:
+                partner = pins.get(other)
+                if polarity == 0 and other != pin and partner and state[pins[pin]] & state.get(partner, 0) == reflected:
+                    term_cell = {'A': pins[pin], 'B': partner}
+                    break
+            if term_cell:
+                break
+        if not term_cell:
+            raise RuntimeError('no net carries the reflected term, and no T bit reader pairs the T bit with the chunk type')
+        term = (WALKER + 'reflected_n', 1)
+
+    # Tag compare: the inputs that depend on the packet tag, the record tags and the direction
+    # alone, first at the gates with a tied pin, else at the gates that they drive
     allowed = set(PACKET_TAG + LOCAL_TAG + REMOTE_TAG + [DIRECTION])
-    compare_outputs = set()
+    tied_pins = {(instance, pin) for instance, pin, _ in ties}
+    gates = sorted({instance for instance, _, _ in ties})
+    visited = set(gates)
+    moves = []
     cone = set()
-    for instance, _, _ in uses:
-        master, pins = netlist.cells[instance]
-        for pin in FUNCTIONS[cell_base(master)][0]:
-            net = pins.get(pin)
-            if net is None or net in reflected:
-                continue
-            leaves, seen = netlist.support(net, 5000)
-            if leaves is not None and DIRECTION in leaves and leaves <= allowed:
-                compare_outputs.add(net)
-                cone |= seen
-    if not compare_outputs:
-        raise RuntimeError('no tag compare found at the loads of %s' % ' '.join(reader_nets))
+    for _ in range(MEETING_DEPTH):
+        for instance in gates:
+            master, pins = netlist.cells[instance]
+            for pin in FUNCTIONS[cell_base(master)][0]:
+                net = pins.get(pin)
+                if net is None or net in term_nets or (instance, pin) in tied_pins:
+                    continue
+                leaves, seen = netlist.support(net, 5000)
+                if leaves is not None and DIRECTION in leaves and leaves <= allowed:
+                    moves.append((instance, pin, net))
+                    cone |= seen
+        if moves:
+            break
+        following = set()
+        for instance in gates:
+            output = netlist.cells[instance][1].get('Y')
+            for net in netlist.tree(output, 0) if output else []:
+                for load, _ in netlist.loads.get(net, []):
+                    if load not in visited and polarity_cell(cell_base(netlist.cells[load][0])) is None:
+                        following.add(load)
+        visited |= following
+        gates = sorted(following)
+    if not moves:
+        raise RuntimeError('no tag compare found within %d gates of the T bit readers %s'
+                           % (MEETING_DEPTH, ' '.join(instance for instance, _, _ in readers)))
 
     # The compare gates that the direction reaches
     reached = set()
@@ -471,29 +538,37 @@ def find_edit(netlist):
             if output in cone and output not in direction and output not in reached:
                 reached.add(output)
                 queue.append(output)
-    consumers = {instance for instance, _, _ in uses}
-    return reader_nets, direction, uses, sorted(reached), sorted(compare_outputs), consumers
+    return {'readers': readers, 'sources': sources, 'merging': merging, 'direction': direction, 'ties': ties,
+            'term': term, 'term_cell': term_cell, 'reached': sorted(reached), 'moves': moves}
 
 
-def apply_edit(netlist, reflected_net, direction, uses, reached, compare_outputs, consumers, reflected_polarity):
+def apply_edit(netlist, edit):
     # The compare is copied with its direction pins inverted, which gives the other side's result,
-    # and the reflected term selects between the two results at the compare's outputs. The term
-    # arrives late, so it stays out of the compare. The copies of a direction net's pins share an
-    # inverter of that net, so their loads stay spread as the placement left them.
+    # and the reflected term selects between the two results where the compare meets the tag rule.
+    # The term arrives late, so it stays out of the compare. The copies of a direction net's pins
+    # share an inverter of that net, so their loads stay spread as the placement left them.
     cells = []
     near = {}
-    tie = WALKER + 'reflected_off'
-    cells.append((WALKER + 'eco_reflected_off', 'TIEHIx1_ASAP7_75t_L' if reflected_polarity else 'TIELOx1_ASAP7_75t_L',
-                  {'H' if reflected_polarity else 'L': tie}))
-    other_polarity = WALKER + ('reflected' if reflected_polarity else 'reflected_n')
-    cells.append((WALKER + 'eco_' + other_polarity[len(WALKER):], 'INVx2_' + FAST, {'A': reflected_net, 'Y': other_polarity}))
-    reflected_true, reflected_false = (other_polarity, reflected_net) if reflected_polarity else (reflected_net, other_polarity)
+    tie_nets = {}
+    for level in sorted({level for _, _, level in edit['ties']}):
+        tie_nets[level] = WALKER + ('tie_high' if level else 'tie_low')
+        cells.append((WALKER + 'eco_' + tie_nets[level][len(WALKER):],
+                      'TIEHIx1_ASAP7_75t_L' if level else 'TIELOx1_ASAP7_75t_L', {'H' if level else 'L': tie_nets[level]}))
+    term_net, term_polarity = edit['term']
+    if edit['term_cell']:
+        cells.append((WALKER + 'eco_reflected_n', 'NAND2x1_' + FAST, dict(edit['term_cell'], Y=term_net)))
+    other_polarity = WALKER + ('reflected' if term_polarity else 'reflected_n')
+    cells.append((WALKER + 'eco_' + other_polarity[len(WALKER):], 'INVx2_' + FAST, {'A': term_net, 'Y': other_polarity}))
+    reflected_true, reflected_false = (other_polarity, term_net) if term_polarity else (term_net, other_polarity)
+
+    reached = edit['reached']
+    direction = edit['direction']
     copies = {net: '%stag_flip_%d' % (WALKER, number) for number, net in enumerate(reached)}
     inverted = {}
-    for net in reached:
+    for number, net in enumerate(reached):
         instance, _ = netlist.driver[net]
         master, pins = netlist.cells[instance]
-        inputs, compiled, _ = FUNCTIONS[cell_base(master)]
+        compiled = FUNCTIONS[cell_base(master)][1]
         copy_pins = {}
         for pin, pin_net in pins.items():
             if pin in compiled:
@@ -508,19 +583,19 @@ def apply_edit(netlist, reflected_net, direction, uses, reached, compare_outputs
                 copy_pins[pin] = inverted[pin_net]
             else:
                 copy_pins[pin] = pin_net
-        name = '%seco_tag_flip_%d' % (WALKER, reached.index(net))
+        name = '%seco_tag_flip_%d' % (WALKER, number)
         cells.append((name, cell_base(master) + '_' + FAST, copy_pins))
         near[name] = instance
+
     selected = {}
-    for number, net in enumerate(compare_outputs):
-        selected[net] = '%stag_differs_%d' % (WALKER, number)
-        cells.append(('%seco_tag_differs_%d' % (WALKER, number), 'AO22x2_' + FAST,
-                      {'A1': copies[net], 'A2': reflected_true, 'B1': net, 'B2': reflected_false, 'Y': selected[net]}))
-    moves = []
-    for net in compare_outputs:
-        for instance, pin in netlist.loads.get(net, []):
-            if instance in consumers:
-                moves.append((instance, pin, selected[net]))
+    pins = [(instance, pin, tie_nets[level]) for instance, pin, level in edit['ties']]
+    for instance, pin, net in edit['moves']:
+        if net not in selected:
+            selected[net] = '%stag_differs_%d' % (WALKER, len(selected))
+            cells.append(('%seco_tag_differs_%d' % (WALKER, len(selected) - 1), 'AO22x2_' + FAST,
+                          {'A1': copies[net], 'A2': reflected_true, 'B1': net, 'B2': reflected_false, 'Y': selected[net]}))
+        pins.append((instance, pin, selected[net]))
+
     # The original compare takes the select's delay too, and its gates become SLVT to carry it
     swaps = []
     for net in reached:
@@ -528,65 +603,43 @@ def apply_edit(netlist, reflected_net, direction, uses, reached, compare_outputs
         master = netlist.cells[instance][0]
         if not master.endswith('_' + FAST):
             swaps.append((instance, cell_base(master) + '_' + FAST))
-    for name, master, pins in cells:
-        netlist.cells[name] = [master, dict(pins)]
+    for name, master, cell_pins in cells:
+        netlist.cells[name] = [master, dict(cell_pins)]
     for instance, master in swaps:
         netlist.cells[instance][0] = master
-    for instance, pin, _ in uses:
-        netlist.cells[instance][1][pin] = tie
-    for instance, pin, net in moves:
+    for instance, pin, net in pins:
         netlist.cells[instance][1][pin] = net
     netlist.index()
-    return cells, near, uses + moves, swaps
+    return cells, near, pins, swaps
 
 
 def main():
     frozen_path, patched_path, edit_path = sys.argv[1:4]
     frozen = Netlist(frozen_path)
     patched = Netlist(patched_path)
-    reader_nets, direction, uses, reached, compare_outputs, consumers = find_edit(frozen)
-    reflected_net = reader_nets[0]
-
-    # The T bit reader gives !reflected in the frozen synthesis. Each reader's polarity is taken
-    # from simulation rather than from its cell, and every one must carry the term.
-    mask = (1 << VECTORS) - 1
-    values, forced = stimulus(sorted(frozen.registers), frozen.inputs, 1)
-    state = frozen.simulate(values, forced, mask)
-    abort = shutdown_complete = mask
-    for bit, name in enumerate(CHUNK_TYPE):
-        wanted_abort = (TYPE_ABORT >> bit) & 1
-        wanted_complete = (TYPE_SHUTDOWN_COMPLETE >> bit) & 1
-        abort &= forced[name] if wanted_abort else ~forced[name] & mask
-        shutdown_complete &= forced[name] if wanted_complete else ~forced[name] & mask
-    reflected = (abort | shutdown_complete) & forced[T_BIT]
-    polarities = set()
-    for net in reader_nets:
-        if state[net] == reflected:
-            polarities.add(0)
-        elif state[net] == ~reflected & mask:
-            polarities.add(1)
-        else:
-            raise RuntimeError('%s does not carry the reflected term' % net)
-    if len(polarities) != 1:
-        raise RuntimeError('the T bit readers %s differ in polarity' % ' '.join(reader_nets))
-    polarity = polarities.pop()
+    state, reflected, mask = reflected_term(frozen, 1)
+    edit = find_edit(frozen, state, reflected, mask)
+    print('logic_edit: T bit readers %s give the term alone, %s merge it; the compare meets it at %s'
+          % (' '.join(instance for instance, _, _ in edit['sources']) or 'none',
+             ' '.join(instance for instance, _, _ in edit['merging']) or 'none',
+             ' '.join('%s/%s' % (instance, pin) for instance, pin, _ in edit['moves'])))
 
     before = compare(frozen, patched, 2)
-    cells, near, moves, swaps = apply_edit(frozen, reflected_net, direction, uses, reached, compare_outputs, consumers, polarity)
+    cells, near, pins, swaps = apply_edit(frozen, edit)
     after = compare(frozen, patched, 3)
     print('logic_edit: %d registers, outputs or macro pins differ from the patched synthesis before the edit (%s), %d after (%s)'
           % (len(before), ' '.join(before[:6]), len(after), ' '.join(after[:6])))
     if not before or after:
         sys.exit(1)
 
-    with open(edit_path, 'w') as edit:
-        for name, master, pins in cells:
-            edit.write('cell %s %s %s %s\n' % (name, master, near.get(name, '-'), ' '.join('%s %s' % pin for pin in pins.items())))
-        for instance, pin, net in moves:
-            edit.write('pin %s %s %s\n' % (instance, pin, frozen.cells[instance][1][pin]))
+    with open(edit_path, 'w') as output:
+        for name, master, cell_pins in cells:
+            output.write('cell %s %s %s %s\n' % (name, master, near.get(name, '-'), ' '.join('%s %s' % pin for pin in cell_pins.items())))
+        for instance, pin, net in pins:
+            output.write('pin %s %s %s\n' % (instance, pin, net))
         for instance, master in swaps:
-            edit.write('swap %s %s\n' % (instance, master))
-    print('logic_edit: %d cells added, %d swapped to SLVT, %d pins moved' % (len(cells), len(swaps), len(moves)))
+            output.write('swap %s %s\n' % (instance, master))
+    print('logic_edit: %d cells added, %d swapped to SLVT, %d pins moved' % (len(cells), len(swaps), len(pins)))
 
 
 main()
