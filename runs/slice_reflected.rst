@@ -142,3 +142,122 @@ already:
 Hold at FF is that of the clock stage, which the flow's later stages
 repair. Not run: the routing steps on the partition, the final stage's
 parasitics and views, and every check that needs the routed layout.
+
+On the re-frozen RTL
+--------------------
+
+The RTL freeze moved to cd19a67 (walker address groups, fourth home write
+buffer). On the placement and clock tree databases built from it, the
+script of e0cc370 stopped before any edit:
+
+::
+
+    RuntimeError: no tag compare found at the loads of u_walker/_03457_ u_walker/_03493_ u_walker/_03870_
+
+Three walker gates now read the T bit, and each ANDs it with the same
+ABORT or SHUTDOWN COMPLETE decode. Only the NAND2 (``_03493_``) gives the
+reflected term alone. The AO21 (``_03457_``) merges the term into the
+reason decode, and the tag rule's AOI22 (``_03870_``) merges it with the
+two halves of the tag compare, so the compare sits at that reader's own
+inputs, not under any reader's loads. The script also required every
+reader to carry the term, which the AO21 and AOI22 do not.
+
+The script of 612bf13 sorts the readers by simulation. A reader that gives
+the term alone has its loads tied inactive and drives the selects, as
+before. A reader that merges the term has its T bit pin tied inactive, so
+the AOI22 keeps only the compare. The compare is searched at the gates
+that have a tied pin, then up to three gate levels below them, and only
+the pins where it meets the term move to the selects. Where no reader
+gives the term alone, a NAND2 rebuilds it from the T bit and the decode
+beside it in a merging reader. That branch was tried once by treating
+every reader as merging, and its edit passed the screen as well.
+
+::
+
+    logic_edit: T bit readers u_walker/_09836_ give the term alone, u_walker/_09800_ u_walker/_10213_ merge it; the compare meets it at u_walker/_10213_/B1 u_walker/_10213_/B2
+    logic_edit: 23 registers, outputs or macro pins differ from the patched synthesis before the edit (u_slots/job_kind[0] ...), 0 after ()
+    logic_edit: 140 cells added, 101 swapped to SLVT, 6 pins moved
+
+The edit is the one of ``slice-reflected-4`` with a larger compare: 113
+copied gates (repair buffers included), 2 AO22 selects, 22 direction
+inverters, the term's inverter and two ties. ``slice-reflected-6`` ran on
+the clock tree database (propagated clocks) and ``slice-reflected-7`` on
+the placement (ideal clocks), both with estimated wires at SS. In each run
+the start database stood in for ``build/sat_slice/final.odb`` and the edited
+one for ``build/sat_slice_eco/final.odb``:
+
+::
+
+    make eco-edit ECO_FROM=build/sat_slice/place.odb ROUTE_THREADS=2
+    signoff run signoff/sat_slice_eco.toml --only equiv,structure,frozen,placement,goals -j 2
+
+    PASS  placement    4 of 4 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  frozen       5 of 5 items passed, 46 s
+    PASS  equiv        6 of 6 items passed, 63 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... eco_instance_change_pct=0.24441
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database of cd19a67
+     - cells added, swapped
+     - ``eco_instance_change_pct``
+     - setup WNS at SS (ps)
+     - TNS (ns)
+     - slack at the tag rule's gate (ps)
+     - hold WNS at FF (ps)
+   * - clock tree, no ECO
+     - clock tree
+     - \-
+     - \-
+     - -54.2
+     - -6.37
+     - +38.2
+     - -42.4
+   * - ``slice-reflected-6``
+     - clock tree
+     - 140, 101
+     - 0.20% of 118,877
+     - -54.2
+     - -6.37
+     - +19.5
+     - -42.4
+   * - placement, no ECO
+     - placement
+     - \-
+     - \-
+     - +5.6
+     - 0
+     - +64.6
+     - \-
+   * - ``slice-reflected-7``
+     - placement
+     - 140, 105
+     - 0.24% of 100,243
+     - +5.6
+     - 0
+     - +73.7
+     - \-
+
+The worst setup path of the clock tree database is the write buffer's
+(``wb_tx_ready`` to ``u_wb_tx/tx_data[268]``) before and after the edit. The
+tag rule's worst path after it runs through the compare's copy and
+``eco_tag_differs_1`` into the job clock gate's enable. Equiv and structure
+passed on both databases, and frozen found no change to ports, pins, pin
+order, outline or clock tree. On the edited placement the patched bench
+also passed on the patched synthesis and the edited netlist
+(``PASS  gatesim      24 of 24 items passed, 1987 s``).
+
+Two bad inputs were seen to fail. On the unedited clock tree database,
+equiv fails with 431 of 20,276 registers (``u_slots.job_assoc[0]`` and
+others). A copy of the script that leaves the merging readers' T bit pins
+connected fails its own screen with 15 registers still differing
+(``u_slots/job_kind[1]`` and others), and writes no edit.
+
+Not run: gatesim on the clock tree database, the routing steps, the final
+stage's views and parasitics, and every check that needs the routed
+layout. Hold at FF is that of the clock
+stage, which the later stages repair.

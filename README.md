@@ -282,9 +282,11 @@ runs it as stages that rerun when their inputs' content changes, into
 2. The flow's synthesis turns the patched copy into
    `build/sat_slice_eco/synth.v`, the ECO's equivalence start.
 3. [eco/logic_edit.py](eco/logic_edit.py) reads the frozen database's
-   netlist and finds the walker gate that reads the chunk's T bit, which
-   is where the reflected term enters, and the tag compare under its loads.
-   The T bit reader's old loads are tied inactive, a copy of the compare
+   netlist and finds the walker gates that read the chunk's T bit, which
+   is where the reflected term enters, and the tag compare where it meets
+   the term. A reader that gives the term alone has its old loads tied
+   inactive and drives the select. A reader that merges the term into
+   other logic has its T bit pin tied inactive. A copy of the compare
    with its direction pins inverted gives the other side's result, and an
    AO22 at each compare output selects between the two by the reflected
    term. The term arrives late, so it stays out of the compare, and the
@@ -306,34 +308,31 @@ runs it as stages that rerun when their inputs' content changes, into
 
 `make eco-edit ECO_FROM=build/sat_slice/place.odb` runs steps 1 to 4 on the
 placement (no routing) while no routed database exists. On the placement
-of 1e34d15 the script of e0cc370 gave the figures below
-([runs/slice_reflected.rst](runs/slice_reflected.rst)). For the frozen and
-goal checks the placement stood in for `build/sat_slice/final.odb`, and the
-edited placement for `build/sat_slice_eco/final.odb`.
+and clock tree databases of the frozen RTL (cd19a67) the script of 612bf13
+gave the figures below ([runs/slice_reflected.rst](runs/slice_reflected.rst),
+`slice-reflected-6` and `slice-reflected-7`). For the frozen and goal
+checks the start database stood in for `build/sat_slice/final.odb`, and
+the edited one for `build/sat_slice_eco/final.odb`.
 
-| figure | result |
-|---|---|
-| cells added (copy of the compare 111, selects 2, inverters 12, tie 1) | 126 |
-| cells swapped to SLVT | 111 |
-| `eco_instance_change_pct` (signoff frozen and goals, of 98,463 placed cells) | 0.24% (goal under 2%) |
-| the same on the filled placement (487 fill cells removed for the new cells, 64 put back) | 0.24%, fill not counted |
-| signoff frozen: ports, pins, pin order, outline, clock tree | 0 changes each |
-| signoff equiv against the patched synthesis | pass: 20,004 registers, 632 outputs, 1,112 macro inputs |
-| signoff equiv on the unedited placement | fail: 431 registers differ |
-| signoff gatesim, the patched bench on the edited netlist | pass, 24 of 24 |
-| signoff structure | pass |
-| setup WNS at SS, estimated wires, before and after | +5.6 ps and +5.6 ps |
-| setup slack at the tag rule's gate, before and after | +14.3 ps and +52.7 ps |
-| bench on the patched copy (`make ci-eco`) | pass at both levels |
+| figure | clock tree database | placement |
+|---|---|---|
+| cells added (copy of the compare 113, selects 2, inverters 23, ties 2) | 140 | 140 |
+| cells swapped to SLVT | 101 | 105 |
+| `eco_instance_change_pct` (signoff frozen and goals) | 0.20% of 118,877 placed cells (goal under 2%) | 0.24% of 100,243 |
+| signoff frozen: ports, pins, pin order, outline, clock tree | 0 changes each | 0 changes each |
+| signoff equiv against the patched synthesis | pass: 20,276 registers, 632 outputs, 1,112 macro inputs | pass |
+| signoff equiv on the unedited database | fail: 431 registers differ | not run |
+| signoff structure | pass | pass |
+| signoff gatesim, the patched bench on the edited netlist | not run | pass, 24 of 24 |
+| setup WNS at SS, estimated wires, before and after | -54.2 ps and -54.2 ps (TNS -6.37 ns both) | +5.6 ps and +5.6 ps |
+| setup slack at the tag rule's gate, before and after | +38.2 ps and +19.5 ps | +64.6 ps and +73.7 ps |
+| hold WNS at FF, before and after | -42.4 ps and -42.4 ps | not timed |
 
-The same script on the partition's clock tree database
-(`ECO_FROM=build/sat_slice/cts.odb`, propagated clocks) added the same 126
-cells and swapped 99, since the clock stage's repair had already made some
-of the compare SLVT. Standing in for the routed partition there, it gave
-`eco_instance_change_pct` 0.19% of 117,078 placed cells with the clock tree
-unchanged, equiv and structure passed, and setup WNS stayed at -20.2 ps
-(TNS -0.65 ns), with the tag rule's gate going from +30.9 to +6.7 ps.
-Hold at FF stayed at the clock stage's -27.5 ps.
+The clock tree database is timed with propagated clocks, and the placement
+with ideal ones. Hold at FF is that of the clock stage, which the flow's
+later stages repair. The earlier RTL (1e34d15) gave 126 cells added and
+99 to 111 swapped (0.19% to 0.24%) with the script of e0cc370, which finds
+no compare on this netlist.
 
 ## Use
 
