@@ -1517,6 +1517,24 @@ figure.
      - \-
      - \-
      - 778 cells resized (594 flavour swaps), 1,608 hold buffers; 164 endpoints still failing, worst u_walker/walk_job_old[77]
+   * - ``slice-reflected-6``
+     - 612bf13
+     - reflected tag ECO on the clock tree database of ``slice-cts-12`` (cd19a67), propagated clocks, estimated wires
+     - -54.2 (as before the ECO)
+     - -6.37
+     - -42.4 FF (as before the ECO)
+     - \-
+     - \-
+     - 140 cells added, 101 swapped, 0.20% (signoff equiv, structure, frozen and goals)
+   * - ``slice-reflected-7``
+     - 612bf13
+     - reflected tag ECO on the placement of ``slice-place-11`` (cd19a67)
+     - +5.6 (as before the ECO)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 140 cells added, 105 swapped, 0.24% (signoff equiv, structure, frozen, goals and gatesim)
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

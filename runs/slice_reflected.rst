@@ -181,8 +181,8 @@ every reader as merging, and its edit passed the screen as well.
 The edit is the one of ``slice-reflected-4`` with a larger compare: 113
 copied gates (repair buffers included), 2 AO22 selects, 22 direction
 inverters, the term's inverter and two ties. ``slice-reflected-6`` ran on
-the clock tree database (propagated clocks) and ``slice-reflected-7`` on
-the placement (ideal clocks), both with estimated wires at SS. In each run
+the clock tree database of ``slice-cts-12`` (propagated clocks) and
+``slice-reflected-7`` on the placement of ``slice-place-11`` (ideal clocks), both with estimated wires at SS. In each run
 the start database stood in for ``build/sat_slice/final.odb`` and the edited
 one for ``build/sat_slice_eco/final.odb``:
 

@@ -198,7 +198,8 @@ runs it as stages that rerun when their inputs' content changes, into
 
 `make eco-edit ECO_FROM=build/sat_slice/place.odb` runs steps 1 to 4 on the
 placement (no routing) while no routed database exists. On the placement
-and clock tree databases of the frozen RTL (cd19a67) the script of 612bf13
+and clock tree databases of the frozen RTL (cd19a67, `slice-place-11` and
+`slice-cts-12`) the script of 612bf13
 gave the figures below ([runs/slice_reflected.rst](runs/slice_reflected.rst),
 `slice-reflected-6` and `slice-reflected-7`). For the frozen and goal
 checks the start database stood in for `build/sat_slice/final.odb`, and
