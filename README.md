@@ -19,13 +19,16 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The RTL is frozen at cd19a67 (doc/plan.rst, "RTL freeze"), and the
-layouts of both levels are built from it. On it the bench meets every throughput and
-latency target in the table below. The partition's layout has been built through the ECO stage's repairs (`slice-eco-11`, -21.2 ps at SS, estimate), and its ECO route was running when this was written. Neither level has been
-signed off on this RTL, no layout of the top has been built from it, and
-the ECO of requirement 7 has not run on a routed partition. The layouts of
-the first freeze's RTL (3d34dad), among them the partition's signed-off
-one (`slice-signoff-9`), are recorded in runs/ and no longer match the RTL.
+The RTL is frozen at cd19a67 (doc/plan.rst, "RTL freeze"), and the layouts
+of both levels are built from it. On it the bench meets every throughput
+and latency target in the table below. The partition's layout has been
+built through the ECO stage's repairs (`slice-eco-11`, -21.2 ps at SS,
+estimate) and the ECO route's seventh pass, which left one routing
+violation (`slice-eco-route-8`). Neither level has been signed off on this
+RTL, no layout of the top has been built from it, and the ECO of
+requirement 7 has not run on a routed partition. The layouts of the first
+freeze's RTL (3d34dad), among them the partition's signed-off one
+(`slice-signoff-9`), are recorded in runs/ and no longer match the RTL.
 
 Both levels end their flow with a threshold voltage ECO on the routed
 database ([flow/vt_swap.tcl](flow/vt_swap.tcl),
@@ -57,6 +60,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | setup and hold slack at global route, partition (SS; hold SS, FF) | 0 | -56.9 ps; -45.4 ps, -29.0 ps | slice-groute-16, cd19a67 |
 | global route overflow, partition | 0 | 0 | slice-groute-16, cd19a67 |
 | setup slack at SS after the ECO stage's repairs, partition (estimate) | 0 | -21.2 ps, 164 endpoints | slice-eco-11, cd19a67 |
+| detailed route violations, partition, ECO route | 0 | 1 after seven passes | slice-eco-route-8, cd19a67 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, cd19a67 |
 
 Targets of the layouts that no run of the frozen RTL has measured yet:
@@ -75,8 +79,9 @@ freeze's final databases; the floorplans have not changed since).
 
 ## Open
 
-- The partition's layout of cd19a67 past the ECO stage: its ECO route,
-  threshold voltage ECO, final stage, GDS and views. Then the top's
+- The partition's layout of cd19a67 past the ECO route's seventh pass:
+  the route's last passes with one violation left, the threshold voltage
+  ECO, the final stage, GDS and views. Then the top's
   layout on the partition's views, `signoff run` at both levels, the
   project's own checks (`make own-checks`), and the ECO of requirement 7
   on the routed partition (`make eco-slice`, `eco-top`, `eco-signoff`,
