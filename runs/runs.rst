@@ -1519,13 +1519,13 @@ figure.
      - 778 cells resized (594 flavour swaps), 1,608 hold buffers; 164 endpoints still failing, worst u_walker/walk_job_old[77]
    * - ``slice-eco-route-8``
      - cd19a67
-     - detailed route of every signal net after ``slice-eco-11``, 12 threads; in its stubborn-tile passes when recorded
+     - detailed route of every signal net after ``slice-eco-11``, 12 threads (2 h 13 min)
+     - -35.9
+     - -1.2
+     - -24.5 SS
      - \-
-     - \-
-     - \-
-     - \-
-     - 35,039 after the initial pass, 7,856, 6,716, 160, 17, 7, then 1 after the sixth and seventh (up to 15 passes)
-     - 44.6 GB resident at the peak
+     - 0 after 8 passes (35,039, 7,856, 6,716, 160, 17, 7, 1, 1, 0)
+     - 47.6 GB peak with a 16 GB swap file; worst u_walker/record[132] to walk_job_old[35], captured 107 ps earlier than launched
    * - ``slice-reflected-6``
      - 612bf13
      - reflected tag ECO on the clock tree database of ``slice-cts-12`` (cd19a67), propagated clocks, estimated wires

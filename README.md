@@ -22,13 +22,13 @@ recorded in [runs/](runs/runs.rst).
 The RTL is frozen at cd19a67 (doc/plan.rst, "RTL freeze"), and the layouts
 of both levels are built from it. On it the bench meets every throughput
 and latency target in the table below. The partition's layout has been
-built through the ECO stage's repairs (`slice-eco-11`, -21.2 ps at SS,
-estimate) and the ECO route's seventh pass, which left one routing
-violation (`slice-eco-route-8`). Neither level has been signed off on this
-RTL, no layout of the top has been built from it, and the ECO of
-requirement 7 has not run on a routed partition. The layouts of the first
-freeze's RTL (3d34dad), among them the partition's signed-off one
-(`slice-signoff-9`), are recorded in runs/ and no longer match the RTL.
+routed without violations and reads -35.9 ps of setup at SS after its ECO
+route (`slice-eco-route-8`), ahead of the threshold voltage ECO. Neither
+level has been signed off on this RTL, no layout of the top has been built
+from it, and the ECO of requirement 7 has not run on a routed partition.
+The layouts of the first freeze's RTL (3d34dad), among them the
+partition's signed-off one (`slice-signoff-9`), are recorded in runs/ and
+no longer match the RTL.
 
 Both levels end their flow with a threshold voltage ECO on the routed
 database ([flow/vt_swap.tcl](flow/vt_swap.tcl),
@@ -60,7 +60,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 | setup and hold slack at global route, partition (SS; hold SS, FF) | 0 | -56.9 ps; -45.4 ps, -29.0 ps | slice-groute-16, cd19a67 |
 | global route overflow, partition | 0 | 0 | slice-groute-16, cd19a67 |
 | setup slack at SS after the ECO stage's repairs, partition (estimate) | 0 | -21.2 ps, 164 endpoints | slice-eco-11, cd19a67 |
-| detailed route violations, partition, ECO route | 0 | 1 after seven passes | slice-eco-route-8, cd19a67 |
+| detailed route violations, partition, ECO route | 0 | 0 after 8 passes, 2 h 13 min | slice-eco-route-8, cd19a67 |
+| setup and hold slack at SS after the ECO route, partition | 0 | -35.9 ps, TNS -1.2 ns; -24.5 ps | slice-eco-route-8, cd19a67 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, cd19a67 |
 
 Targets of the layouts that no run of the frozen RTL has measured yet:
@@ -79,9 +80,11 @@ freeze's final databases; the floorplans have not changed since).
 
 ## Open
 
-- The partition's layout of cd19a67 past the ECO route's seventh pass:
-  the route's last passes with one violation left, the threshold voltage
-  ECO, the final stage, GDS and views. Then the top's
+- The partition's layout of cd19a67 past its ECO route: the threshold
+  voltage ECO, the final stage, GDS and views, and a scripted ECO for what
+  the swaps leave. The worst path after the route, in the walker, loses
+  107 ps to clock skew (runs/slice_route.rst, "Route of the frozen RTL").
+  Then the top's
   layout on the partition's views, `signoff run` at both levels, the
   project's own checks (`make own-checks`), and the ECO of requirement 7
   on the routed partition (`make eco-slice`, `eco-top`, `eco-signoff`,
