@@ -49,8 +49,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 | one slice, one-chunk packets of distinct associations, keys and records in the slice, packets per kilocycle | at least 1000 | 1000 | bench, workload, cd19a67 |
 | one-chunk DATA packets of 64 random associations, every cycle, descriptors and verdicts in each of five kilocycles, four seeds | 1000 and 1000 | 1000 and 1000 in every one | bench, mixed, cd19a67 |
 | one-chunk latency, descriptor to the rise of verdict_valid, the worst of DATA, INIT, INIT ACK and ASCONF with up to seven address records, adds and deletes in any order | at most 20 cycles | 18 | bench, workload, cd19a67 |
-| mutants caught, partition (all, control) | 85%, 70% | 96.7%, 75% | mutants, 577c98f |
-| mutants caught, top (all, control) | 85%, 70% | 86.7%, 90% | mutants, 577c98f |
+| mutants caught, partition (all, control) | 85%, 70% | 96.7%, 75% | mutants, ccd539c |
+| mutants caught, top (all, control) | 85%, 70% | 90%, 95% | mutants, ccd539c |
 | line and branch coverage, partition | 90%, 90% | 99.5%, 97.5% | make coverage, 577c98f |
 | line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 577c98f |
 | partition cells at synthesis (estimate) | about 26,000 | 96,099 | synthesis, cd19a67 |
@@ -108,10 +108,10 @@ freeze's final databases; the floorplans have not changed since).
   (`top-signoff-4`) from the crossbars' same-cycle readies, which only a
   registered ready (an RTL change) meets.
 - Mutants of cd19a67 (runs/bench.rst, "Survivors of cd19a67 read against
-  the specification"): the partition's draw left 17, 91, 96, 104, 105
-  and 108 and the top's 1, 20, 21, 22, 108 and 109. Top 1 and 109 are
-  caught by cases added after the runs in the table, seen to fail with
-  each mutant switched on; the runs were not repeated. The other ten
+  the specification"): the runs of 577c98f left partition 17, 91, 96,
+  104, 105 and 108 and top 1, 20, 21, 22, 108 and 109. Top 1 and 109 are
+  caught by cases added since, seen to fail with each mutant switched on,
+  and the runs of ccd539c in the table leave the other ten. These
   change no outcome that the bench could show: two never meet their
   condition in the assembled top, two change timing only, one changes
   only the order of write-backs and index updates, which the interface
