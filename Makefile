@@ -6,7 +6,7 @@ BUILD := build/$(LEVEL)
 SLICE_BUILD := build/sat_slice
 export LEVEL BUILD SLICE_BUILD THREADS
 
-.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco eco_route route_repair vt_swap final gds views route check-floorplan flow-ci FORCE
+.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco eco_route route_repair vt_swap skew_eco final gds views route check-floorplan flow-ci FORCE
 
 # RTL FILES
 # From the level's design file where there is one, else every file of the level's folders.
@@ -165,15 +165,28 @@ $(BUILD)/route_repair.inputs: $(BUILD)/eco_route.odb flow/route_repair.tcl flow/
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.inputs
 	$(call openroad,route_repair,flow/route_repair.tcl,THREADS=$(ROUTE_THREADS))
 
+# CLOCK SKEW ECO
+# A delay buffer on the clock pin of each register whose setup the ECO route leaves short and
+# whose other paths have room, placed in a free site near it, hold buffers on setup paths made
+# faster where hold allows, and a route of the nets that these touch. The partition's only.
+$(BUILD)/skew_eco.inputs: $(BUILD)/eco_route.odb flow/skew_eco.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
+
+$(BUILD)/skew_eco.odb: $(BUILD)/skew_eco.inputs
+	$(call openroad,skew_eco,flow/skew_eco.tcl,THREADS=$(ROUTE_THREADS))
+
 # THRESHOLD VOLTAGE ECO
-# Flavour swaps on the routed database for the last setup and hold misses. No wire changes, so
-# the ECO route's parasitics serve.
-$(BUILD)/vt_swap.inputs: $(BUILD)/eco_route.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
-	$(call inputs,$(THREADS) $(CORNERS))
+# Flavour swaps on the routed database for the last setup and hold misses: the partition's after
+# its clock skew ECO, the top's after its ECO route. No wire changes, so that database's
+# parasitics serve.
+VT_FROM ?= $(if $(filter sat_slice,$(LEVEL)),skew_eco,eco_route)
+
+$(BUILD)/vt_swap.inputs: $(BUILD)/$(VT_FROM).odb flow/vt_swap.tcl flow/vt_apply.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(THREADS) $(CORNERS) $(VT_FROM))
 
 $(BUILD)/vt_swap.odb: $(BUILD)/vt_swap.inputs
-	$(call openroad,vt_swap,flow/vt_swap.tcl)
-	$(call openroad,vt_apply,flow/vt_apply.tcl)
+	$(call openroad,vt_swap,flow/vt_swap.tcl,VT_FROM=$(VT_FROM))
+	$(call openroad,vt_apply,flow/vt_apply.tcl,VT_FROM=$(VT_FROM))
 
 # The routed database that the final stage fills: that of the threshold voltage ECO, at both
 # levels.
@@ -233,6 +246,7 @@ eco: $(BUILD)/eco.odb
 eco_route: $(BUILD)/eco_route.odb
 route_repair: $(BUILD)/route_repair.odb
 vt_swap: $(BUILD)/vt_swap.odb
+skew_eco: $(BUILD)/skew_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -4,7 +4,7 @@ source [file dirname [info script]]/report.tcl
 # THRESHOLD VOLTAGE SWAPS
 # The swaps that flow/vt_swap.tcl chose, made on the routed database in a session without the
 # global router or the resizer, so that every wire stays.
-read_db $build/eco_route.odb
+read_db $build/$::env(VT_FROM).odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 # The flavours differ only in their implant layers, which the LEF draws as obstructions.
@@ -61,12 +61,12 @@ check_macros
 save_stage vt_swap
 
 # TIMING
-# On the ECO route's parasitics, which the swaps leave valid.
+# On the parasitics of the database swapped, which the swaps leave valid.
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
 set_parasitics
 foreach corner {SS TT FF} {
-    read_spef -corner $corner $build/eco_route.spef
+    read_spef -corner $corner $build/$::env(VT_FROM).spef
 }
 read_sdc_strict flow/sdc/${design}_func.sdc
 report_stage vt_swap {SS TT FF}

@@ -13,12 +13,15 @@ source [file dirname [info script]]/report.tcl
 # mean clock arrival as the SDC is read. Read after it, they left that register 25 ps later than
 # sign-off's at SS, and rsp_tx_data[244] read 24.4 ps of slack here and -0.7 ps in sign-off
 # (slice-signoff-8).
-read_db $build/eco_route.odb
+# The routed database is that of the ECO route, or of the clock skew ECO where the level has one
+# (VT_FROM), with the parasitics extracted from it.
+set source_stage $::env(VT_FROM)
+read_db $build/$source_stage.odb
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
 set_parasitics
 foreach corner {SS TT FF} {
-    read_spef -corner $corner $build/eco_route.spef
+    read_spef -corner $corner $build/$source_stage.spef
 }
 read_sdc_strict flow/sdc/${design}_func.sdc
 report_stage vt_swap_before {SS TT FF}
@@ -57,14 +60,17 @@ proc next_flavour {name order} {
     }
     return $stem$next
 }
+# The worst slack through any of the pins, from the timer's own pin slacks: setup at SS where the
+# guard names SS alone, since SS is the slowest corner, and hold over every corner. Searching a
+# path through each pin instead took the stage over three hours at 171 short endpoints on the
+# partition of cd19a67.
 proc worst_slack {pins kind corners} {
+    set property [expr {$kind eq "max" ? "slack_max" : "slack_min"}]
     set worst 1e30
     foreach pin $pins {
-        foreach corner $corners {
-            set path [lindex [find_timing_paths -path_delay $kind -corner $corner -through $pin] 0]
-            if {$path ne ""} {
-                set worst [expr {min($worst, [get_property $path slack])}]
-            }
+        set slack [get_property $pin $property]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
         }
     }
     return $worst
