@@ -6,7 +6,7 @@ BUILD := build/$(LEVEL)
 SLICE_BUILD := build/sat_slice
 export LEVEL BUILD SLICE_BUILD THREADS
 
-.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco eco_route route_repair vt_swap skew_eco final gds views route check-floorplan flow-ci FORCE
+.PHONY: synth floorplan pdn global_place place cts abstract global_route detail_route eco eco_route route_repair vt_swap skew_eco last_eco final gds views route check-floorplan flow-ci FORCE
 
 # RTL FILES
 # From the level's design file where there is one, else every file of the level's folders.
@@ -188,9 +188,18 @@ $(BUILD)/vt_swap.odb: $(BUILD)/vt_swap.inputs
 	$(call openroad,vt_swap,flow/vt_swap.tcl,VT_FROM=$(VT_FROM))
 	$(call openroad,vt_apply,flow/vt_apply.tcl,VT_FROM=$(VT_FROM))
 
-# The routed database that the final stage fills: that of the threshold voltage ECO, at both
-# levels.
-FINAL_FROM ?= vt_swap
+# LAST TIMING ECO
+# Delay buffers for the last hold misses and stronger buffers and inverters for the last setup
+# misses, with a route of the nets that they touch. The partition's only.
+$(BUILD)/last_eco.inputs: $(BUILD)/vt_swap.odb flow/last_eco.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+	$(call inputs,$(ROUTE_THREADS) $(CORNERS) $(VT_FROM))
+
+$(BUILD)/last_eco.odb: $(BUILD)/last_eco.inputs
+	$(call openroad,last_eco,flow/last_eco.tcl,THREADS=$(ROUTE_THREADS) VT_FROM=$(VT_FROM))
+
+# The routed database that the final stage fills: the partition's after its last timing ECO, the
+# top's after its threshold voltage ECO.
+FINAL_FROM ?= $(if $(filter sat_slice,$(LEVEL)),last_eco,vt_swap)
 
 # FILL, NETLIST AND PARASITICS
 # The final stage also writes the DEF, the netlist without physical cells, the extracted SPEF
@@ -247,6 +256,7 @@ eco_route: $(BUILD)/eco_route.odb
 route_repair: $(BUILD)/route_repair.odb
 vt_swap: $(BUILD)/vt_swap.odb
 skew_eco: $(BUILD)/skew_eco.odb
+last_eco: $(BUILD)/last_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
