@@ -1544,6 +1544,60 @@ figure.
      - \-
      - \-
      - 140 cells added, 105 swapped, 0.24% (signoff equiv, structure, frozen, goals and gatesim)
+   * - ``slice-vt-swap-3``
+     - cd19a67 (flow of fb14cf8)
+     - threshold voltage ECO on ``slice-eco-route-8``; stopped after 1 h 52 min of its second start, with 120 swaps chosen and its setup list not done
+     - -38.5 before
+     - -1.6 before
+     - -14.3 SS, -11.1 TT, -13.3 FF before
+     - \-
+     - \-
+     - a path search through each guarded pin at each corner for each trial swap took about a minute an endpoint at 171 endpoints; the stage now reads the timer's pin slacks
+   * - ``slice-skew-eco-1``
+     - 137dc7e
+     - clock skew ECO on ``slice-eco-route-8``: delay buffers on the clock pins of registers short of setup, faster hold buffers on setup paths, incremental route of the touched nets, 12 threads (73 min)
+     - -25.6
+     - -0.6
+     - -14.2 SS, -11.0 TT, -13.2 FF
+     - \-
+     - 0 after five passes (1,743, 1,554, 1,557, 87, 1, 0)
+     - 171 endpoints short of 5 ps; 100 BUFx2 on the clocks of 81 registers, most of them ``u_walker/walk_job_old``; 73 port registers left alone; 10 HB4xp67 made BUFx2; 48.5 GB peak with swap
+   * - ``slice-vt-swap-4``
+     - 137dc7e
+     - threshold voltage ECO on ``slice-skew-eco-1`` (16 min, then 3 min to apply)
+     - -24.8 before, -0.6 after
+     - -0.5 before, -0.0 after
+     - -10.2 SS, -7.8 TT, -10.7 FF after
+     - \-
+     - \-
+     - 91 swaps, 81 for setup and 10 for hold; 4 setup and 10 hold endpoints short of their margins (5 ps, 3 ps), the hold ones at the input port registers ``req_rx_data_q``, ``wb_rx_data_q`` and ``desc_data_q``
+   * - ``slice-final-10``
+     - 137dc7e
+     - fill, netlist, SPEF, SDC, GDS and views of ``slice-vt-swap-4``
+     - -0.6
+     - -0.0
+     - -10.2 SS, -7.8 TT, -10.7 FF
+     - \-
+     - \-
+     - 57% utilization in the stage's report
+   * - ``slice-signoff-10``
+     - 137dc7e
+     - ``signoff run -j 6 --only timing`` on ``slice-final-10``
+     - -0.98 (output ``rsp_tx_data[262]``), -0.46 (``u_walker/walk_job_old[62]``)
+     - \-
+     - -10.4 FF, -10.2 SS, -7.3 TT, ``req_rx_data[22]`` to ``req_rx_data_q[22]``; 7 endpoints at FF
+     - \-
+     - \-
+     - electrical, parasitics, corners, exceptions, constrained, clocks and sdc pass; slack fails on the figures here; 96 min, most of it in the constraint audit at SS
+   * - ``slice-last-eco-1``
+     - d1bf43e
+     - last timing ECO on ``slice-vt-swap-4``: 11 delay buffers ahead of data pins short of hold, 2 cells sized up on setup paths, incremental route, 12 threads (80 min)
+     - +0.4 chosen, -0.9 routed (output ``rsp_tx_data[262]``)
+     - -0.0
+     - +11.7 SS, +10.1 TT, +2.6 FF
+     - \-
+     - 0 after seven passes (1,072, 932, 926, 72, 1, 1, 0)
+     - 48.4 GB peak with swap; ``u_rsp_tx/_2554_`` INVx1 to INVx2 and ``u_walker/place15654`` BUFx2 to BUFx3, both SLVT; the resized inverter's new wires left its output 0.9 ps short, against 0.6 ps before
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,

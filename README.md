@@ -21,22 +21,27 @@ recorded in [runs/](runs/runs.rst).
 
 The RTL is frozen at cd19a67 (doc/plan.rst, "RTL freeze"), and the layouts
 of both levels are built from it. On it the bench meets every throughput
-and latency target in the table below. The partition's layout has been
-routed without violations and reads -35.9 ps of setup at SS after its ECO
-route (`slice-eco-route-8`), ahead of the threshold voltage ECO. Neither
-level has been signed off on this RTL, no layout of the top has been built
-from it, and the ECO of requirement 7 has not run on a routed partition.
+and latency target in the table below. The partition's layout is routed
+without violations and closed by three timing ECOs on its routed database:
+it meets hold at every corner and misses setup at SS by 0.9 ps at one
+output (`slice-last-eco-1`). Its sign-off run, the top's layout on its
+views, the top's sign-off and the ECO of requirement 7 on the routed
+partition have not run yet, so neither level is signed off on this RTL.
 The layouts of the first freeze's RTL (3d34dad), among them the
 partition's signed-off one (`slice-signoff-9`), are recorded in runs/ and
 no longer match the RTL.
 
-Both levels end their flow with a threshold voltage ECO on the routed
-database ([flow/vt_swap.tcl](flow/vt_swap.tcl),
-[flow/vt_apply.tcl](flow/vt_apply.tcl)). Rows named ECO in the runs
-record (`eco`, `eco_route`) are these repair stages of the flow, not the
-ECO of requirement 7, whose RTL and bench patch is in
-[eco/](eco/reflected_tag.patch) and whose script is described under
-"Reflected tag ECO" below.
+The partition's flow ends with three timing ECOs on the routed database:
+delay buffers on the clock pins of registers short of setup
+([flow/skew_eco.tcl](flow/skew_eco.tcl)), threshold voltage swaps
+([flow/vt_swap.tcl](flow/vt_swap.tcl), [flow/vt_apply.tcl](flow/vt_apply.tcl)),
+and delay buffers for the last hold misses with stronger drives on the
+last setup paths ([flow/last_eco.tcl](flow/last_eco.tcl)); the top's ends
+with the threshold voltage swaps. Rows named ECO in the runs record
+(`eco`, `eco_route`, `skew-eco`, `vt-swap`, `last-eco`) are these repair
+stages of the flow, not the ECO of requirement 7, whose RTL and bench
+patch is in [eco/](eco/reflected_tag.patch) and whose script is described
+under "Reflected tag ECO" below.
 Every miss stands in `signoff/pending` with its figure and cause.
 Figures name the run and commit that gave them.
 The SRAM has a typical view only, so figures through it are estimates.
@@ -62,14 +67,21 @@ The SRAM has a typical view only, so figures through it are estimates.
 | setup slack at SS after the ECO stage's repairs, partition (estimate) | 0 | -21.2 ps, 164 endpoints | slice-eco-11, cd19a67 |
 | detailed route violations, partition, ECO route | 0 | 0 after 8 passes, 2 h 13 min | slice-eco-route-8, cd19a67 |
 | setup and hold slack at SS after the ECO route, partition | 0 | -35.9 ps, TNS -1.2 ns; -24.5 ps | slice-eco-route-8, cd19a67 |
+| setup slack at SS after the clock skew ECO, partition | 0 | -25.6 ps, TNS -0.6 ns | slice-skew-eco-1, cd19a67 |
+| sign-off timing before the last ECO, partition (setup SS; hold FF) | 0 | -0.98 ps; -10.4 ps, 7 endpoints | slice-signoff-10 (--only timing), cd19a67 |
+| setup and hold slack after the last ECO, partition (setup SS; hold SS, TT, FF) | 0 | -0.9 ps at rsp_tx_data[262]; +11.7, +10.1, +2.6 ps | slice-last-eco-1, cd19a67 |
+| detailed route violations after the clock skew and last ECOs, partition | 0 | 0 and 0 | slice-skew-eco-1, slice-last-eco-1, cd19a67 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, cd19a67 |
 
 Targets of the layouts that no run of the frozen RTL has measured yet:
-setup and hold at sign-off at both levels, routing, DRC and LVS, slew, IR
-drop, power, port-register skew and clock-pin slew, flat timing across
-both levels (frozen and ECO), scan shift through every chain, the routed
-utilization and SLVT share, clock insertion and skew, and the ECO's
-instance change against its 2% limit.
+the partition's sign-off after its last ECO and the top's sign-off,
+routing, DRC and LVS at both levels, IR drop, power, the top's
+port-register skew and clock-pin slew, flat timing across both levels
+(frozen and ECO), scan shift through every chain, the routed utilization
+and SLVT share, clock insertion and skew, and the ECO's instance change
+against its 2% limit. The partition's slew, capacitance, port-register
+skew, clock-pin slew, constraint and exception checks passed in sign-off
+timing before its last ECO (`slice-signoff-10`).
 
 ### Outlines
 
@@ -80,18 +92,22 @@ freeze's final databases; the floorplans have not changed since).
 
 ## Open
 
-- The partition's layout of cd19a67 past its ECO route: the threshold
-  voltage ECO, the final stage, GDS and views, and a scripted ECO for what
-  the swaps leave. The worst path after the route, in the walker, loses
-  107 ps to clock skew (runs/slice_route.rst, "Route of the frozen RTL").
-  Then the top's
-  layout on the partition's views, `signoff run` at both levels, the
-  project's own checks (`make own-checks`), and the ECO of requirement 7
-  on the routed partition (`make eco-slice`, `eco-top`, `eco-signoff`,
-  `eco-flat-timing`). From sources to GDS the partition
-  takes about 3 h 30 min and its sign-off about 2 h 30 min, the top about
-  2 h 20 min and 1 h 15 min, so the whole runs over more than one working
-  session and depends on the build folder surviving between them.
+- The partition's layout of cd19a67 misses setup at SS by 0.9 ps at the
+  output `rsp_tx_data[262]` after its last ECO (runs/slice_route.rst,
+  "Timing ECOs on the routed partition"). Its sign-off run, the top's
+  layout on its views, `signoff run` on the top, the project's own checks
+  (`make own-checks`), and the ECO of requirement 7 on the routed
+  partition (`make eco-slice`, `eco-top`, `eco-signoff`,
+  `eco-flat-timing`) remain. From sources to GDS the partition takes
+  about 6 h with its timing ECOs and its sign-off about 2 h 30 min, most
+  of it the constraint audit; the top takes about 2 h 20 min and 1 h
+  15 min. The whole runs over more than one working session and depends
+  on the build folder surviving between them.
+- Each of the partition's incremental routes (clock skew and last ECO)
+  holds the whole partition at about 48 GB, above the machine's 47 GB of
+  memory, and needs a 16 GB swap file; a first pass leaves about 1,000
+  violations even for a dozen new cells, and clearing them takes
+  60 to 70 minutes.
 - The flow's stages before the threshold voltage ECO read the SDC before
   the parasitics, so the port budgets' reference register is chosen on
   clock arrivals without wires and those stages see the partition's
@@ -244,7 +260,7 @@ both levels, the same bench on the ECO's patched copy at both levels, the flow o
 --early` on both levels, the floorplan and scan check, and the coverage
 count. Other targets:
 
-    make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, cts, global_route, detail_route, eco, eco_route, route_repair, final
+    make synth LEVEL=sat_slice     # also floorplan, pdn, global_place, place, cts, global_route, detail_route, eco, eco_route, skew_eco, vt_swap, last_eco, route_repair, final
     make route LEVEL=sat_slice     # the partition to GDS with its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC)
     make gds LEVEL=sat_top         # the top to GDS, building the partition first
     make signoff                   # both levels to GDS, the ECO, signoff run on each, make own-checks and eco-flat-timing
