@@ -1598,14 +1598,22 @@ figure.
      - \-
      - 0 after seven passes (1,072, 932, 926, 72, 1, 1, 0)
      - 48.4 GB peak with swap; ``u_rsp_tx/_2554_`` INVx1 to INVx2 and ``u_walker/place15654`` BUFx2 to BUFx3, both SLVT; the resized inverter's new wires left its output 0.9 ps short, against 0.6 ps before
+   * - ``slice-final-11``
+     - d1bf43e
+     - fill, netlist, SPEF, SDC, GDS and views of ``slice-last-eco-1``, SDC read after the extracted parasitics
+     - +0.3
+     - 0.0
+     - +11.7 SS, +10.1 TT, +2.6 FF
+     - \-
+     - \-
+     - the worst setup at the output ``rsp_tx_data[262]``
 
 Records: `slice-synth <slice_synth.rst>`_, `slice-place <slice_place.rst>`_,
 `slice-cts <slice_cts.rst>`_, `slice-route <slice_route.rst>`_, `top-place <top_place.rst>`_, `bench <bench.rst>`_,
 `coverage <coverage.rst>`_, `top-route <top_route.rst>`_,
 `slice-reflected <slice_reflected.rst>`_. The placed layouts are
 ``sat_slice_place.png`` (from ``slice-place-10``) and ``sat_top_place.png``, and the routed partition
-is ``sat_slice_route.png`` (from ``slice-final-6``; drawn again from
-``slice-final-8``, it came out the same file) and the routed top ``sat_top_route.png`` (from
+is ``sat_slice_route.png`` (from ``slice-final-11``, the layout of cd19a67) and the routed top ``sat_top_route.png`` (from
 ``top-final-3``), all drawn by
 ``scripts/layout_picture.py`` with each unit in its own colour (``make
 pictures`` draws the placed ones; the routed ones take the final DEF).

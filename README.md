@@ -8,7 +8,7 @@ per packet in arrival order. It is built in ASAP7 at 937.5 MHz as a top
 level, `sat_top`, around four copies of one hardened partition, `sat_slice`,
 with 32 SRAM macros.
 
-![sat_slice after detailed routing, cells coloured by unit (layout of the first freeze's RTL)](runs/sat_slice_route.png)
+![sat_slice after detailed routing and its timing ECOs, cells coloured by unit (layout of cd19a67, slice-final-11)](runs/sat_slice_route.png)
 
 ![sat_top after detailed routing, the four slices in grey (layout of the first freeze's RTL)](runs/sat_top_route.png)
 
@@ -23,8 +23,9 @@ The RTL is frozen at cd19a67 (doc/plan.rst, "RTL freeze"), and the layouts
 of both levels are built from it. On it the bench meets every throughput
 and latency target in the table below. The partition's layout is routed
 without violations and closed by three timing ECOs on its routed database:
-it meets hold at every corner and misses setup at SS by 0.9 ps at one
-output (`slice-last-eco-1`). Its sign-off run, the top's layout on its
+its final stage reads +0.3 ps of setup at SS and +2.6 ps of hold at FF
+(`slice-final-11`), a margin smaller than the 0.4 ps by which sign-off
+read the same output below the flow before the last ECO. Its sign-off run, the top's layout on its
 views, the top's sign-off and the ECO of requirement 7 on the routed
 partition have not run yet, so neither level is signed off on this RTL.
 The layouts of the first freeze's RTL (3d34dad), among them the
@@ -69,7 +70,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | setup and hold slack at SS after the ECO route, partition | 0 | -35.9 ps, TNS -1.2 ns; -24.5 ps | slice-eco-route-8, cd19a67 |
 | setup slack at SS after the clock skew ECO, partition | 0 | -25.6 ps, TNS -0.6 ns | slice-skew-eco-1, cd19a67 |
 | sign-off timing before the last ECO, partition (setup SS; hold FF) | 0 | -0.98 ps; -10.4 ps, 7 endpoints | slice-signoff-10 (--only timing), cd19a67 |
-| setup and hold slack after the last ECO, partition (setup SS; hold SS, TT, FF) | 0 | -0.9 ps at rsp_tx_data[262]; +11.7, +10.1, +2.6 ps | slice-last-eco-1, cd19a67 |
+| setup and hold slack of the final partition, SDC read after the parasitics as sign-off reads it (setup SS; hold SS, TT, FF) | 0 | +0.3 ps; +11.7, +10.1, +2.6 ps | slice-final-11, cd19a67 |
 | detailed route violations after the clock skew and last ECOs, partition | 0 | 0 and 0 | slice-skew-eco-1, slice-last-eco-1, cd19a67 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, cd19a67 |
 
@@ -92,9 +93,10 @@ freeze's final databases; the floorplans have not changed since).
 
 ## Open
 
-- The partition's layout of cd19a67 misses setup at SS by 0.9 ps at the
-  output `rsp_tx_data[262]` after its last ECO (runs/slice_route.rst,
-  "Timing ECOs on the routed partition"). Its sign-off run, the top's
+- The partition's layout of cd19a67 keeps 0.3 ps of setup at SS at the
+  output `rsp_tx_data[262]` in its final stage (runs/slice_route.rst,
+  "Timing ECOs on the routed partition"), where sign-off read 0.4 ps less
+  than the flow before the last ECO. Its sign-off run, the top's
   layout on its views, `signoff run` on the top, the project's own checks
   (`make own-checks`), and the ECO of requirement 7 on the routed
   partition (`make eco-slice`, `eco-top`, `eco-signoff`,
