@@ -116,8 +116,10 @@ freeze's final databases; the floorplans have not changed since).
   outputs about 25 ps optimistic at SS. The ECO and the final stage read
   them first; changing the others would rebuild both levels.
 - Partition size: 96,099 cells at synthesis against the estimate of
-  26,000, and 53.7% of the core at global placement against the 52%
-  target (listed in `signoff/pending`). A larger outline changes the
+  26,000, 53.7% of the core at global placement against the 52%
+  target, and 86,458 cells at sign-off, buffers and ties aside, against
+  the limit of 78,000 (the sign-off run of `slice-final-11`'s layout, check
+  size); both are listed in `signoff/pending`. A larger outline changes the
   top's floorplan.
 - The top's rows in `signoff/pending` (slack, clocks, levels) give the
   figures of its last sign-off run (`top-signoff-5`), on a layout of the
