@@ -284,7 +284,14 @@ walked. A packet that fails keeps the changes of its earlier records, and
 nothing changes after its first failure. The rules of each record are
 checked in this order: ``tag_low``, kind, bundling, length, tag, unknown
 type, state. An INIT that misses while its home's record store is full is
-refused with ``no_record`` before any rule is checked.
+refused with ``no_record`` before any rule is checked. An INIT that misses
+takes a free record before its rules are checked. If it is refused, its
+write-back frees the record after its verdict. While the write-back channel
+is otherwise idle, the record is then free for an INIT whose
+descriptor is accepted after the refused INIT's verdict, and an INIT
+accepted earlier may find the store full. A slice sends write-backs and
+updates one at a time, lowest slot first, so under sustained write-back
+traffic the record comes free later, with no fixed bound.
 
 **Tag rule.** The expected tag is ``L`` for an inbound packet and ``R`` for
 an outbound one. An INIT must carry tag 0. An ABORT or SHUTDOWN COMPLETE

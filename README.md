@@ -155,6 +155,12 @@ freeze's final databases; the floorplans have not changed since).
 - The interface's figures for index updates (64 cycles after the verdict)
   and for a freed record (320 cycles after the teardown's verdict) rest on
   scratch runs and on reading the RTL, not on a bound that a test holds.
+  A slice sends write-backs lowest slot first, so under sustained
+  write-back traffic a freeing write-back can wait longer than the 320
+  cycles allow for; this was found by reading the RTL and has not been run.
+  The bench holds an INIT into a nearly full home for 136 cycles after a
+  refused INIT's verdict, which its traffic meets without loading the
+  write-back channel.
   Whether a packet accepted 64 cycles after a verdict can miss one of its
   updates has not been checked.
 - The workload run prints its rate figures but does not fail on them, so
