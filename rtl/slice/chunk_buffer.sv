@@ -107,7 +107,6 @@ module chunk_buffer #(
     logic [1:0]             head_bank;
     logic [3:0]             window_valid;
     logic [95:0]            window [4];
-    logic [95:0]            shifted [4];
     logic [3:0]             shifted_valid;
     logic [3:0]             filled_valid;
     logic [3:0]             window_load;
@@ -122,28 +121,38 @@ module chunk_buffer #(
     assign popped    = 3'(head_extra) + 3'd1;
 
     // Place j after the pop holds record taken + popped + j, from the window while it is there,
-    // else from its bank, whose next record it is
+    // else from its bank, whose next record it is. An empty place fills from bank head_bank + j.
+    // Both sources are picked one-hot from early selects, and head_attempt picks between them last.
+    logic [3:1] window_select [4];
+    logic [3:0] bank_select [4];
+    logic [3:0] fill_select [4];
+
     always_comb begin
         shift_read = 4'd0;
         fill_read  = 4'd0;
         for (int j = 0; j < 4; j++) begin
             logic [2:0] source;
             logic [1:0] bank;
+            logic [1:0] fill_bank;
+            logic       kept;
             source           = 3'(j) + popped;
             bank             = head_bank + source[1:0];
-            shifted[j]       = bank_output[bank];
+            fill_bank        = head_bank + 2'(j);
+            kept             = source <= 3'd3 && window_valid[source[1:0]];
             shifted_valid[j] = COUNT_WIDTH'(source) < stored;
             for (int k = 1; k < 4; k++) begin
-                if (source == 3'(k) && window_valid[k]) begin
-                    shifted[j] = window[k];
-                end
+                window_select[j][k] = source == 3'(k) && window_valid[k];
             end
-            if ((source > 3'd3 || !window_valid[source[1:0]]) && shifted_valid[j]) begin
+            for (int b = 0; b < 4; b++) begin
+                bank_select[j][b] = !kept && bank == 2'(b);
+                fill_select[j][b] = fill_bank == 2'(b);
+            end
+            if (!kept && shifted_valid[j]) begin
                 shift_read[bank] = 1'b1;
             end
             filled_valid[j] = window_valid[j] || COUNT_WIDTH'(j) < stored;
             if (!window_valid[j] && COUNT_WIDTH'(j) < stored) begin
-                fill_read[head_bank + 2'(j)] = 1'b1;
+                fill_read[fill_bank] = 1'b1;
             end
             window_load[j] = head_attempt ? head_pop : !window_valid[j] && COUNT_WIDTH'(j) < stored;
         end
@@ -161,14 +170,32 @@ module chunk_buffer #(
         );
 
         // Held in the generate block: as an unpacked array written from four clocks, the window
-        // was taken by synthesis for a memory
-        logic [95:0] record;
+        // was taken by synthesis for a memory. It is held inverted because the library's flops
+        // have only an inverted output, which then drives the walker without an inverter.
+        logic [95:0] record_inverted;
 
-        always_ff @(posedge window_clock) begin
-            record <= head_attempt ? shifted[j] : bank_output[head_bank + 2'(j)];
+        // Both sources are kept as nets: merged into one select, synthesis moved the late
+        // head_attempt ahead of the AND-OR levels.
+        (* keep *) logic [95:0] shifted;
+        (* keep *) logic [95:0] filled;
+
+        always_comb begin
+            shifted = 96'd0;
+            filled  = 96'd0;
+            for (int k = j + 1; k < 4; k++) begin
+                shifted = shifted | (window[k] & {96{window_select[j][k]}});
+            end
+            for (int b = 0; b < 4; b++) begin
+                shifted = shifted | (bank_output[b] & {96{bank_select[j][b]}});
+                filled  = filled | (bank_output[b] & {96{fill_select[j][b]}});
+            end
         end
 
-        assign window[j] = record;
+        always_ff @(posedge window_clock) begin
+            record_inverted <= ~(head_attempt ? shifted : filled);
+        end
+
+        assign window[j] = ~record_inverted;
     end
 
     // One ring a bank, advanced when the bank gives the window a record. Reset also opens the
