@@ -174,25 +174,46 @@ module chunk_buffer #(
         // have only an inverted output, which then drives the walker without an inverter.
         logic [95:0] record_inverted;
 
-        // Both sources are kept as nets: merged into one select, synthesis moved the late
-        // head_attempt ahead of the AND-OR levels.
-        (* keep *) logic [95:0] shifted;
-        (* keep *) logic [95:0] filled;
+        if (j == 0) begin : g_head
+            // The walker attempts only while the head is valid, and an empty head place loads only
+            // from its fill. The head place therefore picks its source by its own valid bit, which
+            // is early, and head_attempt stays out of its data.
+            logic [95:0] loaded;
 
-        always_comb begin
-            shifted = 96'd0;
-            filled  = 96'd0;
-            for (int k = j + 1; k < 4; k++) begin
-                shifted = shifted | (window[k] & {96{window_select[j][k]}});
+            always_comb begin
+                loaded = 96'd0;
+                for (int k = 1; k < 4; k++) begin
+                    loaded = loaded | (window[k] & {96{window_valid[0] && window_select[0][k]}});
+                end
+                for (int b = 0; b < 4; b++) begin
+                    loaded = loaded | (bank_output[b] & {96{window_valid[0] ? bank_select[0][b] : fill_select[0][b]}});
+                end
             end
-            for (int b = 0; b < 4; b++) begin
-                shifted = shifted | (bank_output[b] & {96{bank_select[j][b]}});
-                filled  = filled | (bank_output[b] & {96{fill_select[j][b]}});
-            end
-        end
 
-        always_ff @(posedge window_clock) begin
-            record_inverted <= ~(head_attempt ? shifted : filled);
+            always_ff @(posedge window_clock) begin
+                record_inverted <= ~loaded;
+            end
+        end else begin : g_ahead
+            // Both sources are kept as nets: merged into one select, synthesis moved the late
+            // head_attempt ahead of the AND-OR levels.
+            (* keep *) logic [95:0] shifted;
+            (* keep *) logic [95:0] filled;
+
+            always_comb begin
+                shifted = 96'd0;
+                filled  = 96'd0;
+                for (int k = j + 1; k < 4; k++) begin
+                    shifted = shifted | (window[k] & {96{window_select[j][k]}});
+                end
+                for (int b = 0; b < 4; b++) begin
+                    shifted = shifted | (bank_output[b] & {96{bank_select[j][b]}});
+                    filled  = filled | (bank_output[b] & {96{fill_select[j][b]}});
+                end
+            end
+
+            always_ff @(posedge window_clock) begin
+                record_inverted <= ~(head_attempt ? shifted : filled);
+            end
         end
 
         assign window[j] = ~record_inverted;
