@@ -15,37 +15,31 @@ module tx_holding #(
     input  logic             tx_ready
 );
 
-    // tx_ready may only gate the tx flop, so the source learns one cycle later, from registered
-    // copies, whether its offer was taken. Until then the offer waits in the holding register.
-    logic             offered;
-    logic             tx_valid_last;
-    logic             tx_ready_last;
-    logic             taken;
+    // tx_ready may only reach flops, so the source learns one cycle later, from the live flag,
+    // that its offer was not taken. Until then the offer waits in the holding register.
     logic             live;
     logic             offer_valid;
-    logic [WIDTH-1:0] offer_data;
+    logic             load;
+    logic             load_held;
+    logic             load_source;
     logic [WIDTH-1:0] held_data;
     logic             held_clock;
 
-    assign taken        = offered && (!tx_valid_last || tx_ready_last);
-    assign live         = offered && !taken;
     assign source_ready = !live;
     assign offer_valid  = live || source_valid;
-    assign offer_data   = live ? held_data : source_data;
+    assign load         = !tx_valid || tx_ready;
+    assign load_held    = load && live;
+    assign load_source  = load && !live;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            tx_valid      <= 1'b0;
-            offered       <= 1'b0;
-            tx_valid_last <= 1'b0;
-            tx_ready_last <= 1'b0;
+            tx_valid <= 1'b0;
+            live     <= 1'b0;
         end else begin
-            if (!tx_valid || tx_ready) begin
+            if (load) begin
                 tx_valid <= offer_valid;
             end
-            offered       <= offer_valid;
-            tx_valid_last <= tx_valid;
-            tx_ready_last <= tx_ready;
+            live <= offer_valid && !load;
         end
     end
 
@@ -67,11 +61,11 @@ module tx_holding #(
     // TRANSMIT REGISTER
     // A plain enable, not a clock gate: tx_ready comes from the arbiter in the same cycle, and a
     // gate's enable is due a clock-tree branch earlier than a flop's data. With tx_valid low the
-    // register loads a word that nobody reads.
+    // register loads a word that nobody reads. The three one-hot terms map to one gate a bit.
     always_ff @(posedge clk) begin
-        if (!tx_valid || tx_ready) begin
-            tx_data <= offer_data;
-        end
+        tx_data <= (held_data & {WIDTH{load_held}})
+                   | (source_data & {WIDTH{load_source}})
+                   | (tx_data & {WIDTH{!load}});
     end
 
 endmodule
