@@ -131,15 +131,22 @@ module sat_slice (
     logic [25:0] fetch_data;
     logic [25:0] fetch_entry [4];
     logic [1:0]  fetch_head;
+    logic [3:0]  fetch_head_select;
     logic [2:0]  fetch_count;
-    logic        fetch_store;
     logic        fetch_pop;
+    logic [3:0]  fetch_entry_clock;
+    logic [25:0] fetch_head_data;
 
     assign fetch_valid = fetch_count != 3'd0 || req_rx_valid_q;
-    assign fetch_data  = fetch_count != 3'd0 ? fetch_entry[fetch_head] : req_rx_data_q;
+    assign fetch_data  = fetch_count != 3'd0 ? fetch_head_data : req_rx_data_q;
     assign fetch_pop   = fetch_valid && fetch_ready;
-    // An arrival is stored unless it passes straight through an empty queue
-    assign fetch_store = req_rx_valid_q && !(fetch_count == 3'd0 && fetch_ready);
+
+    always_comb begin
+        fetch_head_data = 26'd0;
+        for (int k = 0; k < 4; k++) begin
+            fetch_head_data = fetch_head_data | (fetch_entry[k] & {26{fetch_head_select[k]}});
+        end
+    end
 
     // The home's ready arrives late, so it selects between counts formed ahead of it
     logic [2:0] fetch_count_taken;
@@ -150,20 +157,37 @@ module sat_slice (
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            fetch_head    <= 2'd0;
-            fetch_count   <= 3'd0;
-            req_rx_credit <= 1'b0;
+            fetch_head        <= 2'd0;
+            fetch_head_select <= 4'd1;
+            fetch_count       <= 3'd0;
+            req_rx_credit     <= 1'b0;
         end else begin
             fetch_head    <= fetch_head + 2'(fetch_ready && fetch_count != 3'd0);
             fetch_count   <= fetch_ready ? fetch_count_taken : fetch_count_kept;
             req_rx_credit <= fetch_pop;
+            if (fetch_ready && fetch_count != 3'd0) begin
+                fetch_head_select <= {fetch_head_select[2:0], fetch_head_select[3]};
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fetch_store) begin
-            fetch_entry[fetch_head + fetch_count[1:0]] <= req_rx_data_q;
+    // Every arrival is written, also one that passes straight through an empty queue, so that the
+    // late ready stays off the gates. That entry lies outside the count and is not read.
+    for (genvar k = 0; k < 4; k++) begin : g_fetch_entry
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (req_rx_valid_q && fetch_head + fetch_count[1:0] == 2'(k)),
+            .scan_en   (scan_en),
+            .gated_clk (fetch_entry_clock[k])
+        );
+
+        logic [25:0] request;
+
+        always_ff @(posedge fetch_entry_clock[k]) begin
+            request <= req_rx_data_q;
         end
+
+        assign fetch_entry[k] = request;
     end
 
     // WRITE-BACK RECEIVE QUEUE
@@ -173,7 +197,6 @@ module sat_slice (
     logic [276:0] wb_entry [4];
     logic [1:0]   wb_head;
     logic [2:0]   wb_count;
-    logic         wb_store;
     logic         wb_pop;
     logic [3:0]   wb_entry_clock;
     logic [3:0]   wb_head_select;
@@ -187,7 +210,6 @@ module sat_slice (
     assign wb_rx_out_valid = wb_count != 3'd0 || wb_rx_valid_q;
     assign wb_rx_out_data  = wb_count != 3'd0 ? wb_head_data : wb_rx_data_q;
     assign wb_pop          = wb_rx_out_valid && wb_rx_out_ready;
-    assign wb_store        = wb_rx_valid_q && !(wb_count == 3'd0 && wb_rx_out_ready);
 
     always_comb begin
         wb_head_data = 277'd0;
@@ -223,10 +245,11 @@ module sat_slice (
         end
     end
 
+    // Written on every arrival, as the fetch queue's entries are
     for (genvar k = 0; k < 4; k++) begin : g_wb_entry
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (wb_store && wb_head + wb_count[1:0] == 2'(k)),
+            .enable    (wb_rx_valid_q && wb_head + wb_count[1:0] == 2'(k)),
             .scan_en   (scan_en),
             .gated_clk (wb_entry_clock[k])
         );
