@@ -112,6 +112,7 @@ module addr_sequencer (
 
     always_ff @(posedge scrub_clock) begin
         scrub_fields <= hold_grant_record[253:PAIR_LOW];
+        scrub_lease  <= hold_grant_lease;
     end
 
     always_ff @(posedge clk) begin
@@ -160,13 +161,17 @@ module addr_sequencer (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (scrub_ready) begin
-            scrub_record_index <= scrub_index;
-        end
-        if (scrub_grant) begin
-            scrub_lease <= hold_grant_lease;
-        end
+    logic index_clock;
+
+    clock_gate u_index_gate (
+        .clk       (clk),
+        .enable    (scrub_ready),
+        .scan_en   (scan_en),
+        .gated_clk (index_clock)
+    );
+
+    always_ff @(posedge index_clock) begin
+        scrub_record_index <= scrub_index;
     end
 
     // JOB INTAKE
@@ -204,7 +209,15 @@ module addr_sequencer (
     );
 
     always_ff @(posedge old_clock) begin
-        old_fields <= start_scrub ? scrub_fields : job_old_record[253:PAIR_LOW];
+        if (start_scrub) begin
+            old_fields   <= scrub_fields;
+            engine_kind  <= KIND_TEARDOWN;
+            engine_assoc <= {cfg_slice_id, scrub_record_index};
+        end else begin
+            old_fields   <= job_old_record[253:PAIR_LOW];
+            engine_kind  <= job_handshake ? KIND_HANDSHAKE : job_kind;
+            engine_assoc <= job_assoc;
+        end
     end
 
     // A change walked into state INIT_ACK is an INIT ACK's, since no other chunk changes handles there
@@ -217,17 +230,7 @@ module addr_sequencer (
         new_fields        <= job_new_record[253:PAIR_LOW];
         engine_local_tag  <= job_remote_init ? job_new_record[63:32] : job_new_record[31:0];
         engine_remote_tag <= job_new_record[63:32];
-    end
-
-    always_ff @(posedge clk) begin
-        if (start_job) begin
-            engine_kind  <= job_handshake ? KIND_HANDSHAKE : job_kind;
-            engine_assoc <= job_assoc;
-            engine_slot  <= job_slot;
-        end else if (start_scrub) begin
-            engine_kind  <= KIND_TEARDOWN;
-            engine_assoc <= {cfg_slice_id, scrub_record_index};
-        end
+        engine_slot       <= job_slot;
     end
 
     assign job_done_slot = engine_slot;
@@ -303,7 +306,12 @@ module addr_sequencer (
     // UPDATE SENDING
     logic [15:0]  send_mask;
     logic [15:0]  outstanding;
+    logic [15:0]  pick_select;
     logic [3:0]   pick;
+    logic [3:0]   old_remote_pick;
+    logic [3:0]   new_remote_pick;
+    logic [1:0]   old_local_pick;
+    logic [1:0]   new_local_pick;
     logic         send_load;
     logic         send_insert;
     logic [19:0]  pair_remote;
@@ -318,21 +326,48 @@ module addr_sequencer (
     logic [7:0]   confirm_pairs;
     logic [1:0]   insert_flavor;
 
-    // Updates 0 to 7 delete old pairs, 8 to 15 insert new pairs (remote handle p[2:1], local p[0])
+    // Updates 0 to 7 delete old pairs, 8 to 15 insert new pairs (remote handle p[2:1], local p[0]).
+    // The lowest pending update goes first, picked one-hot.
+    always_comb begin
+        logic lower;
+
+        lower = 1'b0;
+        for (int p = 0; p < 16; p++) begin
+            pick_select[p] = send_mask[p] && !lower;
+            lower           = lower || send_mask[p];
+        end
+    end
+
     always_comb begin
         pick = 4'd0;
-        for (int p = 15; p >= 0; p--) begin
-            if (send_mask[p]) begin
-                pick = 4'(p);
-            end
+        for (int p = 0; p < 16; p++) begin
+            pick = pick | (4'(p) & {4{pick_select[p]}});
+        end
+        for (int r = 0; r < 4; r++) begin
+            old_remote_pick[r] = pick_select[2*r] || pick_select[2*r + 1];
+            new_remote_pick[r] = pick_select[8 + 2*r] || pick_select[9 + 2*r];
+        end
+        for (int l = 0; l < 2; l++) begin
+            old_local_pick[l] = pick_select[l] || pick_select[2 + l] || pick_select[4 + l] || pick_select[6 + l];
+            new_local_pick[l] = pick_select[8 + l] || pick_select[10 + l] || pick_select[12 + l] || pick_select[14 + l];
+        end
+    end
+
+    // With nothing pending the pair fields read as zero, and no update is loaded
+    always_comb begin
+        pair_remote = 20'd0;
+        for (int r = 0; r < 4; r++) begin
+            pair_remote = pair_remote | (old_remote[r] & {20{old_remote_pick[r]}}) | (new_remote[r] & {20{new_remote_pick[r]}});
+        end
+        pair_local = 20'd0;
+        for (int l = 0; l < 2; l++) begin
+            pair_local = pair_local | (old_local[l] & {20{old_local_pick[l]}}) | (new_local[l] & {20{new_local_pick[l]}});
         end
     end
 
     assign send_load    = engine_phase == ENGINE_SEND && send_mask != 16'd0 && (!seq_update_valid || seq_update_ready);
-    assign send_insert  = pick[3];
-    assign send_confirm = send_insert && confirm_pairs[pick[2:0]];
-    assign pair_remote  = send_insert ? new_remote[pick[2:1]] : old_remote[pick[2:1]];
-    assign pair_local   = send_insert ? new_local[pick[0]] : old_local[pick[0]];
+    assign send_insert  = |pick_select[15:8];
+    assign send_confirm = |(pick_select[15:8] & confirm_pairs);
     assign pair_ports   = send_insert ? new_fields[31:0] : old_fields[31:0];
     assign pair_key     = {pair_remote, pair_local, pair_ports[15:0], pair_ports[31:16]};
     assign padded_key   = {8'd0, pair_key};
@@ -359,16 +394,20 @@ module addr_sequencer (
 
     // Bit 3 is a constant of the update's format, driven outside the register, so that no register
     // of the RTL is one that synthesis replaces by a constant. Update id bit 4 marks a confirm.
+    // The register holds the update inverted: the library's flops have an inverted output only,
+    // so the port then needs no inverter on each bit.
+    logic [166:0] update_inverted;
+
     always_ff @(posedge update_clock) begin
-        seq_update_data[167:101] <= {engine_remote_tag, engine_local_tag, insert_flavor, send_confirm};
-        seq_update_data[100:4]   <= {pick, cfg_slice_id, engine_assoc, pair_hash[7:0], pair_key};
-        seq_update_data[2:0]     <= {!send_insert, pair_hash[9:8]};
+        update_inverted <= ~{engine_remote_tag, engine_local_tag, insert_flavor, send_confirm,
+                             pick, cfg_slice_id, engine_assoc, pair_hash[7:0], pair_key,
+                             !send_insert, pair_hash[9:8]};
     end
 
-    assign seq_update_data[3] = 1'b1;
+    assign seq_update_data = {~update_inverted[166:3], 1'b1, ~update_inverted[2:0]};
 
     // A confirm changes no owner and is not waited for, so its answer is dropped
-    assign sent_bit     = send_load ? 16'd1 << pick : 16'd0;
+    assign sent_bit     = send_load ? pick_select : 16'd0;
     assign answered_bit = seq_answer_valid && !seq_answer_data[9] ? 16'd1 << seq_answer_data[8:5] : 16'd0;
     assign engine_done  = engine_phase == ENGINE_SEND && send_mask == 16'd0 && !seq_update_valid && outstanding == 16'd0;
 
@@ -378,7 +417,6 @@ module addr_sequencer (
             engine_scrub     <= 1'b0;
             send_mask        <= 16'd0;
             outstanding      <= 16'd0;
-            confirm_pairs    <= 8'd0;
             seq_update_valid <= 1'b0;
             job_done_valid   <= 1'b0;
         end else begin
@@ -390,9 +428,8 @@ module addr_sequencer (
                     end
                 end
                 ENGINE_COMPARE: begin
-                    engine_phase  <= ENGINE_SEND;
-                    send_mask     <= {insert_pairs, delete_pairs};
-                    confirm_pairs <= engine_kind == KIND_HANDSHAKE ? kept_pairs : 8'd0;
+                    engine_phase <= ENGINE_SEND;
+                    send_mask    <= {insert_pairs, delete_pairs};
                 end
                 default: begin
                     if (engine_done) begin
@@ -409,6 +446,20 @@ module addr_sequencer (
             outstanding    <= (outstanding | (send_confirm ? 16'd0 : sent_bit)) & ~answered_bit;
             job_done_valid <= engine_done && !engine_scrub;
         end
+    end
+
+    // Loaded for the send phase, which alone reads it
+    logic confirm_clock;
+
+    clock_gate u_confirm_gate (
+        .clk       (clk),
+        .enable    (engine_phase == ENGINE_COMPARE),
+        .scan_en   (scan_en),
+        .gated_clk (confirm_clock)
+    );
+
+    always_ff @(posedge confirm_clock) begin
+        confirm_pairs <= engine_kind == KIND_HANDSHAKE ? kept_pairs : 8'd0;
     end
 
     // UPDATE EVENTS
