@@ -5,7 +5,7 @@ module index_unit (
     input  logic         scan_en,
 
     input  logic         desc_valid,
-    input  logic [126:0] desc_data,
+    input  logic [126:0] desc_inverted,
     output logic         desc_credit,
 
     output logic         lookup_valid,
@@ -63,13 +63,15 @@ module index_unit (
             .gated_clk (descriptor_clock[i])
         );
 
-        logic [126:0] descriptor;
+        // The descriptor arrives inverted and is held so. The library's flops have an inverted
+        // output only, so neither the port flop nor the queue's read needs an inverter per bit.
+        logic [126:0] descriptor_inverted;
 
         always_ff @(posedge descriptor_clock[i]) begin
-            descriptor <= desc_data;
+            descriptor_inverted <= desc_inverted;
         end
 
-        assign descriptor_entry[i] = descriptor;
+        assign descriptor_entry[i] = ~descriptor_inverted;
     end
 
     assign lookup_pop = lookup_valid && lookup_ready;
@@ -122,7 +124,7 @@ module index_unit (
     assign update_waiting = update_write != update_read;
     assign update_full    = update_write == {~update_read[1], update_read[0]};
     assign update_ready   = sweep_done && !update_full;
-    assign update_head    = update_entry[update_read[0]];
+    assign update_head    = (update_entry[0] & {165{!update_read[0]}}) | (update_entry[1] & {165{update_read[0]}});
 
     // Kind bit 3 is set in every update, so only bit 2 (delete) is kept
     for (genvar i = 0; i < 2; i++) begin : g_update
@@ -158,7 +160,6 @@ module index_unit (
     logic        issue_update;
     logic        issue_lookup;
     logic        from_queue;
-    logic [79:0] lookup_fields;
     logic [7:0]  issue_set;
     logic [7:0]  address;
     logic [3:0]  way_write;
@@ -172,20 +173,30 @@ module index_unit (
     assign from_queue   = issue_pointer != write_pointer;
     assign issue_lookup = sweep_done && (from_queue || desc_valid) && !decide_update && !issue_update && !squash;
 
-    logic [7:0] issue_select;
+    // Issue read, one-hot over the queued descriptors, the arriving one and the two updates
+    logic [7:0]  pick_queue;
+    logic        pick_arrival;
+    logic [1:0]  pick_update;
+    logic [71:0] issue_key;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
-            issue_select[i] = issue_pointer[2:0] == 3'(i);
+            pick_queue[i] = !issue_update && from_queue && issue_pointer[2:0] == 3'(i);
         end
-        if (from_queue) begin
-            lookup_fields = 80'd0;
-            for (int i = 0; i < 8; i++) begin
-                lookup_fields = lookup_fields
-                                | ({descriptor_entry[i][126:119], descriptor_entry[i][71:0]} & {80{issue_select[i]}});
-            end
-        end else begin
-            lookup_fields = {desc_data[126:119], desc_data[71:0]};
+        pick_arrival = !issue_update && !from_queue;
+        for (int j = 0; j < 2; j++) begin
+            pick_update[j] = issue_update && update_read[0] == 1'(j);
+        end
+
+        issue_key = ~desc_inverted[71:0] & {72{pick_arrival}};
+        issue_set = ~desc_inverted[126:119] & {8{pick_arrival}};
+        for (int i = 0; i < 8; i++) begin
+            issue_key = issue_key | (descriptor_entry[i][71:0] & {72{pick_queue[i]}});
+            issue_set = issue_set | (descriptor_entry[i][126:119] & {8{pick_queue[i]}});
+        end
+        for (int j = 0; j < 2; j++) begin
+            issue_key = issue_key | (update_entry[j][72:1] & {72{pick_update[j]}});
+            issue_set = issue_set | (update_entry[j][80:73] & {8{pick_update[j]}});
         end
     end
 
@@ -208,10 +219,10 @@ module index_unit (
     // INDEX WAYS
     logic [127:0] read_data [4];
 
-    assign issue_set = issue_update ? update_head[80:73] : lookup_fields[79:72];
     assign address   = decide_update ? decide_set : (sweep_done ? issue_set : sweep_set);
-    assign write_data = (decide_update && !decide_delete) ? {1'b1, decide_key, decide_assoc, decide_open, 11'd0, decide_tag}
-                                                          : 128'd0;
+    // A delete and the sweep clear the valid bit alone, since no other field of an invalid entry
+    // is read
+    assign write_data = {decide_update && !decide_delete, decide_key, decide_assoc, decide_open, 11'd0, decide_tag};
 
     // The update in the decide stage owns the macros for its write cycle
     for (genvar w = 0; w < 4; w++) begin : g_enable
@@ -282,11 +293,7 @@ module index_unit (
     end
 
     always_ff @(posedge clk) begin
-        if (issue_update) begin
-            match_key <= update_head[72:1];
-        end else begin
-            match_key <= lookup_fields[71:0];
-        end
+        match_key       <= issue_key;
         match_set       <= issue_set;
         match_delete    <= update_head[0];
         match_open      <= update_head[99] && !update_head[100];
@@ -343,6 +350,15 @@ module index_unit (
     logic        decide_follow_key;
     logic        decide_follow_owner;
     logic        decide_follow_tag;
+    logic [31:0] decide_tag_inverted;
+    logic [71:0] decide_key_inverted;
+    logic [10:0] decide_assoc_inverted;
+
+    // The fields that the macros' write data takes are held inverted, so that the flops' inverted
+    // outputs drive the macros directly
+    assign decide_tag   = ~decide_tag_inverted;
+    assign decide_key   = ~decide_key_inverted;
+    assign decide_assoc = ~decide_assoc_inverted;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -355,22 +371,22 @@ module index_unit (
     end
 
     always_ff @(posedge clk) begin
-        decide_delete       <= match_delete;
-        decide_open         <= match_open;
-        decide_claim        <= match_claim;
-        decide_confirm      <= match_confirm;
-        decide_tag          <= match_tag;
-        decide_key          <= match_key;
-        decide_set          <= match_set;
-        decide_assoc        <= match_assoc;
-        decide_source       <= match_source;
-        decide_id           <= match_id;
-        decide_pointer      <= match_pointer;
-        decide_owner_way    <= owner_equal;
-        decide_follow       <= follow;
-        decide_follow_key   <= follow_key;
-        decide_follow_owner <= follow_owner;
-        decide_follow_tag   <= follow_tag;
+        decide_delete         <= match_delete;
+        decide_open           <= match_open;
+        decide_claim          <= match_claim;
+        decide_confirm        <= match_confirm;
+        decide_tag_inverted   <= ~match_tag;
+        decide_key_inverted   <= ~match_key;
+        decide_set            <= match_set;
+        decide_assoc_inverted <= ~match_assoc;
+        decide_source         <= match_source;
+        decide_id             <= match_id;
+        decide_pointer        <= match_pointer;
+        decide_owner_way      <= owner_equal;
+        decide_follow         <= follow;
+        decide_follow_key     <= follow_key;
+        decide_follow_owner   <= follow_owner;
+        decide_follow_tag     <= follow_tag;
         for (int w = 0; w < 4; w++) begin
             decide_partial[w]           <= partial_equal[w];
             decide_tag_partial[w]       <= tag_partial[w];
@@ -477,9 +493,10 @@ module index_unit (
 
     // LOOKUP RESULTS
     // While no result is valid a pop and no pop give the same next state, so lookup_ready selects
-    // between the two directly.
+    // between the two directly. The head result is held inverted, as the answer is below, so that
+    // the flops' inverted outputs drive the ports.
     logic [1:0]  result_valid;
-    logic [11:0] result_first;
+    logic [11:0] result_first_inverted;
     logic [11:0] result_second;
     logic [11:0] result_new;
     logic        result_push;
@@ -491,8 +508,8 @@ module index_unit (
     assign result_push  = decide_lookup && !result_full;
     assign result_new   = {hit, hit_assoc};
     assign lookup_valid = result_valid[0];
-    assign lookup_hit   = result_first[11];
-    assign lookup_assoc = result_first[10:0];
+    assign lookup_hit   = !result_first_inverted[11];
+    assign lookup_assoc = ~result_first_inverted[10:0];
 
     assign result_valid_popped = {1'b0, result_valid[1] || result_push};
     assign result_valid_kept   = result_push ? {result_valid[0], 1'b1} : result_valid;
@@ -516,23 +533,31 @@ module index_unit (
     );
 
     always_ff @(posedge result_head_clock) begin
-        result_first <= result_head_next;
+        result_first_inverted <= ~result_head_next;
     end
 
-    always_ff @(posedge clk) begin
-        if (!result_valid[1]) begin
-            result_second <= result_new;
-        end
+    logic result_second_clock;
+
+    clock_gate u_second_gate (
+        .clk       (clk),
+        .enable    (!result_valid[1]),
+        .scan_en   (scan_en),
+        .gated_clk (result_second_clock)
+    );
+
+    always_ff @(posedge result_second_clock) begin
+        result_second <= result_new;
     end
 
     // UPDATE ANSWERS
     logic [1:0] answer_held;
-    logic [9:0] answer_entry [2];
+    logic [9:0] answer_first_inverted;
+    logic [9:0] answer_second;
     logic       answer_pop;
 
     assign answer_pop   = answer_valid && answer_ready;
     assign answer_valid = answer_held[0];
-    assign answer_data  = answer_entry[0];
+    assign answer_data  = ~answer_first_inverted;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -548,15 +573,28 @@ module index_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (answer_pop) begin
-            answer_entry[0] <= answer_held[1] ? answer_entry[1] : {decide_id, status, decide_source};
-        end else if (!answer_held[0]) begin
-            answer_entry[0] <= {decide_id, status, decide_source};
-        end
-        if (!answer_held[1]) begin
-            answer_entry[1] <= {decide_id, status, decide_source};
-        end
+    logic [1:0] answer_clock;
+
+    clock_gate u_first_answer_gate (
+        .clk       (clk),
+        .enable    (answer_pop || !answer_held[0]),
+        .scan_en   (scan_en),
+        .gated_clk (answer_clock[0])
+    );
+
+    clock_gate u_second_answer_gate (
+        .clk       (clk),
+        .enable    (!answer_held[1]),
+        .scan_en   (scan_en),
+        .gated_clk (answer_clock[1])
+    );
+
+    always_ff @(posedge answer_clock[0]) begin
+        answer_first_inverted <= ~(answer_pop && answer_held[1] ? answer_second : {decide_id, status, decide_source});
+    end
+
+    always_ff @(posedge answer_clock[1]) begin
+        answer_second <= {decide_id, status, decide_source};
     end
 
 endmodule

@@ -290,7 +290,7 @@ module sat_slice (
         .rst_n          (reset_n),
         .scan_en        (scan_en),
         .desc_valid     (desc_valid_q),
-        .desc_data      (desc_data_q),
+        .desc_inverted  (~desc_data_q),
         .desc_credit    (desc_credit),
         .lookup_valid   (lookup_valid),
         .lookup_ready   (lookup_ready),
