@@ -22,14 +22,13 @@ module tx_holding #(
     logic             load;
     logic             load_held;
     logic             load_source;
+    logic             load_none;
     logic [WIDTH-1:0] held_data;
     logic             held_clock;
 
     assign source_ready = !live;
     assign offer_valid  = live || source_valid;
     assign load         = !tx_valid || tx_ready;
-    assign load_held    = load && live;
-    assign load_source  = load && !live;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -62,10 +61,16 @@ module tx_holding #(
     // A plain enable, not a clock gate: tx_ready comes from the arbiter in the same cycle, and a
     // gate's enable is due a clock-tree branch earlier than a flop's data. With tx_valid low the
     // register loads a word that nobody reads. The three one-hot terms map to one gate a bit.
+    // An offer is live only while tx_valid is high, so each term's select is written with
+    // tx_ready in one gate, and no select is formed from another.
+    assign load_held   = live && tx_ready;
+    assign load_source = !tx_valid || !live && tx_ready;
+    assign load_none   = tx_valid && !tx_ready;
+
     always_ff @(posedge clk) begin
         tx_data <= (held_data & {WIDTH{load_held}})
                    | (source_data & {WIDTH{load_source}})
-                   | (tx_data & {WIDTH{!load}});
+                   | (tx_data & {WIDTH{load_none}});
     end
 
 endmodule
