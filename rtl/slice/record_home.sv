@@ -1163,17 +1163,40 @@ module record_home (
         end
     end
 
+    // Each map bit is set or cleared from a row and a column decode of each lane's index. A reset
+    // drives every row and column of the lane's free, and that free wins over the request lane.
+    logic [15:0] map_row;
+    logic [31:0] map_set_column;
+    logic [31:0] map_clear_column;
+    logic [15:0] free_row;
+    logic [31:0] free_column;
+
+    always_comb begin
+        for (int r = 0; r < 16; r++) begin
+            map_row[r]  = holder_index[8:5] == 4'(r);
+            free_row[r] = !rst_n || (write_free_now && write_index2[8:5] == 4'(r));
+        end
+        for (int c = 0; c < 32; c++) begin
+            map_set_column[c]   = map_write && allocate_now && holder_index[4:0] == 5'(c);
+            map_clear_column[c] = map_write && !allocate_now && holder_index[4:0] == 5'(c);
+            free_column[c]      = !rst_n || (write_free_now && write_index2[4:0] == 5'(c));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int r = 0; r < 16; r++) begin
+            for (int c = 0; c < 32; c++) begin
+                allocated[32*r + c] <= (allocated[32*r + c] || (map_row[r] && map_set_column[c]))
+                                       && !(free_row[r] && free_column[c])
+                                       && !(map_row[r] && map_clear_column[c]);
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            allocated  <= '0;
             map_settle <= 2'd0;
         end else begin
-            if (map_write) begin
-                allocated[holder_index] <= allocate_now;
-            end
-            if (write_free_now) begin
-                allocated[write_index2] <= 1'b0;
-            end
             if ((execute2 && map_change2) || (write_valid2 && write_free2)) begin
                 map_settle <= 2'd2;
             end else if (map_settle != 2'd0) begin
