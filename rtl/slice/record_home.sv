@@ -733,9 +733,14 @@ module record_home (
     end
 
     // QUEUE HEAD FOR HAND-OFF AND DRAIN
-    // Stage 2 pops its entry's head and a drain the follow-up's own, each through its own select
+    // Stage 2 pops its entry's head and a drain the follow-up's own, through one select. A
+    // follow-up holds stage 2, so stage 2 reads the port only in cycles without one. The drain
+    // reads its tail bit on its own, to keep the lock count update short.
     logic [5:0] pop_entry;
     logic [5:0] pop_waiter;
+    logic       pop_last;
+    logic [5:0] pop_next;
+    logic [6:0] pop_next_seq;
     logic [5:0] head_owner2;
     logic       head_last2;
     logic [6:0] head_next_seq2;
@@ -746,12 +751,15 @@ module record_home (
     always_comb begin
         pop_entry      = followup_valid ? followup_entry : entry2;
         pop_waiter     = followup_valid ? followup_head : head2;
+        pop_last       = waiter_tail[pop_waiter];
+        pop_next       = waiter_next[pop_waiter];
+        pop_next_seq   = waiter_next_seq[pop_waiter];
         head_owner2    = waiter_owner(head2);
-        head_last2     = waiter_tail[head2];
-        head_next_seq2 = waiter_next_seq[head2];
+        head_last2     = pop_last;
+        head_next_seq2 = pop_next_seq;
         drain_owner    = waiter_owner(followup_head);
         drain_last     = waiter_tail[followup_head];
-        drain_next     = waiter_next[followup_head];
+        drain_next     = pop_next;
     end
 
     // STAGE 2 ACTIONS
@@ -1026,11 +1034,8 @@ module record_home (
             if (execute2 && waiter_insert) begin
                 waiter_valid[new_waiter] <= 1'b1;
             end
-            if (execute2 && grant_waiter) begin
-                waiter_valid[head2] <= 1'b0;
-            end
-            if (drain_step) begin
-                waiter_valid[followup_head] <= 1'b0;
+            if ((execute2 && grant_waiter) || drain_step) begin
+                waiter_valid[pop_waiter] <= 1'b0;
             end
         end
     end
