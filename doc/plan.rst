@@ -221,7 +221,10 @@ them. Only the second stage reads a head or a link for its own record, and
 by the rule above the next operation on that record reaches the second
 stage two cycles after the last one at the earliest. A drain reads the
 links from the follow-up register's position in the queue, and starts
-only from a release or write-back, which changes no link.
+only from a release or write-back, which changes no link. A grant to a
+waiter or a drain step reads the popped waiter's link in its own cycle and
+loads it as the new head, because the last link write to that record has
+landed by then.
 
 The record of a write-back, unless the write-back frees it, is stored into
 a free entry of the four-entry write buffer in the cycle it is taken, and

@@ -921,11 +921,11 @@ module record_home (
     // Queue heads and waiter links are written a cycle after the operation, from registers. The
     // next operation on the same record reaches stage 2 two cycles later at the earliest, and a
     // drain reads its own register, so nothing reads them in between. Waiter entries and their
-    // valid bits are still written at once, since other records' inserts compare them.
+    // valid bits are still written at once, since other records' inserts compare them. A grant or
+    // drain step reads the popped waiter's link in its own cycle, since the last link write to its
+    // record has landed by then.
     logic               head_late;
     logic [5:0]         head_late_entry;
-    logic               head_late_insert;
-    logic [5:0]         head_late_waiter;
     logic [5:0]         late_new_waiter;
     logic [6:0]         late_seq;
     logic               link_late;
@@ -966,18 +966,13 @@ module record_home (
         late_new_waiter       <= new_waiter;
         late_seq              <= seq2;
         head_late_entry       <= pop_entry;
-        head_late_insert      <= waiter_insert;
-        head_late_waiter      <= pop_waiter;
+        head_next             <= waiter_insert ? new_waiter : pop_next;
+        head_next_seq         <= waiter_insert ? seq2 : pop_next_seq;
         link_late_after       <= !new_head;
         link_late_predecessor <= predecessor;
         link_late_head        <= head2;
         link_late_head_seq    <= head_seq2;
         link_late_tail        <= !waiting2;
-    end
-
-    always_comb begin
-        head_next     = head_late_insert ? late_new_waiter : waiter_next[head_late_waiter];
-        head_next_seq = head_late_insert ? late_seq : waiter_next_seq[head_late_waiter];
     end
 
     // A hand-off rewrites the entry's own index, which equals index2
