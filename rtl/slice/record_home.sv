@@ -64,6 +64,36 @@ module record_home (
         return distance != 7'd0 && !distance[6];
     endfunction
 
+    // One map bit, read as a row of 32 selected by a one-hot row decode, then a bit of that row.
+    // Each column is reduced as one OR, which synthesis builds as a tree.
+    function automatic logic map_bit(input logic [511:0] map, input logic [8:0] index);
+        logic [15:0] column;
+        logic [31:0] row;
+        for (int c = 0; c < 32; c++) begin
+            for (int r = 0; r < 16; r++) begin
+                column[r] = map[32*r + c] && index[8:5] == 4'(r);
+            end
+            row[c] = |column;
+        end
+        return row[index[4:0]];
+    endfunction
+
+    // The map bit after an index, read without the increment. After column 31 the next row is
+    // selected, and the row is read one column on.
+    function automatic logic map_bit_after(input logic [511:0] map, input logic [8:0] index);
+        logic        wrap;
+        logic [15:0] column;
+        logic [31:0] row;
+        wrap = index[4:0] == 5'd31;
+        for (int c = 0; c < 32; c++) begin
+            for (int r = 0; r < 16; r++) begin
+                column[r] = map[32*r + c] && index[8:5] == 4'(wrap ? r - 1 : r);
+            end
+            row[c] = |column;
+        end
+        return {row[0], row[31:1]}[index[4:0]];
+    endfunction
+
     // Waiter entries are addressed by requesting slot and slice. Slots 0 to 9 fill entries 0 to
     // 39, and the owner is read back from the entry number without arithmetic.
     function automatic logic [5:0] waiter_id(input logic [1:0] slice, input logic [3:0] slot);
@@ -256,7 +286,7 @@ module record_home (
         end
         hit1 = match1 != '0;
 
-        allocated1 = allocated[request_index1];
+        allocated1 = map_bit(allocated, request_index1);
         for (int k = 0; k < BUFFER; k++) begin
             buffer_match[k] = buffer_valid[k] && buffer_index[k] == index1;
         end
@@ -1154,7 +1184,7 @@ module record_home (
         if (write_free_now && write_index2 == scrub_pointer) begin
             scrub_here_next = 1'b0;
         end
-        scrub_ahead_next = allocated[scrub_ahead];
+        scrub_ahead_next = map_bit_after(allocated, scrub_pointer);
         if (map_write && holder_index == scrub_ahead) begin
             scrub_ahead_next = allocate_now;
         end
