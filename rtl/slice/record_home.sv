@@ -1239,16 +1239,23 @@ module record_home (
     // record of the lowest such group, read from the map one cycle later. A map change holds
     // allocations for two cycles, so both steps see the same map.
     logic [15:0] group_pick;
+    logic [15:0] group_column;
     logic [31:0] group_bits;
     logic [3:0]  group_number;
     logic [4:0]  group_lowest;
 
     always_comb begin
-        group_pick   = group_free & ~(group_free - 16'd1);
-        group_bits   = 32'd0;
+        for (int g = 0; g < 16; g++) begin
+            group_pick[g] = group_free[g] && (group_free & 16'((1 << g) - 1)) == 16'd0;
+        end
+        for (int b = 0; b < 32; b++) begin
+            for (int g = 0; g < 16; g++) begin
+                group_column[g] = allocated[32*g + b] && group_pick[g];
+            end
+            group_bits[b] = |group_column;
+        end
         group_number = 4'd0;
         for (int g = 0; g < 16; g++) begin
-            group_bits   = group_bits | (allocated[32*g +: 32] & {32{group_pick[g]}});
             group_number = group_number | (4'(g) & {4{group_pick[g]}});
         end
         group_lowest = 5'd0;
