@@ -1091,8 +1091,10 @@ module record_home (
         logic entry_clock;
         logic link_clock;
         logic predecessor_here;
+        logic new_here;
 
         assign predecessor_here = link_late_after && link_late_predecessor[j];
+        assign new_here         = late_new_waiter == 6'(j) && !predecessor_here;
 
         clock_gate u_entry_gate (
             .clk       (clk),
@@ -1103,7 +1105,7 @@ module record_home (
 
         clock_gate u_link_gate (
             .clk       (clk),
-            .enable    (link_late && (late_new_waiter == 6'(j) || predecessor_here)),
+            .enable    (link_late && (new_here || predecessor_here)),
             .scan_en   (scan_en),
             .gated_clk (link_clock)
         );
@@ -1119,16 +1121,11 @@ module record_home (
             seq  <= seq2;
         end
 
+        // The two cases select their data by AND-OR, since only they clock the entry
         always_ff @(posedge link_clock) begin
-            if (predecessor_here) begin
-                next     <= late_new_waiter;
-                next_seq <= late_seq;
-                tail     <= 1'b0;
-            end else begin
-                next     <= link_next;
-                next_seq <= link_next_seq;
-                tail     <= link_tail;
-            end
+            next     <= (late_new_waiter & {6{predecessor_here}}) | (link_next & {6{new_here}});
+            next_seq <= (late_seq & {7{predecessor_here}}) | (link_next_seq & {7{new_here}});
+            tail     <= link_tail && new_here;
         end
 
         assign waiter_lock[j]     = lock;
