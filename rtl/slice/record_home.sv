@@ -472,15 +472,23 @@ module record_home (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (write_stage2_free) begin
-            write_index2         <= writeback_index;
-            write_match2         <= match_writeback;
-            write_current_match2 <= current_writeback;
-            write_free2          <= writeback_data[2];
-            write_lease2         <= writeback_data[20:13];
-            write_entry2         <= buffer_slot;
-        end
+    // The write-back lane's enables come from its own registers, so they gate the clock
+    logic write_clock;
+
+    clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write_stage2_free),
+        .scan_en   (scan_en),
+        .gated_clk (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+        write_index2         <= writeback_index;
+        write_match2         <= match_writeback;
+        write_current_match2 <= current_writeback;
+        write_free2          <= writeback_data[2];
+        write_lease2         <= writeback_data[20:13];
+        write_entry2         <= buffer_slot;
     end
 
     // WRITE-BACK LANE
@@ -504,12 +512,19 @@ module record_home (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (write_handoff) begin
-            handoff_index <= write_index2;
-            handoff_lease <= write_lease2;
-            handoff_free  <= write_free2;
-        end
+    logic handoff_clock;
+
+    clock_gate u_handoff_gate (
+        .clk       (clk),
+        .enable    (write_handoff),
+        .scan_en   (scan_en),
+        .gated_clk (handoff_clock)
+    );
+
+    always_ff @(posedge handoff_clock) begin
+        handoff_index <= write_index2;
+        handoff_lease <= write_lease2;
+        handoff_free  <= write_free2;
     end
 
     // RECORD BANKS
