@@ -934,14 +934,19 @@ module record_home (
                 lock_valid[free_entry]   <= 1'b1;
                 lock_waiting[free_entry] <= 1'b0;
             end
-            if (execute2 && lock_remove) begin
-                lock_valid[entry2] <= 1'b0;
-            end
-            if (execute2 && waiter_insert) begin
-                lock_waiting[entry2] <= 1'b1;
-            end
-            if (execute2 && grant_waiter) begin
-                lock_waiting[entry2] <= !head_last2;
+            // The matched entry is one-hot, so it is written without its number
+            for (int i = 0; i < LOCKS; i++) begin
+                if (match2[i]) begin
+                    if (execute2 && lock_remove) begin
+                        lock_valid[i] <= 1'b0;
+                    end
+                    if (execute2 && waiter_insert) begin
+                        lock_waiting[i] <= 1'b1;
+                    end
+                    if (execute2 && grant_waiter) begin
+                        lock_waiting[i] <= !head_last2;
+                    end
+                end
             end
             if (drain_step) begin
                 lock_waiting[followup_entry] <= !drain_last;
@@ -954,7 +959,7 @@ module record_home (
 
     // Grants write one entry's holder, and hand-offs, inserts and drains one entry's queue head
     logic       holder_write;
-    logic [5:0] holder_entry;
+    logic [LOCKS-1:0] holder_entry;
     logic [8:0] holder_index;
     logic [1:0] holder_slice;
     logic [3:0] holder_slot;
@@ -982,7 +987,9 @@ module record_home (
 
     always_comb begin
         holder_write = execute2 && (grant_new || grant_waiter);
-        holder_entry = grant_new ? free_entry : entry2;
+        for (int i = 0; i < LOCKS; i++) begin
+            holder_entry[i] = grant_new ? free_entry == 6'(i) : match2[i];
+        end
         holder_index = allocate_now ? free_index : index2;
         if (grant_waiter) begin
             holder_slice = head_owner2[5:4];
@@ -1027,7 +1034,7 @@ module record_home (
 
         clock_gate u_holder_gate (
             .clk       (clk),
-            .enable    (holder_write && holder_entry == 6'(i)),
+            .enable    (holder_write && holder_entry[i]),
             .scan_en   (scan_en),
             .gated_clk (holder_clock)
         );
