@@ -181,7 +181,6 @@ module record_home (
     logic             write_valid2;
     logic [8:0]       write_index2;
     logic [LOCKS-1:0] write_match2;
-    logic [LOCKS-1:0] write_current_match2;
     logic             write_free2;
     logic [7:0]       write_lease2;
     logic [1:0]       write_entry2;
@@ -254,7 +253,8 @@ module record_home (
 
     // STAGE 1 LOOKUP
     logic [LOCKS-1:0]  match_writeback;
-    logic [LOCKS-1:0]  current_writeback;
+    logic [7:0]        lease_writeback;
+    logic              current_writeback;
     logic [LOCKS-1:0]  match1;
     logic              hit1;
     logic              allocated1;
@@ -279,12 +279,18 @@ module record_home (
     always_comb begin
         for (int i = 0; i < LOCKS; i++) begin
             match_writeback[i]   = lock_valid[i] && lock_index[i] == writeback_data[12:4];
-            current_writeback[i] = match_writeback[i] && lock_lease[i] == writeback_data[20:13];
             match1[i]            = lock_valid[i] && lock_index[i] == index1;
             current_match1[i]    = match1[i] && lock_lease[i] == lease_named1
                                    && (handoff_valid || lock_slot[i] == SEQUENCER_SLOT);
         end
         hit1 = match1 != '0;
+
+        // The write-back lane reduces its entry's lease before the compare, which its slack allows
+        lease_writeback = 8'd0;
+        for (int i = 0; i < LOCKS; i++) begin
+            lease_writeback = lease_writeback | (lock_lease[i] & {8{match_writeback[i]}});
+        end
+        current_writeback = match_writeback != '0 && lease_writeback == writeback_data[20:13];
 
         allocated1 = map_bit(allocated, request_index1);
         for (int k = 0; k < BUFFER; k++) begin
@@ -442,7 +448,8 @@ module record_home (
     end
 
     // A hand-off from the write-back lane enters stage 2 straight from that lane's registers, and
-    // its record is read from the lane's buffer entry, which the bypass then keeps from a refill
+    // its record is read from the lane's buffer entry, which the bypass then keeps from a refill.
+    // Only a current write-back hands off, so its matched entry is its current one.
     always_ff @(posedge clk) begin
         if (stage2_free) begin
             slice2 <= fetch_data[3:2];
@@ -452,7 +459,7 @@ module record_home (
                 op2            <= OP_WRITEBACK;
                 index2         <= write_index2;
                 match2         <= write_match2;
-                current_match2 <= write_current_match2;
+                current_match2 <= write_match2;
                 allocated2     <= 1'b1;
                 bypass2        <= !write_free2;
                 bypass_entry2  <= write_entry2;
@@ -485,7 +492,7 @@ module record_home (
     always_ff @(posedge write_clock) begin
         write_index2         <= writeback_index;
         write_match2         <= match_writeback;
-        write_current_match2 <= current_writeback;
+        write_current2       <= current_writeback;
         write_free2          <= writeback_data[2];
         write_lease2         <= writeback_data[20:13];
         write_entry2         <= buffer_slot;
@@ -495,7 +502,6 @@ module record_home (
     // A current write-back without waiters ends its lease here. One with waiters hands its lock
     // entry to the request lane, whose stage 2 grants the oldest waiter: in the next cycle, or
     // through the hand-off register and stage 1 while that stage 2 is held.
-    assign write_current2 = write_current_match2 != '0;
     assign write_waiting2 = (write_match2 & lock_waiting) != '0;
     assign write_keep     = write_execute2 && write_current2 && !write_free2;
     assign write_remove   = write_execute2 && write_current2 && !write_waiting2;
