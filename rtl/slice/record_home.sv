@@ -1174,16 +1174,30 @@ module record_home (
         end
     end
 
+    // The fields load in every cycle without a follow-up, since only a live one reads them, so
+    // the late start stays off their enable
+    logic followup_clock;
+
+    clock_gate u_followup_gate (
+        .clk       (clk),
+        .enable    (!followup_valid),
+        .scan_en   (scan_en),
+        .gated_clk (followup_clock)
+    );
+
+    always_ff @(posedge followup_clock) begin
+        followup_drain <= start_drain;
+        followup_entry <= entry2;
+        followup_index <= index2;
+        followup_slice <= head_owner2[5:4];
+        followup_slot  <= head_owner2[3:0];
+        followup_lease <= next_lease;
+        followup_seq   <= head_next_seq2;
+    end
+
     always_ff @(posedge clk) begin
         if (execute2 && (start_drain || start_recall)) begin
-            followup_drain <= start_drain;
-            followup_entry <= entry2;
-            followup_head  <= head2;
-            followup_index <= index2;
-            followup_slice <= head_owner2[5:4];
-            followup_slot  <= head_owner2[3:0];
-            followup_lease <= next_lease;
-            followup_seq   <= head_next_seq2;
+            followup_head <= head2;
         end else if (drain_step) begin
             followup_head <= drain_next;
         end
