@@ -57,11 +57,12 @@ module record_home (
 
     localparam logic [3:0] SEQUENCER_SLOT = 4'd15;
 
-    // a is older than b
+    // a is older than b. The sum b + ~a is b - a - 1, so the distance b - a lies in 1 to 63
+    // exactly when the sum lies in 0 to 62.
     function automatic logic older(input logic [6:0] a, input logic [6:0] b);
-        logic [6:0] distance;
-        distance = b - a;
-        return distance != 7'd0 && !distance[6];
+        logic [6:0] sum;
+        sum = b + ~a;
+        return !sum[6] && sum[5:0] != 6'h3f;
     endfunction
 
     // One map bit, read as a row of 32 selected by a one-hot row decode, then a bit of that row.
