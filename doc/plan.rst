@@ -202,6 +202,11 @@ home takes a fetch and a write-back in every cycle.
   that register is full. The request lane takes the register ahead of its
   other sources and grants as the sequencer's release does, through the
   two-cycle read.
+* The sequencer asks for one lease at a time and releases it with the
+  lease number of its grant. The request lane therefore takes a release as
+  current while a granted hold of the sequencer stands, and a hand-off as
+  current because only a current write-back hands off, and compares no
+  lease number itself.
 * A request for a record cannot enter the second stage while either
   lane's second stage, the hand-off or the follow-up register holds that
   record, or while a write-back for it is offered in the same cycle. A

@@ -123,6 +123,7 @@ module record_home (
     logic [5:0]       lock_head [LOCKS];
     logic [6:0]       lock_head_seq [LOCKS];
     logic [5:0]       lock_count;
+    logic             sequencer_holds;
     logic [7:0]       lease_counter;
 
     // WAITER QUEUES
@@ -175,7 +176,6 @@ module record_home (
     // when the request lane's stage 2 is held
     logic         handoff_valid;
     logic [8:0]   handoff_index;
-    logic [7:0]   handoff_lease;
     logic         handoff_free;
 
     // WRITE-BACK STAGE 2 REGISTER
@@ -197,7 +197,6 @@ module record_home (
     logic [2:0]   op2;
     logic [8:0]   index2;
     logic [LOCKS-1:0] match2;
-    logic [LOCKS-1:0] current_match2;
     logic         allocated2;
     logic         bypass2;
     logic [1:0]   bypass_entry2;
@@ -264,25 +263,16 @@ module record_home (
     logic              bypass1;
     logic [1:0]        bypass_entry1;
 
-    // Each entry compares its own lease. The match vectors are registered and reduced in stage 2,
-    // so the compare is the last step of stage 1.
-    logic [7:0]       lease_named1;
-    logic [LOCKS-1:0] current_match1;
-
     // Only holds and fetches read their map bit, so its index skips the hand-off and release
     // sources and the scrubber
     logic [8:0]       request_index1;
 
     assign request_index1 = hold_request_valid ? hold_request_index : fetch_data[16:8];
 
-    assign lease_named1 = handoff_valid ? handoff_lease : hold_release_lease;
-
     always_comb begin
         for (int i = 0; i < LOCKS; i++) begin
             match_writeback[i]   = lock_valid[i] && lock_index[i] == writeback_data[12:4];
             match1[i]            = lock_valid[i] && lock_index[i] == index1;
-            current_match1[i]    = match1[i] && lock_lease[i] == lease_named1
-                                   && (handoff_valid || lock_slot[i] == SEQUENCER_SLOT);
         end
         hit1 = match1 != '0;
 
@@ -449,8 +439,7 @@ module record_home (
     end
 
     // A hand-off from the write-back lane enters stage 2 straight from that lane's registers, and
-    // its record is read from the lane's buffer entry, which the bypass then keeps from a refill.
-    // Only a current write-back hands off, so its matched entry is its current one.
+    // its record is read from the lane's buffer entry, which the bypass then keeps from a refill
     always_ff @(posedge clk) begin
         if (stage2_free) begin
             slice2 <= fetch_data[3:2];
@@ -460,7 +449,6 @@ module record_home (
                 op2            <= OP_WRITEBACK;
                 index2         <= write_index2;
                 match2         <= write_match2;
-                current_match2 <= write_match2;
                 allocated2     <= 1'b1;
                 bypass2        <= !write_free2;
                 bypass_entry2  <= write_entry2;
@@ -470,7 +458,6 @@ module record_home (
                 op2            <= op1;
                 index2         <= index1;
                 match2         <= match1;
-                current_match2 <= current_match1;
                 allocated2     <= allocated1;
                 bypass2        <= bypass1;
                 bypass_entry2  <= bypass_entry1;
@@ -530,7 +517,6 @@ module record_home (
 
     always_ff @(posedge handoff_clock) begin
         handoff_index <= write_index2;
-        handoff_lease <= write_lease2;
         handoff_free  <= write_free2;
     end
 
@@ -748,8 +734,12 @@ module record_home (
                 head_seq2     = head_seq2 | lock_head_seq[i];
             end
         end
-        hit2     = match2 != '0;
-        current2 = current_match2 != '0;
+        hit2 = match2 != '0;
+
+        // Only a current write-back hands off, and the hand-off is the only write-back in stage 2.
+        // A release comes from the sequencer, which asks for one hold at a time and releases it
+        // with the lease of its grant, so a release is current exactly while that hold stands.
+        current2 = op2 == OP_WRITEBACK ? hit2 : sequencer_holds;
     end
 
     logic [5:0] new_waiter;
@@ -920,13 +910,19 @@ module record_home (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            lock_valid    <= '0;
-            lock_waiting  <= '0;
-            lock_count    <= 6'd0;
-            lease_counter <= 8'd0;
+            lock_valid      <= '0;
+            lock_waiting    <= '0;
+            lock_count      <= 6'd0;
+            lease_counter   <= 8'd0;
+            sequencer_holds <= 1'b0;
         end else begin
             if (lease_advance) begin
                 lease_counter <= next_lease;
+            end
+            if (execute2 && op2 == OP_HOLD && grant_new) begin
+                sequencer_holds <= 1'b1;
+            end else if (execute2 && op2 == OP_RELEASE) begin
+                sequencer_holds <= 1'b0;
             end
             lock_count <= lock_count + 6'(execute2 && grant_new) - 6'(execute2 && lock_remove)
                           - 6'(drain_step && drain_last) - 6'(write_remove);
