@@ -702,15 +702,22 @@ module record_home (
     end
 
     // STAGE 2 DATA
-    logic [255:0] record2;
+    // The bypassed buffer entry or the record's bank, through one-hot selects and one OR
+    logic [255:0]      record2;
+    logic [BUFFER-1:0] record_from_buffer;
+    logic [1:0]        record_from_bank;
 
     always_comb begin
-        if (bypass2) begin
-            record2 = buffer_record[bypass_entry2];
-        end else if (index2[0]) begin
-            record2 = {bank_high_data[1], bank_low_data[1]};
-        end else begin
-            record2 = {bank_high_data[0], bank_low_data[0]};
+        for (int k = 0; k < BUFFER; k++) begin
+            record_from_buffer[k] = bypass2 && bypass_entry2 == 2'(k);
+        end
+        record_from_bank[0] = !bypass2 && !index2[0];
+        record_from_bank[1] = !bypass2 && index2[0];
+
+        record2 = ({bank_high_data[0], bank_low_data[0]} & {256{record_from_bank[0]}})
+                  | ({bank_high_data[1], bank_low_data[1]} & {256{record_from_bank[1]}});
+        for (int k = 0; k < BUFFER; k++) begin
+            record2 = record2 | (buffer_record[k] & {256{record_from_buffer[k]}});
         end
     end
 
