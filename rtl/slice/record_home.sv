@@ -79,22 +79,6 @@ module record_home (
         return row[index[4:0]];
     endfunction
 
-    // The map bit after an index, read without the increment. After column 31 the next row is
-    // selected, and the row is read one column on.
-    function automatic logic map_bit_after(input logic [511:0] map, input logic [8:0] index);
-        logic        wrap;
-        logic [15:0] column;
-        logic [31:0] row;
-        wrap = index[4:0] == 5'd31;
-        for (int c = 0; c < 32; c++) begin
-            for (int r = 0; r < 16; r++) begin
-                column[r] = map[32*r + c] && index[8:5] == 4'(wrap ? r - 1 : r);
-            end
-            row[c] = |column;
-        end
-        return {row[0], row[31:1]}[index[4:0]];
-    endfunction
-
     // Waiter entries are addressed by requesting slot and slice. Slots 0 to 9 fill entries 0 to
     // 39, and the owner is read back from the entry number without arithmetic.
     function automatic logic [5:0] waiter_id(input logic [1:0] slice, input logic [3:0] slot);
@@ -163,7 +147,9 @@ module record_home (
     logic [6:0]   followup_seq;
 
     // SCRUBBER
+    // The pointer's successor is a register of its own, so the map read for it starts at a flop
     logic [8:0]   scrub_pointer;
+    logic [8:0]   scrub_ahead;
     logic         scrub_allocated;     // allocated[scrub_pointer]
     logic         scrub_reading;
     logic [8:0]   scrub_read_index;
@@ -1209,12 +1195,10 @@ module record_home (
 
     // ALLOCATION MAP UPDATE
     logic       map_write;
-    logic [8:0] scrub_ahead;
     logic       scrub_here_next;
     logic       scrub_ahead_next;
 
-    assign map_write   = execute2 && (allocate_now || free_now);
-    assign scrub_ahead = scrub_pointer + 9'd1;
+    assign map_write = execute2 && (allocate_now || free_now);
 
     // The scrubber's map bit is kept a cycle ahead, for the pointer held and the pointer advanced,
     // so the 512-way map read stays off the macro enable. The lane's free wins over the request
@@ -1227,7 +1211,7 @@ module record_home (
         if (write_free_now && write_index2 == scrub_pointer) begin
             scrub_here_next = 1'b0;
         end
-        scrub_ahead_next = map_bit_after(allocated, scrub_pointer);
+        scrub_ahead_next = map_bit(allocated, scrub_ahead);
         if (map_write && holder_index == scrub_ahead) begin
             scrub_ahead_next = allocate_now;
         end
@@ -1346,6 +1330,7 @@ module record_home (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             scrub_pointer   <= 9'd0;
+            scrub_ahead     <= 9'd1;
             scrub_allocated <= 1'b0;
             scrub_reading   <= 1'b0;
             scrub_valid   <= 1'b0;
@@ -1353,6 +1338,7 @@ module record_home (
         end else begin
             if (scrub_consider) begin
                 scrub_pointer   <= scrub_ahead;
+                scrub_ahead     <= scrub_ahead + 9'd1;
                 scrub_allocated <= scrub_ahead_next;
             end else begin
                 scrub_allocated <= scrub_here_next;
