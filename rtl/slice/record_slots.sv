@@ -647,9 +647,13 @@ module record_slots (
     // SLOT RECORDS
     logic [SLOTS-1:0] record_clock;
     logic [SLOTS-1:0] record_write;
+    logic [SLOTS-1:0] record_store;
 
+    // A store follows a walk of a held slot and a grant needs a waiting one, so the two never meet
+    // in one slot and the data is an OR of both, not a select
     for (genvar s = 0; s < SLOTS; s++) begin : g_record
-        assign record_write[s] = grant[s] || (store_pending && store_select[s]);
+        assign record_store[s] = store_pending && store_select[s];
+        assign record_write[s] = grant[s] || record_store[s];
 
         clock_gate u_gate (
             .clk       (clk),
@@ -661,7 +665,7 @@ module record_slots (
         logic [255:0] record;
 
         always_ff @(posedge record_clock[s]) begin
-            record <= grant[s] ? response_record : store_record;
+            record <= (response_record & {256{grant[s]}}) | (store_record & {256{record_store[s]}});
         end
 
         assign slot_record[s] = record;
@@ -771,9 +775,6 @@ module record_slots (
                 first_seq[s] <= following_seq;
             end else if (slot_count[s] == 5'd0) begin
                 first_seq[s] <= lookup_seq;
-            end
-            if (limit_load[s]) begin
-                slot_limit[s] <= response_waiter;
             end
         end
     end
@@ -895,51 +896,117 @@ module record_slots (
     end
 
     // SLOT FIELDS
+    logic [SLOTS-1:0] seq_refetch;
+
     always_ff @(posedge clk) begin
         for (int s = 0; s < SLOTS; s++) begin
-            if (take_free && free_slot == 4'(s)) begin
-                slot_assoc[s]    <= attach_assoc;
+            if (slot_taken[s]) begin
                 slot_allocate[s] <= !attach_hit;
-                slot_seq[s]      <= lookup_seq;
-            end
-            if (grant[s]) begin
-                slot_lease[s] <= response_lease;
-                slot_fresh[s] <= slot_response_data[32];
-                if (slot_allocate[s]) begin
-                    slot_assoc[s] <= {cfg_slice_id, slot_response_data[16:8]};
-                end
             end
             if (slot_response_valid && response_slot == 4'(s) && slot_state[s] == SLOT_WAIT) begin
                 slot_full[s] <= response_kind == 2'd3;
             end
-            if (walk_rehome && head_select[s]) begin
+            if (slot_rehomed[s]) begin
                 slot_allocate[s] <= 1'b1;
-                slot_seq[s]      <= packet_desc[118:112];
             end
-            if (writeback_taken && writeback_slot == 4'(s) && !slot_rehome[s]) begin
+            if (seq_refetch[s]) begin
                 slot_allocate[s] <= 1'b0;
-                slot_seq[s]      <= oldest_seq;
             end
         end
+    end
+
+    // A slot is taken only while free and granted only while waiting, so its association loads
+    // from an OR of both
+    for (genvar s = 0; s < SLOTS; s++) begin : g_field
+        logic        assoc_load;
+        logic        assoc_clock;
+        logic        seq_load;
+        logic        seq_clock;
+        logic        lease_clock;
+        logic        limit_clock;
+        logic [10:0] assoc;
+        logic [6:0]  seq;
+        logic [7:0]  lease;
+        logic        fresh;
+        logic [6:0]  limit;
+
+        assign assoc_load     = slot_taken[s] || (grant[s] && slot_allocate[s]);
+        assign seq_refetch[s] = writeback_taken && writeback_slot == 4'(s) && !slot_rehome[s];
+        assign seq_load       = slot_taken[s] || slot_rehomed[s] || seq_refetch[s];
+
+        clock_gate u_assoc_gate (
+            .clk       (clk),
+            .enable    (assoc_load),
+            .scan_en   (scan_en),
+            .gated_clk (assoc_clock)
+        );
+
+        always_ff @(posedge assoc_clock) begin
+            assoc <= (attach_assoc & {11{slot_taken[s]}}) | ({cfg_slice_id, slot_response_data[16:8]} & {11{grant[s]}});
+        end
+
+        clock_gate u_seq_gate (
+            .clk       (clk),
+            .enable    (seq_load),
+            .scan_en   (scan_en),
+            .gated_clk (seq_clock)
+        );
+
+        always_ff @(posedge seq_clock) begin
+            if (seq_refetch[s]) begin
+                seq <= oldest_seq;
+            end else if (slot_rehomed[s]) begin
+                seq <= packet_desc[118:112];
+            end else begin
+                seq <= lookup_seq;
+            end
+        end
+
+        clock_gate u_lease_gate (
+            .clk       (clk),
+            .enable    (grant[s]),
+            .scan_en   (scan_en),
+            .gated_clk (lease_clock)
+        );
+
+        always_ff @(posedge lease_clock) begin
+            lease <= response_lease;
+            fresh <= slot_response_data[32];
+        end
+
+        clock_gate u_limit_gate (
+            .clk       (clk),
+            .enable    (limit_load[s]),
+            .scan_en   (scan_en),
+            .gated_clk (limit_clock)
+        );
+
+        always_ff @(posedge limit_clock) begin
+            limit <= response_waiter;
+        end
+
+        assign slot_assoc[s] = assoc;
+        assign slot_seq[s]   = seq;
+        assign slot_lease[s] = lease;
+        assign slot_fresh[s] = fresh;
+        assign slot_limit[s] = limit;
     end
 
     // SLOT KEYS
     for (genvar s = 0; s < SLOTS; s++) begin : g_key
         logic        key_clock;
-        logic        key_rehome;
         logic [71:0] key;
-
-        assign key_rehome = walk_rehome && head_select[s];
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (key_rehome || (take_free && free_slot == 4'(s))),
+            .enable    (slot_rehomed[s] || slot_taken[s]),
             .scan_en   (scan_en),
             .gated_clk (key_clock)
         );
 
+        // A rehomed slot is the head's, never a free one
         always_ff @(posedge key_clock) begin
-            key <= key_rehome ? packet_desc[71:0] : attach_desc[71:0];
+            key <= (packet_desc[71:0] & {72{slot_rehomed[s]}}) | (attach_desc[71:0] & {72{slot_taken[s]}});
         end
 
         assign slot_key[s] = key;
