@@ -6,9 +6,8 @@ module chunk_walker (
     input  logic [1:0]   epoch,
 
     input  logic         packet_valid,
-    input  logic [118:0] packet_desc,
     input  logic         packet_next_valid,
-    input  logic [118:0] packet_next_desc,
+    input  logic [118:0] packet_load_desc,
     input  logic         packet_slotted,
     input  logic [1:0]   packet_mode,
     input  logic         packet_fresh,
@@ -35,6 +34,8 @@ module chunk_walker (
     output logic [154:0] walk_job_old,
     output logic         walk_rehome,
     output logic         walk_chunk_wait,
+    output logic         walk_desc_ready,
+    output logic [118:0] walk_desc,
 
     output logic         verdict_valid,
     output logic [11:0]  verdict_data
@@ -981,13 +982,15 @@ module chunk_walker (
 
     // DESCRIPTOR LOADS
     // The head packet's descriptor is held here once loaded, and the next packet's is loaded with
-    // the head packet's last record.
+    // the head packet's last record. The slots select which of the two they offer by desc_ready.
     logic         desc_clock;
     logic         desc_load;
     logic [118:0] desc_next;
 
-    assign desc_load = consume ? batch_last : !desc_ready;
-    assign desc_next = desc_ready ? packet_next_desc : packet_desc;
+    assign desc_load       = consume ? batch_last : !desc_ready;
+    assign desc_next       = packet_load_desc;
+    assign walk_desc_ready = desc_ready;
+    assign walk_desc       = desc;
 
     clock_gate u_desc_gate (
         .clk       (clk),

@@ -33,9 +33,8 @@ module record_slots (
     input  logic [3:0]   job_done_slot,
 
     output logic         packet_valid,
-    output logic [118:0] packet_desc,
     output logic         packet_next_valid,
-    output logic [118:0] packet_next_desc,
+    output logic [118:0] packet_load_desc,
     output logic         packet_slotted,
     output logic [1:0]   packet_mode,
     output logic         packet_fresh,
@@ -52,7 +51,9 @@ module record_slots (
     input  logic [1:0]   walk_job_kind,
     input  logic [154:0] walk_job_old,
     input  logic         walk_rehome,
-    input  logic         walk_chunk_wait
+    input  logic         walk_chunk_wait,
+    input  logic         walk_desc_ready,
+    input  logic [118:0] walk_desc
 );
 
     localparam int SLOTS = 10;
@@ -182,10 +183,11 @@ module record_slots (
         end
     end
 
+    // A rehome comes from a walk, so the walker then holds the head packet's descriptor
     assign taken_assoc_equal   = attach_assoc == compare_assoc;
     assign taken_key_equal     = attach_desc[71:0] == compare_key;
     assign granted_assoc_equal = {cfg_slice_id, slot_response_data[16:8]} == compare_assoc;
-    assign rehome_key_equal    = packet_desc[71:0] == compare_key;
+    assign rehome_key_equal    = walk_desc[71:0] == compare_key;
 
     assign attach_advance = !attach_valid || accept;
     assign lookup_ready   = attach_advance;
@@ -305,14 +307,15 @@ module record_slots (
 
     assign packet_next_valid = queue_count > 4'd1;
 
-    // The next packet's descriptor has its own select, the read select turned by one place, which
-    // halves the load on each
+    // The walker loads the head packet's descriptor until it holds it, then the next packet's, and
+    // its registered ready flag selects between the two entries
+    logic [QUEUE-1:0] desc_select;
+
     always_comb begin
-        packet_desc      = 119'd0;
-        packet_next_desc = 119'd0;
+        desc_select      = walk_desc_ready ? next_select : read_select;
+        packet_load_desc = 119'd0;
         for (int e = 0; e < QUEUE; e++) begin
-            packet_desc      = packet_desc | (queue_desc[e] & {119{read_select[e]}});
-            packet_next_desc = packet_next_desc | (queue_desc[e] & {119{next_select[e]}});
+            packet_load_desc = packet_load_desc | (queue_desc[e] & {119{desc_select[e]}});
         end
     end
 
@@ -956,7 +959,7 @@ module record_slots (
             if (seq_refetch[s]) begin
                 seq <= oldest_seq;
             end else if (slot_rehomed[s]) begin
-                seq <= packet_desc[118:112];
+                seq <= walk_desc[118:112];
             end else begin
                 seq <= lookup_seq;
             end
@@ -1006,7 +1009,7 @@ module record_slots (
 
         // A rehomed slot is the head's, never a free one
         always_ff @(posedge key_clock) begin
-            key <= (packet_desc[71:0] & {72{slot_rehomed[s]}}) | (attach_desc[71:0] & {72{slot_taken[s]}});
+            key <= (walk_desc[71:0] & {72{slot_rehomed[s]}}) | (attach_desc[71:0] & {72{slot_taken[s]}});
         end
 
         assign slot_key[s] = key;

@@ -347,9 +347,8 @@ module sat_slice (
     logic         job_done_valid;
     logic [3:0]   job_done_slot;
     logic         packet_valid;
-    logic [118:0] packet_desc;
     logic         packet_next_valid;
-    logic [118:0] packet_next_desc;
+    logic [118:0] packet_load_desc;
     logic         packet_slotted;
     logic [1:0]   packet_mode;
     logic         packet_fresh;
@@ -367,6 +366,8 @@ module sat_slice (
     logic [154:0] walk_job_old;
     logic         walk_rehome;
     logic         walk_chunk_wait;
+    logic         walk_desc_ready;
+    logic [118:0] walk_desc;
 
     record_slots u_slots (
         .clk                  (clk),
@@ -396,9 +397,8 @@ module sat_slice (
         .job_done_valid       (job_done_valid),
         .job_done_slot        (job_done_slot),
         .packet_valid         (packet_valid),
-        .packet_desc          (packet_desc),
         .packet_next_valid    (packet_next_valid),
-        .packet_next_desc     (packet_next_desc),
+        .packet_load_desc     (packet_load_desc),
         .packet_slotted       (packet_slotted),
         .packet_mode          (packet_mode),
         .packet_fresh         (packet_fresh),
@@ -415,7 +415,9 @@ module sat_slice (
         .walk_job_kind        (walk_job_kind),
         .walk_job_old         (walk_job_old),
         .walk_rehome          (walk_rehome),
-        .walk_chunk_wait      (walk_chunk_wait)
+        .walk_chunk_wait      (walk_chunk_wait),
+        .walk_desc_ready      (walk_desc_ready),
+        .walk_desc            (walk_desc)
     );
 
     logic [1:0]   epoch;
@@ -428,9 +430,8 @@ module sat_slice (
         .scan_en            (scan_en),
         .epoch              (epoch),
         .packet_valid       (packet_valid),
-        .packet_desc        (packet_desc),
         .packet_next_valid  (packet_next_valid),
-        .packet_next_desc   (packet_next_desc),
+        .packet_load_desc   (packet_load_desc),
         .packet_slotted     (packet_slotted),
         .packet_mode        (packet_mode),
         .packet_fresh       (packet_fresh),
@@ -455,6 +456,8 @@ module sat_slice (
         .walk_job_old       (walk_job_old),
         .walk_rehome        (walk_rehome),
         .walk_chunk_wait    (walk_chunk_wait),
+        .walk_desc_ready    (walk_desc_ready),
+        .walk_desc          (walk_desc),
         .verdict_valid      (walker_verdict_valid),
         .verdict_data       (walker_verdict_data)
     );
