@@ -11,9 +11,8 @@ module chunk_walker (
     input  logic         packet_slotted,
     input  logic [1:0]   packet_mode,
     input  logic         packet_fresh,
-    input  logic [255:0] packet_record,
+    input  logic [255:0] packet_load_record,
     input  logic         packet_hold,
-    input  logic [255:0] packet_next_record,
     input  logic         packet_next_hold,
     input  logic         packet_next_same,
     input  logic         packet_job_room,
@@ -36,6 +35,7 @@ module chunk_walker (
     output logic         walk_chunk_wait,
     output logic         walk_desc_ready,
     output logic [118:0] walk_desc,
+    output logic         walk_record_ready,
 
     output logic         verdict_valid,
     output logic [11:0]  verdict_data
@@ -1055,17 +1055,21 @@ module chunk_walker (
     // giving it up mid-walk, so the job leaves out pairs that another slice's packet gained in
     // between. A walk that changed the handles before giving the record up keeps its first
     // snapshot, so none of its own pairs is lost.
+    // The slots offer one record, the next packet's or the head packet's, as record_ready and
+    // desc_ready select it.
     logic         attempt;
     logic         keep_updated;
     logic [255:0] record_next;
     logic         snapshot_load;
     logic         snapshot_clock;
 
-    assign attempt       = ready && head_valid;
-    assign head_attempt  = attempt;
-    assign keep_updated  = !batch_last || packet_next_same;
-    assign record_next   = attempt ? (keep_updated ? walked_record : packet_next_record) : packet_record;
-    assign snapshot_load = consume ? batch_last : !record_ready && !(walking && (created || torn || changed));
+    assign attempt        = ready && head_valid;
+    assign head_attempt   = attempt;
+    assign keep_updated   = !batch_last || packet_next_same;
+    assign record_next    = attempt && keep_updated ? walked_record : packet_load_record;
+    assign snapshot_load  = consume ? batch_last : !record_ready && !(walking && (created || torn || changed));
+
+    assign walk_record_ready = record_ready;
 
     always_ff @(posedge clk) begin
         record <= record_next;

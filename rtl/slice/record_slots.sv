@@ -38,9 +38,8 @@ module record_slots (
     output logic         packet_slotted,
     output logic [1:0]   packet_mode,
     output logic         packet_fresh,
-    output logic [255:0] packet_record,
+    output logic [255:0] packet_load_record,
     output logic         packet_hold,
-    output logic [255:0] packet_next_record,
     output logic         packet_next_hold,
     output logic         packet_next_same,
     output logic         packet_job_room,
@@ -53,7 +52,9 @@ module record_slots (
     input  logic         walk_rehome,
     input  logic         walk_chunk_wait,
     input  logic         walk_desc_ready,
-    input  logic [118:0] walk_desc
+    input  logic [118:0] walk_desc,
+    input  logic         walk_record_ready,
+    input  logic         chunk_head_valid
 );
 
     localparam int SLOTS = 10;
@@ -618,33 +619,38 @@ module record_slots (
     end
 
     // WALKER LOADS
-    logic [255:0] head_stored;
-    logic [255:0] second_stored;
+    // The walker loads the next packet's record at an attempt on the head packet's last record,
+    // and the head packet's when it makes no attempt. One record is offered, the next packet's
+    // wherever such an attempt could be made and the head packet's otherwise. The select is formed
+    // from registers without the WAIT decode of packet_mode, so a head in WAIT with record_ready
+    // set is offered the next packet's record. Its slot is then held or releasing and never
+    // granted, so record_ready falls within two cycles and the head's record is loaded again
+    // before any attempt reads it.
+    logic             load_next;
+    logic [SLOTS-1:0] load_select;
+    logic [255:0]     load_stored;
     logic [SLOTS-1:0] slot_hold;
-    logic         head_grant;
-    logic         second_grant;
-    logic         head_pending;
-    logic         second_pending;
+    logic             load_grant;
+    logic             load_pending;
+
+    assign load_next = chunk_head_valid && walk_desc_ready && !packet_next_same
+                       && (walk_record_ready || !packet_slotted || (head_select & slot_dead) != '0);
 
     always_comb begin
-        head_stored   = 256'd0;
-        second_stored = 256'd0;
+        load_select = load_next ? second_select : head_select;
+        load_stored = 256'd0;
         for (int s = 0; s < SLOTS; s++) begin
-            slot_hold[s]  = slot_state[s] == SLOT_HOLD;
-            head_stored   = head_stored | (slot_record[s] & {256{head_select[s]}});
-            second_stored = second_stored | (slot_record[s] & {256{second_select[s]}});
+            slot_hold[s] = slot_state[s] == SLOT_HOLD;
+            load_stored  = load_stored | (slot_record[s] & {256{load_select[s]}});
         end
     end
 
-    assign head_grant     = (grant & head_select) != '0;
-    assign second_grant   = (grant & second_select) != '0;
-    assign head_pending   = store_pending && (store_select & head_select) != '0;
-    assign second_pending = store_pending && (store_select & second_select) != '0;
+    assign load_grant   = (grant & load_select) != '0;
+    assign load_pending = store_pending && (store_select & load_select) != '0;
 
-    assign packet_record      = head_grant ? response_record : (head_pending ? store_record : head_stored);
-    assign packet_hold        = packet_valid && ((slot_hold & head_select) != '0 || head_grant);
-    assign packet_next_record = second_grant ? response_record : (second_pending ? store_record : second_stored);
-    assign packet_next_hold   = (slot_hold & second_select) != '0 || second_grant;
+    assign packet_load_record = load_grant ? response_record : (load_pending ? store_record : load_stored);
+    assign packet_hold        = packet_valid && ((slot_hold & head_select) != '0 || (grant & head_select) != '0);
+    assign packet_next_hold   = (slot_hold & second_select) != '0 || (grant & second_select) != '0;
     assign packet_next_same   = (second_select & head_select) != '0;
 
     // SLOT RECORDS

@@ -352,9 +352,8 @@ module sat_slice (
     logic         packet_slotted;
     logic [1:0]   packet_mode;
     logic         packet_fresh;
-    logic [255:0] packet_record;
+    logic [255:0] packet_load_record;
     logic         packet_hold;
-    logic [255:0] packet_next_record;
     logic         packet_next_hold;
     logic         packet_next_same;
     logic         packet_job_room;
@@ -368,6 +367,7 @@ module sat_slice (
     logic         walk_chunk_wait;
     logic         walk_desc_ready;
     logic [118:0] walk_desc;
+    logic         walk_record_ready;
 
     record_slots u_slots (
         .clk                  (clk),
@@ -402,9 +402,8 @@ module sat_slice (
         .packet_slotted       (packet_slotted),
         .packet_mode          (packet_mode),
         .packet_fresh         (packet_fresh),
-        .packet_record        (packet_record),
+        .packet_load_record   (packet_load_record),
         .packet_hold          (packet_hold),
-        .packet_next_record   (packet_next_record),
         .packet_next_hold     (packet_next_hold),
         .packet_next_same     (packet_next_same),
         .packet_job_room      (packet_job_room),
@@ -417,7 +416,9 @@ module sat_slice (
         .walk_rehome          (walk_rehome),
         .walk_chunk_wait      (walk_chunk_wait),
         .walk_desc_ready      (walk_desc_ready),
-        .walk_desc            (walk_desc)
+        .walk_desc            (walk_desc),
+        .walk_record_ready    (walk_record_ready),
+        .chunk_head_valid     (head_valid)
     );
 
     logic [1:0]   epoch;
@@ -435,9 +436,8 @@ module sat_slice (
         .packet_slotted     (packet_slotted),
         .packet_mode        (packet_mode),
         .packet_fresh       (packet_fresh),
-        .packet_record      (packet_record),
+        .packet_load_record (packet_load_record),
         .packet_hold        (packet_hold),
-        .packet_next_record (packet_next_record),
         .packet_next_hold   (packet_next_hold),
         .packet_next_same   (packet_next_same),
         .packet_job_room    (packet_job_room),
@@ -458,6 +458,7 @@ module sat_slice (
         .walk_chunk_wait    (walk_chunk_wait),
         .walk_desc_ready    (walk_desc_ready),
         .walk_desc          (walk_desc),
+        .walk_record_ready  (walk_record_ready),
         .verdict_valid      (walker_verdict_valid),
         .verdict_data       (walker_verdict_data)
     );
