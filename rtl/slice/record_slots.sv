@@ -169,6 +169,7 @@ module record_slots (
     logic [SLOTS-1:0] grant;
     logic [SLOTS-1:0] limit_load;
     logic [6:0]       limit_next [SLOTS];
+    logic [6:0]       limit_distance [SLOTS];
 
     assign refresh       = attach_valid && attach_stale;
     assign compare_assoc = refresh ? attach_assoc : lookup_assoc;
@@ -215,10 +216,12 @@ module record_slots (
     assign attach_load     = attach_advance && lookup_valid;
     assign lookup_next_seq = lookup_desc[118:112];
 
+    // The held lookup's order against the next limit is the reverse of keep_lookup's, so both
+    // come from one distance
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
             limit_before_next[s] = older(limit_next[s], lookup_next_seq);
-            limit_before_held[s] = older(limit_next[s], attach_desc[118:112]);
+            limit_before_held[s] = limit_distance[s][6] && limit_distance[s][5:0] != 6'd0;
         end
     end
 
@@ -450,17 +453,30 @@ module record_slots (
     // A slot taken while no other fetch waits offers its fetch in the same cycle, from the lookup
     logic             fetch_found;
     logic [3:0]       fetch_slot;
+    logic [SLOTS-1:0] fetch_select;
     logic             fetch_taken;
     logic             fetch_direct;
+    logic             fetch_allocate;
+    logic [6:0]       fetch_seq;
+    logic [10:0]      fetch_assoc;
 
     always_comb begin
-        fetch_found = 1'b0;
-        fetch_slot  = 4'd0;
+        fetch_found  = 1'b0;
+        fetch_slot   = 4'd0;
+        fetch_select = '0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
             if (slot_state[s] == SLOT_FETCH) begin
-                fetch_found = 1'b1;
-                fetch_slot  = 4'(s);
+                fetch_found  = 1'b1;
+                fetch_slot   = 4'(s);
+                fetch_select = SLOTS'(1) << s;
             end
+        end
+        fetch_allocate = (slot_allocate & fetch_select) != '0;
+        fetch_seq      = 7'd0;
+        fetch_assoc    = 11'd0;
+        for (int s = 0; s < SLOTS; s++) begin
+            fetch_seq   = fetch_seq | (slot_seq[s] & {7{fetch_select[s]}});
+            fetch_assoc = fetch_assoc | (slot_assoc[s] & {11{fetch_select[s]}});
         end
     end
 
@@ -470,9 +486,8 @@ module record_slots (
 
     always_comb begin
         if (fetch_found) begin
-            slot_fetch_data = {1'b0, slot_allocate[fetch_slot], slot_seq[fetch_slot], slot_assoc[fetch_slot][8:0],
-                               fetch_slot, cfg_slice_id,
-                               slot_allocate[fetch_slot] ? cfg_slice_id : slot_assoc[fetch_slot][10:9]};
+            slot_fetch_data = {1'b0, fetch_allocate, fetch_seq, fetch_assoc[8:0], fetch_slot, cfg_slice_id,
+                               fetch_allocate ? cfg_slice_id : fetch_assoc[10:9]};
         end else begin
             slot_fetch_data = {1'b0, !attach_hit, lookup_seq, attach_assoc[8:0], free_slot, cfg_slice_id,
                                attach_hit ? attach_assoc[10:9] : cfg_slice_id};
@@ -722,12 +737,13 @@ module record_slots (
 
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
-            limit_load[s]  = slot_response_valid && response_slot == 4'(s) && response_kind == 2'd2
-                             && slot_state[s] == SLOT_HOLD && response_lease == slot_lease[s]
-                             && (!slot_recalled[s] || older(response_waiter, slot_limit[s]));
-            limit_next[s]  = limit_load[s] ? response_waiter : slot_limit[s];
-            keep_lookup[s] = older(lookup_seq, limit_next[s]);
-            keep_same[s]   = older(first_seq[s], limit_next[s]);
+            limit_load[s]     = slot_response_valid && response_slot == 4'(s) && response_kind == 2'd2
+                                && slot_state[s] == SLOT_HOLD && response_lease == slot_lease[s]
+                                && (!slot_recalled[s] || older(response_waiter, slot_limit[s]));
+            limit_next[s]     = limit_load[s] ? response_waiter : slot_limit[s];
+            limit_distance[s] = limit_next[s] - lookup_seq;
+            keep_lookup[s]    = limit_distance[s] != 7'd0 && !limit_distance[s][6];
+            keep_same[s]      = older(first_seq[s], limit_next[s]);
         end
     end
 
@@ -814,7 +830,7 @@ module record_slots (
                         end
                     end
                     SLOT_FETCH: begin
-                        if (fetch_taken && fetch_slot == 4'(s)) begin
+                        if (fetch_taken && fetch_select[s]) begin
                             slot_state[s] <= SLOT_WAIT;
                         end
                     end
@@ -844,7 +860,7 @@ module record_slots (
                             slot_rehome[s] <= 1'b1;
                             slot_open[s]   <= 1'b0;
                             slot_init[s]   <= 1'b1;
-                        end else if (writeback_taken && writeback_slot == 4'(s)) begin
+                        end else if (writeback_taken && writeback_select[s]) begin
                             slot_recalled[s] <= 1'b0;
                             if (attach_here[s]) begin
                                 slot_state[s] <= SLOT_FETCH;
@@ -860,7 +876,7 @@ module record_slots (
                         end
                     end
                     SLOT_RELEASE: begin
-                        if (writeback_taken && writeback_slot == 4'(s)) begin
+                        if (writeback_taken && writeback_select[s]) begin
                             slot_recalled[s] <= 1'b0;
                             slot_rehome[s]   <= 1'b0;
                             if (slot_rehome[s]) begin
@@ -940,7 +956,7 @@ module record_slots (
         logic [6:0]  limit;
 
         assign assoc_load     = slot_taken[s] || (grant[s] && slot_allocate[s]);
-        assign seq_refetch[s] = writeback_taken && writeback_slot == 4'(s) && !slot_rehome[s];
+        assign seq_refetch[s] = writeback_taken && writeback_select[s] && !slot_rehome[s];
         assign seq_load       = slot_taken[s] || slot_rehomed[s] || seq_refetch[s];
 
         clock_gate u_assoc_gate (
@@ -1025,7 +1041,15 @@ module record_slots (
     logic [154:0] job_old;
     logic [154:0] job_new;
     logic [66:0]  job_state;
+    logic [10:0]  head_assoc;
     logic         job_clock;
+
+    always_comb begin
+        head_assoc = 11'd0;
+        for (int s = 0; s < SLOTS; s++) begin
+            head_assoc = head_assoc | (slot_assoc[s] & {11{head_select[s]}});
+        end
+    end
 
     clock_gate u_job_gate (
         .clk       (clk),
@@ -1037,7 +1061,7 @@ module record_slots (
     always_ff @(posedge job_clock) begin
         job_slot  <= head_slot;
         job_kind  <= walk_job_kind;
-        job_assoc <= slot_assoc[head_slot];
+        job_assoc <= head_assoc;
         job_old   <= walk_job_old;
         job_new   <= walk_record[253:99];
         job_state <= walk_record[66:0];
