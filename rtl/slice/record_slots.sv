@@ -794,13 +794,21 @@ module record_slots (
         end
     end
 
+    // The head packet's slot is never empty, so the two loads never meet
+    logic [SLOTS-1:0] first_follow;
+    logic [SLOTS-1:0] first_lookup;
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            first_follow[s] = pop && head_select[s];
+            first_lookup[s] = slot_count[s] == 5'd0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int s = 0; s < SLOTS; s++) begin
-            if (pop && head_select[s]) begin
-                first_seq[s] <= following_seq;
-            end else if (slot_count[s] == 5'd0) begin
-                first_seq[s] <= lookup_seq;
-            end
+            first_seq[s] <= (following_seq & {7{first_follow[s]}}) | (lookup_seq & {7{first_lookup[s]}})
+                            | (first_seq[s] & {7{!first_follow[s] && !first_lookup[s]}});
         end
     end
 
@@ -977,14 +985,11 @@ module record_slots (
             .gated_clk (seq_clock)
         );
 
+        // A refetch is of a releasing or empty slot and a rehome of the head packet's, so the
+        // three loads never meet
         always_ff @(posedge seq_clock) begin
-            if (seq_refetch[s]) begin
-                seq <= oldest_seq;
-            end else if (slot_rehomed[s]) begin
-                seq <= walk_desc[118:112];
-            end else begin
-                seq <= lookup_seq;
-            end
+            seq <= (oldest_seq & {7{seq_refetch[s]}}) | (walk_desc[118:112] & {7{slot_rehomed[s]}})
+                   | (lookup_seq & {7{slot_taken[s]}});
         end
 
         clock_gate u_lease_gate (
