@@ -108,8 +108,6 @@ module record_slots (
     logic [118:0] queue_desc [QUEUE];
     logic [3:0]   queue_slot [QUEUE];
     logic [QUEUE-1:0] queue_valid;
-    logic [3:0]   read_pointer;
-    logic [3:0]   write_pointer;
     logic [3:0]   queue_count;
     logic [3:0]   head_slot;
     logic [SLOTS-1:0] head_select;
@@ -118,10 +116,6 @@ module record_slots (
     logic [QUEUE-1:0] read_select;
     logic [QUEUE-1:0] next_select;
     logic [QUEUE-1:0] write_select;
-
-    function automatic logic [3:0] queue_next(input logic [3:0] pointer);
-        return pointer == 4'(QUEUE - 1) ? 4'd0 : pointer + 4'd1;
-    endfunction
 
     logic [6:0]  lookup_seq;
     logic        lookup_init;
@@ -302,12 +296,10 @@ module record_slots (
     end
 
     // QUEUE HEAD
-    logic [3:0] read_after;
     logic [3:0] queue_after;
 
     assign packet_valid   = queue_count != 4'd0;
     assign packet_slotted = head_slot != NO_SLOT;
-    assign read_after     = queue_next(read_pointer);
 
     assign packet_next_valid = queue_count > 4'd1;
 
@@ -362,7 +354,7 @@ module record_slots (
 
     always_comb begin
         if (pop && queue_count != 4'd1) begin
-            head_next = queue_slot[read_after];
+            head_next = second_slot;
         end else if (queue_after == 4'd0) begin
             head_next = packet_slot;
         end else begin
@@ -395,8 +387,6 @@ module record_slots (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_pointer  <= 4'd0;
-            write_pointer <= 4'd0;
             queue_count   <= 4'd0;
             head_slot     <= NO_SLOT;
             head_select   <= '0;
@@ -408,16 +398,13 @@ module record_slots (
             write_select  <= QUEUE'(1);
         end else begin
             if (pop) begin
-                read_pointer              <= read_after;
-                read_select               <= {read_select[QUEUE-2:0], read_select[QUEUE-1]};
-                next_select               <= {next_select[QUEUE-2:0], next_select[QUEUE-1]};
-                queue_valid[read_pointer] <= 1'b0;
+                read_select <= {read_select[QUEUE-2:0], read_select[QUEUE-1]};
+                next_select <= {next_select[QUEUE-2:0], next_select[QUEUE-1]};
             end
             if (accept) begin
-                write_pointer              <= queue_next(write_pointer);
-                write_select               <= {write_select[QUEUE-2:0], write_select[QUEUE-1]};
-                queue_valid[write_pointer] <= 1'b1;
+                write_select <= {write_select[QUEUE-2:0], write_select[QUEUE-1]};
             end
+            queue_valid <= (queue_valid & ~(read_select & {QUEUE{pop}})) | (write_select & {QUEUE{accept}});
             queue_count <= queue_after + 4'(accept);
             head_slot   <= head_next;
             second_slot <= second_next;
@@ -543,7 +530,16 @@ module record_slots (
                                    writeback_assoc[10:9]};
     assign writeback_taken      = writeback_found && slot_writeback_ready;
 
-    // The refetch asks with the oldest packet still attached, searched from the read pointer on
+    // The refetch asks with the oldest packet still attached, searched from the head entry on
+    logic [QUEUE-1:0] queued_later;
+
+    always_comb begin
+        queued_later[0] = read_select[0];
+        for (int e = 1; e < QUEUE; e++) begin
+            queued_later[e] = queued_later[e-1] || read_select[e];
+        end
+    end
+
     logic [QUEUE-1:0] attached;
     logic [QUEUE-1:0] attached_later;
     logic [QUEUE-1:0] attached_search;
@@ -552,7 +548,7 @@ module record_slots (
     always_comb begin
         for (int e = 0; e < QUEUE; e++) begin
             attached[e]       = queue_valid[e] && queue_slot[e] == writeback_slot;
-            attached_later[e] = attached[e] && 4'(e) >= read_pointer;
+            attached_later[e] = attached[e] && queued_later[e];
         end
         attached_search = attached_later != '0 ? attached_later : attached;
         oldest_found    = attached != '0;
@@ -574,7 +570,7 @@ module record_slots (
     always_comb begin
         for (int e = 0; e < QUEUE; e++) begin
             following[e]       = queue_valid[e] && !read_select[e] && queue_slot[e] == head_slot;
-            following_later[e] = following[e] && 4'(e) >= read_pointer;
+            following_later[e] = following[e] && queued_later[e];
         end
         following_search = following_later != '0 ? following_later : following;
         following_found  = following != '0;
