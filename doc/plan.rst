@@ -101,12 +101,11 @@ are those of the interface note.
      - ``addr_sequencer``, ``record_home``
      - the sequencer asks for a lease on a local record
    * - ``hold_grant_valid``, ``hold_grant_free``,
-       ``hold_grant_lease[7:0]``, ``hold_grant_record[255:0]``
+       ``hold_grant_record[255:0]``
      - ``record_home``, ``addr_sequencer``
      - the lease is granted (``hold_grant_free`` when the record is free)
    * - ``hold_release_valid``, ``hold_release_ready``,
-       ``hold_release_free``, ``hold_release_index[8:0]``,
-       ``hold_release_lease[7:0]``
+       ``hold_release_free``, ``hold_release_index[8:0]``
      - ``addr_sequencer``, ``record_home``
      - end of the sequencer's lease, freeing the record when set
    * - ``seq_update_valid``, ``seq_update_ready``,

@@ -25,13 +25,11 @@ module addr_sequencer (
     output logic [8:0]   hold_request_index,
     input  logic         hold_grant_valid,
     input  logic         hold_grant_free,
-    input  logic [7:0]   hold_grant_lease,
     input  logic [255:0] hold_grant_record,
     output logic         hold_release_valid,
     input  logic         hold_release_ready,
     output logic         hold_release_free,
     output logic [8:0]   hold_release_index,
-    output logic [7:0]   hold_release_lease,
 
     output logic         seq_update_valid,
     input  logic         seq_update_ready,
@@ -70,7 +68,6 @@ module addr_sequencer (
     // SCRUBBER
     logic [2:0]   scrub_state;
     logic [8:0]   scrub_record_index;
-    logic [7:0]   scrub_lease;
     logic         scrub_free;
     logic [154:0] scrub_fields;
     logic         scrub_clock;
@@ -88,7 +85,6 @@ module addr_sequencer (
     assign hold_release_valid = scrub_state == SCRUB_RELEASE;
     assign hold_release_free  = scrub_free;
     assign hold_release_index = scrub_record_index;
-    assign hold_release_lease = scrub_lease;
 
     // Age check under the lease
     assign scrub_grant = scrub_state == SCRUB_GRANT && hold_grant_valid;
@@ -112,7 +108,6 @@ module addr_sequencer (
 
     always_ff @(posedge scrub_clock) begin
         scrub_fields <= hold_grant_record[253:PAIR_LOW];
-        scrub_lease  <= hold_grant_lease;
     end
 
     always_ff @(posedge clk) begin

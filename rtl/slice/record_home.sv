@@ -23,13 +23,11 @@ module record_home (
     input  logic [8:0]   hold_request_index,
     output logic         hold_grant_valid,
     output logic         hold_grant_free,
-    output logic [7:0]   hold_grant_lease,
     output logic [255:0] hold_grant_record,
     input  logic         hold_release_valid,
     output logic         hold_release_ready,
     input  logic         hold_release_free,
     input  logic [8:0]   hold_release_index,
-    input  logic [7:0]   hold_release_lease,
 
     output logic         scrub_valid,
     input  logic         scrub_ready,
@@ -169,7 +167,6 @@ module record_home (
     logic [8:0]       write_index2;
     logic [LOCKS-1:0] write_match2;
     logic             write_free2;
-    logic [7:0]       write_lease2;
     logic [1:0]       write_entry2;
     logic             write_current2;
     logic             write_waiting2;
@@ -468,7 +465,6 @@ module record_home (
         write_match2         <= match_writeback;
         write_current2       <= current_writeback;
         write_free2          <= writeback_data[2];
-        write_lease2         <= writeback_data[20:13];
         write_entry2         <= buffer_slot;
     end
 
@@ -893,7 +889,6 @@ module record_home (
 
     assign hold_grant_valid  = execute2 && op2 == OP_HOLD;
     assign hold_grant_free   = !grant_new;
-    assign hold_grant_lease  = grant_new ? next_lease : lease_counter;
     assign hold_grant_record = record2;
 
     // LOCK TABLE UPDATE

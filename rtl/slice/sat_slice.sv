@@ -474,13 +474,11 @@ module sat_slice (
     logic [8:0]   hold_request_index;
     logic         hold_grant_valid;
     logic         hold_grant_free;
-    logic [7:0]   hold_grant_lease;
     logic [255:0] hold_grant_record;
     logic         hold_release_valid;
     logic         hold_release_ready;
     logic         hold_release_free;
     logic [8:0]   hold_release_index;
-    logic [7:0]   hold_release_lease;
     logic         store_full;
     logic         scrub_freed;
 
@@ -504,13 +502,11 @@ module sat_slice (
         .hold_request_index (hold_request_index),
         .hold_grant_valid   (hold_grant_valid),
         .hold_grant_free    (hold_grant_free),
-        .hold_grant_lease   (hold_grant_lease),
         .hold_grant_record  (hold_grant_record),
         .hold_release_valid (hold_release_valid),
         .hold_release_ready (hold_release_ready),
         .hold_release_free  (hold_release_free),
         .hold_release_index (hold_release_index),
-        .hold_release_lease (hold_release_lease),
         .scrub_valid        (scrub_valid),
         .scrub_ready        (scrub_ready),
         .scrub_index        (scrub_index),
@@ -548,13 +544,11 @@ module sat_slice (
         .hold_request_index (hold_request_index),
         .hold_grant_valid   (hold_grant_valid),
         .hold_grant_free    (hold_grant_free),
-        .hold_grant_lease   (hold_grant_lease),
         .hold_grant_record  (hold_grant_record),
         .hold_release_valid (hold_release_valid),
         .hold_release_ready (hold_release_ready),
         .hold_release_free  (hold_release_free),
         .hold_release_index (hold_release_index),
-        .hold_release_lease (hold_release_lease),
         .seq_update_valid   (seq_update_valid),
         .seq_update_ready   (seq_update_ready),
         .seq_update_data    (seq_update_data),
