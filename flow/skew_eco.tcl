@@ -7,10 +7,11 @@ source [file dirname [info script]]/report.tcl
 # was launched, against a 35.9 ps miss (slice-eco-route-8). Here a register whose data arrives
 # late gets a buffer of its own on its clock pin, which clocks it later, where every path that
 # it launches keeps its setup margin and every path that it captures its hold margin at each
-# corner. Registers on port paths keep their clocks, since sign-off holds them within 5% of the
-# period of the mean arrival. The new buffers take free sites near their registers, no other
-# cell moves, and only the clock nets that they split are routed again. The threshold voltage
-# ECO follows on this stage's database.
+# corner. Sign-off holds registers on port paths within 5% of the period of the mean arrival, so
+# such a register is clocked later only while it stays 10 ps inside that window at every corner.
+# The new buffers take free sites near their registers, no other cell moves, and only the clock
+# nets that they split are routed again. The threshold voltage ECO follows on this stage's
+# database.
 read_db $build/eco_route.odb
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
@@ -132,6 +133,55 @@ proc port_register {data out} {
     return 0
 }
 
+# PORT REGISTER WINDOW
+# Each clock's mean register arrival at each corner (s), and the latest arrival that a port
+# register may take.
+set port_window 10
+set clock_means [dict create]
+foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name - means
+    dict set clock_means $name $means
+    set period [get_property $clock period]
+    dict set clock_latest $name [expr {(0.05 * $period - $port_window) * 1e-12}]
+}
+proc arrivals {pin} {
+    sta::worst_slack_cmd max
+    return [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+}
+proc inside_port_window {pin} {
+    global clock_means clock_latest
+    dict for {clock corners} [arrivals $pin] {
+        if {![dict exists $clock_means $clock]} {
+            return 0
+        }
+        dict for {corner time} $corners {
+            set mean [dict get $clock_means $clock $corner]
+            if {$time - $mean > [dict get $clock_latest $clock]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+proc port_register_early {pin} {
+    global clock_means
+    set times [arrivals $pin]
+    if {![dict size $times]} {
+        return 0
+    }
+    dict for {clock corners} $times {
+        if {![dict exists $clock_means $clock]} {
+            return 0
+        }
+        dict for {corner time} $corners {
+            if {$time >= [dict get $clock_means $clock $corner]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # DELAY BUFFERS
 # Up to three BUFx2 in series between the register and its leaf net, each about 23 ps at SS and
 # 13 ps at FF in RVT, 19 and 11 in LVT, 15 and 9 in SLVT on one clock pin. Each step tries the
@@ -171,7 +221,8 @@ foreach item $short {
     if {[[$db_inst getMaster] isBlock]} continue
     lassign [register_pins $inst] clock_pin data out
     if {$clock_pin eq ""} continue
-    if {[port_register $data $out]} {
+    set on_port [port_register $data $out]
+    if {$on_port && ![port_register_early $clock_pin]} {
         incr skipped_port
         continue
     }
@@ -187,7 +238,8 @@ foreach item $short {
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name $buffer_name -net_name ${buffer_name}_clock
             set buffer [net_driver [$clock_iterm getNet]]
-            if {[worst $data slack_min] >= $hold_margin && [worst $out slack_max] >= $setup_margin} {
+            if {[worst $data slack_min] >= $hold_margin && [worst $out slack_max] >= $setup_margin
+                && (!$on_port || [inside_port_window $clock_pin])} {
                 break
             }
             undo_buffer $buffer $clock_iterm
@@ -207,7 +259,7 @@ foreach item $short {
         incr left
     }
 }
-utl::info FLW 142 "Clock skew ECO: [llength $added] buffers on $registers registers; $skipped_port port registers left as they were; $left endpoints short of the setup margin."
+utl::info FLW 142 "Clock skew ECO: [llength $added] buffers on $registers registers; $skipped_port port registers at or after the mean arrival left as they were; $left endpoints short of the setup margin."
 
 # HOLD BUFFERS
 # Hold repair put delay buffers on some paths that also carry setup, such as wb_tx_ready to
