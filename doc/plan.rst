@@ -576,14 +576,17 @@ idle design takes 18 cycles from the descriptor's transfer to the rise of
 INIT ACKs and ASCONFs with up to seven address records, adds and deletes
 in any order, and the worst is an INIT with four.
 
-The partition synthesizes to 77,324 cells at commit 9aafec6, 69,673 of
-them without buffers and ties, with 18,176 registers (size check of the
-sign-off command). That is 2.7 times the estimate of 26,000. The ten
-256-bit slots with their read and write ports (31,152 cells) and the home
-with its 41-entry lock table (20,702) make up two thirds of it. The
-chunk-buffer depth stays at 16, because the buffer is about 4,400 cells and
-no depth from 12 to 20 comes near the estimate. The outline above is sized
-from this count.
+The partition synthesizes to 81,536 cells at commit fcc2477, 70,098 of
+them without buffers and ties, with 20,175 registers (size check of the
+sign-off command, at most 78,000). That is 2.7 times the estimate of
+26,000. The ten 256-bit slots with their read and write ports (28,498
+cells) and the home with its 41-entry lock table (20,848) make up three
+fifths of it. Register arrays are read through one-hot selects, most
+register groups load behind clock gates, and a few wide registers are held
+inverted, because the kit's flops have only an inverted output. The
+chunk-buffer depth stays at 16, because the buffer is about 7,000 cells and
+no depth from 12 to 20 comes near the estimate. The outline above was
+sized from the 69,673 cells without buffers and ties of commit 9aafec6.
 
 The descriptor queue of each slice holds eight descriptors, and the
 distributor starts with eight credits for each slice. The chunk buffer
@@ -597,12 +600,14 @@ records than the buffer holds.
 RTL freeze
 ----------
 
-The RTL is frozen at commit cd19a67, and the layouts of both levels are
-built from it. Against the first freeze (3d34dad) it mends design review
+The RTL was frozen at commit cd19a67, from which the layouts of both levels
+were last built (``slice-final-11``, ``top-final-4``), and commit fcc2477
+cuts the partition for the sign-off's size check with no change at its
+ports and has no layout yet. Against the first freeze (3d34dad) cd19a67 mends design review
 cases 16 and 28, 24, 26 and 29, and 30, and the unnamed tag of the tag
 rule, with the home's, slots' and walker's paths restructured for timing
 (design review case 31). Its home has a four-entry write buffer, and its
-walker takes adds and deletes in any order in a group. From this commit on, an RTL change needs a reason
+walker takes adds and deletes in any order in a group. From cd19a67 on, an RTL change needs a reason
 from a report, a review or a failing test, and its commit message names
 that reason. These reasons stand at the freeze, and each may call for a
 change:

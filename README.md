@@ -10,7 +10,7 @@ with 32 SRAM macros.
 
 ![sat_slice after detailed routing and its timing ECOs, cells coloured by unit (layout of cd19a67, slice-final-11)](runs/sat_slice_route.png)
 
-![sat_top after detailed routing, the four slices in grey (layout of the first freeze's RTL)](runs/sat_top_route.png)
+![sat_top after detailed routing, the four slices in grey (layout of cd19a67 on the partition of slice-final-11, top-final-4)](runs/sat_top_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats,
 registers and resets are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,18 +19,24 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The RTL is frozen at cd19a67 (doc/plan.rst, "RTL freeze"), and the layouts
-of both levels are built from it. On it the bench meets every throughput
-and latency target in the table below. The partition's layout is routed
-without violations and closed by three timing ECOs on its routed database:
-its final stage reads +0.3 ps of setup at SS and +2.6 ps of hold at FF
-(`slice-final-11`), a margin smaller than the 0.4 ps by which sign-off
-read the same output below the flow before the last ECO. Its sign-off run, the top's layout on its
-views, the top's sign-off and the ECO of requirement 7 on the routed
-partition have not run yet, so neither level is signed off on this RTL.
-The layouts of the first freeze's RTL (3d34dad), among them the
-partition's signed-off one (`slice-signoff-9`), are recorded in runs/ and
-no longer match the RTL.
+The RTL was frozen at cd19a67 (doc/plan.rst, "RTL freeze"), from which
+the layouts of both levels were last built (`slice-final-11`,
+`top-final-4`), and fcc2477 cuts the partition for the sign-off's size
+check with no change at its ports and has no layout yet. On fcc2477 the
+partition synthesizes to 70,098 cells without buffers and ties, within the
+size check's 78,000 (`slice-synth-5`), and the bench meets every
+throughput and latency target in the table below. Neither level is laid
+out or signed off on fcc2477.
+
+The layouts of cd19a67 are the latest routed ones. The partition's is
+routed without violations and closed by three timing ECOs on its routed
+database (`slice-final-11`). Its sign-off failed the size check, which
+fcc2477 mends, and setup at SS by 1.4 ps at the output `rsp_tx_data[262]`
+(`slice-signoff-11`). The top's layout on that partition's views misses
+setup at SS by 46.0 ps on paths from the input `verdict_ready` into the
+verdict collector (`top-final-4`, `top-signoff-6`). The ECO of requirement
+7 has been found on that partition's routed netlist (`slice-reflected-8`)
+but not made.
 
 The partition's flow ends with three timing ECOs on the routed database:
 delay buffers on the clock pins of registers short of setup
@@ -49,17 +55,18 @@ The SRAM has a typical view only, so figures through it are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, cd19a67 |
-| least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, cd19a67 |
-| one hot association on one address pair, packets per kilocycle | at least 1000 | 1000 | bench, workload, cd19a67 |
-| one slice, one-chunk packets of distinct associations, keys and records in the slice, packets per kilocycle | at least 1000 | 1000 | bench, workload, cd19a67 |
-| one-chunk DATA packets of 64 random associations, every cycle, descriptors and verdicts in each of five kilocycles, four seeds | 1000 and 1000 | 1000 and 1000 in every one | bench, mixed, cd19a67 |
-| one-chunk latency, descriptor to the rise of verdict_valid, the worst of DATA, INIT, INIT ACK and ASCONF with up to seven address records, adds and deletes in any order | at most 20 cycles | 18 | bench, workload, cd19a67 |
+| packets per kilocycle, one-chunk packets | at least 1000 | 1000 | bench, workload, fcc2477 |
+| least slice's chunks per kilocycle | at least 1000 | 1000 | bench, workload, fcc2477 |
+| one hot association on one address pair, packets per kilocycle | at least 1000 | 1000 | bench, workload, fcc2477 |
+| one slice, one-chunk packets of distinct associations, keys and records in the slice, packets per kilocycle | at least 1000 | 1000 | bench, workload, fcc2477 |
+| one-chunk DATA packets of 64 random associations, every cycle, descriptors and verdicts in each of five kilocycles, four seeds | 1000 and 1000 | 1000 and 1000 in every one | bench, mixed, fcc2477 |
+| one-chunk latency, descriptor to the rise of verdict_valid, the worst of DATA, INIT, INIT ACK and ASCONF with up to seven address records, adds and deletes in any order | at most 20 cycles | 18 | bench, workload, fcc2477 |
 | mutants caught, partition (all, control) | 85%, 70% | 96.7%, 75% | mutants, ccd539c |
 | mutants caught, top (all, control) | 85%, 70% | 90%, 95% | mutants, ccd539c |
 | line and branch coverage, partition | 90%, 90% | 99.5%, 97.5% | make coverage, 577c98f |
 | line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 577c98f |
-| partition cells at synthesis (estimate) | about 26,000 | 96,099 | synthesis, cd19a67 |
+| partition cells at synthesis (estimate) | about 26,000 | 81,536 | slice-synth-5, fcc2477 |
+| partition cells without buffers and ties (sign-off size check) | at most 78,000 | 70,098 | slice-synth-5, fcc2477 |
 | placed setup slack at SS, partition | about -53 ps or better | +5.6 ps | slice-place-11, cd19a67 |
 | partition utilization at global placement | 52% | 53.7% (missed) | check_floorplan, cd19a67 |
 | setup slack at SS after the clock tree, partition | 0 | -41.8 ps | slice-cts-12, cd19a67 |
@@ -74,15 +81,13 @@ The SRAM has a typical view only, so figures through it are estimates.
 | detailed route violations after the clock skew and last ECOs, partition | 0 | 0 and 0 | slice-skew-eco-1, slice-last-eco-1, cd19a67 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, cd19a67 |
 
-Targets of the layouts that no run of the frozen RTL has measured yet:
-the partition's sign-off after its last ECO and the top's sign-off,
-routing, DRC and LVS at both levels, IR drop, power, the top's
-port-register skew and clock-pin slew, flat timing across both levels
-(frozen and ECO), scan shift through every chain, the routed utilization
-and SLVT share, clock insertion and skew, and the ECO's instance change
-against its 2% limit. The partition's slew, capacitance, port-register
-skew, clock-pin slew, constraint and exception checks passed in sign-off
-timing before its last ECO (`slice-signoff-10`).
+The layout rows above are of cd19a67, whose logic fcc2477 keeps at the
+ports but maps anew. No run of fcc2477 has measured a layout target yet:
+routing, timing, DRC and LVS at both levels, IR drop, power, port-register
+skew and clock-pin slew, flat timing across both levels (frozen and ECO),
+scan shift through every chain, the routed utilization and SLVT share,
+clock insertion and skew, and the ECO's instance change against its 2%
+limit.
 
 ### Outlines
 
@@ -93,18 +98,14 @@ freeze's final databases; the floorplans have not changed since).
 
 ## Open
 
-- The partition's layout of cd19a67 keeps 0.3 ps of setup at SS at the
-  output `rsp_tx_data[262]` in its final stage (runs/slice_route.rst,
-  "Timing ECOs on the routed partition"), where sign-off read 0.4 ps less
-  than the flow before the last ECO. Its sign-off run, the top's
-  layout on its views, `signoff run` on the top, the project's own checks
-  (`make own-checks`), and the ECO of requirement 7 on the routed
-  partition (`make eco-slice`, `eco-top`, `eco-signoff`,
-  `eco-flat-timing`) remain. From sources to GDS the partition takes
-  about 6 h with its timing ECOs and its sign-off about 2 h 30 min, most
-  of it the constraint audit; the top takes about 2 h 20 min and 1 h
-  15 min. The whole runs over more than one working session and depends
-  on the build folder surviving between them.
+- Both levels are still to be laid out on fcc2477, signed off, and checked
+  by the project's own checks (`make own-checks`, `make flat-timing`),
+  with the ECO of requirement 7 on the routed partition after them (`make
+  eco-slice`, `eco-top`, `eco-signoff`, `eco-flat-timing`). From sources
+  to GDS the partition takes about 6 h with its timing ECOs and its
+  sign-off about 2 h 30 min, most of it the constraint audit; the top
+  takes about 2 h and 1 h 15 min. The whole runs over more than one
+  working session and depends on the build folder surviving between them.
 - Each of the partition's incremental routes (clock skew and last ECO)
   holds the whole partition at about 48 GB, above the machine's 47 GB of
   memory, and needs a 16 GB swap file; a first pass leaves about 1,000
@@ -115,18 +116,23 @@ freeze's final databases; the floorplans have not changed since).
   clock arrivals without wires and those stages see the partition's
   outputs about 25 ps optimistic at SS. The ECO and the final stage read
   them first; changing the others would rebuild both levels.
-- Partition size: 96,099 cells at synthesis against the estimate of
-  26,000, 53.7% of the core at global placement against the 52%
-  target, and 86,458 cells at sign-off, buffers and ties aside, against
-  the limit of 78,000 (the sign-off run of `slice-final-11`'s layout, check
-  size); both are listed in `signoff/pending`. A larger outline changes the
-  top's floorplan.
-- The top's rows in `signoff/pending` (slack, clocks, levels) give the
-  figures of its last sign-off run (`top-signoff-5`), on a layout of the
-  first freeze's RTL. Its worst setup paths there ran from the input
-  `verdict_ready` into `u_collector`, and on the layout before it
-  (`top-signoff-4`) from the crossbars' same-cycle readies, which only a
-  registered ready (an RTL change) meets.
+- Partition size: 81,536 cells at synthesis against the estimate of
+  26,000 (70,098 without buffers and ties, within the sign-off limit of
+  78,000). The layout of cd19a67 used 53.7% of the core at global
+  placement against the 52% target (`signoff/pending`); fcc2477 has not
+  been placed yet.
+- The top's slack row in `signoff/pending` gives its slack-only sign-off
+  run on the layout of cd19a67 (`top-signoff-6`), and its clocks and
+  levels rows the whole run on a layout of the first freeze's RTL
+  (`top-signoff-5`). Its worst setup paths run from the input
+  `verdict_ready` into `u_collector`, whose registers sit at the mean clock
+  arrival: the budget counts from a reference register, and the 5% derate
+  on both sides of the top's 930 ps insertion delay is not given back for
+  the part of the tree that the two share (`top-skew-eco-1`). A shorter
+  insertion delay at both levels, or less logic behind `verdict_ready`,
+  would meet it. On the layout before (`top-signoff-4`) the crossbars'
+  same-cycle readies also missed, which only a registered ready (an RTL
+  change) meets.
 - Mutants of cd19a67 (runs/bench.rst, "Survivors of cd19a67 read against
   the specification"): the runs of 577c98f left partition 17, 91, 96,
   104, 105 and 108 and top 1, 20, 21, 22, 108 and 109. Top 1 and 109 are
