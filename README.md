@@ -68,7 +68,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | partition cells at synthesis (estimate) | about 26,000 | 81,536 | slice-synth-5, fcc2477 |
 | partition cells without buffers and ties (sign-off size check) | at most 78,000 | 70,098 | slice-synth-5, fcc2477 |
 | placed setup slack at SS, partition | about -53 ps or better | +5.6 ps | slice-place-11, cd19a67 |
-| partition utilization at global placement | 52% | 53.7% (missed) | check_floorplan, cd19a67 |
+| partition utilization at global placement | 52% | 50.5% | check_floorplan, slice-place-12, fcc2477 |
 | setup slack at SS after the clock tree, partition | 0 | -41.8 ps | slice-cts-12, cd19a67 |
 | setup and hold slack at global route, partition (SS; hold SS, FF) | 0 | -56.9 ps; -45.4 ps, -29.0 ps | slice-groute-16, cd19a67 |
 | global route overflow, partition | 0 | 0 | slice-groute-16, cd19a67 |
@@ -118,9 +118,8 @@ freeze's final databases; the floorplans have not changed since).
   them first; changing the others would rebuild both levels.
 - Partition size: 81,536 cells at synthesis against the estimate of
   26,000 (70,098 without buffers and ties, within the sign-off limit of
-  78,000). The layout of cd19a67 used 53.7% of the core at global
-  placement against the 52% target (`signoff/pending`); fcc2477 has not
-  been placed yet.
+  78,000). Its global placement uses 50.5% of the core against the 52%
+  target (`slice-place-12`).
 - The top's slack row in `signoff/pending` gives its slack-only sign-off
   run on the layout of cd19a67 (`top-signoff-6`), and its clocks and
   levels rows the whole run on a layout of the first freeze's RTL
