@@ -67,11 +67,11 @@ The SRAM has a typical view only, so figures through it are estimates.
 | line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 577c98f |
 | partition cells at synthesis (estimate) | about 26,000 | 81,536 | slice-synth-5, fcc2477 |
 | partition cells without buffers and ties (sign-off size check) | at most 78,000 | 70,098 | slice-synth-5, fcc2477 |
-| placed setup slack at SS, partition | about -53 ps or better | +5.6 ps | slice-place-11, cd19a67 |
+| placed setup slack at SS, partition | about -53 ps or better | +7.6 ps | slice-place-12, fcc2477 |
 | partition utilization at global placement | 52% | 50.5% | check_floorplan, slice-place-12, fcc2477 |
-| setup slack at SS after the clock tree, partition | 0 | -41.8 ps | slice-cts-12, cd19a67 |
-| setup and hold slack at global route, partition (SS; hold SS, FF) | 0 | -56.9 ps; -45.4 ps, -29.0 ps | slice-groute-16, cd19a67 |
-| global route overflow, partition | 0 | 0 | slice-groute-16, cd19a67 |
+| setup slack at SS after the clock tree, partition | 0 | -31.5 ps | slice-cts-13, fcc2477 |
+| setup and hold slack at global route, partition (SS; hold SS, FF) | 0 | -50.4 ps; -41.7 ps, -38.7 ps | slice-groute-17, fcc2477 |
+| global route overflow, partition | 0 | 0 | slice-groute-17, fcc2477 |
 | setup slack at SS after the ECO stage's repairs, partition (estimate) | 0 | -21.2 ps, 164 endpoints | slice-eco-11, cd19a67 |
 | detailed route violations, partition, ECO route | 0 | 0 after 8 passes, 2 h 13 min | slice-eco-route-8, cd19a67 |
 | setup and hold slack at SS after the ECO route, partition | 0 | -35.9 ps, TNS -1.2 ns; -24.5 ps | slice-eco-route-8, cd19a67 |
@@ -81,9 +81,10 @@ The SRAM has a typical view only, so figures through it are estimates.
 | detailed route violations after the clock skew and last ECOs, partition | 0 | 0 and 0 | slice-skew-eco-1, slice-last-eco-1, cd19a67 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, cd19a67 |
 
-The layout rows above are of cd19a67, whose logic fcc2477 keeps at the
-ports but maps anew. No run of fcc2477 has measured a layout target yet:
-routing, timing, DRC and LVS at both levels, IR drop, power, port-register
+The partition's rows up to global route are of fcc2477, and the later
+layout rows are of cd19a67, whose logic fcc2477 keeps at the ports but
+maps anew. No run of fcc2477 has measured these targets yet: the
+partition's detailed route and timing ECOs, routing, timing, DRC and LVS at both levels, IR drop, power, port-register
 skew and clock-pin slew, flat timing across both levels (frozen and ECO),
 scan shift through every chain, the routed utilization and SLVT share,
 clock insertion and skew, and the ECO's instance change against its 2%
