@@ -603,7 +603,7 @@ RTL freeze
 The RTL was frozen at commit cd19a67, from which the layouts of both levels
 were last built (``slice-final-11``, ``top-final-4``), and commit fcc2477
 cuts the partition for the sign-off's size check with no change at its
-ports and has no layout yet. Against the first freeze (3d34dad) cd19a67 mends design review
+ports and has no routed layout yet. Against the first freeze (3d34dad) cd19a67 mends design review
 cases 16 and 28, 24, 26 and 29, and 30, and the unnamed tag of the tag
 rule, with the home's, slots' and walker's paths restructured for timing
 (design review case 31). Its home has a four-entry write buffer, and its

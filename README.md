@@ -22,11 +22,12 @@ recorded in [runs/](runs/runs.rst).
 The RTL was frozen at cd19a67 (doc/plan.rst, "RTL freeze"), from which
 the layouts of both levels were last built (`slice-final-11`,
 `top-final-4`), and fcc2477 cuts the partition for the sign-off's size
-check with no change at its ports and has no layout yet. On fcc2477 the
+check with no change at its ports and has no routed layout yet. On fcc2477 the
 partition synthesizes to 70,098 cells without buffers and ties, within the
 size check's 78,000 (`slice-synth-5`), and the bench meets every
-throughput and latency target in the table below. Neither level is laid
-out or signed off on fcc2477.
+throughput and latency target in the table below. Its partition is
+placed and globally routed (`slice-groute-17`), and neither level is
+routed in detail or signed off on fcc2477.
 
 The layouts of cd19a67 are the latest routed ones. The partition's is
 routed without violations and closed by three timing ECOs on its routed
