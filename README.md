@@ -64,8 +64,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 | one-chunk latency, descriptor to the rise of verdict_valid, the worst of DATA, INIT, INIT ACK and ASCONF with up to seven address records, adds and deletes in any order | at most 20 cycles | 18 | bench, workload, fcc2477 |
 | mutants caught, partition (all, control) | 85%, 70% | 96.7%, 75% | mutants, ccd539c |
 | mutants caught, top (all, control) | 85%, 70% | 90%, 95% | mutants, ccd539c |
-| line and branch coverage, partition | 90%, 90% | 99.5%, 97.5% | make coverage, 577c98f |
-| line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, 577c98f |
+| line and branch coverage, partition | 90%, 90% | 99.5%, 97.6% | make coverage, fcc2477 |
+| line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, fcc2477 |
 | partition cells at synthesis (estimate) | about 26,000 | 81,536 | slice-synth-5, fcc2477 |
 | partition cells without buffers and ties (sign-off size check) | at most 78,000 | 70,098 | slice-synth-5, fcc2477 |
 | placed setup slack at SS, partition | about -53 ps or better | +7.6 ps | slice-place-12, fcc2477 |
