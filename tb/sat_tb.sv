@@ -3188,6 +3188,63 @@ module sat_tb;
       end
     endtask
 
+    // LEASE REFETCH SEQ
+    // A holder that gives its record up refetches for its next attached
+    // packet with that packet's seq, and the home queues the refetch by it.
+    // X is homed at slice 3 with a pair at every slice. 10 at slice 2 walks
+    // a long packet on slot k, the slots below taken by packets homed
+    // elsewhere. 11 at slice 1 and 12 at slice 0 wait, 13 (COOKIE ACK)
+    // attaches to the holder's slot and 14 (SHUTDOWN) waits at slice 3. The
+    // refetch for 13 must be granted ahead of 14. The seq of 13 is a multiple
+    // of eight, so that a refetch with a low seq bit set lands behind 14.
+    task lease_refetch_seq();
+      association_info ahead[$];
+      association_info x;
+      packet  item;
+      longint start;
+
+      set_rates(0, 0, 100, 0);
+      settle();
+      for (int i = 0; i < 9; i++) begin
+        association_info one = new_association(i % 2 ? 1 : 0);
+        add_remote(one, (2 << 8) | set_with_room(2));
+        ahead.push_back(one);
+      end
+      open_many(ahead, 1);
+      settle();
+
+      for (int slot = 0; slot < 10; slot++) begin
+        x = new_association(3);
+        for (int s = 0; s < 3; s++)
+          add_remote(x, (s << 8) | random.range(0, 255));
+        open_association(x, 0, 1);
+        settle();
+        for (int i = int'((accepted + slot + 3) % 8); i > 0 && i < 8; i++)
+          send(data_packet(x, 0, 0, random.chance(50), 1, 1));
+        settle();
+
+        start = cycle;
+        for (int i = 0; i < slot; i++)
+          send(data_packet(ahead[i], 1, 0, random.chance(50), 1, 1));
+        item = lease_data(x, 3, 32);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "long packet of the holder at slice 2");
+        item = lease_data(x, 2, 1);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "first waiter at slice 1");
+        item = lease_data(x, 1, 1);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "second waiter at slice 0");
+        item = control_packet(x, COOKIE_ACK, 0, 3);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "attached packet refetched ahead of the younger waiter");
+        item = control_packet(x, SHUTDOWN, 1, 0);
+        item.scripted = 1;
+        expect_packet(item, ACCEPTED, "waiter younger than the refetch");
+        lease_case_done($sformatf("lease_refetch_seq slot %0d", slot), start);
+      end
+    endtask
+
     // A set for a new remote handle whose pairs with both local handles
     // fall in sets not yet taken
     function int free_pair_set(association_info item, ref bit sets[int]);
@@ -5412,8 +5469,9 @@ module sat_tb;
         run.test_restart_ageing();
       end
       "long_packets": begin
-        cycle_limit = 30000;
+        cycle_limit = 36000;
         run.test_long_packets();
+        run.lease_refetch_seq();
       end
       "malformed": begin
         cycle_limit = 20000;
