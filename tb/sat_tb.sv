@@ -3393,6 +3393,60 @@ module sat_tb;
         send(data_packet(items[i % 4], 0, 0, random.chance(50), random.range(14, 26)));
     endtask
 
+    // LOWEST FREE RECORD AT HOME 1
+    // INITs fill home 1 up to record 63, so group 0 is full. Each record of
+    // group 1 is then freed alone by an ABORT, and the next INIT must take
+    // it. An allocation that passes over the one free record takes a record
+    // that another association holds, and the probes of record 32's
+    // association and of the new one show it.
+    task lowest_free_record();
+      association_info owner[int];
+      bit              owner_side[int];
+      int              rounds = 0;
+      packet           item;
+
+      set_rates(0, 0, 100, 0);
+      settle();
+      while (model.lowest_free(1) >= 0 && model.lowest_free(1) < RECORDS_PER_HOME + 64) begin
+        association_info one = new_association(1);
+        bit side = random.chance(50);
+        expect_packet(init_packet(one, side, 0), ACCEPTED, "init takes the lowest free record of home 1");
+        wait_drained();
+        owner[model.lookup(one.key(0, 0))] = one;
+        owner_side[model.lookup(one.key(0, 0))] = side;
+      end
+      settle();
+
+      for (int b = 1; b < 32; b++) begin
+        int record = RECORDS_PER_HOME + 32 + b;
+        association_info one;
+        bit side;
+        if (!owner.exists(record) || !owner.exists(record - b))
+          continue;
+        expect_packet(control_packet(owner[record], ABORT, !owner_side[record]), ACCEPTED,
+                      "abort frees one record of group 1");
+        wait_drained();
+        wait_cycles(320);
+        one = new_association(1);
+        side = random.chance(50);
+        expect_packet(init_packet(one, side, 0), ACCEPTED, "init takes the one free record of group 1");
+        wait_drained();
+        owner[record] = one;
+        owner_side[record] = side;
+        foreach (owner[r])
+          if (r == record || r == record - b) begin
+            item = new_packet(owner[r], 0, 0, !owner_side[r]);
+            item.empty();
+            send(item);
+          end
+        rounds++;
+      end
+      settle();
+      $display("lowest free record: %0d records of group 1 freed and taken again", rounds);
+      if (rounds < 24)
+        fail($sformatf("lowest free record: only %0d of 31 records of group 1 were free to test", rounds));
+    endtask
+
     // TEST: MALFORMED
     task test_malformed();
       association_info m;
@@ -5474,11 +5528,12 @@ module sat_tb;
         run.lease_refetch_seq();
       end
       "malformed": begin
-        cycle_limit = 20000;
+        cycle_limit = 30000;
         run.reflected_tag();
         run.test_malformed();
         run.test_unnamed_tag();
         run.test_tag_zero();
+        run.lowest_free_record();
       end
       "mixed": begin
         cycle_limit = 60000;
