@@ -2117,6 +2117,109 @@ module sat_tb;
       settle();
     endtask
 
+    // SCRUBBER HOLDS IN A FULL LOCK TABLE AND AMONG WAITERS
+    // Twenty-one established associations at home 0, each with a pair at
+    // every index slice, one half-open association whose INIT is walked
+    // before the ageing starts and twelve whose INITs are walked one epoch
+    // later. Just before the second epoch the twenty-one hold their records
+    // without their chunks, so the scrubber's hold of the first half-open
+    // record takes lock entry 21, and its release must free that entry. The
+    // chunks then flow, and while the scrubber tears down the other twelve,
+    // packets of two of the twenty-one arrive from all four slices, so
+    // fetches that find waiters reach home 0 as its holds are granted. Each
+    // such fetch must only queue. Thirteen new associations at home 0 then
+    // take the freed records.
+    task scrub_holds_with_waiters();
+      association_info holders[$];
+      association_info first;
+      association_info aged[$];
+      association_info fresh[$];
+      logic [31:0]     base;
+      logic [31:0]     count;
+      longint          marked;
+      bit              stopped = 0;
+
+      set_rates(0, 0, 100, 0);
+      for (int i = 0; i < 21; i++) begin
+        association_info item = new_association(0);
+        for (int s = 1; s < 4; s++)
+          add_remote(item, (s << 8) | random.range(0, 255));
+        holders.push_back(item);
+      end
+      open_many(holders, 1);
+      first = new_association(0);
+      send(init_packet(first, 1, 0));
+      settle();
+      read_register(SCRUB_ADDRESS, base);
+      write_register(EPOCH_ADDRESS, 32'd1);
+      marked = cycle;
+      wait_cycles(1100);
+      for (int i = 0; i < 12; i++) begin
+        aged.push_back(new_association(0));
+        send(init_packet(aged[i], i % 2, 0));
+      end
+      settle();
+
+      // twenty-one leases at home 0 when the first record is due
+      while (cycle < marked + 1900)
+        @(posedge clk);
+      chunk_allowance = 0;
+      foreach (holders[i])
+        send(data_packet(holders[i], i % 3, 0, random.chance(50), 1, 1));
+      wait_descriptors();
+      do
+        read_register(SCRUB_ADDRESS, count);
+      while (count < base + 1 && cycle < marked + 3000);
+      chunk_allowance = -1;
+      if (count != base + 1)
+        fail($sformatf("%0d records scrubbed while twenty-one leases were held at home 0", count - base));
+      settle();
+
+      // packets of one association from every slice, while the other twelve are scrubbed
+      set_rates(70, 0, 100, 0);
+      do begin
+        for (int i = 0; i < 2; i++)
+          for (int r = 0; r < 4; r++)
+            send(data_packet(holders[i], r, 0, random.chance(50), 1, 1));
+        wait_descriptors();
+        if (!stopped && cycle > marked + 3150) begin
+          write_register(EPOCH_ADDRESS, 32'd0);
+          stopped = 1;
+        end
+        read_register(SCRUB_ADDRESS, count);
+      end while (count < base + 13 && cycle < marked + 6000);
+      if (!stopped)
+        write_register(EPOCH_ADDRESS, 32'd0);
+      set_rates(0, 0, 100, 0);
+      settle();
+      if (count != base + 13)
+        fail($sformatf("%0d of 13 aged half-open associations at home 0 scrubbed %0d cycles after ageing began",
+                       count - base, cycle - marked));
+      model.scrub(model.lookup(first.key(0, 0)));
+      foreach (aged[i])
+        model.scrub(model.lookup(aged[i].key(0, 0)));
+      expect_packet(init_ack_packet(first, 0, 0), NO_ASSOCIATION, "half-open association scrubbed under lock entry 21");
+      foreach (aged[i])
+        expect_packet(init_ack_packet(aged[i], !(i % 2), 0), NO_ASSOCIATION, "half-open association scrubbed among waiters");
+      settle();
+
+      // the freed records taken again
+      for (int i = 0; i < 13; i++)
+        fresh.push_back(new_association(0));
+      open_many(fresh, 0);
+      settle();
+      foreach (fresh[i])
+        expect_packet(data_packet(fresh[i], 0, 0, random.chance(50)), ACCEPTED, "new association on a scrubbed record");
+      foreach (holders[i])
+        expect_packet(data_packet(holders[i], 3, 0, random.chance(50)), ACCEPTED, "holder after the scrubs");
+      settle();
+      foreach (fresh[i])
+        expect_packet(control_packet(fresh[i], ABORT, 1), ACCEPTED, "abort after the scrubs");
+      foreach (holders[i])
+        expect_packet(control_packet(holders[i], ABORT, 0), ACCEPTED, "abort after the scrubs");
+      settle();
+    endtask
+
     // TEST: TEARDOWN
     task test_teardown();
       association_info half_open[$];
@@ -2131,6 +2234,7 @@ module sat_tb;
 
       epoch_parities();
       scrub_holds_among_fetches();
+      scrub_holds_with_waiters();
       set_rates(10, 10, 80, 1);
 
       // With a period of three epochs of 1024 cycles, a half-open association
@@ -5506,7 +5610,7 @@ module sat_tb;
         run.test_address_groups();
       end
       "teardown": begin
-        cycle_limit = 38000;
+        cycle_limit = 48000;
         run.test_teardown();
       end
       "exhaustion": begin
