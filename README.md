@@ -80,7 +80,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | sign-off timing before the last ECO, partition (setup SS; hold FF) | 0 | -0.98 ps; -10.4 ps, 7 endpoints | slice-signoff-10 (--only timing), cd19a67 |
 | setup and hold slack of the final partition, SDC read after the parasitics as sign-off reads it (setup SS; hold SS, TT, FF) | 0 | +0.3 ps; +11.7, +10.1, +2.6 ps | slice-final-11, cd19a67 |
 | detailed route violations after the clock skew and last ECOs, partition | 0 | 0 and 0 | slice-skew-eco-1, slice-last-eco-1, cd19a67 |
-| four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, cd19a67 |
+| four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, fcc2477 |
 
 The partition's rows up to global route are of fcc2477, and the later
 layout rows are of cd19a67, whose logic fcc2477 keeps at the ports but
