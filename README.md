@@ -26,8 +26,9 @@ check with no change at its ports and has no routed layout yet. On fcc2477 the
 partition synthesizes to 70,098 cells without buffers and ties, within the
 size check's 78,000 (`slice-synth-5`), and the bench meets every
 throughput and latency target in the table below. Its partition is
-placed and globally routed (`slice-groute-17`), and neither level is
-routed in detail or signed off on fcc2477.
+placed, routed once and repaired (`slice-eco-12`, -0.1 ps of setup at SS
+on estimated wires), and neither level is routed without violations or
+signed off on fcc2477.
 
 The layouts of cd19a67 are the latest routed ones. The partition's is
 routed without violations and closed by three timing ECOs on its routed
@@ -73,7 +74,7 @@ The SRAM has a typical view only, so figures through it are estimates.
 | setup slack at SS after the clock tree, partition | 0 | -31.5 ps | slice-cts-13, fcc2477 |
 | setup and hold slack at global route, partition (SS; hold SS, FF) | 0 | -50.4 ps; -41.7 ps, -38.7 ps | slice-groute-17, fcc2477 |
 | global route overflow, partition | 0 | 0 | slice-groute-17, fcc2477 |
-| setup slack at SS after the ECO stage's repairs, partition (estimate) | 0 | -21.2 ps, 164 endpoints | slice-eco-11, cd19a67 |
+| setup slack at SS after the ECO stage's repairs, partition (estimate) | 0 | -0.1 ps, 1 endpoint | slice-eco-12, fcc2477 |
 | detailed route violations, partition, ECO route | 0 | 0 after 8 passes, 2 h 13 min | slice-eco-route-8, cd19a67 |
 | setup and hold slack at SS after the ECO route, partition | 0 | -35.9 ps, TNS -1.2 ns; -24.5 ps | slice-eco-route-8, cd19a67 |
 | setup slack at SS after the clock skew ECO, partition | 0 | -25.6 ps, TNS -0.6 ns | slice-skew-eco-1, cd19a67 |
@@ -82,8 +83,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 | detailed route violations after the clock skew and last ECOs, partition | 0 | 0 and 0 | slice-skew-eco-1, slice-last-eco-1, cd19a67 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, fcc2477 |
 
-The partition's rows up to global route are of fcc2477, and the later
-layout rows are of cd19a67, whose logic fcc2477 keeps at the ports but
+The partition's rows up to the ECO stage's repairs are of fcc2477, and
+the later layout rows are of cd19a67, whose logic fcc2477 keeps at the ports but
 maps anew. No run of fcc2477 has measured these targets yet: the
 partition's detailed route and timing ECOs, routing, timing, DRC and LVS at both levels, IR drop, power, port-register
 skew and clock-pin slew, flat timing across both levels (frozen and ECO),
