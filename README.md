@@ -65,8 +65,8 @@ The SRAM has a typical view only, so figures through it are estimates.
 | one-chunk latency, descriptor to the rise of verdict_valid, the worst of DATA, INIT, INIT ACK and ASCONF with up to seven address records, adds and deletes in any order | at most 20 cycles | 18 | bench, workload, fcc2477 |
 | mutants caught, partition (all, control) | 85%, 70% | 93.3%, 80% | mutants, 0af6520 |
 | mutants caught, top (all, control) | 85%, 70% | 86.7%, 95% | mutants, 0af6520 |
-| line and branch coverage, partition | 90%, 90% | 99.5%, 97.6% | make coverage, fcc2477 |
-| line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, fcc2477 |
+| line and branch coverage, partition | 90%, 90% | 99.5%, 98.2% | make coverage, b9f09cf |
+| line and branch coverage, top | 90%, 90% | 100%, 100% | make coverage, b9f09cf |
 | partition cells at synthesis (estimate) | about 26,000 | 81,536 | slice-synth-5, fcc2477 |
 | partition cells without buffers and ties (sign-off size check) | at most 78,000 | 70,098 | slice-synth-5, fcc2477 |
 | placed setup slack at SS, partition | about -53 ps or better | +7.6 ps | slice-place-12, fcc2477 |
