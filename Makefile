@@ -169,17 +169,19 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.inputs
 # A delay buffer on the clock pin of each register whose setup the ECO route leaves short and
 # whose other paths have room, placed in a free site near it, hold buffers on setup paths made
 # faster where hold allows, and a route of the nets that these touch. The partition's only.
-$(BUILD)/skew_eco.inputs: $(BUILD)/eco_route.odb flow/skew_eco.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+$(BUILD)/skew_eco.inputs: $(BUILD)/eco_route.odb flow/skew_eco.tcl flow/eco_droute.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
 
 $(BUILD)/skew_eco.odb: $(BUILD)/skew_eco.inputs
 	$(call openroad,skew_eco,flow/skew_eco.tcl,THREADS=$(ROUTE_THREADS))
 
 # THRESHOLD VOLTAGE ECO
-# Flavour swaps on the routed database for the last setup and hold misses: the partition's after
-# its clock skew ECO, the top's after its ECO route. No wire changes, so that database's
-# parasitics serve.
-VT_FROM ?= $(if $(filter sat_slice,$(LEVEL)),skew_eco,eco_route)
+# Flavour swaps on the routed database for the last setup and hold misses, after the ECO route
+# at both levels. No wire changes, so that database's parasitics serve. The partition of fcc2477
+# left its ECO route 9.5 ps short of setup at SS at 10 endpoints (slice-eco-route-9), within
+# reach of the swaps; VT_FROM=skew_eco takes the clock skew ECO in, as the partition of cd19a67
+# needed at -35.9 ps (slice-eco-route-8, slice-skew-eco-1).
+VT_FROM ?= eco_route
 
 $(BUILD)/vt_swap.inputs: $(BUILD)/$(VT_FROM).odb flow/vt_swap.tcl flow/vt_apply.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(THREADS) $(CORNERS) $(VT_FROM))
@@ -191,7 +193,7 @@ $(BUILD)/vt_swap.odb: $(BUILD)/vt_swap.inputs
 # LAST TIMING ECO
 # Delay buffers for the last hold misses and stronger buffers and inverters for the last setup
 # misses, with a route of the nets that they touch. The partition's only.
-$(BUILD)/last_eco.inputs: $(BUILD)/vt_swap.odb flow/last_eco.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+$(BUILD)/last_eco.inputs: $(BUILD)/vt_swap.odb flow/last_eco.tcl flow/eco_droute.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS) $(VT_FROM))
 
 $(BUILD)/last_eco.odb: $(BUILD)/last_eco.inputs

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/eco_droute.tcl
 
 # LAST TIMING ECO ON THE ROUTED DATABASE
 # What the clock skew and threshold voltage ECOs leave. On the partition of cd19a67 that was
@@ -231,7 +232,7 @@ dict for {name -} $changed_nets {
 }
 global_route -end_incremental
 if {[dict size $changed_nets]} {
-    detailed_route -output_drc $build/last_eco_drc.rpt -verbose 1 -droute_end_iter 15
+    eco_detailed_route $build/last_eco_drc.rpt 15
 }
 set violations 0
 if {[file exists $build/last_eco_drc.rpt]} {

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/eco_droute.tcl
 
 # CLOCK SKEW ECO ON THE ROUTED DATABASE
 # Many of the setup misses at SS after the ECO route are clock skew: on the partition of cd19a67
@@ -357,7 +358,7 @@ dict for {name -} $changed_nets {
 }
 global_route -end_incremental
 if {[llength $added]} {
-    detailed_route -output_drc $build/skew_eco_drc.rpt -verbose 1 -droute_end_iter 15
+    eco_detailed_route $build/skew_eco_drc.rpt 15
 }
 set violations 0
 if {[file exists $build/skew_eco_drc.rpt]} {
