@@ -169,11 +169,12 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.inputs
 # A delay buffer on the clock pin of each register whose setup the ECO route leaves short and
 # whose other paths have room, placed in a free site near it, hold buffers on setup paths made
 # faster where hold allows, and a route of the nets that these touch. The partition's only.
-$(BUILD)/skew_eco.inputs: $(BUILD)/eco_route.odb flow/skew_eco.tcl flow/eco_droute.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+$(BUILD)/skew_eco.inputs: $(BUILD)/eco_route.odb flow/skew_eco.tcl flow/eco_droute.tcl flow/eco_stage.sh flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
 
 $(BUILD)/skew_eco.odb: $(BUILD)/skew_eco.inputs
-	$(call openroad,skew_eco,flow/skew_eco.tcl,THREADS=$(ROUTE_THREADS))
+	@echo "$(LEVEL): skew_eco"
+	@THREADS=$(ROUTE_THREADS) flow/eco_stage.sh skew_eco flow/skew_eco.tcl
 
 # THRESHOLD VOLTAGE ECO
 # Flavour swaps on the routed database for the last setup and hold misses, after the ECO route
@@ -193,11 +194,12 @@ $(BUILD)/vt_swap.odb: $(BUILD)/vt_swap.inputs
 # LAST TIMING ECO
 # Delay buffers for the last hold misses and stronger buffers and inverters for the last setup
 # misses, with a route of the nets that they touch. The partition's only.
-$(BUILD)/last_eco.inputs: $(BUILD)/vt_swap.odb flow/last_eco.tcl flow/eco_droute.tcl flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+$(BUILD)/last_eco.inputs: $(BUILD)/vt_swap.odb flow/last_eco.tcl flow/eco_droute.tcl flow/eco_stage.sh flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS) $(VT_FROM))
 
 $(BUILD)/last_eco.odb: $(BUILD)/last_eco.inputs
-	$(call openroad,last_eco,flow/last_eco.tcl,THREADS=$(ROUTE_THREADS) VT_FROM=$(VT_FROM))
+	@echo "$(LEVEL): last_eco"
+	@THREADS=$(ROUTE_THREADS) VT_FROM=$(VT_FROM) flow/eco_stage.sh last_eco flow/last_eco.tcl
 
 # The routed database that the final stage fills: the partition's after its last timing ECO, the
 # top's after its threshold voltage ECO.

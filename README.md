@@ -26,9 +26,14 @@ check with no change at its ports and has no routed layout yet. On fcc2477 the
 partition synthesizes to 70,098 cells without buffers and ties, within the
 size check's 78,000 (`slice-synth-5`), and the bench meets every
 throughput and latency target in the table below. Its partition is
-placed, routed once and repaired (`slice-eco-12`, -0.1 ps of setup at SS
-on estimated wires), and neither level is routed without violations or
-signed off on fcc2477.
+placed, routed and repaired, and routed again without violations
+(`slice-eco-route-9`, -9.5 ps of setup at SS), and threshold voltage swaps
+bring setup to +5.2 ps with hold 9.4 ps short at FF at ten input port
+registers (`slice-vt-swap-5`). The last ECO's incremental route stopped on
+a pin without access point (DRT-1231), and its second route in the same
+session left two M3 spacing violations in sign-off's routing check
+(`slice-last-eco-2`, `slice-signoff-12`); the flow now routes again in a
+new session. Neither level is signed off on fcc2477.
 
 The layouts of cd19a67 are the latest routed ones. The partition's is
 routed without violations and closed by three timing ECOs on its routed
