@@ -169,7 +169,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.inputs
 # A delay buffer on the clock pin of each register whose setup the ECO route leaves short and
 # whose other paths have room, placed in a free site near it, hold buffers on setup paths made
 # faster where hold allows, and a route of the nets that these touch. The partition's only.
-$(BUILD)/skew_eco.inputs: $(BUILD)/eco_route.odb flow/skew_eco.tcl flow/eco_droute.tcl flow/eco_stage.sh flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+$(BUILD)/skew_eco.inputs: $(BUILD)/eco_route.odb flow/skew_eco.tcl flow/eco_droute.tcl flow/eco_stage.sh $(wildcard flow/$(LEVEL)/eco_unroute.txt) flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS))
 
 $(BUILD)/skew_eco.odb: $(BUILD)/skew_eco.inputs
@@ -194,7 +194,7 @@ $(BUILD)/vt_swap.odb: $(BUILD)/vt_swap.inputs
 # LAST TIMING ECO
 # Delay buffers for the last hold misses and stronger buffers and inverters for the last setup
 # misses, with a route of the nets that they touch. The partition's only.
-$(BUILD)/last_eco.inputs: $(BUILD)/vt_swap.odb flow/last_eco.tcl flow/eco_droute.tcl flow/eco_stage.sh flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
+$(BUILD)/last_eco.inputs: $(BUILD)/vt_swap.odb flow/last_eco.tcl flow/eco_droute.tcl flow/eco_stage.sh $(wildcard flow/$(LEVEL)/eco_unroute.txt) flow/report.tcl flow/sdc/$(LEVEL)_func.sdc $(COMMON) FORCE
 	$(call inputs,$(ROUTE_THREADS) $(CORNERS) $(VT_FROM))
 
 $(BUILD)/last_eco.odb: $(BUILD)/last_eco.inputs

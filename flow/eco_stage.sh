@@ -1,14 +1,13 @@
 #!/bin/sh
 # An ECO stage on a routed database, run again in a new session after the router stops with
-# DRT-1231 (flow/eco_droute.tcl): the stopped session leaves $BUILD/<stage>_reroute.odb, and
-# the next session (ECO_REROUTE=1) reads it and routes only. A second detailed_route in the
-# session that stopped began, on the partition of fcc2477, at 46,017 violations against 2,055
-# in the first, and ended at 1,821 (slice-last-eco-2).
+# DRT-1231 (flow/eco_droute.tcl): the stopped session leaves the instances to unroute in
+# $BUILD/<stage>_unroute.txt, and the next session (ECO_REROUTE=1) reads the database saved
+# ahead of the route, $BUILD/<stage>_preroute.odb, and routes only.
 # Usage: flow/eco_stage.sh STAGE SCRIPT [ATTEMPTS]; LEVEL, BUILD and THREADS in the environment.
 stage=$1
 script=$2
 attempts=${3:-3}
-rm -f "$BUILD/${stage}_reroute.odb"
+rm -f "$BUILD/${stage}_preroute.odb" "$BUILD/${stage}_unroute.txt"
 log="$BUILD/$stage.log"
 attempt=0
 while :; do
@@ -18,7 +17,7 @@ while :; do
     fi
     grep -E '^\[(ERROR|WARNING)|^Error' "$log" | tail -20
     attempt=$((attempt + 1))
-    if [ ! -f "$BUILD/${stage}_reroute.odb" ] || [ "$attempt" -ge "$attempts" ]; then
+    if [ ! -f "$BUILD/${stage}_unroute.txt" ] || [ "$attempt" -ge "$attempts" ]; then
         exit 1
     fi
     echo "$LEVEL: $stage, route again ($attempt)"

@@ -13,7 +13,7 @@ source [file dirname [info script]]/eco_droute.tcl
 # A new session after DRT-1231 reads the database that the stopped one left, and routes only
 # (flow/eco_stage.sh).
 set rerouting [info exists ::env(ECO_REROUTE)]
-read_db [expr {$rerouting ? "$build/last_eco_reroute.odb" : "$build/vt_swap.odb"}]
+read_db [expr {$rerouting ? "$build/last_eco_preroute.odb" : "$build/vt_swap.odb"}]
 set ::clock_tree_built 1
 read_libraries {SS TT FF}
 set_parasitics

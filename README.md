@@ -32,8 +32,9 @@ bring setup to +5.2 ps with hold 9.4 ps short at FF at ten input port
 registers (`slice-vt-swap-5`). The last ECO's incremental route stopped on
 a pin without access point (DRT-1231), and its second route in the same
 session left two M3 spacing violations in sign-off's routing check
-(`slice-last-eco-2`, `slice-signoff-12`); the flow now routes again in a
-new session. Neither level is signed off on fcc2477.
+(`slice-last-eco-2`, `slice-signoff-12`). The ECO stages now unroute
+that register's nets ahead of their route, and after another such stop
+route again from the database saved ahead of the route (`slice-last-eco-3`). Neither level is signed off on fcc2477.
 
 The layouts of cd19a67 are the latest routed ones. The partition's is
 routed without violations and closed by three timing ECOs on its routed
