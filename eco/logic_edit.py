@@ -11,8 +11,9 @@ CHUNK_TYPE = ['head_record[%d]' % bit for bit in range(78, 86)]
 CHUNK_KIND = ['head_record[86]', 'head_record[87]']
 CHUNK_TAG_LOW = ['head_record[%d]' % bit for bit in range(88, 94)]
 CHUNK_LENGTH = ['head_record[%d]' % bit for bit in range(54, 70)]
-PACKET_TAG = ['u_walker/desc[%d]' % bit for bit in range(72, 104)]
-PACKET_TAG_LOW = ['u_walker/desc[%d]' % bit for bit in range(106, 112)]
+# The walker's descriptor register takes the name of the walker's output port that it drives.
+PACKET_TAG = ['u_walker/walk_desc[%d]' % bit for bit in range(72, 104)]
+PACKET_TAG_LOW = ['u_walker/walk_desc[%d]' % bit for bit in range(106, 112)]
 LOCAL_TAG = ['u_walker/local_tag[%d]' % bit for bit in range(32)]
 REMOTE_TAG = ['u_walker/record[%d]' % bit for bit in range(32, 64)]
 TYPE_ABORT = 6
@@ -354,6 +355,10 @@ def stimulus(registers, inputs, seed):
         if name not in ('scan_en', 'test_mode'):
             packed[name] = generator.getrandbits(VECTORS)
     biased = PACKET_TAG + PACKET_TAG_LOW + LOCAL_TAG + REMOTE_TAG
+    missing = [name for name in biased if name not in packed]
+    if missing:
+        sys.exit('logic_edit: no register %s in the netlist (%d of the biased fields missing)'
+                 % (missing[0], len(missing)))
     columns = {name: [(packed[name] >> index) & 1 for index in range(VECTORS)] for name in biased}
     forced_names = CHUNK_TYPE + CHUNK_KIND + CHUNK_TAG_LOW + CHUNK_LENGTH + [T_BIT]
     forced_columns = {name: [generator.getrandbits(1) for _ in range(VECTORS)] for name in forced_names}
