@@ -600,14 +600,14 @@ records than the buffer holds.
 RTL freeze
 ----------
 
-The RTL was frozen at commit cd19a67, from which the layouts of both levels
-were last built (``slice-final-11``, ``top-final-4``), and commit fcc2477
-cuts the partition for the sign-off's size check with no change at its
-ports and has no routed layout yet. Against the first freeze (3d34dad) cd19a67 mends design review
-cases 16 and 28, 24, 26 and 29, and 30, and the unnamed tag of the tag
-rule, with the home's, slots' and walker's paths restructured for timing
-(design review case 31). Its home has a four-entry write buffer, and its
-walker takes adds and deletes in any order in a group. From cd19a67 on, an RTL change needs a reason
+The RTL is frozen at commit fcc2477, from which the partition's layout is
+built (``slice-final-13``); the top's layout on it is still to be built.
+Against the first freeze (3d34dad) it mends design review cases 16 and 28,
+24, 26 and 29, and 30, and the unnamed tag of the tag rule, with the
+home's, slots' and walker's paths restructured for timing (design review
+case 31), and it cuts the partition for the sign-off's size check with no
+change at its ports. Its home has a four-entry write buffer, and its
+walker takes adds and deletes in any order in a group. From fcc2477 on, an RTL change needs a reason
 from a report, a review or a failing test, and its commit message names
 that reason. These reasons stand at the freeze, and each may call for a
 change:

@@ -8,7 +8,7 @@ per packet in arrival order. It is built in ASAP7 at 937.5 MHz as a top
 level, `sat_top`, around four copies of one hardened partition, `sat_slice`,
 with 32 SRAM macros.
 
-![sat_slice after detailed routing and its timing ECOs, cells coloured by unit (layout of cd19a67, slice-final-11)](runs/sat_slice_route.png)
+![sat_slice after detailed routing and its timing ECOs, cells coloured by unit (layout of fcc2477, slice-final-13)](runs/sat_slice_route.png)
 
 ![sat_top after detailed routing, the four slices in grey (layout of cd19a67 on the partition of slice-final-11, top-final-4)](runs/sat_top_route.png)
 
@@ -19,40 +19,28 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The RTL was frozen at cd19a67 (doc/plan.rst, "RTL freeze"), from which
-the layouts of both levels were last built (`slice-final-11`,
-`top-final-4`), and fcc2477 cuts the partition for the sign-off's size
-check with no change at its ports and has no routed layout yet. On fcc2477 the
+The RTL is frozen at fcc2477 (doc/plan.rst, "RTL freeze"). On it the
 partition synthesizes to 70,098 cells without buffers and ties, within the
 size check's 78,000 (`slice-synth-5`), and the bench meets every
-throughput and latency target in the table below. Its partition is
-placed, routed and repaired, and routed again without violations
-(`slice-eco-route-9`, -9.5 ps of setup at SS), and threshold voltage swaps
-bring setup to +5.2 ps with hold 9.4 ps short at FF at ten input port
-registers (`slice-vt-swap-5`). The last ECO's incremental route stopped on
-a pin without access point (DRT-1231), and its second route in the same
-session left two M3 spacing violations in sign-off's routing check
-(`slice-last-eco-2`, `slice-signoff-12`). The ECO stages now unroute
-that register's nets ahead of their route, and after another such stop
-route again from the database saved ahead of the route (`slice-last-eco-3`). Neither level is signed off on fcc2477.
+throughput and latency target in the table below. The partition's layout
+of fcc2477 is routed without violations and closed by its timing ECOs:
+the flow's final stage reads +4.5 ps of setup at SS and +3.0 ps of hold at
+FF (`slice-final-13`). The top has no layout on fcc2477. Its latest layout is of
+cd19a67 (`top-final-4`), on a partition of the same ports, and misses setup
+at SS by 46.0 ps on paths from the input `verdict_ready` into the verdict
+collector (`top-signoff-6`). Neither level is signed off on fcc2477. The
+logic edit of the ECO of requirement 7 is found on the placement of
+fcc2477 (`slice-reflected-9`); the ECO is not made on the routed
+partition.
 
-The layouts of cd19a67 are the latest routed ones. The partition's is
-routed without violations and closed by three timing ECOs on its routed
-database (`slice-final-11`). Its sign-off failed the size check, which
-fcc2477 mends, and setup at SS by 1.4 ps at the output `rsp_tx_data[262]`
-(`slice-signoff-11`). The top's layout on that partition's views misses
-setup at SS by 46.0 ps on paths from the input `verdict_ready` into the
-verdict collector (`top-final-4`, `top-signoff-6`). The ECO of requirement
-7 has been found on that partition's routed netlist (`slice-reflected-8`)
-but not made.
-
-The partition's flow ends with three timing ECOs on the routed database:
-delay buffers on the clock pins of registers short of setup
-([flow/skew_eco.tcl](flow/skew_eco.tcl)), threshold voltage swaps
+The partition's flow ends with two timing ECOs on the routed database:
+threshold voltage swaps
 ([flow/vt_swap.tcl](flow/vt_swap.tcl), [flow/vt_apply.tcl](flow/vt_apply.tcl)),
 and delay buffers for the last hold misses with stronger drives on the
-last setup paths ([flow/last_eco.tcl](flow/last_eco.tcl)); the top's ends
-with the threshold voltage swaps. Rows named ECO in the runs record
+last setup paths ([flow/last_eco.tcl](flow/last_eco.tcl)). A third, delay
+buffers on the clock pins of registers short of setup
+([flow/skew_eco.tcl](flow/skew_eco.tcl)), runs ahead of them with
+`VT_FROM=skew_eco`. The top's flow ends with the threshold voltage swaps. Rows named ECO in the runs record
 (`eco`, `eco_route`, `skew-eco`, `vt-swap`, `last-eco`) are these repair
 stages of the flow, not the ECO of requirement 7, whose RTL and bench
 patch is in [eco/](eco/reflected_tag.patch) and whose script is described
@@ -81,22 +69,20 @@ The SRAM has a typical view only, so figures through it are estimates.
 | setup and hold slack at global route, partition (SS; hold SS, FF) | 0 | -50.4 ps; -41.7 ps, -38.7 ps | slice-groute-17, fcc2477 |
 | global route overflow, partition | 0 | 0 | slice-groute-17, fcc2477 |
 | setup slack at SS after the ECO stage's repairs, partition (estimate) | 0 | -0.1 ps, 1 endpoint | slice-eco-12, fcc2477 |
-| detailed route violations, partition, ECO route | 0 | 0 after 8 passes, 2 h 13 min | slice-eco-route-8, cd19a67 |
-| setup and hold slack at SS after the ECO route, partition | 0 | -35.9 ps, TNS -1.2 ns; -24.5 ps | slice-eco-route-8, cd19a67 |
-| setup slack at SS after the clock skew ECO, partition | 0 | -25.6 ps, TNS -0.6 ns | slice-skew-eco-1, cd19a67 |
-| sign-off timing before the last ECO, partition (setup SS; hold FF) | 0 | -0.98 ps; -10.4 ps, 7 endpoints | slice-signoff-10 (--only timing), cd19a67 |
-| setup and hold slack of the final partition, SDC read after the parasitics as sign-off reads it (setup SS; hold SS, TT, FF) | 0 | +0.3 ps; +11.7, +10.1, +2.6 ps | slice-final-11, cd19a67 |
-| detailed route violations after the clock skew and last ECOs, partition | 0 | 0 and 0 | slice-skew-eco-1, slice-last-eco-1, cd19a67 |
+| detailed route violations, partition, ECO route | 0 | 0 after ten passes, 2 h 10 min | slice-eco-route-9, slice-repeat-1, fcc2477 |
+| setup and hold slack at SS after the ECO route, partition | 0 | -9.5 ps, TNS -0.1 ns; -23.2 ps | slice-eco-route-9, fcc2477 |
+| setup and hold slack after the threshold voltage ECO, partition (setup SS; hold FF) | 0 | +5.2 ps; -9.4 ps, 10 endpoints | slice-vt-swap-5, fcc2477 |
+| detailed route violations after the last ECO, partition | 0 | 0 after seven passes | slice-last-eco-4, fcc2477 |
+| setup and hold slack of the final partition, SDC read after the parasitics as sign-off reads it (setup SS; hold SS, TT, FF) | 0 | +4.5 ps; +15.5, +9.5, +3.0 ps | slice-final-13, fcc2477 |
+| routed utilization and SLVT share, partition | 52%; at most 32% | 55.4%; 5.7% of 103,099 cells | measure_layout, slice-final-13, fcc2477 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, fcc2477 |
 
-The partition's rows up to the ECO stage's repairs are of fcc2477, and
-the later layout rows are of cd19a67, whose logic fcc2477 keeps at the ports but
-maps anew. No run of fcc2477 has measured these targets yet: the
-partition's detailed route and timing ECOs, routing, timing, DRC and LVS at both levels, IR drop, power, port-register
-skew and clock-pin slew, flat timing across both levels (frozen and ECO),
-scan shift through every chain, the routed utilization and SLVT share,
-clock insertion and skew, and the ECO's instance change against its 2%
-limit.
+Every partition row is of fcc2477; the bench, mutant and coverage rows
+name their own commit. No run of fcc2477 has measured these targets yet:
+the top's layout, the sign-off checks of the partition's layout, IR drop,
+power, port-register skew and clock-pin slew, flat timing across both
+levels (frozen and ECO), scan shift through every chain, clock insertion
+and skew, and the ECO's instance change against its 2% limit.
 
 ### Outlines
 
@@ -107,14 +93,19 @@ freeze's final databases; the floorplans have not changed since).
 
 ## Open
 
-- Both levels are still to be laid out on fcc2477, signed off, and checked
-  by the project's own checks (`make own-checks`, `make flat-timing`),
-  with the ECO of requirement 7 on the routed partition after them (`make
-  eco-slice`, `eco-top`, `eco-signoff`, `eco-flat-timing`). From sources
-  to GDS the partition takes about 6 h with its timing ECOs and its
+- The top is still to be laid out on fcc2477, both levels signed off on
+  it, and checked by the project's own checks (`make own-checks`, `make
+  flat-timing`), with the ECO of requirement 7 on the routed partition
+  after them (`make eco-slice`, `eco-top`, `eco-signoff`,
+  `eco-flat-timing`). From sources to GDS the partition takes about 6 h
+  with its timing ECOs (`slice-repeat-1`, `slice-last-eco-4`) and its
   sign-off about 2 h 30 min, most of it the constraint audit; the top
   takes about 2 h and 1 h 15 min. The whole runs over more than one
   working session and depends on the build folder surviving between them.
+- The partition's routed utilization is 55.4% against the 52% target
+  (`scripts/measure_layout.tcl` on `slice-final-13`, which counts 103,099
+  cells): the 90,369 cells of placement gain the clock tree, the clock
+  stage's hold repair and the ECO stages' buffers and resizes.
 - Each of the partition's incremental routes (clock skew and last ECO)
   holds the whole partition at about 48 GB, above the machine's 47 GB of
   memory, and needs a 16 GB swap file; a first pass leaves about 1,000
@@ -247,7 +238,10 @@ runs it as stages that rerun when their inputs' content changes, into
 
 `make eco-edit ECO_FROM=build/sat_slice/place.odb` runs steps 1 to 4 on the
 placement (no routing) while no routed database exists. On the placement
-and clock tree databases of the frozen RTL (cd19a67, `slice-place-11` and
+of fcc2477 (`slice-reflected-9`) the edit adds 136 cells, swaps 110 to
+SLVT and moves 5 pins, and after it no register, output or macro pin
+differs from the patched synthesis; no sign-off check has been run on that
+edit. On the placement and clock tree databases of cd19a67 (`slice-place-11` and
 `slice-cts-12`) the script of 612bf13
 gave the figures below ([runs/slice_reflected.rst](runs/slice_reflected.rst),
 `slice-reflected-6` and `slice-reflected-7`). For the frozen and goal
