@@ -25,7 +25,7 @@ size check's 78,000 (`slice-synth-5`), and the bench meets every
 throughput and latency target in the table below. The partition's layout
 of fcc2477 is routed without violations and closed by its timing ECOs:
 the flow's final stage reads +4.5 ps of setup at SS and +3.0 ps of hold at
-FF (`slice-final-13`). The top has no layout on fcc2477. Its latest layout is of
+FF (`slice-final-13`). Sign-off's size, slack, DRC, LVS and routing checks on it pass, with +4.51 ps of setup at SS and +2.82 ps of hold at FF; its other checks have not been run (`slice-signoff-13`). The top has no layout on fcc2477. Its latest layout is of
 cd19a67 (`top-final-4`), on a partition of the same ports, and misses setup
 at SS by 46.0 ps on paths from the input `verdict_ready` into the verdict
 collector (`top-signoff-6`). Neither level is signed off on fcc2477. The
@@ -74,12 +74,14 @@ The SRAM has a typical view only, so figures through it are estimates.
 | setup and hold slack after the threshold voltage ECO, partition (setup SS; hold FF) | 0 | +5.2 ps; -9.4 ps, 10 endpoints | slice-vt-swap-5, fcc2477 |
 | detailed route violations after the last ECO, partition | 0 | 0 after seven passes | slice-last-eco-4, fcc2477 |
 | setup and hold slack of the final partition, SDC read after the parasitics as sign-off reads it (setup SS; hold SS, TT, FF) | 0 | +4.5 ps; +15.5, +9.5, +3.0 ps | slice-final-13, fcc2477 |
+| sign-off of the partition, size, slack, DRC, LVS and routing checks (setup SS; hold FF) | pass on each check | all five pass; +4.51 ps; +2.82 ps | slice-signoff-13 (--only), fcc2477 |
 | routed utilization and SLVT share, partition | 52%; at most 32% | 55.4%; 5.7% of 103,099 cells | measure_layout, slice-final-13, fcc2477 |
 | four-state reset simulation (RTL, synthesized netlists) | no control output unknown after reset | none unknown in either view | make reset-sim, fcc2477 |
 
 Every partition row is of fcc2477; the bench, mutant and coverage rows
 name their own commit. No run of fcc2477 has measured these targets yet:
-the top's layout, the sign-off checks of the partition's layout, IR drop,
+the top's layout, the partition's sign-off checks other than size, slack,
+DRC, LVS and routing, IR drop,
 power, port-register skew and clock-pin slew, flat timing across both
 levels (frozen and ECO), scan shift through every chain, clock insertion
 and skew, and the ECO's instance change against its 2% limit.
